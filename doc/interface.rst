@@ -1,0 +1,803 @@
+=======================
+Dandelion-TOA interface
+=======================
+
+The block takes hits from sixteen front-end links on its south edge and
+configuration words from the downlink on its west edge, where it also drives
+the throttle masks for the front-end command encoder. It sends the sorted
+slices on the uplink at its north edge, beside the clock and reset pins. The
+test pins are on the east edge. The rules that decide which hits are taken,
+and when slices close, are given in *Dandelion-TOA specification*, section
+Slices, window and regions.
+
+Block ports
+===========
+
+Budgets count from the mean clock arrival at the registers, and every minimum
+delay is 0 ns. Every port has a buffer at the top and a register behind it,
+and no port register takes a clock offset.
+
+Hit links
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``hit_data``
+     - 512
+     - in
+     - ``clk_link``
+     - input 11 ns
+     - hit word of link k in bits 32k+31:32k
+   * - ``hit_valid``
+     - 16
+     - in
+     - ``clk_link``
+     - input 11 ns
+     - bit k is 1 when link k presents a hit in this link cycle
+
+Link k (0 to 15) goes to partition k / 4 as its local link k mod 4. A hit is
+sampled at a rising ``clk_link`` edge.
+
+Configuration and throttle masks
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``cfg_data``
+     - 16
+     - in
+     - ``clk_link``
+     - input 12 ns
+     - downlink word
+   * - ``cfg_valid``
+     - 1
+     - in
+     - ``clk_link``
+     - input 12 ns
+     - ``cfg_data`` holds a word in this link cycle
+   * - ``throttle_mask``
+     - 128
+     - out
+     - ``clk_link``
+     - output 10 ns
+     - bit 8k+g set drops column group g of link k
+
+``throttle_mask`` is registered at every link edge. It carries the
+predictor's throttle bits or-ed with the forced masks, and it is 0 while
+either domain is in reset.
+
+Uplink
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``uplink_data``
+     - 64
+     - out
+     - ``clk_core``
+     - output 5.4 ns
+     - uplink word
+   * - ``uplink_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.4 ns
+     - a word is on ``uplink_data``
+   * - ``uplink_marker``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.4 ns
+     - the word is the first of a slice
+   * - ``uplink_ready``
+     - 1
+     - in
+     - ``clk_core``
+     - input 5.4 ns
+     - the receiver takes the word at this edge
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk_core``
+     - 1
+     - in
+     - 
+     - 
+     - core clock, 120 MHz
+   * - ``clk_link``
+     - 1
+     - in
+     - 
+     - 
+     - link clock, ``clk_core`` divided by three, rising edges aligned
+   * - ``clk_scan``
+     - 1
+     - in
+     - 
+     - 
+     - scan clock, 25 MHz, used in ``shift`` only
+   * - ``rst_core_n``
+     - 1
+     - in
+     - ``clk_core``
+     - into ``reset_sync``
+     - core domain reset, active low
+   * - ``rst_link_n``
+     - 1
+     - in
+     - ``clk_link``
+     - into ``reset_sync``
+     - link domain reset, active low
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``test_mode``
+     - 1
+     - in
+     - 
+     - static, case analysis
+     - 1 in ``shift``, 0 in ``func``
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - static, case analysis
+     - 1 in ``shift``, 0 in ``func``
+   * - ``scan_in``
+     - 40
+     - in
+     - ``clk_scan``
+     - input 16 ns in ``shift``
+     - chain inputs, bit 8p+k for chain k of partition p, bits 32 to 39 for
+       the top's chains
+   * - ``scan_out``
+     - 40
+     - out
+     - ``clk_scan``
+     - output 16 ns in ``shift``
+     - chain outputs, numbered as ``scan_in``
+
+Hit word
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - column (the column group is bits 31:29, eight groups per front-end)
+   * - 23:16
+     - row
+   * - 15:8
+     - charge
+   * - 7:0
+     - crossing timestamp t, modulo 256 (the slice is t[7:2])
+
+Uplink words
+============
+
+A word moves at a rising ``clk_core`` edge where ``uplink_valid`` and
+``uplink_ready`` are both 1, and it stays on the port until it is taken.
+
+A slice is a stream of 32-bit items, its header followed by its hits, packed
+two per word with the first item in bits 63:32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - ``uplink_marker``
+     - Bits 63:32
+     - Bits 31:0
+   * - first word of a slice
+     - 1
+     - header
+     - first hit, or 0 for an empty slice
+   * - every other word
+     - 0
+     - next item
+     - next item, or 0 when the item count is odd and this is the last word
+
+The header's fields are given in *Dandelion-TOA specification*, section
+Slice header. A slice of n hits takes ceil((n + 1) / 2) words. Slices are
+sent in closing order, and every slice that closes is sent exactly once,
+empty slices included. While ``uplink_ready`` stays 1 and a slice's data is
+available, its words follow one per cycle with no idle cycle between slices.
+
+Every hit offered on an enabled link while both domains are out of reset is
+either sent in exactly one slice, or counted once in a header as throttled or
+dropped, subject to saturation at 255 in each count. The one exception is a
+core reset, which discards the slices not yet sent, with their counts.
+
+Configuration
+=============
+
+Packets
+-------
+
+The downlink carries configuration packets among other traffic. A valid word
+whose bits 15:8 are ``8'hC5`` starts a packet, and its bits 7:0 give the
+register address. The next valid word is the 16-bit data and is always taken
+as data, whatever its value. Idle link cycles (``cfg_valid`` = 0) may fall
+between the two words. Any other valid word outside a packet is ignored. A
+packet that either reset interrupts is discarded. Writes to an unknown
+address and to reserved bits are ignored.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Default
+     - Meaning
+     - Takes effect
+   * - 0x01
+     - ``WINDOW``
+     - 3:0
+     - 4
+     - latency window W in slices, values above 8 acting as 8
+     - first slice boundary at edge m + 2 or later
+   * - 0x02
+     - ``HEADROOM``
+     - 6:0
+     - 12
+     - slots kept below region plus pool share
+     - first slice boundary at edge m + 2 or later
+   * - 0x03
+     - ``RELEASE``
+     - 7:0
+     - 64
+     - predicted fill below which throttle bits are released
+     - first slice boundary at edge m + 2 or later
+   * - 0x04
+     - ``POOL_SHARE``
+     - 7:0
+     - 32
+     - pool hits counted per partition per slice
+     - first slice boundary at edge m + 2 or later
+   * - 0x05
+     - ``BACKLOG_LIMIT``
+     - 3:0
+     - 5
+     - closed, unsent slices above which every partition is throttled
+     - first slice boundary at edge m + 2 or later
+   * - 0x06
+     - ``SPILL_LIMIT``
+     - 3:0
+     - 6
+     - spill FIFO fill in words above which that partition is throttled
+     - first slice boundary at edge m + 2 or later
+   * - 0x08
+     - ``LINK_ENABLE``
+     - 15:0
+     - 0xFFFF
+     - bit k enables link k
+     - first slice boundary at edge m + 2 or later
+   * - 0x10 + i, i = 0 to 7
+     - ``FORCED_MASK_i``
+     - 15:0
+     - 0
+     - column groups forced off, link 2i in bits 7:0 and link 2i+1 in bits
+       15:8
+     - first slice boundary at edge m + 2 or later
+   * - 0x20
+     - ``COUNTER_RESET``
+     - 7:0
+     - command
+     - new crossing number V
+     - edge m + 2, starting a new run
+
+The edge m is the link edge at which the packet's data word is sampled. A
+new value applies from the boundary edge on. A disabled link's hits are
+ignored entirely, not sent and not counted, from the hits sampled at that
+boundary edge on. Forced-mask bits act like throttle bits. The hits are
+dropped and counted as throttled, and the bits appear on ``throttle_mask``.
+They reach the partitions' masks through the predictor's output register, so
+the hits sampled at the boundary edge and at the edge after it can still
+pass.
+
+Counter reset
+-------------
+
+A ``COUNTER_RESET`` packet aligns the block's crossing counter with the
+front-ends' timestamps, and it is a run boundary. On the uplink you see every
+slice of the old run that was still open, in order, and then the new run's
+slices, of which the first, slice V[7:2], carries the run flag. The rules are
+given in *Dandelion-TOA specification*, section Runs.
+
+Where requests meet
+===================
+
+Bank word written and read
+   A region is never written and read in the same cycle, so no bank word is.
+   A slice is read only after its close mark has passed the sort writer, and
+   a region takes a new slice only after the old one has been read. The
+   two-port macro has no conflict handling, and an assertion checks the rule
+   on every bank.
+
+Pool bank read and spilled in one cycle
+   The read goes first, and the spill word is written to that bank one cycle
+   later. A spill word for a pool region that still holds an older unread
+   slice waits while the other partitions' words go ahead. A spill word for a
+   full pool region (64 words) is dropped and counted in its slice's dropped
+   count, 2 for a pair and 1 for a single hit.
+
+Spill words of several partitions
+   The arbiter takes one word per cycle, round robin. The order in which they
+   enter a pool region is free.
+
+Region reopened
+   A region takes a new slice only after it has been read. A hit in the
+   window whose region holds another slice, open or closed, is dropped and
+   counted in the late counter. The slices in the window always map to
+   distinct regions, so two hits of one cycle can share a region only when
+   they belong to the same slice, and both are then taken.
+
+Close and hits at one edge
+   The closes due at an edge are processed before the hits sampled at that
+   edge are judged.
+
+Several slices closing at one boundary
+   When W is lowered or a counter reset arrives, several slices close at one
+   boundary. The closes are issued one per core cycle, oldest first, and the
+   slices are sent in that order. A late hit judged during the burst counts
+   toward the next close issued after it. The testbench offers no late hit in
+   a burst crossing.
+
+Configuration change in mid-traffic
+   A new value takes effect at a slice boundary, as given under Registers.
+   Raising W never reopens a slice that has closed, because the open age grows
+   by one slice per boundary. Its late hits are dropped and counted. Lowering
+   W closes the slices beyond the new window at that boundary, in one burst.
+
+Counter reset in mid-traffic
+   Every slice open at edge m + 1 closes at edge m + 2 and is sent before the
+   new run. A region is freed only after it has been read, and the new run
+   starts in the region after the old run's last slice. A register write that
+   takes effect at the same edge applies to the new run from its first edge.
+
+Order of hits within a slice
+   The order is free. The block sends partition 0's hits first, then those of
+   partitions 1 to 3 and of the pool, and a receiver must not rely on it.
+
+Throttle bits and forced masks
+   A hit is dropped when either its throttle bit or its forced-mask bit is
+   set, and it is counted once as throttled.
+
+Resets
+======
+
+The reset structure, what each reset clears and when each level leaves reset
+are given in *Dandelion-TOA specification*, section Resets. The table gives
+what you see at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``rst_core_n`` alone
+     - ``rst_link_n`` alone
+   * - ``hit_data``, ``hit_valid``
+     - Ignored and not counted. The hits sampled at the first link edge after
+       the fourth rising ``clk_core`` edge after the pin rises are the first
+       accepted, at crossing 0 of a new run.
+     - Ignored and not counted. The hits sampled at every link edge after the
+       fourth are accepted.
+   * - ``cfg_data``, ``cfg_valid``
+     - Ignored, and a packet under way is discarded. Words sampled at that
+       same first link edge and later are accepted, and every register holds
+       its default until written.
+     - Ignored, and a packet under way is discarded. Words sampled at every
+       link edge after the second are accepted.
+   * - ``throttle_mask``
+     - 0
+     - 0
+   * - ``uplink_*``
+     - ``uplink_valid`` is 0 by the third ``clk_core`` edge after the pin
+       falls, even with ``uplink_ready`` at 0, and stays 0 until the first
+       word after the reset is loaded. That word loads with ``uplink_ready``
+       at 0. The first slice sent carries the run flag.
+     - Slices keep closing and are sent, because the crossing counter runs on.
+
+Because assertion is synchronous, the hits sampled at the first four link
+edges after ``rst_link_n`` falls, and the configuration words at the first
+two, can be accepted or ignored. An accepted hit is sent or counted as usual,
+and an ignored one appears nowhere. A core reset cuts the slice being sent,
+so the receiver must take the next marker word with the run flag as the start
+of a new run.
+
+Partition ports
+===============
+
+The partition's core-domain budgets give the share of the period outside the
+partition, counted from the mean clock arrival at its registers. The top's
+register, its wiring and the derate between the levels must fit in that
+share. The link-domain inputs allow 12 ns, the block's 11 ns plus about 1 ns
+for the top's input buffer and hold delay. The scan ports allow 20 ns of the
+40 ns shift period, which leaves the top 4 ns of wiring beside each of the
+block's 16 ns scan budgets.
+
+Every output is driven by a flip-flop, and every input goes straight to a
+flip-flop, a ``reset_sync`` first stage or a clock pin. The ``hit_`` ports are
+on the south edge and every other port on the north edge.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk_core``, ``clk_link``
+     - 1 each
+     - in
+     - 
+     - 
+     - the top's muxed clocks
+   * - ``rst_core_n``
+     - 1
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - the top's synchronized core reset
+   * - ``rst_link_n``
+     - 1
+     - in
+     - ``clk_link``
+     - input 12 ns
+     - the top's synchronized link reset
+   * - ``test_mode``, ``scan_en``
+     - 1 each
+     - in
+     - 
+     - static, case analysis
+     - as at the block
+   * - ``scan_in``
+     - 8
+     - in
+     - ``clk_scan``
+     - input 20 ns in ``shift``
+     - chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - ``clk_scan``
+     - output 20 ns in ``shift``
+     - chain outputs
+
+Partition hit links
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``hit_data``
+     - 128
+     - in
+     - ``clk_link``
+     - input 12 ns
+     - hit word of local link j in bits 32j+31:32j
+   * - ``hit_valid``
+     - 4
+     - in
+     - ``clk_link``
+     - input 12 ns
+     - bit j is 1 when local link j presents a hit
+
+Slice control and configuration
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``cfg_current_slice``
+     - 6
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - cur of the edge whose hits are being judged
+   * - ``cfg_open_base``
+     - 6
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - oldest open slice of that edge
+   * - ``cfg_region_offset``
+     - 4
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - region offset of that edge
+   * - ``cfg_close_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - a close command in this cycle, one per cycle at most
+   * - ``cfg_close_slice``
+     - 6
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - slice that closes
+   * - ``cfg_close_region``
+     - 4
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - its region
+   * - ``cfg_link_enable``
+     - 4
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - bit j enables local link j
+   * - ``throttle_mask``
+     - 32
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - bit 8j+g drops column group g of local link j
+
+The top aligns the window ports and ``cfg_link_enable`` so that the hits
+sampled at edge n are judged with edge n's values, taking the partition's own
+latency into account. A close command pushes the slice's close mark into
+every staging FIFO. ``throttle_mask`` is registered at the input and acts on
+the next hit.
+
+Occupancy report
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``fill_region``
+     - 128
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - fill of region r in bits 8r+7:8r
+   * - ``fill_recent``
+     - 3
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - hits passed in the last three core cycles
+   * - ``fill_spill``
+     - 4
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - spill FIFO fill in words
+   * - ``group_hit``
+     - 32
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - bit 8j+g for a hit of local link j, column group g in the window
+
+The contents are defined in *Dandelion-TOA specification*, section
+occupancy_report. They are registered every core cycle.
+
+Spill
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``spill_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - a spill word or mark in this cycle
+   * - ``spill_mark``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - every spill word of ``spill_slice`` has been sent (no data)
+   * - ``spill_pair``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - 0 when the lower half carries no hit
+   * - ``spill_data``
+     - 64
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - two hits of one slice, first in bits 63:32
+   * - ``spill_slice``
+     - 6
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - slice of the word or mark
+   * - ``spill_region``
+     - 4
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - its region
+   * - ``spill_credit``
+     - 1
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - returns one credit
+
+The partition holds ``SPILL_QUEUE_DEPTH`` (4) credits after reset, spends one
+per word or mark and sends nothing without a credit. It sends one mark per
+closed slice, after the slice's close mark has left the sort writer. When
+``spill_pair`` is 0 the lower half may hold anything, and the top writes a
+filler in its place.
+
+Slice read-out
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Budget
+     - Meaning
+   * - ``slice_req_valid``
+     - 1
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - the merger requests a closed slice
+   * - ``slice_req_slice``
+     - 6
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - its number
+   * - ``slice_req_region``
+     - 4
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - its region
+   * - ``slice_rsp_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - the answer to the oldest open request
+   * - ``slice_rsp_hits``
+     - 7
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - hits of the slice in the banks, 0 to 64
+   * - ``slice_rsp_throttled``
+     - 8
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - hits of the slice dropped by the mask, saturating
+   * - ``slice_rsp_dropped``
+     - 8
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - late count attached to this close plus spill-full drops of the slice,
+       saturating
+   * - ``slice_data_valid``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - a read-out word in this cycle
+   * - ``slice_data_pair``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - 0 on an odd last word, whose lower half carries no hit
+   * - ``slice_data_last``
+     - 1
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - last word of the slice
+   * - ``slice_data``
+     - 64
+     - out
+     - ``clk_core``
+     - output 5.5 ns
+     - word k of the region, slot 2k in bits 63:32
+   * - ``slice_credit``
+     - 1
+     - in
+     - ``clk_core``
+     - input 5.5 ns
+     - returns one credit
+
+Requests come in closing order, and the partition queues a request for s + 1
+while it still streams s. It answers each request once, after the slice's
+close mark has passed every staging FIFO, the sort writer and the spill
+requester, and then streams ceil(hits / 2) words, none for 0 hits. It holds
+``SLICE_FIFO_DEPTH`` (8) credits after reset and spends one per word. A
+region that never opened for the requested slice answers 0 hits.

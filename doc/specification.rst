@@ -1,0 +1,912 @@
+===========================
+Dandelion-TOA specification
+===========================
+
+Dandelion-TOA is the sorting datapath of a triggerless pixel readout
+concentrator. It receives 32-bit hits from sixteen front-end links on the
+40 MHz link clock, bins every hit by its crossing timestamp into time slices
+of four crossings, and keeps each slice in SRAM until no late hit can still
+arrive. It then sends the slices in order on a 64-bit uplink at 120 MHz. When
+a slice is predicted to overflow its storage, the block throttles the busiest
+column groups of the partition concerned and counts every hit that it drops.
+The block is implemented in IHP SG13G2.
+
+The ports, the word formats and the configuration registers are given in
+*Dandelion-TOA interface*. This document gives the rules behind them, the
+units, the memories, and the floorplan and clocking.
+
+Levels
+======
+
+The block has two levels. The partition serves four links and is hardened
+once and placed four times. The top holds the logic that the partitions
+share, the overflow pool and the four partition instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Cell ceiling
+     - Memories
+   * - Partition
+     - ``toa_partition``
+     - ``u_partition_0`` to ``u_partition_3``, west to east
+     - 15,000
+     - 30,000
+     - ``u_bank_even``, ``u_bank_odd``
+   * - Top
+     - ``toa_top``
+     - the block
+     - 15,000 of its own
+     - 30,000
+     - ``u_pool_even``, ``u_pool_odd``
+
+The top instantiates the partition with no parameter override, so every size
+comes from the package ``toa_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``STAGE_DEPTH``
+     - 16
+     - entries of each link's staging FIFO
+   * - ``REGIONS``
+     - 16
+     - slice regions per partition, and pool regions
+   * - ``REGION_SLOTS``
+     - 64
+     - hits per region, 32 in each bank
+   * - ``POOL_REGION_WORDS``
+     - 64
+     - 64-bit words per pool region
+   * - ``SPILL_DEPTH``
+     - 8
+     - words of a partition's spill FIFO
+   * - ``SPILL_QUEUE_DEPTH``
+     - 4
+     - spill credits of a partition after reset
+   * - ``SLICE_FIFO_DEPTH``
+     - 8
+     - read-out credits of a partition after reset
+   * - ``MAX_WINDOW``
+     - 8
+     - largest latency window, in slices
+   * - ``PARTITION_CHAINS``, ``TOP_CHAINS``
+     - 8, 8
+     - scan chains of a partition and of the top's own logic
+
+``STAGE_DEPTH`` moves the partition's size most. It is planned at 16 and
+accepted from 8 to 24. After the first synthesis it is set to the value whose
+partition cell count is nearest 15,000, and it stands at 16. The cell counts
+of each level are recorded in the run records.
+
+Data flow
+=========
+
+A front-end sends at most one hit per crossing, and a crossing lasts three
+core cycles, so a partition receives at most four hits every three core
+cycles. In a partition each hit is registered on ``clk_link``, taken into the
+core domain, judged against the latency window, passed or dropped by the
+throttle mask, and queued in its link's staging FIFO. The sort writer then
+writes it into its slice's region of the two banks. A region holds 64 hits.
+Hits beyond that are paired into 64-bit spill words, which the top's spill
+arbiter writes into the overflow pool.
+
+When a slice closes, the merger requests it from all four partitions at once
+and collects their hits and the pool's, and the framer sends it behind a
+header on the uplink. Every partition reports its occupancy each core cycle
+to the predictor, whose throttle bits reach the partitions' masks six core
+cycles after a hit is counted.
+
+Slices, window and regions
+==========================
+
+The rules in this section are exact. The reference model and the testbench
+rely on them.
+
+Crossings and slices
+--------------------
+
+Link edges are numbered n = 0, 1, 2 and so on. A hit is presented during a
+link cycle and sampled at a rising ``clk_link`` edge. The crossing counter
+gives the 8-bit crossing number C(n) of edge n, and C(n+1) = C(n) + 1
+modulo 256 except at a counter reset. The current slice is cur(n) = C(n)[7:2].
+A hit with timestamp t belongs to slice s = t[7:2], and slice numbers are
+taken modulo 64. A slice boundary is an edge with C(n)[1:0] = 0, or the first
+edge of a run.
+
+Open age and window
+-------------------
+
+The latency window W is a configuration register from 0 to 8 slices, 4 by
+default, and a new value applies from a slice boundary. The open age A(n) is
+the number of slices behind cur(n) that are still open.
+
+- At the first edge of a run, A = 0.
+- At every other slice boundary, A = min(A + 1, W), with A the value before
+  the boundary and W the value that applies from it.
+- Between boundaries A holds.
+
+The open slices are open_base(n) = cur(n) - A(n) modulo 64 up to cur(n). A
+hit sampled at edge n with slice s is in the window when its age,
+(cur(n) - s) modulo 64, is at most A(n). A timestamp ahead of the counter
+gives an age of 56 or more and is out of the window.
+
+Because A grows by at most one slice per boundary, raising W never reopens a
+slice that has closed. A slice that closed under the old value stays closed,
+and its late hits are dropped and counted. Lowering W closes several slices
+at the boundary where the new value applies.
+
+Closing
+-------
+
+A slice closes at the boundary where it leaves the open set. With A = W this
+is the boundary at crossing 4(s + W + 1) modulo 256, the first crossing of
+slice s + W + 1. Slices close in order, oldest first, and every slice number of a
+run closes exactly once, including slices that received no hit, which are
+sent as empty slices.
+
+Closes due at edge n are processed before the hits sampled at edge n are
+judged. When several slices close at one boundary, the closes are issued one
+per core cycle, oldest first.
+
+Accepting a hit
+---------------
+
+Each region of a partition is free, open with the tag of the slice that it
+holds, or closed and waiting to be read. A hit in the window is taken when
+its region is free, which opens the region with the hit's slice as tag, or
+when its region is open with that tag. A hit in the window whose region holds
+another slice is dropped.
+
+Hits out of the window and hits dropped for their region go to the
+partition's late counter. The late counter is added to the dropped count of
+the next slice that closes after the hit was judged, and is then cleared. A
+late hit judged during a burst of closes counts toward the next close issued
+after it.
+
+Regions
+-------
+
+The region of slice s is r = (s + region_offset) modulo 16. The region offset
+is 0 after a core reset and changes only at a counter reset. The window spans
+at most nine slices, so the open slices always map to distinct regions, and
+at least seven regions remain for slices that are closed and waiting for
+read-out. A region stays busy from its slice's first accepted hit until the
+merger has read it, so a closed region is never reopened for another slice
+before it has been read.
+
+Runs
+----
+
+A counter reset is a run boundary. The command carries a new crossing number
+V, and its data word is sampled at edge m. Then C(m+2) = V, and edge m+2 is
+the first edge of a new run, with cur = V[7:2] and A = 0. Every slice still
+open at edge m+1 closes at edge m+2, oldest first, and the new run's slices
+follow. The first slice sent of the new run, slice V[7:2], carries the run
+flag in its header.
+
+At the same edge the region offset becomes
+(old_cur + old_offset + 1 - V[7:2]) modulo 16, so the new run's first slice
+takes the region after that of the old run's last slice. The new run's hits
+then find regions that the old run has left or is about to leave, and the
+accept rule drops any hit whose region still holds an unread slice of the old
+run. Without the offset, a counter reset to V = 0 at slice 4 with W = 8 would
+send the new run's slice 0 into region 0 while the old run's slice 0 is
+still there.
+
+A core reset also starts a run. The crossing counter is 0 at the first link
+edge after the core domain leaves reset, and the first slice sent after a
+core reset carries the run flag.
+
+The close mark
+==============
+
+A hit judged in the window just before its slice closes can still sit in a
+staging FIFO or in the spill path when the close is issued. The close is
+therefore carried down the pipeline as a mark.
+
+For each close command the partition pushes a mark for that slice, together
+with the late count captured at the close, into every staging FIFO behind the
+entries already there. The sort writer passes the slice's mark to the spill
+requester once it has taken the mark from all four FIFOs. The spill requester
+sends ``spill_mark`` for the slice after the slice's last spill word. No
+count of a slice is reported, and no word of its region or of its pool region
+is read, until its marks have arrived. Every hit accepted before the close is
+therefore written and counted.
+
+Partition units
+===============
+
+The units are listed in data-flow order. Every output port of the partition
+is driven by a flip-flop and every input port goes straight to a flip-flop,
+a ``reset_sync`` first stage or a clock pin, so every path between the levels
+is register to register.
+
+link_input and phase detector
+-----------------------------
+
+One ``link_input`` per link registers ``hit_data`` and ``hit_valid`` of its
+link at every rising ``clk_link`` edge. These link-domain registers sit at the
+south pins. A link-side toggle register flips at every link edge. The
+core-domain phase detector samples the toggle and marks the first core cycle
+after each link edge, and the hits are taken into the core domain in that
+cycle, up to four in one cycle. The link-to-core path is timed as a single
+core cycle, since both clocks come from one source with aligned edges. The
+core keeps its own modulo-3 phase, which the toggle aligns, so the phase
+survives a link reset. The hits of a link whose ``cfg_link_enable`` bit is 0
+are discarded as they enter the core domain and are never counted.
+
+hit_decoder
+-----------
+
+The decoder judges each hit with the window state of its edge
+(``cfg_current_slice``, ``cfg_open_base``, ``cfg_region_offset``). The top
+aligns these ports so that the hits sampled at edge n are judged with edge n's
+window. The decoder extracts the column group (bits 31:29) and the slice
+(bits 7:2), computes the age and the region, and applies the accept rule to
+up to four hits per cycle. Two hits of one new slice in one cycle open its
+region once and are both taken.
+
+It holds the region table (state and 6-bit tag of each of the 16 regions) and
+the late counter. On ``cfg_close_valid`` it closes the region given by
+``cfg_close_region`` if that region is open for ``cfg_close_slice``, pushes
+the close mark of the slice with the late count, and clears the late
+counter. The slice reader frees a region
+in the table after its last word is read.
+
+throttle_mask
+-------------
+
+The mask registers ``throttle_mask`` at its input, and the registered bits act
+on the next hit. A hit of a masked pair (bit 8j+g for local link j and column
+group g) is dropped and counted in the throttled counter of its region. Every
+hit that passes is counted into its region's fill in the same cycle. That
+count is the one the predictor sees, and this cycle is cycle 0 of the
+throttle loop. Its registers are the throttle input register, 16 fill counters
+and 16 throttled counters of 8 bits, saturating, and the count of hits passed
+in the last three core cycles.
+
+stage_fifo
+----------
+
+One FIFO per link holds ``STAGE_DEPTH`` entries in flip-flops, each written
+through a ``clock_gate``. An entry holds either a decoded hit with its region
+or a close mark with its slice and late count, in arrival order. The sort
+writer drains up to two entries per cycle against at most four hits per three
+cycles, so a FIFO fills only during a burst of closes. A staging FIFO must
+never overflow, and an assertion checks it.
+
+sort_writer
+-----------
+
+The writer takes up to two entries per cycle from the four staging FIFOs,
+round robin, and writes each hit into the next free slot of its region. Slot
+i of region r is in bank i mod 2 (``u_bank_even`` holds the even slots) at
+address r * 32 + i / 2. Consecutive slots alternate between the banks, so two
+hits of one slice are written in one cycle. When two hits would need the same
+bank, only one is taken in that cycle. A hit whose region already holds 64
+hits goes to the spill requester.
+
+Its registers are the 16 slot counters (0 to 64), the write registers of both
+banks, placed in the channel between them, and the mark collector, which
+passes a slice's mark on once it has arrived from all four FIFOs.
+
+spill_requester
+---------------
+
+The requester pairs spilled hits of one slice into 64-bit words, upper half
+first, and queues them in a FIFO of ``SPILL_DEPTH`` words. A word can carry a
+single hit (``spill_pair`` = 0), whose lower half the top replaces by a
+filler. A hit that finds the FIFO full is dropped and counted in its slice's
+dropped count.
+
+Words and marks leave on ``spill_*``, one per cycle at most, under credit
+flow. The partition holds ``SPILL_QUEUE_DEPTH`` credits after reset, spends
+one per word or mark, and regains one in each cycle with ``spill_credit`` =
+1. For every closed slice, whether it spilled or not, the requester sends one
+``spill_mark`` after the slice's close mark has left the sort writer and every
+spill word of the slice has been sent.
+
+The FIFO is not sized for a whole pool read. A pool read takes each pool bank
+only every other cycle, so a spill waits one cycle at most for a read, and the
+FIFO needs to absorb only the arbiter's round robin and the throttle loop. The
+predictor throttles the partition when the fill passes ``SPILL_LIMIT``.
+
+slice_reader
+------------
+
+The reader serves ``slice_req_*`` (slice and region) in closing order and
+queues a second request while it streams the first. It answers once on
+``slice_rsp_*`` when the slice's close mark has passed every staging FIFO,
+the sort writer and the spill requester. The answer gives the hits in the
+banks (0 to 64), the throttled count, and the dropped count (the late count
+attached to this close plus the spill-full drops of the slice). A region that
+never opened for that slice, because it is free or holds another slice,
+answers 0 hits.
+
+It then reads word k of the region from both banks in the same cycle, slot 2k
+in the upper half and slot 2k+1 in the lower half, and streams ceil(hits / 2)
+words on ``slice_data_*``. The last word has ``slice_data_last`` = 1, and
+``slice_data_pair`` = 0 when it carries one hit. A slice of 0 hits sends no
+word. The stream is under credit flow, with ``SLICE_FIFO_DEPTH`` credits after
+reset and one regained in each cycle with ``slice_credit`` = 1. The read data
+is captured in registers placed at the banks' output pins. The region is
+freed after its last word is read.
+
+occupancy_report
+----------------
+
+The report registers the partition's occupancy every core cycle, which is
+cycle 1 of the throttle loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Content
+   * - ``fill_region[8r+7:8r]``
+     - hits of region r's open slice that passed the mask, saturating at 255,
+       0 for a free region
+   * - ``fill_recent``
+     - hits that passed the mask in the last three core cycles (0 to 4)
+   * - ``fill_spill``
+     - spill FIFO fill in words
+   * - ``group_hit[8j+g]``
+     - a hit of local link j and column group g was in the window this cycle,
+       before the mask
+
+Top units
+=========
+
+Every top input port goes to a flip-flop before any logic.
+
+config_decoder
+--------------
+
+The decoder registers ``cfg_data`` and ``cfg_valid`` on ``clk_link`` and
+decodes the packets in the core domain. It keeps a pending copy of each
+register written, applies it at the slice boundary given in *Dandelion-TOA
+interface*, section Registers, and passes a counter reset to slice_control. A
+packet interrupted by either reset is discarded.
+
+slice_control
+-------------
+
+This unit keeps the crossing counter, stepped on the core domain's modulo-3
+phase, the current slice, the open age, the window in force and the region
+offset. It drives ``cfg_current_slice``, ``cfg_open_base`` and
+``cfg_region_offset`` to the partitions, aligned with their decoders. It
+queues the closes due at each boundary and issues them one per core cycle,
+oldest first, on ``cfg_close_valid``, ``cfg_close_slice`` and
+``cfg_close_region`` to all four partitions and to the merger. It also holds
+the run flag for the next slice to be sent.
+
+occupancy_predictor
+-------------------
+
+Every core cycle, for each partition p and each open region r of p, the
+predictor computes
+
+   predicted = fill_region(p, r) + 2 * fill_recent(p)
+
+against
+
+   threshold = 64 + POOL_SHARE - HEADROOM
+
+which is 84 with the default registers. The fill is extrapolated over the
+throttle loop only, two crossings, because only the hits that pass the mask
+within the loop can still reach a region before the mask stops them.
+Extrapolating a slice's fill to its close would throttle traffic that fits.
+With W = 8 and one partition at four hits per crossing, a slice open for 36
+crossings would be predicted at 144 hits against the threshold of 84, while
+it receives only 16.
+
+Partition p is throttled while any of its open regions has a prediction above
+the threshold, while its ``fill_spill`` is above ``SPILL_LIMIT``, or while the
+merger's backlog of closed, unsent slices is above ``BACKLOG_LIMIT``, which
+throttles all four partitions. Once throttled, p is released only when every
+open region's prediction is below ``RELEASE`` and the spill and backlog
+conditions are clear. A region leaves the test when its slice closes.
+
+While p is throttled, its throttle bits are its busiest column groups, the
+(link, group) pairs of p whose ``group_hit`` was set in the last twelve core
+cycles (four crossings). The bits sent to p are the busy groups when p is
+throttled, or-ed with the forced masks of its links.
+
+The predictor's input registers are cycle 2 of the throttle loop, its
+extrapolation register cycle 3, and its decision and ``throttle_*`` output
+register cycle 4.
+
+spill_arbiter
+-------------
+
+The arbiter takes the four partitions' spill words round robin and writes one
+word, two hits, per cycle into the pool. It returns a credit for every word or
+mark taken. A word for a pool region that holds an older unread slice waits,
+and the other partitions go ahead. A word for a pool region that already
+holds 64 words is dropped and counted in its slice's dropped count, 2 for a
+pair and 1 for a single hit. When the marks of all four partitions for slice
+s have arrived, the pool part of s is complete. The arbiter keeps the tag and
+the word count of each pool region.
+
+overflow_pool
+-------------
+
+The pool has two single-port 512x64 banks, ``u_pool_even`` and
+``u_pool_odd``. Pool region r has 64 words. Word i of region r is in bank
+i mod 2 at address r * 32 + i / 2, so a region interleaves its words over both
+banks. A pool word holds two hits of one slice, upper half first.
+
+An empty half holds a filler, the 32-bit value whose bits 7:2 are the bitwise
+complement of the slice number and whose other bits are 0. A hit of slice s
+always has bits 7:2 equal to s, so a filler is never taken for a hit of its
+slice. The merger drops fillers.
+
+The merger reads a region one word per cycle in word order, alternating
+between the banks, so a read uses one bank per cycle. A read has priority over a spill write to the same bank
+in the same cycle, and the spill is written one cycle later. The pool region
+is freed after the merger has read it.
+
+slice_merger
+------------
+
+The merger takes each close, requests the slice from all four partitions at
+once, and waits for their four answers and for the pool part. It then writes
+the header and drains partitions 0 to 3 and the pool region in that order
+into the framer. It may request slice s+1 while s streams. Each partition
+streams into a FIFO of ``SLICE_FIFO_DEPTH`` words in the merger, which
+returns one credit per word taken. It frees the pool region after reading it
+and counts the backlog of closed, unsent slices.
+
+The merger joins the last item of one source and the first item of the next
+source in one output word, and builds the header without an input cycle, so
+a slice costs exactly ceil((n + 1) / 2) output cycles for n hits (see
+Throughput budget).
+
+uplink_framer
+-------------
+
+The framer packs the merger's stream of 32-bit items into 64-bit words, upper
+half first. The first item of a slice is its header, so the marker word
+carries the header in its upper half and the first hit, or 0 for an empty
+slice, in its lower half. The output register drives ``uplink_data``,
+``uplink_valid`` and ``uplink_marker``.
+
+The output register's ``clock_gate`` is enabled when ``uplink_ready`` is 1,
+when the register holds no word, or while the core domain is in reset. Ready
+alone could neither load the first word while the receiver holds ready low
+nor clear the register in reset. The enable takes ``uplink_ready`` straight
+from the port, which fits in the 2.93 ns that the 5.4 ns input budget leaves.
+A registered copy of ``uplink_ready`` stalls the framer's pipeline, and a
+two-entry skid buffer holds the words that were already under way.
+
+throttle_output
+---------------
+
+It registers the 128 throttle bits on ``clk_link`` for the west port and
+holds them at 0 while either domain is in reset.
+
+Wrappers
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Cell
+     - Use
+   * - ``clock_mux``
+     - ``sg13g2_mux2_2``
+     - one per tree at the top, beside the clock pins, selecting ``clk_scan``
+       when ``test_mode`` is 1
+   * - ``clock_gate``
+     - ``sg13g2_slgcp_1``
+     - staging FIFO entries and the uplink output register, test enable
+       ``scan_en``
+   * - ``reset_sync``
+     - two flip-flops
+     - one per domain at the top and one per domain in each partition
+   * - ``sram_2p_512x32``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - slice banks, port A writes and port B reads
+   * - ``sram_1p_512x64``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - pool banks
+
+The SRAM wrappers tie the BIST inputs off, ``A_DLY`` and ``B_DLY`` to 1 and
+the bit masks to all ones.
+
+Slice header
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 31:26
+     - slice number
+     - timestamp bits 7:2 of the slice
+   * - 25:17
+     - hit count
+     - hits in this slice's words, exact (at most 4 x 64 + 128 = 384)
+   * - 16:9
+     - throttled-hit count
+     - hits of the slice dropped by throttle bits or forced masks, all
+       partitions, saturating at 255
+   * - 8:1
+     - dropped-hit count
+     - late-counter reports attached to the slice's close, spill-full drops
+       and pool-full drops of the slice, all partitions, saturating at 255
+   * - 0
+     - run flag
+     - 1 on the first slice sent of a run
+
+Throttle loop
+=============
+
+A hit is counted in the cycle that it passes the mask, the fill is registered
+every cycle, and every partition port is registered at both ends. The loop
+from a hit's count to the mask acting is therefore six core-clock register
+stages for every hit, whatever its crossing phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - hit passes ``throttle_mask`` and is counted into its region's fill
+   * - 1
+     - partition output register in ``occupancy_report`` (``fill_*``,
+       ``group_hit``)
+   * - 2
+     - top input register of the predictor
+   * - 3
+     - predictor extrapolation
+   * - 4
+     - throttle decision, top output register (``throttle_*``)
+   * - 5
+     - partition mask input register
+   * - 6
+     - mask acts on the next hit
+
+Hits behind the mask are already counted, so only the hits that pass the mask
+during the loop can overrun. Two crossings of four hits can do so, and the
+threshold keeps ``HEADROOM`` (12 slots, three crossings) below the region
+plus its pool share.
+RTL assertions check each level's share of the loop. It is one cycle from the
+count to the fill port register and two from the top input register to the
+top throttle output register, and the mask acts one cycle after the
+partition's throttle input register.
+
+Throughput budget
+=================
+
+A slice lasts four crossings, twelve core cycles, which is twelve uplink
+words. At the required 1.8 hits per core cycle a slice holds 21.6 hits on
+average.
+
+A slice of n hits is n + 1 items with its header, so it takes
+ceil((n + 1) / 2) words, which is (n + 1) / 2 + 0.25 words on average over
+odd and even counts. At 21.6 hits that is 11.55 words per slice, and the
+uplink runs at 96% of its capacity. The largest average load that fits is
+22.5 hits per slice, 1.875 hits per core cycle. A marker word that carried
+the header alone would cost 1 + n / 2 + 0.25 = 12.05 words and overrun the
+slice time.
+
+The budget holds only if the merger adds no cycle of its own. Each partition
+streams whole words of two hits, so a source with an odd count ends on a half
+word. A slice with 5, 5, 5 and 7 hits in the four partitions has 22 hits and
+a header, 23 items, which fill exactly twelve words. Read word by word, the
+partitions give 3 + 3 + 3 + 4 = 13 input cycles against twelve. The merger
+therefore joins the last item of one source with the first item of the next
+source in one output word, and the header costs no input cycle. For the same
+reason the merger requests a slice from all four partitions at once, since a
+request round trip of four or five cycles per source would cost 20 cycles per
+slice.
+
+The workload run (``+test=workload``) reports ``offered_hits_per_cycle``,
+which must be at least 1.8, and ``lost_hits``, which must be 0.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Level
+     - Size (um)
+     - Organization
+   * - ``u_bank_even``, ``u_bank_odd``, in each partition
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - partition
+     - 685.49 x 219.77
+     - 16 regions of 32 words, even and odd slots, port A written by the sort
+       writer and port B read by the slice reader
+   * - ``u_pool_even``, ``u_pool_odd``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - top
+     - 784.48 x 191.34
+     - 16 pool regions of 32 words in each bank, written by the spill arbiter
+       and read by the merger
+
+A region is never written and read in the same cycle. A slice is read only
+after its close mark has passed the sort writer, and a region takes no new
+slice until the old one has been read. The two-port macro has no conflict
+handling, so an assertion checks this rule on every bank, and an assertion
+checks that no bank or pool region is written after its count was reported.
+In the pool a read has priority over a spill write to the same bank, and the
+spill is written one cycle later.
+
+The following figures are taken from the kit's Liberty, at the slow corner
+with realistic clock slew and load. The clock-to-output of a read is 6.62 ns
+for the two-port macro and 6.48 ns for the single-port macro, 6.95 ns and
+6.80 ns with the 5% derate, of the 8.333 ns period. The input hold is
+1.03 ns on data and bit mask and 0.85 ns on address, against about 0.4 ns at
+the fast corner. The read data is captured by a register placed at the
+macro's output pins, and the macro clocks are scheduled early (see Clock
+plan).
+
+Resets
+======
+
+Each domain has its own active-low reset pin, ``rst_core_n`` and
+``rst_link_n``. Each reset is asserted and released synchronously.
+``reset_sync`` is two flip-flops without asynchronous clear, and every clear
+of a domain comes from its output. Every clear therefore happens at a clock
+edge of its own domain, and the bits of one link never clear at different
+edges. The top has one ``reset_sync`` per domain, which feeds the top's logic
+and the partitions' ``rst_*`` ports, and each partition has its own pair.
+Because assertion is synchronous, the clocks must run while a reset is held. While
+``test_mode`` is 1, ``reset_sync`` passes its reset pin straight to its
+output, so that shift data in the synchronizer never reaches a reset network.
+
+The top's logic of a domain leaves reset at the second rising edge of its
+clock after the pin rises, and the partitions' logic at the fourth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it clears
+     - While it is held
+     - End and first access
+   * - ``rst_core_n``
+     - Every core-domain register. Regions are free, FIFOs empty, counters 0,
+       the configuration registers at their defaults, the region offset 0 and
+       the throttle bits 0. ``uplink_valid`` is 0, even with ``uplink_ready``
+       at 0.
+     - The link domain runs on. Hits and configuration words are ignored and
+       not counted. Every slice not yet sent completely is lost with its
+       counts.
+     - The domain leaves reset at the fourth rising ``clk_core`` edge after
+       the pin rises, and the top holds its crossing counter and its
+       configuration decoder until then. The first link edge after that is
+       edge 0 of a new run, and its hits and configuration word are accepted.
+   * - ``rst_link_n``
+     - The link input registers, the phase toggles, the configuration input
+       register and the throttle output register.
+     - The core domain sees the link reset through a timed register and
+       accepts no hit and no configuration word. The crossing counter runs
+       on, so open slices keep closing and are sent. ``throttle_mask`` reads
+       0.
+     - The configuration words sampled at every link edge after the second
+       rising ``clk_link`` edge are accepted, and the hits sampled at every
+       link edge after the fourth.
+
+The port-level outcomes of each reset are given in *Dandelion-TOA
+interface*, section Resets.
+
+Modes and clocks
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in the SDC
+     - Source
+     - Registers
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - clock pad, three times the bunch clock
+     - every register except those on ``clk_link``
+   * - ``clk_link``
+     - 24.999 ns (40 MHz)
+     - ``clk_core`` divided by three outside the block, rising edges aligned
+     - link input registers, phase toggle, configuration input register,
+       throttle output register
+   * - ``clk_scan``
+     - 40.0 ns (25 MHz)
+     - test pad
+     - every flip-flop, in mode ``shift`` only
+
+The link clock is timed with the core clock, with no exception. The periods
+are written as 8.333 ns and 24.999 ns, exactly three to one, so that the
+timer keeps the edges aligned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` and ``clk_link``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_scan`` on both trees, through the ``clock_mux`` at each root
+
+Both pins are set by case analysis in each mode. There is no capture mode.
+
+Scan
+====
+
+Every flip-flop is on a scan chain, and a chain holds at most 450 flip-flops,
+below the specification's 500. A partition has eight chains, about 375
+flip-flops each at the planned 3,000, and the top has eight of its own. Block
+chain 8p + k is chain k of partition p, and block chains 32 to 39 are the
+top's. The scan ports are declared in the RTL of both levels with
+``scan_out`` tied to 0, and the flow stitches the chains.
+
+Chains are stitched by location, and each chain stays within one clock tree
+(core or link) and one offset group, so a shift path never crosses between
+the trees or into an offset group. A chain never ends on the first stage of a
+synchronizer. The synchronizer flip-flops can sit on chains because
+``reset_sync`` passes its reset pin straight through in test mode (see
+Resets). Clock gates pass the clock during shift through their test enable.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is sized from the planned cells. About 3,000 scan flip-flops
+at 64 um2 and 12,000 other cells at about 11 um2 give 324,000 um2. The two
+banks add 2 x 685.49 x 219.77 = 301,300 um2. At 52% utilization, counting
+the macros as the sign-off figure does, the core needs about 1,202,000 um2.
+The width is a bank plus a column of about 160 um for the traffic past it,
+which gives 850 um and a height of about 1,410 um (850 x 1,410 um, 52.2%).
+
+- The link inputs and the staging FIFOs take the southern part, behind the
+  ``hit_`` pins on the south edge.
+- The banks are stacked in the northern part, flush with the east edge.
+  ``u_bank_even`` is mirrored with its pins up, below ``u_bank_odd`` with its
+  pins down, and a channel of about 70 um between them holds the write and
+  read capture registers of both banks.
+- A column of about 160 um on the west side carries the vertical traffic past
+  the banks.
+- A strip of about 90 um along the north edge holds the port registers behind
+  the north pins.
+
+The northern part is thus about 90 + 2 x 219.77 + 70 = 600 um high, and the
+southern part about 810 um. Nothing crosses a macro except on Metal5, which
+runs horizontally. The partition has 132 pins on the south edge and 433 on
+the north edge.
+
+Top
+---
+
+The four partitions stand on the south edge with channels of 40 um between
+them, 4 x 850 + 3 x 40 = 3,520 um, and the top is about 3,560 um wide with
+its margins. Its height adds a strip of two rows (7.6 um), the partitions
+(1,410 um) and a north region of about 340 um, and comes to about 1,790 um
+with the margins. The outline is about 3,560 x 1,790 um, near 2:1.
+
+The strip of two rows between the partitions and the core's south edge is
+needed because the sign-off rules want a top-level buffer at every block port
+that switches. The 528 hit inputs take one row of buffers and one row of hold
+delay cells.
+
+The north region holds the two pool banks against the north edge, on either
+side of a central gap of about 120 um for the uplink and clock pins, with
+their pins facing south. Below them a logic band of about 150 um runs above
+the partitions, so the region is about 191 + 150 = 341 um high. The predictor
+and the configuration decoder sit at the band's west end by the west pins,
+and the merger and the framer at its centre below the uplink pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid layers
+   * - Partition
+     - Metal1 to Metal5
+     - Metal5 and TopMetal1, with Metal5 straps over the banks joining their
+       Metal4 supply pins
+   * - Top
+     - Metal1 to Metal5
+     - Metal5, TopMetal1 and TopMetal2, with TopMetal2 alone over the
+       partitions, joining their TopMetal1 straps
+
+The static IR-drop limit of 3% per rail is shared as 1.5% at each level
+(18 mV at 1.20 V), because the drops of the two levels add. The block is fed
+by the chip's ring at its east and west edges. A partition is fed where the
+top's TopMetal2 straps cross its own TopMetal1 straps. The analysis of each
+level names those feed points and does not feed every strap along its length.
+
+Clock plan
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Where measured
+   * - Insertion delay, partition
+     - 2.7 ns from the partition's clock pin
+     - slow corner, registers without offset
+   * - Insertion delay, block
+     - 5.1 ns from the block's clock port
+     - slow corner, every register without offset, flat
+   * - Skew
+     - 0.6 ns in a partition, 0.8 ns across the block
+     - registers without offset
+   * - Scheduled offset
+     - at most 1.0 ns, none on port registers, within 150 ps of the schedule
+       in every placement
+     - flat, each of the four copies
+   * - Hold buffers
+     - at most 8% of standard-cell area at each level
+     - each level's final netlist
+
+``clk_core`` and ``clk_link`` both meet these targets, because their paths are
+timed together. Each partition tree starts at the clock pins on its north
+edge, with a delay chain at its root that brings the insertion delay to
+2.7 ns. The top tree is an H-tree from the clock pins, which reaches the four
+partitions' clock pins at 2.4 ns and the top's own registers at 5.1 ns, so
+every copy of the partition sees the same arrival and 2.4 + 2.7 = 5.1 ns.
+The delays that separate the levels are not common to a path between a top
+register and a partition register, so such a path carries about 0.4 ns of
+derate at the slow corner and needs that margin.
+
+The achieved insertion delays, skews, offsets and hold-buffer areas are
+recorded in the run records.
+
+Offset schedule
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Endpoints
+     - Offset at the slow corner
+     - Reason
+   * - ``bank_early``
+     - clock pins of the ten macros (``u_bank_even`` and ``u_bank_odd`` in
+       each partition, ``u_pool_even`` and ``u_pool_odd``)
+     - 0.8 to 1.0 ns early, taken from the root delay chains
+     - input hold of the macros at the slow corner
+
+The macros' input hold at the slow corner (1.03 ns on data and bit mask,
+0.85 ns on address) would otherwise take hold buffering on all 584 timed
+inputs of the ten macros. The early clock also gives the derated read access
+its margin back. The write data, enable and address pins pay the same time
+from their setup margin, which is large because their registers sit beside
+the macros. The offset must not fall below 0.8 ns at the slow corner, or the
+hold fails on every bank input. No port register takes an offset. The
+partition's part of the schedule is built into the hardened partition, so
+every placement has the same. The whole schedule is measured in flat timing
+of all four copies, and every macro must lie within 150 ps of it.

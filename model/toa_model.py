@@ -1,0 +1,1252 @@
+#!/usr/bin/env python3
+# Dandelion-TOA reference model
+
+import argparse
+import os
+import random
+import sys
+
+STIM_MAGIC = 0x70A55001
+EXPECT_MAGIC = 0x70A5E001
+
+PARTITIONS = 4
+LINKS = 16
+REGIONS = 16
+GROUPS = 8
+MAX_WINDOW = 8
+CONFIG_TAG = 0xC5
+
+# Region reuse needs the previous slice read out, so keep new slices this
+# many link edges clear of a close in the same region.
+REUSE_MARGIN = 12
+
+# A burst of closes can push the merger backlog over its limit, which throttles
+# every partition. Slices closed within this many edges count as unsent, and
+# hits are not predicted exactly for this many edges after such a burst.
+BACKLOG_EDGES = 8
+BACKLOG_THROTTLE_EDGES = 48
+
+DEFAULTS = {
+    "window": 4,
+    "headroom": 12,
+    "release": 64,
+    "pool_share": 32,
+    "backlog_limit": 5,
+    "spill_limit": 6,
+    "link_enable": 0xFFFF,
+}
+
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_LOW = 2
+READY_RECEIVER = 3
+
+NO_LIMIT = 0xFFFF
+
+
+class GeneratorError(Exception):
+    pass
+
+
+class SliceRecord:
+    def __init__(self, slice_number, run_flag, hits, throttled, dropped,
+                 late, ontime, exact, balance):
+        self.slice_number = slice_number
+        self.run_flag = run_flag
+        self.hits = sorted(hits)
+        self.throttled = throttled
+        self.dropped = dropped
+        self.late = late
+        self.ontime = ontime
+        self.exact = exact
+        self.balance = balance
+        self.min_hits = 0
+        self.max_hits = NO_LIMIT
+        self.max_dropped = NO_LIMIT
+        self.min_throttled = 0
+
+    def header(self):
+        return ((self.slice_number & 0x3F) << 26
+                | (min(len(self.hits), 511) << 17)
+                | (min(self.throttled, 255) << 9)
+                | (min(self.dropped, 255) << 1)
+                | (1 if self.run_flag else 0))
+
+
+class Model:
+    """Applies the slice rules of the specification one link edge at a time."""
+
+    def __init__(self):
+        self.edge = -1
+        self.core_level = 0
+        self.link_level = 0
+        self.core_fall = -100
+        self.core_rise = None
+        self.link_fall = -100
+        self.link_rise = None
+        self.running = False
+        self.run_index = 0
+        self.epochs = [[]]
+        self.epoch_cut = []
+        self.wild = False
+        self.balance = True
+        self.serial = 1
+        self.mask_by_edge = []
+        self.clear_core()
+
+    # Clear every core-domain state
+    def clear_core(self):
+        self.config = dict(DEFAULTS)
+        self.forced = [0] * 8
+        self.pending = []
+        self.counter_reset_edge = None
+        self.counter_reset_value = 0
+        self.packet_address = None
+        self.crossing = 0
+        self.current = 0
+        self.age = 0
+        self.offset = 0
+        self.late = 0
+        self.run_flag_pending = False
+        self.regions = [[("free", 0, 0)] * REGIONS for _ in range(PARTITIONS)]
+        self.accepted = {}
+        self.throttled = {}
+        self.ontime = {}
+        self.uncertain = set()
+        self.no_late_until = -1
+        self.throttle_risk_until = -1
+        self.close_edges = []
+        self.closes_this_edge = 0
+
+    # Classify the edge for hits and configuration words
+    def status(self):
+        n = self.edge
+        if self.core_level == 0:
+            core = "idle" if n - self.core_fall < 2 else "reset"
+        elif n == self.core_rise:
+            core = "idle"
+        else:
+            core = "run"
+        if self.link_level == 0:
+            since = n - self.link_fall
+            if since <= 1:
+                link = "optional"
+            elif since <= 5:
+                link = "idle"
+            else:
+                link = "reset"
+        elif self.link_rise is not None and n - self.link_rise <= 3:
+            link = "idle"
+        else:
+            link = "run"
+        if core == "idle" or link == "idle":
+            return "idle"
+        if core == "reset" or link == "reset":
+            return "ignored"
+        if link == "optional":
+            return "optional"
+        return "normal"
+
+    def window_open(self, slice_number):
+        age = (self.current - slice_number) % 64
+        return age <= self.age
+
+    # Advance to the next edge: resets, crossing counter, closes, config
+    def begin(self, core_level, link_level):
+        self.edge += 1
+        n = self.edge
+        if core_level == 0 and self.core_level == 1:
+            self.core_fall = n
+            if self.running:
+                self.running = False
+                self.epoch_cut.append(True)
+                self.epochs.append([])
+            self.clear_core()
+        if core_level == 1 and self.core_level == 0:
+            self.core_rise = n
+        if link_level == 0 and self.link_level == 1:
+            self.link_fall = n
+        if link_level == 1 and self.link_level == 0:
+            self.link_rise = n
+        self.core_level = core_level
+        self.link_level = link_level
+        self.closes_this_edge = 0
+
+        if core_level == 1 and self.core_rise is not None and n == self.core_rise + 1:
+            self.clear_core()
+            self.running = True
+            self.run_index += 1
+            self.crossing = 0
+            self.current = 0
+            self.age = 0
+            self.offset = 0
+            self.run_flag_pending = True
+            self.apply_config(n)
+        elif self.running:
+            if self.counter_reset_edge == n:
+                self.counter_reset(n)
+            else:
+                self.crossing = (self.crossing + 1) % 256
+                if self.crossing % 4 == 0:
+                    self.boundary(n)
+
+        status = self.status()
+        if status != "normal":
+            self.packet_address = None
+        self.mask_by_edge.append(self.expected_mask(status))
+        return status
+
+    def apply_config(self, n):
+        keep = []
+        for effect, address, data in self.pending:
+            if effect <= n:
+                self.write_register(address, data)
+            else:
+                keep.append((effect, address, data))
+        self.pending = keep
+
+    def write_register(self, address, data):
+        if address == 0x01:
+            self.config["window"] = min(data & 0xF, MAX_WINDOW)
+        elif address == 0x02:
+            self.config["headroom"] = data & 0x7F
+        elif address == 0x03:
+            self.config["release"] = data & 0xFF
+        elif address == 0x04:
+            self.config["pool_share"] = data & 0xFF
+        elif address == 0x05:
+            self.config["backlog_limit"] = data & 0xF
+        elif address == 0x06:
+            self.config["spill_limit"] = data & 0xF
+        elif address == 0x08:
+            self.config["link_enable"] = data & 0xFFFF
+        elif 0x10 <= address <= 0x17:
+            self.forced[address - 0x10] = data & 0xFFFF
+
+    def boundary(self, n):
+        self.current = (self.current + 1) % 64
+        self.apply_config(n)
+        old_age = self.age
+        self.age = min(old_age + 1, self.config["window"])
+        count = 1 + old_age - self.age
+        first = (self.current - 1 - old_age) % 64
+        for i in range(count):
+            self.close((first + i) % 64, n)
+        if count > 1:
+            self.no_late_until = n + 3
+
+    def counter_reset(self, n):
+        value = self.counter_reset_value
+        self.counter_reset_edge = None
+        first = (self.current - self.age) % 64
+        for i in range(self.age + 1):
+            self.close((first + i) % 64, n)
+        if self.age + 1 > 1:
+            self.no_late_until = n + 3
+        self.offset = (self.current + self.offset + 1 - (value >> 2)) % 16
+        self.crossing = value
+        self.current = value >> 2
+        self.age = 0
+        self.run_flag_pending = True
+        self.run_index += 1
+        self.apply_config(n)
+
+    def close(self, slice_number, n):
+        hits = self.accepted.pop(slice_number, [])
+        throttled = self.throttled.pop(slice_number, 0)
+        ontime = self.ontime.pop(slice_number, 0)
+        uncertain = slice_number in self.uncertain
+        self.uncertain.discard(slice_number)
+        exact = not self.wild and not uncertain
+        balance = self.balance and not uncertain
+        record = SliceRecord(slice_number, self.run_flag_pending, hits, throttled,
+                             self.late, self.late, ontime, exact, balance)
+        self.run_flag_pending = False
+        self.late = 0
+        self.closes_this_edge += 1
+        self.close_edges.append(n)
+        recent = [edge for edge in self.close_edges if edge > n - BACKLOG_EDGES]
+        self.close_edges = recent
+        if len(recent) > self.config["backlog_limit"]:
+            self.throttle_risk_until = n + BACKLOG_THROTTLE_EDGES
+        self.epochs[-1].append(record)
+        region = (slice_number + self.offset) % 16
+        for p in range(PARTITIONS):
+            state, tag, _ = self.regions[p][region]
+            if state == "open" and tag == slice_number:
+                self.regions[p][region] = ("closed", slice_number, n)
+        return record
+
+    def link_enabled(self, link):
+        return (self.config["link_enable"] >> link) & 1
+
+    def forced_bit(self, link, group):
+        return (self.forced[link // 2] >> (8 * (link % 2) + group)) & 1
+
+    def forced_mask(self):
+        mask = 0
+        for link in range(LINKS):
+            for group in range(GROUPS):
+                if self.forced_bit(link, group):
+                    mask |= 1 << (8 * link + group)
+        return mask
+
+    def expected_mask(self, status):
+        if status == "ignored":
+            return 0
+        if status != "normal" or self.wild or not self.running:
+            return None
+        if self.edge <= self.throttle_risk_until:
+            return None
+        return self.forced_mask()
+
+    # Judge one hit sampled at this edge; returns what happened to it
+    def judge(self, link, word, optional):
+        if not self.link_enabled(link):
+            return "disabled"
+        slice_number = (word >> 2) & 0x3F
+        group = (word >> 29) & 0x7
+        partition = link // 4
+        if not self.window_open(slice_number):
+            if not self.wild and not optional and self.edge <= self.no_late_until:
+                raise GeneratorError("late hit in a burst crossing at edge %d" % self.edge)
+            if optional:
+                raise GeneratorError("optional hit out of window at edge %d" % self.edge)
+            self.late += 1
+            return "late"
+        region = (slice_number + self.offset) % 16
+        state, tag, closed_at = self.regions[partition][region]
+        if state == "closed" and self.edge - closed_at >= REUSE_MARGIN:
+            state = "free"
+        if state == "closed" or (state == "open" and tag != slice_number):
+            if not self.wild:
+                raise GeneratorError("hit of slice %d meets region %d busy at edge %d"
+                                     % (slice_number, region, self.edge))
+            self.late += 1
+            return "late"
+        self.regions[partition][region] = ("open", slice_number, 0)
+        self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
+        if optional or self.edge <= self.throttle_risk_until:
+            self.uncertain.add(slice_number)
+        if self.forced_bit(link, group):
+            self.throttled[slice_number] = self.throttled.get(slice_number, 0) + 1
+            return "throttled"
+        self.accepted.setdefault(slice_number, []).append(word)
+        return "accepted"
+
+    # Decode one configuration word sampled at this edge
+    def config_word(self, data):
+        n = self.edge
+        if self.packet_address is None:
+            if (data >> 8) == CONFIG_TAG:
+                self.packet_address = data & 0xFF
+            return
+        address = self.packet_address
+        self.packet_address = None
+        if address == 0x20:
+            self.counter_reset_edge = n + 2
+            self.counter_reset_value = data & 0xFF
+            return
+        # Effect at the first slice boundary at or after n + 2
+        effect = n + 2
+        crossing = (self.crossing + 2) % 256
+        while crossing % 4 != 0:
+            effect += 1
+            crossing = (crossing + 1) % 256
+        self.pending.append((effect, address, data))
+
+
+class Stimulus:
+    """Builds one test's link-edge records while stepping the model."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = Model()
+        self.records = []
+        self.phases = []
+        self.core_level = 0
+        self.link_level = 0
+        self.link_late = False
+        self.ready = READY_HIGH
+        self.traffic = False
+        self.expect_waiting = False
+        self.pending_hits = [[] for _ in range(PARTITIONS)]
+        self.counts = None
+        self.spread = 4
+        self.group_of = None
+        self.offered_total = 0
+
+    def phase(self, name):
+        if len(name) > 32:
+            raise GeneratorError("phase name longer than 32 characters: %s" % name)
+        self.phases.append(name)
+        print("  %s: phase %d %s at edge %d" % (self.name, len(self.phases) - 1,
+                                                  name, len(self.records)))
+
+    def word(self, crossing, group):
+        serial = self.model.serial
+        self.model.serial += 1
+        if serial >= 1 << 21:
+            raise GeneratorError("hit serial overflow")
+        column = (group << 5) | ((serial >> 16) & 0x1F)
+        return (column << 24) | ((serial & 0xFFFF) << 8) | (crossing & 0xFF)
+
+    def crossing_of(self, slice_number):
+        return ((slice_number & 0x3F) << 2) | self.random.randrange(4)
+
+    # Add one link edge; hits is a list of (link, word) or a function of the status
+    def step(self, hits=None, cfg=None, fill=True):
+        status = self.model.begin(self.core_level, self.link_level)
+        if callable(hits):
+            hits = hits(status)
+        hits = list(hits or [])
+        if fill and status == "normal" and self.model.running:
+            hits += self.scheduled_hits(set(link for link, _ in hits))
+        elif fill and self.pending_due():
+            raise GeneratorError("traffic pending while the edge is %s" % status)
+        if status == "idle" and (hits or cfg is not None):
+            raise GeneratorError("stimulus on an idle edge %d" % self.model.edge)
+        if status == "optional" and cfg is not None:
+            raise GeneratorError("configuration word on an optional edge")
+        links = [link for link, _ in hits]
+        if len(set(links)) != len(links):
+            raise GeneratorError("two hits on one link at edge %d" % self.model.edge)
+        offered = 0
+        optional = status == "optional"
+        for link, word in sorted(hits):
+            if status in ("normal", "optional") and self.model.running:
+                result = self.model.judge(link, word, optional)
+                if result != "disabled":
+                    offered |= 1 << link
+                    if not optional:
+                        self.offered_total += 1
+        if cfg is not None and status == "normal" and self.model.running:
+            self.model.config_word(cfg)
+        self.records.append({
+            "hits": dict(hits),
+            "cfg": cfg,
+            "offered": offered,
+            "core": self.core_level,
+            "link": self.link_level,
+            "late": self.link_late,
+            "ready": self.ready,
+            "optional": optional,
+            "traffic": self.traffic,
+            "waiting": self.expect_waiting,
+            "phase": max(len(self.phases) - 1, 0),
+        })
+        self.link_late = False
+        self.expect_waiting = False
+        return status
+
+    def idle(self, edges, fill=True):
+        for _ in range(edges):
+            self.step(fill=fill)
+
+    # Send a configuration packet, optionally with other downlink words between
+    def write(self, address, data, gap=0, junk=None):
+        self.step(cfg=(CONFIG_TAG << 8) | address)
+        for i in range(gap):
+            self.step(cfg=junk[i] if junk else None)
+        self.step(cfg=data & 0xFFFF)
+        return self.model.edge
+
+    def until_boundary(self):
+        while True:
+            self.step()
+            if self.model.crossing % 4 == 3:
+                return
+
+    def settle(self):
+        # Wait until a pending register write has reached its boundary
+        while self.model.pending or self.model.counter_reset_edge is not None:
+            self.step()
+
+    def start(self):
+        self.phase("reset and start")
+        self.core_level = 0
+        self.link_level = 0
+        self.idle(2)
+        self.link_level = 1
+        self.idle(4)
+        self.core_level = 1
+        self.idle(1)
+
+    # Spread traffic: counts(index) gives hits per partition for each new slice
+    def traffic_run(self, slices, counts, spread=None, groups=None):
+        self.counts = counts
+        self.spread = self.model.config["window"] if spread is None else spread
+        self.group_of = groups
+        made = 0
+        while made < slices:
+            self.step()
+            if self.model.crossing % 4 == 0:
+                self.new_slice(made)
+                made += 1
+        self.counts = None
+
+    def new_slice(self, index):
+        model = self.model
+        slice_number = model.current
+        edges = 4 * (self.spread + 1) - 1
+        start = model.edge + 1
+        for partition, count in enumerate(self.counts(index)):
+            for _ in range(count):
+                earliest = start + self.random.randrange(max(edges - 2, 1))
+                group = self.group_of(partition) if self.group_of else self.random.randrange(GROUPS)
+                self.pending_hits[partition].append(
+                    [start + edges - 1, earliest, slice_number, group])
+
+    def pending_due(self):
+        return any(self.pending_hits[p] for p in range(PARTITIONS))
+
+    def scheduled_hits(self, used):
+        model = self.model
+        n = model.edge
+        chosen = []
+        for partition in range(PARTITIONS):
+            queue = self.pending_hits[partition]
+            if not queue:
+                continue
+            queue.sort()
+            free = [k for k in range(4 * partition, 4 * partition + 4) if k not in used]
+            self.random.shuffle(free)
+            keep = []
+            for entry in queue:
+                deadline, earliest, slice_number, group = entry
+                if free and earliest <= n:
+                    if not model.window_open(slice_number):
+                        raise GeneratorError("scheduled hit of slice %d out of window at edge %d"
+                                             % (slice_number, n))
+                    link = free.pop()
+                    chosen.append((link, self.word(self.crossing_of(slice_number), group)))
+                else:
+                    if deadline < n:
+                        raise GeneratorError("hit of slice %d missed its deadline" % slice_number)
+                    keep.append(entry)
+            self.pending_hits[partition] = keep
+        return chosen
+
+    def drain(self, slices=None):
+        self.traffic = False
+        while self.pending_due():
+            self.step()
+        extra = (self.model.config["window"] + 3) if slices is None else slices
+        self.idle(4 * extra)
+
+
+# Output files
+
+def hex_lines(words):
+    return ["%08x" % (w & 0xFFFFFFFF) for w in words]
+
+
+def ascii_words(text):
+    data = text.encode("ascii")[:32].ljust(32, b"\0")
+    return [int.from_bytes(data[i:i + 4], "big") for i in range(0, 32, 4)]
+
+
+def stim_words(stim):
+    words = [STIM_MAGIC, len(stim.records), len(stim.phases)]
+    for name in stim.phases:
+        words += ascii_words(name)
+    for record in stim.records:
+        valid = 0
+        for link in record["hits"]:
+            valid |= 1 << link
+        cfg = record["cfg"]
+        control = ((1 if cfg is not None else 0)
+                   | (record["core"] << 1)
+                   | (record["link"] << 2)
+                   | ((1 if record["late"] else 0) << 3)
+                   | (record["ready"] << 4)
+                   | ((1 if record["optional"] else 0) << 6)
+                   | ((1 if record["traffic"] else 0) << 7)
+                   | ((1 if record["waiting"] else 0) << 8))
+        words.append((valid << 16) | ((cfg or 0) & 0xFFFF))
+        words.append((record["offered"] << 16) | (record["phase"] << 10) | control)
+        for link in sorted(record["hits"]):
+            words.append(record["hits"][link])
+    return words
+
+
+def mask_segments(masks):
+    # Check the port only where the expected value held for five edges
+    segments = []
+    start = None
+    for n, value in enumerate(masks):
+        steady = n >= 4 and all(masks[k] == value for k in range(n - 4, n + 1)) and value is not None
+        if steady and start is not None and masks[start] == value:
+            segments[-1][1] = n
+        elif steady:
+            segments.append([n, n, value])
+            start = n
+        else:
+            start = None
+    return segments
+
+
+def expect_words(model):
+    cut = model.epoch_cut + [False]
+    body = []
+    records = 0
+    for index, epoch in enumerate(model.epochs):
+        body += [0x01000000 | (1 if cut[index] else 0), len(epoch)]
+        records += 1
+        for record in epoch:
+            flags = (1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
+            count = len(record.hits) if record.exact else 0
+            body.append((0x02 << 24) | (flags << 16) | count)
+            body.append(record.header())
+            body.append((record.min_hits << 16) | record.max_hits)
+            body.append((record.max_dropped << 16) | record.min_throttled)
+            body.append((min(record.ontime, 0xFFFF) << 16) | min(record.late, 0xFFFF))
+            if record.exact:
+                body += record.hits
+            records += 1
+    for first, last, value in mask_segments(model.mask_by_edge):
+        body += [0x03000000, first, last]
+        body += [(value >> (32 * k)) & 0xFFFFFFFF for k in (3, 2, 1, 0)]
+        records += 1
+    body.append(0x04000000)
+    return [EXPECT_MAGIC, records + 1] + body
+
+
+def write_case(stim, directory, command):
+    os.makedirs(directory, exist_ok=True)
+    banner = "// generated by %s; do not edit" % command
+    for suffix, words in (("stim", stim_words(stim)), ("expect", expect_words(stim.model))):
+        path = os.path.join(directory, "%s.%s.hex" % (stim.name, suffix))
+        with open(path, "w") as handle:
+            handle.write(banner + "\n")
+            handle.write("\n".join(hex_lines(words)) + "\n")
+    slices = sum(len(e) for e in stim.model.epochs)
+    exact = sum(1 for e in stim.model.epochs for r in e if r.exact)
+    print("  %s: %d edges, %d hits offered, %d slices (%d exact), %d epochs"
+          % (stim.name, len(stim.records), stim.offered_total, slices, exact,
+             len(stim.model.epochs)))
+
+
+# Tests
+
+def spread_counts(random_source, total_low, total_high):
+    def counts(index):
+        total = random_source.randint(total_low, total_high)
+        share = [total // 4] * 4
+        for i in random_source.sample(range(4), total % 4):
+            share[i] += 1
+        return share
+    return counts
+
+
+def test_workload():
+    s = Stimulus("workload", 11)
+    s.start()
+    s.phase("warm-up at 1 hit per cycle")
+    s.traffic_run(6, spread_counts(s.random, 11, 13))
+    s.traffic = True
+    pattern = lambda index: [7 if p == index % 4 else 5 for p in range(4)]
+
+    # Mix the 21 to 23 hit slices with stretches of the 5,5,5,7 pattern
+    def mixed(index):
+        total = s.random.choice((21, 21, 21, 21, 21, 22, 22, 22, 23, 23))
+        share = [5, 5, 5, 5]
+        for i in s.random.sample(range(4), total - 20):
+            share[i] += 1
+        return share
+
+    for stretch in range(3):
+        s.phase("5,5,5,7 hits per slice, part %d" % stretch)
+        s.traffic_run(50, pattern)
+        s.phase("21 to 23 hits per slice, part %d" % stretch)
+        s.traffic_run(50, mixed)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+def test_core_reset():
+    s = Stimulus("core_reset", 21)
+    s.start()
+    s.phase("window 6, forced mask, traffic")
+    s.write(0x01, 6)
+    s.write(0x15, 0x00F0)
+    s.traffic_run(16, spread_counts(s.random, 10, 14))
+    s.phase("ready low, word waiting")
+    s.ready = READY_LOW
+    s.traffic_run(2, spread_counts(s.random, 10, 14))
+    s.pending_hits = [[] for _ in range(PARTITIONS)]
+    # Start a packet that the reset must discard
+    s.step(cfg=(CONFIG_TAG << 8) | 0x01, hits=current_hits(s, (0, 3, 6, 9, 12)))
+    s.phase("core reset with ready low")
+    s.core_level = 0
+    s.expect_waiting = True
+    s.step(fill=False)
+    s.step(fill=False)
+    # Offer hits and a whole packet while the core domain is in reset
+    for i in range(10):
+        hits = [(k, s.word(s.random.randrange(256), k % 8)) for k in range(LINKS)]
+        cfg = (CONFIG_TAG << 8) | 0x01 if i == 2 else (0x0001 if i == 3 else None)
+        s.step(hits=hits, cfg=cfg, fill=False)
+    s.core_level = 1
+    s.step(fill=False)
+    s.phase("first edge after core reset")
+    s.ready = READY_RECEIVER
+    first = [(k, s.word(s.random.randrange(4), k % 8)) for k in range(LINKS)]
+    # A new packet on edge 0; had the old one survived, its tag word would set W to 0
+    status = s.step(hits=first, cfg=(CONFIG_TAG << 8) | 0x10)
+    assert status == "normal" and s.model.crossing == 0
+    s.step(cfg=0x0101, hits=current_hits(s, (2, 7, 11)))
+    s.phase("defaults after core reset")
+    # Age 5 is late under the default window of 4
+    s.traffic_run(8, spread_counts(s.random, 8, 12), spread=3,
+                  groups=lambda p: s.random.choice((0, 0, 3, 4, 5, 6)))
+    for _ in range(3):
+        s.until_boundary()
+        s.step(hits=[(1, s.word(s.crossing_of(s.model.current - 5), 1)),
+                     (14, s.word(s.crossing_of(s.model.current - 4), 2))])
+    s.traffic_run(6, spread_counts(s.random, 8, 12))
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+def test_link_reset():
+    s = Stimulus("link_reset", 31)
+    s.start()
+    s.phase("forced mask and traffic")
+    s.write(0x13, 0x0300)
+    s.traffic_run(10, spread_counts(s.random, 10, 14))
+    s.drain(0)
+    # Word 0 before the link reset and word 1 after it: discarded
+    s.step(cfg=(CONFIG_TAG << 8) | 0x13, hits=current_hits(s, (1, 2, 3, 8)))
+    s.phase("link reset just before an edge")
+    s.link_level = 0
+    s.link_late = True
+
+    def racing(status):
+        assert status == "optional"
+        return [(k, s.word(s.crossing_of(s.model.current), k % 8)) for k in (0, 5, 10, 15)]
+
+    s.step(hits=racing)
+    s.step(hits=racing)
+    s.idle(4)
+    s.phase("hits offered during link reset")
+    for i in range(16):
+        hits = [(k, s.word(s.random.randrange(256), 7)) for k in range(LINKS)]
+        s.step(hits=hits, cfg=(CONFIG_TAG << 8) | 0x01 if i == 3 else None)
+    s.link_level = 1
+    s.idle(4)
+    s.phase("first edge after link reset")
+    first = [(k, s.word(s.crossing_of(s.model.current), k % 8)) for k in range(LINKS)]
+    status = s.step(hits=first, cfg=0x0000)
+    assert status == "normal"
+    s.phase("traffic after link reset")
+    s.traffic_run(10, spread_counts(s.random, 10, 14))
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+def test_ready_random():
+    s = Stimulus("ready_random", 41)
+    s.start()
+    s.phase("traffic with ready at random")
+    s.ready = READY_RANDOM
+    s.traffic_run(60, spread_counts(s.random, 5, 9))
+    s.phase("ready from a registered receiver")
+    s.ready = READY_RECEIVER
+    s.traffic_run(20, spread_counts(s.random, 5, 9))
+    s.ready = READY_RANDOM
+    s.phase("drain with ready at random")
+    s.drain(6)
+    s.ready = READY_HIGH
+    s.idle(8)
+    return s
+
+
+def old_hits(s, status):
+    current = s.model.crossing
+    return [(2, s.word((current - 240) % 256, 2)), (9, s.word((current + 9) % 256, 3))]
+
+
+def test_backlog():
+    s = Stimulus("backlog", 51)
+    s.start()
+    s.phase("timestamps 240 crossings old")
+    s.traffic_run(4, spread_counts(s.random, 8, 12))
+    for _ in range(3):
+        s.until_boundary()
+        s.step()
+        s.step(hits=lambda status: old_hits(s, status))
+    s.traffic_run(4, spread_counts(s.random, 8, 12))
+    s.drain()
+
+    s.phase("ready held low for 300 cycles")
+    s.model.wild = True
+    s.model.balance = False
+    s.traffic_run(6, spread_counts(s.random, 14, 18))
+    s.ready = READY_LOW
+    s.traffic_run(25, spread_counts(s.random, 14, 18))
+    s.ready = READY_HIGH
+    s.traffic_run(4, spread_counts(s.random, 14, 18))
+    s.drain(24)
+
+    s.phase("16 slices at the full link rate")
+    for _ in range(64):
+        s.step(hits=[(k, s.word(s.model.crossing, k % 8)) for k in range(LINKS)])
+    s.drain(28)
+    s.model.wild = False
+    s.model.balance = True
+    s.phase("recovery traffic")
+    s.traffic_run(8, spread_counts(s.random, 8, 12))
+    s.drain()
+    return s
+
+
+def test_late_window():
+    s = Stimulus("late_window", 61)
+    s.start()
+    s.phase("W 3, hits 17 crossings late")
+    s.write(0x01, 3)
+    s.settle()
+    s.traffic_run(4, spread_counts(s.random, 6, 10))
+    for i in range(6):
+        s.until_boundary()
+        s.step()
+        hits = [(4 * i % 16, s.word(s.model.crossing - 17, 1)),
+                ((4 * i + 7) % 16, s.word(s.model.crossing - 17, 5))]
+        s.step(hits=hits)
+    s.phase("late hits on the closing edge")
+    for i in range(3):
+        s.until_boundary()
+        # This edge closes slice current - 4; its hits arrive one edge late
+        s.step(hits=lambda status: [(3, s.word(s.crossing_of(s.model.current - 4), 0))])
+        s.step()
+    s.traffic_run(3, spread_counts(s.random, 6, 10))
+
+    s.phase("W 2 to 8, hits of sent slices")
+    s.drain(0)
+    s.write(0x01, 2)
+    s.settle()
+    s.traffic_run(4, spread_counts(s.random, 6, 10), spread=2)
+    s.write(0x01, 8)
+    for i in range(8):
+        s.until_boundary()
+        # The newest closed slice is age + 1 behind; the oldest open one is age
+        s.step(hits=lambda status: [
+            (6, s.word(s.crossing_of(s.model.current - s.model.age - 1), 4)),
+            (11, s.word(s.crossing_of(s.model.current - s.model.age), 4))])
+        s.step()
+    s.traffic_run(4, spread_counts(s.random, 6, 10), spread=8)
+
+    s.phase("W 8 to 2, a burst of closes")
+    s.drain(0)
+    s.write(0x01, 2)
+    s.settle()
+    # Let the backlog of the burst drain before new traffic
+    s.idle(BACKLOG_THROTTLE_EDGES)
+    s.traffic_run(6, spread_counts(s.random, 6, 10), spread=2)
+    s.phase("W 0, then W 12")
+    s.drain(0)
+    s.write(0x01, 0)
+    s.traffic_run(5, spread_counts(s.random, 6, 10), spread=0)
+    s.write(0x01, 0x0FFC)
+    s.traffic_run(10, spread_counts(s.random, 6, 10), spread=8)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+def test_close_race():
+    s = Stimulus("close_race", 71)
+    s.start()
+    s.phase("hits in the last crossing")
+    s.traffic_run(6, spread_counts(s.random, 6, 10))
+    for i in range(6):
+        s.until_boundary()
+        s.step()
+        s.step()
+        s.step()
+        # Last edge before the boundary that closes current - window
+        s.step(hits=lambda status: [
+            (k, s.word(s.crossing_of(s.model.current - s.model.age), k % 8))
+            for k in range(LINKS)])
+        # The boundary edge itself: the slice has closed and these are late
+        s.step(hits=lambda status: [(k, s.word(s.crossing_of(s.model.current - s.model.age - 1), 1))
+                                    for k in (2, 6)])
+    s.traffic_run(4, spread_counts(s.random, 6, 10))
+    s.drain()
+
+    s.phase("full staging load, busy spill")
+    thresholds_off(s)
+    s.model.wild = True
+    s.until_boundary()
+    target = (s.model.current + 1) % 64
+    # From its tenth crossing every link sends hits of one slice until the last
+    # crossing before its close: 104 per partition, 40 of them past the region
+    while True:
+        late_enough = (s.model.current - target) % 64 >= 2 and \
+            not ((s.model.current - target) % 64 == 2 and s.model.crossing % 4 < 2)
+        s.step(hits=lambda status: [(k, s.word(s.crossing_of(target), k % 8))
+                                    for k in range(LINKS)] if late_enough else [])
+        if (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3:
+            break
+    s.drain(14)
+    s.model.wild = False
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+def thresholds_off(s):
+    s.write(0x01, 8)
+    s.write(0x04, 255)
+    s.write(0x02, 0)
+    s.write(0x06, 15)
+    s.write(0x05, 15)
+    s.settle()
+    s.idle(40)
+
+
+def set_limits(s, slice_number, **limits):
+    for epoch in s.model.epochs:
+        for record in epoch:
+            if record.slice_number == slice_number and not record.exact:
+                for key, value in limits.items():
+                    setattr(record, key, value)
+
+
+def test_pool():
+    s = Stimulus("pool", 81)
+    s.start()
+    s.phase("window 8, pool share 64")
+    s.write(0x01, 8)
+    s.write(0x04, 64)
+    s.settle()
+    s.idle(40)
+    s.phase("two partitions overflow slices")
+    s.model.wild = True
+    s.until_boundary()
+    first = (s.model.current + 1) % 64
+    wanted = {first: 80, (first + 1) % 64: 72}
+    sent = [{first: 0, (first + 1) % 64: 0} for _ in range(2)]
+
+    # Partitions 0 and 1 fill the first slice, then the second while the first is read
+    def hits(status):
+        out = []
+        for partition in (0, 1):
+            for j in range(4):
+                for slice_number in wanted:
+                    if sent[partition][slice_number] < wanted[slice_number] \
+                            and s.model.window_open(slice_number):
+                        out.append((4 * partition + j,
+                                    s.word(s.crossing_of(slice_number), j + 2)))
+                        sent[partition][slice_number] += 1
+                        break
+        return out
+
+    while any(sent[p][k] < wanted[k] for p in (0, 1) for k in wanted):
+        if sent[0][first] < wanted[first] and s.model.edge > 0 \
+                and (s.model.current - first) % 64 == 8 and s.model.crossing % 4 == 3:
+            raise GeneratorError("first pool slice closed before it was full")
+        s.step(hits=hits)
+    s.drain(14)
+    s.model.wild = False
+    set_limits(s, first, min_hits=129)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+def test_largest():
+    s = Stimulus("largest", 91)
+    s.start()
+    s.phase("W 8, throttle thresholds off")
+    thresholds_off(s)
+    s.phase("every partition fills one slice")
+    s.model.wild = True
+    s.until_boundary()
+    target = (s.model.current + 1) % 64
+    sent = [0] * PARTITIONS
+
+    # Fill each region at the full rate, then spill at 2 hits per crossing
+    def hits(status):
+        if not s.model.window_open(target):
+            raise GeneratorError("largest slice closed before it was full")
+        out = []
+        for partition in range(PARTITIONS):
+            if sent[partition] < 64:
+                count = 4
+            elif sent[partition] < 96:
+                count = 2
+            else:
+                count = 0
+            for j in range(count):
+                out.append((4 * partition + j, s.word(s.crossing_of(target), j)))
+                sent[partition] += 1
+        return out
+
+    while min(sent) < 96:
+        s.step(hits=hits)
+    s.drain(16)
+    s.model.wild = False
+    set_limits(s, target, min_hits=257)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+def test_throttle():
+    s = Stimulus("throttle", 101)
+    s.start()
+    s.phase("W 8, one partition at 4/crossing")
+    s.write(0x01, 8)
+    s.settle()
+    for _ in range(120):
+        s.step(hits=[(k, s.word(s.model.crossing, k)) for k in range(4, 8)])
+    s.drain()
+    s.phase("region driven to its threshold")
+    s.model.wild = True
+    s.until_boundary()
+    target = (s.model.current + 1) % 64
+    # Every link of partition 0 sends hits of one slice until it closes
+    while True:
+        s.step(hits=[(k, s.word(s.crossing_of(target), k + 1)) for k in range(4)])
+        if (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3:
+            break
+    s.drain(14)
+    s.model.wild = False
+    set_limits(s, target, min_hits=77, max_hits=64 + DEFAULTS["pool_share"],
+               max_dropped=0, min_throttled=1)
+    s.phase("light traffic after release")
+    s.traffic_run(6, spread_counts(s.random, 6, 10))
+    s.drain()
+    return s
+
+
+def current_hits(s, links, group=3):
+    return lambda status: [(k, s.word(s.crossing_of(s.model.current), group)) for k in links]
+
+
+def test_counter_reset():
+    s = Stimulus("counter_reset", 111)
+    s.start()
+    s.phase("W 8, counter reset at slice 4")
+    s.write(0x01, 8)
+    s.settle()
+    s.traffic_run(2, spread_counts(s.random, 10, 14), spread=1)
+    while not (s.model.current == 4 and s.model.crossing % 4 == 0):
+        s.step(hits=current_hits(s, (1, 6, 11)))
+    s.step(cfg=(CONFIG_TAG << 8) | 0x20, hits=current_hits(s, (0, 7, 13)))
+    s.step(cfg=0x00, hits=current_hits(s, (2, 4, 12, 15)))
+    s.step(hits=current_hits(s, (3, 5, 9, 14)))
+    s.phase("new slice 0 hits at once")
+    s.step(hits=[(k, s.word(s.random.randrange(4), k % 8)) for k in range(LINKS)])
+    assert s.model.crossing == 0 and s.model.current == 0 and s.model.offset == 5
+    s.traffic_run(12, spread_counts(s.random, 10, 14), spread=4)
+
+    s.phase("W 4, counter reset at slice 42")
+    s.drain(0)
+    s.write(0x01, 4)
+    s.settle()
+    s.idle(BACKLOG_THROTTLE_EDGES)
+    s.traffic_run(8, spread_counts(s.random, 10, 14), spread=2)
+    while not (s.model.current == 42 and s.model.crossing % 4 == 0):
+        s.step(hits=current_hits(s, (2, 8, 10)))
+    # A late hit on the boundary edge goes to the first close of the burst
+    s.step(hits=lambda status: [(5, s.word(s.crossing_of(s.model.current - 6), 3)),
+                                (9, s.word(s.crossing_of(s.model.current), 1))])
+    s.step(cfg=(CONFIG_TAG << 8) | 0x20, hits=current_hits(s, (0, 4, 15)))
+    s.step(cfg=0x03, hits=current_hits(s, (1, 6, 11)))
+    s.step(hits=current_hits(s, (3, 7, 12)))
+    s.phase("traffic in the new run")
+    s.step(hits=[(k, s.word(3, k % 8)) for k in range(0, LINKS, 2)])
+    assert s.model.crossing == 3 and s.model.current == 0
+    s.traffic_run(12, spread_counts(s.random, 10, 14))
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+def test_config():
+    s = Stimulus("config", 121)
+    s.start()
+    s.phase("packets amid other words")
+    s.traffic_run(2, spread_counts(s.random, 6, 10), spread=2)
+    for word in (0x1234, 0x00C5, 0xC400, 0xFFFF):
+        s.step(cfg=word)
+    # A data word with the packet tag is still data
+    s.write(0x01, 0xC506, gap=1)
+    s.write(0x01, 0xFFF3, gap=2)
+    s.write(0x7E, 0x0001)
+    s.write(0x07, 0x0000)
+    s.write(0x30, 0x0001)
+    s.settle()
+    assert s.model.config["window"] == 3
+    s.traffic_run(4, spread_counts(s.random, 6, 10), spread=3)
+
+    s.phase("link enables")
+    # Data sampled two edges before a boundary takes effect there
+    while s.model.crossing % 4 != 0:
+        s.step()
+    s.step(cfg=(CONFIG_TAG << 8) | 0x08)
+    s.step(cfg=0xFDF7)
+    s.step(hits=current_hits(s, (3, 9), 2))
+    s.step(hits=current_hits(s, (3, 9), 2))
+    assert not s.model.link_enabled(3) and not s.model.link_enabled(9)
+    s.traffic_run(6, spread_counts(s.random, 6, 10), spread=3)
+    for _ in range(6):
+        s.step(hits=current_hits(s, (3, 9), 5))
+    # Data sampled one edge before a boundary waits for the next one
+    while s.model.crossing % 4 != 1:
+        s.step()
+    s.step(cfg=(CONFIG_TAG << 8) | 0x08)
+    s.step(cfg=0xFFFF)
+    s.step(hits=current_hits(s, (3, 9), 6))
+    assert not s.model.link_enabled(3)
+    s.step()
+    s.step()
+    s.step()
+    s.step(hits=current_hits(s, (3, 9), 6))
+    assert s.model.link_enabled(3) and s.model.link_enabled(9)
+
+    s.phase("forced masks")
+    s.write(0x12, 0x8001)
+    s.write(0x17, 0xC5C5)
+    s.settle()
+    s.traffic_run(6, spread_counts(s.random, 6, 10), spread=3,
+                  groups=lambda p: s.random.choice((0, 7, 2, 0, 7)))
+    s.drain(1)
+    # A slice whose only hits are masked
+    s.until_boundary()
+    s.step(hits=[(4, s.word(s.crossing_of(s.model.current + 1), 0)),
+                 (5, s.word(s.crossing_of(s.model.current + 1), 7)),
+                 (14, s.word(s.crossing_of(s.model.current + 1), 0))])
+    s.idle(8)
+    s.write(0x12, 0x0000)
+    s.write(0x17, 0x0000)
+    s.settle()
+    s.traffic_run(4, spread_counts(s.random, 6, 10), spread=3)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+TESTS = {
+    "workload": test_workload,
+    "core_reset": test_core_reset,
+    "link_reset": test_link_reset,
+    "ready_random": test_ready_random,
+    "backlog": test_backlog,
+    "late_window": test_late_window,
+    "close_race": test_close_race,
+    "pool": test_pool,
+    "largest": test_largest,
+    "throttle": test_throttle,
+    "counter_reset": test_counter_reset,
+    "config": test_config,
+}
+
+
+# Self-tests of the model's rules
+
+def self_check():
+    failures = 0
+
+    def expect(name, condition):
+        nonlocal failures
+        print("  check %-40s %s" % (name, "ok" if condition else "FAILED"))
+        if not condition:
+            failures += 1
+
+    # Closes in order, one per boundary, empty slices included
+    s = Stimulus("check", 1)
+    s.start()
+    s.idle(4 * 8)
+    numbers = [r.slice_number for r in s.model.epochs[-1]]
+    expect("empty slices close in order", numbers == list(range(len(numbers))))
+    expect("run flag on the first slice only",
+           [r.run_flag for r in s.model.epochs[-1]][:2] == [True, False])
+    expect("slice 0 closes at crossing 20 with W = 4", len(numbers) == 3)
+
+    # Late counter goes to the next close
+    s = Stimulus("check", 2)
+    s.start()
+    s.idle(4 * 6)
+    s.step(hits=[(0, s.word(s.model.crossing - 40, 0))])
+    before = len(s.model.epochs[-1])
+    s.until_boundary()
+    s.step()
+    expect("late hit attached to the next close",
+           s.model.epochs[-1][before].dropped == 1)
+
+    # Raising W never reopens a closed slice
+    s = Stimulus("check", 3)
+    s.start()
+    s.write(0x01, 2)
+    s.settle()
+    s.idle(12)
+    s.write(0x01, 8)
+    s.settle()
+    expect("raising W grows the age by one", s.model.age == 3)
+    expect("newest closed slice is out of window",
+           not s.model.window_open(s.model.current - 4))
+
+    # Counter reset: burst, new offset and run flag
+    s = Stimulus("check", 4)
+    s.start()
+    s.write(0x01, 8)
+    s.settle()
+    while s.model.current != 4:
+        s.step()
+    count = len(s.model.epochs[-1])
+    s.write(0x20, 0x00)
+    s.step()
+    s.step()
+    records = s.model.epochs[-1][count:]
+    expect("counter reset closes every open slice",
+           [r.slice_number for r in records] == [0, 1, 2, 3, 4][:len(records)] and len(records) == 5)
+    expect("new offset follows the last region", s.model.offset == 5)
+
+    # Register write timing
+    s = Stimulus("check", 5)
+    s.start()
+    s.step()
+    while s.model.crossing % 4 != 0:
+        s.step()
+    s.write(0x01, 7)
+    expect("write at m takes effect at the boundary m + 2",
+           s.model.pending and s.model.pending[0][0] == s.model.edge + 2)
+    s.settle()
+    s.step()
+    s.write(0x01, 6)
+    expect("write at m misses the boundary m + 1",
+           s.model.pending and s.model.pending[0][0] == s.model.edge + 5)
+    print("model self-check: %d failures" % failures)
+    return failures == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Dandelion-TOA reference model")
+    parser.add_argument("--check", action="store_true", help="run the model's self-tests")
+    parser.add_argument("--write", action="store_true", help="write the test cases")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("tests", nargs="*")
+    args = parser.parse_args()
+    if args.check:
+        return 0 if self_check() else 1
+    if args.write:
+        names = args.tests or list(TESTS)
+        for name in names:
+            print("model: generating %s" % name)
+            stim = TESTS[name]()
+            write_case(stim, args.out, "python3 model/toa_model.py --write")
+        return 0
+    parser.print_help()
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

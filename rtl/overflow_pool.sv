@@ -1,0 +1,189 @@
+// Overflow pool
+
+module overflow_pool
+  import toa_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Granted spill action
+  input  logic         grant_valid,
+  input  logic [1:0]   grant_kind,
+  input  logic [1:0]   grant_partition,
+  input  logic [3:0]   grant_region,
+  input  logic [5:0]   grant_slice,
+  input  logic         grant_pair,
+  input  logic         grant_bank,
+  input  logic [8:0]   grant_address,
+  input  logic [63:0]  grant_data,
+
+  // Merger read and region control
+  input  logic         read_valid,
+  input  logic         read_bank,
+  input  logic [8:0]   read_address,
+  input  logic         report_valid,
+  input  logic [3:0]   report_region,
+  input  logic         free_valid,
+  input  logic [3:0]   free_region,
+
+  // Region state
+  output logic [15:0]  region_busy,
+  output logic [95:0]  region_tag,
+  output logic [15:0]  region_full,
+  output logic [111:0] region_count,
+  output logic [127:0] region_hits,
+  output logic [127:0] region_dropped,
+  output logic [63:0]  region_marks,
+
+  // Bank ports
+  output logic         even_enable,
+  output logic         even_write_enable,
+  output logic [8:0]   even_address,
+  output logic [63:0]  even_write_data,
+  input  logic [63:0]  even_read_data,
+  output logic         odd_enable,
+  output logic         odd_write_enable,
+  output logic [8:0]   odd_address,
+  output logic [63:0]  odd_write_data,
+  input  logic [63:0]  odd_read_data,
+
+  // Read words to the merger
+  output logic         word_valid,
+  output logic [63:0]  word_data
+);
+
+  localparam logic [1:0] KIND_WRITE = 2'd0;
+  localparam logic [1:0] KIND_DROP = 2'd1;
+  localparam logic [1:0] KIND_MARK = 2'd2;
+
+  logic        grant_write;
+  logic [15:0] region_reported;
+  logic [7:0]  grant_amount;
+  logic [8:0]  dropped_sum;
+  logic        read_even_issued;
+  logic        read_odd_issued;
+  logic [1:0]  read_valid_delay;
+  logic [1:0]  read_bank_delay;
+  logic [63:0] even_capture;
+  logic [63:0] odd_capture;
+  logic        capture_valid;
+  logic        capture_bank;
+
+  assign grant_write = grant_valid && grant_kind == KIND_WRITE;
+  assign grant_amount = grant_pair ? 8'd2 : 8'd1;
+  assign dropped_sum = {1'b0, region_dropped[8 * grant_region +: 8]} + {1'b0, grant_amount};
+
+  // Track each pool region
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_busy <= '0;
+      region_tag <= '0;
+      region_full <= '0;
+      region_count <= '0;
+      region_hits <= '0;
+      region_dropped <= '0;
+      region_marks <= '0;
+      region_reported <= '0;
+    end else begin
+      if (grant_valid) begin
+        region_busy[grant_region] <= 1'b1;
+        region_tag[6 * grant_region +: 6] <= grant_slice;
+        case (grant_kind)
+          KIND_WRITE: begin
+            region_count[7 * grant_region +: 7] <= region_count[7 * grant_region +: 7] + 7'd1;
+            region_full[grant_region] <= (region_count[7 * grant_region +: 7] == 7'd63);
+            region_hits[8 * grant_region +: 8] <= region_hits[8 * grant_region +: 8] + grant_amount;
+          end
+          KIND_DROP: begin
+            region_dropped[8 * grant_region +: 8] <= dropped_sum[8] ? 8'hFF : dropped_sum[7:0];
+          end
+          KIND_MARK: begin
+            region_marks[{grant_region, grant_partition}] <= 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      if (report_valid) begin
+        region_reported[report_region] <= 1'b1;
+      end
+
+      if (free_valid) begin
+        region_busy[free_region] <= 1'b0;
+        region_full[free_region] <= 1'b0;
+        region_count[7 * free_region +: 7] <= 7'd0;
+        region_hits[8 * free_region +: 8] <= 8'd0;
+        region_dropped[8 * free_region +: 8] <= 8'd0;
+        region_marks[4 * free_region +: 4] <= 4'd0;
+        region_reported[free_region] <= 1'b0;
+      end
+    end
+  end
+
+  // Load the bank input registers, a read before a spill on the same bank
+  assign read_even_issued = read_valid && !read_bank;
+  assign read_odd_issued = read_valid && read_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      even_enable <= 1'b0;
+      even_write_enable <= 1'b0;
+      even_address <= 9'd0;
+      odd_enable <= 1'b0;
+      odd_write_enable <= 1'b0;
+      odd_address <= 9'd0;
+    end else begin
+      even_enable <= read_even_issued || (grant_write && !grant_bank);
+      even_write_enable <= !read_even_issued && grant_write && !grant_bank;
+      even_address <= read_even_issued ? read_address : grant_address;
+      odd_enable <= read_odd_issued || (grant_write && grant_bank);
+      odd_write_enable <= !read_odd_issued && grant_write && grant_bank;
+      odd_address <= read_odd_issued ? read_address : grant_address;
+    end
+  end
+
+  // Share one write data register between the banks
+  always_ff @(posedge clk) begin
+    even_write_data <= grant_data;
+  end
+
+  assign odd_write_data = even_write_data;
+
+  // Capture the read data at the macros every cycle
+  always_ff @(posedge clk) begin
+    even_capture <= even_read_data;
+    odd_capture <= odd_read_data;
+  end
+
+  // Follow each read to its capture register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_delay <= '0;
+      read_bank_delay <= '0;
+      capture_valid <= 1'b0;
+      capture_bank <= 1'b0;
+    end else begin
+      read_valid_delay <= {read_valid_delay[0], read_valid};
+      read_bank_delay <= {read_bank_delay[0], read_bank};
+      capture_valid <= read_valid_delay[1];
+      capture_bank <= read_bank_delay[1];
+    end
+  end
+
+  assign word_valid = capture_valid;
+  assign word_data = capture_bank ? odd_capture : even_capture;
+
+  // Check the read and write rules of the pool
+  always_ff @(posedge clk) begin
+    if (rst_n && grant_valid) begin
+      assert (!region_reported[grant_region])
+        else $error("pool region %0d changed after its count was reported", grant_region);
+      assert (!(read_valid && grant_write && read_bank == grant_bank))
+        else $error("pool read and spill write on one bank");
+      assert (!(free_valid && free_region == grant_region))
+        else $error("pool region %0d freed and granted together", grant_region);
+    end
+  end
+
+endmodule

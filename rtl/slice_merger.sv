@@ -1,0 +1,647 @@
+// Slice merger
+
+module slice_merger
+  import toa_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Closes from slice control
+  input  logic         close_valid,
+  input  logic [5:0]   close_slice,
+  input  logic [3:0]   close_region,
+  input  logic         close_run_first,
+
+  // Requests to the partitions
+  output logic         slice_req_valid,
+  output logic [5:0]   slice_req_slice,
+  output logic [3:0]   slice_req_region,
+
+  // Responses and words of the partitions
+  input  logic [3:0]   slice_rsp_valid,
+  input  logic [27:0]  slice_rsp_hits,
+  input  logic [31:0]  slice_rsp_throttled,
+  input  logic [31:0]  slice_rsp_dropped,
+  input  logic [3:0]   slice_data_valid,
+  input  logic [3:0]   slice_data_pair,
+  input  logic [3:0]   slice_data_last,
+  input  logic [255:0] slice_data,
+  output logic [3:0]   slice_credit,
+
+  // Pool regions
+  input  logic [15:0]  region_busy,
+  input  logic [95:0]  region_tag,
+  input  logic [63:0]  region_marks,
+  input  logic [111:0] region_count,
+  input  logic [127:0] region_hits,
+  input  logic [127:0] region_dropped,
+  output logic         report_valid,
+  output logic [3:0]   report_region,
+  output logic         free_valid,
+  output logic [3:0]   free_region,
+  output logic         read_valid,
+  output logic         read_bank,
+  output logic [8:0]   read_address,
+  input  logic         pool_word_valid,
+  input  logic [63:0]  pool_word,
+
+  // Words to the framer
+  output logic         word_valid,
+  output logic [63:0]  word_data,
+  output logic         word_marker,
+  input  logic         word_accept,
+
+  // Closed slices not yet sent
+  output logic [7:0]   backlog
+);
+
+  localparam int SEGMENTS = 4;
+  localparam int POOL_BUFFER_DEPTH = 6;
+  localparam int INFO_WIDTH = 32 + 5 + 7;
+  localparam int JOB_WIDTH = 4 + 7;
+  localparam int SOURCES = PARTITIONS + 1;
+  localparam int POOL_SOURCE = PARTITIONS;
+
+  // Close segments
+  logic [5:0]  segment_slice [SEGMENTS];
+  logic [3:0]  segment_offset [SEGMENTS];
+  logic [7:0]  segment_count [SEGMENTS];
+  logic        segment_run [SEGMENTS];
+  logic [1:0]  segment_head;
+  logic [2:0]  segment_used;
+  logic [1:0]  segment_tail;
+  logic [1:0]  segment_new;
+  logic        segment_pop;
+  logic        request_issue;
+
+  // Waiting request
+  logic        waiting_valid;
+  logic        waiting_settled;
+  logic [5:0]  waiting_slice;
+  logic [3:0]  waiting_region;
+  logic        waiting_run;
+  logic        pool_complete;
+  logic [1:0]  in_flight;
+  logic        build_trigger;
+
+  // Responses
+  logic [3:0]  rsp_valid_in;
+  logic [27:0] rsp_hits_in;
+  logic [31:0] rsp_throttled_in;
+  logic [31:0] rsp_dropped_in;
+  logic [3:0]  rsp_have;
+  logic [6:0]  rsp_hits [PARTITIONS];
+  logic [7:0]  rsp_throttled [PARTITIONS];
+  logic [7:0]  rsp_dropped [PARTITIONS];
+
+  // Header build
+  logic        build_valid;
+  logic [5:0]  build_slice;
+  logic [3:0]  build_region;
+  logic        build_run;
+  logic [4:0]  build_mask;
+  logic [6:0]  build_pool_words;
+  logic [7:0]  build_hits_low;
+  logic [7:0]  build_hits_high;
+  logic [7:0]  build_pool_hits;
+  logic [8:0]  build_throttled_low;
+  logic [8:0]  build_throttled_high;
+  logic [8:0]  build_dropped_low;
+  logic [8:0]  build_dropped_high;
+  logic [7:0]  build_pool_dropped;
+  logic [8:0]  header_hits;
+  logic [9:0]  throttled_total;
+  logic [10:0] dropped_total;
+  logic [31:0] header;
+  logic [INFO_WIDTH-1:0] info_head;
+  logic        info_valid;
+  logic        info_empty;
+  logic [1:0]  info_count;
+  logic        info_pop;
+  logic [JOB_WIDTH-1:0] job_head;
+  logic        job_valid;
+  logic        job_empty;
+  logic [1:0]  job_count;
+  logic        job_pop;
+
+  // Partition words
+  logic [3:0]  data_valid_in;
+  logic [3:0]  data_pair_in;
+  logic [3:0]  data_last_in;
+  logic [255:0] data_in;
+  logic [65:0] slice_head [PARTITIONS];
+  logic [3:0]  slice_head_valid;
+  logic [3:0]  slice_fifo_count [PARTITIONS];
+
+  // Pool reader
+  logic [6:0]  read_index;
+  logic [2:0]  read_outstanding;
+  logic [2:0]  pool_buffer_count;
+  logic        read_issue;
+  logic        job_done;
+  logic [3:0]  job_region;
+  logic [6:0]  job_words;
+  logic        pool_pair;
+  logic [64:0] pool_head;
+  logic        pool_head_valid;
+  logic        pool_buffer_empty;
+
+  // Stream
+  logic        active;
+  logic [4:0]  remaining;
+  logic        leftover_valid;
+  logic [31:0] leftover;
+  logic [6:0]  pool_left;
+  logic [31:0] info_header;
+  logic [4:0]  info_mask;
+  logic [6:0]  info_pool_words;
+  logic [4:0]  remaining_now;
+  logic        leftover_valid_now;
+  logic [31:0] leftover_now;
+  logic [6:0]  pool_left_now;
+  logic [4:0]  current;
+  logic [4:0]  after;
+  logic [4:0]  next;
+  logic [4:0]  source_valid;
+  logic [4:0]  source_pair;
+  logic [4:0]  source_last;
+  logic [63:0] source_data [SOURCES];
+  logic        a_valid;
+  logic        a_pair;
+  logic        a_last;
+  logic [63:0] a_data;
+  logic        b_valid;
+  logic        b_pair;
+  logic        b_last;
+  logic [63:0] b_data;
+  logic        more_after;
+  logic        can_step;
+  logic        step_allowed;
+  logic        emit;
+  logic [63:0] emit_data;
+  logic        pop_current;
+  logic        pop_next;
+  logic        leftover_valid_next;
+  logic [31:0] leftover_next;
+  logic [4:0]  remaining_next;
+  logic        starting;
+  logic        slice_done;
+  logic [4:0]  source_pop;
+  logic        pool_pop;
+
+  // Track closes as runs of consecutive slices
+  assign segment_tail = segment_head + segment_used[1:0] - 2'd1;
+  assign segment_new = (segment_used == 3'd0) ? segment_head : segment_tail + 2'd1;
+  assign segment_pop = (segment_used > 3'd1) && (segment_count[segment_head] == 8'd0);
+  assign request_issue = (segment_used != 3'd0) && (segment_count[segment_head] != 8'd0)
+    && !waiting_valid && (in_flight < 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_head <= 2'd0;
+      segment_used <= 3'd0;
+      for (int i = 0; i < SEGMENTS; i++) begin
+        segment_slice[i] <= 6'd0;
+        segment_offset[i] <= 4'd0;
+        segment_count[i] <= 8'd0;
+        segment_run[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < SEGMENTS; i++) begin
+        if (close_valid && close_run_first && segment_new == 2'(i)) begin
+          segment_slice[i] <= close_slice;
+          segment_offset[i] <= close_region - close_slice[3:0];
+          segment_count[i] <= 8'd1;
+          segment_run[i] <= 1'b1;
+        end else begin
+          segment_count[i] <= segment_count[i]
+            + ((close_valid && !close_run_first && segment_tail == 2'(i)) ? 8'd1 : 8'd0)
+            - ((request_issue && segment_head == 2'(i)) ? 8'd1 : 8'd0);
+          if (request_issue && segment_head == 2'(i)) begin
+            segment_slice[i] <= segment_slice[i] + 6'd1;
+            segment_run[i] <= 1'b0;
+          end
+        end
+      end
+      if (segment_pop) begin
+        segment_head <= segment_head + 2'd1;
+      end
+      segment_used <= segment_used
+        + ((close_valid && close_run_first) ? 3'd1 : 3'd0)
+        - (segment_pop ? 3'd1 : 3'd0);
+    end
+  end
+
+  // Request the next closed slice from every partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_req_valid <= 1'b0;
+      slice_req_slice <= 6'd0;
+      slice_req_region <= 4'd0;
+      waiting_valid <= 1'b0;
+      waiting_settled <= 1'b0;
+      waiting_slice <= 6'd0;
+      waiting_region <= 4'd0;
+      waiting_run <= 1'b0;
+      pool_complete <= 1'b0;
+    end else begin
+      slice_req_valid <= request_issue;
+      if (request_issue) begin
+        slice_req_slice <= segment_slice[segment_head];
+        slice_req_region <= segment_slice[segment_head][3:0] + segment_offset[segment_head];
+        waiting_valid <= 1'b1;
+        waiting_settled <= 1'b0;
+        waiting_slice <= segment_slice[segment_head];
+        waiting_region <= segment_slice[segment_head][3:0] + segment_offset[segment_head];
+        waiting_run <= segment_run[segment_head];
+      end else if (build_trigger) begin
+        waiting_valid <= 1'b0;
+        waiting_settled <= 1'b0;
+      end else begin
+        waiting_settled <= waiting_valid;
+      end
+      pool_complete <= region_busy[waiting_region]
+        && region_tag[6 * waiting_region +: 6] == waiting_slice
+        && region_marks[4 * waiting_region +: 4] == 4'hF;
+    end
+  end
+
+  // Register the responses and hold them until the header is built
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_in <= '0;
+      rsp_hits_in <= '0;
+      rsp_throttled_in <= '0;
+      rsp_dropped_in <= '0;
+      rsp_have <= '0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        rsp_hits[p] <= 7'd0;
+        rsp_throttled[p] <= 8'd0;
+        rsp_dropped[p] <= 8'd0;
+      end
+    end else begin
+      rsp_valid_in <= slice_rsp_valid;
+      rsp_hits_in <= slice_rsp_hits;
+      rsp_throttled_in <= slice_rsp_throttled;
+      rsp_dropped_in <= slice_rsp_dropped;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (rsp_valid_in[p]) begin
+          rsp_have[p] <= 1'b1;
+          rsp_hits[p] <= rsp_hits_in[7 * p +: 7];
+          rsp_throttled[p] <= rsp_throttled_in[8 * p +: 8];
+          rsp_dropped[p] <= rsp_dropped_in[8 * p +: 8];
+        end else if (build_trigger) begin
+          rsp_have[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Build the header once the responses and the pool part are in
+  assign build_trigger = waiting_valid && waiting_settled && pool_complete && (&rsp_have)
+    && ({1'b0, info_count} + {2'b00, build_valid} < 3'd2)
+    && ({1'b0, job_count} + {2'b00, build_valid} < 3'd2);
+  assign report_valid = build_trigger;
+  assign report_region = waiting_region;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      build_valid <= 1'b0;
+      build_slice <= 6'd0;
+      build_region <= 4'd0;
+      build_run <= 1'b0;
+      build_mask <= 5'd0;
+      build_pool_words <= 7'd0;
+      build_hits_low <= 8'd0;
+      build_hits_high <= 8'd0;
+      build_pool_hits <= 8'd0;
+      build_throttled_low <= 9'd0;
+      build_throttled_high <= 9'd0;
+      build_dropped_low <= 9'd0;
+      build_dropped_high <= 9'd0;
+      build_pool_dropped <= 8'd0;
+    end else begin
+      build_valid <= build_trigger;
+      if (build_trigger) begin
+        build_slice <= waiting_slice;
+        build_region <= waiting_region;
+        build_run <= waiting_run;
+        build_mask <= {
+          region_count[7 * waiting_region +: 7] != 7'd0,
+          rsp_hits[3] != 7'd0,
+          rsp_hits[2] != 7'd0,
+          rsp_hits[1] != 7'd0,
+          rsp_hits[0] != 7'd0
+        };
+        build_pool_words <= region_count[7 * waiting_region +: 7];
+        build_hits_low <= {1'b0, rsp_hits[0]} + {1'b0, rsp_hits[1]};
+        build_hits_high <= {1'b0, rsp_hits[2]} + {1'b0, rsp_hits[3]};
+        build_pool_hits <= region_hits[8 * waiting_region +: 8];
+        build_throttled_low <= {1'b0, rsp_throttled[0]} + {1'b0, rsp_throttled[1]};
+        build_throttled_high <= {1'b0, rsp_throttled[2]} + {1'b0, rsp_throttled[3]};
+        build_dropped_low <= {1'b0, rsp_dropped[0]} + {1'b0, rsp_dropped[1]};
+        build_dropped_high <= {1'b0, rsp_dropped[2]} + {1'b0, rsp_dropped[3]};
+        build_pool_dropped <= region_dropped[8 * waiting_region +: 8];
+      end
+    end
+  end
+
+  assign header_hits = {1'b0, build_hits_low} + {1'b0, build_hits_high} + {1'b0, build_pool_hits};
+  assign throttled_total = {1'b0, build_throttled_low} + {1'b0, build_throttled_high};
+  assign dropped_total = {2'b00, build_dropped_low} + {2'b00, build_dropped_high} + {3'b000, build_pool_dropped};
+  assign header = {
+    build_slice,
+    header_hits,
+    (throttled_total > 10'd255) ? 8'hFF : throttled_total[7:0],
+    (dropped_total > 11'd255) ? 8'hFF : dropped_total[7:0],
+    build_run
+  };
+
+  register_fifo #(
+    .WIDTH (INFO_WIDTH),
+    .DEPTH (2)
+  ) u_info (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (build_valid),
+    .push_data  ({header, build_mask, build_pool_words}),
+    .pop        (info_pop),
+    .head_data  (info_head),
+    .empty      (info_empty),
+    .full       (),
+    .count      (info_count)
+  );
+
+  register_fifo #(
+    .WIDTH (JOB_WIDTH),
+    .DEPTH (2)
+  ) u_job (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (build_valid),
+    .push_data  ({build_region, build_pool_words}),
+    .pop        (job_pop),
+    .head_data  (job_head),
+    .empty      (job_empty),
+    .full       (),
+    .count      (job_count)
+  );
+
+  assign info_valid = !info_empty;
+  assign job_valid = !job_empty;
+
+  // Queue the partition words, one credit per entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_valid_in <= '0;
+      data_pair_in <= '0;
+      data_last_in <= '0;
+    end else begin
+      data_valid_in <= slice_data_valid;
+      data_pair_in <= slice_data_pair;
+      data_last_in <= slice_data_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_in <= slice_data;
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_slice_fifo
+    logic slice_fifo_empty;
+
+    register_fifo #(
+      .WIDTH (66),
+      .DEPTH (SLICE_FIFO_DEPTH)
+    ) u_fifo (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (data_valid_in[p]),
+      .push_data  ({data_pair_in[p], data_last_in[p], data_in[64 * p +: 64]}),
+      .pop        (source_pop[p]),
+      .head_data  (slice_head[p]),
+      .empty      (slice_fifo_empty),
+      .full       (),
+      .count      (slice_fifo_count[p])
+    );
+
+    assign slice_head_valid[p] = !slice_fifo_empty;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_credit <= '0;
+    end else begin
+      slice_credit <= source_pop[3:0];
+    end
+  end
+
+  // Read the pool region of each built slice, one word per cycle
+  assign {job_region, job_words} = job_head;
+  assign read_issue = job_valid && (job_words != 7'd0)
+    && ({1'b0, read_outstanding} + {1'b0, pool_buffer_count} < 4'(POOL_BUFFER_DEPTH));
+  assign job_done = job_valid && ((job_words == 7'd0) || (read_issue && read_index + 7'd1 == job_words));
+  assign job_pop = job_done;
+  assign free_valid = job_done;
+  assign free_region = job_region;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= 7'd0;
+      read_outstanding <= 3'd0;
+      read_valid <= 1'b0;
+      read_bank <= 1'b0;
+      read_address <= 9'd0;
+    end else begin
+      if (job_done) begin
+        read_index <= 7'd0;
+      end else if (read_issue) begin
+        read_index <= read_index + 7'd1;
+      end
+      read_outstanding <= read_outstanding + (read_issue ? 3'd1 : 3'd0) - (pool_word_valid ? 3'd1 : 3'd0);
+      read_valid <= read_issue;
+      read_bank <= read_index[0];
+      read_address <= {job_region, read_index[5:1]};
+    end
+  end
+
+  // Mark a lower half that holds the filler of the upper half's slice
+  assign pool_pair = !(pool_word[31:8] == 24'd0 && pool_word[1:0] == 2'b00
+    && pool_word[7:2] == ~pool_word[39:34]);
+
+  register_fifo #(
+    .WIDTH (65),
+    .DEPTH (POOL_BUFFER_DEPTH)
+  ) u_pool_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (pool_word_valid),
+    .push_data  ({pool_pair, pool_word}),
+    .pop        (pool_pop),
+    .head_data  (pool_head),
+    .empty      (pool_buffer_empty),
+    .full       (),
+    .count      (pool_buffer_count)
+  );
+
+  assign pool_head_valid = !pool_buffer_empty;
+
+  // Select the sources of this step
+  assign {info_header, info_mask, info_pool_words} = info_head;
+  assign remaining_now = active ? remaining : info_mask;
+  assign leftover_valid_now = active ? leftover_valid : 1'b1;
+  assign leftover_now = active ? leftover : info_header;
+  assign pool_left_now = active ? pool_left : info_pool_words;
+
+  assign current = remaining_now & (~remaining_now + 5'd1);
+  assign after = remaining_now & ~current;
+  assign next = after & (~after + 5'd1);
+  assign more_after = (after != 5'd0);
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      source_valid[p] = slice_head_valid[p];
+      source_pair[p] = slice_head[p][65];
+      source_last[p] = slice_head[p][64];
+      source_data[p] = slice_head[p][63:0];
+    end
+    source_valid[POOL_SOURCE] = pool_head_valid;
+    source_pair[POOL_SOURCE] = pool_head[64];
+    source_last[POOL_SOURCE] = (pool_left_now == 7'd1);
+    source_data[POOL_SOURCE] = pool_head[63:0];
+
+    a_data = '0;
+    b_data = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      a_data = a_data | (current[s] ? source_data[s] : 64'd0);
+      b_data = b_data | (next[s] ? source_data[s] : 64'd0);
+    end
+  end
+
+  assign a_valid = |(current & source_valid);
+  assign a_pair = |(current & source_pair);
+  assign a_last = |(current & source_last);
+  assign b_valid = |(next & source_valid);
+  assign b_pair = |(next & source_pair);
+  assign b_last = |(next & source_last);
+
+  // Join the items of this step into one word
+  // The header waits as the leftover item, so it takes no input cycle, and the last
+  // single of one source is joined with the first item of the next.
+  assign can_step = !word_valid || word_accept;
+  assign step_allowed = can_step && (active || info_valid);
+
+  always_comb begin
+    emit = 1'b0;
+    emit_data = 64'd0;
+    pop_current = 1'b0;
+    pop_next = 1'b0;
+    leftover_valid_next = leftover_valid_now;
+    leftover_next = leftover_now;
+
+    if (remaining_now == 5'd0) begin
+      if (leftover_valid_now) begin
+        emit = 1'b1;
+        emit_data = {leftover_now, 32'd0};
+        leftover_valid_next = 1'b0;
+      end
+    end else if (a_valid) begin
+      pop_current = 1'b1;
+      if (leftover_valid_now) begin
+        emit = 1'b1;
+        emit_data = {leftover_now, a_data[63:32]};
+        leftover_valid_next = a_pair;
+        leftover_next = a_data[31:0];
+      end else if (a_pair) begin
+        emit = 1'b1;
+        emit_data = a_data;
+      end else if (a_last && !more_after) begin
+        emit = 1'b1;
+        emit_data = {a_data[63:32], 32'd0};
+      end else if (a_last && b_valid) begin
+        emit = 1'b1;
+        pop_next = 1'b1;
+        emit_data = {a_data[63:32], b_data[63:32]};
+        leftover_valid_next = b_pair;
+        leftover_next = b_data[31:0];
+      end else begin
+        leftover_valid_next = 1'b1;
+        leftover_next = a_data[63:32];
+      end
+    end
+
+    remaining_next = remaining_now
+      & ~((pop_current && a_last) ? current : 5'd0)
+      & ~((pop_next && b_last) ? next : 5'd0);
+  end
+
+  assign starting = step_allowed && !active && emit;
+  assign slice_done = step_allowed && emit && (remaining_next == 5'd0) && !leftover_valid_next;
+  assign info_pop = starting;
+  assign source_pop = step_allowed
+    ? (((pop_current && (active || emit)) ? current : 5'd0) | (pop_next ? next : 5'd0))
+    : 5'd0;
+  assign pool_pop = source_pop[POOL_SOURCE];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      remaining <= 5'd0;
+      leftover_valid <= 1'b0;
+      leftover <= 32'd0;
+      pool_left <= 7'd0;
+    end else if (step_allowed && (active || emit)) begin
+      active <= !slice_done;
+      remaining <= remaining_next;
+      leftover_valid <= leftover_valid_next;
+      leftover <= leftover_next;
+      pool_left <= pool_left_now - (pool_pop ? 7'd1 : 7'd0);
+    end
+  end
+
+  // Register the word for the framer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_marker <= 1'b0;
+      word_data <= 64'd0;
+    end else if (can_step) begin
+      word_valid <= step_allowed && emit;
+      word_marker <= starting;
+      word_data <= emit_data;
+    end
+  end
+
+  // Count requested and closed slices not yet sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 2'd0;
+      backlog <= 8'd0;
+    end else begin
+      in_flight <= in_flight + (request_issue ? 2'd1 : 2'd0) - (slice_done ? 2'd1 : 2'd0);
+      backlog <= backlog + (close_valid ? 8'd1 : 8'd0) - (slice_done ? 8'd1 : 8'd0);
+    end
+  end
+
+  // Check the close bookkeeping and the partitions' credits
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        assert ({1'b0, slice_fifo_count[p]} + {4'd0, data_valid_in[p]} <= 5'(SLICE_FIFO_DEPTH) + {4'd0, source_pop[p]})
+          else $error("partition %0d slice word beyond its credits", p);
+      end
+      assert (!(close_valid && close_run_first && segment_used == 3'(SEGMENTS)))
+        else $error("more runs waiting than close segments");
+      assert (!(close_valid && !close_run_first && segment_used == 3'd0))
+        else $error("close outside a run");
+      assert (!(close_valid && !slice_done && backlog == 8'hFF))
+        else $error("backlog counter overflow");
+    end
+  end
+
+endmodule

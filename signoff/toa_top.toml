@@ -1,0 +1,29 @@
+# Dandelion-TOA block sign-off configuration
+
+include = "signoff/toa_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/toa_top/1_synth.v"
+odb = "build/toa_top/6_final.odb"
+gds = "build/toa_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "toa_partition"
+lef = "build/toa_partition/abstract/toa_partition.lef"
+gds = "build/toa_partition/6_final.gds"
+lib = { slow = "build/toa_partition/abstract/toa_partition_slow.lib", typical = "build/toa_partition/abstract/toa_partition_typ.lib", fast = "build/toa_partition/abstract/toa_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/toa_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/toa_top_shift.sdc"]
