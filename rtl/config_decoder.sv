@@ -93,7 +93,6 @@ module config_decoder
       backlog_limit_staged <= 4'd5;
       spill_limit_staged <= 4'd6;
       link_enable_staged <= 16'hFFFF;
-      forced_mask_staged <= 128'd0;
       counter_reset_pending <= 1'b0;
       counter_reset_value <= 8'd0;
     end else begin
@@ -132,14 +131,22 @@ module config_decoder
             counter_reset_value <= word_core[7:0];
           end
           default: begin
-            if (address[7:3] == ADDRESS_FORCED_MASK) begin
-              forced_mask_staged[16 * address[2:0] +: 16] <= word_core;
-            end
           end
         endcase
       end else if (valid_core && word_core[15:8] == PACKET_TAG) begin
         expect_data <= 1'b1;
         address <= word_core[7:0];
+      end
+    end
+  end
+
+  // Stage the forced masks, one register per pair of links
+  for (genvar i = 0; i < 8; i++) begin : g_forced_mask
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        forced_mask_staged[16 * i +: 16] <= 16'd0;
+      end else if (!link_reset_active && valid_core && expect_data && address == {ADDRESS_FORCED_MASK, 3'(i)}) begin
+        forced_mask_staged[16 * i +: 16] <= word_core;
       end
     end
   end

@@ -59,7 +59,6 @@ module overflow_pool
   logic        grant_write;
   logic [15:0] region_reported;
   logic [7:0]  grant_amount;
-  logic [8:0]  dropped_sum;
   logic        read_even_issued;
   logic        read_odd_issued;
   logic [1:0]  read_valid_delay;
@@ -71,52 +70,50 @@ module overflow_pool
 
   assign grant_write = grant_valid && grant_kind == KIND_WRITE;
   assign grant_amount = grant_pair ? 8'd2 : 8'd1;
-  assign dropped_sum = {1'b0, region_dropped[8 * grant_region +: 8]} + {1'b0, grant_amount};
 
   // Track each pool region
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      region_busy <= '0;
-      region_tag <= '0;
-      region_full <= '0;
-      region_count <= '0;
-      region_hits <= '0;
-      region_dropped <= '0;
-      region_marks <= '0;
-      region_reported <= '0;
-    end else begin
-      if (grant_valid) begin
-        region_busy[grant_region] <= 1'b1;
-        region_tag[6 * grant_region +: 6] <= grant_slice;
-        case (grant_kind)
-          KIND_WRITE: begin
-            region_count[7 * grant_region +: 7] <= region_count[7 * grant_region +: 7] + 7'd1;
-            region_full[grant_region] <= (region_count[7 * grant_region +: 7] == 7'd63);
-            region_hits[8 * grant_region +: 8] <= region_hits[8 * grant_region +: 8] + grant_amount;
-          end
-          KIND_DROP: begin
-            region_dropped[8 * grant_region +: 8] <= dropped_sum[8] ? 8'hFF : dropped_sum[7:0];
-          end
-          KIND_MARK: begin
-            region_marks[{grant_region, grant_partition}] <= 1'b1;
-          end
-          default: begin
-          end
-        endcase
-      end
+  for (genvar r = 0; r < REGIONS; r++) begin : g_region
+    logic granted;
+    logic freed;
+    logic [8:0] dropped_next;
 
-      if (report_valid) begin
-        region_reported[report_region] <= 1'b1;
-      end
+    assign granted = grant_valid && grant_region == 4'(r);
+    assign freed = free_valid && free_region == 4'(r);
+    assign dropped_next = {1'b0, region_dropped[8 * r +: 8]} + {1'b0, grant_amount};
 
-      if (free_valid) begin
-        region_busy[free_region] <= 1'b0;
-        region_full[free_region] <= 1'b0;
-        region_count[7 * free_region +: 7] <= 7'd0;
-        region_hits[8 * free_region +: 8] <= 8'd0;
-        region_dropped[8 * free_region +: 8] <= 8'd0;
-        region_marks[4 * free_region +: 4] <= 4'd0;
-        region_reported[free_region] <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (!rst_n || freed) begin
+        region_busy[r] <= 1'b0;
+        region_tag[6 * r +: 6] <= 6'd0;
+        region_full[r] <= 1'b0;
+        region_count[7 * r +: 7] <= 7'd0;
+        region_hits[8 * r +: 8] <= 8'd0;
+        region_dropped[8 * r +: 8] <= 8'd0;
+        region_marks[4 * r +: 4] <= 4'd0;
+        region_reported[r] <= 1'b0;
+      end else begin
+        if (granted) begin
+          region_busy[r] <= 1'b1;
+          region_tag[6 * r +: 6] <= grant_slice;
+        end
+
+        if (granted && grant_kind == KIND_WRITE) begin
+          region_count[7 * r +: 7] <= region_count[7 * r +: 7] + 7'd1;
+          region_full[r] <= (region_count[7 * r +: 7] == 7'd63);
+          region_hits[8 * r +: 8] <= region_hits[8 * r +: 8] + grant_amount;
+        end
+
+        if (granted && grant_kind == KIND_DROP) begin
+          region_dropped[8 * r +: 8] <= dropped_next[8] ? 8'hFF : dropped_next[7:0];
+        end
+
+        if (granted && grant_kind == KIND_MARK) begin
+          region_marks[4 * r +: 4] <= region_marks[4 * r +: 4] | (4'b0001 << grant_partition);
+        end
+
+        if (report_valid && report_region == 4'(r)) begin
+          region_reported[r] <= 1'b1;
+        end
       end
     end
   end

@@ -3,7 +3,7 @@
 package toa_pkg;
 
   // Sizing
-  localparam int STAGE_DEPTH = 16;
+  localparam int STAGE_DEPTH = 8;
 
   // Structure
   localparam int PARTITIONS = 4;
