@@ -43,6 +43,13 @@ READY_RECEIVER = 3
 
 NO_LIMIT = 0xFFFF
 
+# Throttle loop: a hit sampled at link edge n is counted, predicted and turned
+# into throttle bits in six core cycles, so the bits first act on the hits of
+# edge n + 2. A column group stays busy for the hits of the four edges after
+# the edge of its own hit, n + 2 to n + 5.
+LOOP_EDGES = 2
+BUSY_EDGES = 4
+
 
 class GeneratorError(Exception):
     pass
@@ -91,6 +98,7 @@ class Model:
         self.wild = False
         self.balance = True
         self.serial = 1
+        self.predict = False
         self.mask_by_edge = []
         self.clear_core()
 
@@ -117,6 +125,12 @@ class Model:
         self.throttle_risk_until = -1
         self.close_edges = []
         self.closes_this_edge = 0
+        self.throttled_state = [False] * PARTITIONS
+        self.throttle_history = {}
+        self.group_history = {}
+        self.fill = {}
+        self.passed = [0] * PARTITIONS
+        self.throttle_bits = 0
 
     # Classify the edge for hits and configuration words
     def status(self):
@@ -193,6 +207,8 @@ class Model:
         status = self.status()
         if status != "normal":
             self.packet_address = None
+        self.passed = [0] * PARTITIONS
+        self.throttle_bits = self.predicted_bits(n)
         self.mask_by_edge.append(self.expected_mask(status))
         return status
 
@@ -253,6 +269,8 @@ class Model:
 
     def close(self, slice_number, n):
         hits = self.accepted.pop(slice_number, [])
+        for p in range(PARTITIONS):
+            self.fill.pop((p, slice_number), None)
         throttled = self.throttled.pop(slice_number, 0)
         ontime = self.ontime.pop(slice_number, 0)
         uncertain = slice_number in self.uncertain
@@ -298,7 +316,37 @@ class Model:
             return None
         if self.edge <= self.throttle_risk_until:
             return None
-        return self.forced_mask()
+        return self.forced_mask() | self.throttle_bits
+
+    # Throttle bits acting on the hits of edge n, from the decision of edge n - 2
+    def predicted_bits(self, n):
+        if not self.predict:
+            return 0
+        decided = self.throttle_history.get(n - LOOP_EDGES, [False] * PARTITIONS)
+        bits = 0
+        for edge in range(n - LOOP_EDGES - BUSY_EDGES + 1, n - LOOP_EDGES + 1):
+            for link, group in self.group_history.get(edge, ()):
+                if decided[link // 4]:
+                    bits |= 1 << (8 * link + group)
+        return bits
+
+    # Predict every open region after the hits of this edge
+    def end_edge(self):
+        if not self.predict or not self.running:
+            return
+        if self.edge <= self.throttle_risk_until or self.wild:
+            raise GeneratorError("exact throttle prediction under load at edge %d" % self.edge)
+        threshold = 64 + self.config["pool_share"] - self.config["headroom"]
+        release = self.config["release"]
+        state = []
+        for p in range(PARTITIONS):
+            predicted = [self.fill.get((p, (self.current - age) % 64), 0) + 2 * self.passed[p]
+                         for age in range(self.age + 1)]
+            over = any(value > threshold for value in predicted)
+            clear = all(value < release for value in predicted)
+            state.append(over or (self.throttled_state[p] and not clear))
+        self.throttled_state = state
+        self.throttle_history[self.edge] = state
 
     # Judge one hit sampled at this edge; returns what happened to it
     def judge(self, link, word, optional):
@@ -328,10 +376,14 @@ class Model:
         self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
         if optional or self.edge <= self.throttle_risk_until:
             self.uncertain.add(slice_number)
-        if self.forced_bit(link, group):
+        self.group_history.setdefault(self.edge, set()).add((link, group))
+        if self.forced_bit(link, group) or (self.throttle_bits >> (8 * link + group)) & 1:
             self.throttled[slice_number] = self.throttled.get(slice_number, 0) + 1
             return "throttled"
         self.accepted.setdefault(slice_number, []).append(word)
+        key = (partition, slice_number)
+        self.fill[key] = self.fill.get(key, 0) + 1
+        self.passed[partition] += 1
         return "accepted"
 
     # Decode one configuration word sampled at this edge
@@ -421,6 +473,8 @@ class Stimulus:
                     offered |= 1 << link
                     if not optional:
                         self.offered_total += 1
+        if status in ("normal", "optional"):
+            self.model.end_edge()
         if cfg is not None and status == "normal" and self.model.running:
             self.model.config_word(cfg)
         self.records.append({
@@ -719,8 +773,9 @@ def test_link_reset():
     s.write(0x13, 0x0300)
     s.traffic_run(10, spread_counts(s.random, 10, 14))
     s.drain(0)
-    # Word 0 before the link reset and word 1 after it: discarded
-    s.step(cfg=(CONFIG_TAG << 8) | 0x13, hits=current_hits(s, (1, 2, 3, 8)))
+    # Word 0 two edges before the link reset and word 1 after it: discarded
+    s.step(cfg=(CONFIG_TAG << 8) | 0x13)
+    s.step(hits=current_hits(s, (1, 2, 3, 8)))
     s.phase("link reset just before an edge")
     s.link_level = 0
     s.link_late = True
@@ -928,7 +983,10 @@ def test_pool():
     s.idle(40)
     s.phase("two partitions overflow slices")
     s.model.wild = True
+    # Start in region 2 so that both slices use pool regions away from region 0
     s.until_boundary()
+    while (s.model.current + 1 + s.model.offset) % 16 != 2:
+        s.until_boundary()
     first = (s.model.current + 1) % 64
     wanted = {first: 80, (first + 1) % 64: 72}
     sent = [{first: 0, (first + 1) % 64: 0} for _ in range(2)]
@@ -1023,7 +1081,36 @@ def test_throttle():
     s.phase("light traffic after release")
     s.traffic_run(6, spread_counts(s.random, 6, 10))
     s.drain()
+    throttle_at_release(s)
+    s.phase("drain")
+    s.drain()
     return s
+
+
+def throttle_at_release(s):
+    s.phase("threshold 64, fill at release")
+    s.model.predict = True
+    s.until_boundary()
+    while (s.model.current + 1 + s.model.offset) % 16 != 0:
+        s.until_boundary()
+    target = (s.model.current + 1) % 64
+    s.step()
+
+    # Fill region 0 of partition 0 to 62 below the default threshold
+    while s.model.fill.get((0, target), 0) < 60:
+        s.step(hits=[(k, s.word(s.crossing_of(target), k + 1)) for k in range(4)])
+    s.step(hits=[(k, s.word(s.crossing_of(target), k + 1)) for k in range(2)])
+
+    # Lower the threshold to 64, then offer one hit every other edge: the
+    # fill comes to rest at the release level of 64 while throttled
+    s.write(0x02, 32)
+    s.settle()
+    while (s.model.current - target) % 64 < 8:
+        s.step(hits=[(0, s.word(s.crossing_of(target), 1))] if s.model.edge % 2 else [])
+    s.drain(0)
+    s.model.predict = False
+    s.write(0x02, 12)
+    s.settle()
 
 
 def current_hits(s, links, group=3):
@@ -1033,18 +1120,21 @@ def current_hits(s, links, group=3):
 def test_counter_reset():
     s = Stimulus("counter_reset", 111)
     s.start()
-    s.phase("W 8, counter reset at slice 4")
+    s.phase("W 8, counter reset at slice 12")
+    # Keep the burst of nine closes below the backlog limit
     s.write(0x01, 8)
+    s.write(0x05, 15)
     s.settle()
     s.traffic_run(2, spread_counts(s.random, 10, 14), spread=1)
-    while not (s.model.current == 4 and s.model.crossing % 4 == 0):
+    while not (s.model.current == 12 and s.model.crossing % 4 == 0):
         s.step(hits=current_hits(s, (1, 6, 11)))
     s.step(cfg=(CONFIG_TAG << 8) | 0x20, hits=current_hits(s, (0, 7, 13)))
     s.step(cfg=0x00, hits=current_hits(s, (2, 4, 12, 15)))
     s.step(hits=current_hits(s, (3, 5, 9, 14)))
     s.phase("new slice 0 hits at once")
     s.step(hits=[(k, s.word(s.random.randrange(4), k % 8)) for k in range(LINKS)])
-    assert s.model.crossing == 0 and s.model.current == 0 and s.model.offset == 5
+    # The new offset has bit 3 set; region 5 still holds slice 5 of the old run
+    assert s.model.crossing == 0 and s.model.current == 0 and s.model.offset == 13
     s.traffic_run(12, spread_counts(s.random, 10, 14), spread=4)
 
     s.phase("W 4, counter reset at slice 42")
