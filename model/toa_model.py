@@ -949,10 +949,39 @@ def test_close_race():
         if (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3:
             break
     s.drain(14)
+    spill_drops_before_frees(s)
     s.model.wild = False
     s.phase("drain")
     s.drain()
     return s
+
+
+# Spill-full drops of a slice must reach its report even when regions of older
+# slices are read out and freed between the drops and the report
+def spill_drops_before_frees(s):
+    s.phase("spill drops, region 13")
+    # Let the merger send the large slice and its backlog first
+    s.idle(BACKLOG_THROTTLE_EDGES * 3)
+    s.model.wild = False
+    s.idle(12)
+    s.until_boundary()
+    while (s.model.current + 2 + s.model.offset) % 16 != 13:
+        s.until_boundary()
+    target = (s.model.current + 2) % 64
+
+    # Give every partition a hit in each of the seven slices before the target
+    for i in range(4):
+        s.step(hits=[(k, s.word(s.crossing_of(s.model.current - (4 * i + k) % 7), 6))
+                     for k in range(LINKS)])
+    assert (s.model.current + 1) % 64 == target and s.model.crossing % 4 == 3
+    s.model.wild = True
+
+    # Every link sends hits of the target from its first crossing to its last
+    while True:
+        s.step(hits=[(k, s.word(s.crossing_of(target), k % 8)) for k in range(LINKS)])
+        if (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3:
+            break
+    s.drain(14)
 
 
 def thresholds_off(s):
@@ -1081,13 +1110,32 @@ def test_throttle():
     s.phase("light traffic after release")
     s.traffic_run(6, spread_counts(s.random, 6, 10))
     s.drain()
-    throttle_at_release(s)
+    throttle_at_release(s, 0)
+    # RELEASE applies at a slice boundary whatever core cycle its data word
+    # arrives in, so write it once with the data on crossing 1 and once on 2
+    s.phase("RELEASE on crossing 1, part 2")
+    write_on_crossing(s, 0x03, DEFAULTS["release"], 1)
+    s.settle()
+    throttle_at_release(s, 2)
+    s.phase("RELEASE on crossing 2, part 3")
+    write_on_crossing(s, 0x03, DEFAULTS["release"], 2)
+    s.settle()
+    throttle_at_release(s, 3)
     s.phase("drain")
     s.drain()
     return s
 
 
-def throttle_at_release(s):
+# Send a register write whose data word is sampled on the given crossing mod 4
+def write_on_crossing(s, address, data, crossing):
+    while (s.model.crossing + 2) % 4 != crossing:
+        s.step()
+    edge = s.write(address, data)
+    assert s.model.crossing % 4 == crossing
+    return edge
+
+
+def throttle_at_release(s, partition):
     s.phase("threshold 64, fill at release")
     s.model.predict = True
     s.until_boundary()
@@ -1095,18 +1143,22 @@ def throttle_at_release(s):
         s.until_boundary()
     target = (s.model.current + 1) % 64
     s.step()
+    links = range(4 * partition, 4 * partition + 4)
 
-    # Fill region 0 of partition 0 to 62 below the default threshold
-    while s.model.fill.get((0, target), 0) < 60:
-        s.step(hits=[(k, s.word(s.crossing_of(target), k + 1)) for k in range(4)])
-    s.step(hits=[(k, s.word(s.crossing_of(target), k + 1)) for k in range(2)])
+    # Fill region 0 of the partition to 62 below the default threshold, with
+    # every column group of every link, so that all 32 throttle bits age out
+    turn = 0
+    while s.model.fill.get((partition, target), 0) < 60:
+        s.step(hits=[(k, s.word(s.crossing_of(target), (turn + k) % GROUPS)) for k in links])
+        turn += 1
+    s.step(hits=[(k, s.word(s.crossing_of(target), (turn + k) % GROUPS)) for k in links[:2]])
 
     # Lower the threshold to 64, then offer one hit every other edge: the
     # fill comes to rest at the release level of 64 while throttled
     s.write(0x02, 32)
     s.settle()
     while (s.model.current - target) % 64 < 8:
-        s.step(hits=[(0, s.word(s.crossing_of(target), 1))] if s.model.edge % 2 else [])
+        s.step(hits=[(links[0], s.word(s.crossing_of(target), 1))] if s.model.edge % 2 else [])
     s.drain(0)
     s.model.predict = False
     s.write(0x02, 12)
