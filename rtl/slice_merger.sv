@@ -190,6 +190,12 @@ module slice_merger
   logic [4:0]  source_pop;
   logic        pool_pop;
 
+  // Backlog
+  logic [7:0]  backlog_kept;
+  logic [7:0]  backlog_sent;
+  logic [1:0]  in_flight_kept;
+  logic [1:0]  in_flight_sent;
+
   // Track closes as runs of consecutive slices
   assign segment_tail = segment_head + segment_used[1:0] - 2'd1;
   assign segment_new = (segment_used == 3'd0) ? segment_head : segment_tail + 2'd1;
@@ -618,13 +624,19 @@ module slice_merger
   end
 
   // Count requested and closed slices not yet sent
+  // Both sums are formed ahead of the step, so a finished slice only selects one.
+  assign backlog_kept = backlog + (close_valid ? 8'd1 : 8'd0);
+  assign backlog_sent = backlog + (close_valid ? 8'd0 : 8'hFF);
+  assign in_flight_kept = in_flight + (request_issue ? 2'd1 : 2'd0);
+  assign in_flight_sent = in_flight + (request_issue ? 2'd0 : 2'd3);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 2'd0;
       backlog <= 8'd0;
     end else begin
-      in_flight <= in_flight + (request_issue ? 2'd1 : 2'd0) - (slice_done ? 2'd1 : 2'd0);
-      backlog <= backlog + (close_valid ? 8'd1 : 8'd0) - (slice_done ? 8'd1 : 8'd0);
+      in_flight <= slice_done ? in_flight_sent : in_flight_kept;
+      backlog <= slice_done ? backlog_sent : backlog_kept;
     end
   end
 

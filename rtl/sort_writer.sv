@@ -56,6 +56,7 @@ module sort_writer
   logic       mark_empty;
   logic       mark_full;
   logic [4:0] pending [4];
+  logic [3:0] pending_any;
   logic       complete;
 
   register_fifo #(
@@ -77,15 +78,22 @@ module sort_writer
   // Forward a mark once it has left all four FIFOs
   // No spill hit is sent in that cycle, so the spill requester takes one
   // item per cycle.
-  assign complete = (pending[0] != '0) && (pending[1] != '0) && (pending[2] != '0)
-                    && (pending[3] != '0) && !mark_empty && spill_mark_ready;
+  // Keep a flag per FIFO that its mark count is nonzero, to keep the count's
+  // compare out of the slot allocation path.
+  assign complete = (&pending_any) && !mark_empty && spill_mark_ready;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
+  for (genvar j = 0; j < 4; j++) begin : g_pending
+    logic [4:0] pending_next;
+
+    assign pending_next = pending[j] + 5'(marks_passed[4*j +: 4]) - 5'(complete);
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         pending[j] <= '0;
+        pending_any[j] <= 1'b0;
       end else begin
-        pending[j] <= pending[j] + 5'(marks_passed[4*j +: 4]) - 5'(complete);
+        pending[j] <= pending_next;
+        pending_any[j] <= (pending_next != '0);
       end
     end
   end
@@ -171,18 +179,43 @@ module sort_writer
   // Decide whether the second pick can share the cycle
   // Two hits of one region take consecutive slots in opposite banks. Hits of
   // two regions need opposite banks. Only one hit per cycle goes to spill.
-  logic [3:0] compatible;
   logic       take_second;
 
-  for (genvar j = 0; j < 4; j++) begin : g_pair
-    logic same;
-    assign same = (head_region[4*j +: 4] == first_region);
-    assign compatible[j] = same
-      ? (!first_full && (!first_last || spill_allowed))
-      : (!(first_full && head_full[j]) && (first_full || head_full[j] || (first_parity != head_parity[j])));
+  // Judge every ordered pair of heads ahead of the pick, so the pick only
+  // selects the pair's result.
+  logic [3:0]  head_last;
+  logic [15:0] head_decode [4];
+  logic [3:0]  pair_ok [4];
+  logic [15:0] first_write [4];
+  logic [15:0] second_write [4][4];
+  logic [3:0]  pair_taken [4];
+
+  for (genvar a = 0; a < 4; a++) begin : g_first
+    assign head_last[a] = (head_slots[a] == 7'd63);
+
+    for (genvar r = 0; r < 16; r++) begin : g_decode
+      assign head_decode[a][r] = (head_region[4*a +: 4] == 4'(r));
+      assign first_write[a][r] = !head_full[a] && head_decode[a][r];
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_second
+      logic pair_same;
+      logic pair_spill;
+
+      assign pair_same = (head_region[4*a +: 4] == head_region[4*b +: 4]);
+      assign pair_spill = pair_same ? head_last[a] : head_full[b];
+      assign pair_ok[a][b] = (a != b) && (pair_same
+        ? (!head_full[a] && (!head_last[a] || spill_allowed))
+        : (!(head_full[a] && head_full[b]) && (head_full[a] || head_full[b] || (head_parity[a] != head_parity[b]))));
+      assign pair_taken[a][b] = select_first[a] && select_second[b] && pair_ok[a][b];
+
+      for (genvar r = 0; r < 16; r++) begin : g_decode
+        assign second_write[a][b][r] = pair_ok[a][b] && !pair_spill && head_decode[b][r];
+      end
+    end
   end
 
-  assign take_second = found_second && ((select_second & compatible) != '0);
+  assign take_second = (pair_taken[0] | pair_taken[1] | pair_taken[2] | pair_taken[3]) != '0;
   assign second_same = (second_region == first_region);
   assign pop = select_first | (select_second & {4{take_second}});
 
@@ -242,8 +275,14 @@ module sort_writer
     for (int r = 0; r < 16; r++) begin
       logic first_here;
       logic second_here;
-      first_here = take_first && !first_to_spill && (first_region == 4'(r));
-      second_here = take_second && !second_to_spill && (second_region == 4'(r));
+      first_here = 1'b0;
+      second_here = 1'b0;
+      for (int a = 0; a < 4; a++) begin
+        first_here = first_here || (select_first[a] && first_write[a][r]);
+        for (int b = 0; b < 4; b++) begin
+          second_here = second_here || (select_first[a] && select_second[b] && second_write[a][b][r]);
+        end
+      end
       if (!rst_n || (free_valid && (free_region == 4'(r)))) begin
         slots[r] <= '0;
       end else if (first_here && second_here) begin

@@ -58,15 +58,25 @@ module spill_arbiter
   logic [5:0]   head_slice [PARTITIONS];
   logic [3:0]   head_region [PARTITIONS];
   logic [63:0]  head_data [PARTITIONS];
-  logic [6:0]   head_count [PARTITIONS];
-  logic [1:0]   head_kind [PARTITIONS];
   logic [3:0]   eligible;
 
   logic [1:0]   last_grant;
-  logic [3:0]   rotated;
-  logic [1:0]   rotated_pick;
+  logic [3:0]   select;
   logic [1:0]   pick;
   logic         any_eligible;
+  logic         accept;
+
+  // Granted entry, applied to the pool one cycle after the pick
+  logic         stage_valid;
+  logic [1:0]   stage_partition;
+  logic         stage_mark;
+  logic         stage_pair;
+  logic [5:0]   stage_slice;
+  logic [3:0]   stage_region;
+  logic [63:0]  stage_data;
+  logic [5:0]   stage_count;
+  logic         stage_write;
+  logic         stage_wait;
 
   // Register the spill ports at the top input
   always_ff @(posedge clk) begin
@@ -113,70 +123,81 @@ module spill_arbiter
   end
 
   // Judge each head against its pool region
+  // The entry in the grant stage has not reached the region state yet, so its
+  // region counts as taken by its slice.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       {head_mark[p], head_pair[p], head_slice[p], head_region[p], head_data[p]} = head[p];
-      head_count[p] = region_count[7 * head_region[p] +: 7];
-
-      if (head_mark[p]) begin
-        head_kind[p] = KIND_MARK;
-      end else if (region_full[head_region[p]]) begin
-        head_kind[p] = KIND_DROP;
-      end else begin
-        head_kind[p] = KIND_WRITE;
-      end
 
       eligible[p] = head_valid[p]
         && (!region_busy[head_region[p]] || region_tag[6 * head_region[p] +: 6] == head_slice[p])
-        && !(head_kind[p] == KIND_WRITE && read_valid && read_bank == head_count[p][0]);
+        && !(stage_valid && stage_region == head_region[p] && stage_slice != head_slice[p]);
     end
   end
 
   // Pick round robin, starting after the last grant
-  assign rotated = (eligible >> (last_grant + 2'd1)) | (eligible << (2'd3 - last_grant));
-  assign any_eligible = |rotated;
-
   always_comb begin
-    if (rotated[0]) begin
-      rotated_pick = 2'd0;
-    end else if (rotated[1]) begin
-      rotated_pick = 2'd1;
-    end else if (rotated[2]) begin
-      rotated_pick = 2'd2;
-    end else begin
-      rotated_pick = 2'd3;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      select[p] = eligible[p];
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (q != p && 2'(q - 1 - last_grant) < 2'(p - 1 - last_grant) && eligible[q]) begin
+          select[p] = 1'b0;
+        end
+      end
     end
   end
 
-  assign pick = rotated_pick + last_grant + 2'd1;
+  assign any_eligible = |eligible;
+  assign pick = {select[3] || select[2], select[3] || select[1]};
+
+  // Hold the grant stage while a merger read takes its bank
+  assign stage_count = region_count[7 * stage_region +: 6];
+  assign stage_write = !stage_mark && !region_full[stage_region];
+  assign stage_wait = stage_valid && stage_write && read_valid && read_bank == stage_count[0];
+  assign accept = !stage_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
-    end else if (any_eligible) begin
+    end else if (any_eligible && accept) begin
       last_grant <= pick;
     end
   end
 
-  always_comb begin
-    pop = '0;
-    pop[pick] = any_eligible;
+  assign pop = select & {4{accept}};
+
+  // Register the granted head, with a filler in an empty lower half
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (accept) begin
+      stage_valid <= any_eligible;
+    end
   end
 
-  // Drive the granted action
-  assign grant_valid = any_eligible;
-  assign grant_kind = head_kind[pick];
-  assign grant_partition = pick;
-  assign grant_region = head_region[pick];
-  assign grant_slice = head_slice[pick];
-  assign grant_pair = head_pair[pick];
-  assign grant_bank = head_count[pick][0];
-  assign grant_address = {head_region[pick], head_count[pick][5:1]};
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      stage_partition <= pick;
+      stage_mark <= head_mark[pick];
+      stage_pair <= head_pair[pick];
+      stage_slice <= head_slice[pick];
+      stage_region <= head_region[pick];
+      stage_data <= head_pair[pick]
+        ? head_data[pick]
+        : {head_data[pick][63:32], 24'd0, ~head_slice[pick], 2'b00};
+    end
+  end
 
-  // Write a filler into an empty lower half
-  assign grant_data = head_pair[pick]
-    ? head_data[pick]
-    : {head_data[pick][63:32], 24'd0, ~head_slice[pick], 2'b00};
+  // Drive the granted action from the up-to-date region state
+  assign grant_valid = stage_valid && !stage_wait;
+  assign grant_kind = stage_mark ? KIND_MARK : (stage_write ? KIND_WRITE : KIND_DROP);
+  assign grant_partition = stage_partition;
+  assign grant_region = stage_region;
+  assign grant_slice = stage_slice;
+  assign grant_pair = stage_pair;
+  assign grant_bank = stage_count[0];
+  assign grant_address = {stage_region, stage_count[5:1]};
+  assign grant_data = stage_data;
 
   // Check that no partition spends more credits than it holds
   always_ff @(posedge clk) begin
