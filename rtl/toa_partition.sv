@@ -12,8 +12,8 @@ module toa_partition
   // Test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out,
 
   // Hit links, south edge, clk_link
   input  logic [127:0] hit_data,

@@ -28,8 +28,8 @@ module toa_top
   // Test, east edge
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [71:0]  scan_in,
+  output logic [71:0]  scan_out
 );
 
   // Clocks and resets
@@ -402,8 +402,8 @@ module toa_top
     .rst_link_n          (link_reset_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[7:0]),
-    .scan_out            (scan_out[7:0]),
+    .scan_in             (scan_in[11:0]),
+    .scan_out            (scan_out[11:0]),
     .hit_data            (hit_data[127:0]),
     .hit_valid           (hit_valid[3:0]),
     .cfg_current_slice   (cfg_current_slice),
@@ -446,8 +446,8 @@ module toa_top
     .rst_link_n          (link_reset_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[15:8]),
-    .scan_out            (scan_out[15:8]),
+    .scan_in             (scan_in[23:12]),
+    .scan_out            (scan_out[23:12]),
     .hit_data            (hit_data[255:128]),
     .hit_valid           (hit_valid[7:4]),
     .cfg_current_slice   (cfg_current_slice),
@@ -490,8 +490,8 @@ module toa_top
     .rst_link_n          (link_reset_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[23:16]),
-    .scan_out            (scan_out[23:16]),
+    .scan_in             (scan_in[35:24]),
+    .scan_out            (scan_out[35:24]),
     .hit_data            (hit_data[383:256]),
     .hit_valid           (hit_valid[11:8]),
     .cfg_current_slice   (cfg_current_slice),
@@ -534,8 +534,8 @@ module toa_top
     .rst_link_n          (link_reset_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[31:24]),
-    .scan_out            (scan_out[31:24]),
+    .scan_in             (scan_in[47:36]),
+    .scan_out            (scan_out[47:36]),
     .hit_data            (hit_data[511:384]),
     .hit_valid           (hit_valid[15:12]),
     .cfg_current_slice   (cfg_current_slice),
@@ -572,6 +572,6 @@ module toa_top
   );
 
   // Leave the top's own chains to the flow
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[71:48] = 24'd0;
 
 endmodule

@@ -35,8 +35,8 @@ module toa_tb;
   logic          uplink_ready = 1'b0;
   logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
-  logic [39:0]   scan_in = '0;
-  logic [39:0]   scan_out;
+  logic [71:0]   scan_in = '0;
+  logic [71:0]   scan_out;
 
   toa_top dut (
     .clk_core      (clk_core),
