@@ -30,7 +30,7 @@ Pins
      - 72
    * - East
      - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
-     - 82
+     - 146
 
 The hit pins of link k lie over partition k / 4, counted from the west, so
 you should route each front-end's link to the quarter of the south edge that
@@ -124,8 +124,8 @@ grid uses Metal5, TopMetal1 and TopMetal2.
 Scan
 ====
 
-The block has 40 scan chains of at most 450 flip-flops each. Chain 8p + k is
-chain k of partition p, and chains 32 to 39 belong to the top's own logic.
+The block has 72 scan chains of at most 450 flip-flops each. Chain 12p + k is
+chain k of partition p, and chains 48 to 71 belong to the top's own logic.
 For shift, set ``test_mode`` and ``scan_en`` to 1 and run ``clk_scan`` at
 25 MHz. Every flip-flop is then on ``clk_scan``. Keep ``rst_core_n`` and ``rst_link_n`` high while you shift,
 because in test mode the reset pins go straight to the reset networks. The

@@ -185,14 +185,14 @@ Test
      - static, case analysis
      - 1 in ``shift``, 0 in ``func``
    * - ``scan_in``
-     - 40
+     - 72
      - in
      - ``clk_scan``
      - input 16 ns in ``shift``
-     - chain inputs, bit 8p+k for chain k of partition p, bits 32 to 39 for
+     - chain inputs, bit 12p+k for chain k of partition p, bits 48 to 71 for
        the top's chains
    * - ``scan_out``
-     - 40
+     - 72
      - out
      - ``clk_scan``
      - output 16 ns in ``shift``
@@ -504,13 +504,13 @@ Clocks, resets and test
      - static, case analysis
      - as at the block
    * - ``scan_in``
-     - 8
+     - 12
      - in
      - ``clk_scan``
      - input 20 ns in ``shift``
      - chain inputs
    * - ``scan_out``
-     - 8
+     - 12
      - out
      - ``clk_scan``
      - output 20 ns in ``shift``

@@ -54,17 +54,14 @@ comes from the package ``toa_pkg``.
      - Value
      - Meaning
    * - ``STAGE_DEPTH``
-     - 16
+     - 8
      - entries of each link's staging FIFO
+   * - ``PARTITIONS``
+     - 4
+     - partitions in the block
    * - ``REGIONS``
      - 16
      - slice regions per partition, and pool regions
-   * - ``REGION_SLOTS``
-     - 64
-     - hits per region, 32 in each bank
-   * - ``POOL_REGION_WORDS``
-     - 64
-     - 64-bit words per pool region
    * - ``SPILL_DEPTH``
      - 8
      - words of a partition's spill FIFO
@@ -74,17 +71,22 @@ comes from the package ``toa_pkg``.
    * - ``SLICE_FIFO_DEPTH``
      - 8
      - read-out credits of a partition after reset
-   * - ``MAX_WINDOW``
+   * - ``MARK_DEPTH``
+     - 16
+     - close marks a partition's sort writer can hold
+   * - ``LATE_DEPTH``
      - 8
-     - largest latency window, in slices
-   * - ``PARTITION_CHAINS``, ``TOP_CHAINS``
-     - 8, 8
-     - scan chains of a partition and of the top's own logic
+     - late counts a partition holds for slices not yet answered
+
+A region holds 64 hits (32 in each bank), a pool region 64 words, and the
+latency window is at most 8 slices. A partition has 12 scan chains and the
+top 24 of its own.
 
 ``STAGE_DEPTH`` moves the partition's size most. It is planned at 16 and
 accepted from 8 to 24. After the first synthesis it is set to the value whose
-partition cell count is nearest 15,000, and it stands at 16. The cell counts
-of each level are recorded in the run records.
+partition cell count is nearest 15,000. The first synthesis gave 15,240
+cells at 8, 16,561 at 10, 16,683 at 12, 18,278 at 14 and 18,145 at 16, so it
+stands at 8. The cell counts of each level are recorded in the run records.
 
 Data flow
 =========
@@ -758,10 +760,10 @@ Scan
 ====
 
 Every flip-flop is on a scan chain, and a chain holds at most 450 flip-flops,
-below the specification's 500. A partition has eight chains, about 375
-flip-flops each at the planned 3,000, and the top has eight of its own. Block
-chain 8p + k is chain k of partition p, and block chains 32 to 39 are the
-top's. The scan ports are declared in the RTL of both levels with
+below the specification's 500. A partition has twelve chains for its 4,052
+flip-flops, one of them for the link tree, and the top has 24 of its own for
+8,304. Block chain 12p + k is chain k of partition p, and block chains 48 to
+71 are the top's. The scan ports are declared in the RTL of both levels with
 ``scan_out`` tied to 0, and the flow stitches the chains.
 
 Chains are stitched by location, and each chain stays within one clock tree
