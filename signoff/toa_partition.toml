@@ -11,6 +11,37 @@ gds = "build/toa_partition/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Every port is driven and loaded as at the block
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Link-side inputs: the block's 11 ns plus 1 ns for the top's buffer strip
+[[timing.port]]
+name = ["hit_*", "rst_link_n"]
+modes = ["func"]
+input_ns = [0.0, 12.0]
+
+# Core inputs from top registers keep 2.0 ns inside the partition
+[[timing.port]]
+name = ["cfg_*", "throttle_mask*", "spill_credit", "slice_req_*", "slice_credit", "rst_core_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.333]
+
+# Core outputs to top registers keep 2.5 ns inside the partition
+[[timing.port]]
+name = ["fill_*", "group_hit*", "spill_valid", "spill_mark", "spill_pair", "spill_data*", "spill_slice*", "spill_region*", "slice_rsp_*", "slice_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.833]
+
+# Scan shift budgets as at the block
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_partition_func.sdc"]

@@ -27,3 +27,24 @@ sdc = ["constraints/toa_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/toa_top_shift.sdc"]
+
+# Functional budgets of the ports that the specification leaves to the block
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rst_link_n"]
+modes = ["func"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]

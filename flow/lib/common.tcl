@@ -1,0 +1,187 @@
+# Kit setup shared by every stage
+
+# Pin the thread count so that each run repeats exactly
+set_thread_count 6
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_corners {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Read technology, cells, SRAMs and hardened blocks
+proc read_kit {corner} {
+  global kit_dir kit_corners macros blocks
+  foreach lef [kit_lefs] {
+    read_lef $lef
+  }
+  lassign [dict get $kit_corners $corner] cell_view macro_view
+  read_liberty $kit_dir/sg13g2_stdcell/lib/$cell_view.lib
+  foreach macro $macros {
+    read_liberty $kit_dir/sg13g2_sram/lib/${macro}_$macro_view.lib
+  }
+  foreach {block views} $blocks {
+    read_liberty [dict get $views $corner]
+  }
+}
+
+# LEF files of the level, technology first
+proc kit_lefs {} {
+  global kit_dir macros blocks
+  set lefs [list $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+  foreach macro $macros {
+    lappend lefs $kit_dir/sg13g2_sram/lef/$macro.lef
+  }
+  foreach {block views} $blocks {
+    lappend lefs [dict get $views lef]
+  }
+  return $lefs
+}
+
+# Set wire parasitics and routing layers
+# Layer values are the kit flow's correlation to extraction.
+proc set_kit_layers {} {
+  global signal_layers
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_layer_rc -via Via1 -resistance 2.0E-3
+  set_layer_rc -via Via2 -resistance 2.0E-3
+  set_layer_rc -via Via3 -resistance 2.0E-3
+  set_layer_rc -via Via4 -resistance 2.0E-3
+  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_layer_rc -via TopVia2 -resistance 0.22E-3
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+}
+
+# Make routing tracks on the cells' grid
+# The kit flow's tracks miss the cell pins; 0.48 um across and 0.42 um up
+# on every thin layer match the site.
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Load a stage's database with its libraries and one mode's constraints
+proc load_stage {odb corner sdc} {
+  read_kit $corner
+  read_db $odb
+  read_sdc $sdc
+  set_kit_layers
+}
+
+# Fail on a constraint problem
+# check_setup covers unconstrained endpoints, unclocked registers, missing
+# port delays, multiply clocked registers and combinational loops.
+proc check_constraints {report} {
+  check_setup -verbose > $report
+  report_checks -unconstrained -path_delay min_max -format end -group_path_count 20 >> $report
+  check_setup -verbose > $report.findings
+  set channel [open $report.findings]
+  set findings [string trim [read $channel]]
+  close $channel
+  file delete $report.findings
+  if {$findings ne ""} {
+    puts $findings
+    error "constraint check failed, see $report"
+  }
+  puts "check_constraints: clean"
+}
+
+# Count instances by class
+proc count_cells {} {
+  set counts [dict create cells 0 buffers 0 flops 0 macros 0 area 0.0 macro_area 0.0]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
+      continue
+    }
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set name [$master getName]
+    if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} {
+      continue
+    }
+    dict incr counts cells
+    dict set counts area [expr {[dict get $counts area] + $area}]
+    if {[string match sg13g2_buf_* $name]} {
+      dict incr counts buffers
+    }
+    if {[regexp {^sg13g2_s?df} $name]} {
+      dict incr counts flops
+    }
+  }
+  return $counts
+}
+
+# Fail on a supply pin that no net reaches
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "check_supply_pins: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "check_supply_pins: $open supply pins unconnected"
+  }
+  puts "check_supply_pins: every supply pin connected"
+}
+
+# Fail on a macro outside the core, off the grid, loose or overlapping another
+proc check_macro_placement {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {int(round(0.005 * [$block getDbUnitsPerMicron]))}]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "check_macro_placement: $name lies outside the core"
+      incr faults
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "check_macro_placement: $name is off the manufacturing grid"
+      incr faults
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "check_macro_placement: $name is [$inst getPlacementStatus], not fixed"
+      incr faults
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        puts "check_macro_placement: $name overlaps $other_name"
+        incr faults
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$faults > 0} {
+    error "check_macro_placement: $faults faults"
+  }
+  puts "check_macro_placement: [llength $boxes] macros legal"
+}

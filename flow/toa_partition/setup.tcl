@@ -1,0 +1,48 @@
+# Link-group partition settings
+
+set design toa_partition
+set out_dir build/toa_partition
+set sdc_func constraints/toa_partition_func.sdc
+set sdc_shift constraints/toa_partition_shift.sdc
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set blocks {}
+
+# Routing
+# Metal1 carries the cells' pins and rails; signals route on Metal2 to Metal5.
+set signal_layers {Metal2 Metal5}
+
+# Floorplan
+# The width is the banks' plus the western column for traffic past them; the
+# height follows from the starting utilization, macros counted.
+set target_utilization 0.52
+set core_margin 1.0
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set west_column 280.0
+set north_strip 90.0
+set bank_channel 70.0
+set south_min 400.0
+set bank_halo 10.0
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# Power grid
+set strap_width_top 2.2
+set strap_pitch_top 75.6
+set strap_width_bank 2.0
+set strap_pitch_bank 15.0
+
+# Placement
+set place_density 0.60
+
+# Scan
+set scan_ports {0 1 2 3 4 5 6 7 8 9 10 11}
+set scan_max_length 450
+
+# Pin sides: name pattern, edge, and whether the floorplan fixes the pins
+# The north pins stand over the western column and the strip's west end, so
+# their wires from the southern half run up the column and not over the banks,
+# where neither vertical layer is free.
+set pin_sides {
+  hit_* bottom fixed
+  * top:0-480 free
+}

@@ -1,0 +1,144 @@
+# Dandelion-TOA block floorplan
+
+source flow/lib/common.tcl
+source flow/lib/floorplan.tcl
+source flow/toa_top/setup.tcl
+
+read_kit slow
+read_verilog $out_dir/1_synth.v
+link_design $design
+read_sdc $sdc_func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Remove the buffers that logic mapping left; placement buffers anew
+remove_buffers
+
+# Swap flops for scan flops ahead of the power grid, where scan_replace crashes
+set_dft_config -max_length $scan_max_length -clock_mixing no_mix
+scan_replace
+
+# Size the core
+# Four partitions and three channels set the width. The height adds the
+# partitions to the north region, which holds the pool and the top's cells at
+# the target utilization of the area that the partitions leave.
+set counts [count_cells]
+set partition [[ord::get_db] findMaster toa_partition]
+set partition_width [expr {double([$partition getWidth]) / $dbu}]
+set partition_height [expr {double([$partition getHeight]) / $dbu}]
+set pool [[ord::get_db] findMaster $pool_master]
+set pool_width [expr {double([$pool getWidth]) / $dbu}]
+set pool_height [expr {double([$pool getHeight]) / $dbu}]
+set partition_area [expr {4 * $partition_width * $partition_height}]
+set own_area [expr {[dict get $counts area] + [dict get $counts macro_area] - $partition_area}]
+set width [snap_up [expr {4 * $partition_width + 3 * $partition_channel + 2 * $side_strip}] $site_width]
+set height_floor [expr {$partition_strip + $partition_height + $north_min}]
+set height_needed [expr {($own_area / $top_utilization + $partition_area) / $width}]
+set height [snap_up [expr {max($height_floor, $height_needed)}] $row_height]
+puts "floorplan: $design outline $width x $height um, own cells [dict get $counts cells], own cell area [format %.0f [dict get $counts area]] um2"
+lassign [init_outline $width $height $core_margin] die_width die_height core_x0 core_y0 core_x1 core_y1
+make_kit_tracks
+set_kit_layers
+
+# Stand the partitions on the south edge, u_partition_0 at the west end
+# Each corner sits on the site grid, so the partitions' pins stay on the top's tracks.
+set partition_pitch [snap_down [expr {$partition_width + $partition_channel}] $site_width]
+set partition_x [snap_down [expr {$core_x0 + $side_strip}] $site_width]
+set index 0
+foreach name $partitions {
+  set x [expr {$partition_x + $index * $partition_pitch}]
+  place_bank [find_macro $name] $x [expr {$core_y0 + $partition_strip}] R0
+  incr index
+}
+
+# Put the pool banks against the north edge either side of the central gap
+# Their pins face south into the logic band that holds the merger.
+set center [expr {($core_x0 + $core_x1) / 2.0}]
+set pool_y [expr {$core_y1 - $pool_height}]
+place_bank [find_macro u_pool_even] [snap_down [expr {$center - $pool_gap / 2.0 - $pool_width}] 0.005] $pool_y R0
+place_bank [find_macro u_pool_odd] [snap_down [expr {$center + $pool_gap / 2.0}] 0.005] $pool_y R0
+
+# Keep cells off every macro, and out of a halo around the pool banks
+# The partitions keep no halo, because the strip and channels beside them
+# hold the port buffers.
+cut_rows
+foreach name {u_pool_even u_pool_odd} {
+  set box [[find_macro $name] getBBox]
+  set halo [expr {int($pool_halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [$box yMax]
+}
+
+# Align each hit pin with the partition pin that it feeds
+# Link k of the block is local link k mod 4 of partition k / 4.
+for {set link 0} {$link < 16} {incr link} {
+  set inst [find_macro [lindex $partitions [expr {$link / 4}]]]
+  set local [expr {$link % 4}]
+  set pairs [list "hit_valid\[$link\]" "hit_valid\[$local\]"]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend pairs "hit_data\[[expr {32 * $link + $bit}]\]" "hit_data\[[expr {32 * $local + $bit}]\]"
+  }
+  foreach {top_pin partition_pin} $pairs {
+    set box [[$inst findITerm $partition_pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $top_pin -layer $pin_layer_vertical -location [list $x 0.0] -pin_size {0.3 1.0} -force_to_die_boundary
+  }
+}
+
+# Put the uplink, clock and reset pins in the gap between the pool banks
+set north_pins {}
+for {set bit 63} {$bit >= 32} {incr bit -1} {
+  lappend north_pins "uplink_data\[$bit\]"
+}
+lappend north_pins uplink_valid uplink_marker rst_core_n clk_core clk_scan clk_link rst_link_n uplink_ready
+for {set bit 31} {$bit >= 0} {incr bit -1} {
+  lappend north_pins "uplink_data\[$bit\]"
+}
+spread_pins $north_pins $pin_layer_vertical [expr {$center - $pool_gap / 2.0 + 5.0}] [expr {$center + $pool_gap / 2.0 - 5.0}] $die_height
+
+# Place configuration and throttle pins on the west edge, test pins on the east
+place_pins_by_side $pin_sides $pin_layer_horizontal $pin_layer_vertical
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the grid: Metal1 rails, TopMetal1 straps and TopMetal2 straps, the last the block's pins
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_top -pitch $strap_pitch_top -offset [expr {$strap_pitch_top / 2}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_top -pitch $strap_pitch_top -offset [expr {$strap_pitch_top / 2}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Run a TopMetal2 pair along the strip under the partitions
+# The partitions' TopMetal1 keep-out cuts the straps above the strip to stubs,
+# which reach TopMetal2 only here. Channel straps join the pair to the grid.
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_top -spacing 2.0 \
+  -offset [expr {($partition_strip - 2 * $strap_width_top - 2.0) / 2.0}] -pitch $strap_pitch_top -number_of_straps 1
+
+# Strap every channel between partitions full height
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_top -pitch $partition_pitch \
+  -offset [expr {$partition_x - $core_x0 + ($partition_width + $partition_pitch) / 2.0}] -number_of_straps 3
+
+# Join the partitions' TopMetal1 straps from TopMetal2 alone
+define_pdn_grid -name partition -macro -cells toa_partition -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# Join the pool banks' upright Metal4 supply pins with Metal5 straps across them
+define_pdn_grid -name pool -macro -cells $pool_master -voltage_domains CORE -halo "$pool_halo $pool_halo $pool_halo $pool_halo"
+add_pdn_stripe -grid pool -layer Metal5 -width $strap_width_pool -pitch $strap_pitch_pool -offset [expr {$strap_pitch_pool / 2}]
+add_pdn_connect -grid pool -layers {Metal4 Metal5}
+add_pdn_connect -grid pool -layers {Metal5 TopMetal1}
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Save
+write_db $out_dir/2_floorplan.odb
+report_floorplan $out_dir/reports/2_floorplan.rpt

@@ -1,0 +1,60 @@
+# Dandelion-TOA block settings
+
+set design toa_top
+set out_dir build/toa_top
+set sdc_func constraints/toa_top_func.sdc
+set sdc_shift constraints/toa_top_shift.sdc
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set abstract_dir build/toa_partition/abstract
+set blocks [list toa_partition [dict create \
+  lef $abstract_dir/toa_partition.lef \
+  slow $abstract_dir/toa_partition_slow.lib \
+  typ $abstract_dir/toa_partition_typ.lib \
+  fast $abstract_dir/toa_partition_fast.lib]]
+
+# Routing
+# Metal1 carries the cells' pins and rails; signals route on Metal2 to Metal5.
+set signal_layers {Metal2 Metal5}
+
+# Floorplan
+# Partitions stand on the south edge behind a strip of two rows, which holds a
+# buffer row and a hold-delay row for the hit inputs. The north region's height
+# follows from the top's own cells at the target utilization of its free area.
+set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+set partition_strip 7.56
+set partition_channel 40.0
+set side_strip 20.0
+set north_min 340.0
+set top_utilization 0.40
+set core_margin 1.0
+set pool_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set pool_gap 120.0
+set pool_halo 10.0
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# Power grid
+set strap_width_top 2.2
+set strap_pitch_top 75.6
+set strap_width_pool 2.0
+set strap_pitch_pool 15.0
+
+# Placement
+set place_density 0.65
+
+# Scan
+# Chains 0 to 31 pass through the partitions; 32 to 39 are the top's own.
+set scan_ports {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67 68 69 70 71}
+set scan_max_length 450
+
+# Pin sides: name pattern, edge, and whether the floorplan fixes the pins
+set pin_sides {
+  hit_* bottom fixed
+  cfg_* left free
+  throttle_* left free
+  uplink_* top fixed
+  clk_* top fixed
+  rst_* top fixed
+  scan_* right free
+  test_mode right free
+}
