@@ -1,0 +1,104 @@
+=========
+Run table
+=========
+
+Each deciding run of the flow and of sign-off, newest last. Slack figures are
+at the slow corner (1.08 V, 125 C) with 5% derate and 250 ps setup
+uncertainty, before the clock tree (ideal clocks, parasitics estimated from
+placement). Hold before the clock tree includes the SRAM input hold that the
+``bank_early`` offset is meant to cover. Overflow is the global router's total
+after ten congestion iterations. No run has reached detailed routing, so no
+DRC count exists yet. SRAM timing comes from the kit's Liberty views and is an
+estimate until the routed macros are extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R01
+     - af6c0b0
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r01_first_synthesis.rst``
+   * - R02
+     - af6c0b0
+     - partition
+     - global placement
+     - -0.606
+     - -16.1
+     - -0.581
+     - 
+     - 
+     - 
+     - ``r02_partition_floorplan.rst``
+   * - R03
+     - 39181cd
+     - top
+     - global placement
+     - -3.491
+     - -1,120
+     - -0.413
+     - 
+     - 
+     - 
+     - ``r03_top_spill_path.rst``
+   * - R04
+     - 2c1efd6
+     - both
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r04_scan_chain_length.rst``
+   * - R05
+     - 28580c7
+     - partition
+     - global placement
+     - -0.047
+     - -0.281
+     - -0.666
+     - 857
+     - 
+     - 423,243
+     - ``r05_trial_placement.rst``
+   * - R05
+     - 28580c7
+     - top
+     - global placement
+     - +0.013
+     - 0
+     - -0.634
+     - 32
+     - 
+     - 818,049
+     - ``r05_trial_placement.rst``
+   * - R06
+     - 28580c7
+     - both
+     - RTL sign-off checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r06_function_checks.rst``

@@ -1,0 +1,92 @@
+# Dandelion-TOA
+
+Dandelion-TOA is the sorting datapath of a triggerless pixel readout
+concentrator. Sixteen front-end links deliver 32-bit hits on the 40 MHz link
+clock. The block bins every hit by its crossing timestamp into slices of four
+crossings, holds each slice in SRAM until no late hit can arrive, and sends the
+slices in order on a 64-bit uplink at 120 MHz. When a slice is predicted to
+overflow, it throttles the busiest column groups and counts what it drops.
+
+It is built in IHP SG13G2 as one link-group partition (`toa_partition`),
+hardened once and placed four times, and a top level (`toa_top`) with the shared
+logic and the overflow pool: ten SRAMs in all. The specification is
+`doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
+
+![Placed top level: four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_place.png)
+
+## Status
+
+The trial netlist is placed at both levels on its designed floorplans, within
+5% of the core period at the slow corner. The clock trees, routing, GDS and the
+whole sign-off run are not done yet, so nothing is signed off.
+
+| Target (the specification's) | Measured | Run |
+|---|---|---|
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | placed, ideal clocks: partition WNS -0.047 ns, top +0.013 ns | R05 |
+| Hold at slow and fast, 50 ps | not met before the clock tree: SRAM input hold -0.666 ns (partition), -0.634 ns (top) | R05 |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R06 |
+| Hits lost by the workload, 0 | 0 | R06 |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,296 at `STAGE_DEPTH` 8 | R01, R05 |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01, R05 |
+| Partition starting utilization 52% | 51.97% | R05 |
+| Scan chains of at most 500 flip-flops | at most 357 (partition), 355 (top) | R05 |
+| Mutants caught, 85% of all and 70% of control | top 90% and 80%, partition 86.7% and 95% | R06 |
+| Coverage, 90% of lines and branches | top 99.1% and 96.9%, partition 98.4% and 95.8% | R06 |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | not built | |
+| Skew 0.6 ns (partition), 0.8 ns (block) | not built | |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | not built | |
+| Hold buffers at most 8% of cell area at each level | not run | |
+| Static IR drop at most 1.5% per level | not run | |
+| DRC and LVS clean | not run | |
+
+Open:
+
+- The partition's global route overflows (857, mostly Metal4 and Metal5 over
+  the bank stack, R05). It must be cleared before detailed routing.
+- The top's own logic is 26,479 cells against an estimate of 15,000. The
+  storage that the specification fixes accounts for most of it (R01).
+- Clock trees with the `bank_early` schedule, routing, GDS, hand-off views,
+  the whole `signoff run` at both levels and the project's own scripts for
+  scan shift, four-state reset, flat timing, latency, skew, offsets and hold
+  buffers are still to come.
+- Five mutants survive that no port-level test has shown (R06).
+
+The run records are under `runs/`, with the run table in `runs/index.rst`.
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the project's sign-off command, configured in `signoff/` for each
+  level. Only its SIGNOFF PASS counts as signed off.
+- Yosys with `read_slang` built in, OpenROAD, Verilator, Python 3 and GNU make.
+- The IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2` (cells and SRAM macros).
+
+## Use
+
+The test command is `make ci`. CI calls it through `.ci/run`. It runs, at
+both levels, `signoff run ... --only lock,design,bench,coverage,mutants`,
+then synthesis of both levels, the partition through placement, its abstract,
+the top through placement, the floorplan and scan rules on both placed levels
+and on a known bad floorplan, and `signoff run ... --early` on both placed
+databases. It ends with a line `ci: N passed, N failed`.
+
+`make` rebuilds every stage from the committed files into `build/`. A stage
+is redone when the content of its inputs changes. `make synth`,
+`make place-partition`, `make abstract-partition` and `make place-top` run
+parts of it.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, package `toa_pkg` |
+| `tb/` | the top-level testbench |
+| `model/` | the reference model, which writes `tests/cases/` |
+| `tests/cases/` | generated stimulus and expected slices, and bad inputs for the floorplan check |
+| `constraints/` | SDC for each level in modes `func` and `shift` |
+| `flow/` | the Tcl flow: shared procedures in `flow/lib/`, setup and floorplan for each level |
+| `scripts/` | CI steps and the floorplan and scan rule check |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table, run records, layout pictures |
