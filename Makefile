@@ -9,6 +9,9 @@ RUN := flow/lib/run.sh
 OPENROAD := openroad -exit -no_init
 PYTHON ?= python3
 
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
 PARTITION := $(BUILD)/toa_partition
 TOP := $(BUILD)/toa_top
 
@@ -20,7 +23,7 @@ PARTITION_SETUP := flow/toa_partition/setup.tcl constraints/toa_partition_func.s
 TOP_SETUP := flow/toa_top/setup.tcl constraints/toa_top_func.sdc constraints/toa_top_shift.sdc
 
 .PHONY: all synth synth-partition synth-top \
-	floorplan-partition place-partition abstract-partition \
+	floorplan-partition place-partition cts-partition route-partition gds-partition abstract-partition \
 	floorplan-top place-top \
 	check-floorplan check-floorplan-top test-check-floorplan ci-flow ci clean
 
@@ -49,6 +52,22 @@ place-partition: floorplan-partition
 	@$(STAGE) $(PARTITION)/keys/3_place.key $(PARTITION)/3_place.odb \
 	  $(PARTITION)/keys/2_floorplan.key $(FLOW_LIB) $(PARTITION_SETUP) flow/place.tcl flow/place.sh flow/report.tcl flow/lib/layout_image.py -- \
 	  env LEVEL=toa_partition flow/place.sh
+
+cts-partition: place-partition
+	@$(STAGE) $(PARTITION)/keys/4_cts.key $(PARTITION)/4_cts.odb \
+	  $(PARTITION)/keys/3_place.key $(FLOW_LIB) $(PARTITION_SETUP) flow/toa_partition/clock.tcl \
+	  flow/cts.tcl flow/cts_repair.tcl flow/timing.tcl flow/cts.sh -- \
+	  env LEVEL=toa_partition flow/cts.sh
+
+route-partition: cts-partition
+	@$(STAGE) $(PARTITION)/keys/6_final.key $(PARTITION)/6_final.odb \
+	  $(PARTITION)/keys/4_cts.key $(FLOW_LIB) $(PARTITION_SETUP) flow/route.tcl flow/finish.tcl flow/timing.tcl flow/route.sh -- \
+	  env LEVEL=toa_partition RCX_RULES=$(RCX_RULES) flow/route.sh
+
+gds-partition: route-partition
+	@$(STAGE) $(PARTITION)/keys/6_gds.key $(PARTITION)/6_final.gds \
+	  $(PARTITION)/keys/6_final.key flow/gds.py flow/gds.sh -- \
+	  env LEVEL=toa_partition PLATFORM_DIR=$(PLATFORM_DIR) MACROS=RM_IHPSG13_2P_512x32_c2_bm_bist flow/gds.sh
 
 abstract-partition: place-partition
 	@$(STAGE) $(PARTITION)/keys/abstract.key $(PARTITION)/abstract/toa_partition_slow.lib \
@@ -93,3 +112,77 @@ ci:
 
 clean:
 	rm -rf $(PARTITION) $(TOP)
+
+# Own checks: scan shift, four-state reset, clock tree figures and flat timing
+.PHONY: scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
+	clock-report-partition clock-report-top test-clock-report flat-timing test-flat-timing own-checks
+
+CLOCK_REPORT := RCX_RULES=$(RCX_RULES) timeout 1800 openroad -exit -no_init scripts/clock_report.tcl
+FLAT_TIMING := timeout 3600 sta -no_init -exit scripts/flat_timing.tcl
+
+scan-shift-partition: place-partition
+	scripts/scan_shift.sh toa_partition
+
+# The top runs with the partition's netlist in its four instances
+scan-shift-top: place-top
+	scripts/scan_shift.sh toa_top
+
+reset-x-partition: synth-partition
+	scripts/reset_x.sh toa_partition
+
+reset-x-top: synth-top synth-partition
+	scripts/reset_x.sh toa_top
+
+clock-report-partition:
+	LEVEL=toa_partition $(CLOCK_REPORT)
+
+clock-report-top:
+	LEVEL=toa_top $(CLOCK_REPORT)
+
+flat-timing:
+	MODE=func $(FLAT_TIMING)
+	MODE=shift $(FLAT_TIMING)
+
+# Each own check must reject its known bad input by its targets (status 1),
+# not by a failure to run (status 2)
+test-scan-shift:
+	@for case in tests/cases/scan_shift_*.tcl; do \
+	  echo "test-scan-shift: $$case"; \
+	  scripts/scan_shift.sh toa_partition --edit $$case; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "test-scan-shift: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
+	done; \
+	echo "test-scan-shift: every bad case failed, as it must"
+
+test-reset-x:
+	@for case in tests/cases/reset_x_*.ys; do \
+	  echo "test-reset-x: $$case"; \
+	  scripts/reset_x.sh toa_partition --edit $$case; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "test-reset-x: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
+	done; \
+	echo "test-reset-x: every bad case failed, as it must"
+
+test-clock-report:
+	@case=tests/cases/clock_report_late_bank.tcl; \
+	echo "test-clock-report: $$case"; \
+	LEVEL=toa_partition EDIT=$$case $(CLOCK_REPORT); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "test-clock-report: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
+	echo "test-clock-report: the bad case failed, as it must"
+
+test-flat-timing:
+	@case=tests/cases/flat_timing_slow_copy.tcl; \
+	echo "test-flat-timing: $$case"; \
+	MODE=func EDIT=$$case $(FLAT_TIMING); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "test-flat-timing: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
+	echo "test-flat-timing: the bad case failed, as it must"
+
+# Run every own check and its bad-input test, and name the ones that fail
+own-checks:
+	@failed=""; \
+	for target in scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
+	  clock-report-partition clock-report-top flat-timing \
+	  test-scan-shift test-reset-x test-clock-report test-flat-timing; do \
+	  echo "own-checks: $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: every check passed"

@@ -52,6 +52,7 @@ report_floorplan $out_dir/reports/3_place_floorplan.rpt
 report_layout_facts $out_dir/reports/3_place_layout.rpt $out_dir/reports/2_floorplan.rpt $out_dir/reports/3_scan_chains.rpt
 
 # Estimate congestion by global routing, without saving its guides
+file delete $out_dir/reports/3_place_congestion.rpt
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

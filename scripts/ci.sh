@@ -31,6 +31,12 @@ step function-top signoff run signoff/toa_top.toml --only lock,design,bench,cove
 step flow-partition make ci-flow
 step early-partition signoff run signoff/toa_partition.toml --early build/toa_partition/3_place.odb
 
+# Scan shift and four-state reset on the partition, and their bad inputs
+step scan-shift-partition make scan-shift-partition
+step reset-x-partition make reset-x-partition
+step test-scan-shift make test-scan-shift
+step test-reset-x make test-reset-x
+
 # The top on the partition's placed abstract
 step flow-top make check-floorplan-top
 step early-top signoff run signoff/toa_top.toml --early build/toa_top/3_place.odb

@@ -70,9 +70,33 @@ proc make_kit_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# Read technology, cells, SRAMs and hardened blocks at several corners
+proc read_kit_corners {corners} {
+  global kit_dir kit_corners macros blocks
+  define_corners {*}$corners
+  foreach lef [kit_lefs] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    lassign [dict get $kit_corners $corner] cell_view macro_view
+    read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/$cell_view.lib
+    foreach macro $macros {
+      read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${macro}_$macro_view.lib
+    }
+    foreach {block views} $blocks {
+      read_liberty -corner $corner [dict get $views $corner]
+    }
+  }
+}
+
 # Load a stage's database with its libraries and one mode's constraints
-proc load_stage {odb corner sdc} {
-  read_kit $corner
+# With more than one corner named, each gets its own libraries.
+proc load_stage {odb corners sdc} {
+  if {[llength $corners] > 1} {
+    read_kit_corners $corners
+  } else {
+    read_kit $corners
+  }
   read_db $odb
   read_sdc $sdc
   set_kit_layers

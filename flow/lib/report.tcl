@@ -18,20 +18,23 @@ proc group_path_classes {} {
 }
 
 # Write slack, totals and the worst paths of each class
-proc report_stage_timing {stage mode report_dir} {
+proc report_stage_timing {stage mode report_dir {corner slow}} {
   set summary $report_dir/${stage}_timing_$mode.rpt
+  if {$corner ne "slow"} {
+    set summary $report_dir/${stage}_timing_${mode}_$corner.rpt
+  }
   set setup_wns [sta::worst_slack -max]
   set hold_wns [sta::worst_slack -min]
   set setup_tns [sta::total_negative_slack -max]
   set hold_tns [sta::total_negative_slack -min]
   set channel [open $summary w]
-  puts $channel "mode $mode corner slow"
+  puts $channel "mode $mode corner $corner"
   puts $channel "setup_wns_ns [format %.3f $setup_wns]"
   puts $channel "setup_tns_ns [format %.3f $setup_tns]"
   puts $channel "hold_wns_ns [format %.3f $hold_wns]"
   puts $channel "hold_tns_ns [format %.3f $hold_tns]"
   close $channel
-  puts "timing: $stage $mode setup WNS [format %.3f $setup_wns] TNS [format %.3f $setup_tns], hold WNS [format %.3f $hold_wns]"
+  puts "timing: $stage $mode $corner setup WNS [format %.3f $setup_wns] TNS [format %.3f $setup_tns], hold WNS [format %.3f $hold_wns]"
 
   group_path_classes
   report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $summary
@@ -167,4 +170,103 @@ proc report_congestion {summary} {
   puts $channel "congested_gcell_edges $count"
   close $channel
   puts "congestion: $count congested global-routing edges"
+}
+
+# Cells at a port net's far side, buffers passed through
+proc port_cells {net direction} {
+  set found {}
+  for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
+    set next ""
+    foreach pin [get_pins -of_objects $net -filter "direction == $direction"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        set other [expr {$direction eq "input" ? "X" : "A"}]
+        set next [get_nets -of_objects [get_pins [get_full_name $cell]/$other]]
+        if {$direction eq "input"} {
+          lappend found {*}[port_cells $next input]
+          set next ""
+        }
+      } else {
+        lappend found [get_full_name $cell]
+      }
+    }
+    if {$direction eq "input"} {
+      break
+    }
+    set net $next
+  }
+  return $found
+}
+
+# Write each register's and macro's clock latency from its clock port
+# Lines: latency CLOCK PIN NS for every clock pin, port_register PIN for the
+# registers behind the level's ports, and a summary per clock. The latency is
+# midway between early and late arrival, as the port budgets take it.
+proc report_clock_latencies {path corner macro_masters} {
+  set channel [open $path w]
+  puts $channel "corner $corner"
+  set port_cells [dict create]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach port $inputs {
+    foreach cell [port_cells [get_nets [get_full_name $port]] input] {
+      dict set port_cells $cell 1
+    }
+  }
+  foreach port $outputs {
+    foreach cell [port_cells [get_nets [get_full_name $port]] output] {
+      dict set port_cells $cell 1
+    }
+  }
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set port [lindex [get_property $clock sources] 0]
+    set start [expr {([get_property $port arrival_max_rise] + [get_property $port arrival_min_rise]) / 2.0}]
+    set register_latencies {}
+    set macro_latencies {}
+    set macro_pins {}
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 - $start}]
+      puts $channel "latency $clock_name [get_full_name $pin] [format %.4f $latency]"
+      if {[get_property $cell ref_name] in $macro_masters} {
+        lappend macro_latencies $latency
+        lappend macro_pins [get_full_name $pin]
+        continue
+      }
+      lappend register_latencies $latency
+      if {[dict exists $port_cells [get_full_name $cell]]} {
+        puts $channel "port_register [get_full_name $pin]"
+      }
+    }
+    if {[llength $register_latencies] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+    set low [tcl::mathfunc::min {*}$register_latencies]
+    set high [tcl::mathfunc::max {*}$register_latencies]
+    puts $channel "registers $clock_name [llength $register_latencies]"
+    puts $channel "insertion_mean_ns $clock_name [format %.4f $mean]"
+    puts $channel "insertion_min_ns $clock_name [format %.4f $low]"
+    puts $channel "insertion_max_ns $clock_name [format %.4f $high]"
+    puts $channel "skew_ns $clock_name [format %.4f [expr {$high - $low}]]"
+    puts "clock: $clock_name [llength $register_latencies] registers, insertion [format %.3f $mean] ns (min [format %.3f $low], max [format %.3f $high])"
+    foreach pin $macro_pins latency $macro_latencies {
+      puts $channel "macro_offset_ns $clock_name $pin [format %.4f [expr {$mean - $latency}]]"
+    }
+    if {[llength $macro_latencies] > 0} {
+      puts "clock: $clock_name macros [llength $macro_latencies], offset from the registers' mean [format %.3f [expr {$mean - [tcl::mathfunc::max {*}$macro_latencies]}]] to [format %.3f [expr {$mean - [tcl::mathfunc::min {*}$macro_latencies]}]] ns"
+    }
+  }
+  close $channel
 }

@@ -41,11 +41,23 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Location of a flop in the frame that the chains are cut in
+# With horizontal strips the frame is turned, so a strip runs west to east and
+# both ends of its chain lie at the west edge. A level whose macros stand
+# between rows of logic uses them, so that no chain link jumps over a macro.
+proc flop_location {inst} {
+  lassign [$inst getLocation] x y
+  if {[info exists ::scan_strips] && $::scan_strips eq "horizontal"} {
+    return [list $y [expr {-$x}]]
+  }
+  return [list $x $y]
+}
+
 # Order flops along a serpentine through horizontal bands, south to north or back
 proc serpentine {flops band_height descending} {
   set keyed {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
+    lassign [flop_location $inst] x y
     set band [expr {int($y / $band_height)}]
     set along [expr {$band % 2 == 0 ? $x : -$x}]
     lappend keyed [list $band $along $inst]
@@ -58,7 +70,7 @@ proc serpentine {flops band_height descending} {
 # Run a chain down the west half of its strip and back up the east half
 # Both ends then lie at the north edge, where the scan pins are.
 proc chain_order {flops band_height} {
-  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0]}]]
+  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [flop_location $inst] 0]}]]
   set half [expr {[llength $by_x] / 2}]
   set west [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 0}]
   set east [lmap entry [lrange $by_x $half end] {lindex $entry 0}]
@@ -138,7 +150,7 @@ proc stitch_scan_chains {chain_ports max_length report} {
   set chains {}
   dict for {root flops} $trees {
     set share [dict get $shares $root]
-    set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0]}]]
+    set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [flop_location $inst] 0]}]]
     set size [expr {int(ceil([llength $flops] / double($share)))}]
     for {set index 0} {$index < $share} {incr index} {
       set part [lmap entry [lrange $by_x [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {lindex $entry 0}]

@@ -44,7 +44,9 @@ place_bank [find_macro u_bank_odd] $bank_x $odd_y R0
 place_bank [find_macro u_bank_even] $bank_x $even_y MX
 
 # Keep cells off the banks and out of a halo around them
-cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+# The halo is wider at the west end, where the channel's wires turn into the
+# western column.
+cut_rows -halo_width_x $bank_halo_west -halo_width_y $bank_halo
 
 # Place the hit pins along the south edge, link 0 at the west end
 # Each link's 32 data bits and its valid are kept together above its input registers.

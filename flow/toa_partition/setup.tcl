@@ -19,9 +19,10 @@ set core_margin 1.0
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set west_column 280.0
 set north_strip 90.0
-set bank_channel 70.0
+set bank_channel 130.0
 set south_min 400.0
 set bank_halo 10.0
+set bank_halo_west 40.0
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 
@@ -37,6 +38,7 @@ set place_density 0.60
 # Scan
 set scan_ports {0 1 2 3 4 5 6 7 8 9 10 11}
 set scan_max_length 450
+set scan_strips horizontal
 
 # Pin sides: name pattern, edge, and whether the floorplan fixes the pins
 # The north pins stand over the western column and the strip's west end, so
@@ -46,3 +48,16 @@ set pin_sides {
   hit_* bottom fixed
   * top:0-480 free
 }
+
+# Clock tree
+# Registers reach the insertion delay of the clock plan from the clock pins,
+# and the banks are clocked bank_offset earlier.
+set clock_insertion 2.7
+set bank_offset 0.9
+set clock_chain_cell sg13g2_buf_2
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set hold_margin 0.05

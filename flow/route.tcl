@@ -1,0 +1,34 @@
+# Global route, antenna repair, fill and detailed route
+
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $out_dir/4_cts.odb slow $sdc_func
+
+# Route globally, and fail on any overflow
+# More congestion iterations than ten made this block worse, not better.
+# Metal2 and Metal3 keep room for pin access and the detailed router.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 10 -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt func $out_dir/reports
+
+# Repair antennas with the kit's diode
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $out_dir/reports/5_route_antennas_global.rpt
+
+# Fill the rows with plain filler, before detailed routing, where they stay clean
+# Decap cells are left out, because they break M1.b in the kit's deck.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Route in detail
+detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -verbose 1
+check_antennas -report_file $out_dir/reports/5_route_antennas.rpt
+
+write_db $out_dir/5_route.odb

@@ -1,0 +1,227 @@
+# Clock tree figures of a level
+
+set level $::env(LEVEL)
+set misses 0
+
+# Judge one figure and print it
+proc figure {name value unit target pass} {
+  global level misses
+  set verdict [expr {$pass ? "PASS" : "FAIL"}]
+  if {!$pass} {
+    incr misses
+  }
+  puts [format "clock_report: %s %-44s %24s %-3s %-22s %s" $level $name $value $unit $target $verdict]
+}
+
+# Print a figure that has no target of its own
+proc note {name value unit} {
+  global level
+  puts [format "clock_report: %s %-44s %24s %s" $level $name $value $unit]
+}
+
+# Return the mean, minimum and maximum of a list
+proc spread {values} {
+  set total [tcl::mathop::+ {*}$values]
+  return [list [expr {$total / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+if {[catch {
+  source flow/lib/common.tcl
+  source flow/$level/setup.tcl
+  set_thread_count 3
+
+  # Targets of the clock plan, in ns
+  # The insertion delay has no tolerance of its own; its mean is held to the
+  # schedule's 150 ps, like every scheduled clock pin.
+  set tolerance 0.15
+  set offset_min 0.8
+  set offset_max 1.0
+  set hold_share_max 8.0
+  if {$level eq "toa_partition"} {
+    set latency_target 2.7
+    set skew_max 0.6
+  } else {
+    set latency_target 5.1
+    set skew_max 0.8
+  }
+
+  # Load the clock-tree or final database at the slow corner with propagated clocks
+  set database build/$level/6_final.odb
+  if {![file exists $database]} {
+    set database build/$level/4_cts.odb
+  }
+  if {[info exists ::env(DATABASE)]} {
+    set database $::env(DATABASE)
+  }
+  if {![file exists $database]} {
+    error "no database $database"
+  }
+  puts "clock_report: $level from $database, slow corner, mode func"
+  set ::clock_tree_built 1
+  load_stage $database slow $sdc_func
+  if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+    puts "clock_report: applying $::env(EDIT)"
+    source $::env(EDIT)
+  }
+  set_propagated_clock [all_clocks]
+
+  # Extract routed wires with the kit flow's rules; estimate placed ones
+  if {[file tail $database] eq "6_final.odb" && [info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne ""} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    puts "clock_report: parasitics extracted with $::env(RCX_RULES)"
+  } else {
+    estimate_parasitics -placement
+    puts "clock_report: parasitics estimated from placement"
+  }
+
+  # Collect the clock arrival of every register by clock
+  set arrivals [dict create]
+  set all_arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      error "[get_full_name $pin] has [llength $clocks] clocks"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    dict lappend arrivals [get_name $clocks] $arrival
+    lappend all_arrivals $arrival
+    set register_arrival([get_full_name [get_cells -of_objects $pin]]) $arrival
+  }
+  if {[llength $all_arrivals] == 0} {
+    error "no registers"
+  }
+
+  # Report insertion delay and skew of the registers, which take no offset
+  dict for {clock values} $arrivals {
+    lassign [spread $values] mean low high
+    set text [format "%.3f (%.3f..%.3f)" $mean $low $high]
+    figure "insertion_delay_$clock" $text ns "$latency_target +-$tolerance mean" [expr {abs($mean - $latency_target) <= $tolerance}]
+    figure "skew_$clock" [format %.3f [expr {$high - $low}]] ns "at most $skew_max" [expr {$high - $low <= $skew_max}]
+  }
+  lassign [spread $all_arrivals] mean low high
+  figure skew_both_trees [format %.3f [expr {$high - $low}]] ns "at most $skew_max" [expr {$high - $low <= $skew_max}]
+
+  # Report each macro clock pin of bank_early against the registers' mean
+  set macro_pins 0
+  foreach master $macros {
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name =~ *_CLK"] {
+      if {[string match *BIST* [get_name $pin]]} {
+        continue
+      }
+      set early [expr {$mean - [get_property $pin arrival_max_rise]}]
+      figure "bank_early [get_full_name $pin]" [format %.3f $early] "ns" "early $offset_min..$offset_max" \
+        [expr {$early >= $offset_min && $early <= $offset_max}]
+      incr macro_pins
+    }
+  }
+  if {$macro_pins == 0} {
+    error "no macro clock pins of $macros"
+  }
+
+  # Hold port registers to no offset: within the schedule's tolerance of the mean
+  # One path to each endpoint from the inputs, and to each output from its
+  # register, finds them; the register is the first on the path's pins.
+  set inputs {}
+  set outputs {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(clk_|rst_|scan_|test_mode)} [get_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set port_registers {}
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend port_registers [get_full_name [get_cells -of_objects [$path_end pin]]]
+  }
+  foreach path_end [find_timing_paths -to $outputs -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {![$pin is_top_level_port]} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[info exists register_arrival($name)]} {
+          lappend port_registers $name
+          break
+        }
+      }
+    }
+  }
+  set offsets {}
+  foreach name [lsort -unique $port_registers] {
+    if {[info exists register_arrival($name)]} {
+      lappend offsets [expr {abs($register_arrival($name) - $mean)}]
+    }
+  }
+  if {[llength $offsets] == 0} {
+    error "no port registers found"
+  }
+  set worst [tcl::mathfunc::max {*}$offsets]
+  figure "port_register_offset ([llength $offsets] regs)" [format %.3f $worst] ns "at most $tolerance" [expr {$worst <= $tolerance}]
+
+  # Report the partitions' clock pins, which every copy must see alike
+  if {$level eq "toa_top"} {
+    set pin_arrivals {}
+    foreach partition $partitions {
+      foreach pin [get_pins $partition/clk_*] {
+        set arrival [get_property $pin arrival_max_rise]
+        note "arrival [get_full_name $pin]" [format %.3f $arrival] ns
+        lappend pin_arrivals $arrival
+      }
+    }
+    lassign [spread $pin_arrivals] pin_mean pin_low pin_high
+    figure partition_pin_spread [format %.3f [expr {$pin_high - $pin_low}]] ns "at most $tolerance" \
+      [expr {$pin_high - $pin_low <= $tolerance}]
+  }
+
+  # Report hold buffer area as a share of standard-cell area
+  # Hold repair names every buffer it adds hold<N>.
+  set counts [count_cells]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set hold_area 0.0
+  set hold_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set master [$inst getMaster]
+      set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      incr hold_cells
+    }
+  }
+  set cell_area [dict get $counts area]
+
+  # Hold the count to the clock-tree stage's own, which lists every cell new after hold repair
+  set hold_report build/$level/reports/4_cts_hold.rpt
+  if {[file tail $database] eq "4_cts.odb" && [file exists $hold_report]} {
+    set channel [open $hold_report]
+    regexp -line {^hold_cells (\d+)$} [read $channel] -> flow_cells
+    close $channel
+    if {![info exists flow_cells] || $flow_cells != $hold_cells} {
+      error "$hold_cells cells named hold*, but $hold_report lists [expr {[info exists flow_cells] ? $flow_cells : "none"}]"
+    }
+  }
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  figure "hold_buffer_area ($hold_cells cells)" [format "%.2f" $share] % "at most $hold_share_max" [expr {$share <= $hold_share_max}]
+  note hold_buffer_area_um2 [format %.1f $hold_area] um2
+  note standard_cell_area_um2 [format %.1f $cell_area] um2
+
+  # Report utilization, cells and macros over the core
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set used [expr {$cell_area + [dict get $counts macro_area]}]
+  note utilization_pct [format %.2f [expr {100.0 * $used / $core_area}]] %
+} error]} {
+  puts "clock_report: $level cannot run: $error"
+  exit 2
+}
+
+if {$misses > 0} {
+  puts "clock_report: $level FAIL, $misses figures miss their targets"
+  exit 1
+}
+puts "clock_report: $level PASS"
+exit 0

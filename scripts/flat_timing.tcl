@@ -1,0 +1,115 @@
+# Flat timing of the block across both levels
+
+set mode $::env(MODE)
+set signoff_dir build/signoff
+set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set misses 0
+
+# Judge one figure and print it
+proc figure {name value unit target pass} {
+  global mode misses
+  set verdict [expr {$pass ? "PASS" : "FAIL"}]
+  if {!$pass} {
+    incr misses
+  }
+  puts [format "flat_timing: %-6s %-44s %24s %-3s %-22s %s" $mode $name $value $unit $target $verdict]
+}
+
+# Return the mean, minimum and maximum of a list
+proc spread {values} {
+  set total [tcl::mathop::+ {*}$values]
+  return [list [expr {$total / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Fail plainly on a missing input
+proc input {path} {
+  if {![file exists $path]} {
+    error "no $path"
+  }
+  return $path
+}
+
+if {[catch {
+  # Read both corners' cells and macros
+  define_corners slow fast
+  foreach {corner cells macro_corner} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner [input $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+    foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+      read_liberty -corner $corner [input $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib]
+    }
+  }
+
+  # Link the top's final netlist with the partition's in its four instances
+  read_verilog [input $signoff_dir/toa_partition/layout/final.v]
+  read_verilog [input $signoff_dir/toa_top/layout/final.v]
+  link_design toa_top
+  puts "flat_timing: $mode linked toa_top with four toa_partition instances"
+
+  # Read each level's extracted parasitics, the partition's under each instance
+  foreach corner {slow fast} {
+    foreach partition $partitions {
+      read_spef -corner $corner -path $partition [input $signoff_dir/toa_partition/parasitics/$corner.spef]
+    }
+    read_spef -corner $corner [input $signoff_dir/toa_top/parasitics/$corner.spef]
+  }
+
+  # Constrain the mode with built clock trees
+  set clock_tree_built 1
+  read_sdc [input constraints/toa_top_$mode.sdc]
+
+  # Apply a test's edit, if one is given
+  if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+    puts "flat_timing: applying $::env(EDIT)"
+    source $::env(EDIT)
+  }
+
+  # Judge setup at slow and hold at both corners
+  figure "setup_slack slow" [format %.3f [worst_slack -max -corner slow]] ns "at least 0" [expr {[worst_slack -max -corner slow] >= 0}]
+  foreach corner {slow fast} {
+    figure "hold_slack $corner" [format %.3f [worst_slack -min -corner $corner]] ns "at least 0" [expr {[worst_slack -min -corner $corner] >= 0}]
+  }
+
+  # Judge insertion delay, skew and bank_early in every copy, slow corner, func mode
+  if {$mode eq "func"} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    lassign [spread $arrivals] mean low high
+    figure "insertion_delay ([llength $arrivals] regs)" [format "%.3f (%.3f..%.3f)" $mean $low $high] ns "5.1 +-0.15 mean" \
+      [expr {abs($mean - 5.1) <= 0.15}]
+    figure skew_block [format %.3f [expr {$high - $low}]] ns "at most 0.8" [expr {$high - $low <= 0.8}]
+
+    # Compare each bank's offset across the four copies
+    foreach bank {u_bank_even u_bank_odd} {
+      foreach clock_pin {A_CLK B_CLK} {
+        set offsets {}
+        foreach partition $partitions {
+          set pin [get_pins $partition/$bank.u_macro/$clock_pin]
+          set early [expr {$mean - [get_property $pin arrival_max_rise]}]
+          figure "bank_early $partition/$bank/$clock_pin" [format %.3f $early] ns "early 0.8..1.0" \
+            [expr {$early >= 0.8 && $early <= 1.0}]
+          lappend offsets $early
+        }
+        lassign [spread $offsets] offset_mean offset_low offset_high
+        figure "bank_early $bank/$clock_pin copies" [format %.3f [expr {$offset_high - $offset_low}]] ns "within 0.15" \
+          [expr {$offset_high - $offset_low <= 0.15}]
+      }
+    }
+    foreach pool {u_pool_even u_pool_odd} {
+      set early [expr {$mean - [get_property [get_pins $pool.u_macro/A_CLK] arrival_max_rise]}]
+      figure "bank_early $pool/A_CLK" [format %.3f $early] ns "early 0.8..1.0" [expr {$early >= 0.8 && $early <= 1.0}]
+    }
+  }
+} error]} {
+  puts "flat_timing: $mode cannot run: $error"
+  exit 2
+}
+
+if {$misses > 0} {
+  puts "flat_timing: $mode FAIL, $misses figures miss their targets"
+  exit 1
+}
+puts "flat_timing: $mode PASS"
+exit 0

@@ -1,0 +1,210 @@
+// Four-state reset testbench
+
+`timescale 1ns/100fs
+
+module reset_x_tb;
+
+  localparam int RESET_LINK_CYCLES = 8;
+  localparam int CORE_AFTER_LINK = 4;
+  localparam int CHECK_CORE_CYCLES = 400;
+
+  // Clocks start high, so the first rising edges of both fall at 8.333 ns and 24.999 ns
+  logic clk_core = 1'b1;
+  logic clk_link = 1'b1;
+  logic rst_core_n = 1'b0;
+  logic rst_link_n = 1'b0;
+
+  always #4.1665 clk_core = ~clk_core;
+  always #12.4995 clk_link = ~clk_link;
+
+`ifdef TOP_LEVEL
+  wire [127:0] throttle_mask;
+  wire [63:0] uplink_data;
+  wire uplink_valid;
+  wire uplink_marker;
+  wire [71:0] scan_out;
+
+  // Functional mode, idle links, framer always ready
+  toa_top dut (
+    .clk_core      (clk_core),
+    .clk_link      (clk_link),
+    .clk_scan      (1'b0),
+    .rst_core_n    (rst_core_n),
+    .rst_link_n    (rst_link_n),
+    .hit_data      (512'd0),
+    .hit_valid     (16'd0),
+    .cfg_data      (16'd0),
+    .cfg_valid     (1'b0),
+    .throttle_mask (throttle_mask),
+    .uplink_data   (uplink_data),
+    .uplink_valid  (uplink_valid),
+    .uplink_marker (uplink_marker),
+    .uplink_ready  (1'b1),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (72'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Sample the control outputs
+  task automatic sample();
+    check("uplink_valid", uplink_valid);
+    check("uplink_marker", uplink_marker);
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      check($sformatf("throttle_mask[%0d]", bit_index), throttle_mask[bit_index]);
+    end
+  endtask
+`else
+  wire [127:0] fill_region;
+  wire [2:0] fill_recent;
+  wire [3:0] fill_spill;
+  wire [31:0] group_hit;
+  wire spill_valid;
+  wire spill_mark;
+  wire spill_pair;
+  wire [63:0] spill_data;
+  wire [5:0] spill_slice;
+  wire [3:0] spill_region;
+  wire slice_rsp_valid;
+  wire [6:0] slice_rsp_hits;
+  wire [7:0] slice_rsp_throttled;
+  wire [7:0] slice_rsp_dropped;
+  wire slice_data_valid;
+  wire slice_data_pair;
+  wire slice_data_last;
+  wire [63:0] slice_data;
+  wire [11:0] scan_out;
+  logic close_valid = 1'b0;
+  logic request_valid = 1'b0;
+
+  // Functional mode, idle links, one slice closed and requested
+  toa_partition dut (
+    .clk_core            (clk_core),
+    .clk_link            (clk_link),
+    .rst_core_n          (rst_core_n),
+    .rst_link_n          (rst_link_n),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (12'd0),
+    .scan_out            (scan_out),
+    .hit_data            (128'd0),
+    .hit_valid           (4'd0),
+    .cfg_current_slice   (6'd0),
+    .cfg_open_base       (6'd0),
+    .cfg_region_offset   (4'd0),
+    .cfg_close_valid     (close_valid),
+    .cfg_close_slice     (6'd0),
+    .cfg_close_region    (4'd0),
+    .cfg_link_enable     (4'hf),
+    .throttle_mask       (32'd0),
+    .fill_region         (fill_region),
+    .fill_recent         (fill_recent),
+    .fill_spill          (fill_spill),
+    .group_hit           (group_hit),
+    .spill_valid         (spill_valid),
+    .spill_mark          (spill_mark),
+    .spill_pair          (spill_pair),
+    .spill_data          (spill_data),
+    .spill_slice         (spill_slice),
+    .spill_region        (spill_region),
+    .spill_credit        (1'b0),
+    .slice_req_valid     (request_valid),
+    .slice_req_slice     (6'd0),
+    .slice_req_region    (4'd0),
+    .slice_rsp_valid     (slice_rsp_valid),
+    .slice_rsp_hits      (slice_rsp_hits),
+    .slice_rsp_throttled (slice_rsp_throttled),
+    .slice_rsp_dropped   (slice_rsp_dropped),
+    .slice_data_valid    (slice_data_valid),
+    .slice_data_pair     (slice_data_pair),
+    .slice_data_last     (slice_data_last),
+    .slice_data          (slice_data),
+    .slice_credit        (1'b0)
+  );
+
+  // Close slice 0 and ask for it, so that the answer path runs after reset
+  initial begin
+    @(posedge rst_core_n);
+    repeat (20) @(negedge clk_core);
+    close_valid = 1'b1;
+    @(negedge clk_core);
+    close_valid = 1'b0;
+    repeat (20) @(negedge clk_core);
+    request_valid = 1'b1;
+    @(negedge clk_core);
+    request_valid = 1'b0;
+  end
+
+  // Sample the control outputs
+  task automatic sample();
+    check("spill_valid", spill_valid);
+    check("spill_mark", spill_mark);
+    check("spill_pair", spill_pair);
+    check("slice_rsp_valid", slice_rsp_valid);
+    check("slice_data_valid", slice_data_valid);
+    check("slice_data_pair", slice_data_pair);
+    check("slice_data_last", slice_data_last);
+  endtask
+`endif
+
+  localparam int MAX_OUTPUTS = 256;
+  string names [MAX_OUTPUTS];
+  int samples [MAX_OUTPUTS];
+  int unknown [MAX_OUTPUTS];
+  int ones [MAX_OUTPUTS];
+  real first_unknown [MAX_OUTPUTS];
+  int outputs = 0;
+  int slot = 0;
+
+  // Count a sample and note the first unknown one
+  // Outputs are sampled in the same order every cycle, so a slot is one output.
+  task automatic check(string name, logic value);
+    if (slot == outputs) begin
+      names[slot] = name;
+      samples[slot] = 0;
+      unknown[slot] = 0;
+      ones[slot] = 0;
+      outputs++;
+    end
+    samples[slot]++;
+    if (value === 1'b1) begin
+      ones[slot]++;
+    end
+    if ($isunknown(value)) begin
+      if (unknown[slot] == 0) begin
+        first_unknown[slot] = $realtime;
+      end
+      unknown[slot]++;
+    end
+    slot++;
+  endtask
+
+  // Hold both resets, release the link first, then sample every core cycle
+  initial begin
+    $display("reset_x_tb: resets asserted, clocks running, every register unknown");
+    repeat (RESET_LINK_CYCLES) @(negedge clk_link);
+    rst_link_n = 1'b1;
+    $display("reset_x_tb: rst_link_n released at %0.3f ns", $realtime);
+    repeat (CORE_AFTER_LINK) @(negedge clk_link);
+    rst_core_n = 1'b1;
+    $display("reset_x_tb: rst_core_n released at %0.3f ns", $realtime);
+    for (int cycle = 0; cycle < CHECK_CORE_CYCLES; cycle++) begin
+      @(negedge clk_core);
+      slot = 0;
+      sample();
+      if (cycle % 100 == 0) begin
+        $display("reset_x_tb: core cycle %0d of %0d after release", cycle, CHECK_CORE_CYCLES);
+      end
+    end
+    for (int index = 0; index < outputs; index++) begin
+      if (unknown[index] == 0) begin
+        $display("output %s samples %0d ones %0d unknown 0", names[index], samples[index], ones[index]);
+      end else begin
+        $display("output %s samples %0d ones %0d unknown %0d first %0.3f", names[index], samples[index], ones[index],
+                 unknown[index], first_unknown[index]);
+      end
+    end
+    $finish;
+  end
+
+endmodule
