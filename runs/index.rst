@@ -102,3 +102,25 @@ estimate until the routed macros are extracted.
      - 
      - 
      - ``r06_function_checks.rst``
+   * - R07
+     - 28035ad
+     - partition
+     - clock tree
+     - -0.246
+     - -7.277
+     - -0.024 (fast -0.034)
+     - 0 at placement, 14 after the tree
+     - 
+     - 474,047
+     - ``r07_partition_clock_tree.rst``
+   * - R08
+     - 28035ad
+     - both
+     - own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r08_own_checks.rst``

@@ -17,13 +17,14 @@ logic and the overflow pool: ten SRAMs in all. The specification is
 ## Status
 
 The trial netlist is placed at both levels on its designed floorplans, within
-5% of the core period at the slow corner. The clock trees, routing, GDS and the
-whole sign-off run are not done yet, so nothing is signed off.
+5% of the core period at the slow corner. The partition has a first clock tree
+that misses its latency and skew targets. Routing, GDS and the whole
+sign-off run are not done yet, so nothing is signed off.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | placed, ideal clocks: partition WNS -0.047 ns, top +0.013 ns | R05 |
-| Hold at slow and fast, 50 ps | not met before the clock tree: SRAM input hold -0.666 ns (partition), -0.634 ns (top) | R05 |
+| Hold at slow and fast, 50 ps | partition after its clock tree: -0.024 ns slow, -0.034 ns fast (top before its tree: -0.634 ns) | R07, R05 |
 | Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R06 |
 | Hits lost by the workload, 0 | 0 | R06 |
 | Partition cells, about 15,000 (ceiling 30,000) | 15,296 at `STAGE_DEPTH` 8 | R01, R05 |
@@ -32,23 +33,25 @@ whole sign-off run are not done yet, so nothing is signed off.
 | Scan chains of at most 500 flip-flops | at most 357 (partition), 355 (top) | R05 |
 | Mutants caught, 85% of all and 70% of control | top 90% and 80%, partition 86.7% and 95% | R06 |
 | Coverage, 90% of lines and branches | top 99.1% and 96.9%, partition 98.4% and 95.8% | R06 |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | not built | |
-| Skew 0.6 ns (partition), 0.8 ns (block) | not built | |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | not built | |
-| Hold buffers at most 8% of cell area at each level | not run | |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition 4.02 ns (clk_core), 3.92 ns (clk_link), missed; block not built | R07 |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 1.89 ns, missed; block not built | R07 |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition: odd bank 0.964 ns, even bank 0.767 ns (missed); copies not measured | R07 |
+| No offset on port registers | partition port registers 0.659 ns from the mean, missed | R07 |
+| Hold buffers at most 8% of cell area at each level | partition 3.25%; top not built | R07 |
+| Scan shift through every chain | both levels, every chain intact | R08 |
+| No control output unknown after reset (four-state) | both levels, none unknown | R08 |
 | Static IR drop at most 1.5% per level | not run | |
 | DRC and LVS clean | not run | |
 
 Open:
 
-- The partition's global route overflows (857, mostly Metal4 and Metal5 over
-  the bank stack, R05). It must be cleared before detailed routing.
+- The partition's clock tree misses insertion delay, skew and two offsets,
+  and after it about 40 nets cross the even bank in global route (R07).
 - The top's own logic is 26,479 cells against an estimate of 15,000. The
   storage that the specification fixes accounts for most of it (R01).
-- Clock trees with the `bank_early` schedule, routing, GDS, hand-off views,
-  the whole `signoff run` at both levels and the project's own scripts for
-  scan shift, four-state reset, flat timing, latency, skew, offsets and hold
-  buffers are still to come.
+- The top's clock tree, routing at both levels, GDS, hand-off views, the
+  whole `signoff run` at both levels and flat timing across the levels are
+  still to come. The misses measured so far stand in `signoff/pending`.
 - Five mutants survive that no port-level test has shown (R06).
 
 The run records are under `runs/`, with the run table in `runs/index.rst`.
