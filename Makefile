@@ -23,8 +23,8 @@ PARTITION_SETUP := flow/toa_partition/setup.tcl constraints/toa_partition_func.s
 TOP_SETUP := flow/toa_top/setup.tcl constraints/toa_top_func.sdc constraints/toa_top_shift.sdc
 
 .PHONY: all synth synth-partition synth-top \
-	floorplan-partition place-partition cts-partition route-partition gds-partition abstract-partition \
-	floorplan-top place-top \
+	floorplan-partition place-partition cts-partition route-partition gds-partition abstract-partition abstract-partition-final \
+	floorplan-top place-top cts-top \
 	check-floorplan check-floorplan-top test-check-floorplan ci-flow ci clean
 
 all: place-top
@@ -74,6 +74,12 @@ abstract-partition: place-partition
 	  $(PARTITION)/keys/3_place.key $(FLOW_LIB) $(PARTITION_SETUP) flow/abstract.tcl flow/abstract.sh -- \
 	  env LEVEL=toa_partition flow/abstract.sh
 
+# Hand-off views from the routed database, with extracted wires
+abstract-partition-final: route-partition
+	@$(STAGE) $(PARTITION)/keys/abstract_final.key $(PARTITION)/abstract_final/toa_partition_slow.lib \
+	  $(PARTITION)/keys/6_final.key $(FLOW_LIB) $(PARTITION_SETUP) flow/abstract.tcl flow/abstract.sh -- \
+	  env LEVEL=toa_partition STAGE=6_final VIEWS=abstract_final RCX_RULES=$(RCX_RULES) flow/abstract.sh
+
 # Top
 floorplan-top: synth-top abstract-partition
 	@$(STAGE) $(TOP)/keys/2_floorplan.key $(TOP)/2_floorplan.odb \
@@ -84,6 +90,12 @@ place-top: floorplan-top
 	@$(STAGE) $(TOP)/keys/3_place.key $(TOP)/3_place.odb \
 	  $(TOP)/keys/2_floorplan.key $(FLOW_LIB) $(TOP_SETUP) flow/place.tcl flow/place.sh flow/report.tcl flow/lib/layout_image.py -- \
 	  env LEVEL=toa_top flow/place.sh
+
+cts-top: place-top
+	@$(STAGE) $(TOP)/keys/4_cts.key $(TOP)/4_cts.odb \
+	  $(TOP)/keys/3_place.key $(FLOW_LIB) $(TOP_SETUP) flow/toa_top/clock.tcl \
+	  flow/cts.tcl flow/cts_repair.tcl flow/timing.tcl flow/cts.sh -- \
+	  env LEVEL=toa_top flow/cts.sh
 
 # Floorplan and scan rules
 check-floorplan: place-partition

@@ -1,4 +1,4 @@
-# Abstract views of a placed level
+# Abstract views of a level
 
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
@@ -7,17 +7,29 @@ source flow/$::env(LEVEL)/setup.tcl
 # With several corners loaded, write_timing_model gives every view the slow
 # corner's clock to output, which would hide hold misses at the top.
 set corner $::env(CORNER)
+set stage $::env(STAGE)
 set timing_model_views 1
-load_stage $out_dir/3_place.odb $corner $sdc_func
-estimate_parasitics -placement
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
+load_stage $out_dir/$stage.odb $corner $sdc_func
+
+# Extract routed wires with the kit flow's rules; estimate placed ones
+if {$stage eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # Keep the clock's source latency out of the model
 set_clock_latency -source 0 [all_clocks]
 
-file mkdir $out_dir/abstract
-write_timing_model -library_name ${design}_$corner $out_dir/abstract/${design}_$corner.lib
-puts "abstract: wrote $out_dir/abstract/${design}_$corner.lib"
+set view_dir $out_dir/$::env(VIEWS)
+file mkdir $view_dir
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+puts "abstract: wrote $view_dir/${design}_$corner.lib from $stage"
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/abstract/$design.lef
-  puts "abstract: wrote $out_dir/abstract/$design.lef"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  puts "abstract: wrote $view_dir/$design.lef"
 }

@@ -55,6 +55,7 @@ report_layout_facts $out_dir/reports/3_place_layout.rpt $out_dir/reports/2_floor
 file delete $out_dir/reports/3_place_congestion.rpt
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $out_dir/reports/3_place_congestion.rpt
 report_congestion $out_dir/reports/3_place_timing_func.rpt

@@ -12,8 +12,26 @@ load_stage $out_dir/4_cts.odb slow $sdc_func
 # Metal2 and Metal3 keep room for pin access and the detailed router.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+# Leave Metal5 whole. It is the one layer over the banks, and the channel's
+# mouth at their west end overflowed by 14 edges with 15% of it held back.
+set_global_routing_layer_adjustment Metal5 0.0
 global_route -congestion_iterations 10 -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair slew and setup on the global routes, and route the moved nets again
+# Placement's estimate runs wires straight over the banks, where only Metal5
+# is free. Routed round them, paths from the southern half to the channel and
+# the north strip were 1.6 ns late.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt func $out_dir/reports
 

@@ -124,3 +124,25 @@ estimate until the routed macros are extracted.
      - 
      - 
      - ``r08_own_checks.rst``
+   * - R09
+     - see record
+     - partition
+     - global route after the clock tree
+     - -0.001
+     - -0.001
+     - +0.037 (fast +0.045)
+     - 0
+     - 
+     - 453,468
+     - ``r09_partition_clock_rework.rst``
+   * - R10
+     - see record
+     - top
+     - clock tree, on the placed abstract
+     - -0.189
+     - -0.361
+     - +0.049 (fast +0.066)
+     - 
+     - 
+     - 
+     - ``r10_top_clock_tree.rst``

@@ -78,7 +78,12 @@ if {[catch {
   # Collect the clock arrival of every register by clock
   set arrivals [dict create]
   set all_arrivals {}
+  # Leave out the scheduled macros and the hardened blocks, judged below
+  set apart [concat $macros [dict keys $blocks]]
   foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $apart} {
+      continue
+    }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
       error "[get_full_name $pin] has [llength $clocks] clocks"

@@ -1,12 +1,14 @@
 # Link-group partition clock trees
 
-# Mean latency of a set of clock pins from the clock port, midway between early and late
+# Mean late latency of a set of clock pins from the clock port
+# The insertion delay and the offsets are judged on late arrival at the slow
+# corner, derate included, so the chains are grown on it too.
 proc mean_latency {clock pins} {
   set port [lindex [get_property [get_clocks $clock] sources] 0]
-  set start [expr {([get_property $port arrival_max_rise] + [get_property $port arrival_min_rise]) / 2.0}]
+  set start [get_property $port arrival_max_rise]
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins] - $start}]
 }
@@ -58,7 +60,23 @@ proc add_chain_buffer {net loads name} {
       -location [list $chain_x $chain_y]
   }
   set chain_x [expr {$chain_x + 3.0}]
-  estimate_parasitics -placement
+}
+
+# Legalize the new buffers, fix them there and time them on global routes
+# The chains share the north strip beside the clock pins. Left movable, the
+# core chain was pushed 150 um apart by the link chain's legalization, which
+# made its registers 0.19 ns later than timed. Trunks from the north pins
+# must go round the banks, which placement's estimate does not see: routed,
+# the registers were 0.5 ns later and the banks' offset 0.2 ns larger.
+proc settle_chain {} {
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_core_* [$inst getName]] || [string match clk_link_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  global_route -allow_congestion -congestion_iterations 10
+  estimate_parasitics -global_routing
 }
 
 # Take the banks' clock pins off the core clock while the register trees are built
@@ -79,16 +97,62 @@ foreach name $bank_clock_pins {
 
 # Build the register trees through the clock gates
 # The kit's fanout limit of 8 binds clock nets, so leaf clusters hold 8 sinks.
+# Clock nets are not repaired for wire length: repair_clock_nets put
+# sg13g2_buf_1 and buf_2 on every branch of over 100 um, which took the tree
+# from 1.9 to 3.7 ns and its skew from 0.3 to 1.5 ns.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+
+# Hang far sinks on a buffer of their own beside their leaf's driver
+# The link tree's builder put the reset synchronizer at the north edge on a
+# leaf among the southern link registers, 1,000 um away, and that wire made
+# the leaf's port registers 0.15 ns late. The new buffer takes the leaf's
+# place in the tree, so the far sinks keep their latency.
+set far_limit 500.0
+set dbu [$block getDbUnitsPerMicron]
+set far_sinks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf [$iterm getNet]
+  if {$leaf eq "NULL"} {
+    continue
+  }
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [[$iterm getInst] getLocation] x y
+  if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_limit} {
+    dict lappend far_sinks [$leaf getName] $iterm
+  }
+}
+set buffer_master [[ord::get_db] findMaster $cts_root_buffer]
+dict for {leaf_name iterms} $far_sinks {
+  set leaf [$block findNet $leaf_name]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master ${leaf_name}_far]
+  lassign [$leaf_driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block ${leaf_name}_far]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $far_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  puts "clock: [llength $iterms] sinks over $far_limit um from $leaf_name moved to a buffer of their own"
+}
 
 # Hang the banks on a tap of their own at the root, placed between their
-# clock pins in the channel, and buffer its long net from the root
+# clock pins in the channel
 foreach name $bank_clock_pins {
   [$block findITerm $name] connect [$block findNet clk_core]
 }
-set dbu [$block getDbUnitsPerMicron]
 set x_sum 0.0
 set y_sum 0.0
 foreach name $bank_clock_pins {
@@ -105,11 +169,14 @@ set bank_root [get_full_name [get_cells -of_objects [get_pins -of_objects [drivi
 insert_buffer -net [get_full_name [driving_net [lindex $bank_clock_pins 0]]] -load_pins [get_pins $bank_clock_pins] \
   -buffer_cell $cts_root_buffer -buffer_name clk_core_bank_tap -net_name clk_core_banks \
   -location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
-repair_clock_nets -max_wire_length $cts_buffer_distance
 
-# Time the trees as built
+# Time the trees as built, with the router's layer adjustments of the route stage
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
+settle_chain
 set bank_pins [get_pins $bank_clock_pins]
 set core_pins [register_clock_pins clk_core]
 set link_pins [register_clock_pins clk_link]
@@ -120,29 +187,41 @@ puts "clock: trees alone, clk_core registers [format %.3f $core_latency], banks 
 
 # Grow the shared chain at the core clock's root toward the insertion delay
 # The banks are clocked bank_offset early, which covers their input hold at the
-# slow corner. The chain stops when either branch reaches its time.
+# slow corner. The chain stops when either branch reaches its time. Each round
+# adds half the buffers that the last round's delay says still fit, because
+# the global routes, and with them the delays, vary from round to round.
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set chain_x [expr {[$port_box xMin] / double($dbu)}]
 set chain_y [expr {[$port_box yMin] / double($dbu) - 12.0}]
-set step 0.1
+set step 0.0
 set index 0
 while {$bank_latency < $clock_insertion - $bank_offset - $step / 2.0 && $core_latency < $clock_insertion - $step / 2.0} {
-  add_chain_buffer clk_core {} clk_core_delay_$index
+  set room [expr {min($clock_insertion - $core_latency, $clock_insertion - $bank_offset - $bank_latency)}]
+  set batch [expr {$step > 0.0 ? max(1, int($room / $step / 2.0)) : 1}]
+  for {set i 0} {$i < $batch} {incr i} {
+    add_chain_buffer clk_core {} clk_core_delay_$index
+    incr index
+  }
+  settle_chain
   set next [mean_latency clk_core $core_pins]
-  set step [expr {$next - $core_latency}]
+  set step [expr {($next - $core_latency) / $batch}]
   set core_latency $next
   set bank_latency [mean_latency clk_core $bank_pins]
-  incr index
+  puts "clock: clk_core registers at [format %.3f $core_latency], banks [format %.3f $bank_latency] ns after $index chain buffers"
 }
 
 # Delay the banks' branch alone until their offset is reached
 set count 0
 while {$core_latency - $bank_latency > $bank_offset + $step / 2.0} {
-  add_chain_buffer [get_full_name [driving_net $bank_root/A]] [get_pins $bank_root/A] clk_core_bank_delay_$count
+  set batch [expr {$step > 0.0 ? max(1, int(($core_latency - $bank_latency - $bank_offset) / $step / 2.0)) : 1}]
+  for {set i 0} {$i < $batch} {incr i} {
+    add_chain_buffer [get_full_name [driving_net $bank_root/A]] [get_pins $bank_root/A] clk_core_bank_delay_$count
+    incr count
+  }
+  settle_chain
   set next [mean_latency clk_core $bank_pins]
-  set step [expr {$next - $bank_latency}]
+  set step [expr {($next - $bank_latency) / $batch}]
   set bank_latency $next
-  incr count
 }
 
 # Or delay the registers' branch alone
@@ -156,6 +235,7 @@ while {$core_latency - $bank_latency < $bank_offset - $step / 2.0} {
     }
   }
   add_chain_buffer $chain_end $register_loads clk_core_register_delay_$register_count
+  settle_chain
   set next [mean_latency clk_core $core_pins]
   set step [expr {$next - $core_latency}]
   set core_latency $next
@@ -165,17 +245,22 @@ puts "clock: clk_core registers [format %.3f $core_latency], banks [format %.3f 
 
 # Grow the link clock's chain to the core registers' insertion delay
 # Both clocks are timed together, so their registers are balanced.
-set link_target [expr {max($clock_insertion, $core_latency)}]
+set link_target $core_latency
 set port_box [[lindex [[$block findBTerm clk_link] getBPins] 0] getBBox]
 set chain_x [expr {[$port_box xMin] / double($dbu)}]
 set chain_y [expr {[$port_box yMin] / double($dbu) - 12.0}]
-set step 0.1
+set step 0.0
 set index 0
 while {$link_latency < $link_target - $step / 2.0} {
-  add_chain_buffer clk_link {} clk_link_delay_$index
+  set batch [expr {$step > 0.0 ? max(1, int(($link_target - $link_latency) / $step / 2.0)) : 1}]
+  for {set i 0} {$i < $batch} {incr i} {
+    add_chain_buffer clk_link {} clk_link_delay_$index
+    incr index
+  }
+  settle_chain
   set next [mean_latency clk_link $link_pins]
-  set step [expr {$next - $link_latency}]
+  set step [expr {($next - $link_latency) / $batch}]
   set link_latency $next
-  incr index
+  puts "clock: clk_link registers at [format %.3f $link_latency] ns after $index chain buffers"
 }
 puts "clock: clk_link registers at [format %.3f $link_latency] ns after $index chain buffers"

@@ -55,9 +55,11 @@ set pin_sides {
 set clock_insertion 2.7
 set bank_offset 0.9
 set clock_chain_cell sg13g2_buf_2
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Build the tree of sg13g2_buf_8 alone. Weaker buffers on the trunk and on
+# branches of 200 um added a stage of 150 to 250 ps each and spread the leaves.
+set cts_buffers {sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 set hold_margin 0.05

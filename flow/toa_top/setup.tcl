@@ -58,3 +58,31 @@ set pin_sides {
   scan_* right free
   test_mode right free
 }
+
+# Clock tree
+# The partitions' clock pins are reached at partition_insertion, so that with
+# the partition's own tree every register of the block sees clock_insertion.
+# The pool banks are clocked bank_offset earlier than the block's registers.
+set partition_insertion 2.4
+set clock_insertion 5.1
+set bank_offset 0.9
+set clock_chain_cell sg13g2_buf_2
+# Delay of one chain buffer in front of a clock gate at the slow corner
+set gate_delay_step 0.08
+set htree_cell sg13g2_buf_8
+# Each leaf drives one partition clock pin. The placed partition's abstract
+# loads its clk_core pin with the whole unbuffered clock net, 5.4 pF.
+set htree_leaf_cell sg13g2_buf_16
+set htree_repeater_distance 300.0
+set cts_buffers {sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+# The register taps stay outside the tree builder's buffer list
+set clock_tap_cell sg13g2_buf_16
+# The link registers stand at the west edge and in the east half
+set split_register_clocks {clk_link}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+# Legalization after hold repair left 17 ps of hold at the slow corner with
+# a margin of 0.05 ns
+set hold_margin 0.08

@@ -1,0 +1,409 @@
+# Dandelion-TOA block clock trees
+
+# Mean late arrival of a set of clock pins from the clock's port
+proc mean_latency {clock pins} {
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set start [get_property $port arrival_max_rise]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins] - $start}]
+}
+
+# Net that drives a pin
+proc driving_net {pin} {
+  return [get_full_name [get_nets -of_objects [get_pins $pin]]]
+}
+
+# Centre of an instance pin in microns
+proc pin_location {name} {
+  set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Put one buffer on a net in front of some of its loads, and return it
+# The tool may append a number to the names given, so the buffer is found
+# as the new driver of the loads.
+proc add_buffer {net loads cell name location} {
+  set loads [get_pins $loads]
+  if {[llength $loads] > 1} {
+    insert_buffer -net $net -load_pins $loads -buffer_cell $cell -buffer_name $name \
+      -net_name ${name}_out -location $location
+  } else {
+    insert_buffer -net $net -load_pins $loads -buffer_cell $cell -buffer_name $name -location $location
+  }
+  set output [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+  return [get_full_name [get_cells -of_objects $output]]
+}
+
+# Repeat a leg of the H-tree evenly between a driver's place and its load
+# Repeaters go in from the far end, each in front of the last.
+proc add_repeaters {net load from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / $::htree_repeater_distance)) - 1}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set location [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    set load [add_buffer $net $load $::htree_cell ${name}_$index $location]/A
+  }
+}
+
+# Build an H-tree from a net to the four partitions' pins of one clock
+# The centre stands midway between the two pairs' midpoints, so that both
+# halves, and the four leaves, have legs of equal length and equal buffers.
+proc build_htree {net pins prefix band_y start} {
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [pin_location $a] 0] < [lindex [pin_location $b] 0] ? -1 : 1}
+  }}} $pins]
+  set xs [lmap pin $sorted {lindex [pin_location $pin] 0}]
+  set west [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}] $band_y]
+  set east [list [expr {([lindex $xs 2] + [lindex $xs 3]) / 2.0}] $band_y]
+  set center [list [expr {([lindex $west 0] + [lindex $east 0]) / 2.0}] $band_y]
+
+  # Insert the root, the centre and the two halves
+  set root [add_buffer $net $sorted $::htree_cell ${prefix}_root $start]
+  set middle [add_buffer [driving_net $root/X] $sorted $::htree_cell ${prefix}_center $center]
+  set halves {}
+  foreach side {west east} pair [list [lrange $sorted 0 1] [lrange $sorted 2 3]] {
+    lappend halves [add_buffer [driving_net $middle/X] $pair $::htree_cell ${prefix}_$side [set $side]]
+  }
+
+  # Drive each partition pin from a leaf just above it
+  set leaves {}
+  foreach pin $sorted index {0 1 2 3} {
+    set half [lindex $halves [expr {$index / 2}]]
+    lassign [pin_location $pin] x y
+    lappend leaves [add_buffer [driving_net $half/X] $pin $::htree_leaf_cell ${prefix}_leaf_$index [list $x [expr {$y + 4.0}]]]
+  }
+
+  # Repeat the long legs, leaf legs last
+  add_repeaters [driving_net $root/X] $middle/A $start $center ${prefix}_trunk
+  foreach half $halves side {west east} {
+    add_repeaters [driving_net $middle/X] $half/A $center [set $side] ${prefix}_${side}_leg
+  }
+  foreach leaf $leaves pin $sorted index {0 1 2 3} {
+    set half [lindex $halves [expr {$index / 2}]]
+    set side [expr {$index < 2 ? "west" : "east"}]
+    lassign [pin_location $pin] x y
+    add_repeaters [driving_net $half/X] $leaf/A [set $side] [list $x [expr {$y + 4.0}]] ${prefix}_leaf_leg_$index
+  }
+  return $root
+}
+
+# Next place in a clock's chain block, ten buffers a row beside the root
+proc chain_location {clock} {
+  global chain_slot chain_origin
+  lassign $chain_origin($clock) x0 y0
+  set slot $chain_slot($clock)
+  incr chain_slot($clock)
+  return [list [expr {$x0 + ($slot % 10) * 4.0}] [expr {$y0 - ($slot / 10) * 3.78}]]
+}
+
+# Sink pins below a driver pin, through the tree's buffers
+proc branch_sinks {driver} {
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      set sinks [concat $sinks [branch_sinks [get_pins -of_objects $cell -filter "direction == output"]]]
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Add a batch of chain buffers in front of one load
+proc add_chain {clock load name count} {
+  for {set index 0} {$index < $count} {incr index} {
+    add_buffer [driving_net $load] $load $::clock_chain_cell ${name}_[incr ::chain_count($name)] [chain_location $clock]
+  }
+}
+
+# Legalize new clock buffers, fix them there and time them where they stand
+proc settle_tree {} {
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Grow a chain in front of a load until the pins reach a latency
+# Each round adds as many buffers as the last buffer's delay says still fit.
+proc grow_chain {clock load name pins target} {
+  set latency [mean_latency $clock $pins]
+  set step 0.0
+  set rounds 0
+  while {$latency < $target - $step / 2.0} {
+    if {[incr rounds] > 12} {
+      error "clock: $name stops at [format %.3f $latency] ns, short of [format %.3f $target] ns"
+    }
+    set batch [expr {$step > 0.0 ? max(1, int(($target - $latency) / $step)) : 1}]
+    add_chain $clock $load $name $batch
+    settle_tree
+    set next [mean_latency $clock $pins]
+    set step [expr {($next - $latency) / $batch}]
+    set latency $next
+  }
+  return $latency
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [$block getCoreArea]
+set_propagated_clock [all_clocks]
+
+# Sort each clock's sinks at the output of its mux
+# The partitions' pins take an H-tree, the pool banks a tap of their own, and
+# the block's registers and clock gates a tree built by the tree builder.
+set register_nets {}
+foreach clock {clk_core clk_link} {
+  set mux_pin [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+  set mux [get_cells -of_objects $mux_pin]
+  set root_net [get_full_name [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]]]
+  set root_location [pin_location [get_full_name [get_pins -of_objects $mux -filter "direction == output"]]]
+  set partition_pins($clock) {}
+  set bank_pins($clock) {}
+  set register_pins($clock) {}
+  foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "toa_partition"} {
+      lappend partition_pins($clock) [get_full_name $pin]
+    } elseif {$master eq $pool_master} {
+      lappend bank_pins($clock) [get_full_name $pin]
+    } else {
+      lappend register_pins($clock) [get_full_name $pin]
+    }
+  }
+  if {[llength $partition_pins($clock)] != [llength $partitions]} {
+    error "clock: $root_net reaches [llength $partition_pins($clock)] partition pins"
+  }
+  puts "clock: $clock from $root_net, [llength $partition_pins($clock)] partition pins, [llength $bank_pins($clock)] bank pins, [llength $register_pins($clock)] register and gate pins"
+  set root($clock) $root_net
+  set origin($clock) $root_location
+
+  # Build the H-tree to the partitions
+  # The two clocks' trees run in the band above the partitions a few rows apart.
+  set band_y [expr {[lindex [pin_location [lindex $partition_pins($clock) 0]] 1] + ($clock eq "clk_core" ? 24.0 : 40.0)}]
+  set htree_root($clock) [build_htree $root_net $partition_pins($clock) clock_${clock}_partition $band_y $root_location]
+
+  # Give the registers a tap, whose tree the tree builder builds below
+  # The tap is a cell outside the tree builder's buffer list, which would
+  # otherwise take the net as built already and skip it.
+  # A clock whose registers stand in a west and an east group gets a tap for
+  # each, because one tree across both left some leaf clusters 0.6 ns late.
+  if {$clock in $split_register_clocks} {
+    set middle_x [expr {([$core_area xMin] + [$core_area xMax]) / 2.0 / $dbu}]
+    set groups [dict create west {} east {}]
+    foreach pin $register_pins($clock) {
+      dict lappend groups [expr {[lindex [pin_location $pin] 0] < $middle_x ? "west" : "east"}] $pin
+    }
+  } else {
+    set groups [dict create all $register_pins($clock)]
+  }
+  set register_taps($clock) {}
+  dict for {group pins} $groups {
+    set tap [add_buffer $root_net $pins $clock_tap_cell clock_${clock}_register_tap_$group $root_location]
+    lappend register_taps($clock) $tap
+    lappend register_nets [driving_net $tap/X]
+  }
+
+  # Hang the pool banks on a tap between their clock pins
+  if {[llength $bank_pins($clock)] > 0} {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach pin $bank_pins($clock) {
+      lassign [pin_location $pin] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set count [llength $bank_pins($clock)]
+    set bank_tap($clock) [add_buffer $root_net $bank_pins($clock) $cts_root_buffer clock_${clock}_bank_tap \
+      [list [expr {$x_sum / $count}] [expr {$y_sum / $count - 10.0}]]]
+  }
+}
+
+# Build the register trees, each gated net as a tree of its own
+# Listed nets alone are built, so the H-trees and taps stay as placed. The
+# kit's fanout limit of 8 binds clock nets, so leaf clusters hold 8 sinks.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend register_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $register_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+settle_tree
+
+# Delay each clock gate's branch to the mean of its clock's free registers
+# The tree builder does not balance a gated net against its parent, and
+# the gates' registers came up to 0.9 ns earlier than the free ones.
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
+  set clock_pin [get_full_name [get_pins -of_objects $gate -filter "name == CLK"]]
+  set gate_sinks($clock_pin) [branch_sinks [get_pins -of_objects $gate -filter "name == GCLK"]]
+}
+for {set round 0} {$round < 3} {incr round} {
+  foreach clock {clk_core clk_link} {
+    set gated {}
+    foreach clock_pin [array names gate_sinks] {
+      if {[get_name [get_property [get_pins $clock_pin] clocks]] eq $clock} {
+        lappend gated $clock_pin
+      }
+    }
+    if {[llength $gated] == 0} {
+      continue
+    }
+    set free {}
+    set skip [dict create]
+    foreach clock_pin $gated {
+      foreach pin $gate_sinks($clock_pin) {
+        dict set skip [get_full_name $pin] 1
+      }
+    }
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![dict exists $skip [get_full_name $pin]] && [get_property [get_cells -of_objects $pin] ref_name] ni [list toa_partition $pool_master]} {
+        lappend free $pin
+      }
+    }
+    set target [mean_latency $clock $free]
+    set added 0
+    foreach clock_pin $gated {
+      set short [expr {$target - [mean_latency $clock $gate_sinks($clock_pin)]}]
+      set count [expr {int(round($short / $gate_delay_step))}]
+      lassign [pin_location $clock_pin] x y
+      for {set index 0} {$index < $count} {incr index} {
+        add_buffer [driving_net $clock_pin] $clock_pin $clock_chain_cell clock_${clock}_gate_delay [list $x $y]
+        incr added
+      }
+    }
+    puts "clock: $clock round $round, free registers at [format %.3f $target] ns, $added buffers before [llength $gated] gates"
+  }
+  settle_tree
+}
+
+# Delay the earlier of a clock's tap trees to the later one
+for {set round 0} {$round < 3} {incr round} {
+  foreach clock {clk_core clk_link} {
+    if {[llength $register_taps($clock)] < 2} {
+      continue
+    }
+    set means {}
+    foreach tap $register_taps($clock) {
+      lappend means [mean_latency $clock [branch_sinks [get_pins $tap/X]]]
+    }
+    set target [tcl::mathfunc::max {*}$means]
+    set added 0
+    foreach tap $register_taps($clock) mean $means {
+      set count [expr {int(round(($target - $mean) / $gate_delay_step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        add_buffer [driving_net $tap/A] $tap/A $clock_chain_cell clock_${clock}_tap_delay [pin_location $tap/A]
+        incr added
+      }
+    }
+    puts "clock: $clock round $round, tap trees at [join [lmap mean $means {format %.3f $mean}] {, }] ns, $added buffers"
+  }
+  settle_tree
+}
+
+# Collect the sinks that each figure is judged on
+foreach clock {clk_core clk_link} {
+  set registers($clock) {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [list toa_partition $pool_master]} {
+      lappend registers($clock) $pin
+    }
+  }
+  set partitions_at($clock) [get_pins $partition_pins($clock)]
+  puts "clock: $clock trees alone, registers [format %.3f [mean_latency $clock $registers($clock)]], partition pins [format %.3f [mean_latency $clock $partitions_at($clock)]] ns"
+}
+
+# Start each clock's shared chain at its root, and the late chain behind it
+# The shared chain is common to every path between the block and a
+# partition, so its delay takes no derate on those paths. The late chain
+# starts before the shared one is grown, because its first buffer unloads
+# the fork and moved the partitions' pins by 0.4 to 0.7 ns.
+foreach clock {clk_core clk_link} {
+  set chain_slot($clock) 0
+  set chain_origin($clock) [list [expr {[lindex $origin($clock) 0] + ($clock eq "clk_core" ? -44.0 : 8.0)}] [expr {[lindex $origin($clock) 1] - 20.0}]]
+  set shared($clock) [add_buffer $root($clock) [get_pins -of_objects [get_nets $root($clock)] -filter "direction == input"] \
+    $clock_chain_cell clock_${clock}_shared_0 [chain_location $clock]]
+  set chain_count(clock_${clock}_shared) 0
+  set late_loads {}
+  foreach pin [get_pins -of_objects [get_nets [driving_net $shared($clock)/X]] -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$htree_root($clock)/A"} {
+      lappend late_loads $pin
+    }
+  }
+  set late_root($clock) [add_buffer [driving_net $shared($clock)/X] $late_loads $clock_chain_cell clock_${clock}_late_0 [chain_location $clock]]
+  set chain_count(clock_${clock}_late) 0
+}
+settle_tree
+
+# Take both clocks' partition pins to one time
+# Both clocks are timed together inside the partition, so their pins must
+# match. Where an H-tree alone is later than partition_insertion, the other
+# clock's chain follows it.
+set partition_target $partition_insertion
+foreach clock {clk_core clk_link} {
+  set partition_target [expr {max($partition_target, [mean_latency $clock $partitions_at($clock)])}]
+}
+puts "clock: partition pins targeted at [format %.3f $partition_target] ns"
+
+# Grow each shared chain until the partitions' pins reach their time
+foreach clock {clk_core clk_link} {
+  set latency [grow_chain $clock $shared($clock)/A clock_${clock}_shared $partitions_at($clock) $partition_target]
+  puts "clock: $clock partition pins at [format %.3f $latency] ns after [expr {$chain_count(clock_${clock}_shared) + 1}] shared chain buffers"
+
+  # Delay the registers, and the banks with them, toward their own time
+  # The banks are clocked bank_offset early, which covers their input hold at
+  # the slow corner. The joint chain stops when either reaches its time.
+  set late_pins $registers($clock)
+  set early_pins {}
+  if {[info exists bank_tap($clock)]} {
+    set early_pins [get_pins $bank_pins($clock)]
+  }
+  set joint $late_root($clock)
+  if {[llength $early_pins] > 0} {
+    set register_latency [mean_latency $clock $late_pins]
+    set bank_latency [mean_latency $clock $early_pins]
+    set step 0.0
+    set rounds 0
+    while {$bank_latency < $clock_insertion - $bank_offset - $step / 2.0 && $register_latency < $clock_insertion - $step / 2.0} {
+      if {[incr rounds] > 12} {
+        error "clock: joint chain stops at registers [format %.3f $register_latency] ns"
+      }
+      set room [expr {min($clock_insertion - $register_latency, $clock_insertion - $bank_offset - $bank_latency)}]
+      set batch [expr {$step > 0.0 ? max(1, int($room / $step)) : 1}]
+      add_chain $clock $joint/A clock_${clock}_late $batch
+      settle_tree
+      set next [mean_latency $clock $late_pins]
+      set step [expr {($next - $register_latency) / $batch}]
+      set register_latency $next
+      set bank_latency [mean_latency $clock $early_pins]
+    }
+
+    # Delay the banks alone down to their offset, or the registers alone up to theirs
+    set chain_count(clock_${clock}_bank) 0
+    if {$register_latency - $bank_latency > $bank_offset} {
+      set bank_latency [grow_chain $clock $bank_tap($clock)/A clock_${clock}_bank $early_pins [expr {$register_latency - $bank_offset}]]
+    }
+    set chain_count(clock_${clock}_register) 0
+    if {[llength $register_taps($clock)] != 1} {
+      error "clock: $clock has banks and more than one register tap"
+    }
+    set register_latency [grow_chain $clock [lindex $register_taps($clock) 0]/A clock_${clock}_register $late_pins $clock_insertion]
+    puts "clock: $clock registers [format %.3f $register_latency], banks [format %.3f [mean_latency $clock $early_pins]] ns, after [expr {$chain_count(clock_${clock}_late) + 1}] joint, $chain_count(clock_${clock}_bank) bank and $chain_count(clock_${clock}_register) register chain buffers"
+  } else {
+    set chain_count(clock_${clock}_register) 0
+    set register_latency [grow_chain $clock $joint/A clock_${clock}_register $late_pins $clock_insertion]
+    puts "clock: $clock registers [format %.3f $register_latency] ns after [expr {$chain_count(clock_${clock}_register) + 1}] register chain buffers"
+  }
+}

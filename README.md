@@ -17,14 +17,14 @@ logic and the overflow pool: ten SRAMs in all. The specification is
 ## Status
 
 The trial netlist is placed at both levels on its designed floorplans, within
-5% of the core period at the slow corner. The partition has a first clock tree
-that misses its latency and skew targets. Routing, GDS and the whole
-sign-off run are not done yet, so nothing is signed off.
+5% of the core period at the slow corner. Both levels have clock-tree stages, and the
+partition routes globally with no overflow after its tree. Detailed routing,
+GDS and the whole sign-off run are not done yet, so nothing is signed off.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | placed, ideal clocks: partition WNS -0.047 ns, top +0.013 ns | R05 |
-| Hold at slow and fast, 50 ps | partition after its clock tree: -0.024 ns slow, -0.034 ns fast (top before its tree: -0.634 ns) | R07, R05 |
+| Hold at slow and fast, 50 ps | after the clock trees: partition +0.093 ns slow, +0.045 ns fast (shift -0.046 ns fast); top +0.049 / +0.066 ns on the placed abstract | R09, R10 |
 | Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R06 |
 | Hits lost by the workload, 0 | 0 | R06 |
 | Partition cells, about 15,000 (ceiling 30,000) | 15,296 at `STAGE_DEPTH` 8 | R01, R05 |
@@ -33,11 +33,11 @@ sign-off run are not done yet, so nothing is signed off.
 | Scan chains of at most 500 flip-flops | at most 357 (partition), 355 (top) | R05 |
 | Mutants caught, 85% of all and 70% of control | top 90% and 80%, partition 86.7% and 95% | R06 |
 | Coverage, 90% of lines and branches | top 99.1% and 96.9%, partition 98.4% and 95.8% | R06 |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition 4.02 ns (clk_core), 3.92 ns (clk_link), missed; block not built | R07 |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 1.89 ns, missed; block not built | R07 |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition: odd bank 0.964 ns, even bank 0.767 ns (missed); copies not measured | R07 |
-| No offset on port registers | partition port registers 0.659 ns from the mean, missed | R07 |
-| Hold buffers at most 8% of cell area at each level | partition 3.25%; top not built | R07 |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition 2.73 ns on global routes, 2.28 ns (clk_core) on the placement estimate; top registers 5.12 ns, partition pins 3.70 ns against 2.4 on an abstract with ideal clocks; not yet measured routed | R09, R10 |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.58 ns across both trees; top's own registers 0.61 ns; flat not measured | R09, R10 |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.949 ns (1.095 ns on global routes, over); pool banks 0.83 ns; copies not measured flat | R09, R10 |
+| No offset on port registers | partition 0.256 ns, top 0.343 ns from the mean, missed | R09, R10 |
+| Hold buffers at most 8% of cell area at each level | partition 0.83%, top 7.40% | R09, R10 |
 | Scan shift through every chain | both levels, every chain intact | R08 |
 | No control output unknown after reset (four-state) | both levels, none unknown | R08 |
 | Static IR drop at most 1.5% per level | not run | |
@@ -45,8 +45,10 @@ sign-off run are not done yet, so nothing is signed off.
 
 Open:
 
-- The partition's clock tree misses insertion delay, skew and two offsets,
-  and after it about 40 nets cross the even bank in global route (R07).
+- Port registers sit 0.26 ns (partition) and 0.34 ns (top) from the mean
+  clock arrival against 150 ps, the top's tree rests on an abstract with ideal
+  clocks, and the estimates of the partition's tree disagree by up to 0.45 ns
+  until it is extracted (R09, R10).
 - The top's own logic is 26,479 cells against an estimate of 15,000. The
   storage that the specification fixes accounts for most of it (R01).
 - The top's clock tree, routing at both levels, GDS, hand-off views, the
