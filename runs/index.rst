@@ -125,7 +125,7 @@ estimate until the routed macros are extracted.
      - 
      - ``r08_own_checks.rst``
    * - R09
-     - see record
+     - 27854cc
      - partition
      - global route after the clock tree
      - -0.001
@@ -136,7 +136,7 @@ estimate until the routed macros are extracted.
      - 453,468
      - ``r09_partition_clock_rework.rst``
    * - R10
-     - see record
+     - 27854cc
      - top
      - clock tree, on the placed abstract
      - -0.189
