@@ -2,8 +2,8 @@
 Dandelion-TOA integration notes
 ===============================
 
-Dandelion-TOA is placed in the concentrator as one hard block, about
-3,560 x 1,790 um, with the four link-group partitions along its south edge
+Dandelion-TOA is placed in the concentrator as one hard block of
+4,037.76 x 1,916.46 um, with the four link-group partitions along its south edge
 and the overflow pool along its north edge. The block's LEF gives the final
 outline and pin positions. The ports and their budgets are listed in
 *Dandelion-TOA interface*, section Block ports.

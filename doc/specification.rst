@@ -783,33 +783,42 @@ The partition is sized from the planned cells. About 3,000 scan flip-flops
 at 64 um2 and 12,000 other cells at about 11 um2 give 324,000 um2. The two
 banks add 2 x 685.49 x 219.77 = 301,300 um2. At 52% utilization, counting
 the macros as the sign-off figure does, the core needs about 1,202,000 um2.
-The width is a bank plus a column of about 160 um for the traffic past it,
-which gives 850 um and a height of about 1,410 um (850 x 1,410 um, 52.2%).
+
+The width is a bank plus a column on the west side for the traffic past it.
+A column of 160 um gives 850 um, but global routing then overflowed at the
+column (2,457 edges), so the column is 280 um and the partition is 968.64 um
+wide. The height follows from the 52% target on the synthesized cells at
+``STAGE_DEPTH`` 8, which gives a die of 968.64 x 1,334.34 um and a starting
+utilization of 51.97%.
 
 - The link inputs and the staging FIFOs take the southern part, behind the
   ``hit_`` pins on the south edge.
 - The banks are stacked in the northern part, flush with the east edge.
   ``u_bank_even`` is mirrored with its pins up, below ``u_bank_odd`` with its
-  pins down, and a channel of about 70 um between them holds the write and
-  read capture registers of both banks.
-- A column of about 160 um on the west side carries the vertical traffic past
-  the banks.
-- A strip of about 90 um along the north edge holds the port registers behind
+  pins down. The channel between them holds the write and read capture
+  registers of both banks. It is 130 um, because 269 nets leave it at its
+  west end, and the banks have a halo of 40 um at their west end.
+- The column of 280 um on the west side carries the vertical traffic past
+  the banks. The north pins stand over the column and the strip's west end
+  (x 0 to 480 um), so their wires rise through the column and not over the
+  banks.
+- A strip of 90 um along the north edge holds the port registers behind
   the north pins.
+- Scan chains are cut in horizontal strips, so no chain link crosses a bank.
 
-The northern part is thus about 90 + 2 x 219.77 + 70 = 600 um high, and the
-southern part about 810 um. Nothing crosses a macro except on Metal5, which
-runs horizontally. The partition has 132 pins on the south edge and 433 on
-the north edge.
+Nothing crosses a macro except on Metal5, which runs horizontally, and the
+global router keeps the whole of Metal5 there. The partition has 132 pins on
+the south edge and 441 on the north edge.
 
 Top
 ---
 
 The four partitions stand on the south edge with channels of 40 um between
-them, 4 x 850 + 3 x 40 = 3,520 um, and the top is about 3,560 um wide with
-its margins. Its height adds a strip of two rows (7.6 um), the partitions
-(1,410 um) and a north region of about 340 um, and comes to about 1,790 um
-with the margins. The outline is about 3,560 x 1,790 um, near 2:1.
+them (39.84 um on the site grid), so the top is 4,037.76 um wide. Its height
+adds a strip of two rows (7.6 um), the partitions (1,334.34 um) and a north
+region sized for the top's own cells and the pool at 40% utilization, about
+560 um, and comes to 1,916.46 um. The outline is 4,037.76 x 1,916.46 um,
+2.1:1.
 
 The strip of two rows between the partitions and the core's south edge is
 needed because the sign-off rules want a top-level buffer at every block port
@@ -817,11 +826,12 @@ that switches. The 528 hit inputs take one row of buffers and one row of hold
 delay cells.
 
 The north region holds the two pool banks against the north edge, on either
-side of a central gap of about 120 um for the uplink and clock pins, with
-their pins facing south. Below them a logic band of about 150 um runs above
-the partitions, so the region is about 191 + 150 = 341 um high. The predictor
-and the configuration decoder sit at the band's west end by the west pins,
-and the merger and the framer at its centre below the uplink pins.
+side of a central gap of about 120 um for the uplink, clock and reset pins,
+with their pins facing south. The logic band below them is wider than the
+150 um first planned, because the top's own logic is 26,479 cells against
+the 15,000 estimated, and at 55% the band overflowed in global routing. The
+predictor and the configuration decoder sit at the band's west end by the
+west pins, and the merger and the framer at its centre below the uplink pins.
 
 Power grid
 ----------
