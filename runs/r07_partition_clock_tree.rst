@@ -87,3 +87,8 @@ Routing was attempted on this database and stopped in global route: about 40
 nets from the south region to the bank channel run straight over
 ``u_bank_even`` (overflow 14 at 10 iterations, 1,302 at 30). No routed
 database, GDS or router DRC count exists yet.
+
+The placed partition with the wider bank channel and the west halo:
+
+.. image:: images/toa_partition_place_r07.png
+   :width: 300
