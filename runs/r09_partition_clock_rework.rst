@@ -67,6 +67,19 @@ violations) with 13 jumpers and 107 diodes.
      - 
      - -0.046 ns
 
+Report lines of the clock stage (``reports/4_cts_*.rpt``) and of
+``make clock-report-partition``::
+
+   mode func corner slow   setup_wns_ns 0.030   hold_wns_ns 0.093
+   mode func corner fast   setup_wns_ns 0.988   hold_wns_ns 0.045
+   hold_cells 230   hold_area_um2 3755.8   cell_area_um2 453467.5   hold_area_pct 0.83
+   clock_report: toa_partition insertion_delay_clk_core  2.282 (2.117..2.426) ns  2.7 +-0.15 mean  FAIL
+   clock_report: toa_partition skew_both_trees           0.576 ns  at most 0.6                   PASS
+   clock_report: toa_partition bank_early u_bank_even.u_macro/A_CLK  0.949 ns  early 0.8..1.0    PASS
+   clock_report: toa_partition port_register_offset (543 regs)       0.256 ns  at most 0.15      FAIL
+
+The floorplan is that of R07, whose record holds its placed picture.
+
 ``scripts/clock_report.tcl`` counted the banks' clock pins among the
 registers, so their own offset entered the skew; the banks and hardened
 blocks are now left out of the register figures and judged on their own.

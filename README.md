@@ -21,25 +21,25 @@ The trial netlist is placed at both levels on its designed floorplans, within
 partition routes globally with no overflow after its tree. Detailed routing,
 GDS and the whole sign-off run are not done yet, so nothing is signed off.
 
-| Target (the specification's) | Measured | Run |
+| Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | placed, ideal clocks: partition WNS -0.047 ns, top +0.013 ns | R05 |
-| Hold at slow and fast, 50 ps | after the clock trees: partition +0.093 ns slow, +0.045 ns fast (shift -0.046 ns fast); top +0.049 / +0.066 ns on the placed abstract | R09, R10 |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R06 |
-| Hits lost by the workload, 0 | 0 | R06 |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,296 at `STAGE_DEPTH` 8 | R01, R05 |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01, R05 |
-| Partition starting utilization 52% | 51.97% | R05 |
-| Scan chains of at most 500 flip-flops | at most 357 (partition), 355 (top) | R05 |
-| Mutants caught, 85% of all and 70% of control | top 90% and 80%, partition 86.7% and 95% | R06 |
-| Coverage, 90% of lines and branches | top 99.1% and 96.9%, partition 98.4% and 95.8% | R06 |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition 2.73 ns on global routes, 2.28 ns (clk_core) on the placement estimate; top registers 5.12 ns, partition pins 3.70 ns against 2.4 on an abstract with ideal clocks; not yet measured routed | R09, R10 |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.58 ns across both trees; top's own registers 0.61 ns; flat not measured | R09, R10 |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.949 ns (1.095 ns on global routes, over); pool banks 0.83 ns; copies not measured flat | R09, R10 |
-| No offset on port registers | partition 0.256 ns, top 0.343 ns from the mean, missed | R09, R10 |
-| Hold buffers at most 8% of cell area at each level | partition 0.83%, top 7.40% | R09, R10 |
-| Scan shift through every chain | both levels, every chain intact | R08 |
-| No control output unknown after reset (four-state) | both levels, none unknown | R08 |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | placed, ideal clocks: partition WNS -0.047 ns, top +0.013 ns | R05 (28580c7) |
+| Hold at slow and fast, 50 ps | after the clock trees: partition +0.093 ns slow, +0.045 ns fast (shift -0.046 ns fast); top +0.049 / +0.066 ns on the placed abstract | R09 (27854cc), R10 (27854cc) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R06 (2c1efd6) |
+| Hits lost by the workload, 0 | 0 | R06 (2c1efd6) |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,296 at `STAGE_DEPTH` 8 | R01 (af6c0b0), R05 (28580c7) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0), R05 (28580c7) |
+| Partition starting utilization 52% | 51.97% | R05 (28580c7) |
+| Scan chains of at most 500 flip-flops | at most 357 (partition), 355 (top) | R05 (28580c7) |
+| Mutants caught, 85% of all and 70% of control | top 90% and 80%, partition 86.7% and 95% | R06 (2c1efd6) |
+| Coverage, 90% of lines and branches | top 99.1% and 96.9%, partition 98.4% and 95.8% | R06 (2c1efd6) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition 2.73 ns on global routes, 2.28 ns (clk_core) on the placement estimate; top registers 5.12 ns, partition pins 3.70 ns against 2.4 on an abstract with ideal clocks; not yet measured routed | R09 (27854cc), R10 (27854cc) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.58 ns across both trees; top's own registers 0.61 ns; flat not measured | R09 (27854cc), R10 (27854cc) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.949 ns (1.095 ns on global routes, over); pool banks 0.83 ns; copies not measured flat | R09 (27854cc), R10 (27854cc) |
+| No offset on port registers | partition 0.256 ns, top 0.343 ns from the mean, missed | R09 (27854cc), R10 (27854cc) |
+| Hold buffers at most 8% of cell area at each level | partition 0.83%, top 7.40% | R09 (27854cc), R10 (27854cc) |
+| Scan shift through every chain | both levels, every chain intact | R08 (28035ad) |
+| No control output unknown after reset (four-state) | both levels, none unknown | R08 (28035ad) |
 | Static IR drop at most 1.5% per level | not run | |
 | DRC and LVS clean | not run | |
 
