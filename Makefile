@@ -23,9 +23,9 @@ PARTITION_SETUP := flow/toa_partition/setup.tcl constraints/toa_partition_func.s
 TOP_SETUP := flow/toa_top/setup.tcl constraints/toa_top_func.sdc constraints/toa_top_shift.sdc
 
 .PHONY: all synth synth-partition synth-top \
-	floorplan-partition place-partition cts-partition route-partition gds-partition abstract-partition abstract-partition-final \
-	floorplan-top place-top cts-top \
-	check-floorplan check-floorplan-top test-check-floorplan ci-flow ci clean
+	floorplan-partition place-partition cts-partition grt-partition route-partition gds-partition abstract-partition abstract-partition-final \
+	floorplan-top place-top cts-top grt-top route-top gds-top abstract-top-final views \
+	check-floorplan check-floorplan-top test-check-floorplan ci-flow ci signoff clean
 
 all: place-top
 
@@ -59,15 +59,21 @@ cts-partition: place-partition
 	  flow/cts.tcl flow/cts_repair.tcl flow/timing.tcl flow/cts.sh -- \
 	  env LEVEL=toa_partition flow/cts.sh
 
-route-partition: cts-partition
+grt-partition: cts-partition
+	@$(STAGE) $(PARTITION)/keys/5_1_grt.key $(PARTITION)/5_1_grt.odb \
+	  $(PARTITION)/keys/4_cts.key $(FLOW_LIB) $(PARTITION_SETUP) flow/shift_hold.tcl flow/grt.tcl flow/grt.sh -- \
+	  env LEVEL=toa_partition flow/grt.sh
+
+route-partition: grt-partition
 	@$(STAGE) $(PARTITION)/keys/6_final.key $(PARTITION)/6_final.odb \
-	  $(PARTITION)/keys/4_cts.key $(FLOW_LIB) $(PARTITION_SETUP) flow/route.tcl flow/finish.tcl flow/timing.tcl flow/route.sh -- \
+	  $(PARTITION)/keys/5_1_grt.key $(FLOW_LIB) $(PARTITION_SETUP) flow/route.tcl flow/eco.tcl flow/toa_partition/eco_clock.tcl \
+	  flow/lib/extract.tcl flow/finish.tcl flow/timing.tcl flow/route.sh -- \
 	  env LEVEL=toa_partition RCX_RULES=$(RCX_RULES) flow/route.sh
 
 gds-partition: route-partition
 	@$(STAGE) $(PARTITION)/keys/6_gds.key $(PARTITION)/6_final.gds \
 	  $(PARTITION)/keys/6_final.key flow/gds.py flow/gds.sh -- \
-	  env LEVEL=toa_partition PLATFORM_DIR=$(PLATFORM_DIR) MACROS=RM_IHPSG13_2P_512x32_c2_bm_bist flow/gds.sh
+	  env LEVEL=toa_partition PLATFORM_DIR=$(PLATFORM_DIR) MACROS=RM_IHPSG13_2P_512x32_c2_bm_bist BLOCK_GDS= flow/gds.sh
 
 abstract-partition: place-partition
 	@$(STAGE) $(PARTITION)/keys/abstract.key $(PARTITION)/abstract/toa_partition_slow.lib \
@@ -77,7 +83,7 @@ abstract-partition: place-partition
 # Hand-off views from the routed database, with extracted wires
 abstract-partition-final: route-partition
 	@$(STAGE) $(PARTITION)/keys/abstract_final.key $(PARTITION)/abstract_final/toa_partition_slow.lib \
-	  $(PARTITION)/keys/6_final.key $(FLOW_LIB) $(PARTITION_SETUP) flow/abstract.tcl flow/abstract.sh -- \
+	  $(PARTITION)/keys/6_final.key $(FLOW_LIB) $(PARTITION_SETUP) flow/abstract.tcl flow/lib/extract.tcl flow/abstract.sh -- \
 	  env LEVEL=toa_partition STAGE=6_final VIEWS=abstract_final RCX_RULES=$(RCX_RULES) flow/abstract.sh
 
 # Top
@@ -91,11 +97,45 @@ place-top: floorplan-top
 	  $(TOP)/keys/2_floorplan.key $(FLOW_LIB) $(TOP_SETUP) flow/place.tcl flow/place.sh flow/report.tcl flow/lib/layout_image.py -- \
 	  env LEVEL=toa_top flow/place.sh
 
-cts-top: place-top
+# From the clock tree on, the top reads the routed partition's views; the
+# placed abstract's LEF, which the floorplan holds, must match the routed one.
+TOP_FINAL_VIEWS := env BLOCK_VIEWS=abstract_final
+
+cts-top: place-top abstract-partition-final
+	@cmp $(PARTITION)/abstract/toa_partition.lef $(PARTITION)/abstract_final/toa_partition.lef || \
+	  { echo "cts-top: the placed and routed partition LEFs differ; place the top again on the routed one"; exit 1; }
 	@$(STAGE) $(TOP)/keys/4_cts.key $(TOP)/4_cts.odb \
-	  $(TOP)/keys/3_place.key $(FLOW_LIB) $(TOP_SETUP) flow/toa_top/clock.tcl \
+	  $(TOP)/keys/3_place.key $(PARTITION)/keys/abstract_final.key $(PARTITION)/reports/6_final_latency_slow.rpt \
+	  $(FLOW_LIB) $(TOP_SETUP) flow/toa_top/clock.tcl \
 	  flow/cts.tcl flow/cts_repair.tcl flow/timing.tcl flow/cts.sh -- \
-	  env LEVEL=toa_top flow/cts.sh
+	  $(TOP_FINAL_VIEWS) LEVEL=toa_top flow/cts.sh
+
+grt-top: cts-top
+	@$(STAGE) $(TOP)/keys/5_1_grt.key $(TOP)/5_1_grt.odb \
+	  $(TOP)/keys/4_cts.key $(FLOW_LIB) $(TOP_SETUP) flow/shift_hold.tcl flow/grt.tcl flow/grt.sh -- \
+	  $(TOP_FINAL_VIEWS) LEVEL=toa_top flow/grt.sh
+
+route-top: grt-top
+	@$(STAGE) $(TOP)/keys/6_final.key $(TOP)/6_final.odb \
+	  $(TOP)/keys/5_1_grt.key $(FLOW_LIB) $(TOP_SETUP) flow/route.tcl flow/eco.tcl flow/lib/extract.tcl \
+	  flow/finish.tcl flow/timing.tcl flow/route.sh -- \
+	  $(TOP_FINAL_VIEWS) LEVEL=toa_top RCX_RULES=$(RCX_RULES) flow/route.sh
+
+# The partition's layout goes in whole, under its abstract's cell
+gds-top: route-top gds-partition
+	@$(STAGE) $(TOP)/keys/6_gds.key $(TOP)/6_final.gds \
+	  $(TOP)/keys/6_final.key $(PARTITION)/keys/6_gds.key flow/gds.py flow/gds.sh -- \
+	  env LEVEL=toa_top PLATFORM_DIR=$(PLATFORM_DIR) MACROS=RM_IHPSG13_1P_512x64_c2_bm_bist BLOCK_GDS=$(PARTITION)/6_final.gds flow/gds.sh
+
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist,
+# SPEF and SDC, gathered under build/views
+abstract-top-final: route-top
+	@$(STAGE) $(TOP)/keys/abstract_final.key $(TOP)/abstract_final/toa_top_slow.lib \
+	  $(TOP)/keys/6_final.key $(FLOW_LIB) $(TOP_SETUP) flow/abstract.tcl flow/lib/extract.tcl flow/abstract.sh -- \
+	  $(TOP_FINAL_VIEWS) LEVEL=toa_top STAGE=6_final VIEWS=abstract_final RCX_RULES=$(RCX_RULES) flow/abstract.sh
+
+views: gds-partition gds-top abstract-partition-final abstract-top-final
+	RCX_RULES=$(RCX_RULES) flow/views.sh
 
 # Floorplan and scan rules
 check-floorplan: place-partition
@@ -121,6 +161,11 @@ ci-flow: synth-top place-partition check-floorplan test-check-floorplan
 # The test command: function checks, flow, floorplan rules and early sign-off
 ci:
 	scripts/ci.sh
+
+# Every level from a clean checkout to GDS, the sign-off command at both
+# levels and the project's own checks
+signoff:
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(PARTITION) $(TOP)

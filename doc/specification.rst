@@ -825,6 +825,13 @@ needed because the sign-off rules want a top-level buffer at every block port
 that switches. The 528 hit inputs take one row of buffers and one row of hold
 delay cells.
 
+The channels and the side strips beside the partitions are placement
+blockages from the strip to the partitions' north edge. When the placer could
+use them, it put 1,350 of the top's cells there, whose wires climbed the
+channels and overflowed global routing at the partitions' corners. The west
+and east pins stand beside the north region (y 1,400 to 1,900 um) for the
+same reason.
+
 The north region holds the two pool banks against the north edge, on either
 side of a central gap of about 120 um for the uplink, clock and reset pins,
 with their pins facing south. The logic band below them is wider than the

@@ -16,8 +16,8 @@ load_stage $out_dir/$stage.odb $corner $sdc_func
 
 # Extract routed wires with the kit flow's rules; estimate placed ones
 if {$stage eq "6_final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source flow/lib/extract.tcl
+  annotate_extracted $::env(RCX_RULES) $out_dir/$::env(VIEWS)_$corner.spef
 } else {
   estimate_parasitics -placement
 }

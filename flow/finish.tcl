@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
-load_stage $out_dir/5_route.odb slow $sdc_func
+load_stage $out_dir/5_3_eco.odb slow $sdc_func
 check_supply_pins
 check_macro_placement
 

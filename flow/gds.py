@@ -37,6 +37,14 @@ for path in gds_files:
     layout.read(path)
     print(f"gds: merged {path}")
 
+# A hardened block's GDS holds the kit's cells again: its cells take the place
+# of those of the same name, so that no shape is drawn twice
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in [name for name in globals().get("block_gds", "").split(",") if name]:
+    layout.read(path, block_options)
+    print(f"gds: merged block {path}")
+
 # Fail on a cell that no GDS filled
 # Some of the SRAM's bit-cell kit cells are empty in the kit's own GDS.
 allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
@@ -56,7 +64,9 @@ for info in layout.layer_infos():
         target = layout.layer(pya.LayerInfo(info.layer, 20))
         for index in [top.cell_index()] + list(top.called_cells()):
             cell = layout.cell(index)
-            cell.shapes(target).insert(cell.shapes(source))
+            # A block's cells were copied when the block was streamed
+            if cell.shapes(target).is_empty():
+                cell.shapes(target).insert(cell.shapes(source))
         print(f"gds: copied {info.layer}/16 to {info.layer}/20")
 
 # Write the design's cell and everything below it

@@ -13,6 +13,8 @@ gds_files=$kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 for macro in $MACROS; do
   gds_files=$gds_files,$kit/sg13g2_sram/gds/$macro.gds
 done
+# A hardened block's own GDS goes in after the kit's, in place of its abstract
+block_gds=$(echo $BLOCK_GDS | tr ' ' ',')
 flow/lib/run.sh $out/logs/6_gds.log klayout -zz -r flow/gds.py \
   -rd def_file=$out/6_final.def -rd tech_file=$out/gds/sg13g2.lyt -rd lefs="$(cat $out/3_place.lefs)" \
-  -rd gds_files=$gds_files -rd out_file=$out/6_final.gds -rd design=$LEVEL
+  -rd gds_files=$gds_files -rd block_gds="$block_gds" -rd out_file=$out/6_final.gds -rd design=$LEVEL

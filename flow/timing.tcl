@@ -13,8 +13,8 @@ check_constraints $out_dir/reports/${stage}_constraints_${mode}_$corner.rpt
 
 # Extract routed wires with the kit flow's rules; estimate placed ones
 if {[info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne ""} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source flow/lib/extract.tcl
+  annotate_extracted $::env(RCX_RULES) $out_dir/reports/${stage}_${mode}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

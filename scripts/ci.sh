@@ -39,7 +39,7 @@ step test-reset-x make test-reset-x
 
 # The top on the partition's placed abstract
 step flow-top make check-floorplan-top
-step early-top signoff run signoff/toa_top.toml --early build/toa_top/3_place.odb
+step early-top signoff run signoff/toa_top.toml -D views=abstract --early build/toa_top/3_place.odb
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps:$failures"

@@ -67,8 +67,8 @@ if {[catch {
 
   # Extract routed wires with the kit flow's rules; estimate placed ones
   if {[file tail $database] eq "6_final.odb" && [info exists ::env(RCX_RULES)] && $::env(RCX_RULES) ne ""} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source flow/lib/extract.tcl
+    annotate_extracted $::env(RCX_RULES) build/$level/reports/clock_report.spef
     puts "clock_report: parasitics extracted with $::env(RCX_RULES)"
   } else {
     estimate_parasitics -placement

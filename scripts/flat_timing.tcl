@@ -70,24 +70,76 @@ if {[catch {
     figure "hold_slack $corner" [format %.3f [worst_slack -min -corner $corner]] ns "at least 0" [expr {[worst_slack -min -corner $corner] >= 0}]
   }
 
-  # Judge insertion delay, skew and bank_early in every copy, slow corner, func mode
+  # Judge insertion delay and skew of the registers, which take no offset, by
+  # clock across the block and in each copy, and the banks' offset schedule in
+  # every copy: slow corner, func mode
   if {$mode eq "func"} {
-    set arrivals {}
+    set arrivals [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
-      lappend arrivals [get_property $pin arrival_max_rise]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        error "[get_full_name $pin] has [llength $clocks] clocks"
+      }
+      set clock [get_name $clocks]
+      set name [get_full_name $pin]
+      set where top
+      foreach partition $partitions {
+        if {[string match $partition/* $name]} {
+          set where $partition
+        }
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "no clock arrival at $name"
+      }
+      dict lappend arrivals $clock/all $arrival
+      dict lappend arrivals $clock/$where $arrival
     }
-    lassign [spread $arrivals] mean low high
-    figure "insertion_delay ([llength $arrivals] regs)" [format "%.3f (%.3f..%.3f)" $mean $low $high] ns "5.1 +-0.15 mean" \
-      [expr {abs($mean - 5.1) <= 0.15}]
-    figure skew_block [format %.3f [expr {$high - $low}]] ns "at most 0.8" [expr {$high - $low <= 0.8}]
+    foreach clock {clk_core clk_link} {
+      if {![dict exists $arrivals $clock/all]} {
+        error "no registers on $clock"
+      }
+      lassign [spread [dict get $arrivals $clock/all]] mean low high
+      set clock_mean($clock) $mean
+      figure "insertion_delay $clock ([llength [dict get $arrivals $clock/all]] regs)" \
+        [format "%.3f (%.3f..%.3f)" $mean $low $high] ns "5.1 +-0.15 mean" [expr {abs($mean - 5.1) <= 0.15}]
+      figure "skew $clock block" [format %.3f [expr {$high - $low}]] ns "at most 0.8" [expr {$high - $low <= 0.8}]
+      foreach where [concat $partitions top] {
+        if {![dict exists $arrivals $clock/$where]} {
+          error "no registers on $clock in $where"
+        }
+        lassign [spread [dict get $arrivals $clock/$where]] part_mean part_low part_high
+        figure "insertion_delay $clock $where" [format "%.3f (%.3f..%.3f)" $part_mean $part_low $part_high] ns \
+          "5.1 +-0.15 mean" [expr {abs($part_mean - 5.1) <= 0.15}]
+        if {$where ne "top"} {
+          figure "skew $clock $where" [format %.3f [expr {$part_high - $part_low}]] ns "at most 0.6" \
+            [expr {$part_high - $part_low <= 0.6}]
+        }
+      }
+    }
+    set all_values {}
+    foreach clock {clk_core clk_link} {
+      set all_values [concat $all_values [dict get $arrivals $clock/all]]
+    }
+    lassign [spread $all_values] mean low high
+    figure "skew both clocks block" [format %.3f [expr {$high - $low}]] ns "at most 0.8" [expr {$high - $low <= 0.8}]
 
-    # Compare each bank's offset across the four copies
+    # Each bank clock pin against the mean of its own clock's registers, and
+    # each pin's offset alike in the four copies
+    proc bank_early {pin} {
+      global clock_mean
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        error "[get_full_name $pin] has [llength $clocks] clocks"
+      }
+      return [expr {$clock_mean([get_name $clocks]) - [get_property $pin arrival_max_rise]}]
+    }
     foreach bank {u_bank_even u_bank_odd} {
       foreach clock_pin {A_CLK B_CLK} {
         set offsets {}
         foreach partition $partitions {
           set pin [get_pins $partition/$bank.u_macro/$clock_pin]
-          set early [expr {$mean - [get_property $pin arrival_max_rise]}]
+          set early [bank_early $pin]
           figure "bank_early $partition/$bank/$clock_pin" [format %.3f $early] ns "early 0.8..1.0" \
             [expr {$early >= 0.8 && $early <= 1.0}]
           lappend offsets $early
@@ -98,7 +150,7 @@ if {[catch {
       }
     }
     foreach pool {u_pool_even u_pool_odd} {
-      set early [expr {$mean - [get_property [get_pins $pool.u_macro/A_CLK] arrival_max_rise]}]
+      set early [bank_early [get_pins $pool.u_macro/A_CLK]]
       figure "bank_early $pool/A_CLK" [format %.3f $early] ns "early 0.8..1.0" [expr {$early >= 0.8 && $early <= 1.0}]
     }
   }

@@ -3,6 +3,11 @@
 include = "signoff/toa_top.limits.toml"
 design = "design.json"
 
+# The partition's views: the routed ones; the early check on the placed top
+# may read the placed ones (-D views=abstract)
+[vars]
+views = "abstract_final"
+
 [files]
 synth = "build/toa_top/1_synth.v"
 odb = "build/toa_top/6_final.odb"
@@ -16,9 +21,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "toa_partition"
-lef = "build/toa_partition/abstract/toa_partition.lef"
+lef = "build/toa_partition/$views/toa_partition.lef"
 gds = "build/toa_partition/6_final.gds"
-lib = { slow = "build/toa_partition/abstract/toa_partition_slow.lib", typical = "build/toa_partition/abstract/toa_partition_typ.lib", fast = "build/toa_partition/abstract/toa_partition_fast.lib" }
+lib = { slow = "build/toa_partition/$views/toa_partition_slow.lib", typical = "build/toa_partition/$views/toa_partition_typ.lib", fast = "build/toa_partition/$views/toa_partition_fast.lib" }
 
 [[mode]]
 name = "func"

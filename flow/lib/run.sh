@@ -8,7 +8,7 @@ mkdir -p "$(dirname "$log")"
 status_file=$log.status
 
 # Keep the whole output in the log and show the flow's own progress lines
-( "$@" 2>&1; echo $? > "$status_file" ) | tee "$log" | grep --line-buffered -E '^(synth|floorplan|scan|timing|check|congestion|abstract|image|place|clock|finish|gds|\[ERROR|ERROR|Error)' || true
+( "$@" 2>&1; echo $? > "$status_file" ) | tee "$log" | grep --line-buffered -E '^(synth|floorplan|scan|timing|check|congestion|abstract|image|place|clock|finish|gds|route|\[ERROR|ERROR|Error)' || true
 
 # Show the log's end on failure
 status=$(cat "$status_file")

@@ -349,9 +349,23 @@ settle_tree
 
 # Take both clocks' partition pins to one time
 # Both clocks are timed together inside the partition, so their pins must
-# match. Where an H-tree alone is later than partition_insertion, the other
-# clock's chain follows it.
-set partition_target $partition_insertion
+# match. The time is the block's insertion delay less the mean of the routed
+# partition's own insertion delays of the two clocks, as its latency report
+# gives them, so that the partitions' registers reach the block's time. Where
+# an H-tree alone is later, the other clock's chain follows it.
+set latency_report build/toa_partition/reports/6_final_latency_slow.rpt
+set channel [open $latency_report]
+set text [read $channel]
+close $channel
+set inner {}
+foreach clock {clk_core clk_link} {
+  if {![regexp -line "^insertion_mean_ns $clock (\\S+)\$" $text -> value]} {
+    error "clock: no insertion_mean_ns of $clock in $latency_report"
+  }
+  puts "clock: routed partition's own insertion delay of $clock [format %.3f $value] ns"
+  lappend inner $value
+}
+set partition_target [expr {$clock_insertion - ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
 foreach clock {clk_core clk_link} {
   set partition_target [expr {max($partition_target, [mean_latency $clock $partitions_at($clock)])}]
 }

@@ -69,6 +69,24 @@ foreach name {u_pool_even u_pool_odd} {
     [expr {[$box xMax] + $halo}] [$box yMax]
 }
 
+# Keep cells out of the channels and side strips beside the partitions
+# Placed there, 1,350 of the top's cells drew their wires up the 40 um
+# channels and over the partitions' corners, where the global routes
+# overflowed by 629. The strip under the partitions stays open for the port
+# buffers of the hit inputs.
+set partition_top [expr {$core_y0 + $partition_strip + $partition_height}]
+set gaps [list [list $core_x0 $partition_x]]
+for {set index 0} {$index < [llength $partitions]} {incr index} {
+  set gap_x0 [expr {$partition_x + $index * $partition_pitch + $partition_width}]
+  set gap_x1 [expr {$index + 1 < [llength $partitions] ? $partition_x + ($index + 1) * $partition_pitch : $core_x1}]
+  lappend gaps [list $gap_x0 $gap_x1]
+}
+foreach gap $gaps {
+  lassign $gap gap_x0 gap_x1
+  odb::dbBlockage_create $block [expr {int($gap_x0 * $dbu)}] [expr {int(($core_y0 + $partition_strip) * $dbu)}] \
+    [expr {int($gap_x1 * $dbu)}] [expr {int($partition_top * $dbu)}]
+}
+
 # Align each hit pin with the partition pin that it feeds
 # Link k of the block is local link k mod 4 of partition k / 4.
 for {set link 0} {$link < 16} {incr link} {

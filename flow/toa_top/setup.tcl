@@ -5,7 +5,12 @@ set out_dir build/toa_top
 set sdc_func constraints/toa_top_func.sdc
 set sdc_shift constraints/toa_top_shift.sdc
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+# Floorplan and placement read the placed partition's abstract; the clock tree
+# and later stages read the routed one's (BLOCK_VIEWS=abstract_final).
 set abstract_dir build/toa_partition/abstract
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  set abstract_dir build/toa_partition/$::env(BLOCK_VIEWS)
+}
 set blocks [list toa_partition [dict create \
   lef $abstract_dir/toa_partition.lef \
   slow $abstract_dir/toa_partition_slow.lib \
@@ -48,22 +53,24 @@ set scan_ports {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67 68 6
 set scan_max_length 450
 
 # Pin sides: name pattern, edge, and whether the floorplan fixes the pins
+# The side pins stand beside the north region, above the partitions, whose
+# channels and side strips hold no cells.
 set pin_sides {
   hit_* bottom fixed
-  cfg_* left free
-  throttle_* left free
+  cfg_* left:1400-1900 free
+  throttle_* left:1400-1900 free
   uplink_* top fixed
   clk_* top fixed
   rst_* top fixed
-  scan_* right free
-  test_mode right free
+  scan_* right:1400-1900 free
+  test_mode right:1400-1900 free
 }
 
 # Clock tree
-# The partitions' clock pins are reached at partition_insertion, so that with
-# the partition's own tree every register of the block sees clock_insertion.
+# The partitions' clock pins are reached at the block's insertion delay less
+# the routed partition's own (clock.tcl), so that with the partition's own
+# tree every register of the block sees clock_insertion.
 # The pool banks are clocked bank_offset earlier than the block's registers.
-set partition_insertion 2.4
 set clock_insertion 5.1
 set bank_offset 0.9
 set clock_chain_cell sg13g2_buf_2

@@ -1,0 +1,228 @@
+# Timing repair on the routed database, as an engineering change: trim the
+# clock chains and repair on extracted wires at both corners, move only new
+# and resized cells, destroy the wires of every net whose pins changed, and
+# route those nets again
+
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/lib/extract.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count 8
+
+# Hold margin beyond the constraints' hold uncertainty on extracted wires
+set eco_hold_margin 0.03
+
+set ::clock_tree_built 1
+load_stage $out_dir/5_route.odb {slow fast} $sdc_func
+proc mark {step} {
+  puts "route: [clock format [clock seconds] -format %T] $step"
+}
+
+# Extract with the kit flow's rules and annotate both corners
+annotate_extracted $::env(RCX_RULES) $out_dir/5_3_eco_before.spef
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts "timing: 5_3_eco before, both corners: setup WNS [format %.3f $setup_before], hold WNS [format %.3f $hold_before]"
+
+# Record every cell's master and place, then trim the clocks and repair
+mark "repair"
+remove_fillers
+global_route -start_incremental
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+# Clock trim: the chains of the trees were grown on the placement estimate
+# Mean late arrival of a set of clock pins from the clock's port
+proc eco_mean_latency {clock pins} {
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set start [get_property $port arrival_max_rise]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins] - $start}]
+}
+
+# Take chain buffers out of, or add them to, the chain whose buffers are
+# named PREFIX_N, until the mean arrival at PINS lies within TOLERANCE of
+# TARGET. Buffers come out from the chain's upstream end, each taking its own
+# delay with it; new buffers go in at the downstream end, or in front of
+# ANCHOR where the chain has no buffer. Returns the change in buffers; the
+# nets that must be routed again join eco_clock_nets.
+proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
+  global eco_clock_nets
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}_(eco_)?\\d+\$" [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  # Order the chain from upstream: each buffer's input is driven from outside
+  # the chain or by the buffer before it
+  set chain {}
+  dict for {name inst} $members {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $members [[$driver getInst] getName]]} {
+      set next $inst
+      while {$next ne ""} {
+        lappend chain $next
+        set following ""
+        foreach iterm [[[$next findITerm X] getNet] getITerms] {
+          if {[$iterm isInputSignal] && [dict exists $members [[$iterm getInst] getName]]} {
+            set following [$iterm getInst]
+          }
+        }
+        set next $following
+      }
+    }
+  }
+  if {[llength $chain] != [dict size $members]} {
+    error "eco_trim_chain: the buffers named ${prefix}_N form no single chain"
+  }
+  set mean [eco_mean_latency $clock $pins]
+  set delays {}
+  foreach inst $chain {
+    lappend delays [expr {[get_property [get_pins [$inst getName]/X] arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+  }
+  set change 0
+  set estimate $mean
+  if {$mean > $target + $tolerance} {
+    # Out: each buffer's loads go to its input net
+    foreach inst $chain delay $delays {
+      if {$estimate <= $target + $tolerance || $estimate - $delay < $target - $tolerance} {
+        break
+      }
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm X] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      lappend eco_clock_nets $in_net
+      set estimate [expr {$estimate - $delay}]
+      incr change -1
+    }
+  } elseif {$mean < $target - $tolerance} {
+    # In: new buffers beside the chain's last buffer, or the anchor
+    if {[llength $chain] > 0} {
+      set end_inst [lindex $chain end]
+      set step [lindex $delays 0]
+    } else {
+      if {$anchor eq ""} {
+        error "eco_trim_chain: no buffers named ${prefix}_N and no anchor"
+      }
+      # The tool may have appended a number to the anchor's name
+      set end_inst NULL
+      foreach inst [$block getInsts] {
+        if {[regexp "^${anchor}\\d*\$" [$inst getName]]} {
+          set end_inst $inst
+        }
+      }
+      if {$end_inst eq "NULL"} {
+        error "eco_trim_chain: no anchor $anchor"
+      }
+      # A first guess of a chain buffer's delay at the slow corner
+      set step 0.1
+    }
+    set count [expr {int(round(($target - $mean) / $step))}]
+    lassign [$end_inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set in_net [[$end_inst findITerm A] getNet]
+      insert_buffer -net [$in_net getName] -load_pins [get_pins [$end_inst getName]/A] -buffer_cell $cell \
+        -buffer_name ${prefix}_eco_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      lappend eco_clock_nets $in_net
+      set estimate [expr {$estimate + $step}]
+      incr change
+    }
+  }
+  puts "timing: eco clock $prefix: [llength $pins] pins of $clock at [format %.3f $mean] ns against [format %.3f $target], chain of [llength $chain], change $change, estimate [format %.3f $estimate] ns"
+  return $change
+}
+
+set eco_clock_nets {}
+if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
+  source flow/$::env(LEVEL)/eco_clock.tcl
+}
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Move only new and resized cells
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of each net with a new, resized or moved cell on it, and
+# of the nets that the clock trim joined
+set touched [dict create]
+foreach net [lsort -unique $eco_clock_nets] {
+  dict set touched [$net getName] $net
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "timing: 5_3_eco changed $changed cells; routing [dict size $touched] nets again"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_eco_congestion.rpt
+
+# Route the open nets, and repair their antennas
+mark "detailed route"
+detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $out_dir/reports/5_3_eco_antennas.rpt]
+  mark "antenna check $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $out_dir/reports/5_3_eco_antennas.rpt
+check_placement -verbose
+check_supply_pins
+
+annotate_extracted $::env(RCX_RULES) $out_dir/5_3_eco_after.spef
+puts "timing: 5_3_eco after, both corners: setup WNS [format %.3f [sta::worst_slack -max]], hold WNS [format %.3f [sta::worst_slack -min]]"
+write_db $out_dir/5_3_eco.odb
+mark "done"

@@ -1,0 +1,63 @@
+# Global route, repair on the global routes, antenna repair and fill
+
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set_thread_count 8
+
+set ::clock_tree_built 1
+load_stage $out_dir/5_0_shift.odb slow $sdc_func
+proc mark {step} {
+  puts "route: [clock format [clock seconds] -format %T] $step"
+}
+
+# Route globally, and fail on any overflow
+# More congestion iterations than ten made this block worse, not better.
+# Metal2 and Metal3 keep room for pin access and the detailed router.
+mark "global route"
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+# The partition leaves Metal5 whole, as the one layer over the banks, where
+# the channel's mouth at their west end overflowed by 14 edges with 15% of it
+# held back; the top holds back the same share as on Metal4.
+set_global_routing_layer_adjustment Metal5 [dict get {toa_partition 0.0 toa_top 0.15} $::env(LEVEL)]
+if {[llength $signal_layers] == 2 && [lindex $signal_layers 1] ne "Metal5"} {
+  error "grt: signal layers $signal_layers are not the ones adjusted here"
+}
+global_route -congestion_iterations 10 -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_before func $out_dir/reports
+
+# Repair slew and setup on the global routes, and route the moved nets again
+# Placement's estimate runs wires straight over the banks, where only Metal5
+# is free. Routed round them, paths from the southern half to the channel and
+# the north strip were 1.6 ns late.
+mark "repair design"
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_design.rpt
+estimate_parasitics -global_routing
+mark "repair timing"
+repair_timing -setup -skip_pin_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt func $out_dir/reports
+
+# Repair antennas with the kit's diode
+mark "antenna repair"
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $out_dir/reports/5_route_antennas_global.rpt
+
+# Fill the rows with plain filler, before detailed routing, where they stay clean
+# Decap cells are left out, because they break M1.b in the kit's deck.
+mark "fill"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supply_pins
+write_db $out_dir/5_1_grt.odb
+mark "done"
