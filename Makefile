@@ -23,8 +23,8 @@ PARTITION_SETUP := flow/toa_partition/setup.tcl constraints/toa_partition_func.s
 TOP_SETUP := flow/toa_top/setup.tcl constraints/toa_top_func.sdc constraints/toa_top_shift.sdc
 
 .PHONY: all synth synth-partition synth-top \
-	floorplan-partition place-partition cts-partition grt-partition route-partition gds-partition abstract-partition abstract-partition-final \
-	floorplan-top place-top cts-top grt-top route-top gds-top abstract-top-final views \
+	floorplan-partition place-partition cts-partition grt-partition detail-route-partition route-partition gds-partition abstract-partition abstract-partition-final \
+	floorplan-top place-top cts-top grt-top detail-route-top route-top gds-top abstract-top-final views \
 	check-floorplan check-floorplan-top test-check-floorplan ci-flow ci signoff clean
 
 all: place-top
@@ -64,9 +64,14 @@ grt-partition: cts-partition
 	  $(PARTITION)/keys/4_cts.key $(FLOW_LIB) $(PARTITION_SETUP) flow/shift_hold.tcl flow/grt.tcl flow/grt.sh -- \
 	  env LEVEL=toa_partition flow/grt.sh
 
-route-partition: grt-partition
+detail-route-partition: grt-partition
+	@$(STAGE) $(PARTITION)/keys/5_2_route.key $(PARTITION)/5_route.odb \
+	  $(PARTITION)/keys/5_1_grt.key $(FLOW_LIB) $(PARTITION_SETUP) flow/route.tcl -- \
+	  sh -c 'env LEVEL=toa_partition $(RUN) $(PARTITION)/logs/5_2_route.log $(OPENROAD) flow/route.tcl && flow/lib/check_log.sh $(PARTITION)/logs/5_2_route.log'
+
+route-partition: detail-route-partition
 	@$(STAGE) $(PARTITION)/keys/6_final.key $(PARTITION)/6_final.odb \
-	  $(PARTITION)/keys/5_1_grt.key $(FLOW_LIB) $(PARTITION_SETUP) flow/route.tcl flow/eco.tcl flow/toa_partition/eco_clock.tcl \
+	  $(PARTITION)/keys/5_2_route.key $(FLOW_LIB) $(PARTITION_SETUP) flow/eco.tcl flow/toa_partition/eco_clock.tcl \
 	  flow/lib/extract.tcl flow/finish.tcl flow/timing.tcl flow/route.sh -- \
 	  env LEVEL=toa_partition RCX_RULES=$(RCX_RULES) flow/route.sh
 
@@ -115,10 +120,15 @@ grt-top: cts-top
 	  $(TOP)/keys/4_cts.key $(FLOW_LIB) $(TOP_SETUP) flow/shift_hold.tcl flow/grt.tcl flow/grt.sh -- \
 	  $(TOP_FINAL_VIEWS) LEVEL=toa_top flow/grt.sh
 
-route-top: grt-top
+detail-route-top: grt-top
+	@$(STAGE) $(TOP)/keys/5_2_route.key $(TOP)/5_route.odb \
+	  $(TOP)/keys/5_1_grt.key $(FLOW_LIB) $(TOP_SETUP) flow/route.tcl -- \
+	  sh -c '$(TOP_FINAL_VIEWS) LEVEL=toa_top $(RUN) $(TOP)/logs/5_2_route.log $(OPENROAD) flow/route.tcl && flow/lib/check_log.sh $(TOP)/logs/5_2_route.log'
+
+route-top: detail-route-top
 	@$(STAGE) $(TOP)/keys/6_final.key $(TOP)/6_final.odb \
-	  $(TOP)/keys/5_1_grt.key $(FLOW_LIB) $(TOP_SETUP) flow/route.tcl flow/eco.tcl flow/lib/extract.tcl \
-	  flow/finish.tcl flow/timing.tcl flow/route.sh -- \
+	  $(TOP)/keys/5_2_route.key $(FLOW_LIB) $(TOP_SETUP) flow/eco.tcl flow/toa_top/eco_clock.tcl flow/lib/extract.tcl \
+	  $(PARTITION)/reports/6_final_latency_slow.rpt flow/finish.tcl flow/timing.tcl flow/route.sh -- \
 	  $(TOP_FINAL_VIEWS) LEVEL=toa_top RCX_RULES=$(RCX_RULES) flow/route.sh
 
 # The partition's layout goes in whole, under its abstract's cell

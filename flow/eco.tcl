@@ -49,10 +49,8 @@ proc eco_mean_latency {clock pins} {
 # named PREFIX_N, until the mean arrival at PINS lies within TOLERANCE of
 # TARGET. Buffers come out from the chain's upstream end, each taking its own
 # delay with it; new buffers go in at the downstream end, or in front of
-# ANCHOR where the chain has no buffer. Returns the change in buffers; the
-# nets that must be routed again join eco_clock_nets.
+# ANCHOR where the chain has no buffer. Returns the change in buffers.
 proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
-  global eco_clock_nets
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set members [dict create]
@@ -106,7 +104,6 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out_net
-      lappend eco_clock_nets $in_net
       set estimate [expr {$estimate - $delay}]
       incr change -1
     }
@@ -138,7 +135,6 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
       set in_net [[$end_inst findITerm A] getNet]
       insert_buffer -net [$in_net getName] -load_pins [get_pins [$end_inst getName]/A] -buffer_cell $cell \
         -buffer_name ${prefix}_eco_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      lappend eco_clock_nets $in_net
       set estimate [expr {$estimate + $step}]
       incr change
     }
@@ -147,13 +143,42 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
   return $change
 }
 
-set eco_clock_nets {}
 if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
   source flow/$::env(LEVEL)/eco_clock.tcl
 }
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Mend the hold misses that repair leaves (RSZ-0064) with a delay cell in
+# front of each endpoint, where its setup slack allows
+proc eco_hold_mend {margin cell setup_reserve} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mended 0
+  for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$path_end pin]
+      set name [get_full_name $pin]
+      set setup [get_property $pin slack_max]
+      if {$setup < $setup_reserve} {
+        puts "timing: eco hold at $name left: hold [format %.3f [get_property $pin slack_min]], setup [format %.3f $setup] ns"
+        continue
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $cell \
+        -buffer_name eco_hold_$mended -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      incr mended
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  puts "timing: eco hold mending added $mended delay cells"
+}
+eco_hold_mend $eco_hold_margin sg13g2_dlygate4sd1_1 0.5
 
 # Move only new and resized cells
 set kept {}
@@ -170,31 +195,23 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 
-# Destroy the wires of each net with a new, resized or moved cell on it, and
-# of the nets that the clock trim joined
-set touched [dict create]
-foreach net [lsort -unique $eco_clock_nets] {
-  dict set touched [$net getName] $net
-}
+# Count the new, resized and moved cells, and destroy every signal wire
+# Routing only the touched nets again stopped on wires that the router could
+# not read back (DRT-1010); the incremental global routes guide all nets.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq $now || [string match sg13g2_fill_* [lindex $now 0]]} {
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
 }
-foreach {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] 1
   }
 }
 puts "timing: 5_3_eco changed $changed cells; routing [dict size $touched] nets again"

@@ -1,13 +1,10 @@
 #!/bin/sh
-# Detailed routing stage of one level, from the global routes: detailed route
-# and antenna repair, timing repair on the extracted routes, the final
-# database, and its timing on extracted wires
+# Final stage of one level, from the detailed routes: timing repair on the
+# extracted routes, the final database, and its timing on extracted wires
 
 set -e
 out=build/$LEVEL
 
-flow/lib/run.sh $out/logs/5_2_route.log openroad -exit -no_init flow/route.tcl
-flow/lib/check_log.sh $out/logs/5_2_route.log
 flow/lib/run.sh $out/logs/5_3_eco.log openroad -exit -no_init flow/eco.tcl
 flow/lib/check_log.sh $out/logs/5_3_eco.log
 flow/lib/run.sh $out/logs/6_finish.log openroad -exit -no_init flow/finish.tcl
