@@ -151,34 +151,54 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Mend the hold misses that repair leaves (RSZ-0064) with a delay cell in
-# front of each endpoint, where its setup slack allows
-proc eco_hold_mend {margin cell setup_reserve} {
+# front of each endpoint, where its setup slack allows. The endpoints are
+# listed first and then edited in the database alone: insert_buffer on a net
+# with read-back parasitics stopped the timer.
+proc eco_hold_mend {margin master_name setup_reserve first} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set ends {}
+  # Path ends go stale once the timer runs again: take their pins first
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend pins [$path_end pin]
+  }
+  foreach pin $pins {
+    lappend ends [list [get_full_name $pin] [sta::sta_to_db_pin $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
   set mended 0
-  for {set round 0} {$round < 4} {incr round} {
-    set added 0
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-      set pin [$path_end pin]
-      set name [get_full_name $pin]
-      set setup [get_property $pin slack_max]
-      if {$setup < $setup_reserve} {
-        puts "timing: eco hold at $name left: hold [format %.3f [get_property $pin slack_min]], setup [format %.3f $setup] ns"
-        continue
-      }
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $cell \
-        -buffer_name eco_hold_$mended -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-      incr mended
-      incr added
+  foreach end $ends {
+    set index [expr {$first + $mended}]
+    lassign $end name iterm hold setup
+    if {$setup < $setup_reserve} {
+      puts "timing: eco hold at $name left: hold [format %.3f $hold], setup [format %.3f $setup] ns"
+      continue
     }
-    if {$added == 0} {
-      break
-    }
+    set net [$iterm getNet]
+    set cell [odb::dbInst_create $block $master eco_hold_$index]
+    set out [odb::dbNet_create $block eco_hold_net_$index]
+    $iterm disconnect
+    $iterm connect $out
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    set box [$iterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    puts "timing: eco hold at $name: hold [format %.3f $hold], setup [format %.3f $setup] ns, delay cell eco_hold_$index"
+    incr mended
   }
   puts "timing: eco hold mending added $mended delay cells"
+  return $mended
 }
-eco_hold_mend $eco_hold_margin sg13g2_dlygate4sd1_1 0.5
+# Three rounds at most, the timer updated between them
+set eco_hold_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set added [eco_hold_mend $eco_hold_margin sg13g2_dlygate4sd1_1 0.5 $eco_hold_cells]
+  incr eco_hold_cells $added
+  if {$added == 0} {
+    break
+  }
+}
 
 # Move only new and resized cells
 set kept {}
