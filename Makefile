@@ -27,7 +27,7 @@ TOP_SETUP := flow/toa_top/setup.tcl constraints/toa_top_func.sdc constraints/toa
 	floorplan-top place-top cts-top grt-top detail-route-top route-top gds-top abstract-top-final views \
 	check-floorplan check-floorplan-top test-check-floorplan ci-flow ci signoff clean
 
-all: place-top
+all: views
 
 synth: synth-partition synth-top
 
@@ -77,7 +77,7 @@ route-partition: detail-route-partition
 
 gds-partition: route-partition
 	@$(STAGE) $(PARTITION)/keys/6_gds.key $(PARTITION)/6_final.gds \
-	  $(PARTITION)/keys/6_final.key flow/gds.py flow/gds.sh -- \
+	  $(PARTITION)/keys/6_final.key flow/gds.py flow/gds.sh flow/lib/layout_image.py -- \
 	  env LEVEL=toa_partition PLATFORM_DIR=$(PLATFORM_DIR) MACROS=RM_IHPSG13_2P_512x32_c2_bm_bist BLOCK_GDS= flow/gds.sh
 
 abstract-partition: place-partition
@@ -134,7 +134,7 @@ route-top: detail-route-top
 # The partition's layout goes in whole, under its abstract's cell
 gds-top: route-top gds-partition
 	@$(STAGE) $(TOP)/keys/6_gds.key $(TOP)/6_final.gds \
-	  $(TOP)/keys/6_final.key $(PARTITION)/keys/6_gds.key flow/gds.py flow/gds.sh -- \
+	  $(TOP)/keys/6_final.key $(PARTITION)/keys/6_gds.key flow/gds.py flow/gds.sh flow/lib/layout_image.py -- \
 	  env LEVEL=toa_top PLATFORM_DIR=$(PLATFORM_DIR) MACROS=RM_IHPSG13_1P_512x64_c2_bm_bist BLOCK_GDS=$(PARTITION)/6_final.gds flow/gds.sh
 
 # Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist,
@@ -182,7 +182,7 @@ clean:
 
 # Own checks: scan shift, four-state reset, clock tree figures and flat timing
 .PHONY: scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
-	clock-report-partition clock-report-top test-clock-report flat-timing test-flat-timing own-checks
+	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing own-checks
 
 CLOCK_REPORT := RCX_RULES=$(RCX_RULES) timeout 1800 openroad -exit -no_init scripts/clock_report.tcl
 FLAT_TIMING := timeout 3600 sta -no_init -exit scripts/flat_timing.tcl
@@ -204,11 +204,18 @@ clock-report-partition:
 	LEVEL=toa_partition $(CLOCK_REPORT)
 
 clock-report-top:
-	LEVEL=toa_top $(CLOCK_REPORT)
+	BLOCK_VIEWS=abstract_final LEVEL=toa_top $(CLOCK_REPORT)
 
-flat-timing:
-	MODE=func $(FLAT_TIMING)
-	MODE=shift $(FLAT_TIMING)
+# The final netlists and parasitics come from the sign-off command's own
+# export, in folders of their own
+FLAT_DIR := build/flat
+flat-export:
+	signoff run signoff/toa_partition.toml --only parasitics --out $(FLAT_DIR)/toa_partition
+	signoff run signoff/toa_top.toml --only parasitics --out $(FLAT_DIR)/toa_top
+
+flat-timing: flat-export
+	MODE=func FLAT_DIR=$(FLAT_DIR) $(FLAT_TIMING)
+	MODE=shift FLAT_DIR=$(FLAT_DIR) $(FLAT_TIMING)
 
 # Each own check must reject its known bad input by its targets (status 1),
 # not by a failure to run (status 2)
@@ -235,10 +242,10 @@ test-clock-report:
 	if [ $$status -ne 1 ]; then echo "test-clock-report: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
 	echo "test-clock-report: the bad case failed, as it must"
 
-test-flat-timing:
+test-flat-timing: flat-export
 	@case=tests/cases/flat_timing_slow_copy.tcl; \
 	echo "test-flat-timing: $$case"; \
-	MODE=func EDIT=$$case $(FLAT_TIMING); status=$$?; \
+	MODE=func FLAT_DIR=$(FLAT_DIR) EDIT=$$case $(FLAT_TIMING); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "test-flat-timing: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
 	echo "test-flat-timing: the bad case failed, as it must"
 

@@ -13,21 +13,33 @@ set_thread_count 8
 set eco_hold_margin 0.03
 
 set ::clock_tree_built 1
-load_stage $out_dir/5_route.odb {slow fast} $sdc_func
+# One round: the routed database, or the last round's, in; this round's out
+set eco_input $::env(ECO_INPUT)
+set eco_tag 5_3_eco_$::env(ECO_ROUND)
+set eco_output $out_dir/$eco_tag.odb
+load_stage $eco_input {slow fast} $sdc_func
 proc mark {step} {
   puts "route: [clock format [clock seconds] -format %T] $step"
 }
 
 # Extract with the kit flow's rules and annotate both corners
-annotate_extracted $::env(RCX_RULES) $out_dir/5_3_eco_before.spef
+annotate_extracted $::env(RCX_RULES) $out_dir/${eco_tag}_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts "timing: 5_3_eco before, both corners: setup WNS [format %.3f $setup_before], hold WNS [format %.3f $hold_before]"
+puts "timing: $eco_tag before, both corners: setup WNS [format %.3f $setup_before], hold WNS [format %.3f $hold_before]"
+
+# A round that finds nothing to repair ends the rounds
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+  puts "timing: $eco_tag clean, nothing to repair"
+  write_db $eco_output
+  set channel [open $out_dir/$eco_tag.clean w]
+  close $channel
+  return
+}
 
 # Record every cell's master and place, then trim the clocks and repair
 mark "repair"
 remove_fillers
-global_route -start_incremental
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -55,7 +67,7 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
   set dbu [$block getDbUnitsPerMicron]
   set members [dict create]
   foreach inst [$block getInsts] {
-    if {[regexp "^${prefix}_(eco_)?\\d+\$" [$inst getName]]} {
+    if {[regexp "^${prefix}_(5_3_eco_\\d+_)?\\d+\$" [$inst getName]]} {
       dict set members [$inst getName] $inst
     }
   }
@@ -104,14 +116,17 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out_net
+      lappend ::eco_trimmed_nets [$in_net getName]
       set estimate [expr {$estimate - $delay}]
       incr change -1
     }
   } elseif {$mean < $target - $tolerance} {
-    # In: new buffers beside the chain's last buffer, or the anchor
+    # In: new buffers beside the chain's last buffer, or the anchor, each
+    # counted at a chain buffer's delay into another at the slow corner; a
+    # chain's own delays include the load of the tree below it
+    set step 0.1
     if {[llength $chain] > 0} {
       set end_inst [lindex $chain end]
-      set step [lindex $delays 0]
     } else {
       if {$anchor eq ""} {
         error "eco_trim_chain: no buffers named ${prefix}_N and no anchor"
@@ -126,15 +141,14 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
       if {$end_inst eq "NULL"} {
         error "eco_trim_chain: no anchor $anchor"
       }
-      # A first guess of a chain buffer's delay at the slow corner
-      set step 0.1
     }
     set count [expr {int(round(($target - $mean) / $step))}]
     lassign [$end_inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       set in_net [[$end_inst findITerm A] getNet]
+      lappend ::eco_trimmed_nets [$in_net getName]
       insert_buffer -net [$in_net getName] -load_pins [get_pins [$end_inst getName]/A] -buffer_cell $cell \
-        -buffer_name ${prefix}_eco_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        -buffer_name ${prefix}_${::eco_tag}_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       set estimate [expr {$estimate + $step}]
       incr change
     }
@@ -143,6 +157,7 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
   return $change
 }
 
+set eco_trimmed_nets {}
 if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
   source flow/$::env(LEVEL)/eco_clock.tcl
 }
@@ -175,8 +190,11 @@ proc eco_hold_mend {margin master_name setup_reserve first} {
       continue
     }
     set net [$iterm getNet]
-    set cell [odb::dbInst_create $block $master eco_hold_$index]
-    set out [odb::dbNet_create $block eco_hold_net_$index]
+    set cell [odb::dbInst_create $block $master eco_hold_${::eco_tag}_$index]
+    set out [odb::dbNet_create $block eco_hold_net_${::eco_tag}_$index]
+    if {$cell eq "NULL" || $out eq "NULL"} {
+      error "eco_hold_mend: eco_hold_${::eco_tag}_$index exists already"
+    }
     $iterm disconnect
     $iterm connect $out
     [$cell findITerm A] connect $net
@@ -184,7 +202,7 @@ proc eco_hold_mend {margin master_name setup_reserve first} {
     set box [$iterm getBBox]
     $cell setLocation [$box xMin] [$box yMin]
     $cell setPlacementStatus PLACED
-    puts "timing: eco hold at $name: hold [format %.3f $hold], setup [format %.3f $setup] ns, delay cell eco_hold_$index"
+    puts "timing: eco hold at $name: hold [format %.3f $hold], setup [format %.3f $setup] ns, delay cell eco_hold_${::eco_tag}_$index"
     incr mended
   }
   puts "timing: eco hold mending added $mended delay cells"
@@ -215,9 +233,11 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 
-# Count the new, resized and moved cells, and destroy every signal wire
+# Count the new, resized and moved cells, and destroy the signal wires
 # Routing only the touched nets again stopped on wires that the router could
-# not read back (DRT-1010); the incremental global routes guide all nets.
+# not read back (DRT-1010), and repair under incremental global routing
+# stopped on a net that it could not rebuild (RSZ-0074): every signal net is
+# routed again, globally and in detail.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -229,21 +249,27 @@ foreach inst [$block getInsts] {
 }
 set touched [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL") {
     odb::dbWire_destroy [$net getWire]
     dict set touched [$net getName] 1
   }
 }
-puts "timing: 5_3_eco changed $changed cells; routing [dict size $touched] nets again"
+puts "timing: $eco_tag changed $changed cells; routing [dict size $touched] nets again"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_3_eco_congestion.rpt
+
+# The global route stage's layer adjustments (flow/grt.tcl)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 [dict get {toa_partition 0.0 toa_top 0.15} $::env(LEVEL)]
+global_route -congestion_iterations 10 -congestion_report_file $out_dir/reports/${eco_tag}_congestion.rpt
 
 # Route the open nets, and repair their antennas
 mark "detailed route"
-detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $out_dir/reports/${eco_tag}_drc.rpt -verbose 1
 for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $out_dir/reports/5_3_eco_antennas.rpt]
+  set violations [check_antennas -report_file $out_dir/reports/${eco_tag}_antennas.rpt]
   mark "antenna check $round: $violations nets"
   if {$violations == 0} {
     break
@@ -253,13 +279,13 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $out_dir/reports/5_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/reports/${eco_tag}_drc.rpt -verbose 1
 }
-check_antennas -report_file $out_dir/reports/5_3_eco_antennas.rpt
+check_antennas -report_file $out_dir/reports/${eco_tag}_antennas.rpt
 check_placement -verbose
 check_supply_pins
 
-annotate_extracted $::env(RCX_RULES) $out_dir/5_3_eco_after.spef
-puts "timing: 5_3_eco after, both corners: setup WNS [format %.3f [sta::worst_slack -max]], hold WNS [format %.3f [sta::worst_slack -min]]"
-write_db $out_dir/5_3_eco.odb
+annotate_extracted $::env(RCX_RULES) $out_dir/${eco_tag}_after.spef
+puts "timing: $eco_tag after, both corners: setup WNS [format %.3f [sta::worst_slack -max]], hold WNS [format %.3f [sta::worst_slack -min]]"
+write_db $eco_output
 mark "done"

@@ -18,3 +18,7 @@ block_gds=$(echo $BLOCK_GDS | tr ' ' ',')
 flow/lib/run.sh $out/logs/6_gds.log klayout -zz -r flow/gds.py \
   -rd def_file=$out/6_final.def -rd tech_file=$out/gds/sg13g2.lyt -rd lefs="$(cat $out/3_place.lefs)" \
   -rd gds_files=$gds_files -rd block_gds="$block_gds" -rd out_file=$out/6_final.gds -rd design=$LEVEL
+
+# Picture of the routed layout
+flow/lib/run.sh $out/logs/6_image.log klayout -zz -r flow/lib/layout_image.py \
+  -rd layout_file=$out/6_final.def -rd image=$out/6_final.png -rd lefs="$(cat $out/3_place.lefs)"

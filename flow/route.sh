@@ -5,8 +5,21 @@
 set -e
 out=build/$LEVEL
 
-flow/lib/run.sh $out/logs/5_3_eco.log openroad -exit -no_init flow/eco.tcl
-flow/lib/check_log.sh $out/logs/5_3_eco.log
+# Rounds of ECO on the extracted routes, two at most, until one finds nothing
+# to repair. Each round routes every signal net again, and the new routes
+# move the slack: on the partition, one round took setup from -0.77 to
+# -0.98 ns and the next to -0.42 ns.
+input=$out/5_route.odb
+rm -f $out/5_3_eco_*.clean
+for round in 1 2; do
+  env ECO_ROUND=$round ECO_INPUT=$input flow/lib/run.sh $out/logs/5_3_eco_$round.log openroad -exit -no_init flow/eco.tcl
+  flow/lib/check_log.sh $out/logs/5_3_eco_$round.log
+  input=$out/5_3_eco_$round.odb
+  if [ -f $out/5_3_eco_$round.clean ]; then
+    break
+  fi
+done
+cp $input $out/5_3_eco.odb
 flow/lib/run.sh $out/logs/6_finish.log openroad -exit -no_init flow/finish.tcl
 flow/lib/check_log.sh $out/logs/6_finish.log
 

@@ -1,7 +1,10 @@
 # Flat timing of the block across both levels
 
 set mode $::env(MODE)
-set signoff_dir build/signoff
+# Each level's final netlist and parasitics as the sign-off command exports
+# them (signoff run --only parasitics --out DIR/LEVEL)
+set signoff_dir $::env(FLAT_DIR)
+set spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set misses 0
@@ -49,9 +52,9 @@ if {[catch {
   # Read each level's extracted parasitics, the partition's under each instance
   foreach corner {slow fast} {
     foreach partition $partitions {
-      read_spef -corner $corner -path $partition [input $signoff_dir/toa_partition/parasitics/$corner.spef]
+      read_spef -corner $corner -path $partition [input $signoff_dir/toa_partition/parasitics/[dict get $spef_names $corner].spef]
     }
-    read_spef -corner $corner [input $signoff_dir/toa_top/parasitics/$corner.spef]
+    read_spef -corner $corner [input $signoff_dir/toa_top/parasitics/[dict get $spef_names $corner].spef]
   }
 
   # Constrain the mode with built clock trees

@@ -76,10 +76,22 @@ the top through placement, the floorplan and scan rules on both placed levels
 and on a known bad floorplan, and `signoff run ... --early` on both placed
 databases. It ends with a line `ci: N passed, N failed`.
 
-`make` rebuilds every stage from the committed files into `build/`. A stage
-is redone when the content of its inputs changes. `make synth`,
-`make place-partition`, `make abstract-partition` and `make place-top` run
-parts of it.
+`make` rebuilds every stage from the committed files into `build/`, through
+GDS and the hand-off views of both levels. A stage is redone when the content
+of its inputs changes, not its date. The stages of each level are synthesis,
+floorplan, placement, clock tree, global route (with the scan-enable buffer
+tree, shift-mode hold repair and antenna repair), detailed route, and a
+scripted ECO on the extracted routes (clock chain trim, slew, setup and hold
+repair, and routing again), then GDS. The top's clock tree and later stages
+read the routed partition's views. Targets: `make synth`, `make
+place-partition`, `make route-partition`, `make gds-partition`,
+`make abstract-partition-final`, `make place-top`, `make route-top`,
+`make gds-top`, and `make views`, which gathers GDS, LEF, Liberty for each
+corner, netlist, SPEF and SDC of both levels under `build/views/`.
+
+`make signoff` runs `scripts/signoff.sh`: the whole flow, `signoff run` whole
+on the partition and then on the top (in both modes, with `--record`), and
+the project's own checks (`make own-checks`). It fails if any step fails.
 
 ## Layout
 
