@@ -249,7 +249,7 @@ foreach inst [$block getInsts] {
 }
 set touched [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL") {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     dict set touched [$net getName] 1
   }

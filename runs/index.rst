@@ -146,3 +146,14 @@ estimate until the routed macros are extracted.
      - 
      - 
      - ``r10_top_clock_tree.rst``
+   * - R11
+     - 855e6ba to 00b7207
+     - partition
+     - detailed route, extracted; ECO rounds
+     - -0.767 before ECO; -0.417 after two rounds
+     - 
+     - -0.124 before ECO; -0.068 after two rounds
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 
+     - ``r11_partition_routing.rst``

@@ -98,7 +98,9 @@ after ``repair_timing``), and routes again.
 - Rounds with all nets routed again moved setup from -0.767 to -0.983 ns and
   then to -0.417 ns (hold +0.020, then -0.068 ns); with clock wires routed
   again too, the register insertion delay moved by up to 0.45 ns between
-  rounds. The flow now runs two rounds at most, keeps the clock wires, and
-  the result is in R12.
+  rounds. Keeping the clock wires stopped the router (DRT-0206). The flow now
+  runs two rounds at most with every signal net routed again; its last run
+  stopped on a Tcl error in ``flow/eco.tcl`` (STA-0341, an unbalanced
+  bracket), corrected but not rerun.
 
-Layout picture: ``images/toa_partition_route.png`` (R12).
+No final database, GDS or routed picture exists yet: the committed ECO stage has not run to its end.

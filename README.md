@@ -16,14 +16,19 @@ logic and the overflow pool: ten SRAMs in all. The specification is
 
 ## Status
 
-The trial netlist is placed at both levels on its designed floorplans, within
-5% of the core period at the slow corner. Both levels have clock-tree stages, and the
-partition routes globally with no overflow after its tree. Detailed routing,
-GDS and the whole sign-off run are not done yet, so nothing is signed off.
+The trial netlist is placed at both levels on its designed floorplans. The
+partition has been routed in detail with no router violation and no antenna
+violation (R11), and its extracted timing is known: setup -0.767 ns and hold
+-0.124 ns before any ECO. The scripted ECO rounds on the extracted routes
+have not yet completed in the committed form (the last attempt stopped on a
+Tcl error in `flow/eco.tcl`, since corrected but not rerun), so no level has
+a final database or GDS, the top is placed but not routed, and no whole
+`signoff run` has been made. Nothing is signed off.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
 | Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | placed, ideal clocks: partition WNS -0.047 ns, top +0.013 ns | R05 (28580c7) |
+| Setup and hold on extracted routes, partition | before ECO: setup -0.767 ns, hold -0.124 ns; ECO rounds moved setup to -0.983 and then -0.417 ns (hold +0.020, then -0.068 ns) | R11 (855e6ba to 00b7207) |
 | Hold at slow and fast, 50 ps | after the clock trees: partition +0.093 ns slow, +0.045 ns fast (shift -0.046 ns fast); top +0.049 / +0.066 ns on the placed abstract | R09 (27854cc), R10 (27854cc) |
 | Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R06 (2c1efd6) |
 | Hits lost by the workload, 0 | 0 | R06 (2c1efd6) |
@@ -33,6 +38,8 @@ GDS and the whole sign-off run are not done yet, so nothing is signed off.
 | Scan chains of at most 500 flip-flops | at most 357 (partition), 355 (top) | R05 (28580c7) |
 | Mutants caught, 85% of all and 70% of control | top 90% and 80%, partition 86.7% and 95% | R06 (2c1efd6) |
 | Coverage, 90% of lines and branches | top 99.1% and 96.9%, partition 98.4% and 95.8% | R06 (2c1efd6) |
+| Partition clock on extracted routes, before ECO | insertion clk_core 2.956 ns, clk_link 2.793 ns; skew 0.601 ns; banks 0.974 to 0.976 ns early; port registers 0.336 ns from the mean; hold buffers 0.85% | R11 (855e6ba) |
+| Top placement overflow | 0, from 629, with the channels and side strips blocked; WNS +0.032 ns | R11 (855e6ba) |
 | Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition 2.73 ns on global routes, 2.28 ns (clk_core) on the placement estimate; top registers 5.12 ns, partition pins 3.70 ns against 2.4 on an abstract with ideal clocks; not yet measured routed | R09 (27854cc), R10 (27854cc) |
 | Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.58 ns across both trees; top's own registers 0.61 ns; flat not measured | R09 (27854cc), R10 (27854cc) |
 | `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.949 ns (1.095 ns on global routes, over); pool banks 0.83 ns; copies not measured flat | R09 (27854cc), R10 (27854cc) |
