@@ -103,4 +103,13 @@ after ``repair_timing``), and routes again.
   stopped on a Tcl error in ``flow/eco.tcl`` (STA-0341, an unbalanced
   bracket), corrected but not rerun.
 
-No final database, GDS or routed picture exists yet: the committed ECO stage has not run to its end.
+No final database or GDS exists yet: the committed ECO stage has not run to
+its end. The pictures show the detailed-routed partition before the ECO
+(``5_route.odb``; cells, Metal5 and TopMetal1) and the top's placement with
+the channels blocked.
+
+.. image:: images/toa_partition_route_r11.png
+   :width: 300
+
+.. image:: images/toa_top_place_r11.png
+   :width: 400

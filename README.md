@@ -12,7 +12,7 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Placed top level: four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_place.png)
+![Placed top level (R11): four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_place_r11.png)
 
 ## Status
 
@@ -52,15 +52,17 @@ a final database or GDS, the top is placed but not routed, and no whole
 
 Open:
 
-- Port registers sit 0.26 ns (partition) and 0.34 ns (top) from the mean
-  clock arrival against 150 ps, the top's tree rests on an abstract with ideal
-  clocks, and the estimates of the partition's tree disagree by up to 0.45 ns
-  until it is extracted (R09, R10).
+- Port registers sit 0.336 ns from the mean clock arrival on the extracted
+  partition against 150 ps, `clk_core` insertion is 2.956 ns against
+  2.7 +-0.15 and skew 0.601 ns against 0.6 (R11, before ECO); the top's
+  tree has not been built on the routed partition's views.
+- The ECO rounds on the extracted routes do not converge yet: each routes
+  every signal net again and moves slack by tenths of a nanosecond (R11).
 - The top's own logic is 26,479 cells against an estimate of 15,000. The
   storage that the specification fixes accounts for most of it (R01).
-- The top's clock tree, routing at both levels, GDS, hand-off views, the
-  whole `signoff run` at both levels and flat timing across the levels are
-  still to come. The misses measured so far stand in `signoff/pending`.
+- The partition's final database and GDS, the top's clock tree, routing
+  and GDS, hand-off views, the whole `signoff run` at both levels, flat timing
+  across the levels and RTL freeze are still to come. The misses measured so far stand in `signoff/pending`.
 - Five mutants survive that no port-level test has shown (R06).
 
 The run records are under `runs/`, with the run table in `runs/index.rst`.
