@@ -29,3 +29,8 @@ name = ["clk_scan"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze (968.64 x 1,334.34 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1292496

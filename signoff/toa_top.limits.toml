@@ -73,3 +73,8 @@ min = 1.8
 [[goal]]
 figure = "bench_lost_hits"
 max = 0
+
+# Outline at RTL freeze (4,037.76 x 1,916.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7738206
