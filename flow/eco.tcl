@@ -10,14 +10,23 @@ source flow/$::env(LEVEL)/setup.tcl
 set_thread_count 8
 
 # Hold margin beyond the constraints' hold uncertainty on extracted wires
-set eco_hold_margin 0.03
+# At 0.03 ns the top kept 3 ps of hold miss at sign-off.
+set eco_hold_margin 0.05
 
 set ::clock_tree_built 1
 # One round: the routed database, or the last round's, in; this round's out
+# A round runs in shift mode first, where it mends hold alone, and then in
+# func mode on the shift pass's output.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set eco_input $::env(ECO_INPUT)
-set eco_tag 5_3_eco_$::env(ECO_ROUND)
+set eco_tag 5_3_eco_$::env(ECO_ROUND)[expr {$eco_mode eq "shift" ? "_shift" : ""}]
 set eco_output $out_dir/$eco_tag.odb
-load_stage $eco_input {slow fast} $sdc_func
+# Shift hold takes a smaller margin, since every scan path near zero would
+# otherwise take a delay cell
+if {$eco_mode eq "shift"} {
+  set eco_hold_margin 0.02
+}
+load_stage $eco_input {slow fast} [expr {$eco_mode eq "shift" ? $sdc_shift : $sdc_func}]
 proc mark {step} {
   puts "route: [clock format [clock seconds] -format %T] $step"
 }
@@ -75,17 +84,9 @@ foreach net [$block getNets] {
   }
 }
 
-# The global route stage's layer adjustments (flow/grt.tcl), and the global
-# routes that follow the edits below
-if {[file exists flow/$::env(LEVEL)/routing.tcl]} {
-  source flow/$::env(LEVEL)/routing.tcl
-}
-if {![info exists grt_layer_adjustments]} {
-  set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.0}
-}
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# The global route stage's layer adjustments, and the global routes that
+# follow the edits below
+apply_grt_layer_adjustments
 global_route -start_incremental -allow_congestion
 # Clock trim: the chains of the trees were grown on the placement estimate
 # Mean late arrival of a set of clock pins from the clock's port
@@ -199,16 +200,20 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
   return $change
 }
 
+# Trim the clocks, repair setup by sizing alone, and hold, in func mode
+# On extracted wires the repairer has no parasitics for the nets that it
+# makes (EST-0027), so the buffers that repair_design and setup buffering
+# added were sized for no wire; routed, they took the partition from -0.31
+# to -0.95 ns. The shift pass leaves clocks and setup alone: its misses are
+# the scan inputs' and the output ports' hold, mended below.
 set eco_trimmed_nets {}
-if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
-  source flow/$::env(LEVEL)/eco_clock.tcl
+if {$eco_mode eq "func"} {
+  if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
+    source flow/$::env(LEVEL)/eco_clock.tcl
+  }
+  repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
-# Setup by sizing alone, and hold: on extracted wires the repairer has no
-# parasitics for the nets that it makes (EST-0027), so the buffers that
-# repair_design and setup buffering added were sized for no wire; routed,
-# they took the partition from -0.31 to -0.95 ns
-repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin
 
 # Mend the hold misses that repair leaves (RSZ-0064) with a delay cell in
 # front of each endpoint, where its setup slack allows. The endpoints are
@@ -224,7 +229,14 @@ proc eco_hold_mend {margin master_name setup_reserve first} {
     lappend pins [$path_end pin]
   }
   foreach pin $pins {
-    lappend ends [list [get_full_name $pin] [sta::sta_to_db_pin $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+    set name [get_full_name $pin]
+    # An output port ends a path too
+    if {[llength [get_ports -quiet $name]] == 1} {
+      set term [$block findBTerm $name]
+    } else {
+      set term [sta::sta_to_db_pin $pin]
+    }
+    lappend ends [list $name $term [get_property $pin slack_min] [get_property $pin slack_max]]
   }
   set mended 0
   foreach end $ends {
@@ -245,7 +257,9 @@ proc eco_hold_mend {margin master_name setup_reserve first} {
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $out
     set box [$iterm getBBox]
-    $cell setLocation [$box xMin] [$box yMin]
+    set core [$block getCoreArea]
+    $cell setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
     $cell setPlacementStatus PLACED
     puts "timing: eco hold at $name: hold [format %.3f $hold], setup [format %.3f $setup] ns, delay cell eco_hold_${::eco_tag}_$index"
     incr mended

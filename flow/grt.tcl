@@ -19,16 +19,8 @@ if {[file exists flow/$::env(LEVEL)/pre_grt.tcl]} {
 mark "global route"
 # The partition leaves Metal5 whole, as the one layer over the banks, where
 # the channel's mouth at their west end overflowed by 14 edges with 15% of it
-# held back. A level may set its own in flow/LEVEL/routing.tcl.
-if {[file exists flow/$::env(LEVEL)/routing.tcl]} {
-  source flow/$::env(LEVEL)/routing.tcl
-}
-if {![info exists grt_layer_adjustments]} {
-  set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.0}
-}
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# held back.
+apply_grt_layer_adjustments
 # Route globally, and fail on any overflow
 # More congestion iterations than ten made this block worse, not better.
 # Metal2 and Metal3 keep room for pin access and the detailed router.
@@ -51,7 +43,7 @@ report_stage_timing 5_1_grt_before func $out_dir/reports
 # is free. Routed round them, paths from the southern half to the channel and
 # the north strip were 1.6 ns late.
 mark "repair design"
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_design.rpt

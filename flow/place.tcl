@@ -21,7 +21,7 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Repair setup on the placed wires, so that the clock-tree stage starts from
 # slack near zero
@@ -53,9 +53,6 @@ report_layout_facts $out_dir/reports/3_place_layout.rpt $out_dir/reports/2_floor
 
 # Estimate congestion by global routing, without saving its guides
 file delete $out_dir/reports/3_place_congestion.rpt
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
+apply_grt_layer_adjustments
 global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $out_dir/reports/3_place_congestion.rpt
 report_congestion $out_dir/reports/3_place_timing_func.rpt

@@ -7,6 +7,7 @@ out=build/$LEVEL
 
 # Rounds of ECO on the extracted routes, ECO_ROUNDS at most (two unless the
 # level's make target says otherwise), until one finds nothing to repair.
+# Each round mends shift-mode hold and then repairs func mode.
 # Each round routes again only the nets whose pins changed or moved. The
 # database kept is the one, among the
 # routed input and the rounds' outputs, whose worse slack of setup and hold
@@ -35,6 +36,20 @@ consider() {
   echo "route: $1 worse slack $worse ns, other $other ns"
 }
 for round in $(seq 1 "${ECO_ROUNDS:-2}"); do
+  # Mend shift-mode hold first; the round goes on from the mended database
+  # unless the pass stops or leaves routing violations
+  env ODB=$input SPEF=$out/5_3_eco_${round}_shift_before.spef flow/lib/run.sh $out/logs/5_3_eco_${round}_shift_extract.log \
+    openroad -exit -no_init flow/spef.tcl
+  flow/lib/check_log.sh $out/logs/5_3_eco_${round}_shift_extract.log
+  if env ECO_MODE=shift ECO_ROUND=$round ECO_INPUT=$input ECO_SPEF=$out/5_3_eco_${round}_shift_before.spef \
+       flow/lib/run.sh $out/logs/5_3_eco_${round}_shift.log openroad -exit -no_init flow/eco.tcl \
+     && flow/lib/check_log.sh $out/logs/5_3_eco_${round}_shift.log \
+     && ! grep -q -- '-1000' $out/5_3_eco_${round}_shift_after.slack; then
+    input=$out/5_3_eco_${round}_shift.odb
+  else
+    echo "route: shift pass of round $round not used, see $out/logs/5_3_eco_${round}_shift.log"
+  fi
+
   # The round's input extracted in a session of its own
   env ODB=$input SPEF=$out/5_3_eco_${round}_before.spef flow/lib/run.sh $out/logs/5_3_eco_${round}_extract.log \
     openroad -exit -no_init flow/spef.tcl

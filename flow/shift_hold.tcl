@@ -12,17 +12,20 @@ set ::clock_tree_built 1
 load_stage $out_dir/4_cts.odb {slow fast} $sdc_shift
 estimate_parasitics -placement
 
-# Buffer the scan enable. Case analysis holds it in both modes, which keeps it
-# out of every repair, yet it loads each scan flop and clock gate (4,118 pins
-# in the partition) against the cells' fanout limit of 8; unbuffered, its
-# global route also held the antenna repair for over ten minutes.
-puts "route: [clock format [clock seconds] -format %T] scan enable buffering"
+# Buffer the scan enable and the test mode. Case analysis holds them in both
+# modes, which keeps them out of every repair, yet the scan enable loads each
+# scan flop and clock gate (4,118 pins in the partition) against the cells'
+# fanout limit of 8, and the top's test mode runs 4 mm to the partitions'
+# pins and the clock multiplexers (5.2 ns of slew unbuffered). Unbuffered,
+# the scan enable's global route also held the antenna repair for over ten
+# minutes.
+puts "route: [clock format [clock seconds] -format %T] scan enable and test mode buffering"
 set count_before [llength [get_cells *]]
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 1 [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 set scan_en_buffers [expr {[llength [get_cells *]] - $count_before}]
-puts "timing: scan enable buffering added $scan_en_buffers cells"
+puts "timing: scan enable and test mode buffering added $scan_en_buffers cells"
 
 puts "route: [clock format [clock seconds] -format %T] shift-mode hold repair"
 

@@ -121,7 +121,6 @@ module spill_requester
 
   assign drop_region = hit_region;
   assign mark_done = mark_valid;
-  assign mark_ready = (count <= COUNT_WIDTH'(SPILL_DEPTH - 2));
   assign fill = 4'(count);
 
   // Send with credits
@@ -154,6 +153,22 @@ module spill_requester
     end
   end
 
+  // Register the mark-ready flag
+  // The flag is computed from the next count, so it equals a compare on the
+  // count in every cycle. The sort writer's slot logic hangs off it, and the
+  // compare on the count's outputs was 2 ns of the partition's worst path.
+  logic [COUNT_WIDTH-1:0] count_next;
+
+  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_ready <= 1'b1;
+    end else begin
+      mark_ready <= (count_next <= COUNT_WIDTH'(SPILL_DEPTH - 2));
+    end
+  end
+
   // Register the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,5 +194,6 @@ module spill_requester
   assert property (@(posedge clk) disable iff (!rst_n) !(mark_valid && full));
   assert property (@(posedge clk) disable iff (!rst_n) !(mark_valid && hit_valid));
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'(SPILL_QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) mark_ready == (count <= COUNT_WIDTH'(SPILL_DEPTH - 2)));
 
 endmodule

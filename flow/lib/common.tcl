@@ -55,6 +55,12 @@ proc kit_lefs {} {
 # it the flow read setup 0.10 ns better than sign-off on the routed partition.
 set kit_cap_scale {slow 1.12 typ 1.0 fast 0.88 default 1.0}
 
+# Slew and capacitance margins of every repair on estimated wires
+# Routed, the partition's bank inputs came 11% over their slew limit and the
+# top's longest nets 6% over the capacitance limit.
+set repair_slew_margin 20
+set repair_cap_margin 20
+
 # Corners of the session, as read_kit or read_kit_corners read them
 set stage_corners {}
 
@@ -102,6 +108,19 @@ proc set_kit_layers {} {
     set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}] {*}$where
   }
   set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+}
+
+# Set the global router's layer adjustments
+# Metal2 and Metal3 keep room for pin access and the detailed router, and
+# Metal5 stays whole. A level may set its own in flow/LEVEL/routing.tcl.
+proc apply_grt_layer_adjustments {} {
+  set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.0}
+  if {[file exists flow/$::env(LEVEL)/routing.tcl]} {
+    source flow/$::env(LEVEL)/routing.tcl
+  }
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # Make routing tracks on the cells' grid

@@ -172,10 +172,7 @@ insert_buffer -net [get_full_name [driving_net [lindex $bank_clock_pins 0]]] -lo
 
 # Time the trees as built, with the router's layer adjustments of the route stage
 set_propagated_clock [all_clocks]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.0
+apply_grt_layer_adjustments
 settle_chain
 set bank_pins [get_pins $bank_clock_pins]
 set core_pins [register_clock_pins clk_core]

@@ -19,17 +19,17 @@ set_dft_config -max_length $scan_max_length -clock_mixing no_mix
 scan_replace
 
 # Size the core
-# The banks fix the width with the western column beside them; the height
-# gives the starting utilization with the banks counted.
 set counts [count_cells]
 set bank [[ord::get_db] findMaster $bank_master]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
-set width [snap_up [expr {$west_column + $bank_width}] $site_width]
-set area [expr {([dict get $counts area] + [dict get $counts macro_area]) / $target_utilization}]
-set height_floor [expr {$south_min + 2 * $bank_height + $bank_channel + $north_strip}]
-set height [snap_up [expr {max($area / $width, $height_floor)}] $row_height]
-puts "floorplan: $design outline $width x $height um, cells [dict get $counts cells], cell area [format %.0f [dict get $counts area]] um2"
+set width $core_width
+set height $core_height
+if {$width < $west_column + $bank_width || $height < $south_min + 2 * $bank_height + $bank_channel + $north_strip} {
+  error "floorplan: core $width x $height um holds no banks with their column and channel"
+}
+set utilization [expr {([dict get $counts area] + [dict get $counts macro_area]) / ($width * $height)}]
+puts "floorplan: $design core $width x $height um, cells [dict get $counts cells], cell area [format %.0f [dict get $counts area]] um2, starting utilization [format %.2f [expr {100 * $utilization}]]%"
 lassign [init_outline $width $height $core_margin] die_width die_height core_x0 core_y0 core_x1 core_y1
 make_kit_tracks
 set_kit_layers

@@ -12,8 +12,11 @@ set blocks {}
 set signal_layers {Metal2 Metal5}
 
 # Floorplan
-# The width is the banks' plus the western column for traffic past them; the
-# height follows from the starting utilization, macros counted.
+# The core is fixed at its size of the RTL freeze, which the specification's
+# floorplan section derives: the banks' width plus the western column, and
+# the height of 52% starting utilization with the banks counted.
+set core_width 965.76
+set core_height 1326.78
 set target_utilization 0.52
 set core_margin 1.0
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist

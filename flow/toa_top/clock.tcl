@@ -160,6 +160,12 @@ set dbu [$block getDbUnitsPerMicron]
 set core_area [$block getCoreArea]
 set_propagated_clock [all_clocks]
 
+# Buffer the scan clock at its port, which otherwise meets the clock
+# multiplexers alone
+set scan_net [get_full_name [get_nets -of_objects [get_ports clk_scan]]]
+set scan_loads [get_pins -of_objects [get_nets $scan_net] -filter "direction == input"]
+add_buffer $scan_net $scan_loads $cts_root_buffer clock_clk_scan_port [pin_location [get_full_name [lindex $scan_loads 0]]]
+
 # Sort each clock's sinks at the output of its mux
 # The partitions' pins take an H-tree, the pool banks a tap of their own, and
 # the block's registers and clock gates a tree built by the tree builder.
@@ -241,6 +247,58 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets [join $register_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
+settle_tree
+
+# Split far sinks off their tree buffers
+# The tree builder hung a register 1.7 mm from its leaf buffer (584 ps of
+# clock slew at typ). Such sinks get a buffer of their own beside them,
+# shared by the far sinks of one net that stand close together.
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]
+        || [string match {sg13g2_inv_*} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $clock_leaf_reach} {
+      lappend far [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink pin x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cts_cluster_diameter} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach sink $group {
+      set x_sum [expr {$x_sum + [lindex $sink 1]}]
+      set y_sum [expr {$y_sum + [lindex $sink 2]}]
+    }
+    set count [llength $group]
+    add_buffer [$net getName] [lmap sink $group {lindex $sink 0}] $cts_root_buffer clock_split_[incr split_count] \
+      [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+  }
+}
+puts "clock: $split_count buffers for sinks over $clock_leaf_reach um from their tree buffer"
 settle_tree
 
 # Delay each clock gate's branch to the mean of its clock's free registers

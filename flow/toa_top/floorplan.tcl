@@ -19,9 +19,6 @@ set_dft_config -max_length $scan_max_length -clock_mixing no_mix
 scan_replace
 
 # Size the core
-# Four partitions and three channels set the width. The height adds the
-# partitions to the north region, which holds the pool and the top's cells at
-# the target utilization of the area that the partitions leave.
 set counts [count_cells]
 set partition [[ord::get_db] findMaster toa_partition]
 set partition_width [expr {double([$partition getWidth]) / $dbu}]
@@ -29,13 +26,14 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 set pool [[ord::get_db] findMaster $pool_master]
 set pool_width [expr {double([$pool getWidth]) / $dbu}]
 set pool_height [expr {double([$pool getHeight]) / $dbu}]
+set width $core_width
+set height $core_height
+if {$width < 4 * $partition_width + 3 * $partition_channel + 2 * $side_strip || $height < $partition_strip + $partition_height + $north_min} {
+  error "floorplan: core $width x $height um holds no partitions with their channels and strips"
+}
 set partition_area [expr {4 * $partition_width * $partition_height}]
 set own_area [expr {[dict get $counts area] + [dict get $counts macro_area] - $partition_area}]
-set width [snap_up [expr {4 * $partition_width + 3 * $partition_channel + 2 * $side_strip}] $site_width]
-set height_floor [expr {$partition_strip + $partition_height + $north_min}]
-set height_needed [expr {($own_area / $top_utilization + $partition_area) / $width}]
-set height [snap_up [expr {max($height_floor, $height_needed)}] $row_height]
-puts "floorplan: $design outline $width x $height um, own cells [dict get $counts cells], own cell area [format %.0f [dict get $counts area]] um2"
+puts "floorplan: $design core $width x $height um, own cells [dict get $counts cells], own cell area [format %.0f [dict get $counts area]] um2, [format %.2f [expr {100 * $own_area / ($width * $height - $partition_area)}]]% of the area that the partitions leave"
 lassign [init_outline $width $height $core_margin] die_width die_height core_x0 core_y0 core_x1 core_y1
 make_kit_tracks
 set_kit_layers
@@ -59,12 +57,13 @@ place_bank [find_macro u_pool_even] [snap_down [expr {$center - $pool_gap / 2.0 
 place_bank [find_macro u_pool_odd] [snap_down [expr {$center + $pool_gap / 2.0}] 0.005] $pool_y R0
 
 # Keep cells off every macro, and out of a halo around the pool banks
-# The partitions keep no halo, because the strip and channels beside them
-# hold the port buffers. cut_rows takes a halo of its own unless told: it cut
-# the strip's second row under every partition, which left the hit inputs'
-# hold delay cells no room (the first ECO's legalization failed on 263 of
-# them).
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows stop 2 um short of every macro's side, where the pool banks' own
+# Metal1 lies at their inner edges (rails ending against it broke M1.b 172
+# times), and run up to the macros' south and north edges. cut_rows takes a
+# halo of its own in y unless told: it cut the strip's second row under
+# every partition, which left the hit inputs' hold delay cells no room (the
+# first ECO's legalization failed on 263 of them).
+cut_rows -halo_width_x 2.0 -halo_width_y 0
 foreach name {u_pool_even u_pool_odd} {
   set box [[find_macro $name] getBBox]
   set halo [expr {int($pool_halo * $dbu)}]

@@ -1,5 +1,5 @@
 # Global-route layer adjustments of the top, for its global route stage and
-# its ECO (flow/grt.tcl, flow/eco.tcl). Metal5 whole, as in placement's
+# its ECO, and placement's congestion check. Metal5 whole, as in placement's
 # congestion check, which passed with it: with 15% of Metal5 and half of
 # Metal3 held back, the clock tree, its hold cells and the boundary diodes
 # overflowed 68 Metal5 and 19 Metal3 edges above the partitions' north edge.

@@ -23,14 +23,17 @@ set signal_layers {Metal2 Metal5}
 
 # Floorplan
 # Partitions stand on the south edge behind a strip of two rows, which holds a
-# buffer row and a hold-delay row for the hit inputs. The north region's height
-# follows from the top's own cells at the target utilization of its free area.
+# buffer row and a hold-delay row for the hit inputs. The core is fixed at its
+# size of the RTL freeze, which the specification's floorplan section derives:
+# four partitions, three channels and two side strips across, and a north
+# region for the top's own cells at 40% of the area that the partitions leave.
+set core_width 4034.88
+set core_height 1908.9
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 set partition_strip 7.56
 set partition_channel 40.0
 set side_strip 20.0
 set north_min 340.0
-set top_utilization 0.40
 set core_margin 1.0
 set pool_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set pool_gap 120.0
@@ -76,6 +79,8 @@ set bank_offset 0.9
 set clock_chain_cell sg13g2_buf_2
 # Delay of one chain buffer in front of a clock gate at the slow corner
 set gate_delay_step 0.08
+# Farthest a sink may stand from its tree buffer
+set clock_leaf_reach 150.0
 set htree_cell sg13g2_buf_8
 # Each leaf drives one partition clock pin. The placed partition's abstract
 # loads its clk_core pin with the whole unbuffered clock net, 5.4 pF.
