@@ -22,11 +22,13 @@ case $level in
     netlists=(build/toa_partition/1_synth.v)
     defines=()
     outputs=7
+    data_inputs=11
     ;;
   toa_top)
     netlists=(build/toa_top/1_synth.v build/toa_partition/1_synth.v)
     defines=(-DTOP_LEVEL)
     outputs=130
+    data_inputs=3
     ;;
   *)
     echo "usage: scripts/reset_x.sh toa_partition|toa_top [--edit FILE.ys]"
@@ -57,17 +59,27 @@ if grep -v "sorry: ifnone with an edge-sensitive path" "$out/compile.log" | grep
   cannot_run "iverilog reported problems, see $out/compile.log"
 fi
 
-# Run from every register unknown through both resets
+# Run from every register and data input unknown through both resets
 echo "reset_x: simulating, log in $out/sim.log"
 timeout 1800 vvp -n "$out/sim.vvp" | tee "$out/sim.log" | grep "^reset_x_tb:"
 [ "${PIPESTATUS[0]}" -eq 0 ] || cannot_run "vvp failed or timed out, see $out/sim.log"
 
 # Judge every control output in every sampled cycle
+# A data input that was known in any sampled cycle leaves the run without its
+# premise, so it stops the check instead of passing it.
 misses=0
 judged=0
 mask_known=0
+unknown_inputs=()
 while read -r line; do
-  if [[ $line =~ ^output\ ([a-z_]+(\[[0-9]+\])?)\ samples\ ([0-9]+)\ ones\ ([0-9]+)\ unknown\ ([0-9]+)(\ first\ ([0-9.]+))?$ ]]; then
+  if [[ $line =~ ^input\ ([a-z_]+)\ width\ ([0-9]+)\ samples\ ([0-9]+)\ unknown\ ([0-9]+)$ ]]; then
+    name=${BASH_REMATCH[1]}
+    samples=${BASH_REMATCH[3]}
+    [ "$samples" -gt 0 ] || cannot_run "$name was never sampled"
+    [ "${BASH_REMATCH[4]}" -eq "$samples" ] \
+      || cannot_run "data input $name known in $((samples - BASH_REMATCH[4])) of $samples cycles"
+    unknown_inputs+=("$name[$((BASH_REMATCH[2] - 1)):0]")
+  elif [[ $line =~ ^output\ ([a-z_]+(\[[0-9]+\])?)\ samples\ ([0-9]+)\ ones\ ([0-9]+)\ unknown\ ([0-9]+)(\ first\ ([0-9.]+))?$ ]]; then
     name=${BASH_REMATCH[1]}
     samples=${BASH_REMATCH[3]}
     ones=${BASH_REMATCH[4]}
@@ -87,6 +99,9 @@ while read -r line; do
   fi
 done < <(grep -v "^reset_x_tb:\|\$finish called" "$out/sim.log")
 [ "$judged" -eq "$outputs" ] || cannot_run "$judged outputs judged, the level has $outputs"
+[ "${#unknown_inputs[@]}" -eq "$data_inputs" ] \
+  || cannot_run "${#unknown_inputs[@]} data inputs unknown, the level has $data_inputs"
+echo "reset_x: $level data inputs unknown in every cycle, reset included: ${unknown_inputs[*]}"
 if [ "$level" = toa_top ]; then
   echo "reset_x: $level throttle_mask known in all cycles after release on $mask_known of 128 bits"
 fi
