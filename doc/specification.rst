@@ -789,7 +789,11 @@ A column of 160 um gives 850 um, but global routing then overflowed at the
 column (2,457 edges), so the column is 280 um and the partition is 968.64 um
 wide. The height follows from the 52% target on the synthesized cells at
 ``STAGE_DEPTH`` 8, which gives a die of 968.64 x 1,334.34 um and a starting
-utilization of 51.97%.
+utilization of 51.97%. This outline was frozen with the RTL, and the flow now
+builds the core at this fixed size (965.76 x 1,326.78 um inside a margin of
+1.44 um across and 3.78 um up) instead of deriving it again, so that a late
+change in cell area cannot move it. The die area of 1,292,495 um2 is a limit
+of sign-off.
 
 - The link inputs and the staging FIFOs take the southern part, behind the
   ``hit_`` pins on the south edge.
@@ -818,7 +822,10 @@ them (39.84 um on the site grid), so the top is 4,037.76 um wide. Its height
 adds a strip of two rows (7.6 um), the partitions (1,334.34 um) and a north
 region sized for the top's own cells and the pool at 40% utilization, about
 560 um, and comes to 1,916.46 um. The outline is 4,037.76 x 1,916.46 um,
-2.1:1.
+2.1:1. It was frozen with the RTL, and the flow builds the core at this
+fixed size (4,034.88 x 1,908.9 um), so that a late change in the top's own
+cells cannot move the partitions. The die area of 7,738,206 um2 is a limit
+of sign-off.
 
 The strip of two rows between the partitions and the core's south edge is
 needed because the sign-off rules want a top-level buffer at every block port
