@@ -28,13 +28,6 @@ if {[llength $signal_layers] == 2 && [lindex $signal_layers 1] ne "Metal5"} {
   error "grt: signal layers $signal_layers are not the ones adjusted here"
 }
 global_route -congestion_iterations 10 -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
-# Metal5's capacitance from the extraction of the routed partition: a fit of
-# every net's extracted capacitance to its routed length by layer gave
-# 1.97e-4 pF/um on Metal5, against the kit flow's 8.57e-5 (Metal2 to Metal4
-# within 15% of theirs). With the kit flow's figure, repair on the global
-# routes missed the long Metal5 detours round the banks. The corner's scale
-# applies on top.
-set_corner_layer_rc Metal5 6.84051E-04 1.97E-04
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_before func $out_dir/reports
 

@@ -83,29 +83,35 @@ proc set_corner_layer_rc {layer resistance capacitance} {
 }
 
 # Set wire parasitics and routing layers
-# Layer values are the kit flow's correlation to extraction, each corner's
-# capacitance scaled as above.
+# Metal2 to Metal5, the vias between them and the placement estimate take
+# a fit to the routed partition's extraction (flow/lib/wire_fit.tcl, made by
+# scripts/fit_wire_rc.py); Metal1 and the top metals, which carry no signal
+# route, keep the kit flow's values. Each corner's capacitance is scaled as
+# above. With the kit flow's values, global routing read the resistance of
+# Metal2 and Metal3 four to six times the extracted one, and setup 2.5 ns
+# worse than extracted.
+source [file join [file dirname [info script]] wire_fit.tcl]
 proc set_kit_layers {} {
-  global signal_layers kit_cap_scale stage_corners
+  global signal_layers kit_cap_scale stage_corners wire_fit_layers wire_fit_vias wire_fit_signal wire_fit_clock
   if {[llength $stage_corners] == 0} {
     error "set_kit_layers: no corner loaded"
   }
   set_corner_layer_rc Metal1 8.54576E-03 1e-10
-  set_corner_layer_rc Metal2 2.53519E-03 1.69121E-04
-  set_corner_layer_rc Metal3 1.54329E-03 1.82832E-04
-  set_corner_layer_rc Metal4 6.31424E-04 1.66454E-04
-  set_corner_layer_rc Metal5 6.84051E-04 8.57431E-05
-  set_layer_rc -via Via1 -resistance 2.0E-3
-  set_layer_rc -via Via2 -resistance 2.0E-3
-  set_layer_rc -via Via3 -resistance 2.0E-3
-  set_layer_rc -via Via4 -resistance 2.0E-3
+  dict for {layer values} $wire_fit_layers {
+    set_corner_layer_rc $layer [dict get $values resistance] [dict get $values capacitance]
+  }
+  dict for {via values} $wire_fit_vias {
+    set_layer_rc -via $via -resistance [dict get $values resistance]
+  }
   set_layer_rc -via TopVia1 -resistance 0.4E-3
   set_layer_rc -via TopVia2 -resistance 0.22E-3
   foreach corner $stage_corners {
     set scale [dict get $kit_cap_scale $corner]
     set where [expr {[llength $stage_corners] > 1 ? [list -corner $corner] : {}}]
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}] {*}$where
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}] {*}$where
+    set_wire_rc -signal -resistance [dict get $wire_fit_signal resistance] \
+      -capacitance [expr {[dict get $wire_fit_signal capacitance] * $scale}] {*}$where
+    set_wire_rc -clock -resistance [dict get $wire_fit_clock resistance] \
+      -capacitance [expr {[dict get $wire_fit_clock capacitance] * $scale}] {*}$where
   }
   set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 }
