@@ -3,13 +3,20 @@ Dandelion-TOA integration notes
 ===============================
 
 Dandelion-TOA is placed in the concentrator as one hard block of
-4,037.76 x 1,916.46 um, with the four link-group partitions along its south edge
-and the overflow pool along its north edge. The block's LEF gives the final
-outline and pin positions. The ports and their budgets are listed in
-*Dandelion-TOA interface*, section Block ports.
+4,037.76 x 1,916.46 um, with the four link-group partitions along its south
+edge and the overflow pool along its north edge. The block's LEF gives the
+final outline and pin positions, and its obstructions cover every layer from
+Metal1 to TopMetal2, so no chip wire may cross the block. The ports and their
+meaning are listed in *Dandelion-TOA interface*, section Block ports.
+
+Every figure below names the run that produced it. The runs are described in
+the run records. Replace a row when a later run changes its figure.
 
 Pins
 ====
+
+Signal pins sit on Metal4 on the north and south edges and on Metal3 on the
+west and east edges. Each is 0.3 x 1.0 um (Metal4) or 0.72 x 0.2 um (Metal3).
 
 .. list-table::
    :header-rows: 1
@@ -17,24 +24,67 @@ Pins
    * - Edge
      - Interface
      - Pins
+     - Layer
+     - Position (um)
+     - Run
    * - South
      - hit links (``hit_data``, ``hit_valid``)
      - 528
+     - Metal4
+     - x 30.57 to 4,005.27, each over the partition pin that it feeds
+     - R14
    * - West
      - configuration (``cfg_data``, ``cfg_valid``) and throttle masks
        (``throttle_mask``)
      - 145
+     - Metal3
+     - y 1,400.60 to 1,575.52
+     - R14
    * - North
-     - uplink (``uplink_*``), clocks and resets, in a gap of about 120 um at
-       the centre, between the two pool banks
+     - uplink (``uplink_*``), clocks and resets, between the two pool banks
      - 72
+     - Metal4
+     - x 1,963.53 to 2,073.75
+     - R14
    * - East
      - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
      - 146
+     - Metal3
+     - y 1,400.60 to 1,725.04
+     - R14
 
 The hit pins of link k lie over partition k / 4, counted from the west, so
 you should route each front-end's link to the quarter of the south edge that
-serves it.
+serves it. The clock and reset pins stand in the middle of the north group
+(x 2,012.97 to 2,024.31 um), with ``uplink_data[63:32]`` to their west and
+``uplink_data[31:0]`` to their east. The west and east pins stand beside the
+block's north region, because the channels between the partitions hold no
+cells.
+
+The partition's pins are inside the block and matter only to a reviewer of
+the hierarchy. Its ``hit_`` pins are on Metal4 along its south edge, and
+every other pin is on Metal4 on its north edge between x 4.22 and 479.62 um,
+over the column that carries the traffic past the banks.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Supply grid
+     - Block supply pins
+   * - Partition
+     - Metal2 to Metal5 (Metal1 for cell pins and rails)
+     - Metal1 rails, TopMetal1 straps, Metal5 straps over the banks
+     - TopMetal1
+   * - Top
+     - Metal2 to Metal5 (Metal1 for cell pins and rails)
+     - Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 straps over the
+       pool banks, TopMetal2 alone over the partitions
+     - TopMetal2
 
 Clocks
 ======
@@ -57,35 +107,183 @@ Clocks
 
 The block times ``clk_core`` and ``clk_link`` together with no exception, so
 your constraints must define them from one source with aligned rising edges.
-Both trees reach the block's registers 5.1 ns after the clock port at the
-slow corner, and you should balance the neighbours' trees to that insertion
-delay, because every port budget counts from the mean clock arrival at the
-registers.
+In ``func`` the ``clk_scan`` pin is held at 0. In ``shift`` the tester stops
+``clk_core`` and ``clk_link`` at 0, and one clock multiplexer at the root of
+each tree puts every flip-flop on ``clk_scan``.
+
+Insertion delay and balancing
+-----------------------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers. Balance your neighbours' registers to that mean, so that a path
+across the block's edge sees no skew between the two ends. The plan puts it
+at 5.1 ns from the clock port at the slow corner (1.08 V, 125 C), made of
+2.4 ns of the top's H-tree to each partition's clock pin and 2.7 ns inside
+the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - Planned
+     - Achieved
+     - Source
+     - Run
+   * - ``clk_core`` mean at the block's registers
+     - 5.1 ns
+     - 5.300 ns (4.455 to 5.763)
+     - flat timing, both levels' extracted parasitics
+     - R14
+   * - ``clk_link`` mean at the block's registers
+     - 5.1 ns
+     - 5.252 ns (4.972 to 5.476)
+     - flat timing
+     - R14
+   * - ``clk_core`` at each partition's clock pin
+     - 2.4 ns
+     - 2.562 to 2.619 ns
+     - top clock report
+     - R14
+   * - ``clk_link`` at each partition's clock pin
+     - 2.4 ns
+     - 2.547 to 2.624 ns
+     - top clock report
+     - R14
+   * - Port registers from the mean
+     - 0 ns (no offset)
+     - up to 0.389 ns at the top's own port registers
+     - top clock report
+     - R14
+
+In R14 the block's registers see ``clk_core`` 0.20 ns later than planned. If
+you balance to 5.1 ns, the block's outputs leave 0.20 ns late, which the
+uplink framer loses from its 5.4 ns, and the block's inputs are captured
+0.20 ns late, which you must cover with hold margin on your side. Balancing
+to the achieved 5.30 ns removes both. The port registers' own spread (up to
+0.389 ns from the mean, against the plan's 0.15 ns) adds to this on single
+ports. The fast corner's insertion delay across the block was not measured
+in R14. The clock schedule, with every figure behind this table, is given
+in *Dandelion-TOA clock schedule*.
+
+Port budgets
+============
+
+Each budget is the share of the period outside the block, counted from the
+mean clock arrival at the block's registers, and every minimum delay is
+0 ns. The block was timed with every input driven by ``sg13g2_buf_4`` and
+every output loaded with 20 fF. Drive every input with that cell or a
+stronger one, and buffer a larger load on your side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``hit_data``, ``hit_valid``
+     - ``func``
+     - ``clk_link``
+     - 11.0 ns
+     - 
+   * - ``cfg_data``, ``cfg_valid``
+     - ``func``
+     - ``clk_link``
+     - 12.0 ns
+     - 
+   * - ``throttle_mask``
+     - ``func``
+     - ``clk_link``
+     - 
+     - 10.0 ns
+   * - ``uplink_ready``
+     - ``func``
+     - ``clk_core``
+     - 5.4 ns
+     - 
+   * - ``uplink_data``, ``uplink_valid``, ``uplink_marker``
+     - ``func``
+     - ``clk_core``
+     - 
+     - 5.4 ns
+   * - ``rst_core_n``
+     - ``func``
+     - ``clk_core``
+     - 4.0 ns
+     - 
+   * - ``rst_link_n``
+     - ``func``
+     - ``clk_link``
+     - 12.0 ns
+     - 
+   * - ``scan_in``, ``scan_out`` (no function)
+     - ``func``
+     - ``clk_core``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``test_mode``, ``scan_en``
+     - ``func``
+     - 
+     - held at 0
+     - 
+   * - ``clk_scan``
+     - ``func``
+     - 
+     - held at 0
+     - 
+   * - every input except ``clk_core`` and ``clk_link``
+     - ``shift``
+     - ``clk_scan``
+     - 16.0 ns
+     - 
+   * - every output
+     - ``shift``
+     - ``clk_scan``
+     - 
+     - 16.0 ns
+   * - ``test_mode``, ``scan_en``
+     - ``shift``
+     - 
+     - held at 1
+     - 
+   * - ``clk_core``, ``clk_link``
+     - ``shift``
+     - 
+     - held at 0
+     - 
+
+The hand-off SDC of each mode carries these budgets. The uplink budgets are 5.4 ns each
+way because the framer's load register sits in the pad ring across the die.
 
 What the neighbours provide
 ===========================
 
-Drive every input with ``sg13g2_buf_4``, or a stronger cell. Every output was
-timed into 20 fF, so a larger load must be buffered on your side. Your logic
-must deliver each input no later than its input budget after the clock edge,
-and each output leaves you its output budget before the next capturing edge,
-both counted from the mean clock arrival at the block's registers.
-
 - The front-ends present at most one hit per link and crossing, on
   ``clk_link``.
 - The downlink carries the configuration packets on ``cfg_data`` among its
-  other words, on ``clk_link``.
+  other words, on ``clk_link``. Send a ``COUNTER_RESET`` only after every
+  slice of the run before the current one has been sent, as given in
+  *Dandelion-TOA interface*, section Where requests meet.
 - The front-end command encoder takes ``throttle_mask`` on ``clk_link``.
-- The uplink framer's load register sits in the pad ring across the die. It
-  takes a word at each ``clk_core`` edge where ``uplink_valid`` and
-  ``uplink_ready`` are both 1. It may hold ``uplink_ready`` low at any time,
-  including during a reset.
+- The uplink framer takes a word at each ``clk_core`` edge where
+  ``uplink_valid`` and ``uplink_ready`` are both 1. It may hold
+  ``uplink_ready`` low at any time, including during a reset. A stall that
+  lasts while every pool region fills with slices waiting to be sent leads to
+  an undefined state (same section), so the framer must not hold ready low
+  for long.
 
-Reset and configuration after power-up
-======================================
+Resets
+======
 
-Each reset is asserted and released synchronously, so the clocks must run
-while the resets are low.
+Each reset is asserted and released synchronously through two flip-flops in
+its own domain at the top, and again in each partition, so the clocks must
+run while the resets are low. The top's logic leaves reset at the second
+rising edge of its clock after the pin rises, and the partitions' logic at
+the fourth. What each reset alone does at the ports is given in
+*Dandelion-TOA interface*, section Resets.
+
+Use this sequence after power-up:
 
 1. Hold ``test_mode`` and ``scan_en`` at 0, and hold ``rst_core_n`` and
    ``rst_link_n`` low.
@@ -107,29 +305,367 @@ while the resets are low.
    aligned run.
 
 The registers and the counter reset are described in *Dandelion-TOA
-interface*, section Configuration.
+interface*, section Configuration. The four-state reset simulation of the
+final netlists found every control output known after this sequence (7 at
+the partition, 130 at the top, R14).
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS. It is fed by the chip's ring at
-its east and west edges, where the top's TopMetal2 straps end. The partitions
-take their supply from the top's TopMetal2 straps where these cross the
-partitions' TopMetal1 straps, and need no feed of their own. The
-specification's static IR-drop limit of 3% per rail is shared as 1.5% in the
-top and 1.5% in each partition, counted from those feed points, so the drop
-in the ring is outside it. The block's signals use Metal1 to Metal5, and its
-grid uses Metal5, TopMetal1 and TopMetal2.
+The block has one supply pair, VDD and VSS, at 1.20 V. Its supply pins are
+the top's TopMetal2 straps, which run the full width of the block
+(x 1.44 to 4,036.32 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Layer, direction
+     - Width, pitch
+     - Run
+   * - VDD
+     - 26, y 7.46 to 1,894.88 um
+     - TopMetal2, horizontal
+     - 2.2 um, 75.6 um
+     - R14
+   * - VSS
+     - 26, y 3.26 to 1,857.08 um
+     - TopMetal2, horizontal
+     - 2.2 um, 75.6 um
+     - R14
+
+Feed every strap at both ends from the chip's ring at the block's west and
+east edges. The lowest pair (y 3.26 and 7.46 um) runs along the strip
+under the partitions. The partitions take
+their supply from the top's TopMetal2 where it crosses their own TopMetal1
+straps (12 VDD and 13 VSS, vertical, 2.2 um wide at 75.6 um), and need no
+feed of their own. The pool banks' Metal4 supply pins are joined by Metal5
+straps at 15 um pitch. The specification's static IR-drop limit of 3% per
+rail is shared as 1.5% in the top and 1.5% in each partition, counted from
+those feed points, so the drop in the ring is outside it. The R14 figures
+are given in *Dandelion-TOA clock schedule*, section Static IR drop.
 
 Scan
 ====
 
-The block has 72 scan chains of at most 450 flip-flops each. Chain 12p + k is
-chain k of partition p, and chains 48 to 71 belong to the top's own logic.
-For shift, set ``test_mode`` and ``scan_en`` to 1 and run ``clk_scan`` at
-25 MHz. Every flip-flop is then on ``clk_scan``. Keep ``rst_core_n`` and ``rst_link_n`` high while you shift,
-because in test mode the reset pins go straight to the reset networks. The
-block has no capture mode.
+The block has 72 scan chains. Chain 12p + k is chain k of partition p, and
+chains 48 to 71 belong to the top's own logic. Each chain stays in one clock
+tree and holds at most 450 flip-flops, below the specification's 500. Chains
+are stitched by location after global placement, in horizontal strips in the
+partition and from west to east at the top, and no chain ends on the first
+stage of a reset synchronizer. The bank and pool macros are on no chain.
+
+To shift:
+
+1. Set ``test_mode`` and ``scan_en`` to 1 and hold ``clk_core`` and
+   ``clk_link`` at 0.
+2. Hold ``rst_core_n`` and ``rst_link_n`` high. In test mode the reset pins
+   go straight to the reset networks.
+3. Run ``clk_scan`` at 25 MHz, drive ``scan_in`` on its falling edge and
+   sample ``scan_out`` before its rising edge, within the 16 ns budgets.
+4. Shift 357 cycles, the longest chain, to load or unload every chain.
+
+The block has no capture mode. The scan shift simulation of the final
+netlists passed a pattern through all 72 chains at their stitched lengths
+(R14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock tree
+     - Flip-flops each
+     - Total
+     - Run
+   * - 12p (each partition's chain 0)
+     - ``clk_link``
+     - 135
+     - 540
+     - R14
+   * - 12p + 1 to 12p + 10
+     - ``clk_core``
+     - 357
+     - 14,280
+     - R14
+   * - 12p + 11
+     - ``clk_core``
+     - 347
+     - 1,388
+     - R14
+   * - 48 to 69
+     - ``clk_core``
+     - 355
+     - 7,810
+     - R14
+   * - 70
+     - ``clk_core``
+     - 346
+     - 346
+     - R14
+   * - 71
+     - ``clk_link``
+     - 148
+     - 148
+     - R14
+
+The order within each chain follows placement. The flip-flops at the ends
+of every chain are listed below, the first being the one next to
+``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition chain k
+     - Clock tree
+     - Flip-flops
+     - First (next to ``scan_in``)
+     - Last (drives ``scan_out``)
+     - Run
+   * - 0
+     - ``clk_link``
+     - 135
+     - ``g_link[0].u_link_input.data[2]_reg``
+     - ``g_link[0].u_link_input.data[4]_reg``
+     - R14
+   * - 1
+     - ``clk_core``
+     - 357
+     - ``u_hit_decoder.hit_data[31]_reg``
+     - ``u_hit_decoder.hit_data[29]_reg``
+     - R14
+   * - 2
+     - ``clk_core``
+     - 357
+     - ``u_hit_decoder.tag[53]_reg``
+     - ``u_hit_decoder.tag[52]_reg``
+     - R14
+   * - 3
+     - ``clk_core``
+     - 357
+     - ``u_hit_decoder.tag[50]_reg``
+     - ``u_hit_decoder.tag[69]_reg``
+     - R14
+   * - 4
+     - ``clk_core``
+     - 357
+     - ``u_hit_decoder.tag[64]_reg``
+     - ``u_hit_decoder.window_in[1]_reg``
+     - R14
+   * - 5
+     - ``clk_core``
+     - 357
+     - ``u_hit_decoder.window_in[0]_reg``
+     - ``u_hit_decoder.mark_slice[5]_reg``
+     - R14
+   * - 6
+     - ``clk_core``
+     - 357
+     - ``u_slice_reader.u_late.g_entry[1].stored[6]_reg``
+     - ``u_slice_reader.u_late.g_entry[7].stored[17]_reg``
+     - R14
+   * - 7
+     - ``clk_core``
+     - 357
+     - ``u_sort_writer.u_marks.g_entry[9].stored[8]_reg``
+     - ``u_sort_writer.u_marks.g_entry[13].stored[7]_reg``
+     - R14
+   * - 8
+     - ``clk_core``
+     - 357
+     - ``u_spill_requester.u_queue.g_entry[4].stored[58]_reg``
+     - ``u_spill_requester.u_queue.g_entry[7].stored[58]_reg``
+     - R14
+   * - 9
+     - ``clk_core``
+     - 357
+     - ``u_spill_requester.half_hit[13]_reg``
+     - ``u_spill_requester.u_queue.g_entry[7].stored[23]_reg``
+     - R14
+   * - 10
+     - ``clk_core``
+     - 357
+     - ``u_spill_requester.u_queue.g_entry[4].stored[44]_reg``
+     - ``u_spill_requester.u_queue.g_entry[1].stored[44]_reg``
+     - R14
+   * - 11
+     - ``clk_core``
+     - 347
+     - ``u_hit_decoder.current_slice[1]_reg``
+     - ``u_hit_decoder.open_base[0]_reg``
+     - R14
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block chain
+     - Clock tree
+     - Flip-flops
+     - First (next to ``scan_in``)
+     - Last (drives ``scan_out``)
+     - Run
+   * - 48
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.data_in[58]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[52]_reg``
+     - R14
+   * - 49
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[44]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[58]_reg``
+     - R14
+   * - 50
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[57]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[34]_reg``
+     - R14
+   * - 51
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[47]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[38]_reg``
+     - R14
+   * - 52
+     - ``clk_core``
+     - 355
+     - ``u_slice_control.drain_end[7]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[29]_reg``
+     - R14
+   * - 53
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[4].stored[23]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[4].stored[18]_reg``
+     - R14
+   * - 54
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[13]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[59]_reg``
+     - R14
+   * - 55
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.write_pointer[0]_reg``
+     - ``u_overflow_pool.even_capture[3]_reg``
+     - R14
+   * - 56
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.even_capture[4]_reg``
+     - ``u_overflow_pool.even_capture[16]_reg``
+     - R14
+   * - 57
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.even_capture[17]_reg``
+     - ``u_overflow_pool.even_capture[28]_reg``
+     - R14
+   * - 58
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.even_capture[40]_reg``
+     - ``u_overflow_pool.even_capture[52]_reg``
+     - R14
+   * - 59
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.even_capture[53]_reg``
+     - ``u_uplink_framer.uplink_data[43]_reg``
+     - R14
+   * - 60
+     - ``clk_core``
+     - 355
+     - ``u_uplink_framer.uplink_data[40]_reg``
+     - ``u_uplink_framer.uplink_data[6]_reg``
+     - R14
+   * - 61
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.odd_capture[2]_reg``
+     - ``u_overflow_pool.odd_capture[16]_reg``
+     - R14
+   * - 62
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.odd_capture[17]_reg``
+     - ``u_overflow_pool.odd_capture[26]_reg``
+     - R14
+   * - 63
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.odd_capture[36]_reg``
+     - ``u_overflow_pool.odd_capture[44]_reg``
+     - R14
+   * - 64
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.odd_capture[46]_reg``
+     - ``u_overflow_pool.odd_capture[56]_reg``
+     - R14
+   * - 65
+     - ``clk_core``
+     - 355
+     - ``u_overflow_pool.odd_capture[57]_reg``
+     - ``u_slice_merger.segment_used[0]_reg``
+     - R14
+   * - 66
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.segment_count[9]_reg``
+     - ``u_slice_merger.segment_count[12]_reg``
+     - R14
+   * - 67
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.segment_count[6]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[50]_reg``
+     - R14
+   * - 68
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[29]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[29]_reg``
+     - R14
+   * - 69
+     - ``clk_core``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[4].stored[13]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[4].stored[14]_reg``
+     - R14
+   * - 70
+     - ``clk_core``
+     - 346
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[8]_reg``
+     - ``u_occupancy_predictor.busy_count[22]_reg``
+     - R14
+   * - 71
+     - ``clk_link``
+     - 148
+     - ``u_config_decoder.word_link[0]_reg``
+     - ``u_reset_link.stage_second_reg``
+     - R14
+
+Estimated figures
+=================
+
+The following figures rest on a model and are estimates:
+
+- The top's own timing, clock tree, power and IR drop read the partition's
+  abstract and its timing model, not its netlist. Flat timing reads both
+  netlists. There, 2,233 drivers on nets that cross a partition's edge are
+  annotated with the top's part of their wires alone (R14).
+- Power (128.7 mW for the block, 20.7 mW for a partition, R14) is taken at
+  the typical corner (1.20 V, 25 C) only, from the workload run without cell
+  delays, so glitches are left out.
+- Static IR drop was computed with every supply strap fed along its whole
+  length, not at the feed points named above, so it understates the drop
+  from the ring (R14).
+- Flat timing at the fast corner reads the SRAM macros' Liberty at -55 C
+  beside the cells' at -40 C, the nearest corner that the kit ships.
 
 Hand-off views
 ==============
@@ -155,11 +691,10 @@ Hand-off views
    * - SDC
      - constraints of each level for the ``func`` and ``shift`` modes
    * - Clock schedule
-     - the offset schedule (``bank_early``) with the latency achieved at each
-       of the ten macros, in all four partition copies, the insertion delay and skew of
-       each level, and the hold-buffer area of each level against its 8% of
-       standard-cell area
+     - *Dandelion-TOA clock schedule*: insertion delay and skew of each
+       level, the offset schedule (``bank_early``) with the latency achieved
+       at every macro in all four partition copies, and the hold-buffer area
+       of each level against its 8% of standard-cell area
 
-The Makefile builds every view from a clean checkout. The achieved figures
-are taken from the run records under ``runs/``, which name the run that
-produced each view.
+The Makefile builds every view from a clean checkout. The block is not
+signed off in R14. The open items are listed in the run records.

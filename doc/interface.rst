@@ -151,13 +151,13 @@ Clocks and resets
      - 1
      - in
      - ``clk_core``
-     - into ``reset_sync``
+     - input 4.0 ns, into ``reset_sync``
      - core domain reset, active low
    * - ``rst_link_n``
      - 1
      - in
      - ``clk_link``
-     - into ``reset_sync``
+     - input 12.0 ns, into ``reset_sync``
      - link domain reset, active low
 
 Test
@@ -188,15 +188,18 @@ Test
      - 72
      - in
      - ``clk_scan``
-     - input 16 ns in ``shift``
+     - input 16 ns in ``shift``, 2.0 ns on ``clk_core`` in ``func``
      - chain inputs, bit 12p+k for chain k of partition p, bits 48 to 71 for
        the top's chains
    * - ``scan_out``
      - 72
      - out
      - ``clk_scan``
-     - output 16 ns in ``shift``
+     - output 16 ns in ``shift``, 2.0 ns on ``clk_core`` in ``func``
      - chain outputs, numbered as ``scan_in``
+
+The scan ports carry nothing in ``func``. They are timed there on
+``clk_core`` only so that no path through them is left unbounded.
 
 Hit word
 ========
@@ -354,61 +357,257 @@ given in *Dandelion-TOA specification*, section Runs.
 Where requests meet
 ===================
 
-Bank word written and read
-   A region is never written and read in the same cycle, so no bank word is.
-   A slice is read only after its close mark has passed the sort writer, and
-   a region takes a new slice only after the old one has been read. The
-   two-port macro has no conflict handling, and an assertion checks the rule
-   on every bank.
+Each row gives two requests that can meet on one address, register, queue or
+port in the same cycle or window, and what the RTL does. The last column names
+the bench test (the testbench run with ``+test=NAME``, stimulus in
+``tests/cases``) in which the case occurs. Every test runs with the RTL's own
+assertions, which stop the run on a broken rule. A row marked "RTL only" is
+taken from the RTL and occurs in no test.
 
-Pool bank read and spilled in one cycle
-   The read goes first, and the spill word is written to that bank one cycle
-   later. A spill word for a pool region that still holds an older unread
-   slice waits while the other partitions' words go ahead. A spill word for a
-   full pool region (64 words) is dropped and counted in its slice's dropped
-   count, 2 for a pair and 1 for a single hit.
+Partition banks and regions
+---------------------------
 
-Spill words of several partitions
-   The arbiter takes one word per cycle, round robin. The order in which they
-   enter a pool region is free.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
 
-Region reopened
-   A region takes a new slice only after it has been read. A hit in the
-   window whose region holds another slice, open or closed, is dropped and
-   counted in the late counter. The slices in the window always map to
-   distinct regions, so two hits of one cycle can share a region only when
-   they belong to the same slice, and both are then taken.
+   * - Requests
+     - Outcome
+     - Shown by
+   * - Write and read of one bank region in one cycle
+     - Never happens. A region is read only after its slice's close mark has
+       passed the sort writer, and it takes a new slice only after the old one
+       has been read. The two-port macro has no conflict handling, so an
+       assertion checks every bank on every cycle.
+     - every test (assertion); ``close_race``
+   * - Write of one region and read of another in one cycle
+     - Both proceed. Port A writes and port B reads.
+     - ``workload``
+   * - Two hits for the same bank in one cycle
+     - The sort writer takes one. The other stays at the head of its staging
+       FIFO for the next cycle.
+     - ``workload``
+   * - A hit and the close of its region at one edge
+     - The close is applied first. Any hit that maps to the closing region in
+       that cycle is refused, whatever its slice, and counted in the late
+       counter.
+     - ``late_window`` (late hits on the closing edge), ``close_race``
+   * - A hit in the window and its region holding another slice
+     - The hit is dropped and counted in the late counter, whether the other
+       slice is open or closed. A region takes a new slice only after it has
+       been read. The slices in the window always map to distinct regions, so
+       two hits of one cycle share a region only when they belong to one
+       slice.
+     - ``counter_reset``, ``late_window``
+   * - Two hits of one new slice in one cycle
+     - The region opens once and both hits are taken.
+     - ``counter_reset`` (new slice 0 hits at once)
+   * - A close for a region that is free or holds another slice
+     - The region table is unchanged. The close mark still passes, and the
+       slice is answered with 0 hits and sent empty.
+     - every test (empty slices)
+   * - Region freed, and a hit for that region, in one cycle
+     - The hit is judged against the region's state before the free, which is
+       closed, so it is refused and counted late. From the next cycle the
+       region is free and the first hit in the window opens it. The slot,
+       throttled and dropped counts of the region clear at the free. Its fill
+       cleared earlier, when the close mark passed the mask.
+     - RTL only (regions are reused in ``counter_reset`` and ``late_window``,
+       never in the cycle of the free)
+   * - Region freed and written in one cycle
+     - Never happens. A hit of the next slice is accepted only after the free,
+       and reaches the sort writer two cycles later.
+     - RTL only
+   * - A passed hit and a full staging FIFO
+     - The hit is dropped and counted in its slice's dropped count.
+     - RTL only
+   * - A spill hit and a full spill FIFO
+     - The hit is dropped and counted in its slice's dropped count.
+     - ``close_race`` (spill drops, region 13)
+   * - A close mark forwarded and a spill hit, in one cycle of the sort writer
+     - The mark goes first. A head that must spill waits one cycle, so the
+       spill requester takes one item a cycle.
+     - ``close_race``
+   * - A close and a full late-count store (``LATE_DEPTH``, 8 slices closed
+       and not yet answered)
+     - The late count is not attached to this close. It carries on and is
+       added to the next close that finds room, so those hits appear in the
+       dropped count of a later slice than the one given in *Dandelion-TOA
+       specification*, section Accepting a hit. The total is unchanged.
+     - ``backlog``
 
-Close and hits at one edge
-   The closes due at an edge are processed before the hits sampled at that
-   edge are judged.
+Overflow pool
+-------------
 
-Several slices closing at one boundary
-   When W is lowered or a counter reset arrives, several slices close at one
-   boundary. The closes are issued one per core cycle, oldest first, and the
-   slices are sent in that order. A late hit judged during the burst counts
-   toward the next close issued after it. The testbench offers no late hit in
-   a burst crossing.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
 
-Configuration change in mid-traffic
-   A new value takes effect at a slice boundary, as given under Registers.
-   Raising W never reopens a slice that has closed, because the open age grows
-   by one slice per boundary. Its late hits are dropped and counted. Lowering
-   W closes the slices beyond the new window at that boundary, in one burst.
+   * - Requests
+     - Outcome
+     - Shown by
+   * - Merger read and spill write on one pool bank in one cycle
+     - The read goes first. The spill word stays in the arbiter's grant stage,
+       no other word is taken and no credit is returned in that cycle, and the
+       word is written in the next cycle that does not read its bank.
+     - ``pool`` (once)
+   * - Two merger reads of one bank in consecutive cycles
+     - Reads within a pool region alternate banks. A region with an odd word
+       count ends on the even bank, and the next region starts there, so a
+       spill word for that bank can wait two cycles.
+     - RTL only
+   * - Merger read of a pool region and a spill word for the same region
+     - Never happens for one slice. The merger reads a region only after the
+       marks of all four partitions have arrived, and a partition sends its
+       mark after its last word. A word of another slice waits while the
+       region is held, and the other partitions' words go ahead. An assertion
+       checks that no pool region changes after its count was reported.
+     - ``backlog``, ``close_race``, ``largest``
+   * - Pool region freed, and a spill word for it, in one cycle
+     - The arbiter judges the word against the state before the free and
+       holds it. The first word of the next slice is granted two cycles after
+       the free at the earliest. An assertion checks that no region is freed
+       and granted together.
+     - ``backlog``, ``close_race``, ``largest`` (words wait for a held
+       region)
+   * - A spill word for a full pool region (64 words)
+     - Dropped and counted in its slice's dropped count, 2 for a pair and 1
+       for a single hit.
+     - ``close_race``
+   * - Spill words of several partitions in one cycle
+     - The arbiter takes one word per cycle, round robin. The order in which
+       they enter a pool region is free.
+     - ``pool``, ``largest``
 
-Counter reset in mid-traffic
-   Every slice open at edge m + 1 closes at edge m + 2 and is sent before the
-   new run. A region is freed only after it has been read, and the new run
-   starts in the region after the old run's last slice. A register write that
-   takes effect at the same edge applies to the new run from its first edge.
+Configuration and slice control
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Requests
+     - Outcome
+     - Shown by
+   * - A register write while hits arrive
+     - The value is staged and applies from the boundary given under
+       Registers. Hits sampled before that edge are judged with the old value.
+       ``WINDOW`` enters the open age at that boundary, ``LINK_ENABLE``
+       reaches the partitions aligned with the window ports, and forced masks
+       pass the predictor's output register, so the hits of the boundary edge
+       and the edge after it can still pass.
+     - ``config``, ``late_window``
+   * - Two writes to one register before its boundary
+     - The later value applies. The earlier one never takes effect.
+     - RTL only
+   * - A packet and either reset
+     - The packet is discarded, even when its address word came before the
+       reset.
+     - RTL only
+   * - Closes and hits at one edge
+     - The closes due at an edge are processed before the hits sampled at
+       that edge are judged.
+     - ``late_window``
+   * - Several slices closing at one boundary
+     - When W is lowered or a counter reset arrives, the closes are issued one
+       per core cycle, oldest first, and the slices are sent in that order. A
+       late hit judged during the burst counts toward the next close issued
+       after it. Raising W never reopens a closed slice, because the open age
+       grows by one slice per boundary.
+     - ``late_window`` (W 8 to 2, a burst of closes), which offers no late
+       hit in a burst crossing
+   * - A counter reset while slices of the old run are closing
+     - The closes of the old run not yet issued, including a burst under way
+       and the close due at that boundary, are queued and issued one per core
+       cycle, oldest first, before any close of the new run. Each close
+       carries the region of its own run, so the partitions close the old
+       run's regions while the new run's hits are judged with the new region
+       offset. Every slice of the old run is sent before the first slice of
+       the new run, which carries the run flag. A region is freed only after
+       it has been read. A register write that takes effect at the same edge
+       applies to the new run from its first edge.
+     - ``counter_reset`` (W 8, counter reset at slice 12)
+   * - ``COUNTER_RESET`` packets in quick succession
+     - The merger keeps the closes of at most four runs that it has not
+       finished requesting. A close that starts a fifth run overruns that
+       store, and the RTL has no defined outcome (assertion in
+       ``slice_merger``). Packets a few link edges apart reach it even while
+       the uplink takes every word. You should send a ``COUNTER_RESET`` only
+       after every slice of the run before the last one has been sent.
+     - RTL only
+   * - Throttle bits and forced masks on one column group
+     - The hit is dropped when either bit is set, and it is counted once as
+       throttled.
+     - ``config``, ``throttle``
+
+Credits and queues between the levels
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Requests
+     - Outcome
+     - Shown by
+   * - A credit returned in the cycle that a word is sent (``spill_credit``
+       or ``slice_credit``)
+     - The credit count is unchanged and the word goes out. A returned credit
+       passes the partition's input register, so it can be spent from the
+       second cycle after it arrives. No port sends without a credit, and
+       assertions check the credit range in the partition and the queue room
+       at the top.
+     - ``pool``, ``close_race`` (spill), ``workload`` (read-out)
+   * - A slice request while the partition still streams the previous one
+     - Queued. The merger has at most two slices requested and not yet sent,
+       and the partition queues two requests, so the queue never overflows
+       (assertion).
+     - ``workload``
+   * - Spill words of one partition while its queue at the top is full
+     - Cannot arrive, because the partition holds exactly as many credits as
+       the queue has entries. A full queue is popped and pushed in one cycle.
+     - ``largest``, ``close_race``
+
+Uplink and link resets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Requests
+     - Outcome
+     - Shown by
+   * - ``uplink_ready`` at 0 with a word on the port
+     - The word stays on the port until it is taken. The framer's two-entry
+       skid buffer takes the words already under way.
+     - ``ready_random``, ``backlog``
+   * - ``uplink_ready`` held at 0 for long
+     - Slices keep closing, one every twelve core cycles, and the predictor
+       throttles every partition once the backlog passes ``BACKLOG_LIMIT``.
+       Once every pool region holds a slice that waits to be sent, each
+       partition's close marks queue in its spill path and in its sort writer,
+       which holds ``MARK_DEPTH`` (16) marks. A close beyond that overruns the
+       queue, and the RTL has no defined outcome (assertion in
+       ``sort_writer``). Ready held low for 300 core cycles is covered.
+     - ``backlog`` (300 cycles); longer stalls RTL only
+   * - A link reset during traffic
+     - Hits still in the link input registers at the edge where the
+       synchronized reset clears them are lost and not counted. Hits already
+       in the core domain are sent or counted as usual. A packet under way is
+       discarded, ``throttle_mask`` reads 0, and slices keep closing and are
+       sent because the crossing counter runs on.
+     - ``link_reset``
+   * - A core reset with a word waiting and ``uplink_ready`` at 0
+     - ``uplink_valid`` falls by the third ``clk_core`` edge, and the word is
+       lost with the slice that it belongs to.
+     - ``core_reset``
 
 Order of hits within a slice
-   The order is free. The block sends partition 0's hits first, then those of
-   partitions 1 to 3 and of the pool, and a receiver must not rely on it.
+----------------------------
 
-Throttle bits and forced masks
-   A hit is dropped when either its throttle bit or its forced-mask bit is
-   set, and it is counted once as throttled.
+The order is free. The block sends partition 0's hits first, then those of
+partitions 1 to 3 and of the pool, and a receiver must not rely on it.
 
 Resets
 ======
@@ -458,10 +657,10 @@ Partition ports
 The partition's core-domain budgets give the share of the period outside the
 partition, counted from the mean clock arrival at its registers. The top's
 register, its wiring and the derate between the levels must fit in that
-share. The link-domain inputs allow 12 ns, the block's 11 ns plus about 1 ns
-for the top's input buffer and hold delay. The scan ports allow 20 ns of the
-40 ns shift period, which leaves the top 4 ns of wiring beside each of the
-block's 16 ns scan budgets.
+share. A core input keeps 2.0 ns inside the partition (input 6.333 ns) and a
+core output keeps 2.5 ns (output 5.833 ns). The link-domain inputs allow
+12 ns, the block's 11 ns plus about 1 ns for the top's input buffer and hold
+delay. In ``shift`` every partition port has 16 ns each way, as at the block.
 
 Every output is driven by a flip-flop, and every input goes straight to a
 flip-flop, a ``reset_sync`` first stage or a clock pin. The ``hit_`` ports are
@@ -489,7 +688,7 @@ Clocks, resets and test
      - 1
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - the top's synchronized core reset
    * - ``rst_link_n``
      - 1
@@ -507,13 +706,13 @@ Clocks, resets and test
      - 12
      - in
      - ``clk_scan``
-     - input 20 ns in ``shift``
+     - input 16 ns in ``shift``, 6.333 ns in ``func``
      - chain inputs
    * - ``scan_out``
      - 12
      - out
      - ``clk_scan``
-     - output 20 ns in ``shift``
+     - output 16 ns in ``shift``, 5.833 ns in ``func``
      - chain outputs
 
 Partition hit links
@@ -557,49 +756,49 @@ Slice control and configuration
      - 6
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - cur of the edge whose hits are being judged
    * - ``cfg_open_base``
      - 6
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - oldest open slice of that edge
    * - ``cfg_region_offset``
      - 4
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - region offset of that edge
    * - ``cfg_close_valid``
      - 1
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - a close command in this cycle, one per cycle at most
    * - ``cfg_close_slice``
      - 6
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - slice that closes
    * - ``cfg_close_region``
      - 4
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - its region
    * - ``cfg_link_enable``
      - 4
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - bit j enables local link j
    * - ``throttle_mask``
      - 32
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - bit 8j+g drops column group g of local link j
 
 The top aligns the window ports and ``cfg_link_enable`` so that the hits
@@ -624,25 +823,25 @@ Occupancy report
      - 128
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - fill of region r in bits 8r+7:8r
    * - ``fill_recent``
      - 3
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - hits passed in the last three core cycles
    * - ``fill_spill``
      - 4
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - spill FIFO fill in words
    * - ``group_hit``
      - 32
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - bit 8j+g for a hit of local link j, column group g in the window
 
 The contents are defined in *Dandelion-TOA specification*, section
@@ -664,43 +863,43 @@ Spill
      - 1
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - a spill word or mark in this cycle
    * - ``spill_mark``
      - 1
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - every spill word of ``spill_slice`` has been sent (no data)
    * - ``spill_pair``
      - 1
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - 0 when the lower half carries no hit
    * - ``spill_data``
      - 64
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - two hits of one slice, first in bits 63:32
    * - ``spill_slice``
      - 6
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - slice of the word or mark
    * - ``spill_region``
      - 4
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - its region
    * - ``spill_credit``
      - 1
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - returns one credit
 
 The partition holds ``SPILL_QUEUE_DEPTH`` (4) credits after reset, spends one
@@ -725,74 +924,74 @@ Slice read-out
      - 1
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - the merger requests a closed slice
    * - ``slice_req_slice``
      - 6
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - its number
    * - ``slice_req_region``
      - 4
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - its region
    * - ``slice_rsp_valid``
      - 1
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - the answer to the oldest open request
    * - ``slice_rsp_hits``
      - 7
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - hits of the slice in the banks, 0 to 64
    * - ``slice_rsp_throttled``
      - 8
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - hits of the slice dropped by the mask, saturating
    * - ``slice_rsp_dropped``
      - 8
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - late count attached to this close plus spill-full drops of the slice,
        saturating
    * - ``slice_data_valid``
      - 1
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - a read-out word in this cycle
    * - ``slice_data_pair``
      - 1
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - 0 on an odd last word, whose lower half carries no hit
    * - ``slice_data_last``
      - 1
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - last word of the slice
    * - ``slice_data``
      - 64
      - out
      - ``clk_core``
-     - output 5.5 ns
+     - output 5.833 ns
      - word k of the region, slot 2k in bits 63:32
    * - ``slice_credit``
      - 1
      - in
      - ``clk_core``
-     - input 5.5 ns
+     - input 6.333 ns
      - returns one credit
 
 Requests come in closing order, and the partition queues a request for s + 1
