@@ -144,9 +144,11 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
   set change 0
   set estimate $mean
   if {$mean > $target + $tolerance} {
-    # Out: each buffer's loads go to its input net
+    # Out: each buffer's loads go to its input net, while that brings the
+    # mean nearer the target. A chain's last buffer can carry 0.4 ns into a
+    # tree, which a window of twice the tolerance never fits.
     foreach inst $chain delay $delays {
-      if {$estimate <= $target + $tolerance || $estimate - $delay < $target - $tolerance} {
+      if {$estimate <= $target + $tolerance || abs($estimate - $delay - $target) >= abs($estimate - $target)} {
         break
       }
       set in_net [[$inst findITerm A] getNet]
