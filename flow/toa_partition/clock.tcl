@@ -95,12 +95,57 @@ foreach name $bank_clock_pins {
   [$block findITerm $name] disconnect
 }
 
+# Give the core clock's sinks in the north strip a tap of their own
+# In one tree, the strip's port registers hung on a branch that ran from the
+# clock pins to the core's centre and back up past the banks, and came
+# 0.24 ns after the registers' mean. Both taps stand by the clock pin; the
+# strip's tree is delayed to the other's mean below. The taps stay outside
+# the tree builder's buffer list, which would otherwise take their nets as
+# built already.
+set dbu [$block getDbUnitsPerMicron]
+set strip_y 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set strip_y [expr {max($strip_y, [[$inst getBBox] yMax])}]
+  }
+}
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set tap_location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu) - 16.0}]]
+set strip_loads {}
+set main_loads {}
+foreach iterm [[$block findNet clk_core] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  if {$y > $strip_y} {
+    lappend strip_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  } else {
+    lappend main_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+insert_buffer -net clk_core -load_pins [get_pins $strip_loads] -buffer_cell $clock_tap_cell -buffer_name clk_core_strip_tap \
+  -net_name clk_core_strip -location $tap_location
+insert_buffer -net clk_core -load_pins [get_pins $main_loads] -buffer_cell $clock_tap_cell -buffer_name clk_core_main_tap \
+  -net_name clk_core_main -location $tap_location
+set strip_tap [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $strip_loads 0]]] -filter "direction == output"]]]
+set main_tap [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $main_loads 0]]] -filter "direction == output"]]]
+puts "clock: clk_core taps $main_tap for [llength $main_loads] sinks and $strip_tap for [llength $strip_loads] in the north strip"
+
 # Build the register trees through the clock gates
 # The kit's fanout limit of 8 binds clock nets, so leaf clusters hold 8 sinks.
 # Clock nets are not repaired for wire length: repair_clock_nets put
 # sg13g2_buf_1 and buf_2 on every branch of over 100 um, which took the tree
-# from 1.9 to 3.7 ns and its skew from 0.3 to 1.5 ns.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# from 1.9 to 3.7 ns and its skew from 0.3 to 1.5 ns. Listed nets alone are
+# built, so the taps stay at the root.
+set tree_nets [list [get_full_name [get_nets -of_objects [get_pins $main_tap/X]]] \
+  [get_full_name [get_nets -of_objects [get_pins $strip_tap/X]]] clk_link]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 
@@ -181,6 +226,43 @@ set bank_latency [mean_latency clk_core $bank_pins]
 set core_latency [mean_latency clk_core $core_pins]
 set link_latency [mean_latency clk_link $link_pins]
 puts "clock: trees alone, clk_core registers [format %.3f $core_latency], banks [format %.3f $bank_latency], clk_link registers [format %.3f $link_latency] ns"
+
+# Delay the strip's tree to the other tree's mean
+set strip_pins {}
+set main_pins {}
+foreach pin $core_pins {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  if {$y > $strip_y} {
+    lappend strip_pins $pin
+  } else {
+    lappend main_pins $pin
+  }
+}
+set chain_x [lindex $tap_location 0]
+set chain_y [expr {[lindex $tap_location 1] - 4.0}]
+set strip_latency [mean_latency clk_core $strip_pins]
+set main_latency [mean_latency clk_core $main_pins]
+set count 0
+set step 0.0
+set rounds 0
+while {$strip_latency < $main_latency - $step / 2.0} {
+  if {[incr rounds] > 12} {
+    error "clock: the north strip's tree stops at [format %.3f $strip_latency] ns, short of [format %.3f $main_latency]"
+  }
+  set batch [expr {$step > 0.0 ? max(1, int(($main_latency - $strip_latency) / $step / 2.0)) : 1}]
+  for {set i 0} {$i < $batch} {incr i} {
+    add_chain_buffer [get_full_name [driving_net $strip_tap/A]] [get_pins $strip_tap/A] clk_core_strip_delay_$count
+    incr count
+  }
+  settle_chain
+  set next [mean_latency clk_core $strip_pins]
+  set step [expr {($next - $strip_latency) / $batch}]
+  set strip_latency $next
+  set main_latency [mean_latency clk_core $main_pins]
+}
+set core_latency [mean_latency clk_core $core_pins]
+set bank_latency [mean_latency clk_core $bank_pins]
+puts "clock: north strip registers [format %.3f $strip_latency], others [format %.3f $main_latency] ns after $count strip chain buffers"
 
 # Grow the shared chain at the core clock's root toward the insertion delay
 # The banks are clocked bank_offset early, which covers their input hold at the

@@ -1,8 +1,9 @@
 # Clock trim of the routed partition, on extracted wires
 # The chains at the clock pins were grown on the placement estimate. Each
 # clock's chain is trimmed until its registers' mean lies within half the
-# tolerance of the insertion delay (75 ps). The banks hang below the core clock's
-# chain, so their offset from the registers stays as built.
+# tolerance of the insertion delay (75 ps). The banks hang below the core
+# clock's chain, and their own chain then takes them to bank_offset before
+# the registers: R14's routed banks came 0.761 ns early against 0.9.
 
 foreach clock {clk_core clk_link} {
   set pins {}
@@ -13,3 +14,17 @@ foreach clock {clk_core clk_link} {
   }
   eco_trim_chain $clock ${clock}_delay $pins $clock_insertion 0.075 $clock_chain_cell
 }
+
+# Trim the banks' chain to their offset
+set registers {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macros} {
+    lappend registers $pin
+  }
+}
+set banks [get_pins -of_objects [get_cells -filter "ref_name == $bank_master"] -filter "name =~ ?_CLK"]
+if {[llength $banks] != 4} {
+  error "eco_clock: [llength $banks] bank clock pins, not 4"
+}
+eco_trim_chain clk_core clk_core_bank_delay $banks [expr {[eco_mean_latency clk_core $registers] - $bank_offset}] 0.05 \
+  $clock_chain_cell clk_core_bank_root

@@ -62,6 +62,8 @@ set clock_chain_cell sg13g2_buf_2
 # branches of 200 um added a stage of 150 to 250 ps each and spread the leaves.
 set cts_buffers {sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
+# The core clock's taps stay outside the tree builder's buffer list
+set clock_tap_cell sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
