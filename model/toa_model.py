@@ -1276,6 +1276,59 @@ def test_config():
     return s
 
 
+# Sort writer pairs at the edges of a region, and a low spill limit
+def test_slot_pairs():
+    s = Stimulus("slot_pairs", 131)
+    s.start()
+    s.phase("spill limit 1, no spill")
+    s.write(0x06, 1)
+    s.settle()
+    s.traffic_run(6, spread_counts(s.random, 6, 10), spread=3)
+    s.drain(0)
+    s.write(0x06, DEFAULTS["spill_limit"])
+    s.settle()
+
+    s.phase("pair against a different parity")
+    # Partition 3: link 14 alone moves the writer's pointer to link 15, then
+    # links 15 and 14 meet with equal slot parity in different regions
+    while (s.model.current + s.model.offset) % 16 != 4 or s.model.crossing % 4 != 1:
+        s.step()
+    region_four = s.model.current
+    other = (s.model.current - 1) % 64
+    s.step(hits=[(15, s.word(s.crossing_of(other), 1))])
+    s.step(hits=[(14, s.word(s.crossing_of(region_four), 2))])
+    s.step(hits=[(15, s.word(s.crossing_of(other), 3)), (14, s.word(s.crossing_of(region_four), 4))])
+    s.drain(0)
+
+    s.phase("W 8, every region to slot 63")
+    thresholds_off(s)
+    for turn in range(4):
+        s.until_boundary()
+        target = (s.model.current + 1) % 64
+
+        # Fill each partition's region to 60 in pairs
+        for _ in range(15):
+            s.step(hits=[(k, s.word(s.crossing_of(target), k % 8)) for k in range(LINKS)])
+
+        # Bring it to 63 with the pointer on the next pick's link
+        first = [(turn + p) % 4 for p in range(PARTITIONS)]
+        s.step(hits=[(4 * p + (first[p] + 1) % 4, s.word(s.crossing_of(target), 5))
+                     for p in range(PARTITIONS)]
+                 + [(4 * p + (first[p] + 2) % 4, s.word(s.crossing_of(target), 6))
+                    for p in range(PARTITIONS)])
+        s.step(hits=[(4 * p + (first[p] + 3) % 4, s.word(s.crossing_of(target), 7))
+                     for p in range(PARTITIONS)])
+
+        # Slot 63 and its partner: one to the bank, one to spill
+        s.step(hits=[(4 * p + first[p], s.word(s.crossing_of(target), 1)) for p in range(PARTITIONS)]
+                 + [(4 * p + (first[p] + 1) % 4, s.word(s.crossing_of(target), 2))
+                    for p in range(PARTITIONS)])
+        s.drain(0)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -1289,6 +1342,7 @@ TESTS = {
     "throttle": test_throttle,
     "counter_reset": test_counter_reset,
     "config": test_config,
+    "slot_pairs": test_slot_pairs,
 }
 
 
