@@ -113,23 +113,21 @@ set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set tap_location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu) - 16.0}]]
 set strip_loads {}
 set main_loads {}
-foreach iterm [[$block findNet clk_core] getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  lassign [[$iterm getInst] getLocation] x y
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
   if {$y > $strip_y} {
-    lappend strip_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend strip_loads $pin
   } else {
-    lappend main_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend main_loads $pin
   }
 }
-insert_buffer -net clk_core -load_pins [get_pins $strip_loads] -buffer_cell $clock_tap_cell -buffer_name clk_core_strip_tap \
+estimate_parasitics -placement
+insert_buffer -net clk_core -load_pins $strip_loads -buffer_cell $clock_tap_cell -buffer_name clk_core_strip_tap \
   -net_name clk_core_strip -location $tap_location
-insert_buffer -net clk_core -load_pins [get_pins $main_loads] -buffer_cell $clock_tap_cell -buffer_name clk_core_main_tap \
+insert_buffer -net clk_core -load_pins $main_loads -buffer_cell $clock_tap_cell -buffer_name clk_core_main_tap \
   -net_name clk_core_main -location $tap_location
-set strip_tap [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $strip_loads 0]]] -filter "direction == output"]]]
-set main_tap [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $main_loads 0]]] -filter "direction == output"]]]
+set strip_tap [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $strip_loads 0]] -filter "direction == output"]]]
+set main_tap [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $main_loads 0]] -filter "direction == output"]]]
 puts "clock: clk_core taps $main_tap for [llength $main_loads] sinks and $strip_tap for [llength $strip_loads] in the north strip"
 
 # Build the register trees through the clock gates
@@ -290,6 +288,10 @@ while {$bank_latency < $clock_insertion - $bank_offset - $step / 2.0 && $core_la
 }
 
 # Delay the banks' branch alone until their offset is reached
+# A chain buffer there adds about 0.1 ns, against the 0.5 ns that the shared
+# chain's buffer adds in front of the whole tree, so the offset is judged to
+# half the former.
+set step 0.1
 set count 0
 while {$core_latency - $bank_latency > $bank_offset + $step / 2.0} {
   set batch [expr {$step > 0.0 ? max(1, int(($core_latency - $bank_latency - $bank_offset) / $step / 2.0)) : 1}]
