@@ -16,3 +16,13 @@ load_stage $odb slow $sdc_func
 source flow/lib/extract.tcl
 annotate_extracted $::env(RCX_RULES) $::env(SPEF)
 puts "finish: wrote $::env(SPEF)"
+
+# Write the typical and fast corners' copies beside the slow one, each with
+# its corner's capacitance scale in the unit line
+if {[info exists ::env(ALL_CORNERS)] && $::env(ALL_CORNERS)} {
+  foreach corner {typ fast} {
+    set corner_spef [file rootname $::env(SPEF)]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $kit_cap_scale $corner] PF/" $::env(SPEF) > $corner_spef
+    puts "finish: wrote $corner_spef"
+  }
+}

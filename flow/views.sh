@@ -3,6 +3,18 @@
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 
 set -e
+# Name the commit that made the views, and whether its files were changed
+mkdir -p build/views
+{
+  echo "commit $(git rev-parse HEAD)"
+  if [ -n "$(git status --porcelain -- rtl flow constraints scripts signoff Makefile)" ]; then
+    echo "changed files: yes, the views do not match the commit"
+  else
+    echo "changed files: none"
+  fi
+  echo "made $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+  echo "run ${RUN:-unnamed}"
+} > build/views/MANIFEST
 for level in toa_partition toa_top; do
   out=build/$level
   views=build/views/$level
@@ -17,9 +29,13 @@ for level in toa_partition toa_top; do
   for mode in func shift; do
     cp constraints/${level}_$mode.sdc $views/${level}_$mode.sdc
   done
-  env LEVEL=$level BLOCK_VIEWS=abstract_final SPEF=$views/$level.spef RCX_RULES=$RCX_RULES \
+  env LEVEL=$level BLOCK_VIEWS=abstract_final SPEF=$views/$level.spef ALL_CORNERS=1 RCX_RULES=$RCX_RULES \
     flow/lib/run.sh $out/logs/views_spef.log openroad -exit -no_init flow/spef.tcl
   flow/lib/check_log.sh $out/logs/views_spef.log
+  rm $views/$level.spef
+  for corner in slow typ fast; do
+    grep -q "^\*C_UNIT" $views/${level}_$corner.spef || { echo "views: no ${level}_$corner.spef"; exit 1; }
+  done
   echo "views: $views"
   ls -l $views
 done
