@@ -256,17 +256,20 @@ test-clock-report:
 	echo "test-clock-report: the bad case failed, as it must"
 
 # The second case gives the partition parasitics of its first 1,000 nets
-# alone: the check must stop on the drivers left without parasitics (status 2)
+# alone: the check must stop on the drivers left without parasitics (status 2).
+# The third drops the partition's port nets, so that every net across the
+# partitions' edges keeps only its top part: the check must stop on the
+# drivers only partly annotated (status 2).
 test-flat-timing: flat-export
 	@case=tests/cases/flat_timing_slow_copy.tcl; \
 	echo "test-flat-timing: $$case"; \
 	MODE=func FLAT_DIR=$(FLAT_DIR) EDIT=$$case $(FLAT_TIMING); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "test-flat-timing: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
 	echo "test-flat-timing: the bad case failed, as it must"
-	@bad=$(FLAT_DIR)/bad_annotation; rm -rf $$bad; \
-	for level in toa_top toa_partition; do mkdir -p $$bad/$$level/parasitics; ln -s $(CURDIR)/$(FLAT_DIR)/$$level/layout $$bad/$$level/layout; done; \
-	for spef in $(FLAT_DIR)/toa_top/parasitics/*.spef; do ln -s $(CURDIR)/$$spef $$bad/toa_top/parasitics/; done; \
-	for spef in $(FLAT_DIR)/toa_partition/parasitics/*.spef; do \
+	@flat=$(abspath $(FLAT_DIR)); bad=$$flat/bad_annotation; rm -rf $$bad; \
+	for level in toa_top toa_partition; do mkdir -p $$bad/$$level/parasitics; ln -s $$flat/$$level/layout $$bad/$$level/layout; done; \
+	for spef in $$flat/toa_top/parasitics/*.spef; do ln -s $$spef $$bad/toa_top/parasitics/; done; \
+	for spef in $$flat/toa_partition/parasitics/*.spef; do \
 	  awk '/^\*D_NET/ { nets++ } nets <= 1000' $$spef > $$bad/toa_partition/parasitics/$$(basename $$spef); \
 	done; \
 	echo "test-flat-timing: partition parasitics cut to 1,000 nets"; \
@@ -274,6 +277,17 @@ test-flat-timing: flat-export
 	if [ $$status -ne 2 ] || ! grep -q 'drivers with loads have no parasitics' $$bad/log; then \
 	  echo "test-flat-timing: the cut parasitics gave status $$status, not the annotation failure 2"; exit 1; fi; \
 	echo "test-flat-timing: the cut parasitics failed, as they must"
+	@flat=$(abspath $(FLAT_DIR)); bad=$$flat/bad_edges; rm -rf $$bad; \
+	for level in toa_top toa_partition; do mkdir -p $$bad/$$level/parasitics; ln -s $$flat/$$level/layout $$bad/$$level/layout; done; \
+	for spef in $$flat/toa_top/parasitics/*.spef; do ln -s $$spef $$bad/toa_top/parasitics/; done; \
+	for spef in $$flat/toa_partition/parasitics/*.spef; do \
+	  awk -f tests/cases/flat_timing_drop_port_nets.awk $$spef > $$bad/toa_partition/parasitics/$$(basename $$spef) || exit 1; \
+	done; \
+	echo "test-flat-timing: partition parasitics without their port nets"; \
+	MODE=func FLAT_DIR=$$bad $(FLAT_TIMING) > $$bad/log 2>&1; status=$$?; tail -3 $$bad/log; \
+	if [ $$status -ne 2 ] || ! grep -q 'only partly annotated' $$bad/log; then \
+	  echo "test-flat-timing: the parasitics without port nets gave status $$status, not the annotation failure 2"; exit 1; fi; \
+	echo "test-flat-timing: the parasitics without port nets failed, as they must"
 
 # Run every own check and its bad-input test, and name the ones that fail
 own-checks:

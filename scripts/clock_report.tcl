@@ -158,15 +158,22 @@ if {[catch {
     }
   }
   set offsets {}
+  set named {}
   foreach name [lsort -unique $port_registers] {
     if {[info exists register_arrival($name)]} {
       lappend offsets [expr {abs($register_arrival($name) - $mean)}]
+      lappend named [list $name [expr {$register_arrival($name) - $mean}]]
     }
   }
   if {[llength $offsets] == 0} {
     error "no port registers found"
   }
   set worst [tcl::mathfunc::max {*}$offsets]
+  foreach entry [lrange [lsort -decreasing -command {apply {{a b} {
+    expr {abs([lindex $a 1]) < abs([lindex $b 1]) ? -1 : abs([lindex $a 1]) > abs([lindex $b 1]) ? 1 : 0}
+  }}} $named] 0 9] {
+    note "port register [lindex $entry 0]" [format %+.3f [lindex $entry 1]] ns
+  }
   figure "port_register_offset ([llength $offsets] regs)" [format %.3f $worst] ns "at most $tolerance" [expr {$worst <= $tolerance}]
 
   # Report the partitions' clock pins, which every copy must see alike

@@ -31,23 +31,27 @@ proc spread {values} {
   return [list [expr {$total / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Fail on a driver with loads that no parasitics reach; drivers without
-# loads (the tree builder's dummy loads, unused bank outputs) need none
+# Fail on a driver with loads that no parasitics reach, or whose parasitics
+# miss some of its loads; drivers without loads (the tree builder's dummy
+# loads, unused bank outputs) need none
 proc check_annotation {} {
   with_output_to_variable text {
     report_parasitic_annotation -report_unannotated
   }
-  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
-    error "no annotation count in: $text"
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial_count]} {
+    error "no annotation counts in: [string range $text 0 400]"
   }
   set section ""
   set missing {}
-  set partial 0
+  set partial {}
   foreach line [split $text "\n"] {
     if {[regexp {^Found \d+ unannotated} $line]} {
       set section full
-    } elseif {[regexp {^Found (\d+) partially unannotated} $line -> partial]} {
+    } elseif {[regexp {^Found \d+ partially unannotated} $line]} {
       set section partial
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend partial $name
     } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
       set pin [get_pins -quiet $name]
       if {[llength $pin] == 0} {
@@ -62,10 +66,16 @@ proc check_annotation {} {
       }
     }
   }
+  if {[llength $partial] != $partial_count} {
+    error "$partial_count drivers partly annotated, but [llength $partial] listed"
+  }
   if {[llength $missing] > 0} {
     error "[llength $missing] drivers with loads have no parasitics, first [lrange $missing 0 4]"
   }
-  puts "flat_timing: every driver with loads annotated ($count without loads unannotated, $partial partly annotated across the partitions' edges)"
+  if {$partial_count > 0} {
+    error "$partial_count drivers are only partly annotated, first [lrange $partial 0 4]"
+  }
+  puts "flat_timing: every driver with loads wholly annotated ($count without loads unannotated)"
 }
 
 # Fail plainly on a missing input
@@ -94,7 +104,9 @@ if {[catch {
 
   # Read each level's extracted parasitics, the partition's under each
   # instance, merged into one file a corner: each read_spef replaces the
-  # corner's parasitics, so reading the levels in turn kept the last alone
+  # corner's parasitics, so reading the levels in turn kept the last alone.
+  # The partition's port nets are joined to the top's nets at the instance
+  # pins, since the timer takes a net's parasitics from its top net alone.
   file mkdir $signoff_dir/merged
   foreach corner {slow fast} {
     set name [dict get $spef_names $corner]
