@@ -21,13 +21,20 @@ mark "global route"
 # the channel's mouth at their west end overflowed by 14 edges with 15% of it
 # held back.
 apply_grt_layer_adjustments
-# Route globally, and fail on any overflow
+# Route globally
 # More congestion iterations than ten made this block worse, not better.
-# Metal2 and Metal3 keep room for pin access and the detailed router.
+# Metal2 and Metal3 keep room for pin access and the detailed router. The
+# first route may leave an edge or two over, which the repairs' incremental
+# routes then clear: repair_design routes again inside, and stopped on one
+# edge at the banks' channel mouth left by the first route. The routes after
+# the repairs must be clean.
 if {[llength $signal_layers] == 2 && [lindex $signal_layers 1] ne "Metal5"} {
   error "grt: signal layers $signal_layers are not the ones adjusted here"
 }
-global_route -congestion_iterations 10 -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
+foreach report {5_route_congestion 5_route_congestion_design 5_route_congestion_timing} {
+  file delete $out_dir/reports/$report.rpt
+}
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_before func $out_dir/reports
 
@@ -46,6 +53,11 @@ repair_timing -setup -skip_pin_swap
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_timing.rpt
+foreach report {5_route_congestion_design 5_route_congestion_timing} {
+  if {[file exists $out_dir/reports/$report.rpt] && [file size $out_dir/reports/$report.rpt] > 0} {
+    error "grt: global routes overflow after the repairs, see $out_dir/reports/$report.rpt"
+  }
+}
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt func $out_dir/reports
 
