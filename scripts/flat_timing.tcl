@@ -138,10 +138,15 @@ if {[catch {
 
   # Judge insertion delay and skew of the registers, which take no offset, by
   # clock across the block and in each copy, and the banks' offset schedule in
-  # every copy: slow corner, func mode
+  # every copy: slow corner, func mode. The macros' clock pins carry the
+  # scheduled offset and are judged by it alone; counted as registers, they
+  # put the banks' 0.8 ns into every copy's skew.
   if {$mode eq "func"} {
     set arrivals [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
       set clocks [get_property $pin clocks]
       if {[llength $clocks] != 1} {
         error "[get_full_name $pin] has [llength $clocks] clocks"
