@@ -162,7 +162,7 @@ set_propagated_clock [all_clocks]
 
 # Buffer the scan clock at its port, which otherwise meets the clock
 # multiplexers alone
-set scan_net [get_full_name [get_nets -of_objects [get_ports clk_scan]]]
+set scan_net [[[$block findBTerm clk_scan] getNet] getName]
 set scan_loads [get_pins -of_objects [get_nets $scan_net] -filter "direction == input"]
 add_buffer $scan_net $scan_loads $cts_root_buffer clock_clk_scan_port [pin_location [get_full_name [lindex $scan_loads 0]]]
 
