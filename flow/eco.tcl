@@ -55,7 +55,7 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
   eco_write_slack $out_dir/${eco_tag}_after.slack $setup_before $hold_before
   set channel [open $out_dir/$eco_tag.clean w]
   close $channel
-  return
+  exit 0
 }
 
 # Record every cell's master and place, then trim the clocks and repair
