@@ -252,8 +252,11 @@ settle_tree
 # Split far sinks off their tree buffers
 # The tree builder hung a register 1.7 mm from its leaf buffer (584 ps of
 # clock slew at typ). Such sinks get a buffer of their own beside them,
-# shared by the far sinks of one net that stand close together.
+# shared by the far sinks of one net that stand close together, on the
+# leaf buffer's input net. The edits go through the database, whose names
+# the timer's pin search would not take back.
 set split_count 0
+set split_master [[ord::get_db] findMaster $cts_root_buffer]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -262,6 +265,7 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
     continue
   }
+  set parent [[[$driver getInst] findITerm A] getNet]
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
@@ -271,7 +275,7 @@ foreach net [$block getNets] {
     }
     lassign [[$iterm getInst] getLocation] x y
     if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $clock_leaf_reach} {
-      lappend far [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lappend far [list $iterm $x $y]
     }
   }
   while {[llength $far] > 0} {
@@ -279,8 +283,8 @@ foreach net [$block getNets] {
     set group {}
     set rest {}
     foreach sink $far {
-      lassign $sink pin x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cts_cluster_diameter} {
+      lassign $sink iterm x y
+      if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= $cts_cluster_diameter} {
         lappend group $sink
       } else {
         lappend rest $sink
@@ -294,8 +298,18 @@ foreach net [$block getNets] {
       set y_sum [expr {$y_sum + [lindex $sink 2]}]
     }
     set count [llength $group]
-    add_buffer [$net getName] [lmap sink $group {lindex $sink 0}] $cts_root_buffer clock_split_[incr split_count] \
-      [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+    set name clock_split_[incr split_count]
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set split_net [odb::dbNet_create $block ${name}_out]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $split_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $split_net
+    }
+    $buffer setLocation [expr {int($x_sum / $count)}] [expr {int($y_sum / $count)}]
+    $buffer setPlacementStatus PLACED
   }
 }
 puts "clock: $split_count buffers for sinks over $clock_leaf_reach um from their tree buffer"
