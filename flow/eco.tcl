@@ -144,13 +144,26 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
   set change 0
   set estimate $mean
   if {$mean > $target + $tolerance} {
-    # Out: each buffer's loads go to its input net, while that brings the
-    # mean nearer the target. A chain's last buffer can carry 0.4 ns into a
-    # tree, which a window of twice the tolerance never fits.
-    foreach inst $chain delay $delays {
-      if {$estimate <= $target + $tolerance || abs($estimate - $delay - $target) >= abs($estimate - $target)} {
+    # Out: the buffer whose delay brings the mean nearest the target, each
+    # buffer's loads going to its input net, while that brings it nearer. A
+    # chain's buffers carry from 0.1 to 0.4 ns each, and the one at its root
+    # the most, which a window of twice the tolerance never fits.
+    set remaining [lmap inst $chain delay $delays {list $inst $delay}]
+    while {$estimate > $target + $tolerance && [llength $remaining] > 0} {
+      set best -1
+      set best_error [expr {abs($estimate - $target)}]
+      foreach entry $remaining index [lsearch -all $remaining *] {
+        set error [expr {abs($estimate - [lindex $entry 1] - $target)}]
+        if {$error < $best_error} {
+          set best $index
+          set best_error $error
+        }
+      }
+      if {$best < 0} {
         break
       }
+      lassign [lindex $remaining $best] inst delay
+      set remaining [lreplace $remaining $best $best]
       set in_net [[$inst findITerm A] getNet]
       set out_net [[$inst findITerm X] getNet]
       foreach iterm [$out_net getITerms] {
@@ -208,6 +221,81 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
 # added were sized for no wire; routed, they took the partition from -0.31
 # to -0.95 ns. The shift pass leaves clocks and setup alone: its misses are
 # the scan inputs' and the output ports' hold, mended below.
+# Delay each port register that the tree clocks early toward the mean of the
+# registers, with chain buffers in front of its clock pin, and return their
+# count. The specification's clock plan allows no offset at a port register;
+# the trees' wires clocked some by up to 0.22 ns early (R16), and a later
+# one is brought back by its tree's chain.
+proc eco_delay_early_port_registers {clocks tolerance cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inputs {}
+  set outputs {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(clk_|rst_|scan_|test_mode)} [get_name $port]]} {
+      continue
+    }
+    lappend [expr {[get_property $port direction] eq "input" ? "inputs" : "outputs"}] $port
+  }
+  set port_registers [dict create]
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [get_cells -of_objects [$path_end pin]]] 1
+  }
+  foreach path_end [find_timing_paths -to $outputs -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+        break
+      }
+    }
+  }
+  set arrivals {}
+  foreach clock $clocks {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match RM_IHPSG13_* $master] && $master ne "toa_partition"} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set step 0.1
+  set added 0
+  dict for {name flag} $port_registers {
+    set cell_object [get_cells $name]
+    if {[string match RM_IHPSG13_* [get_property $cell_object ref_name]]} {
+      continue
+    }
+    set clock_pin {}
+    foreach pin [get_pins -of_objects $cell_object -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]] > 0} {
+        lappend clock_pin $pin
+      }
+    }
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    set early [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
+    if {$early <= $tolerance} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set count [expr {int(round($early / $step))}]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$iterm getNet]
+      lappend ::eco_trimmed_nets [$net getName]
+      insert_buffer -net [$net getName] -load_pins $clock_pin -buffer_cell $cell \
+        -buffer_name clock_port_delay_${::eco_tag}_$added -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
+    puts "timing: eco clock port register $name [format %.3f $early] ns early, $count buffers"
+  }
+  puts "timing: eco clock port registers: [dict size $port_registers], mean [format %.3f $mean] ns, $added buffers"
+  return $added
+}
+
 set eco_trimmed_nets {}
 if {$eco_mode eq "func"} {
   if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {

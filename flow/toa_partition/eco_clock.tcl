@@ -28,3 +28,21 @@ if {[llength $banks] != 4} {
 }
 eco_trim_chain clk_core clk_core_bank_delay $banks [expr {[eco_mean_latency clk_core $registers] - $bank_offset}] 0.05 \
   $clock_chain_cell clk_core_bank_root
+
+# Trim the north strip's chain to the other registers' mean, then delay the
+# port registers that are still early
+set strip_y 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock]} {
+    set strip_y [expr {max($strip_y, [[$inst getBBox] yMax])}]
+  }
+}
+set strip_pins {}
+set main_pins {}
+foreach pin $registers {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  lappend [expr {$y > $strip_y ? "strip_pins" : "main_pins"}] $pin
+}
+eco_trim_chain clk_core clk_core_strip_delay $strip_pins [eco_mean_latency clk_core $main_pins] 0.05 \
+  $clock_chain_cell clk_core_strip_tap
+eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell

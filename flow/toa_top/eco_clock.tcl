@@ -98,3 +98,6 @@ proc eco_split_clock_fanout {limit} {
   puts "timing: eco clock fanout: $split buffers split"
 }
 eco_split_clock_fanout 8
+
+# Delay the port registers that the trees clock early
+eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
