@@ -239,13 +239,15 @@ proc eco_delay_early_port_registers {clocks tolerance cell} {
   }
   set port_registers [dict create]
   foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1] {
-    dict set port_registers [get_full_name [get_cells -of_objects [$path_end pin]]] 1
+    set cell_object [get_cells -of_objects [$path_end pin]]
+    dict set port_registers [get_full_name $cell_object] $cell_object
   }
   foreach path_end [find_timing_paths -to $outputs -group_path_count 1000000 -endpoint_path_count 1] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {![$pin is_top_level_port]} {
-        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+        set cell_object [get_cells -of_objects $pin]
+        dict set port_registers [get_full_name $cell_object] $cell_object
         break
       }
     }
@@ -262,8 +264,7 @@ proc eco_delay_early_port_registers {clocks tolerance cell} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set step 0.1
   set added 0
-  dict for {name flag} $port_registers {
-    set cell_object [get_cells $name]
+  dict for {name cell_object} $port_registers {
     if {[string match RM_IHPSG13_* [get_property $cell_object ref_name]]} {
       continue
     }
