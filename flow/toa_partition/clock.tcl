@@ -147,49 +147,12 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -roo
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 
-# Hang far sinks on a buffer of their own beside their leaf's driver
+# Hang far sinks on a buffer of their own beside them
 # The link tree's builder put the reset synchronizer at the north edge on a
-# leaf among the southern link registers, 1,000 um away, and that wire made
-# the leaf's port registers 0.15 ns late. The new buffer takes the leaf's
-# place in the tree, so the far sinks keep their latency.
-set far_limit 500.0
-set dbu [$block getDbUnitsPerMicron]
-set far_sinks [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set leaf [$iterm getNet]
-  if {$leaf eq "NULL"} {
-    continue
-  }
-  set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  lassign [[$iterm getInst] getLocation] x y
-  if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_limit} {
-    dict lappend far_sinks [$leaf getName] $iterm
-  }
-}
-set buffer_master [[ord::get_db] findMaster $cts_root_buffer]
-dict for {leaf_name iterms} $far_sinks {
-  set leaf [$block findNet $leaf_name]
-  set leaf_driver [[$leaf getFirstOutput] getInst]
-  set parent [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $buffer_master ${leaf_name}_far]
-  lassign [$leaf_driver getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set far_net [odb::dbNet_create $block ${leaf_name}_far]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $far_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  puts "clock: [llength $iterms] sinks over $far_limit um from $leaf_name moved to a buffer of their own"
-}
+# leaf among the southern link registers, 1,000 um away, and a core leaf in
+# the channel between the banks clocked a register 440 um away below them
+# (240 ps of clock slew at typ).
+split_far_sinks $clock_leaf_reach $cts_cluster_diameter $cts_root_buffer
 
 # Hang the banks on a tap of their own at the root, placed between their
 # clock pins in the channel

@@ -66,5 +66,7 @@ set cts_root_buffer sg13g2_buf_8
 set clock_tap_cell sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# Farthest a sink may stand from its tree buffer
+set clock_leaf_reach 150.0
 set cts_buffer_distance 200
 set hold_margin 0.05
