@@ -297,6 +297,52 @@ proc eco_delay_early_port_registers {clocks tolerance cell} {
   return $added
 }
 
+# Give each driver of a pin over its slew or capacitance limit the next
+# stronger cell of its kind, and return their count. Routed, the partition
+# kept one capture register at 301 fF against 300 (R16); buffers made here
+# would have no parasitics, so the drivers are sized alone.
+proc eco_upsize_overloaded_drivers {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $pin] != 1} {
+        continue
+      }
+    }
+    set cell_object [get_cells -of_objects $pin]
+    dict set drivers [get_full_name $cell_object] $cell_object
+  }
+  set resized 0
+  dict for {name cell_object} $drivers {
+    set master [get_property $cell_object ref_name]
+    if {![regexp {^(sg13g2_.*)_(\d+)$} $master -> base size]} {
+      puts "timing: eco electrical: $name ($master) has no stronger kind"
+      continue
+    }
+    foreach stronger {2 4 8 16} {
+      if {$stronger > $size && [llength [get_lib_cells -quiet */${base}_$stronger]] > 0} {
+        replace_cell $cell_object [lindex [get_lib_cells */${base}_$stronger] 0]
+        puts "timing: eco electrical: $name from $master to ${base}_$stronger"
+        incr resized
+        break
+      }
+    }
+  }
+  puts "timing: eco electrical: [dict size $drivers] drivers over a limit, $resized sized up"
+  return $resized
+}
+
 set eco_trimmed_nets {}
 if {$eco_mode eq "func"} {
   if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
@@ -304,6 +350,7 @@ if {$eco_mode eq "func"} {
   }
   repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
+  eco_upsize_overloaded_drivers
 }
 
 # Mend the hold misses that repair leaves (RSZ-0064) with a delay cell in
