@@ -191,7 +191,7 @@ clean:
 
 # Own checks: scan shift, four-state reset, clock tree figures and flat timing
 .PHONY: scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
-	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing own-checks
+	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing compare-views own-checks
 
 CLOCK_REPORT := RCX_RULES=$(RCX_RULES) timeout 1800 openroad -exit -no_init scripts/clock_report.tcl
 FLAT_TIMING := timeout 3600 sta -no_init -exit scripts/flat_timing.tcl
@@ -289,11 +289,16 @@ test-flat-timing: flat-export
 	  echo "test-flat-timing: the parasitics without port nets gave status $$status, not the annotation failure 2"; exit 1; fi; \
 	echo "test-flat-timing: the parasitics without port nets failed, as they must"
 
+# The partition's timing models against flat timing at every boundary pin,
+# setup and hold at slow and fast, within 20 ps
+compare-views: flat-export
+	FLAT_DIR=$(FLAT_DIR) timeout 3600 sta -no_init -exit scripts/compare_views.tcl
+
 # Run every own check and its bad-input test, and name the ones that fail
 own-checks:
 	@failed=""; \
 	for target in scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
-	  clock-report-partition clock-report-top flat-timing \
+	  clock-report-partition clock-report-top flat-timing compare-views \
 	  test-scan-shift test-reset-x test-clock-report test-flat-timing; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
