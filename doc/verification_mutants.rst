@@ -22,6 +22,16 @@ a release. The case has three parts:
   slot 63. The last pair of that region is then led by each link in turn,
   so the hit in slot 63 goes to the bank and its partner to spill.
 
+The bench's own checks pass on ``slot_pairs``: every slice leaves as the
+model has it. The coverage run, which keeps the RTL's assertions, stops on it
+at 10.6 us in ``u_partition_0`` on the sort writer's mark-queue assertion
+(``sort_writer.sv``, line 310), with the RTL before and after the registered
+mark-ready flag alike (R16). With the thresholds off and every region
+spilling past slot 63, the spill path stalls while slices keep closing, and
+a seventeenth close mark meets the full queue of sixteen. The RTL has no
+defined outcome for that mark. The case stays in, and the miss is listed in
+``signoff/pending`` at both levels.
+
 Killed mutants
 --------------
 
