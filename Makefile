@@ -21,7 +21,7 @@ PARTITION_RTL := $(shell flow/lib/rtl_files.tcl rtl toa_partition)
 TOP_RTL := $(shell flow/lib/rtl_files.tcl rtl toa_top toa_partition)
 
 FLOW_LIB := flow/lib/common.tcl flow/lib/wire_fit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/report.tcl
-PARTITION_SETUP := flow/toa_partition/setup.tcl constraints/toa_partition_func.sdc constraints/toa_partition_shift.sdc
+PARTITION_SETUP := flow/toa_partition/setup.tcl flow/toa_partition/routing.tcl constraints/toa_partition_func.sdc constraints/toa_partition_shift.sdc
 TOP_SETUP := flow/toa_top/setup.tcl constraints/toa_top_func.sdc constraints/toa_top_shift.sdc
 
 .PHONY: all synth synth-partition synth-top \
