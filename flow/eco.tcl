@@ -343,11 +343,49 @@ proc eco_upsize_overloaded_drivers {} {
   return $resized
 }
 
+# Size up the weak drivers of slow transitions on the failing setup paths
+# and return their count. Routed, a cell of the smallest size can meet a long
+# wire that the estimates placed nearer (the top, R16: an a221oi_1 into
+# 82 fF took 1.4 ns), and sizing for slack alone left it.
+proc eco_upsize_weak_drivers {slew_limit} {
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_limit} {
+        set cell_object [get_cells -of_objects $pin]
+        dict set drivers [get_full_name $cell_object] $cell_object
+      }
+    }
+  }
+  set resized 0
+  dict for {name cell_object} $drivers {
+    set master [get_property $cell_object ref_name]
+    if {![regexp {^(sg13g2_.*)_(1|2)$} $master -> base size]} {
+      continue
+    }
+    foreach stronger {2 4} {
+      if {$stronger > $size && [llength [get_lib_cells -quiet */${base}_$stronger]] > 0} {
+        replace_cell $cell_object [lindex [get_lib_cells */${base}_$stronger] 0]
+        puts "timing: eco weak driver: $name from $master to ${base}_$stronger"
+        incr resized
+        break
+      }
+    }
+  }
+  puts "timing: eco weak drivers: $resized sized up"
+  return $resized
+}
+
 set eco_trimmed_nets {}
 if {$eco_mode eq "func"} {
   if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
     source flow/$::env(LEVEL)/eco_clock.tcl
   }
+  eco_upsize_weak_drivers 0.8
   repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
   eco_upsize_overloaded_drivers

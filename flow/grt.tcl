@@ -43,6 +43,11 @@ report_stage_timing 5_1_grt_before func $out_dir/reports
 # is free. Routed round them, paths from the southern half to the channel and
 # the north strip were 1.6 ns late.
 mark "repair design"
+# Hold transitions to a tighter limit in this repair alone: routed, cells
+# that come in one size (a221oi_1, o21ai_1 and the like) met long wires at
+# 1.6 ns and cost the top 1.4 ns on its worst path (R16), and no later step
+# can buffer them
+set_max_transition $repair_max_transition [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement

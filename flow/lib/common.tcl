@@ -60,6 +60,7 @@ set kit_cap_scale {slow 1.12 typ 1.0 fast 0.88 default 1.0}
 # top's longest nets 6% over the capacitance limit.
 set repair_slew_margin 20
 set repair_cap_margin 20
+set repair_max_transition 1.0
 
 # Corners of the session, as read_kit or read_kit_corners read them
 set stage_corners {}
