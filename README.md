@@ -115,22 +115,27 @@ databases. It ends with a line `ci: N passed, N failed`.
 `make` rebuilds every stage from the committed files into `build/`, through
 GDS and the hand-off views of both levels. A stage is redone when the content
 of its inputs changes, not its date. The stages of each level are synthesis,
-floorplan, placement, clock tree, global route (with the scan-enable buffer
-tree, shift-mode hold repair and antenna repair), detailed route, and a
-scripted ECO on the extracted routes (clock chain trim, clock buffers split
-to the fanout limit, hold repair and setup repair by sizing, and routing again
-of the nets whose pins changed or moved; two rounds at the partition, one at
-the top), then GDS. The database kept is the best of the routed one and the
-rounds'. Every stage from the floorplan on times the cells with the
-Liberty views that `signoff` reads (the kit flow platform's; synthesis maps
-with the kit's `libs.ref` view) and scales each corner's wire capacitance as
-`signoff`'s parasitic corners do (1.12 at slow, 0.88 at fast). The top's
-clock tree and later stages read the routed partition's views, and are keyed
-on their content. Targets: `make synth`, `make
+floorplan (at the outline fixed with the RTL), placement, clock tree, global
+route (with the scan-enable and test-mode buffer trees, shift-mode hold
+repair and antenna repair), detailed route, and a scripted ECO on the
+extracted routes, then GDS. Each ECO round mends shift-mode hold and then,
+in `func`, trims the clock chains, delays early port registers, splits clock
+buffers over the fanout limit, sizes weak drivers and drivers over their
+slew or capacitance limit, repairs setup by sizing and hold, and routes
+again only the nets whose pins changed or moved; two rounds at each level.
+The database kept is the best of the routed one and the rounds'. Every stage
+from the floorplan on times the cells with the Liberty views that `signoff`
+reads (the kit flow platform's; synthesis maps with the kit's `libs.ref`
+view), takes its wire models from a fit to the partition's extraction
+(`scripts/fit_wire_rc.py`, `flow/lib/wire_fit.tcl`) and scales each corner's
+wire capacitance as `signoff`'s parasitic corners do (1.12 at slow, 0.88 at
+fast). The top's clock tree and later stages read the routed partition's
+views, and are keyed on their content. Targets: `make synth`, `make
 place-partition`, `make route-partition`, `make gds-partition`,
 `make abstract-partition-final`, `make place-top`, `make route-top`,
-`make gds-top`, and `make views`, which gathers GDS, LEF, Liberty for each
-corner, netlist, SPEF and SDC of both levels under `build/views/`.
+`make gds-top`, and `make views`, which gathers GDS, LEF, Liberty at slow,
+typical and fast, netlist, SPEF at each corner and SDC of both modes under
+`build/views/`, with a `MANIFEST` naming the commit.
 
 `make signoff` runs `scripts/signoff.sh`: the whole flow, `signoff run` whole
 on the partition and then on the top (in both modes, with `--record`), and
@@ -143,22 +148,32 @@ that it must reject with status 1 (status 2 means it could not run):
   through every scan chain of the final (else the placed) netlist, with
   zeros in the synchronizer stages;
 - `make reset-x-partition`, `make reset-x-top`: four-state simulation in
-  Icarus, no control output unknown after reset;
+  Icarus from every register unknown, with every data input unknown through
+  reset and after, and no control output unknown after reset; it stops if a
+  data input is ever known;
 - `make clock-report-partition`, `make clock-report-top`: insertion delay and
-  skew of the registers without offset, the banks' offset, port registers,
-  hold-buffer area and utilization, on extracted wires;
+  skew of the registers without offset, the banks' offset, port registers
+  (the ten farthest from the mean named), hold-buffer area and utilization,
+  on extracted wires;
 - `make flat-timing`: both levels' final netlists and each copy's parasitics
-  from `signoff run --only parasitics`, merged into one file a corner
+  from `signoff run --only parasitics`, merged into one file a corner with
+  each partition's port nets joined to the top's nets at their pins
   (`scripts/merge_spef.py`), slow and fast, `func` and `shift`: slack,
-  insertion delay and skew per copy and across the block, and the offset
-  schedule in all four copies. It stops (status 2) on any driver with loads
-  left without parasitics; a second bad input, the partition's parasitics cut
-  to 1,000 nets, must stop it so. Nets that cross a partition's edge are timed
-  with the top's part of their wires; the partition's part, from its pin to
-  its first cells, is left out (about 2,200 drivers).
+  insertion delay and skew per copy and across the block (macros left out),
+  and the offset schedule in all four copies. It stops (status 2) on any
+  driver with loads left without parasitics or only partly annotated; two
+  more bad inputs, the partition's parasitics cut to 1,000 nets and the
+  partition's port nets dropped, must stop it so;
+- `make compare-views`: the top timed with the partition's timing models
+  against the top timed flat, the worst path through every partition pin,
+  setup and hold at slow and fast, within 20 ps. It has no bad input of its
+  own, since it has not yet passed on a good one.
 
 These checks stand beside `signoff`, which judges the design; they do not
-repeat its checks.
+repeat its checks. `scripts/power_sources.py` writes the supply feed points
+of both sign-off configurations from the floorplans, and
+`klayout -zz -r scripts/layout_picture.py -rd level=toa_top -rd image=PNG`
+draws a routed level for the documents.
 
 ## Layout
 
