@@ -194,3 +194,25 @@ is the global router's total after ten congestion iterations.
      - 0 router violations, 0 antenna nets at both levels; partition DRC and LVS pass; top LVS passes, DRC 172 M1.b at the pool banks, routing check 8 rail shorts; top sign-off FAIL, then OPEN with those rows listed
      - partition 469,040
      - ``r14_correlated_flow.rst``
+   * - R15
+     - 9a09699 to a63bf3d
+     - partition
+     - global route: stopped on one congested edge at the banks' channel mouth inside ``repair_design``
+     - -2.516 before repair (global route)
+     - 
+     - 
+     - 1 edge
+     - 
+     - 
+     - ``r16_closure_trial.rst``
+   * - R16
+     - 9a09699 to 58fef3b (partition), to e842384 (top)
+     - both
+     - GDS at both levels; whole sign-off of the partition
+     - partition +0.162 (flow and sign-off); top -0.341 (flow)
+     - top -0.682
+     - partition +0.032 (sign-off); top +0.085 slow, shift 0.000 fast (flow)
+     - 0
+     - partition: DRC, LVS, IR pass; sign-off open on 1 capacitance pin, clock slew on 4 pins and coverage
+     - partition 461,020
+     - ``r16_closure_trial.rst``
