@@ -217,7 +217,7 @@ while {$strip_latency < $main_latency - $step / 2.0} {
   }
   settle_chain
   set next [mean_latency clk_core $strip_pins]
-  set step [expr {($next - $strip_latency) / $batch}]
+  set step [expr {max(($next - $strip_latency) / $batch, 0.05)}]
   set strip_latency $next
   set main_latency [mean_latency clk_core $main_pins]
 }
@@ -257,31 +257,36 @@ while {$bank_latency < $clock_insertion - $bank_offset - $step / 2.0 && $core_la
 set step 0.1
 set count 0
 while {$core_latency - $bank_latency > $bank_offset + $step / 2.0} {
-  set batch [expr {$step > 0.0 ? max(1, int(($core_latency - $bank_latency - $bank_offset) / $step / 2.0)) : 1}]
-  for {set i 0} {$i < $batch} {incr i} {
-    add_chain_buffer [get_full_name [driving_net $bank_root/A]] [get_pins $bank_root/A] clk_core_bank_delay_$count
-    incr count
+  if {$count >= 12} {
+    error "clock: the banks' chain stops at [format %.3f $bank_latency] ns, registers at [format %.3f $core_latency]"
   }
+  add_chain_buffer [get_full_name [driving_net $bank_root/A]] [get_pins $bank_root/A] clk_core_bank_delay_$count
+  incr count
   settle_chain
   set next [mean_latency clk_core $bank_pins]
-  set step [expr {($next - $bank_latency) / $batch}]
+  set step [expr {max($next - $bank_latency, 0.02)}]
   set bank_latency $next
 }
 
-# Or delay the registers' branch alone
+# Or delay the registers' branch alone, in front of both register taps
+# The first attempt of R17 took the chain end from the banks' branch, whose
+# last net drives the banks alone, and added to the banks without end.
 set register_count 0
 while {$core_latency - $bank_latency < $bank_offset - $step / 2.0} {
-  set chain_end [get_full_name [driving_net $bank_root/A]]
+  if {$register_count >= 12} {
+    error "clock: the registers' chain stops at [format %.3f $core_latency] ns, banks at [format %.3f $bank_latency]"
+  }
+  set chain_end [get_full_name [driving_net $main_tap/A]]
   set register_loads {}
   foreach pin [get_pins -of_objects [get_nets $chain_end] -filter "direction == input"] {
-    if {[get_full_name $pin] ne "$bank_root/A"} {
+    if {![leads_to_cell $pin $bank_root]} {
       lappend register_loads $pin
     }
   }
   add_chain_buffer $chain_end $register_loads clk_core_register_delay_$register_count
   settle_chain
   set next [mean_latency clk_core $core_pins]
-  set step [expr {$next - $core_latency}]
+  set step [expr {max($next - $core_latency, 0.02)}]
   set core_latency $next
   incr register_count
 }
