@@ -35,6 +35,10 @@ foreach report {5_route_congestion 5_route_congestion_design 5_route_congestion_
   file delete $out_dir/reports/$report.rpt
 }
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
+# The repairs' own incremental routes follow this setting, which the
+# incremental route commands do not set: the antenna repair stopped on the
+# same edge (R17's second attempt), one track over after 41 diodes
+grt::set_allow_congestion 1
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_before func $out_dir/reports
 
