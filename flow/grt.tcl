@@ -22,7 +22,9 @@ mark "global route"
 # held back.
 apply_grt_layer_adjustments
 # Route globally
-# More congestion iterations than ten made this block worse, not better.
+# Thirty congestion iterations clear the one edge at the west mouth of the
+# banks' channel that ten left a track over (R15, R17's attempts), and on
+# which the repairs' incremental routes stopped.
 # Metal2 and Metal3 keep room for pin access and the detailed router. The
 # first route may leave an edge or two over, which the repairs' incremental
 # routes then clear: repair_design routes again inside, and stopped on one
@@ -34,7 +36,7 @@ if {[llength $signal_layers] == 2 && [lindex $signal_layers 1] ne "Metal5"} {
 foreach report {5_route_congestion 5_route_congestion_design 5_route_congestion_timing} {
   file delete $out_dir/reports/$report.rpt
 }
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
 # The repairs' own incremental routes follow this setting, which the
 # incremental route commands do not set: the antenna repair stopped on the
 # same edge (R17's second attempt), one track over after 41 diodes
