@@ -428,10 +428,23 @@ proc eco_hold_mend {margin master_name setup_reserve first} {
     if {$cell eq "NULL" || $out eq "NULL"} {
       error "eco_hold_mend: eco_hold_${::eco_tag}_$index exists already"
     }
-    $iterm disconnect
-    $iterm connect $out
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $out
+    if {[string match *dbBTerm* $iterm]} {
+      # A port keeps its net, whose name is the port's: the driver and the
+      # other loads move to the new net. Moved instead, the port left its
+      # name on the driver's net, and the netlist looped the output (R17's
+      # top, 29 outputs of throttle_mask).
+      foreach other [$net getITerms] {
+        $other disconnect
+        $other connect $out
+      }
+      [$cell findITerm A] connect $out
+      [$cell findITerm X] connect $net
+    } else {
+      $iterm disconnect
+      $iterm connect $out
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $out
+    }
     set box [$iterm getBBox]
     set core [$block getCoreArea]
     $cell setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
