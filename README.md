@@ -12,84 +12,114 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R14): four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r14.png)
+![Routed top level (R17): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r17.png)
 
 ## Status
 
-Both levels are routed to GDS and have been judged by whole `signoff run`s
-in both modes (R14, which supersedes R12 and R13). Nothing is signed off. The
-partition's run is OPEN: setup and electrical rows in `signoff/pending`. The
-top's run is OPEN, every failure listed (R14's second whole run): besides its hold, electrical and clock rows, its
-DRC (172 Metal1 spacing errors at the pool banks' inner edges) and routing
-check fail in it, both from R14's floorplan change that gives the strip under the
-partitions its second row (`cut_rows` without halo). Since R14 the flow times every stage as `signoff`
-does, so its final figures are sign-off's (the partition's setup, -0.310 ns,
-is the same in both). The RTL is frozen (below).
+Both levels are routed to GDS from one `make signoff` at commit 2a02dcd
+(R17; `runs/r17_release.rst`) and judged by whole `signoff run`s in both
+modes. Nothing is signed off. The partition's run is OPEN: its setup, hold,
+DRC, LVS, IR drop, gate-level simulation, equivalence, clocks and mutants
+pass, and coverage and two electrical pins are listed in `signoff/pending`.
+The top's run is not signed off either: its flow met setup (+0.054 ns) and hold (+0.013 ns), and its slack, electrical, routing, IR and mutation checks pass, but its clocks check fails on port skew (the uplink registers, below) and the ECO's shift pass put hold delay cells at 29 `throttle_mask` outputs in a way that looped those outputs in the netlist, so equivalence, the RTL check, the structure check and gate-level simulation fail there (the cause is fixed in ce50deb and run again on the top's ECO as R18, below). The RTL is frozen (below); its one change since the freeze, a
+registered mark-ready flag, has the partition's setup report as its reason.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition -0.310 ns (93 endpoints), top passes (+0.212 ns in the flow); flat across the levels -0.310 ns | R14 (e6a3842) |
-| Hold at every corner | sign-off: partition met (+0.032 ns); top -0.003 ns slow and -0.002 ns fast (one endpoint), shift output hold -0.046 ns at fast (48 outputs); flat -0.075 ns slow, -0.027 ns fast | R14 |
-| Slew, capacitance and fanout limits | partition 2 slew and 2 capacitance pins over; top 10 slew and 4 capacitance pins over, `clk_scan` unbuffered; fanout met at both levels | R14 |
-| DRC and LVS clean | partition: DRC and LVS pass; top: DRC fails, 172 Metal1 spacing errors at the pool banks' inner edges (R13 passed), LVS passes; the top's routing check finds 8 rail-to-obstruction shorts at the partitions' edges | R14 |
-| Static IR drop at most 1.5% per level | passes at both levels | R14 |
-| Gate-level simulation, equivalence, RTL against layout | pass at both levels (24 of 24 gate-level runs each) | R14 |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R14 |
-| Hits lost by the workload, 0 | 0 | R14 |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,296 synthesised at `STAGE_DEPTH` 8 | R01 (af6c0b0), R14 |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R05 (28580c7), R14 |
-| No control output unknown after reset (four-state) | partition 7, top 130 control outputs known | R14 |
-| Mutants caught, 85% of all and 70% of control | pass at both levels (partition 86.7% and 95% in R12) | R12, R14 |
-| Coverage, 90% of lines and branches | pass at both levels (partition 98.4% and 95.8% in R12) | R12, R14 |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.721 ns, clk_link 2.755 ns; top's registers clk_core 5.379 ns (miss), clk_link 5.151 ns; flat: registers 5.300 ns (clk_core) and 5.252 ns (clk_link) from the block's port (miss) | R14 |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.440 ns across both trees; top 0.790 ns; flat 1.307 ns across the block and 1.002 ns inside each copy (miss) | R14 |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition 0.761 ns (miss); flat 0.757 to 0.815 ns (miss), copies within 0.058 ns; pool banks 0.907 and 0.890 ns (top's report), 0.845 and 0.828 ns (flat) | R14 |
-| No offset on port registers (within 150 ps) | partition 0.241 ns, top 0.389 ns from the mean, missed | R14 |
-| Hold buffers at most 8% of cell area at each level | partition 0.73%, top 2.14% | R14 |
-| Utilization | partition 60.07% (standard cells and banks over the core); top 82.82% (standard cells, partitions and pool banks over the core) | R14 |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.273 ns, top +0.054 ns; flat could not run (58 drivers of the looped outputs only partly annotated) | R17 (2a02dcd) |
+| Hold at every corner, both modes | sign-off: partition +0.021 ns; top +0.013 ns (both modes); flat could not run | R17 |
+| Slew, capacitance and fanout limits | partition: one bank output pin at 65.9 fF against 64, one clock buffer at fanout 9 against 8; top passes (clk_scan and test_mode buffered, far clock sinks split) | R17 |
+| DRC and LVS clean | partition: both pass; top DRC RESULT_TOP_DRC; LVS could not judge the partition inside (its sign-off ran at the same time), the rest passes; the routing check passes (the rail-to-abstract shorts are gone) | R17 |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.103% (VDD), 0.088% (VSS) from the feed points of the power grid; top passes | R17 |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top fail on the looped `throttle_mask` outputs (12 of 24 gate-level runs fail) | R17 |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R17 |
+| Hits lost by the workload, 0 | 0 | R17 |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R17 |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R17 |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0), R17 |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R17 |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown (11 and 3 inputs) | R17 |
+| Mutants caught, 85% of all and 70% of control | partition 93.3% and 95%; top pass | R17 |
+| Coverage, 90% of lines and branches | the bench's runs pass; the extra case `slot_pairs` stops on an RTL assertion at both levels (listed) | R17 |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.486 ns (miss), clk_link 2.812 ns; top's registers clk_core 5.189 ns, clk_link 5.242 ns | R17 |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition clk_core 0.624 ns (miss), both trees 0.897 ns (miss); top clk_core 0.973 ns (miss), clk_link 0.442 ns | R17 |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.925 ns early; pool banks 0.872 and 0.873 ns; flat timing could not run | R17 |
+| No offset on port registers (within 150 ps) | partition 0.530 ns (link 0's input registers, late), top 0.701 ns (the uplink registers, late): miss | R17 |
+| Hold buffers at most 8% of cell area at each level | partition 1.04%, top 3.02% | R17 |
+| Partition's timing models against flat timing, within 20 ps | RESULT_COMPARE | R17 |
 
-Runs and the commits that gave them: R01 af6c0b0, R05 28580c7, R12 444a875 (flow commits 49692e5 to b458717), R14 e6a3842 (flow commits 8261ef9 to e6a3842; its records 639893a to 14fceea). The records are `runs/r*.rst`, the run table `runs/index.rst`.
+Open (each miss is a row of `signoff/pending` with its figure, or a failing
+own check):
 
-Open (each miss is a row of `signoff/pending` with its figure):
-
-- Partition setup, -0.310 ns on 93 endpoints: on the slow corner's
-  capacitance the repair at global route leaves -0.745 ns, and the ECO
-  repairs setup by sizing alone (R14). Buffers made on extracted wires have
-  no parasitics, and the ones that the ECO made there cost 0.64 ns once routed.
-- Electrical misses at both levels, most on the top's boundary diodes of long
-  partition input nets; `clk_scan` meets the clock multiplexers with no buffer.
-- The top's DRC and routing check: since R14's floorplan change the rows run
-  to the macros' edges, so the supply rails end against the pool banks' Metal1
-  (172 M1.b errors) and lie half a rail over the partitions' abstract
-  obstruction, which covers the whole die (8 shorts in the routing check; the
-  partition has no Metal1 there and LVS passes).
-- Hold at the top: one endpoint by 3 ps in each corner, and shift-mode output
-  hold at fast; the ECO repairs hold in `func` alone.
-- Clock trees: the top's `clk_core` registers, the port-register rule at
-  both levels, the partition banks' offset, and across the block in flat
-  timing.
-- Flat timing times nets across a partition's edge with the top's part of
-  their wires alone (about 2,200 drivers).
-- The top's own logic is 26,479 cells against an estimate of 15,000. The
-  storage that the specification fixes accounts for most of it (R01).
-- Surviving mutants at both levels are listed by the sign-off run (R14).
+- The top's netlist at 29 `throttle_mask` outputs (R17): the ECO's shift
+  pass mended output hold with a delay cell and moved the port to the new
+  net, which left the port's name on the driver's net; the netlist then
+  looped those outputs. Equivalence, the RTL check, the structure check and
+  gate-level simulation fail at the top, and flat timing cannot run. Fixed
+  in ce50deb (the port keeps its net); R18 below runs the top's ECO again
+  with the fix.
+- Clock trees (own checks, R17): the partition's ECO round found setup and
+  hold met and ended before its clock trim, so `clk_core` stayed at 2.486 ns
+  with 0.624 ns of skew and link 0's input registers 0.53 ns after the
+  mean; at the top the port-register step took the uplink framer's output
+  clock gate for a port register and delayed its 64 data registers by
+  0.59 ns (0.70 ns after the mean, 0.973 ns of skew; sign-off's port skew
+  check at the top fails on them too).
+- Partition electrical (R17): one bank output pin at 65.9 fF against 64,
+  and one clock buffer at fanout 9, from a far sink's buffer on its net; the
+  ECO's sizing and fanout steps did not run (the round ended clean).
+- Coverage at both levels: the directed case `slot_pairs` (written for
+  surviving mutants) stops on the sort writer's mark-queue assertion with
+  the thresholds off and every region spilling; the RTL has no defined
+  outcome for a seventeenth queued close mark. Not changed.
+- The partition's timing models against flat timing: `write_timing_model`
+  leaves out the 5% derate (a model written with and without it is the
+  same file), so on R14 the models read the inputs' setup up to 0.74 ns
+  better than flat timing (`make compare-views`).
+- RTL behaviour found in the interface review and not changed (each in the
+  interface document): `COUNTER_RESET` packets in quick succession overrun
+  the merger's four close-run slots; `uplink_ready` held low for long
+  overruns a partition's 16-deep close-mark queue; a full late-count store
+  moves a late count to a later slice's close; two reads at a pool region
+  boundary can hold a spill write two cycles; a full staging FIFO drops and
+  counts a hit.
+- Surviving mutants: six at the two levels have no test yet, and three no
+  test at the ports can see; `doc/verification_mutants.rst` gives each.
+- The clock schedule and the integration notes carry R14's figures where
+  R17 has none, each row naming its run; flat timing of R17 did not run, so
+  the per-copy offsets at slow and fast are R14's (slow only).
+- The top's own logic is 26,479 cells against an estimate of 15,000 (R01).
+- `signoff run --release` was not run on R17: R17 is not signed off, and
+  the release bars allow nothing open.
 
 ### RTL freeze
 
-The RTL under `rtl/` is frozen as of the first full pass
-(no RTL file has changed since commit 0c35dd6). The die outlines that it gives:
+The RTL under `rtl/` was frozen at the first full pass (commit 0c35dd6).
+One change has been made since: the spill requester registers its
+mark-ready flag from the next queue count (R16), because every one of the
+partition's 93 failing endpoints in R14 began at the compare on the count
+(`runs/r16_closure_trial.rst`). The flag equals the compare in every cycle,
+and an assertion checks it. The die outlines of the freeze are fixed in the
+floorplans and limited at sign-off:
 
 - partition `toa_partition`: 968.64 x 1334.34 um, 1,292,495 um2; standard
-  cells and banks fill 60.07% of the core (R14; 59.85% in R12);
+  cells and banks fill 60.05% of the core (R17);
 - top `toa_top`: 4,037.76 x 1,916.46 um, 7,738,206 um2; standard cells
-  (908,762 um2), the four partitions and the two pool banks fill 82.82% of
-  the core (R14; 82.87% in R13).
-
-After freeze an RTL change needs a reason from a report, a review finding or a
-failing test, and the coverage runs in CI (`make ci`, at both levels).
+  (935,782 um2), the four partitions and the two pool banks fill 83.17% of
+  the core (R17).
 
 The run records are under `runs/`, with the run table in `runs/index.rst`.
+
+### Release 1.0
+
+Release 1.0 is commit 9fc6205, the state of R17's `make signoff` (flow at
+2a02dcd; 9fc6205 changes `signoff/pending` alone), tagged `v1.0`. It is not
+signed off. The partition's whole sign-off is OPEN (coverage and two
+electrical pins listed); the top's is FAIL on its netlist at 29 outputs,
+its clock ports' skew and its LVS of the partition inside (the partition's
+sign-off ran at the same time). `signoff run --release` was not run, since
+nothing open is allowed there. The ECO fix for the top's outputs (ce50deb)
+is after the release and was run on the top alone (R18).
 
 ## Tools
 
