@@ -216,3 +216,14 @@ is the global router's total after ten congestion iterations.
      - partition: DRC, LVS, IR pass; sign-off open on 1 capacitance pin, clock slew on 4 pins and coverage
      - partition 461,020
      - ``r16_closure_trial.rst``
+   * - R17
+     - 2a02dcd (flow), 9fc6205 (sign-off's pending rows); release 1.0
+     - both
+     - ``make -j2 signoff`` from a clean checkout: GDS, views, whole sign-off at both levels, own checks
+     - partition +0.276 (flow), +0.273 (sign-off); top +0.054 (flow and sign-off)
+     - 0
+     - partition +0.021; top +0.013
+     - 0
+     - 0 router violations at both levels; partition DRC, LVS, IR pass, sign-off OPEN (coverage, 2 electrical pins); top sign-off FAIL: 29 looped outputs from the ECO (structure, equivalence, gate-level), port skew, LVS ordering fault
+     - partition 468,470; top 935,782
+     - ``r17_release.rst``
