@@ -84,6 +84,62 @@ Planned
      - no target
      - 
 
+Achieved in the release run
+---------------------------
+
+The release run (R17) gives these figures from the clock report of each
+level on extracted wires, slow corner. Flat timing of R17 could not run (the
+top's netlist looped 29 outputs), so the rows below it keep R14's flat
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``toa_partition``
+     - ``toa_top``
+     - Target
+     - Run
+   * - ``clk_core`` insertion delay, mean (range)
+     - 2.486 (2.249 to 2.873), misses
+     - 5.189 (4.918 to 5.890)
+     - 2.7 and 5.1 +-0.15
+     - R17
+   * - ``clk_link`` insertion delay, mean (range)
+     - 2.812 (2.749 to 3.146)
+     - 5.242 (4.973 to 5.415)
+     - 2.7 and 5.1 +-0.15
+     - R17
+   * - Skew of ``clk_core``
+     - 0.624, misses
+     - 0.973, misses
+     - 0.6 and 0.8
+     - R17
+   * - Skew across both trees
+     - 0.897, misses
+     - 0.973, misses
+     - 0.6 and 0.8
+     - R17
+   * - Banks early (``bank_early``)
+     - 0.925 at all four pins
+     - pool banks 0.872 and 0.873
+     - 0.8 to 1.0
+     - R17
+   * - Port registers from the mean, worst
+     - 0.530 late (link 0's input registers), misses
+     - 0.701 late (the uplink registers), misses
+     - 0.15
+     - R17
+   * - Hold-buffer area
+     - 1.04% (4,850 um2)
+     - 3.02% (28,250 um2)
+     - 8%
+     - R17
+
+The partition's misses come from its ECO round, which found timing met and
+ended before the clock trim. The top's come from the uplink framer's output
+clock gate, which the port-register step delayed with its 64 registers.
+
 Achieved
 --------
 
