@@ -132,3 +132,20 @@ Own checks
   pins within 0.103 ns; hold buffers 3.02%.
 - Flat timing could not run: 58 drivers of the looped outputs are only
   partly annotated (status 2).
+- Flat timing's bad-input tests could not judge either: the first bad case
+  needs the good one to run, and gave status 2 (so ``test-flat-timing``
+  failed).
+- ``make compare-views``: FAIL, 3,147 of 9,104 pin checks differ by more
+  than 20 ps. The worst boundary slack reads 1.504 ns flat against 1.845 ns
+  with the models (setup, slow), 0.286 against 0.317 (hold, slow), 4.317
+  against 4.485 (setup, fast) and 0.070 against 0.065 (hold, fast). The
+  models leave out the 5% derate: ``write_timing_model`` gives the same file
+  with and without ``set_timing_derate``.
+
+``make own-checks`` reported: failed clock-report-partition,
+clock-report-top, flat-timing, compare-views, test-flat-timing; scan shift,
+four-state reset and their bad inputs, and the clock report's bad input
+pass. The own checks ran by hand beside the top's sign-off, once the flow
+step of ``make signoff`` had passed, and the script was stopped before its
+own sign-off of the top, so that two sign-offs of the top would not empty
+each other's folder.

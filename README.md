@@ -46,7 +46,7 @@ registered mark-ready flag, has the partition's setup report as its reason.
 | `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.925 ns early; pool banks 0.872 and 0.873 ns; flat timing could not run | R17 |
 | No offset on port registers (within 150 ps) | partition 0.530 ns (link 0's input registers, late), top 0.701 ns (the uplink registers, late): miss | R17 |
 | Hold buffers at most 8% of cell area at each level | partition 1.04%, top 3.02% | R17 |
-| Partition's timing models against flat timing, within 20 ps | RESULT_COMPARE | R17 |
+| Partition's timing models against flat timing, within 20 ps | miss: 3,147 of 9,104 pin checks differ by more than 20 ps; worst boundary slack flat against models: setup 1.504 against 1.845 ns at slow, hold 0.070 against 0.065 ns at fast | R17 |
 
 Open (each miss is a row of `signoff/pending` with its figure, or a failing
 own check):
