@@ -145,7 +145,11 @@ Own checks
 ``make own-checks`` reported: failed clock-report-partition,
 clock-report-top, flat-timing, compare-views, test-flat-timing; scan shift,
 four-state reset and their bad inputs, and the clock report's bad input
-pass. The own checks ran by hand beside the top's sign-off, once the flow
-step of ``make signoff`` had passed, and the script was stopped before its
-own sign-off of the top, so that two sign-offs of the top would not empty
-each other's folder.
+pass.
+
+``make signoff``'s flow step passed (4,337 s). Its later steps ran by hand,
+with the script's own commands, to fit the time: ``signoff run ... --record``
+on the top once its GDS was written, the partition's beside it, and
+``make own-checks`` beside both. The script was stopped after its flow step.
+Because the partition's sign-off emptied its folder while the top's ran,
+the top's LVS found no verdict for the partition (the error above).

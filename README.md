@@ -16,9 +16,10 @@ logic and the overflow pool: ten SRAMs in all. The specification is
 
 ## Status
 
-Both levels are routed to GDS from one `make signoff` at commit 2a02dcd
-(R17; `runs/r17_release.rst`) and judged by whole `signoff run`s in both
-modes. Nothing is signed off. The partition's run is OPEN: its setup, hold,
+Both levels are routed to GDS by the flow step of `make signoff` at commit
+2a02dcd from a clean checkout (R17; `runs/r17_release.rst`), and judged by
+whole `signoff run`s in both modes and the own checks, run by hand with the
+script's commands beside each other. Nothing is signed off. The partition's run is OPEN: its setup, hold,
 DRC, LVS, IR drop, gate-level simulation, equivalence, clocks and mutants
 pass, and coverage and two electrical pins are listed in `signoff/pending`.
 The top's run is not signed off either: its flow met setup (+0.054 ns) and hold (+0.013 ns), and its slack, electrical, routing, IR and mutation checks pass, but its clocks check fails on port skew (the uplink registers, below) and the ECO's shift pass put hold delay cells at 29 `throttle_mask` outputs in a way that looped those outputs in the netlist, so equivalence, the RTL check, the structure check and gate-level simulation fail there (the cause is fixed in ce50deb and run again on the top's ECO as R18, below). The RTL is frozen (below); its one change since the freeze, a
