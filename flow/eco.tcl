@@ -47,8 +47,11 @@ proc eco_write_slack {path setup hold} {
 }
 eco_write_slack $out_dir/${eco_tag}_before.slack $setup_before $hold_before
 
-# A round that finds nothing to repair ends the rounds
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+# A shift pass that finds nothing to repair leaves the database as it is. A
+# func round always runs its clock and electrical steps: R17's partition
+# round found timing met and left the clock chains untrimmed (clk_core at
+# 2.486 ns against 2.7).
+if {$eco_mode eq "shift" && $setup_before >= 0.0 && $hold_before >= 0.0} {
   puts "timing: $eco_tag clean, nothing to repair"
   # The input as it was
   file copy -force $eco_input $eco_output
@@ -265,7 +268,9 @@ proc eco_delay_early_port_registers {clocks tolerance cell} {
   set step 0.1
   set added 0
   dict for {name cell_object} $port_registers {
-    if {[string match RM_IHPSG13_* [get_property $cell_object ref_name]]} {
+    # Flops alone: a clock gate at a port's path start carries its whole
+    # branch, and R17's top delayed 64 uplink registers with its gate
+    if {![regexp {^sg13g2_s?df} [get_property $cell_object ref_name]]} {
       continue
     }
     set clock_pin {}
