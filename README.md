@@ -49,6 +49,15 @@ registered mark-ready flag, has the partition's setup report as its reason.
 | Hold buffers at most 8% of cell area at each level | partition 1.04%, top 3.02% | R17 |
 | Partition's timing models against flat timing, within 20 ps | miss: 3,147 of 9,104 pin checks differ by more than 20 ps; worst boundary slack flat against models: setup 1.504 against 1.845 ns at slow, hold 0.070 against 0.065 ns at fast | R17 |
 
+R18 (`runs/r18_top_eco_fix.rst`) ran the top's ECO again on R17's routed
+database with the output-port fix of ce50deb: setup +0.062 ns, hold
++0.013 ns, and structure, equivalence, the RTL check, gate-level simulation
+(24 of 24), slack, electrical and routing pass; the port skew of the uplink
+registers stays (0.668 ns against 0.5). Its DRC, IR and function checks were
+not run. Commit after it (not yet run): a func round of the ECO always runs
+its clock and electrical steps, and the port-register step delays flops
+alone.
+
 Open (each miss is a row of `signoff/pending` with its figure, or a failing
 own check):
 
