@@ -38,9 +38,11 @@ checks not run, for time):
   PASS  slack        30 of 30 items passed
   PASS  electrical   19 of 19 items passed
   PASS  routing      6 of 6 items passed
+  PASS  lvs          11 of 11 items passed
   FAIL  clocks       port_skew/func/slow_1p08V_125C/clk_core: 0.66848 ns (at most 0.5),
                      u_uplink_framer.uplink_data[28]_reg/CLK at 5.61, mean 4.941
 
 The loops at the 29 ``throttle_mask`` outputs are gone, and the netlist is
-equal to the RTL. The port skew stays: the port-register step still delays
+equal to the RTL. LVS passes, with the partition's R17 verdict in place
+(R17's top LVS had found none). The levels check reads the partition OPEN. The port skew stays: the port-register step still delays
 the uplink framer's output clock gate, which must be left out of that step.

@@ -52,7 +52,7 @@ registered mark-ready flag, has the partition's setup report as its reason.
 R18 (`runs/r18_top_eco_fix.rst`) ran the top's ECO again on R17's routed
 database with the output-port fix of ce50deb: setup +0.062 ns, hold
 +0.013 ns, and structure, equivalence, the RTL check, gate-level simulation
-(24 of 24), slack, electrical and routing pass; the port skew of the uplink
+(24 of 24), slack, electrical, routing and LVS pass; the port skew of the uplink
 registers stays (0.668 ns against 0.5). Its DRC, IR and function checks were
 not run. Commit after it (not yet run): a func round of the ECO always runs
 its clock and electrical steps, and the port-register step delays flops
