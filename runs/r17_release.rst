@@ -153,3 +153,8 @@ on the top once its GDS was written, the partition's beside it, and
 ``make own-checks`` beside both. The script was stopped after its flow step.
 Because the partition's sign-off emptied its folder while the top's ran,
 the top's LVS found no verdict for the partition (the error above).
+
+The top's DRC had not ended 72 minutes after the top's sign-off started
+(R14's took 51), beside the partition's sign-off, the own checks and R18, so
+its verdict is not recorded here. The partition's recorded figures
+(``runs/signoff.csv``) are R17's; the top's rows there are still R14's.

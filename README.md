@@ -30,7 +30,7 @@ registered mark-ready flag, has the partition's setup report as its reason.
 | Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.273 ns, top +0.054 ns; flat could not run (58 drivers of the looped outputs only partly annotated) | R17 (2a02dcd) |
 | Hold at every corner, both modes | sign-off: partition +0.021 ns; top +0.013 ns (both modes); flat could not run | R17 |
 | Slew, capacitance and fanout limits | partition: one bank output pin at 65.9 fF against 64, one clock buffer at fanout 9 against 8; top passes (clk_scan and test_mode buffered, far clock sinks split) | R17 |
-| DRC and LVS clean | partition: both pass; top DRC RESULT_TOP_DRC; LVS could not judge the partition inside (its sign-off ran at the same time), the rest passes; the routing check passes (the rail-to-abstract shorts are gone) | R17 |
+| DRC and LVS clean | partition: both pass; top's DRC had not finished after 72 minutes when this was written (R17 had run the top's DRC beside the partition's sign-off and the own checks); LVS could not judge the partition inside (its sign-off ran at the same time), the rest passes; the routing check passes (the rail-to-abstract shorts are gone) | R17 |
 | Static IR drop at most 1.5% per level, 3% summed | partition 0.103% (VDD), 0.088% (VSS) from the feed points of the power grid; top passes | R17 |
 | Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top fail on the looped `throttle_mask` outputs (12 of 24 gate-level runs fail) | R17 |
 | Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R17 |
