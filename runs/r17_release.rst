@@ -96,7 +96,9 @@ registers came to 5.171 ns on ``clk_core`` after the trim.
 
 Sign-off of the top: slack, electrical (no pin over a limit, ``clk_scan`` and
 ``test_mode`` buffered), routing (the rail-to-abstract shorts are gone),
-antenna, IR, power, mutants, crossings and constraints pass. It fails on:
+antenna, IR (1.27% on VDD and 0.97% on VSS, fed at the block's west and east
+edges; with the partition's, 1.37% and 1.06% summed against 3%), power,
+mutants, crossings and constraints pass. It fails on:
 
 ::
 

@@ -31,7 +31,7 @@ registered mark-ready flag, has the partition's setup report as its reason.
 | Hold at every corner, both modes | sign-off: partition +0.021 ns; top +0.013 ns (both modes); flat could not run | R17 |
 | Slew, capacitance and fanout limits | partition: one bank output pin at 65.9 fF against 64, one clock buffer at fanout 9 against 8; top passes (clk_scan and test_mode buffered, far clock sinks split) | R17 |
 | DRC and LVS clean | partition: both pass; top's DRC had not finished after 72 minutes when this was written (R17 had run the top's DRC beside the partition's sign-off and the own checks); LVS could not judge the partition inside (its sign-off ran at the same time), the rest passes; the routing check passes (the rail-to-abstract shorts are gone) | R17 |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.103% (VDD), 0.088% (VSS) from the feed points of the power grid; top passes | R17 |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.103% (VDD), 0.088% (VSS), fed where the top's straps cross its own; top 1.27% (VDD), 0.97% (VSS), fed at the block's west and east edges; summed 1.37% and 1.06% | R17 |
 | Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top fail on the looped `throttle_mask` outputs (12 of 24 gate-level runs fail) | R17 |
 | Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R17 |
 | Hits lost by the workload, 0 | 0 | R17 |
@@ -48,6 +48,14 @@ registered mark-ready flag, has the partition's setup report as its reason.
 | No offset on port registers (within 150 ps) | partition 0.530 ns (link 0's input registers, late), top 0.701 ns (the uplink registers, late): miss | R17 |
 | Hold buffers at most 8% of cell area at each level | partition 1.04%, top 3.02% | R17 |
 | Partition's timing models against flat timing, within 20 ps | miss: 3,147 of 9,104 pin checks differ by more than 20 ps; worst boundary slack flat against models: setup 1.504 against 1.845 ns at slow, hold 0.070 against 0.065 ns at fast | R17 |
+
+Runs and commits: R17 is the release run, its flow at 2a02dcd and its
+sign-off steps reading `signoff/pending` at 9fc6205 (tag `v1.0`); R18 ran
+the top's ECO at ce50deb; R01 is af6c0b0. The sign-off figures are from
+`signoff run`'s reports of each level, the insertion delay, skew, offset,
+port-register and hold-buffer figures from the own clock reports, and the
+models-against-flat figures from `make compare-views`, all on R17's build.
+Every "miss" above is open, as are the items listed below.
 
 R18 (`runs/r18_top_eco_fix.rst`) ran the top's ECO again on R17's routed
 database with the output-port fix of ce50deb: setup +0.062 ns, hold
