@@ -227,3 +227,14 @@ is the global router's total after ten congestion iterations.
      - 0 router violations at both levels; partition DRC, LVS, IR pass, sign-off OPEN (coverage, 2 electrical pins); top sign-off FAIL: 29 looped outputs from the ECO (structure, equivalence, gate-level), port skew, LVS ordering fault
      - partition 468,470; top 935,782
      - ``r17_release.rst``
+   * - R18
+     - ce50deb
+     - top
+     - R17's routed top, ECO and GDS again with the output-port fix; sign-off in part (no DRC, IR or function checks)
+     - +0.062 (flow and sign-off)
+     - 0
+     - +0.013
+     - 0
+     - structure, equivalence, RTL, gate-level 24 of 24, routing and LVS pass; clocks fail on the uplink registers' port skew
+     - 
+     - ``r18_top_eco_fix.rst``
