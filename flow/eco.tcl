@@ -385,6 +385,111 @@ proc eco_upsize_weak_drivers {slew_limit} {
   return $resized
 }
 
+# Buffer each macro output whose routed load comes within 15% of its
+# limit, since the sign-off extraction reads more than the flow's (R17: a
+# bank's B_DOUT[1] at 65.9 fF against 64, where the flow read 59.1). The
+# buffer stands at the pin and drives the pin's old net, so the loads keep
+# their net. The limit is tightened for the whole design while the list is
+# read, and the macros' own limit binds again afterwards.
+proc eco_buffer_macro_outputs {limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set_max_capacitance $limit [current_design]
+  with_output_to_variable text {
+    report_check_types -max_capacitance -violators -digits 4
+  }
+  set_max_capacitance 10.0 [current_design]
+  set buffered 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+([-0-9.e]+)\s+[-0-9.e]+ \(VIOLATED\)} $line -> name load]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set cell [odb::dbInst_create $block $master eco_macro_${::eco_tag}_$buffered]
+    set out [odb::dbNet_create $block eco_macro_net_${::eco_tag}_$buffered]
+    if {$cell eq "NULL" || $out eq "NULL"} {
+      error "eco_buffer_macro_outputs: eco_macro_${::eco_tag}_$buffered exists already"
+    }
+    $iterm disconnect
+    $iterm connect $out
+    [$cell findITerm A] connect $out
+    [$cell findITerm X] connect $net
+    set box [$iterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    puts "timing: eco macro output $name at [format %.1f [expr {$load * 1000.0}]] fF: buffer eco_macro_${::eco_tag}_$buffered"
+    incr buffered
+  }
+  puts "timing: eco macro outputs: $buffered buffered"
+  return $buffered
+}
+
+# Clock buffers over the kit's fanout limit of 8: the tree builder's upper
+# levels under some clock gates drive 16 buffers (the top's sign-off, fanout
+# at every corner), and a far-sink buffer on a leaf's input net can take it
+# to 9 (the partition, R17). A twin of each such buffer, on the same input
+# net, takes the eastern half of its loads and stands at their centre.
+proc eco_split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $loads] + [llength [$net getBTerms]] <= $limit} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      error "eco_split_clock_fanout: [$net getName] drives a port"
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name [$inst getName]_twin_$::eco_tag
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set twin_net [odb::dbNet_create $block ${name}_out]
+    if {$twin eq "NULL" || $twin_net eq "NULL"} {
+      error "eco_split_clock_fanout: $name exists already"
+    }
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    set x_sum 0
+    set y_sum 0
+    foreach load $moved {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $twin setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    puts "timing: eco clock fanout: [$inst getName] drove [llength $loads], twin $name takes [llength $moved]"
+    incr split
+  }
+  puts "timing: eco clock fanout: $split buffers split"
+}
+
 set eco_trimmed_nets {}
 if {$eco_mode eq "func"} {
   if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
@@ -394,6 +499,7 @@ if {$eco_mode eq "func"} {
   repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
   eco_upsize_overloaded_drivers
+  eco_buffer_macro_outputs 0.0544 sg13g2_buf_4
 }
 
 # Mend the hold misses that repair leaves (RSZ-0064) with a delay cell in

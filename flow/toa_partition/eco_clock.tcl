@@ -29,8 +29,7 @@ if {[llength $banks] != 4} {
 eco_trim_chain clk_core clk_core_bank_delay $banks [expr {[eco_mean_latency clk_core $registers] - $bank_offset}] 0.05 \
   $clock_chain_cell clk_core_bank_root
 
-# Trim the north strip's chain to the other registers' mean, then delay the
-# port registers that are still early
+# Trim the north strip's chain to the other registers' mean
 set strip_y 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isBlock]} {
@@ -45,4 +44,9 @@ foreach pin $registers {
 }
 eco_trim_chain clk_core clk_core_strip_delay $strip_pins [eco_mean_latency clk_core $main_pins] 0.05 \
   $clock_chain_cell clk_core_strip_tap
+
+# Split the clock buffers over the fanout limit
+eco_split_clock_fanout 8
+
+# Delay the port registers that are still early
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell

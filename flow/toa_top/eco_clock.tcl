@@ -41,62 +41,7 @@ foreach clock {clk_core clk_link} {
   }
 }
 
-# Clock buffers over the kit's fanout limit of 8: the tree builder's upper
-# levels under some clock gates drive 16 buffers (the top's sign-off, fanout
-# at every corner). A twin of each such buffer, on the same input net, takes
-# the eastern half of its loads and stands at their centre.
-proc eco_split_clock_fanout {limit} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set box [$iterm getBBox]
-        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
-    if {[llength $loads] + [llength [$net getBTerms]] <= $limit} {
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      error "eco_split_clock_fanout: [$net getName] drives a port"
-    }
-    set loads [lsort -integer -index 1 $loads]
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-    set name [$inst getName]_twin_$::eco_tag
-    set twin [odb::dbInst_create $block [$inst getMaster] $name]
-    set twin_net [odb::dbNet_create $block ${name}_out]
-    if {$twin eq "NULL" || $twin_net eq "NULL"} {
-      error "eco_split_clock_fanout: $name exists already"
-    }
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    set x_sum 0
-    set y_sum 0
-    foreach load $moved {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $twin_net
-      incr x_sum $x
-      incr y_sum $y
-    }
-    $twin setLocation [expr {$x_sum / [llength $moved]}] [expr {$y_sum / [llength $moved]}]
-    $twin setPlacementStatus PLACED
-    puts "timing: eco clock fanout: [$inst getName] drove [llength $loads], twin $name takes [llength $moved]"
-    incr split
-  }
-  puts "timing: eco clock fanout: $split buffers split"
-}
+# Split the clock buffers over the fanout limit
 eco_split_clock_fanout 8
 
 # Delay the port registers that the trees clock early
