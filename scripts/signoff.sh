@@ -30,10 +30,25 @@ step flow make views
 # The sign-off command, whole, the partition first: the top's levels check
 # reads the partition's verdict
 step signoff-partition signoff run signoff/toa_partition.toml -j "$jobs" --record
+
+# Run the project's own checks and their bad inputs beside the top's sign-off,
+# whose layout checks take most of an hour; they read the built databases and
+# export into folders of their own
+own_log=build/own_checks.log
+rm -f "$own_log" "$own_log.status"
+echo "signoff: own checks start beside the top's sign-off, output in $own_log"
+( start=$SECONDS
+  make --no-print-directory own-checks > "$own_log" 2>&1
+  status=$?
+  echo "signoff: own checks ended with status $status in $((SECONDS - start)) s" >> "$own_log"
+  echo $status > "$own_log.status" ) &
+own_pid=$!
 step signoff-top signoff run signoff/toa_top.toml -j "$jobs" --record
 
-# The project's own checks and their bad inputs
-step own-checks make own-checks
+# Collect the own checks' output; a missing status is a failure
+wait $own_pid
+cat "$own_log"
+step own-checks test "$(cat "$own_log.status" 2>/dev/null)" = 0
 
 if [ "$failed" -ne 0 ]; then
     echo "signoff: failed steps:$failures"
