@@ -88,10 +88,15 @@ abstract-partition: place-partition
 	  env LEVEL=toa_partition flow/abstract.sh
 
 # Hand-off views from the routed database, with extracted wires
+# write_timing_model leaves out the derates and the clock pins' slew, and
+# takes each input's checks at one slew: the models are then rewritten with
+# derated checks over the input slew and the clock pins driven as at the top.
 abstract-partition-final: route-partition
 	@$(STAGE) $(PARTITION)/keys/abstract_final.key $(PARTITION)/abstract_final/toa_partition_slow.lib \
-	  $(PARTITION)/keys/6_final.key $(FLOW_LIB) $(PARTITION_SETUP) flow/abstract.tcl flow/lib/extract.tcl flow/abstract.sh -- \
-	  env LEVEL=toa_partition STAGE=6_final VIEWS=abstract_final RCX_RULES=$(RCX_RULES) flow/abstract.sh
+	  $(PARTITION)/keys/6_final.key $(FLOW_LIB) $(PARTITION_SETUP) flow/abstract.tcl flow/lib/extract.tcl flow/abstract.sh \
+	  flow/model_derate.tcl flow/model_derate.sh -- \
+	  sh -c 'env LEVEL=toa_partition STAGE=6_final VIEWS=abstract_final RCX_RULES=$(RCX_RULES) flow/abstract.sh && \
+	    env LEVEL=toa_partition STAGE=6_final VIEWS=abstract_final flow/model_derate.sh'
 
 # Top
 floorplan-top: synth-top abstract-partition

@@ -34,9 +34,18 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Port budgets from the mean clock arrival
+# A timing session may name the reference clock pins instead (the variables
+# port_reference_clk_core and port_reference_clk_link), so that the top timed
+# flat and timed with the partition's models counts from the same register:
+# flat, the mean falls among the partitions' own registers.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set link [at_mean_arrival clk_link]
+foreach {name clock} {core clk_core link clk_link} {
+  if {[info exists ::port_reference_$clock]} {
+    set $name [list -clock $clock -reference_pin [get_pins [set ::port_reference_$clock]]]
+  } else {
+    set $name [at_mean_arrival $clock]
+  }
+}
 
 # Hit links, south edge
 set hit_inputs [get_ports {hit_data[*] hit_valid[*]}]

@@ -229,9 +229,7 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
 # count. The specification's clock plan allows no offset at a port register;
 # the trees' wires clocked some by up to 0.22 ns early (R16), and a later
 # one is brought back by its tree's chain.
-proc eco_delay_early_port_registers {clocks tolerance cell} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+proc eco_port_registers {} {
   set inputs {}
   set outputs {}
   foreach port [concat [all_inputs] [all_outputs]] {
@@ -255,6 +253,11 @@ proc eco_delay_early_port_registers {clocks tolerance cell} {
       }
     }
   }
+  return $port_registers
+}
+
+# Mean late arrival at the registers of CLOCKS, banks and partitions left out
+proc eco_register_mean {clocks} {
   set arrivals {}
   foreach clock $clocks {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -264,22 +267,82 @@ proc eco_delay_early_port_registers {clocks tolerance cell} {
       }
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Return the clock pin of a flop among the port registers, or an empty string
+proc eco_port_clock_pin {cell_object} {
+  # Flops alone: a clock gate at a port's path start carries its whole
+  # branch, and R17's top delayed 64 uplink registers with its gate
+  if {![regexp {^sg13g2_s?df} [get_property $cell_object ref_name]]} {
+    return ""
+  }
+  set clock_pin {}
+  foreach pin [get_pins -of_objects $cell_object -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend clock_pin $pin
+    }
+  }
+  if {[llength $clock_pin] != 1} {
+    return ""
+  }
+  return $clock_pin
+}
+
+# Bring each port register that the tree clocks late toward the mean by
+# sizing up the clock buffers above it, nearest first, and return the count
+# kept. A far sink's buffer hangs on a long wire from its parent (the
+# partition, R19: link 0's input registers 0.20 ns late, behind a parent
+# buffer with 339 fF of load). A size is kept only where it brings the
+# register at least 5 ps earlier, since the wires stay as routed.
+proc eco_advance_late_port_registers {clocks tolerance} {
+  set port_registers [eco_port_registers]
+  set mean [eco_register_mean $clocks]
+  set resized 0
+  dict for {name cell_object} $port_registers {
+    set clock_pin [eco_port_clock_pin $cell_object]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    for {set level 0} {$level < 3 && $driver ne "NULL"} {incr level} {
+      set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+      if {$late <= $tolerance} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} {
+        break
+      }
+      set cell_object [get_cells [$inst getName]]
+      set bigger sg13g2_buf_[expr {$size * 2}]
+      replace_cell $cell_object [lindex [get_lib_cells */$bigger] 0]
+      set gain [expr {$late - ([get_property $clock_pin arrival_max_rise] - $mean)}]
+      if {$gain < 0.005} {
+        replace_cell $cell_object [lindex [get_lib_cells */$master] 0]
+      } else {
+        puts "timing: eco clock late port register $name [format %.3f $late] ns late: [$inst getName] to $bigger, [format %.3f $gain] ns earlier"
+        incr resized
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+  }
+  puts "timing: eco clock late port registers: $resized clock buffers sized up"
+  return $resized
+}
+
+proc eco_delay_early_port_registers {clocks tolerance cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers [eco_port_registers]
+  set mean [eco_register_mean $clocks]
   set step 0.1
   set added 0
   dict for {name cell_object} $port_registers {
-    # Flops alone: a clock gate at a port's path start carries its whole
-    # branch, and R17's top delayed 64 uplink registers with its gate
-    if {![regexp {^sg13g2_s?df} [get_property $cell_object ref_name]]} {
-      continue
-    }
-    set clock_pin {}
-    foreach pin [get_pins -of_objects $cell_object -filter "direction == input"] {
-      if {[llength [get_property $pin clocks]] > 0} {
-        lappend clock_pin $pin
-      }
-    }
-    if {[llength $clock_pin] != 1} {
+    set clock_pin [eco_port_clock_pin $cell_object]
+    if {$clock_pin eq ""} {
       continue
     }
     set early [expr {$mean - [get_property $clock_pin arrival_max_rise]}]

@@ -76,7 +76,29 @@ if {[info exists ::env(COMPARE_VIEW)]} {
       read_spef $merged
     }
     set clock_tree_built 1
+    # Count the flat view's port budgets from the registers that the models'
+    # view chose at this corner
+    if {$view eq "flat"} {
+      set channel [open [input $work_dir/references.$corner]]
+      foreach {clock pin} [read $channel] {
+        set ::port_reference_$clock $pin
+      }
+      close $channel
+    }
     read_sdc [input constraints/toa_top_$mode.sdc]
+    if {$view eq "models"} {
+      set channel [open $work_dir/references.$corner w]
+      foreach clock {clk_core clk_link} {
+        set reference [at_mean_arrival $clock]
+        set index [lsearch $reference -reference_pin]
+        if {$index < 0} {
+          error "at_mean_arrival $clock gave no reference pin: $reference"
+        }
+        puts $channel [list $clock [get_full_name [lindex $reference [expr {$index + 1}]]]]
+        puts "compare_views: $mode $view $corner counts $clock's port budgets from [get_full_name [lindex $reference [expr {$index + 1}]]]"
+      }
+      close $channel
+    }
     if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
       source $::env(EDIT)
     }
@@ -157,18 +179,26 @@ proc read_slacks {path} {
 if {[catch {
   file mkdir $work_dir
 
-  # Run the four sessions, three at a time; a view named in REUSE keeps the
-  # slacks of its last run
+  # Run the four sessions, the models' two first and then the flat two; a
+  # view named in REUSE keeps the slacks of its last run
   set reuse {}
   if {[info exists ::env(REUSE)]} {
     set reuse $::env(REUSE)
   }
+  # The models go first, since the flat sessions take their port budgets'
+  # reference registers
   set runs {}
-  foreach {view corner} {models slow flat slow flat fast models fast} {
+  foreach {view corner} {models slow models fast flat slow flat fast} {
     if {$view in $reuse} {
       input $work_dir/$view.$corner.tsv
       puts "compare_views: $mode reusing the $view at $corner"
       continue
+    }
+    if {$view eq "flat"} {
+      foreach {done_view done_corner done_channel} $runs {
+        wait_session $done_view $done_corner $done_channel
+      }
+      set runs {}
     }
     if {[llength $runs] == 9} {
       set runs [lassign $runs done_view done_corner done_channel]

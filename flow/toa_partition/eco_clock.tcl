@@ -48,5 +48,8 @@ eco_trim_chain clk_core clk_core_strip_delay $strip_pins [eco_mean_latency clk_c
 # Split the clock buffers over the fanout limit
 eco_split_clock_fanout 8
 
+# Bring the late port registers earlier by their clock buffers
+eco_advance_late_port_registers {clk_core clk_link} 0.1
+
 # Delay the port registers that are still early
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell

@@ -44,5 +44,8 @@ foreach clock {clk_core clk_link} {
 # Split the clock buffers over the fanout limit
 eco_split_clock_fanout 8
 
+# Bring the late port registers earlier by their clock buffers
+eco_advance_late_port_registers {clk_core clk_link} 0.1
+
 # Delay the port registers that the trees clock early
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
