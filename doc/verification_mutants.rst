@@ -6,11 +6,12 @@ level and runs the testbench on each one. A mutant that no run fails is a
 survivor. You answer a survivor with a directed case that fails on it, or
 with a reason why no test at the block's ports can see it.
 
-The case ``slot_pairs`` is written by the reference model like every other
-case (``python3 model/toa_model.py --write slot_pairs``). It runs as an extra
+The directed cases ``slot_pairs``, ``core_release`` and ``stage_marks`` are
+written by the reference model like every other case (for example
+``python3 model/toa_model.py --write core_release``). They run as an extra
 bench of both sign-off configurations, because the bench already holds its
 limit of twelve runs. An extra bench counts for the mutation check but not at
-a release. The case has three parts:
+a release. The case ``slot_pairs`` has three parts:
 
 * The spill limit is set to 1 under light traffic that never spills. No
   partition may throttle, so ``throttle_mask`` must stay 0.
@@ -32,30 +33,93 @@ a seventeenth close mark meets the full queue of sixteen. The RTL has no
 defined outcome for that mark. The case stays in, and the miss is listed in
 ``signoff/pending`` at both levels.
 
+The case ``core_release`` asserts ``rst_core_n`` three times, and releases
+it 1 ns after a core edge that is 0, 1 and 2 core cycles after a link edge.
+A record of the stimulus that sets bit 9 of its control field delays the
+release by the number of core cycles in the low bits of its configuration
+field, and such a record carries no configuration word. By the rule of
+*Dandelion-TOA specification*, section Resets, the run starts at the first
+link edge after the fourth core edge that follows the release, which is two
+link edges after the record for the first two phases and three for the
+third. After each release all sixteen links offer hits at crossing 0 and
+hits of slice 0 in its last crossing, 19, and two links offer hits of slice 0
+at crossing 20, where they are late.
+
+The case ``stage_marks`` sets W to 8 with the thresholds off, and partition
+0 fills one region to 64 slots at the full link rate and spills past it.
+Because the sort writer takes one spill hit per core cycle, hits queue up in
+the staging FIFOs. For the last 1, 5 and 7 link edges of the slice (one round each), link 3
+alone sends hits of the slice, so its FIFO still holds hits of the slice when
+the close mark has passed the other three. Each spilled slice must arrive
+with every hit offered, and the bench checks its count against the on-time
+hits.
+
 Killed mutants
 --------------
+
+The sign-off run reports every mutant in the table as caught. The last two
+were also applied by hand to a copy of the RTL, and their case was run in
+Verilator on that copy and on the RTL. It passes on the RTL, with the RTL's
+assertions on, and fails on the mutant with the errors given.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mutant
-     - Failure in ``slot_pairs``
+     - Case
+     - Failure
    * - Partition
      - ``occupancy_report.sv:17``, ``fill_spill[1]`` stuck at 1
+     - ``slot_pairs``
      - The partition reports a spill fill of at least 2, which is over the
        spill limit of 1. ``throttle_mask`` then differs from the model.
    * - Partition
      - ``sort_writer.sv:194``, ``head_last`` never true for one link
+     - ``slot_pairs``
      - The pair at slot 63 counts both hits into the bank, so the region
        holds 65 slots. The reader sends a stale word and hits are sent
        twice.
    * - Top
      - ``sort_writer.sv:213`` in ``u_partition_3``, ``second_write`` of
        links 3 and 2 into region 4 stuck at 1
+     - ``slot_pairs``
      - The second pick is counted in region 4 although it was not written,
        so the slice carries an unwritten slot (hits 3 against the model's
        2).
+   * - Top
+     - ``slice_control.sv:85``, ``release_first`` stuck at 1
+     - ``core_release``
+     - With the release in the third core cycle of a link period the run
+       starts one link edge early. The hits of the last crossing of slice 0
+       arrive after its close and are counted as late, so slice 0 carries 16
+       hits against the model's 32. The releases in the first two phases
+       start the run at the same edge as the RTL.
+   * - Top
+     - ``stage_fifo.sv:60``, mark count of entry 7 of FIFO 3 in partition 0
+       off by two
+     - ``stage_marks``
+     - The extra marks let the close mark complete before FIFO 3 has written
+       its last hit of the slice. The slice is sent without it (140 hits
+       sent, 141 offered on time in the first round, 128 of 129 in the
+       second), which fails the bench's balance check.
+
+The cases ``core_release`` and ``stage_marks`` moved the top's figures of the
+default draw. The partition's survivors are judged below, and its figures
+did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Caught before
+     - Caught with both cases
+   * - Top
+     - 27 of 30, control 17 of 20
+     - 28 of 30, control 18 of 20
+   * - Partition
+     - 28 of 30, control 19 of 20
+     - 28 of 30, control 19 of 20
 
 Mutants that no port test can judge
 -----------------------------------
@@ -78,12 +142,50 @@ section Resets, leaves the words at the first two edges free to be accepted
 or ignored, so both outcomes conform. A test that judged this word would
 test a choice that the specification leaves open.
 
+``throttle_mask.sv:108`` holds bit 0 of ``passed_before`` at 0. Hits pass
+the mask once per link period, in a fixed core phase, and the mutant lowers
+``fill_recent`` by one in the third core cycle after a single hit passes.
+The predictor can then release one core cycle earlier, when the fill is one
+or two below ``RELEASE``. From the next core cycle on, the fills and the
+throttle state are the same in both, because ``fill_recent`` is then 0 in
+both. The mask that acts on a hit is decided from the cycle in which earlier
+hits passed, six cycles before, so no hit sees the early release. The
+``throttle_mask`` port samples one core phase per link edge, and that phase
+is not the one that the mutant changes. This was simulated with threshold
+60 and ``RELEASE`` 61, where single hits at fills of 59 and 60 throttle the
+partition for one link edge each. The port showed the same value at every
+link edge on the RTL and on a copy with the mutant, as it did in
+``+test=throttle``.
+
+``region_counters.sv:24`` counts the stage drops of link 1 against region 0.
+A stage drop needs a full staging FIFO, and no case reaches one. Only hits
+of a full region queue up, because the sort writer takes one spill hit per
+core cycle. A region needs 16 link edges at the full rate to fill, and with
+W at its largest value of 8 it stays open for 20 more. With all four links
+spilling for those 20 edges, one hit per link edge is left over, spread over
+the four FIFOs by the round robin. A copy of the RTL that reports every
+stage drop and every FIFO holding four or more hits showed no drop in any of
+the fifteen cases, nor in mixes of spilling and banked links over the whole
+window. The fullest FIFO held 7 of its 8 entries (``close_race``,
+``stage_marks``). This bound rests on that argument and on simulation, not on
+a proof, and its margin is one entry.
+
+``sort_writer.sv:209`` in ``u_partition_1`` refuses the pair of a spilling
+head and a banked head whose slot counts have the same parity. The banked
+hit is then written one cycle later, to the same slot, and the round-robin
+order of later picks changes. Only a staging FIFO overflow could turn that
+into a lost hit, and none was reached, as given for ``region_counters.sv:24``.
+Mixes of one to three spilling links and the rest banked, over the whole
+window at W = 8 in partition 1, gave no dropped hit on the RTL or on the
+mutant. The pairing of spill hits into pool words and the order of hits
+within a slice are free, so a test cannot judge the changed order.
+
 Mutants not yet killed
 ----------------------
 
-The following survivors can change what the ports show, but no case reaches
-the conditions yet. The conditions were worked out from the RTL and were not
-simulated.
+The condition was worked out from the RTL. Variants of ``stage_marks`` in
+which any one link of partition 0 alone sends the last 1 to 12 link edges of
+the slice were simulated and pass on this mutant.
 
 .. list-table::
    :header-rows: 1
@@ -91,40 +193,12 @@ simulated.
    * - Level
      - Mutant
      - What a test would need
-   * - Top
-     - ``slice_control.sv:85``, ``release_first`` stuck at 1
-     - The run starts one link period early, but only when ``rst_core_n``
-       rises in the third core cycle of a link period. The testbench changes
-       its resets 1 ns after a link edge, where both versions start at the
-       same edge. A case would need the core reset released in each of the
-       three core phases.
-   * - Top
-     - ``sort_writer.sv:209`` in ``u_partition_1``, pair of a spilling head
-       and a banked head of equal parity refused
-     - The second hit is written one cycle later, to the same place. Hits
-       are lost only when the staging FIFOs of partition 1 overflow under a
-       sustained mix of spilled and banked hits.
-   * - Top
-     - ``stage_fifo.sv:60``, mark count of entry 7 of FIFO 3 in partition 0
-       off by two
-     - A close mark can complete while FIFO 3 still holds hits of the
-       closing slice. The case must keep those hits queued until the slice
-       reader has answered the region, while the round-robin writer drains
-       all four FIFOs at the same pace.
-   * - Partition
-     - ``region_counters.sv:24``, stage drops of link 1 counted against
-       region 0
-     - The slice of region 0 reports wrong drop counts. Stage drops need a
-       full staging FIFO, which takes a region spilling at the full link
-       rate for longer than a slice is open.
-   * - Partition
-     - ``throttle_mask.sv:108``, bit 0 of ``passed_before`` held at 0
-     - The throttle release can come one core cycle earlier. The partition
-       masks the hits of the same link edge either way, so a change can show
-       only at the edge where ``throttle_mask`` falls. The testbench judges
-       the mask only where it holds for five edges.
    * - Partition
      - ``sort_writer.sv:92``, ``pending`` of one FIFO cleared while running
      - A close mark that passes this FIFO before the others is forgotten,
        and the slice is read out one close later. The slice's hits and
-       counts are unchanged, and no latency is specified.
+       counts are unchanged, and no latency is specified. Right after a
+       completion the FIFO also counts as passed for one cycle, so a second
+       mark can complete while the FIFO still holds hits of its slice. That
+       needs the other three FIFOs to have passed the second mark while
+       this FIFO has not yet passed the first.

@@ -89,6 +89,7 @@ class Model:
         self.link_level = 0
         self.core_fall = -100
         self.core_rise = None
+        self.run_start = None
         self.link_fall = -100
         self.link_rise = None
         self.running = False
@@ -137,7 +138,7 @@ class Model:
         n = self.edge
         if self.core_level == 0:
             core = "idle" if n - self.core_fall < 2 else "reset"
-        elif n == self.core_rise:
+        elif n < self.run_start:
             core = "idle"
         else:
             core = "run"
@@ -166,7 +167,7 @@ class Model:
         return age <= self.age
 
     # Advance to the next edge: resets, crossing counter, closes, config
-    def begin(self, core_level, link_level):
+    def begin(self, core_level, link_level, core_delay=0):
         self.edge += 1
         n = self.edge
         if core_level == 0 and self.core_level == 1:
@@ -178,6 +179,10 @@ class Model:
             self.clear_core()
         if core_level == 1 and self.core_level == 0:
             self.core_rise = n
+            # The pin rises core_delay core cycles after link edge n. The run
+            # starts at the first link edge after the fourth core edge that
+            # follows, and its hits are those of the record one edge earlier.
+            self.run_start = n + (core_delay + 4) // 3
         if link_level == 0 and self.link_level == 1:
             self.link_fall = n
         if link_level == 1 and self.link_level == 0:
@@ -186,7 +191,7 @@ class Model:
         self.link_level = link_level
         self.closes_this_edge = 0
 
-        if core_level == 1 and self.core_rise is not None and n == self.core_rise + 1:
+        if core_level == 1 and self.core_rise is not None and n == self.run_start:
             self.clear_core()
             self.running = True
             self.run_index += 1
@@ -418,6 +423,7 @@ class Stimulus:
         self.records = []
         self.phases = []
         self.core_level = 0
+        self.core_delay = 0
         self.link_level = 0
         self.link_late = False
         self.ready = READY_HIGH
@@ -449,7 +455,11 @@ class Stimulus:
 
     # Add one link edge; hits is a list of (link, word) or a function of the status
     def step(self, hits=None, cfg=None, fill=True):
-        status = self.model.begin(self.core_level, self.link_level)
+        rising = self.core_level == 1 and self.model.core_level == 0
+        delay = self.core_delay if rising else 0
+        if delay and cfg is not None:
+            raise GeneratorError("configuration word on a delayed core reset release")
+        status = self.model.begin(self.core_level, self.link_level, delay)
         if callable(hits):
             hits = hits(status)
         hits = list(hits or [])
@@ -482,6 +492,7 @@ class Stimulus:
             "cfg": cfg,
             "offered": offered,
             "core": self.core_level,
+            "core_delay": delay,
             "link": self.link_level,
             "late": self.link_late,
             "ready": self.ready,
@@ -492,6 +503,7 @@ class Stimulus:
         })
         self.link_late = False
         self.expect_waiting = False
+        self.core_delay = 0
         return status
 
     def idle(self, edges, fill=True):
@@ -617,8 +629,11 @@ def stim_words(stim):
                    | (record["ready"] << 4)
                    | ((1 if record["optional"] else 0) << 6)
                    | ((1 if record["traffic"] else 0) << 7)
-                   | ((1 if record["waiting"] else 0) << 8))
-        words.append((valid << 16) | ((cfg or 0) & 0xFFFF))
+                   | ((1 if record["waiting"] else 0) << 8)
+                   | ((1 if record["core_delay"] else 0) << 9))
+        # A delayed core reset release carries its delay in the configuration field
+        low = record["core_delay"] if record["core_delay"] else (cfg or 0) & 0xFFFF
+        words.append((valid << 16) | low)
         words.append((record["offered"] << 16) | (record["phase"] << 10) | control)
         for link in sorted(record["hits"]):
             words.append(record["hits"][link])
@@ -1329,6 +1344,67 @@ def test_slot_pairs():
     return s
 
 
+# Core reset released in each core cycle of a link period
+def test_core_release():
+    s = Stimulus("core_release", 141)
+    s.start()
+    s.phase("traffic before the resets")
+    s.traffic_run(3, spread_counts(s.random, 6, 10), spread=2)
+    for delay in range(3):
+        s.phase("release in core cycle %d" % delay)
+        s.drain()
+        s.core_level = 0
+        s.idle(5, fill=False)
+        s.core_level = 1
+        s.core_delay = delay
+        s.step(fill=False)
+        while s.model.edge + 1 < s.model.run_start:
+            s.step(fill=False)
+
+        # Hits on the first edge of the run and on the last edge of slice 0
+        status = s.step(hits=[(k, s.word(s.random.randrange(4), k % 8)) for k in range(LINKS)])
+        assert status == "normal" and s.model.crossing == 0
+        s.idle(18)
+        assert s.model.crossing == 18
+        s.step(hits=[(k, s.word(s.crossing_of(0), (k + 3) % 8)) for k in range(LINKS)])
+        s.step(hits=[(k, s.word(s.crossing_of(0), 1)) for k in (4, 13)])
+        s.traffic_run(2, spread_counts(s.random, 6, 10), spread=2)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+# A close mark behind a staging backlog that link 3 keeps longest
+def test_stage_marks():
+    s = Stimulus("stage_marks", 171)
+    s.start()
+    s.phase("W 8, throttle thresholds off")
+    thresholds_off(s)
+    for tail in (1, 5, 7):
+        s.phase("partition 0 spills, tail of %d" % tail)
+        s.model.wild = True
+        s.until_boundary()
+        target = (s.model.current + 1) % 64
+
+        # All four links fill the region and spill past it, then link 3 alone
+        # sends the last hits, so that its FIFO still holds hits of the slice
+        # when the close mark has passed the other three
+        offered = 0
+        for edge in range(36):
+            links = range(4) if edge < 36 - tail else (3,)
+            s.step(hits=[(k, s.word(s.crossing_of(target), k)) for k in links])
+            offered += len(links)
+        assert (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3
+        s.drain(14)
+        s.model.wild = False
+
+        # Thresholds off and no region past its pool share: every hit is sent
+        set_limits(s, target, min_hits=offered)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -1343,6 +1419,8 @@ TESTS = {
     "counter_reset": test_counter_reset,
     "config": test_config,
     "slot_pairs": test_slot_pairs,
+    "core_release": test_core_release,
+    "stage_marks": test_stage_marks,
 }
 
 

@@ -283,11 +283,15 @@ module toa_tb;
     cfg_data = control[0] ? first[15:0] : 16'hA55A ^ e[15:0];
 
     // Resets
-    if (control[1] == 1'b0 && rst_core_n == 1'b1)
-      core_reset_fall(control[8]);
-    if (control[1] == 1'b1 && rst_core_n == 1'b0)
-      core_reset_rise();
-    rst_core_n = control[1];
+    if (control[9] && control[1] == 1'b1 && rst_core_n == 1'b0) begin
+      core_reset_rise_late(first[1:0]);
+    end else begin
+      if (control[1] == 1'b0 && rst_core_n == 1'b1)
+        core_reset_fall(control[8]);
+      if (control[1] == 1'b1 && rst_core_n == 1'b0)
+        core_reset_rise();
+      rst_core_n = control[1];
+    end
     if (control[2] == 1'b0 && control[3] == 1'b1 && rst_link_n == 1'b1)
       link_reset_late();
     else
@@ -333,6 +337,19 @@ module toa_tb;
       begin
         #(3.0 * period_ns - 1.2);
         rst_link_n = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Release the core reset whole core cycles later, in another phase of the link period
+  task automatic core_reset_rise_late(input int cycles);
+    fork
+      begin
+        #(cycles * period_ns);
+        $display("[%0t ps] %s: rst_core_n released %0d core cycles after the link edge",
+                 $time, test_name, cycles);
+        core_reset_rise();
+        rst_core_n = 1'b1;
       end
     join_none
   endtask
