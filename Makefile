@@ -196,7 +196,7 @@ clean:
 
 # Own checks: scan shift, four-state reset, clock tree figures and flat timing
 .PHONY: scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
-	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing compare-views own-checks
+	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing compare-views test-compare-views own-checks
 
 CLOCK_REPORT := RCX_RULES=$(RCX_RULES) timeout 1800 openroad -exit -no_init scripts/clock_report.tcl
 FLAT_TIMING := timeout 3600 sta -no_init -exit scripts/flat_timing.tcl
@@ -299,12 +299,24 @@ test-flat-timing: flat-export
 compare-views: flat-export
 	FLAT_DIR=$(FLAT_DIR) timeout 3600 sta -no_init -exit scripts/compare_views.tcl
 
+# The models' view with the partition's arcs 10% slow must fail the
+# comparison by its limit (status 1); the flat slacks of the last good run
+# are reused, so that make compare-views must have run
+test-compare-views:
+	@flat=$(abspath $(FLAT_DIR)); bad=$$flat/bad_model; rm -rf $$bad; mkdir -p $$bad/compare_func; \
+	for level in toa_top toa_partition; do ln -s $$flat/$$level $$bad/$$level; done; \
+	cp $$flat/compare_func/flat.slow.tsv $$flat/compare_func/flat.fast.tsv $$bad/compare_func/ || exit 1; \
+	case=tests/cases/compare_views_slow_model.tcl; echo "test-compare-views: $$case"; \
+	FLAT_DIR=$$bad REUSE=flat EDIT=$$case timeout 3600 sta -no_init -exit scripts/compare_views.tcl > $$bad/log 2>&1; status=$$?; tail -3 $$bad/log; \
+	if [ $$status -ne 1 ]; then echo "test-compare-views: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
+	echo "test-compare-views: the bad case failed, as it must"
+
 # Run every own check and its bad-input test, and name the ones that fail
 own-checks:
 	@failed=""; \
 	for target in scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
 	  clock-report-partition clock-report-top flat-timing compare-views \
-	  test-scan-shift test-reset-x test-clock-report test-flat-timing; do \
+	  test-scan-shift test-reset-x test-clock-report test-flat-timing test-compare-views; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

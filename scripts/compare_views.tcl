@@ -194,7 +194,7 @@ if {[catch {
       puts "compare_views: $mode reusing the $view at $corner"
       continue
     }
-    if {$view eq "flat"} {
+    if {$view eq "flat" && [lsearch -exact $runs models] >= 0} {
       foreach {done_view done_corner done_channel} $runs {
         wait_session $done_view $done_corner $done_channel
       }
