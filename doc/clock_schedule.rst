@@ -87,10 +87,10 @@ Planned
 Achieved in the release run
 ---------------------------
 
-The release run (R17) gives these figures from the clock report of each
-level on extracted wires, slow corner. Flat timing of R17 could not run (the
-top's netlist looped 29 outputs), so the rows below it keep R14's flat
-figures.
+The release run (R20) gives these figures from the clock report of each
+level and from flat timing, on extracted wires at the slow corner. Flat
+timing reads both final netlists with each level's sign-off parasitics
+joined at the partition pins.
 
 .. list-table::
    :header-rows: 1
@@ -98,50 +98,59 @@ figures.
    * - Figure
      - ``toa_partition``
      - ``toa_top``
+     - Flat, from the block's port
      - Target
-     - Run
    * - ``clk_core`` insertion delay, mean (range)
-     - 2.486 (2.249 to 2.873), misses
-     - 5.189 (4.918 to 5.890)
+     - 2.646 (2.407 to 2.910)
+     - 5.221 (4.975 to 5.563)
+     - 5.201; copies 5.191, 5.224, 5.165, 5.182
      - 2.7 and 5.1 +-0.15
-     - R17
    * - ``clk_link`` insertion delay, mean (range)
-     - 2.812 (2.749 to 3.146)
-     - 5.242 (4.973 to 5.415)
+     - 2.693 (2.650 to 2.866)
+     - 5.212 (4.925 to 5.371)
+     - 5.242; copies 5.275 and 5.294 (miss), 5.228, 5.203
      - 2.7 and 5.1 +-0.15
-     - R17
    * - Skew of ``clk_core``
-     - 0.624, misses
-     - 0.973, misses
+     - 0.503
+     - 0.588
+     - 0.636 across the block, 0.503 in each copy
      - 0.6 and 0.8
-     - R17
    * - Skew across both trees
-     - 0.897, misses
-     - 0.973, misses
+     - 0.503
+     - 0.638
+     - 0.638
      - 0.6 and 0.8
-     - R17
    * - Banks early (``bank_early``)
-     - 0.925 at all four pins
-     - pool banks 0.872 and 0.873
-     - 0.8 to 1.0
-     - R17
+     - 0.937 at all four pins
+     - pool banks 0.916 and 0.912
+     - partition banks 0.912 to 0.972, copies within 0.059; pool banks
+       0.896 and 0.892
+     - 0.8 to 1.0, copies within 0.15
    * - Port registers from the mean, worst
-     - 0.530 late (link 0's input registers), misses
-     - 0.701 late (the uplink registers), misses
+     - 0.116
+     - 0.150
+     -
      - 0.15
-     - R17
+   * - Partition clock pins, spread
+     -
+     - 0.092 (2.542 to 2.634)
+     -
+     - 0.15
    * - Hold-buffer area
-     - 1.04% (4,850 um2)
-     - 3.02% (28,250 um2)
+     - 1.04% (297 cells, 4,850 um2)
+     - 2.87% (1,643 cells, 26,830 um2)
+     -
      - 8%
-     - R17
 
-The partition's misses come from its ECO round, which found timing met and
-ended before the clock trim. The top's come from the uplink framer's output
-clock gate, which the port-register step delayed with its 64 registers.
+``clk_link`` reaches copies 0 and 1 late because the top's ECO trims the
+partitions' shared clock chain to the block's insertion delay less the mean
+of the partition's two trees, and ``clk_link``'s tree is 47 ps longer than
+``clk_core``'s. Flat timing measured the offsets at the slow corner alone;
+the fast corner's offsets per copy were not measured. The tables below keep
+the R14 figures and the planned values with their reasons.
 
-Achieved
---------
+Achieved in R14
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -719,26 +728,26 @@ area at each level.
      - Limit
      - Run
    * - ``toa_partition``
-     - 209
-     - 3,412.9
-     - 468,418.2
-     - 0.73%
+     - 297
+     - 4,849.9
+     - 468,215.0
+     - 1.04%
      - 8%
-     - R14
+     - R20
    * - ``toa_top``, its own cells
-     - 1,192
-     - 19,464.9
-     - 908,762.2
-     - 2.14%
+     - 1,643
+     - 26,829.5
+     - 936,286.6
+     - 2.87%
      - 8%
-     - R14
+     - R20
    * - block, four partitions and the top
-     - 2,028
-     - 33,116.5
-     - 2,782,434.6
-     - 1.19%
+     - 2,831
+     - 46,229.1
+     - 2,809,146.6
+     - 1.65%
      - 
-     - R14
+     - R20
 
 Static IR drop
 ==============
@@ -760,46 +769,44 @@ two lie in different places, so it bounds the drop at any one cell.
      - Run
    * - ``toa_partition``
      - VDD
-     - 0.101% (1.21 mV)
+     - 0.084% (1.00 mV)
      - 1.5%
-     - ``clkbuf_4_14_0_clk_core_regs`` (429.1, 1,005.0 um)
-     - R14
+     - ``clkbuf_4_15_0_clk_core_main12186_regs`` (436.3, 900.1 um)
+     - R20
    * - ``toa_partition``
      - VSS
-     - 0.086% (1.03 mV)
+     - 0.099% (1.19 mV)
      - 1.5%
-     - ``clkload26`` (238.5, 714.1 um)
-     - R14
+     - ``clkbuf_4_15_0_clk_core_main12186_regs`` (436.3, 903.1 um)
+     - R20
    * - ``toa_top``
      - VDD
-     - 0.289% (3.47 mV)
+     - 1.32% (15.9 mV)
      - 1.5%
-     - ``clock_clk_core_shared_022352`` (1,970.0, 1,882.2 um)
-     - R14
+     - 
+     - R20
    * - ``toa_top``
      - VSS
-     - 0.205% (2.46 mV)
+     - 1.17% (14.1 mV)
      - 1.5%
-     - ``hold23187`` (2,059.4, 1,802.9 um)
-     - R14
+     - 
+     - R20
    * - block, both levels
      - VDD
-     - 0.390% (4.68 mV)
+     - 1.40%
      - 3%
      - sum of the levels
-     - R14
+     - R20
    * - block, both levels
      - VSS
-     - 0.291% (3.49 mV)
+     - 1.27%
      - 3%
      - sum of the levels
-     - R14
+     - R20
 
 These figures are estimates. They take the workload's power at the typical
-corner (20.7 mW in a partition, 128.7 mW in the block), the top reads the
-partitions as abstracts carrying their own run's power, and the analysis fed
-every supply strap along its whole length instead of at the feed points
-named in *Dandelion-TOA specification*, section Power grid: the chip's ring at
-the block's east and west edges, and the crossings of the top's TopMetal2
-with the partition's TopMetal1. Fed only at the ring, the top's straps carry
-the current of the whole width, and the drop will be larger.
+corner (20.9 mW in a partition), and the top reads the partitions as
+abstracts carrying their own run's power. Each level is fed at the feed
+points named in *Dandelion-TOA specification*, section Power grid: the
+top at the chip's ring on the block's east and west edges (52 points a
+rail), the partition where the top's TopMetal2 crosses its TopMetal1.

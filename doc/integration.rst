@@ -131,38 +131,38 @@ the partition.
      - Run
    * - ``clk_core`` mean at the block's registers
      - 5.1 ns
-     - 5.300 ns (4.455 to 5.763)
+     - 5.201 ns (4.926 to 5.563)
      - flat timing, both levels' extracted parasitics
-     - R14
+     - R20
    * - ``clk_link`` mean at the block's registers
      - 5.1 ns
-     - 5.252 ns (4.972 to 5.476)
+     - 5.242 ns (4.925 to 5.467)
      - flat timing
-     - R14
+     - R20
    * - ``clk_core`` at each partition's clock pin
      - 2.4 ns
-     - 2.562 to 2.619 ns
+     - 2.542 to 2.601 ns
      - top clock report
-     - R14
+     - R20
    * - ``clk_link`` at each partition's clock pin
      - 2.4 ns
-     - 2.547 to 2.624 ns
+     - 2.543 to 2.634 ns
      - top clock report
-     - R14
+     - R20
    * - Port registers from the mean
      - 0 ns (no offset)
-     - up to 0.389 ns at the top's own port registers
+     - up to 0.150 ns at the top's own port registers
      - top clock report
-     - R14
+     - R20
 
-In R14 the block's registers see ``clk_core`` 0.20 ns later than planned. If
-you balance to 5.1 ns, the block's outputs leave 0.20 ns late, which the
-uplink framer loses from its 5.4 ns, and the block's inputs are captured
-0.20 ns late, which you must cover with hold margin on your side. Balancing
-to the achieved 5.30 ns removes both. The port registers' own spread (up to
-0.389 ns from the mean, against the plan's 0.15 ns) adds to this on single
+In R20 the block's registers see ``clk_core`` 0.10 ns and ``clk_link``
+0.14 ns later than planned. If you balance to 5.1 ns, the block's outputs
+leave up to 0.14 ns late, which the uplink framer loses from its 5.4 ns, and
+the block's inputs are captured as late, which you must cover with hold
+margin on your side. Balancing to the achieved means removes both. The port
+registers' own spread (up to 0.150 ns from the mean) adds to this on single
 ports. The fast corner's insertion delay across the block was not measured
-in R14. The clock schedule, with every figure behind this table, is given
+in R20. The clock schedule, with every figure behind this table, is given
 in *Dandelion-TOA clock schedule*.
 
 Port budgets
@@ -655,15 +655,18 @@ Estimated figures
 The following figures rest on a model and are estimates:
 
 - The top's own timing, clock tree, power and IR drop read the partition's
-  abstract and its timing model, not its netlist. Flat timing reads both
-  netlists. There, 2,233 drivers on nets that cross a partition's edge are
-  annotated with the top's part of their wires alone (R14).
-- Power (128.7 mW for the block, 20.7 mW for a partition, R14) is taken at
-  the typical corner (1.20 V, 25 C) only, from the workload run without cell
-  delays, so glitches are left out.
-- Static IR drop was computed with every supply strap fed along its whole
-  length, not at the feed points named above, so it understates the drop
-  from the ring (R14).
+  abstract and its timing model, not its netlist. The models carry the
+  constraints' derates in their input checks, tabled over the input slew,
+  and a driven clock pin in their output arcs. On R20 the top timed with the
+  models and timed flat agree within the figure that ``make compare-views``
+  reports in the run record. Flat timing reads both netlists, with each
+  partition's port nets joined to the top's nets at the pins.
+- Power (20.9 mW a partition, R20) is taken at the typical corner
+  (1.20 V, 25 C) only, from the workload run without cell delays, so
+  glitches are left out.
+- Static IR drop (R20: the top 1.32% on VDD and 1.17% on VSS, a partition
+  0.084% and 0.099%) feeds the top at the ring on its east and west edges and
+  the partition where the top's TopMetal2 crosses its TopMetal1.
 - Flat timing at the fast corner reads the SRAM macros' Liberty at -55 C
   beside the cells' at -40 C, the nearest corner that the kit ships.
 
@@ -682,7 +685,8 @@ Hand-off views
    * - Liberty
      - timing models of the block and of the partition at the slow
        (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-       corners
+       corners; the partition's carry the derates in their input checks,
+       tabled over the input slew
    * - Netlist
      - final netlists of the top and the partition
    * - SPEF
@@ -697,4 +701,4 @@ Hand-off views
        of each level against its 8% of standard-cell area
 
 The Makefile builds every view from a clean checkout. The block is not
-signed off in R14. The open items are listed in the run records.
+signed off in R20. The open items are listed in the run records.

@@ -238,3 +238,25 @@ is the global router's total after ten congestion iterations.
      - structure, equivalence, RTL, gate-level 24 of 24, routing and LVS pass; clocks fail on the uplink registers' port skew
      - 
      - ``r18_top_eco_fix.rst``
+   * - R19
+     - 589d521
+     - both
+     - ``make -j2 views`` from a clean checkout (trial); whole sign-off of the partition
+     - partition +0.194 (flow); top not judged
+     - 0
+     - partition +0.049 (flow)
+     - 0
+     - partition sign-off: electrical passes, its pending row left over; clock report port registers 0.200 ns (miss)
+     - partition 468,661
+     - ``r20_release.rst``
+   * - R20
+     - 845398c (flow), b731744 (``make signoff``); release 1.1
+     - both
+     - ``make -j2 views`` from a clean checkout, then ``make signoff`` (flow up to date): whole sign-off at both levels, own checks, ``--release`` at both levels
+     - partition +0.246; top +0.073 (sign-off); flat +0.073
+     - 0
+     - partition +0.051; top +0.049; flat +0.006
+     - 0
+     - 0 router violations; partition SIGNOFF OPEN (coverage); top SIGNOFF OPEN (coverage, and levels from the partition); --release FAIL at both levels (coverage row, levels, record)
+     - partition 468,612; top 936,287
+     - ``r20_release.rst``

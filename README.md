@@ -12,88 +12,64 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R17): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r17.png)
+![Routed top level (R20): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r20.png)
 
 ## Status
 
-Both levels are routed to GDS by the flow step of `make signoff` at commit
-2a02dcd from a clean checkout (R17; `runs/r17_release.rst`), and judged by
-whole `signoff run`s in both modes and the own checks, run by hand with the
-script's commands beside each other. Nothing is signed off. The partition's run is OPEN: its setup, hold,
-DRC, LVS, IR drop, gate-level simulation, equivalence, clocks and mutants
-pass, and coverage and two electrical pins are listed in `signoff/pending`.
-The top's run is not signed off either: its flow met setup (+0.054 ns) and hold (+0.013 ns), and its slack, electrical, routing, IR and mutation checks pass, but its clocks check fails on port skew (the uplink registers, below) and the ECO's shift pass put hold delay cells at 29 `throttle_mask` outputs in a way that looped those outputs in the netlist, so equivalence, the RTL check, the structure check and gate-level simulation fail there (the cause is fixed in ce50deb and run again on the top's ECO as R18, below). The RTL is frozen (below); its one change since the freeze, a
-registered mark-ready flag, has the partition's setup report as its reason.
+Both levels are routed to GDS by a clean-checkout `make -j2 views` at commit
+845398c (R20) and judged by `make signoff` at b731744, whose flow step found
+every stage up to date and which adds only test cases, pending rows and
+documents (`runs/r20_release.rst`). Nothing is signed off. Both levels are
+OPEN on coverage (the top also on levels, which follows the partition's
+verdict): the directed case `slot_pairs` stops on an RTL
+assertion, and the RTL has no defined outcome for the case (below). Every
+other sign-off check passes at both levels. Of the own checks, flat timing
+misses one figure (`clk_link` insertion in two partition copies), and every
+other own check passes with its bad inputs: scan shift, four-state reset,
+both clock reports and the timing models against flat timing.
 
-| Target (the specification's) | Measured | Run (commit) |
+| Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.273 ns, top +0.054 ns; flat could not run (58 drivers of the looped outputs only partly annotated) | R17 (2a02dcd) |
-| Hold at every corner, both modes | sign-off: partition +0.021 ns; top +0.013 ns (both modes); flat could not run | R17 |
-| Slew, capacitance and fanout limits | partition: one bank output pin at 65.9 fF against 64, one clock buffer at fanout 9 against 8; top passes (clk_scan and test_mode buffered, far clock sinks split) | R17 |
-| DRC and LVS clean | partition: both pass; top's DRC had not finished after 72 minutes when this was written (R17 had run the top's DRC beside the partition's sign-off and the own checks); LVS could not judge the partition inside (its sign-off ran at the same time), the rest passes; the routing check passes (the rail-to-abstract shorts are gone) | R17 |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.103% (VDD), 0.088% (VSS), fed where the top's straps cross its own; top 1.27% (VDD), 0.97% (VSS), fed at the block's west and east edges; summed 1.37% and 1.06% | R17 |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top fail on the looped `throttle_mask` outputs (12 of 24 gate-level runs fail) | R17 |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R17 |
-| Hits lost by the workload, 0 | 0 | R17 |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R17 |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R17 |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0), R17 |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R17 |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown (11 and 3 inputs) | R17 |
-| Mutants caught, 85% of all and 70% of control | partition 93.3% and 95%; top pass | R17 |
-| Coverage, 90% of lines and branches | the bench's runs pass; the extra case `slot_pairs` stops on an RTL assertion at both levels (listed) | R17 |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.486 ns (miss), clk_link 2.812 ns; top's registers clk_core 5.189 ns, clk_link 5.242 ns | R17 |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition clk_core 0.624 ns (miss), both trees 0.897 ns (miss); top clk_core 0.973 ns (miss), clk_link 0.442 ns | R17 |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.925 ns early; pool banks 0.872 and 0.873 ns; flat timing could not run | R17 |
-| No offset on port registers (within 150 ps) | partition 0.530 ns (link 0's input registers, late), top 0.701 ns (the uplink registers, late): miss | R17 |
-| Hold buffers at most 8% of cell area at each level | partition 1.04%, top 3.02% | R17 |
-| Partition's timing models against flat timing, within 20 ps | miss: 3,147 of 9,104 pin checks differ by more than 20 ps; worst boundary slack flat against models: setup 1.504 against 1.845 ns at slow, hold 0.070 against 0.065 ns at fast | R17 |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.246 ns, top +0.073 ns; flat +0.073 ns | R20 |
+| Hold at every corner, both modes | sign-off: partition +0.051 ns, top +0.049 ns (fast, both modes); flat func +0.006 ns (fast), shift +0.007 ns (fast) | R20 |
+| Slew, capacitance and fanout limits | both levels pass | R20 |
+| DRC and LVS clean | partition: both pass; top: DRC 0 violations (2,879 s), LVS passes | R20 |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.099%, top 1.32% (VDD) and 1.17% (VSS); summed 1.40% and 1.27%; fed at the grid's feed points | R20 |
+| Gate-level simulation, equivalence, RTL against layout | pass at both levels (24 of 24 gate-level runs each) | R20 |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R20 |
+| Hits lost by the workload, 0 | 0 | R20 |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R20 |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R20 |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0), R20 |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R20 |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R20 |
+| Mutants caught, 85% of all and 70% of control | partition 93.3% and 95%; top 93.3% and 90% (90.0% by the bench alone) | R20 |
+| Coverage, 90% of lines and branches | the bench's runs pass; the extra case `slot_pairs` stops on an RTL assertion at both levels (listed) | R20 |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.646 ns, clk_link 2.693 ns; top's registers clk_core 5.221 ns, clk_link 5.212 ns; flat clk_link in copies 0 and 1 at 5.275 and 5.294 ns (miss) | R20 |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.503 ns; top 0.638 ns across both trees; flat 0.636 ns across the block, 0.503 ns in each copy | R20 |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.937 ns early; flat 0.912 to 0.972 ns, copies within 0.059 ns; pool banks 0.896 and 0.892 ns | R20 |
+| No offset on port registers (within 150 ps) | partition 0.116 ns, top 0.150 ns | R20 |
+| Hold buffers at most 8% of cell area at each level | partition 1.04%, top 2.87% | R20 |
+| Partition's timing models against flat timing, within 20 ps | pass: 0 of 2,276 pins a check over 20 ps (worst 12 ps), setup and hold at slow and fast; worst boundary slack flat against models: setup 1.502 against 1.503 ns (slow), hold 0.056 against 0.055 ns (fast) | R20 |
 
-Runs and commits: R17 is the release run, its flow at 2a02dcd and its
-sign-off steps reading `signoff/pending` at 9fc6205 (tag `v1.0`); R18 ran
-the top's ECO at ce50deb; R01 is af6c0b0. The sign-off figures are from
-`signoff run`'s reports of each level, the insertion delay, skew, offset,
-port-register and hold-buffer figures from the own clock reports, and the
-models-against-flat figures from `make compare-views`, all on R17's build.
-Every "miss" above is open, as are the items listed below.
-
-R18 (`runs/r18_top_eco_fix.rst`) ran the top's ECO again on R17's routed
-database with the output-port fix of ce50deb: setup +0.062 ns, hold
-+0.013 ns, and structure, equivalence, the RTL check, gate-level simulation
-(24 of 24), slack, electrical, routing and LVS pass; the port skew of the uplink
-registers stays (0.668 ns against 0.5). Its DRC, IR and function checks were
-not run. Commit after it (not yet run): a func round of the ECO always runs
-its clock and electrical steps, and the port-register step delays flops
-alone.
+Runs and commits: R20's flow ran at 845398c, and its sign-off steps and own
+checks at b731744 (`make signoff`); R01 is af6c0b0. The sign-off figures are
+from `signoff run`'s reports of each level, the insertion delay, skew,
+offset, port-register and hold-buffer figures from the own clock reports and
+flat timing, and the models-against-flat figures from `make compare-views`.
 
 Open (each miss is a row of `signoff/pending` with its figure, or a failing
 own check):
 
-- The top's netlist at 29 `throttle_mask` outputs (R17): the ECO's shift
-  pass mended output hold with a delay cell and moved the port to the new
-  net, which left the port's name on the driver's net; the netlist then
-  looped those outputs. Equivalence, the RTL check, the structure check and
-  gate-level simulation fail at the top, and flat timing cannot run. Fixed
-  in ce50deb (the port keeps its net); R18 below runs the top's ECO again
-  with the fix.
-- Clock trees (own checks, R17): the partition's ECO round found setup and
-  hold met and ended before its clock trim, so `clk_core` stayed at 2.486 ns
-  with 0.624 ns of skew and link 0's input registers 0.53 ns after the
-  mean; at the top the port-register step took the uplink framer's output
-  clock gate for a port register and delayed its 64 data registers by
-  0.59 ns (0.70 ns after the mean, 0.973 ns of skew; sign-off's port skew
-  check at the top fails on them too).
-- Partition electrical (R17): one bank output pin at 65.9 fF against 64,
-  and one clock buffer at fanout 9, from a far sink's buffer on its net; the
-  ECO's sizing and fanout steps did not run (the round ended clean).
 - Coverage at both levels: the directed case `slot_pairs` (written for
   surviving mutants) stops on the sort writer's mark-queue assertion with
   the thresholds off and every region spilling; the RTL has no defined
   outcome for a seventeenth queued close mark. Not changed.
-- The partition's timing models against flat timing: `write_timing_model`
-  leaves out the 5% derate (a model written with and without it is the
-  same file), so on R14 the models read the inputs' setup up to 0.74 ns
-  better than flat timing (`make compare-views`).
+- Flat timing: `clk_link` registers of partition copies 0 and 1 at 5.275
+  and 5.294 ns from the block's port against 5.1 +-0.15. The top's ECO trims
+  the partitions' shared clock chain to the mean of the partition's two
+  trees, and `clk_link`'s tree is 47 ps longer than `clk_core`'s. Trimming
+  each clock to its own tree is the fix; it was not made or run.
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
   the merger's four close-run slots; `uplink_ready` held low for long
@@ -101,14 +77,9 @@ own check):
   moves a late count to a later slice's close; two reads at a pool region
   boundary can hold a spill write two cycles; a full staging FIFO drops and
   counts a hit.
-- Surviving mutants: six at the two levels have no test yet, and three no
-  test at the ports can see; `doc/verification_mutants.rst` gives each.
-- The clock schedule and the integration notes carry R14's figures where
-  R17 has none, each row naming its run; flat timing of R17 did not run, so
-  the per-copy offsets at slow and fast are R14's (slow only).
+- Surviving mutants: `doc/verification_mutants.rst` gives each with its
+  test or its reason; one partition survivor has neither.
 - The top's own logic is 26,479 cells against an estimate of 15,000 (R01).
-- `signoff run --release` was not run on R17: R17 is not signed off, and
-  the release bars allow nothing open.
 
 ### RTL freeze
 
@@ -121,23 +92,30 @@ and an assertion checks it. The die outlines of the freeze are fixed in the
 floorplans and limited at sign-off:
 
 - partition `toa_partition`: 968.64 x 1334.34 um, 1,292,495 um2; standard
-  cells and banks fill 60.05% of the core (R17);
+  cells and banks fill 60.09% of the core (R20);
 - top `toa_top`: 4,037.76 x 1,916.46 um, 7,738,206 um2; standard cells
-  (935,782 um2), the four partitions and the two pool banks fill 83.17% of
-  the core (R17).
+  (936,287 um2), the four partitions and the two pool banks fill 83.18% of
+  the core (R20).
 
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
-### Release 1.0
+### Releases
 
-Release 1.0 is commit 9fc6205, the state of R17's `make signoff` (flow at
-2a02dcd; 9fc6205 changes `signoff/pending` alone), tagged `v1.0`. It is not
-signed off. The partition's whole sign-off is OPEN (coverage and two
-electrical pins listed); the top's is FAIL on its netlist at 29 outputs,
-its clock ports' skew and its LVS of the partition inside (the partition's
-sign-off ran at the same time). `signoff run --release` was not run, since
-nothing open is allowed there. The ECO fix for the top's outputs (ce50deb)
-is after the release and was run on the top alone (R18).
+Release 1.1 is commit b731744, the state of R20's `make signoff` (its flow
+ran at 845398c from a clean checkout, and every stage was up to date at
+b731744), tagged `v1.1`. It is not signed off. Both levels are OPEN on
+coverage alone, which the `slot_pairs` case keeps open (listed in
+`signoff/pending`), and flat timing misses the `clk_link` insertion delay in
+partition copies 0 and 1. `signoff run --release` gave
+`SIGNOFF FAIL toa_partition (not signed off): 29 passed; failed: coverage`
+and `SIGNOFF FAIL toa_top (not signed off): 28 passed; failed: coverage, levels, record` (levels: the partition's release verdict; record: cell area 948,970 um2 against the recorded 921,510, outside its 18,400). At a release the extra benches do not count, so the
+design's own bench passes coverage, and the pending row that the normal
+run needs is then reported as having nothing under it; the row stays,
+because the normal run fails without it.
+
+Release 1.0 is commit 9fc6205, the state of R17 (flow at 2a02dcd), tagged
+`v1.0`. It is not signed off: the top's netlist looped 29 outputs, which
+later commits fixed.
 
 ## Tools
 
@@ -167,9 +145,11 @@ floorplan (at the outline fixed with the RTL), placement, clock tree, global
 route (with the scan-enable and test-mode buffer trees, shift-mode hold
 repair and antenna repair), detailed route, and a scripted ECO on the
 extracted routes, then GDS. Each ECO round mends shift-mode hold and then,
-in `func`, trims the clock chains, delays early port registers, splits clock
-buffers over the fanout limit, sizes weak drivers and drivers over their
-slew or capacitance limit, repairs setup by sizing and hold, and routes
+in `func`, trims the clock chains, splits clock buffers over the fanout
+limit, sizes up the clock buffers above late port registers, delays early
+port registers, sizes weak drivers and drivers over their slew or
+capacitance limit, buffers macro outputs loaded past 85% of their limit,
+repairs setup by sizing and hold, and routes
 again only the nets whose pins changed or moved; two rounds at each level.
 The database kept is the best of the routed one and the rounds'. Every stage
 from the floorplan on times the cells with the Liberty views that `signoff`
@@ -178,7 +158,12 @@ view), takes its wire models from a fit to the partition's extraction
 (`scripts/fit_wire_rc.py`, `flow/lib/wire_fit.tcl`) and scales each corner's
 wire capacitance as `signoff`'s parasitic corners do (1.12 at slow, 0.88 at
 fast). The top's clock tree and later stages read the routed partition's
-views, and are keyed on their content. Targets: `make synth`, `make
+views, and are keyed on their content. The partition's timing models are
+written by `write_timing_model` one corner a session and then rewritten by
+`flow/model_derate.tcl`: each input's setup and hold checks are measured with
+the constraints' derates at six input slews and written as tables over the
+slew, and the clock-to-output arcs take the delay of a driven clock pin, since
+`write_timing_model` leaves out the derates and the clock pins' slew. Targets: `make synth`, `make
 place-partition`, `make route-partition`, `make gds-partition`,
 `make abstract-partition-final`, `make place-top`, `make route-top`,
 `make gds-top`, and `make views`, which gathers GDS, LEF, Liberty at slow,
@@ -187,7 +172,8 @@ typical and fast, netlist, SPEF at each corner and SDC of both modes under
 
 `make signoff` runs `scripts/signoff.sh`: the whole flow, `signoff run` whole
 on the partition and then on the top (in both modes, with `--record`), and
-the project's own checks (`make own-checks`). It fails if any step fails.
+the project's own checks (`make own-checks`) beside the top's sign-off. It
+fails if any step fails.
 
 The project's own checks (`make own-checks`), each with a known bad input
 that it must reject with status 1 (status 2 means it could not run):
@@ -214,8 +200,11 @@ that it must reject with status 1 (status 2 means it could not run):
   partition's port nets dropped, must stop it so;
 - `make compare-views`: the top timed with the partition's timing models
   against the top timed flat, the worst path through every partition pin,
-  setup and hold at slow and fast, within 20 ps. It has no bad input of its
-  own, since it has not yet passed on a good one.
+  setup and hold at slow and fast, within 20 ps. The flat view counts the
+  top's port budgets from the reference registers that the models' view
+  chose, so that both views run under the same constraints. Its bad input
+  (`make test-compare-views`) derates the four partition models 10% slower
+  in the models' view alone, reusing the last run's flat slacks.
 
 These checks stand beside `signoff`, which judges the design; they do not
 repeat its checks. `scripts/power_sources.py` writes the supply feed points
