@@ -28,29 +28,29 @@ misses one figure (`clk_link` insertion in two partition copies), and every
 other own check passes with its bad inputs: scan shift, four-state reset,
 both clock reports and the timing models against flat timing.
 
-| Target (the specification's) | Measured | Run |
+| Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.246 ns, top +0.073 ns; flat +0.073 ns | R20 |
-| Hold at every corner, both modes | sign-off: partition +0.051 ns, top +0.049 ns (fast, both modes); flat func +0.006 ns (fast), shift +0.007 ns (fast) | R20 |
-| Slew, capacitance and fanout limits | both levels pass | R20 |
-| DRC and LVS clean | partition: both pass; top: DRC 0 violations (2,879 s), LVS passes | R20 |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.099%, top 1.32% (VDD) and 1.17% (VSS); summed 1.40% and 1.27%; fed at the grid's feed points | R20 |
-| Gate-level simulation, equivalence, RTL against layout | pass at both levels (24 of 24 gate-level runs each) | R20 |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R20 |
-| Hits lost by the workload, 0 | 0 | R20 |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R20 |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R20 |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0), R20 |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R20 |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R20 |
-| Mutants caught, 85% of all and 70% of control | partition 93.3% and 95%; top 93.3% and 90% (90.0% by the bench alone) | R20 |
-| Coverage, 90% of lines and branches | the bench's runs pass; the extra case `slot_pairs` stops on an RTL assertion at both levels (listed) | R20 |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.646 ns, clk_link 2.693 ns; top's registers clk_core 5.221 ns, clk_link 5.212 ns; flat clk_link in copies 0 and 1 at 5.275 and 5.294 ns (miss) | R20 |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.503 ns; top 0.638 ns across both trees; flat 0.636 ns across the block, 0.503 ns in each copy | R20 |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.937 ns early; flat 0.912 to 0.972 ns, copies within 0.059 ns; pool banks 0.896 and 0.892 ns | R20 |
-| No offset on port registers (within 150 ps) | partition 0.116 ns, top 0.150 ns | R20 |
-| Hold buffers at most 8% of cell area at each level | partition 1.04%, top 2.87% | R20 |
-| Partition's timing models against flat timing, within 20 ps | pass: 0 of 2,276 pins a check over 20 ps (worst 12 ps), setup and hold at slow and fast; worst boundary slack flat against models: setup 1.502 against 1.503 ns (slow), hold 0.056 against 0.055 ns (fast) | R20 |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.246 ns, top +0.073 ns; flat +0.073 ns | R20 (845398c flow, b731744 sign-off) |
+| Hold at every corner, both modes | sign-off: partition +0.051 ns, top +0.049 ns (fast, both modes); flat func +0.006 ns (fast), shift +0.007 ns (fast) | R20 (845398c flow, b731744 sign-off) |
+| Slew, capacitance and fanout limits | both levels pass | R20 (845398c flow, b731744 sign-off) |
+| DRC and LVS clean | partition: both pass; top: DRC 0 violations (2,879 s), LVS passes | R20 (845398c flow, b731744 sign-off) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.084% (VDD) and 0.099% (VSS), top 1.32% (VDD) and 1.17% (VSS); summed 1.40% and 1.27%; fed at the grid's feed points | R20 (845398c flow, b731744 sign-off) |
+| Gate-level simulation, equivalence, RTL against layout | pass at both levels (24 of 24 gate-level runs each) | R20 (845398c flow, b731744 sign-off) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R20 (845398c flow, b731744 sign-off) |
+| Hits lost by the workload, 0 | 0 | R20 (845398c flow, b731744 sign-off) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R20 (845398c flow, b731744 sign-off) |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R20 (845398c flow, b731744 sign-off) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0), R20 (845398c) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R20 (845398c flow, b731744 sign-off) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R20 (845398c flow, b731744 sign-off) |
+| Mutants caught, 85% of all and 70% of control | partition 93.3% and 95%; top 93.3% and 90% (90.0% by the bench alone) | R20 (845398c flow, b731744 sign-off) |
+| Coverage, 90% of lines and branches | the bench's runs pass; the extra case `slot_pairs` stops on an RTL assertion at both levels (listed) | R20 (845398c flow, b731744 sign-off) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.646 ns, clk_link 2.693 ns; top's registers clk_core 5.221 ns, clk_link 5.212 ns; flat clk_link in copies 0 and 1 at 5.275 and 5.294 ns (miss) | R20 (845398c flow, b731744 sign-off) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.503 ns; top 0.638 ns across both trees; flat 0.636 ns across the block, 0.503 ns in each copy | R20 (845398c flow, b731744 sign-off) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.937 ns early; flat 0.912 to 0.972 ns, copies within 0.059 ns; pool banks 0.896 and 0.892 ns | R20 (845398c flow, b731744 sign-off) |
+| No offset on port registers (within 150 ps) | partition 0.116 ns, top 0.150 ns | R20 (845398c flow, b731744 sign-off) |
+| Hold buffers at most 8% of cell area at each level | partition 1.04%, top 2.87% | R20 (845398c flow, b731744 sign-off) |
+| Partition's timing models against flat timing, within 20 ps | pass: 0 of 2,276 pins a check over 20 ps (worst 12 ps), setup and hold at slow and fast; worst boundary slack flat against models: setup 1.502 against 1.503 ns (slow), hold 0.056 against 0.055 ns (fast) | R20 (845398c flow, b731744 sign-off) |
 
 Runs and commits: R20's flow ran at 845398c, and its sign-off steps and own
 checks at b731744 (`make signoff`); R01 is af6c0b0. The sign-off figures are
@@ -80,6 +80,12 @@ own check):
 - Surviving mutants: `doc/verification_mutants.rst` gives each with its
   test or its reason; one partition survivor has neither.
 - The top's own logic is 26,479 cells against an estimate of 15,000 (R01).
+- Fast-corner offsets of the banks in each partition copy were not measured;
+  flat timing judges the offsets at the slow corner alone.
+- `signoff run --release` fails at both levels (see Releases): the coverage
+  row, and at the top the levels check and the recorded cell area.
+- The integration notes' pin positions and scan-chain table still give R14's
+  figures, each naming its run.
 
 ### RTL freeze
 
