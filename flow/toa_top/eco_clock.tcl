@@ -1,26 +1,20 @@
 # Clock trim of the routed top, on extracted wires
 # The chains were grown on the placement estimate. In turn, for each clock:
 # the shared chain takes the partitions' clock pins to the block's insertion
-# delay less the routed partition's own; the register chain takes the top's
+# delay less the routed partition's own tree of that clock; the register chain takes the top's
 # registers to the insertion delay; the bank chain takes the pool banks to
 # bank_offset before them.
 
+source flow/toa_top/partition_latency.tcl
 set latency_report build/toa_partition/reports/6_final_latency_slow.rpt
-set channel [open $latency_report]
-set text [read $channel]
-close $channel
-set inner {}
+array set partition_target {}
 foreach clock {clk_core clk_link} {
-  if {![regexp -line "^insertion_mean_ns $clock (\\S+)\$" $text -> value]} {
-    error "eco_clock: no insertion_mean_ns of $clock in $latency_report"
-  }
-  lappend inner $value
+  set partition_target($clock) [expr {$clock_insertion - [partition_inner_latency $latency_report $clock]}]
 }
-set partition_target [expr {$clock_insertion - ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
 
 foreach clock {clk_core clk_link} {
   set partition_pins [get_pins [lmap partition $partitions {string cat $partition/$clock}]]
-  eco_trim_chain $clock clock_${clock}_shared $partition_pins $partition_target 0.05 $clock_chain_cell
+  eco_trim_chain $clock clock_${clock}_shared $partition_pins $partition_target($clock) 0.05 $clock_chain_cell
 
   set registers {}
   set banks {}
