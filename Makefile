@@ -227,11 +227,12 @@ flat-export:
 	signoff run signoff/toa_partition.toml --only parasitics --out $(FLAT_DIR)/toa_partition
 	signoff run signoff/toa_top.toml --only parasitics --out $(FLAT_DIR)/toa_top
 
-# Both modes run; the worse status counts (1 a miss, 2 a check that could
-# not run)
+# Both modes run, and the func mode's clock figures again with the fast
+# corner alone; the worst status counts (1 a miss, 2 a check that could not
+# run)
 flat-timing: flat-export
-	@worst=0; for mode in func shift; do \
-	  MODE=$$mode FLAT_DIR=$(FLAT_DIR) $(FLAT_TIMING); status=$$?; \
+	@worst=0; for session in func/slow shift/slow func/fast; do \
+	  MODE=$${session%/*} CLOCK_CORNER=$${session#*/} FLAT_DIR=$(FLAT_DIR) $(FLAT_TIMING); status=$$?; \
 	  if [ $$status -gt $$worst ]; then worst=$$status; fi; \
 	done; exit $$worst
 

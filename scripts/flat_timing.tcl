@@ -1,6 +1,19 @@
 # Flat timing of the block across both levels
 
 set mode $::env(MODE)
+# The clock figures come from the corner named by CLOCK_CORNER, alone in its
+# session: a pin's arrival property gives the worst over the loaded corners,
+# so with both loaded every fast arrival would read the slow one.
+set clock_corner slow
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+  set clock_corner $::env(CLOCK_CORNER)
+}
+if {$clock_corner ni {slow fast}} {
+  puts "flat_timing: unknown clock corner $clock_corner"
+  exit 2
+}
+set corners [expr {$clock_corner eq "slow" ? {slow fast} : {fast}}]
+set session [expr {$clock_corner eq "slow" ? $mode : "$mode/$clock_corner"}]
 # Each level's final netlist and parasitics as the sign-off command exports
 # them (signoff run --only parasitics --out DIR/LEVEL)
 set signoff_dir $::env(FLAT_DIR)
@@ -17,12 +30,17 @@ set misses 0
 
 # Judge one figure and print it
 proc figure {name value unit target pass} {
-  global mode misses
+  global misses
   set verdict [expr {$pass ? "PASS" : "FAIL"}]
   if {!$pass} {
     incr misses
   }
-  puts [format "flat_timing: %-6s %-44s %24s %-3s %-22s %s" $mode $name $value $unit $target $verdict]
+  puts [format "flat_timing: %-6s %-44s %24s %-3s %-22s %s" $::session $name $value $unit $target $verdict]
+}
+
+# Print a figure that has no target at this corner
+proc note {name value unit} {
+  puts [format "flat_timing: %-6s %-44s %24s %-3s %-22s %s" $::session $name $value $unit "(slow target)" "INFO"]
 }
 
 # Return the mean, minimum and maximum of a list
@@ -87,9 +105,12 @@ proc input {path} {
 }
 
 if {[catch {
-  # Read both corners' cells and macros
-  define_corners slow fast
+  # Read the corners' cells and macros
+  define_corners {*}$corners
   foreach {corner cells macro_corner} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    if {$corner ni $corners} {
+      continue
+    }
     read_liberty -corner $corner [input $cell_lib_dir/sg13g2_stdcell_$cells.lib]
     foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
       read_liberty -corner $corner [input $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib]
@@ -108,7 +129,7 @@ if {[catch {
   # The partition's port nets are joined to the top's nets at the instance
   # pins, since the timer takes a net's parasitics from its top net alone.
   file mkdir $signoff_dir/merged
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set name [dict get $spef_names $corner]
     set merged $signoff_dir/merged/$name.spef
     if {[catch {exec python3 scripts/merge_spef.py [input $signoff_dir/toa_top/parasitics/$name.spef] \
@@ -131,14 +152,18 @@ if {[catch {
   }
 
   # Judge setup at slow and hold at both corners
-  figure "setup_slack slow" [format %.3f [worst_slack -max -corner slow]] ns "at least 0" [expr {[worst_slack -max -corner slow] >= 0}]
-  foreach corner {slow fast} {
-    figure "hold_slack $corner" [format %.3f [worst_slack -min -corner $corner]] ns "at least 0" [expr {[worst_slack -min -corner $corner] >= 0}]
+  if {$clock_corner eq "slow"} {
+    figure "setup_slack slow" [format %.3f [worst_slack -max -corner slow]] ns "at least 0" [expr {[worst_slack -max -corner slow] >= 0}]
+    foreach corner {slow fast} {
+      figure "hold_slack $corner" [format %.3f [worst_slack -min -corner $corner]] ns "at least 0" [expr {[worst_slack -min -corner $corner] >= 0}]
+    }
   }
 
   # Judge insertion delay and skew of the registers, which take no offset, by
   # clock across the block and in each copy, and the banks' offset schedule in
-  # every copy: slow corner, func mode. The macros' clock pins carry the
+  # every copy, func mode. The targets are the slow corner's; at the fast
+  # corner the offsets' spread over the copies and their upper limit are
+  # judged, and the rest is printed. The macros' clock pins carry the
   # scheduled offset and are judged by it alone; counted as registers, they
   # put the banks' 0.8 ns into every copy's skew.
   if {$mode eq "func"} {
@@ -172,14 +197,24 @@ if {[catch {
       }
       lassign [spread [dict get $arrivals $clock/all]] mean low high
       set clock_mean($clock) $mean
-      figure "insertion_delay $clock ([llength [dict get $arrivals $clock/all]] regs)" \
-        [format "%.3f (%.3f..%.3f)" $mean $low $high] ns "5.1 +-0.15 mean" [expr {abs($mean - 5.1) <= 0.15}]
-      figure "skew $clock block" [format %.3f [expr {$high - $low}]] ns "at most 0.8" [expr {$high - $low <= 0.8}]
+      if {$clock_corner eq "slow"} {
+        figure "insertion_delay $clock ([llength [dict get $arrivals $clock/all]] regs)" \
+          [format "%.3f (%.3f..%.3f)" $mean $low $high] ns "5.1 +-0.15 mean" [expr {abs($mean - 5.1) <= 0.15}]
+        figure "skew $clock block" [format %.3f [expr {$high - $low}]] ns "at most 0.8" [expr {$high - $low <= 0.8}]
+      } else {
+        note "insertion_delay $clock ([llength [dict get $arrivals $clock/all]] regs)" \
+          [format "%.3f (%.3f..%.3f)" $mean $low $high] ns
+        note "skew $clock block" [format %.3f [expr {$high - $low}]] ns
+      }
       foreach where [concat $partitions top] {
         if {![dict exists $arrivals $clock/$where]} {
           error "no registers on $clock in $where"
         }
         lassign [spread [dict get $arrivals $clock/$where]] part_mean part_low part_high
+        if {$clock_corner ne "slow"} {
+          note "insertion_delay $clock $where" [format "%.3f (%.3f..%.3f)" $part_mean $part_low $part_high] ns
+          continue
+        }
         figure "insertion_delay $clock $where" [format "%.3f (%.3f..%.3f)" $part_mean $part_low $part_high] ns \
           "5.1 +-0.15 mean" [expr {abs($part_mean - 5.1) <= 0.15}]
         if {$where ne "top"} {
@@ -193,7 +228,11 @@ if {[catch {
       set all_values [concat $all_values [dict get $arrivals $clock/all]]
     }
     lassign [spread $all_values] mean low high
-    figure "skew both clocks block" [format %.3f [expr {$high - $low}]] ns "at most 0.8" [expr {$high - $low <= 0.8}]
+    if {$clock_corner eq "slow"} {
+      figure "skew both clocks block" [format %.3f [expr {$high - $low}]] ns "at most 0.8" [expr {$high - $low <= 0.8}]
+    } else {
+      note "skew both clocks block" [format %.3f [expr {$high - $low}]] ns
+    }
 
     # Each bank clock pin against the mean of its own clock's registers, and
     # each pin's offset alike in the four copies
@@ -211,8 +250,13 @@ if {[catch {
         foreach partition $partitions {
           set pin [get_pins $partition/$bank.u_macro/$clock_pin]
           set early [bank_early $pin]
-          figure "bank_early $partition/$bank/$clock_pin" [format %.3f $early] ns "early 0.8..1.0" \
-            [expr {$early >= 0.8 && $early <= 1.0}]
+          if {$clock_corner eq "slow"} {
+            figure "bank_early $partition/$bank/$clock_pin" [format %.3f $early] ns "early 0.8..1.0" \
+              [expr {$early >= 0.8 && $early <= 1.0}]
+          } else {
+            figure "bank_early $partition/$bank/$clock_pin" [format %.3f $early] ns "early at most 1.0" \
+              [expr {$early <= 1.0}]
+          }
           lappend offsets $early
         }
         lassign [spread $offsets] offset_mean offset_low offset_high
@@ -222,17 +266,21 @@ if {[catch {
     }
     foreach pool {u_pool_even u_pool_odd} {
       set early [bank_early [get_pins $pool.u_macro/A_CLK]]
-      figure "bank_early $pool/A_CLK" [format %.3f $early] ns "early 0.8..1.0" [expr {$early >= 0.8 && $early <= 1.0}]
+      if {$clock_corner eq "slow"} {
+        figure "bank_early $pool/A_CLK" [format %.3f $early] ns "early 0.8..1.0" [expr {$early >= 0.8 && $early <= 1.0}]
+      } else {
+        figure "bank_early $pool/A_CLK" [format %.3f $early] ns "early at most 1.0" [expr {$early <= 1.0}]
+      }
     }
   }
 } error]} {
-  puts "flat_timing: $mode cannot run: $error"
+  puts "flat_timing: $session cannot run: $error"
   exit 2
 }
 
 if {$misses > 0} {
-  puts "flat_timing: $mode FAIL, $misses figures miss their targets"
+  puts "flat_timing: $session FAIL, $misses figures miss their targets"
   exit 1
 }
-puts "flat_timing: $mode PASS"
+puts "flat_timing: $session PASS"
 exit 0
