@@ -591,6 +591,18 @@ Uplink and link resets
        queue, and the RTL has no defined outcome (assertion in
        ``sort_writer``). Ready held low for 300 core cycles is covered.
      - ``backlog`` (300 cycles); longer stalls RTL only
+   * - Bursts that fill whole slices with the thresholds off (``HEADROOM``
+       0, ``POOL_SHARE`` 255, ``BACKLOG_LIMIT`` 15, ``SPILL_LIMIT`` 15)
+     - The uplink sends two hits per core cycle, so a full slice of 256 hits
+       takes about eleven slice periods to leave. ``BACKLOG_LIMIT`` throttles
+       only the hits that follow, so four such slices in a row leave some 40
+       slices waiting. Once every pool region holds a waiting slice, close
+       marks queue as above and a seventeenth one in a partition overruns the
+       queue, for which the RTL has no defined outcome. In every other case of
+       the testbench a partition's queue held at most seven marks
+       (``close_race``), as a copy of the RTL that reports the queue's fill
+       showed in simulation.
+     - ``slot_pairs`` (stops on the assertion in ``sort_writer``)
    * - A link reset during traffic
      - Hits still in the link input registers at the edge where the
        synchronized reset clears them are lost and not counted. Hits already
