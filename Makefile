@@ -195,7 +195,7 @@ clean:
 	rm -rf $(PARTITION) $(TOP)
 
 # Own checks: scan shift, four-state reset, clock tree figures and flat timing
-.PHONY: scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
+.PHONY: integration-tables scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
 	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing compare-views test-compare-views own-checks
 
 CLOCK_REPORT := RCX_RULES=$(RCX_RULES) timeout 1800 openroad -exit -no_init scripts/clock_report.tcl
@@ -311,6 +311,12 @@ test-compare-views:
 	FLAT_DIR=$$bad REUSE=flat EDIT=$$case timeout 3600 sta -no_init -exit scripts/compare_views.tcl > $$bad/log 2>&1; status=$$?; tail -3 $$bad/log; \
 	if [ $$status -ne 1 ]; then echo "test-compare-views: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
 	echo "test-compare-views: the bad case failed, as it must"
+
+# Pin, power and scan tables of the integration notes from the final databases
+integration-tables:
+	@for level in toa_partition toa_top; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD) OUT_DIR=$(BUILD)/integration timeout 1800 $(OPENROAD) -threads 2 scripts/integration_tables.tcl || exit 1; \
+	done
 
 # Run every own check and its bad-input test, and name the ones that fail
 own-checks:

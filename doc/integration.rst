@@ -10,7 +10,11 @@ Metal1 to TopMetal2, so no chip wire may cross the block. The ports and their
 meaning are listed in *Dandelion-TOA interface*, section Block ports.
 
 Every figure below names the run that produced it. The runs are described in
-the run records. Replace a row when a later run changes its figure.
+the run records. Replace a row when a later run changes its figure. The pin,
+power and scan tables come from ``make integration-tables``, which measures
+them in a build's final databases, checks them against its LEF views and scan
+shift log, and writes them to ``build/integration``. The figures below were
+taken from it on R20.
 
 Pins
 ====
@@ -32,38 +36,40 @@ west and east edges. Each is 0.3 x 1.0 um (Metal4) or 0.72 x 0.2 um (Metal3).
      - 528
      - Metal4
      - x 30.57 to 4,005.27, each over the partition pin that it feeds
-     - R14
+     - R20
    * - West
      - configuration (``cfg_data``, ``cfg_valid``) and throttle masks
        (``throttle_mask``)
      - 145
      - Metal3
-     - y 1,400.60 to 1,575.52
-     - R14
+     - y 1,400.60 to 1,640.20
+     - R20
    * - North
      - uplink (``uplink_*``), clocks and resets, between the two pool banks
      - 72
      - Metal4
      - x 1,963.53 to 2,073.75
-     - R14
+     - R20
    * - East
      - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
      - 146
      - Metal3
-     - y 1,400.60 to 1,725.04
-     - R14
+     - y 1,400.60 to 1,724.20
+     - R20
 
 The hit pins of link k lie over partition k / 4, counted from the west, so
 you should route each front-end's link to the quarter of the south edge that
 serves it. The clock and reset pins stand in the middle of the north group
-(x 2,012.97 to 2,024.31 um), with ``uplink_data[63:32]`` to their west and
+(x 2,016.33 to 2,022.87 um), with ``uplink_valid`` and ``uplink_marker`` to
+their west and ``uplink_ready`` to their east. These eight pins span
+x 2,012.97 to 2,024.31 um, with ``uplink_data[63:32]`` to their west and
 ``uplink_data[31:0]`` to their east. The west and east pins stand beside the
 block's north region, because the channels between the partitions hold no
 cells.
 
 The partition's pins are inside the block and matter only to a reviewer of
 the hierarchy. Its ``hit_`` pins are on Metal4 along its south edge, and
-every other pin is on Metal4 on its north edge between x 4.22 and 479.62 um,
+every other pin is on Metal4 on its north edge between x 3.26 and 479.62 um,
 over the column that carries the traffic past the banks.
 
 Routing layers
@@ -306,8 +312,8 @@ Use this sequence after power-up:
 
 The registers and the counter reset are described in *Dandelion-TOA
 interface*, section Configuration. The four-state reset simulation of the
-final netlists found every control output known after this sequence (7 at
-the partition, 130 at the top, R14).
+synthesized netlists found every control output known after this sequence
+(7 at the partition, 130 at the top, R20).
 
 Power
 =====
@@ -328,22 +334,22 @@ the top's TopMetal2 straps, which run the full width of the block
      - 26, y 7.46 to 1,894.88 um
      - TopMetal2, horizontal
      - 2.2 um, 75.6 um
-     - R14
+     - R20
    * - VSS
      - 26, y 3.26 to 1,857.08 um
      - TopMetal2, horizontal
      - 2.2 um, 75.6 um
-     - R14
+     - R20
 
 Feed every strap at both ends from the chip's ring at the block's west and
-east edges. The lowest pair (y 3.26 and 7.46 um) runs along the strip
-under the partitions. The partitions take
+east edges. The lowest pair (y 3.26 and 7.46 um) runs along the strip under
+the partitions, off the 75.6 um pitch of the others. The partitions take
 their supply from the top's TopMetal2 where it crosses their own TopMetal1
 straps (12 VDD and 13 VSS, vertical, 2.2 um wide at 75.6 um), and need no
 feed of their own. The pool banks' Metal4 supply pins are joined by Metal5
 straps at 15 um pitch. The specification's static IR-drop limit of 3% per
 rail is shared as 1.5% in the top and 1.5% in each partition, counted from
-those feed points, so the drop in the ring is outside it. The R14 figures
+those feed points, so the drop in the ring is outside it. The R20 figures
 are given in *Dandelion-TOA clock schedule*, section Static IR drop.
 
 Scan
@@ -368,7 +374,7 @@ To shift:
 
 The block has no capture mode. The scan shift simulation of the final
 netlists passed a pattern through all 72 chains at their stitched lengths
-(R14).
+(R20).
 
 .. list-table::
    :header-rows: 1
@@ -382,32 +388,32 @@ netlists passed a pattern through all 72 chains at their stitched lengths
      - ``clk_link``
      - 135
      - 540
-     - R14
+     - R20
    * - 12p + 1 to 12p + 10
      - ``clk_core``
      - 357
      - 14,280
-     - R14
+     - R20
    * - 12p + 11
      - ``clk_core``
-     - 347
-     - 1,388
-     - R14
+     - 348
+     - 1,392
+     - R20
    * - 48 to 69
      - ``clk_core``
      - 355
      - 7,810
-     - R14
+     - R20
    * - 70
      - ``clk_core``
      - 346
      - 346
-     - R14
+     - R20
    * - 71
      - ``clk_link``
      - 148
      - 148
-     - R14
+     - R20
 
 The order within each chain follows placement. The flip-flops at the ends
 of every chain are listed below, the first being the one next to
@@ -425,75 +431,75 @@ of every chain are listed below, the first being the one next to
    * - 0
      - ``clk_link``
      - 135
-     - ``g_link[0].u_link_input.data[2]_reg``
+     - ``g_link[0].u_link_input.data[10]_reg``
      - ``g_link[0].u_link_input.data[4]_reg``
-     - R14
+     - R20
    * - 1
      - ``clk_core``
      - 357
-     - ``u_hit_decoder.hit_data[31]_reg``
-     - ``u_hit_decoder.hit_data[29]_reg``
-     - R14
+     - ``u_hit_decoder.hit_data[12]_reg``
+     - ``u_hit_decoder.tag[60]_reg``
+     - R20
    * - 2
      - ``clk_core``
      - 357
-     - ``u_hit_decoder.tag[53]_reg``
-     - ``u_hit_decoder.tag[52]_reg``
-     - R14
+     - ``u_hit_decoder.tag[1]_reg``
+     - ``u_hit_decoder.tag[2]_reg``
+     - R20
    * - 3
      - ``clk_core``
      - 357
-     - ``u_hit_decoder.tag[50]_reg``
-     - ``u_hit_decoder.tag[69]_reg``
-     - R14
+     - ``u_hit_decoder.tag[84]_reg``
+     - ``u_hit_decoder.tag[86]_reg``
+     - R20
    * - 4
      - ``clk_core``
      - 357
-     - ``u_hit_decoder.tag[64]_reg``
-     - ``u_hit_decoder.window_in[1]_reg``
-     - R14
+     - ``u_hit_decoder.tag[79]_reg``
+     - ``u_hit_decoder.tag[81]_reg``
+     - R20
    * - 5
      - ``clk_core``
      - 357
-     - ``u_hit_decoder.window_in[0]_reg``
-     - ``u_hit_decoder.mark_slice[5]_reg``
-     - R14
+     - ``u_hit_decoder.late_flag[2]_reg``
+     - ``u_hit_decoder.close_valid_reg``
+     - R20
    * - 6
      - ``clk_core``
      - 357
-     - ``u_slice_reader.u_late.g_entry[1].stored[6]_reg``
-     - ``u_slice_reader.u_late.g_entry[7].stored[17]_reg``
-     - R14
+     - ``u_slice_reader.u_late.g_entry[5].stored[7]_reg``
+     - ``u_hit_decoder.mark_slice[1]_reg``
+     - R20
    * - 7
      - ``clk_core``
      - 357
-     - ``u_sort_writer.u_marks.g_entry[9].stored[8]_reg``
-     - ``u_sort_writer.u_marks.g_entry[13].stored[7]_reg``
-     - R14
+     - ``u_sort_writer.u_marks.g_entry[9].stored[4]_reg``
+     - ``u_sort_writer.u_marks.g_entry[11].stored[4]_reg``
+     - R20
    * - 8
      - ``clk_core``
      - 357
-     - ``u_spill_requester.u_queue.g_entry[4].stored[58]_reg``
-     - ``u_spill_requester.u_queue.g_entry[7].stored[58]_reg``
-     - R14
+     - ``u_sort_writer.u_marks.g_entry[4].stored[9]_reg``
+     - ``u_spill_requester.u_queue.g_entry[2].stored[52]_reg``
+     - R20
    * - 9
      - ``clk_core``
      - 357
-     - ``u_spill_requester.half_hit[13]_reg``
-     - ``u_spill_requester.u_queue.g_entry[7].stored[23]_reg``
-     - R14
+     - ``u_spill_requester.u_queue.g_entry[1].stored[52]_reg``
+     - ``u_spill_requester.u_queue.g_entry[5].stored[53]_reg``
+     - R20
    * - 10
      - ``clk_core``
      - 357
-     - ``u_spill_requester.u_queue.g_entry[4].stored[44]_reg``
-     - ``u_spill_requester.u_queue.g_entry[1].stored[44]_reg``
-     - R14
+     - ``u_spill_requester.u_queue.g_entry[1].stored[62]_reg``
+     - ``u_spill_requester.u_queue.g_entry[0].stored[62]_reg``
+     - R20
    * - 11
      - ``clk_core``
-     - 347
-     - ``u_hit_decoder.current_slice[1]_reg``
-     - ``u_hit_decoder.open_base[0]_reg``
-     - R14
+     - 348
+     - ``u_spill_requester.u_queue.g_entry[1].stored[30]_reg``
+     - ``u_hit_decoder.open_base[2]_reg``
+     - R20
 
 .. list-table::
    :header-rows: 1
@@ -507,147 +513,147 @@ of every chain are listed below, the first being the one next to
    * - 48
      - ``clk_core``
      - 355
-     - ``u_slice_merger.data_in[58]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[52]_reg``
-     - R14
+     - ``u_slice_merger.data_in[63]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[63]_reg``
+     - R20
    * - 49
      - ``clk_core``
      - 355
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[44]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[58]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[52]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[46]_reg``
+     - R20
    * - 50
      - ``clk_core``
      - 355
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[57]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[34]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.write_pointer[1]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[38]_reg``
+     - R20
    * - 51
      - ``clk_core``
      - 355
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[47]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[38]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[60]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[36]_reg``
+     - R20
    * - 52
      - ``clk_core``
      - 355
-     - ``u_slice_control.drain_end[7]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[29]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.count[1]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[26]_reg``
+     - R20
    * - 53
      - ``clk_core``
      - 355
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[4].stored[23]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[4].stored[18]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[19]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[41]_reg``
+     - R20
    * - 54
      - ``clk_core``
      - 355
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[46]_reg``
      - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[13]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[59]_reg``
-     - R14
+     - R20
    * - 55
      - ``clk_core``
      - 355
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.write_pointer[0]_reg``
-     - ``u_overflow_pool.even_capture[3]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[57]_reg``
+     - ``u_overflow_pool.even_capture[4]_reg``
+     - R20
    * - 56
      - ``clk_core``
      - 355
-     - ``u_overflow_pool.even_capture[4]_reg``
-     - ``u_overflow_pool.even_capture[16]_reg``
-     - R14
+     - ``u_overflow_pool.even_capture[5]_reg``
+     - ``u_overflow_pool.even_capture[20]_reg``
+     - R20
    * - 57
      - ``clk_core``
      - 355
-     - ``u_overflow_pool.even_capture[17]_reg``
-     - ``u_overflow_pool.even_capture[28]_reg``
-     - R14
+     - ``u_overflow_pool.even_capture[24]_reg``
+     - ``u_overflow_pool.even_capture[30]_reg``
+     - R20
    * - 58
      - ``clk_core``
      - 355
-     - ``u_overflow_pool.even_capture[40]_reg``
-     - ``u_overflow_pool.even_capture[52]_reg``
-     - R14
+     - ``u_overflow_pool.even_write_data[8]_reg``
+     - ``u_overflow_pool.even_write_data[33]_reg``
+     - R20
    * - 59
      - ``clk_core``
      - 355
-     - ``u_overflow_pool.even_capture[53]_reg``
-     - ``u_uplink_framer.uplink_data[43]_reg``
-     - R14
+     - ``u_overflow_pool.even_capture[48]_reg``
+     - ``u_uplink_framer.uplink_data[44]_reg``
+     - R20
    * - 60
      - ``clk_core``
      - 355
-     - ``u_uplink_framer.uplink_data[40]_reg``
-     - ``u_uplink_framer.uplink_data[6]_reg``
-     - R14
+     - ``u_uplink_framer.uplink_data[33]_reg``
+     - ``u_uplink_framer.uplink_data[7]_reg``
+     - R20
    * - 61
      - ``clk_core``
      - 355
      - ``u_overflow_pool.odd_capture[2]_reg``
-     - ``u_overflow_pool.odd_capture[16]_reg``
-     - R14
+     - ``u_overflow_pool.odd_capture[17]_reg``
+     - R20
    * - 62
      - ``clk_core``
      - 355
-     - ``u_overflow_pool.odd_capture[17]_reg``
-     - ``u_overflow_pool.odd_capture[26]_reg``
-     - R14
+     - ``u_overflow_pool.odd_capture[30]_reg``
+     - ``u_overflow_pool.odd_capture[29]_reg``
+     - R20
    * - 63
      - ``clk_core``
      - 355
-     - ``u_overflow_pool.odd_capture[36]_reg``
+     - ``u_overflow_pool.odd_capture[32]_reg``
      - ``u_overflow_pool.odd_capture[44]_reg``
-     - R14
+     - R20
    * - 64
      - ``clk_core``
      - 355
-     - ``u_overflow_pool.odd_capture[46]_reg``
-     - ``u_overflow_pool.odd_capture[56]_reg``
-     - R14
+     - ``u_overflow_pool.odd_capture[45]_reg``
+     - ``u_overflow_pool.odd_capture[55]_reg``
+     - R20
    * - 65
      - ``clk_core``
      - 355
-     - ``u_overflow_pool.odd_capture[57]_reg``
-     - ``u_slice_merger.segment_used[0]_reg``
-     - R14
+     - ``u_overflow_pool.odd_capture[56]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[2].stored[59]_reg``
+     - R20
    * - 66
      - ``clk_core``
      - 355
-     - ``u_slice_merger.segment_count[9]_reg``
-     - ``u_slice_merger.segment_count[12]_reg``
-     - R14
+     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[59]_reg``
+     - ``u_slice_merger.segment_count[14]_reg``
+     - R20
    * - 67
      - ``clk_core``
      - 355
-     - ``u_slice_merger.segment_count[6]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[50]_reg``
-     - R14
+     - ``u_slice_merger.segment_count[29]_reg``
+     - ``u_slice_merger.segment_count[4]_reg``
+     - R20
    * - 68
      - ``clk_core``
      - 355
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[29]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[29]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[63]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[4].stored[53]_reg``
+     - R20
    * - 69
      - ``clk_core``
      - 355
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[4].stored[13]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[4].stored[14]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[15]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[15]_reg``
+     - R20
    * - 70
      - ``clk_core``
      - 346
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[8]_reg``
-     - ``u_occupancy_predictor.busy_count[22]_reg``
-     - R14
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[3].stored[8]_reg``
+     - ``u_occupancy_predictor.busy_count[51]_reg``
+     - R20
    * - 71
      - ``clk_link``
      - 148
-     - ``u_config_decoder.word_link[0]_reg``
+     - ``u_throttle_output.throttle_mask[30]_reg``
      - ``u_reset_link.stage_second_reg``
-     - R14
+     - R20
 
 Estimated figures
 =================
