@@ -6,12 +6,12 @@ level and runs the testbench on each one. A mutant that no run fails is a
 survivor. You answer a survivor with a directed case that fails on it, or
 with a reason why no test at the block's ports can see it.
 
-The directed cases ``slot_pairs``, ``core_release`` and ``stage_marks`` are
-written by the reference model like every other case (for example
-``python3 model/toa_model.py --write core_release``). They run as an extra
-bench of both sign-off configurations, because the bench already holds its
-limit of twelve runs. An extra bench counts for the mutation check but not at
-a release. The case ``slot_pairs`` has three parts:
+The directed cases ``slot_pairs``, ``core_release``, ``stage_marks`` and
+``mark_reset`` are written by the reference model like every other case
+(for example ``python3 model/toa_model.py --write core_release``). They run
+as an extra bench of both sign-off configurations, because the bench already
+holds its limit of twelve runs. An extra bench counts for the mutation check
+but not at a release. The case ``slot_pairs`` has three parts:
 
 * The spill limit is set to 1 under light traffic that never spills. No
   partition may throttle, so ``throttle_mask`` must stay 0.
@@ -54,13 +54,31 @@ the close mark has passed the other three. Each spilled slice must arrive
 with every hit offered, and the bench checks its count against the on-time
 hits.
 
+The case ``mark_reset`` fills and spills a region of partition 0 in the same
+way three times, with ``rst_core_n`` asserted after the second slice:
+
+* For the last 7 link edges of the first slice, link 2 alone sends hits, so
+  FIFO 2 holds hits of the slice after the close mark has passed FIFOs 0, 1
+  and 3.
+* For the last 3 link edges of the second slice, link 2 sends nothing. The
+  close marks then pass FIFO 2 first and wait behind the backlog of the
+  other three. ``rst_core_n`` is asserted 7 link edges after the close,
+  and the reset acts while two marks have passed FIFO 2 and none has passed
+  the others. With the reset asserted 5 to 9 link edges after the close,
+  the case failed on the mutant from an all-zero start as well.
+* After the reset the run starts again with W at 8 and the thresholds off,
+  and the first slice is repeated.
+
+The first and the third slice must arrive with every hit offered.
+
 Killed mutants
 --------------
 
-The sign-off run reports every mutant in the table as caught. The last two
-were also applied by hand to a copy of the RTL, and their case was run in
-Verilator on that copy and on the RTL. It passes on the RTL, with the RTL's
-assertions on, and fails on the mutant with the errors given.
+The sign-off run reports every mutant in the table as caught. The mutants
+that ``core_release``, ``stage_marks`` and ``mark_reset`` catch were also
+applied by hand to a copy of the RTL, and their case was run in Verilator on
+that copy and on the RTL. It passes on the RTL, with the RTL's assertions on,
+and fails on the mutant with the errors given.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +98,15 @@ assertions on, and fails on the mutant with the errors given.
      - The pair at slot 63 counts both hits into the bank, so the region
        holds 65 slots. The reader sends a stale word and hits are sent
        twice.
+   * - Partition
+     - ``sort_writer.sv:92``, reset of the mark count of FIFO 2 lost
+     - ``mark_reset``
+     - The count keeps its value through a core reset, so in the next run
+       FIFO 2 counts as passed before it has written its hits. From an
+       all-zero start the count keeps 2 and the first slice after the reset
+       is sent with 122 of its 123 hits, which fails the balance check. From
+       an all-ones start, as in the sign-off run, the count holds 29 from
+       power-up, and the first slice of the case fails in the same way.
    * - Top
      - ``sort_writer.sv:213`` in ``u_partition_3``, ``second_write`` of
        links 3 and 2 into region 4 stuck at 1
@@ -105,21 +132,34 @@ assertions on, and fails on the mutant with the errors given.
        second), which fails the bench's balance check.
 
 The cases ``core_release`` and ``stage_marks`` moved the top's figures of the
-default draw. The partition's survivors are judged below, and its figures
-did not change.
+default draw, and ``mark_reset`` moved the partition's. The top's draw does
+not contain ``sort_writer.sv:92``, so ``mark_reset`` leaves its figures as
+they were. The remaining survivors are judged below.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Caught before
-     - Caught with both cases
+     - With ``core_release`` and ``stage_marks``
+     - With ``mark_reset`` added
    * - Top
      - 27 of 30, control 17 of 20
+     - 28 of 30, control 18 of 20
      - 28 of 30, control 18 of 20
    * - Partition
      - 28 of 30, control 19 of 20
      - 28 of 30, control 19 of 20
+     - 28 of 30, control 20 of 20
+
+The sign-off tool describes ``sort_writer.sv:92`` as the reset input
+inverted in the clear of ``pending``. In the netlist that it simulates, the
+load of a running cycle takes precedence over that clear, so the mutant
+leaves the mark count of FIFO 2 unchanged while the core domain is in reset
+and is the same as the RTL in every running cycle. It is seen only after a
+reset that falls while the count is not 0, or from a power-up value that is
+not 0. ``stage_marks`` passes on it from either start, because there the
+last FIFO to pass a mark is FIFO 3.
 
 Mutants that no port test can judge
 -----------------------------------
@@ -179,26 +219,3 @@ Mixes of one to three spilling links and the rest banked, over the whole
 window at W = 8 in partition 1, gave no dropped hit on the RTL or on the
 mutant. The pairing of spill hits into pool words and the order of hits
 within a slice are free, so a test cannot judge the changed order.
-
-Mutants not yet killed
-----------------------
-
-The condition was worked out from the RTL. Variants of ``stage_marks`` in
-which any one link of partition 0 alone sends the last 1 to 12 link edges of
-the slice were simulated and pass on this mutant.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Mutant
-     - What a test would need
-   * - Partition
-     - ``sort_writer.sv:92``, ``pending`` of one FIFO cleared while running
-     - A close mark that passes this FIFO before the others is forgotten,
-       and the slice is read out one close later. The slice's hits and
-       counts are unchanged, and no latency is specified. Right after a
-       completion the FIFO also counts as passed for one cycle, so a second
-       mark can complete while the FIFO still holds hits of its slice. That
-       needs the other three FIFOs to have passed the second mark while
-       this FIFO has not yet passed the first.

@@ -1374,6 +1374,20 @@ def test_core_release():
     return s
 
 
+# Fill partition 0's region of the next slice at W = 8 and spill past it
+# Only the tail links send in the last edges before the close.
+def spill_slice(s, tail, tail_links):
+    s.until_boundary()
+    target = (s.model.current + 1) % 64
+    offered = 0
+    for edge in range(36):
+        links = range(4) if edge < 36 - tail else tail_links
+        s.step(hits=[(k, s.word(s.crossing_of(target), k)) for k in links])
+        offered += len(links)
+    assert (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3
+    return target, offered
+
+
 # A close mark behind a staging backlog that link 3 keeps longest
 def test_stage_marks():
     s = Stimulus("stage_marks", 171)
@@ -1383,23 +1397,61 @@ def test_stage_marks():
     for tail in (1, 5, 7):
         s.phase("partition 0 spills, tail of %d" % tail)
         s.model.wild = True
-        s.until_boundary()
-        target = (s.model.current + 1) % 64
 
         # All four links fill the region and spill past it, then link 3 alone
         # sends the last hits, so that its FIFO still holds hits of the slice
         # when the close mark has passed the other three
-        offered = 0
-        for edge in range(36):
-            links = range(4) if edge < 36 - tail else (3,)
-            s.step(hits=[(k, s.word(s.crossing_of(target), k)) for k in links])
-            offered += len(links)
-        assert (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3
+        target, offered = spill_slice(s, tail, (3,))
         s.drain(14)
         s.model.wild = False
 
         # Thresholds off and no region past its pool share: every hit is sent
         set_limits(s, target, min_hits=offered)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+# Close marks that FIFO 2 of partition 0 has passed ahead of the others when a
+# core reset falls, with a backlog that link 2 keeps longest before and after
+def test_mark_reset():
+    s = Stimulus("mark_reset", 181)
+    s.start()
+    s.phase("W 8, throttle thresholds off")
+    thresholds_off(s)
+
+    # Hold hits of the slice in FIFO 2 after the mark has passed the others
+    s.phase("link 2 alone in the tail")
+    s.model.wild = True
+    target, offered = spill_slice(s, 7, (2,))
+    s.drain(14)
+    s.model.wild = False
+    set_limits(s, target, min_hits=offered)
+
+    # Keep link 2 quiet for the last 3 edges, so the marks pass FIFO 2 first
+    # and wait behind the backlog of the other three. The reset falls 7 edges
+    # after the close, while two marks have passed FIFO 2 and none the others.
+    s.phase("core reset behind the marks")
+    s.model.wild = True
+    spill_slice(s, 3, (0, 1, 3))
+    s.idle(7)
+    s.core_level = 0
+    s.idle(5, fill=False)
+    s.core_level = 1
+    s.step(fill=False)
+    while s.model.edge + 1 < s.model.run_start:
+        s.step(fill=False)
+    s.model.wild = False
+
+    # Repeat the first slice in the new run
+    s.phase("W 8 after the reset")
+    thresholds_off(s)
+    s.phase("link 2 alone after the reset")
+    s.model.wild = True
+    target, offered = spill_slice(s, 7, (2,))
+    s.drain(14)
+    s.model.wild = False
+    set_limits(s, target, min_hits=offered)
     s.phase("drain")
     s.drain()
     return s
@@ -1421,6 +1473,7 @@ TESTS = {
     "slot_pairs": test_slot_pairs,
     "core_release": test_core_release,
     "stage_marks": test_stage_marks,
+    "mark_reset": test_mark_reset,
 }
 
 
