@@ -120,7 +120,7 @@ cts-top: place-top abstract-partition-final
 	  { echo "cts-top: the placed and routed partition LEFs differ; place the top again on the routed one"; exit 1; }
 	@$(STAGE) $(TOP)/keys/4_cts.key $(TOP)/4_cts.odb \
 	  $(TOP)/keys/3_place.key $(PARTITION_FINAL_VIEWS) $(PARTITION)/reports/6_final_latency_slow.rpt \
-	  $(FLOW_LIB) $(TOP_SETUP) flow/toa_top/clock.tcl flow/toa_top/partition_latency.tcl \
+	  $(FLOW_LIB) $(TOP_SETUP) flow/toa_top/clock.tcl \
 	  flow/cts.tcl flow/cts_repair.tcl flow/timing.tcl flow/cts.sh -- \
 	  $(TOP_FINAL_VIEWS) LEVEL=toa_top flow/cts.sh
 
@@ -141,7 +141,7 @@ TOP_ECO_ROUNDS := 2
 
 route-top: detail-route-top
 	@$(STAGE) $(TOP)/keys/6_final.key $(TOP)/6_final.odb \
-	  $(TOP)/keys/5_2_route.key $(FLOW_LIB) $(TOP_SETUP) flow/eco.tcl flow/spef.tcl flow/toa_top/eco_clock.tcl flow/toa_top/partition_latency.tcl flow/toa_top/routing.tcl flow/lib/extract.tcl \
+	  $(TOP)/keys/5_2_route.key $(FLOW_LIB) $(TOP_SETUP) flow/eco.tcl flow/spef.tcl flow/toa_top/eco_clock.tcl flow/toa_top/routing.tcl flow/lib/extract.tcl \
 	  $(PARTITION)/reports/6_final_latency_slow.rpt flow/finish.tcl flow/timing.tcl flow/route.sh -- \
 	  $(TOP_FINAL_VIEWS) LEVEL=toa_top RCX_RULES=$(RCX_RULES) ECO_ROUNDS=$(TOP_ECO_ROUNDS) flow/route.sh
 

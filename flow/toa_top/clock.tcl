@@ -356,24 +356,33 @@ foreach clock {clk_core clk_link} {
 }
 settle_tree
 
-# Take each clock's partition pins to its own time
-# Each clock's pins are reached at the block's insertion delay less the
-# routed partition's own insertion delay of that clock, as the top measures
-# it (partition_latency.tcl), so that the partitions' registers reach the
-# block's time. Where an H-tree alone is later, the chain follows it.
-source flow/toa_top/partition_latency.tcl
+# Take both clocks' partition pins to one time
+# Both clocks are timed together inside the partition, so their pins must
+# match. The time is the block's insertion delay less the mean of the routed
+# partition's own insertion delays of the two clocks, as its latency report
+# gives them, so that the partitions' registers reach the block's time. Where
+# an H-tree alone is later, the other clock's chain follows it.
 set latency_report build/toa_partition/reports/6_final_latency_slow.rpt
-array set partition_target {}
+set channel [open $latency_report]
+set text [read $channel]
+close $channel
+set inner {}
 foreach clock {clk_core clk_link} {
-  set value [partition_inner_latency $latency_report $clock]
-  puts "clock: routed partition's own insertion delay of $clock [format %.3f $value] ns (late), pins at [format %.3f [mean_latency $clock $partitions_at($clock)]] ns before the chain"
-  set partition_target($clock) [expr {max($clock_insertion - $value, [mean_latency $clock $partitions_at($clock)])}]
+  if {![regexp -line "^insertion_mean_ns $clock (\\S+)\$" $text -> value]} {
+    error "clock: no insertion_mean_ns of $clock in $latency_report"
+  }
+  puts "clock: routed partition's own insertion delay of $clock [format %.3f $value] ns"
+  lappend inner $value
 }
-puts "clock: partition pins targeted at [format %.3f $partition_target(clk_core)] ns (clk_core), [format %.3f $partition_target(clk_link)] ns (clk_link)"
+set partition_target [expr {$clock_insertion - ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
+foreach clock {clk_core clk_link} {
+  set partition_target [expr {max($partition_target, [mean_latency $clock $partitions_at($clock)])}]
+}
+puts "clock: partition pins targeted at [format %.3f $partition_target] ns"
 
 # Grow each shared chain until the partitions' pins reach their time
 foreach clock {clk_core clk_link} {
-  set latency [grow_chain $clock $shared($clock)/A clock_${clock}_shared $partitions_at($clock) $partition_target($clock)]
+  set latency [grow_chain $clock $shared($clock)/A clock_${clock}_shared $partitions_at($clock) $partition_target]
   puts "clock: $clock partition pins at [format %.3f $latency] ns after [expr {$chain_count(clock_${clock}_shared) + 1}] shared chain buffers"
 
   # Delay the registers, and the banks with them, toward their own time
