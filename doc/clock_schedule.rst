@@ -34,14 +34,18 @@ How the figures are taken
      - that level's final database, wires extracted again with the kit's
        rules, slow corner, ``func``
      - late arrival, macros and hardened blocks left out of the registers
-   * - flow latency report of a level
-     - the flow's own extraction at the end of the level's flow, slow and
-       fast corners
-     - midway between early and late arrival, as the port budgets take it
    * - flat timing
      - both final netlists with the levels' sign-off parasitics merged,
-       slow corner, ``func``
-     - late arrival, every clock pin including the macros'
+       slow corner, ``func`` and ``shift``
+     - late arrival, macros left out of the registers and judged by their
+       offset alone
+   * - flat timing, fast session
+     - the same netlists and parasitics at the fast corner (1.32 V, -40 C)
+       alone, ``func``
+     - as in flat timing
+
+The fast figures need a session of their own, because with both corners
+loaded a pin's arrival reads the slow one.
 
 Every offset is given as how much earlier a macro's clock pin sees the clock
 than the mean of the registers of its clock. In flat timing that mean is the
@@ -142,264 +146,77 @@ joined at the partition pins.
      -
      - 8%
 
-``clk_link`` reaches copies 0 and 1 late because the top's ECO trims the
-partitions' shared clock chain to the block's insertion delay less the mean
-of the partition's two trees, and ``clk_link``'s tree is 47 ps longer than
-``clk_core``'s. Flat timing measured the offsets at the slow corner alone;
-the fast corner's offsets per copy were not measured. The tables below keep
-the R14 figures and the planned values with their reasons.
+Flat timing of R20 gives setup +0.073 ns and hold +0.032 ns at slow and
++0.006 ns at fast in ``func``. In ``shift`` the two trees carry ``clk_scan``,
+and flat timing gives setup +11.586 ns and hold +0.037 ns at slow and
++0.007 ns at fast.
 
-Achieved in R14
----------------
+Fast corner
+-----------
+
+The figures below, named R20, fast session, come from flat timing's session
+at the fast corner on R20's exported netlists and parasitics. The
+specification sets no insertion delay or skew at fast, so they are given for
+information.
+Across both trees the block's skew is 0.400 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Level
-     - Figure
-     - Corner
-     - Achieved (ns)
-     - Target (ns)
-     - Source
-     - Run
-   * - ``clk_core``
-     - ``toa_partition``
-     - insertion delay, mean (range)
-     - slow
-     - 2.721 (2.522 to 2.963)
-     - 2.7
-     - clock report
-     - R14
-   * - ``clk_core``
-     - ``toa_partition``
-     - skew
-     - slow
-     - 0.440
-     - 0.6
-     - clock report
-     - R14
-   * - ``clk_link``
-     - ``toa_partition``
-     - insertion delay, mean (range)
-     - slow
-     - 2.755 (2.721 to 2.906)
-     - 2.7
-     - clock report
-     - R14
-   * - ``clk_link``
-     - ``toa_partition``
-     - skew
-     - slow
-     - 0.184
-     - 0.6
-     - clock report
-     - R14
-   * - both
-     - ``toa_partition``
-     - skew across both trees
-     - slow
-     - 0.440
-     - 0.6
-     - clock report
-     - R14
-   * - ``clk_core``
-     - ``toa_partition``
-     - insertion delay, mean (range)
-     - fast
-     - 1.011 (0.920 to 1.144)
-     - 
-     - flow latency report
-     - R14
-   * - ``clk_link``
-     - ``toa_partition``
-     - insertion delay, mean (range)
-     - fast
-     - 1.027 (1.015 to 1.092)
-     - 
-     - flow latency report
-     - R14
-   * - ``clk_core``
-     - ``toa_top``
-     - insertion delay of the top's own registers, mean (range)
-     - slow
-     - 5.379 (5.195 to 5.776), misses
-     - 5.1 +-0.15
-     - clock report
-     - R14
-   * - ``clk_core``
-     - ``toa_top``
-     - skew of the top's own registers
-     - slow
-     - 0.581
-     - 0.8
-     - clock report
-     - R14
-   * - ``clk_link``
-     - ``toa_top``
-     - insertion delay of the top's own registers, mean (range)
-     - slow
-     - 5.151 (4.986 to 5.472)
-     - 5.1 +-0.15
-     - clock report
-     - R14
-   * - ``clk_link``
-     - ``toa_top``
-     - skew of the top's own registers
-     - slow
-     - 0.486
-     - 0.8
-     - clock report
-     - R14
-   * - both
-     - ``toa_top``
-     - skew across both trees, the top's own registers
-     - slow
-     - 0.790
-     - 0.8
-     - clock report
-     - R14
-   * - ``clk_core``
-     - ``toa_top``
-     - arrival at the partitions' clock pins
-     - slow
-     - 2.562 to 2.619
-     - 2.4
-     - clock report
-     - R14
-   * - ``clk_link``
-     - ``toa_top``
-     - arrival at the partitions' clock pins
-     - slow
-     - 2.547 to 2.624
-     - 2.4
-     - clock report
-     - R14
-   * - both
-     - ``toa_top``
-     - spread of the eight partition clock pins
-     - slow
-     - 0.077
-     - 0.15
-     - clock report
-     - R14
-   * - ``clk_core``
-     - ``toa_top``
-     - insertion delay of the top's own registers, mean
-     - fast
-     - 2.046
-     - 
-     - flow latency report
-     - R14
-   * - ``clk_core``
-     - block, flat
-     - insertion delay, mean (range)
-     - slow
-     - 5.300 (4.455 to 5.763), misses
-     - 5.1 +-0.15
-     - flat timing
-     - R14
-   * - ``clk_core``
-     - block, flat
-     - skew, macros' clock pins counted
-     - slow
-     - 1.307
-     - 0.8 without offsets
-     - flat timing
-     - R14
-   * - ``clk_core``
-     - block, flat
-     - insertion delay in copies 0 to 3, mean
-     - slow
-     - 5.269, 5.302, 5.245, 5.249
-     - 5.1 +-0.15
-     - flat timing
-     - R14
-   * - ``clk_core``
-     - block, flat
-     - skew in each copy, banks' clock pins counted
-     - slow
-     - 1.002
-     - 0.6 without offsets
-     - flat timing
-     - R14
-   * - ``clk_core``
-     - block, flat
-     - insertion delay of the top's own registers, mean
-     - slow
-     - 5.366
-     - 5.1 +-0.15
-     - flat timing
-     - R14
-   * - ``clk_link``
-     - block, flat
-     - insertion delay, mean (range)
-     - slow
-     - 5.252 (4.972 to 5.476), misses
-     - 5.1 +-0.15
-     - flat timing
-     - R14
-   * - ``clk_link``
-     - block, flat
-     - skew
-     - slow
-     - 0.503
-     - 0.8
-     - flat timing
-     - R14
-   * - ``clk_link``
-     - block, flat
-     - insertion delay in copies 0 to 3, mean
-     - slow
-     - 5.312, 5.325, 5.250, 5.248
-     - 5.1 +-0.15
-     - flat timing
-     - R14
-   * - ``clk_link``
-     - block, flat
-     - skew in each copy
-     - slow
-     - 0.184
-     - 0.6
-     - flat timing
-     - R14
-   * - ``clk_core``, ``clk_link``
-     - block, flat
-     - insertion delay and skew
-     - fast
-     - not measured in R14
-     - 
-     - 
-     - R14
-   * - both
-     - block, flat
-     - skew among registers without offset
-     - slow
-     - not measured in R14
-     - 0.8
-     - 
-     - R14
-   * - ``clk_scan``
-     - both levels
-     - insertion delay and skew
-     - slow, fast
-     - not measured in R14
-     - 
-     - 
-     - R14
+   * - Insertion delay from the block's port, mean (range)
+     - ``clk_core`` (ns)
+     - ``clk_link`` (ns)
+   * - block
+     - 2.059 (1.937 to 2.317)
+     - 2.070 (1.916 to 2.210)
+   * - copy 0
+     - 2.034 (1.945 to 2.155)
+     - 2.091 (2.072 to 2.205)
+   * - copy 1
+     - 2.048 (1.959 to 2.169)
+     - 2.096 (2.078 to 2.210)
+   * - copy 2
+     - 2.026 (1.937 to 2.147)
+     - 2.072 (2.053 to 2.186)
+   * - copy 3
+     - 2.033 (1.944 to 2.153)
+     - 2.061 (2.043 to 2.175)
+   * - top's own registers
+     - 2.105 (2.023 to 2.317)
+     - 2.032 (1.916 to 2.137)
+   * - skew across the block
+     - 0.379
+     - 0.294
 
-The flat skews of ``clk_core`` count the macros' early clock pins among the
-registers (the lowest arrivals, 4.455 ns at ``u_pool_even`` and 4.509 to
-4.543 ns at the banks), so they exceed the plan by about the offset itself
-and do not judge the registers without offset. The top's ``clk_core``
-registers arrive 0.28 ns later than planned, and the partitions' clock pins
-0.15 to 0.22 ns later. Every copy sees the same tree within 0.077 ns at its
-pins, and the copies' means lie within 0.057 ns.
+``clk_link`` in copies 0 and 1
+------------------------------
 
-In ``shift`` the trees carry ``clk_scan``. Shift timing in R14 gives setup
-+7.101 ns and hold -0.077 ns at slow and -0.028 ns at fast in flat timing,
-hold +0.084 ns and +0.025 ns in the partition's flow, and -0.003 ns and
--0.028 ns in the top's flow.
+Flat timing puts ``clk_link`` of copies 0 and 1 at 5.275 and 5.294 ns from
+the block's port, above the 5.25 ns limit. The top aims both clocks'
+partition pins at one time, taken from the mean of the partition's two trees
+without the late derate, while flat timing reads late arrival. ``clk_link``'s
+tree is 47 ps longer than ``clk_core``'s, so it lands late, and most in the
+two copies whose pins the top reaches last (2.615 and 2.634 ns).
+
+Two trials of the top's trim on R20's partition were not released. R21
+aimed each clock at its own tree and passed every insertion figure
+(``clk_link`` copies 4.999 to 5.055 ns). ``clk_link`` then reached the
+partition pins ahead of ``clk_core`` (2.340 to 2.395 ns against 2.399 to
+2.486 ns; means 2.365 and 2.444 ns in the top's ECO log, 79 ps apart). The
+partition times its paths from ``clk_link`` to ``clk_core`` registers with
+both ports at one arrival, and flat hold fell to -0.028 ns at slow and
+-0.013 ns at fast. A path report of R21's flat timing at slow gives the worst
+path from ``g_link[1].u_link_input.data[31]_reg`` to
+``u_hit_decoder.hit_data[63]_reg`` in ``u_partition_1``. R21 also put the banks of
+copies 2 and 3 at 1.001 and 1.025 ns early. R22 aimed both pins at one time and
+lowered the top's registers (``clk_core`` mean 5.039 ns). It passed flat
+timing but for ``u_pool_odd`` at 0.799 ns, and the top's clock report found
+its port registers 0.325 ns from the mean. The release keeps R20's trim.
+Every figure holds at once only in a window of about 40 to 55 ps for the pins'
+time (the ``clk_link`` copies at most 5.25 ns, every bank 0.8 to 1.0 ns early
+against the block's mean), and the top's chain buffers come in steps of 0.1
+to 0.4 ns. The window is an estimate from a linear model of these figures,
+not a figure that the runs print.
 
 Offset schedule
 ===============
@@ -434,9 +251,14 @@ No other clock pin is scheduled, and no port register takes an offset.
 Achieved in each copy
 ---------------------
 
-The slow figures come from flat timing, against the block's ``clk_core``
-mean of 5.300 ns (R14). Flat timing judges the offsets at the slow corner
-alone, so no copy's fast figure exists.
+The slow figures come from flat timing of R20, against the block's
+``clk_core`` mean of 5.201 ns, and a pin's latency from the block's port is
+that mean less its offset. The fast figures come from R20, fast session,
+against the block's fast mean of 2.059 ns. The specification states the
+offset at the slow corner. At the fast corner every delay is shorter, so the
+fast figures are given as measured, and the fast session judges only the
+spread over the copies and the upper limit of 1.0 ns. Every pin meets the
+slow window, and every figure of the fast session passes.
 
 .. list-table::
    :header-rows: 1
@@ -446,269 +268,162 @@ alone, so no copy's fast figure exists.
      - Scheduled early (ns)
      - Early, slow (ns)
      - Latency from the block's port, slow (ns)
-     - Within 0.8 to 1.0 ns
-     - Fast
-     - Run
+     - Early, fast (ns)
+     - Within 0.8 to 1.0 ns, slow
+     - Spread over the copies, slow / fast (ns), limit 0.15
    * - ``u_bank_even/A_CLK``
      - 0
      - 0.9
-     - 0.790
-     - 4.510
-     - no, below 0.8 ns
-     - not measured in R14
-     - R14
+     - 0.946
+     - 4.255
+     - 0.452
+     - yes
+     - 0.059 / 0.022
    * - ``u_bank_even/A_CLK``
      - 1
      - 0.9
-     - 0.757
-     - 4.543
-     - no, below 0.8 ns
-     - not measured in R14
-     - R14
+     - 0.913
+     - 4.288
+     - 0.438
+     - yes
+     - 0.059 / 0.022
    * - ``u_bank_even/A_CLK``
      - 2
      - 0.9
-     - 0.814
-     - 4.486
+     - 0.972
+     - 4.229
+     - 0.460
      - yes
-     - not measured in R14
-     - R14
+     - 0.059 / 0.022
    * - ``u_bank_even/A_CLK``
      - 3
      - 0.9
-     - 0.810
-     - 4.490
+     - 0.955
+     - 4.246
+     - 0.454
      - yes
-     - not measured in R14
-     - R14
+     - 0.059 / 0.022
    * - ``u_bank_even/B_CLK``
      - 0
      - 0.9
-     - 0.790
-     - 4.510
-     - no, below 0.8 ns
-     - not measured in R14
-     - R14
+     - 0.945
+     - 4.256
+     - 0.452
+     - yes
+     - 0.059 / 0.022
    * - ``u_bank_even/B_CLK``
      - 1
      - 0.9
-     - 0.757
-     - 4.543
-     - no, below 0.8 ns
-     - not measured in R14
-     - R14
+     - 0.912
+     - 4.289
+     - 0.438
+     - yes
+     - 0.059 / 0.022
    * - ``u_bank_even/B_CLK``
      - 2
      - 0.9
-     - 0.814
-     - 4.486
+     - 0.971
+     - 4.230
+     - 0.460
      - yes
-     - not measured in R14
-     - R14
+     - 0.059 / 0.022
    * - ``u_bank_even/B_CLK``
      - 3
      - 0.9
-     - 0.810
-     - 4.490
+     - 0.955
+     - 4.246
+     - 0.454
      - yes
-     - not measured in R14
-     - R14
+     - 0.059 / 0.022
    * - ``u_bank_odd/A_CLK``
      - 0
      - 0.9
-     - 0.791
-     - 4.509
-     - no, below 0.8 ns
-     - not measured in R14
-     - R14
+     - 0.946
+     - 4.255
+     - 0.452
+     - yes
+     - 0.059 / 0.022
    * - ``u_bank_odd/A_CLK``
      - 1
      - 0.9
-     - 0.757
-     - 4.543
-     - no, below 0.8 ns
-     - not measured in R14
-     - R14
+     - 0.913
+     - 4.288
+     - 0.438
+     - yes
+     - 0.059 / 0.022
    * - ``u_bank_odd/A_CLK``
      - 2
      - 0.9
-     - 0.815
-     - 4.485
+     - 0.972
+     - 4.229
+     - 0.460
      - yes
-     - not measured in R14
-     - R14
+     - 0.059 / 0.022
    * - ``u_bank_odd/A_CLK``
      - 3
      - 0.9
-     - 0.811
-     - 4.489
+     - 0.955
+     - 4.246
+     - 0.454
      - yes
-     - not measured in R14
-     - R14
+     - 0.059 / 0.022
    * - ``u_bank_odd/B_CLK``
      - 0
      - 0.9
-     - 0.791
-     - 4.509
-     - no, below 0.8 ns
-     - not measured in R14
-     - R14
+     - 0.946
+     - 4.255
+     - 0.452
+     - yes
+     - 0.059 / 0.022
    * - ``u_bank_odd/B_CLK``
      - 1
      - 0.9
-     - 0.757
-     - 4.543
-     - no, below 0.8 ns
-     - not measured in R14
-     - R14
+     - 0.912
+     - 4.289
+     - 0.438
+     - yes
+     - 0.059 / 0.022
    * - ``u_bank_odd/B_CLK``
      - 2
      - 0.9
-     - 0.814
-     - 4.486
+     - 0.972
+     - 4.229
+     - 0.460
      - yes
-     - not measured in R14
-     - R14
+     - 0.059 / 0.022
    * - ``u_bank_odd/B_CLK``
      - 3
      - 0.9
-     - 0.810
-     - 4.490
+     - 0.955
+     - 4.246
+     - 0.454
      - yes
-     - not measured in R14
-     - R14
+     - 0.059 / 0.022
    * - ``u_pool_even/A_CLK``
      - top
      - 0.9
-     - 0.845
-     - 4.455
+     - 0.896
+     - 4.305
+     - 0.309
      - yes
-     - not measured in R14
-     - R14
+     - one instance
    * - ``u_pool_odd/A_CLK``
      - top
      - 0.9
-     - 0.828
-     - 4.472
+     - 0.892
+     - 4.309
+     - 0.306
      - yes
-     - not measured in R14
-     - R14
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Corner
-     - Achieved (ns)
-     - Target (ns)
-     - Source
-     - Run
-   * - spread of each bank clock pin over the four copies
-     - slow
-     - 0.058
-     - 0.15
-     - flat timing
-     - R14
-   * - every partition bank pin, against the partition's own mean
-     - slow
-     - 0.761
-     - 0.8 to 1.0
-     - partition clock report
-     - R14
-   * - every partition bank pin, against the partition's own mean
-     - slow
-     - 0.723 to 0.724
-     - 0.8 to 1.0
-     - partition flow latency report
-     - R14
-   * - every partition bank pin, against the partition's own mean
-     - fast
-     - 0.317
-     - 
-     - partition flow latency report
-     - R14
-   * - ``u_pool_even``, ``u_pool_odd``, against the top's own mean
-     - slow
-     - 0.907, 0.890
-     - 0.8 to 1.0
-     - top clock report
-     - R14
-   * - ``u_pool_even``, ``u_pool_odd``, against the top's own mean
-     - fast
-     - 0.328, 0.315
-     - 
-     - top flow latency report
-     - R14
-
-Copies 0 and 1 fall below the 0.8 ns floor that the macros' hold needs,
-although every copy lies within 150 ps of the scheduled 0.9 ns and within
-0.058 ns of the others. Their partition clock pins see the clock 0.02 to
-0.06 ns later than copies 2 and 3, and the partition's own offset is 0.761 ns
-before any of that.
+     - one instance
 
 Port registers
 --------------
 
 Port registers take no offset, so the plan holds them within the schedule's
-150 ps of their clock's mean.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Corner
-     - Registers' mean (ns)
-     - Port registers (ns)
-     - Source
-     - Run
-   * - ``toa_partition``
-     - slow
-     - 2.721
-     - up to 0.241 from the mean, 543 registers, misses
-     - clock report
-     - R14
-   * - ``toa_partition``, ``clk_core``
-     - slow
-     - 2.591
-     - 2.459 to 2.821 (mean 2.655), 336 registers
-     - flow latency report
-     - R14
-   * - ``toa_partition``, ``clk_core``
-     - fast
-     - 1.010
-     - 0.956 to 1.144 (mean 1.047), 336 registers
-     - flow latency report
-     - R14
-   * - ``toa_top``
-     - slow
-     - 5.379
-     - up to 0.389 from the mean, 212 registers, misses
-     - clock report
-     - R14
-   * - ``toa_top``, ``clk_core``
-     - slow
-     - 5.100
-     - 5.268 to 5.295 (mean 5.282), 66 registers
-     - flow latency report
-     - R14
-   * - ``toa_top``, ``clk_core``
-     - fast
-     - 2.046
-     - 2.083 to 2.098 (mean 2.091), 66 registers
-     - flow latency report
-     - R14
-   * - block, flat
-     - slow, fast
-     - 
-     - not measured in R14
-     - 
-     - R14
-
-The two reports count port registers differently: the clock report follows
-one timing path from every port, while the flow's report follows the port's
-net to the first register. The flow's report of the top's ``clk_link`` port
-registers counts the partitions' clock pins from their timing model, so it
-is left out.
+150 ps of their clock's mean. The clock report of each level judges them at
+the slow corner (543 registers in the partition, 212 at the top), and the
+worst of each level is in the release run's table. Flat timing does not
+judge them.
 
 Hold buffers
 ============
