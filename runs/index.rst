@@ -260,3 +260,25 @@ is the global router's total after ten congestion iterations.
      - 0 router violations; partition SIGNOFF OPEN (coverage); top SIGNOFF OPEN (coverage, and levels from the partition); --release FAIL at both levels (coverage row, levels, record)
      - partition 468,612; top 936,287
      - ``r20_release.rst``
+   * - R21
+     - 05b44e2 (flow), 94de5ab (``make signoff``)
+     - top
+     - top from its clock tree on R20's partition, each clock's partition pins to its own tree; whole sign-off and own checks
+     - top +0.165 (flow); flat +0.165
+     - 0
+     - top +0.046 (flow); flat -0.028 (slow), -0.013 (fast)
+     - 0
+     - 0 router violations; top SIGNOFF OPEN (coverage, levels); flat insertion passes, flat hold and two copies' bank offsets (1.001, 1.025 ns) miss; top port registers 0.153 ns
+     - top 938,820
+     - ``r21_r23_clock_trim.rst``
+   * - R22
+     - 88ce10c
+     - top
+     - top ECO again on R21's route: one time for both clocks' pins, top registers lowered; flat timing and the top's clock report only
+     - top +0.163 (flow); flat +0.163
+     - 0
+     - top +0.042 (flow); flat +0.068 (slow), +0.028 (fast)
+     - 0
+     - not signed off; flat passes but ``u_pool_odd`` 0.799 ns early; top clock report: port registers 0.325 ns, ``u_pool_odd`` 0.783 ns
+     - top 938,923
+     - ``r21_r23_clock_trim.rst``
