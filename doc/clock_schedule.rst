@@ -155,10 +155,10 @@ Fast corner
 -----------
 
 The figures below, named R20, fast session, come from flat timing's session
-at the fast corner on R20's exported netlists and parasitics. The
-specification sets no insertion delay or skew at fast, so they are given for
-information.
-Across both trees the block's skew is 0.400 ns.
+at the fast corner on R20's exported netlists and parasitics. R23's
+``make signoff`` ran the same session on the same layout and printed the same
+figures. The specification sets no insertion delay or skew at fast, so they
+are given for information. Across both trees the block's skew is 0.400 ns.
 
 .. list-table::
    :header-rows: 1
