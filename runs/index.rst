@@ -282,3 +282,14 @@ is the global router's total after ten congestion iterations.
      - not signed off; flat passes but ``u_pool_odd`` 0.799 ns early; top clock report: port registers 0.325 ns, ``u_pool_odd`` 0.783 ns
      - top 938,923
      - ``r21_r23_clock_trim.rst``
+   * - R23
+     - 845398c (flow, R20's layout), 2124037 (``make signoff``); release 1.2
+     - both
+     - ``make signoff`` on a copy of R20's build (every stage up to date): whole sign-off at both levels, own checks with the fast session of flat timing, ``--release`` at both levels
+     - partition +0.246; top +0.073 (sign-off); flat +0.073
+     - 0
+     - partition +0.051; top +0.049; flat +0.006
+     - 0
+     - 0 router violations; partition SIGNOFF OPEN (coverage); top SIGNOFF OPEN (coverage, levels); --release FAIL at both levels (coverage row, and levels at the top); flat ``clk_link`` insertion in copies 0 and 1 (miss)
+     - partition 468,612; top 936,287
+     - ``r21_r23_clock_trim.rst``

@@ -12,64 +12,67 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R20): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r20.png)
+![Routed top level (R20, the release layout): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r20.png)
 
 ## Status
 
 Both levels are routed to GDS by a clean-checkout `make -j2 views` at commit
-845398c (R20) and judged by `make signoff` at b731744, whose flow step found
-every stage up to date and which adds only test cases, pending rows and
-documents (`runs/r20_release.rst`). Nothing is signed off. Both levels are
-OPEN on coverage (the top also on levels, which follows the partition's
-verdict): the directed case `slot_pairs` stops on an RTL
+845398c (R20). The release run R23 is `make signoff` at 2124037 on a copy of
+R20's build, in which every flow stage was up to date by its content key, so
+the layout is R20's (`runs/r21_r23_clock_trim.rst`). Nothing is signed off.
+Both levels are OPEN on coverage (the top also on levels, which follows the
+partition's verdict): the directed case `slot_pairs` stops on an RTL
 assertion, and the RTL has no defined outcome for the case (below). Every
 other sign-off check passes at both levels. Of the own checks, flat timing
-misses one figure (`clk_link` insertion in two partition copies), and every
-other own check passes with its bad inputs: scan shift, four-state reset,
-both clock reports and the timing models against flat timing.
+misses one figure (`clk_link` insertion in two partition copies, after three
+attempts), and every other own check passes with its bad inputs: scan
+shift, four-state reset, both clock reports and the timing models against
+flat timing.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.246 ns, top +0.073 ns; flat +0.073 ns | R20 (845398c flow, b731744 sign-off) |
-| Hold at every corner, both modes | sign-off: partition +0.051 ns, top +0.049 ns (fast, both modes); flat func +0.006 ns (fast), shift +0.007 ns (fast) | R20 (845398c flow, b731744 sign-off) |
-| Slew, capacitance and fanout limits | both levels pass | R20 (845398c flow, b731744 sign-off) |
-| DRC and LVS clean | partition: both pass; top: DRC 0 violations (2,879 s), LVS passes | R20 (845398c flow, b731744 sign-off) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.084% (VDD) and 0.099% (VSS), top 1.32% (VDD) and 1.17% (VSS); summed 1.40% and 1.27%; fed at the grid's feed points | R20 (845398c flow, b731744 sign-off) |
-| Gate-level simulation, equivalence, RTL against layout | pass at both levels (24 of 24 gate-level runs each) | R20 (845398c flow, b731744 sign-off) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R20 (845398c flow, b731744 sign-off) |
-| Hits lost by the workload, 0 | 0 | R20 (845398c flow, b731744 sign-off) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R20 (845398c flow, b731744 sign-off) |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R20 (845398c flow, b731744 sign-off) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.246 ns, top +0.073 ns; flat +0.073 ns | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Hold at every corner, both modes | sign-off: partition +0.051 ns, top +0.049 ns (fast, both modes); flat func +0.006 ns (fast), shift +0.007 ns (fast) | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Slew, capacitance and fanout limits | both levels pass | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| DRC and LVS clean | partition: both pass; top: DRC 0 violations (3,325 s), LVS passes | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.084% (VDD) and 0.099% (VSS), top 1.32% (VDD) and 1.17% (VSS); summed 1.40% and 1.27%; fed at the grid's feed points | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Gate-level simulation, equivalence, RTL against layout | pass at both levels (24 of 24 gate-level runs each) | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Hits lost by the workload, 0 | 0 | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R23 (R20 layout from 845398c, sign-off at 2124037) |
 | Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0), R20 (845398c) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R20 (845398c flow, b731744 sign-off) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R20 (845398c flow, b731744 sign-off) |
-| Mutants caught, 85% of all and 70% of control | partition 93.3% and 95%; top 93.3% and 90% (90.0% by the bench alone) | R20 (845398c flow, b731744 sign-off) |
-| Coverage, 90% of lines and branches | the bench's runs pass; the extra case `slot_pairs` stops on an RTL assertion at both levels (listed) | R20 (845398c flow, b731744 sign-off) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.646 ns, clk_link 2.693 ns; top's registers clk_core 5.221 ns, clk_link 5.212 ns; flat clk_link in copies 0 and 1 at 5.275 and 5.294 ns (miss) | R20 (845398c flow, b731744 sign-off) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.503 ns; top 0.638 ns across both trees; flat 0.636 ns across the block, 0.503 ns in each copy | R20 (845398c flow, b731744 sign-off) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.937 ns early; flat 0.912 to 0.972 ns, copies within 0.059 ns; pool banks 0.896 and 0.892 ns | R20 (845398c flow, b731744 sign-off) |
-| No offset on port registers (within 150 ps) | partition 0.116 ns, top 0.150 ns | R20 (845398c flow, b731744 sign-off) |
-| Hold buffers at most 8% of cell area at each level | partition 1.04%, top 2.87% | R20 (845398c flow, b731744 sign-off) |
-| Partition's timing models against flat timing, within 20 ps | pass: 0 of 2,276 pins a check over 20 ps (worst 12 ps), setup and hold at slow and fast; worst boundary slack flat against models: setup 1.502 against 1.503 ns (slow), hold 0.056 against 0.055 ns (fast) | R20 (845398c flow, b731744 sign-off) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Mutants caught, 85% of all and 70% of control | partition 93.3% and 100%; top 93.3% and 90% (90.0% by the bench alone) | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Coverage, 90% of lines and branches | the bench's runs pass; the extra case `slot_pairs` stops on an RTL assertion at both levels (listed) | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.646 ns, clk_link 2.693 ns; top's registers clk_core 5.221 ns, clk_link 5.212 ns; flat clk_link in copies 0 and 1 at 5.275 and 5.294 ns (miss) | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.503 ns; top 0.638 ns across both trees; flat 0.636 ns across the block, 0.503 ns in each copy | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.937 ns early; flat 0.912 to 0.972 ns, copies within 0.059 ns; pool banks 0.896 and 0.892 ns; fast corner (no window is specified there) 0.438 to 0.460 ns, copies within 0.022 ns, pool banks 0.309 and 0.306 ns | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| No offset on port registers (within 150 ps) | partition 0.116 ns, top 0.150 ns | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Hold buffers at most 8% of cell area at each level | partition 1.04%, top 2.87% | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Partition's timing models against flat timing, within 20 ps | pass: 0 of 2,276 pins a check over 20 ps (worst 12 ps), setup and hold at slow and fast; worst boundary slack flat against models: setup 1.502 against 1.503 ns (slow), hold 0.056 against 0.055 ns (fast) | R23 (R20 layout from 845398c, sign-off at 2124037) |
 
-Runs and commits: R20's flow ran at 845398c, and its sign-off steps and own
-checks at b731744 (`make signoff`); R01 is af6c0b0. The sign-off figures are
-from `signoff run`'s reports of each level, the insertion delay, skew,
-offset, port-register and hold-buffer figures from the own clock reports and
-flat timing, and the models-against-flat figures from `make compare-views`.
+Runs and commits: R20's flow ran at 845398c from a clean checkout, and R23's
+sign-off steps and own checks at 2124037 (`make signoff`); R01 is af6c0b0.
+The sign-off figures are from `signoff run`'s reports of each level, the
+insertion delay, skew, offset, port-register and hold-buffer figures from
+the own clock reports and flat timing, and the models-against-flat figures
+from `make compare-views`.
 
 Open (each miss is a row of `signoff/pending` with its figure, or a failing
 own check):
 
 - Coverage at both levels: the directed case `slot_pairs` (written for
-  surviving mutants) stops on the sort writer's mark-queue assertion with
-  the thresholds off and every region spilling; the RTL has no defined
-  outcome for a seventeenth queued close mark. Not changed.
+  surviving mutants) stops on the sort writer's mark-queue assertion. With
+  the thresholds off it fills four slices in a row, which the uplink takes
+  some 40 slice periods to send, and a seventeenth close mark meets a
+  partition's full queue. The RTL has no defined outcome for it, and an
+  overload outcome would change the design's behaviour. Not changed.
 - Flat timing: `clk_link` registers of partition copies 0 and 1 at 5.275
-  and 5.294 ns from the block's port against 5.1 +-0.15. The top's ECO trims
-  the partitions' shared clock chain to the mean of the partition's two
-  trees, and `clk_link`'s tree is 47 ps longer than `clk_core`'s. Trimming
-  each clock to its own tree is the fix; it was not made or run.
+  and 5.294 ns from the block's port against 5.1 +-0.15. Three trims of the
+  top's clock were run (R20, R21, R22, in `runs/r21_r23_clock_trim.rst`).
+  Each left one group of figures outside, and R20's miss is the smallest.
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
   the merger's four close-run slots; `uplink_ready` held low for long
@@ -77,15 +80,13 @@ own check):
   moves a late count to a later slice's close; two reads at a pool region
   boundary can hold a spill write two cycles; a full staging FIFO drops and
   counts a hit.
-- Surviving mutants: `doc/verification_mutants.rst` gives each with its
-  test or its reason; one partition survivor has neither.
+- Surviving mutants: each has a test or a written reason in
+  `doc/verification_mutants.rst`. Two reasons (`region_counters.sv:24`,
+  `sort_writer.sv:209`) rest on simulation, not on proof, and the case that
+  kills `sort_writer.sv:92` depends on the reset falling within about two
+  link edges of the time simulated.
 - The top's own logic is 26,479 cells against an estimate of 15,000 (R01).
-- Fast-corner offsets of the banks in each partition copy were not measured;
-  flat timing judges the offsets at the slow corner alone.
-- `signoff run --release` fails at both levels (see Releases): the coverage
-  row, and at the top the levels check and the recorded cell area.
-- The integration notes' pin positions and scan-chain table still give R14's
-  figures, each naming its run.
+- `signoff run --release` fails at both levels (see Releases).
 
 ### RTL freeze
 
@@ -106,6 +107,19 @@ floorplans and limited at sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+Release 1.2 is commit 2124037, the state of R23's `make signoff` (R20's
+layout, with every flow stage up to date), tagged `v1.2`. It is not signed
+off. It adds the directed case `mark_reset`, the fast-corner session of flat
+timing and the integration tables to release 1.1, and keeps its layout and
+its open items: coverage at both levels (`slot_pairs`) and flat `clk_link`
+insertion in copies 0 and 1. `signoff run --release` at 2124037 gave
+`SIGNOFF FAIL toa_partition (not signed off): 29 passed; failed: coverage`
+and `SIGNOFF FAIL toa_top (not signed off): 29 passed; failed: coverage, levels`
+(levels: the partition's release verdict). The recorded figures now match,
+so the top's record check passes. At a release the extra benches do not
+count, the design's own bench passes coverage, and the pending coverage row,
+which the normal run needs, is reported as having nothing under it.
 
 Release 1.1 is commit b731744, the state of R20's `make signoff` (its flow
 ran at 845398c from a clean checkout, and every stage was up to date at
@@ -200,7 +214,10 @@ that it must reject with status 1 (status 2 means it could not run):
   each partition's port nets joined to the top's nets at their pins
   (`scripts/merge_spef.py`), slow and fast, `func` and `shift`: slack,
   insertion delay and skew per copy and across the block (macros left out),
-  and the offset schedule in all four copies. It stops (status 2) on any
+  and the offset schedule in all four copies, then the clock figures again
+  in a session with the fast corner alone (a pin's arrival is the worst of
+  the corners loaded), where the offsets' spread over the copies and their
+  upper limit are judged. It stops (status 2) on any
   driver with loads left without parasitics or only partly annotated; two
   more bad inputs, the partition's parasitics cut to 1,000 nets and the
   partition's port nets dropped, must stop it so;
@@ -211,6 +228,11 @@ that it must reject with status 1 (status 2 means it could not run):
   chose, so that both views run under the same constraints. Its bad input
   (`make test-compare-views`) derates the four partition models 10% slower
   in the models' view alone, reusing the last run's flat slacks.
+
+`make integration-tables` measures the integration notes' pin, power and
+scan tables in a build's final databases, checks them against the LEF views
+and the scan shift log, and writes them under `build/integration`; it fails
+on a chain that does not reach its `scan_out`.
 
 These checks stand beside `signoff`, which judges the design; they do not
 repeat its checks. `scripts/power_sources.py` writes the supply feed points
