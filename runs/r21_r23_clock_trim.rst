@@ -103,5 +103,23 @@ R23 and release 1.2
 -------------------
 
 Every flow stage of R23 was up to date (R20's layout), so its sign-off
-figures are R20's. ``signoff run --release`` ran at both levels at the same
-commit. The results are in the run table and the README.
+figures are R20's: setup +0.246 ns (partition) and +0.073 ns (top), hold
++0.051 and +0.049 ns, DRC clean (the top's deck in 3,325 s), IR drop 1.32%
+(VDD) and 1.17% (VSS) at the top. The new case ``mark_reset`` takes the
+partition's control mutants to 20 of 20. The own checks pass but flat
+timing, which keeps R20's one miss, and its fast session passes with the
+figures that it gave on R20's export. ``signoff run --release`` ran at both
+levels at the same commit:
+
+::
+
+  SIGNOFF OPEN toa_partition (not signed off): 28 passed; open: coverage
+  SIGNOFF OPEN toa_top (not signed off): 28 passed; open: coverage, levels
+  flat_timing: func   insertion_delay clk_link u_partition_0   5.275 (5.231..5.448) ns  5.1 +-0.15 mean  FAIL
+  flat_timing: func   insertion_delay clk_link u_partition_1   5.294 (5.250..5.467) ns  5.1 +-0.15 mean  FAIL
+  flat_timing: func/fast bank_early u_bank_even/A_CLK copies    0.022 ns  within 0.15  PASS
+  SIGNOFF FAIL toa_partition (not signed off): 29 passed; failed: coverage (--release)
+  SIGNOFF FAIL toa_top (not signed off): 29 passed; failed: coverage, levels (--release)
+
+At the release the top's record check passes, since ``runs/signoff.csv``
+holds R20's figures, which R23 repeats.
