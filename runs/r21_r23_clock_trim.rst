@@ -99,6 +99,23 @@ trim, and the row stays in ``signoff/pending``. A next attempt would trim
 the top's register branches by delay cells of finer steps and run the
 port-register steps after the mean has moved.
 
+Layout
+------
+
+R21 and R22 changed only the top's clock buffers, so their top layouts look
+as R20's; the partition is R20's in all three (``toa_partition_final_r20.png``).
+The pictures are made by ``scripts/layout_picture.py`` from each run's final
+DEF, fill cells left out.
+
+.. image:: images/toa_top_final_r21.png
+   :alt: Routed top level of R21
+
+.. image:: images/toa_top_final_r22.png
+   :alt: Routed top level of R22
+
+The release layout, R20's, is ``images/toa_top_final_r20.png`` and
+``images/toa_partition_final_r20.png``.
+
 R23 and release 1.2
 -------------------
 
