@@ -24,8 +24,10 @@ step() {
     fi
 }
 
-# Both levels to GDS, with their views
-step flow make views
+# Both levels to GDS, with their views; two stages at a time, so that the
+# top's synthesis, floorplan and placement run beside the partition's later
+# stages (each stage pins its own thread count)
+step flow make -j "${FLOW_JOBS:-2}" views
 
 # The sign-off command, whole, the partition first: the top's levels check
 # reads the partition's verdict
