@@ -431,12 +431,23 @@ spill_arbiter
 
 The arbiter takes the four partitions' spill words round robin and writes one
 word, two hits, per cycle into the pool. It returns a credit for every word or
-mark taken. A word for a pool region that holds an older unread slice waits,
-and the other partitions go ahead. A word for a pool region that already
-holds 64 words is dropped and counted in its slice's dropped count, 2 for a
-pair and 1 for a single hit. When the marks of all four partitions for slice
-s have arrived, the pool part of s is complete. The arbiter keeps the tag and
-the word count of each pool region.
+mark taken. A pool region is taken by the first word of a slice, written or
+dropped, and holds that slice until the merger frees it. A word for a pool
+region that holds another slice waits, and the other partitions go ahead. A
+word for a pool region that already holds 64 words is dropped and counted in
+its slice's dropped count, 2 for a pair and 1 for a single hit. The arbiter
+keeps the tag and the word count of each pool region.
+
+A close mark takes no pool region and is taken as soon as it heads its
+partition's queue. The pool counts, for each partition, the marks that the
+merger has not yet taken. A partition sends its marks in slice order, each
+after its last spill word of the slice, and the merger takes slices in the
+same order, so when all four counts are above zero the pool part of the
+merger's next slice s is complete. The merger then takes one mark of each
+partition. A slice that spilled nothing has no pool part and leaves its pool
+region free, so a later slice of the same region may take it while s still
+waits to be sent. Close marks therefore wait for the uplink only behind a
+spill word of their partition whose region still holds an older slice.
 
 overflow_pool
 -------------
@@ -464,8 +475,11 @@ once, and waits for their four answers and for the pool part. It then writes
 the header and drains partitions 0 to 3 and the pool region in that order
 into the framer. It may request slice s+1 while s streams. Each partition
 streams into a FIFO of ``SLICE_FIFO_DEPTH`` words in the merger, which
-returns one credit per word taken. It frees the pool region after reading it
-and counts the backlog of closed, unsent slices.
+returns one credit per word taken. The pool part of slice s is the content of
+its pool region if that region holds s when the header is built, and empty
+otherwise. The merger frees the region after reading it; a slice without a
+pool part frees nothing, since its region may already hold a later slice. The
+merger counts the backlog of closed, unsent slices.
 
 The merger joins the last item of one source and the first item of the next
 source in one output word, and builds the header without an input cycle, so

@@ -33,7 +33,10 @@ module overflow_pool
   output logic [111:0] region_count,
   output logic [127:0] region_hits,
   output logic [127:0] region_dropped,
-  output logic [63:0]  region_marks,
+
+  // Close marks of each partition not yet taken by the merger
+  output logic [3:0]   marks_waiting,
+  input  logic         marks_taken,
 
   // Bank ports
   output logic         even_enable,
@@ -57,6 +60,7 @@ module overflow_pool
   localparam logic [1:0] KIND_MARK = 2'd2;
 
   logic        grant_write;
+  logic        grant_held;
   logic [15:0] region_reported;
   logic [7:0]  grant_amount;
   logic        read_even_issued;
@@ -69,15 +73,18 @@ module overflow_pool
   logic        capture_bank;
 
   assign grant_write = grant_valid && grant_kind == KIND_WRITE;
+  assign grant_held = grant_valid && grant_kind != KIND_MARK;
   assign grant_amount = grant_pair ? 8'd2 : 8'd1;
 
   // Track each pool region
+  // A region is taken by its slice's first word, written or dropped; a close
+  // mark takes no region.
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     logic granted;
     logic freed;
     logic [8:0] dropped_next;
 
-    assign granted = grant_valid && grant_region == 4'(r);
+    assign granted = grant_held && grant_region == 4'(r);
     assign freed = free_valid && free_region == 4'(r);
     assign dropped_next = {1'b0, region_dropped[8 * r +: 8]} + {1'b0, grant_amount};
 
@@ -89,7 +96,6 @@ module overflow_pool
         region_count[7 * r +: 7] <= 7'd0;
         region_hits[8 * r +: 8] <= 8'd0;
         region_dropped[8 * r +: 8] <= 8'd0;
-        region_marks[4 * r +: 4] <= 4'd0;
         region_reported[r] <= 1'b0;
       end else begin
         if (granted) begin
@@ -107,13 +113,41 @@ module overflow_pool
           region_dropped[8 * r +: 8] <= dropped_next[8] ? 8'hFF : dropped_next[7:0];
         end
 
-        if (granted && grant_kind == KIND_MARK) begin
-          region_marks[4 * r +: 4] <= region_marks[4 * r +: 4] | (4'b0001 << grant_partition);
-        end
-
         if (report_valid && report_region == 4'(r)) begin
           region_reported[r] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Count each partition's close marks until the merger takes their slice
+  // A partition sends its marks in slice order, each after its last spill word
+  // of the slice, and the merger takes slices in the same order. A count above
+  // zero therefore means that the partition's mark for the merger's next slice
+  // has arrived, and with it every spill word of that slice.
+  logic [7:0] mark_count [PARTITIONS];
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_marks
+    logic arrived;
+
+    assign arrived = grant_valid && grant_kind == KIND_MARK && grant_partition == 2'(p);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mark_count[p] <= 8'd0;
+      end else begin
+        mark_count[p] <= mark_count[p] + (arrived ? 8'd1 : 8'd0) - (marks_taken ? 8'd1 : 8'd0);
+      end
+    end
+
+    assign marks_waiting[p] = mark_count[p] != 8'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(marks_taken && mark_count[p] == 8'd0))
+          else $error("partition %0d mark taken before it arrived", p);
+        assert (!(arrived && !marks_taken && mark_count[p] == 8'hFF))
+          else $error("partition %0d mark count overflow", p);
       end
     end
   end
@@ -173,7 +207,7 @@ module overflow_pool
 
   // Check the read and write rules of the pool
   always_ff @(posedge clk) begin
-    if (rst_n && grant_valid) begin
+    if (rst_n && grant_held) begin
       assert (!region_reported[grant_region])
         else $error("pool region %0d changed after its count was reported", grant_region);
       assert (!(read_valid && grant_write && read_bank == grant_bank))

@@ -32,10 +32,11 @@ module slice_merger
   // Pool regions
   input  logic [15:0]  region_busy,
   input  logic [95:0]  region_tag,
-  input  logic [63:0]  region_marks,
   input  logic [111:0] region_count,
   input  logic [127:0] region_hits,
   input  logic [127:0] region_dropped,
+  input  logic [3:0]   marks_waiting,
+  output logic         marks_taken,
   output logic         report_valid,
   output logic [3:0]   report_region,
   output logic         free_valid,
@@ -82,6 +83,7 @@ module slice_merger
   logic [3:0]  waiting_region;
   logic        waiting_run;
   logic        pool_complete;
+  logic        pool_owned;
   logic [1:0]  in_flight;
   logic        build_trigger;
 
@@ -267,9 +269,7 @@ module slice_merger
       end else begin
         waiting_settled <= waiting_valid;
       end
-      pool_complete <= region_busy[waiting_region]
-        && region_tag[6 * waiting_region +: 6] == waiting_slice
-        && region_marks[4 * waiting_region +: 4] == 4'hF;
+      pool_complete <= &marks_waiting;
     end
   end
 
@@ -305,10 +305,16 @@ module slice_merger
   end
 
   // Build the header once the responses and the pool part are in
+  // The pool part is complete once every partition's mark for the slice has
+  // arrived. The slice has a pool part only if its pool region holds it: a
+  // slice that spilled nothing leaves its region free, and a later slice of
+  // the same region may already have taken it.
   assign build_trigger = waiting_valid && waiting_settled && pool_complete && (&rsp_have)
     && ({1'b0, info_count} + {2'b00, build_valid} < 3'd2)
     && ({1'b0, job_count} + {2'b00, build_valid} < 3'd2);
-  assign report_valid = build_trigger;
+  assign marks_taken = build_trigger;
+  assign pool_owned = region_busy[waiting_region] && region_tag[6 * waiting_region +: 6] == waiting_slice;
+  assign report_valid = build_trigger && pool_owned;
   assign report_region = waiting_region;
 
   always_ff @(posedge clk) begin
@@ -334,21 +340,21 @@ module slice_merger
         build_region <= waiting_region;
         build_run <= waiting_run;
         build_mask <= {
-          region_count[7 * waiting_region +: 7] != 7'd0,
+          pool_owned,
           rsp_hits[3] != 7'd0,
           rsp_hits[2] != 7'd0,
           rsp_hits[1] != 7'd0,
           rsp_hits[0] != 7'd0
         };
-        build_pool_words <= region_count[7 * waiting_region +: 7];
+        build_pool_words <= pool_owned ? region_count[7 * waiting_region +: 7] : 7'd0;
         build_hits_low <= {1'b0, rsp_hits[0]} + {1'b0, rsp_hits[1]};
         build_hits_high <= {1'b0, rsp_hits[2]} + {1'b0, rsp_hits[3]};
-        build_pool_hits <= region_hits[8 * waiting_region +: 8];
+        build_pool_hits <= pool_owned ? region_hits[8 * waiting_region +: 8] : 8'd0;
         build_throttled_low <= {1'b0, rsp_throttled[0]} + {1'b0, rsp_throttled[1]};
         build_throttled_high <= {1'b0, rsp_throttled[2]} + {1'b0, rsp_throttled[3]};
         build_dropped_low <= {1'b0, rsp_dropped[0]} + {1'b0, rsp_dropped[1]};
         build_dropped_high <= {1'b0, rsp_dropped[2]} + {1'b0, rsp_dropped[3]};
-        build_pool_dropped <= region_dropped[8 * waiting_region +: 8];
+        build_pool_dropped <= pool_owned ? region_dropped[8 * waiting_region +: 8] : 8'd0;
       end
     end
   end
@@ -452,7 +458,8 @@ module slice_merger
     && ({1'b0, read_outstanding} + {1'b0, pool_buffer_count} < 4'(POOL_BUFFER_DEPTH));
   assign job_done = job_valid && ((job_words == 7'd0) || (read_issue && read_index + 7'd1 == job_words));
   assign job_pop = job_done;
-  assign free_valid = job_done;
+  // Free only a region that the slice holds, which then has at least one word
+  assign free_valid = job_done && (job_words != 7'd0);
   assign free_region = job_region;
 
   always_ff @(posedge clk) begin

@@ -123,15 +123,17 @@ module spill_arbiter
   end
 
   // Judge each head against its pool region
-  // The entry in the grant stage has not reached the region state yet, so its
-  // region counts as taken by its slice.
+  // A word waits while its region holds another slice. The word in the grant
+  // stage has not reached the region state yet, so its region counts as taken
+  // by its slice. A close mark takes no region and goes at once.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       {head_mark[p], head_pair[p], head_slice[p], head_region[p], head_data[p]} = head[p];
 
       eligible[p] = head_valid[p]
-        && (!region_busy[head_region[p]] || region_tag[6 * head_region[p] +: 6] == head_slice[p])
-        && !(stage_valid && stage_region == head_region[p] && stage_slice != head_slice[p]);
+        && (head_mark[p]
+          || ((!region_busy[head_region[p]] || region_tag[6 * head_region[p] +: 6] == head_slice[p])
+            && !(stage_valid && !stage_mark && stage_region == head_region[p] && stage_slice != head_slice[p])));
     end
   end
 

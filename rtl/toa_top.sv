@@ -97,7 +97,8 @@ module toa_top
   logic [111:0] region_count;
   logic [127:0] region_hits;
   logic [127:0] region_dropped;
-  logic [63:0]  region_marks;
+  logic [3:0]   marks_waiting;
+  logic         marks_taken;
   logic         report_valid;
   logic [3:0]   report_region;
   logic         free_valid;
@@ -304,7 +305,8 @@ module toa_top
     .region_count      (region_count),
     .region_hits       (region_hits),
     .region_dropped    (region_dropped),
-    .region_marks      (region_marks),
+    .marks_waiting     (marks_waiting),
+    .marks_taken       (marks_taken),
     .even_enable       (even_enable),
     .even_write_enable (even_write_enable),
     .even_address      (even_address),
@@ -360,7 +362,8 @@ module toa_top
     .slice_credit        (slice_credit),
     .region_busy         (region_busy),
     .region_tag          (region_tag),
-    .region_marks        (region_marks),
+    .marks_waiting       (marks_waiting),
+    .marks_taken         (marks_taken),
     .region_count        (region_count),
     .region_hits         (region_hits),
     .region_dropped      (region_dropped),
