@@ -585,24 +585,31 @@ Uplink and link resets
    * - ``uplink_ready`` held at 0 for long
      - Slices keep closing, one every twelve core cycles, and the predictor
        throttles every partition once the backlog passes ``BACKLOG_LIMIT``.
-       Once every pool region holds a slice that waits to be sent, each
-       partition's close marks queue in its spill path and in its sort writer,
-       which holds ``MARK_DEPTH`` (16) marks. A close beyond that overruns the
-       queue, and the RTL has no defined outcome (assertion in
-       ``sort_writer``). Ready held low for 300 core cycles is covered.
+       Close marks go on into the pool's count of each partition's marks,
+       since a slice that spilled nothing takes no pool region. A mark waits
+       in its partition only behind a spill word of that partition whose pool
+       region still holds an older slice. A slice takes a partition region
+       only after the region's previous slice has been read out, so that
+       older slice is one that the merger has already requested; while
+       ``uplink_ready`` stays 0 it is not sent, and the partition's later
+       close marks queue in its spill path and in its sort writer, which holds
+       ``MARK_DEPTH`` (16) marks. A close beyond that overruns the queue, and
+       the RTL has no defined outcome (assertion in ``sort_writer``). The
+       merger's backlog counter holds 255 slices; a close beyond that has no
+       defined outcome either (assertion in ``slice_merger``). Ready held low
+       for 300 core cycles is covered.
      - ``backlog`` (300 cycles); longer stalls RTL only
    * - Bursts that fill whole slices with the thresholds off (``HEADROOM``
        0, ``POOL_SHARE`` 255, ``BACKLOG_LIMIT`` 15, ``SPILL_LIMIT`` 15)
      - The uplink sends two hits per core cycle, so a full slice of 256 hits
        takes about eleven slice periods to leave. ``BACKLOG_LIMIT`` throttles
        only the hits that follow, so four such slices in a row leave some 40
-       slices waiting. Once every pool region holds a waiting slice, close
-       marks queue as above and a seventeenth one in a partition overruns the
-       queue, for which the RTL has no defined outcome. In every other case of
-       the testbench a partition's queue held at most seven marks
-       (``close_race``), as a copy of the RTL that reports the queue's fill
-       showed in simulation.
-     - ``slot_pairs`` (stops on the assertion in ``sort_writer``)
+       slices waiting. Their close marks pass into the pool's mark counts, and
+       every slice leaves with the hits and counts that the model gives. In
+       every case of the testbench a partition's sort-writer queue held at
+       most six marks (``close_race``), and one in ``slot_pairs``, as a copy of
+       the RTL that reports the queue's fill showed in simulation.
+     - ``slot_pairs``
    * - A link reset during traffic
      - Hits still in the link input registers at the edge where the
        synchronized reset clears them are lost and not counted. Hits already

@@ -24,14 +24,15 @@ but not at a release. The case ``slot_pairs`` has three parts:
   so the hit in slot 63 goes to the bank and its partner to spill.
 
 The bench's own checks pass on ``slot_pairs``: every slice leaves as the
-model has it. The coverage run, which keeps the RTL's assertions, stops on it
-at 10.6 us in ``u_partition_0`` on the sort writer's mark-queue assertion
-(``sort_writer.sv``, line 310), with the RTL before and after the registered
-mark-ready flag alike (R16). With the thresholds off and every region
-spilling past slot 63, the spill path stalls while slices keep closing, and
-a seventeenth close mark meets the full queue of sixteen. The RTL has no
-defined outcome for that mark. The case stays in, and the miss is listed in
-``signoff/pending`` at both levels.
+model has it. Until R23 the coverage run, which keeps the RTL's assertions,
+stopped on it at 10.6 us in ``u_partition_0`` on the sort writer's mark-queue
+assertion: every close mark took its slice's pool region, so with some 40
+slices waiting for the uplink the marks of the newer slices waited for the
+slice sixteen before them to be sent, and a seventeenth close mark met the
+full queue of sixteen. Close marks now take no pool region
+(*Dandelion-TOA specification*, section spill_arbiter), and the case passes
+with the RTL's assertions on; a copy of the RTL that reports the queue's fill
+showed at most one mark in the queue on this case.
 
 The case ``core_release`` asserts ``rst_core_n`` three times, and releases
 it 1 ns after a core edge that is 0, 1 and 2 core cycles after a link edge.
