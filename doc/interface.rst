@@ -478,6 +478,15 @@ Overflow pool
      - The arbiter takes one word per cycle, round robin. The order in which
        they enter a pool region is free.
      - ``pool``, ``largest``
+   * - A slice without spill words, and a later slice of the same pool
+       region that spills while the first waits to be sent
+     - A close mark takes no pool region, so the first slice leaves its
+       region free and the later slice takes it with its first spill word.
+       The first slice has no pool part. Its header counts only the hits of
+       the partitions, and sending it frees nothing, because the region now
+       holds the later slice's words. The later slice arrives with all of its
+       hits, bank and pool.
+     - ``pool_reuse``
 
 Configuration and slice control
 -------------------------------

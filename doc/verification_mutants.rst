@@ -6,11 +6,11 @@ level and runs the testbench on each one. A mutant that no run fails is a
 survivor. You answer a survivor with a directed case that fails on it, or
 with a reason why no test at the block's ports can see it.
 
-The directed cases ``slot_pairs``, ``core_release``, ``stage_marks`` and
-``mark_reset`` are written by the reference model like every other case
-(for example ``python3 model/toa_model.py --write core_release``). They run
-as an extra bench of both sign-off configurations, because the bench already
-holds its limit of twelve runs. An extra bench counts for the mutation check
+The directed cases ``slot_pairs``, ``core_release``, ``stage_marks``,
+``mark_reset`` and ``pool_reuse`` are written by the reference model like
+every other case (for example ``python3 model/toa_model.py --write
+core_release``). They run as an extra bench of both sign-off configurations,
+because the bench already holds its limit of twelve runs. An extra bench counts for the mutation check
 but not at a release. The case ``slot_pairs`` has three parts:
 
 * The spill limit is set to 1 under light traffic that never spills. No
@@ -70,6 +70,40 @@ way three times, with ``rst_core_n`` asserted after the second slice:
   and the first slice is repeated.
 
 The first and the third slice must arrive with every hit offered.
+
+The case ``pool_reuse`` shows the reuse of a pool region that a waiting slice
+has left free (*Dandelion-TOA specification*, sections spill_arbiter and
+slice_merger). It runs with W at 8 and the thresholds off, in two rounds, one
+for pool region 6 and one for region 11. In each round, slice s of the region
+offers two hits in each of three partitions on its first crossing and one
+more on its last, so it spills nothing and takes no pool region. Slice s + 16
+has the same region, and every link of the fourth partition offers its hits
+from its first crossing on: 64 that fill the bank region, then 16 more in
+partition 0 (round one) or 9 more in partition 2 (round two), whose last
+spill word carries a single hit and leaves the partition only at the close.
+``uplink_ready`` is held at 0 from the third crossing of slice s + 4 to the
+first crossing of slice s + 22. The merger then holds slices s - 2 and s - 1
+built and has not built s when the first spill word of s + 16 takes the pool
+region. The backlog reaches 15, the largest value of ``BACKLOG_LIMIT``, so no
+partition is throttled and every slice is checked exactly. Slice s must
+arrive with its nine hits alone, and s + 16 with all of its hits, bank and
+pool.
+
+A copy of the RTL that reports every pool region taken while the merger has
+an older slice of that region still to build showed it once in each round
+(region 6 taken by slice 38 while slice 22 waited, region 11 by slice 59
+while slice 43 waited, each with the backlog at 15). Two mutants of
+``slice_merger.sv``, applied by hand, fail on the case and pass every other
+case:
+
+* A region freed by every finished pool job, with or without words, is freed
+  when slice s is sent. Slice s + 16 then arrives with 64 of its 80 hits in
+  round one, and with 65 of its 73 in round two, where its single-hit word
+  takes the region again after the free.
+* The header build that takes the region's word count, hits and dropped
+  count without checking that the region holds the slice gives slice s the
+  16 pool hits of s + 16. Its header announces 25 hits and the uplink
+  carries 9, so the next marker word arrives inside the slice.
 
 Killed mutants
 --------------

@@ -1457,6 +1457,71 @@ def test_mark_reset():
     return s
 
 
+# Slice s of the given region spills nothing, so its pool region stays free.
+# The uplink is held low from before the empty slices ahead of s close until
+# after slice s + 16 of the same region has spilled in one partition, so s is
+# still to be sent when s + 16 takes the pool region.
+def pool_reuse_round(s, region, spill_partition, extra, ready_low, ready_high):
+    s.until_boundary()
+    while (s.model.current + 1 + s.model.offset) % 16 != region:
+        s.until_boundary()
+    first = (s.model.current + 1) % 64
+    later = (first + 16) % 64
+    others = [p for p in range(PARTITIONS) if p != spill_partition]
+    spill_links = list(range(4 * spill_partition, 4 * spill_partition + 4))
+    wanted = 64 + extra
+    offered = 0
+
+    # Slice s: a few hits in the other partitions on its first and last
+    # crossing; slice s + 16: every link of the spilling partition
+    def hits(status):
+        nonlocal offered
+        age = (s.model.current - first) % 64
+        crossing = s.model.crossing % 4
+        if age == 0 and crossing == 0:
+            return [(4 * p + j, s.word(s.crossing_of(first), p + j)) for p in others for j in (0, 1)]
+        if age == 8 and crossing == 3:
+            return [(4 * p + 3, s.word(s.crossing_of(first), 7)) for p in others]
+        if age >= 16 and offered < wanted:
+            links = spill_links[:min(4, wanted - offered)]
+            offered += len(links)
+            return [(k, s.word(s.crossing_of(later), (k + offered) % GROUPS)) for k in links]
+        return []
+
+    # Step to the close of s + 16, setting ready for each coming edge
+    while True:
+        crossing = (s.model.crossing + 1) % 4
+        age = (s.model.current + (1 if crossing == 0 else 0) - first) % 64
+        s.ready = READY_LOW if ready_low <= (age, crossing) < ready_high else READY_HIGH
+        s.step(hits=hits)
+        if age == 25 and crossing == 0:
+            break
+    if offered != wanted:
+        raise GeneratorError("slice %d offered %d of %d hits" % (later, offered, wanted))
+    s.ready = READY_HIGH
+    s.drain()
+
+
+# A slice without spill words, and slice s + 16 of the same pool region that
+# spills while s waits for the uplink
+def test_pool_reuse():
+    s = Stimulus("pool_reuse", 191)
+    s.start()
+    s.phase("W 8, throttle thresholds off")
+    thresholds_off(s)
+    s.phase("region 6, partition 0 spills 16")
+    pool_reuse_round(s, 6, 0, 16, (4, 2), (22, 0))
+
+    # The merger sends about four slices in the time that three close, so
+    # the backlog of the first round takes some 45 slices to clear
+    s.idle(4 * 48)
+    s.phase("region 11, partition 2 spills 9")
+    pool_reuse_round(s, 11, 2, 9, (4, 2), (22, 0))
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -1474,6 +1539,7 @@ TESTS = {
     "core_release": test_core_release,
     "stage_marks": test_stage_marks,
     "mark_reset": test_mark_reset,
+    "pool_reuse": test_pool_reuse,
 }
 
 
