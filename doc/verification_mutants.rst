@@ -10,8 +10,9 @@ The directed cases ``slot_pairs``, ``core_release``, ``stage_marks``,
 ``mark_reset`` and ``pool_reuse`` are written by the reference model like
 every other case (for example ``python3 model/toa_model.py --write
 core_release``). They run as an extra bench of both sign-off configurations,
-because the bench already holds its limit of twelve runs. An extra bench counts for the mutation check
-but not at a release. The case ``slot_pairs`` has three parts:
+because the bench already holds its limit of twelve runs. An extra bench
+counts for the mutation check but not at a release. The case ``slot_pairs``
+has three parts:
 
 * The spill limit is set to 1 under light traffic that never spills. No
   partition may throttle, so ``throttle_mask`` must stay 0.
@@ -23,15 +24,11 @@ but not at a release. The case ``slot_pairs`` has three parts:
   slot 63. The last pair of that region is then led by each link in turn,
   so the hit in slot 63 goes to the bank and its partner to spill.
 
-The bench's own checks pass on ``slot_pairs``: every slice leaves as the
-model has it. The coverage run, which keeps the RTL's assertions, stops on it
-at 10.6 us in ``u_partition_0`` on the sort writer's mark-queue assertion
-(``sort_writer.sv``, line 310), with the RTL before and after the registered
-mark-ready flag alike (R16). With the thresholds off and every region
-spilling past slot 63, the spill path stalls while slices keep closing, and
-a seventeenth close mark meets the full queue of sixteen. The RTL has no
-defined outcome for that mark. The case stays in, and the miss is listed in
-``signoff/pending`` at both levels.
+Every slice of ``slot_pairs`` leaves as the model has it, and the coverage
+run, which keeps the RTL's assertions, passes on it at both levels. Before
+close marks took no pool region, the spill path stalled behind pool regions
+held by waiting slices, and a seventeenth close mark met the full mark queue
+of sixteen in the sort writer.
 
 The case ``core_release`` asserts ``rst_core_n`` three times, and releases
 it 1 ns after a core edge that is 0, 1 and 2 core cycles after a link edge.
