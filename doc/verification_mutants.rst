@@ -87,7 +87,12 @@ spill word carries a single hit and leaves the partition only at the close.
 first crossing of slice s + 22. The merger then holds slices s - 2 and s - 1
 built and has not built s when the first spill word of s + 16 takes the pool
 region. The backlog reaches 15, the largest value of ``BACKLOG_LIMIT``, so no
-partition is throttled and every slice is checked exactly. Slice s must
+partition is throttled and every slice is checked exactly. The window of
+``uplink_ready`` was found by trying it on the RTL, and it has no margin: two
+slices earlier the backlog reaches 16, the throttle drops hits of s + 16, and
+the case fails on the bench's throttle check. A change of the merger's
+timing can therefore make the case fail without a design fault; it cannot
+make it pass without reaching the reuse. Slice s must
 arrive with its nine hits alone, and s + 16 with all of its hits, bank and
 pool.
 
