@@ -91,8 +91,8 @@ partition is throttled and every slice is checked exactly. The window of
 ``uplink_ready`` was found by trying it on the RTL, and it has no margin: two
 slices earlier the backlog reaches 16, the throttle drops hits of s + 16, and
 the case fails on the bench's throttle check. A change of the merger's
-timing can therefore make the case fail without a design fault; it cannot
-make it pass without reaching the reuse. Slice s must
+timing can therefore make the case fail without a design fault, or move the
+reuse out of the case, which only a probe like the one below shows. Slice s must
 arrive with its nine hits alone, and s + 16 with all of its hits, bank and
 pool.
 
