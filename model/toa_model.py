@@ -1057,9 +1057,99 @@ def test_pool():
     s.drain(14)
     s.model.wild = False
     set_limits(s, first, min_hits=129)
+    pool_region_sweep(s)
+    pool_region_full(s)
     s.phase("drain")
     s.drain()
     return s
+
+
+# Spill a few hits of one slice into each of the 16 pool regions in turn
+# The merger sends an empty slice in about nine core cycles and a target in
+# some 38, so the targets are 11 slices apart and BACKLOG_LIMIT is raised to
+# 15 to keep every partition unthrottled. Eleven is prime to 16, so the 16
+# targets take every pool region once. Each partition spills every fourth
+# target, 1 to 4 hits past its bank region, so the pool part is a single hit
+# with the close mark, a pair, or both. The partition two along adds 2 hits.
+def pool_region_sweep(s):
+    # Let the backlog of the two large slices clear, one slice in three closes
+    s.idle(BACKLOG_THROTTLE_EDGES * 3)
+    s.phase("W 8, throttle thresholds off")
+    thresholds_off(s)
+    s.phase("spill into all 16 pool regions")
+    s.until_boundary()
+    first = (s.model.current + 1) % 64
+    targets = [(first + 11 * k) % 64 for k in range(REGIONS)]
+    jobs = [[] for _ in range(PARTITIONS)]
+    regions = []
+    started = 0
+
+    # Serve each partition's jobs in order, four links per edge
+    def hits(status):
+        nonlocal started
+        model = s.model
+        if started < len(targets) and model.crossing % 4 == 0 \
+                and model.current == targets[started]:
+            target = targets[started]
+            partition = started % PARTITIONS
+            jobs[partition].append([target, 65 + started // PARTITIONS])
+            jobs[(partition + 2) % PARTITIONS].append([target, 2])
+            regions.append((target + model.offset) % REGIONS)
+            started += 1
+        out = []
+        for partition in range(PARTITIONS):
+            links = list(range(4 * partition, 4 * partition + 4))
+            for job in jobs[partition]:
+                if not model.window_open(job[0]):
+                    raise GeneratorError("pool sweep slice %d closed with %d hits left"
+                                         % (job[0], job[1]))
+                while links and job[1] > 0:
+                    link = links.pop(0)
+                    out.append((link, s.word(s.crossing_of(job[0]), (link + job[1]) % GROUPS)))
+                    job[1] -= 1
+            jobs[partition] = [job for job in jobs[partition] if job[1] > 0]
+        return out
+
+    while started < len(targets) or any(jobs):
+        s.step(hits=hits)
+    if sorted(regions) != list(range(REGIONS)):
+        raise GeneratorError("pool sweep missed regions: %s" % regions)
+    s.drain(0)
+
+
+# Fill one pool region to 64 words and drop the spill words past it
+# Every partition fills its bank region in the first 16 edges of the slice and
+# then spills 36 hits up to its close, 2 per edge with every fifth edge at 1,
+# and partition 3 adds one hit on the last edge. The arbiter takes fewer words
+# than that, so each partition still has several words queued at the close,
+# and the round robin fills the region with 16 pairs of each partition before
+# any partition's last word. The pool then drops 8 pairs and the single hit
+# that rides on partition 3's close mark, 17 hits. Which pairs are dropped
+# depends on the arbitration, so the slice is held to its hit count, 384, and
+# the balance of its counts rather than to its hits.
+def pool_region_full(s):
+    s.phase("pool region full, 17 dropped")
+    s.until_boundary()
+    target = (s.model.current + 1) % 64
+    for edge in range(36):
+        if edge < 16:
+            counts = [4] * PARTITIONS
+        else:
+            counts = [1 if edge % 5 == 0 else 2] * PARTITIONS
+        if edge == 35:
+            counts[3] += 1
+        s.step(hits=[(4 * p + j, s.word(s.crossing_of(target), (edge + j) % GROUPS))
+                     for p in range(PARTITIONS) for j in range(counts[p])])
+    assert (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3
+    s.drain(14)
+    record = [r for r in s.model.epochs[-1] if r.slice_number == target][-1]
+    kept = 4 * 64 + 2 * 64
+    if len(record.hits) != kept + 17 or not record.exact:
+        raise GeneratorError("pool full slice %d offered %d hits" % (target, len(record.hits)))
+    record.exact = False
+    record.min_hits = kept
+    record.max_hits = kept
+    record.max_dropped = len(record.hits) - kept
 
 
 def test_largest():
