@@ -450,7 +450,7 @@ Overflow pool
      - The read goes first. The spill word stays in the arbiter's grant stage,
        no other word is taken and no credit is returned in that cycle, and the
        word is written in the next cycle that does not read its bank.
-     - ``pool`` (once)
+     - ``pool`` (twice)
    * - Two merger reads of one bank in consecutive cycles
      - Reads within a pool region alternate banks. A region with an odd word
        count ends on the even bank, and the next region starts there, so a
@@ -473,7 +473,7 @@ Overflow pool
    * - A spill word for a full pool region (64 words)
      - Dropped and counted in its slice's dropped count, 2 for a pair and 1
        for a single hit.
-     - ``close_race``
+     - ``close_race``, ``pool``
    * - Spill words of several partitions in one cycle
      - The arbiter takes one word per cycle, round robin. The order in which
        they enter a pool region is free.

@@ -162,6 +162,79 @@ reset that falls while the count is not 0, or from a power-up value that is
 not 0. ``stage_marks`` passes on it from either start, because there the
 last FIFO to pass a mark is FIFO 3.
 
+Pool regions in the bench's own runs
+------------------------------------
+
+A close mark takes no pool region (*Dandelion-TOA specification*, section
+spill_arbiter), so only a slice with spill words sets the state of its pool
+region. The other spilling slices of the twelve runs are checked under load,
+by the balance of their counts, and four mutants of ``overflow_pool.sv`` in
+the top's draw survived every run. The case ``pool`` therefore has two more
+phases after its two overflowing slices, both with W at 8 and the thresholds
+off:
+
+* Sixteen target slices, 11 slices apart, take every pool region once,
+  because 11 is prime to 16. Each partition in turn offers 65 to 68 hits of
+  a target from its first crossing on, so 1 to 4 hits spill and the pool
+  part is a single hit with the close mark, a pair, or both. The partition
+  two along adds 2 hits to the target. Every slice of the phase is checked
+  exactly, header and hits, and ``throttle_mask`` must stay 0. The merger
+  sends an empty slice in about nine core cycles and a target in some 38,
+  so closer targets would raise the backlog, and a partition throttled by it
+  stays throttled while its target's region is at ``RELEASE`` or above.
+* In one slice every partition fills its bank region in the first 16 link
+  edges, then spills 36 hits up to the close, and partition 3 one more on
+  the last edge. The arbiter takes fewer words than that, so every
+  partition still has words queued at the close, and the round robin fills
+  the pool region with 16 pairs of each partition before any partition's
+  last word. The pool drops the other 8 pairs and the single hit that rides
+  on partition 3's close mark. Which pairs are dropped depends on the
+  arbitration, so the slice is held to exactly 384 hits (256 in the banks,
+  128 in the pool) and to the balance of its counts, which leaves 17 for
+  its throttled and dropped counts together, at most 17 of them dropped. A
+  copy of the RTL that reports the spill FIFOs showed no hit dropped before
+  the pool, with at most 7 of a FIFO's 8 entries in use when a spill hit
+  arrived.
+
+Each mutant was applied by hand to a copy of the RTL, to the pool region
+that the sign-off netlist names. The case ``pool`` fails on each one and
+passes on the RTL with its assertions on. Before the two phases were added,
+it passed on all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failure
+   * - ``overflow_pool.sv:112`` and ``:113``, the dropped-count update of
+       pool region 15 (112) or 12 (113) enabled in every cycle
+     - The region's dropped count grows in every cycle from its last free,
+       so the target of that region arrives with 255 dropped hits against
+       the model's 0 (slice 63 for region 15, slice 28 for region 12).
+   * - ``overflow_pool.sv:87``, the grant match of pool region 4 inverted
+     - Region 4 takes the words of every other region and not its own. The
+       target of region 4 finds the region held by another slice, which is
+       never freed, so its spill word and close mark wait and the merger
+       stops at that slice. 111 slices are never sent, the backlog passes
+       ``BACKLOG_LIMIT`` and ``throttle_mask`` differs from the model from
+       link edge 818. With the RTL's assertions on, the sort writer's
+       mark-queue assertion stops the run at 21.3 us.
+   * - ``overflow_pool.sv:92``, the clear of pool region 10 taken in every
+       cycle except its free
+     - The region never holds the target's words, so the merger finds no
+       pool part. Slice 10 arrives with 66 of its 69 hits.
+
+The sign-off run of the mutation check catches all four in ``+test=pool``.
+By the design's own bench alone the top now catches 25 of 30 (83.3%,
+against 26 required at a release) and 16 of 20 control mutants (80%,
+against 14), and with the extra bench 27 of 30 and 18 of 20. Of the five
+mutants of the draw over all modules that the own bench misses,
+``reset_sync.sv:20`` and ``occupancy_predictor.sv:89`` are judged below,
+``clock_gate.sv:10`` (the test enable of a clock gate in the sort writer's
+mark queue held at 1) survives every run, and ``stage_fifo.sv:60`` (FIFO 3
+of partition 0) and ``register_fifo.sv:30`` (the sort writer's mark queue)
+are caught only by ``stage_marks``.
+
 Mutants that no port test can judge
 -----------------------------------
 
