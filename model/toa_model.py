@@ -26,6 +26,10 @@ REUSE_MARGIN = 12
 BACKLOG_EDGES = 8
 BACKLOG_THROTTLE_EDGES = 48
 
+# Each partition queues every close mark, in close order from the core reset,
+# in a FIFO of this many entries
+MARK_DEPTH = 16
+
 DEFAULTS = {
     "window": 4,
     "headroom": 12,
@@ -966,9 +970,32 @@ def test_close_race():
     s.drain(14)
     spill_drops_before_frees(s)
     s.model.wild = False
+    marks_behind_backlog(s)
     s.phase("drain")
     s.drain()
     return s
+
+
+# Close marks of partition 0 behind a staging backlog that link 3 keeps longest
+# Partition 0 fills its region and spills an odd number of hits, so the last
+# spill hit rides on the close mark, and link 3 alone sends the last hits.
+# The mark waits in the sort writer's queue while the next one is pushed. The
+# targets are the slices whose marks take entries 14 and 1 of that queue.
+def marks_behind_backlog(s):
+    # Let the merger send the large slice and its backlog first
+    s.idle(BACKLOG_THROTTLE_EDGES * 3)
+    for tail, entry in ((5, 14), (1, 1)):
+        s.phase("link 3 tail of %d, mark entry %d" % (tail, entry))
+        s.model.wild = True
+        target, offered = spill_slice(s, tail, (3,), mark_entry=entry)
+        s.drain(14)
+        s.model.wild = False
+
+        # Hold only this close of the slice number to every hit offered
+        record = [r for r in s.model.epochs[-1] if r.slice_number == target][-1]
+        if record.exact or len(record.hits) != offered:
+            raise GeneratorError("slice %d offered %d hits" % (target, len(record.hits)))
+        record.min_hits = offered
 
 
 # Spill-full drops of a slice must reach its report even when regions of older
@@ -1465,9 +1492,14 @@ def test_core_release():
 
 
 # Fill partition 0's region of the next slice at W = 8 and spill past it
-# Only the tail links send in the last edges before the close.
-def spill_slice(s, tail, tail_links):
+# Only the tail links send in the last edges before the close. With
+# mark_entry given, the target is the first slice whose close mark takes that
+# entry of the mark queue.
+def spill_slice(s, tail, tail_links, mark_entry=None):
     s.until_boundary()
+    while mark_entry is not None and \
+            mark_index(s, (s.model.current + 1) % 64) % MARK_DEPTH != mark_entry:
+        s.until_boundary()
     target = (s.model.current + 1) % 64
     offered = 0
     for edge in range(36):
@@ -1476,6 +1508,16 @@ def spill_slice(s, tail, tail_links):
         offered += len(links)
     assert (s.model.current - target) % 64 == 8 and s.model.crossing % 4 == 3
     return target, offered
+
+
+# Position of a close mark among the closes since the core reset, for an open
+# slice or the one that opens at the next boundary
+def mark_index(s, slice_number):
+    model = s.model
+    oldest = (model.current - model.age) % 64
+    if (slice_number - oldest) % 64 > model.age + 1:
+        raise GeneratorError("slice %d is neither open nor next" % slice_number)
+    return len(model.epochs[-1]) + (slice_number - oldest) % 64
 
 
 # A close mark behind a staging backlog that link 3 keeps longest
