@@ -265,15 +265,102 @@ it passed on all four.
        pool part. Slice 10 arrives with 66 of its 69 hits.
 
 The sign-off run of the mutation check catches all four in ``+test=pool``.
-By the design's own bench alone the top now catches 25 of 30 (83.3%,
-against 26 required at a release) and 16 of 20 control mutants (80%,
-against 14), and with the extra bench 27 of 30 and 18 of 20. Of the five
-mutants of the draw over all modules that the own bench misses,
-``reset_sync.sv:20`` and ``occupancy_predictor.sv:89`` are judged below,
-``clock_gate.sv:10`` (the test enable of a clock gate in the sort writer's
-mark queue held at 1) survives every run, and ``stage_fifo.sv:60`` (FIFO 3
-of partition 0) and ``register_fifo.sv:30`` (the sort writer's mark queue)
-are caught only by ``stage_marks``.
+With these phases the top's own bench caught 25 of 30 and 16 of 20 control
+mutants. Three of the five that it missed are answered in the next section.
+
+Close marks in the bench's own runs
+-----------------------------------
+
+Each partition's sort writer queues every close mark in a FIFO of
+``MARK_DEPTH`` (16) entries, and the marks take the entries in close order
+from the core reset. When a partition holds an odd number of spill hits of a
+slice, the last one waits as a half word and leaves with the slice's close
+mark, in one entry of the spill queue. Three mutants of the top's draw in
+partition 0 change how its marks are queued. They are seen only on a slice
+whose last spill hit rides on its mark, or whose hits are still staged when
+the other FIFOs have passed the mark. The extra case ``stage_marks`` caught
+two of them, and no run caught the third. The case ``close_race`` therefore
+ends with two rounds like those of ``stage_marks``, ahead of its final drain
+and with W at 8 and the thresholds off:
+
+* Partition 0 fills its region of the target slice at the full link rate and
+  spills past it. Link 3 alone sends the last 5 hits in the first round and
+  the last hit in the second. The spill count is odd in both rounds. The
+  close marks wait in the sort writer's queue behind the backlog, so the
+  target's mark is still queued when the next slice's mark is pushed. A copy
+  of the RTL that reports the queue's fill at every push showed at most
+  three marks in the queue in these rounds, and six over the whole case as
+  before. A copy that reports the staging FIFOs showed at most 7 of a FIFO's
+  8 entries in use after a push, as in ``stage_marks``.
+* The target of the first round is the slice whose mark takes entry 14 of the
+  queue, and the target of the second round takes entry 1. The model counts
+  the closes since the core reset to find them (slices 62 and 33 in this
+  case).
+* Each target must arrive with every hit offered (129 and 141), and the
+  bench checks its balance and the total of the run.
+
+Each mutant was applied by hand to a copy of the RTL, in partition 0 only,
+and ``close_race`` was run in Verilator on that copy and on the RTL. The case
+passes on the RTL with its assertions on, and so does every other case of
+the bench and of the extra bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failure
+   * - ``stage_fifo.sv:60``, bit 1 of the mark count of entry 7 of FIFO 3
+       inverted
+     - FIFO 3 reports two marks too many whenever entry 7 is popped, so the
+       sort writer counts it as passed ahead of its hits. In the second round
+       the close mark of slice 33 completes before FIFO 3 has written its
+       last hit, and the slice arrives with 140 of its 141 hits. The first
+       round passes on this mutant.
+   * - ``register_fifo.sv:30``, entry 14 of the mark queue written by every
+       push
+     - The mark of slice 62 waits in entry 14 when the mark of slice 63 is
+       pushed, and takes its slice number and region. The last spill hit of
+       slice 62 is then not joined to the mark and is never sent. The slice
+       arrives with 128 of its 129 hits, and the run is one hit short (1510
+       of 1511).
+   * - ``clock_gate.sv:10``, the test enable of the clock gate of entry 1 of
+       the mark queue held at 1
+     - The entry is loaded in every core cycle, and from the cycle after its
+       push it holds the next close, so the mark of slice 33 leaves as a mark
+       of slice 34. Its last spill hit is lost as above. Slice 33 arrives with
+       140 of its 141 hits, and the run is one hit short.
+
+The sign-off tool names the net of ``clock_gate.sv:10`` after the gate of
+entry 0 of FIFO 0, which shares the scan enable, but the pin that it holds
+at 1 is ``SCE`` of ``u_partition_0.u_sort_writer.u_marks.g_entry[1].u_gate``.
+With the scan enable low the gate is then always open. No staging FIFO is
+involved.
+
+The sign-off run of the mutation check catches all three in
+``+test=close_race``, on the same draw as before. The top's figures are
+given below, and the four survivors are judged in the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Own bench
+     - Required at a release
+     - With the extra bench
+   * - All modules
+     - 28 of 30 (93.3%)
+     - 26
+     - 28 of 30
+   * - Control
+     - 16 of 20 (80%)
+     - 14
+     - 18 of 20
+
+The survivors are ``reset_sync.sv:20`` and ``occupancy_predictor.sv:89`` of
+the draw over all modules, and ``sort_writer.sv:209`` and
+``config_decoder.sv:104`` of the control draw. The two control mutants that
+only the extra bench catches are ``slice_control.sv:85`` (``core_release``)
+and ``sort_writer.sv:213`` (``slot_pairs``).
 
 Mutants that no port test can judge
 -----------------------------------
