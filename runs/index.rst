@@ -293,3 +293,14 @@ is the global router's total after ten congestion iterations.
      - 0 router violations; partition SIGNOFF OPEN (coverage); top SIGNOFF OPEN (coverage, levels); --release FAIL at both levels (coverage row, and levels at the top); flat ``clk_link`` insertion in copies 0 and 1 (miss)
      - partition 468,612; top 936,287
      - ``r21_r23_clock_trim.rst``
+   * - R24
+     - a64e4d6
+     - both
+     - ``make signoff`` in a clean checkout, restarted once during the top's detailed route; flow to views, partition ``--release``, top every check but DRC and the function checks, top DRC alone, own checks, all by hand after the flow step
+     - partition +0.112; top +0.147 (sign-off); flat +0.147
+     - 0
+     - partition +0.050; top +0.026; flat -0.054 (slow), -0.027 (fast)
+     - 0
+     - 0 router violations; partition SIGNOFF PASS (``--release``); top: 24 checks pass, goals not judged (no bench in the run), DRC not finished; own checks: flat hold and copies 2 and 3 banks miss, top port registers 0.391 ns
+     - partition 469,209; top 939,277
+     - ``r24_mark_path.rst``

@@ -12,90 +12,113 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R20, the release layout): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r20.png)
+![Routed top level (R24): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r24.png)
 
 ## Status
 
-Both levels are routed to GDS by a clean-checkout `make -j2 views` at commit
-845398c (R20). The release run R23 is `make signoff` at 2124037 on a copy of
-R20's build, in which every flow stage was up to date by its content key, so
-the layout is R20's (`runs/r21_r23_clock_trim.rst`). Nothing is signed off.
-Both levels are OPEN on coverage (the top also on levels, which follows the
-partition's verdict): the directed case `slot_pairs` stops on an RTL
-assertion, and the RTL has no defined outcome for the case (below). Every
-other sign-off check passes at both levels. Of the own checks, flat timing
-misses one figure (`clk_link` insertion in two partition copies, after three
-attempts), and every other own check passes with its bad inputs: scan
-shift, four-state reset, both clock reports and the timing models against
-flat timing.
+R24 is `make signoff` from a clean checkout at commit a64e4d6, which holds
+one RTL change at the top: close marks take no pool region
+(`runs/r24_mark_path.rst`). It was stopped once during the top's detailed
+route and started again with the same command, every finished stage kept by
+its content key. The partition is signed off: `signoff run --release` on
+R24's partition gave SIGNOFF PASS with every check (29 passed). The top's
+flow ended with setup +0.147 ns and hold +0.026 ns on the flow's own extraction; its sign-off did not fit the session: every check
+but DRC and the function checks ran by hand and passed, but goals, which
+had no bench in that run; DRC ran in a run of its own (not finished when the session's time ran out (the deck started at 01:25 and its run at 01:16)).
+The picture above is R24's top; its partition is
+`runs/images/toa_partition_final_r24.png`.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | sign-off: partition +0.246 ns, top +0.073 ns; flat +0.073 ns | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Hold at every corner, both modes | sign-off: partition +0.051 ns, top +0.049 ns (fast, both modes); flat func +0.006 ns (fast), shift +0.007 ns (fast) | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Slew, capacitance and fanout limits | both levels pass | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| DRC and LVS clean | partition: both pass; top: DRC 0 violations (3,325 s), LVS passes | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.084% (VDD) and 0.099% (VSS), top 1.32% (VDD) and 1.17% (VSS); summed 1.40% and 1.27%; fed at the grid's feed points | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Gate-level simulation, equivalence, RTL against layout | pass at both levels (24 of 24 gate-level runs each) | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Hits lost by the workload, 0 | 0 | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,479, over the estimate | R01 (af6c0b0), R20 (845398c) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Mutants caught, 85% of all and 70% of control | partition 93.3% and 100%; top 93.3% and 90% (90.0% by the bench alone) | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Coverage, 90% of lines and branches | the bench's runs pass; the extra case `slot_pairs` stops on an RTL assertion at both levels (listed) | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.646 ns, clk_link 2.693 ns; top's registers clk_core 5.221 ns, clk_link 5.212 ns; flat clk_link in copies 0 and 1 at 5.275 and 5.294 ns (miss) | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.503 ns; top 0.638 ns across both trees; flat 0.636 ns across the block, 0.503 ns in each copy | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.937 ns early; flat 0.912 to 0.972 ns, copies within 0.059 ns; pool banks 0.896 and 0.892 ns; fast corner (no window is specified there) 0.438 to 0.460 ns, copies within 0.022 ns, pool banks 0.309 and 0.306 ns | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| No offset on port registers (within 150 ps) | partition 0.116 ns, top 0.150 ns | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Hold buffers at most 8% of cell area at each level | partition 1.04%, top 2.87% | R23 (R20 layout from 845398c, sign-off at 2124037) |
-| Partition's timing models against flat timing, within 20 ps | pass: 0 of 2,276 pins a check over 20 ps (worst 12 ps), setup and hold at slow and fast; worst boundary slack flat against models: setup 1.502 against 1.503 ns (slow), hold 0.056 against 0.055 ns (fast) | R23 (R20 layout from 845398c, sign-off at 2124037) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.112 ns (sign-off); top +0.147 ns (sign-off without DRC) | R24 (a64e4d6) |
+| Hold at every corner, both modes | partition +0.050 ns (fast, shift); top +0.026 ns (fast); flat -0.054 ns (slow) and -0.027 ns (fast) in func, -0.061 and -0.029 ns in shift (miss) | R24 (a64e4d6) |
+| Slew, capacitance and fanout limits | partition passes; top passes | R24 (a64e4d6) |
+| DRC and LVS clean | partition: DRC 0, LVS passes; top: LVS passes (11 of 11), DRC not finished in R24's session | R24 (a64e4d6) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.089% (VDD) and 0.103% (VSS); top 1.447% (VDD) and 1.193% (VSS); summed 1.536% and 1.296% | R24 (a64e4d6) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass (24 of 24) | R24 (a64e4d6) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R24 (a64e4d6) |
+| Hits lost by the workload, 0 | 0 | R24 (a64e4d6) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R24 (a64e4d6) |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R24 (a64e4d6) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,300, over the estimate | R24 (a64e4d6) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R24 (a64e4d6) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R24 (a64e4d6) |
+| Mutants caught, 85% of all and 70% of control | partition 26 of 30 and 19 of 20 by the own bench (R24 release run); with the extra cases 28 of 30 at c181568, survivors `region_counters.sv:24` and `throttle_mask.sv:108`; top at c181568: 28 of 30 and 18 of 20, own bench 28 of 30 and 16 of 20 | R24 (a64e4d6); c181568 (function checks) |
+| Coverage, 90% of lines and branches | partition 98.4% and 95.9%, top 99.1% and 97.0% (own bench); every extra case passes, `slot_pairs` too | R24 (a64e4d6); c181568 |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.678 ns, clk_link 2.701 ns; top's registers clk_core 5.071 ns, clk_link 5.088 ns; flat clk_core 5.131 to 5.198 ns and clk_link 5.121 to 5.167 ns in the four copies | R24 (a64e4d6) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.485 ns; top 0.576 ns across both trees; flat 0.581 ns across the block, 0.485 ns in each copy | R24 (a64e4d6) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.831 to 0.832 ns early; flat 0.766 to 0.834 ns, copies 2 and 3 below 0.8 (miss), copies within 0.067 ns; pool banks 0.980 and 0.964 ns (flat), 0.918 and 0.902 ns (top's report) | R24 (a64e4d6) |
+| No offset on port registers (within 150 ps) | partition 0.105 ns; top 0.391 ns (miss: `u_uplink_framer.uplink_data` registers late) | R24 (a64e4d6) |
+| Hold buffers at most 8% of cell area at each level | partition 1.06%, top 1.99% | R24 (a64e4d6) |
+| Partition's timing models against flat timing, within 20 ps | pass: 0 of 2,276 pins a check over 20 ps, setup and hold at slow and fast; worst boundary slack flat against models: setup 1.745 against 1.742 ns (slow), hold 0.069 against 0.069 ns (fast) | R24 (a64e4d6) |
 
-Runs and commits: R20's flow ran at 845398c from a clean checkout, and R23's
-sign-off steps and own checks at 2124037 (`make signoff`); R01 is af6c0b0.
-The sign-off figures are from `signoff run`'s reports of each level, the
-insertion delay, skew, offset, port-register and hold-buffer figures from
-the own clock reports and flat timing, and the models-against-flat figures
-from `make compare-views`.
+Runs and commits: R24's flow ran at a64e4d6 from a clean checkout; its
+partition release run is `signoff run signoff/toa_partition.toml --release`
+in that checkout; the function checks at c181568 (`signoff run ... --only
+lock,design,bench,coverage,mutants`) hold the tests added after a64e4d6; R01
+is af6c0b0. The insertion delay, skew, offset, port-register and
+hold-buffer figures are from the own clock reports and flat timing, and the
+models-against-flat figures from `make compare-views`, each on R24's layout.
 
 Open (each miss is a row of `signoff/pending` with its figure, or a failing
 own check):
 
-- Coverage at both levels: the directed case `slot_pairs` (written for
-  surviving mutants) stops on the sort writer's mark-queue assertion. With
-  the thresholds off it fills four slices in a row, which the uplink takes
-  some 40 slice periods to send, and a seventeenth close mark meets a
-  partition's full queue. The RTL has no defined outcome for it, and an
-  overload outcome would change the design's behaviour. Not changed.
-- Flat timing: `clk_link` registers of partition copies 0 and 1 at 5.275
-  and 5.294 ns from the block's port against 5.1 +-0.15. Three trims of the
-  top's clock were run (R20, R21, R22, in `runs/r21_r23_clock_trim.rst`).
-  Each left one group of figures outside, and R20's miss is the smallest.
+- The top of R24 has not passed a whole sign-off run: its checks ran in two
+  runs by hand, every check but DRC in one and DRC in the other
+  (not finished when the session's time ran out (the deck started at 01:25 and its run at 01:16)), and goals was not judged there, since that run had no bench.
+  At a64e4d6 the top's bench, coverage and mutants pass, but its own bench
+  alone catches 24 of 30 and 13 of 20 mutants, under the release bars of
+  26 and 14; the tests at c181568 raise it to 28 of 30 and 16 of 20.
+- The top's own clock report misses the port-register rule: the
+  `u_uplink_framer.uplink_data` registers are 0.321 to 0.391 ns after the
+  mean, against 0.15 (R20's top had 0.150 ns).
+- Flat timing: hold -0.054 ns (slow) and -0.027 ns (fast) in `func`, -0.061
+  and -0.029 ns in `shift`, where the top timed on the partition's models
+  passes hold; the partition banks of copies 2 and 3 are 0.766 to 0.783 ns
+  early, under 0.8. Both come from the top clocking `clk_core` at copies 2
+  and 3 60 to 80 ps after their `clk_link`, while the partition times both
+  at one arrival: every failing hold path is its link-to-core register
+  pair (`runs/r24_mark_path.rst`). Every insertion delay now passes, which R20 to R23
+  missed in copies 0 and 1 after three trims of the top's clock.
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
   the merger's four close-run slots; `uplink_ready` held low for long
-  overruns a partition's 16-deep close-mark queue; a full late-count store
-  moves a late count to a later slice's close; two reads at a pool region
+  overruns a partition's 16-deep close-mark queue once the partition has
+  spilled into a pool region that still holds an unsent slice, and the
+  merger's backlog counter beyond 255 slices; a full late-count store moves
+  a late count to a later slice's close; two reads at a pool region
   boundary can hold a spill write two cycles; a full staging FIFO drops and
   counts a hit.
 - Surviving mutants: each has a test or a written reason in
   `doc/verification_mutants.rst`. Two reasons (`region_counters.sv:24`,
-  `sort_writer.sv:209`) rest on simulation, not on proof, and the case that
-  kills `sort_writer.sv:92` depends on the reset falling within about two
-  link edges of the time simulated.
-- The top's own logic is 26,479 cells against an estimate of 15,000 (R01).
-- `signoff run --release` fails at both levels (see Releases).
+  `sort_writer.sv:209`) rest on simulation, not on proof; the case that kills
+  `sort_writer.sv:92` depends on the reset falling within about two link
+  edges of the time simulated; `pool_reuse` reaches the reuse with the
+  backlog at 15, the largest that throttles nothing, with no margin.
+- The top's own logic is 26,300 cells against an estimate of 15,000.
+- The integration notes' tables and the clock schedule still give R20's and
+  R23's figures; R24 re-laid the top, and its partition's figures differ from
+  R20's (setup +0.112 against +0.246 ns at the same flow inputs; the cause
+  was not found, and a second placement from the same inputs on this machine
+  gave an identical database).
 
 ### RTL freeze
 
 The RTL under `rtl/` was frozen at the first full pass (commit 0c35dd6).
-One change has been made since: the spill requester registers its
-mark-ready flag from the next queue count (R16), because every one of the
-partition's 93 failing endpoints in R14 began at the compare on the count
-(`runs/r16_closure_trial.rst`). The flag equals the compare in every cycle,
-and an assertion checks it. The die outlines of the freeze are fixed in the
+Two changes have been made since:
+
+- the spill requester registers its mark-ready flag from the next queue
+  count (R16), because every one of the partition's 93 failing endpoints in
+  R14 began at the compare on the count (`runs/r16_closure_trial.rst`). The
+  flag equals the compare in every cycle, and an assertion checks it;
+- close marks take no pool region (R24, commit fda80d9, top only), because
+  the directed case `slot_pairs` overran a partition's 16-deep mark queue:
+  every mark took its slice's pool region, so with some 40 slices waiting
+  for the uplink the newer slices' marks waited for the slice sixteen before
+  them. The pool now counts each partition's marks, the merger takes one of
+  each per slice, and a slice's pool part is its region only if the region
+  holds it (*Dandelion-TOA specification*, sections spill_arbiter and
+  slice_merger). The partition's RTL is unchanged. The die outlines of the freeze are fixed in the
 floorplans and limited at sign-off:
 
 - partition `toa_partition`: 968.64 x 1334.34 um, 1,292,495 um2; standard
@@ -107,6 +130,13 @@ floorplans and limited at sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+No release follows R24: its `make signoff` did not finish (the top's
+sign-off did not fit the session), so there is no commit whose whole run
+gave the figures above. R24's partition passes the release bars
+(`SIGNOFF PASS toa_partition: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults`, `--release` at a64e4d6). Release 1.2 stays the
+latest.
 
 Release 1.2 is commit 2124037, the state of R23's `make signoff` (R20's
 layout, with every flow stage up to date), tagged `v1.2`. It is not signed
@@ -190,7 +220,8 @@ place-partition`, `make route-partition`, `make gds-partition`,
 typical and fast, netlist, SPEF at each corner and SDC of both modes under
 `build/views/`, with a `MANIFEST` naming the commit.
 
-`make signoff` runs `scripts/signoff.sh`: the whole flow, `signoff run` whole
+`make signoff` runs `scripts/signoff.sh`: the whole flow (`make -j 2 views`,
+two stages at a time), `signoff run` whole
 on the partition and then on the top (in both modes, with `--record`), and
 the project's own checks (`make own-checks`) beside the top's sign-off. It
 fails if any step fails.
