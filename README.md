@@ -24,7 +24,7 @@ its content key. The partition is signed off: `signoff run --release` on
 R24's partition gave SIGNOFF PASS with every check (29 passed). The top's
 flow ended with setup +0.147 ns and hold +0.026 ns on the flow's own extraction; its sign-off did not fit the session: every check
 but DRC and the function checks ran by hand and passed, but goals, which
-had no bench in that run; DRC ran in a run of its own (not finished when the session's time ran out (the deck started at 01:25 and its run at 01:16)).
+had no bench in that run; DRC ran in a run of its own, which had not finished when the session's time ran out.
 The picture above is R24's top; its partition is
 `runs/images/toa_partition_final_r24.png`.
 
@@ -65,7 +65,7 @@ own check):
 
 - The top of R24 has not passed a whole sign-off run: its checks ran in two
   runs by hand, every check but DRC in one and DRC in the other
-  (not finished when the session's time ran out (the deck started at 01:25 and its run at 01:16)), and goals was not judged there, since that run had no bench.
+  (not finished when the session's time ran out), and goals was not judged there, since that run had no bench.
   At a64e4d6 the top's bench, coverage and mutants pass, but its own bench
   alone catches 24 of 30 and 13 of 20 mutants, under the release bars of
   26 and 14; the tests at c181568 raise it to 28 of 30 and 16 of 20.
