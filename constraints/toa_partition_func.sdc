@@ -8,6 +8,16 @@ create_clock -name clk_core -period 8.333 [get_ports clk_core]
 create_clock -name clk_link -period 24.999 [get_ports clk_link]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The top drives the two ports from trees of its own that share no buffer
+# below the block's clock ports, and the link-to-core register pairs here
+# (hit_data from each link's input register) run straight from Q to D. Flat
+# timing derates each top tree apart, about a tenth of the top's 2.4 ns at the
+# slow corner, and adds whatever offset the top leaves between the two pins,
+# where this level times both at one arrival: in R24, flat hold missed by
+# 54 ps on those pairs while this level met it. Paths between the two clocks
+# therefore hold with 0.3 ns more.
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk_core] -to [get_clocks clk_link]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -218,6 +218,49 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
   return $change
 }
 
+# Resize clock buffers, one at a time, while that lowers a cost
+# A chain buffer moves a clock by about 0.1 ns, which leaves up to 50 ps
+# between pins that should match. Sizing a buffer moves it by 5 to 40 ps on
+# the wires as routed, and adds no net. Each round tries every candidate at
+# every size of SIZES and keeps the one change that lowers COST (a command
+# that returns ns) most, by at least 2 ps; MOVES rounds at most. Returns the
+# count of changes kept.
+proc eco_size_search {label candidates sizes cost moves} {
+  set kept 0
+  set current [uplevel #0 $cost]
+  set start $current
+  for {set round 0} {$round < $moves} {incr round} {
+    set best_cost [expr {$current - 0.002}]
+    set best {}
+    foreach name $candidates {
+      set cell_object [get_cells $name]
+      set master [get_property $cell_object ref_name]
+      foreach size $sizes {
+        if {$size eq $master} {
+          continue
+        }
+        replace_cell $cell_object [lindex [get_lib_cells */$size] 0]
+        set value [uplevel #0 $cost]
+        replace_cell $cell_object [lindex [get_lib_cells */$master] 0]
+        if {$value < $best_cost} {
+          set best_cost $value
+          set best [list $name $master $size]
+        }
+      }
+    }
+    if {[llength $best] == 0} {
+      break
+    }
+    lassign $best name master size
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+    set current [uplevel #0 $cost]
+    puts "timing: eco clock $label: $name from $master to $size, cost [format %.3f $current] ns"
+    incr kept
+  }
+  puts "timing: eco clock $label: cost [format %.3f $start] to [format %.3f $current] ns, $kept buffers resized"
+  return $kept
+}
+
 # Trim the clocks, repair setup by sizing alone, and hold, in func mode
 # On extracted wires the repairer has no parasitics for the nets that it
 # makes (EST-0027), so the buffers that repair_design and setup buffering

@@ -29,6 +29,18 @@ if {[llength $banks] != 4} {
 eco_trim_chain clk_core clk_core_bank_delay $banks [expr {[eco_mean_latency clk_core $registers] - $bank_offset}] 0.05 \
   $clock_chain_cell clk_core_bank_root
 
+# Size the banks' chain and taps toward the offset, which a whole chain
+# buffer (about 0.1 ns) misses by up to half its delay: R24's banks came
+# 0.832 ns early against 0.9, and the top's copies then left two at 0.77.
+set bank_registers $registers
+proc bank_offset_error {} {
+  set target [expr {[eco_mean_latency clk_core $::bank_registers] - $::bank_offset}]
+  return [expr {abs([eco_mean_latency clk_core $::banks] - $target)}]
+}
+eco_size_search "bank offset" [lmap cell [get_cells clk_core_bank_*] {get_full_name $cell}] \
+  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} bank_offset_error 6
+puts "timing: eco clock banks [format %.3f [expr {[eco_mean_latency clk_core $registers] - [eco_mean_latency clk_core $banks]}]] ns before the registers"
+
 # Trim the north strip's chain to the other registers' mean
 set strip_y 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -41,6 +41,45 @@ foreach clock {clk_core clk_link} {
   }
 }
 
+# Bring the eight partition clock pins to one arrival by sizing the H-trees'
+# buffers below their centres
+# Inside the partition both clocks are timed at one arrival at its pins, and
+# its link-to-core register pairs hold with little to spare: in R24 the east
+# half of the clk_core tree, longer as routed, clocked copies 2 and 3 75 to
+# 91 ps after their clk_link pins, flat hold missed by 54 ps on those pairs,
+# and those copies' banks came 0.77 ns early against 0.8. A whole chain
+# buffer moves a pin by 0.1 ns; sizes move it by 5 to 40 ps.
+set balance_pins {}
+set balance_cells {}
+foreach clock {clk_core clk_link} {
+  foreach partition $partitions {
+    set pin [get_pins $partition/$clock]
+    lappend balance_pins $pin
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[string match *_partition_center* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        break
+      }
+      if {[lsearch -exact $balance_cells [$inst getName]] < 0} {
+        lappend balance_cells [$inst getName]
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+  }
+}
+proc balance_spread {} {
+  set arrivals [lmap pin $::balance_pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+proc balance_figures {} {
+  return [join [lmap pin $::balance_pins {format "%s %.3f" [get_full_name $pin] [get_property $pin arrival_max_rise]}] ", "]
+}
+puts "timing: eco clock partition pins before: [balance_figures]"
+eco_size_search "partition pins" $balance_cells {sg13g2_buf_8 sg13g2_buf_16} balance_spread 24
+puts "timing: eco clock partition pins after: [balance_figures]"
+
 # Split the clock buffers over the fanout limit
 eco_split_clock_fanout 8
 
