@@ -347,6 +347,37 @@ proc eco_advance_late_port_registers {clocks tolerance} {
     if {$clock_pin eq ""} {
       continue
     }
+    # First take out the delay buffers that an earlier round put in front of
+    # it, each while that brings it nearer the mean: R24's first round delayed
+    # the top's uplink_data registers by two, and after the second round's
+    # fanout split they sat 0.391 ns late
+    while {1} {
+      set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+      set iterm [sta::sta_to_db_pin $clock_pin]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$late <= $tolerance || $driver eq "NULL" || ![string match clock_port_delay_* [[$driver getInst] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set inst_name [$inst getName]
+      set delay [expr {[get_property [get_pins $inst_name/X] arrival_max_rise] - [get_property [get_pins $inst_name/A] arrival_max_rise]}]
+      if {abs($late - $delay) >= $late} {
+        break
+      }
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm X] getNet]
+      foreach load [$out_net getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      lappend ::eco_trimmed_nets [$in_net getName]
+      puts "timing: eco clock late port register $name [format %.3f $late] ns late: $inst_name taken out, [format %.3f $delay] ns"
+      incr resized
+    }
     set iterm [sta::sta_to_db_pin $clock_pin]
     set driver [[$iterm getNet] getFirstOutput]
     for {set level 0} {$level < 3 && $driver ne "NULL"} {incr level} {
@@ -372,7 +403,7 @@ proc eco_advance_late_port_registers {clocks tolerance} {
       set driver [[[$inst findITerm A] getNet] getFirstOutput]
     }
   }
-  puts "timing: eco clock late port registers: $resized clock buffers sized up"
+  puts "timing: eco clock late port registers: $resized clock buffers sized up or taken out"
   return $resized
 }
 
