@@ -29,9 +29,9 @@ step() {
 # stages (each stage pins its own thread count)
 step flow make -j "${FLOW_JOBS:-2}" views
 
-# The sign-off command, whole, the partition first: the top's levels check
-# reads the partition's verdict
-step signoff-partition signoff run signoff/toa_partition.toml -j "$jobs" --record
+# The sign-off command, whole and at the release bars (nothing may be open),
+# the partition first: the top's levels check reads the partition's verdict
+step signoff-partition signoff run signoff/toa_partition.toml -j "$jobs" --release --record
 
 # Run the project's own checks and their bad inputs beside the top's sign-off,
 # whose layout checks take most of an hour; they read the built databases and
@@ -45,7 +45,7 @@ echo "signoff: own checks start beside the top's sign-off, output in $own_log"
   echo "signoff: own checks ended with status $status in $((SECONDS - start)) s" >> "$own_log"
   echo $status > "$own_log.status" ) &
 own_pid=$!
-step signoff-top signoff run signoff/toa_top.toml -j "$jobs" --record
+step signoff-top signoff run signoff/toa_top.toml -j "$jobs" --release --record
 
 # Collect the own checks' output; a missing status is a failure
 wait $own_pid
