@@ -715,6 +715,16 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Move only new and resized cells
+# A resized clock buffer keeps the FIRM status that the tree stage gave it,
+# under which the legalizer leaves it where it overlaps its neighbours: R25's
+# first partition round stopped so (DPL-0033) after sizing the bank chain.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] in {FIRM LOCKED}} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
