@@ -29,9 +29,19 @@ step() {
 # stages (each stage pins its own thread count)
 step flow make -j "${FLOW_JOBS:-2}" views
 
-# The sign-off command, whole and at the release bars (nothing may be open),
-# the partition first: the top's levels check reads the partition's verdict
-step signoff-partition signoff run signoff/toa_partition.toml -j "$jobs" --release --record
+# The checks that give the record's figures (runs/signoff.csv), in a run of
+# their own, since a release run compares its figures with the record and
+# cannot write it
+record_checks=design,size,structure,placement,parasitics,corners,slack,routing,power,exceptions,bench
+
+# The sign-off command at each level: the record's figures, then every check
+# at the release bars (nothing may be open), the partition first: the top's
+# levels check reads the partition's verdict
+step record-partition signoff run signoff/toa_partition.toml -j "$jobs" --only "$record_checks" --record \
+    --out build/signoff/record_toa_partition
+step signoff-partition signoff run signoff/toa_partition.toml -j "$jobs" --release
+step record-top signoff run signoff/toa_top.toml -j "$jobs" --only "$record_checks" --record \
+    --out build/signoff/record_toa_top
 
 # Run the project's own checks and their bad inputs beside the top's sign-off,
 # whose layout checks take most of an hour; they read the built databases and
@@ -45,7 +55,7 @@ echo "signoff: own checks start beside the top's sign-off, output in $own_log"
   echo "signoff: own checks ended with status $status in $((SECONDS - start)) s" >> "$own_log"
   echo $status > "$own_log.status" ) &
 own_pid=$!
-step signoff-top signoff run signoff/toa_top.toml -j "$jobs" --release --record
+step signoff-top signoff run signoff/toa_top.toml -j "$jobs" --release
 
 # Collect the own checks' output; a missing status is a failure
 wait $own_pid

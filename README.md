@@ -221,8 +221,10 @@ typical and fast, netlist, SPEF at each corner and SDC of both modes under
 `build/views/`, with a `MANIFEST` naming the commit.
 
 `make signoff` runs `scripts/signoff.sh`: the whole flow (`make -j 2 views`,
-two stages at a time), `signoff run` whole and at the release bars
-on the partition and then on the top (in both modes, with `--release --record`), and
+two stages at a time), then at each level, the partition first, `signoff
+run --record` on the checks that give the record's figures
+(`runs/signoff.csv`) and `signoff run --release` whole (both modes, the
+release bars, nothing open), and
 the project's own checks (`make own-checks`) beside the top's sign-off. It
 fails if any step fails.
 
