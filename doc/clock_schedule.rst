@@ -91,7 +91,7 @@ Planned
 Achieved in the release run
 ---------------------------
 
-The release run (R20) gives these figures from the clock report of each
+The release run (R25) gives these figures from the clock report of each
 level and from flat timing, on extracted wires at the slow corner. Flat
 timing reads both final netlists with each level's sign-off parasitics
 joined at the partition pins.
@@ -105,60 +105,66 @@ joined at the partition pins.
      - Flat, from the block's port
      - Target
    * - ``clk_core`` insertion delay, mean (range)
-     - 2.646 (2.407 to 2.910)
-     - 5.221 (4.975 to 5.563)
-     - 5.201; copies 5.191, 5.224, 5.165, 5.182
+     - 2.691 (2.451 to 2.981)
+     - 5.268 (5.061 to 5.608), miss
+     - 5.212; copies 5.169, 5.180, 5.180, 5.201; the top's own registers
+       5.268 (miss)
      - 2.7 and 5.1 +-0.15
    * - ``clk_link`` insertion delay, mean (range)
-     - 2.693 (2.650 to 2.866)
-     - 5.212 (4.925 to 5.371)
-     - 5.242; copies 5.275 and 5.294 (miss), 5.228, 5.203
+     - 2.683 (2.606 to 2.943)
+     - 5.289 (5.097 to 5.803), miss
+     - 5.184; copies 5.148, 5.147, 5.162, 5.163; the top's own registers
+       5.289 (miss)
      - 2.7 and 5.1 +-0.15
    * - Skew of ``clk_core``
-     - 0.503
-     - 0.588
-     - 0.636 across the block, 0.503 in each copy
+     - 0.531
+     - 0.547
+     - 0.679 across the block, 0.531 in each copy
+     - 0.6 and 0.8
+   * - Skew of ``clk_link``
+     - 0.337
+     - 0.706
+     - 0.733 across the block, 0.337 in each copy
      - 0.6 and 0.8
    * - Skew across both trees
-     - 0.503
-     - 0.638
-     - 0.638
+     - 0.531
+     - 0.742
+     - 0.874 (miss)
      - 0.6 and 0.8
    * - Banks early (``bank_early``)
-     - 0.937 at all four pins
-     - pool banks 0.916 and 0.912
-     - partition banks 0.912 to 0.972, copies within 0.059; pool banks
-       0.896 and 0.892
+     - 0.842 to 0.843
+     - pool banks 0.905 and 0.883
+     - partition banks 0.853 to 0.886, copies within 0.032; pool banks
+       0.849 and 0.826
      - 0.8 to 1.0, copies within 0.15
    * - Port registers from the mean, worst
-     - 0.116
-     - 0.150
+     - 0.094
+     - 0.535 (miss)
      -
      - 0.15
    * - Partition clock pins, spread
      -
-     - 0.092 (2.542 to 2.634)
+     - 0.032 (2.502 to 2.534)
      -
      - 0.15
    * - Hold-buffer area
-     - 1.04% (297 cells, 4,850 um2)
-     - 2.87% (1,643 cells, 26,830 um2)
+     - 1.66% (481 cells, 7,854.5 um2)
+     - 1.99% (1,131 cells, 18,468.8 um2)
      -
      - 8%
 
-Flat timing of R20 gives setup +0.073 ns and hold +0.032 ns at slow and
-+0.006 ns at fast in ``func``. In ``shift`` the two trees carry ``clk_scan``,
-and flat timing gives setup +11.586 ns and hold +0.037 ns at slow and
-+0.007 ns at fast.
+Flat timing of R25 gives setup +0.091 ns and hold +0.054 ns at slow and
++0.016 ns at fast in ``func``. In ``shift`` the two trees carry ``clk_scan``,
+and flat timing gives setup +10.445 ns and hold +0.054 ns at slow and
++0.010 ns at fast.
 
 Fast corner
 -----------
 
-The figures below, named R20, fast session, come from flat timing's session
-at the fast corner on R20's exported netlists and parasitics. R23's
-``make signoff`` ran the same session on the same layout and printed the same
-figures. The specification sets no insertion delay or skew at fast, so they
-are given for information. Across both trees the block's skew is 0.400 ns.
+The figures below, named R25, fast session, come from flat timing's session
+at the fast corner on R25's exported netlists and parasitics. The
+specification sets no insertion delay or skew at fast, so they are given for
+information. Across both trees the block's skew is 0.378 ns.
 
 .. list-table::
    :header-rows: 1
@@ -167,56 +173,57 @@ are given for information. Across both trees the block's skew is 0.400 ns.
      - ``clk_core`` (ns)
      - ``clk_link`` (ns)
    * - block
-     - 2.059 (1.937 to 2.317)
-     - 2.070 (1.916 to 2.210)
+     - 2.078 (1.958 to 2.235)
+     - 2.059 (1.973 to 2.336)
    * - copy 0
-     - 2.034 (1.945 to 2.155)
-     - 2.091 (2.072 to 2.205)
+     - 2.047 (1.958 to 2.214)
+     - 2.062 (2.032 to 2.223)
    * - copy 1
-     - 2.048 (1.959 to 2.169)
-     - 2.096 (2.078 to 2.210)
+     - 2.053 (1.965 to 2.220)
+     - 2.066 (2.035 to 2.227)
    * - copy 2
-     - 2.026 (1.937 to 2.147)
-     - 2.072 (2.053 to 2.186)
+     - 2.060 (1.972 to 2.227)
+     - 2.063 (2.033 to 2.224)
    * - copy 3
-     - 2.033 (1.944 to 2.153)
-     - 2.061 (2.043 to 2.175)
+     - 2.062 (1.973 to 2.229)
+     - 2.064 (2.034 to 2.225)
    * - top's own registers
-     - 2.105 (2.023 to 2.317)
-     - 2.032 (1.916 to 2.137)
-   * - skew across the block
-     - 0.379
-     - 0.294
+     - 2.122 (2.037 to 2.235)
+     - 2.043 (1.973 to 2.336)
 
-``clk_link`` in copies 0 and 1
-------------------------------
+The partitions' two clocks
+--------------------------
 
-Flat timing puts ``clk_link`` of copies 0 and 1 at 5.275 and 5.294 ns from
-the block's port, above the 5.25 ns limit. The top aims both clocks'
-partition pins at one time, taken from the mean of the partition's two trees
-without the late derate, while flat timing reads late arrival. ``clk_link``'s
-tree is 47 ps longer than ``clk_core``'s, so it lands late, and most in the
-two copies whose pins the top reaches last (2.615 and 2.634 ns).
+Each partition times its paths between ``clk_link`` and ``clk_core``
+registers with both ports at one arrival, and its link-to-core pairs (each
+link's input register to the hit decoder's ``hit_data``) run straight from Q
+to D. The top drives the two ports from trees of its own that share no
+buffer below the block's clock ports, so flat timing derates each tree
+apart over the 2.4 ns to the pins, and adds whatever the top leaves between
+the two pins. In R24 the top clocked ``clk_core`` 75 to 91 ps after
+``clk_link`` at copies 2 and 3, and with the derate the pins stood 0.334 ns
+apart on the worst pair: flat hold missed by 54 ps at slow.
 
-Two trials of the top's trim on R20's partition were not released. R21
-aimed each clock at its own tree and passed every insertion figure
-(``clk_link`` copies 4.999 to 5.055 ns). ``clk_link`` then reached the
-partition pins ahead of ``clk_core`` (2.340 to 2.395 ns against 2.399 to
-2.486 ns; means 2.365 and 2.444 ns in the top's ECO log, 79 ps apart). The
-partition times its paths from ``clk_link`` to ``clk_core`` registers with
-both ports at one arrival, and flat hold fell to -0.028 ns at slow and
--0.013 ns at fast. A path report of R21's flat timing at slow gives the worst
-path from ``g_link[1].u_link_input.data[31]_reg`` to
-``u_hit_decoder.hit_data[63]_reg`` in ``u_partition_1``. R21 also put the banks of
-copies 2 and 3 at 1.001 and 1.025 ns early. R22 aimed both pins at one time and
-lowered the top's registers (``clk_core`` mean 5.039 ns). It passed flat
-timing but for ``u_pool_odd`` at 0.799 ns, and the top's clock report found
-its port registers 0.325 ns from the mean. The release keeps R20's trim.
-Every figure holds at once only in a window of about 40 to 55 ps for the pins'
-time (the ``clk_link`` copies at most 5.25 ns, every bank 0.8 to 1.0 ns early
-against the block's mean), and the top's chain buffers come in steps of 0.1
-to 0.4 ns. The window is an estimate from a linear model of these figures,
-not a figure that the runs print.
+Since R25 the partition holds the paths between its two clocks with 0.35 ns
+of uncertainty, 0.3 ns above every other path. The top's ECO sizes the
+H-trees' buffers below their centres until the eight partition clock pins
+meet: 0.032 ns apart in R25's top clock report, against 0.100 ns in R24.
+Flat hold then passes in both modes and at both corners, and the same
+alignment brings the banks of every copy within 0.032 ns of each other.
+
+The top's own registers came out late in R25 (5.268 ns for ``clk_core``,
+5.289 ns for ``clk_link``). The second ECO round added a 0.1 ns buffer to
+the ``clk_core`` shared chain, which took the partition pins to their
+2.541 ns target and the top's registers, below the same chain, past theirs.
+It also took a buffer out of the ``clk_link`` register chain on an estimate
+without wires (5.121 ns), and extracted those registers sit at 5.289 ns.
+From R20 to R25 the figures have not yet held together: R20 missed
+``clk_link`` in copies 0 and 1, R21 the banks of copies 2 and 3 (over
+1.0 ns) and flat hold, R22 ``u_pool_odd`` (0.799 ns), R24 flat hold and the
+banks of copies 2 and 3 (under 0.8 ns), and R25 the top's own registers.
+The chains move in steps of 0.1 to 0.4 ns, which is coarse against these
+windows; sizing, as the partition pins are now balanced, is the finer
+element.
 
 Offset schedule
 ===============
@@ -251,10 +258,10 @@ No other clock pin is scheduled, and no port register takes an offset.
 Achieved in each copy
 ---------------------
 
-The slow figures come from flat timing of R20, against the block's
-``clk_core`` mean of 5.201 ns, and a pin's latency from the block's port is
-that mean less its offset. The fast figures come from R20, fast session,
-against the block's fast mean of 2.059 ns. The specification states the
+The slow figures come from flat timing of R25, against the block's
+``clk_core`` mean of 5.212 ns, and a pin's latency from the block's port is
+that mean less its offset. The fast figures come from R25, fast session,
+against the block's fast mean of 2.078 ns. The specification states the
 offset at the slow corner. At the fast corner every delay is shorter, so the
 fast figures are given as measured, and the fast session judges only the
 spread over the copies and the upper limit of 1.0 ns. Every pin meets the
@@ -274,145 +281,145 @@ slow window, and every figure of the fast session passes.
    * - ``u_bank_even/A_CLK``
      - 0
      - 0.9
-     - 0.946
-     - 4.255
-     - 0.452
+     - 0.885
+     - 4.327
+     - 0.415
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_even/A_CLK``
      - 1
      - 0.9
-     - 0.913
-     - 4.288
-     - 0.438
+     - 0.874
+     - 4.338
+     - 0.409
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_even/A_CLK``
      - 2
      - 0.9
-     - 0.972
-     - 4.229
-     - 0.460
+     - 0.874
+     - 4.338
+     - 0.402
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_even/A_CLK``
      - 3
      - 0.9
-     - 0.955
-     - 4.246
-     - 0.454
+     - 0.853
+     - 4.359
+     - 0.400
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_even/B_CLK``
      - 0
      - 0.9
-     - 0.945
-     - 4.256
-     - 0.452
+     - 0.885
+     - 4.327
+     - 0.415
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_even/B_CLK``
      - 1
      - 0.9
-     - 0.912
-     - 4.289
-     - 0.438
+     - 0.874
+     - 4.338
+     - 0.409
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_even/B_CLK``
      - 2
      - 0.9
-     - 0.971
-     - 4.230
-     - 0.460
+     - 0.874
+     - 4.338
+     - 0.402
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_even/B_CLK``
      - 3
      - 0.9
-     - 0.955
-     - 4.246
-     - 0.454
+     - 0.853
+     - 4.359
+     - 0.400
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_odd/A_CLK``
      - 0
      - 0.9
-     - 0.946
-     - 4.255
-     - 0.452
+     - 0.886
+     - 4.326
+     - 0.416
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_odd/A_CLK``
      - 1
      - 0.9
-     - 0.913
-     - 4.288
-     - 0.438
+     - 0.875
+     - 4.337
+     - 0.410
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_odd/A_CLK``
      - 2
      - 0.9
-     - 0.972
-     - 4.229
-     - 0.460
+     - 0.875
+     - 4.337
+     - 0.403
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_odd/A_CLK``
      - 3
      - 0.9
-     - 0.955
-     - 4.246
-     - 0.454
+     - 0.854
+     - 4.358
+     - 0.401
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_odd/B_CLK``
      - 0
      - 0.9
-     - 0.946
-     - 4.255
-     - 0.452
+     - 0.886
+     - 4.326
+     - 0.416
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_odd/B_CLK``
      - 1
      - 0.9
-     - 0.912
-     - 4.289
-     - 0.438
+     - 0.875
+     - 4.337
+     - 0.410
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_odd/B_CLK``
      - 2
      - 0.9
-     - 0.972
-     - 4.229
-     - 0.460
+     - 0.875
+     - 4.337
+     - 0.403
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_bank_odd/B_CLK``
      - 3
      - 0.9
-     - 0.955
-     - 4.246
-     - 0.454
+     - 0.854
+     - 4.358
+     - 0.401
      - yes
-     - 0.059 / 0.022
+     - 0.032 / 0.015
    * - ``u_pool_even/A_CLK``
      - top
      - 0.9
-     - 0.896
-     - 4.305
-     - 0.309
+     - 0.849
+     - 4.363
+     - 0.305
      - yes
      - one instance
    * - ``u_pool_odd/A_CLK``
      - top
      - 0.9
-     - 0.892
-     - 4.309
-     - 0.306
+     - 0.826
+     - 4.386
+     - 0.289
      - yes
      - one instance
 
@@ -443,26 +450,26 @@ area at each level.
      - Limit
      - Run
    * - ``toa_partition``
-     - 297
-     - 4,849.9
-     - 468,215.0
-     - 1.04%
+     - 481
+     - 7,854.5
+     - 471,793.0
+     - 1.66%
      - 8%
-     - R20
+     - R25
    * - ``toa_top``, its own cells
-     - 1,643
-     - 26,829.5
-     - 936,286.6
-     - 2.87%
+     - 1,131
+     - 18,468.8
+     - 926,889.9
+     - 1.99%
      - 8%
-     - R20
+     - R25
    * - block, four partitions and the top
-     - 2,831
-     - 46,229.1
-     - 2,809,146.6
-     - 1.65%
+     - 3,055
+     - 49,886.8
+     - 2,814,061.9
+     - 1.77%
      - 
-     - R20
+     - R25
 
 Static IR drop
 ==============
@@ -484,43 +491,43 @@ two lie in different places, so it bounds the drop at any one cell.
      - Run
    * - ``toa_partition``
      - VDD
-     - 0.084% (1.00 mV)
+     - 0.080% (0.97 mV)
      - 1.5%
-     - ``clkbuf_4_15_0_clk_core_main12186_regs`` (436.3, 900.1 um)
-     - R20
+     - ``clkbuf_6_56__f_clk_core_main12186_regs`` (564.0, 900.1 um)
+     - R25
    * - ``toa_partition``
      - VSS
-     - 0.099% (1.19 mV)
+     - 0.093% (1.11 mV)
      - 1.5%
      - ``clkbuf_4_15_0_clk_core_main12186_regs`` (436.3, 903.1 um)
-     - R20
+     - R25
    * - ``toa_top``
      - VDD
-     - 1.32% (15.9 mV)
+     - 1.407% (16.9 mV)
      - 1.5%
-     - 
-     - R20
+     - ``clock_clk_core_shared_223355`` (1,986.8, 1,852.5 um)
+     - R25
    * - ``toa_top``
      - VSS
-     - 1.17% (14.1 mV)
+     - 1.189% (14.3 mV)
      - 1.5%
-     - 
-     - R20
+     - a twin of ``clkbuf_0_u_uplink_framer.output_clock`` (2,065.9, 1,803.4 um)
+     - R25
    * - block, both levels
      - VDD
-     - 1.40%
+     - 1.488%
      - 3%
      - sum of the levels
-     - R20
+     - R25
    * - block, both levels
      - VSS
-     - 1.27%
+     - 1.281%
      - 3%
      - sum of the levels
-     - R20
+     - R25
 
 These figures are estimates. They take the workload's power at the typical
-corner (20.9 mW in a partition), and the top reads the partitions as
+corner (20.99 mW in a partition, R25), and the top reads the partitions as
 abstracts carrying their own run's power. Each level is fed at the feed
 points named in *Dandelion-TOA specification*, section Power grid: the
 top at the chip's ring on the block's east and west edges (52 points a

@@ -13,8 +13,9 @@ Every figure below names the run that produced it. The runs are described in
 the run records. Replace a row when a later run changes its figure. The pin,
 power and scan tables come from ``make integration-tables``, which measures
 them in a build's final databases, checks them against its LEF views and scan
-shift log, and writes them to ``build/integration``. The figures below were
-taken from it on R20.
+shift log, and writes them to ``build/integration``. The pin, supply and
+scan tables below were taken from it on R20. Its output on R25's build is
+*Dandelion-TOA integration tables, R25*; where the two differ, R25's holds.
 
 Pins
 ====
@@ -137,39 +138,44 @@ the partition.
      - Run
    * - ``clk_core`` mean at the block's registers
      - 5.1 ns
-     - 5.201 ns (4.926 to 5.563)
+     - 5.212 ns (4.929 to 5.608)
      - flat timing, both levels' extracted parasitics
-     - R20
+     - R25
    * - ``clk_link`` mean at the block's registers
      - 5.1 ns
-     - 5.242 ns (4.925 to 5.467)
+     - 5.184 ns (5.070 to 5.803)
      - flat timing
-     - R20
+     - R25
    * - ``clk_core`` at each partition's clock pin
      - 2.4 ns
-     - 2.542 to 2.601 ns
+     - 2.502 to 2.534 ns
      - top clock report
-     - R20
+     - R25
    * - ``clk_link`` at each partition's clock pin
      - 2.4 ns
-     - 2.543 to 2.634 ns
+     - 2.503 to 2.518 ns
      - top clock report
-     - R20
+     - R25
    * - Port registers from the mean
      - 0 ns (no offset)
-     - up to 0.150 ns at the top's own port registers
+     - up to 0.535 ns late at three ``throttle_mask`` registers, up to
+       0.200 ns at ``uplink_data``
      - top clock report
-     - R20
+     - R25
 
-In R20 the block's registers see ``clk_core`` 0.10 ns and ``clk_link``
-0.14 ns later than planned. If you balance to 5.1 ns, the block's outputs
-leave up to 0.14 ns late, which the uplink framer loses from its 5.4 ns, and
-the block's inputs are captured as late, which you must cover with hold
-margin on your side. Balancing to the achieved means removes both. The port
-registers' own spread (up to 0.150 ns from the mean) adds to this on single
-ports. The fast corner's insertion delay across the block was not measured
-in R20. The clock schedule, with every figure behind this table, is given
-in *Dandelion-TOA clock schedule*.
+In R25 the block's registers see ``clk_core`` 0.11 ns and ``clk_link``
+0.08 ns later than planned, and the top's own registers, which hold the
+port registers of every port but the hit links, 0.17 and 0.19 ns later (5.268 and 5.289 ns). If you balance
+to 5.1 ns, the block's outputs leave up to 0.19 ns late, which the uplink
+framer loses from its 5.4 ns, and the block's inputs are captured as late,
+which you must cover with hold margin on your side. Balancing to the top's
+registers' means removes both. The port registers' own offsets (up to
+0.535 ns after the mean on ``throttle_mask[66]``, ``[52]`` and ``[53]``, at
+most 0.2 ns elsewhere) add to this on single ports. At the fast corner
+(1.32 V, -40 C) the block's registers see ``clk_core`` at 2.078 ns and
+``clk_link`` at 2.059 ns (flat timing, R25, fast session). The clock
+schedule, with every figure behind this table, is given in *Dandelion-TOA
+clock schedule*.
 
 Port budgets
 ============
@@ -349,7 +355,7 @@ straps (12 VDD and 13 VSS, vertical, 2.2 um wide at 75.6 um), and need no
 feed of their own. The pool banks' Metal4 supply pins are joined by Metal5
 straps at 15 um pitch. The specification's static IR-drop limit of 3% per
 rail is shared as 1.5% in the top and 1.5% in each partition, counted from
-those feed points, so the drop in the ring is outside it. The R20 figures
+those feed points, so the drop in the ring is outside it. The R25 figures
 are given in *Dandelion-TOA clock schedule*, section Static IR drop.
 
 Scan

@@ -304,3 +304,14 @@ is the global router's total after ten congestion iterations.
      - 0 router violations; partition SIGNOFF PASS (``--release``); top: 24 checks pass, goals not judged (no bench in the run), DRC not finished; own checks: flat hold and copies 2 and 3 banks miss, top port registers 0.391 ns
      - partition 469,209; top 939,277
      - ``r24_mark_path.rst``
+   * - R25
+     - 896a15d (flow, from 846cb90 in the same clean checkout); sign-off steps as in bf79f64
+     - both
+     - ``make signoff`` to views, restarted at the partition's ECO stage after DPL-0033; record runs and ``--release`` at both levels, own checks beside the top's run, all by hand after the flow step
+     - partition +0.104; top +0.091 (sign-off); flat +0.091
+     - 0
+     - partition +0.019; top +0.045; flat +0.054 (slow), +0.016 (fast); shift +0.054, +0.010
+     - 0
+     - partition 0, top 0; partition SIGNOFF PASS (``--release``, 29 passed); top SIGNOFF PASS (``--release``, 31 passed); own checks: flat hold, banks and pin spread pass; top's own registers 5.268 and 5.289 ns, block skew 0.874 ns and top port registers 0.535 ns (misses)
+     - partition 472,043; top 939,687
+     - ``r25_clock_alignment.rst``

@@ -12,74 +12,72 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R24): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r24.png)
+![Routed top level (R25): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r25.png)
 
 ## Status
 
-R24 is `make signoff` from a clean checkout at commit a64e4d6, which holds
-one RTL change at the top: close marks take no pool region
-(`runs/r24_mark_path.rst`). It was stopped once during the top's detailed
-route and started again with the same command, every finished stage kept by
-its content key. The partition is signed off: `signoff run --release` on
-R24's partition gave SIGNOFF PASS with every check (29 passed). The top's
-flow ended with setup +0.147 ns and hold +0.026 ns on the flow's own extraction; its sign-off did not fit the session: every check
-but DRC and the function checks ran by hand and passed, but goals, which
-had no bench in that run; DRC ran in a run of its own, which had not finished when the session's time ran out.
-The picture above is R24's top; its partition is
-`runs/images/toa_partition_final_r24.png`.
+Both levels are signed off at the release bars. R25 is `make signoff` in a
+clean checkout, whose flow ran at commit 896a15d (`runs/r25_clock_alignment.rst`
+says how it was restarted, and at which stages). `signoff run --release` then gave
+`SIGNOFF PASS toa_partition: 29 passed` and `SIGNOFF PASS toa_top: 31
+passed; not applicable: frozen, rebuilt, faults`. The project's own checks
+pass but for the top's own registers: the top's clock report (their
+insertion delay and port registers) and flat timing's `func` session at
+slow (their insertion delay and the block's skew across both clocks) fail,
+listed below as open; flat hold passes in both modes and at both corners. The
+picture above is R25's top; its partition is
+`runs/images/toa_partition_final_r25.png`.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.112 ns (sign-off); top +0.147 ns (sign-off without DRC) | R24 (a64e4d6) |
-| Hold at every corner, both modes | partition +0.050 ns (fast, shift); top +0.026 ns (fast); flat -0.054 ns (slow) and -0.027 ns (fast) in func, -0.061 and -0.029 ns in shift (miss) | R24 (a64e4d6) |
-| Slew, capacitance and fanout limits | partition passes; top passes | R24 (a64e4d6) |
-| DRC and LVS clean | partition: DRC 0, LVS passes; top: LVS passes (11 of 11), DRC not finished in R24's session | R24 (a64e4d6) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.089% (VDD) and 0.103% (VSS); top 1.447% (VDD) and 1.193% (VSS); summed 1.536% and 1.296% | R24 (a64e4d6) |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass (24 of 24) | R24 (a64e4d6) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R24 (a64e4d6) |
-| Hits lost by the workload, 0 | 0 | R24 (a64e4d6) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R24 (a64e4d6) |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R24 (a64e4d6) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,300, over the estimate | R24 (a64e4d6) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R24 (a64e4d6) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R24 (a64e4d6) |
-| Mutants caught, 85% of all and 70% of control | partition 26 of 30 and 19 of 20 by the own bench (R24 release run); with the extra cases 28 of 30 at c181568, survivors `region_counters.sv:24` and `throttle_mask.sv:108`; top at c181568: 28 of 30 and 18 of 20, own bench 28 of 30 and 16 of 20 | R24 (a64e4d6); c181568 (function checks) |
-| Coverage, 90% of lines and branches | partition 98.4% and 95.9%, top 99.1% and 97.0% (own bench); every extra case passes, `slot_pairs` too | R24 (a64e4d6); c181568 |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.678 ns, clk_link 2.701 ns; top's registers clk_core 5.071 ns, clk_link 5.088 ns; flat clk_core 5.131 to 5.198 ns and clk_link 5.121 to 5.167 ns in the four copies | R24 (a64e4d6) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.485 ns; top 0.576 ns across both trees; flat 0.581 ns across the block, 0.485 ns in each copy | R24 (a64e4d6) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.831 to 0.832 ns early; flat 0.766 to 0.834 ns, copies 2 and 3 below 0.8 (miss), copies within 0.067 ns; pool banks 0.980 and 0.964 ns (flat), 0.918 and 0.902 ns (top's report) | R24 (a64e4d6) |
-| No offset on port registers (within 150 ps) | partition 0.105 ns; top 0.391 ns (miss: `u_uplink_framer.uplink_data` registers late) | R24 (a64e4d6) |
-| Hold buffers at most 8% of cell area at each level | partition 1.06%, top 1.99% | R24 (a64e4d6) |
-| Partition's timing models against flat timing, within 20 ps | pass: 0 of 2,276 pins a check over 20 ps, setup and hold at slow and fast; worst boundary slack flat against models: setup 1.745 against 1.742 ns (slow), hold 0.069 against 0.069 ns (fast) | R24 (a64e4d6) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.104 ns; top +0.091 ns; flat +0.091 ns | R25 (896a15d) |
+| Hold at every corner, both modes | partition +0.019 ns (fast, func: the paths between the two clocks, held with 0.35 ns of uncertainty); top +0.045 ns (fast); flat +0.054 ns (slow) and +0.016 ns (fast) in func, +0.054 and +0.010 ns in shift | R25 (896a15d) |
+| Slew, capacitance and fanout limits | partition passes; top passes (0 pins over at every corner) | R25 (896a15d) |
+| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (590 rules; the partition as a black box, passed in its own run), LVS passes | R25 (896a15d) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.080% (VDD) and 0.093% (VSS); top 1.407% (VDD) and 1.189% (VSS); summed 1.488% and 1.281% | R25 (896a15d) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass | R25 (896a15d) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R25 (896a15d) |
+| Hits lost by the workload, 0 | 0 | R25 (896a15d) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R25 (896a15d) |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R25 (896a15d) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,300, over the estimate | R25 (896a15d) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R25 (896a15d) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R25 (896a15d) |
+| Mutants caught, 85% of all and 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 16 of 20 (own bench, release runs) | R25 (896a15d) |
+| Coverage, 90% of lines and branches | partition 98.4% and 95.9%, top 99.1% and 97.0% | R25 (896a15d) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.691 ns, clk_link 2.683 ns; flat, every copy 5.147 to 5.201 ns; the top's own registers clk_core 5.268 ns and clk_link 5.289 ns (miss) | R25 (896a15d) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.531 ns; flat 0.531 ns in each copy; across the block 0.679 ns (clk_core), 0.733 ns (clk_link) and 0.874 ns over both clocks (miss) | R25 (896a15d) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.842 to 0.843 ns; flat 0.853 to 0.886 ns, copies within 0.032 ns; pool banks 0.849 and 0.826 ns (flat), 0.905 and 0.883 ns (top's report) | R25 (896a15d) |
+| No offset on port registers (within 150 ps) | partition 0.094 ns; top 0.535 ns (miss: `throttle_mask[66]`, `[52]` and `[53]`) | R25 (896a15d) |
+| Hold buffers at most 8% of cell area at each level | partition 1.66% (481 cells), top 1.99% (1,131 cells) | R25 (896a15d) |
+| Partition's timing models against flat timing, within 20 ps | not measured on R25 (`make compare-views` had not finished when this was written); R24: 0 of 2,276 pins a check over 20 ps | R24 (a64e4d6) |
 
-Runs and commits: R24's flow ran at a64e4d6 from a clean checkout; its
-partition release run is `signoff run signoff/toa_partition.toml --release`
-in that checkout; the function checks at c181568 (`signoff run ... --only
-lock,design,bench,coverage,mutants`) hold the tests added after a64e4d6; R01
-is af6c0b0. The insertion delay, skew, offset, port-register and
-hold-buffer figures are from the own clock reports and flat timing, and the
-models-against-flat figures from `make compare-views`, each on R24's layout.
+Runs and commits: R25's flow ran at 896a15d in a clean checkout; the
+sign-off steps ran by hand as `scripts/signoff.sh` runs them from bf79f64 on
+(the checks that give the record's figures with `--record`, then the whole
+run with `--release`, at each level). R01 is af6c0b0. The insertion delay,
+skew, offset, port-register and hold-buffer figures are from the own clock
+reports and flat timing on R25's layout; the models-against-flat figures
+are R24's `make compare-views`. The power figure (130.58 mW at
+the top, each partition counted with its own run's 20.99 mW) comes from the
+sign-off command's power check on the workload run's activity, R25.
 
 Open (each miss is a row of `signoff/pending` with its figure, or a failing
 own check):
 
-- The top of R24 has not passed a whole sign-off run: its checks ran in two
-  runs by hand, every check but DRC in one and DRC in the other
-  (not finished when the session's time ran out), and goals was not judged there, since that run had no bench.
-  At a64e4d6 the top's bench, coverage and mutants pass, but its own bench
-  alone catches 24 of 30 and 13 of 20 mutants, under the release bars of
-  26 and 14; the tests at c181568 raise it to 28 of 30 and 16 of 20.
-- The top's own clock report misses the port-register rule: the
-  `u_uplink_framer.uplink_data` registers are 0.321 to 0.391 ns after the
-  mean, against 0.15 (R20's top had 0.150 ns).
-- Flat timing: hold -0.054 ns (slow) and -0.027 ns (fast) in `func`, -0.061
-  and -0.029 ns in `shift`, where the top timed on the partition's models
-  passes hold; the partition banks of copies 2 and 3 are 0.766 to 0.783 ns
-  early, under 0.8. Both come from the top clocking `clk_core` at copies 2
-  and 3 60 to 80 ps after their `clk_link`, while the partition times both
-  at one arrival: every failing hold path is its link-to-core register
-  pair (`runs/r24_mark_path.rst`). Every insertion delay now passes, which R20 to R23
-  missed in copies 0 and 1 after three trims of the top's clock.
+- The top's own registers sit at 5.268 ns (clk_core) and 5.289 ns (clk_link)
+  against 5.1 +-0.15, which also takes the skew across both clocks of the
+  block to 0.874 ns against 0.8, and three `throttle_mask` port registers
+  are up to 0.535 ns after the mean against 0.15. The cause is in the top's
+  second ECO round: a 0.1 ns chain buffer took the partition pins to their
+  time and the top's registers past theirs, and the port registers were
+  timed against a mean estimated on unrouted connections
+  (`runs/r25_clock_alignment.rst`). Every other figure of both clock
+  reports and flat timing passes, flat hold in both modes and corners among
+  them.
+- R25's `make compare-views` and the own checks' bad-input tests had not
+  finished when R25 was recorded; their last results are R24's (pass, and
+  every bad input rejected).
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
   the merger's four close-run slots; `uplink_ready` held low for long
@@ -96,11 +94,9 @@ own check):
   edges of the time simulated; `pool_reuse` reaches the reuse with the
   backlog at 15, the largest that throttles nothing, with no margin.
 - The top's own logic is 26,300 cells against an estimate of 15,000.
-- The integration notes' tables and the clock schedule still give R20's and
-  R23's figures; R24 re-laid the top, and its partition's figures differ from
-  R20's (setup +0.112 against +0.246 ns at the same flow inputs; the cause
-  was not found, and a second placement from the same inputs on this machine
-  gave an identical database).
+- The integration notes' pin, supply and scan tables give R20's figures;
+  R25's, from the same generator, are in `doc/integration_tables.rst`, and
+  hold where the two differ.
 
 ### RTL freeze
 
@@ -131,12 +127,20 @@ The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
 
-No release follows R24: its `make signoff` did not finish (the top's
-sign-off did not fit the session), so there is no commit whose whole run
-gave the figures above. R24's partition passes the release bars
-(`SIGNOFF PASS toa_partition: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults`, `--release` at a64e4d6). Release 1.2 stays the
-latest.
+Release 1.3 is the commit that carries R25's record, tagged `v1.3`: the
+state of R25's `make signoff`, whose flow ran at 896a15d. The commits after
+896a15d change the sign-off script's steps (bf79f64), the documents, the
+run records and the recorded figures (`runs/signoff.csv`), and no input of
+a flow stage (nothing under `flow/`, `constraints/` or `rtl/`, nor the
+Makefile), so every stage's content key at the tagged commit is R25's. Both levels are signed
+off: `signoff run --release` gave `SIGNOFF PASS toa_partition: 29 passed;
+not applicable: lock, frozen, rebuilt, levels, faults` (its lock was then
+compared in a run of its own and passed) and `SIGNOFF PASS toa_top: 31
+passed; not applicable: frozen, rebuilt, faults`. Open at this release: the
+top's own registers' insertion delay and port registers in the top's clock
+report, and with them the block's skew across both clocks in flat timing
+(both rows of `signoff/pending`); the RTL behaviours and the test notes
+listed above.
 
 Release 1.2 is commit 2124037, the state of R23's `make signoff` (R20's
 layout, with every flow stage up to date), tagged `v1.2`. It is not signed
