@@ -81,8 +81,9 @@ How R25 ran
 then moved forward to 6717e55 (``flow/eco.tcl`` only) before any stage that
 reads that file had started. The partition's first ECO round stopped on
 DPL-0033, and the make went on with the routed database as the partition's
-final. It was stopped, and 896a15d was pulled into the same checkout
-(``flow/eco.tcl`` only). ``make signoff`` then ran again from the partition's
+final. It was stopped, and 896a15d was pulled into the same checkout (with
+85328d2 before it: ``flow/eco.tcl``, ``scripts/signoff.sh`` and the
+README). ``make signoff`` then ran again from the partition's
 ECO stage. The stages before the ECO were kept by their content keys, which
 896a15d does not change. The flow step ended in 11,612 s from that restart.
 
