@@ -4,6 +4,82 @@
 # delay less the routed partition's own; the register chain takes the top's
 # registers to the insertion delay; the bank chain takes the pool banks to
 # bank_offset before them.
+#
+# A chain buffer taken out or put in changes nets that have no extracted
+# wires in this round, and the figures read after it are estimates: R25's
+# second round took a clk_link register chain buffer out on an estimate of
+# 5.121 ns, which extracted read 5.289. So the first round trims whole
+# buffers at the chains' own tolerances. A later round first sizes the
+# chains' buffers, which keeps every wire as routed, and trims whole buffers
+# only where a chain still misses by more than the clock plan's 0.15 ns.
+
+set eco_round $::env(ECO_ROUND)
+
+# Each net's connections as the round found them, to tell which nets the
+# clock edits below change
+proc eco_net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set signatures [$net getName] \
+      [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  return $signatures
+}
+set clock_signatures [eco_net_signatures]
+# Whether the chain, tap and tree edits changed a net, from the connections
+# before them and before the port register steps: nets that the port
+# register steps make or change carry one register's own delay buffers
+proc eco_net_changed {net} {
+  set name [$net getName]
+  if {![dict exists $::port_step_signatures $name]} {
+    return 0
+  }
+  if {![dict exists $::clock_signatures $name]} {
+    return 1
+  }
+  return [expr {[dict get $::port_step_signatures $name] ne [dict get $::clock_signatures $name]}]
+}
+
+# Whether any net on the clock path above a clock pin changed in this round
+# The walk goes up through buffers, inverters and delay cells by A, clock
+# gates by CLK and clock multiplexers by both data inputs, to a port.
+proc eco_clock_path_changed {pin} {
+  set pending [list [[sta::sta_to_db_pin $pin] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[eco_net_changed $net]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate|clkbuf|clkinv)} $master]} {
+      set inputs {A}
+    } elseif {[regexp {lgcp} $master]} {
+      set inputs {CLK}
+    } elseif {[regexp {^sg13g2_mux2} $master]} {
+      set inputs {A0 A1}
+    } else {
+      continue
+    }
+    foreach input $inputs {
+      set iterm [$inst findITerm $input]
+      if {$iterm ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
 
 set latency_report build/toa_partition/reports/6_final_latency_slow.rpt
 set channel [open $latency_report]
@@ -18,27 +94,121 @@ foreach clock {clk_core clk_link} {
 }
 set partition_target [expr {$clock_insertion - ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
 
-foreach clock {clk_core clk_link} {
-  set partition_pins [get_pins [lmap partition $partitions {string cat $partition/$clock}]]
-  eco_trim_chain $clock clock_${clock}_shared $partition_pins $partition_target 0.05 $clock_chain_cell
+# Trim each clock's chains by whole buffers, each chain to within TOLERANCE
+# of its target or its own tolerance, whichever is wider, and return the
+# count of buffers in or out
+proc eco_trim_chains {tolerance} {
+  global partition_pins registers banks partition_target clock_insertion bank_offset clock_chain_cell pool_master partitions
+  set changes 0
+  foreach clock {clk_core clk_link} {
+    set partition_pins($clock) [get_pins [lmap partition $partitions {string cat $partition/$clock}]]
+    incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_shared $partition_pins($clock) \
+      $partition_target [expr {max(0.05, $tolerance)}] $clock_chain_cell])}]
 
-  set registers {}
-  set banks {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master eq $pool_master} {
-      lappend banks $pin
-    } elseif {$master ni [list toa_partition]} {
-      lappend registers $pin
+    set registers($clock) {}
+    set banks($clock) {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {$master eq $pool_master} {
+        lappend banks($clock) $pin
+      } elseif {$master ni [list toa_partition]} {
+        lappend registers($clock) $pin
+      }
+    }
+    incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_register $registers($clock) \
+      $clock_insertion [expr {max(0.075, $tolerance)}] $clock_chain_cell \
+      [expr {[llength $banks($clock)] > 0 ? "clock_${clock}_register_tap_all" : "clock_${clock}_late_0"}]])}]
+    if {[llength $banks($clock)] > 0} {
+      set register_mean [eco_mean_latency $clock $registers($clock)]
+      incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_bank $banks($clock) \
+        [expr {$register_mean - $bank_offset}] [expr {max(0.075, $tolerance)}] $clock_chain_cell clock_${clock}_bank_tap])}]
     }
   }
-  eco_trim_chain $clock clock_${clock}_register $registers $clock_insertion 0.075 $clock_chain_cell \
-    [expr {[llength $banks] > 0 ? "clock_${clock}_register_tap_all" : "clock_${clock}_late_0"}]
-  if {[llength $banks] > 0} {
-    set register_mean [eco_mean_latency $clock $registers]
-    eco_trim_chain $clock clock_${clock}_bank $banks [expr {$register_mean - $bank_offset}] 0.075 $clock_chain_cell \
-      clock_${clock}_bank_tap
+  return $changes
+}
+set chain_changes [eco_trim_chains [expr {$eco_round == 1 ? 0.0 : 1.0e9}]]
+
+# Size the chains toward their targets where no chain buffer came or went
+# In turn: each clock's shared chain toward the partition pins' time, each
+# clock's later chains and register taps toward the insertion delay at the
+# registers, and the bank chain toward the banks' offset. The registers'
+# mean is read on every 32nd register and kept at the offset that the whole
+# set had from that sample when the search began, since the chains move
+# every register below them alike. A size that takes any chain buffer's
+# output slew over 0.2 ns at the slow corner, or over its own slew before
+# the search where that was more, is refused.
+if {$chain_changes == 0} {
+  proc chain_cells {pattern} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp $pattern [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+    return $names
   }
+  set chain_cells [chain_cells {^clock_clk_(core|link)_(shared|late|register|bank|tap_delay)_}]
+  set chain_slew_cap [dict create]
+  foreach name $chain_cells {
+    dict set chain_slew_cap $name [expr {max(0.2, [get_property [get_pins $name/X] slew_max])}]
+  }
+  puts "timing: eco clock chains: [llength $chain_cells] buffers, output slew at most [format %.3f [tcl::mathfunc::max {*}[dict values $chain_slew_cap]]] ns"
+  proc chain_slew_penalty {} {
+    dict for {name cap} $::chain_slew_cap {
+      if {[get_property [get_pins $name/X] slew_max] > $cap} {
+        return 1.0
+      }
+    }
+    return 0.0
+  }
+  foreach clock {clk_core clk_link} {
+    set register_sample($clock) [lmap pin $registers($clock) index [lsearch -all $registers($clock) *] {
+      expr {$index % 32 == 0 ? $pin : [continue]}
+    }]
+    set sample_offset($clock) [expr {[eco_mean_latency $clock $registers($clock)] - [eco_mean_latency $clock $register_sample($clock)]}]
+  }
+  proc register_mean_estimate {clock} {
+    return [expr {[eco_mean_latency $clock $::register_sample($clock)] + $::sample_offset($clock)}]
+  }
+  proc chain_figures {} {
+    set figures {}
+    foreach clock {clk_core clk_link} {
+      lappend figures "$clock partition pins [format %.3f [eco_mean_latency $clock $::partition_pins($clock)]]"
+      lappend figures "registers [format %.3f [eco_mean_latency $clock $::registers($clock)]]"
+      if {[llength $::banks($clock)] > 0} {
+        lappend figures "banks [format %.3f [eco_mean_latency $clock $::banks($clock)]]"
+      }
+    }
+    return [join $figures ", "]
+  }
+  puts "timing: eco clock chains before sizing: [chain_figures] ns; targets: partition pins [format %.3f $partition_target], registers $clock_insertion, banks $bank_offset before them"
+  set chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  foreach clock {clk_core clk_link} {
+    set sizing_clock $clock
+    proc shared_error {} {
+      set clock $::sizing_clock
+      return [expr {abs([eco_mean_latency $clock $::partition_pins($clock)] - $::partition_target) + [chain_slew_penalty]}]
+    }
+    eco_size_search "$clock shared chain" [chain_cells "^clock_${clock}_shared_"] $chain_sizes shared_error 8
+    proc register_error {} {
+      set clock $::sizing_clock
+      return [expr {abs([register_mean_estimate $clock] - $::clock_insertion) + [chain_slew_penalty]}]
+    }
+    eco_size_search "$clock registers" [chain_cells "^clock_${clock}_(late|register|tap_delay)_"] $chain_sizes register_error 12
+    if {[llength $banks($clock)] > 0} {
+      proc bank_error {} {
+        set clock $::sizing_clock
+        return [expr {abs([eco_mean_latency $clock $::banks($clock)] - ([register_mean_estimate $clock] - $::bank_offset)) + [chain_slew_penalty]}]
+      }
+      eco_size_search "$clock banks" [chain_cells "^clock_${clock}_bank_"] $chain_sizes bank_error 8
+    }
+  }
+  puts "timing: eco clock chains after sizing: [chain_figures] ns"
+  if {$eco_round > 1} {
+    set chain_changes [eco_trim_chains 0.15]
+  }
+} else {
+  puts "timing: eco clock chains: $chain_changes whole buffers in or out, no sizing in this round"
 }
 
 # Bring the eight partition clock pins to one arrival by sizing the H-trees'
@@ -80,11 +250,43 @@ puts "timing: eco clock partition pins before: [balance_figures]"
 eco_size_search "partition pins" $balance_cells {sg13g2_buf_8 sg13g2_buf_16} balance_spread 24
 puts "timing: eco clock partition pins after: [balance_figures]"
 
-# Split the clock buffers over the fanout limit
-eco_split_clock_fanout 8
+set port_step_signatures [eco_net_signatures]
+
+# Time the port registers only where their clock path kept its nets
+# A register below a net that this round's chain, tap or tree edits made or
+# changed reads an arrival without that net's wires: in R25's second round a fanout twin's new net
+# made throttle_mask[66] read 0.520 ns early, five delay buffers went in, and
+# extracted it sat 0.535 ns late. Such a register waits for the next round.
+rename eco_port_registers eco_port_registers_all
+proc eco_port_registers {} {
+  set kept [dict create]
+  set waiting {}
+  dict for {name cell_object} [eco_port_registers_all] {
+    set clock_pin [eco_port_clock_pin $cell_object]
+    if {$clock_pin ne "" && [eco_clock_path_changed $clock_pin]} {
+      lappend waiting $name
+    } else {
+      dict set kept $name $cell_object
+    }
+  }
+  puts "timing: eco clock port registers below a changed clock net, left for the next round: [llength $waiting][expr {[llength $waiting] > 0 ? " ([join [lrange $waiting 0 9] {, }][expr {[llength $waiting] > 10 ? ", ..." : ""}])" : ""}]"
+  return $kept
+}
 
 # Bring the late port registers earlier by their clock buffers
 eco_advance_late_port_registers {clk_core clk_link} 0.1
 
 # Delay the port registers that the trees clock early
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
+
+# Take out the delay buffers that overshoot: the step counts each at 0.1 ns,
+# and a buffer in front of one register's clock pin took 0.11 to 0.18 ns in
+# R25's second round
+eco_advance_late_port_registers {clk_core clk_link} 0.1
+rename eco_port_registers {}
+rename eco_port_registers_all eco_port_registers
+
+# Split the clock buffers over the fanout limit, once the port registers are
+# timed: a twin's new net has no wires in this round, and the registers below
+# it would read early (R25, above)
+eco_split_clock_fanout 8
