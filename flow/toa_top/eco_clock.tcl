@@ -92,7 +92,30 @@ foreach clock {clk_core clk_link} {
   }
   lappend inner $value
 }
-set partition_target [expr {$clock_insertion - ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
+# The report gives each register's latency midway between its early and
+# late arrival, as the port budgets take it; the block's insertion delay,
+# like every clock figure of the top and flat timing, is the late arrival.
+# With the constraints' derates alike on cells and nets, the late latency is
+# the midway one times late / ((early + late) / 2). R26 aimed the partition
+# pins at 5.1 ns less the midway 2.559 ns: flat, the partitions' registers
+# sat at 5.19 to 5.24 ns and the top's at 5.12, and copy 1's banks came
+# 0.790 ns before the block's mean against the schedule's 0.8.
+set channel [open $sdc_func]
+set sdc_text [read $channel]
+close $channel
+foreach side {early late} {
+  foreach kind {cell net} {
+    if {![regexp -line "^set_timing_derate -$side -${kind}_delay (\\S+)\$" $sdc_text -> derate($side/$kind)]} {
+      error "eco_clock: no $side $kind derate in $sdc_func"
+    }
+  }
+  if {$derate($side/cell) != $derate($side/net)} {
+    error "eco_clock: $sdc_func derates cells and nets apart ($side), and the midway latency does not scale to the late one"
+  }
+}
+set late_scale [expr {2.0 * $derate(late/cell) / ($derate(early/cell) + $derate(late/cell))}]
+set partition_target [expr {$clock_insertion - $late_scale * ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
+puts "timing: eco clock partition pin target [format %.3f $partition_target] ns: $clock_insertion less the partition's midway insertion delay times $late_scale"
 
 # Trim each clock's chains by whole buffers, each chain to within TOLERANCE
 # of its target or its own tolerance, whichever is wider, and return the
@@ -273,11 +296,110 @@ proc eco_port_registers {} {
   return $kept
 }
 
+# Take out the buffer that drives a late port register's clock pin alone,
+# where that brings the register nearer the mean of the registers. In R26's
+# second round throttle_mask[66] sat 0.380 ns late below a leaf buffer with
+# 507 fF of wire, whose far end saw a 0.54 ns slew; sizing the two buffers
+# above it to buf_16 took 0.160 ns off, and it ended 0.218 ns late behind
+# clock_split_45, a buf_8 that clocked it alone and took 0.277 ns.
+proc eco_bypass_late_port_registers {clocks tolerance} {
+  set mean [eco_register_mean $clocks]
+  set bypassed 0
+  dict for {name cell_object} [eco_port_registers] {
+    set clock_pin [eco_port_clock_pin $cell_object]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+    if {$late <= $tolerance} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set out_net [$iterm getNet]
+    set driver [$out_net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inst_name [$inst getName]
+    set delay [expr {[get_property [get_pins $inst_name/X] arrival_max_rise] - [get_property [get_pins $inst_name/A] arrival_max_rise]}]
+    if {abs($late - $delay) >= $late} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $in_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    lappend ::eco_trimmed_nets [$in_net getName]
+    puts "timing: eco clock late port register $name [format %.3f $late] ns late: $inst_name, its only load, taken out, [format %.3f $delay] ns"
+    incr bypassed
+  }
+  puts "timing: eco clock late port registers: $bypassed one-load clock buffers taken out"
+  return $bypassed
+}
+
+# Keep one of this round's delay buffers in front of a port register for
+# each PER_BUFFER ns that the register was early, one at least. The delay
+# step counts each buffer at 0.1 ns; in R26's final database its 101 buffers
+# took 0.102 to 0.199 ns, 0.120 ns on average (extracted, slow corner), and
+# throttle_mask[55], 0.167 ns early in the session, took two and ended
+# 0.238 ns late.
+proc eco_trim_port_delays {clocks per_buffer} {
+  set mean [eco_register_mean $clocks]
+  set removed 0
+  dict for {name cell_object} [eco_port_registers] {
+    set clock_pin [eco_port_clock_pin $cell_object]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    # This round's delay buffers in front of the clock pin, nearest first
+    set chain {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_port_delay_${::eco_tag}_* [[$driver getInst] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength $chain] < 2} {
+      continue
+    }
+    set early [expr {$mean - [get_property [get_pins [[lindex $chain end] getName]/A] arrival_max_rise]}]
+    set keep [expr {max(1, int(round($early / $per_buffer)))}]
+    foreach inst [lrange $chain 0 end-$keep] {
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm X] getNet]
+      foreach load [$out_net getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+    }
+    if {[llength $chain] > $keep} {
+      puts "timing: eco clock port register $name [format %.3f $early] ns early: [llength $chain] delay buffers, $keep kept"
+    }
+  }
+  puts "timing: eco clock port registers: $removed delay buffers over one per $per_buffer ns taken out"
+  return $removed
+}
+
 # Bring the late port registers earlier by their clock buffers
 eco_advance_late_port_registers {clk_core clk_link} 0.1
+eco_bypass_late_port_registers {clk_core clk_link} 0.1
 
 # Delay the port registers that the trees clock early
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
+eco_trim_port_delays {clk_core clk_link} 0.12
 
 # Take out the delay buffers that overshoot: the step counts each at 0.1 ns,
 # and a buffer in front of one register's clock pin took 0.11 to 0.18 ns in
