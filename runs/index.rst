@@ -315,3 +315,14 @@ is the global router's total after ten congestion iterations.
      - partition 0, top 0; partition SIGNOFF PASS (``--release``, 29 passed); top SIGNOFF PASS (``--release``, 31 passed); own checks: flat hold, banks and pin spread pass; top's own registers 5.268 and 5.289 ns, block skew 0.874 ns and top port registers 0.535 ns (misses)
      - partition 472,043; top 939,687
      - ``r25_clock_alignment.rst``
+   * - R26
+     - 3b879ed
+     - both
+     - ``make signoff`` in a clean checkout, every stage up to the top's detailed route up to date from R25's build; the top's ECO, final stage, views, record and ``--release`` runs at both levels, own checks
+     - partition +0.104; top +0.102 (sign-off); flat +0.102
+     - 0
+     - partition +0.019; top +0.036; flat +0.054 (slow), +0.036 (fast); shift +0.054, +0.036
+     - 0
+     - partition 0, top 0; partition SIGNOFF PASS (``--release``, 30 passed); top SIGNOFF PASS (``--release``, 31 passed); own checks: top's registers 5.119 and 5.184 ns, block skew 0.613 ns, compare-views pass; top port registers 0.238 ns and copy 1's banks 0.790 ns in flat timing (misses)
+     - partition 472,043; top 937,733
+     - ``r26_chain_sizing.rst``
