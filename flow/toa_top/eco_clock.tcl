@@ -28,9 +28,15 @@ proc eco_net_signatures {} {
 set clock_signatures [eco_net_signatures]
 # Whether the chain, tap and tree edits changed a net, from the connections
 # before them and before the port register steps: nets that the port
-# register steps make or change carry one register's own delay buffers
+# register steps make or change carry one register's own delay buffers.
+# A net that took a late register's clock pin in place of its one-load
+# buffer counts as changed.
+set bypassed_nets [dict create]
 proc eco_net_changed {net} {
   set name [$net getName]
+  if {[dict exists $::bypassed_nets $name]} {
+    return 1
+  }
   if {![dict exists $::port_step_signatures $name]} {
     return 0
   }
@@ -302,6 +308,10 @@ proc eco_port_registers {} {
 # 507 fF of wire, whose far end saw a 0.54 ns slew; sizing the two buffers
 # above it to buf_16 took 0.160 ns off, and it ended 0.218 ns late behind
 # clock_split_45, a buf_8 that clocked it alone and took 0.277 ns.
+# The net that takes the register has no extracted wire to it in the round:
+# in R27's second round throttle_mask[66] then read 0.376 ns early and took
+# three delay buffers. So the registers below that net, the bypassed one
+# among them, keep their clocks until the next round.
 proc eco_bypass_late_port_registers {clocks tolerance} {
   set mean [eco_register_mean $clocks]
   set bypassed 0
@@ -311,7 +321,7 @@ proc eco_bypass_late_port_registers {clocks tolerance} {
       continue
     }
     set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
-    if {$late <= $tolerance} {
+    if {$late <= $tolerance || [eco_clock_path_changed $clock_pin]} {
       continue
     }
     set iterm [sta::sta_to_db_pin $clock_pin]
@@ -335,6 +345,7 @@ proc eco_bypass_late_port_registers {clocks tolerance} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
     lappend ::eco_trimmed_nets [$in_net getName]
+    dict set ::bypassed_nets [$in_net getName] 1
     puts "timing: eco clock late port register $name [format %.3f $late] ns late: $inst_name, its only load, taken out, [format %.3f $delay] ns"
     incr bypassed
   }
