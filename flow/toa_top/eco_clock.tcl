@@ -353,20 +353,35 @@ proc eco_bypass_late_port_registers {clocks tolerance} {
   return $bypassed
 }
 
-# Keep one of this round's delay buffers in front of a port register for
-# each PER_BUFFER ns that the register was early, one at least. The delay
-# step counts each buffer at 0.1 ns; in R26's final database its 101 buffers
-# took 0.102 to 0.199 ns, 0.120 ns on average (extracted, slow corner), and
-# throttle_mask[55], 0.167 ns early in the session, took two and ended
-# 0.238 ns late.
-proc eco_trim_port_delays {clocks per_buffer} {
+# Each port register's earliness before the delay step, on extracted wires
+# The delay step reads each register in turn, and a buffer put in on a leaf
+# net leaves that net without its extracted wire for the rest of the round:
+# the registers that the step reads later on the same net come out early by
+# the wire's delay. In R27's second round throttle_mask[55] read 0.176 ns
+# early, took two buffers and ended 0.342 ns late.
+proc eco_port_earliness {clocks} {
   set mean [eco_register_mean $clocks]
-  set removed 0
+  set earliness [dict create]
   dict for {name cell_object} [eco_port_registers] {
     set clock_pin [eco_port_clock_pin $cell_object]
-    if {$clock_pin eq ""} {
-      continue
+    if {$clock_pin ne ""} {
+      dict set earliness $name [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
     }
+  }
+  return $earliness
+}
+
+# Keep one of this round's delay buffers in front of a port register for
+# each PER_BUFFER ns of its earliness before the delay step, none where it
+# was within TOLERANCE. The step counts each buffer at 0.1 ns; in R26's
+# final database its 101 buffers took 0.102 to 0.199 ns, 0.120 ns on
+# average (extracted, slow corner), and throttle_mask[55], 0.167 ns early in
+# the session, took two and ended 0.238 ns late.
+proc eco_trim_port_delays {earliness tolerance per_buffer} {
+  set removed 0
+  dict for {name early} $earliness {
+    set clock_pin [eco_port_clock_pin [get_cells $name]]
+
     # This round's delay buffers in front of the clock pin, nearest first
     set chain {}
     set net [[sta::sta_to_db_pin $clock_pin] getNet]
@@ -378,11 +393,10 @@ proc eco_trim_port_delays {clocks per_buffer} {
       lappend chain [$driver getInst]
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {[llength $chain] < 2} {
+    set keep [expr {$early <= $tolerance ? 0 : max(1, int(round($early / $per_buffer)))}]
+    if {[llength $chain] <= $keep} {
       continue
     }
-    set early [expr {$mean - [get_property [get_pins [[lindex $chain end] getName]/A] arrival_max_rise]}]
-    set keep [expr {max(1, int(round($early / $per_buffer)))}]
     foreach inst [lrange $chain 0 end-$keep] {
       set in_net [[$inst findITerm A] getNet]
       set out_net [[$inst findITerm X] getNet]
@@ -396,9 +410,7 @@ proc eco_trim_port_delays {clocks per_buffer} {
       odb::dbNet_destroy $out_net
       incr removed
     }
-    if {[llength $chain] > $keep} {
-      puts "timing: eco clock port register $name [format %.3f $early] ns early: [llength $chain] delay buffers, $keep kept"
-    }
+    puts "timing: eco clock port register $name [format %.3f $early] ns early before the delay step: [llength $chain] delay buffers, $keep kept"
   }
   puts "timing: eco clock port registers: $removed delay buffers over one per $per_buffer ns taken out"
   return $removed
@@ -409,8 +421,9 @@ eco_advance_late_port_registers {clk_core clk_link} 0.1
 eco_bypass_late_port_registers {clk_core clk_link} 0.1
 
 # Delay the port registers that the trees clock early
+set port_earliness [eco_port_earliness {clk_core clk_link}]
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
-eco_trim_port_delays {clk_core clk_link} 0.12
+eco_trim_port_delays $port_earliness 0.1 0.12
 
 # Take out the delay buffers that overshoot: the step counts each at 0.1 ns,
 # and a buffer in front of one register's clock pin took 0.11 to 0.18 ns in
