@@ -365,7 +365,7 @@ proc eco_port_earliness {clocks} {
   dict for {name cell_object} [eco_port_registers] {
     set clock_pin [eco_port_clock_pin $cell_object]
     if {$clock_pin ne ""} {
-      dict set earliness $name [expr {$mean - [get_property $clock_pin arrival_max_rise]}]
+      dict set earliness $name [list $clock_pin [expr {$mean - [get_property $clock_pin arrival_max_rise]}]]
     }
   }
   return $earliness
@@ -379,8 +379,8 @@ proc eco_port_earliness {clocks} {
 # the session, took two and ended 0.238 ns late.
 proc eco_trim_port_delays {earliness tolerance per_buffer} {
   set removed 0
-  dict for {name early} $earliness {
-    set clock_pin [eco_port_clock_pin [get_cells $name]]
+  dict for {name entry} $earliness {
+    lassign $entry clock_pin early
 
     # This round's delay buffers in front of the clock pin, nearest first
     set chain {}
