@@ -326,3 +326,25 @@ is the global router's total after ten congestion iterations.
      - partition 0, top 0; partition SIGNOFF PASS (``--release``, 30 passed); top SIGNOFF PASS (``--release``, 31 passed); own checks: top's registers 5.119 and 5.184 ns, block skew 0.613 ns, compare-views pass; top port registers 0.238 ns and copy 1's banks 0.790 ns in flat timing (misses)
      - partition 472,043; top 937,733
      - ``r26_chain_sizing.rst``
+   * - R27
+     - c9b97f2
+     - top
+     - ``make signoff`` in a clean checkout from R26's build, stopped after the flow step; the top's clock report and flat timing by hand
+     - flat +0.102
+     - 0
+     - top +0.032 (flow); flat +0.054 (slow), +0.029 (fast); shift +0.054, +0.022
+     - 0
+     - 0 router violations; flat banks 0.812 to 0.862 ns (pass); top port registers 0.601 ns and block skew 0.861 ns (misses)
+     - 
+     - ``r27_pin_target.rst``
+   * - R28
+     - 4d07a70
+     - top
+     - stopped in the top's first ECO round
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r27_pin_target.rst``
