@@ -28,15 +28,9 @@ proc eco_net_signatures {} {
 set clock_signatures [eco_net_signatures]
 # Whether the chain, tap and tree edits changed a net, from the connections
 # before them and before the port register steps: nets that the port
-# register steps make or change carry one register's own delay buffers.
-# A net that took a late register's clock pin in place of its one-load
-# buffer counts as changed.
-set bypassed_nets [dict create]
+# register steps make or change carry one register's own delay buffers
 proc eco_net_changed {net} {
   set name [$net getName]
-  if {[dict exists $::bypassed_nets $name]} {
-    return 1
-  }
   if {![dict exists $::port_step_signatures $name]} {
     return 0
   }
@@ -98,30 +92,7 @@ foreach clock {clk_core clk_link} {
   }
   lappend inner $value
 }
-# The report gives each register's latency midway between its early and
-# late arrival, as the port budgets take it; the block's insertion delay,
-# like every clock figure of the top and flat timing, is the late arrival.
-# With the constraints' derates alike on cells and nets, the late latency is
-# the midway one times late / ((early + late) / 2). R26 aimed the partition
-# pins at 5.1 ns less the midway 2.559 ns: flat, the partitions' registers
-# sat at 5.19 to 5.24 ns and the top's at 5.12, and copy 1's banks came
-# 0.790 ns before the block's mean against the schedule's 0.8.
-set channel [open $sdc_func]
-set sdc_text [read $channel]
-close $channel
-foreach side {early late} {
-  foreach kind {cell net} {
-    if {![regexp -line "^set_timing_derate -$side -${kind}_delay (\\S+)\$" $sdc_text -> derate($side/$kind)]} {
-      error "eco_clock: no $side $kind derate in $sdc_func"
-    }
-  }
-  if {$derate($side/cell) != $derate($side/net)} {
-    error "eco_clock: $sdc_func derates cells and nets apart ($side), and the midway latency does not scale to the late one"
-  }
-}
-set late_scale [expr {2.0 * $derate(late/cell) / ($derate(early/cell) + $derate(late/cell))}]
-set partition_target [expr {$clock_insertion - $late_scale * ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
-puts "timing: eco clock partition pin target [format %.3f $partition_target] ns: $clock_insertion less the partition's midway insertion delay times $late_scale"
+set partition_target [expr {$clock_insertion - ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
 
 # Trim each clock's chains by whole buffers, each chain to within TOLERANCE
 # of its target or its own tolerance, whichever is wider, and return the
@@ -302,128 +273,11 @@ proc eco_port_registers {} {
   return $kept
 }
 
-# Take out the buffer that drives a late port register's clock pin alone,
-# where that brings the register nearer the mean of the registers. In R26's
-# second round throttle_mask[66] sat 0.380 ns late below a leaf buffer with
-# 507 fF of wire, whose far end saw a 0.54 ns slew; sizing the two buffers
-# above it to buf_16 took 0.160 ns off, and it ended 0.218 ns late behind
-# clock_split_45, a buf_8 that clocked it alone and took 0.277 ns.
-# The net that takes the register has no extracted wire to it in the round:
-# in R27's second round throttle_mask[66] then read 0.376 ns early and took
-# three delay buffers. So the registers below that net, the bypassed one
-# among them, keep their clocks until the next round.
-proc eco_bypass_late_port_registers {clocks tolerance} {
-  set mean [eco_register_mean $clocks]
-  set bypassed 0
-  dict for {name cell_object} [eco_port_registers] {
-    set clock_pin [eco_port_clock_pin $cell_object]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
-    if {$late <= $tolerance || [eco_clock_path_changed $clock_pin]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    set out_net [$iterm getNet]
-    set driver [$out_net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set inst_name [$inst getName]
-    set delay [expr {[get_property [get_pins $inst_name/X] arrival_max_rise] - [get_property [get_pins $inst_name/A] arrival_max_rise]}]
-    if {abs($late - $delay) >= $late} {
-      continue
-    }
-    set in_net [[$inst findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $in_net
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    lappend ::eco_trimmed_nets [$in_net getName]
-    dict set ::bypassed_nets [$in_net getName] 1
-    puts "timing: eco clock late port register $name [format %.3f $late] ns late: $inst_name, its only load, taken out, [format %.3f $delay] ns"
-    incr bypassed
-  }
-  puts "timing: eco clock late port registers: $bypassed one-load clock buffers taken out"
-  return $bypassed
-}
-
-# Each port register's earliness before the delay step, on extracted wires
-# The delay step reads each register in turn, and a buffer put in on a leaf
-# net leaves that net without its extracted wire for the rest of the round:
-# the registers that the step reads later on the same net come out early by
-# the wire's delay. In R27's second round throttle_mask[55] read 0.176 ns
-# early, took two buffers and ended 0.342 ns late.
-proc eco_port_earliness {clocks} {
-  set mean [eco_register_mean $clocks]
-  set earliness [dict create]
-  dict for {name cell_object} [eco_port_registers] {
-    set clock_pin [eco_port_clock_pin $cell_object]
-    if {$clock_pin ne ""} {
-      dict set earliness $name [list $clock_pin [expr {$mean - [get_property $clock_pin arrival_max_rise]}]]
-    }
-  }
-  return $earliness
-}
-
-# Keep one of this round's delay buffers in front of a port register for
-# each PER_BUFFER ns of its earliness before the delay step, none where it
-# was within TOLERANCE. The step counts each buffer at 0.1 ns; in R26's
-# final database its 101 buffers took 0.102 to 0.199 ns, 0.120 ns on
-# average (extracted, slow corner), and throttle_mask[55], 0.167 ns early in
-# the session, took two and ended 0.238 ns late.
-proc eco_trim_port_delays {earliness tolerance per_buffer} {
-  set removed 0
-  dict for {name entry} $earliness {
-    lassign $entry clock_pin early
-
-    # This round's delay buffers in front of the clock pin, nearest first
-    set chain {}
-    set net [[sta::sta_to_db_pin $clock_pin] getNet]
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match clock_port_delay_${::eco_tag}_* [[$driver getInst] getName]]} {
-        break
-      }
-      lappend chain [$driver getInst]
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    set keep [expr {$early <= $tolerance ? 0 : max(1, int(round($early / $per_buffer)))}]
-    if {[llength $chain] <= $keep} {
-      continue
-    }
-    foreach inst [lrange $chain 0 end-$keep] {
-      set in_net [[$inst findITerm A] getNet]
-      set out_net [[$inst findITerm X] getNet]
-      foreach load [$out_net getITerms] {
-        if {[$load getInst] ne $inst} {
-          $load disconnect
-          $load connect $in_net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-      incr removed
-    }
-    puts "timing: eco clock port register $name [format %.3f $early] ns early before the delay step: [llength $chain] delay buffers, $keep kept"
-  }
-  puts "timing: eco clock port registers: $removed delay buffers over one per $per_buffer ns taken out"
-  return $removed
-}
-
 # Bring the late port registers earlier by their clock buffers
 eco_advance_late_port_registers {clk_core clk_link} 0.1
-eco_bypass_late_port_registers {clk_core clk_link} 0.1
 
 # Delay the port registers that the trees clock early
-set port_earliness [eco_port_earliness {clk_core clk_link}]
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
-eco_trim_port_delays $port_earliness 0.1 0.12
 
 # Take out the delay buffers that overshoot: the step counts each at 0.1 ns,
 # and a buffer in front of one register's clock pin took 0.11 to 0.18 ns in
