@@ -91,7 +91,7 @@ Planned
 Achieved in the release run
 ---------------------------
 
-The release run (R25) gives these figures from the clock report of each
+The release run (R26) gives these figures from the clock report of each
 level and from flat timing, on extracted wires at the slow corner. Flat
 timing reads both final netlists with each level's sign-off parasitics
 joined at the partition pins.
@@ -106,65 +106,65 @@ joined at the partition pins.
      - Target
    * - ``clk_core`` insertion delay, mean (range)
      - 2.691 (2.451 to 2.981)
-     - 5.268 (5.061 to 5.608), miss
-     - 5.212; copies 5.169, 5.180, 5.180, 5.201; the top's own registers
-       5.268 (miss)
+     - 5.119 (4.913 to 5.445)
+     - 5.183; copies 5.221, 5.235, 5.192, 5.213; the top's own registers
+       5.119
      - 2.7 and 5.1 +-0.15
    * - ``clk_link`` insertion delay, mean (range)
      - 2.683 (2.606 to 2.943)
-     - 5.289 (5.097 to 5.803), miss
-     - 5.184; copies 5.148, 5.147, 5.162, 5.163; the top's own registers
-       5.289 (miss)
+     - 5.184 (5.108 to 5.388)
+     - 5.193; copies 5.215, 5.235, 5.165, 5.166; the top's own registers
+       5.184
      - 2.7 and 5.1 +-0.15
    * - Skew of ``clk_core``
      - 0.531
-     - 0.547
-     - 0.679 across the block, 0.531 in each copy
+     - 0.532
+     - 0.613 across the block, 0.531 in each copy
      - 0.6 and 0.8
    * - Skew of ``clk_link``
      - 0.337
-     - 0.706
-     - 0.733 across the block, 0.337 in each copy
+     - 0.280
+     - 0.407 across the block, 0.337 in each copy
      - 0.6 and 0.8
    * - Skew across both trees
      - 0.531
-     - 0.742
-     - 0.874 (miss)
+     - 0.532
+     - 0.613
      - 0.6 and 0.8
    * - Banks early (``bank_early``)
      - 0.842 to 0.843
-     - pool banks 0.905 and 0.883
-     - partition banks 0.853 to 0.886, copies within 0.032; pool banks
-       0.849 and 0.826
+     - pool banks 0.865 and 0.846
+     - partition banks 0.790 to 0.834, copies within 0.043 (miss: copy 1);
+       pool banks 0.927 and 0.908
      - 0.8 to 1.0, copies within 0.15
    * - Port registers from the mean, worst
      - 0.094
-     - 0.535 (miss)
+     - 0.238 (miss)
      -
      - 0.15
    * - Partition clock pins, spread
      -
-     - 0.032 (2.502 to 2.534)
+     - 0.071 (2.521 to 2.592)
      -
      - 0.15
    * - Hold-buffer area
      - 1.66% (481 cells, 7,854.5 um2)
-     - 1.99% (1,131 cells, 18,468.8 um2)
+     - 1.98% (1,122 cells, 18,321.8 um2)
      -
      - 8%
 
-Flat timing of R25 gives setup +0.091 ns and hold +0.054 ns at slow and
-+0.016 ns at fast in ``func``. In ``shift`` the two trees carry ``clk_scan``,
-and flat timing gives setup +10.445 ns and hold +0.054 ns at slow and
-+0.010 ns at fast.
+Flat timing of R26 gives setup +0.102 ns and hold +0.054 ns at slow and
++0.036 ns at fast in ``func``. In ``shift`` the two trees carry ``clk_scan``,
+and flat timing gives setup +10.482 ns and hold +0.054 ns at slow and
++0.036 ns at fast.
 
 Fast corner
 -----------
 
-The figures below, named R25, fast session, come from flat timing's session
-at the fast corner on R25's exported netlists and parasitics. The
+The figures below, named R26, fast session, come from flat timing's session
+at the fast corner on R26's exported netlists and parasitics. The
 specification sets no insertion delay or skew at fast, so they are given for
-information. Across both trees the block's skew is 0.378 ns.
+information. Across both trees the block's skew is 0.291 ns.
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +173,23 @@ information. Across both trees the block's skew is 0.378 ns.
      - ``clk_core`` (ns)
      - ``clk_link`` (ns)
    * - block
-     - 2.078 (1.958 to 2.235)
-     - 2.059 (1.973 to 2.336)
+     - 2.068 (1.971 to 2.234)
+     - 2.069 (1.975 to 2.263)
    * - copy 0
-     - 2.047 (1.958 to 2.214)
-     - 2.062 (2.032 to 2.223)
+     - 2.060 (1.971 to 2.227)
+     - 2.091 (2.060 to 2.252)
    * - copy 1
-     - 2.053 (1.965 to 2.220)
-     - 2.066 (2.035 to 2.227)
+     - 2.067 (1.978 to 2.234)
+     - 2.102 (2.071 to 2.263)
    * - copy 2
-     - 2.060 (1.972 to 2.227)
-     - 2.063 (2.033 to 2.224)
+     - 2.065 (1.976 to 2.231)
+     - 2.070 (2.040 to 2.231)
    * - copy 3
-     - 2.062 (1.973 to 2.229)
-     - 2.064 (2.034 to 2.225)
+     - 2.067 (1.978 to 2.233)
+     - 2.073 (2.043 to 2.234)
    * - top's own registers
-     - 2.122 (2.037 to 2.235)
-     - 2.043 (1.973 to 2.336)
+     - 2.075 (1.991 to 2.189)
+     - 2.014 (1.975 to 2.185)
 
 The partitions' two clocks
 --------------------------
@@ -211,19 +211,20 @@ meet: 0.032 ns apart in R25's top clock report, against 0.100 ns in R24.
 Flat hold then passes in both modes and at both corners, and the same
 alignment brings the banks of every copy within 0.032 ns of each other.
 
-The top's own registers came out late in R25 (5.268 ns for ``clk_core``,
-5.289 ns for ``clk_link``). The second ECO round added a 0.1 ns buffer to
-the ``clk_core`` shared chain, which took the partition pins to their
-2.541 ns target and the top's registers, below the same chain, past theirs.
-It also took a buffer out of the ``clk_link`` register chain on an estimate
-without wires (5.121 ns), and extracted those registers sit at 5.289 ns.
-From R20 to R25 the figures have not yet held together: R20 missed
-``clk_link`` in copies 0 and 1, R21 the banks of copies 2 and 3 (over
-1.0 ns) and flat hold, R22 ``u_pool_odd`` (0.799 ns), R24 flat hold and the
-banks of copies 2 and 3 (under 0.8 ns), and R25 the top's own registers.
-The chains move in steps of 0.1 to 0.4 ns, which is coarse against these
-windows; sizing, as the partition pins are now balanced, is the finer
-element.
+The top's ECO aims the partition pins at the block's insertion delay less
+the partition's own. The partition's latency report takes each register's
+latency midway between its early and late arrival, as the port budgets do,
+while every clock figure here takes the late arrival, 5% later. R26 aimed
+the pins at 2.541 ns on the midway figure, so the partitions' registers sit
+0.1 ns after the top's own, and copy 1's banks come 0.790 ns before the
+block's mean, 0.842 ns before the copy's own registers. R27 and R29 aimed
+the pins at the late figure, 2.413 ns, and put the banks of every copy
+0.812 to 0.862 ns early; R29 failed the top's sign-off for another reason,
+so this release keeps R26's pins. The chains are set in the first ECO round
+by whole buffers (0.1 to 0.4 ns each) and in the second by sizing, on
+extracted wires. What sizing leaves is still an estimate, because resized
+buffers' nets are routed again, and the port registers timed against it
+land up to 0.238 ns late (R26).
 
 Offset schedule
 ===============
@@ -258,14 +259,15 @@ No other clock pin is scheduled, and no port register takes an offset.
 Achieved in each copy
 ---------------------
 
-The slow figures come from flat timing of R25, against the block's
-``clk_core`` mean of 5.212 ns, and a pin's latency from the block's port is
-that mean less its offset. The fast figures come from R25, fast session,
-against the block's fast mean of 2.078 ns. The specification states the
+The slow figures come from flat timing of R26, against the block's
+``clk_core`` mean of 5.183 ns, and a pin's latency from the block's port is
+that mean less its offset. The fast figures come from R26, fast session,
+against the block's fast mean of 2.068 ns. The specification states the
 offset at the slow corner. At the fast corner every delay is shorter, so the
 fast figures are given as measured, and the fast session judges only the
 spread over the copies and the upper limit of 1.0 ns. Every pin meets the
-slow window, and every figure of the fast session passes.
+slow window but those of copy 1 (0.790 and 0.791 ns), and every figure of
+the fast session passes.
 
 .. list-table::
    :header-rows: 1
@@ -281,145 +283,145 @@ slow window, and every figure of the fast session passes.
    * - ``u_bank_even/A_CLK``
      - 0
      - 0.9
-     - 0.885
-     - 4.327
-     - 0.415
+     - 0.804
+     - 4.379
+     - 0.392
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_even/A_CLK``
      - 1
      - 0.9
-     - 0.874
-     - 4.338
-     - 0.409
-     - yes
-     - 0.032 / 0.015
+     - 0.790
+     - 4.393
+     - 0.385
+     - no
+     - 0.043 / 0.007
    * - ``u_bank_even/A_CLK``
      - 2
      - 0.9
-     - 0.874
-     - 4.338
-     - 0.402
+     - 0.833
+     - 4.350
+     - 0.388
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_even/A_CLK``
      - 3
      - 0.9
-     - 0.853
-     - 4.359
-     - 0.400
+     - 0.812
+     - 4.371
+     - 0.386
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_even/B_CLK``
      - 0
      - 0.9
-     - 0.885
-     - 4.327
-     - 0.415
+     - 0.804
+     - 4.379
+     - 0.392
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_even/B_CLK``
      - 1
      - 0.9
-     - 0.874
-     - 4.338
-     - 0.409
-     - yes
-     - 0.032 / 0.015
+     - 0.790
+     - 4.393
+     - 0.385
+     - no
+     - 0.043 / 0.007
    * - ``u_bank_even/B_CLK``
      - 2
      - 0.9
-     - 0.874
-     - 4.338
-     - 0.402
+     - 0.833
+     - 4.350
+     - 0.388
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_even/B_CLK``
      - 3
      - 0.9
-     - 0.853
-     - 4.359
-     - 0.400
+     - 0.812
+     - 4.371
+     - 0.386
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_odd/A_CLK``
      - 0
      - 0.9
-     - 0.886
-     - 4.326
-     - 0.416
+     - 0.805
+     - 4.378
+     - 0.393
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_odd/A_CLK``
      - 1
      - 0.9
-     - 0.875
-     - 4.337
-     - 0.410
-     - yes
-     - 0.032 / 0.015
+     - 0.791
+     - 4.392
+     - 0.386
+     - no
+     - 0.043 / 0.007
    * - ``u_bank_odd/A_CLK``
      - 2
      - 0.9
-     - 0.875
-     - 4.337
-     - 0.403
+     - 0.834
+     - 4.349
+     - 0.389
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_odd/A_CLK``
      - 3
      - 0.9
-     - 0.854
-     - 4.358
-     - 0.401
+     - 0.813
+     - 4.370
+     - 0.387
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_odd/B_CLK``
      - 0
      - 0.9
-     - 0.886
-     - 4.326
-     - 0.416
+     - 0.805
+     - 4.378
+     - 0.393
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_odd/B_CLK``
      - 1
      - 0.9
-     - 0.875
-     - 4.337
-     - 0.410
-     - yes
-     - 0.032 / 0.015
+     - 0.791
+     - 4.392
+     - 0.386
+     - no
+     - 0.043 / 0.007
    * - ``u_bank_odd/B_CLK``
      - 2
      - 0.9
-     - 0.875
-     - 4.337
-     - 0.403
+     - 0.834
+     - 4.349
+     - 0.389
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_bank_odd/B_CLK``
      - 3
      - 0.9
-     - 0.854
-     - 4.358
-     - 0.401
+     - 0.813
+     - 4.370
+     - 0.387
      - yes
-     - 0.032 / 0.015
+     - 0.043 / 0.007
    * - ``u_pool_even/A_CLK``
      - top
      - 0.9
-     - 0.849
-     - 4.363
-     - 0.305
+     - 0.927
+     - 4.256
+     - 0.322
      - yes
      - one instance
    * - ``u_pool_odd/A_CLK``
      - top
      - 0.9
-     - 0.826
-     - 4.386
-     - 0.289
+     - 0.908
+     - 4.275
+     - 0.308
      - yes
      - one instance
 
@@ -455,21 +457,21 @@ area at each level.
      - 471,793.0
      - 1.66%
      - 8%
-     - R25
+     - R26
    * - ``toa_top``, its own cells
-     - 1,131
-     - 18,468.8
-     - 926,889.9
-     - 1.99%
+     - 1,122
+     - 18,321.8
+     - 924,957.5
+     - 1.98%
      - 8%
-     - R25
+     - R26
    * - block, four partitions and the top
-     - 3,055
-     - 49,886.8
-     - 2,814,061.9
+     - 3,046
+     - 49,739.8
+     - 2,812,129.5
      - 1.77%
      - 
-     - R25
+     - R26
 
 Static IR drop
 ==============
@@ -494,40 +496,40 @@ two lie in different places, so it bounds the drop at any one cell.
      - 0.080% (0.97 mV)
      - 1.5%
      - ``clkbuf_6_56__f_clk_core_main12186_regs`` (564.0, 900.1 um)
-     - R25
+     - R26
    * - ``toa_partition``
      - VSS
      - 0.093% (1.11 mV)
      - 1.5%
      - ``clkbuf_4_15_0_clk_core_main12186_regs`` (436.3, 903.1 um)
-     - R25
+     - R26
    * - ``toa_top``
      - VDD
-     - 1.407% (16.9 mV)
+     - 1.359% (16.3 mV)
      - 1.5%
      - ``clock_clk_core_shared_223355`` (1,986.8, 1,852.5 um)
-     - R25
+     - R26
    * - ``toa_top``
      - VSS
-     - 1.189% (14.3 mV)
+     - 1.162% (13.9 mV)
      - 1.5%
-     - a twin of ``clkbuf_0_u_uplink_framer.output_clock`` (2,065.9, 1,803.4 um)
-     - R25
+     - ``output13983`` (2,066.8, 1,855.6 um)
+     - R26
    * - block, both levels
      - VDD
-     - 1.488%
+     - 1.439%
      - 3%
      - sum of the levels
-     - R25
+     - R26
    * - block, both levels
      - VSS
-     - 1.281%
+     - 1.255%
      - 3%
      - sum of the levels
-     - R25
+     - R26
 
 These figures are estimates. They take the workload's power at the typical
-corner (20.99 mW in a partition, R25), and the top reads the partitions as
+corner (20.99 mW in a partition, R26), and the top reads the partitions as
 abstracts carrying their own run's power. Each level is fed at the feed
 points named in *Dandelion-TOA specification*, section Power grid: the
 top at the chip's ring on the block's east and west edges (52 points a

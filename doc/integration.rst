@@ -14,8 +14,9 @@ the run records. Replace a row when a later run changes its figure. The pin,
 power and scan tables come from ``make integration-tables``, which measures
 them in a build's final databases, checks them against its LEF views and scan
 shift log, and writes them to ``build/integration``. The pin, supply and
-scan tables below were taken from it on R20. Its output on R25's build is
-*Dandelion-TOA integration tables, R25*; where the two differ, R25's holds.
+scan tables below were taken from it on R26. Its whole output on that
+build, with the two ends of every scan chain, is *Dandelion-TOA integration
+tables, R26*.
 
 Pins
 ====
@@ -37,26 +38,26 @@ west and east edges. Each is 0.3 x 1.0 um (Metal4) or 0.72 x 0.2 um (Metal3).
      - 528
      - Metal4
      - x 30.57 to 4,005.27, each over the partition pin that it feeds
-     - R20
+     - R26
    * - West
      - configuration (``cfg_data``, ``cfg_valid``) and throttle masks
        (``throttle_mask``)
      - 145
      - Metal3
-     - y 1,400.60 to 1,640.20
-     - R20
+     - y 1,400.60 to 1,730.08
+     - R26
    * - North
      - uplink (``uplink_*``), clocks and resets, between the two pool banks
      - 72
      - Metal4
      - x 1,963.53 to 2,073.75
-     - R20
+     - R26
    * - East
      - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
      - 146
      - Metal3
-     - y 1,400.60 to 1,724.20
-     - R20
+     - y 1,400.60 to 1,735.96
+     - R26
 
 The hit pins of link k lie over partition k / 4, counted from the west, so
 you should route each front-end's link to the quarter of the south edge that
@@ -138,44 +139,41 @@ the partition.
      - Run
    * - ``clk_core`` mean at the block's registers
      - 5.1 ns
-     - 5.212 ns (4.929 to 5.608)
+     - 5.183 ns (4.913 to 5.526)
      - flat timing, both levels' extracted parasitics
-     - R25
+     - R26
    * - ``clk_link`` mean at the block's registers
      - 5.1 ns
-     - 5.184 ns (5.070 to 5.803)
+     - 5.193 ns (5.088 to 5.496)
      - flat timing
-     - R25
+     - R26
    * - ``clk_core`` at each partition's clock pin
      - 2.4 ns
-     - 2.502 to 2.534 ns
+     - 2.522 to 2.568 ns
      - top clock report
-     - R25
+     - R26
    * - ``clk_link`` at each partition's clock pin
      - 2.4 ns
-     - 2.503 to 2.518 ns
+     - 2.521 to 2.592 ns
      - top clock report
-     - R25
+     - R26
    * - Port registers from the mean
      - 0 ns (no offset)
-     - up to 0.535 ns late at three ``throttle_mask`` registers, up to
-       0.200 ns at ``uplink_data``
+     - up to 0.238 ns late at ``throttle_mask[55]`` and 0.218 ns at
+       ``[66]``, every other within 0.149 ns
      - top clock report
-     - R25
+     - R26
 
-In R25 the block's registers see ``clk_core`` 0.11 ns and ``clk_link``
-0.08 ns later than planned, and the top's own registers, which hold the
-port registers of every port but the hit links, 0.17 and 0.19 ns later (5.268 and 5.289 ns). If you balance
-to 5.1 ns, the block's outputs leave up to 0.19 ns late, which the uplink
-framer loses from its 5.4 ns, and the block's inputs are captured as late,
-which you must cover with hold margin on your side. Balancing to the top's
-registers' means removes both. The port registers' own offsets (up to
-0.535 ns after the mean on ``throttle_mask[66]``, ``[52]`` and ``[53]``, at
-most 0.2 ns elsewhere) add to this on single ports. At the fast corner
-(1.32 V, -40 C) the block's registers see ``clk_core`` at 2.078 ns and
-``clk_link`` at 2.059 ns (flat timing, R25, fast session). The clock
-schedule, with every figure behind this table, is given in *Dandelion-TOA
-clock schedule*.
+In R26 the block's registers see ``clk_core`` 0.08 ns and ``clk_link``
+0.09 ns later than planned. The partitions' registers sit at 5.19 to
+5.24 ns and the top's own, which hold the port registers of every port but
+the hit links, at 5.119 ns (``clk_core``) and 5.184 ns (``clk_link``). If
+you balance to 5.1 ns, the block's outputs leave up to 0.08 ns late on
+average, and 0.238 ns at the worst port register, which your capture must
+allow for. At the fast corner (1.32 V, -40 C) the block's registers see
+``clk_core`` at 2.068 ns and ``clk_link`` at 2.069 ns (flat timing, R26,
+fast session). The clock schedule, with every figure behind this table, is
+given in *Dandelion-TOA clock schedule*.
 
 Port budgets
 ============
@@ -319,7 +317,7 @@ Use this sequence after power-up:
 The registers and the counter reset are described in *Dandelion-TOA
 interface*, section Configuration. The four-state reset simulation of the
 synthesized netlists found every control output known after this sequence
-(7 at the partition, 130 at the top, R20).
+(7 at the partition, 130 at the top, R26).
 
 Power
 =====
@@ -340,12 +338,12 @@ the top's TopMetal2 straps, which run the full width of the block
      - 26, y 7.46 to 1,894.88 um
      - TopMetal2, horizontal
      - 2.2 um, 75.6 um
-     - R20
+     - R26
    * - VSS
      - 26, y 3.26 to 1,857.08 um
      - TopMetal2, horizontal
      - 2.2 um, 75.6 um
-     - R20
+     - R26
 
 Feed every strap at both ends from the chip's ring at the block's west and
 east edges. The lowest pair (y 3.26 and 7.46 um) runs along the strip under
@@ -355,7 +353,7 @@ straps (12 VDD and 13 VSS, vertical, 2.2 um wide at 75.6 um), and need no
 feed of their own. The pool banks' Metal4 supply pins are joined by Metal5
 straps at 15 um pitch. The specification's static IR-drop limit of 3% per
 rail is shared as 1.5% in the top and 1.5% in each partition, counted from
-those feed points, so the drop in the ring is outside it. The R25 figures
+those feed points, so the drop in the ring is outside it. The R26 figures
 are given in *Dandelion-TOA clock schedule*, section Static IR drop.
 
 Scan
@@ -380,7 +378,7 @@ To shift:
 
 The block has no capture mode. The scan shift simulation of the final
 netlists passed a pattern through all 72 chains at their stitched lengths
-(R20).
+(R26).
 
 .. list-table::
    :header-rows: 1
@@ -394,272 +392,36 @@ netlists passed a pattern through all 72 chains at their stitched lengths
      - ``clk_link``
      - 135
      - 540
-     - R20
+     - R26
    * - 12p + 1 to 12p + 10
      - ``clk_core``
      - 357
      - 14,280
-     - R20
+     - R26
    * - 12p + 11
      - ``clk_core``
      - 348
      - 1,392
-     - R20
+     - R26
    * - 48 to 69
      - ``clk_core``
-     - 355
-     - 7,810
-     - R20
+     - 354
+     - 7,788
+     - R26
    * - 70
      - ``clk_core``
-     - 346
-     - 346
-     - R20
+     - 336
+     - 336
+     - R26
    * - 71
      - ``clk_link``
      - 148
      - 148
-     - R20
+     - R26
 
-The order within each chain follows placement. The flip-flops at the ends
-of every chain are listed below, the first being the one next to
-``scan_in``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Partition chain k
-     - Clock tree
-     - Flip-flops
-     - First (next to ``scan_in``)
-     - Last (drives ``scan_out``)
-     - Run
-   * - 0
-     - ``clk_link``
-     - 135
-     - ``g_link[0].u_link_input.data[10]_reg``
-     - ``g_link[0].u_link_input.data[4]_reg``
-     - R20
-   * - 1
-     - ``clk_core``
-     - 357
-     - ``u_hit_decoder.hit_data[12]_reg``
-     - ``u_hit_decoder.tag[60]_reg``
-     - R20
-   * - 2
-     - ``clk_core``
-     - 357
-     - ``u_hit_decoder.tag[1]_reg``
-     - ``u_hit_decoder.tag[2]_reg``
-     - R20
-   * - 3
-     - ``clk_core``
-     - 357
-     - ``u_hit_decoder.tag[84]_reg``
-     - ``u_hit_decoder.tag[86]_reg``
-     - R20
-   * - 4
-     - ``clk_core``
-     - 357
-     - ``u_hit_decoder.tag[79]_reg``
-     - ``u_hit_decoder.tag[81]_reg``
-     - R20
-   * - 5
-     - ``clk_core``
-     - 357
-     - ``u_hit_decoder.late_flag[2]_reg``
-     - ``u_hit_decoder.close_valid_reg``
-     - R20
-   * - 6
-     - ``clk_core``
-     - 357
-     - ``u_slice_reader.u_late.g_entry[5].stored[7]_reg``
-     - ``u_hit_decoder.mark_slice[1]_reg``
-     - R20
-   * - 7
-     - ``clk_core``
-     - 357
-     - ``u_sort_writer.u_marks.g_entry[9].stored[4]_reg``
-     - ``u_sort_writer.u_marks.g_entry[11].stored[4]_reg``
-     - R20
-   * - 8
-     - ``clk_core``
-     - 357
-     - ``u_sort_writer.u_marks.g_entry[4].stored[9]_reg``
-     - ``u_spill_requester.u_queue.g_entry[2].stored[52]_reg``
-     - R20
-   * - 9
-     - ``clk_core``
-     - 357
-     - ``u_spill_requester.u_queue.g_entry[1].stored[52]_reg``
-     - ``u_spill_requester.u_queue.g_entry[5].stored[53]_reg``
-     - R20
-   * - 10
-     - ``clk_core``
-     - 357
-     - ``u_spill_requester.u_queue.g_entry[1].stored[62]_reg``
-     - ``u_spill_requester.u_queue.g_entry[0].stored[62]_reg``
-     - R20
-   * - 11
-     - ``clk_core``
-     - 348
-     - ``u_spill_requester.u_queue.g_entry[1].stored[30]_reg``
-     - ``u_hit_decoder.open_base[2]_reg``
-     - R20
-
-.. list-table::
-   :header-rows: 1
-
-   * - Block chain
-     - Clock tree
-     - Flip-flops
-     - First (next to ``scan_in``)
-     - Last (drives ``scan_out``)
-     - Run
-   * - 48
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.data_in[63]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[63]_reg``
-     - R20
-   * - 49
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[52]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[46]_reg``
-     - R20
-   * - 50
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.write_pointer[1]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[38]_reg``
-     - R20
-   * - 51
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[60]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[36]_reg``
-     - R20
-   * - 52
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.count[1]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[26]_reg``
-     - R20
-   * - 53
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[19]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[41]_reg``
-     - R20
-   * - 54
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[46]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[13]_reg``
-     - R20
-   * - 55
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[57]_reg``
-     - ``u_overflow_pool.even_capture[4]_reg``
-     - R20
-   * - 56
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.even_capture[5]_reg``
-     - ``u_overflow_pool.even_capture[20]_reg``
-     - R20
-   * - 57
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.even_capture[24]_reg``
-     - ``u_overflow_pool.even_capture[30]_reg``
-     - R20
-   * - 58
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.even_write_data[8]_reg``
-     - ``u_overflow_pool.even_write_data[33]_reg``
-     - R20
-   * - 59
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.even_capture[48]_reg``
-     - ``u_uplink_framer.uplink_data[44]_reg``
-     - R20
-   * - 60
-     - ``clk_core``
-     - 355
-     - ``u_uplink_framer.uplink_data[33]_reg``
-     - ``u_uplink_framer.uplink_data[7]_reg``
-     - R20
-   * - 61
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.odd_capture[2]_reg``
-     - ``u_overflow_pool.odd_capture[17]_reg``
-     - R20
-   * - 62
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.odd_capture[30]_reg``
-     - ``u_overflow_pool.odd_capture[29]_reg``
-     - R20
-   * - 63
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.odd_capture[32]_reg``
-     - ``u_overflow_pool.odd_capture[44]_reg``
-     - R20
-   * - 64
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.odd_capture[45]_reg``
-     - ``u_overflow_pool.odd_capture[55]_reg``
-     - R20
-   * - 65
-     - ``clk_core``
-     - 355
-     - ``u_overflow_pool.odd_capture[56]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[2].stored[59]_reg``
-     - R20
-   * - 66
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[59]_reg``
-     - ``u_slice_merger.segment_count[14]_reg``
-     - R20
-   * - 67
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.segment_count[29]_reg``
-     - ``u_slice_merger.segment_count[4]_reg``
-     - R20
-   * - 68
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[63]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[4].stored[53]_reg``
-     - R20
-   * - 69
-     - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[15]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[15]_reg``
-     - R20
-   * - 70
-     - ``clk_core``
-     - 346
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[3].stored[8]_reg``
-     - ``u_occupancy_predictor.busy_count[51]_reg``
-     - R20
-   * - 71
-     - ``clk_link``
-     - 148
-     - ``u_throttle_output.throttle_mask[30]_reg``
-     - ``u_reset_link.stage_second_reg``
-     - R20
+The order within each chain follows placement. The flip-flops at the two
+ends of every chain, the first being the one next to ``scan_in``, are listed
+in *Dandelion-TOA integration tables, R26*, section Scan of each level.
 
 Estimated figures
 =================
@@ -669,15 +431,15 @@ The following figures rest on a model and are estimates:
 - The top's own timing, clock tree, power and IR drop read the partition's
   abstract and its timing model, not its netlist. The models carry the
   constraints' derates in their input checks, tabled over the input slew,
-  and a driven clock pin in their output arcs. On R20 the top timed with the
-  models and timed flat agree within the figure that ``make compare-views``
-  reports in the run record. Flat timing reads both netlists, with each
+  and a driven clock pin in their output arcs. On R26 the top timed with the
+  models and timed flat agree within 14 ps on every boundary pin
+  (``make compare-views``). Flat timing reads both netlists, with each
   partition's port nets joined to the top's nets at the pins.
-- Power (20.9 mW a partition, R20) is taken at the typical corner
+- Power (20.99 mW a partition, R26) is taken at the typical corner
   (1.20 V, 25 C) only, from the workload run without cell delays, so
   glitches are left out.
-- Static IR drop (R20: the top 1.32% on VDD and 1.17% on VSS, a partition
-  0.084% and 0.099%) feeds the top at the ring on its east and west edges and
+- Static IR drop (R26: the top 1.359% on VDD and 1.162% on VSS, a partition
+  0.080% on VDD and 0.093% on VSS) feeds the top at the ring on its east and west edges and
   the partition where the top's TopMetal2 crosses its TopMetal1.
 - Flat timing at the fast corner reads the SRAM macros' Liberty at -55 C
   beside the cells' at -40 C, the nearest corner that the kit ships.
@@ -712,5 +474,6 @@ Hand-off views
        at every macro in all four partition copies, and the hold-buffer area
        of each level against its 8% of standard-cell area
 
-The Makefile builds every view from a clean checkout. The block is not
-signed off in R20. The open items are listed in the run records.
+The Makefile builds every view from a clean checkout. Both levels are
+signed off in R26 (``signoff run --release``). The open items are listed in
+the README and in the run records.

@@ -348,3 +348,14 @@ is the global router's total after ten congestion iterations.
      - 
      - 
      - ``r27_pin_target.rst``
+   * - R29
+     - 45d2401
+     - top
+     - ``make signoff`` in a clean checkout from R26's build; the top's ECO, final stage, views, record and ``--release`` runs at both levels, own checks
+     - top +0.102 (sign-off); flat +0.102
+     - 0
+     - top +0.032; flat +0.054 (slow), +0.029 (fast); shift +0.054, +0.022
+     - 0
+     - partition 0, top 0; partition SIGNOFF PASS (30 passed); top SIGNOFF FAIL (clocks: 482 ps clock slew at ``throttle_mask[66]``, typ); own checks: flat banks 0.812 to 0.862 ns and block skew 0.637 ns pass, top port registers 0.254 ns (miss)
+     - partition 472,043; top 937,778
+     - ``r29_release.rst``

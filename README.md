@@ -12,72 +12,78 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R25): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r25.png)
+![Routed top level (R26): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r26.png)
 
 ## Status
 
-Both levels are signed off at the release bars. R25 is `make signoff` in a
-clean checkout, whose flow ran at commit 896a15d (`runs/r25_clock_alignment.rst`
-says how it was restarted, and at which stages). `signoff run --release` then gave
-`SIGNOFF PASS toa_partition: 29 passed` and `SIGNOFF PASS toa_top: 31
-passed; not applicable: frozen, rebuilt, faults`. The project's own checks
-pass but for the top's own registers: the top's clock report (their
-insertion delay and port registers) and flat timing's `func` session at
-slow (their insertion delay and the block's skew across both clocks) fail,
-listed below as open; flat hold passes in both modes and at both corners. The
-picture above is R25's top; its partition is
+Both levels are signed off at the release bars. R26 is `make signoff` in a
+clean checkout at commit 3b879ed (`runs/r26_chain_sizing.rst`), and the
+top's ECO script at the head of this repository is R26's again.
+`signoff run --release` gave `SIGNOFF PASS toa_partition: 30 passed; not
+applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 31
+passed; not applicable: frozen, rebuilt, faults`. Every own check passes
+but two figures: two `throttle_mask` port registers sit 0.238 and
+0.218 ns after the mean against 0.15 ns in the top's clock report, and in
+flat timing the banks of partition copy 1 come 0.790 ns before the block's
+mean against 0.8 ns (both listed below as open). Later runs (R27 to R29)
+fixed the banks and not the port registers, and R29 failed the top's
+sign-off on one clock pin's slew (`runs/r29_release.rst`). The picture
+above is R26's top; its partition is unchanged since R25 and is
 `runs/images/toa_partition_final_r25.png`.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.104 ns; top +0.091 ns; flat +0.091 ns | R25 (896a15d) |
-| Hold at every corner, both modes | partition +0.019 ns (fast, func: the paths between the two clocks, held with 0.35 ns of uncertainty); top +0.045 ns (fast); flat +0.054 ns (slow) and +0.016 ns (fast) in func, +0.054 and +0.010 ns in shift | R25 (896a15d) |
-| Slew, capacitance and fanout limits | partition passes; top passes (0 pins over at every corner) | R25 (896a15d) |
-| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (590 rules; the partition as a black box, passed in its own run), LVS passes | R25 (896a15d) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.080% (VDD) and 0.093% (VSS); top 1.407% (VDD) and 1.189% (VSS); summed 1.488% and 1.281% | R25 (896a15d) |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass | R25 (896a15d) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R25 (896a15d) |
-| Hits lost by the workload, 0 | 0 | R25 (896a15d) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R25 (896a15d) |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R25 (896a15d) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,300, over the estimate | R25 (896a15d) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R25 (896a15d) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R25 (896a15d) |
-| Mutants caught, 85% of all and 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 16 of 20 (own bench, release runs) | R25 (896a15d) |
-| Coverage, 90% of lines and branches | partition 98.4% and 95.9%, top 99.1% and 97.0% | R25 (896a15d) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.691 ns, clk_link 2.683 ns; flat, every copy 5.147 to 5.201 ns; the top's own registers clk_core 5.268 ns and clk_link 5.289 ns (miss) | R25 (896a15d) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.531 ns; flat 0.531 ns in each copy; across the block 0.679 ns (clk_core), 0.733 ns (clk_link) and 0.874 ns over both clocks (miss) | R25 (896a15d) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.842 to 0.843 ns; flat 0.853 to 0.886 ns, copies within 0.032 ns; pool banks 0.849 and 0.826 ns (flat), 0.905 and 0.883 ns (top's report) | R25 (896a15d) |
-| No offset on port registers (within 150 ps) | partition 0.094 ns; top 0.535 ns (miss: `throttle_mask[66]`, `[52]` and `[53]`) | R25 (896a15d) |
-| Hold buffers at most 8% of cell area at each level | partition 1.66% (481 cells), top 1.99% (1,131 cells) | R25 (896a15d) |
-| Partition's timing models against flat timing, within 20 ps | not measured on R25 (`make compare-views` had not finished when this was written); R24: 0 of 2,276 pins a check over 20 ps | R24 (a64e4d6) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.104 ns; top +0.102 ns; flat +0.102 ns | R26 (3b879ed) |
+| Hold at every corner, both modes | partition +0.019 ns (fast, func: the paths between the two clocks, held with 0.35 ns of uncertainty); top +0.036 ns (fast); flat +0.054 ns (slow) and +0.036 ns (fast) in func, +0.054 and +0.036 ns in shift | R26 (3b879ed) |
+| Slew, capacitance and fanout limits | partition passes; top passes (0 pins over at every corner, clock pins within 150 ps at typ) | R26 (3b879ed) |
+| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS passes | R26 (3b879ed) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.080% (VDD) and 0.093% (VSS); top 1.359% (VDD) and 1.162% (VSS); summed 1.439% and 1.255% | R26 (3b879ed) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass | R26 (3b879ed) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R26 (3b879ed) |
+| Hits lost by the workload, 0 | 0 | R26 (3b879ed) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R26 (3b879ed) |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R26 (3b879ed) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,300, over the estimate | R26 (3b879ed) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R26 (3b879ed) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R26 (3b879ed) |
+| Mutants caught, 85% of all and 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 16 of 20 (own bench, release runs) | R26 (3b879ed) |
+| Coverage, 90% of lines and branches | partition 98.4% and 95.9%, top 99.1% and 97.0% | R26 (3b879ed) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.691 ns, clk_link 2.683 ns; flat clk_core 5.183 ns and clk_link 5.193 ns over the block, every copy 5.165 to 5.235 ns; the top's own registers 5.119 ns (clk_core) and 5.184 ns (clk_link) | R26 (3b879ed) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.531 ns; flat 0.531 ns in each copy; across the block 0.613 ns (clk_core), 0.407 ns (clk_link) and 0.613 ns over both clocks | R26 (3b879ed) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.842 to 0.843 ns (partition's report); flat 0.790 to 0.834 ns, copies within 0.043 ns (miss: copy 1, 0.790 and 0.791 ns); pool banks 0.927 and 0.908 ns (flat), 0.865 and 0.846 ns (top's report) | R26 (3b879ed) |
+| No offset on port registers (within 150 ps) | partition 0.094 ns; top 0.238 ns (miss: `throttle_mask[55]` +0.238 and `[66]` +0.218 ns, the rest within 0.149 ns) | R26 (3b879ed) |
+| Hold buffers at most 8% of cell area at each level | partition 1.66% (481 cells), top 1.98% (1,122 cells) | R26 (3b879ed) |
+| Partition's timing models against flat timing, within 20 ps | 0 of 2,276 boundary pins over 20 ps at slow and fast, setup and hold; worst difference 14 ps | R26 (3b879ed) |
 
-Runs and commits: R25's flow ran at 896a15d in a clean checkout; the
-sign-off steps ran by hand as `scripts/signoff.sh` runs them from bf79f64 on
-(the checks that give the record's figures with `--record`, then the whole
-run with `--release`, at each level). R01 is af6c0b0. The insertion delay,
-skew, offset, port-register and hold-buffer figures are from the own clock
-reports and flat timing on R25's layout; the models-against-flat figures
-are R24's `make compare-views`. The power figure (130.58 mW at
-the top, each partition counted with its own run's 20.99 mW) comes from the
-sign-off command's power check on the workload run's activity, R25.
+Runs and commits: R26's flow and sign-off ran at 3b879ed in a clean
+checkout; every stage up to the top's detailed route was up to date by its
+content key from R25's build, whose inputs it shares. R01 is af6c0b0. The
+insertion delay, skew, offset, port-register and hold-buffer figures are
+from the own clock reports and flat timing on R26's layout, and the
+models-against-flat figures from its `make compare-views`. The power figure
+(130.24 mW at the top, each partition counted with its own run's
+20.99 mW) comes from the sign-off command's power check on the workload
+run's activity, R26.
 
-Open (each miss is a row of `signoff/pending` with its figure, or a failing
-own check):
+Open (each miss is a row of `signoff/pending`, or a failing own check):
 
-- The top's own registers sit at 5.268 ns (clk_core) and 5.289 ns (clk_link)
-  against 5.1 +-0.15, which also takes the skew across both clocks of the
-  block to 0.874 ns against 0.8, and three `throttle_mask` port registers
-  are up to 0.535 ns after the mean against 0.15. The cause is in the top's
-  second ECO round: a 0.1 ns chain buffer took the partition pins to their
-  time and the top's registers past theirs, and the port registers were
-  timed against a mean estimated on unrouted connections
-  (`runs/r25_clock_alignment.rst`). Every other figure of both clock
-  reports and flat timing passes, flat hold in both modes and corners among
-  them.
-- R25's `make compare-views` and the own checks' bad-input tests had not
-  finished when R25 was recorded; their last results are R24's (pass, and
-  every bad input rejected).
+- Port registers of the top: `throttle_mask[55]` and `[66]` sit 0.238 and
+  0.218 ns after the mean against 0.15 ns. The first took two delay
+  buffers that routed to 0.17 and 0.20 ns each; the second hangs below a
+  leaf buffer with 507 fF of wire and a one-load buffer that the ECO could
+  not size further (`runs/r26_chain_sizing.rst`). Three attempts on this
+  figure (R25, R26, R27 to R29) took it from 0.535 ns to 0.238 ns (R26),
+  0.601 and 0.254 ns. The limit is the ECO's in-session estimate of the
+  clock chains after sizing: resized buffers' nets are routed again, and
+  the `clk_link` late chain's last buffer drives 529 fF at a 1.68 ns slew
+  (`runs/r29_release.rst`).
+- Flat timing: the banks of partition copy 1 come 0.790 ns before the
+  block's mean against 0.8 ns. The top's ECO aims the partition pins with
+  the partition's midway latency (2.559 ns) where the clock figures take
+  the late one (2.687 ns), so the partitions' registers sit 0.1 ns after
+  the top's own. R27 and R29 aimed the pins at the late figure and put
+  every copy's banks at 0.812 ns or more; that change is not in this
+  release, because R29's other change failed the top's sign-off.
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
   the merger's four close-run slots; `uplink_ready` held low for long
@@ -94,9 +100,9 @@ own check):
   edges of the time simulated; `pool_reuse` reaches the reuse with the
   backlog at 15, the largest that throttles nothing, with no margin.
 - The top's own logic is 26,300 cells against an estimate of 15,000.
-- The integration notes' pin, supply and scan tables give R20's figures;
-  R25's, from the same generator, are in `doc/integration_tables.rst`, and
-  hold where the two differ.
+- The top's ECO removes clock buffers with the same few lines in
+  `flow/toa_top/eco_clock.tcl` as in `flow/eco.tcl`; sharing them means
+  changing `flow/eco.tcl`, an input of the partition's stages.
 
 ### RTL freeze
 
@@ -126,6 +132,20 @@ floorplans and limited at sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+Release 1.4 is the commit that carries R26's record and restores R26's
+top ECO script, tagged `v1.4`: the state of R26's `make signoff`, whose
+flow and sign-off ran at 3b879ed. The commits after 3b879ed change the top's
+ECO script for R27 to R29 and then restore it (its content at the tag is
+3b879ed's), and otherwise change documents, run records and the recorded
+figures (`runs/signoff.csv`, R26's), so every stage's content key at the
+tagged commit is R26's. Both levels are signed off: `signoff run --release`
+gave `SIGNOFF PASS toa_partition: 30 passed; not applicable: frozen,
+rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 31 passed; not
+applicable: frozen, rebuilt, faults`. Open at this release: the top's port
+registers in its clock report and copy 1's banks in flat timing (the row of
+`signoff/pending` and the flat timing miss above), and the RTL behaviours
+and test notes listed above.
 
 Release 1.3 is the commit that carries R25's record, tagged `v1.3`: the
 state of R25's `make signoff`, whose flow ran at 896a15d. The commits after
@@ -199,9 +219,11 @@ floorplan (at the outline fixed with the RTL), placement, clock tree, global
 route (with the scan-enable and test-mode buffer trees, shift-mode hold
 repair and antenna repair), detailed route, and a scripted ECO on the
 extracted routes, then GDS. Each ECO round mends shift-mode hold and then,
-in `func`, trims the clock chains, splits clock buffers over the fanout
-limit, sizes up the clock buffers above late port registers, delays early
-port registers, sizes weak drivers and drivers over their slew or
+in `func`, trims the clock chains (the top's by whole buffers in its first
+round and by sizing their buffers in later ones), sizes up the clock
+buffers above late port registers, delays early port registers (at the top
+only those below clock nets that the round left as routed), splits clock
+buffers over the fanout limit, sizes weak drivers and drivers over their slew or
 capacitance limit, buffers macro outputs loaded past 85% of their limit,
 repairs setup by sizing and hold, and routes
 again only the nets whose pins changed or moved; two rounds at each level.
