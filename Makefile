@@ -134,10 +134,12 @@ detail-route-top: grt-top
 	  $(TOP)/keys/5_1_grt.key $(FLOW_LIB) $(TOP_SETUP) flow/route.tcl -- \
 	  sh -c '$(TOP_FINAL_VIEWS) LEVEL=toa_top $(RUN) $(TOP)/logs/5_2_route.log $(OPENROAD) flow/route.tcl && flow/lib/check_log.sh $(TOP)/logs/5_2_route.log'
 
-# ECO rounds at the top: two. Each routes again only the nets whose pins
+# ECO rounds at the top: three. Each routes again only the nets whose pins
 # changed or moved (about five minutes); where the new cells find no room
 # among the locked ones, the cells near them are freed first (flow/eco.tcl).
-TOP_ECO_ROUNDS := 2
+# The third times the port registers alone on the second's extracted clock
+# nets (flow/toa_top/eco_clock.tcl).
+TOP_ECO_ROUNDS := 3
 
 route-top: detail-route-top
 	@$(STAGE) $(TOP)/keys/6_final.key $(TOP)/6_final.odb \

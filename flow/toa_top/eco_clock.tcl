@@ -12,8 +12,16 @@
 # buffers at the chains' own tolerances. A later round first sizes the
 # chains' buffers, which keeps every wire as routed, and trims whole buffers
 # only where a chain still misses by more than the clock plan's 0.15 ns.
+#
+# A third round leaves the chains, taps and trees as the second round left
+# them and times the port registers alone, on the extracted wires of every
+# clock net above them. In R29's second round the chain sizing moved the
+# clk_link registers' mean from 5.097 ns in the session to 5.216 ns
+# extracted, and the port registers timed against the session's figure
+# ended up to 0.254 ns late (throttle_mask[30]).
 
 set eco_round $::env(ECO_ROUND)
+set port_round [expr {$eco_round >= 3}]
 
 # Each net's connections as the round found them, to tell which nets the
 # clock edits below change
@@ -81,174 +89,201 @@ proc eco_clock_path_changed {pin} {
   return 0
 }
 
-set latency_report build/toa_partition/reports/6_final_latency_slow.rpt
-set channel [open $latency_report]
-set text [read $channel]
-close $channel
-set inner {}
-foreach clock {clk_core clk_link} {
-  if {![regexp -line "^insertion_mean_ns $clock (\\S+)\$" $text -> value]} {
-    error "eco_clock: no insertion_mean_ns of $clock in $latency_report"
-  }
-  lappend inner $value
-}
-set partition_target [expr {$clock_insertion - ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
-
-# Trim each clock's chains by whole buffers, each chain to within TOLERANCE
-# of its target or its own tolerance, whichever is wider, and return the
-# count of buffers in or out
-proc eco_trim_chains {tolerance} {
-  global partition_pins registers banks partition_target clock_insertion bank_offset clock_chain_cell pool_master partitions
-  set changes 0
+if {!$port_round} {
+  set latency_report build/toa_partition/reports/6_final_latency_slow.rpt
+  set channel [open $latency_report]
+  set text [read $channel]
+  close $channel
+  set inner {}
   foreach clock {clk_core clk_link} {
-    set partition_pins($clock) [get_pins [lmap partition $partitions {string cat $partition/$clock}]]
-    incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_shared $partition_pins($clock) \
-      $partition_target [expr {max(0.05, $tolerance)}] $clock_chain_cell])}]
+    if {![regexp -line "^insertion_mean_ns $clock (\\S+)\$" $text -> value]} {
+      error "eco_clock: no insertion_mean_ns of $clock in $latency_report"
+    }
+    lappend inner $value
+  }
+  # The report gives each register's latency midway between its early and
+  # late arrival, as the port budgets take it; the block's insertion delay,
+  # like every clock figure of the top and flat timing, is the late arrival.
+  # With the constraints' derates alike on cells and nets, the late latency is
+  # the midway one times late / ((early + late) / 2). R26 aimed the partition
+  # pins at 5.1 ns less the midway 2.559 ns: flat, the partitions' registers
+  # sat at 5.19 to 5.24 ns and the top's at 5.12, and copy 1's banks came
+  # 0.790 ns before the block's mean against the schedule's 0.8.
+  set channel [open $sdc_func]
+  set sdc_text [read $channel]
+  close $channel
+  foreach side {early late} {
+    foreach kind {cell net} {
+      if {![regexp -line "^set_timing_derate -$side -${kind}_delay (\\S+)\$" $sdc_text -> derate($side/$kind)]} {
+        error "eco_clock: no $side $kind derate in $sdc_func"
+      }
+    }
+    if {$derate($side/cell) != $derate($side/net)} {
+      error "eco_clock: $sdc_func derates cells and nets apart ($side), and the midway latency does not scale to the late one"
+    }
+  }
+  set late_scale [expr {2.0 * $derate(late/cell) / ($derate(early/cell) + $derate(late/cell))}]
+  set partition_target [expr {$clock_insertion - $late_scale * ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
+  puts "timing: eco clock partition pin target [format %.3f $partition_target] ns: $clock_insertion less the partition's midway insertion delay times $late_scale"
 
-    set registers($clock) {}
-    set banks($clock) {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {$master eq $pool_master} {
-        lappend banks($clock) $pin
-      } elseif {$master ni [list toa_partition]} {
-        lappend registers($clock) $pin
-      }
-    }
-    incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_register $registers($clock) \
-      $clock_insertion [expr {max(0.075, $tolerance)}] $clock_chain_cell \
-      [expr {[llength $banks($clock)] > 0 ? "clock_${clock}_register_tap_all" : "clock_${clock}_late_0"}]])}]
-    if {[llength $banks($clock)] > 0} {
-      set register_mean [eco_mean_latency $clock $registers($clock)]
-      incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_bank $banks($clock) \
-        [expr {$register_mean - $bank_offset}] [expr {max(0.075, $tolerance)}] $clock_chain_cell clock_${clock}_bank_tap])}]
-    }
-  }
-  return $changes
-}
-set chain_changes [eco_trim_chains [expr {$eco_round == 1 ? 0.0 : 1.0e9}]]
-
-# Size the chains toward their targets where no chain buffer came or went
-# In turn: each clock's shared chain toward the partition pins' time, each
-# clock's later chains and register taps toward the insertion delay at the
-# registers, and the bank chain toward the banks' offset. The registers'
-# mean is read on every 32nd register and kept at the offset that the whole
-# set had from that sample when the search began, since the chains move
-# every register below them alike. A size that takes any chain buffer's
-# output slew over 0.2 ns at the slow corner, or over its own slew before
-# the search where that was more, is refused.
-if {$chain_changes == 0} {
-  proc chain_cells {pattern} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[regexp $pattern [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend names [$inst getName]
-      }
-    }
-    return $names
-  }
-  set chain_cells [chain_cells {^clock_clk_(core|link)_(shared|late|register|bank|tap_delay)_}]
-  set chain_slew_cap [dict create]
-  foreach name $chain_cells {
-    dict set chain_slew_cap $name [expr {max(0.2, [get_property [get_pins $name/X] slew_max])}]
-  }
-  puts "timing: eco clock chains: [llength $chain_cells] buffers, output slew at most [format %.3f [tcl::mathfunc::max {*}[dict values $chain_slew_cap]]] ns"
-  proc chain_slew_penalty {} {
-    dict for {name cap} $::chain_slew_cap {
-      if {[get_property [get_pins $name/X] slew_max] > $cap} {
-        return 1.0
-      }
-    }
-    return 0.0
-  }
-  foreach clock {clk_core clk_link} {
-    set register_sample($clock) [lmap pin $registers($clock) index [lsearch -all $registers($clock) *] {
-      expr {$index % 32 == 0 ? $pin : [continue]}
-    }]
-    set sample_offset($clock) [expr {[eco_mean_latency $clock $registers($clock)] - [eco_mean_latency $clock $register_sample($clock)]}]
-  }
-  proc register_mean_estimate {clock} {
-    return [expr {[eco_mean_latency $clock $::register_sample($clock)] + $::sample_offset($clock)}]
-  }
-  proc chain_figures {} {
-    set figures {}
+  # Trim each clock's chains by whole buffers, each chain to within TOLERANCE
+  # of its target or its own tolerance, whichever is wider, and return the
+  # count of buffers in or out
+  proc eco_trim_chains {tolerance} {
+    global partition_pins registers banks partition_target clock_insertion bank_offset clock_chain_cell pool_master partitions
+    set changes 0
     foreach clock {clk_core clk_link} {
-      lappend figures "$clock partition pins [format %.3f [eco_mean_latency $clock $::partition_pins($clock)]]"
-      lappend figures "registers [format %.3f [eco_mean_latency $clock $::registers($clock)]]"
-      if {[llength $::banks($clock)] > 0} {
-        lappend figures "banks [format %.3f [eco_mean_latency $clock $::banks($clock)]]"
-      }
-    }
-    return [join $figures ", "]
-  }
-  puts "timing: eco clock chains before sizing: [chain_figures] ns; targets: partition pins [format %.3f $partition_target], registers $clock_insertion, banks $bank_offset before them"
-  set chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  foreach clock {clk_core clk_link} {
-    set sizing_clock $clock
-    proc shared_error {} {
-      set clock $::sizing_clock
-      return [expr {abs([eco_mean_latency $clock $::partition_pins($clock)] - $::partition_target) + [chain_slew_penalty]}]
-    }
-    eco_size_search "$clock shared chain" [chain_cells "^clock_${clock}_shared_"] $chain_sizes shared_error 8
-    proc register_error {} {
-      set clock $::sizing_clock
-      return [expr {abs([register_mean_estimate $clock] - $::clock_insertion) + [chain_slew_penalty]}]
-    }
-    eco_size_search "$clock registers" [chain_cells "^clock_${clock}_(late|register|tap_delay)_"] $chain_sizes register_error 12
-    if {[llength $banks($clock)] > 0} {
-      proc bank_error {} {
-        set clock $::sizing_clock
-        return [expr {abs([eco_mean_latency $clock $::banks($clock)] - ([register_mean_estimate $clock] - $::bank_offset)) + [chain_slew_penalty]}]
-      }
-      eco_size_search "$clock banks" [chain_cells "^clock_${clock}_bank_"] $chain_sizes bank_error 8
-    }
-  }
-  puts "timing: eco clock chains after sizing: [chain_figures] ns"
-  if {$eco_round > 1} {
-    set chain_changes [eco_trim_chains 0.15]
-  }
-} else {
-  puts "timing: eco clock chains: $chain_changes whole buffers in or out, no sizing in this round"
-}
+      set partition_pins($clock) [get_pins [lmap partition $partitions {string cat $partition/$clock}]]
+      incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_shared $partition_pins($clock) \
+        $partition_target [expr {max(0.05, $tolerance)}] $clock_chain_cell])}]
 
-# Bring the eight partition clock pins to one arrival by sizing the H-trees'
-# buffers below their centres
-# Inside the partition both clocks are timed at one arrival at its pins, and
-# its link-to-core register pairs hold with little to spare: in R24 the east
-# half of the clk_core tree, longer as routed, clocked copies 2 and 3 75 to
-# 91 ps after their clk_link pins, flat hold missed by 54 ps on those pairs,
-# and those copies' banks came 0.77 ns early against 0.8. A whole chain
-# buffer moves a pin by 0.1 ns; sizes move it by 5 to 40 ps.
-set balance_pins {}
-set balance_cells {}
-foreach clock {clk_core clk_link} {
-  foreach partition $partitions {
-    set pin [get_pins $partition/$clock]
-    lappend balance_pins $pin
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    while {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      if {[string match *_partition_center* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        break
+      set registers($clock) {}
+      set banks($clock) {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master eq $pool_master} {
+          lappend banks($clock) $pin
+        } elseif {$master ni [list toa_partition]} {
+          lappend registers($clock) $pin
+        }
       }
-      if {[lsearch -exact $balance_cells [$inst getName]] < 0} {
-        lappend balance_cells [$inst getName]
+      incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_register $registers($clock) \
+        $clock_insertion [expr {max(0.075, $tolerance)}] $clock_chain_cell \
+        [expr {[llength $banks($clock)] > 0 ? "clock_${clock}_register_tap_all" : "clock_${clock}_late_0"}]])}]
+      if {[llength $banks($clock)] > 0} {
+        set register_mean [eco_mean_latency $clock $registers($clock)]
+        incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_bank $banks($clock) \
+          [expr {$register_mean - $bank_offset}] [expr {max(0.075, $tolerance)}] $clock_chain_cell clock_${clock}_bank_tap])}]
       }
-      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    return $changes
+  }
+  set chain_changes [eco_trim_chains [expr {$eco_round == 1 ? 0.0 : 1.0e9}]]
+
+  # Size the chains toward their targets where no chain buffer came or went
+  # In turn: each clock's shared chain toward the partition pins' time, each
+  # clock's later chains and register taps toward the insertion delay at the
+  # registers, and the bank chain toward the banks' offset. The registers'
+  # mean is read on every 32nd register and kept at the offset that the whole
+  # set had from that sample when the search began, since the chains move
+  # every register below them alike. A size that takes any chain buffer's
+  # output slew over 0.2 ns at the slow corner, or over its own slew before
+  # the search where that was more, is refused.
+  if {$chain_changes == 0} {
+    proc chain_cells {pattern} {
+      set names {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend names [$inst getName]
+        }
+      }
+      return $names
+    }
+    set chain_cells [chain_cells {^clock_clk_(core|link)_(shared|late|register|bank|tap_delay)_}]
+    set chain_slew_cap [dict create]
+    foreach name $chain_cells {
+      dict set chain_slew_cap $name [expr {max(0.2, [get_property [get_pins $name/X] slew_max])}]
+    }
+    puts "timing: eco clock chains: [llength $chain_cells] buffers, output slew at most [format %.3f [tcl::mathfunc::max {*}[dict values $chain_slew_cap]]] ns"
+    proc chain_slew_penalty {} {
+      dict for {name cap} $::chain_slew_cap {
+        if {[get_property [get_pins $name/X] slew_max] > $cap} {
+          return 1.0
+        }
+      }
+      return 0.0
+    }
+    foreach clock {clk_core clk_link} {
+      set register_sample($clock) [lmap pin $registers($clock) index [lsearch -all $registers($clock) *] {
+        expr {$index % 32 == 0 ? $pin : [continue]}
+      }]
+      set sample_offset($clock) [expr {[eco_mean_latency $clock $registers($clock)] - [eco_mean_latency $clock $register_sample($clock)]}]
+    }
+    proc register_mean_estimate {clock} {
+      return [expr {[eco_mean_latency $clock $::register_sample($clock)] + $::sample_offset($clock)}]
+    }
+    proc chain_figures {} {
+      set figures {}
+      foreach clock {clk_core clk_link} {
+        lappend figures "$clock partition pins [format %.3f [eco_mean_latency $clock $::partition_pins($clock)]]"
+        lappend figures "registers [format %.3f [eco_mean_latency $clock $::registers($clock)]]"
+        if {[llength $::banks($clock)] > 0} {
+          lappend figures "banks [format %.3f [eco_mean_latency $clock $::banks($clock)]]"
+        }
+      }
+      return [join $figures ", "]
+    }
+    puts "timing: eco clock chains before sizing: [chain_figures] ns; targets: partition pins [format %.3f $partition_target], registers $clock_insertion, banks $bank_offset before them"
+    set chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    foreach clock {clk_core clk_link} {
+      set sizing_clock $clock
+      proc shared_error {} {
+        set clock $::sizing_clock
+        return [expr {abs([eco_mean_latency $clock $::partition_pins($clock)] - $::partition_target) + [chain_slew_penalty]}]
+      }
+      eco_size_search "$clock shared chain" [chain_cells "^clock_${clock}_shared_"] $chain_sizes shared_error 8
+      proc register_error {} {
+        set clock $::sizing_clock
+        return [expr {abs([register_mean_estimate $clock] - $::clock_insertion) + [chain_slew_penalty]}]
+      }
+      eco_size_search "$clock registers" [chain_cells "^clock_${clock}_(late|register|tap_delay)_"] $chain_sizes register_error 12
+      if {[llength $banks($clock)] > 0} {
+        proc bank_error {} {
+          set clock $::sizing_clock
+          return [expr {abs([eco_mean_latency $clock $::banks($clock)] - ([register_mean_estimate $clock] - $::bank_offset)) + [chain_slew_penalty]}]
+        }
+        eco_size_search "$clock banks" [chain_cells "^clock_${clock}_bank_"] $chain_sizes bank_error 8
+      }
+    }
+    puts "timing: eco clock chains after sizing: [chain_figures] ns"
+    if {$eco_round > 1} {
+      set chain_changes [eco_trim_chains 0.15]
+    }
+  } else {
+    puts "timing: eco clock chains: $chain_changes whole buffers in or out, no sizing in this round"
+  }
+
+  # Bring the eight partition clock pins to one arrival by sizing the H-trees'
+  # buffers below their centres
+  # Inside the partition both clocks are timed at one arrival at its pins, and
+  # its link-to-core register pairs hold with little to spare: in R24 the east
+  # half of the clk_core tree, longer as routed, clocked copies 2 and 3 75 to
+  # 91 ps after their clk_link pins, flat hold missed by 54 ps on those pairs,
+  # and those copies' banks came 0.77 ns early against 0.8. A whole chain
+  # buffer moves a pin by 0.1 ns; sizes move it by 5 to 40 ps.
+  set balance_pins {}
+  set balance_cells {}
+  foreach clock {clk_core clk_link} {
+    foreach partition $partitions {
+      set pin [get_pins $partition/$clock]
+      lappend balance_pins $pin
+      set iterm [sta::sta_to_db_pin $pin]
+      set driver [[$iterm getNet] getFirstOutput]
+      while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match *_partition_center* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          break
+        }
+        if {[lsearch -exact $balance_cells [$inst getName]] < 0} {
+          lappend balance_cells [$inst getName]
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      }
     }
   }
+  proc balance_spread {} {
+    set arrivals [lmap pin $::balance_pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  }
+  proc balance_figures {} {
+    return [join [lmap pin $::balance_pins {format "%s %.3f" [get_full_name $pin] [get_property $pin arrival_max_rise]}] ", "]
+  }
+  puts "timing: eco clock partition pins before: [balance_figures]"
+  eco_size_search "partition pins" $balance_cells {sg13g2_buf_8 sg13g2_buf_16} balance_spread 24
+  puts "timing: eco clock partition pins after: [balance_figures]"
+} else {
+  puts "timing: eco clock round $eco_round: chains, taps and trees as routed, port registers alone"
 }
-proc balance_spread {} {
-  set arrivals [lmap pin $::balance_pins {get_property $pin arrival_max_rise}]
-  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-}
-proc balance_figures {} {
-  return [join [lmap pin $::balance_pins {format "%s %.3f" [get_full_name $pin] [get_property $pin arrival_max_rise]}] ", "]
-}
-puts "timing: eco clock partition pins before: [balance_figures]"
-eco_size_search "partition pins" $balance_cells {sg13g2_buf_8 sg13g2_buf_16} balance_spread 24
-puts "timing: eco clock partition pins after: [balance_figures]"
 
 set port_step_signatures [eco_net_signatures]
 
@@ -273,16 +308,152 @@ proc eco_port_registers {} {
   return $kept
 }
 
+# Each port register's earliness before the delay step, on extracted wires
+# The delay step reads each register in turn, and a buffer put in on a leaf
+# net leaves that net without its extracted wire for the rest of the round:
+# the registers that the step reads later on the same net come out early by
+# the wire's delay. In R27's second round throttle_mask[55] read 0.176 ns
+# early, took two buffers and ended 0.342 ns late.
+proc eco_port_earliness {clocks} {
+  set mean [eco_register_mean $clocks]
+  set earliness [dict create]
+  dict for {name cell_object} [eco_port_registers] {
+    set clock_pin [eco_port_clock_pin $cell_object]
+    if {$clock_pin ne ""} {
+      dict set earliness $name [list $clock_pin [expr {$mean - [get_property $clock_pin arrival_max_rise]}]]
+    }
+  }
+  return $earliness
+}
+
+# Keep one of this round's delay buffers in front of a port register for
+# each PER_BUFFER ns of its earliness before the delay step, none where it
+# was within TOLERANCE. The step counts each buffer at 0.1 ns; in R26's
+# final database its 101 buffers took 0.102 to 0.199 ns, 0.120 ns on
+# average (extracted, slow corner), and throttle_mask[55], 0.167 ns early in
+# the session, took two and ended 0.238 ns late.
+proc eco_trim_port_delays {earliness tolerance per_buffer} {
+  set removed 0
+  dict for {name entry} $earliness {
+    lassign $entry clock_pin early
+
+    # This round's delay buffers in front of the clock pin, nearest first
+    set chain {}
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_port_delay_${::eco_tag}_* [[$driver getInst] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set keep [expr {$early <= $tolerance ? 0 : max(1, int(round($early / $per_buffer)))}]
+    if {[llength $chain] <= $keep} {
+      continue
+    }
+    foreach inst [lrange $chain 0 end-$keep] {
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm X] getNet]
+      foreach load [$out_net getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+    }
+    puts "timing: eco clock port register $name [format %.3f $early] ns early before the delay step: [llength $chain] delay buffers, $keep kept"
+  }
+  puts "timing: eco clock port registers: $removed delay buffers over one per $per_buffer ns taken out"
+  return $removed
+}
+
+# The late port registers whose clock pin a buffer drives alone at the far
+# end of a long wire, as the steps before the delay step leave them. In
+# R26's final database throttle_mask[66] sat 0.218 ns late behind
+# clock_split_45, a buf_8 1.6 mm from its leaf buffer: 0.279 ns of wire and
+# a 0.544 ns slew at its input, and 0.277 ns through it. Sizing the buffers
+# above cannot shorten the wire, and taking that buffer out put the
+# register's clock pin at the wire's far end (R29: 482 ps of clock slew).
+proc eco_far_port_clock_buffers {clocks tolerance min_wire} {
+  set mean [eco_register_mean $clocks]
+  set far {}
+  dict for {name cell_object} [eco_port_registers] {
+    set clock_pin [eco_port_clock_pin $cell_object]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+    if {$late <= $tolerance} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set inst [$driver getInst]
+    # A delay buffer of an earlier round may be taken out by the steps below
+    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] || [string match clock_port_delay_* [$inst getName]]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set parent [$in_net getFirstOutput]
+    if {$parent eq "NULL"} {
+      continue
+    }
+    set input_pin [get_pins [$inst getName]/A]
+    set parent_pin [get_pins [[$parent getInst] getName]/[[$parent getMTerm] getName]]
+    set wire [expr {[get_property $input_pin arrival_max_rise] - [get_property $parent_pin arrival_max_rise]}]
+    if {$wire < $min_wire} {
+      continue
+    }
+    lappend far [list $name $late $inst $parent $wire]
+  }
+  return $far
+}
+
+# Put a repeater midway on the wire in front of each such buffer. Each half
+# then has a quarter of the wire's RC delay, and the buffer sees a sharper
+# edge; the register below keeps its short net. The new nets have no
+# extracted wires in this round, so the next round times the register.
+proc eco_repeat_far_port_clock_buffers {far cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach entry $far {
+    lassign $entry name late inst parent wire
+    lassign [$inst getLocation] x y
+    lassign [[$parent getInst] getLocation] px py
+    set in_net [[$inst findITerm A] getNet]
+    lappend ::eco_trimmed_nets [$in_net getName]
+    insert_buffer -net [$in_net getName] -load_pins [get_pins [$inst getName]/A] -buffer_cell $cell \
+      -buffer_name clock_port_repeater_${::eco_tag}_$added \
+      -location [list [expr {($x + $px) / 2.0 / $dbu}] [expr {($y + $py) / 2.0 / $dbu}]]
+    puts "timing: eco clock port register $name [format %.3f $late] ns late behind [$inst getName], [format %.3f $wire] ns of wire before it: repeater clock_port_repeater_${::eco_tag}_$added midway"
+    incr added
+  }
+  puts "timing: eco clock port registers: $added repeaters on long clock wires"
+  return $added
+}
+
 # Bring the late port registers earlier by their clock buffers
 eco_advance_late_port_registers {clk_core clk_link} 0.1
 
 # Delay the port registers that the trees clock early
+set far_port_clock_buffers [eco_far_port_clock_buffers {clk_core clk_link} 0.1 0.1]
+set port_earliness [eco_port_earliness {clk_core clk_link}]
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
+eco_trim_port_delays $port_earliness 0.1 0.12
 
 # Take out the delay buffers that overshoot: the step counts each at 0.1 ns,
 # and a buffer in front of one register's clock pin took 0.11 to 0.18 ns in
 # R25's second round
 eco_advance_late_port_registers {clk_core clk_link} 0.1
+eco_repeat_far_port_clock_buffers $far_port_clock_buffers sg13g2_buf_8
 rename eco_port_registers {}
 rename eco_port_registers_all eco_port_registers
 
