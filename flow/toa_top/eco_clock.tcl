@@ -371,80 +371,10 @@ proc eco_trim_port_delays {earliness tolerance per_buffer} {
   return $removed
 }
 
-# The late port registers whose clock pin a buffer drives alone at the far
-# end of a long wire, as the steps before the delay step leave them. In
-# R26's final database throttle_mask[66] sat 0.218 ns late behind
-# clock_split_45, a buf_8 1.6 mm from its leaf buffer: 0.279 ns of wire and
-# a 0.544 ns slew at its input, and 0.277 ns through it. Sizing the buffers
-# above cannot shorten the wire, and taking that buffer out put the
-# register's clock pin at the wire's far end (R29: 482 ps of clock slew).
-proc eco_far_port_clock_buffers {clocks tolerance min_wire} {
-  set mean [eco_register_mean $clocks]
-  set far {}
-  dict for {name cell_object} [eco_port_registers] {
-    set clock_pin [eco_port_clock_pin $cell_object]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
-    if {$late <= $tolerance} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $clock_pin] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-      continue
-    }
-    set inst [$driver getInst]
-    # A delay buffer of an earlier round may be taken out by the steps below
-    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] || [string match clock_port_delay_* [$inst getName]]} {
-      continue
-    }
-    set in_net [[$inst findITerm A] getNet]
-    set parent [$in_net getFirstOutput]
-    if {$parent eq "NULL"} {
-      continue
-    }
-    set input_pin [get_pins [$inst getName]/A]
-    set parent_pin [get_pins [[$parent getInst] getName]/[[$parent getMTerm] getName]]
-    set wire [expr {[get_property $input_pin arrival_max_rise] - [get_property $parent_pin arrival_max_rise]}]
-    if {$wire < $min_wire} {
-      continue
-    }
-    lappend far [list $name $late $inst $parent $wire]
-  }
-  return $far
-}
-
-# Put a repeater midway on the wire in front of each such buffer. Each half
-# then has a quarter of the wire's RC delay, and the buffer sees a sharper
-# edge; the register below keeps its short net. The new nets have no
-# extracted wires in this round, so the next round times the register.
-proc eco_repeat_far_port_clock_buffers {far cell} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set added 0
-  foreach entry $far {
-    lassign $entry name late inst parent wire
-    lassign [$inst getLocation] x y
-    lassign [[$parent getInst] getLocation] px py
-    set in_net [[$inst findITerm A] getNet]
-    lappend ::eco_trimmed_nets [$in_net getName]
-    insert_buffer -net [$in_net getName] -load_pins [get_pins [$inst getName]/A] -buffer_cell $cell \
-      -buffer_name clock_port_repeater_${::eco_tag}_$added \
-      -location [list [expr {($x + $px) / 2.0 / $dbu}] [expr {($y + $py) / 2.0 / $dbu}]]
-    puts "timing: eco clock port register $name [format %.3f $late] ns late behind [$inst getName], [format %.3f $wire] ns of wire before it: repeater clock_port_repeater_${::eco_tag}_$added midway"
-    incr added
-  }
-  puts "timing: eco clock port registers: $added repeaters on long clock wires"
-  return $added
-}
-
 # Bring the late port registers earlier by their clock buffers
 eco_advance_late_port_registers {clk_core clk_link} 0.1
 
 # Delay the port registers that the trees clock early
-set far_port_clock_buffers [eco_far_port_clock_buffers {clk_core clk_link} 0.1 0.1]
 set port_earliness [eco_port_earliness {clk_core clk_link}]
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
 eco_trim_port_delays $port_earliness 0.1 0.12
@@ -453,7 +383,6 @@ eco_trim_port_delays $port_earliness 0.1 0.12
 # and a buffer in front of one register's clock pin took 0.11 to 0.18 ns in
 # R25's second round
 eco_advance_late_port_registers {clk_core clk_link} 0.1
-eco_repeat_far_port_clock_buffers $far_port_clock_buffers sg13g2_buf_8
 rename eco_port_registers {}
 rename eco_port_registers_all eco_port_registers
 
