@@ -91,7 +91,7 @@ Planned
 Achieved in the release run
 ---------------------------
 
-The release run (R26) gives these figures from the clock report of each
+The release run (R30) gives these figures from the clock report of each
 level and from flat timing, on extracted wires at the slow corner. Flat
 timing reads both final netlists with each level's sign-off parasitics
 joined at the partition pins.
@@ -106,65 +106,65 @@ joined at the partition pins.
      - Target
    * - ``clk_core`` insertion delay, mean (range)
      - 2.691 (2.451 to 2.981)
-     - 5.119 (4.913 to 5.445)
-     - 5.183; copies 5.221, 5.235, 5.192, 5.213; the top's own registers
-       5.119
+     - 5.049 (4.850 to 5.366)
+     - 5.054; copies 5.038, 5.052, 5.087, 5.051; the top's own registers
+       5.049
      - 2.7 and 5.1 +-0.15
    * - ``clk_link`` insertion delay, mean (range)
      - 2.683 (2.606 to 2.943)
-     - 5.184 (5.108 to 5.388)
-     - 5.193; copies 5.215, 5.235, 5.165, 5.166; the top's own registers
-       5.184
+     - 5.146 (5.020 to 5.381)
+     - 5.085; copies 5.080, 5.045, 5.063, 5.084; the top's own registers
+       5.146
      - 2.7 and 5.1 +-0.15
    * - Skew of ``clk_core``
      - 0.531
-     - 0.532
-     - 0.613 across the block, 0.531 in each copy
+     - 0.516
+     - 0.579 across the block, 0.531 in each copy
      - 0.6 and 0.8
    * - Skew of ``clk_link``
      - 0.337
-     - 0.280
-     - 0.407 across the block, 0.337 in each copy
+     - 0.362
+     - 0.413 across the block, 0.337 in each copy
      - 0.6 and 0.8
    * - Skew across both trees
      - 0.531
      - 0.532
-     - 0.613
+     - 0.583
      - 0.6 and 0.8
    * - Banks early (``bank_early``)
      - 0.842 to 0.843
-     - pool banks 0.865 and 0.846
-     - partition banks 0.790 to 0.834, copies within 0.043 (miss: copy 1);
-       pool banks 0.927 and 0.908
+     - pool banks 0.860 and 0.841
+     - partition banks 0.810 to 0.860, copies within 0.048; pool banks
+       0.863 and 0.845
      - 0.8 to 1.0, copies within 0.15
    * - Port registers from the mean, worst
      - 0.094
-     - 0.238 (miss)
+     - 0.331 (miss)
      -
      - 0.15
    * - Partition clock pins, spread
      -
-     - 0.071 (2.521 to 2.592)
+     - 0.070 (2.371 to 2.441)
      -
      - 0.15
    * - Hold-buffer area
      - 1.66% (481 cells, 7,854.5 um2)
-     - 1.98% (1,122 cells, 18,321.8 um2)
+     - 2.01% (1,139 cells, 18,599.4 um2)
      -
      - 8%
 
-Flat timing of R26 gives setup +0.102 ns and hold +0.054 ns at slow and
-+0.036 ns at fast in ``func``. In ``shift`` the two trees carry ``clk_scan``,
-and flat timing gives setup +10.482 ns and hold +0.054 ns at slow and
-+0.036 ns at fast.
+Flat timing of R30 gives setup +0.103 ns and hold +0.054 ns at slow and
++0.028 ns at fast in ``func``. In ``shift`` the two trees carry ``clk_scan``,
+and flat timing gives setup +10.463 ns and hold +0.054 ns at slow and
++0.023 ns at fast.
 
 Fast corner
 -----------
 
-The figures below, named R26, fast session, come from flat timing's session
-at the fast corner on R26's exported netlists and parasitics. The
+The figures below, named R30, fast session, come from flat timing's session
+at the fast corner on R30's exported netlists and parasitics. The
 specification sets no insertion delay or skew at fast, so they are given for
-information. Across both trees the block's skew is 0.291 ns.
+information. Across both trees the block's skew is 0.301 ns.
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +173,23 @@ information. Across both trees the block's skew is 0.291 ns.
      - ``clk_core`` (ns)
      - ``clk_link`` (ns)
    * - block
-     - 2.068 (1.971 to 2.234)
-     - 2.069 (1.975 to 2.263)
+     - 2.028 (1.908 to 2.194)
+     - 2.021 (1.963 to 2.209)
    * - copy 0
-     - 2.060 (1.971 to 2.227)
-     - 2.091 (2.060 to 2.252)
+     - 1.996 (1.908 to 2.163)
+     - 2.027 (1.996 to 2.188)
    * - copy 1
-     - 2.067 (1.978 to 2.234)
-     - 2.102 (2.071 to 2.263)
+     - 2.003 (1.914 to 2.170)
+     - 2.023 (1.993 to 2.184)
    * - copy 2
-     - 2.065 (1.976 to 2.231)
-     - 2.070 (2.040 to 2.231)
+     - 2.027 (1.938 to 2.194)
+     - 2.019 (1.988 to 2.180)
    * - copy 3
-     - 2.067 (1.978 to 2.233)
-     - 2.073 (2.043 to 2.234)
+     - 2.017 (1.928 to 2.184)
+     - 2.028 (1.998 to 2.189)
    * - top's own registers
-     - 2.075 (1.991 to 2.189)
-     - 2.014 (1.975 to 2.185)
+     - 2.061 (1.980 to 2.172)
+     - 2.008 (1.963 to 2.209)
 
 The partitions' two clocks
 --------------------------
@@ -214,17 +214,25 @@ alignment brings the banks of every copy within 0.032 ns of each other.
 The top's ECO aims the partition pins at the block's insertion delay less
 the partition's own. The partition's latency report takes each register's
 latency midway between its early and late arrival, as the port budgets do,
-while every clock figure here takes the late arrival, 5% later. R26 aimed
-the pins at 2.541 ns on the midway figure, so the partitions' registers sit
-0.1 ns after the top's own, and copy 1's banks come 0.790 ns before the
-block's mean, 0.842 ns before the copy's own registers. R27 and R29 aimed
-the pins at the late figure, 2.413 ns, and put the banks of every copy
-0.812 to 0.862 ns early; R29 failed the top's sign-off for another reason,
-so this release keeps R26's pins. The chains are set in the first ECO round
-by whole buffers (0.1 to 0.4 ns each) and in the second by sizing, on
-extracted wires. What sizing leaves is still an estimate, because resized
-buffers' nets are routed again, and the port registers timed against it
-land up to 0.238 ns late (R26).
+while every clock figure here takes the late arrival, 5% later. So the
+ECO aims the pins at the block's insertion delay less the partition's
+midway latency times 1.05, 2.413 ns (R30). R26 aimed them at 2.541 ns on
+the midway figure; the partitions' registers then sat 0.1 ns after the
+top's own, and copy 1's banks came 0.790 ns before the block's mean. In
+R30 the copies' ``clk_core`` registers sit at 5.038 to 5.087 ns and the
+top's at 5.049 ns, and every copy's banks are 0.810 to 0.860 ns early.
+
+The chains are set in the first ECO round by whole buffers (0.1 to 0.4 ns
+each) and in the second by sizing, on extracted wires. What sizing leaves
+is still an estimate, because resized buffers' nets are routed again: in
+R30 the second round read the top's registers at 5.125 ns (``clk_core``)
+and 5.097 ns (``clk_link``), and extracted they sit at 5.049 and 5.146 ns.
+A third round times the port registers alone, on the extracted wires of
+every clock net above them, by delay buffers and by sizing the buffers
+above each register. It brings every port register that those can reach
+within the plan, but the ``clk_link`` port registers stand 0.1 ns after the
+mean of both trees' registers, and ``throttle_mask[66]`` hangs 1.6 mm from
+its leaf buffer: the worst is 0.331 ns late (R30).
 
 Offset schedule
 ===============
@@ -259,15 +267,14 @@ No other clock pin is scheduled, and no port register takes an offset.
 Achieved in each copy
 ---------------------
 
-The slow figures come from flat timing of R26, against the block's
-``clk_core`` mean of 5.183 ns, and a pin's latency from the block's port is
-that mean less its offset. The fast figures come from R26, fast session,
-against the block's fast mean of 2.068 ns. The specification states the
+The slow figures come from flat timing of R30, against the block's
+``clk_core`` mean of 5.054 ns, and a pin's latency from the block's port is
+that mean less its offset. The fast figures come from R30, fast session,
+against the block's fast mean of 2.028 ns. The specification states the
 offset at the slow corner. At the fast corner every delay is shorter, so the
 fast figures are given as measured, and the fast session judges only the
 spread over the copies and the upper limit of 1.0 ns. Every pin meets the
-slow window but those of copy 1 (0.790 and 0.791 ns), and every figure of
-the fast session passes.
+slow window, and every figure of the fast session passes.
 
 .. list-table::
    :header-rows: 1
@@ -283,145 +290,145 @@ the fast session passes.
    * - ``u_bank_even/A_CLK``
      - 0
      - 0.9
-     - 0.804
-     - 4.379
-     - 0.392
+     - 0.859
+     - 4.195
+     - 0.416
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_even/A_CLK``
      - 1
      - 0.9
-     - 0.790
-     - 4.393
+     - 0.845
+     - 4.209
+     - 0.409
+     - yes
+     - 0.048 / 0.031
+   * - ``u_bank_even/A_CLK``
+     - 2
+     - 0.9
+     - 0.810
+     - 4.244
      - 0.385
-     - no
-     - 0.043 / 0.007
-   * - ``u_bank_even/A_CLK``
-     - 2
-     - 0.9
-     - 0.833
-     - 4.350
-     - 0.388
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_even/A_CLK``
      - 3
      - 0.9
-     - 0.812
-     - 4.371
-     - 0.386
+     - 0.845
+     - 4.209
+     - 0.395
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_even/B_CLK``
      - 0
      - 0.9
-     - 0.804
-     - 4.379
-     - 0.392
+     - 0.859
+     - 4.195
+     - 0.416
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_even/B_CLK``
      - 1
      - 0.9
-     - 0.790
-     - 4.393
+     - 0.845
+     - 4.209
+     - 0.409
+     - yes
+     - 0.048 / 0.031
+   * - ``u_bank_even/B_CLK``
+     - 2
+     - 0.9
+     - 0.810
+     - 4.244
      - 0.385
-     - no
-     - 0.043 / 0.007
-   * - ``u_bank_even/B_CLK``
-     - 2
-     - 0.9
-     - 0.833
-     - 4.350
-     - 0.388
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_even/B_CLK``
      - 3
      - 0.9
-     - 0.812
-     - 4.371
-     - 0.386
+     - 0.845
+     - 4.209
+     - 0.395
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_odd/A_CLK``
      - 0
      - 0.9
-     - 0.805
-     - 4.378
-     - 0.393
+     - 0.860
+     - 4.194
+     - 0.417
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_odd/A_CLK``
      - 1
      - 0.9
-     - 0.791
-     - 4.392
-     - 0.386
-     - no
-     - 0.043 / 0.007
+     - 0.846
+     - 4.208
+     - 0.410
+     - yes
+     - 0.048 / 0.031
    * - ``u_bank_odd/A_CLK``
      - 2
      - 0.9
-     - 0.834
-     - 4.349
-     - 0.389
+     - 0.811
+     - 4.243
+     - 0.386
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_odd/A_CLK``
      - 3
      - 0.9
-     - 0.813
-     - 4.370
-     - 0.387
+     - 0.846
+     - 4.208
+     - 0.396
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_odd/B_CLK``
      - 0
      - 0.9
-     - 0.805
-     - 4.378
-     - 0.393
+     - 0.860
+     - 4.194
+     - 0.417
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_odd/B_CLK``
      - 1
      - 0.9
-     - 0.791
-     - 4.392
-     - 0.386
-     - no
-     - 0.043 / 0.007
+     - 0.846
+     - 4.208
+     - 0.410
+     - yes
+     - 0.048 / 0.031
    * - ``u_bank_odd/B_CLK``
      - 2
      - 0.9
-     - 0.834
-     - 4.349
-     - 0.389
+     - 0.811
+     - 4.243
+     - 0.386
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_bank_odd/B_CLK``
      - 3
      - 0.9
-     - 0.813
-     - 4.370
-     - 0.387
+     - 0.846
+     - 4.208
+     - 0.396
      - yes
-     - 0.043 / 0.007
+     - 0.048 / 0.031
    * - ``u_pool_even/A_CLK``
      - top
      - 0.9
-     - 0.927
-     - 4.256
-     - 0.322
+     - 0.863
+     - 4.191
+     - 0.291
      - yes
      - one instance
    * - ``u_pool_odd/A_CLK``
      - top
      - 0.9
-     - 0.908
-     - 4.275
-     - 0.308
+     - 0.845
+     - 4.209
+     - 0.276
      - yes
      - one instance
 
@@ -457,21 +464,21 @@ area at each level.
      - 471,793.0
      - 1.66%
      - 8%
-     - R26
+     - R30
    * - ``toa_top``, its own cells
-     - 1,122
-     - 18,321.8
-     - 924,957.5
-     - 1.98%
+     - 1,139
+     - 18,599.4
+     - 924,952.1
+     - 2.01%
      - 8%
-     - R26
+     - R30
    * - block, four partitions and the top
-     - 3,046
-     - 49,739.8
-     - 2,812,129.5
-     - 1.77%
+     - 3,063
+     - 50,017.4
+     - 2,812,124.1
+     - 1.78%
      - 
-     - R26
+     - R30
 
 Static IR drop
 ==============
@@ -496,40 +503,40 @@ two lie in different places, so it bounds the drop at any one cell.
      - 0.080% (0.97 mV)
      - 1.5%
      - ``clkbuf_6_56__f_clk_core_main12186_regs`` (564.0, 900.1 um)
-     - R26
+     - R30
    * - ``toa_partition``
      - VSS
      - 0.093% (1.11 mV)
      - 1.5%
      - ``clkbuf_4_15_0_clk_core_main12186_regs`` (436.3, 903.1 um)
-     - R26
+     - R30
    * - ``toa_top``
      - VDD
-     - 1.359% (16.3 mV)
+     - 1.350% (16.2 mV)
      - 1.5%
-     - ``clock_clk_core_shared_223355`` (1,986.8, 1,852.5 um)
-     - R26
+     - ``clock_clk_core_late_523362`` (1,970.9, 1,851.7 um)
+     - R30
    * - ``toa_top``
      - VSS
-     - 1.162% (13.9 mV)
+     - 1.163% (14.0 mV)
      - 1.5%
-     - ``output13983`` (2,066.8, 1,855.6 um)
-     - R26
+     - ``clkbuf_4_4__f_u_uplink_framer.output_clock`` (2,060.6, 1,856.3 um)
+     - R30
    * - block, both levels
      - VDD
-     - 1.439%
+     - 1.430%
      - 3%
      - sum of the levels
-     - R26
+     - R30
    * - block, both levels
      - VSS
-     - 1.255%
+     - 1.256%
      - 3%
      - sum of the levels
-     - R26
+     - R30
 
 These figures are estimates. They take the workload's power at the typical
-corner (20.99 mW in a partition, R26), and the top reads the partitions as
+corner (20.99 mW in a partition, R30), and the top reads the partitions as
 abstracts carrying their own run's power. Each level is fed at the feed
 points named in *Dandelion-TOA specification*, section Power grid: the
 top at the chip's ring on the block's east and west edges (52 points a

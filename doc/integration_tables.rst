@@ -1,15 +1,15 @@
 =====================================
-Dandelion-TOA integration tables, R26
+Dandelion-TOA integration tables, R30
 =====================================
 
 Generated file: the output of ``make integration-tables``
-(``scripts/integration_tables.tcl``) on R26's build, copied below this
-header with each level's title naming R26. It measures the final databases of both levels, checks them
+(``scripts/integration_tables.tcl``) on R30's build, copied below this
+header with each level's title naming R30. It measures the final databases of both levels, checks them
 against their LEF views and the scan shift log, and marks each figure with
-the run column "build", which here means R26. Make it again from a build
+the run column "build", which here means R30. Make it again from a build
 rather than edit it.
 
-toa_partition, R26 build
+toa_partition, R30 build
 ========================
 
 Outline 968.64 x 1,334.34 um.
@@ -177,7 +177,7 @@ Scan
      - ``u_hit_decoder.open_base[2]_reg``
      - build
 
-toa_top, R26 build
+toa_top, R30 build
 ==================
 
 Outline 4,037.76 x 1,916.46 um.

@@ -359,3 +359,14 @@ is the global router's total after ten congestion iterations.
      - partition 0, top 0; partition SIGNOFF PASS (30 passed); top SIGNOFF FAIL (clocks: 482 ps clock slew at ``throttle_mask[66]``, typ); own checks: flat banks 0.812 to 0.862 ns and block skew 0.637 ns pass, top port registers 0.254 ns (miss)
      - partition 472,043; top 937,778
      - ``r29_release.rst``
+   * - R30
+     - 3e6ae2e
+     - top
+     - ``make signoff`` in a clean checkout from R26's build; the top's three ECO rounds, final stage, views, record and ``--release`` runs at both levels, own checks
+     - top +0.103 (sign-off); flat +0.103
+     - 0
+     - top +0.047 (fast); flat +0.054 (slow), +0.028 (fast); shift +0.054, +0.023
+     - 0
+     - partition 0, top 0; SIGNOFF PASS at both levels (30 and 31 passed); own checks: flat timing passes whole (banks 0.810 to 0.860 ns), top port registers 0.331 ns (miss)
+     - partition 472,043; top 937,727
+     - ``r30_port_round.rst``

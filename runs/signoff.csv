@@ -15,15 +15,15 @@ toa_partition,timed_endpoints,17254
 toa_partition,wire_length_um,1.62731e+06
 toa_top,bench_lost_hits,0
 toa_top,bench_offered_hits_per_cycle,1.8119
-toa_top,cell_area_um2,937733
+toa_top,cell_area_um2,937727
 toa_top,core_area_um2,7.70218e+06
 toa_top,die_area_um2,7.73821e+06
 toa_top,excepted_endpoints,0
 toa_top,exceptions,7
-toa_top,hold_slack_ns,0.035677
+toa_top,hold_slack_ns,0.046637
 toa_top,period_ns,8.333
-toa_top,power_mw,130.243
-toa_top,setup_slack_ns,0.10248
+toa_top,power_mw,130.223
+toa_top,setup_slack_ns,0.102983
 toa_top,synth_cells,26300
 toa_top,timed_endpoints,35946
-toa_top,wire_length_um,3.86177e+06
+toa_top,wire_length_um,3.86021e+06

@@ -12,78 +12,73 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R26): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r26.png)
+![Routed top level (R30): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r30.png)
 
 ## Status
 
-Both levels are signed off at the release bars. R26 is `make signoff` in a
-clean checkout at commit 3b879ed (`runs/r26_chain_sizing.rst`), and the
-top's ECO script at the head of this repository is R26's again.
+Both levels are signed off at the release bars. R30 is `make signoff` in a
+clean checkout at commit 3e6ae2e (`runs/r30_port_round.rst`).
 `signoff run --release` gave `SIGNOFF PASS toa_partition: 30 passed; not
 applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 31
 passed; not applicable: frozen, rebuilt, faults`. Every own check passes
-but two figures: two `throttle_mask` port registers sit 0.238 and
-0.218 ns after the mean against 0.15 ns in the top's clock report, and in
-flat timing the banks of partition copy 1 come 0.790 ns before the block's
-mean against 0.8 ns (both listed below as open). Later runs (R27 to R29)
-fixed the banks and not the port registers, and R29 failed the top's
-sign-off on one clock pin's slew (`runs/r29_release.rst`). The picture
-above is R26's top; its partition is unchanged since R25 and is
-`runs/images/toa_partition_final_r25.png`.
+but one figure: the top's port registers sit up to 0.331 ns after the mean
+of its registers against 0.15 ns in the top's clock report
+(`throttle_mask[66]`, and the `clk_link` port registers of the west tree at
++0.2 ns). That figure is a row of `signoff/pending` after five attempts
+(R25, R26, R27 to R29, R30), listed below as open; R26 came nearest
+(0.238 ns) but missed the banks of partition copy 1 in flat timing, which
+R30 meets. The picture above is R30's top; its partition is unchanged since
+R25 and is `runs/images/toa_partition_final_r25.png`.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.104 ns; top +0.102 ns; flat +0.102 ns | R26 (3b879ed) |
-| Hold at every corner, both modes | partition +0.019 ns (fast, func: the paths between the two clocks, held with 0.35 ns of uncertainty); top +0.036 ns (fast); flat +0.054 ns (slow) and +0.036 ns (fast) in func, +0.054 and +0.036 ns in shift | R26 (3b879ed) |
-| Slew, capacitance and fanout limits | partition passes; top passes (0 pins over at every corner, clock pins within 150 ps at typ) | R26 (3b879ed) |
-| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS passes | R26 (3b879ed) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.080% (VDD) and 0.093% (VSS); top 1.359% (VDD) and 1.162% (VSS); summed 1.439% and 1.255% | R26 (3b879ed) |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass | R26 (3b879ed) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R26 (3b879ed) |
-| Hits lost by the workload, 0 | 0 | R26 (3b879ed) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R26 (3b879ed) |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R26 (3b879ed) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,300, over the estimate | R26 (3b879ed) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R26 (3b879ed) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R26 (3b879ed) |
-| Mutants caught, 85% of all and 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 16 of 20 (own bench, release runs) | R26 (3b879ed) |
-| Coverage, 90% of lines and branches | partition 98.4% and 95.9%, top 99.1% and 97.0% | R26 (3b879ed) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.691 ns, clk_link 2.683 ns; flat clk_core 5.183 ns and clk_link 5.193 ns over the block, every copy 5.165 to 5.235 ns; the top's own registers 5.119 ns (clk_core) and 5.184 ns (clk_link) | R26 (3b879ed) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.531 ns; flat 0.531 ns in each copy; across the block 0.613 ns (clk_core), 0.407 ns (clk_link) and 0.613 ns over both clocks | R26 (3b879ed) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.842 to 0.843 ns (partition's report); flat 0.790 to 0.834 ns, copies within 0.043 ns (miss: copy 1, 0.790 and 0.791 ns); pool banks 0.927 and 0.908 ns (flat), 0.865 and 0.846 ns (top's report) | R26 (3b879ed) |
-| No offset on port registers (within 150 ps) | partition 0.094 ns; top 0.238 ns (miss: `throttle_mask[55]` +0.238 and `[66]` +0.218 ns, the rest within 0.149 ns) | R26 (3b879ed) |
-| Hold buffers at most 8% of cell area at each level | partition 1.66% (481 cells), top 1.98% (1,122 cells) | R26 (3b879ed) |
-| Partition's timing models against flat timing, within 20 ps | 0 of 2,276 boundary pins over 20 ps at slow and fast, setup and hold; worst difference 14 ps | R26 (3b879ed) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.104 ns; top +0.103 ns; flat +0.103 ns | R30 (3e6ae2e) |
+| Hold at every corner, both modes | partition +0.019 ns (fast, func: the paths between the two clocks, held with 0.35 ns of uncertainty); top +0.047 ns (fast); flat +0.054 ns (slow) and +0.028 ns (fast) in func, +0.054 and +0.023 ns in shift | R30 (3e6ae2e) |
+| Slew, capacitance and fanout limits | partition passes; top passes (0 pins over at every corner, clock pins within 150 ps at typ) | R30 (3e6ae2e) |
+| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS passes | R30 (3e6ae2e) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.080% (VDD) and 0.093% (VSS); top 1.350% (VDD) and 1.163% (VSS); summed 1.430% and 1.256% | R30 (3e6ae2e) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass | R30 (3e6ae2e) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R30 (3e6ae2e) |
+| Hits lost by the workload, 0 | 0 | R30 (3e6ae2e) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R30 (3e6ae2e) |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R30 (3e6ae2e) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 26,300, over the estimate | R30 (3e6ae2e) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R30 (3e6ae2e) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R30 (3e6ae2e) |
+| Mutants caught, 85% of all and 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 16 of 20 (own bench, release runs) | R30 (3e6ae2e) |
+| Coverage, 90% of lines and branches | partition 98.4% and 95.9%, top 99.1% and 97.0% | R30 (3e6ae2e) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.691 ns, clk_link 2.683 ns; flat clk_core 5.054 ns and clk_link 5.085 ns over the block, every copy 5.038 to 5.087 ns; the top's own registers 5.049 ns (clk_core) and 5.146 ns (clk_link) | R30 (3e6ae2e) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.531 ns; flat 0.531 ns in each copy; across the block 0.579 ns (clk_core), 0.413 ns (clk_link) and 0.583 ns over both clocks | R30 (3e6ae2e) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.842 to 0.843 ns (partition's report); flat 0.810 to 0.860 ns, copies within 0.048 ns; pool banks 0.863 and 0.845 ns (flat), 0.860 and 0.841 ns (top's report) | R30 (3e6ae2e) |
+| No offset on port registers (within 150 ps) | partition 0.094 ns; top 0.331 ns (miss: `throttle_mask[66]` +0.331 ns, `[64]`, `[65]`, `[78]` +0.240 ns; the report's ten worst are all `clk_link` registers, the tenth +0.204 ns) | R30 (3e6ae2e) |
+| Hold buffers at most 8% of cell area at each level | partition 1.66% (481 cells), top 2.01% (1,139 cells) | R30 (3e6ae2e) |
+| Partition's timing models against flat timing, within 20 ps | 0 of 2,276 boundary pins over 20 ps at slow and fast, setup and hold; worst difference 15 ps | R30 (3e6ae2e) |
 
-Runs and commits: R26's flow and sign-off ran at 3b879ed in a clean
-checkout; every stage up to the top's detailed route was up to date by its
-content key from R25's build, whose inputs it shares. R01 is af6c0b0. The
+Runs and commits: R30's flow and sign-off ran at 3e6ae2e in a clean
+checkout whose build folder began as a copy of R26's; every stage up to the
+top's detailed route was up to date by its content key, and the top's ECO
+rounds, final stage, GDS and views ran new. R01 is af6c0b0. The
 insertion delay, skew, offset, port-register and hold-buffer figures are
-from the own clock reports and flat timing on R26's layout, and the
+from the own clock reports and flat timing on R30's layout, and the
 models-against-flat figures from its `make compare-views`. The power figure
-(130.24 mW at the top, each partition counted with its own run's
+(130.22 mW at the top, each partition counted with its own run's
 20.99 mW) comes from the sign-off command's power check on the workload
-run's activity, R26.
+run's activity, R30.
 
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
-- Port registers of the top: `throttle_mask[55]` and `[66]` sit 0.238 and
-  0.218 ns after the mean against 0.15 ns. The first took two delay
-  buffers that routed to 0.17 and 0.20 ns each; the second hangs below a
-  leaf buffer with 507 fF of wire and a one-load buffer that the ECO could
-  not size further (`runs/r26_chain_sizing.rst`). Three attempts on this
-  figure (R25, R26, R27 to R29) took it from 0.535 ns to 0.238 ns (R26),
-  0.601 and 0.254 ns. The limit is the ECO's in-session estimate of the
-  clock chains after sizing: resized buffers' nets are routed again, and
-  the `clk_link` late chain's last buffer drives 529 fF at a 1.68 ns slew
-  (`runs/r29_release.rst`).
-- Flat timing: the banks of partition copy 1 come 0.790 ns before the
-  block's mean against 0.8 ns. The top's ECO aims the partition pins with
-  the partition's midway latency (2.559 ns) where the clock figures take
-  the late one (2.687 ns), so the partitions' registers sit 0.1 ns after
-  the top's own. R27 and R29 aimed the pins at the late figure and put
-  every copy's banks at 0.812 ns or more; that change is not in this
-  release, because R29's other change failed the top's sign-off.
+- Port registers of the top: up to 0.331 ns after the mean against
+  0.15 ns (R30). `throttle_mask[66]` hangs on the west `clk_link` tree,
+  1.6 mm from its leaf buffer (0.279 ns of wire and a 0.544 ns slew at its
+  one-load buffer); sizing cannot shorten the wire, taking the one-load
+  buffer out broke the clock slew limit (R29), and a repeater midway made
+  it later (trial before R30). The other late ones are `clk_link` port
+  registers that sit 0.1 ns after the mean of both trees' registers,
+  because the second ECO round sizes the chains on an estimate that routing
+  moves (5.097 ns in the session, 5.146 ns extracted). Five attempts (R25,
+  R26, R27 to R29, R30) gave 0.535, 0.238, 0.601, 0.254 and 0.331 ns
+  (`runs/r30_port_round.rst`); the row in `signoff/pending` names the next
+  steps.
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
   the merger's four close-run slots; `uplink_ready` held low for long
@@ -132,6 +127,19 @@ floorplans and limited at sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+Release 1.5 is the commit that carries R30's record, tagged `v1.5`: the
+state of R30's `make signoff`, whose flow and sign-off ran at 3e6ae2e. The
+commits after 3e6ae2e change documents, run records, the recorded figures
+(`runs/signoff.csv`, R30's) and the rows of `signoff/pending`, and no input
+of a flow stage (nothing under `flow/`, `constraints/` or `rtl/`, nor the
+Makefile), so every stage's content key at the tagged commit is R30's. Both
+levels are signed off: `signoff run --release` gave `SIGNOFF PASS
+toa_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+and `SIGNOFF PASS toa_top: 31 passed; not applicable: frozen, rebuilt,
+faults`. Open at this release: the top's port registers in its clock report
+(0.331 ns against 0.15, the row of `signoff/pending`), and the RTL
+behaviours and test notes listed above.
 
 Release 1.4 is the commit that carries R26's record and restores R26's
 top ECO script, tagged `v1.4`: the state of R26's `make signoff`, whose
