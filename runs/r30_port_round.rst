@@ -170,13 +170,13 @@ above it, and it left two groups late:
 
 - ``throttle_mask[66]``, on the west ``clk_link`` tree 1.6 mm from its leaf
   buffer, as in R26 (see the trial above);
-- ``clk_link`` port registers of the west tree at +0.2 to +0.24 ns. The
+- ``clk_link`` port registers of the east tree at +0.2 to +0.24 ns. The
   second round's chain sizing read the ``clk_link`` registers at 5.097 ns
   and ``clk_core``'s at 5.125 ns; extracted they sit at 5.146 and
   5.049 ns. The port registers are judged against the mean of both trees'
-  registers (8,124 of them on ``clk_core``), so every ``clk_link`` port
-  register stands 0.1 ns later than its own tree's mean, and those already
-  late in their tree miss.
+  registers (8,124 of them on ``clk_core``), 0.1 ns before the
+  ``clk_link`` tree's own mean, and the ``clk_link`` port registers that
+  are already late within their tree miss.
 
 Outcome
 -------

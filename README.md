@@ -23,7 +23,7 @@ applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 31
 passed; not applicable: frozen, rebuilt, faults`. Every own check passes
 but one figure: the top's port registers sit up to 0.331 ns after the mean
 of its registers against 0.15 ns in the top's clock report
-(`throttle_mask[66]`, and the `clk_link` port registers of the west tree at
+(`throttle_mask[66]`, and the `clk_link` port registers of the east tree at
 +0.2 ns). That figure is a row of `signoff/pending` after five attempts
 (R25, R26, R27 to R29, R30), listed below as open; R26 came nearest
 (0.238 ns) but missed the banks of partition copy 1 in flat timing, which
