@@ -234,7 +234,9 @@ only those below clock nets that the round left as routed), splits clock
 buffers over the fanout limit, sizes weak drivers and drivers over their slew or
 capacitance limit, buffers macro outputs loaded past 85% of their limit,
 repairs setup by sizing and hold, and routes
-again only the nets whose pins changed or moved; two rounds at each level.
+again only the nets whose pins changed or moved; two rounds at the
+partition, and three at the top, whose third leaves the chains and trees as
+routed and times the port registers alone on their extracted clock nets.
 The database kept is the best of the routed one and the rounds'. Every stage
 from the floorplan on times the cells with the Liberty views that `signoff`
 reads (the kit flow platform's; synthesis maps with the kit's `libs.ref`
