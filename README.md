@@ -27,7 +27,8 @@ of its registers against 0.15 ns in the top's clock report
 +0.2 ns). That figure is a row of `signoff/pending` after five attempts
 (R25, R26, R27 to R29, R30), listed below as open; R26 came nearest
 (0.238 ns) but missed the banks of partition copy 1 in flat timing, which
-R30 meets. The picture above is R30's top; its partition is unchanged since
+R30 meets. `make signoff` therefore ends with its own-checks step failed
+(`clock-report-top`) and five steps passed. The picture above is R30's top; its partition is unchanged since
 R25 and is `runs/images/toa_partition_final_r25.png`.
 
 | Target (the specification's) | Measured | Run (commit) |
@@ -73,9 +74,10 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   one-load buffer); sizing cannot shorten the wire, taking the one-load
   buffer out broke the clock slew limit (R29), and a repeater midway made
   it later (trial before R30). The other late ones are `clk_link` port
-  registers that sit 0.1 ns after the mean of both trees' registers,
-  because the second ECO round sizes the chains on an estimate that routing
-  moves (5.097 ns in the session, 5.146 ns extracted). Five attempts (R25,
+  registers of the east tree (+0.2 to +0.24 ns): the `clk_link` registers'
+  mean sits 0.1 ns after the mean of both trees' registers, because the
+  second ECO round sizes the chains on an estimate that routing moves
+  (5.097 ns in the session, 5.146 ns extracted). Five attempts (R25,
   R26, R27 to R29, R30) gave 0.535, 0.238, 0.601, 0.254 and 0.331 ns
   (`runs/r30_port_round.rst`); the row in `signoff/pending` names the next
   steps.
