@@ -91,6 +91,21 @@ foreach net [$block getNets] {
 # follow the edits below
 apply_grt_layer_adjustments
 global_route -start_incremental -allow_congestion
+# Take a buffer out, its loads going to its input net, and return that net's name
+proc eco_remove_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return [$in_net getName]
+}
+
 # Clock trim: the chains of the trees were grown on the placement estimate
 # Mean late arrival of a set of clock pins from the clock's port
 proc eco_mean_latency {clock pins} {
@@ -167,17 +182,7 @@ proc eco_trim_chain {clock prefix pins target tolerance cell {anchor ""}} {
       }
       lassign [lindex $remaining $best] inst delay
       set remaining [lreplace $remaining $best $best]
-      set in_net [[$inst findITerm A] getNet]
-      set out_net [[$inst findITerm X] getNet]
-      foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          $iterm disconnect
-          $iterm connect $in_net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-      lappend ::eco_trimmed_nets [$in_net getName]
+      lappend ::eco_trimmed_nets [eco_remove_buffer $inst]
       set estimate [expr {$estimate - $delay}]
       incr change -1
     }
@@ -364,17 +369,7 @@ proc eco_advance_late_port_registers {clocks tolerance} {
       if {abs($late - $delay) >= $late} {
         break
       }
-      set in_net [[$inst findITerm A] getNet]
-      set out_net [[$inst findITerm X] getNet]
-      foreach load [$out_net getITerms] {
-        if {[$load getInst] ne $inst} {
-          $load disconnect
-          $load connect $in_net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-      lappend ::eco_trimmed_nets [$in_net getName]
+      lappend ::eco_trimmed_nets [eco_remove_buffer $inst]
       puts "timing: eco clock late port register $name [format %.3f $late] ns late: $inst_name taken out, [format %.3f $delay] ns"
       incr resized
     }

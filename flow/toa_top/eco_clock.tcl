@@ -353,16 +353,7 @@ proc eco_trim_port_delays {earliness tolerance per_buffer} {
       continue
     }
     foreach inst [lrange $chain 0 end-$keep] {
-      set in_net [[$inst findITerm A] getNet]
-      set out_net [[$inst findITerm X] getNet]
-      foreach load [$out_net getITerms] {
-        if {[$load getInst] ne $inst} {
-          $load disconnect
-          $load connect $in_net
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
+      eco_remove_buffer $inst
       incr removed
     }
     puts "timing: eco clock port register $name [format %.3f $early] ns early before the delay step: [llength $chain] delay buffers, $keep kept"
