@@ -116,6 +116,130 @@ for {set bit 31} {$bit >= 0} {incr bit -1} {
 }
 spread_pins $north_pins $pin_layer_vertical [expr {$center - $pool_gap / 2.0 + 5.0}] [expr {$center + $pool_gap / 2.0 - 5.0}] $die_height
 
+# Find each port register and the port that it serves
+# An output register drives its port's net. An input register takes its port
+# through the gate in front of its D input, which clears it during reset.
+proc register_port {inst} {
+  set d_net [[$inst findITerm D] getNet]
+  foreach net [list [[$inst findITerm Q] getNet] $d_net] {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+  }
+  set driver [$d_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach bterm [[$iterm getNet] getBTerms] {
+          return [$bterm getName]
+        }
+      }
+    }
+  }
+  return ""
+}
+set port_registers [dict create]
+foreach {group patterns} $port_register_groups {
+  dict set port_registers $group {}
+}
+foreach inst [$block getInsts] {
+  foreach {group patterns} $port_register_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+        set port [register_port $inst]
+        if {$port eq ""} {
+          error "floorplan: port register [$inst getName] reaches no port"
+        }
+        dict lappend port_registers $group [list $inst $port]
+        break
+      }
+    }
+  }
+}
+dict for {group entries} $port_registers {
+  puts "floorplan: [llength $entries] $group port registers"
+}
+
+# Put a register on the row at a height, at the next free site from x
+# Each register takes the row's orientation and is fixed there.
+set row_list [$block getRows]
+proc place_register {inst x y} {
+  global row_list dbu site_width
+  set width [[$inst getMaster] getWidth]
+  foreach row $row_list {
+    set box [$row getBBox]
+    set x_dbu [expr {[$box xMin] + int(ceil(($x * $dbu - [$box xMin]) / ($site_width * $dbu) - 1e-9)) * int(round($site_width * $dbu))}]
+    if {$y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax] && $x_dbu >= [$box xMin] && $x_dbu + $width <= [$box xMax]} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x_dbu [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "floorplan: no row for [$inst getName] at $x $y"
+}
+
+# Fix the configuration and throttle pins on the west edge, each register behind its pin
+# The pins run from the top of their span down, configuration first; the
+# registers alternate between two columns, a row apart at least.
+set west_entries [lsort -command {apply {{a b} {
+  set rank {}
+  foreach entry [list $a $b] {
+    set name [lindex $entry 1]
+    regexp {\[(\d+)\]} $name -> bit
+    lappend rank [list [expr {[string match cfg_valid $name] ? 0 : [string match cfg_* $name] ? 1 : 2}] [expr {[info exists bit] ? -$bit : 0}]]
+    unset -nocomplain bit
+  }
+  lassign $rank first second
+  if {[lindex $first 0] != [lindex $second 0]} {
+    return [expr {[lindex $first 0] - [lindex $second 0]}]
+  }
+  return [expr {[lindex $first 1] - [lindex $second 1]}]
+}}} [dict get $port_registers west]]
+lassign $west_pin_span west_low west_high
+set west_pitch [expr {($west_high - $west_low) / max([llength $west_entries] - 1, 1)}]
+set flop_width [expr {double([[[lindex $west_entries 0 0] getMaster] getWidth]) / $dbu}]
+set column_pitch [snap_up [expr {$flop_width + 4.0}] $site_width]
+set taken [dict create]
+set index 0
+foreach entry $west_entries {
+  lassign $entry inst port
+  set y [snap_down [expr {$west_high - $index * $west_pitch}] 0.42]
+  place_pin -pin_name $port -layer $pin_layer_horizontal -location [list 0.0 $y] -pin_size {1.0 0.3} -force_to_die_boundary
+  set row [expr {int(($y - $core_y0) / $row_height)}]
+  set column [expr {$index % 2}]
+  while {[dict exists $taken $row/$column]} {
+    incr row -1
+  }
+  dict set taken $row/$column 1
+  place_register $inst [expr {$core_x0 + $west_strip_offset + $column * $column_pitch}] [expr {$core_y0 + ($row + 0.5) * $row_height}]
+  incr index
+}
+
+# Fix the uplink registers in columns under their pins, from the third row down
+# The columns share the gap between the pool banks, each taking the next
+# pins from west to east.
+set north_entries [lsort -real -index 2 [lmap entry [dict get $port_registers north] {
+  lassign $entry inst port
+  set box [[$block findBTerm $port] getBBox]
+  list $inst $port [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}]]
+set north_width [expr {$north_strip_columns * $column_pitch}]
+if {$north_width > $pool_gap - 2 * $pool_halo} {
+  error "floorplan: $north_strip_columns register columns take $north_width um of the [expr {$pool_gap - 2 * $pool_halo}] um between the pool banks' halos"
+}
+set north_x [expr {$center - $north_width / 2.0 + 2.0}]
+set north_count [llength $north_entries]
+set column_height [expr {int(ceil(double($north_count) / $north_strip_columns))}]
+set index 0
+foreach entry $north_entries {
+  lassign $entry inst port
+  set column [expr {$index / $column_height}]
+  set row [expr {$index % $column_height + 2}]
+  place_register $inst [expr {$north_x + $column * $column_pitch}] [expr {$core_y1 - ($row + 0.5) * $row_height}]
+  incr index
+}
+
 # Place configuration and throttle pins on the west edge, test pins on the east
 place_pins_by_side $pin_sides $pin_layer_horizontal $pin_layer_vertical
 

@@ -60,13 +60,26 @@ set scan_max_length 450
 # channels and side strips hold no cells.
 set pin_sides {
   hit_* bottom fixed
-  cfg_* left:1400-1900 free
-  throttle_* left:1400-1900 free
+  cfg_* left fixed
+  throttle_* left fixed
   uplink_* top fixed
   clk_* top fixed
   rst_* top fixed
   scan_* right:1400-1900 free
   test_mode right:1400-1900 free
+}
+
+# Port registers
+# Each register whose only driver or load is a port stands in a strip behind
+# its pin, fixed from the floorplan on. Left to placement, the throttle
+# registers sat beside the predictor up to 2 mm from their west pins, on
+# clock leaf nets that ran across the die.
+set west_pin_span {1400.0 1900.0}
+set west_strip_offset 12.0
+set north_strip_columns 4
+set port_register_groups {
+  west {u_throttle_output.throttle_mask* u_config_decoder.word_link* u_config_decoder.valid_link_reg}
+  north {u_uplink_framer.uplink_data* u_uplink_framer.uplink_valid_reg u_uplink_framer.uplink_marker_reg u_uplink_framer.ready_sampled_reg}
 }
 
 # Clock tree
