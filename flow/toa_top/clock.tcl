@@ -40,11 +40,14 @@ proc add_buffer {net loads cell name location} {
 
 # Repeat a leg of the H-tree evenly between a driver's place and its load
 # Repeaters go in from the far end, each in front of the last.
-proc add_repeaters {net load from to name} {
+proc add_repeaters {net load from to name {distance ""}} {
+  if {$distance eq ""} {
+    set distance $::htree_repeater_distance
+  }
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {int(ceil($length / $::htree_repeater_distance)) - 1}]
+  set count [expr {int(ceil($length / $distance)) - 1}]
   for {set index $count} {$index >= 1} {incr index -1} {
     set fraction [expr {double($index) / ($count + 1)}]
     set location [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
@@ -92,6 +95,18 @@ proc build_htree {net pins prefix band_y start} {
     add_repeaters [driving_net $half/X] $leaf/A [set $side] [list $x [expr {$y + 4.0}]] ${prefix}_leaf_leg_$index
   }
   return $root
+}
+
+# Strip of a port register by its name, or nothing for another register
+proc port_register_group {name} {
+  foreach {group patterns} $::port_register_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
+  return ""
 }
 
 # Next place in a clock's chain block, ten buffers a row beside the root
@@ -205,11 +220,18 @@ foreach clock {clk_core clk_link} {
   # otherwise take the net as built already and skip it.
   # A clock whose registers stand in a west and an east group gets a tap for
   # each, because one tree across both left some leaf clusters 0.6 ns late.
+  # The port registers' strips take a tap of their own, so that no leaf net
+  # mixes them with the registers beside the logic.
   if {$clock in $split_register_clocks} {
     set middle_x [expr {([$core_area xMin] + [$core_area xMax]) / 2.0 / $dbu}]
     set groups [dict create west {} east {}]
     foreach pin $register_pins($clock) {
-      dict lappend groups [expr {[lindex [pin_location $pin] 0] < $middle_x ? "west" : "east"}] $pin
+      set strip [port_register_group [get_full_name [get_cells -of_objects $pin]]]
+      if {$strip ne ""} {
+        dict lappend groups port_$strip $pin
+      } else {
+        dict lappend groups [expr {[lindex [pin_location $pin] 0] < $middle_x ? "west" : "east"}] $pin
+      }
     }
   } else {
     set groups [dict create all $register_pins($clock)]
@@ -250,6 +272,27 @@ clock_tree_synthesis -clk_nets [join $register_nets " "] -buf_list $cts_buffers 
 settle_tree
 
 split_far_sinks $clock_leaf_reach $cts_cluster_diameter $cts_root_buffer
+settle_tree
+
+# Repeat the wire from a register tap to each register that it drives from afar
+# The tree builder leaves a tap with one or two registers unbuffered, and the
+# clk_link tap of the registers outside the port strip drove link_toggle
+# 1.8 mm away on one wire. The repeaters stand a tenth closer than the
+# leaf reach, since legalization moves them.
+set repeated 0
+foreach clock {clk_core clk_link} {
+  foreach tap $register_taps($clock) {
+    set tap_location [pin_location $tap/X]
+    foreach pin [get_pins -of_objects [get_nets [driving_net $tap/X]] -filter "direction == input"] {
+      set name [get_full_name $pin]
+      lassign [pin_location $name] x y
+      if {abs($x - [lindex $tap_location 0]) + abs($y - [lindex $tap_location 1]) > $clock_leaf_reach} {
+        add_repeaters [driving_net $tap/X] $name $tap_location [list $x $y] clock_${clock}_tap_leg_[incr repeated] [expr {0.9 * $clock_leaf_reach}]
+      }
+    }
+  }
+}
+puts "clock: $repeated far tap sinks repeated"
 settle_tree
 
 # Delay each clock gate's branch to the mean of its clock's free registers
@@ -299,7 +342,19 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Delay the earlier of a clock's tap trees to the later one
-for {set round 0} {$round < 3} {incr round} {
+# A tap's first buffer is measured alone, and each later round adds as many
+# as its own measured step says still fit. The port strip's tree reaches the
+# west edge 2 mm from the root, about 1 ns after the others, and a chain
+# buffer in front of a loaded tap took up to twice the plan's step: counted
+# at that step, the others ended up 0.9 ns past it.
+foreach clock {clk_core clk_link} {
+  foreach tap $register_taps($clock) {
+    set tap_step($tap) $gate_delay_step
+    set tap_measured($tap) 0
+  }
+}
+for {set round 0} {$round < 6} {incr round} {
+  set before [dict create]
   foreach clock {clk_core clk_link} {
     if {[llength $register_taps($clock)] < 2} {
       continue
@@ -311,15 +366,26 @@ for {set round 0} {$round < 3} {incr round} {
     set target [tcl::mathfunc::max {*}$means]
     set added 0
     foreach tap $register_taps($clock) mean $means {
-      set count [expr {int(round(($target - $mean) / $gate_delay_step))}]
+      set count [expr {$tap_measured($tap) ? int(($target - $mean) / $tap_step($tap) + 0.5) : ($target - $mean > $tap_step($tap) / 2.0)}]
       for {set index 0} {$index < $count} {incr index} {
         add_buffer [driving_net $tap/A] $tap/A $clock_chain_cell clock_${clock}_tap_delay [pin_location $tap/A]
         incr added
       }
+      if {$count > 0} {
+        dict set before $tap [list $clock $mean $count]
+      }
     }
     puts "clock: $clock round $round, tap trees at [join [lmap mean $means {format %.3f $mean}] {, }] ns, $added buffers"
   }
+  if {[dict size $before] == 0} {
+    break
+  }
   settle_tree
+  dict for {tap entry} $before {
+    lassign $entry clock mean count
+    set tap_step($tap) [expr {max(0.02, ([mean_latency $clock [branch_sinks [get_pins $tap/X]]] - $mean) / $count)}]
+    set tap_measured($tap) 1
+  }
 }
 
 # Collect the sinks that each figure is judged on
