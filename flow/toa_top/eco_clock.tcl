@@ -362,18 +362,26 @@ proc eco_trim_port_delays {earliness tolerance per_buffer} {
   return $removed
 }
 
-# Bring the late port registers earlier by their clock buffers
-eco_advance_late_port_registers {clk_core clk_link} 0.1
+# Time the port registers in the port round alone
+# The earlier rounds' chain edits and sizes move every register, and their
+# session figures missed the extracted ones by up to 0.1 ns (R29, R30), so a
+# port register timed there was timed against the wrong mean.
+if {$port_round} {
+  # Bring the late port registers earlier by their clock buffers
+  eco_advance_late_port_registers {clk_core clk_link} 0.1
 
-# Delay the port registers that the trees clock early
-set port_earliness [eco_port_earliness {clk_core clk_link}]
-eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
-eco_trim_port_delays $port_earliness 0.1 0.12
+  # Delay the port registers that the trees clock early
+  set port_earliness [eco_port_earliness {clk_core clk_link}]
+  eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
+  eco_trim_port_delays $port_earliness 0.1 0.12
 
-# Take out the delay buffers that overshoot: the step counts each at 0.1 ns,
-# and a buffer in front of one register's clock pin took 0.11 to 0.18 ns in
-# R25's second round
-eco_advance_late_port_registers {clk_core clk_link} 0.1
+  # Take out the delay buffers that overshoot: the step counts each at 0.1 ns,
+  # and a buffer in front of one register's clock pin took 0.11 to 0.18 ns in
+  # R25's second round
+  eco_advance_late_port_registers {clk_core clk_link} 0.1
+} else {
+  puts "timing: eco clock round $eco_round: port registers left for the port round"
+}
 rename eco_port_registers {}
 rename eco_port_registers_all eco_port_registers
 
