@@ -198,7 +198,7 @@ clean:
 
 # Own checks: scan shift, four-state reset, clock tree figures and flat timing
 .PHONY: integration-tables scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
-	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing compare-views test-compare-views own-checks
+	clock-report-partition clock-report-top port-paths test-clock-report flat-export flat-timing test-flat-timing compare-views test-compare-views own-checks
 
 CLOCK_REPORT := RCX_RULES=$(RCX_RULES) timeout 1800 openroad -exit -no_init scripts/clock_report.tcl
 FLAT_TIMING := timeout 3600 sta -no_init -exit scripts/flat_timing.tcl
@@ -220,7 +220,14 @@ clock-report-partition:
 	LEVEL=toa_partition $(CLOCK_REPORT)
 
 clock-report-top:
-	BLOCK_VIEWS=abstract_final LEVEL=toa_top $(CLOCK_REPORT)
+	BLOCK_VIEWS=abstract_final LEVEL=toa_top PORT_TABLE=build/toa_top/reports/port_registers.csv $(CLOCK_REPORT)
+
+# Worst slack of the top's port register paths at both corners, for the run record
+port-paths:
+	@for corner in slow fast; do \
+	  BLOCK_VIEWS=abstract_final DATABASE=build/toa_top/6_final.odb CORNER=$$corner RCX_RULES=$(RCX_RULES) \
+	    OUT=build/toa_top/reports/port_paths_$$corner.csv timeout 1800 openroad -exit -no_init scripts/port_path_slack.tcl || exit 1; \
+	done
 
 # The final netlists and parasitics come from the sign-off command's own
 # export, in folders of their own
@@ -262,6 +269,12 @@ test-clock-report:
 	LEVEL=toa_partition EDIT=$$case $(CLOCK_REPORT); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "test-clock-report: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
 	echo "test-clock-report: the bad case failed, as it must"
+	@case=tests/cases/clock_report_far_leaf.tcl; log=build/toa_partition/reports/test_clock_report_far_leaf.log; \
+	echo "test-clock-report: $$case"; \
+	LEVEL=toa_partition EDIT=$$case $(CLOCK_REPORT) > $$log 2>&1; status=$$?; grep -E 'far_leaf|leaf_reach' $$log; \
+	if [ $$status -ne 1 ] || ! grep -q 'leaf_reach.*FAIL' $$log; then \
+	  echo "test-clock-report: $$case gave status $$status without a leaf reach failure"; exit 1; fi; \
+	echo "test-clock-report: the far leaf failed, as it must"
 
 # The second case gives the partition parasitics of its first 1,000 nets
 # alone: the check must stop on the drivers left without parasitics (status 2).

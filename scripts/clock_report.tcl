@@ -75,6 +75,8 @@ if {[catch {
     puts "clock_report: parasitics estimated from placement"
   }
 
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
   # Collect the clock arrival of every register by clock
   set arrivals [dict create]
   set all_arrivals {}
@@ -95,6 +97,7 @@ if {[catch {
     dict lappend arrivals [get_name $clocks] $arrival
     lappend all_arrivals $arrival
     set register_arrival([get_full_name [get_cells -of_objects $pin]]) $arrival
+    set register_clock([get_full_name [get_cells -of_objects $pin]]) [get_name $clocks]
   }
   if {[llength $all_arrivals] == 0} {
     error "no registers"
@@ -144,7 +147,9 @@ if {[catch {
   }
   set port_registers {}
   foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1] {
-    lappend port_registers [get_full_name [get_cells -of_objects [$path_end pin]]]
+    set name [get_full_name [get_cells -of_objects [$path_end pin]]]
+    lappend port_registers $name
+    set register_port($name) [get_full_name [lindex [[$path_end path] pins] end]]
   }
   foreach path_end [find_timing_paths -to $outputs -group_path_count 1000000 -endpoint_path_count 1] {
     foreach pin [lreverse [[$path_end path] pins]] {
@@ -152,6 +157,7 @@ if {[catch {
         set name [get_full_name [get_cells -of_objects $pin]]
         if {[info exists register_arrival($name)]} {
           lappend port_registers $name
+          set register_port($name) [get_full_name [$path_end pin]]
           break
         }
       }
@@ -176,6 +182,93 @@ if {[catch {
   }
   figure "port_register_offset ([llength $offsets] regs)" [format %.3f $worst] ns "at most $tolerance" [expr {$worst <= $tolerance}]
 
+  # Hold every leaf net's sinks near its buffer
+  # A leaf net is a clock net that clocks a register. Its sinks are the
+  # registers and the buffers that clock one register alone, such as a far
+  # sink's own buffer or a port register's delay buffers, whose wire from the
+  # leaf buffer is the one to bound. Branches to further tree buffers are not.
+  proc clocks_one_register {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|clkbuf)} $master]} {
+      return 0
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return 0
+    }
+    set sinks [lmap sink [[$output getNet] getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
+    return [expr {[llength $sinks] == 1 && [clocks_one_register [[lindex $sinks 0] getInst]]}]
+  }
+  set leaf_nets [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![info exists register_arrival($name)]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set register_inst($name) [$iterm getInst]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "no tree buffer drives [get_full_name $pin]"
+    }
+    if {![dict exists $leaf_nets [$net getName]]} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set reach 0.0
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [clocks_one_register [$sink getInst]]} {
+          lassign [[$sink getInst] getLocation] x y
+          set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
+        }
+      }
+      dict set leaf_nets [$net getName] [list [[$driver getInst] getName] $reach]
+    }
+    set leaf_of($name) [$net getName]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$register_inst($name) getLocation] x y
+    set leaf_distance($name) [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  }
+  set leaf_reach 0.0
+  set far_nets {}
+  dict for {net entry} $leaf_nets {
+    set leaf_reach [expr {max($leaf_reach, [lindex $entry 1])}]
+    lappend far_nets [list $net {*}$entry]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 2 $far_nets] 0 9] {
+    note "leaf net [lindex $entry 0] from [lindex $entry 1]" [format %.1f [lindex $entry 2]] um
+  }
+  figure "leaf_reach ([dict size $leaf_nets] leaf nets)" [format %.1f $leaf_reach] um "at most $clock_leaf_reach" \
+    [expr {$leaf_reach <= $clock_leaf_reach}]
+
+  # Write one row for each port register, where asked
+  if {[info exists ::env(PORT_TABLE)] && $::env(PORT_TABLE) ne ""} {
+    set channel [open $::env(PORT_TABLE) w]
+    puts $channel "register,clock,port,register_x_um,register_y_um,pin_x_um,pin_y_um,leaf_buffer,leaf_net,leaf_distance_um,leaf_net_reach_um,arrival_vs_mean_ns"
+    foreach name [lsort -unique $port_registers] {
+      if {![info exists register_arrival($name)]} {
+        continue
+      }
+      lassign [$register_inst($name) getLocation] x y
+      set port $register_port($name)
+      set bterm [[ord::get_db_block] findBTerm $port]
+      if {$bterm eq "NULL"} {
+        error "no port $port"
+      }
+      set box [$bterm getBBox]
+      set leaf_net $leaf_of($name)
+      lassign [dict get $leaf_nets $leaf_net] leaf_buffer distance
+      puts $channel [join [list $name $register_clock($name) $port \
+        [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]] \
+        [format %.1f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] [format %.1f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        $leaf_buffer $leaf_net [format %.1f $leaf_distance($name)] [format %.1f $distance] [format %+.3f [expr {$register_arrival($name) - $mean}]]] ,]
+    }
+    close $channel
+    puts "clock_report: port register table in $::env(PORT_TABLE)"
+  }
+
   # Report the partitions' clock pins, which every copy must see alike
   if {$level eq "toa_top"} {
     set pin_arrivals {}
@@ -194,7 +287,6 @@ if {[catch {
   # Report hold buffer area as a share of standard-cell area
   # Hold repair names every buffer it adds hold<N>.
   set counts [count_cells]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set hold_area 0.0
   set hold_cells 0
   foreach inst [[ord::get_db_block] getInsts] {
