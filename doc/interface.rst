@@ -459,7 +459,7 @@ Overflow pool
    * - Merger read of a pool region and a spill word for the same region
      - Never happens for one slice. The merger reads a region only after the
        marks of all four partitions have arrived, and a partition sends its
-       mark after its last word. A word of another slice waits while the
+       mark after its last word. A word of a later slice waits while the
        region is held, and the other partitions' words go ahead. An assertion
        checks that no pool region changes after its count was reported.
      - ``backlog``, ``close_race``, ``largest``
@@ -478,15 +478,20 @@ Overflow pool
      - The arbiter takes one word per cycle, round robin. The order in which
        they enter a pool region is free.
      - ``pool``, ``largest``
-   * - A slice without spill words, and a later slice of the same pool
-       region that spills while the first waits to be sent
-     - A close mark takes no pool region, so the first slice leaves its
-       region free and the later slice takes it with its first spill word.
-       The first slice has no pool part. Its header counts only the hits of
-       the partitions, and sending it frees nothing, because the region now
-       holds the later slice's words. The later slice arrives with all of its
-       hits, bank and pool.
-     - ``pool_reuse``
+   * - A spill word for a free pool region while the merger still has an
+       older slice of that region to build
+     - The word waits until the merger has built every older slice of the
+       region, and the other partitions' words go ahead. It is granted two
+       cycles after the last of those builds at the earliest. A word of the
+       oldest of them is taken, so the region goes to that slice even when a
+       later slice spilled first. An older slice that spilled nothing leaves
+       the region free, because a close mark takes no pool region. It has no
+       pool part, its header counts only the hits of the partitions, and
+       sending it frees nothing. The later slice then takes the region with
+       its first spill word and arrives with all of its hits, bank and pool.
+       An assertion checks at every build that the region is free or holds
+       the slice being built.
+     - ``pool_reuse`` (an older slice without spill words), ``close_race``
 
 Configuration and slice control
 -------------------------------
@@ -597,16 +602,18 @@ Uplink and link resets
        Close marks go on into the pool's count of each partition's marks,
        since a slice that spilled nothing takes no pool region. A mark waits
        in its partition only behind a spill word of that partition whose pool
-       region still holds an older slice. A slice takes a partition region
-       only after the region's previous slice has been read out, so that
-       older slice is one that the merger has already requested; while
-       ``uplink_ready`` stays 0 it is not sent, and the partition's later
-       close marks queue in its spill path and in its sort writer, which holds
-       ``MARK_DEPTH`` (16) marks. A close beyond that overruns the queue, and
-       the RTL has no defined outcome (assertion in ``sort_writer``). The
-       merger's backlog counter holds 255 slices; a close beyond that has no
-       defined outcome either (assertion in ``slice_merger``). Ready held low
-       for 300 core cycles is covered.
+       region holds an older slice, or is free while the merger still has an
+       older slice of it to build. No word waits for a younger slice, so the
+       wait ends when the uplink moves again, unless the partition's spill
+       path stayed blocked long enough to send a later word ahead of an older
+       close mark of the same pool region (*Dandelion-TOA specification*,
+       section spill_arbiter). While ``uplink_ready`` stays 0 the partition's
+       later close marks queue in its spill path and in its sort writer,
+       which holds ``MARK_DEPTH`` (16) marks. A close beyond that overruns
+       the queue, and the RTL has no defined outcome (assertion in
+       ``sort_writer``). The merger's backlog counter holds 255 slices; a
+       close beyond that has no defined outcome either (assertion in
+       ``slice_merger``). Ready held low for 300 core cycles is covered.
      - ``backlog`` (300 cycles); longer stalls RTL only
    * - Bursts that fill whole slices with the thresholds off (``HEADROOM``
        0, ``POOL_SHARE`` 255, ``BACKLOG_LIMIT`` 15, ``SPILL_LIMIT`` 15)

@@ -444,10 +444,28 @@ merger has not yet taken. A partition sends its marks in slice order, each
 after its last spill word of the slice, and the merger takes slices in the
 same order, so when all four counts are above zero the pool part of the
 merger's next slice s is complete. The merger then takes one mark of each
-partition. A slice that spilled nothing has no pool part and leaves its pool
-region free, so a later slice of the same region may take it while s still
-waits to be sent. Close marks therefore wait for the uplink only behind a
-spill word of their partition whose region still holds an older slice.
+partition.
+
+A slice that spilled nothing has no pool part and leaves its pool region
+free. A later slice of the same region takes the region only after the
+merger has built every earlier slice of that region, so a spill word never
+finds its region held by a younger slice. The merger gives the arbiter, for
+each pool region, ``claim_open`` when no close of the region is waiting to be
+built, and otherwise ``claim_slice``, the slice of the oldest such close. A
+word for a free pool region is taken when ``claim_open`` is set or its slice
+equals ``claim_slice``, and it waits otherwise. A word of the slice that
+holds its region does not depend on them.
+
+A spill word, and the marks behind it in its partition's queue, therefore
+wait only for an older slice of the same region to be built and read. That
+slice closed at least seven slices before the word's slice opened, so each
+partition normally sends its mark ahead of the word, and the wait ends once
+the uplink moves. Note that the sort writer passes a close mark on only while
+the spill FIFO holds at most ``SPILL_DEPTH`` - 2 words, but passes spill hits
+to a fuller FIFO. A partition whose spill path stays blocked or overloaded
+from the older slice's close until the younger slice spills can therefore
+send the younger word first, and then neither the word nor the mark behind it
+is ever taken.
 
 overflow_pool
 -------------
@@ -480,6 +498,20 @@ its pool region if that region holds s when the header is built, and empty
 otherwise. The merger frees the region after reading it; a slice without a
 pool part frees nothing, since its region may already hold a later slice. The
 merger counts the backlog of closed, unsent slices.
+
+For each pool region the merger keeps whether a close of it is waiting to be
+built, and the slice of the oldest such close (see spill_arbiter). Closes
+take consecutive pool regions in closing order, across a counter reset too,
+so the next close of a region comes sixteen closes after the one before.
+When the merger builds a slice, it finds the sixteenth close after it in its
+queue of closes. If there is one, that close becomes the region's oldest,
+and otherwise no close of the region is waiting. The search is registered in
+the cycle before the build, and a close issued in that cycle is taken as the
+one sought when it has the same region. A close and a build of the same
+region in one cycle leave the new close waiting. A core reset clears this
+state, and a counter reset leaves it, because the old run's closes still have
+to be built. At every build, assertions check that the slice is its region's
+oldest waiting close and that the region is free or holds the slice.
 
 The merger joins the last item of one source and the first item of the next
 source in one output word, and builds the header without an input cycle, so

@@ -37,6 +37,8 @@ module slice_merger
   input  logic [127:0] region_dropped,
   input  logic [3:0]   marks_waiting,
   output logic         marks_taken,
+  output logic [15:0]  claim_open,
+  output logic [95:0]  claim_slice,
   output logic         report_valid,
   output logic [3:0]   report_region,
   output logic         free_valid,
@@ -86,6 +88,20 @@ module slice_merger
   logic        pool_owned;
   logic [1:0]  in_flight;
   logic        build_trigger;
+
+  // Pool region claims
+  logic [15:0] region_due;
+  logic [3:0]  search_left;
+  logic        search_found;
+  logic [5:0]  search_slice;
+  logic [3:0]  search_region;
+  logic        successor_found;
+  logic [5:0]  successor_slice;
+  logic        close_before_valid;
+  logic [5:0]  close_before_slice;
+  logic [3:0]  close_before_region;
+  logic        next_found;
+  logic [5:0]  next_slice;
 
   // Responses
   logic [3:0]  rsp_valid_in;
@@ -306,9 +322,8 @@ module slice_merger
 
   // Build the header once the responses and the pool part are in
   // The pool part is complete once every partition's mark for the slice has
-  // arrived. The slice has a pool part only if its pool region holds it: a
-  // slice that spilled nothing leaves its region free, and a later slice of
-  // the same region may already have taken it.
+  // arrived. The slice has a pool part only if its pool region holds it,
+  // because a slice that spilled nothing leaves its region free.
   assign build_trigger = waiting_valid && waiting_settled && pool_complete && (&rsp_have)
     && ({1'b0, info_count} + {2'b00, build_valid} < 3'd2)
     && ({1'b0, job_count} + {2'b00, build_valid} < 3'd2);
@@ -316,6 +331,78 @@ module slice_merger
   assign pool_owned = region_busy[waiting_region] && region_tag[6 * waiting_region +: 6] == waiting_slice;
   assign report_valid = build_trigger && pool_owned;
   assign report_region = waiting_region;
+
+  // Find the close sixteen after the waiting slice
+  // Closes take consecutive pool regions, across runs too, so this is the next
+  // close of the waiting slice's region whenever one is queued.
+  always_comb begin
+    search_left = 4'd15;
+    search_found = 1'b0;
+    search_slice = 6'd0;
+    search_region = 4'd0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (!search_found && segment_count[segment_head + 2'(k)] > {4'd0, search_left}) begin
+        search_found = 1'b1;
+        search_slice = segment_slice[segment_head + 2'(k)] + {2'b00, search_left};
+        search_region = search_slice[3:0] + segment_offset[segment_head + 2'(k)];
+      end else if (!search_found) begin
+        search_left = search_left - segment_count[segment_head + 2'(k)][3:0];
+      end
+    end
+  end
+
+  // Register the search one cycle ahead of the build
+  // No request falls in the cycle before a build, so the segments can only
+  // have gained that cycle's close, which is then the one sought if it has
+  // the waiting slice's region.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      successor_found <= 1'b0;
+      successor_slice <= 6'd0;
+      close_before_valid <= 1'b0;
+      close_before_slice <= 6'd0;
+      close_before_region <= 4'd0;
+    end else begin
+      successor_found <= search_found;
+      successor_slice <= search_slice;
+      close_before_valid <= close_valid;
+      close_before_slice <= close_slice;
+      close_before_region <= close_region;
+    end
+  end
+
+  assign next_found = successor_found || (close_before_valid && close_before_region == waiting_region);
+  assign next_slice = successor_found ? successor_slice : close_before_slice;
+
+  // Keep the oldest close of each pool region still to build
+  // A free pool region goes only to that slice, or to any slice while no
+  // close of it is due. A later slice of the region would otherwise take it
+  // while a word of the older slice is still queued, and that word would wait
+  // for the later slice to be sent, which follows the older one.
+  for (genvar r = 0; r < REGIONS; r++) begin : g_claim
+    logic closing;
+    logic building;
+
+    assign closing = close_valid && close_region == 4'(r);
+    assign building = build_trigger && waiting_region == 4'(r);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        region_due[r] <= 1'b0;
+        claim_slice[6 * r +: 6] <= 6'd0;
+      end else if (building) begin
+        region_due[r] <= next_found || closing;
+        claim_slice[6 * r +: 6] <= next_found ? next_slice : close_slice;
+      end else if (closing) begin
+        region_due[r] <= 1'b1;
+        if (!region_due[r]) begin
+          claim_slice[6 * r +: 6] <= close_slice;
+        end
+      end
+    end
+
+    assign claim_open[r] = !region_due[r];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -660,6 +747,20 @@ module slice_merger
         else $error("close outside a run");
       assert (!(close_valid && !slice_done && backlog == 8'hFF))
         else $error("backlog counter overflow");
+    end
+  end
+
+  // Check the pool region order at each build
+  always_ff @(posedge clk) begin
+    if (rst_n && build_trigger) begin
+      assert (region_due[waiting_region] && claim_slice[6 * waiting_region +: 6] == waiting_slice)
+        else $error("pool region %0d built out of close order", waiting_region);
+      assert (next_found == search_found && (!search_found || next_slice == search_slice))
+        else $error("next close of pool region %0d lost before its build", waiting_region);
+      assert (!(search_found && search_region != waiting_region))
+        else $error("next close of pool region %0d found in region %0d", waiting_region, search_region);
+      assert (!(region_busy[waiting_region] && !pool_owned))
+        else $error("pool region %0d held by another slice at its build", waiting_region);
     end
   end
 

@@ -21,6 +21,8 @@ module spill_arbiter
   input  logic [95:0]  region_tag,
   input  logic [15:0]  region_full,
   input  logic [111:0] region_count,
+  input  logic [15:0]  claim_open,
+  input  logic [95:0]  claim_slice,
   input  logic         read_valid,
   input  logic         read_bank,
 
@@ -58,6 +60,8 @@ module spill_arbiter
   logic [5:0]   head_slice [PARTITIONS];
   logic [3:0]   head_region [PARTITIONS];
   logic [63:0]  head_data [PARTITIONS];
+  logic [95:0]  region_holder;
+  logic [15:0]  region_open;
   logic [3:0]   eligible;
 
   logic [1:0]   last_grant;
@@ -122,17 +126,29 @@ module spill_arbiter
     assign head_valid[p] = !queue_empty;
   end
 
+  // Name the slice that may write each pool region
+  // A free region goes only to the merger's oldest slice of it still to
+  // build, or to any slice while none is due.
+  always_comb begin
+    for (int r = 0; r < REGIONS; r++) begin
+      region_holder[6 * r +: 6] = region_busy[r] ? region_tag[6 * r +: 6] : claim_slice[6 * r +: 6];
+      region_open[r] = !region_busy[r] && claim_open[r];
+    end
+  end
+
   // Judge each head against its pool region
-  // A word waits while its region holds another slice. The word in the grant
-  // stage has not reached the region state yet, so its region counts as taken
-  // by its slice. A close mark takes no region and goes at once.
+  // A word waits while its region holds another slice, and while the region
+  // is free but the merger still has an older slice of it to build. The word
+  // in the grant stage has not reached the region state yet, so its region
+  // counts as taken by its slice. A close mark takes no region and goes at
+  // once.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       {head_mark[p], head_pair[p], head_slice[p], head_region[p], head_data[p]} = head[p];
 
       eligible[p] = head_valid[p]
         && (head_mark[p]
-          || ((!region_busy[head_region[p]] || region_tag[6 * head_region[p] +: 6] == head_slice[p])
+          || ((region_open[head_region[p]] || region_holder[6 * head_region[p] +: 6] == head_slice[p])
             && !(stage_valid && !stage_mark && stage_region == head_region[p] && stage_slice != head_slice[p])));
     end
   end

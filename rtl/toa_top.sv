@@ -99,6 +99,8 @@ module toa_top
   logic [127:0] region_dropped;
   logic [3:0]   marks_waiting;
   logic         marks_taken;
+  logic [15:0]  claim_open;
+  logic [95:0]  claim_slice;
   logic         report_valid;
   logic [3:0]   report_region;
   logic         free_valid;
@@ -267,6 +269,8 @@ module toa_top
     .region_tag      (region_tag),
     .region_full     (region_full),
     .region_count    (region_count),
+    .claim_open      (claim_open),
+    .claim_slice     (claim_slice),
     .read_valid      (read_valid),
     .read_bank       (read_bank),
     .grant_valid     (grant_valid),
@@ -364,6 +368,8 @@ module toa_top
     .region_tag          (region_tag),
     .marks_waiting       (marks_waiting),
     .marks_taken         (marks_taken),
+    .claim_open          (claim_open),
+    .claim_slice         (claim_slice),
     .region_count        (region_count),
     .region_hits         (region_hits),
     .region_dropped      (region_dropped),
