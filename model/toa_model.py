@@ -54,6 +54,12 @@ NO_LIMIT = 0xFFFF
 LOOP_EDGES = 2
 BUSY_EDGES = 4
 
+# Every slice closed when the uplink opens must be sent within 2,000 core
+# cycles. The merger sends an empty slice in about nine core cycles, so even
+# 40 waiting slices with a few hundred hits leave well inside it, and a
+# deadlock fails here instead of at the end of the bench's drain time.
+SEND_LIMIT_EDGES = 667
+
 
 class GeneratorError(Exception):
     pass
@@ -75,6 +81,7 @@ class SliceRecord:
         self.max_hits = NO_LIMIT
         self.max_dropped = NO_LIMIT
         self.min_throttled = 0
+        self.report = False
 
     def header(self):
         return ((self.slice_number & 0x3F) << 26
@@ -104,6 +111,9 @@ class Model:
         self.balance = True
         self.serial = 1
         self.predict = False
+        self.backlog_held = False
+        self.busy_until = -1
+        self.deadlines = []
         self.mask_by_edge = []
         self.clear_core()
 
@@ -323,7 +333,7 @@ class Model:
             return 0
         if status != "normal" or self.wild or not self.running:
             return None
-        if self.edge <= self.throttle_risk_until:
+        if self.edge <= self.throttle_risk_until or self.edge <= self.busy_until:
             return None
         return self.forced_mask() | self.throttle_bits
 
@@ -385,6 +395,8 @@ class Model:
         self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
         if optional or self.edge <= self.throttle_risk_until:
             self.uncertain.add(slice_number)
+        if self.backlog_held:
+            self.check_group_idle(link, group)
         self.group_history.setdefault(self.edge, set()).add((link, group))
         if self.forced_bit(link, group) or (self.throttle_bits >> (8 * link + group)) & 1:
             self.throttled[slice_number] = self.throttled.get(slice_number, 0) + 1
@@ -394,6 +406,17 @@ class Model:
         self.fill[key] = self.fill.get(key, 0) + 1
         self.passed[partition] += 1
         return "accepted"
+
+    # While the uplink is held, the backlog throttles every partition for an
+    # unknown time, and the mask port then shows the busy groups. A hit that
+    # finds its column group idle still passes, so the slices stay exact, but
+    # the port is not predicted until the groups have aged out.
+    def check_group_idle(self, link, group):
+        for edge in range(self.edge - LOOP_EDGES - BUSY_EDGES, self.edge):
+            if (link, group) in self.group_history.get(edge, ()):
+                raise GeneratorError("link %d group %d hit again at edge %d while the backlog "
+                                     "can throttle" % (link, group, self.edge))
+        self.busy_until = self.edge + LOOP_EDGES + BUSY_EDGES
 
     # Decode one configuration word sampled at this edge
     def config_word(self, data):
@@ -598,6 +621,12 @@ class Stimulus:
             self.pending_hits[partition] = keep
         return chosen
 
+    # Every slice closed by this edge must be sent within the send limit
+    def send_deadline(self):
+        model = self.model
+        closed = sum(len(epoch) for epoch in model.epochs)
+        model.deadlines.append((closed, model.edge, model.edge + SEND_LIMIT_EDGES))
+
     def drain(self, slices=None):
         self.traffic = False
         while self.pending_due():
@@ -668,7 +697,8 @@ def expect_words(model):
         body += [0x01000000 | (1 if cut[index] else 0), len(epoch)]
         records += 1
         for record in epoch:
-            flags = (1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
+            flags = ((1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
+                     | ((1 if record.report else 0) << 2))
             count = len(record.hits) if record.exact else 0
             body.append((0x02 << 24) | (flags << 16) | count)
             body.append(record.header())
@@ -681,6 +711,9 @@ def expect_words(model):
     for first, last, value in mask_segments(model.mask_by_edge):
         body += [0x03000000, first, last]
         body += [(value >> (32 * k)) & 0xFFFFFFFF for k in (3, 2, 1, 0)]
+        records += 1
+    for closed, start, limit in model.deadlines:
+        body += [0x05000000, closed, start, limit]
         records += 1
     body.append(0x04000000)
     return [EXPECT_MAGIC, records + 1] + body

@@ -82,6 +82,9 @@ module toa_tb;
   int mask_from [$];
   int mask_to [$];
   logic [127:0] mask_value [$];
+  int deadline_slices [$];
+  int deadline_from [$];
+  int deadline_to [$];
 
   // Run state
   real period_ns;
@@ -133,6 +136,7 @@ module toa_tb;
   int slices_partial = 0;
   int largest_slice = 0;
   int mask_checks = 0;
+  int deadline_checks = 0;
   int hold_checks = 0;
   int idle_checks = 0;
   int mask_pointer = 0;
@@ -245,13 +249,19 @@ module toa_tb;
         mask_value.push_back({expect_mem[position + 3], expect_mem[position + 4],
                               expect_mem[position + 5], expect_mem[position + 6]});
         position += 7;
+      end else if (kind == 5) begin
+        deadline_slices.push_back(expect_mem[position + 1]);
+        deadline_from.push_back(expect_mem[position + 2]);
+        deadline_to.push_back(expect_mem[position + 3]);
+        position += 4;
       end else begin
         break;
       end
     end
     epoch_end = epoch_first.size() > 0 ? epoch_first[0] + epoch_size[0] : 0;
-    $display("bench: %0d link edges, %0d phases, %0d expected slices in %0d epochs, %0d mask segments",
-             edge_count, phase_count, exp_header.size(), epoch_first.size(), mask_from.size());
+    $display("bench: %0d link edges, %0d phases, %0d expected slices in %0d epochs, %0d mask segments, %0d send deadlines",
+             edge_count, phase_count, exp_header.size(), epoch_first.size(), mask_from.size(),
+             deadline_slices.size());
   endtask
 
   // Drive one link-edge record, 1 ns after the previous link edge
@@ -543,12 +553,17 @@ module toa_tb;
       if (number != expected[31:26] || run_flag != expected[0]) begin
         fail("slice_order", $sformatf("got slice %0d run flag %0b, model expects slice %0d run flag %0b",
                                       number, run_flag, expected[31:26], expected[0]));
-      end else if (flags[0]) begin
-        check_exact(expected);
       end else begin
-        check_loose(hits, throttled, dropped);
+        if (flags[2])
+          $display("[%0t ps] %s: slice %0d sent, hits %0d throttled %0d dropped %0d", $time,
+                   test_name, number, hits, throttled, dropped);
+        if (flags[0])
+          check_exact(expected);
+        else
+          check_loose(hits, throttled, dropped);
       end
       exp_pointer++;
+      check_deadlines();
     end else begin
       // After the model's last close only empty slices can follow
       slices_extra++;
@@ -625,6 +640,32 @@ module toa_tb;
     end
   end
 
+  // Slices closed when the uplink opened must leave by the model's deadline
+  always @(negedge clk_link) begin
+    for (int d = 0; d < deadline_slices.size(); d++) begin
+      int unsigned due;
+      due = exp_header[deadline_slices[d] - 1];
+      if (link_edge == deadline_from[d])
+        $display("[%0t ps] %s: uplink open, slice %0d and every slice before it due by link edge %0d",
+                 $time, test_name, due[31:26], deadline_to[d]);
+      if (link_edge == deadline_to[d] && exp_pointer < deadline_slices[d])
+        fail("send_deadline", $sformatf("slice %0d not sent %0d link edges after the uplink opened, %0d model slices still due, last slice sent %0d",
+                                        due[31:26], deadline_to[d] - deadline_from[d],
+                                        deadline_slices[d] - exp_pointer, last_slice));
+    end
+  end
+
+  task automatic check_deadlines();
+    for (int d = 0; d < deadline_slices.size(); d++) begin
+      if (exp_pointer == deadline_slices[d]) begin
+        deadline_checks++;
+        $display("[%0t ps] %s: slice %0d sent %0d link edges after the uplink opened, limit %0d",
+                 $time, test_name, slice_header[31:26], link_edge - deadline_from[d],
+                 deadline_to[d] - deadline_from[d]);
+      end
+    end
+  endtask
+
   // Final checks and summary
   task automatic finish_run();
     longint counted;
@@ -646,11 +687,11 @@ module toa_tb;
       if (offered_mandatory != total_sent)
         fail("lost_hits", $sformatf("%0d hits lost", offered_mandatory - total_sent));
     end
-    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d errors=%0d",
+    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d errors=%0d",
              test_name, edge_count, words_taken, slices_exact, slices_loose, slices_extra,
              slices_partial, largest_slice, offered_mandatory, offered_optional, offered_ignored,
              total_sent, total_throttled, total_dropped, mask_checks, hold_checks, idle_checks,
-             errors);
+             deadline_checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
