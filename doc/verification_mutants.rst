@@ -112,6 +112,68 @@ case:
   16 pool hits of s + 16. Its header announces 25 hits and the uplink
   carries 9, so the next marker word arrives inside the slice.
 
+Pool regions taken out of close order
+-------------------------------------
+
+The case ``pool_overtake`` holds ``uplink_ready`` at 0 from the core reset
+to crossing 180, with W at 8 and every other register at its default. The
+backlog then passes ``BACKLOG_LIMIT`` and throttles every partition, so each
+link takes the next column group at every link edge. A group gets one hit
+in eight link edges and is never busy when the next one arrives, and every
+hit is sent. While the uplink is held, the model refuses a hit that repeats
+its link's group within six link edges, and it does not predict
+``throttle_mask`` until the busy groups have aged out. Crossings count from
+the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossings
+     - Partition
+     - Hits
+   * - 36 to 55
+     - 1
+     - 80 of slice 9, whose 8 spill words take pool region 9
+   * - 96 to 111
+     - 0
+     - 64 of slice 24, which fill its bank region 8
+   * - 112 to 128
+     - 0
+     - 66 of slice 25, whose spill word waits for pool region 9
+   * - 129
+     - 0
+     - 2 of slice 24, a spill word for pool region 8 behind that of slice 25
+   * - 160 to 176
+     - 2
+     - 66 of slice 40, whose spill word finds pool region 8 free
+
+Partition 0's close marks of slice 24 and later queue behind its two words.
+Slice 8 spilled nothing, so slice 40 takes pool region 8 ahead of slice 24.
+Every slice must leave once, in order and exactly as the model has it
+(slice 9 with 80 hits, slices 24, 25 and 40 with 66 each). Slice 36, the
+last one closed when the uplink opens, must leave within 667 link edges
+(2,000 core cycles), and the bench fails the run at that edge, so a stopped
+merger does not wait for the drain time-out of 6,000 core cycles.
+
+The case fails on the RTL of ``fda80d9``. The merger sends slices 0 to 23
+and waits for partition 0's mark of slice 24, which is queued behind slice
+24's word. That word waits for pool region 8, which slice 40 holds until it
+is sent, after slice 24. Partition 0's later marks pile up behind the word
+until the sort writer's mark-queue assertion stops the run::
+
+   [4700000 ps] pool_overtake: uplink open, slice 36 and every slice before it due by link edge 854
+   [5392000 ps] pool_overtake: slice 9 sent, hits 80 throttled 0 dropped 0
+   [5789000 ps] pool_overtake: stimulus done, waiting for 32 model slices
+   [6205000] %Error: sort_writer.sv:310: Assertion failed in toa_tb.dut.u_partition_0.u_sort_writer: 'assert' failed.
+
+Built without the RTL's assertions (Verilator ``--no-assert``), the same run
+reaches the bench's deadline::
+
+   ERROR send_deadline at 21377000 ps (link edge 854): slice 36 not sent 667 link edges after the uplink opened, 13 model slices still due, last slice sent 23
+
+The case runs in the top's extra bench only, because the faults it looks for
+are in the top's spill arbiter and merger.
+
 Killed mutants
 --------------
 

@@ -1687,6 +1687,90 @@ def test_pool_reuse():
     return s
 
 
+# Link edges since the run began, which the crossings of the cases below count
+def run_edge(s):
+    return s.model.edge - s.model.run_start
+
+
+# Hits of one slice on every link of a partition, four per link edge
+# A job is [partition, slice, first run edge, hits left], with the slice
+# counted from the run's start. Each link takes the next column group at every
+# edge, so a group gets one hit in eight edges and is idle when it gets the
+# next, and the busy-group throttle never drops it.
+def job_hits(s, jobs):
+    edge = run_edge(s)
+    out = []
+    for job in jobs:
+        partition, slice_index, first, left = job
+        if edge < first or left == 0:
+            continue
+        used = set(link for link, _ in out)
+        links = [k for k in range(4 * partition, 4 * partition + 4) if k not in used][:left]
+        for link in links:
+            group = (s.model.edge + link) % GROUPS
+            out.append((link, s.word(s.crossing_of(slice_index % 64), group)))
+        job[3] -= len(links)
+    return out
+
+
+# Step the jobs up to a run edge with the uplink held, announcing each start
+def held_jobs(s, jobs, until, phases):
+    s.ready = READY_LOW
+    s.model.backlog_held = True
+    while run_edge(s) + 1 < until:
+        name = phases.get(run_edge(s) + 1)
+        if name:
+            s.phase(name)
+        s.step(hits=lambda status: job_hits(s, jobs))
+    for partition, slice_index, first, left in jobs:
+        if left:
+            raise GeneratorError("slice %d kept %d hits of partition %d"
+                                 % (slice_index % 64, left, partition))
+    s.model.backlog_held = False
+
+
+# Open the uplink and bound the time in which the closed slices must leave
+def open_uplink(s, name):
+    s.phase(name)
+    s.ready = READY_HIGH
+    s.step()
+    s.send_deadline()
+
+
+def expect_hits(s, counts):
+    for slice_number, count in counts.items():
+        records = [r for e in s.model.epochs for r in e if r.slice_number == slice_number]
+        if not records or not records[-1].exact or len(records[-1].hits) != count:
+            raise GeneratorError("slice %d does not close exactly with %d hits"
+                                 % (slice_number, count))
+        records[-1].report = True
+
+
+# A later slice takes a free pool region ahead of an older slice's spill word
+# Partition 1 leaves slice 9 in pool region 9. Partition 0's word of slice 25
+# waits for that region, its word of slice 24 waits behind it, and its close
+# marks queue behind both. Partition 2's word of slice 40 then finds pool
+# region 8 free, because slice 8 spilled nothing and slice 24's word has not
+# been granted. The uplink is held from the reset to crossing 180.
+def test_pool_overtake():
+    s = Stimulus("pool_overtake", 201)
+    s.ready = READY_LOW
+    s.start()
+    s.phase("W 8, uplink held")
+    s.write(0x01, 8)
+    jobs = [[1, 9, 36, 80], [0, 24, 96, 64], [0, 25, 112, 66], [0, 24, 129, 2], [2, 40, 160, 66]]
+    held_jobs(s, jobs, 180, {
+        36: "partition 1 spills slice 9",
+        96: "partition 0 fills slice 24",
+        112: "slice 25 waits for region 9",
+        160: "slice 40 takes pool region 8"})
+    open_uplink(s, "uplink open at crossing 180")
+    s.phase("drain")
+    s.drain()
+    expect_hits(s, {9: 80, 24: 66, 25: 66, 40: 66})
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -1705,6 +1789,7 @@ TESTS = {
     "stage_marks": test_stage_marks,
     "mark_reset": test_mark_reset,
     "pool_reuse": test_pool_reuse,
+    "pool_overtake": test_pool_overtake,
 }
 
 
