@@ -171,8 +171,46 @@ reaches the bench's deadline::
 
    ERROR send_deadline at 21377000 ps (link edge 854): slice 36 not sent 667 link edges after the uplink opened, 13 model slices still due, last slice sent 23
 
-The case runs in the top's extra bench only, because the faults it looks for
-are in the top's spill arbiter and merger.
+The case ``mark_order`` brings the close marks of one slice to the pool in
+different partition orders, under the same held uplink and column groups. In
+each round partition 1 sends 80 hits of slice s from its first crossing and
+leaves 8 words in pool region s. From 64 crossings later the waiting
+partition sends 66 hits of slice s + 16, whose spill word waits for that
+region, and its close marks of s + 16 and later queue behind the word while
+the other three partitions deliver theirs of s + 16, s + 17 and s + 18. The
+uplink opens 50 crossings after slice s + 16 began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Slice s
+     - Waiting partition
+     - Uplink held
+   * - 1
+     - 4
+     - 3
+     - core reset to crossing 130
+   * - 2
+     - 59 (pool region 11)
+     - 0
+     - 41 crossings before slice 59 begins to 114 after
+
+Every slice must leave exactly as the model has it (slices s with 80 hits
+and s + 16 with 66), and the slices closed when the uplink opens within 667
+link edges. The case passes on the RTL of ``fda80d9``, in 129 link edges for
+slice 14 in the second round. A copy of the RTL that prints every grant of
+the spill arbiter showed the order reached. In the first round the marks of
+slices 20 to 22 of partitions 2, 0 and 1 were granted from 3.171 to
+3.388 us and partition 3's from 3.821 us, and in the second round those of
+slices 11 to 13 of partitions 2, 3 and 1 from 15.072 to 15.289 us and
+partition 0's from 16.956 us. With ``pool_complete`` taken out of
+``build_trigger`` (``slice_merger.sv:312``) by hand, the pool's assertion
+that no mark is taken before it arrives stopped the run at 1.379 us, among
+the first slices of the run, so that assertion is live.
+
+The two cases run in the top's extra bench only, because the faults they look
+for are in the top's spill arbiter and merger.
 
 Killed mutants
 --------------

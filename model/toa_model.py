@@ -1771,6 +1771,40 @@ def test_pool_overtake():
     return s
 
 
+# Close marks of one slice granted in different partition orders
+# Partition 1 leaves slice s in its pool region. The waiting partition's word
+# of slice s + 16 waits for that region, and its close marks of s + 16 and
+# later queue behind it while the other three deliver the marks of s + 16,
+# s + 17 and s + 18. The uplink opens 50 crossings after s + 16 began. The
+# first round begins at the reset with slice 4 and partition 3 waiting, the
+# second 119 slices later with slice 59 (pool region 11) and partition 0
+# waiting.
+def mark_order_round(s, base, waiting):
+    first = 4 * base
+    jobs = [[1, base, first, 80], [waiting, base + 16, first + 64, 66]]
+    held_jobs(s, jobs, first + 114, {
+        first: "partition 1 spills slice %d" % (base % 64),
+        first + 64: "partition %d waits, slice %d" % (waiting, (base + 16) % 64)})
+    open_uplink(s, "uplink open at crossing %d" % ((first + 114) % 256))
+    expect_hits(s, {base % 64: 80, (base + 16) % 64: 66})
+
+
+def test_mark_order():
+    s = Stimulus("mark_order", 211)
+    s.ready = READY_LOW
+    s.start()
+    s.phase("W 8, uplink held")
+    s.write(0x01, 8)
+    mark_order_round(s, 4, 3)
+
+    # The backlog of some 24 slices clears in about 72 slice times
+    s.idle(4 * 80)
+    mark_order_round(s, 123, 0)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -1790,6 +1824,7 @@ TESTS = {
     "mark_reset": test_mark_reset,
     "pool_reuse": test_pool_reuse,
     "pool_overtake": test_pool_overtake,
+    "mark_order": test_mark_order,
 }
 
 
