@@ -198,8 +198,8 @@ uplink opens 50 crossings after slice s + 16 began.
 
 Every slice must leave exactly as the model has it (slices s with 80 hits
 and s + 16 with 66), and the slices closed when the uplink opens within 667
-link edges. The case passes on the RTL of ``fda80d9``, in 129 link edges for
-slice 14 in the second round. A copy of the RTL that prints every grant of
+link edges. The case passes on the RTL of ``fda80d9``, and the due slices
+left 79 and 129 link edges after the uplink opened. A copy of the RTL that prints every grant of
 the spill arbiter showed the order reached. In the first round the marks of
 slices 20 to 22 of partitions 2, 0 and 1 were granted from 3.171 to
 3.388 us and partition 3's from 3.821 us, and in the second round those of
