@@ -54,6 +54,12 @@ NO_LIMIT = 0xFFFF
 LOOP_EDGES = 2
 BUSY_EDGES = 4
 
+# Every slice closed when the uplink opens must be sent within 2,000 core
+# cycles. The merger sends an empty slice in about nine core cycles, so even
+# 40 waiting slices with a few hundred hits leave well inside it, and a
+# deadlock fails here instead of at the end of the bench's drain time.
+SEND_LIMIT_EDGES = 667
+
 
 class GeneratorError(Exception):
     pass
@@ -75,6 +81,7 @@ class SliceRecord:
         self.max_hits = NO_LIMIT
         self.max_dropped = NO_LIMIT
         self.min_throttled = 0
+        self.report = False
 
     def header(self):
         return ((self.slice_number & 0x3F) << 26
@@ -104,6 +111,9 @@ class Model:
         self.balance = True
         self.serial = 1
         self.predict = False
+        self.backlog_held = False
+        self.busy_until = -1
+        self.deadlines = []
         self.mask_by_edge = []
         self.clear_core()
 
@@ -323,7 +333,7 @@ class Model:
             return 0
         if status != "normal" or self.wild or not self.running:
             return None
-        if self.edge <= self.throttle_risk_until:
+        if self.edge <= self.throttle_risk_until or self.edge <= self.busy_until:
             return None
         return self.forced_mask() | self.throttle_bits
 
@@ -385,6 +395,8 @@ class Model:
         self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
         if optional or self.edge <= self.throttle_risk_until:
             self.uncertain.add(slice_number)
+        if self.backlog_held:
+            self.check_group_idle(link, group)
         self.group_history.setdefault(self.edge, set()).add((link, group))
         if self.forced_bit(link, group) or (self.throttle_bits >> (8 * link + group)) & 1:
             self.throttled[slice_number] = self.throttled.get(slice_number, 0) + 1
@@ -394,6 +406,17 @@ class Model:
         self.fill[key] = self.fill.get(key, 0) + 1
         self.passed[partition] += 1
         return "accepted"
+
+    # While the uplink is held, the backlog throttles every partition for an
+    # unknown time, and the mask port then shows the busy groups. A hit that
+    # finds its column group idle still passes, so the slices stay exact, but
+    # the port is not predicted until the groups have aged out.
+    def check_group_idle(self, link, group):
+        for edge in range(self.edge - LOOP_EDGES - BUSY_EDGES, self.edge):
+            if (link, group) in self.group_history.get(edge, ()):
+                raise GeneratorError("link %d group %d hit again at edge %d while the backlog "
+                                     "can throttle" % (link, group, self.edge))
+        self.busy_until = self.edge + LOOP_EDGES + BUSY_EDGES
 
     # Decode one configuration word sampled at this edge
     def config_word(self, data):
@@ -598,6 +621,12 @@ class Stimulus:
             self.pending_hits[partition] = keep
         return chosen
 
+    # Every slice closed by this edge must be sent within the send limit
+    def send_deadline(self):
+        model = self.model
+        closed = sum(len(epoch) for epoch in model.epochs)
+        model.deadlines.append((closed, model.edge, model.edge + SEND_LIMIT_EDGES))
+
     def drain(self, slices=None):
         self.traffic = False
         while self.pending_due():
@@ -668,7 +697,8 @@ def expect_words(model):
         body += [0x01000000 | (1 if cut[index] else 0), len(epoch)]
         records += 1
         for record in epoch:
-            flags = (1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
+            flags = ((1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
+                     | ((1 if record.report else 0) << 2))
             count = len(record.hits) if record.exact else 0
             body.append((0x02 << 24) | (flags << 16) | count)
             body.append(record.header())
@@ -681,6 +711,9 @@ def expect_words(model):
     for first, last, value in mask_segments(model.mask_by_edge):
         body += [0x03000000, first, last]
         body += [(value >> (32 * k)) & 0xFFFFFFFF for k in (3, 2, 1, 0)]
+        records += 1
+    for closed, start, limit in model.deadlines:
+        body += [0x05000000, closed, start, limit]
         records += 1
     body.append(0x04000000)
     return [EXPECT_MAGIC, records + 1] + body
@@ -1654,6 +1687,124 @@ def test_pool_reuse():
     return s
 
 
+# Link edges since the run began, which the crossings of the cases below count
+def run_edge(s):
+    return s.model.edge - s.model.run_start
+
+
+# Hits of one slice on every link of a partition, four per link edge
+# A job is [partition, slice, first run edge, hits left], with the slice
+# counted from the run's start. Each link takes the next column group at every
+# edge, so a group gets one hit in eight edges and is idle when it gets the
+# next, and the busy-group throttle never drops it.
+def job_hits(s, jobs):
+    edge = run_edge(s)
+    out = []
+    for job in jobs:
+        partition, slice_index, first, left = job
+        if edge < first or left == 0:
+            continue
+        used = set(link for link, _ in out)
+        links = [k for k in range(4 * partition, 4 * partition + 4) if k not in used][:left]
+        for link in links:
+            group = (s.model.edge + link) % GROUPS
+            out.append((link, s.word(s.crossing_of(slice_index % 64), group)))
+        job[3] -= len(links)
+    return out
+
+
+# Step the jobs up to a run edge with the uplink held, announcing each start
+def held_jobs(s, jobs, until, phases):
+    s.ready = READY_LOW
+    s.model.backlog_held = True
+    while run_edge(s) + 1 < until:
+        name = phases.get(run_edge(s) + 1)
+        if name:
+            s.phase(name)
+        s.step(hits=lambda status: job_hits(s, jobs))
+    for partition, slice_index, first, left in jobs:
+        if left:
+            raise GeneratorError("slice %d kept %d hits of partition %d"
+                                 % (slice_index % 64, left, partition))
+    s.model.backlog_held = False
+
+
+# Open the uplink and bound the time in which the closed slices must leave
+def open_uplink(s, name):
+    s.phase(name)
+    s.ready = READY_HIGH
+    s.step()
+    s.send_deadline()
+
+
+def expect_hits(s, counts):
+    for slice_number, count in counts.items():
+        records = [r for e in s.model.epochs for r in e if r.slice_number == slice_number]
+        if not records or not records[-1].exact or len(records[-1].hits) != count:
+            raise GeneratorError("slice %d does not close exactly with %d hits"
+                                 % (slice_number, count))
+        records[-1].report = True
+
+
+# A later slice takes a free pool region ahead of an older slice's spill word
+# Partition 1 leaves slice 9 in pool region 9. Partition 0's word of slice 25
+# waits for that region, its word of slice 24 waits behind it, and its close
+# marks queue behind both. Partition 2's word of slice 40 then finds pool
+# region 8 free, because slice 8 spilled nothing and slice 24's word has not
+# been granted. The uplink is held from the reset to crossing 180.
+def test_pool_overtake():
+    s = Stimulus("pool_overtake", 201)
+    s.ready = READY_LOW
+    s.start()
+    s.phase("W 8, uplink held")
+    s.write(0x01, 8)
+    jobs = [[1, 9, 36, 80], [0, 24, 96, 64], [0, 25, 112, 66], [0, 24, 129, 2], [2, 40, 160, 66]]
+    held_jobs(s, jobs, 180, {
+        36: "partition 1 spills slice 9",
+        96: "partition 0 fills slice 24",
+        112: "slice 25 waits for region 9",
+        160: "slice 40 takes pool region 8"})
+    open_uplink(s, "uplink open at crossing 180")
+    s.phase("drain")
+    s.drain()
+    expect_hits(s, {9: 80, 24: 66, 25: 66, 40: 66})
+    return s
+
+
+# Close marks of one slice granted in different partition orders
+# Partition 1 leaves slice s in its pool region. The waiting partition's word
+# of slice s + 16 waits for that region, and its close marks of s + 16 and
+# later queue behind it while the other three deliver the marks of s + 16,
+# s + 17 and s + 18. The uplink opens 50 crossings after s + 16 began. The
+# first round begins at the reset with slice 4 and partition 3 waiting, the
+# second 119 slices later with slice 59 (pool region 11) and partition 0
+# waiting.
+def mark_order_round(s, base, waiting):
+    first = 4 * base
+    jobs = [[1, base, first, 80], [waiting, base + 16, first + 64, 66]]
+    held_jobs(s, jobs, first + 114, {
+        first: "partition 1 spills slice %d" % (base % 64),
+        first + 64: "partition %d waits, slice %d" % (waiting, (base + 16) % 64)})
+    open_uplink(s, "uplink open at crossing %d" % ((first + 114) % 256))
+    expect_hits(s, {base % 64: 80, (base + 16) % 64: 66})
+
+
+def test_mark_order():
+    s = Stimulus("mark_order", 211)
+    s.ready = READY_LOW
+    s.start()
+    s.phase("W 8, uplink held")
+    s.write(0x01, 8)
+    mark_order_round(s, 4, 3)
+
+    # The backlog of some 24 slices clears in about 72 slice times
+    s.idle(4 * 80)
+    mark_order_round(s, 123, 0)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -1672,6 +1823,8 @@ TESTS = {
     "stage_marks": test_stage_marks,
     "mark_reset": test_mark_reset,
     "pool_reuse": test_pool_reuse,
+    "pool_overtake": test_pool_overtake,
+    "mark_order": test_mark_order,
 }
 
 
