@@ -90,11 +90,6 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   a late count to a later slice's close; two reads at a pool region
   boundary can hold a spill write two cycles; a full staging FIFO drops and
   counts a hit.
-- The directed case `pool_overtake` fails on this RTL, so CI's function
-  step at the top fails. With `uplink_ready` held low for 180 crossings, a
-  later slice takes a free pool region ahead of an older slice's waiting
-  spill word, and the merger stops for good after slice 23 (*Surviving
-  mutants*, section Pool regions taken out of close order).
 - Surviving mutants: each has a test or a written reason in
   `doc/verification_mutants.rst`. Two reasons (`region_counters.sv:24`,
   `sort_writer.sv:209`) rest on simulation, not on proof; the case that kills
