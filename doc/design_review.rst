@@ -207,3 +207,148 @@ Runs named ``+test=...`` are runs of the top-level testbench.
        the next in one output word, and the header costs no input cycle.
      - ``+test=workload`` (150 slices of 5, 5, 5 and 7 hits among random
        slices, nothing lost)
+
+Close marks without pool regions
+--------------------------------
+
+One change was made to the architecture after RTL freeze: a close mark no
+longer takes a pool region. The spill arbiter passes a mark in its turn, the
+overflow pool counts each partition's marks, and the slice merger builds a
+slice once every count is above zero. A slice's pool part is its pool region
+only if that region holds the slice when the header is built. The change was
+checked by reading, against *Dandelion-TOA specification* and the RTL of the
+four top-level units that it touched, in the cases below. The partition's RTL,
+the predictor and the interface document were not part of that reading; where
+a case rests on them, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The four partitions' marks of one slice reach the arbiter in
+       different orders, one partition's mark held behind a spill word while
+       the others deliver marks of the next slices. No failure: each
+       partition sends one mark per close, in close order, and the merger
+       builds once per close in the same order, so the k-th mark of every
+       partition pairs with the k-th build. The count compare lags the
+       counts by one cycle, and a build always clears the waiting slice
+       before the next can settle.
+     - none
+     - None needed.
+     - ``+test=mark_order``
+   * - C2
+     - A spill word waits while its pool region still holds the slice 16
+       before it, which waits for the uplink. The partition's later close
+       marks queue behind the word, one for each close, and after 16 to 27
+       closes (3 to 4 us with ``uplink_ready`` at 0 and W = 4) they overrun
+       the sort writer's ``MARK_DEPTH`` queue.
+     - minor
+     - None in the RTL. This is the limit that *Dandelion-TOA interface*
+       gives for ``uplink_ready`` held at 0 for long: a close beyond the
+       sort writer's 16 queued marks has no defined outcome. A word that
+       finds its region held by another slice could instead be dropped and
+       counted, which takes the wait out of the spill path; that changes
+       what a stalled uplink loses and was not made.
+     - ``+test=backlog`` (300 cycles of ``uplink_ready`` at 0); longer
+       stalls are not covered
+   * - C3
+     - A younger slice took a free pool region ahead of an older slice's
+       spill word that waited behind another word. With W = 8 and
+       ``uplink_ready`` at 0 for about 26 slice periods, partition 0's word of
+       slice 24 waited for pool region 8, which held slice 40; slice 40 is
+       built after slice 24, which waited for partition 0's mark behind that
+       word. The uplink stopped for good with no assertion until the backlog
+       limit. The change introduced it: before it, the first mark of a slice
+       took the region in close order.
+     - serious
+     - A free pool region goes only to the oldest slice of that region that
+       the merger still has to build, or to any slice when none is waiting,
+       so a word never finds its region held by a younger slice. The merger
+       gives the arbiter, for each pool region, whether a close is waiting
+       and the slice of the oldest one; a word of the slice that holds its
+       region is taken as before.
+     - ``+test=pool_overtake``
+   * - C11
+     - Found while fixing C3. The sort writer holds a close mark back while
+       the spill FIFO holds more than ``SPILL_DEPTH`` - 2 words, but passes
+       spill hits to the fuller FIFO. A partition whose spill path stays
+       blocked from an older slice's close until the slice 16 later spills
+       in the same region sends the younger word ahead of the older mark,
+       and neither is then taken. This needs a spill path blocked for more
+       than seven slice periods, as under a long ``uplink_ready`` stall, and
+       it existed before the change for an older slice that had spilled.
+     - minor
+     - None in the RTL. *Dandelion-TOA specification* (spill_arbiter) and
+       *Dandelion-TOA interface* (``uplink_ready`` held at 0 for long) state
+       it. Dropping and counting such a word, as for C2, would remove it.
+     - Not covered by a test
+   * - C4
+     - A pool region is freed and reused while the mark counts are not zero,
+       or a slice that spilled nothing is built after a younger slice took
+       its region. No failure: the last read reaches the SRAM a cycle before
+       the new slice's first write, the mark counts belong to partitions and
+       not to regions, and a slice without a pool part frees nothing.
+     - none
+     - None needed.
+     - No directed case
+   * - C5
+     - A core reset of three or more cycles arrives while a mark is counted,
+       or between a slice's header and the free of its pool region. No
+       failure: the counts, the region state, the arbiter's stage and queues
+       and the merger's build and read registers are all cleared, and the
+       partitions' outputs are held by their own reset until the top runs.
+     - none
+     - None needed.
+     - No directed case
+   * - C6
+     - A core reset pulse of one or two cycles. The top's logic leaves reset
+       while the partitions' reset is still on its way through their
+       synchronizers, so a mark in flight can be taken and leave that
+       partition's count one ahead for the rest of the run.
+     - minor
+     - *Dandelion-TOA specification* sets the shortest ``rst_core_n`` pulse
+       at three ``clk_core`` cycles.
+     - Not covered by a test; the testbench's resets are longer
+   * - C7
+     - A counter reset arrives while marks of the old run are counted, or
+       while the merger reads a pool part. No failure: the old run's slices
+       close in order and keep their pairing with the marks, and the merger
+       and pool take no input from the counter reset.
+     - none
+     - None needed.
+     - No directed case
+   * - C8
+     - Slice numbers repeat every 64 slices, and after some counter resets
+       sooner. A slice whose number and region match an older slice that
+       still holds its pool region passes the arbiter's tag test, and its
+       words join the older slice's pool part. This existed before the
+       change and needs a lag of 16 slices or more.
+     - minor
+     - *Dandelion-TOA specification* states the limit in the spill arbiter's
+       section.
+     - Not covered by a test
+   * - C9
+     - Mark counts near 0 and 255, and a mark granted in the cycle in which
+       the merger takes one. No failure: a mark and a take in one cycle leave
+       the count as it was, a take needs every count above zero, and a count
+       never exceeds the merger's backlog, whose assertion fires first.
+     - none
+     - None needed. The counts check how many marks arrived, not which
+       slice each belongs to.
+     - The assertions on both ends of each count
+   * - C10
+     - *Dandelion-TOA specification* said more than the RTL: that a mark is
+       taken as soon as it heads its queue, that marks arrive in slice order,
+       that a region is taken by a word written or dropped, and that marks
+       wait only for the uplink.
+     - minor
+     - The text now says that a mark is taken in its round-robin turn, in
+       close order, that a region is taken by a slice's first word, and what
+       a word waits for.
+     - Not applicable

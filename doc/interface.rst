@@ -152,13 +152,15 @@ Clocks and resets
      - in
      - ``clk_core``
      - input 4.0 ns, into ``reset_sync``
-     - core domain reset, active low
+     - core domain reset, active low, held low for at least three
+       ``clk_core`` cycles
    * - ``rst_link_n``
      - 1
      - in
      - ``clk_link``
      - input 12.0 ns, into ``reset_sync``
-     - link domain reset, active low
+     - link domain reset, active low, held low for at least three
+       ``clk_link`` cycles
 
 Test
 ----
@@ -613,8 +615,10 @@ Uplink and link resets
        the queue, and the RTL has no defined outcome (assertion in
        ``sort_writer``). The merger's backlog counter holds 255 slices; a
        close beyond that has no defined outcome either (assertion in
-       ``slice_merger``). Ready held low for 300 core cycles is covered.
-     - ``backlog`` (300 cycles); longer stalls RTL only
+       ``slice_merger``). Ready held low for 300 core cycles, and for about
+       560 with spill words waiting for their pool regions, is covered.
+     - ``backlog`` (300 cycles), ``pool_overtake`` (about 560 cycles),
+       ``mark_order``; longer stalls RTL only
    * - Bursts that fill whole slices with the thresholds off (``HEADROOM``
        0, ``POOL_SHARE`` 255, ``BACKLOG_LIMIT`` 15, ``SPILL_LIMIT`` 15)
      - The uplink sends two hits per core cycle, so a full slice of 256 hits

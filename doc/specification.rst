@@ -431,16 +431,19 @@ spill_arbiter
 
 The arbiter takes the four partitions' spill words round robin and writes one
 word, two hits, per cycle into the pool. It returns a credit for every word or
-mark taken. A pool region is taken by the first word of a slice, written or
-dropped, and holds that slice until the merger frees it. A word for a pool
+mark taken. A pool region is taken by the first word of a slice and holds
+that slice until the merger frees it. A word for a pool
 region that holds another slice waits, and the other partitions go ahead. A
 word for a pool region that already holds 64 words is dropped and counted in
 its slice's dropped count, 2 for a pair and 1 for a single hit. The arbiter
-keeps the tag and the word count of each pool region.
+keeps the tag and the word count of each pool region. The tag is the slice
+number alone, so two slices with the same number and region (s and s + 64 in
+a run, or after some counter resets slices 16, 32 or 48 apart) are kept
+apart only while the merger lags the closes by less than that distance.
 
-A close mark takes no pool region and is taken as soon as it heads its
-partition's queue. The pool counts, for each partition, the marks that the
-merger has not yet taken. A partition sends its marks in slice order, each
+A close mark takes no pool region and is taken in its round-robin turn,
+whatever its pool region holds. The pool counts, for each partition, the marks
+that the merger has not yet taken. A partition sends its marks in close order, each
 after its last spill word of the slice, and the merger takes slices in the
 same order, so when all four counts are above zero the pool part of the
 merger's next slice s is complete. The merger then takes one mark of each
@@ -721,7 +724,12 @@ Because assertion is synchronous, the clocks must run while a reset is held. Whi
 output, so that shift data in the synchronizer never reaches a reset network.
 
 The top's logic of a domain leaves reset at the second rising edge of its
-clock after the pin rises, and the partitions' logic at the fourth.
+clock after the pin rises, and the partitions' logic at the fourth. A reset
+pin must therefore stay low for at least three cycles of its clock, so that
+the partitions' logic is in reset before the top's logic leaves it. After a
+shorter pulse the top can take a spill word or close mark from a partition
+that is about to reset, and a stray mark leaves that partition's mark count
+one ahead for the rest of the run.
 
 .. list-table::
    :header-rows: 1
