@@ -71,11 +71,18 @@ detail-route-partition: grt-partition
 	  $(PARTITION)/keys/5_1_grt.key $(FLOW_LIB) $(PARTITION_SETUP) flow/route.tcl -- \
 	  sh -c 'env LEVEL=toa_partition $(RUN) $(PARTITION)/logs/5_2_route.log $(OPENROAD) flow/route.tcl && flow/lib/check_log.sh $(PARTITION)/logs/5_2_route.log'
 
+# ECO rounds in the partition: four. Built from empty at abfb52a, the second
+# round's edits left clk_core's registers 0.21 ns early as extracted (2.490
+# against 2.7 ns) and scan_in[0]'s first flop 0.025 ns short of hold at the
+# fast corner; the third trimmed the chain back, and the fourth repaired setup
+# on the extracted wires (setup +0.056, hold +0.029 ns).
+PARTITION_ECO_ROUNDS := 4
+
 route-partition: detail-route-partition
 	@$(STAGE) $(PARTITION)/keys/6_final.key $(PARTITION)/6_final.odb \
 	  $(PARTITION)/keys/5_2_route.key $(FLOW_LIB) $(PARTITION_SETUP) flow/eco.tcl flow/spef.tcl flow/toa_partition/eco_clock.tcl \
 	  flow/lib/extract.tcl flow/finish.tcl flow/timing.tcl flow/route.sh -- \
-	  env LEVEL=toa_partition RCX_RULES=$(RCX_RULES) flow/route.sh
+	  env LEVEL=toa_partition RCX_RULES=$(RCX_RULES) ECO_ROUNDS=$(PARTITION_ECO_ROUNDS) flow/route.sh
 
 gds-partition: route-partition
 	@$(STAGE) $(PARTITION)/keys/6_gds.key $(PARTITION)/6_final.gds \
