@@ -202,7 +202,20 @@ if {[catch {
     set sinks [lmap sink [[$output getNet] getITerms] {expr {[$sink isInputSignal] ? $sink : [continue]}}]
     return [expr {[llength $sinks] == 1 && [clocks_one_register [[lindex $sinks 0] getInst]]}]
   }
+  proc leaf_reach_of {net} {
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set reach 0.0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [clocks_one_register [$sink getInst]]} {
+        lassign [[$sink getInst] getLocation] x y
+        set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($::dbu))}]
+      }
+    }
+    return [list [[$driver getInst] getName] $reach]
+  }
   set leaf_nets [dict create]
+  set tree_nets [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
     if {![info exists register_arrival($name)]} {
@@ -211,37 +224,71 @@ if {[catch {
     set iterm [sta::sta_to_db_pin $pin]
     set register_inst($name) [$iterm getInst]
     set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {[$net getFirstOutput] eq "NULL"} {
       error "no tree buffer drives [get_full_name $pin]"
     }
     if {![dict exists $leaf_nets [$net getName]]} {
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set reach 0.0
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && [clocks_one_register [$sink getInst]]} {
-          lassign [[$sink getInst] getLocation] x y
-          set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
-        }
-      }
-      dict set leaf_nets [$net getName] [list [[$driver getInst] getName] $reach]
+      dict set leaf_nets [$net getName] [leaf_reach_of $net]
     }
-    set leaf_of($name) [$net getName]
-    lassign [[$driver getInst] getLocation] driver_x driver_y
+
+    # Find the tree's own leaf net above the buffers that clock this register alone
+    set tree_net $net
+    while {1} {
+      set inst [[$tree_net getFirstOutput] getInst]
+      if {![clocks_one_register $inst] || [$inst findITerm A] eq "NULL"} {
+        break
+      }
+      set above [[$inst findITerm A] getNet]
+      if {$above eq "NULL" || [$above getFirstOutput] eq "NULL"} {
+        break
+      }
+      set tree_net $above
+    }
+    if {![dict exists $tree_nets [$tree_net getName]]} {
+      dict set tree_nets [$tree_net getName] [leaf_reach_of $tree_net]
+    }
+    set leaf_of($name) [$tree_net getName]
+    lassign [[[$tree_net getFirstOutput] getInst] getLocation] driver_x driver_y
     lassign [$register_inst($name) getLocation] x y
     set leaf_distance($name) [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
   }
-  set leaf_reach 0.0
-  set far_nets {}
-  dict for {net entry} $leaf_nets {
-    set leaf_reach [expr {max($leaf_reach, [lindex $entry 1])}]
-    lappend far_nets [list $net {*}$entry]
+  proc worst_nets {nets} {
+    set entries {}
+    dict for {net entry} $nets {
+      lappend entries [list $net {*}$entry]
+    }
+    return [lsort -real -decreasing -index 2 $entries]
   }
-  foreach entry [lrange [lsort -real -decreasing -index 2 $far_nets] 0 9] {
+  set far_nets [worst_nets $leaf_nets]
+  foreach entry [lrange $far_nets 0 4] {
     note "leaf net [lindex $entry 0] from [lindex $entry 1]" [format %.1f [lindex $entry 2]] um
   }
+  set leaf_reach [lindex $far_nets 0 2]
   figure "leaf_reach ([dict size $leaf_nets] leaf nets)" [format %.1f $leaf_reach] um "at most $clock_leaf_reach" \
     [expr {$leaf_reach <= $clock_leaf_reach}]
+
+  # Hold the port registers' tree leaf nets to the same reach
+  # Above a far sink's own buffer the tree's leaf net can span the die: in
+  # R30 throttle_mask[66] hung 1.6 mm from its tree's leaf buffer. Other
+  # registers' such nets are counted, not judged.
+  set port_reach 0.0
+  set port_nets [dict create]
+  foreach name [lsort -unique $port_registers] {
+    if {[info exists leaf_of($name)]} {
+      dict set port_nets $leaf_of($name) [dict get $tree_nets $leaf_of($name)]
+      set port_reach [expr {max($port_reach, [lindex [dict get $tree_nets $leaf_of($name)] 1])}]
+    }
+  }
+  set over 0
+  dict for {net entry} $tree_nets {
+    if {[lindex $entry 1] > $clock_leaf_reach} {
+      incr over
+    }
+  }
+  set far_tree [lindex [worst_nets $tree_nets] 0]
+  note "tree leaf nets over $clock_leaf_reach um, any register ([lindex $far_tree 0] longest)" "$over, [format %.1f [lindex $far_tree 2]]" um
+  figure "port_leaf_reach ([dict size $port_nets] tree leaf nets)" [format %.1f $port_reach] um "at most $clock_leaf_reach" \
+    [expr {$port_reach <= $clock_leaf_reach}]
 
   # Write one row for each port register, where asked
   if {[info exists ::env(PORT_TABLE)] && $::env(PORT_TABLE) ne ""} {
@@ -259,7 +306,7 @@ if {[catch {
       }
       set box [$bterm getBBox]
       set leaf_net $leaf_of($name)
-      lassign [dict get $leaf_nets $leaf_net] leaf_buffer distance
+      lassign [dict get $tree_nets $leaf_net] leaf_buffer distance
       puts $channel [join [list $name $register_clock($name) $port \
         [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]] \
         [format %.1f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] [format %.1f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
