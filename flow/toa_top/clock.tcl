@@ -221,16 +221,26 @@ foreach clock {clk_core clk_link} {
   # A clock whose registers stand in a west and an east group gets a tap for
   # each, because one tree across both left some leaf clusters 0.6 ns late.
   # The port registers' strips take a tap of their own, so that no leaf net
-  # mixes them with the registers beside the logic.
+  # mixes them with the registers beside the logic, and the few others near
+  # the root one more: sharing the west tap with a register 1.4 mm away,
+  # link_toggle's tree came 0.9 ns before the reset synchronizer's.
   if {$clock in $split_register_clocks} {
     set middle_x [expr {([$core_area xMin] + [$core_area xMax]) / 2.0 / $dbu}]
     set groups [dict create west {} east {}]
     foreach pin $register_pins($clock) {
       set strip [port_register_group [get_full_name [get_cells -of_objects $pin]]]
+      lassign [pin_location $pin] x y
       if {$strip ne ""} {
         dict lappend groups port_$strip $pin
+      } elseif {abs($x - [lindex $root_location 0]) + abs($y - [lindex $root_location 1]) <= 2.0 * $clock_leaf_reach} {
+        dict lappend groups near $pin
       } else {
-        dict lappend groups [expr {[lindex [pin_location $pin] 0] < $middle_x ? "west" : "east"}] $pin
+        dict lappend groups [expr {$x < $middle_x ? "west" : "east"}] $pin
+      }
+    }
+    dict for {group pins} $groups {
+      if {[llength $pins] == 0} {
+        dict unset groups $group
       }
     }
   } else {
@@ -297,12 +307,60 @@ settle_tree
 
 # Delay each clock gate's branch to the mean of its clock's free registers
 # The tree builder does not balance a gated net against its parent, and
-# the gates' registers came up to 0.9 ns earlier than the free ones.
+# the gates' registers came up to 0.9 ns earlier than the free ones. A
+# gate's first buffers are counted at twice the plan's step, and later ones
+# at the step measured on that gate: the uplink registers' gate, whose
+# compact strip has a short tree, took 0.54 ns too much at the plan's step.
 foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
   set clock_pin [get_full_name [get_pins -of_objects $gate -filter "name == CLK"]]
   set gate_sinks($clock_pin) [branch_sinks [get_pins -of_objects $gate -filter "name == GCLK"]]
+  set gate_step($clock_pin) [expr {2.0 * $gate_delay_step}]
 }
-for {set round 0} {$round < 3} {incr round} {
+# Hang each clock gate whose branch comes late straight on its clock's tap
+# The uplink registers' gate sits in the north strip below a leaf of the
+# main tree, and its own tree put them 0.6 ns after the free registers (the
+# step above can only add delay). From the tap's net the branch comes early,
+# and the step below brings it to the free registers.
+foreach clock {clk_core clk_link} {
+  set gated {}
+  set skip [dict create]
+  foreach clock_pin [array names gate_sinks] {
+    if {[get_name [get_property [get_pins $clock_pin] clocks]] eq $clock} {
+      lappend gated $clock_pin
+      foreach pin $gate_sinks($clock_pin) {
+        dict set skip [get_full_name $pin] 1
+      }
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![dict exists $skip [get_full_name $pin]] && [get_property [get_cells -of_objects $pin] ref_name] ni [list toa_partition $pool_master]} {
+      lappend free $pin
+    }
+  }
+  if {[llength $gated] == 0 || [llength $free] == 0} {
+    continue
+  }
+  set target [mean_latency $clock $free]
+  set tap_net [$block findNet [driving_net [lindex $register_taps($clock) 0]/X]]
+  set hung 0
+  foreach clock_pin $gated {
+    set late [expr {[mean_latency $clock $gate_sinks($clock_pin)] - $target}]
+    if {$late > $gate_delay_step} {
+      set iterm [sta::sta_to_db_pin [get_pins $clock_pin]]
+      $iterm disconnect
+      $iterm connect $tap_net
+      incr hung
+      puts "clock: $clock_pin [format %.3f $late] ns late, hung on [$tap_net getName]"
+    }
+  }
+  if {$hung > 0} {
+    estimate_parasitics -placement
+  }
+}
+
+for {set round 0} {$round < 5} {incr round} {
+  set before [dict create]
   foreach clock {clk_core clk_link} {
     set gated {}
     foreach clock_pin [array names gate_sinks] {
@@ -328,17 +386,27 @@ for {set round 0} {$round < 3} {incr round} {
     set target [mean_latency $clock $free]
     set added 0
     foreach clock_pin $gated {
-      set short [expr {$target - [mean_latency $clock $gate_sinks($clock_pin)]}]
-      set count [expr {int(round($short / $gate_delay_step))}]
+      set mean [mean_latency $clock $gate_sinks($clock_pin)]
+      set count [expr {int(round(($target - $mean) / $gate_step($clock_pin)))}]
       lassign [pin_location $clock_pin] x y
       for {set index 0} {$index < $count} {incr index} {
         add_buffer [driving_net $clock_pin] $clock_pin $clock_chain_cell clock_${clock}_gate_delay [list $x $y]
         incr added
       }
+      if {$count > 0} {
+        dict set before $clock_pin [list $clock $mean $count]
+      }
     }
     puts "clock: $clock round $round, free registers at [format %.3f $target] ns, $added buffers before [llength $gated] gates"
   }
+  if {[dict size $before] == 0} {
+    break
+  }
   settle_tree
+  dict for {clock_pin entry} $before {
+    lassign $entry clock mean count
+    set gate_step($clock_pin) [expr {max(0.02, ([mean_latency $clock $gate_sinks($clock_pin)] - $mean) / $count)}]
+  }
 }
 
 # Delay the earlier of a clock's tap trees to the later one
