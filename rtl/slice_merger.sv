@@ -132,10 +132,13 @@ module slice_merger
   logic [9:0]  throttled_total;
   logic [10:0] dropped_total;
   logic [31:0] header;
+  logic [INFO_WIDTH-1:0] info_push_data;
   logic [INFO_WIDTH-1:0] info_head;
+  logic [INFO_WIDTH-1:0] info_second;
+  logic [INFO_WIDTH-1:0] info_head_next;
   logic        info_valid;
-  logic        info_empty;
   logic [1:0]  info_count;
+  logic [1:0]  info_count_kept;
   logic        info_pop;
   logic [JOB_WIDTH-1:0] job_head;
   logic        job_valid;
@@ -172,12 +175,9 @@ module slice_merger
   logic [31:0] leftover;
   logic [6:0]  pool_left;
   logic [31:0] info_header;
-  logic [4:0]  info_mask;
-  logic [6:0]  info_pool_words;
-  logic [4:0]  remaining_now;
-  logic        leftover_valid_now;
+  logic [4:0]  next_mask;
+  logic [6:0]  next_pool_words;
   logic [31:0] leftover_now;
-  logic [6:0]  pool_left_now;
   logic [4:0]  current;
   logic [4:0]  after;
   logic [4:0]  next;
@@ -204,13 +204,14 @@ module slice_merger
   logic [31:0] leftover_next;
   logic [4:0]  remaining_next;
   logic        starting;
+  logic        stepping;
   logic        slice_done;
   logic [4:0]  source_pop;
   logic        pool_pop;
 
   // Backlog
-  logic [7:0]  backlog_kept;
-  logic [7:0]  backlog_sent;
+  logic        slice_sent;
+  logic [7:0]  backlog_held;
   logic [1:0]  in_flight_kept;
   logic [1:0]  in_flight_sent;
 
@@ -457,21 +458,34 @@ module slice_merger
     build_run
   };
 
-  register_fifo #(
-    .WIDTH (INFO_WIDTH),
-    .DEPTH (2)
-  ) u_info (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (build_valid),
-    .push_data  ({header, build_mask, build_pool_words}),
-    .pop        (info_pop),
-    .head_data  (info_head),
-    .empty      (info_empty),
-    .full       (),
-    .count      (info_count)
-  );
+  // Queue the built headers
+  // The head is a register, not a read multiplexer, and the stream state
+  // below loads the head's next value at the edge that ends a slice.
+  assign info_push_data = {header, build_mask, build_pool_words};
+  assign info_count_kept = info_count - {1'b0, info_pop};
+
+  always_comb begin
+    info_head_next = info_head;
+    if (info_pop && info_count == 2'd2) begin
+      info_head_next = info_second;
+    end else if (build_valid && info_count_kept == 2'd0) begin
+      info_head_next = info_push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_count <= 2'd0;
+      info_head <= '0;
+      info_second <= '0;
+    end else begin
+      info_count <= info_count_kept + {1'b0, build_valid};
+      info_head <= info_head_next;
+      if (build_valid && info_count_kept == 2'd1) begin
+        info_second <= info_push_data;
+      end
+    end
+  end
 
   register_fifo #(
     .WIDTH (JOB_WIDTH),
@@ -489,7 +503,7 @@ module slice_merger
     .count      (job_count)
   );
 
-  assign info_valid = !info_empty;
+  assign info_valid = (info_count != 2'd0);
   assign job_valid = !job_empty;
 
   // Queue the partition words, one credit per entry
@@ -592,14 +606,13 @@ module slice_merger
   assign pool_head_valid = !pool_buffer_empty;
 
   // Select the sources of this step
-  assign {info_header, info_mask, info_pool_words} = info_head;
-  assign remaining_now = active ? remaining : info_mask;
-  assign leftover_valid_now = active ? leftover_valid : 1'b1;
+  assign info_header = info_head[INFO_WIDTH-1 -: 32];
+  assign next_mask = info_head_next[11:7];
+  assign next_pool_words = info_head_next[6:0];
   assign leftover_now = active ? leftover : info_header;
-  assign pool_left_now = active ? pool_left : info_pool_words;
 
-  assign current = remaining_now & (~remaining_now + 5'd1);
-  assign after = remaining_now & ~current;
+  assign current = remaining & (~remaining + 5'd1);
+  assign after = remaining & ~current;
   assign next = after & (~after + 5'd1);
   assign more_after = (after != 5'd0);
 
@@ -612,7 +625,7 @@ module slice_merger
     end
     source_valid[POOL_SOURCE] = pool_head_valid;
     source_pair[POOL_SOURCE] = pool_head[64];
-    source_last[POOL_SOURCE] = (pool_left_now == 7'd1);
+    source_last[POOL_SOURCE] = (pool_left == 7'd1);
     source_data[POOL_SOURCE] = pool_head[63:0];
 
     a_data = '0;
@@ -641,18 +654,18 @@ module slice_merger
     emit_data = 64'd0;
     pop_current = 1'b0;
     pop_next = 1'b0;
-    leftover_valid_next = leftover_valid_now;
+    leftover_valid_next = leftover_valid;
     leftover_next = leftover_now;
 
-    if (remaining_now == 5'd0) begin
-      if (leftover_valid_now) begin
+    if (remaining == 5'd0) begin
+      if (leftover_valid) begin
         emit = 1'b1;
         emit_data = {leftover_now, 32'd0};
         leftover_valid_next = 1'b0;
       end
     end else if (a_valid) begin
       pop_current = 1'b1;
-      if (leftover_valid_now) begin
+      if (leftover_valid) begin
         emit = 1'b1;
         emit_data = {leftover_now, a_data[63:32]};
         leftover_valid_next = a_pair;
@@ -675,12 +688,13 @@ module slice_merger
       end
     end
 
-    remaining_next = remaining_now
+    remaining_next = remaining
       & ~((pop_current && a_last) ? current : 5'd0)
       & ~((pop_next && b_last) ? next : 5'd0);
   end
 
   assign starting = step_allowed && !active && emit;
+  assign stepping = step_allowed && (active || emit);
   assign slice_done = step_allowed && emit && (remaining_next == 5'd0) && !leftover_valid_next;
   assign info_pop = starting;
   assign source_pop = step_allowed
@@ -688,19 +702,34 @@ module slice_merger
     : 5'd0;
   assign pool_pop = source_pop[POOL_SOURCE];
 
+  // Advance the stream state
+  // Between slices, remaining, leftover_valid and pool_left hold the queue
+  // head's fields, loaded a cycle ahead. The step then starts from registers
+  // alone, without the head and active multiplexers in its path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       remaining <= 5'd0;
-      leftover_valid <= 1'b0;
-      leftover <= 32'd0;
+      leftover_valid <= 1'b1;
       pool_left <= 7'd0;
-    end else if (step_allowed && (active || emit)) begin
-      active <= !slice_done;
+    end else if (stepping && !slice_done) begin
+      active <= 1'b1;
       remaining <= remaining_next;
       leftover_valid <= leftover_valid_next;
+      pool_left <= pool_left - (pool_pop ? 7'd1 : 7'd0);
+    end else if (stepping || !active) begin
+      active <= 1'b0;
+      remaining <= next_mask;
+      leftover_valid <= 1'b1;
+      pool_left <= next_pool_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leftover <= 32'd0;
+    end else if (stepping) begin
       leftover <= leftover_next;
-      pool_left <= pool_left_now - (pool_pop ? 7'd1 : 7'd0);
     end
   end
 
@@ -718,19 +747,22 @@ module slice_merger
   end
 
   // Count requested and closed slices not yet sent
-  // Both sums are formed ahead of the step, so a finished slice only selects one.
-  assign backlog_kept = backlog + (close_valid ? 8'd1 : 8'd0);
-  assign backlog_sent = backlog + (close_valid ? 8'd0 : 8'hFF);
+  // The backlog counter takes a sent slice one cycle late and the output
+  // subtracts it again, so the step logic ends at one local flag instead of
+  // a counter that placement pulls toward the predictor.
+  assign backlog = backlog_held - {7'd0, slice_sent};
   assign in_flight_kept = in_flight + (request_issue ? 2'd1 : 2'd0);
   assign in_flight_sent = in_flight + (request_issue ? 2'd0 : 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 2'd0;
-      backlog <= 8'd0;
+      slice_sent <= 1'b0;
+      backlog_held <= 8'd0;
     end else begin
       in_flight <= slice_done ? in_flight_sent : in_flight_kept;
-      backlog <= slice_done ? backlog_sent : backlog_kept;
+      slice_sent <= slice_done;
+      backlog_held <= backlog_held + (close_valid ? 8'd1 : 8'd0) - (slice_sent ? 8'd1 : 8'd0);
     end
   end
 
