@@ -16,20 +16,45 @@ logic and the overflow pool: ten SRAMs in all. The specification is
 
 ## Status
 
-Both levels are signed off at the release bars. R30 is `make signoff` in a
-clean checkout at commit 3e6ae2e (`runs/r30_port_round.rst`).
-`signoff run --release` gave `SIGNOFF PASS toa_partition: 30 passed; not
-applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 31
-passed; not applicable: frozen, rebuilt, faults`. Every own check passes
-but one figure: the top's port registers sit up to 0.331 ns after the mean
-of its registers against 0.15 ns in the top's clock report
-(`throttle_mask[66]`, and the `clk_link` port registers of the east tree at
-+0.2 ns). That figure is a row of `signoff/pending` after five attempts
-(R25, R26, R27 to R29, R30), listed below as open; R26 came nearest
-(0.238 ns) but missed the banks of partition copy 1 in flat timing, which
-R30 meets. `make signoff` therefore ends with its own-checks step failed
-(`clock-report-top`) and five steps passed. The picture above is R30's top; its partition is unchanged since
-R25 and is `runs/images/toa_partition_final_r25.png`.
+Release 1.5 (R30, tag `v1.5`) is the last signed-off state: both levels
+passed `signoff run --release`, and the table below gives its figures. The
+main line has changed since, toward release 1.6, and is not signed off:
+
+- the top's port registers stand fixed in strips behind their pins, the
+  clock tree gives the west strip a `clk_link` tap of its own and hangs late
+  clock gates on their tap, and the ECO times the port registers in its
+  third round alone (`runs/r31_port_strips.rst`);
+- the design review of the close-mark change (*Dandelion-TOA design
+  review*, C1 to C11) found a deadlock, C3, now fixed in the spill arbiter
+  and the slice merger, with the directed cases `pool_overtake` and
+  `mark_order`; the merger's header queue and backlog counter were then
+  retimed;
+- rebuilt from empty (R31), the partition's second ECO round left
+  `clk_core` 0.21 ns early and missed hold by 0.041 ns, so the partition
+  now runs four ECO rounds;
+- `make views` writes a stand-alone SDC for each level, mode and corner,
+  and `make handoff-sdc` checks it against sign-off's timing.
+
+Trial figures of the main line (R32, `runs/r31_port_strips.rst`; no
+release run yet):
+
+| Figure | Release 1.5 (R30) | R32 trial |
+|---|---|---|
+| Top's port registers against the mean | 0.331 ns after routing (miss) | 0.123 ns at the clock-tree stage, placement estimates; not yet routed |
+| Longest tree leaf net above a port register | not measured (R31's rebuild: 1,986 um at the clock-tree stage) | 105.4 um at the clock-tree stage |
+| Partition: hold, func, fast | +0.019 ns | +0.013 ns (`signoff run`, whole, not `--release`: SIGNOFF PASS, 29 passed) |
+| Partition: setup, func, slow | +0.104 ns | +0.106 ns (same run) |
+| Partition's clock report | every figure passes | every figure passes (`clk_core` 2.760 ns, `clk_link` 2.731 ns, skew 0.483 ns) |
+| Top's own cells | 26,300 | 27,907 (synthesis at f933f6c) |
+
+Release 1.5's figures follow. R30 is `make signoff` in a clean checkout at
+commit 3e6ae2e (`runs/r30_port_round.rst`). `signoff run --release` gave
+`SIGNOFF PASS toa_partition: 30 passed; not applicable: frozen, rebuilt,
+levels, faults` and `SIGNOFF PASS toa_top: 31 passed; not applicable:
+frozen, rebuilt, faults`. Every own check passed but one figure: the top's
+port registers at 0.331 ns against 0.15 ns in the top's clock report, so
+`make signoff` ended with its own-checks step failed. The picture above is
+R30's top; its partition is R25's, `runs/images/toa_partition_final_r25.png`.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
@@ -68,43 +93,42 @@ run's activity, R30.
 
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
-- Port registers of the top: up to 0.331 ns after the mean against
-  0.15 ns (R30). `throttle_mask[66]` hangs on the west `clk_link` tree,
-  1.6 mm from its leaf buffer (0.279 ns of wire and a 0.544 ns slew at its
-  one-load buffer); sizing cannot shorten the wire, taking the one-load
-  buffer out broke the clock slew limit (R29), and a repeater midway made
-  it later (trial before R30). The other late ones are `clk_link` port
-  registers of the east tree (+0.2 to +0.24 ns): the `clk_link` registers'
-  mean sits 0.1 ns after the mean of both trees' registers, because the
-  second ECO round sizes the chains on an estimate that routing moves
-  (5.097 ns in the session, 5.146 ns extracted). Five attempts (R25,
-  R26, R27 to R29, R30) gave 0.535, 0.238, 0.601, 0.254 and 0.331 ns
-  (`runs/r30_port_round.rst`); the row in `signoff/pending` names the next
-  steps.
+- The release run of the main line: `make signoff` in a clean checkout with
+  `build/` empty. Until it has run, the port registers' figure after routing,
+  the path groups of the moved registers after routing, and every other
+  figure above are release 1.5's, not the main line's.
+- Port registers of the top: 0.331 ns after the mean against 0.15 ns in
+  release 1.5; the row in `signoff/pending` lists six attempts, the sixth
+  (the strips) measured only at the clock-tree stage so far.
+- Design review findings left in the RTL with their outcome stated
+  (*Dandelion-TOA design review*): C2 and C11, a spill word that waits for
+  its pool region holds back its partition's later close marks, which a
+  long `uplink_ready` stall overruns; C8, pool tags tell slices apart by
+  number only. The reset pins' three-cycle minimum (C6) is stated, not
+  enforced. `close_race` passes with no spare room in partition 0's spill
+  FIFO (7 of 8 words at its peak after the fix, 1 before).
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
-  the merger's four close-run slots; `uplink_ready` held low for long
-  overruns a partition's 16-deep close-mark queue once the partition has
-  spilled into a pool region that still holds an unsent slice, and the
-  merger's backlog counter beyond 255 slices; a full late-count store moves
-  a late count to a later slice's close; two reads at a pool region
-  boundary can hold a spill write two cycles; a full staging FIFO drops and
-  counts a hit.
+  the merger's four close-run slots; the merger's backlog counter beyond
+  255 slices; a full late-count store moves a late count to a later
+  slice's close; two reads at a pool region boundary can hold a spill write
+  two cycles; a full staging FIFO drops and counts a hit.
 - Surviving mutants: each has a test or a written reason in
   `doc/verification_mutants.rst`. Two reasons (`region_counters.sv:24`,
   `sort_writer.sv:209`) rest on simulation, not on proof; the case that kills
   `sort_writer.sv:92` depends on the reset falling within about two link
   edges of the time simulated; `pool_reuse` reaches the reuse with the
   backlog at 15, the largest that throttles nothing, with no margin.
-- The top's own logic is 26,300 cells against an estimate of 15,000.
-- The top's ECO removes clock buffers with the same few lines in
-  `flow/toa_top/eco_clock.tcl` as in `flow/eco.tcl`; sharing them means
-  changing `flow/eco.tcl`, an input of the partition's stages.
+- The top's own logic is 27,907 cells against an estimate of 15,000.
+- At the top, 15 tree leaf nets of registers other than port registers
+  reach more than 150 um from their buffer (up to 451 um), above the
+  far-sink buffers of the tree builder's leaves; the clock report counts
+  them and does not judge them.
 
 ### RTL freeze
 
 The RTL under `rtl/` was frozen at the first full pass (commit 0c35dd6).
-Two changes have been made since:
+Three changes have been made since:
 
 - the spill requester registers its mark-ready flag from the next queue
   count (R16), because every one of the partition's 93 failing endpoints in
@@ -117,8 +141,16 @@ Two changes have been made since:
   them. The pool now counts each partition's marks, the merger takes one of
   each per slice, and a slice's pool part is its region only if the region
   holds it (*Dandelion-TOA specification*, sections spill_arbiter and
-  slice_merger). The partition's RTL is unchanged. The die outlines of the freeze are fixed in the
-floorplans and limited at sign-off:
+  slice_merger). The partition's RTL is unchanged;
+- a free pool region goes only to the oldest slice of that region that the
+  merger still has to build (commit 2b549aa, top only), because the design
+  review's case C3 stopped the merger for good when a younger slice took
+  the region ahead of an older slice's queued spill word; the merger's
+  header queue and backlog counter were then retimed (f933f6c) with the
+  same behaviour at every port.
+
+The die outlines of the freeze are fixed in the floorplans and limited at
+sign-off:
 
 - partition `toa_partition`: 968.64 x 1334.34 um, 1,292,495 um2; standard
   cells and banks fill 60.09% of the core (R20);
@@ -236,9 +268,14 @@ only those below clock nets that the round left as routed), splits clock
 buffers over the fanout limit, sizes weak drivers and drivers over their slew or
 capacitance limit, buffers macro outputs loaded past 85% of their limit,
 repairs setup by sizing and hold, and routes
-again only the nets whose pins changed or moved; two rounds at the
-partition, and three at the top, whose third leaves the chains and trees as
-routed and times the port registers alone on their extracted clock nets.
+again only the nets whose pins changed or moved; four rounds at the
+partition, and three at the top, where only the third times the port
+registers, leaving the chains and trees as the second round left them.
+At the top, the floorplan fixes the configuration, throttle and uplink
+registers in strips behind their pins, and the clock tree gives the west
+strip a `clk_link` tap of its own, repeats a tap's wire to a far register,
+hangs a late clock gate on its clock's tap and counts each tap's and gate's
+delay buffers from their measured delay.
 The database kept is the best of the routed one and the rounds'. Every stage
 from the floorplan on times the cells with the Liberty views that `signoff`
 reads (the kit flow platform's; synthesis maps with the kit's `libs.ref`
@@ -278,8 +315,12 @@ that it must reject with status 1 (status 2 means it could not run):
   data input is ever known;
 - `make clock-report-partition`, `make clock-report-top`: insertion delay and
   skew of the registers without offset, the banks' offset, port registers
-  (the ten farthest from the mean named), hold-buffer area and utilization,
-  on extracted wires;
+  (the ten farthest from the mean named), each leaf net's reach from its
+  buffer and the port registers' tree leaf nets, within the flow's 150 um
+  leaf reach, hold-buffer area and utilization, on extracted wires; the
+  top's also writes a row for each port register to
+  `build/toa_top/reports/port_registers.csv`. Its bad inputs are a bank
+  clocked late and a register moved 400 um from its leaf buffer;
 - `make flat-timing`: both levels' final netlists and each copy's parasitics
   from `signoff run --only parasitics`, merged into one file a corner with
   each partition's port nets joined to the top's nets at their pins
@@ -299,6 +340,10 @@ that it must reject with status 1 (status 2 means it could not run):
   chose, so that both views run under the same constraints. Its bad input
   (`make test-compare-views`) derates the four partition models 10% slower
   in the models' view alone, reusing the last run's flat slacks.
+
+`make port-paths` gives the worst setup and hold slack of the top's port
+register paths (predictor to throttle registers, framer to uplink
+registers, and each strip's pins) at slow and fast, for the run records.
 
 `make integration-tables` measures the integration notes' pin, power and
 scan tables in a build's final databases, checks them against the LEF views
