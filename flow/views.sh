@@ -1,6 +1,7 @@
 #!/bin/sh
 # Gather the hand-off views of both levels under build/views/LEVEL:
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+# GDS, LEF, Liberty for each corner, netlist, SPEF, and SDC for each mode and
+# corner
 
 set -e
 # Name the commit that made the views, and whether its files were changed
@@ -26,15 +27,24 @@ for level in toa_partition toa_top; do
     cp $out/abstract_final/${level}_$corner.lib $views/${level}_$corner.lib
   done
   cp $out/6_final.v $views/$level.v
-  for mode in func shift; do
-    cp constraints/${level}_$mode.sdc $views/${level}_$mode.sdc
-  done
   env LEVEL=$level BLOCK_VIEWS=abstract_final SPEF=$views/$level.spef ALL_CORNERS=1 RCX_RULES=$RCX_RULES \
     flow/lib/run.sh $out/logs/views_spef.log openroad -exit -no_init flow/spef.tcl
   flow/lib/check_log.sh $out/logs/views_spef.log
   rm $views/$level.spef
   for corner in slow typ fast; do
     grep -q "^\*C_UNIT" $views/${level}_$corner.spef || { echo "views: no ${level}_$corner.spef"; exit 1; }
+  done
+
+  # Write stand-alone constraints for each mode and corner, with the port
+  # budgets referred to the ideal clock edge on these parasitics
+  for mode in func shift; do
+    for corner in slow typ fast; do
+      env LEVEL=$level MODE=$mode CORNER=$corner VIEWS_DIR=build/views BLOCK_VIEWS=abstract_final \
+        flow/lib/run.sh $out/logs/views_sdc_${mode}_$corner.log \
+        openroad -exit -no_init -threads 1 scripts/write_handoff_sdc.tcl
+      flow/lib/check_log.sh $out/logs/views_sdc_${mode}_$corner.log
+      echo "views: $views/${level}_${mode}_$corner.sdc"
+    done
   done
   echo "views: $views"
   ls -l $views
