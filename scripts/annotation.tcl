@@ -26,8 +26,9 @@ proc check_annotation {caller} {
       if {[llength $pin] == 0} {
         error "unknown unannotated driver $name"
       }
+      # An unconnected output reads back as the net NULL in openroad
       set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      if {[llength $net] > 0 && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         lappend missing $name
       }
     }
