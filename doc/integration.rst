@@ -265,8 +265,30 @@ stronger one, and buffer a larger load on your side.
      - held at 0
      - 
 
-The hand-off SDC of each mode carries these budgets. The uplink budgets are 5.4 ns each
-way because the framer's load register sits in the pad ring across the die.
+The uplink budgets are 5.4 ns each way because the framer's load register
+sits in the pad ring across the die.
+
+Hand-off constraints
+--------------------
+
+Time the block with the stand-alone SDC of its level, mode and corner, for
+example ``build/views/toa_top/toa_top_func_slow.sdc``. ``make views`` writes
+one for each level (``toa_partition``, ``toa_top``), mode (``func``,
+``shift``) and corner (``slow``, ``typ``, ``fast``). Each file holds the
+clocks, uncertainties, derates, case settings, drivers and loads of the
+block's own constraints, and its port delays as plain numbers. It reads in
+any SDC timer with the level's netlist, Liberty and SPEF, and needs no other
+file.
+
+The budgets above count from the mean clock arrival at the block's
+registers. Sign-off timing took that arrival at the register nearest the mean
+at each corner, on the final layout with extracted parasitics and the 5%
+derates. The stand-alone file adds that register's late arrival to every
+``-max`` input delay and its early arrival to every ``-min`` input delay, and
+takes them off the output delays, so its delays count from the ideal clock
+edge with propagated clocks. Its header names the register of each clock, both
+arrivals, and the commit and run of the views. The arrivals differ by corner,
+so you must use each corner's file with that corner's Liberty and SPEF.
 
 What the neighbours provide
 ===========================
@@ -469,7 +491,8 @@ Hand-off views
      - parasitics of each level at the slow corner with maximum RC, the
        fast corner with minimum RC, and the typical corner
    * - SDC
-     - constraints of each level for the ``func`` and ``shift`` modes
+     - stand-alone constraints of each level for the ``func`` and ``shift``
+       modes at each corner (section Hand-off constraints)
    * - Clock schedule
      - *Dandelion-TOA clock schedule*: insertion delay and skew of each
        level, the offset schedule (``bank_early``) with the latency achieved

@@ -282,18 +282,22 @@ if {[catch {
 
   # Header: the views' commit and run, and how the port delays were derived
   set out [open $views_dir/$level/${level}_${mode}_$corner.sdc w]
-  puts $out "# $level, $mode mode, $corner corner"
+  puts $out "# $level constraints, $mode mode, $corner corner"
   puts $out ""
-  puts $out "# Written by make views from commit $commit, run $run, on the final layout"
-  puts $out "# of that run with the parasitics of ${level}_$corner.spef (changed files: $changed)."
-  puts $out "# Each port budget counts from the clock arrival at the register nearest the"
-  puts $out "# mean of the registers' arrivals at this corner, as sign-off timed it. The"
-  puts $out "# port delays below add that register's late arrival to the -max budget and its"
-  puts $out "# early arrival to the -min budget of an input, and take them off an output's,"
-  puts $out "# so they count from the ideal clock edge of propagated clocks. Times in ns,"
-  puts $out "# capacitance in pF. Reference registers:"
+  puts $out "# Commit $commit, run $run."
+  puts $out "# Timed on the final layout of that run with the parasitics of ${level}_$corner.spef."
+  if {$changed ne "none"} {
+    puts $out "# The views were made from changed files and do not match the commit."
+  }
+  puts $out "# The port budgets count from the clock arrival at the register nearest the"
+  puts $out "# mean of the registers' arrivals at this corner, with the derates below. Each"
+  puts $out "# input delay adds that register's late arrival to its -max budget and its early"
+  puts $out "# arrival to its -min budget, and each output delay subtracts them, so every"
+  puts $out "# delay counts from the ideal clock edge with propagated clocks. Times in ns,"
+  puts $out "# capacitance in pF."
+  puts $out "# Reference registers, late and early arrival:"
   dict for {clock reference} $references {
-    puts $out [format "#   %-9s %s, late %.4f, early %.4f" $clock $reference \
+    puts $out [format "#   %-9s %s %.4f %.4f" $clock $reference \
       [get_property [get_pins $reference] arrival_max_rise] [get_property [get_pins $reference] arrival_min_rise]]
   }
   puts $out ""

@@ -255,8 +255,10 @@ slew, and the clock-to-output arcs take the delay of a driven clock pin, since
 place-partition`, `make route-partition`, `make gds-partition`,
 `make abstract-partition-final`, `make place-top`, `make route-top`,
 `make gds-top`, and `make views`, which gathers GDS, LEF, Liberty at slow,
-typical and fast, netlist, SPEF at each corner and SDC of both modes under
-`build/views/`, with a `MANIFEST` naming the commit.
+typical and fast, netlist, SPEF at each corner and a stand-alone SDC of
+each mode at each corner, whose port delays count from the ideal clock edge
+(`scripts/write_handoff_sdc.tcl`), under `build/views/`, with a `MANIFEST`
+naming the commit.
 
 `make signoff` runs `scripts/signoff.sh`: the whole flow (`make -j 2 views`,
 two stages at a time), then at each level, the partition first, `signoff
