@@ -198,7 +198,8 @@ clean:
 
 # Own checks: scan shift, four-state reset, clock tree figures and flat timing
 .PHONY: integration-tables scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
-	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing compare-views test-compare-views own-checks
+	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing compare-views test-compare-views \
+	handoff-sdc test-handoff-sdc own-checks
 
 CLOCK_REPORT := RCX_RULES=$(RCX_RULES) timeout 1800 openroad -exit -no_init scripts/clock_report.tcl
 FLAT_TIMING := timeout 3600 sta -no_init -exit scripts/flat_timing.tcl
@@ -314,6 +315,50 @@ test-compare-views:
 	if [ $$status -ne 1 ]; then echo "test-compare-views: $$case gave status $$status, not the target failure 1"; exit 1; fi; \
 	echo "test-compare-views: the bad case failed, as it must"
 
+# The stand-alone hand-off SDC timed on the views alone against sign-off's own
+# slack run of the same level, both modes at slow and fast: each port group's
+# worst setup and hold slack, every output port and every register endpoint
+# whose worst path starts at an input, within 5 ps. Sign-off's verdict does
+# not matter here, only its slack rows, so its status is not checked; a run
+# that wrote nothing stops the comparison (status 2).
+HANDOFF_DIR := build/handoff_sdc
+HANDOFF_LEVELS := toa_partition toa_top
+CHECK_HANDOFF_SDC := timeout 1800 sta -no_init -exit scripts/check_handoff_sdc.tcl
+
+handoff-sdc:
+	@worst=0; for level in $(HANDOFF_LEVELS); do \
+	  out=$(HANDOFF_DIR)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  echo "handoff-sdc: $$level sign-off slack run, log $$out/signoff.log"; \
+	  signoff run signoff/$$level.toml -j 4 --only slack --out build/signoff/handoff_slack_$$level > $$out/signoff.log 2>&1; \
+	  tail -1 $$out/signoff.log; \
+	  for session in func/slow func/fast shift/slow shift/fast; do \
+	    mode=$${session%/*}; corner=$${session#*/}; log=$$out/$${mode}_$$corner.log; \
+	    echo "handoff-sdc: $$level $$mode $$corner session, log $$log"; \
+	    LEVEL=$$level MODE=$$mode CORNER=$$corner OUT_FILE=$$out/$${mode}_$$corner.tsv $(CHECK_HANDOFF_SDC) > $$log 2>&1 || \
+	      { tail -1 $$log; worst=2; }; \
+	  done; \
+	  $(PYTHON) scripts/compare_handoff_sdc.py --level $$level --signoff build/signoff/handoff_slack_$$level --handoff $(HANDOFF_DIR); \
+	  status=$$?; if [ $$status -gt $$worst ]; then worst=$$status; fi; \
+	done; exit $$worst
+
+# A copy of the partition's func slow SDC with one output delay 0.1 ns too
+# large must fail the comparison by its limit (status 1) and name that group;
+# the sign-off slack rows of the last make handoff-sdc are reused
+test-handoff-sdc:
+	@bad=$(HANDOFF_DIR)/bad_delay; views=$(abspath build/views); rm -rf $$bad; mkdir -p $$bad/views/toa_partition; \
+	for file in $$views/toa_partition/*; do ln -s $$file $$bad/views/toa_partition/; done; \
+	sdc=toa_partition/toa_partition_func_slow.sdc; rm -f $$bad/views/$$sdc; \
+	case=tests/cases/handoff_sdc_late_output.awk; echo "test-handoff-sdc: $$case"; \
+	awk -f $$case $$views/$$sdc > $$bad/views/$$sdc || exit 1; \
+	LEVEL=toa_partition MODE=func CORNER=slow VIEWS_DIR=$$bad/views OUT_FILE=$$bad/toa_partition/func_slow.tsv \
+	  $(CHECK_HANDOFF_SDC) > $$bad/session.log 2>&1 || { tail -1 $$bad/session.log; exit 1; }; \
+	$(PYTHON) scripts/compare_handoff_sdc.py --level toa_partition --modes func --corners slow \
+	  --signoff build/signoff/handoff_slack_toa_partition --handoff $$bad > $$bad/log 2>&1; status=$$?; \
+	grep '^miss: .*, output group [0-9]' $$bad/log; tail -1 $$bad/log; \
+	if [ $$status -ne 1 ] || ! grep -q '^miss: toa_partition func slow setup, output group' $$bad/log; then \
+	  echo "test-handoff-sdc: $$case gave status $$status, not the limit failure 1 on its output group"; exit 1; fi; \
+	echo "test-handoff-sdc: the bad case failed, as it must"
+
 # Pin, power and scan tables of the integration notes from the final databases
 integration-tables:
 	@for level in toa_partition toa_top; do \
@@ -324,8 +369,8 @@ integration-tables:
 own-checks:
 	@failed=""; \
 	for target in scan-shift-partition scan-shift-top reset-x-partition reset-x-top \
-	  clock-report-partition clock-report-top flat-timing compare-views \
-	  test-scan-shift test-reset-x test-clock-report test-flat-timing test-compare-views; do \
+	  clock-report-partition clock-report-top flat-timing compare-views handoff-sdc \
+	  test-scan-shift test-reset-x test-clock-report test-flat-timing test-compare-views test-handoff-sdc; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
