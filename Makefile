@@ -196,7 +196,8 @@ signoff:
 clean:
 	rm -rf $(PARTITION) $(TOP)
 
-# Own checks: scan shift, four-state reset, clock tree figures and flat timing
+# Own checks: scan shift, four-state reset, clock tree figures, flat timing
+# and the hand-off SDC
 .PHONY: integration-tables scan-shift-partition scan-shift-top test-scan-shift reset-x-partition reset-x-top test-reset-x \
 	clock-report-partition clock-report-top test-clock-report flat-export flat-timing test-flat-timing compare-views test-compare-views \
 	handoff-sdc test-handoff-sdc own-checks

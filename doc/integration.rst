@@ -281,14 +281,83 @@ any SDC timer with the level's netlist, Liberty and SPEF, and needs no other
 file.
 
 The budgets above count from the mean clock arrival at the block's
-registers. Sign-off timing took that arrival at the register nearest the mean
-at each corner, on the final layout with extracted parasitics and the 5%
-derates. The stand-alone file adds that register's late arrival to every
-``-max`` input delay and its early arrival to every ``-min`` input delay, and
-takes them off the output delays, so its delays count from the ideal clock
-edge with propagated clocks. Its header names the register of each clock, both
-arrivals, and the commit and run of the views. The arrivals differ by corner,
-so you must use each corner's file with that corner's Liberty and SPEF.
+registers. Sign-off timing places that arrival with a reference pin: the
+block's constraints name the clock pin of the register nearest the mean at
+each corner (``-reference_pin``), on the final layout with extracted
+parasitics and the 5% derates. The timer counts such a delay from the
+clock's arrival at that pin in the analysis of the path itself, the late
+arrival for a ``-max`` delay and the early arrival for a ``-min`` delay, on
+inputs and outputs alike. The stand-alone file writes those arrivals into its
+numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Value in the stand-alone file
+   * - Input, ``-max``
+     - budget plus the reference register's late arrival
+   * - Input, ``-min``
+     - budget plus its early arrival
+   * - Output, ``-max``
+     - budget less its late arrival
+   * - Output, ``-min``
+     - budget less its early arrival
+
+With propagated clocks and no reference pin, the timer counts these delays
+from the ideal clock edge at the block's clock port, which is where the
+reference arrivals were measured from, so each port path keeps the launch and
+capture times that sign-off timed. The header names the register of each
+clock, both arrivals, and the commit and run of the views. The arrivals
+differ by corner, so you must use each corner's file with that corner's
+Liberty and SPEF.
+
+Checking the hand-off constraints
+---------------------------------
+
+``make handoff-sdc`` runs sign-off's slack check on each level
+(``signoff run --only slack``) and then times the level's stand-alone files
+for ``func`` and ``shift`` at slow and fast in a fresh ``sta`` session. The
+session reads the views alone: the netlist, the Liberty of the cells and
+banks that sign-off reads, at the top the partition's timing model, the SPEF
+and the stand-alone SDC. A warning while reading stops it. A group is the set
+of ports of one port delay command of the block's constraints (its ``-max``
+and ``-min`` lines in the stand-alone file). The check compares the following
+figures, each within 5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Hand-off session
+     - Sign-off
+   * - Output group, setup and hold
+     - worst slack over the group's ports
+     - worst of its rows for those ports
+   * - Input group, setup and hold
+     - worst slack over the register endpoints whose worst path starts at
+       one of the group's ports
+     - the same, from its rows per register endpoint, each with the
+       startpoint of that endpoint's worst path
+   * - Output port
+     - slack at the port
+     - its row for the port
+   * - Register endpoint whose worst path starts at an input on either side
+     - slack at the endpoint
+     - its row for the endpoint
+   * - Ports with a delay
+     - ports and clock of each group
+     - ports and clock of each delay that sign-off read
+
+Sign-off reports an input only where its paths are the worst at some
+register endpoint. An input group whose paths are the worst at no endpoint
+has no sign-off figure, so the check prints it as not compared and counts it.
+The endpoints in the table still cover such a group wherever the hand-off
+session finds its paths the worst. A missing file, session or row type, a
+line that cannot be read, or a group that the stand-alone file lacks fails
+the check. ``make test-handoff-sdc`` writes one output delay of the
+partition's ``func`` slow file 0.1 ns too large, and the check must fail on
+that group.
 
 What the neighbours provide
 ===========================

@@ -300,7 +300,14 @@ that it must reject with status 1 (status 2 means it could not run):
   top's port budgets from the reference registers that the models' view
   chose, so that both views run under the same constraints. Its bad input
   (`make test-compare-views`) derates the four partition models 10% slower
-  in the models' view alone, reusing the last run's flat slacks.
+  in the models' view alone, reusing the last run's flat slacks;
+- `make handoff-sdc`: each level's stand-alone SDC timed in `sta` on the
+  views alone against `signoff run --only slack` on the same level, `func`
+  and `shift` at slow and fast: the worst setup and hold slack of each port
+  group, every output port and every register endpoint whose worst path
+  starts at an input, within 5 ps. Its bad input (`make test-handoff-sdc`)
+  writes one output delay of the partition's `func` slow file 0.1 ns too
+  large.
 
 `make integration-tables` measures the integration notes' pin, power and
 scan tables in a build's final databases, checks them against the LEF views
