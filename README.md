@@ -292,8 +292,10 @@ slew, and the clock-to-output arcs take the delay of a driven clock pin, since
 place-partition`, `make route-partition`, `make gds-partition`,
 `make abstract-partition-final`, `make place-top`, `make route-top`,
 `make gds-top`, and `make views`, which gathers GDS, LEF, Liberty at slow,
-typical and fast, netlist, SPEF at each corner and SDC of both modes under
-`build/views/`, with a `MANIFEST` naming the commit.
+typical and fast, netlist, SPEF at each corner and a stand-alone SDC of
+each mode at each corner, whose port delays count from the ideal clock edge
+(`scripts/write_handoff_sdc.tcl`), under `build/views/`, with a `MANIFEST`
+naming the commit.
 
 `make signoff` runs `scripts/signoff.sh`: the whole flow (`make -j 2 views`,
 two stages at a time), then at each level, the partition first, `signoff
@@ -339,7 +341,14 @@ that it must reject with status 1 (status 2 means it could not run):
   top's port budgets from the reference registers that the models' view
   chose, so that both views run under the same constraints. Its bad input
   (`make test-compare-views`) derates the four partition models 10% slower
-  in the models' view alone, reusing the last run's flat slacks.
+  in the models' view alone, reusing the last run's flat slacks;
+- `make handoff-sdc`: each level's stand-alone SDC timed in `sta` on the
+  views alone against `signoff run --only slack` on the same level, `func`
+  and `shift` at slow and fast: the worst setup and hold slack of each port
+  group, every output port and every register endpoint whose worst path
+  starts at an input, within 5 ps. Its bad input (`make test-handoff-sdc`)
+  writes one output delay of the partition's `func` slow file 0.1 ns too
+  large.
 
 `make port-paths` gives the worst setup and hold slack of the top's port
 register paths (predictor to throttle registers, framer to uplink
