@@ -73,6 +73,13 @@ way three times, with ``rst_core_n`` asserted after the second slice:
 
 The first and the third slice must arrive with every hit offered.
 
+Since the pool region claim of design review case C3, slice s + 16 in the
+case below no longer takes the region while slice s waits: its first spill
+word waits until s is built (slice 38 for slice 22 in round one), and both
+slices still arrive with every hit. The paragraphs below describe the case
+as written against the RTL before the claim; the probe and the two
+mutants at the end were run on that RTL and were not run again.
+
 The case ``pool_reuse`` shows the reuse of a pool region that a waiting slice
 has left free (*Dandelion-TOA specification*, sections spill_arbiter and
 slice_merger). It runs with W at 8 and the thresholds off, in two rounds, one
