@@ -370,3 +370,25 @@ is the global router's total after ten congestion iterations.
      - partition 0, top 0; SIGNOFF PASS at both levels (30 and 31 passed); own checks: flat timing passes whole (banks 0.810 to 0.860 ns), top port registers 0.331 ns (miss)
      - partition 472,043; top 937,727
      - ``r30_port_round.rst``
+   * - R31
+     - abfb52a
+     - both
+     - ``make views`` from an empty ``build/`` (R30's flow rebuilt); partition sign-off slack run; clock reports by hand
+     - partition +0.218 (sign-off)
+     - 0
+     - partition -0.041 (fast, func; sign-off)
+     - 
+     - 
+     - 
+     - ``r31_port_strips.rst``
+   * - R32
+     - 6d626cd
+     - both
+     - trial: partition rounds three and four by hand, then its final stage, views and whole sign-off; top ``make route-top`` from synthesis on that partition, clock report at the clock-tree stage
+     - partition +0.106 (sign-off); top +0.029 (clock-tree stage)
+     - 0
+     - partition +0.013 (sign-off); top +0.053 (clock-tree stage, fast)
+     - 
+     - 
+     - 
+     - ``r31_port_strips.rst``
