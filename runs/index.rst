@@ -382,7 +382,7 @@ is the global router's total after ten congestion iterations.
      - 
      - ``r31_port_strips.rst``
    * - R32
-     - 6d626cd
+     - 6de2f37
      - both
      - trial: partition rounds three and four by hand, then its final stage, views and whole sign-off; top ``make route-top`` from synthesis on that partition, clock report at the clock-tree stage
      - partition +0.106 (sign-off); top +0.029 (clock-tree stage)
