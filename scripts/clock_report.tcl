@@ -184,9 +184,10 @@ if {[catch {
 
   # Hold every leaf net's sinks near its buffer
   # A leaf net is a clock net that clocks a register. Its sinks are the
-  # registers and the buffers that clock one register alone, such as a far
-  # sink's own buffer or a port register's delay buffers, whose wire from the
-  # leaf buffer is the one to bound. Branches to further tree buffers are not.
+  # registers, the far-sink buffers of the clock stage and the buffers that
+  # clock one register alone, such as a port register's delay buffers, whose
+  # wire from the leaf buffer is the one to bound. Branches to further tree
+  # buffers are not.
   proc clocks_one_register {inst} {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_s?df} $master]} {
@@ -194,6 +195,10 @@ if {[catch {
     }
     if {![regexp {^sg13g2_(buf|dlygate|clkbuf)} $master]} {
       return 0
+    }
+    # A far-sink buffer of the clock stage counts as its registers' own
+    if {[string match clock_split_* [$inst getName]]} {
+      return 1
     }
     set output [$inst findITerm X]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
