@@ -359,8 +359,8 @@ the check. ``make test-handoff-sdc`` writes one output delay of the
 partition's ``func`` slow file 0.1 ns too large, and the check must fail on
 that group.
 
-On the ``make views`` build of abfb52a, which has no run number, every
-figure agreed within 0.05 ps. Sign-off named an endpoint for every input
+On R31's build (``make views`` from empty at abfb52a, the views then made
+by the writer's steps run by hand), every figure agreed within 0.05 ps. Sign-off named an endpoint for every input
 group at both levels, in both modes and at both corners, so no group was
 left uncompared.
 
