@@ -120,6 +120,14 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   edges of the time simulated; `pool_reuse` reaches the reuse with the
   backlog at 15, the largest that throttles nothing, with no margin.
 - The top's own logic is 27,907 cells against an estimate of 15,000.
+- The hand-off check compares the slow and fast stand-alone SDCs; the
+  typical ones are written and not compared. `make views` with the SDC
+  writer has not yet run in a whole flow: R31's stand-alone SDCs were made
+  by the writer's steps run by hand.
+- `scripts/annotation.tcl` (the hand-off writer's and check's annotation
+  test) repeats the annotation test of `scripts/flat_timing.tcl` with other
+  messages; flat timing's own check was left as it is until its bad inputs
+  can be run again with the shared procedure.
 - At the top, 15 tree leaf nets of registers other than port registers
   reach more than 150 um from their buffer (up to 451 um), above the
   far-sink buffers of the tree builder's leaves; the clock report counts
