@@ -40,7 +40,7 @@ release run yet):
 
 | Figure | Release 1.5 (R30) | R32 trial |
 |---|---|---|
-| Top's port registers against the mean | 0.331 ns after routing (miss) | 0.123 ns at the clock-tree stage, placement estimates; global route overflowed by 1,683 at the north strip, not routed |
+| Top's port registers against the mean | 0.331 ns after routing (miss) | 0.123 ns at the clock-tree stage, placement estimates; global route overflowed by 1,683 around the gap between the pool banks, not routed |
 | Longest tree leaf net above a port register | not measured (R31's rebuild: 1,986 um at the clock-tree stage) | 105.4 um at the clock-tree stage |
 | Partition: hold, func, fast | +0.019 ns | +0.013 ns (`signoff run`, whole, not `--release`: SIGNOFF PASS, 29 passed) |
 | Partition: setup, func, slow | +0.104 ns | +0.106 ns (same run) |
@@ -98,9 +98,11 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   the path groups of the moved registers after routing, and every other
   figure above are release 1.5's, not the main line's.
 - R32's global route overflowed by 1,683, almost all of it in and around
-  the gap between the pool banks, where the floorplan now fixes the 67
-  uplink registers: the north strip must move below the banks' lower edge
-  before the release run (`runs/r31_port_strips.rst`).
+  the gap between the pool banks, which now holds the 67 fixed uplink
+  registers besides the clock roots, chains and tap delay buffers, and the
+  wires of the clock gates hung on the tap; the placement's estimate found
+  no overflow. The cause must be found and fixed before the release run
+  (`runs/r31_port_strips.rst`).
 - Port registers of the top: 0.331 ns after the mean against 0.15 ns in
   release 1.5; the row in `signoff/pending` lists six attempts, the sixth
   (the strips) measured only at the clock-tree stage so far.
