@@ -38,14 +38,14 @@ main line has changed since, toward release 1.6, and is not signed off:
 Trial figures of the main line (R32, `runs/r31_port_strips.rst`; no
 release run yet):
 
-| Figure | Release 1.5 (R30) | R32 trial |
+| Figure | Release 1.5: R30 (3e6ae2e) | R32 trial: top at 6de2f37, partition at 3b4b287 |
 |---|---|---|
 | Top's port registers against the mean | 0.331 ns after routing (miss) | 0.123 ns at the clock-tree stage, placement estimates; global route overflowed by 1,683 around the gap between the pool banks, not routed |
-| Longest tree leaf net above a port register | not measured (R31's rebuild: 1,986 um at the clock-tree stage) | 105.4 um at the clock-tree stage |
+| Longest tree leaf net above a port register | not measured (R31, abfb52a: 1,986 um at the clock-tree stage and after routing) | 105.4 um at the clock-tree stage |
 | Partition: hold, func, fast | +0.019 ns | +0.013 ns (`signoff run`, whole, not `--release`: SIGNOFF PASS, 29 passed) |
 | Partition: setup, func, slow | +0.104 ns | +0.106 ns (same run) |
 | Partition's clock report | every figure passes | every figure passes (`clk_core` 2.760 ns, `clk_link` 2.731 ns, skew 0.483 ns) |
-| Top's own cells | 26,300 | 27,907 (synthesis at f933f6c) |
+| Top's own cells | 26,300 | 27,907 (R32 synthesis, RTL of f933f6c) |
 
 Release 1.5's figures follow. R30 is `make signoff` in a clean checkout at
 commit 3e6ae2e (`runs/r30_port_round.rst`). `signoff run --release` gave
