@@ -27,7 +27,7 @@ TOP_SETUP := flow/toa_top/setup.tcl constraints/toa_top_func.sdc constraints/toa
 .PHONY: all synth synth-partition synth-top \
 	floorplan-partition place-partition cts-partition grt-partition detail-route-partition route-partition gds-partition abstract-partition abstract-partition-final \
 	floorplan-top place-top cts-top grt-top detail-route-top route-top gds-top abstract-top-final views \
-	check-floorplan check-floorplan-top test-check-floorplan ci-flow ci signoff clean
+	check-floorplan check-floorplan-top test-check-overflow test-check-floorplan ci-flow ci signoff clean
 
 all: views
 
@@ -63,7 +63,7 @@ cts-partition: place-partition
 
 grt-partition: cts-partition
 	@$(STAGE) $(PARTITION)/keys/5_1_grt.key $(PARTITION)/5_1_grt.odb \
-	  $(PARTITION)/keys/4_cts.key $(FLOW_LIB) $(PARTITION_SETUP) flow/shift_hold.tcl flow/grt.tcl flow/grt.sh -- \
+	  $(PARTITION)/keys/4_cts.key $(FLOW_LIB) $(PARTITION_SETUP) flow/shift_hold.tcl flow/grt.tcl flow/grt.sh flow/lib/check_overflow.sh -- \
 	  env LEVEL=toa_partition flow/grt.sh
 
 detail-route-partition: grt-partition
@@ -133,7 +133,7 @@ cts-top: place-top abstract-partition-final
 
 grt-top: cts-top
 	@$(STAGE) $(TOP)/keys/5_1_grt.key $(TOP)/5_1_grt.odb \
-	  $(TOP)/keys/4_cts.key $(FLOW_LIB) $(TOP_SETUP) flow/shift_hold.tcl flow/grt.tcl flow/toa_top/pre_grt.tcl flow/toa_top/routing.tcl flow/grt.sh -- \
+	  $(TOP)/keys/4_cts.key $(FLOW_LIB) $(TOP_SETUP) flow/shift_hold.tcl flow/grt.tcl flow/toa_top/pre_grt.tcl flow/toa_top/routing.tcl flow/grt.sh flow/lib/check_overflow.sh -- \
 	  $(TOP_FINAL_VIEWS) LEVEL=toa_top flow/grt.sh
 
 detail-route-top: grt-top
@@ -188,8 +188,17 @@ test-check-floorplan:
 	done; \
 	echo "test-check-floorplan: every bad case failed, as it must"
 
+# The global route stage's overflow check must fail on a log whose last
+# routes overflowed
+test-check-overflow:
+	@if flow/lib/check_overflow.sh tests/cases/grt_overflow.log; then \
+	  echo "test-check-overflow: the overflowed log passed"; exit 1; \
+	else \
+	  echo "test-check-overflow: the overflowed log failed, as it must"; \
+	fi
+
 # Continuous integration: both syntheses and the partition through placement
-ci-flow: synth-top place-partition check-floorplan test-check-floorplan
+ci-flow: synth-top place-partition check-floorplan test-check-floorplan test-check-overflow
 
 # The test command: function checks, flow, floorplan rules and early sign-off
 ci:

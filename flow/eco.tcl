@@ -7,7 +7,7 @@ source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/extract.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set_thread_count 8
+stage_threads 8
 
 # Hold margin beyond the constraints' hold uncertainty on extracted wires
 # At 0.03 ns the top kept 3 ps of hold miss at sign-off.

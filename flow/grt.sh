@@ -8,3 +8,4 @@ flow/lib/run.sh $out/logs/5_0_shift.log openroad -exit -no_init flow/shift_hold.
 flow/lib/check_log.sh $out/logs/5_0_shift.log
 flow/lib/run.sh $out/logs/5_1_grt.log openroad -exit -no_init flow/grt.tcl
 flow/lib/check_log.sh $out/logs/5_1_grt.log
+flow/lib/check_overflow.sh $out/logs/5_1_grt.log

@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set_thread_count 6
+stage_threads 6
 
 set ::clock_tree_built 1
 load_stage $out_dir/5_1_grt.odb slow $sdc_func

@@ -6,7 +6,7 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/$::env(LEVEL)/setup.tcl
-set_thread_count 8
+stage_threads 8
 
 set ::clock_tree_built 1
 load_stage $out_dir/4_cts.odb {slow fast} $sdc_shift

@@ -24,22 +24,39 @@ step() {
     fi
 }
 
-# Both levels to GDS, with their views; two stages at a time, so that the
-# top's synthesis, floorplan and placement run beside the partition's later
-# stages (each stage pins its own thread count)
-step flow make -j "${FLOW_JOBS:-2}" views
+# The partition to GDS with its views, and the top to placement beside it;
+# two stages at a time, so that the top's synthesis, floorplan and placement
+# run beside the partition's later stages (each stage pins its own thread
+# count)
+step flow-partition make -j "${FLOW_JOBS:-2}" gds-partition abstract-partition-final place-top
 
 # The checks that give the record's figures (runs/signoff.csv), in a run of
 # their own, since a release run compares its figures with the record and
 # cannot write it
 record_checks=design,size,structure,placement,parasitics,corners,slack,routing,power,exceptions,bench
 
-# The sign-off command at each level: the record's figures, then every check
-# at the release bars (nothing may be open), the partition first: the top's
-# levels check reads the partition's verdict
-step record-partition signoff run signoff/toa_partition.toml -j "$jobs" --only "$record_checks" --record \
-    --out build/signoff/record_toa_partition
-step signoff-partition signoff run signoff/toa_partition.toml -j "$jobs" --release
+# The sign-off command on the partition (the record's figures, then every
+# check at the release bars, with nothing open) beside the top's flow from
+# its clock tree to GDS and the views of both levels. The partition's
+# sign-off reads only its own build folder. The top's levels check reads the
+# partition's verdict, so the top's sign-off waits for it.
+partition_jobs=${PARTITION_SIGNOFF_JOBS:-4}
+partition_log=build/signoff_partition.log
+rm -f "$partition_log" "$partition_log.record" "$partition_log.release"
+echo "signoff: the partition's sign-off starts beside the top's flow, output in $partition_log"
+( signoff run signoff/toa_partition.toml -j "$partition_jobs" --only "$record_checks" --record \
+    --out build/signoff/record_toa_partition > "$partition_log" 2>&1
+  echo $? > "$partition_log.record"
+  signoff run signoff/toa_partition.toml -j "$partition_jobs" --release >> "$partition_log" 2>&1
+  echo $? > "$partition_log.release" ) &
+partition_pid=$!
+step flow make -j "${FLOW_JOBS:-2}" views
+wait $partition_pid
+cat "$partition_log"
+# A missing status is a failure
+step record-partition test "$(cat "$partition_log.record" 2>/dev/null)" = 0
+step signoff-partition test "$(cat "$partition_log.release" 2>/dev/null)" = 0
+
 step record-top signoff run signoff/toa_top.toml -j "$jobs" --only "$record_checks" --record \
     --out build/signoff/record_toa_top
 

@@ -3,6 +3,17 @@
 # Pin the thread count so that each run repeats exactly
 set_thread_count 6
 
+# Pin the thread count of a routing stage: the level's route_threads where
+# its setup names one, else the stage's own count. The top's routing stages
+# run after the partition's, with the machine to themselves.
+proc stage_threads {count} {
+  if {[info exists ::route_threads]} {
+    set count $::route_threads
+  }
+  set_thread_count $count
+  puts "threads: $count"
+}
+
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Cell timing views: the kit flow platform's, which sign-off reads (cell
 # Liberty revision 0.1.3; libs.ref holds 0.1.4, whose pin capacitance ranges

@@ -240,6 +240,23 @@ foreach entry $north_entries {
   incr index
 }
 
+# Keep the global placer's logic out of the gap below the uplink strip
+# The gap's only way out for wires is its south mouth, since the banks
+# leave Metal2 to Metal4 no room over themselves. Left to the placer, it
+# held 490 logic cells beside the strip, the clock roots and their chains
+# (R32), and the global route overflowed by 1,683 there and over the banks'
+# inner ends. A soft blockage binds global placement alone: the port
+# buffers, tie cells and clock buffers that later steps put beside the strip
+# and the pins are still legalized into it.
+set strip_bottom [expr {$core_y1 - ($column_height + 2) * $row_height}]
+set gap_x0 [expr {$center - $pool_gap / 2.0 + $pool_halo}]
+set gap_x1 [expr {$center + $pool_gap / 2.0 - $pool_halo}]
+set gap_blockage [odb::dbBlockage_create $block [expr {int($gap_x0 * $dbu)}] [expr {int(($pool_y - $pool_halo) * $dbu)}] \
+  [expr {int($gap_x1 * $dbu)}] [expr {int($strip_bottom * $dbu)}]]
+$gap_blockage setSoft
+puts [format "floorplan: soft blockage over the pool gap below the uplink strip, x %.1f to %.1f, y %.1f to %.1f um" \
+  $gap_x0 $gap_x1 [expr {$pool_y - $pool_halo}] $strip_bottom]
+
 # Place configuration and throttle pins on the west edge, test pins on the east
 place_pins_by_side $pin_sides $pin_layer_horizontal $pin_layer_vertical
 

@@ -18,6 +18,9 @@ set blocks [list toa_partition [dict create \
   fast $abstract_dir/toa_partition_fast.lib]]
 
 # Routing
+# Threads of the global route, detailed route and ECO stages: these run
+# once the partition is routed, with no other flow stage beside them
+set route_threads 12
 # Metal1 carries the cells' pins and rails; signals route on Metal2 to Metal5.
 set signal_layers {Metal2 Metal5}
 
