@@ -240,22 +240,24 @@ foreach entry $north_entries {
   incr index
 }
 
-# Keep the global placer's logic out of the gap below the uplink strip
+# Keep the global placer's logic out of the gap between the pool banks
 # The gap's only way out for wires is its south mouth, since the banks
 # leave Metal2 to Metal4 no room over themselves. Left to the placer, it
-# held 490 logic cells beside the strip, the clock roots and their chains
-# (R32), and the global route overflowed by 1,683 there and over the banks'
-# inner ends. A soft blockage binds global placement alone: the port
-# buffers, tie cells and clock buffers that later steps put beside the strip
-# and the pins are still legalized into it.
-set strip_bottom [expr {$core_y1 - ($column_height + 2) * $row_height}]
+# held 490 logic cells beside the uplink strip, the clock roots and their
+# chains (R32), and the global route overflowed by 1,683 there and over the
+# banks' inner ends. With the gap below the strip blocked alone, the placer
+# still put the uplink skid registers among the strip's columns, and their
+# wires down through the strip overflowed 11 edges at its south side. A soft
+# blockage binds global placement alone: the port buffers and tie cells
+# that placement adds after it, the repairs' buffers and the clock buffers
+# are still legalized into the gap beside the strip and the pins.
 set gap_x0 [expr {$center - $pool_gap / 2.0 + $pool_halo}]
 set gap_x1 [expr {$center + $pool_gap / 2.0 - $pool_halo}]
 set gap_blockage [odb::dbBlockage_create $block [expr {int($gap_x0 * $dbu)}] [expr {int(($pool_y - $pool_halo) * $dbu)}] \
-  [expr {int($gap_x1 * $dbu)}] [expr {int($strip_bottom * $dbu)}]]
+  [expr {int($gap_x1 * $dbu)}] [expr {int($core_y1 * $dbu)}]]
 $gap_blockage setSoft
-puts [format "floorplan: soft blockage over the pool gap below the uplink strip, x %.1f to %.1f, y %.1f to %.1f um" \
-  $gap_x0 $gap_x1 [expr {$pool_y - $pool_halo}] $strip_bottom]
+puts [format "floorplan: soft blockage over the gap between the pool banks, x %.1f to %.1f, y %.1f to %.1f um" \
+  $gap_x0 $gap_x1 [expr {$pool_y - $pool_halo}] $core_y1]
 
 # Place configuration and throttle pins on the west edge, test pins on the east
 place_pins_by_side $pin_sides $pin_layer_horizontal $pin_layer_vertical
