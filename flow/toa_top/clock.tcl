@@ -281,7 +281,10 @@ clock_tree_synthesis -clk_nets [join $register_nets " "] -buf_list $cts_buffers 
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 settle_tree
 
-split_far_sinks $clock_leaf_reach $cts_cluster_diameter $cts_root_buffer
+# Sinks are split off at a tenth inside the leaf reach: the split counts
+# cell corners, and a leaf net judged by its pins reached 151.6 um (R33's
+# clock-tree stage)
+split_far_sinks [expr {0.9 * $clock_leaf_reach}] $cts_cluster_diameter $cts_root_buffer
 settle_tree
 
 # Repeat the wire from a register tap to each register that it drives from afar

@@ -77,12 +77,17 @@ set pin_sides {
 # its pin, fixed from the floorplan on. Left to placement, the throttle
 # registers sat beside the predictor up to 2 mm from their west pins, on
 # clock leaf nets that ran across the die.
+# uplink_ready's register stays with placement, beside the framer logic that
+# it feeds below the pool banks: in the strip, with the gap between the banks
+# kept free of logic, it was the one register there on the ungated core
+# clock, and the tree builder hung it on a leaf 301 um away (R33's
+# clock-tree stage).
 set west_pin_span {1400.0 1900.0}
 set west_strip_offset 12.0
 set north_strip_columns 4
 set port_register_groups {
   west {u_throttle_output.throttle_mask* u_config_decoder.word_link* u_config_decoder.valid_link_reg}
-  north {u_uplink_framer.uplink_data* u_uplink_framer.uplink_valid_reg u_uplink_framer.uplink_marker_reg u_uplink_framer.ready_sampled_reg}
+  north {u_uplink_framer.uplink_data* u_uplink_framer.uplink_valid_reg u_uplink_framer.uplink_marker_reg}
 }
 
 # Clock tree
