@@ -597,6 +597,11 @@ proc eco_split_clock_fanout {limit} {
     set loads [lsort -integer -index 1 $loads]
     set moved [lrange $loads [expr {[llength $loads] / 2}] end]
     set name [$inst getName]_twin_$::eco_tag
+    # A buffer split once in the round and loaded again takes a second twin
+    set suffix 0
+    while {[$block findInst $name] ne "NULL"} {
+      set name [$inst getName]_twin_${::eco_tag}_[incr suffix]
+    }
     set twin [odb::dbInst_create $block [$inst getMaster] $name]
     set twin_net [odb::dbNet_create $block ${name}_out]
     if {$twin eq "NULL" || $twin_net eq "NULL"} {
@@ -700,9 +705,14 @@ proc eco_hold_mend {margin master_name setup_reserve first} {
   return $mended
 }
 # Three rounds at most, the timer updated between them
+# The setup reserve is the delay cell's own slow delay into one pin, 0.25 to
+# 0.29 ns for input transitions up to 0.17 ns (the kit's Liberty), with
+# 0.06 ns to spare. At 0.5 ns it left the partition's scan_in[0] path to its
+# first link register 0.113 ns short of hold with 0.446 ns of setup, through
+# four rounds (R33).
 set eco_hold_cells 0
 for {set round 0} {$round < 3} {incr round} {
-  set added [eco_hold_mend $eco_hold_margin sg13g2_dlygate4sd1_1 0.5 $eco_hold_cells]
+  set added [eco_hold_mend $eco_hold_margin sg13g2_dlygate4sd1_1 0.35 $eco_hold_cells]
   incr eco_hold_cells $added
   if {$added == 0} {
     break

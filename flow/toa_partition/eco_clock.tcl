@@ -65,3 +65,8 @@ eco_advance_late_port_registers {clk_core clk_link} 0.1
 
 # Delay the port registers that are still early
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
+
+# Split again: a delay buffer taken out in front of a port register puts its
+# loads back on the clock net above it, and R33's partition ended with a
+# gated clock's root buffer driving 9 pins
+eco_split_clock_fanout 8
