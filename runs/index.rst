@@ -392,3 +392,36 @@ is the global router's total after ten congestion iterations.
      - 
      - 
      - ``r31_port_strips.rst``
+   * - R33
+     - eab63b6
+     - partition
+     - ``make signoff`` from an empty ``build/``: the partition to GDS and its sign-off (record and ``--release``), the top to placement; the top's flow stopped at its clock tree
+     - partition +0.255 (sign-off)
+     - 0
+     - partition -0.062 (fast, func; sign-off)
+     - 
+     - partition 0
+     - partition 470,810
+     - ``r33_pool_gap.rst``
+   * - R34
+     - 5a4f9d2
+     - top
+     - trial by hand on R32's partition: floorplan to the final stage, clock reports at the clock-tree and final stages
+     - top +0.008 (flow, final stage)
+     - 0
+     - top +0.045 (fast; flow, final stage)
+     - 0
+     - 
+     - 
+     - ``r33_pool_gap.rst``
+   * - R35
+     - 2f11cdc
+     - partition
+     - trial by hand: R33's routed partition through four ECO rounds and its final stage; sign-off's slack, electrical and clock checks; clock report
+     - partition +0.059 (sign-off)
+     - 0
+     - partition +0.016 (sign-off)
+     - 
+     - 
+     - 
+     - ``r33_pool_gap.rst``

@@ -23,29 +23,55 @@ main line has changed since, toward release 1.6, and is not signed off:
 - the top's port registers stand fixed in strips behind their pins, the
   clock tree gives the west strip a `clk_link` tap of its own and hangs late
   clock gates on their tap, and the ECO times the port registers in its
-  third round alone (`runs/r31_port_strips.rst`);
+  third round alone (`runs/r31_port_strips.rst`); `uplink_ready`'s register
+  stays with placement, and far clock sinks are split off at 135 um;
+- a soft placement blockage keeps the placer's logic out of the gap between
+  the pool banks, where R32's global route overflowed by 1,683, and the
+  global route stage fails on any overflow left after its repairs, which
+  the old test let through (`runs/r33_pool_gap.rst`);
+- the ECO's hold mending keeps a setup reserve of 0.35 ns (the delay cell's
+  own slow delay and some to spare), and the partition splits clock fanout
+  again after its port-register steps: R33's partition, rebuilt from empty,
+  had kept a database without its ECO repairs (R35 reran its rounds);
 - the design review of the close-mark change (*Dandelion-TOA design
   review*, C1 to C11) found a deadlock, C3, now fixed in the spill arbiter
   and the slice merger, with the directed cases `pool_overtake` and
   `mark_order`; the merger's header queue and backlog counter were then
   retimed;
-- rebuilt from empty (R31), the partition's second ECO round left
-  `clk_core` 0.21 ns early and missed hold by 0.041 ns, so the partition
-  now runs four ECO rounds;
+- the partition runs four ECO rounds;
 - `make views` writes a stand-alone SDC for each level, mode and corner,
-  and `make handoff-sdc` checks it against sign-off's timing.
+  and `make handoff-sdc` checks it against sign-off's timing;
+- `make signoff` runs the partition's sign-off beside the top's flow, and
+  the top's routing stages run on 12 threads.
 
-Trial figures of the main line (R32, `runs/r31_port_strips.rst`; no
-release run yet):
+Trial figures of the main line (`runs/r33_pool_gap.rst`; no release run
+has finished):
 
-| Figure | Release 1.5: R30 (3e6ae2e) | R32 trial: top at 6de2f37, partition at 3b4b287 |
+| Figure | Release 1.5: R30 (3e6ae2e) | Main line trials |
 |---|---|---|
-| Top's port registers against the mean | 0.331 ns after routing (miss) | 0.123 ns at the clock-tree stage, placement estimates; global route overflowed by 1,683 around the gap between the pool banks, not routed |
-| Longest tree leaf net above a port register | not measured (R31, abfb52a: 1,986 um at the clock-tree stage and after routing) | 105.4 um at the clock-tree stage |
-| Partition: hold, func, fast | +0.019 ns | +0.013 ns (`signoff run`, whole, not `--release`: SIGNOFF PASS, 29 passed) |
-| Partition: setup, func, slow | +0.104 ns | +0.106 ns (same run) |
-| Partition's clock report | every figure passes | every figure passes (`clk_core` 2.760 ns, `clk_link` 2.731 ns, skew 0.483 ns) |
-| Top's own cells | 26,300 | 27,907 (R32 synthesis, RTL of f933f6c) |
+| Top's port registers against the mean | 0.331 ns after routing (miss) | R34: 0.136 ns at the clock-tree stage; 0.196 ns after routing and the ECO (miss; its trees end 0.35 to 0.39 ns late, see below) |
+| Longest tree leaf net above a top port register | not measured (R31, abfb52a: 1,986 um at the clock-tree stage and after routing) | R34: 127.1 um at the clock-tree stage; 127.1 um after routing |
+| Longest tree leaf net, any top register or far-sink buffer | not measured | R34: 145.6 um at the clock-tree stage; 145.6 um after routing |
+| Top's global route overflow | 0 | R32 1,683; R34 0 (every route) |
+| Top's setup and hold (flow, extracted, slow and fast) | sign-off +0.103 and +0.047 ns | R34: setup +0.008 ns (slow), hold +0.045 ns (fast), flow's final stage; no sign-off run |
+| Partition: setup and hold at sign-off | +0.104 and +0.019 ns | R33 (from empty, eab63b6): +0.255 and -0.062 ns, and a clock buffer at fanout 9 (SIGNOFF FAIL, 27 passed); R35 (R33's routed partition, ECO of 2f11cdc): +0.059 and +0.016 ns, slack, electrical and clocks checks pass |
+| Partition's clock report | every figure passes (the report of that release) | R35: `clk_core` skew 0.605 ns (miss by 5 ps), port tree leaf reach 1,131 um (miss; R32's partition gives the same with this report); every other figure passes |
+| Top's own cells | 26,300 | 27,907 (synthesis of the RTL of f933f6c) |
+
+R34's final clock report misses insertion delay (`clk_core` 5.489 ns,
+`clk_link` 5.454 ns against 5.1 +-0.15), `clk_core` skew (0.946 ns), skew
+over both trees (1.196 ns), the banks (1.04 ns early) and the port
+registers (0.196 ns), with 2,595 hold cells (4.24%); the ECO's chain sizing
+estimated `clk_core` back to 5.123 ns in its second round, and the cause of
+the difference was not found. The ECO's port step put in 420 delay
+buffers, took out 109 and sized 3 clock buffers (R30: 109, 63, 76).
+
+R33 is `make signoff` in a clean checkout at eab63b6 with `build/` empty: its
+partition steps ran (flow 5,154 s with the top's placement beside it;
+sign-off's record run 337 s and `--release` run 739 s at -j 4); its top flow was stopped at the clock tree, whose
+setup had changed since. R34 is the top's flow of 5a4f9d2 run by hand on
+R32's partition; R35 is R33's routed partition through the ECO of 2f11cdc,
+by hand.
 
 Release 1.5's figures follow. R30 is `make signoff` in a clean checkout at
 commit 3e6ae2e (`runs/r30_port_round.rst`). `signoff run --release` gave
@@ -94,18 +120,22 @@ run's activity, R30.
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
 - The release run of the main line: `make signoff` in a clean checkout with
-  `build/` empty. Until it has run, the port registers' figure after routing,
-  the path groups of the moved registers after routing, and every other
-  figure above are release 1.5's, not the main line's.
-- R32's global route overflowed by 1,683, almost all of it in and around
-  the gap between the pool banks, which now holds the 67 fixed uplink
-  registers besides the clock roots, chains and tap delay buffers, and the
-  wires of the clock gates hung on the tap; the placement's estimate found
-  no overflow. The cause must be found and fixed before the release run
-  (`runs/r31_port_strips.rst`).
+  `build/` empty. R33 ran its partition steps only. Until a whole run has
+  finished, every release figure is release 1.5's, and the main line's are
+  the trials' above. From R33's and R34's step times, a whole run takes
+  about five hours on this machine.
+- The partition's layout is not repeatable from empty: R33's databases
+  equal R32's up to the clock tree and part at the shift-mode hold stage,
+  where the legalizer's mirroring turned one more cell at the same inputs
+  and thread count. The cause inside the tool was not found.
+- The partition's clock report fails two figures on R35: `clk_core` skew
+  0.605 ns against 0.6, and the port tree leaf reach, 1,131 um against
+  150 um, where the link input registers near the south edge hang behind
+  far-sink buffers on the link clock's level-four tree nets. Its clock
+  stage has no repeaters on such legs, as the top's has.
 - Port registers of the top: 0.331 ns after the mean against 0.15 ns in
   release 1.5; the row in `signoff/pending` lists six attempts, the sixth
-  (the strips) measured only at the clock-tree stage so far.
+  (the strips) at 0.136 ns at the clock-tree stage and 0.196 ns after routing (R34).
 - Design review findings left in the RTL with their outcome stated
   (*Dandelion-TOA design review*): C2 and C11, a spill word that waits for
   its pool region holds back its partition's later close marks, which a
@@ -134,10 +164,10 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   test) repeats the annotation test of `scripts/flat_timing.tcl` with other
   messages; flat timing's own check was left as it is until its bad inputs
   can be run again with the shared procedure.
-- At the top, 15 tree leaf nets of registers other than port registers
-  reach more than 150 um from their buffer (up to 451 um), above the
-  far-sink buffers of the tree builder's leaves; the clock report counts
-  them and does not judge them.
+- At the top, tree leaf nets of registers other than port registers reach
+  more than 150 um from their buffer above the far-sink buffers of the tree
+  builder's leaves: 52, up to 397 um, after R34's routing (15, up to 451 um,
+  in the count that this list gave before); the clock report counts them and does not judge them.
 
 ### RTL freeze
 
