@@ -346,10 +346,34 @@ port registers 0.196 ns from the mean (``uplink_data[10]`` +0.196 ns;
 R30: 0.331 ns). At the second round's start the extracted ``clk_core``
 registers stood at 5.476 ns (R31: 5.134 ns), which the round's chain sizing
 estimated back to 5.123 ns; at the third round's start the port registers'
-mean was 5.468 ns again. Why the estimate of the sizing did not hold after
-the round's repairs and routes (2,595 hold cells in the end, against 1,139
-in R30) was not found in this session. Every one of these figures is for
-the next trial before a release run.
+mean was 5.468 ns again. The cause, read afterwards from the final database's clock paths and the
+taps' loads (``uplink_data[10]_reg``'s and ``ready_sampled_reg``'s clock
+paths, extracted, slow corner):
+
+- At the clock-tree stage the core clock's register tap
+  (``clock_clk_core_register_tap_all``, a ``sg13g2_buf_16`` at x = 1,813,
+  y = 1,633 um) drove 23 loads: the tree's root and the delay chains of
+  about 20 late clock gates that the clock stage hangs on the tap. The
+  stage puts no fanout limit on the tap.
+- The ECO splits clock buffers over the kit's fanout limit of 8
+  (``eco_split_clock_fanout``, at the end of the top's clock step, after
+  the chain sizing), and stands each twin at the centre of the loads that
+  it takes. The tap's twins stood at x = 2,315, 2,729 and 706 um, up to
+  1.1 mm from the tap, so the register chain's last buffer
+  (``clock_clk_core_register_1``, ``sg13g2_buf_8``) drove 0.491 pF with a
+  0.386 ns transition, 0.345 ns, and the twins 0.34 pF each, 0.387 and
+  0.403 ns. The
+  west port tap's tree root was split the same way, twice.
+- Round 1 split the tap (the registers 5.19 ns at the clock-tree stage,
+  5.476 ns at round 2's start); round 2 sized the chains to an estimate of
+  5.123 ns and then split the twin again, after the sizing; round 3's port
+  step met the trees late again and put in its 420 delay buffers.
+
+So the miss comes from the clock stage's tap fanout and the ECO's split
+placing the twins at their loads, not from the strips. Next: hang the late
+gates on the tap through buffers of at most 8 loads beside it, and stand
+an ECO twin beside the buffer that it splits, before the chain sizing;
+then a trial from the clock-tree stage to the final stage.
 
 Moving the registers changed their paths. Worst slack of each group after
 routing (``make port-paths``, extracted, func mode), R31 (R30's flow

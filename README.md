@@ -61,9 +61,13 @@ has finished):
 R34's final clock report misses insertion delay (`clk_core` 5.489 ns,
 `clk_link` 5.454 ns against 5.1 +-0.15), `clk_core` skew (0.946 ns), skew
 over both trees (1.196 ns), the banks (1.04 ns early) and the port
-registers (0.196 ns), with 2,595 hold cells (4.24%); the ECO's chain sizing
-estimated `clk_core` back to 5.123 ns in its second round, and the cause of
-the difference was not found. The ECO's port step put in 420 delay
+registers (0.196 ns), with 2,595 hold cells (4.24%). The cause, read
+from its clock paths: the clock stage hangs about 20 late clock gates on
+the core clock's register tap, 23 loads against the fanout limit of 8, and
+the ECO's fanout split, run after its chain sizing, stood the tap's twins
+at the centres of their loads, up to 1.1 mm away, so the register chain's
+last buffer drove 0.49 pF (0.35 ns) and each twin 0.34 pF (0.39 to
+0.40 ns). The ECO's port step put in 420 delay
 buffers, took out 109 and sized 3 clock buffers (R30: 109, 63, 76).
 
 R33 is `make signoff` in a clean checkout at eab63b6 with `build/` empty: its
