@@ -126,8 +126,9 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
 - The release run of the main line: `make signoff` in a clean checkout with
   `build/` empty. R33 ran its partition steps only. Until a whole run has
   finished, every release figure is release 1.5's, and the main line's are
-  the trials' above. From R33's and R34's step times, a whole run takes
-  about five hours on this machine.
+  the trials' above. From R33's and R34's step times (R34's top took 2.5 hours from its
+  clock tree to its final stage, beside other runs), a whole run takes
+  about five and a half hours on this machine.
 - The partition's layout is not repeatable from empty: R33's databases
   equal R32's up to the clock tree and part at the shift-mode hold stage,
   where the legalizer's mirroring turned one more cell at the same inputs
