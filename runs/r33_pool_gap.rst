@@ -442,3 +442,33 @@ run and no own checks but its clock report and port paths; R35's partition
 had sign-off's slack, electrical, clocks, corners, parasitics and routing
 checks and its clock report only. Flat timing, compare-views and the
 hand-off SDC check did not run on a layout of this session.
+
+R36: the late gates on buffers beside the tap, clock-tree stage only
+--------------------------------------------------------------------
+
+``flow/toa_top/clock.tcl`` now hangs the late clock gates on buffers
+beside their clock's register tap, west to east, eight to a buffer
+(the tree builder's cluster size, the kit's fanout limit), instead of on
+the tap itself. The clock-tree stage ran by hand again on R34's placement
+(16:29 to 16:37): 21 late gates on 3 buffers, the core clock's register
+tap at 5 loads (R34: 23). Clock report on its ``4_cts.odb`` (placement
+estimates)::
+
+  clock_report: toa_top insertion_delay_clk_core 5.177 (4.994..5.361) ns 5.1 +-0.15 mean PASS
+  clock_report: toa_top skew_clk_core 0.366 ns at most 0.8 PASS
+  clock_report: toa_top insertion_delay_clk_link 5.085 (5.048..5.126) ns 5.1 +-0.15 mean PASS
+  clock_report: toa_top skew_clk_link 0.077 ns at most 0.8 PASS
+  clock_report: toa_top skew_both_trees 0.366 ns at most 0.8 PASS
+  clock_report: toa_top bank_early u_pool_even.u_macro/A_CLK 1.309 ns early 0.8..1.0 FAIL
+  clock_report: toa_top bank_early u_pool_odd.u_macro/A_CLK 1.311 ns early 0.8..1.0 FAIL
+  clock_report: toa_top port_register_offset (212 regs) 0.122 ns at most 0.15 PASS
+  clock_report: toa_top leaf_reach (1617 leaf nets) 145.6 um at most 150.0 PASS
+  clock_report: toa_top port_leaf_reach (49 tree leaf nets) 127.1 um at most 150.0 PASS
+  clock_report: toa_top partition_pin_spread 0.033 ns at most 0.15 PASS
+  clock_report: toa_top hold_buffer_area (1027 cells) 1.82 % at most 8.0 PASS
+
+Clock buffers over 8 loads at this stage: the 16 roots of the merger's
+gated clocks that the tree builder drives 16 buffers from (as in R30 and
+R31; the ECO splits them). The stages after the clock tree did not run on
+R36: whether the trees hold their time after routing and the ECO is for
+the next trial. The ECO's split still stands a twin at its loads' centre.

@@ -345,20 +345,36 @@ foreach clock {clk_core clk_link} {
     continue
   }
   set target [mean_latency $clock $free]
-  set tap_net [$block findNet [driving_net [lindex $register_taps($clock) 0]/X]]
-  set hung 0
+  set tap [lindex $register_taps($clock) 0]
+  set tap_net [$block findNet [driving_net $tap/X]]
+  set hung {}
   foreach clock_pin $gated {
     set late [expr {[mean_latency $clock $gate_sinks($clock_pin)] - $target}]
     if {$late > $gate_delay_step} {
       set iterm [sta::sta_to_db_pin [get_pins $clock_pin]]
       $iterm disconnect
       $iterm connect $tap_net
-      incr hung
+      lappend hung [list $clock_pin {*}[pin_location $clock_pin]]
       puts "clock: $clock_pin [format %.3f $late] ns late, hung on [$tap_net getName]"
     }
   }
-  if {$hung > 0} {
+  # The hung gates go on buffers beside the tap, west to east, as many to a
+  # buffer as the kit's fanout limit lets: hung on the tap itself, about 20
+  # gates gave it 23 loads (R34), and the ECO's fanout split then stood its
+  # twins at their loads' centres up to 1.1 mm away, which left both trees
+  # 0.35 ns late after routing.
+  if {[llength $hung] > 0} {
     estimate_parasitics -placement
+  }
+  set hang_index 0
+  set hung [lsort -real -index 1 $hung]
+  for {set first 0} {$first < [llength $hung]} {incr first $cts_cluster_size} {
+    set pins [lmap entry [lrange $hung $first [expr {$first + $cts_cluster_size - 1}]] {lindex $entry 0}]
+    add_buffer [$tap_net getName] $pins $clock_tap_cell clock_${clock}_gate_hang_[incr hang_index] [pin_location $tap/X]
+  }
+  if {[llength $hung] > 0} {
+    puts "clock: $clock [llength $hung] late gates on $hang_index buffers beside [get_full_name [get_cells $tap]]"
+    settle_tree
   }
 }
 

@@ -24,7 +24,9 @@ main line has changed since, toward release 1.6, and is not signed off:
   clock tree gives the west strip a `clk_link` tap of its own and hangs late
   clock gates on their tap, and the ECO times the port registers in its
   third round alone (`runs/r31_port_strips.rst`); `uplink_ready`'s register
-  stays with placement, and far clock sinks are split off at 135 um;
+  stays with placement, far clock sinks are split off at 135 um, and late
+  clock gates hang on buffers of at most eight beside their tap (R36, at the
+  clock-tree stage only);
 - a soft placement blockage keeps the placer's logic out of the gap between
   the pool banks, where R32's global route overflowed by 1,683, and the
   global route stage fails on any overflow left after its repairs, which
