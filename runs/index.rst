@@ -425,3 +425,14 @@ is the global router's total after ten congestion iterations.
      - 
      - 
      - ``r33_pool_gap.rst``
+   * - R36
+     - ab3df0f
+     - top
+     - trial by hand: the clock-tree stage again on R34's placement, late gates on buffers beside the tap; clock report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r33_pool_gap.rst``

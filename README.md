@@ -69,7 +69,10 @@ the core clock's register tap, 23 loads against the fanout limit of 8, and
 the ECO's fanout split, run after its chain sizing, stood the tap's twins
 at the centres of their loads, up to 1.1 mm away, so the register chain's
 last buffer drove 0.49 pF (0.35 ns) and each twin 0.34 pF (0.39 to
-0.40 ns). The ECO's port step put in 420 delay
+0.40 ns). The clock stage now hangs the late gates on buffers of at most
+eight beside the tap (R36: the tap at 5 loads, port registers 0.122 ns at
+the clock-tree stage); the stages after it have not run with the change,
+and the ECO's split still stands a twin at its loads' centre. The ECO's port step put in 420 delay
 buffers, took out 109 and sized 3 clock buffers (R30: 109, 63, 76).
 
 R33 is `make signoff` in a clean checkout at eab63b6 with `build/` empty: its
