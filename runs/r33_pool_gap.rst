@@ -262,7 +262,8 @@ The partition's own clock report on R35 fails three figures::
   registers at x = 125 to 251 um, y = 19 to 72 um) hang behind far-sink
   buffers on the link clock's level-four tree nets ``clknet_4_10_0`` and
   ``clknet_4_11_0``, which reach 1,105 and 1,131 um. Their arrivals are
-  within 0.035 ns of the mean; the figure is the wire, which the top's
+  within 0.035 ns of the mean (R35's routed layout:
+  ``runs/images/toa_partition_final_r35.png``); the figure is the wire, which the top's
   clock stage repeats at 135 um (``add_repeaters``) and the partition's
   does not. The partition's tree is R32's up to ``4_cts.odb``.
 
@@ -471,4 +472,4 @@ Clock buffers over 8 loads at this stage: the 16 roots of the merger's
 gated clocks that the tree builder drives 16 buffers from (as in R30 and
 R31; the ECO splits them). The stages after the clock tree did not run on
 R36: whether the trees hold their time after routing and the ECO is for
-the next trial. The ECO's split still stands a twin at its loads' centre.
+the next trial. R36's placement is R34's (``runs/images/toa_top_place_r34.png``). The ECO's split still stands a twin at its loads' centre.

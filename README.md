@@ -49,16 +49,16 @@ main line has changed since, toward release 1.6, and is not signed off:
 Trial figures of the main line (`runs/r33_pool_gap.rst`; no release run
 has finished):
 
-| Figure | Release 1.5: R30 (3e6ae2e) | Main line trials |
+| Figure | Release 1.5: R30 (3e6ae2e) | Main line trials (run, commit) |
 |---|---|---|
-| Top's port registers against the mean | 0.331 ns after routing (miss) | R34: 0.136 ns at the clock-tree stage; 0.196 ns after routing and the ECO (miss; its trees end 0.35 to 0.39 ns late, see below) |
-| Longest tree leaf net above a top port register | not measured (R31, abfb52a: 1,986 um at the clock-tree stage and after routing) | R34: 127.1 um at the clock-tree stage; 127.1 um after routing |
-| Longest tree leaf net, any top register or far-sink buffer | not measured | R34: 145.6 um at the clock-tree stage; 145.6 um after routing |
-| Top's global route overflow | 0 | R32 1,683; R34 0 (every route) |
-| Top's setup and hold (flow, extracted, slow and fast) | sign-off +0.103 and +0.047 ns | R34: setup +0.008 ns (slow), hold +0.045 ns (fast), flow's final stage; no sign-off run |
+| Top's port registers against the mean | 0.331 ns after routing (miss) | R34 (5a4f9d2): 0.136 ns at the clock-tree stage, 0.196 ns after routing and the ECO (miss; its trees end 0.35 to 0.39 ns late, see below); R36 (ab3df0f): 0.122 ns at the clock-tree stage, not routed |
+| Longest tree leaf net above a top port register | not measured (R31, abfb52a: 1,986 um at the clock-tree stage and after routing) | R34 (5a4f9d2): 127.1 um at the clock-tree stage and after routing; R36 (ab3df0f): 127.1 um at the clock-tree stage |
+| Longest tree leaf net, any top register or far-sink buffer | not measured | R34 (5a4f9d2): 145.6 um at the clock-tree stage and after routing; R36 (ab3df0f): 145.6 um at the clock-tree stage |
+| Top's global route overflow | 0 | R32 (6de2f37) 1,683; R34 (5a4f9d2) 0 at every route |
+| Top's setup and hold (flow, extracted, slow and fast) | sign-off +0.103 and +0.047 ns | R34 (5a4f9d2): setup +0.008 ns (slow), hold +0.045 ns (fast), flow's final stage; no sign-off run (open) |
 | Partition: setup and hold at sign-off | +0.104 and +0.019 ns | R33 (from empty, eab63b6): +0.255 and -0.062 ns, and a clock buffer at fanout 9 (SIGNOFF FAIL, 27 passed); R35 (R33's routed partition, ECO of 2f11cdc): +0.059 and +0.016 ns, slack, electrical and clocks checks pass |
-| Partition's clock report | every figure passes (the report of that release) | R35: `clk_core` skew 0.605 ns (miss by 5 ps), port tree leaf reach 1,131 um (miss; R32's partition gives the same with this report); every other figure passes |
-| Top's own cells | 26,300 | 27,907 (synthesis of the RTL of f933f6c) |
+| Partition's clock report | every figure passes (the report of that release) | R35 (2f11cdc): `clk_core` skew 0.605 ns (miss by 5 ps), port tree leaf reach 1,131 um (miss; R32's partition, 3b4b287, gives the same with this report); every other figure passes |
+| Top's own cells | 26,300 | 27,907 (R32's and R34's synthesis, RTL of f933f6c; over the estimate, open) |
 
 R34's final clock report misses insertion delay (`clk_core` 5.489 ns,
 `clk_link` 5.454 ns against 5.1 +-0.15), `clk_core` skew (0.946 ns), skew
