@@ -14,9 +14,9 @@ the run records. Replace a row when a later run changes its figure. The pin,
 power and scan tables come from ``make integration-tables``, which measures
 them in a build's final databases, checks them against its LEF views and scan
 shift log, and writes them to ``build/integration``. The pin, supply and
-scan tables below were taken from it on R30. Its whole output on that
+scan tables below were taken from it on R37. Its whole output on that
 build, with the two ends of every scan chain, is *Dandelion-TOA integration
-tables, R30*.
+tables, R37*.
 
 Pins
 ====
@@ -38,26 +38,26 @@ west and east edges. Each is 0.3 x 1.0 um (Metal4) or 0.72 x 0.2 um (Metal3).
      - 528
      - Metal4
      - x 30.57 to 4,005.27, each over the partition pin that it feeds
-     - R30
+     - R37
    * - West
      - configuration (``cfg_data``, ``cfg_valid``) and throttle masks
        (``throttle_mask``)
      - 145
      - Metal3
-     - y 1,400.60 to 1,730.08
-     - R30
+     - y 1,399.71 to 1,899.81
+     - R37
    * - North
      - uplink (``uplink_*``), clocks and resets, between the two pool banks
      - 72
      - Metal4
      - x 1,963.53 to 2,073.75
-     - R30
+     - R37
    * - East
      - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
      - 146
      - Metal3
-     - y 1,400.60 to 1,735.96
-     - R30
+     - y 1,400.60 to 1,724.20
+     - R37
 
 The hit pins of link k lie over partition k / 4, counted from the west, so
 you should route each front-end's link to the quarter of the south edge that
@@ -139,42 +139,42 @@ the partition.
      - Run
    * - ``clk_core`` mean at the block's registers
      - 5.1 ns
-     - 5.054 ns (4.798 to 5.377)
+     - 5.151 ns (4.836 to 5.495)
      - flat timing, both levels' extracted parasitics
-     - R30
+     - R37
    * - ``clk_link`` mean at the block's registers
      - 5.1 ns
-     - 5.085 ns (4.969 to 5.381)
+     - 5.141 ns (5.069 to 5.793)
      - flat timing
-     - R30
+     - R37
    * - ``clk_core`` at each partition's clock pin
      - 2.4 ns
-     - 2.371 to 2.415 ns
+     - 2.336 to 2.367 ns
      - top clock report
-     - R30
+     - R37
    * - ``clk_link`` at each partition's clock pin
      - 2.4 ns
-     - 2.402 to 2.441 ns
+     - 2.419 to 2.440 ns
      - top clock report
-     - R30
+     - R37
    * - Port registers from the mean
      - 0 ns (no offset)
-     - up to 0.331 ns late at ``throttle_mask[66]`` and 0.240 ns at
-       ``[64]``, ``[65]`` and ``[78]``; the late ones are ``clk_link``
-       registers
+     - within 0.059 ns (the ``throttle_mask`` registers, early)
      - top clock report
-     - R30
+     - R37
 
-In R30 the block's registers see ``clk_core`` 0.05 ns earlier and
-``clk_link`` 0.02 ns earlier than planned. The partitions' registers sit
-at 5.038 to 5.087 ns (``clk_core``) and 5.045 to 5.084 ns (``clk_link``),
-and the top's own, which hold the port registers of every port but the hit
-links, at 5.049 ns (``clk_core``) and 5.146 ns (``clk_link``). If you
-balance to 5.1 ns, the block's outputs leave within 0.05 ns of plan on
-average, and up to 0.331 ns late at the worst port register (a
-``throttle_mask`` output), which your capture must allow for. At the fast
-corner (1.32 V, -40 C) the block's registers see ``clk_core`` at 2.028 ns
-and ``clk_link`` at 2.021 ns (flat timing, R30, fast session). The clock schedule, with every figure behind this table, is
+In R37 the block's registers see ``clk_core`` 0.05 ns and ``clk_link``
+0.04 ns later than planned. The partitions' registers sit at 5.080 to
+5.113 ns (``clk_core``) and 5.113 to 5.134 ns (``clk_link``), and the top's
+own, which hold the port registers of every port but the hit links, at
+5.243 ns (``clk_core``) and 5.206 ns (``clk_link``). If you balance to
+5.1 ns, the block's outputs leave within 0.06 ns of the top's mean, which
+stands 0.14 ns (``clk_core``) and 0.11 ns (``clk_link``) after plan;
+allow for that in your capture. Three ``clk_link`` registers that drive no
+port (the link reset synchronizer and the link toggle) stand 0.58 ns after
+that clock's mean. At the fast corner (1.32 V, -40 C) the block's registers
+see ``clk_core`` at 2.047 ns and ``clk_link`` at 2.045 ns (flat timing,
+R37, fast session). The clock schedule, with every figure behind this table, is
 given in *Dandelion-TOA clock schedule*.
 
 Port budgets
@@ -437,7 +437,7 @@ Use this sequence after power-up:
 The registers and the counter reset are described in *Dandelion-TOA
 interface*, section Configuration. The four-state reset simulation of the
 synthesized netlists found every control output known after this sequence
-(7 at the partition, 130 at the top, R30).
+(7 at the partition, 130 at the top, R37).
 
 Power
 =====
@@ -458,12 +458,12 @@ the top's TopMetal2 straps, which run the full width of the block
      - 26, y 7.46 to 1,894.88 um
      - TopMetal2, horizontal
      - 2.2 um, 75.6 um
-     - R30
+     - R37
    * - VSS
      - 26, y 3.26 to 1,857.08 um
      - TopMetal2, horizontal
      - 2.2 um, 75.6 um
-     - R30
+     - R37
 
 Feed every strap at both ends from the chip's ring at the block's west and
 east edges. The lowest pair (y 3.26 and 7.46 um) runs along the strip under
@@ -473,8 +473,9 @@ straps (12 VDD and 13 VSS, vertical, 2.2 um wide at 75.6 um), and need no
 feed of their own. The pool banks' Metal4 supply pins are joined by Metal5
 straps at 15 um pitch. The specification's static IR-drop limit of 3% per
 rail is shared as 1.5% in the top and 1.5% in each partition, counted from
-those feed points, so the drop in the ring is outside it. The R30 figures
-are given in *Dandelion-TOA clock schedule*, section Static IR drop.
+those feed points, so the drop in the ring is outside it. R37's figures
+are under Estimated figures below; release 1.5's (R30) are in
+*Dandelion-TOA clock schedule*, section Static IR drop.
 
 Scan
 ====
@@ -494,11 +495,11 @@ To shift:
    go straight to the reset networks.
 3. Run ``clk_scan`` at 25 MHz, drive ``scan_in`` on its falling edge and
    sample ``scan_out`` before its rising edge, within the 16 ns budgets.
-4. Shift 357 cycles, the longest chain, to load or unload every chain.
+4. Shift 359 cycles, the longest chain, to load or unload every chain.
 
 The block has no capture mode. The scan shift simulation of the final
 netlists passed a pattern through all 72 chains at their stitched lengths
-(R30).
+(R37).
 
 .. list-table::
    :header-rows: 1
@@ -512,36 +513,36 @@ netlists passed a pattern through all 72 chains at their stitched lengths
      - ``clk_link``
      - 135
      - 540
-     - R30
+     - R37
    * - 12p + 1 to 12p + 10
      - ``clk_core``
      - 357
      - 14,280
-     - R30
+     - R37
    * - 12p + 11
      - ``clk_core``
      - 348
      - 1,392
-     - R30
+     - R37
    * - 48 to 69
      - ``clk_core``
-     - 354
-     - 7,788
-     - R30
+     - 359
+     - 7,898
+     - R37
    * - 70
      - ``clk_core``
-     - 336
-     - 336
-     - R30
+     - 355
+     - 355
+     - R37
    * - 71
      - ``clk_link``
      - 148
      - 148
-     - R30
+     - R37
 
 The order within each chain follows placement. The flip-flops at the two
 ends of every chain, the first being the one next to ``scan_in``, are listed
-in *Dandelion-TOA integration tables, R30*, section Scan of each level.
+in *Dandelion-TOA integration tables, R37*, section Scan of each level.
 
 Estimated figures
 =================
@@ -551,15 +552,15 @@ The following figures rest on a model and are estimates:
 - The top's own timing, clock tree, power and IR drop read the partition's
   abstract and its timing model, not its netlist. The models carry the
   constraints' derates in their input checks, tabled over the input slew,
-  and a driven clock pin in their output arcs. On R30 the top timed with the
-  models and timed flat agree within 15 ps on every boundary pin
+  and a driven clock pin in their output arcs. On R37 the top timed with the
+  models and timed flat agree within 12 ps on every boundary pin
   (``make compare-views``). Flat timing reads both netlists, with each
   partition's port nets joined to the top's nets at the pins.
-- Power (20.99 mW a partition, R30) is taken at the typical corner
+- Power (21.09 mW a partition and 132.53 mW the block, R37) is taken at the typical corner
   (1.20 V, 25 C) only, from the workload run without cell delays, so
   glitches are left out.
-- Static IR drop (R30: the top 1.350% on VDD and 1.163% on VSS, a partition
-  0.080% on VDD and 0.093% on VSS) feeds the top at the ring on its east and west edges and
+- Static IR drop (R37: the top 1.331% on VDD and 1.187% on VSS, a partition
+  0.085% on VDD and 0.101% on VSS) feeds the top at the ring on its east and west edges and
   the partition where the top's TopMetal2 crosses its TopMetal1.
 - Flat timing at the fast corner reads the SRAM macros' Liberty at -55 C
   beside the cells' at -40 C, the nearest corner that the kit ships.
@@ -596,5 +597,5 @@ Hand-off views
        of each level against its 8% of standard-cell area
 
 The Makefile builds every view from a clean checkout. Both levels are
-signed off in R30 (``signoff run --release``). The open items are listed in
+signed off in R37 (``signoff run --release``). The open items are listed in
 the README and in the run records.

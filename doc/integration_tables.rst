@@ -1,15 +1,15 @@
 =====================================
-Dandelion-TOA integration tables, R30
+Dandelion-TOA integration tables, R37
 =====================================
 
 Generated file: the output of ``make integration-tables``
-(``scripts/integration_tables.tcl``) on R30's build, copied below this
-header with each level's title naming R30. It measures the final databases of both levels, checks them
+(``scripts/integration_tables.tcl``) on R37's build, copied below this
+header with each level's title naming R37. It measures the final databases of both levels, checks them
 against their LEF views and the scan shift log, and marks each figure with
-the run column "build", which here means R30. Make it again from a build
+the run column "build", which here means R37. Make it again from a build
 rather than edit it.
 
-toa_partition, R30 build
+toa_partition, R37 build
 ========================
 
 Outline 968.64 x 1,334.34 um.
@@ -177,7 +177,8 @@ Scan
      - ``u_hit_decoder.open_base[2]_reg``
      - build
 
-toa_top, R30 build
+
+toa_top, R37 build
 ==================
 
 Outline 4,037.76 x 1,916.46 um.
@@ -204,7 +205,7 @@ Pins
      - ``cfg_data``, ``cfg_valid``, ``throttle_mask``
      - 145
      - Metal3
-     - y 1,400.60 to 1,730.08
+     - y 1,399.71 to 1,899.81
      - build
    * - North
      - ``uplink_data``, ``uplink_marker``, ``uplink_ready``, ``uplink_valid``, ``clk_core``, ``clk_link``, ``clk_scan``, ``rst_core_n``, ``rst_link_n``
@@ -216,7 +217,7 @@ Pins
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
      - 146
      - Metal3
-     - y 1,400.60 to 1,735.96
+     - y 1,400.60 to 1,724.20
      - build
 
 - Pins on Metal4 are 0.30 x 1.00 um.
@@ -254,7 +255,7 @@ Power
 Scan
 ----
 
-72 chains, the longest of 357 flip-flops, so 357 shift cycles load every chain.
+72 chains, the longest of 359 flip-flops, so 359 shift cycles load every chain.
 
 .. list-table::
    :header-rows: 1
@@ -281,13 +282,13 @@ Scan
      - build
    * - 48 to 69
      - ``clk_core``
-     - 354
-     - 7,788
+     - 359
+     - 7,898
      - build
    * - 70
      - ``clk_core``
-     - 336
-     - 336
+     - 355
+     - 355
      - build
    * - 71
      - ``clk_link``
@@ -306,146 +307,146 @@ Scan
      - Run
    * - 48
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.data_in[44]_reg``
-     - ``u_slice_merger.data_in[15]_reg``
+     - 359
+     - ``u_config_decoder.word_core[12]_reg``
+     - ``u_occupancy_predictor.busy_count[414]_reg``
      - build
    * - 49
      - ``clk_core``
-     - 354
+     - 359
+     - ``u_slice_merger.data_in[60]_reg``
      - ``u_slice_merger.data_in[36]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[46]_reg``
      - build
    * - 50
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[63]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[44]_reg``
+     - 359
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[36]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[43]_reg``
      - build
    * - 51
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[62]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[55]_reg``
+     - 359
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[40]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[58]_reg``
      - build
    * - 52
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[47]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[40]_reg``
+     - 359
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[53]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[45]_reg``
      - build
    * - 53
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[5]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[0].stored[63]_reg``
+     - 359
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[63]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[0].stored[65]_reg``
      - build
    * - 54
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[7].stored[63]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[13]_reg``
+     - 359
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[4].stored[58]_reg``
+     - ``u_overflow_pool.mark_count[13]_reg``
      - build
    * - 55
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[44]_reg``
-     - ``u_overflow_pool.even_capture[3]_reg``
+     - 359
+     - ``u_overflow_pool.mark_count[14]_reg``
+     - ``u_overflow_pool.even_capture[2]_reg``
      - build
    * - 56
      - ``clk_core``
-     - 354
+     - 359
      - ``u_overflow_pool.even_capture[4]_reg``
-     - ``u_overflow_pool.even_capture[16]_reg``
+     - ``u_overflow_pool.even_capture[13]_reg``
      - build
    * - 57
      - ``clk_core``
-     - 354
-     - ``u_overflow_pool.even_capture[17]_reg``
-     - ``u_overflow_pool.even_capture[27]_reg``
+     - 359
+     - ``u_overflow_pool.even_capture[19]_reg``
+     - ``u_overflow_pool.even_capture[25]_reg``
      - build
    * - 58
      - ``clk_core``
-     - 354
-     - ``u_overflow_pool.even_capture[35]_reg``
-     - ``u_overflow_pool.even_capture[51]_reg``
+     - 359
+     - ``u_overflow_pool.even_capture[37]_reg``
+     - ``u_overflow_pool.even_capture[40]_reg``
      - build
    * - 59
      - ``clk_core``
-     - 354
-     - ``u_overflow_pool.even_capture[52]_reg``
-     - ``u_uplink_framer.uplink_data[49]_reg``
+     - 359
+     - ``u_overflow_pool.even_capture[61]_reg``
+     - ``u_uplink_framer.uplink_data[63]_reg``
      - build
    * - 60
      - ``clk_core``
-     - 354
-     - ``u_uplink_framer.uplink_data[37]_reg``
-     - ``u_uplink_framer.uplink_data[2]_reg``
+     - 359
+     - ``u_uplink_framer.uplink_data[46]_reg``
+     - ``u_overflow_pool.odd_capture[0]_reg``
      - build
    * - 61
      - ``clk_core``
-     - 354
-     - ``u_overflow_pool.odd_capture[6]_reg``
-     - ``u_overflow_pool.odd_capture[17]_reg``
+     - 359
+     - ``u_overflow_pool.odd_capture[7]_reg``
+     - ``u_overflow_pool.odd_capture[19]_reg``
      - build
    * - 62
      - ``clk_core``
-     - 354
-     - ``u_overflow_pool.odd_capture[19]_reg``
-     - ``u_overflow_pool.odd_capture[31]_reg``
+     - 359
+     - ``u_overflow_pool.even_capture[59]_reg``
+     - ``u_overflow_pool.even_capture[62]_reg``
      - build
    * - 63
      - ``clk_core``
-     - 354
-     - ``u_overflow_pool.odd_capture[35]_reg``
-     - ``u_overflow_pool.odd_capture[44]_reg``
+     - 359
+     - ``u_overflow_pool.odd_capture[43]_reg``
+     - ``u_overflow_pool.odd_capture[48]_reg``
      - build
    * - 64
      - ``clk_core``
-     - 354
-     - ``u_overflow_pool.odd_capture[46]_reg``
-     - ``u_overflow_pool.odd_capture[57]_reg``
+     - 359
+     - ``u_overflow_pool.even_capture[60]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[1].stored[61]_reg``
      - build
    * - 65
      - ``clk_core``
-     - 354
-     - ``u_overflow_pool.odd_capture[60]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[59]_reg``
+     - 359
+     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[62]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[60]_reg``
      - build
    * - 66
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[56]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[1].stored[57]_reg``
+     - 359
+     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[44]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[2].stored[12]_reg``
      - build
    * - 67
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.segment_count[20]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[63]_reg``
+     - 359
+     - ``u_slice_merger.g_slice_fifo[2].u_fifo.g_entry[1].stored[43]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[61]_reg``
      - build
    * - 68
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[19]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[5]_reg``
+     - 359
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[51]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[14]_reg``
      - build
    * - 69
      - ``clk_core``
-     - 354
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[21]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[3].stored[25]_reg``
+     - 359
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[4].stored[53]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[60]_reg``
      - build
    * - 70
      - ``clk_core``
-     - 336
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[8]_reg``
-     - ``u_occupancy_predictor.busy_count[48]_reg``
+     - 355
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[42]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[12]_reg``
      - build
    * - 71
      - ``clk_link``
      - 148
-     - ``u_throttle_output.throttle_mask[31]_reg``
-     - ``u_reset_link.stage_second_reg``
+     - ``u_config_decoder.valid_link_reg``
+     - ``u_config_decoder.word_link[15]_reg``
      - build
 

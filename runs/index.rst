@@ -436,3 +436,25 @@ is the global router's total after ten congestion iterations.
      - 
      - 
      - ``r33_pool_gap.rst``
+   * - R37
+     - 4ab97f0
+     - both
+     - ``make signoff`` in a clean checkout with ``build/`` empty: flow, views, ``signoff run --release`` (SIGNOFF PASS at both levels), own checks
+     - partition +0.106, top +0.245 (sign-off)
+     - 0
+     - partition +0.013, top +0.039 (sign-off)
+     - 0
+     - 0
+     - partition 472,372; top 970,308
+     - ``r37_release.rst``
+   * - R38
+     - fad6cf3
+     - partition
+     - trial by hand on R33's placement: clock-tree stage with trunk drivers, a link-clock strip tap and repeated far-sink legs; clock report; then global route, detailed route and four ECO rounds (3 threads)
+     - partition -0.004 (flow, round 2, the best round)
+     - 
+     - partition +0.004 (flow, round 2)
+     - 0
+     - 
+     - 
+     - ``r37_release.rst``

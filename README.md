@@ -12,140 +12,132 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R30): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r30.png)
+![Routed top level (R37): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r37.png)
 
 ## Status
 
-Release 1.5 (R30, tag `v1.5`) is the last signed-off state: both levels
-passed `signoff run --release`, and the table below gives its figures. The
-main line has changed since, toward release 1.6, and is not signed off:
+Release 1.6 (R37, tag `v1.6`) is `make signoff` in a clean checkout at
+4ab97f0 with `build/` empty (`runs/r37_release.rst`). Both levels
+passed `signoff run --release`: `SIGNOFF PASS toa_partition: 29 passed;
+not applicable: lock, frozen, rebuilt, levels, faults` and `SIGNOFF PASS
+toa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults`. The
+lock is not applicable in a clean checkout, which has no locked limits
+beside it; `signoff run --only lock` at 4ab97f0 in the working checkout
+passed at both levels.
+The table below gives its figures.
+
+The project's own checks (`make own-checks`, beside the top's sign-off):
+scan shift and four-state reset pass at both levels, and the partition's
+timing models agree with flat timing (`make compare-views`). Three fail,
+each on one figure: the partition's clock report on its port tree leaf
+reach (1,131.4 um against 150 um), the top's clock report on skew over
+both trees (0.836 ns against 0.8; its port registers are within 0.059 ns
+of the mean, against 0.15), and flat timing on skew over both clocks
+across the block (0.957 ns against 0.8). The stand-alone hand-off SDC agrees with sign-off's
+timing within 0.04 ps at both levels (`make handoff-sdc`, limit 5 ps).
+The bad inputs of scan shift, four-state reset, the clock report and flat
+timing each failed, as they must; those of compare-views and the hand-off
+check had not ended when this release was recorded. So `make
+own-checks` fails, and R37's `make signoff` ends with its own-checks step
+failed.
+
+Release 1.6 changes against release 1.5:
 
 - the top's port registers stand fixed in strips behind their pins, the
-  clock tree gives the west strip a `clk_link` tap of its own and hangs late
-  clock gates on their tap, and the ECO times the port registers in its
-  third round alone (`runs/r31_port_strips.rst`); `uplink_ready`'s register
-  stays with placement, far clock sinks are split off at 135 um, and late
-  clock gates hang on buffers of at most eight beside their tap (R36, at the
-  clock-tree stage only);
+  clock tree gives the west strip a `clk_link` tap of its own, late clock
+  gates hang on buffers of at most eight beside their tap, far clock sinks
+  are split off at 135 um, and the ECO times the port registers in its
+  third round alone (`runs/r31_port_strips.rst`, `runs/r33_pool_gap.rst`).
+  The ECO's port step now has almost nothing left: 0 delay buffers in, 0
+  out and 3 clock buffers sized (R30: 109, 63 and 76), and every port
+  register is within 0.059 ns of the mean (R30: 0.331 ns);
 - a soft placement blockage keeps the placer's logic out of the gap between
-  the pool banks, where R32's global route overflowed by 1,683, and the
-  global route stage fails on any overflow left after its repairs, which
-  the old test let through (`runs/r33_pool_gap.rst`);
-- the ECO's hold mending keeps a setup reserve of 0.35 ns (the delay cell's
-  own slow delay and some to spare), and the partition splits clock fanout
-  again after its port-register steps: R33's partition, rebuilt from empty,
-  had kept a database without its ECO repairs (R35 reran its rounds);
+  the pool banks, and the global route stage fails on any overflow left
+  after its repairs (R37: none at either level);
+- the ECO's hold mending keeps a setup reserve of 0.35 ns, and the
+  partition splits clock fanout again after its port-register steps and
+  runs four ECO rounds;
 - the design review of the close-mark change (*Dandelion-TOA design
-  review*, C1 to C11) found a deadlock, C3, now fixed in the spill arbiter
-  and the slice merger, with the directed cases `pool_overtake` and
+  review*, C1 to C11) found a deadlock, C3, fixed in the spill arbiter and
+  the slice merger, with the directed cases `pool_overtake` and
   `mark_order`; the merger's header queue and backlog counter were then
   retimed;
-- the partition runs four ECO rounds;
 - `make views` writes a stand-alone SDC for each level, mode and corner,
   and `make handoff-sdc` checks it against sign-off's timing;
 - `make signoff` runs the partition's sign-off beside the top's flow, and
   the top's routing stages run on 12 threads.
 
-Trial figures of the main line (`runs/r33_pool_gap.rst`; no release run
-has finished):
+A change to the partition's clock stage and the ECO's clock-fanout split
+was tried after R37 and is kept on the branch `next-clock`, out of the
+main line (`runs/r37_release.rst`, R38): each clock's trunk driven by a tap
+cell at its pin, a north-strip tap for the link clock, far-sink legs
+repeated, and a fanout twin beside the buffer that it splits. On R33's
+placement it gives a port tree leaf reach of 138.2 um at the clock-tree
+stage (R33: 1,133 um). Through its four ECO rounds, run by hand, no round
+was clean: the best ended at setup -0.004 ns and hold +0.004 ns, and the
+others missed hold at the scan input's path to the first link register's
+scan pin (listed below); after routing its report passes the port tree
+leaf reach (138.2 um) and fails `clk_core` skew (0.669 ns against 0.6).
 
-| Figure | Release 1.5: R30 (3e6ae2e) | Main line trials (run, commit) |
-|---|---|---|
-| Top's port registers against the mean | 0.331 ns after routing (miss) | R34 (5a4f9d2): 0.136 ns at the clock-tree stage, 0.196 ns after routing and the ECO (miss; its trees end 0.35 to 0.39 ns late, see below); R36 (ab3df0f): 0.122 ns at the clock-tree stage, not routed |
-| Longest tree leaf net above a top port register | not measured (R31, abfb52a: 1,986 um at the clock-tree stage and after routing) | R34 (5a4f9d2): 127.1 um at the clock-tree stage and after routing; R36 (ab3df0f): 127.1 um at the clock-tree stage |
-| Longest tree leaf net, any top register or far-sink buffer | not measured | R34 (5a4f9d2): 145.6 um at the clock-tree stage and after routing; R36 (ab3df0f): 145.6 um at the clock-tree stage |
-| Top's global route overflow | 0 | R32 (6de2f37) 1,683; R34 (5a4f9d2) 0 at every route |
-| Top's setup and hold (flow, extracted, slow and fast) | sign-off +0.103 and +0.047 ns | R34 (5a4f9d2): setup +0.008 ns (slow), hold +0.045 ns (fast), flow's final stage; no sign-off run (open) |
-| Partition: setup and hold at sign-off | +0.104 and +0.019 ns | R33 (from empty, eab63b6): +0.255 and -0.062 ns, and a clock buffer at fanout 9 (SIGNOFF FAIL, 27 passed); R35 (R33's routed partition, ECO of 2f11cdc): +0.059 and +0.016 ns, slack, electrical and clocks checks pass |
-| Partition's clock report | every figure passes (the report of that release) | R35 (2f11cdc): `clk_core` skew 0.605 ns (miss by 5 ps), port tree leaf reach 1,131 um (miss; R32's partition, 3b4b287, gives the same with this report); every other figure passes |
-| Top's own cells | 26,300 | 27,907 (R32's and R34's synthesis, RTL of f933f6c; over the estimate, open) |
-
-R34's final clock report misses insertion delay (`clk_core` 5.489 ns,
-`clk_link` 5.454 ns against 5.1 +-0.15), `clk_core` skew (0.946 ns), skew
-over both trees (1.196 ns), the banks (1.04 ns early) and the port
-registers (0.196 ns), with 2,595 hold cells (4.24%). The cause, read
-from its clock paths: the clock stage hangs about 20 late clock gates on
-the core clock's register tap, 23 loads against the fanout limit of 8, and
-the ECO's fanout split, run after its chain sizing, stood the tap's twins
-at the centres of their loads, up to 1.1 mm away, so the register chain's
-last buffer drove 0.49 pF (0.35 ns) and each twin 0.34 pF (0.39 to
-0.40 ns). The clock stage now hangs the late gates on buffers of at most
-eight beside the tap (R36: the tap at 5 loads, port registers 0.122 ns at
-the clock-tree stage); the stages after it have not run with the change,
-and the ECO's split still stands a twin at its loads' centre. The ECO's port step put in 420 delay
-buffers, took out 109 and sized 3 clock buffers (R30: 109, 63, 76).
-
-R33 is `make signoff` in a clean checkout at eab63b6 with `build/` empty: its
-partition steps ran (flow 5,154 s with the top's placement beside it;
-sign-off's record run 337 s and `--release` run 739 s at -j 4); its top flow was stopped at the clock tree, whose
-setup had changed since. R34 is the top's flow of 5a4f9d2 run by hand on
-R32's partition; R35 is R33's routed partition through the ECO of 2f11cdc,
-by hand.
-
-Release 1.5's figures follow. R30 is `make signoff` in a clean checkout at
-commit 3e6ae2e (`runs/r30_port_round.rst`). `signoff run --release` gave
-`SIGNOFF PASS toa_partition: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` and `SIGNOFF PASS toa_top: 31 passed; not applicable:
-frozen, rebuilt, faults`. Every own check passed but one figure: the top's
-port registers at 0.331 ns against 0.15 ns in the top's clock report, so
-`make signoff` ended with its own-checks step failed. The picture above is
-R30's top; its partition is R25's, `runs/images/toa_partition_final_r25.png`.
+Release 1.6's figures follow.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.104 ns; top +0.103 ns; flat +0.103 ns | R30 (3e6ae2e) |
-| Hold at every corner, both modes | partition +0.019 ns (fast, func: the paths between the two clocks, held with 0.35 ns of uncertainty); top +0.047 ns (fast); flat +0.054 ns (slow) and +0.028 ns (fast) in func, +0.054 and +0.023 ns in shift | R30 (3e6ae2e) |
-| Slew, capacitance and fanout limits | partition passes; top passes (0 pins over at every corner, clock pins within 150 ps at typ) | R30 (3e6ae2e) |
-| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS passes | R30 (3e6ae2e) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.080% (VDD) and 0.093% (VSS); top 1.350% (VDD) and 1.163% (VSS); summed 1.430% and 1.256% | R30 (3e6ae2e) |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass | R30 (3e6ae2e) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R30 (3e6ae2e) |
-| Hits lost by the workload, 0 | 0 | R30 (3e6ae2e) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R30 (3e6ae2e) |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R30 (3e6ae2e) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 26,300, over the estimate | R30 (3e6ae2e) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R30 (3e6ae2e) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R30 (3e6ae2e) |
-| Mutants caught, 85% of all and 70% of control | partition 26 of 30 and 19 of 20; top 28 of 30 and 16 of 20 (own bench, release runs) | R30 (3e6ae2e) |
-| Coverage, 90% of lines and branches | partition 98.4% and 95.9%, top 99.1% and 97.0% | R30 (3e6ae2e) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.691 ns, clk_link 2.683 ns; flat clk_core 5.054 ns and clk_link 5.085 ns over the block, every copy 5.038 to 5.087 ns; the top's own registers 5.049 ns (clk_core) and 5.146 ns (clk_link) | R30 (3e6ae2e) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.531 ns; flat 0.531 ns in each copy; across the block 0.579 ns (clk_core), 0.413 ns (clk_link) and 0.583 ns over both clocks | R30 (3e6ae2e) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.842 to 0.843 ns (partition's report); flat 0.810 to 0.860 ns, copies within 0.048 ns; pool banks 0.863 and 0.845 ns (flat), 0.860 and 0.841 ns (top's report) | R30 (3e6ae2e) |
-| No offset on port registers (within 150 ps) | partition 0.094 ns; top 0.331 ns (miss: `throttle_mask[66]` +0.331 ns, `[64]`, `[65]`, `[78]` +0.240 ns; the report's ten worst are all `clk_link` registers, the tenth +0.204 ns) | R30 (3e6ae2e) |
-| Hold buffers at most 8% of cell area at each level | partition 1.66% (481 cells), top 2.01% (1,139 cells) | R30 (3e6ae2e) |
-| Partition's timing models against flat timing, within 20 ps | 0 of 2,276 boundary pins over 20 ps at slow and fast, setup and hold; worst difference 15 ps | R30 (3e6ae2e) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.106 ns; top +0.245 ns; flat +0.224 ns | R37 (4ab97f0) |
+| Hold at every corner, both modes | partition +0.013 ns (fast, func); top +0.039 ns (fast); flat +0.056 ns (slow) and +0.042 ns (fast) in func and in shift | R37 (4ab97f0) |
+| Slew, capacitance and fanout limits | partition passes; top passes (clock slew at most 51.7 ps at typ) | R37 (4ab97f0) |
+| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R37 (4ab97f0) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.085% (VDD) and 0.101% (VSS); top 1.331% (VDD) and 1.187% (VSS); summed 1.416% and 1.288% | R37 (4ab97f0) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass (24 of 24) | R37 (4ab97f0) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R37 (4ab97f0) |
+| Hits lost by the workload, 0 | 0 | R37 (4ab97f0) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R37 (4ab97f0) |
+| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R37 (4ab97f0) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 27,907, over the estimate | R37 (4ab97f0) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain in the partition and 359 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R37 (4ab97f0) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R37 (4ab97f0) |
+| Mutants caught, 85% of all and 70% of control | partition 86.7% and 95.0%; top 93.3% and 75.0% (own bench, release runs) | R37 (4ab97f0) |
+| Coverage, 90% of lines and branches | partition 98.4% and 95.9%; top 98.8% and 96.9% | R37 (4ab97f0) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.760 ns, clk_link 2.731 ns; flat clk_core 5.151 ns and clk_link 5.141 ns over the block, every copy 5.080 to 5.113 ns (clk_core); the top's own registers 5.243 ns (clk_core) and 5.206 ns (clk_link) | R37 (4ab97f0) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.482 ns (clk_core), 0.312 ns (clk_link), 0.483 ns over both; flat 0.482 ns in each copy; across the block 0.659 ns (clk_core), 0.724 ns (clk_link), and over both clocks 0.957 ns flat and 0.836 ns in the top's report (miss: three `clk_link` registers outside the port strip, behind the repeated 1.8 mm leg from their tap, at 5.79 ns) | R37 (4ab97f0) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.898 to 0.899 ns (partition's report); flat 0.943 ns in copy 0, copies within 0.033 ns; pool banks 0.866 and 0.869 ns (flat), 0.958 and 0.961 ns (top's report) | R37 (4ab97f0) |
+| No offset on port registers (within 150 ps) | partition 0.096 ns; top 0.059 ns (R30: 0.331 ns) | R37 (4ab97f0) |
+| Hold buffers at most 8% of cell area at each level | partition 1.65% (476 cells), top 2.34% (1,372 cells) | R37 (4ab97f0) |
+| Partition's timing models against flat timing, within 20 ps | 0 of 2,276 boundary pins over 20 ps at slow and fast, setup and hold; worst difference 12 ps | R37 (4ab97f0) |
 
-Runs and commits: R30's flow and sign-off ran at 3e6ae2e in a clean
-checkout whose build folder began as a copy of R26's; every stage up to the
-top's detailed route was up to date by its content key, and the top's ECO
-rounds, final stage, GDS and views ran new. R01 is af6c0b0. The
-insertion delay, skew, offset, port-register and hold-buffer figures are
-from the own clock reports and flat timing on R30's layout, and the
-models-against-flat figures from its `make compare-views`. The power figure
-(130.22 mW at the top, each partition counted with its own run's
-20.99 mW) comes from the sign-off command's power check on the workload
-run's activity, R30.
+R37's partition and top flows ran in one `make signoff` from an empty
+build folder at 4ab97f0 (the partition's steps 7,067 s, with trials by hand
+beside them; the top's flow and views 8,960 s, with the partition's
+sign-off beside it). The insertion delay, skew, offset, port-register and
+hold-buffer figures are from the own clock reports and flat timing on
+R37's layout, and the models-against-flat figures from its `make
+compare-views`. The power figures (132.53 mW at the top, the partition
+21.09 mW) come from the sign-off command's power check on the workload
+run's activity, R37.
 
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
-- The release run of the main line: `make signoff` in a clean checkout with
-  `build/` empty. R33 ran its partition steps only. Until a whole run has
-  finished, every release figure is release 1.5's, and the main line's are
-  the trials' above. From R33's and R34's step times (R34's top took 2.5 hours from its
-  clock tree to its final stage, beside other runs), a whole run takes
-  about five and a half hours on this machine.
+- Skew over both clocks: 0.836 ns in the top's clock report and 0.957 ns
+  across the block in flat timing, against 0.8 (R37). The link clock's
+  three registers outside the top's port strip (`u_reset_link`'s two
+  stages, `u_link_phase.link_toggle_reg`) stand 0.58 ns after the link
+  clock's mean, behind the repeaters of the 1.8 mm leg from their tap. Every
+  other figure of both reports passes.
+- The partition's clock report fails its port tree leaf reach on R37,
+  1,131.4 um against 150 um: the link reset synchronizer's registers at the
+  north edge hang on the southern link tree's level-four nets, on which
+  link input registers hang too. The change tried at R38 (kept out of the
+  main line) gives 138.2 um at the clock-tree stage and after routing.
+- The partition's ECO rounds swing between setup and hold misses (R33, R35,
+  R37): the root chain's last `sg13g2_buf_2` drives the 0.32 pF trunk, so
+  the bank root's sizing moves every core register by 0.235 ns. R37's
+  fourth round happened to end with both positive. The trunk drivers tried
+  at R38 moved them once by 0.111 ns with no chain buffer changed, and
+  left every chain as it was in the fourth round.
 - The partition's layout is not repeatable from empty: R33's databases
   equal R32's up to the clock tree and part at the shift-mode hold stage,
   where the legalizer's mirroring turned one more cell at the same inputs
   and thread count. The cause inside the tool was not found.
-- The partition's clock report fails two figures on R35: `clk_core` skew
-  0.605 ns against 0.6, and the port tree leaf reach, 1,131 um against
-  150 um, where the link input registers near the south edge hang behind
-  far-sink buffers on the link clock's level-four tree nets. Its clock
-  stage has no repeaters on such legs, as the top's has.
-- Port registers of the top: 0.331 ns after the mean against 0.15 ns in
-  release 1.5; the row in `signoff/pending` lists six attempts, the sixth
-  (the strips) at 0.136 ns at the clock-tree stage and 0.196 ns after routing (R34).
 - Design review findings left in the RTL with their outcome stated
   (*Dandelion-TOA design review*): C2 and C11, a spill word that waits for
   its pool region holds back its partition's later close marks, which a
@@ -165,19 +157,27 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   `sort_writer.sv:92` depends on the reset falling within about two link
   edges of the time simulated; `pool_reuse` reaches the reuse with the
   backlog at 15, the largest that throttles nothing, with no margin.
-- The top's own logic is 27,907 cells against an estimate of 15,000.
+- The top's own logic is 27,907 cells against an estimate of 15,000 (R37's synthesis).
+- The clock schedule (*Dandelion-TOA clock schedule*) still gives release
+  1.5's figures, each named R30; it was not brought up to R37. The
+  integration tables were made again from R37's build.
 - The hand-off check compares the slow and fast stand-alone SDCs; the
-  typical ones are written and not compared. `make views` with the SDC
-  writer has not yet run in a whole flow: R31's stand-alone SDCs were made
-  by the writer's steps run by hand.
+  typical ones are written and not compared. R37's `make views` wrote
+  them in the whole flow, and `make handoff-sdc` checked them in its own
+  checks.
 - `scripts/annotation.tcl` (the hand-off writer's and check's annotation
   test) repeats the annotation test of `scripts/flat_timing.tcl` with other
   messages; flat timing's own check was left as it is until its bad inputs
   can be run again with the shared procedure.
 - At the top, tree leaf nets of registers other than port registers reach
   more than 150 um from their buffer above the far-sink buffers of the tree
-  builder's leaves: 52, up to 397 um, after R34's routing (15, up to 451 um,
-  in the count that this list gave before); the clock report counts them and does not judge them.
+  builder's leaves: 52, up to 397 um, after R37's routing (R34: the same);
+  the clock report counts them and does not judge them.
+- The scan input's path to the first link register's scan pin
+  (`scan_in[0]` to `g_link[0].u_link_input.data[10]_reg/SCD`) leaves a
+  window of under 0.1 ns between its setup and hold slack in func mode at
+  the partition (R37's last round: setup +0.057, hold +0.028 ns in the
+  ECO's estimate; R33 missed hold on it by 0.062 ns).
 
 ### RTL freeze
 
@@ -215,6 +215,21 @@ sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+Release 1.6 is the commit that carries R37's record, tagged `v1.6`: the
+state of R37's `make signoff`, whose flow and sign-off ran at 4ab97f0 in a
+clean checkout with `build/` empty. The commits after 4ab97f0 change
+documents, run records, pictures, the recorded figures (`runs/signoff.csv`,
+R37's) and the rows of `signoff/pending`, and no input of a flow stage
+(nothing under `flow/`, `constraints/` or `rtl/`, nor the Makefile), so
+every stage's content key at the tagged commit is R37's. Both levels are
+signed off: `signoff run --release` gave `SIGNOFF PASS toa_partition: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults` and
+`SIGNOFF PASS toa_top: 30 passed; not applicable: lock, frozen, rebuilt,
+faults`. Open at this release: the partition's clock report (port tree leaf
+reach), the top's clock report and flat timing (skew over both clocks),
+each a row of `signoff/pending`; the RTL behaviours and test
+notes listed above.
 
 Release 1.5 is the commit that carries R30's record, tagged `v1.5`: the
 state of R30's `make signoff`, whose flow and sign-off ran at 3e6ae2e. The
