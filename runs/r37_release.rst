@@ -269,9 +269,12 @@ Own checks (``make own-checks`` beside the top's sign-off), in its order:
   figures and 6,761 endpoints and the top's 44 and 14,454 compared, worst
   difference 0.04 ps against 5 ps;
 - the bad inputs of scan shift, four-state reset, the clock report (the bad
-  case and the far leaf) and flat timing each failed, as they must; the
-  bad inputs of compare-views and of the hand-off check had not ended when
-  this record was written.
+  case and the far leaf), flat timing, compare-views and the hand-off check
+  each failed, as they must.
+
+``make own-checks`` ended after 3,603 s with ``failed: clock-report-partition
+clock-report-top flat-timing``, and ``make signoff`` with ``6 passed, 1
+failed`` (the own-checks step).
 
 The top's sign-off steps took 460 s (record) and 1,266 s (release).
 

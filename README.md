@@ -35,11 +35,10 @@ both trees (0.836 ns against 0.8; its port registers are within 0.059 ns
 of the mean, against 0.15), and flat timing on skew over both clocks
 across the block (0.957 ns against 0.8). The stand-alone hand-off SDC agrees with sign-off's
 timing within 0.04 ps at both levels (`make handoff-sdc`, limit 5 ps).
-The bad inputs of scan shift, four-state reset, the clock report and flat
-timing each failed, as they must; those of compare-views and the hand-off
-check had not ended when this release was recorded. So `make
-own-checks` fails, and R37's `make signoff` ends with its own-checks step
-failed.
+Every own check's bad inputs failed, as they must (scan shift, four-state
+reset, the clock report, flat timing, compare-views, the hand-off check). So `make
+own-checks` fails on those three, and R37's `make signoff` ends with 6
+steps passed and its own-checks step failed.
 
 Release 1.6 changes against release 1.5:
 
