@@ -24,7 +24,8 @@ toa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults`. The
 lock is not applicable in a clean checkout, which has no locked limits
 beside it; `signoff run --only lock` at 4ab97f0 in the working checkout
 passed at both levels.
-The table below gives its figures.
+The table below gives its figures. The picture above is R37's top; its
+partition is `runs/images/toa_partition_final_r37.png`.
 
 The project's own checks (`make own-checks`, beside the top's sign-off):
 scan shift and four-state reset pass at both levels, and the partition's
