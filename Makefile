@@ -293,6 +293,12 @@ test-clock-report:
 	if [ $$status -ne 1 ] || ! grep -q 'leaf_reach.*FAIL' $$log; then \
 	  echo "test-clock-report: $$case gave status $$status without a leaf reach failure"; exit 1; fi; \
 	echo "test-clock-report: the far leaf failed, as it must"
+	@case=tests/cases/clock_report_unlisted_hold.tcl; log=build/toa_partition/reports/test_clock_report_unlisted_hold.log; \
+	echo "test-clock-report: $$case"; \
+	LEVEL=toa_partition EDIT=$$case $(CLOCK_REPORT) > $$log 2>&1; status=$$?; grep -E 'unlisted|hold list' $$log; \
+	if [ $$status -ne 2 ] || ! grep -q 'named as a hold cell but in no hold list' $$log; then \
+	  echo "test-clock-report: $$case gave status $$status without stopping on the unlisted hold cell"; exit 1; fi; \
+	echo "test-clock-report: the unlisted hold cell stopped the report, as it must"
 
 # The second case gives the partition parasitics of its first 1,000 nets
 # alone: the check must stop on the drivers left without parasitics (status 2).

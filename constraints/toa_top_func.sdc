@@ -78,7 +78,7 @@ set_input_delay {*}$link -min 0.0 [get_ports rst_link_n]
 # Scan ports, east edge
 # They carry no function in this mode; they are timed on the core clock so that
 # no path through them is left without a bound. The outside keeps 2 ns, because
-# chains 0 to 7 leave u_partition_0 at the far west end of the die.
+# chains 0 to 11 leave u_partition_0 at the far west end of the die.
 set_input_delay {*}$core -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 2.0 [get_ports {scan_out[*]}]

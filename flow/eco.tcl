@@ -628,13 +628,23 @@ proc eco_split_clock_fanout {limit} {
 }
 
 set eco_trimmed_nets {}
+set eco_hold_names {}
 if {$eco_mode eq "func"} {
   if {[file exists flow/$::env(LEVEL)/eco_clock.tcl]} {
     source flow/$::env(LEVEL)/eco_clock.tcl
   }
   eco_upsize_weak_drivers 0.8
   repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  set names_before_hold [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before_hold [$inst getName] 1
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before_hold [$inst getName]]} {
+      lappend eco_hold_names [$inst getName]
+    }
+  }
   eco_upsize_overloaded_drivers
   eco_buffer_macro_outputs 0.0544 sg13g2_buf_4
 }
@@ -699,6 +709,7 @@ proc eco_hold_mend {margin master_name setup_reserve first} {
       [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
     $cell setPlacementStatus PLACED
     puts "timing: eco hold at $name: hold [format %.3f $hold], setup [format %.3f $setup] ns, delay cell eco_hold_${::eco_tag}_$index"
+    lappend ::eco_hold_names eco_hold_${::eco_tag}_$index
     incr mended
   }
   puts "timing: eco hold mending added $mended delay cells"
@@ -718,6 +729,12 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# List the round's hold cells for the clock report's count
+set channel [open $out_dir/reports/${eco_tag}_hold.cells w]
+puts $channel [join $eco_hold_names \n]
+close $channel
+puts "timing: $eco_tag added [llength $eco_hold_names] hold cells"
 
 # Move only new and resized cells
 # A resized clock buffer keeps the FIRM status that the tree stage gave it,

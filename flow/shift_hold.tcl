@@ -37,9 +37,11 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_cells 0
 set hold_area 0.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set hold_names {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $known [$inst getName]]} {
     set master [$inst getMaster]
+    lappend hold_names [$inst getName]
     incr hold_cells
     set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
@@ -55,5 +57,8 @@ set channel [open $out_dir/reports/5_0_shift_hold.rpt w]
 puts $channel "hold_cells $hold_cells"
 puts $channel "hold_area_um2 [format %.1f $hold_area]"
 puts $channel "scan_en_buffers $scan_en_buffers"
+close $channel
+set channel [open $out_dir/reports/5_0_shift_hold.cells w]
+puts $channel [join $hold_names \n]
 close $channel
 puts "timing: shift-mode hold repair added $hold_cells cells, [format %.0f $hold_area] um2"

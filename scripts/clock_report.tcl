@@ -337,15 +337,41 @@ if {[catch {
   }
 
   # Report hold buffer area as a share of standard-cell area
-  # Hold repair names every buffer it adds hold<N>.
+  # Hold repair names every buffer it adds hold<N>, and the ECO's hold mending
+  # its delay cells eco_hold_<round>_<N>. Every hold step of the flow lists the
+  # cells it added, and each cell of the database must be named as a hold
+  # cell exactly when a list holds it.
   set counts [count_cells]
+  set listed [dict create]
+  set lists [glob -nocomplain build/$level/reports/*_hold.cells]
+  if {[llength $lists] == 0} {
+    error "no hold cell lists in build/$level/reports"
+  }
+  foreach list $lists {
+    set channel [open $list]
+    foreach name [split [read $channel] \n] {
+      if {$name ne ""} {
+        dict set listed $name 1
+      }
+    }
+    close $channel
+  }
   set hold_area 0.0
   set hold_cells 0
+  set eco_hold_cells 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match hold* [$inst getName]]} {
+    set name [$inst getName]
+    set named [expr {[string match hold* $name] || [string match eco_hold_* $name]}]
+    if {$named != [dict exists $listed $name]} {
+      error "$name is [expr {$named ? "named as a hold cell but in no hold list" : "in a hold list but not named as a hold cell"}]"
+    }
+    if {$named} {
       set master [$inst getMaster]
       set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
       incr hold_cells
+      if {[string match eco_hold_* $name]} {
+        incr eco_hold_cells
+      }
     }
   }
   set cell_area [dict get $counts area]
@@ -357,11 +383,12 @@ if {[catch {
     regexp -line {^hold_cells (\d+)$} [read $channel] -> flow_cells
     close $channel
     if {![info exists flow_cells] || $flow_cells != $hold_cells} {
-      error "$hold_cells cells named hold*, but $hold_report lists [expr {[info exists flow_cells] ? $flow_cells : "none"}]"
+      error "$hold_cells hold cells, but $hold_report lists [expr {[info exists flow_cells] ? $flow_cells : "none"}]"
     }
   }
   set share [expr {100.0 * $hold_area / $cell_area}]
   figure "hold_buffer_area ($hold_cells cells)" [format "%.2f" $share] % "at most $hold_share_max" [expr {$share <= $hold_share_max}]
+  note eco_hold_cells $eco_hold_cells cells
   note hold_buffer_area_um2 [format %.1f $hold_area] um2
   note standard_cell_area_um2 [format %.1f $cell_area] um2
 

@@ -54,7 +54,7 @@ set strap_pitch_pool 15.0
 set place_density 0.65
 
 # Scan
-# Chains 0 to 31 pass through the partitions; 32 to 39 are the top's own.
+# Chains 0 to 47 pass through the partitions (12 each); 48 to 71 are the top's own.
 set scan_ports {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67 68 69 70 71}
 set scan_max_length 450
 
