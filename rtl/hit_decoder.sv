@@ -12,21 +12,24 @@ module hit_decoder (
 
   // Window and close commands from the top
   input  logic [5:0]   cfg_current_slice,
+  input  logic [4:0]   cfg_current_epoch,
   input  logic [5:0]   cfg_open_base,
   input  logic [3:0]   cfg_region_offset,
   input  logic         cfg_close_valid,
   input  logic [5:0]   cfg_close_slice,
+  input  logic [4:0]   cfg_close_epoch,
   input  logic [3:0]   cfg_close_region,
   input  logic [3:0]   cfg_link_enable,
 
-  // Region release from the slice reader
-  input  logic         free_valid,
-  input  logic [3:0]   free_region,
+  // Region release from the slice reader, two per cycle
+  input  logic [1:0]   free_valid,
+  input  logic [7:0]   free_region,
 
   // Late count store in the slice reader
   input  logic         late_full,
   output logic         late_push,
   output logic [5:0]   late_slice,
+  output logic [4:0]   late_epoch,
   output logic [3:0]   late_region,
   output logic [7:0]   late_count,
 
@@ -41,7 +44,8 @@ module hit_decoder (
 
   // Region table
   output logic [15:0]  region_closed,
-  output logic [95:0]  region_tag
+  output logic [95:0]  region_tag,
+  output logic [79:0]  region_epoch
 );
 
   localparam logic [1:0] FREE = 2'd0;
@@ -50,47 +54,60 @@ module hit_decoder (
 
   // Input registers
   logic [5:0] current_slice;
+  logic [4:0] current_epoch;
   logic [5:0] open_base;
   logic [3:0] region_offset;
   logic       close_valid;
   logic [5:0] close_slice;
+  logic [4:0] close_epoch;
   logic [3:0] close_region;
   logic [3:0] link_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_slice <= '0;
+      current_epoch <= '0;
       open_base <= '0;
       region_offset <= '0;
       close_valid <= 1'b0;
       close_slice <= '0;
+      close_epoch <= '0;
       close_region <= '0;
       link_enable <= '0;
     end else begin
       current_slice <= cfg_current_slice;
+      current_epoch <= cfg_current_epoch;
       open_base <= cfg_open_base;
       region_offset <= cfg_region_offset;
       close_valid <= cfg_close_valid;
       close_slice <= cfg_close_slice;
+      close_epoch <= cfg_close_epoch;
       close_region <= cfg_close_region;
       link_enable <= cfg_link_enable;
     end
   end
 
   // Window stage, in the strobe cycle
+  // An open slice whose region lies above the current slice's region was
+  // opened before the current epoch began, so it takes the previous epoch.
   logic [5:0] open_span;
+  logic [3:0] current_region;
   logic [3:0] window_valid;
   logic [3:0] window_in;
   logic [15:0] window_region;
+  logic [19:0] window_epoch;
 
   assign open_span = current_slice - open_base;
+  assign current_region = current_slice[3:0] + region_offset;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       logic [5:0] slice;
       logic [5:0] distance;
+      logic [3:0] region;
       slice = link_data[32*j+2 +: 6];
       distance = slice - open_base;
+      region = slice[3:0] + region_offset;
       if (!rst_n) begin
         window_valid[j] <= 1'b0;
         window_in[j] <= 1'b0;
@@ -98,13 +115,15 @@ module hit_decoder (
         window_valid[j] <= link_valid[j] && strobe && link_active && link_enable[j];
         window_in[j] <= (distance <= open_span);
       end
-      window_region[4*j +: 4] <= slice[3:0] + region_offset;
+      window_region[4*j +: 4] <= region;
+      window_epoch[5*j +: 5] <= (region > current_region) ? current_epoch - 5'd1 : current_epoch;
     end
   end
 
   // Region table
   logic [1:0] state [16];
   logic [5:0] tag [16];
+  logic [4:0] epoch [16];
 
   // Judge the hits against the region table
   // The link registers still hold the hits in this cycle. A close in the same
@@ -131,25 +150,33 @@ module hit_decoder (
     for (int r = 0; r < 16; r++) begin
       logic       opening;
       logic [5:0] opening_slice;
+      logic [4:0] opening_epoch;
+      logic       freeing;
+      logic       closing;
       opening = 1'b0;
       opening_slice = tag[r];
+      opening_epoch = epoch[r];
       for (int j = 3; j >= 0; j--) begin
         if (accept[j] && (window_region[4*j +: 4] == 4'(r))) begin
           opening = 1'b1;
           opening_slice = link_data[32*j+2 +: 6];
+          opening_epoch = window_epoch[5*j +: 5];
         end
       end
+      freeing = (free_valid[0] && (free_region[3:0] == 4'(r))) || (free_valid[1] && (free_region[7:4] == 4'(r)));
+      closing = close_valid && (close_region == 4'(r)) && (tag[r] == close_slice) && (epoch[r] == close_epoch);
       if (!rst_n) begin
         state[r] <= FREE;
-      end else if (free_valid && (free_region == 4'(r)) && (state[r] == CLOSED)) begin
+      end else if (freeing && (state[r] == CLOSED)) begin
         state[r] <= FREE;
-      end else if (close_valid && (close_region == 4'(r)) && (state[r] == OPEN) && (tag[r] == close_slice)) begin
+      end else if (closing && (state[r] == OPEN)) begin
         state[r] <= CLOSED;
       end else if (opening && (state[r] == FREE)) begin
         state[r] <= OPEN;
       end
       if (opening && (state[r] == FREE)) begin
         tag[r] <= opening_slice;
+        epoch[r] <= opening_epoch;
       end
     end
   end
@@ -157,10 +184,12 @@ module hit_decoder (
   for (genvar r = 0; r < 16; r++) begin : g_table
     assign region_closed[r] = (state[r] == CLOSED);
     assign region_tag[6*r +: 6] = tag[r];
+    assign region_epoch[5*r +: 5] = epoch[r];
   end
 
   // Mask stage registers
   logic [3:0] late_flag;
+  logic [4:0] mark_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,6 +206,7 @@ module hit_decoder (
     hit_data <= link_data;
     hit_region <= window_region;
     mark_slice <= close_slice;
+    mark_epoch <= close_epoch;
     mark_region <= close_region;
   end
 
@@ -192,6 +222,7 @@ module hit_decoder (
   assign late_sum = {1'b0, late_counter} + 9'(late_amount);
   assign late_push = mark_valid && (late_counter != '0) && !late_full;
   assign late_slice = mark_slice;
+  assign late_epoch = mark_epoch;
   assign late_region = mark_region;
   assign late_count = late_counter;
 

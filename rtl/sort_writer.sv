@@ -19,9 +19,9 @@ module sort_writer
   input  logic [5:0]   mark_push_slice,
   input  logic [3:0]   mark_push_region,
 
-  // Region release from the slice reader
-  input  logic         free_valid,
-  input  logic [3:0]   free_region,
+  // Region release from the slice reader, two per cycle
+  input  logic [1:0]   free_valid,
+  input  logic [7:0]   free_region,
 
   // Bank write ports
   output logic         even_write_enable,
@@ -283,7 +283,7 @@ module sort_writer
           second_here = second_here || (select_first[a] && select_second[b] && second_write[a][b][r]);
         end
       end
-      if (!rst_n || (free_valid && (free_region == 4'(r)))) begin
+      if (!rst_n || (free_valid[0] && (free_region[3:0] == 4'(r))) || (free_valid[1] && (free_region[7:4] == 4'(r)))) begin
         slots[r] <= '0;
       end else if (first_here && second_here) begin
         slots[r] <= slots[r] + 7'd2;

@@ -16,6 +16,9 @@ module spill_requester
   input  logic [3:0]  mark_region,
   output logic        mark_ready,
 
+  // Epochs of the region table
+  input  logic [79:0] region_epoch,
+
   // Progress and losses
   output logic        mark_done,
   output logic        drop_valid,
@@ -28,24 +31,26 @@ module spill_requester
   output logic        spill_pair,
   output logic [63:0] spill_data,
   output logic [5:0]  spill_slice,
+  output logic [4:0]  spill_epoch,
   output logic [3:0]  spill_region,
   input  logic        spill_credit
 );
 
-  localparam int WIDTH = 77;
+  localparam int WIDTH = 82;
   localparam int COUNT_WIDTH = $clog2(SPILL_DEPTH + 1);
 
   // Pending half word
   logic        half_valid;
   logic [31:0] half_hit;
   logic [3:0]  half_region;
+  logic [4:0]  half_epoch;
   logic [5:0]  half_slice;
   logic [5:0]  hit_slice;
 
   assign half_slice = half_hit[7:2];
   assign hit_slice = hit[7:2];
 
-  // Queue entry: word, slice, region, pair, word valid, mark
+  // Queue entry: word, slice, epoch, region, pair, word valid, mark
   logic                   push;
   logic [WIDTH-1:0]       push_data;
   logic                   pop;
@@ -81,13 +86,13 @@ module spill_requester
 
   always_comb begin
     push = 1'b0;
-    push_data = {half_hit, 32'd0, half_slice, half_region, 1'b0, 1'b1, 1'b0};
+    push_data = {half_hit, 32'd0, half_slice, half_epoch, half_region, 1'b0, 1'b1, 1'b0};
     half_clear = 1'b0;
     half_load = 1'b0;
     drop_valid = 1'b0;
     if (mark_valid) begin
       push = 1'b1;
-      push_data = {half_hit, 32'd0, mark_slice, mark_region, 1'b0, half_same, 1'b1};
+      push_data = {half_hit, 32'd0, mark_slice, half_epoch, mark_region, 1'b0, half_same, 1'b1};
       half_clear = half_same;
     end else if (hit_valid) begin
       if (!half_valid) begin
@@ -96,7 +101,7 @@ module spill_requester
         drop_valid = 1'b1;
       end else if (half_same) begin
         push = 1'b1;
-        push_data = {half_hit, hit, half_slice, half_region, 1'b1, 1'b1, 1'b0};
+        push_data = {half_hit, hit, half_slice, half_epoch, half_region, 1'b1, 1'b1, 1'b0};
         half_clear = 1'b1;
       end else begin
         push = 1'b1;
@@ -116,6 +121,7 @@ module spill_requester
     if (half_load) begin
       half_hit <= hit;
       half_region <= hit_region;
+      half_epoch <= region_epoch[5*hit_region +: 5];
     end
   end
 
@@ -177,14 +183,16 @@ module spill_requester
       spill_pair <= 1'b0;
       spill_data <= '0;
       spill_slice <= '0;
+      spill_epoch <= '0;
       spill_region <= '0;
     end else begin
       spill_valid <= send;
       spill_mark <= send && !send_word;
       if (send) begin
         spill_pair <= send_word && head[2];
-        spill_data <= head[76:13];
-        spill_slice <= head[12:7];
+        spill_data <= head[81:18];
+        spill_slice <= head[17:12];
+        spill_epoch <= head[11:7];
         spill_region <= head[6:3];
       end
     end

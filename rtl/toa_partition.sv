@@ -21,10 +21,12 @@ module toa_partition
 
   // Slice control and configuration from the top
   input  logic [5:0]   cfg_current_slice,
+  input  logic [4:0]   cfg_current_epoch,
   input  logic [5:0]   cfg_open_base,
   input  logic [3:0]   cfg_region_offset,
   input  logic         cfg_close_valid,
   input  logic [5:0]   cfg_close_slice,
+  input  logic [4:0]   cfg_close_epoch,
   input  logic [3:0]   cfg_close_region,
   input  logic [3:0]   cfg_link_enable,
 
@@ -43,12 +45,14 @@ module toa_partition
   output logic         spill_pair,
   output logic [63:0]  spill_data,
   output logic [5:0]   spill_slice,
+  output logic [4:0]   spill_epoch,
   output logic [3:0]   spill_region,
   input  logic         spill_credit,
 
   // Slice read-out to the merger
   input  logic         slice_req_valid,
   input  logic [5:0]   slice_req_slice,
+  input  logic [4:0]   slice_req_epoch,
   input  logic [3:0]   slice_req_region,
   output logic         slice_rsp_valid,
   output logic [6:0]   slice_rsp_hits,
@@ -117,11 +121,12 @@ module toa_partition
   );
 
   // Decoder
-  logic         free_valid;
-  logic [3:0]   free_region;
+  logic [1:0]   free_valid;
+  logic [7:0]   free_region;
   logic         late_full;
   logic         late_push;
   logic [5:0]   late_slice;
+  logic [4:0]   late_epoch;
   logic [3:0]   late_region;
   logic [7:0]   late_count;
   logic [3:0]   decoded_valid;
@@ -133,6 +138,7 @@ module toa_partition
   logic [3:0]   mark_region;
   logic [15:0]  region_closed;
   logic [95:0]  region_tag;
+  logic [79:0]  region_epoch;
 
   hit_decoder u_hit_decoder (
     .clk               (clk_core),
@@ -142,10 +148,12 @@ module toa_partition
     .strobe            (strobe),
     .link_active       (link_active),
     .cfg_current_slice (cfg_current_slice),
+    .cfg_current_epoch (cfg_current_epoch),
     .cfg_open_base     (cfg_open_base),
     .cfg_region_offset (cfg_region_offset),
     .cfg_close_valid   (cfg_close_valid),
     .cfg_close_slice   (cfg_close_slice),
+    .cfg_close_epoch   (cfg_close_epoch),
     .cfg_close_region  (cfg_close_region),
     .cfg_link_enable   (cfg_link_enable),
     .free_valid        (free_valid),
@@ -153,6 +161,7 @@ module toa_partition
     .late_full         (late_full),
     .late_push         (late_push),
     .late_slice        (late_slice),
+    .late_epoch        (late_epoch),
     .late_region       (late_region),
     .late_count        (late_count),
     .hit_valid         (decoded_valid),
@@ -163,7 +172,8 @@ module toa_partition
     .mark_slice        (mark_slice),
     .mark_region       (mark_region),
     .region_closed     (region_closed),
-    .region_tag        (region_tag)
+    .region_tag        (region_tag),
+    .region_epoch      (region_epoch)
   );
 
   // Mask
@@ -284,6 +294,7 @@ module toa_partition
     .mark_slice   (spill_mark_slice),
     .mark_region  (spill_mark_region),
     .mark_ready   (spill_mark_ready),
+    .region_epoch (region_epoch),
     .mark_done    (mark_done),
     .drop_valid   (spill_drop),
     .drop_region  (spill_drop_region),
@@ -293,6 +304,7 @@ module toa_partition
     .spill_pair   (spill_pair),
     .spill_data   (spill_data),
     .spill_slice  (spill_slice),
+    .spill_epoch  (spill_epoch),
     .spill_region (spill_region),
     .spill_credit (spill_credit)
   );
@@ -332,10 +344,12 @@ module toa_partition
     .scan_en             (scan_en),
     .slice_req_valid     (slice_req_valid),
     .slice_req_slice     (slice_req_slice),
+    .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_credit        (slice_credit),
     .region_closed       (region_closed),
     .region_tag          (region_tag),
+    .region_epoch        (region_epoch),
     .slot_count          (slot_count),
     .throttled_count     (throttled_count),
     .stage_drop          (stage_drop),
@@ -344,6 +358,7 @@ module toa_partition
     .spill_drop_region   (spill_drop_region),
     .late_push           (late_push),
     .late_slice          (late_slice),
+    .late_epoch          (late_epoch),
     .late_region         (late_region),
     .late_count          (late_count),
     .late_full           (late_full),
