@@ -12,6 +12,7 @@ module overflow_pool
   input  logic [1:0]   grant_partition,
   input  logic [3:0]   grant_region,
   input  logic [5:0]   grant_slice,
+  input  logic [4:0]   grant_epoch,
   input  logic         grant_pair,
   input  logic         grant_bank,
   input  logic [8:0]   grant_address,
@@ -29,6 +30,7 @@ module overflow_pool
   // Region state
   output logic [15:0]  region_busy,
   output logic [95:0]  region_tag,
+  output logic [79:0]  region_epoch,
   output logic [15:0]  region_full,
   output logic [111:0] region_count,
   output logic [127:0] region_hits,
@@ -36,7 +38,12 @@ module overflow_pool
 
   // Close marks of each partition not yet taken by the merger
   output logic [3:0]   marks_waiting,
+  output logic [3:0]   marks_spare,
   input  logic         marks_taken,
+
+  // Hits of refused words, added to the next slice built
+  output logic [7:0]   refused_hits,
+  input  logic         refused_taken,
 
   // Bank ports
   output logic         even_enable,
@@ -58,9 +65,11 @@ module overflow_pool
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_DROP = 2'd1;
   localparam logic [1:0] KIND_MARK = 2'd2;
+  localparam logic [1:0] KIND_REFUSE = 2'd3;
 
   logic        grant_write;
   logic        grant_held;
+  logic        grant_refused;
   logic [15:0] region_reported;
   logic [7:0]  grant_amount;
   logic        read_even_issued;
@@ -73,12 +82,13 @@ module overflow_pool
   logic        capture_bank;
 
   assign grant_write = grant_valid && grant_kind == KIND_WRITE;
-  assign grant_held = grant_valid && grant_kind != KIND_MARK;
+  assign grant_held = grant_valid && (grant_kind == KIND_WRITE || grant_kind == KIND_DROP);
+  assign grant_refused = grant_valid && grant_kind == KIND_REFUSE;
   assign grant_amount = grant_pair ? 8'd2 : 8'd1;
 
   // Track each pool region
-  // A region is taken by its slice's first word, written or dropped; a close
-  // mark takes no region.
+  // A region is taken by its slice's first word, written or dropped. A close
+  // mark or a refused word takes no region.
   for (genvar r = 0; r < REGIONS; r++) begin : g_region
     logic granted;
     logic freed;
@@ -92,6 +102,7 @@ module overflow_pool
       if (!rst_n || freed) begin
         region_busy[r] <= 1'b0;
         region_tag[6 * r +: 6] <= 6'd0;
+        region_epoch[5 * r +: 5] <= 5'd0;
         region_full[r] <= 1'b0;
         region_count[7 * r +: 7] <= 7'd0;
         region_hits[8 * r +: 8] <= 8'd0;
@@ -101,6 +112,7 @@ module overflow_pool
         if (granted) begin
           region_busy[r] <= 1'b1;
           region_tag[6 * r +: 6] <= grant_slice;
+          region_epoch[5 * r +: 5] <= grant_epoch;
         end
 
         if (granted && grant_kind == KIND_WRITE) begin
@@ -125,7 +137,7 @@ module overflow_pool
   // of the slice, and the merger takes slices in the same order. A count above
   // zero therefore means that the partition's mark for the merger's next slice
   // has arrived, and with it every spill word of that slice.
-  logic [7:0] mark_count [PARTITIONS];
+  logic [8:0] mark_count [PARTITIONS];
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_marks
     logic arrived;
@@ -134,21 +146,38 @@ module overflow_pool
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        mark_count[p] <= 8'd0;
+        mark_count[p] <= 9'd0;
       end else begin
-        mark_count[p] <= mark_count[p] + (arrived ? 8'd1 : 8'd0) - (marks_taken ? 8'd1 : 8'd0);
+        mark_count[p] <= mark_count[p] + 9'(arrived) - 9'(marks_taken);
       end
     end
 
-    assign marks_waiting[p] = mark_count[p] != 8'd0;
+    assign marks_waiting[p] = mark_count[p] != 9'd0;
+    assign marks_spare[p] = mark_count[p] > 9'd1;
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(marks_taken && mark_count[p] == 8'd0))
+        assert (!(marks_taken && mark_count[p] == 9'd0))
           else $error("partition %0d mark taken before it arrived", p);
-        assert (!(arrived && !marks_taken && mark_count[p] == 8'hFF))
+        assert (!(arrived && !marks_taken && mark_count[p] == 9'h1FF))
           else $error("partition %0d mark count overflow", p);
       end
+    end
+  end
+
+  // Count the hits of refused words until the merger takes them
+  // A refusal in the cycle of a take counts toward the next take.
+  logic [8:0] refused_sum;
+
+  assign refused_sum = {1'b0, refused_hits} + {1'b0, grant_amount};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_hits <= 8'd0;
+    end else if (refused_taken) begin
+      refused_hits <= grant_refused ? grant_amount : 8'd0;
+    end else if (grant_refused) begin
+      refused_hits <= refused_sum[8] ? 8'hFF : refused_sum[7:0];
     end
   end
 
@@ -214,6 +243,9 @@ module overflow_pool
         else $error("pool read and spill write on one bank");
       assert (!(free_valid && free_region == grant_region))
         else $error("pool region %0d freed and granted together", grant_region);
+      assert (!region_busy[grant_region]
+        || (region_tag[6 * grant_region +: 6] == grant_slice && region_epoch[5 * grant_region +: 5] == grant_epoch))
+        else $error("pool region %0d holds another slice", grant_region);
     end
   end
 

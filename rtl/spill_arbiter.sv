@@ -13,16 +13,18 @@ module spill_arbiter
   input  logic [3:0]   spill_pair,
   input  logic [255:0] spill_data,
   input  logic [23:0]  spill_slice,
+  input  logic [19:0]  spill_epoch,
   input  logic [15:0]  spill_region,
   output logic [3:0]   spill_credit,
 
   // Pool region state and the merger's read
   input  logic [15:0]  region_busy,
   input  logic [95:0]  region_tag,
+  input  logic [79:0]  region_epoch,
   input  logic [15:0]  region_full,
   input  logic [111:0] region_count,
   input  logic [15:0]  claim_open,
-  input  logic [95:0]  claim_slice,
+  input  logic [79:0]  claim_epoch,
   input  logic         read_valid,
   input  logic         read_bank,
 
@@ -32,22 +34,25 @@ module spill_arbiter
   output logic [1:0]   grant_partition,
   output logic [3:0]   grant_region,
   output logic [5:0]   grant_slice,
+  output logic [4:0]   grant_epoch,
   output logic         grant_pair,
   output logic         grant_bank,
   output logic [8:0]   grant_address,
   output logic [63:0]  grant_data
 );
 
-  localparam int ENTRY_WIDTH = 1 + 1 + 6 + 4 + 64;
+  localparam int ENTRY_WIDTH = 1 + 1 + 6 + 5 + 4 + 64;
   localparam logic [1:0] KIND_WRITE = 2'd0;
   localparam logic [1:0] KIND_DROP = 2'd1;
   localparam logic [1:0] KIND_MARK = 2'd2;
+  localparam logic [1:0] KIND_REFUSE = 2'd3;
 
   logic [3:0]   valid_in;
   logic [3:0]   mark_in;
   logic [3:0]   pair_in;
   logic [255:0] data_in;
   logic [23:0]  slice_in;
+  logic [19:0]  epoch_in;
   logic [15:0]  region_in;
 
   logic [ENTRY_WIDTH-1:0] head [PARTITIONS];
@@ -58,10 +63,12 @@ module spill_arbiter
   logic         head_mark [PARTITIONS];
   logic         head_pair [PARTITIONS];
   logic [5:0]   head_slice [PARTITIONS];
+  logic [4:0]   head_epoch [PARTITIONS];
   logic [3:0]   head_region [PARTITIONS];
   logic [63:0]  head_data [PARTITIONS];
-  logic [95:0]  region_holder;
-  logic [15:0]  region_open;
+  logic [3:0]   head_held;
+  logic [3:0]   head_refused;
+  logic [3:0]   head_hazard;
   logic [3:0]   eligible;
 
   logic [1:0]   last_grant;
@@ -74,8 +81,10 @@ module spill_arbiter
   logic         stage_valid;
   logic [1:0]   stage_partition;
   logic         stage_mark;
+  logic         stage_refused;
   logic         stage_pair;
   logic [5:0]   stage_slice;
+  logic [4:0]   stage_epoch;
   logic [3:0]   stage_region;
   logic [63:0]  stage_data;
   logic [5:0]   stage_count;
@@ -89,12 +98,14 @@ module spill_arbiter
       mark_in <= '0;
       pair_in <= '0;
       slice_in <= '0;
+      epoch_in <= '0;
       region_in <= '0;
     end else begin
       valid_in <= spill_valid;
       mark_in <= spill_mark;
       pair_in <= spill_pair;
       slice_in <= spill_slice;
+      epoch_in <= spill_epoch;
       region_in <= spill_region;
     end
   end
@@ -115,7 +126,7 @@ module spill_arbiter
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (valid_in[p]),
-      .push_data  ({mark_in[p], pair_in[p], slice_in[6 * p +: 6], region_in[4 * p +: 4], data_in[64 * p +: 64]}),
+      .push_data  ({mark_in[p], pair_in[p], slice_in[6 * p +: 6], epoch_in[5 * p +: 5], region_in[4 * p +: 4], data_in[64 * p +: 64]}),
       .pop        (pop[p]),
       .head_data  (head[p]),
       .empty      (queue_empty),
@@ -126,30 +137,27 @@ module spill_arbiter
     assign head_valid[p] = !queue_empty;
   end
 
-  // Name the slice that may write each pool region
-  // A free region goes only to the merger's oldest slice of it still to
-  // build, or to any slice while none is due.
-  always_comb begin
-    for (int r = 0; r < REGIONS; r++) begin
-      region_holder[6 * r +: 6] = region_busy[r] ? region_tag[6 * r +: 6] : claim_slice[6 * r +: 6];
-      region_open[r] = !region_busy[r] && claim_open[r];
-    end
-  end
-
   // Judge each head against its pool region
-  // A word waits while its region holds another slice, and while the region
-  // is free but the merger still has an older slice of it to build. The word
-  // in the grant stage has not reached the region state yet, so its region
-  // counts as taken by its slice. A close mark takes no region and goes at
-  // once.
+  // A word goes into a region that holds its slice and epoch, or into a free
+  // region when the merger has no close of it waiting or the oldest waiting
+  // close is the word's own. Any other word is refused and only counted, so
+  // no word waits for the uplink. The word in the grant stage has not reached
+  // the region state yet, so a head of another slice for the same region is
+  // held for that cycle and judged again. A close mark takes no region and
+  // goes at once.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      {head_mark[p], head_pair[p], head_slice[p], head_region[p], head_data[p]} = head[p];
+      logic [3:0] region;
+      {head_mark[p], head_pair[p], head_slice[p], head_epoch[p], head_region[p], head_data[p]} = head[p];
+      region = head_region[p];
 
-      eligible[p] = head_valid[p]
-        && (head_mark[p]
-          || ((region_open[head_region[p]] || region_holder[6 * head_region[p] +: 6] == head_slice[p])
-            && !(stage_valid && !stage_mark && stage_region == head_region[p] && stage_slice != head_slice[p])));
+      head_held[p] = region_busy[region]
+        ? (region_tag[6 * region +: 6] == head_slice[p]) && (region_epoch[5 * region +: 5] == head_epoch[p])
+        : claim_open[region] || (claim_epoch[5 * region +: 5] == head_epoch[p]);
+      head_refused[p] = !head_mark[p] && !head_held[p];
+      head_hazard[p] = !head_mark[p] && stage_valid && !stage_mark && !stage_refused && (stage_region == region)
+        && ((stage_slice != head_slice[p]) || (stage_epoch != head_epoch[p]));
+      eligible[p] = head_valid[p] && !head_hazard[p];
     end
   end
 
@@ -170,7 +178,7 @@ module spill_arbiter
 
   // Hold the grant stage while a merger read takes its bank
   assign stage_count = region_count[7 * stage_region +: 6];
-  assign stage_write = !stage_mark && !region_full[stage_region];
+  assign stage_write = !stage_mark && !stage_refused && !region_full[stage_region];
   assign stage_wait = stage_valid && stage_write && read_valid && read_bank == stage_count[0];
   assign accept = !stage_wait;
 
@@ -197,8 +205,10 @@ module spill_arbiter
     if (accept) begin
       stage_partition <= pick;
       stage_mark <= head_mark[pick];
+      stage_refused <= head_refused[pick];
       stage_pair <= head_pair[pick];
       stage_slice <= head_slice[pick];
+      stage_epoch <= head_epoch[pick];
       stage_region <= head_region[pick];
       stage_data <= head_pair[pick]
         ? head_data[pick]
@@ -208,10 +218,11 @@ module spill_arbiter
 
   // Drive the granted action from the up-to-date region state
   assign grant_valid = stage_valid && !stage_wait;
-  assign grant_kind = stage_mark ? KIND_MARK : (stage_write ? KIND_WRITE : KIND_DROP);
+  assign grant_kind = stage_mark ? KIND_MARK : (stage_refused ? KIND_REFUSE : (stage_write ? KIND_WRITE : KIND_DROP));
   assign grant_partition = stage_partition;
   assign grant_region = stage_region;
   assign grant_slice = stage_slice;
+  assign grant_epoch = stage_epoch;
   assign grant_pair = stage_pair;
   assign grant_bank = stage_count[0];
   assign grant_address = {stage_region, stage_count[5:1]};

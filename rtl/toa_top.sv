@@ -55,13 +55,16 @@ module toa_top
   logic [15:0]  link_enable;
   logic [127:0] forced_mask;
   logic [5:0]   cfg_current_slice;
+  logic [4:0]   cfg_current_epoch;
   logic [5:0]   cfg_open_base;
   logic [3:0]   cfg_region_offset;
   logic [15:0]  cfg_link_enable;
   logic         cfg_close_valid;
   logic [5:0]   cfg_close_slice;
+  logic [4:0]   cfg_close_epoch;
   logic [3:0]   cfg_close_region;
   logic         cfg_close_run_first;
+  logic         cfg_close_burst;
   logic [15:0]  open_regions;
 
   // Occupancy and throttle
@@ -71,6 +74,7 @@ module toa_top
   logic [127:0] group_hit;
   logic [127:0] throttle_bits;
   logic [7:0]   backlog;
+  logic         slice_sent;
 
   // Spill path
   logic [3:0]   spill_valid;
@@ -78,6 +82,7 @@ module toa_top
   logic [3:0]   spill_pair;
   logic [255:0] spill_data;
   logic [23:0]  spill_slice;
+  logic [19:0]  spill_epoch;
   logic [15:0]  spill_region;
   logic [3:0]   spill_credit;
   logic         grant_valid;
@@ -85,6 +90,7 @@ module toa_top
   logic [1:0]   grant_partition;
   logic [3:0]   grant_region;
   logic [5:0]   grant_slice;
+  logic [4:0]   grant_epoch;
   logic         grant_pair;
   logic         grant_bank;
   logic [8:0]   grant_address;
@@ -93,14 +99,18 @@ module toa_top
   // Pool
   logic [15:0]  region_busy;
   logic [95:0]  region_tag;
+  logic [79:0]  region_epoch;
   logic [15:0]  region_full;
   logic [111:0] region_count;
   logic [127:0] region_hits;
   logic [127:0] region_dropped;
   logic [3:0]   marks_waiting;
+  logic [3:0]   marks_spare;
   logic         marks_taken;
+  logic [7:0]   refused_hits;
+  logic         refused_taken;
   logic [15:0]  claim_open;
-  logic [95:0]  claim_slice;
+  logic [79:0]  claim_epoch;
   logic         report_valid;
   logic [3:0]   report_region;
   logic         free_valid;
@@ -124,6 +134,7 @@ module toa_top
   // Slice read-out
   logic         slice_req_valid;
   logic [5:0]   slice_req_slice;
+  logic [4:0]   slice_req_epoch;
   logic [3:0]   slice_req_region;
   logic [3:0]   slice_rsp_valid;
   logic [27:0]  slice_rsp_hits;
@@ -216,13 +227,16 @@ module toa_top
     .capture               (capture),
     .apply                 (apply),
     .cfg_current_slice     (cfg_current_slice),
+    .cfg_current_epoch     (cfg_current_epoch),
     .cfg_open_base         (cfg_open_base),
     .cfg_region_offset     (cfg_region_offset),
     .cfg_link_enable       (cfg_link_enable),
     .cfg_close_valid       (cfg_close_valid),
     .cfg_close_slice       (cfg_close_slice),
     .cfg_close_region      (cfg_close_region),
+    .cfg_close_epoch       (cfg_close_epoch),
     .cfg_close_run_first   (cfg_close_run_first),
+    .cfg_close_burst       (cfg_close_burst),
     .open_regions          (open_regions)
   );
 
@@ -236,6 +250,9 @@ module toa_top
     .group_hit     (group_hit),
     .open_regions  (open_regions),
     .backlog       (backlog),
+    .close_valid   (cfg_close_valid),
+    .close_burst   (cfg_close_burst),
+    .slice_sent    (slice_sent),
     .headroom      (headroom),
     .release_level (release_level),
     .pool_share    (pool_share),
@@ -263,14 +280,16 @@ module toa_top
     .spill_pair      (spill_pair),
     .spill_data      (spill_data),
     .spill_slice     (spill_slice),
+    .spill_epoch     (spill_epoch),
     .spill_region    (spill_region),
     .spill_credit    (spill_credit),
     .region_busy     (region_busy),
     .region_tag      (region_tag),
+    .region_epoch    (region_epoch),
     .region_full     (region_full),
     .region_count    (region_count),
     .claim_open      (claim_open),
-    .claim_slice     (claim_slice),
+    .claim_epoch     (claim_epoch),
     .read_valid      (read_valid),
     .read_bank       (read_bank),
     .grant_valid     (grant_valid),
@@ -278,6 +297,7 @@ module toa_top
     .grant_partition (grant_partition),
     .grant_region    (grant_region),
     .grant_slice     (grant_slice),
+    .grant_epoch     (grant_epoch),
     .grant_pair      (grant_pair),
     .grant_bank      (grant_bank),
     .grant_address   (grant_address),
@@ -292,6 +312,7 @@ module toa_top
     .grant_partition   (grant_partition),
     .grant_region      (grant_region),
     .grant_slice       (grant_slice),
+    .grant_epoch       (grant_epoch),
     .grant_pair        (grant_pair),
     .grant_bank        (grant_bank),
     .grant_address     (grant_address),
@@ -305,12 +326,16 @@ module toa_top
     .free_region       (free_region),
     .region_busy       (region_busy),
     .region_tag        (region_tag),
+    .region_epoch      (region_epoch),
     .region_full       (region_full),
     .region_count      (region_count),
     .region_hits       (region_hits),
     .region_dropped    (region_dropped),
     .marks_waiting     (marks_waiting),
+    .marks_spare       (marks_spare),
     .marks_taken       (marks_taken),
+    .refused_hits      (refused_hits),
+    .refused_taken     (refused_taken),
     .even_enable       (even_enable),
     .even_write_enable (even_write_enable),
     .even_address      (even_address),
@@ -350,10 +375,12 @@ module toa_top
     .scan_en             (scan_en),
     .close_valid         (cfg_close_valid),
     .close_slice         (cfg_close_slice),
+    .close_epoch         (cfg_close_epoch),
     .close_region        (cfg_close_region),
     .close_run_first     (cfg_close_run_first),
     .slice_req_valid     (slice_req_valid),
     .slice_req_slice     (slice_req_slice),
+    .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid),
     .slice_rsp_hits      (slice_rsp_hits),
@@ -366,10 +393,14 @@ module toa_top
     .slice_credit        (slice_credit),
     .region_busy         (region_busy),
     .region_tag          (region_tag),
+    .region_epoch        (region_epoch),
     .marks_waiting       (marks_waiting),
+    .marks_spare         (marks_spare),
     .marks_taken         (marks_taken),
+    .refused_hits        (refused_hits),
+    .refused_taken       (refused_taken),
     .claim_open          (claim_open),
-    .claim_slice         (claim_slice),
+    .claim_epoch         (claim_epoch),
     .region_count        (region_count),
     .region_hits         (region_hits),
     .region_dropped      (region_dropped),
@@ -386,7 +417,8 @@ module toa_top
     .word_data           (word_data),
     .word_marker         (word_marker),
     .word_accept         (word_accept),
-    .backlog             (backlog)
+    .backlog             (backlog),
+    .slice_sent          (slice_sent)
   );
 
   uplink_framer u_uplink_framer (
@@ -416,10 +448,12 @@ module toa_top
     .hit_data            (hit_data[127:0]),
     .hit_valid           (hit_valid[3:0]),
     .cfg_current_slice   (cfg_current_slice),
+    .cfg_current_epoch   (cfg_current_epoch),
     .cfg_open_base       (cfg_open_base),
     .cfg_region_offset   (cfg_region_offset),
     .cfg_close_valid     (cfg_close_valid),
     .cfg_close_slice     (cfg_close_slice),
+    .cfg_close_epoch     (cfg_close_epoch),
     .cfg_close_region    (cfg_close_region),
     .cfg_link_enable     (cfg_link_enable[3:0]),
     .throttle_mask       (throttle_bits[31:0]),
@@ -432,10 +466,12 @@ module toa_top
     .spill_pair          (spill_pair[0]),
     .spill_data          (spill_data[63:0]),
     .spill_slice         (spill_slice[5:0]),
+    .spill_epoch         (spill_epoch[4:0]),
     .spill_region        (spill_region[3:0]),
     .spill_credit        (spill_credit[0]),
     .slice_req_valid     (slice_req_valid),
     .slice_req_slice     (slice_req_slice),
+    .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid[0]),
     .slice_rsp_hits      (slice_rsp_hits[6:0]),
@@ -460,10 +496,12 @@ module toa_top
     .hit_data            (hit_data[255:128]),
     .hit_valid           (hit_valid[7:4]),
     .cfg_current_slice   (cfg_current_slice),
+    .cfg_current_epoch   (cfg_current_epoch),
     .cfg_open_base       (cfg_open_base),
     .cfg_region_offset   (cfg_region_offset),
     .cfg_close_valid     (cfg_close_valid),
     .cfg_close_slice     (cfg_close_slice),
+    .cfg_close_epoch     (cfg_close_epoch),
     .cfg_close_region    (cfg_close_region),
     .cfg_link_enable     (cfg_link_enable[7:4]),
     .throttle_mask       (throttle_bits[63:32]),
@@ -476,10 +514,12 @@ module toa_top
     .spill_pair          (spill_pair[1]),
     .spill_data          (spill_data[127:64]),
     .spill_slice         (spill_slice[11:6]),
+    .spill_epoch         (spill_epoch[9:5]),
     .spill_region        (spill_region[7:4]),
     .spill_credit        (spill_credit[1]),
     .slice_req_valid     (slice_req_valid),
     .slice_req_slice     (slice_req_slice),
+    .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid[1]),
     .slice_rsp_hits      (slice_rsp_hits[13:7]),
@@ -504,10 +544,12 @@ module toa_top
     .hit_data            (hit_data[383:256]),
     .hit_valid           (hit_valid[11:8]),
     .cfg_current_slice   (cfg_current_slice),
+    .cfg_current_epoch   (cfg_current_epoch),
     .cfg_open_base       (cfg_open_base),
     .cfg_region_offset   (cfg_region_offset),
     .cfg_close_valid     (cfg_close_valid),
     .cfg_close_slice     (cfg_close_slice),
+    .cfg_close_epoch     (cfg_close_epoch),
     .cfg_close_region    (cfg_close_region),
     .cfg_link_enable     (cfg_link_enable[11:8]),
     .throttle_mask       (throttle_bits[95:64]),
@@ -520,10 +562,12 @@ module toa_top
     .spill_pair          (spill_pair[2]),
     .spill_data          (spill_data[191:128]),
     .spill_slice         (spill_slice[17:12]),
+    .spill_epoch         (spill_epoch[14:10]),
     .spill_region        (spill_region[11:8]),
     .spill_credit        (spill_credit[2]),
     .slice_req_valid     (slice_req_valid),
     .slice_req_slice     (slice_req_slice),
+    .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid[2]),
     .slice_rsp_hits      (slice_rsp_hits[20:14]),
@@ -548,10 +592,12 @@ module toa_top
     .hit_data            (hit_data[511:384]),
     .hit_valid           (hit_valid[15:12]),
     .cfg_current_slice   (cfg_current_slice),
+    .cfg_current_epoch   (cfg_current_epoch),
     .cfg_open_base       (cfg_open_base),
     .cfg_region_offset   (cfg_region_offset),
     .cfg_close_valid     (cfg_close_valid),
     .cfg_close_slice     (cfg_close_slice),
+    .cfg_close_epoch     (cfg_close_epoch),
     .cfg_close_region    (cfg_close_region),
     .cfg_link_enable     (cfg_link_enable[15:12]),
     .throttle_mask       (throttle_bits[127:96]),
@@ -564,10 +610,12 @@ module toa_top
     .spill_pair          (spill_pair[3]),
     .spill_data          (spill_data[255:192]),
     .spill_slice         (spill_slice[23:18]),
+    .spill_epoch         (spill_epoch[19:15]),
     .spill_region        (spill_region[15:12]),
     .spill_credit        (spill_credit[3]),
     .slice_req_valid     (slice_req_valid),
     .slice_req_slice     (slice_req_slice),
+    .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid[3]),
     .slice_rsp_hits      (slice_rsp_hits[27:21]),
