@@ -21,20 +21,23 @@ module slice_control
 
   // Window state and closes to the partitions
   output logic [5:0]  cfg_current_slice,
+  output logic [4:0]  cfg_current_epoch,
   output logic [5:0]  cfg_open_base,
   output logic [3:0]  cfg_region_offset,
   output logic [15:0] cfg_link_enable,
   output logic        cfg_close_valid,
   output logic [5:0]  cfg_close_slice,
   output logic [3:0]  cfg_close_region,
+  output logic [4:0]  cfg_close_epoch,
   output logic        cfg_close_run_first,
+  output logic        cfg_close_burst,
 
   // Regions of open slices
   output logic [15:0] open_regions
 );
 
   localparam int DRAINS = 2;
-  localparam int OUTPUT_WIDTH = 6 + 6 + 4 + 16 + 1 + 6 + 4 + 1 + 16;
+  localparam int OUTPUT_WIDTH = 6 + 5 + 6 + 4 + 16 + 1 + 6 + 4 + 5 + 1 + 1 + 16;
 
   logic        release_first;
   logic        release_second;
@@ -47,6 +50,7 @@ module slice_control
   logic [3:0]  age;
   logic [5:0]  open_base;
   logic [3:0]  region_offset;
+  logic [4:0]  epoch;
 
   logic [7:0]  crossing_increment;
   logic [3:0]  age_grown;
@@ -55,6 +59,9 @@ module slice_control
   logic [3:0]  next_offset;
   logic        next_boundary;
   logic        next_run_start;
+  logic [5:0]  next_open_base;
+  logic [3:0]  current_region;
+  logic [3:0]  next_region;
 
   logic [5:0]  close_next;
   logic        close_first;
@@ -75,6 +82,10 @@ module slice_control
   logic        issue_first;
   logic        drain_head_done;
   logic [1:0]  drain_count_after;
+  logic        edge_closes;
+  logic        edge_first;
+  logic [4:0]  close_epoch;
+  logic        issue_burst;
 
   logic [3:0]  open_start;
   logic [15:0] open_mask;
@@ -137,17 +148,25 @@ module slice_control
   end
 
   // Step the crossing state
+  assign next_open_base = next_crossing[7:2] - {2'b00, next_age};
+  assign current_region = crossing[5:2] + region_offset;
+  assign next_region = next_crossing[5:2] + next_offset;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crossing <= 8'd0;
       age <= 4'd0;
       open_base <= 6'd0;
       region_offset <= 4'd0;
+      epoch <= 5'd0;
     end else if (step) begin
       crossing <= next_crossing;
       age <= next_age;
-      open_base <= next_crossing[7:2] - {2'b00, next_age};
+      open_base <= next_open_base;
       region_offset <= next_offset;
+      if (current_region == 4'd15 && next_region == 4'd0) begin
+        epoch <= epoch + 5'd1;
+      end
     end
   end
 
@@ -163,6 +182,7 @@ module slice_control
   assign close_first_after = close_first && !issue_current;
   assign drain_head_done = issue_drain && (drain_next[0] + 6'd1 == drain_end[0]);
   assign drain_count_after = drain_count - {1'b0, drain_head_done};
+  assign issue_burst = !edge_first;
 
   // Queue the rest of a run that ends at a counter reset
   always_ff @(posedge clk) begin
@@ -203,6 +223,28 @@ module slice_control
     end
   end
 
+  // Count the close sequence and mark the first close of each edge
+  // A step moves the open base only when it closes slices, and a counter
+  // reset always closes at least the old run's current slice.
+  assign edge_closes = next_run_start || (next_open_base != open_base);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_epoch <= 5'd0;
+      edge_first <= 1'b0;
+    end else begin
+      if (issue_valid && issue_region == 4'd15) begin
+        close_epoch <= close_epoch + 5'd1;
+      end
+
+      if (step && edge_closes) begin
+        edge_first <= 1'b1;
+      end else if (issue_valid) begin
+        edge_first <= 1'b0;
+      end
+    end
+  end
+
   // Mark the regions of open slices
   assign open_start = open_base[3:0] + region_offset;
 
@@ -215,20 +257,23 @@ module slice_control
   // Register the outputs, with optional extra alignment stages
   assign output_word = {
     crossing[7:2],
+    epoch,
     open_base,
     region_offset,
     link_enable_active,
     issue_valid,
     issue_slice,
     issue_region,
+    close_epoch,
     issue_first,
+    issue_burst,
     open_mask
   };
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i <= OUTPUT_DELAY; i++) begin
-        output_stage[i] <= {6'd0, 6'd0, 4'd0, 16'hFFFF, 1'b0, 6'd0, 4'd0, 1'b0, 16'h0001};
+        output_stage[i] <= {6'd0, 5'd0, 6'd0, 4'd0, 16'hFFFF, 1'b0, 6'd0, 4'd0, 5'd0, 1'b0, 1'b0, 16'h0001};
       end
     end else begin
       output_stage[0] <= output_word;
@@ -240,13 +285,16 @@ module slice_control
 
   assign {
     cfg_current_slice,
+    cfg_current_epoch,
     cfg_open_base,
     cfg_region_offset,
     cfg_link_enable,
     cfg_close_valid,
     cfg_close_slice,
     cfg_close_region,
+    cfg_close_epoch,
     cfg_close_run_first,
+    cfg_close_burst,
     open_regions
   } = output_stage[OUTPUT_DELAY];
 
@@ -255,6 +303,19 @@ module slice_control
     if (rst_n && step && next_run_start) begin
       assert (drain_count_after < 2'd2)
         else $error("counter reset while two runs still drain their closes");
+    end
+  end
+
+  // Check that closes take consecutive regions, across runs too
+  logic [3:0] close_region_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_region_before <= 4'd15;
+    end else if (issue_valid) begin
+      close_region_before <= issue_region;
+      assert (issue_region == close_region_before + 4'd1)
+        else $error("close of region %0d follows a close of region %0d", issue_region, close_region_before);
     end
   end
 
