@@ -57,6 +57,12 @@ module config_decoder
   logic [15:0]  link_enable_staged;
   logic [127:0] forced_mask_staged;
 
+  logic         forced_write;
+  logic [2:0]   forced_write_delay;
+  logic [2:0]   forced_write_index;
+  logic [15:0]  forced_write_data;
+  logic [2:0]   apply_delay;
+
   // Register the downlink word on the link clock
   always_ff @(posedge clk_link) begin
     if (!rst_link_n) begin
@@ -140,13 +146,36 @@ module config_decoder
     end
   end
 
+  // Apply the forced masks one link cycle after the other registers
+  // Through the predictor's output register and the partition's mask
+  // register, a mask loaded at the window step would act on the hits of the
+  // edge before the boundary. Writes are held back as long, so that a write
+  // keeps the same boundary as the other registers.
+  assign forced_write = !link_reset_active && valid_core && expect_data && address[7:3] == ADDRESS_FORCED_MASK;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      forced_write_delay <= 3'd0;
+      forced_write_index <= 3'd0;
+      forced_write_data <= 16'd0;
+      apply_delay <= 3'd0;
+    end else begin
+      forced_write_delay <= {forced_write_delay[1:0], forced_write};
+      if (forced_write) begin
+        forced_write_index <= address[2:0];
+        forced_write_data <= word_core;
+      end
+      apply_delay <= {apply_delay[1:0], apply};
+    end
+  end
+
   // Stage the forced masks, one register per pair of links
   for (genvar i = 0; i < 8; i++) begin : g_forced_mask
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
         forced_mask_staged[16 * i +: 16] <= 16'd0;
-      end else if (!link_reset_active && valid_core && expect_data && address == {ADDRESS_FORCED_MASK, 3'(i)}) begin
-        forced_mask_staged[16 * i +: 16] <= word_core;
+      end else if (forced_write_delay[2] && forced_write_index == 3'(i)) begin
+        forced_mask_staged[16 * i +: 16] <= forced_write_data;
       end
     end
   end
@@ -160,7 +189,6 @@ module config_decoder
       backlog_limit <= 4'd5;
       spill_limit <= 4'd6;
       link_enable <= 16'hFFFF;
-      forced_mask <= 128'd0;
     end else if (apply) begin
       headroom <= headroom_staged;
       release_level <= release_staged;
@@ -168,6 +196,13 @@ module config_decoder
       backlog_limit <= backlog_limit_staged;
       spill_limit <= spill_limit_staged;
       link_enable <= link_enable_staged;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      forced_mask <= 128'd0;
+    end else if (apply_delay[2]) begin
       forced_mask <= forced_mask_staged;
     end
   end
