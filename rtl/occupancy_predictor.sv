@@ -14,7 +14,10 @@ module occupancy_predictor
 
   // Window and merger state
   input  logic [15:0]  open_regions,
+  input  logic         close_valid,
+  input  logic         close_burst,
   input  logic [7:0]   backlog,
+  input  logic         slice_sent,
 
   // Configuration
   input  logic [6:0]   headroom,
@@ -47,6 +50,8 @@ module occupancy_predictor
   logic [63:0]  over_region;
   logic [63:0]  under_region;
   logic [3:0]   spill_over;
+  logic [3:0]   burst_credit;
+  logic [7:0]   backlog_allowed;
   logic         backlog_over;
   logic [3:0]   busy_count [128];
   logic [127:0] busy;
@@ -55,6 +60,7 @@ module occupancy_predictor
   logic [3:0]   partition_clear;
   logic [3:0]   throttled_next;
   logic [3:0]   throttled;
+  logic [3:0]   throttle_whole;
 
   // Register the reports at the top input
   always_ff @(posedge clk) begin
@@ -99,12 +105,32 @@ module occupancy_predictor
     end
   end
 
+  // Credit the burst closes issued by the block itself
+  // A burst close and a sent slice in one cycle leave the credit unchanged.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_credit <= 4'd0;
+    end else if (close_valid && close_burst && !slice_sent) begin
+      if (burst_credit != 4'd15) begin
+        burst_credit <= burst_credit + 4'd1;
+      end
+    end else if (slice_sent && !(close_valid && close_burst)) begin
+      if (burst_credit != 4'd0) begin
+        burst_credit <= burst_credit - 4'd1;
+      end
+    end
+  end
+
   // Compare every open region against its limits
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       recent[p] = (fill_recent_in[3 * p +: 3] > 3'd4) ? 3'd4 : fill_recent_in[3 * p +: 3];
     end
   end
+
+  // Raise the backlog limit by the credit rather than subtract it from the
+  // backlog, so that the merger's counter reaches only the compare.
+  assign backlog_allowed = {4'd0, backlog_limit} + {4'd0, burst_credit};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +148,7 @@ module occupancy_predictor
         end
         spill_over[p] <= fill_spill_in[4 * p +: 4] > spill_limit;
       end
-      backlog_over <= backlog > {4'd0, backlog_limit};
+      backlog_over <= backlog > backlog_allowed;
     end
   end
 
@@ -150,11 +176,14 @@ module occupancy_predictor
   end
 
   // Decide the throttle state and register the bits
+  // The spill and backlog conditions stop every link and group of the
+  // partition, and a region prediction alone only its busy groups.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       partition_over[p] = (|over_region[16 * p +: 16]) || spill_over[p] || backlog_over;
       partition_clear[p] = (&under_region[16 * p +: 16]) && !spill_over[p] && !backlog_over;
       throttled_next[p] = partition_over[p] || (throttled[p] && !partition_clear[p]);
+      throttle_whole[p] = spill_over[p] || backlog_over;
     end
   end
 
@@ -165,8 +194,12 @@ module occupancy_predictor
     end else begin
       throttled <= throttled_next;
       for (int p = 0; p < PARTITIONS; p++) begin
-        throttle_bits[32 * p +: 32] <= (throttled_next[p] ? busy[32 * p +: 32] : 32'd0)
-          | forced_mask[32 * p +: 32];
+        if (throttle_whole[p]) begin
+          throttle_bits[32 * p +: 32] <= '1;
+        end else begin
+          throttle_bits[32 * p +: 32] <= (throttled_next[p] ? busy[32 * p +: 32] : 32'd0)
+            | forced_mask[32 * p +: 32];
+        end
       end
     end
   end
