@@ -10,12 +10,14 @@ module slice_merger
   // Closes from slice control
   input  logic         close_valid,
   input  logic [5:0]   close_slice,
+  input  logic [4:0]   close_epoch,
   input  logic [3:0]   close_region,
   input  logic         close_run_first,
 
   // Requests to the partitions
   output logic         slice_req_valid,
   output logic [5:0]   slice_req_slice,
+  output logic [4:0]   slice_req_epoch,
   output logic [3:0]   slice_req_region,
 
   // Responses and words of the partitions
@@ -32,13 +34,17 @@ module slice_merger
   // Pool regions
   input  logic [15:0]  region_busy,
   input  logic [95:0]  region_tag,
+  input  logic [79:0]  region_epoch,
   input  logic [111:0] region_count,
   input  logic [127:0] region_hits,
   input  logic [127:0] region_dropped,
   input  logic [3:0]   marks_waiting,
+  input  logic [3:0]   marks_spare,
   output logic         marks_taken,
+  input  logic [7:0]   refused_hits,
+  output logic         refused_taken,
   output logic [15:0]  claim_open,
-  output logic [95:0]  claim_slice,
+  output logic [79:0]  claim_epoch,
   output logic         report_valid,
   output logic [3:0]   report_region,
   output logic         free_valid,
@@ -56,19 +62,31 @@ module slice_merger
   input  logic         word_accept,
 
   // Closed slices not yet sent
-  output logic [7:0]   backlog
+  output logic [7:0]   backlog,
+  output logic         slice_sent
 );
 
   localparam int SEGMENTS = 4;
   localparam int POOL_BUFFER_DEPTH = 6;
   localparam int INFO_WIDTH = 32 + 5 + 7;
+  localparam int INFO_DEPTH = 3;
   localparam int JOB_WIDTH = 4 + 7;
+  localparam int JOB_DEPTH = 3;
+  localparam int ANSWER_WIDTH = 7 + 8 + 8;
   localparam int SOURCES = PARTITIONS + 1;
   localparam int POOL_SOURCE = PARTITIONS;
 
+  // Close, request and build sequence numbers
+  // A slice's sequence number is {epoch, region}. Closes take consecutive
+  // numbers, so each counter names the region and epoch of its next slice.
+  logic [8:0]  close_sequence;
+  logic [8:0]  request_sequence;
+  logic [8:0]  build_sequence;
+  logic [8:0]  outstanding;
+  logic [8:0]  waiting;
+
   // Close segments
   logic [5:0]  segment_slice [SEGMENTS];
-  logic [3:0]  segment_offset [SEGMENTS];
   logic [7:0]  segment_count [SEGMENTS];
   logic        segment_run [SEGMENTS];
   logic [1:0]  segment_head;
@@ -78,40 +96,34 @@ module slice_merger
   logic        segment_pop;
   logic        request_issue;
 
-  // Waiting request
-  logic        waiting_valid;
-  logic        waiting_settled;
-  logic [5:0]  waiting_slice;
-  logic [3:0]  waiting_region;
-  logic        waiting_run;
-  logic        pool_complete;
-  logic        pool_owned;
-  logic [1:0]  in_flight;
-  logic        build_trigger;
-
-  // Pool region claims
-  logic [15:0] region_due;
-  logic [3:0]  search_left;
-  logic        search_found;
-  logic [5:0]  search_slice;
-  logic [3:0]  search_region;
-  logic        successor_found;
-  logic [5:0]  successor_slice;
-  logic        close_before_valid;
-  logic [5:0]  close_before_slice;
-  logic [3:0]  close_before_region;
-  logic        next_found;
-  logic [5:0]  next_slice;
-
-  // Responses
+  // Requested slices and their answers
+  logic [6:0]  request_head;
+  logic        request_empty;
   logic [3:0]  rsp_valid_in;
   logic [27:0] rsp_hits_in;
   logic [31:0] rsp_throttled_in;
   logic [31:0] rsp_dropped_in;
-  logic [3:0]  rsp_have;
-  logic [6:0]  rsp_hits [PARTITIONS];
-  logic [7:0]  rsp_throttled [PARTITIONS];
-  logic [7:0]  rsp_dropped [PARTITIONS];
+  logic [3:0]  answer_valid;
+  logic [6:0]  answer_hits [PARTITIONS];
+  logic [7:0]  answer_throttled [PARTITIONS];
+  logic [7:0]  answer_dropped [PARTITIONS];
+  logic [$clog2(REQUEST_DEPTH+1)-1:0] answer_count [PARTITIONS];
+
+  // Pool part
+  logic [3:0]  marks_waiting_in;
+  logic [3:0]  marks_spare_in;
+  logic        pool_complete;
+  logic [5:0]  next_slice;
+  logic        next_run;
+  logic [3:0]  next_region;
+  logic [4:0]  next_epoch;
+  logic        pool_owned;
+  logic        build_trigger;
+
+  // Pool region claims
+  logic [15:0] claim_free;
+  logic [31:0] claim_free_twice;
+  logic [4:0]  epoch_after;
 
   // Header build
   logic        build_valid;
@@ -128,6 +140,7 @@ module slice_merger
   logic [8:0]  build_dropped_low;
   logic [8:0]  build_dropped_high;
   logic [7:0]  build_pool_dropped;
+  logic [7:0]  build_refused;
   logic [8:0]  header_hits;
   logic [9:0]  throttled_total;
   logic [10:0] dropped_total;
@@ -135,6 +148,7 @@ module slice_merger
   logic [INFO_WIDTH-1:0] info_push_data;
   logic [INFO_WIDTH-1:0] info_head;
   logic [INFO_WIDTH-1:0] info_second;
+  logic [INFO_WIDTH-1:0] info_third;
   logic [INFO_WIDTH-1:0] info_head_next;
   logic        info_valid;
   logic [1:0]  info_count;
@@ -210,17 +224,12 @@ module slice_merger
   logic        pool_pop;
 
   // Backlog
-  logic        slice_sent;
   logic [7:0]  backlog_held;
-  logic [1:0]  in_flight_kept;
-  logic [1:0]  in_flight_sent;
 
   // Track closes as runs of consecutive slices
   assign segment_tail = segment_head + segment_used[1:0] - 2'd1;
   assign segment_new = (segment_used == 3'd0) ? segment_head : segment_tail + 2'd1;
   assign segment_pop = (segment_used > 3'd1) && (segment_count[segment_head] == 8'd0);
-  assign request_issue = (segment_used != 3'd0) && (segment_count[segment_head] != 8'd0)
-    && !waiting_valid && (in_flight < 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +237,6 @@ module slice_merger
       segment_used <= 3'd0;
       for (int i = 0; i < SEGMENTS; i++) begin
         segment_slice[i] <= 6'd0;
-        segment_offset[i] <= 4'd0;
         segment_count[i] <= 8'd0;
         segment_run[i] <= 1'b0;
       end
@@ -236,7 +244,6 @@ module slice_merger
       for (int i = 0; i < SEGMENTS; i++) begin
         if (close_valid && close_run_first && segment_new == 2'(i)) begin
           segment_slice[i] <= close_slice;
-          segment_offset[i] <= close_region - close_slice[3:0];
           segment_count[i] <= 8'd1;
           segment_run[i] <= 1'b1;
         end else begin
@@ -258,151 +265,147 @@ module slice_merger
     end
   end
 
-  // Request the next closed slice from every partition
+  // Count closes, requests and builds
+  assign outstanding = request_sequence - build_sequence;
+  assign waiting = close_sequence - build_sequence;
+  assign request_issue = (segment_used != 3'd0) && (segment_count[segment_head] != 8'd0)
+    && (outstanding < 9'(REQUEST_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_sequence <= 9'd0;
+      request_sequence <= 9'd0;
+      build_sequence <= 9'd0;
+    end else begin
+      close_sequence <= close_sequence + 9'(close_valid);
+      request_sequence <= request_sequence + 9'(request_issue);
+      build_sequence <= build_sequence + 9'(build_trigger);
+    end
+  end
+
+  // Request each closed slice from every partition, up to REQUEST_DEPTH ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_req_valid <= 1'b0;
       slice_req_slice <= 6'd0;
+      slice_req_epoch <= 5'd0;
       slice_req_region <= 4'd0;
-      waiting_valid <= 1'b0;
-      waiting_settled <= 1'b0;
-      waiting_slice <= 6'd0;
-      waiting_region <= 4'd0;
-      waiting_run <= 1'b0;
-      pool_complete <= 1'b0;
     end else begin
       slice_req_valid <= request_issue;
       if (request_issue) begin
         slice_req_slice <= segment_slice[segment_head];
-        slice_req_region <= segment_slice[segment_head][3:0] + segment_offset[segment_head];
-        waiting_valid <= 1'b1;
-        waiting_settled <= 1'b0;
-        waiting_slice <= segment_slice[segment_head];
-        waiting_region <= segment_slice[segment_head][3:0] + segment_offset[segment_head];
-        waiting_run <= segment_run[segment_head];
-      end else if (build_trigger) begin
-        waiting_valid <= 1'b0;
-        waiting_settled <= 1'b0;
-      end else begin
-        waiting_settled <= waiting_valid;
+        slice_req_epoch <= request_sequence[8:4];
+        slice_req_region <= request_sequence[3:0];
       end
-      pool_complete <= &marks_waiting;
     end
   end
 
-  // Register the responses and hold them until the header is built
+  register_fifo #(
+    .WIDTH (7),
+    .DEPTH (REQUEST_DEPTH)
+  ) u_requests (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (request_issue),
+    .push_data  ({segment_slice[segment_head], segment_run[segment_head]}),
+    .pop        (build_trigger),
+    .head_data  (request_head),
+    .empty      (request_empty),
+    .full       (),
+    .count      ()
+  );
+
+  // Queue each partition's answers in request order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid_in <= '0;
-      rsp_hits_in <= '0;
-      rsp_throttled_in <= '0;
-      rsp_dropped_in <= '0;
-      rsp_have <= '0;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        rsp_hits[p] <= 7'd0;
-        rsp_throttled[p] <= 8'd0;
-        rsp_dropped[p] <= 8'd0;
-      end
     end else begin
       rsp_valid_in <= slice_rsp_valid;
-      rsp_hits_in <= slice_rsp_hits;
-      rsp_throttled_in <= slice_rsp_throttled;
-      rsp_dropped_in <= slice_rsp_dropped;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        if (rsp_valid_in[p]) begin
-          rsp_have[p] <= 1'b1;
-          rsp_hits[p] <= rsp_hits_in[7 * p +: 7];
-          rsp_throttled[p] <= rsp_throttled_in[8 * p +: 8];
-          rsp_dropped[p] <= rsp_dropped_in[8 * p +: 8];
-        end else if (build_trigger) begin
-          rsp_have[p] <= 1'b0;
-        end
-      end
     end
   end
 
-  // Build the header once the responses and the pool part are in
-  // The pool part is complete once every partition's mark for the slice has
-  // arrived. The slice has a pool part only if its pool region holds it,
-  // because a slice that spilled nothing leaves its region free.
-  assign build_trigger = waiting_valid && waiting_settled && pool_complete && (&rsp_have)
-    && ({1'b0, info_count} + {2'b00, build_valid} < 3'd2)
-    && ({1'b0, job_count} + {2'b00, build_valid} < 3'd2);
-  assign marks_taken = build_trigger;
-  assign pool_owned = region_busy[waiting_region] && region_tag[6 * waiting_region +: 6] == waiting_slice;
-  assign report_valid = build_trigger && pool_owned;
-  assign report_region = waiting_region;
-
-  // Find the close sixteen after the waiting slice
-  // Closes take consecutive pool regions, across runs too, so this is the next
-  // close of the waiting slice's region whenever one is queued.
-  always_comb begin
-    search_left = 4'd15;
-    search_found = 1'b0;
-    search_slice = 6'd0;
-    search_region = 4'd0;
-    for (int k = 0; k < SEGMENTS; k++) begin
-      if (!search_found && segment_count[segment_head + 2'(k)] > {4'd0, search_left}) begin
-        search_found = 1'b1;
-        search_slice = segment_slice[segment_head + 2'(k)] + {2'b00, search_left};
-        search_region = search_slice[3:0] + segment_offset[segment_head + 2'(k)];
-      end else if (!search_found) begin
-        search_left = search_left - segment_count[segment_head + 2'(k)][3:0];
-      end
-    end
+  always_ff @(posedge clk) begin
+    rsp_hits_in <= slice_rsp_hits;
+    rsp_throttled_in <= slice_rsp_throttled;
+    rsp_dropped_in <= slice_rsp_dropped;
   end
 
-  // Register the search one cycle ahead of the build
-  // No request falls in the cycle before a build, so the segments can only
-  // have gained that cycle's close, which is then the one sought if it has
-  // the waiting slice's region.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_answer
+    logic answer_empty;
+
+    register_fifo #(
+      .WIDTH (ANSWER_WIDTH),
+      .DEPTH (REQUEST_DEPTH)
+    ) u_fifo (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (rsp_valid_in[p]),
+      .push_data  ({rsp_hits_in[7 * p +: 7], rsp_throttled_in[8 * p +: 8], rsp_dropped_in[8 * p +: 8]}),
+      .pop        (build_trigger),
+      .head_data  ({answer_hits[p], answer_throttled[p], answer_dropped[p]}),
+      .empty      (answer_empty),
+      .full       (),
+      .count      (answer_count[p])
+    );
+
+    assign answer_valid[p] = !answer_empty;
+  end
+
+  // Judge the pool part from the registered mark counts
+  // The counts are a cycle old, so right after a build the next slice needs
+  // a second mark of every partition.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      successor_found <= 1'b0;
-      successor_slice <= 6'd0;
-      close_before_valid <= 1'b0;
-      close_before_slice <= 6'd0;
-      close_before_region <= 4'd0;
+      marks_waiting_in <= '0;
+      marks_spare_in <= '0;
     end else begin
-      successor_found <= search_found;
-      successor_slice <= search_slice;
-      close_before_valid <= close_valid;
-      close_before_slice <= close_slice;
-      close_before_region <= close_region;
+      marks_waiting_in <= marks_waiting;
+      marks_spare_in <= marks_spare;
     end
   end
 
-  assign next_found = successor_found || (close_before_valid && close_before_region == waiting_region);
-  assign next_slice = successor_found ? successor_slice : close_before_slice;
+  assign pool_complete = build_valid ? (&marks_spare_in) : (&marks_waiting_in);
 
-  // Keep the oldest close of each pool region still to build
-  // A free pool region goes only to that slice, or to any slice while no
-  // close of it is due. A later slice of the region would otherwise take it
-  // while a word of the older slice is still queued, and that word would wait
-  // for the later slice to be sent, which follows the older one.
-  for (genvar r = 0; r < REGIONS; r++) begin : g_claim
-    logic closing;
-    logic building;
+  // Build one header per cycle once the answers and the pool part are in
+  // The slice has a pool part only if its pool region holds it, because a
+  // slice that spilled nothing leaves its region free.
+  assign {next_slice, next_run} = request_head;
+  assign next_region = build_sequence[3:0];
+  assign next_epoch = build_sequence[8:4];
+  assign build_trigger = (&answer_valid) && pool_complete
+    && ({1'b0, info_count} + {2'b00, build_valid} < 3'(INFO_DEPTH))
+    && ({1'b0, job_count} + {2'b00, build_valid} < 3'(JOB_DEPTH));
+  assign marks_taken = build_trigger;
+  assign refused_taken = build_trigger;
+  assign pool_owned = region_busy[next_region]
+    && (region_tag[6 * next_region +: 6] == next_slice)
+    && (region_epoch[5 * next_region +: 5] == next_epoch);
+  assign report_valid = build_trigger && pool_owned;
+  assign report_region = next_region;
 
-    assign closing = close_valid && close_region == 4'(r);
-    assign building = build_trigger && waiting_region == 4'(r);
+  // Name the oldest close still to build in each pool region
+  // Region r has such a close when it lies fewer than waiting regions past
+  // the next slice to build, and that close is in the next epoch when r lies
+  // below the next slice's region.
+  for (genvar d = 0; d < REGIONS; d++) begin : g_distance
+    assign claim_free[d] = (waiting <= 9'(d));
+  end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        region_due[r] <= 1'b0;
-        claim_slice[6 * r +: 6] <= 6'd0;
-      end else if (building) begin
-        region_due[r] <= next_found || closing;
-        claim_slice[6 * r +: 6] <= next_found ? next_slice : close_slice;
-      end else if (closing) begin
-        region_due[r] <= 1'b1;
-        if (!region_due[r]) begin
-          claim_slice[6 * r +: 6] <= close_slice;
-        end
+  assign claim_free_twice = {claim_free, claim_free} << build_sequence[3:0];
+  assign epoch_after = build_sequence[8:4] + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_open <= '1;
+      claim_epoch <= '0;
+    end else begin
+      claim_open <= claim_free_twice[31:16];
+      for (int r = 0; r < REGIONS; r++) begin
+        claim_epoch[5 * r +: 5] <= (4'(r) < build_sequence[3:0]) ? epoch_after : build_sequence[8:4];
       end
     end
-
-    assign claim_open[r] = !region_due[r];
   end
 
   always_ff @(posedge clk) begin
@@ -421,35 +424,38 @@ module slice_merger
       build_dropped_low <= 9'd0;
       build_dropped_high <= 9'd0;
       build_pool_dropped <= 8'd0;
+      build_refused <= 8'd0;
     end else begin
       build_valid <= build_trigger;
       if (build_trigger) begin
-        build_slice <= waiting_slice;
-        build_region <= waiting_region;
-        build_run <= waiting_run;
+        build_slice <= next_slice;
+        build_region <= next_region;
+        build_run <= next_run;
         build_mask <= {
           pool_owned,
-          rsp_hits[3] != 7'd0,
-          rsp_hits[2] != 7'd0,
-          rsp_hits[1] != 7'd0,
-          rsp_hits[0] != 7'd0
+          answer_hits[3] != 7'd0,
+          answer_hits[2] != 7'd0,
+          answer_hits[1] != 7'd0,
+          answer_hits[0] != 7'd0
         };
-        build_pool_words <= pool_owned ? region_count[7 * waiting_region +: 7] : 7'd0;
-        build_hits_low <= {1'b0, rsp_hits[0]} + {1'b0, rsp_hits[1]};
-        build_hits_high <= {1'b0, rsp_hits[2]} + {1'b0, rsp_hits[3]};
-        build_pool_hits <= pool_owned ? region_hits[8 * waiting_region +: 8] : 8'd0;
-        build_throttled_low <= {1'b0, rsp_throttled[0]} + {1'b0, rsp_throttled[1]};
-        build_throttled_high <= {1'b0, rsp_throttled[2]} + {1'b0, rsp_throttled[3]};
-        build_dropped_low <= {1'b0, rsp_dropped[0]} + {1'b0, rsp_dropped[1]};
-        build_dropped_high <= {1'b0, rsp_dropped[2]} + {1'b0, rsp_dropped[3]};
-        build_pool_dropped <= pool_owned ? region_dropped[8 * waiting_region +: 8] : 8'd0;
+        build_pool_words <= pool_owned ? region_count[7 * next_region +: 7] : 7'd0;
+        build_hits_low <= {1'b0, answer_hits[0]} + {1'b0, answer_hits[1]};
+        build_hits_high <= {1'b0, answer_hits[2]} + {1'b0, answer_hits[3]};
+        build_pool_hits <= pool_owned ? region_hits[8 * next_region +: 8] : 8'd0;
+        build_throttled_low <= {1'b0, answer_throttled[0]} + {1'b0, answer_throttled[1]};
+        build_throttled_high <= {1'b0, answer_throttled[2]} + {1'b0, answer_throttled[3]};
+        build_dropped_low <= {1'b0, answer_dropped[0]} + {1'b0, answer_dropped[1]};
+        build_dropped_high <= {1'b0, answer_dropped[2]} + {1'b0, answer_dropped[3]};
+        build_pool_dropped <= pool_owned ? region_dropped[8 * next_region +: 8] : 8'd0;
+        build_refused <= refused_hits;
       end
     end
   end
 
   assign header_hits = {1'b0, build_hits_low} + {1'b0, build_hits_high} + {1'b0, build_pool_hits};
   assign throttled_total = {1'b0, build_throttled_low} + {1'b0, build_throttled_high};
-  assign dropped_total = {2'b00, build_dropped_low} + {2'b00, build_dropped_high} + {3'b000, build_pool_dropped};
+  assign dropped_total = {2'b00, build_dropped_low} + {2'b00, build_dropped_high}
+    + {3'b000, build_pool_dropped} + {3'b000, build_refused};
   assign header = {
     build_slice,
     header_hits,
@@ -466,7 +472,7 @@ module slice_merger
 
   always_comb begin
     info_head_next = info_head;
-    if (info_pop && info_count == 2'd2) begin
+    if (info_pop && info_count >= 2'd2) begin
       info_head_next = info_second;
     end else if (build_valid && info_count_kept == 2'd0) begin
       info_head_next = info_push_data;
@@ -478,18 +484,24 @@ module slice_merger
       info_count <= 2'd0;
       info_head <= '0;
       info_second <= '0;
+      info_third <= '0;
     end else begin
       info_count <= info_count_kept + {1'b0, build_valid};
       info_head <= info_head_next;
       if (build_valid && info_count_kept == 2'd1) begin
         info_second <= info_push_data;
+      end else if (info_pop && info_count == 2'd3) begin
+        info_second <= info_third;
+      end
+      if (build_valid && info_count_kept == 2'd2) begin
+        info_third <= info_push_data;
       end
     end
   end
 
   register_fifo #(
     .WIDTH (JOB_WIDTH),
-    .DEPTH (2)
+    .DEPTH (JOB_DEPTH)
   ) u_job (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -746,33 +758,33 @@ module slice_merger
     end
   end
 
-  // Count requested and closed slices not yet sent
+  // Count closed slices not yet sent
   // The backlog counter takes a sent slice one cycle late and the output
   // subtracts it again, so the step logic ends at one local flag instead of
   // a counter that placement pulls toward the predictor.
   assign backlog = backlog_held - {7'd0, slice_sent};
-  assign in_flight_kept = in_flight + (request_issue ? 2'd1 : 2'd0);
-  assign in_flight_sent = in_flight + (request_issue ? 2'd0 : 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight <= 2'd0;
       slice_sent <= 1'b0;
       backlog_held <= 8'd0;
     end else begin
-      in_flight <= slice_done ? in_flight_sent : in_flight_kept;
       slice_sent <= slice_done;
       backlog_held <= backlog_held + (close_valid ? 8'd1 : 8'd0) - (slice_sent ? 8'd1 : 8'd0);
     end
   end
 
-  // Check the close bookkeeping and the partitions' credits
+  // Check the close sequence, the answers and the partitions' credits
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int p = 0; p < PARTITIONS; p++) begin
         assert ({1'b0, slice_fifo_count[p]} + {4'd0, data_valid_in[p]} <= 5'(SLICE_FIFO_DEPTH) + {4'd0, source_pop[p]})
           else $error("partition %0d slice word beyond its credits", p);
+        assert (9'(answer_count[p]) + 9'(rsp_valid_in[p]) <= outstanding)
+          else $error("partition %0d answered a slice that was not requested", p);
       end
+      assert (!(close_valid && {close_epoch, close_region} != close_sequence))
+        else $error("close of region %0d epoch %0d out of sequence", close_region, close_epoch);
       assert (!(close_valid && close_run_first && segment_used == 3'(SEGMENTS)))
         else $error("more runs waiting than close segments");
       assert (!(close_valid && !close_run_first && segment_used == 3'd0))
@@ -782,17 +794,15 @@ module slice_merger
     end
   end
 
-  // Check the pool region order at each build
+  // Check the pool region order and ownership at each build
   always_ff @(posedge clk) begin
     if (rst_n && build_trigger) begin
-      assert (region_due[waiting_region] && claim_slice[6 * waiting_region +: 6] == waiting_slice)
-        else $error("pool region %0d built out of close order", waiting_region);
-      assert (next_found == search_found && (!search_found || next_slice == search_slice))
-        else $error("next close of pool region %0d lost before its build", waiting_region);
-      assert (!(search_found && search_region != waiting_region))
-        else $error("next close of pool region %0d found in region %0d", waiting_region, search_region);
-      assert (!(region_busy[waiting_region] && !pool_owned))
-        else $error("pool region %0d held by another slice at its build", waiting_region);
+      assert (!request_empty && waiting != 9'd0)
+        else $error("slice built before its close and request");
+      assert (!claim_open[next_region] && claim_epoch[5 * next_region +: 5] == next_epoch)
+        else $error("pool region %0d built out of close order", next_region);
+      assert (!(region_busy[next_region] && !pool_owned))
+        else $error("pool region %0d held by another slice at its build", next_region);
     end
   end
 

@@ -10,12 +10,14 @@ module slice_reader
   // Requests from the merger
   input  logic         slice_req_valid,
   input  logic [5:0]   slice_req_slice,
+  input  logic [4:0]   slice_req_epoch,
   input  logic [3:0]   slice_req_region,
   input  logic         slice_credit,
 
   // Region state and counts
   input  logic [15:0]  region_closed,
   input  logic [95:0]  region_tag,
+  input  logic [79:0]  region_epoch,
   input  logic [111:0] slot_count,
   input  logic [127:0] throttled_count,
 
@@ -28,6 +30,7 @@ module slice_reader
   // Late counts attached to closes
   input  logic         late_push,
   input  logic [5:0]   late_slice,
+  input  logic [4:0]   late_epoch,
   input  logic [3:0]   late_region,
   input  logic [7:0]   late_count,
   output logic         late_full,
@@ -53,14 +56,20 @@ module slice_reader
   output logic         slice_data_last,
   output logic [63:0]  slice_data,
 
-  // Region release
-  output logic         free_valid,
-  output logic [3:0]   free_region
+  // Region release, two per cycle
+  output logic [1:0]   free_valid,
+  output logic [7:0]   free_region
 );
+
+  localparam int REQUEST_WIDTH = 6 + 5 + 4;
+  localparam int LATE_WIDTH = 6 + 5 + 4 + 8;
+  localparam int JOB_DEPTH = 3;
+  localparam int JOB_WIDTH = 4 + 7;
 
   // Input registers
   logic       request_valid;
   logic [5:0] request_slice;
+  logic [4:0] request_epoch;
   logic [3:0] request_region;
   logic       credit_return;
 
@@ -68,52 +77,64 @@ module slice_reader
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_slice <= '0;
+      request_epoch <= '0;
       request_region <= '0;
       credit_return <= 1'b0;
     end else begin
       request_valid <= slice_req_valid;
       request_slice <= slice_req_slice;
+      request_epoch <= slice_req_epoch;
       request_region <= slice_req_region;
       credit_return <= slice_credit;
     end
   end
 
-  // Queue up to two requests
-  logic       answer;
-  logic [9:0] queue_head;
-  logic       queue_empty;
-  logic       queue_full;
+  // Queue the requests that wait for their marks
+  // A request that finds the queue empty is answered straight from the input
+  // register, so an answer can leave two cycles after the merger issued it.
+  logic                     answer;
+  logic                     queue_empty;
+  logic                     queue_full;
+  logic                     queue_push;
+  logic [REQUEST_WIDTH-1:0] queue_head;
+  logic [REQUEST_WIDTH-1:0] next_request;
+  logic                     next_valid;
+
+  assign queue_push = request_valid && !(queue_empty && answer);
 
   register_fifo #(
-    .WIDTH (10),
-    .DEPTH (2)
+    .WIDTH (REQUEST_WIDTH),
+    .DEPTH (REQUEST_DEPTH)
   ) u_requests (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (request_valid),
-    .push_data ({request_slice, request_region}),
-    .pop       (answer),
+    .push      (queue_push),
+    .push_data ({request_slice, request_epoch, request_region}),
+    .pop       (answer && !queue_empty),
     .head_data (queue_head),
     .empty     (queue_empty),
     .full      (queue_full),
     .count     ()
   );
 
+  assign next_valid = request_valid || !queue_empty;
+  assign next_request = queue_empty ? {request_slice, request_epoch, request_region} : queue_head;
+
   // Keep late counts of closed slices that are not yet answered
-  logic [17:0] late_head;
-  logic        late_empty;
-  logic        late_match;
+  logic [LATE_WIDTH-1:0] late_head;
+  logic                  late_empty;
+  logic                  late_match;
 
   register_fifo #(
-    .WIDTH (18),
+    .WIDTH (LATE_WIDTH),
     .DEPTH (LATE_DEPTH)
   ) u_late (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (late_push),
-    .push_data ({late_slice, late_region, late_count}),
+    .push_data ({late_slice, late_epoch, late_region, late_count}),
     .pop       (late_match),
     .head_data (late_head),
     .empty     (late_empty),
@@ -126,7 +147,8 @@ module slice_reader
   logic [127:0] dropped_count;
 
   for (genvar r = 0; r < 16; r++) begin : g_clear
-    assign dropped_clear[r] = free_valid && (free_region == 4'(r));
+    assign dropped_clear[r] = (free_valid[0] && free_region[3:0] == 4'(r))
+      || (free_valid[1] && free_region[7:4] == 4'(r));
   end
 
   region_counters #(
@@ -141,92 +163,44 @@ module slice_reader
   );
 
   // Count marks that have passed and are not yet answered
-  logic [6:0] marks_ready;
+  // Up to 240 closed slices can wait for the uplink, so the count needs 9 bits.
+  logic [8:0] marks_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marks_ready <= '0;
     end else begin
-      marks_ready <= marks_ready + 7'(mark_done) - 7'(answer);
+      marks_ready <= marks_ready + 9'(mark_done) - 9'(answer);
     end
   end
 
-  // Answer and stream
-  typedef enum logic [1:0] {
-    IDLE,
-    LOOKUP,
-    RESPOND,
-    STREAM
-  } reader_state_t;
+  // Look up the next request, one per cycle
+  // An answer waits while the stream queue could not take its slice.
+  logic [5:0] lookup_slice;
+  logic [4:0] lookup_epoch;
+  logic [3:0] lookup_region;
+  logic       lookup_owned;
+  logic [7:0] lookup_late;
+  logic [8:0] dropped_sum;
+  logic [7:0] lookup_dropped;
+  logic       response_owned;
+  logic [3:0] response_region;
+  logic       job_push;
+  logic [1:0] job_count;
+  logic       job_room;
 
-  reader_state_t state;
-  logic [5:0]    slice;
-  logic [3:0]    region;
-  logic          owned;
-  logic [6:0]    hits;
-  logic [7:0]    throttled;
-  logic [7:0]    dropped;
-  logic [7:0]    late;
-  logic [8:0]    dropped_sum;
-  logic [5:0]    words;
-  logic [4:0]    word_index;
-  logic [3:0]    credits;
-  logic          issue;
-  logic          issue_last;
+  assign {lookup_slice, lookup_epoch, lookup_region} = next_request;
+  assign job_room = ({1'b0, job_count} + {2'b00, job_push}) < 3'(JOB_DEPTH);
+  assign answer = next_valid && (marks_ready != '0) && job_room;
 
-  assign answer = (state == IDLE) && !queue_empty && (marks_ready != '0);
-  assign late_match = (state == LOOKUP) && !late_empty && (late_head[17:8] == {slice, region});
-  assign dropped_sum = {1'b0, dropped} + {1'b0, late};
-  assign words = 6'((7'(hits) + 7'd1) >> 1);
-  assign issue = (state == STREAM) && (credits != '0);
-  assign issue_last = issue && ({1'b0, word_index} == (words - 6'd1));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= IDLE;
-      slice <= '0;
-      region <= '0;
-      owned <= 1'b0;
-      hits <= '0;
-      throttled <= '0;
-      dropped <= '0;
-      late <= '0;
-      word_index <= '0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (answer) begin
-            state <= LOOKUP;
-            slice <= queue_head[9:4];
-            region <= queue_head[3:0];
-          end
-        end
-        LOOKUP: begin
-          state <= RESPOND;
-          owned <= region_closed[region] && (region_tag[6*region +: 6] == slice);
-          hits <= slot_count[7*region +: 7];
-          throttled <= throttled_count[8*region +: 8];
-          dropped <= dropped_count[8*region +: 8];
-          late <= late_match ? late_head[7:0] : 8'd0;
-        end
-        RESPOND: begin
-          word_index <= '0;
-          state <= (owned && (hits != '0)) ? STREAM : IDLE;
-        end
-        STREAM: begin
-          if (issue) begin
-            word_index <= word_index + 1'b1;
-          end
-          if (issue_last) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
-    end
-  end
+  assign lookup_owned = region_closed[lookup_region]
+    && (region_tag[6 * lookup_region +: 6] == lookup_slice)
+    && (region_epoch[5 * lookup_region +: 5] == lookup_epoch);
+  assign late_match = answer && !late_empty
+    && (late_head[LATE_WIDTH-1 -: 15] == {lookup_slice, lookup_epoch, lookup_region});
+  assign lookup_late = late_match ? late_head[7:0] : 8'd0;
+  assign dropped_sum = {1'b0, dropped_count[8 * lookup_region +: 8]} + {1'b0, lookup_late};
+  assign lookup_dropped = dropped_sum[8] ? 8'hFF : dropped_sum[7:0];
 
   // Register the answer
   always_ff @(posedge clk) begin
@@ -235,19 +209,70 @@ module slice_reader
       slice_rsp_hits <= '0;
       slice_rsp_throttled <= '0;
       slice_rsp_dropped <= '0;
+      response_owned <= 1'b0;
+      response_region <= '0;
     end else begin
-      slice_rsp_valid <= (state == RESPOND);
-      if (state == RESPOND) begin
-        slice_rsp_hits <= owned ? hits : 7'd0;
-        slice_rsp_throttled <= owned ? throttled : 8'd0;
-        slice_rsp_dropped <= (owned ? (dropped_sum[8] ? 8'hFF : dropped_sum[7:0]) : late);
+      slice_rsp_valid <= answer;
+      if (answer) begin
+        slice_rsp_hits <= lookup_owned ? slot_count[7 * lookup_region +: 7] : 7'd0;
+        slice_rsp_throttled <= lookup_owned ? throttled_count[8 * lookup_region +: 8] : 8'd0;
+        slice_rsp_dropped <= lookup_owned ? lookup_dropped : lookup_late;
+        response_owned <= lookup_owned;
+        response_region <= lookup_region;
       end
     end
   end
 
-  // Free the region after its last read, or at once when it holds no hit
-  assign free_valid = issue_last || ((state == RESPOND) && owned && (hits == '0));
-  assign free_region = region;
+  // Queue the answered slices that hold hits
+  logic [JOB_WIDTH-1:0] job_head;
+  logic                 job_empty;
+  logic [3:0]           job_region;
+  logic [6:0]           job_hits;
+  logic [5:0]           job_words;
+  logic [4:0]           word_index;
+  logic [3:0]           credits;
+  logic                 issue;
+  logic                 issue_last;
+
+  assign job_push = slice_rsp_valid && (slice_rsp_hits != '0);
+
+  register_fifo #(
+    .WIDTH (JOB_WIDTH),
+    .DEPTH (JOB_DEPTH)
+  ) u_jobs (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (job_push),
+    .push_data ({response_region, slice_rsp_hits}),
+    .pop       (issue_last),
+    .head_data (job_head),
+    .empty     (job_empty),
+    .full      (),
+    .count     (job_count)
+  );
+
+  // Stream the queued slices back to back, one word per credit
+  assign {job_region, job_hits} = job_head;
+  assign job_words = 6'((7'(job_hits) + 7'd1) >> 1);
+  assign issue = !job_empty && (credits != '0);
+  assign issue_last = issue && ({1'b0, word_index} == (job_words - 6'd1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_index <= '0;
+    end else if (issue_last) begin
+      word_index <= '0;
+    end else if (issue) begin
+      word_index <= word_index + 5'd1;
+    end
+  end
+
+  // Free a region after its last read, or at its answer when it holds no hit
+  assign free_valid[0] = issue_last;
+  assign free_region[3:0] = job_region;
+  assign free_valid[1] = slice_rsp_valid && response_owned && (slice_rsp_hits == '0);
+  assign free_region[7:4] = response_region;
 
   // Spend a credit per word
   always_ff @(posedge clk) begin
@@ -282,8 +307,8 @@ module slice_reader
       access_valid <= read_valid;
       capture_valid <= access_valid;
     end
-    even_read_address <= {region, word_index};
-    odd_read_address <= {region, word_index};
+    even_read_address <= {job_region, word_index};
+    odd_read_address <= {job_region, word_index};
   end
 
   // Carry the pair and last flags beside the read
@@ -293,7 +318,7 @@ module slice_reader
       access_flags <= '0;
       capture_flags <= '0;
     end else begin
-      read_flags <= {!(issue_last && hits[0]), issue_last};
+      read_flags <= {!(issue_last && job_hits[0]), issue_last};
       access_flags <= read_flags;
       capture_flags <= access_flags;
     end
@@ -322,8 +347,10 @@ module slice_reader
     end
   end
 
-  // Check request flow and credits
-  assert property (@(posedge clk) disable iff (!rst_n) !(request_valid && queue_full));
+  // Check request flow, credits and frees
+  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && queue_full));
   assert property (@(posedge clk) disable iff (!rst_n) credits <= 4'(SLICE_FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(free_valid == 2'b11 && free_region[3:0] == free_region[7:4]));
 
 endmodule
