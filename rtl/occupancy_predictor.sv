@@ -51,6 +51,7 @@ module occupancy_predictor
   logic [63:0]  under_region;
   logic [3:0]   spill_over;
   logic [3:0]   burst_credit;
+  logic [3:0]   credit_left;
   logic [7:0]   backlog_allowed;
   logic         backlog_over;
   logic [3:0]   busy_count [128];
@@ -129,8 +130,12 @@ module occupancy_predictor
   end
 
   // Raise the backlog limit by the credit rather than subtract it from the
-  // backlog, so that the merger's counter reaches only the compare.
-  assign backlog_allowed = {4'd0, backlog_limit} + {4'd0, burst_credit};
+  // backlog, so that the merger's counter reaches only the compare. The
+  // merger's backlog drops in the cycle of slice_sent, so the credit that
+  // the pulse spends is taken off in that cycle too, or the throttle would
+  // lapse for one cycle at every sent slice.
+  assign credit_left = burst_credit - {3'd0, slice_sent && burst_credit != 4'd0};
+  assign backlog_allowed = {4'd0, backlog_limit} + {4'd0, credit_left};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
