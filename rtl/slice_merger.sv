@@ -269,7 +269,7 @@ module slice_merger
   assign outstanding = request_sequence - build_sequence;
   assign waiting = close_sequence - build_sequence;
   assign request_issue = (segment_used != 3'd0) && (segment_count[segment_head] != 8'd0)
-    && (outstanding < 9'(REQUEST_DEPTH));
+    && ((outstanding < 9'(REQUEST_DEPTH)) || build_trigger);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,6 +284,8 @@ module slice_merger
   end
 
   // Request each closed slice from every partition, up to REQUEST_DEPTH ahead
+  // A build frees its request's place in the same cycle, so REQUEST_DEPTH
+  // covers the four register stages between a request and its answer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_req_valid <= 1'b0;
@@ -317,6 +319,7 @@ module slice_merger
   );
 
   // Queue each partition's answers in request order
+  // An answer that finds its queue empty goes straight to the build.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid_in <= '0;
@@ -332,7 +335,11 @@ module slice_merger
   end
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_answer
-    logic answer_empty;
+    logic                    answer_empty;
+    logic [ANSWER_WIDTH-1:0] answer_arrived;
+    logic [ANSWER_WIDTH-1:0] answer_queued;
+
+    assign answer_arrived = {rsp_hits_in[7 * p +: 7], rsp_throttled_in[8 * p +: 8], rsp_dropped_in[8 * p +: 8]};
 
     register_fifo #(
       .WIDTH (ANSWER_WIDTH),
@@ -341,16 +348,17 @@ module slice_merger
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .push       (rsp_valid_in[p]),
-      .push_data  ({rsp_hits_in[7 * p +: 7], rsp_throttled_in[8 * p +: 8], rsp_dropped_in[8 * p +: 8]}),
-      .pop        (build_trigger),
-      .head_data  ({answer_hits[p], answer_throttled[p], answer_dropped[p]}),
+      .push       (rsp_valid_in[p] && !(answer_empty && build_trigger)),
+      .push_data  (answer_arrived),
+      .pop        (build_trigger && !answer_empty),
+      .head_data  (answer_queued),
       .empty      (answer_empty),
       .full       (),
       .count      (answer_count[p])
     );
 
-    assign answer_valid[p] = !answer_empty;
+    assign answer_valid[p] = !answer_empty || rsp_valid_in[p];
+    assign {answer_hits[p], answer_throttled[p], answer_dropped[p]} = answer_empty ? answer_arrived : answer_queued;
   end
 
   // Judge the pool part from the registered mark counts

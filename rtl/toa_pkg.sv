@@ -12,7 +12,7 @@ package toa_pkg;
   // Queues
   localparam int SPILL_DEPTH = 8;
   localparam int SLICE_FIFO_DEPTH = 9;
-  localparam int REQUEST_DEPTH = 6;
+  localparam int REQUEST_DEPTH = 4;
   localparam int SPILL_QUEUE_DEPTH = 4;
   localparam int MARK_DEPTH = 16;
   localparam int LATE_DEPTH = 8;
