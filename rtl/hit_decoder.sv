@@ -88,26 +88,21 @@ module hit_decoder (
   end
 
   // Window stage, in the strobe cycle
-  // An open slice whose region lies above the current slice's region was
-  // opened before the current epoch began, so it takes the previous epoch.
   logic [5:0] open_span;
-  logic [3:0] current_region;
   logic [3:0] window_valid;
   logic [3:0] window_in;
   logic [15:0] window_region;
-  logic [19:0] window_epoch;
+  logic [3:0] window_current_region;
+  logic [4:0] window_current_epoch;
 
   assign open_span = current_slice - open_base;
-  assign current_region = current_slice[3:0] + region_offset;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       logic [5:0] slice;
       logic [5:0] distance;
-      logic [3:0] region;
       slice = link_data[32*j+2 +: 6];
       distance = slice - open_base;
-      region = slice[3:0] + region_offset;
       if (!rst_n) begin
         window_valid[j] <= 1'b0;
         window_in[j] <= 1'b0;
@@ -115,9 +110,10 @@ module hit_decoder (
         window_valid[j] <= link_valid[j] && strobe && link_active && link_enable[j];
         window_in[j] <= (distance <= open_span);
       end
-      window_region[4*j +: 4] <= region;
-      window_epoch[5*j +: 5] <= (region > current_region) ? current_epoch - 5'd1 : current_epoch;
+      window_region[4*j +: 4] <= slice[3:0] + region_offset;
     end
+    window_current_region <= current_slice[3:0] + region_offset;
+    window_current_epoch <= current_epoch;
   end
 
   // Region table
@@ -146,21 +142,25 @@ module hit_decoder (
   end
 
   // Open, close and free regions
+  // The open slices lie at most eight regions behind the current slice, so a
+  // region above the current slice's region opens for a slice of the
+  // previous epoch.
+  logic [4:0] previous_epoch;
+
+  assign previous_epoch = window_current_epoch - 5'd1;
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 16; r++) begin
       logic       opening;
       logic [5:0] opening_slice;
-      logic [4:0] opening_epoch;
       logic       freeing;
       logic       closing;
       opening = 1'b0;
       opening_slice = tag[r];
-      opening_epoch = epoch[r];
       for (int j = 3; j >= 0; j--) begin
         if (accept[j] && (window_region[4*j +: 4] == 4'(r))) begin
           opening = 1'b1;
           opening_slice = link_data[32*j+2 +: 6];
-          opening_epoch = window_epoch[5*j +: 5];
         end
       end
       freeing = (free_valid[0] && (free_region[3:0] == 4'(r))) || (free_valid[1] && (free_region[7:4] == 4'(r)));
@@ -176,7 +176,7 @@ module hit_decoder (
       end
       if (opening && (state[r] == FREE)) begin
         tag[r] <= opening_slice;
-        epoch[r] <= opening_epoch;
+        epoch[r] <= (4'(r) > window_current_region) ? previous_epoch : window_current_epoch;
       end
     end
   end
