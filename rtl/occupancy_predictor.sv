@@ -50,9 +50,9 @@ module occupancy_predictor
   logic [63:0]  over_region;
   logic [63:0]  under_region;
   logic [3:0]   spill_over;
-  logic [3:0]   burst_credit;
-  logic [3:0]   credit_left;
-  logic [7:0]   backlog_allowed;
+  logic [7:0]   burst_credit;
+  logic [7:0]   credit_left;
+  logic [8:0]   backlog_allowed;
   logic         backlog_over;
   logic [3:0]   busy_count [128];
   logic [127:0] busy;
@@ -110,14 +110,14 @@ module occupancy_predictor
   // A burst close and a sent slice in one cycle leave the credit unchanged.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      burst_credit <= 4'd0;
+      burst_credit <= 8'd0;
     end else if (close_valid && close_burst && !slice_sent) begin
-      if (burst_credit != 4'd15) begin
-        burst_credit <= burst_credit + 4'd1;
+      if (burst_credit != 8'd255) begin
+        burst_credit <= burst_credit + 8'd1;
       end
     end else if (slice_sent && !(close_valid && close_burst)) begin
-      if (burst_credit != 4'd0) begin
-        burst_credit <= burst_credit - 4'd1;
+      if (burst_credit != 8'd0) begin
+        burst_credit <= burst_credit - 8'd1;
       end
     end
   end
@@ -134,8 +134,8 @@ module occupancy_predictor
   // merger's backlog drops in the cycle of slice_sent, so the credit that
   // the pulse spends is taken off in that cycle too, or the throttle would
   // lapse for one cycle at every sent slice.
-  assign credit_left = burst_credit - {3'd0, slice_sent && burst_credit != 4'd0};
-  assign backlog_allowed = {4'd0, backlog_limit} + {4'd0, credit_left};
+  assign credit_left = burst_credit - {7'd0, slice_sent && burst_credit != 8'd0};
+  assign backlog_allowed = {5'd0, backlog_limit} + {1'b0, credit_left};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,7 +153,7 @@ module occupancy_predictor
         end
         spill_over[p] <= fill_spill_in[4 * p +: 4] > spill_limit;
       end
-      backlog_over <= backlog > backlog_allowed;
+      backlog_over <= {1'b0, backlog} > backlog_allowed;
     end
   end
 

@@ -16,8 +16,8 @@ module throttle_mask (
   input  logic [3:0]   mark_region,
 
   // Region release and staging space
-  input  logic         free_valid,
-  input  logic [3:0]   free_region,
+  input  logic [1:0]   free_valid,
+  input  logic [7:0]   free_region,
   input  logic [3:0]   stage_full,
 
   // Staging pushes and losses
@@ -69,7 +69,8 @@ module throttle_mask (
 
   for (genvar r = 0; r < 16; r++) begin : g_clear
     assign fill_clear[r] = mark_valid && (mark_region == 4'(r));
-    assign throttled_clear[r] = free_valid && (free_region == 4'(r));
+    assign throttled_clear[r] = (free_valid[0] && (free_region[3:0] == 4'(r)))
+      || (free_valid[1] && (free_region[7:4] == 4'(r)));
   end
 
   region_counters #(
