@@ -122,8 +122,8 @@ module slice_merger
 
   // Pool region claims
   logic [15:0] claim_free;
-  logic [31:0] claim_free_twice;
-  logic [4:0]  epoch_after;
+  logic [31:0] claim_rotated;
+  logic [4:0]  following_epoch;
 
   // Header build
   logic        build_valid;
@@ -401,17 +401,18 @@ module slice_merger
     assign claim_free[d] = (waiting <= 9'(d));
   end
 
-  assign claim_free_twice = {claim_free, claim_free} << build_sequence[3:0];
-  assign epoch_after = build_sequence[8:4] + 5'd1;
+  // Turn distances from the next slice's region into regions
+  assign claim_rotated = {claim_free, claim_free} << build_sequence[3:0];
+  assign following_epoch = build_sequence[8:4] + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claim_open <= '1;
       claim_epoch <= '0;
     end else begin
-      claim_open <= claim_free_twice[31:16];
+      claim_open <= claim_rotated[31:16];
       for (int r = 0; r < REGIONS; r++) begin
-        claim_epoch[5 * r +: 5] <= (4'(r) < build_sequence[3:0]) ? epoch_after : build_sequence[8:4];
+        claim_epoch[5 * r +: 5] <= (4'(r) < build_sequence[3:0]) ? following_epoch : build_sequence[8:4];
       end
     end
   end

@@ -90,8 +90,8 @@ module slice_reader
   end
 
   // Queue the requests that wait for their marks
-  // A request that finds the queue empty is answered straight from the input
-  // register, so an answer can leave two cycles after the merger issued it.
+  // A request that finds the queue empty is answered from the input register
+  // in the cycle that it arrives.
   logic                     answer;
   logic                     queue_empty;
   logic                     queue_full;
