@@ -138,13 +138,10 @@ module spill_arbiter
   end
 
   // Judge each head against its pool region
-  // A word goes into a region that holds its slice and epoch, or into a free
-  // region when the merger has no close of it waiting or the oldest waiting
-  // close is the word's own. Any other word is refused and only counted, so
-  // no word waits for the uplink. The word in the grant stage has not reached
-  // the region state yet, so a head of another slice for the same region is
-  // held for that cycle and judged again. A close mark takes no region and
-  // goes at once.
+  // A word that its region cannot take at once is refused and only counted,
+  // so no word waits for the uplink. The word in the grant stage has not
+  // reached the region state yet, so a head of another slice for its region
+  // is held for that cycle.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       logic [3:0] region;
