@@ -26,6 +26,28 @@ REUSE_MARGIN = 12
 BACKLOG_EDGES = 8
 BACKLOG_THROTTLE_EDGES = 48
 
+# Every close of a link edge after the first is a burst close. The predictor
+# leaves up to this many of them out of the backlog until as many slices have
+# been sent.
+BURST_CREDIT = 15
+
+# A close reaches the partitions' masks through the backlog count this many
+# link edges later
+BACKLOG_LOOP_EDGES = 3
+
+# Closed slices that may wait while the uplink is held
+WAITING_LIMIT = 240
+
+# While the uplink is held the merger may still build this many slices ahead
+BUILD_AHEAD = 16
+
+# Refused spill hits go to the dropped count of the next slice built; without
+# a backlog that slice closes within this many edges of the refusal
+REFUSAL_EDGES = 16
+
+# Hits of a region beyond this go to the pool
+REGION_HITS = 64
+
 # Each partition queues every close mark, in close order from the core reset,
 # in a FIFO of this many entries
 MARK_DEPTH = 16
@@ -82,6 +104,16 @@ class SliceRecord:
         self.max_dropped = NO_LIMIT
         self.min_throttled = 0
         self.report = False
+        self.close_edge = 0
+        self.sequence = 0
+        self.burst = False
+        self.spilled = False
+        self.allowance = 0
+        self.wild = False
+
+    # The close sequence number modulo 512 tells apart slices of one number
+    def epoch(self):
+        return (self.sequence >> 4) & 0x1F
 
     def header(self):
         return ((self.slice_number & 0x3F) << 26
@@ -115,6 +147,7 @@ class Model:
         self.busy_until = -1
         self.deadlines = []
         self.mask_by_edge = []
+        self.ready = READY_HIGH
         self.clear_core()
 
     # Clear every core-domain state
@@ -137,9 +170,20 @@ class Model:
         self.ontime = {}
         self.uncertain = set()
         self.no_late_until = -1
-        self.throttle_risk_until = -1
-        self.close_edges = []
+        self.closes = []
         self.closes_this_edge = 0
+        self.sequence = 0
+        self.last_close = {}
+        self.hold = None
+        self.holds = []
+        self.backlog_low = {}
+        self.backlog_high = {}
+        self.backlog = "none"
+        self.spill_risk = {}
+        self.spill_split = set()
+        self.last_accept = {}
+        self.receivers_until = -1
+        self.pending_refusals = 0
         self.throttled_state = [False] * PARTITIONS
         self.throttle_history = {}
         self.group_history = {}
@@ -223,6 +267,7 @@ class Model:
                 if self.crossing % 4 == 0:
                     self.boundary(n)
 
+        self.track_uplink(n)
         status = self.status()
         if status != "normal":
             self.packet_address = None
@@ -266,7 +311,7 @@ class Model:
         count = 1 + old_age - self.age
         first = (self.current - 1 - old_age) % 64
         for i in range(count):
-            self.close((first + i) % 64, n)
+            self.close((first + i) % 64, n, burst=i > 0)
         if count > 1:
             self.no_late_until = n + 3
 
@@ -275,7 +320,7 @@ class Model:
         self.counter_reset_edge = None
         first = (self.current - self.age) % 64
         for i in range(self.age + 1):
-            self.close((first + i) % 64, n)
+            self.close((first + i) % 64, n, burst=i > 0)
         if self.age + 1 > 1:
             self.no_late_until = n + 3
         self.offset = (self.current + self.offset + 1 - (value >> 2)) % 16
@@ -286,33 +331,152 @@ class Model:
         self.run_index += 1
         self.apply_config(n)
 
-    def close(self, slice_number, n):
+    def close(self, slice_number, n, burst=False):
         hits = self.accepted.pop(slice_number, [])
+        spilled = False
         for p in range(PARTITIONS):
-            self.fill.pop((p, slice_number), None)
+            spilled |= self.fill.pop((p, slice_number), 0) > REGION_HITS
+            self.last_accept.pop((p, slice_number), None)
         throttled = self.throttled.pop(slice_number, 0)
         ontime = self.ontime.pop(slice_number, 0)
         uncertain = slice_number in self.uncertain
         self.uncertain.discard(slice_number)
-        exact = not self.wild and not uncertain
-        balance = self.balance and not uncertain
+        risk = self.spill_risk.pop(slice_number, 0)
+        split = slice_number in self.spill_split
+        self.spill_split.discard(slice_number)
+        exact = not self.wild and not uncertain and not risk and not split
+        balance = self.balance and not uncertain and not risk
         record = SliceRecord(slice_number, self.run_flag_pending, hits, throttled,
                              self.late, self.late, ontime, exact, balance)
+        record.close_edge = n
+        record.sequence = self.sequence
+        record.burst = burst
+        record.spilled = spilled
+        record.wild = self.wild
+        if risk or split:
+            record.min_hits = len(hits) - risk
+            record.max_hits = len(hits)
+        region = (slice_number + self.offset) % 16
+        if region != self.sequence % 16:
+            raise GeneratorError("close %d of slice %d takes region %d" % (self.sequence, slice_number, region))
+        self.sequence += 1
+        self.last_close[region] = record
+
+        # A slice that closes while refused spill hits are due may carry them
+        if n <= self.receivers_until or (self.hold is not None and self.pending_refusals):
+            self.receive_refusals(record, self.pending_refusals)
+        elif self.hold is None:
+            self.pending_refusals = 0
+
         self.run_flag_pending = False
         self.late = 0
         self.closes_this_edge += 1
-        self.close_edges.append(n)
-        recent = [edge for edge in self.close_edges if edge > n - BACKLOG_EDGES]
-        self.close_edges = recent
-        if len(recent) > self.config["backlog_limit"]:
-            self.throttle_risk_until = n + BACKLOG_THROTTLE_EDGES
+        self.closes.append((n, burst))
         self.epochs[-1].append(record)
-        region = (slice_number + self.offset) % 16
         for p in range(PARTITIONS):
             state, tag, _ = self.regions[p][region]
             if state == "open" and tag == slice_number:
                 self.regions[p][region] = ("closed", slice_number, n)
         return record
+
+    # Drop the exact header of a slice that may carry refused spill hits
+    def receive_refusals(self, record, count):
+        if record.exact:
+            record.exact = False
+            record.min_hits = len(record.hits)
+            record.max_hits = len(record.hits)
+        record.balance = False
+        record.allowance += count
+
+    # Hold periods of the uplink, and the backlog of closed, unsent slices less
+    # the burst credit, as a lower and an upper bound
+    def track_uplink(self, n):
+        if self.ready == READY_LOW and self.core_level == 1:
+            if self.hold is None:
+                self.hold = [n, None]
+                self.holds.append(self.hold)
+            waiting = sum(1 for edge, _ in self.closes if edge > self.hold[0] - BACKLOG_EDGES)
+            if waiting >= WAITING_LIMIT:
+                raise GeneratorError("%d slices waiting at edge %d" % (waiting, n))
+        elif self.hold is not None:
+            high = self.backlog_high.get(n - 1, 0)
+            self.hold[1] = n + max(BACKLOG_THROTTLE_EDGES, 4 * high)
+            self.hold = None
+            if self.pending_refusals:
+                self.receivers_until = max(self.receivers_until, n + REFUSAL_EDGES)
+        keep = n - BACKLOG_EDGES if self.hold is None else self.hold[0] - BACKLOG_EDGES
+        self.closes = [(edge, burst) for edge, burst in self.closes if edge > keep]
+
+        possible = [burst for edge, burst in self.closes if edge > keep]
+        if self.hold is None:
+            low = 0
+            high = len(possible) - min(BURST_CREDIT, sum(possible))
+        else:
+            held = [burst for edge, burst in self.closes if edge >= self.hold[0]]
+            low = len(held) - min(BURST_CREDIT, sum(possible))
+            high = len(possible) - min(BURST_CREDIT, sum(held))
+        self.backlog_low[n] = low
+        self.backlog_high[n] = high
+        self.backlog = self.backlog_throttle(n)
+
+    # A hold's backlog drains for some time after the uplink opens again
+    def settling(self, n):
+        return any(start <= n and (end is None or end >= n) for start, end in self.holds)
+
+    # Backlog condition acting on the hits of edge n: all, none or unknown
+    def backlog_throttle(self, n):
+        limit = self.config["backlog_limit"]
+        decided = n - BACKLOG_LOOP_EDGES
+        if self.hold is not None and self.hold[0] <= decided \
+                and self.backlog_low.get(decided, 0) > limit:
+            return "all"
+        if self.hold is None and self.settling(n):
+            return "unknown"
+        if any(self.backlog_high.get(k, 0) > limit
+               for k in range(n - BACKLOG_THROTTLE_EDGES, n + 1)):
+            return "unknown"
+        return "none"
+
+    # Pool region of a spill hit: free for the slice, refused, or unknown
+    def pool_status(self, slice_number, n):
+        region = (slice_number + self.offset) % 16
+        previous = self.last_close.get(region)
+        if previous is None:
+            return "free"
+        edge = previous.close_edge
+        if self.hold is not None and edge >= self.hold[0]:
+            behind = sum(1 for close_edge, _ in self.closes if self.hold[0] <= close_edge <= edge)
+            if previous.spilled or behind >= BUILD_AHEAD:
+                return "refused"
+            return "unknown"
+        if edge < n - BACKLOG_EDGES and not any(
+                start <= edge + BACKLOG_EDGES and (end is None or end >= n)
+                for start, end in self.holds):
+            return "free"
+        return "unknown"
+
+    # A hit past its region's 64 goes to the pool as a spill word
+    def spill_hit(self, slice_number, word, split):
+        n = self.edge
+        status = self.pool_status(slice_number, n)
+        if status == "free":
+            return True
+        if split:
+            self.spill_split.add(slice_number)
+        cutoff = n - BACKLOG_EDGES
+        starts = [start for start, end in self.holds if end is None or end >= n]
+        if starts:
+            cutoff = min(starts) - BACKLOG_EDGES
+        for record in self.epochs[-1]:
+            if record.close_edge >= cutoff:
+                self.receive_refusals(record, 1)
+        self.pending_refusals += 1
+        self.receivers_until = max(self.receivers_until, n + REFUSAL_EDGES)
+        if status == "refused":
+            self.accepted[slice_number].remove(word)
+            return False
+        self.spill_risk[slice_number] = self.spill_risk.get(slice_number, 0) + 1
+        return True
 
     def link_enabled(self, link):
         return (self.config["link_enable"] >> link) & 1
@@ -333,7 +497,9 @@ class Model:
             return 0
         if status != "normal" or self.wild or not self.running:
             return None
-        if self.edge <= self.throttle_risk_until or self.edge <= self.busy_until:
+        if self.backlog == "all":
+            return (1 << (8 * LINKS)) - 1
+        if self.backlog != "none" or self.edge <= self.busy_until:
             return None
         return self.forced_mask() | self.throttle_bits
 
@@ -353,7 +519,7 @@ class Model:
     def end_edge(self):
         if not self.predict or not self.running:
             return
-        if self.edge <= self.throttle_risk_until or self.wild:
+        if self.backlog != "none" or self.wild:
             raise GeneratorError("exact throttle prediction under load at edge %d" % self.edge)
         threshold = 64 + self.config["pool_share"] - self.config["headroom"]
         release = self.config["release"]
@@ -383,34 +549,55 @@ class Model:
             return "late"
         region = (slice_number + self.offset) % 16
         state, tag, closed_at = self.regions[partition][region]
-        if state == "closed" and self.edge - closed_at >= REUSE_MARGIN:
+        held = state == "closed" and self.hold is not None and closed_at >= self.hold[0]
+        if state == "closed" and not held and self.region_read(closed_at):
             state = "free"
         if state == "closed" or (state == "open" and tag != slice_number):
-            if not self.wild:
+            if not self.wild and not held:
                 raise GeneratorError("hit of slice %d meets region %d busy at edge %d"
                                      % (slice_number, region, self.edge))
             self.late += 1
             return "late"
         self.regions[partition][region] = ("open", slice_number, 0)
         self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
-        if optional or self.edge <= self.throttle_risk_until:
+        if optional or self.backlog == "unknown":
             self.uncertain.add(slice_number)
-        if self.backlog_held:
+        masked = self.forced_bit(link, group) or (self.throttle_bits >> (8 * link + group)) & 1
+        if self.backlog_held and self.backlog != "all" and not masked:
             self.check_group_idle(link, group)
         self.group_history.setdefault(self.edge, set()).add((link, group))
-        if self.forced_bit(link, group) or (self.throttle_bits >> (8 * link + group)) & 1:
+
+        # The backlog condition masks every link and group of every partition
+        if masked or self.backlog == "all":
             self.throttled[slice_number] = self.throttled.get(slice_number, 0) + 1
             return "throttled"
         self.accepted.setdefault(slice_number, []).append(word)
         key = (partition, slice_number)
         self.fill[key] = self.fill.get(key, 0) + 1
         self.passed[partition] += 1
+        if self.fill[key] > REGION_HITS:
+            # The 64th and 65th hits of one edge reach the banks in either order
+            split = self.fill[key] == REGION_HITS + 1 and self.last_accept.get(key) == self.edge
+            if not self.spill_hit(slice_number, word, split):
+                return "refused"
+        self.last_accept[key] = self.edge
         return "accepted"
 
-    # While the uplink is held, the backlog throttles every partition for an
-    # unknown time, and the mask port then shows the busy groups. A hit that
-    # finds its column group idle still passes, so the slices stay exact, but
-    # the port is not predicted until the groups have aged out.
+    # A closed region is read once its slice has left, which a hold of the
+    # uplink delays
+    def region_read(self, closed_at):
+        if any(start <= closed_at + REUSE_MARGIN and (end is None or end >= self.edge)
+               for start, end in self.holds):
+            if self.wild:
+                return False
+            raise GeneratorError("hit at edge %d meets a region closed at edge %d that a hold "
+                                 "may keep unread" % (self.edge, closed_at))
+        return self.edge - closed_at >= REUSE_MARGIN
+
+    # A region's fill under a held uplink can throttle the busy groups of its
+    # partition, and the mask port then shows them. A hit that finds its
+    # column group idle still passes, so the slices stay exact, but the port is
+    # not predicted until the groups have aged out.
     def check_group_idle(self, link, group):
         for edge in range(self.edge - LOOP_EDGES - BUSY_EDGES, self.edge):
             if (link, group) in self.group_history.get(edge, ()):
@@ -486,6 +673,7 @@ class Stimulus:
         delay = self.core_delay if rising else 0
         if delay and cfg is not None:
             raise GeneratorError("configuration word on a delayed core reset release")
+        self.model.ready = self.ready
         status = self.model.begin(self.core_level, self.link_level, delay)
         if callable(hits):
             hits = hits(status)
@@ -697,6 +885,9 @@ def expect_words(model):
         body += [0x01000000 | (1 if cut[index] else 0), len(epoch)]
         records += 1
         for record in epoch:
+            # A slice that may carry refused spill hits drops at most those more
+            if record.allowance and not record.wild and record.max_dropped == NO_LIMIT:
+                record.max_dropped = record.late + record.allowance
             flags = ((1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
                      | ((1 if record.report else 0) << 2))
             count = len(record.hits) if record.exact else 0
@@ -1624,8 +1815,10 @@ def test_mark_reset():
 
 # Slice s of the given region spills nothing, so its pool region stays free.
 # The uplink is held low from before the empty slices ahead of s close until
-# after slice s + 16 of the same region has spilled in one partition, so s is
-# still to be sent when s + 16 takes the pool region.
+# after slice s + 16 of the same region has spilled in one partition. Unless
+# the merger built s before the hold took effect, the spill words of s + 16
+# find the region free with s still to be built and are refused, and their
+# hits are counted as dropped in the next slice built.
 def pool_reuse_round(s, region, spill_partition, extra, ready_low, ready_high):
     s.until_boundary()
     while (s.model.current + 1 + s.model.offset) % 16 != region:
@@ -1746,12 +1939,12 @@ def expect_hits(s, counts):
         records[-1].report = True
 
 
-# A later slice takes a free pool region ahead of an older slice's spill word
-# Partition 1 leaves slice 9 in pool region 9. Partition 0's word of slice 25
-# waits for that region, its word of slice 24 waits behind it, and its close
-# marks queue behind both. Partition 2's word of slice 40 then finds pool
-# region 8 free, because slice 8 spilled nothing and slice 24's word has not
-# been granted. The uplink is held from the reset to crossing 180.
+# Slices that would spill behind unbuilt slices of their pool regions
+# Partition 1 leaves slice 9 in pool region 9 before the backlog passes
+# BACKLOG_LIMIT. By the time partition 0 offers slices 24 and 25 and
+# partition 2 slice 40, the backlog condition masks every group of every
+# partition, so each of them arrives empty with all of its hits counted as
+# throttled. The uplink is held from the reset to crossing 180.
 def test_pool_overtake():
     s = Stimulus("pool_overtake", 201)
     s.ready = READY_LOW
@@ -1767,26 +1960,25 @@ def test_pool_overtake():
     open_uplink(s, "uplink open at crossing 180")
     s.phase("drain")
     s.drain()
-    expect_hits(s, {9: 80, 24: 66, 25: 66, 40: 66})
+    expect_hits(s, {9: 80, 24: 0, 25: 0, 40: 0})
     return s
 
 
-# Close marks of one slice granted in different partition orders
-# Partition 1 leaves slice s in its pool region. The waiting partition's word
-# of slice s + 16 waits for that region, and its close marks of s + 16 and
-# later queue behind it while the other three deliver the marks of s + 16,
-# s + 17 and s + 18. The uplink opens 50 crossings after s + 16 began. The
-# first round begins at the reset with slice 4 and partition 3 waiting, the
-# second 119 slices later with slice 59 (pool region 11) and partition 0
-# waiting.
-def mark_order_round(s, base, waiting):
+# Close marks of a held uplink, one round
+# Partition 1 leaves slice s in its pool region, and the other partition's
+# hits of slice s + 16 meet the backlog condition and are counted as
+# throttled. The uplink opens 50 crossings after s + 16 began. The first round
+# begins at the reset with slice 4 and partition 3, the second 119 slices
+# later with slice 59 (pool region 11) and partition 0. The second hold starts
+# 58 crossings before slice 59, so that slice is throttled whole as well.
+def mark_order_round(s, base, waiting, expected):
     first = 4 * base
     jobs = [[1, base, first, 80], [waiting, base + 16, first + 64, 66]]
     held_jobs(s, jobs, first + 114, {
         first: "partition 1 spills slice %d" % (base % 64),
         first + 64: "partition %d waits, slice %d" % (waiting, (base + 16) % 64)})
     open_uplink(s, "uplink open at crossing %d" % ((first + 114) % 256))
-    expect_hits(s, {base % 64: 80, (base + 16) % 64: 66})
+    expect_hits(s, expected)
 
 
 def test_mark_order():
@@ -1795,11 +1987,11 @@ def test_mark_order():
     s.start()
     s.phase("W 8, uplink held")
     s.write(0x01, 8)
-    mark_order_round(s, 4, 3)
+    mark_order_round(s, 4, 3, {4: 80, 20: 0})
 
     # The backlog of some 24 slices clears in about 72 slice times
     s.idle(4 * 80)
-    mark_order_round(s, 123, 0)
+    mark_order_round(s, 123, 0, {59: 0, 11: 0})
     s.phase("drain")
     s.drain()
     return s
