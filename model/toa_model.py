@@ -470,11 +470,13 @@ class Model:
         for record in self.epochs[-1]:
             if record.close_edge >= cutoff:
                 self.receive_refusals(record, 1)
-        self.pending_refusals += 1
-        self.receivers_until = max(self.receivers_until, n + REFUSAL_EDGES)
+
+        # A certain refusal goes to an older slice that is still to be built
         if status == "refused":
             self.accepted[slice_number].remove(word)
             return False
+        self.pending_refusals += 1
+        self.receivers_until = max(self.receivers_until, n + REFUSAL_EDGES)
         self.spill_risk[slice_number] = self.spill_risk.get(slice_number, 0) + 1
         return True
 
@@ -1997,6 +1999,265 @@ def test_mark_order():
     return s
 
 
+# Closes of one slice number in close order
+def records_of(s, slice_number):
+    return [r for e in s.model.epochs for r in e if r.slice_number == slice_number]
+
+
+def hold_record(record, hits, throttled=0, dropped=0, exact=True):
+    if record.exact != exact or len(record.hits) != hits or record.throttled != throttled \
+            or record.dropped != dropped:
+        raise GeneratorError("slice %d (close %d) has %d hits, %d throttled, %d dropped"
+                             % (record.slice_number, record.sequence, len(record.hits),
+                                record.throttled, record.dropped))
+    record.report = True
+
+
+# Every link of a partition sends a hit of one slice at every edge it is open
+# Each link takes the next column group at every edge, so no group is busy.
+def partition_hits(s, partition, slice_number):
+    def hits(status):
+        if not s.model.window_open(slice_number):
+            return []
+        return [(k, s.word(s.crossing_of(slice_number), (s.model.edge + k) % GROUPS))
+                for k in range(4 * partition, 4 * partition + 4)]
+    return hits
+
+
+# Step until the uplink's backlog has drained after a hold
+def wait_settled(s):
+    while s.model.settling(s.model.edge + 1):
+        s.step()
+
+
+# Counter reset whose new run starts with slice s in the region of the old
+# slice s, sixteen closes later. Partition 0 fills the old slice and spills 16
+# hits, and partition 1 then sends the new slice at every edge. The uplink is
+# held for the given number of edges, from the given number of edges before
+# the old slice closes.
+def run_alias_round(s, old, hold_before_close, hold):
+    opening = s.model.edge + (4 * old - s.model.crossing) % 256
+    hold_start = opening + 4 * (s.model.config["window"] + 1) - hold_before_close
+
+    # Set ready for the coming edge
+    def step(hits=None, cfg=None):
+        s.ready = READY_LOW if hold_start <= s.model.edge + 1 < hold_start + hold else READY_HIGH
+        s.step(hits=hits, cfg=cfg)
+
+    while not (s.model.current == (old + 15) % 64 and s.model.crossing % 4 == 0):
+        step(hits=partition_hits(s, 0, old))
+    step(cfg=(CONFIG_TAG << 8) | 0x20)
+    step(cfg=old << 2)
+    step()
+    step(hits=partition_hits(s, 1, old))
+    if s.model.current != old or s.model.crossing != old << 2:
+        raise GeneratorError("counter reset missed slice %d" % old)
+    old_record = records_of(s, old)[-1]
+    if (old + s.model.offset) % 16 != old_record.sequence % 16:
+        raise GeneratorError("new slice %d is not in the old slice's region" % old)
+    while s.model.window_open(old) or s.ready == READY_LOW:
+        step(hits=partition_hits(s, 1, old))
+    s.ready = READY_HIGH
+    return old_record, records_of(s, old)[-1]
+
+
+# Slices with one number and region in two runs, read while the uplink lags
+# First, the held uplink of 300 core cycles starts before slice 6 opens, so
+# the backlog passes BACKLOG_LIMIT before the counter reset and masks every
+# hit of the new slice 6: the old slice keeps partition 0's 80 hits, and the
+# new one counts partition 1's 80 as throttled. Then the hold starts one edge
+# before the old slice closes, the burst credit keeps the backlog at the limit,
+# and partition 1's new slice takes 64 hits in its bank region. Its 16 spill
+# hits find the pool region held by the unread old slice and are refused.
+def test_run_alias():
+    s = Stimulus("run_alias", 221)
+    s.start()
+    s.phase("thresholds off but the backlog")
+    s.write(0x02, 0)
+    s.write(0x04, 255)
+    s.write(0x05, 15)
+    s.settle()
+    s.phase("hold before slice 6 opens")
+    if s.model.crossing >= 19:
+        raise GeneratorError("setup passed crossing 19")
+    old, new = run_alias_round(s, 6, 4 * 5 + 3, 100)
+    hold_record(old, 80)
+    hold_record(new, 0, throttled=80)
+
+    s.phase("drain after the first hold")
+    s.drain(0)
+    wait_settled(s)
+    s.phase("hold before the old slice closes")
+    s.until_boundary()
+    old, new = run_alias_round(s, (s.model.current + 2) % 64, 1, 75)
+    hold_record(old, 80, exact=False)
+    if old.min_hits != 80 or old.max_dropped != NO_LIMIT or not old.allowance:
+        raise GeneratorError("old slice %d is not held to 80 hits" % old.slice_number)
+    hold_record(new, 64)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+# A hit of slice s and one of s + 64, and late counts of s + 65, all taken
+# while the uplink is held from before s closes until s + 65 has closed. The
+# merger then lags 66 closes, and the backlog condition masks every hit of
+# s + 64. Partition 2's late hits, 12 to 41 slices old, are judged after
+# s + 64 closes and so are counted in s + 65, none in s + 1.
+def test_slice_alias():
+    s = Stimulus("slice_alias", 231)
+    s.start()
+    s.phase("light traffic")
+    s.traffic_run(4, spread_counts(s.random, 6, 10), spread=2)
+    s.drain(0)
+    s.phase("hit of slice s, uplink held")
+    s.until_boundary()
+    first = (s.model.current + 1) % 64
+    s.step(hits=lambda status: [(0, s.word(s.crossing_of(first), 2))])
+    window = s.model.config["window"]
+    while not (s.model.current == (first + window) % 64 and s.model.crossing % 4 == 2):
+        s.step()
+    s.ready = READY_LOW
+    s.step()
+    s.step()
+    base = records_of(s, first)[-1].sequence
+    s.phase("hit of s + 64, late hits")
+    while s.model.current != first:
+        s.step()
+    s.step(hits=lambda status: [(4, s.word(s.crossing_of(first), 5))])
+
+    # Late hits on the three edges after s + 64 closes
+    while s.model.sequence < base + 65:
+        s.step()
+    late = 0
+    for _ in range(3):
+        ages = [s.random.randint(12, 41) for _ in range(4)]
+        s.step(hits=lambda status: [(8 + j, s.word(s.crossing_of(s.model.current - ages[j]), j))
+                                    for j in range(4)])
+        late += 4
+    s.phase("uplink open after s + 65")
+    while s.model.sequence < base + 66:
+        s.step()
+    open_uplink(s, "uplink open")
+    s.drain()
+    records = records_of(s, first)
+    hold_record(records[-2], 1)
+    hold_record(records[-1], 0, throttled=1)
+    records = records_of(s, (first + 1) % 64)
+    hold_record(records[-2], 0)
+    hold_record(records[-1], 0, dropped=late)
+    return s
+
+
+# FORCED_MASK written with its data word on crossing phase k of edge m, and
+# hits of link 2i and its neighbour at every edge from b - 3 to b + 4, where
+# b is the first slice boundary at m + 2 or later
+def forced_round(s, register, value, phase):
+    link = 2 * (register - 0x10)
+    while (s.model.crossing + 2) % 4 != phase:
+        s.step()
+    data_edge = s.model.edge + 2
+    boundary = data_edge + 2 + (4 - (phase + 2) % 4) % 4
+    first = min(data_edge - 1, boundary - 3)
+    for edge in range(first, boundary + 5):
+        cfg = None
+        if edge == data_edge - 1:
+            cfg = (CONFIG_TAG << 8) | register
+        elif edge == data_edge:
+            cfg = value
+        hits = []
+        if boundary - 3 <= edge:
+            hits = lambda status: [(k, s.word(s.model.crossing, (s.model.edge + k) % GROUPS))
+                                   for k in (link, link + 1)]
+        s.step(hits=hits, cfg=cfg)
+    if s.model.forced[register - 0x10] != value:
+        raise GeneratorError("FORCED_MASK_%d not applied" % (register - 0x10))
+    s.idle(4)
+
+
+def test_forced_edge():
+    s = Stimulus("forced_edge", 241)
+    s.start()
+    s.traffic_run(2, spread_counts(s.random, 4, 8), spread=2)
+    s.drain(0)
+    for register, phase in ((0x11, 2), (0x16, 3), (0x13, 0)):
+        s.phase("FORCED_MASK_%d set, data on %d" % (register - 0x10, phase))
+        forced_round(s, register, 0x00FF, phase)
+        s.phase("FORCED_MASK_%d clear, data on %d" % (register - 0x10, phase))
+        forced_round(s, register, 0x0000, phase)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+# W 8 and every link at every edge, 20 edges per slice for ten slices
+# Link k's column group at the n-th edge is (n + k) mod 8, so no group is
+# busy when it is hit again. The slices spill and the merger falls behind, and
+# whatever the block cannot send must be counted as throttled or dropped.
+def test_group_rounds():
+    s = Stimulus("group_rounds", 251)
+    s.start()
+    s.phase("W 8")
+    s.write(0x01, 8)
+    s.settle()
+    s.until_boundary()
+    s.model.wild = True
+    s.model.balance = False
+    count = 0
+    for index in range(10):
+        s.phase("round %d" % index)
+        target = []
+
+        # The slice current at the round's first edge
+        def hits(status):
+            if not target:
+                target.append(s.model.current)
+            return [(k, s.word(s.crossing_of(target[0]), (count + k) % GROUPS))
+                    for k in range(LINKS)]
+
+        for _ in range(20):
+            s.step(hits=hits)
+            count += 1
+    s.phase("drain")
+    s.drain()
+    s.model.wild = False
+    for record in s.model.epochs[-1]:
+        if not record.exact:
+            record.max_hits = min(record.max_hits, record.ontime)
+    return s
+
+
+# Default registers, 1.5 hits per core cycle of the current slice, and a
+# COUNTER_RESET every 300 link edges. The burst of five closes that each one
+# issues must not throttle any hit.
+def test_reset_load():
+    s = Stimulus("reset_load", 261)
+    s.start()
+    s.traffic = True
+
+    def load(status):
+        return [(k, s.word(s.model.crossing, s.random.randrange(GROUPS)))
+                for k in range(LINKS) if s.random.random() < 4.5 / 16]
+
+    s.phase("1.5 hits per core cycle")
+    s.idle(4)
+    for index in range(4):
+        for _ in range(298):
+            s.step(hits=load)
+        s.phase("counter reset %d" % index)
+        s.step(hits=load, cfg=(CONFIG_TAG << 8) | 0x20)
+        s.step(hits=load, cfg=s.random.randrange(256))
+    for _ in range(40):
+        s.step(hits=load)
+    s.traffic = False
+    s.phase("drain")
+    s.drain()
+    for record in s.model.epochs[-1]:
+        if not record.exact or record.throttled:
+            raise GeneratorError("slice %d is not exact and unthrottled" % record.slice_number)
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -2017,6 +2278,11 @@ TESTS = {
     "pool_reuse": test_pool_reuse,
     "pool_overtake": test_pool_overtake,
     "mark_order": test_mark_order,
+    "run_alias": test_run_alias,
+    "slice_alias": test_slice_alias,
+    "forced_edge": test_forced_edge,
+    "group_rounds": test_group_rounds,
+    "reset_load": test_reset_load,
 }
 
 
