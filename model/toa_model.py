@@ -48,6 +48,12 @@ REFUSAL_EDGES = 16
 # Hits of a region beyond this go to the pool
 REGION_HITS = 64
 
+# A closed slice's marker word leaves about 20 core cycles after its close,
+# and its words follow at one per core cycle. The backlog's upper bound counts
+# a slice as unsent from its close until these many link edges later and
+# then until its words have gone at the least rate that the receiver allows.
+SEND_LATENCY_EDGES = 7
+
 # Each partition queues every close mark, in close order from the core reset,
 # in a FIFO of this many entries
 MARK_DEPTH = 16
@@ -66,6 +72,7 @@ READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
 READY_RECEIVER = 3
+SEND_WORDS = {READY_HIGH: 3, READY_RANDOM: 1, READY_LOW: 0, READY_RECEIVER: 1}
 
 NO_LIMIT = 0xFFFF
 
@@ -169,8 +176,11 @@ class Model:
         self.throttled = {}
         self.ontime = {}
         self.uncertain = set()
+        self.unbalanced = set()
         self.no_late_until = -1
         self.closes = []
+        self.sending = []
+        self.send_credit = 0
         self.closes_this_edge = 0
         self.sequence = 0
         self.last_close = {}
@@ -341,11 +351,13 @@ class Model:
         ontime = self.ontime.pop(slice_number, 0)
         uncertain = slice_number in self.uncertain
         self.uncertain.discard(slice_number)
+        unbalanced = slice_number in self.unbalanced
+        self.unbalanced.discard(slice_number)
         risk = self.spill_risk.pop(slice_number, 0)
         split = slice_number in self.spill_split
         self.spill_split.discard(slice_number)
         exact = not self.wild and not uncertain and not risk and not split
-        balance = self.balance and not uncertain and not risk
+        balance = self.balance and not unbalanced and not risk
         record = SliceRecord(slice_number, self.run_flag_pending, hits, throttled,
                              self.late, self.late, ontime, exact, balance)
         record.close_edge = n
@@ -372,6 +384,9 @@ class Model:
         self.late = 0
         self.closes_this_edge += 1
         self.closes.append((n, burst))
+        self.sending.append([n + SEND_LATENCY_EDGES, (max(len(hits), ontime) + 2) // 2])
+        if burst:
+            self.send_credit = min(self.send_credit + 1, BURST_CREDIT)
         self.epochs[-1].append(record)
         for p in range(PARTITIONS):
             state, tag, _ = self.regions[p][region]
@@ -395,9 +410,8 @@ class Model:
             if self.hold is None:
                 self.hold = [n, None]
                 self.holds.append(self.hold)
-            waiting = sum(1 for edge, _ in self.closes if edge > self.hold[0] - BACKLOG_EDGES)
-            if waiting >= WAITING_LIMIT:
-                raise GeneratorError("%d slices waiting at edge %d" % (waiting, n))
+            if len(self.sending) >= WAITING_LIMIT:
+                raise GeneratorError("%d slices waiting at edge %d" % (len(self.sending), n))
         elif self.hold is not None:
             high = self.backlog_high.get(n - 1, 0)
             self.hold[1] = n + max(BACKLOG_THROTTLE_EDGES, 4 * high)
@@ -407,14 +421,23 @@ class Model:
         keep = n - BACKLOG_EDGES if self.hold is None else self.hold[0] - BACKLOG_EDGES
         self.closes = [(edge, burst) for edge, burst in self.closes if edge > keep]
 
-        possible = [burst for edge, burst in self.closes if edge > keep]
-        if self.hold is None:
-            low = 0
-            high = len(possible) - min(BURST_CREDIT, sum(possible))
-        else:
+        # Send the oldest slices at the least rate, spending the burst credit
+        words = SEND_WORDS[self.ready]
+        while self.sending and self.sending[0][0] <= n and words:
+            taken = min(words, self.sending[0][1])
+            self.sending[0][1] -= taken
+            words -= taken
+            if self.sending[0][1] == 0:
+                self.sending.pop(0)
+                self.send_credit = max(self.send_credit - 1, 0)
+        high = len(self.sending) - self.send_credit
+
+        # Slices closed since the hold began are certainly unsent
+        low = 0
+        if self.hold is not None:
+            possible = [burst for edge, burst in self.closes if edge > keep]
             held = [burst for edge, burst in self.closes if edge >= self.hold[0]]
             low = len(held) - min(BURST_CREDIT, sum(possible))
-            high = len(possible) - min(BURST_CREDIT, sum(held))
         self.backlog_low[n] = low
         self.backlog_high[n] = high
         self.backlog = self.backlog_throttle(n)
@@ -562,6 +585,10 @@ class Model:
             return "late"
         self.regions[partition][region] = ("open", slice_number, 0)
         self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
+        # An optional hit may be lost uncounted; under an unknown backlog a
+        # hit is sent or counted as throttled
+        if optional:
+            self.unbalanced.add(slice_number)
         if optional or self.backlog == "unknown":
             self.uncertain.add(slice_number)
         masked = self.forced_bit(link, group) or (self.throttle_bits >> (8 * link + group)) & 1
