@@ -26,6 +26,34 @@ REUSE_MARGIN = 12
 BACKLOG_EDGES = 8
 BACKLOG_THROTTLE_EDGES = 48
 
+# Every close of a link edge after the first is a burst close. The predictor
+# leaves up to this many of them out of the backlog until as many slices have
+# been sent.
+BURST_CREDIT = 15
+
+# A close reaches the partitions' masks through the backlog count this many
+# link edges later
+BACKLOG_LOOP_EDGES = 3
+
+# Closed slices that may wait while the uplink is held
+WAITING_LIMIT = 240
+
+# While the uplink is held the merger may still build this many slices ahead
+BUILD_AHEAD = 16
+
+# Refused spill hits go to the dropped count of the next slice built; without
+# a backlog that slice closes within this many edges of the refusal
+REFUSAL_EDGES = 16
+
+# Hits of a region beyond this go to the pool
+REGION_HITS = 64
+
+# A closed slice's marker word leaves about 20 core cycles after its close,
+# and its words follow at one per core cycle. The backlog's upper bound counts
+# a slice as unsent from its close until these many link edges later and
+# then until its words have gone at the least rate that the receiver allows.
+SEND_LATENCY_EDGES = 7
+
 # Each partition queues every close mark, in close order from the core reset,
 # in a FIFO of this many entries
 MARK_DEPTH = 16
@@ -44,6 +72,7 @@ READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
 READY_RECEIVER = 3
+SEND_WORDS = {READY_HIGH: 3, READY_RANDOM: 1, READY_LOW: 0, READY_RECEIVER: 1}
 
 NO_LIMIT = 0xFFFF
 
@@ -82,6 +111,16 @@ class SliceRecord:
         self.max_dropped = NO_LIMIT
         self.min_throttled = 0
         self.report = False
+        self.close_edge = 0
+        self.sequence = 0
+        self.burst = False
+        self.spilled = False
+        self.allowance = 0
+        self.wild = False
+
+    # The close sequence number modulo 512 tells apart slices of one number
+    def epoch(self):
+        return (self.sequence >> 4) & 0x1F
 
     def header(self):
         return ((self.slice_number & 0x3F) << 26
@@ -115,6 +154,7 @@ class Model:
         self.busy_until = -1
         self.deadlines = []
         self.mask_by_edge = []
+        self.ready = READY_HIGH
         self.clear_core()
 
     # Clear every core-domain state
@@ -136,10 +176,24 @@ class Model:
         self.throttled = {}
         self.ontime = {}
         self.uncertain = set()
+        self.unbalanced = set()
         self.no_late_until = -1
-        self.throttle_risk_until = -1
-        self.close_edges = []
+        self.closes = []
+        self.sending = []
+        self.send_credit = 0
         self.closes_this_edge = 0
+        self.sequence = 0
+        self.last_close = {}
+        self.hold = None
+        self.holds = []
+        self.backlog_low = {}
+        self.backlog_high = {}
+        self.backlog = "none"
+        self.spill_risk = {}
+        self.spill_split = set()
+        self.last_accept = {}
+        self.receivers_until = -1
+        self.pending_refusals = 0
         self.throttled_state = [False] * PARTITIONS
         self.throttle_history = {}
         self.group_history = {}
@@ -223,6 +277,7 @@ class Model:
                 if self.crossing % 4 == 0:
                     self.boundary(n)
 
+        self.track_uplink(n)
         status = self.status()
         if status != "normal":
             self.packet_address = None
@@ -266,7 +321,7 @@ class Model:
         count = 1 + old_age - self.age
         first = (self.current - 1 - old_age) % 64
         for i in range(count):
-            self.close((first + i) % 64, n)
+            self.close((first + i) % 64, n, burst=i > 0)
         if count > 1:
             self.no_late_until = n + 3
 
@@ -275,7 +330,7 @@ class Model:
         self.counter_reset_edge = None
         first = (self.current - self.age) % 64
         for i in range(self.age + 1):
-            self.close((first + i) % 64, n)
+            self.close((first + i) % 64, n, burst=i > 0)
         if self.age + 1 > 1:
             self.no_late_until = n + 3
         self.offset = (self.current + self.offset + 1 - (value >> 2)) % 16
@@ -286,33 +341,167 @@ class Model:
         self.run_index += 1
         self.apply_config(n)
 
-    def close(self, slice_number, n):
+    def close(self, slice_number, n, burst=False):
         hits = self.accepted.pop(slice_number, [])
+        spilled = False
         for p in range(PARTITIONS):
-            self.fill.pop((p, slice_number), None)
+            spilled |= self.fill.pop((p, slice_number), 0) > REGION_HITS
+            self.last_accept.pop((p, slice_number), None)
         throttled = self.throttled.pop(slice_number, 0)
         ontime = self.ontime.pop(slice_number, 0)
         uncertain = slice_number in self.uncertain
         self.uncertain.discard(slice_number)
-        exact = not self.wild and not uncertain
-        balance = self.balance and not uncertain
+        unbalanced = slice_number in self.unbalanced
+        self.unbalanced.discard(slice_number)
+        risk = self.spill_risk.pop(slice_number, 0)
+        split = slice_number in self.spill_split
+        self.spill_split.discard(slice_number)
+        exact = not self.wild and not uncertain and not risk and not split
+        balance = self.balance and not unbalanced and not risk
         record = SliceRecord(slice_number, self.run_flag_pending, hits, throttled,
                              self.late, self.late, ontime, exact, balance)
+        record.close_edge = n
+        record.sequence = self.sequence
+        record.burst = burst
+        record.spilled = spilled
+        record.wild = self.wild
+        if risk or split:
+            record.min_hits = len(hits) - risk
+            record.max_hits = len(hits)
+        region = (slice_number + self.offset) % 16
+        if region != self.sequence % 16:
+            raise GeneratorError("close %d of slice %d takes region %d" % (self.sequence, slice_number, region))
+        self.sequence += 1
+        self.last_close[region] = record
+
+        # A slice that closes while refused spill hits are due may carry them
+        if n <= self.receivers_until or (self.hold is not None and self.pending_refusals):
+            self.receive_refusals(record, self.pending_refusals)
+        elif self.hold is None:
+            self.pending_refusals = 0
+
         self.run_flag_pending = False
         self.late = 0
         self.closes_this_edge += 1
-        self.close_edges.append(n)
-        recent = [edge for edge in self.close_edges if edge > n - BACKLOG_EDGES]
-        self.close_edges = recent
-        if len(recent) > self.config["backlog_limit"]:
-            self.throttle_risk_until = n + BACKLOG_THROTTLE_EDGES
+        self.closes.append((n, burst))
+        self.sending.append([n + SEND_LATENCY_EDGES, (max(len(hits), ontime) + 2) // 2])
+        if burst:
+            self.send_credit = min(self.send_credit + 1, BURST_CREDIT)
         self.epochs[-1].append(record)
-        region = (slice_number + self.offset) % 16
         for p in range(PARTITIONS):
             state, tag, _ = self.regions[p][region]
             if state == "open" and tag == slice_number:
                 self.regions[p][region] = ("closed", slice_number, n)
         return record
+
+    # Drop the exact header of a slice that may carry refused spill hits
+    def receive_refusals(self, record, count):
+        if record.exact:
+            record.exact = False
+            record.min_hits = len(record.hits)
+            record.max_hits = len(record.hits)
+        record.balance = False
+        record.allowance += count
+
+    # Hold periods of the uplink, and the backlog of closed, unsent slices less
+    # the burst credit, as a lower and an upper bound
+    def track_uplink(self, n):
+        if self.ready == READY_LOW and self.core_level == 1:
+            if self.hold is None:
+                self.hold = [n, None]
+                self.holds.append(self.hold)
+            if len(self.sending) >= WAITING_LIMIT:
+                raise GeneratorError("%d slices waiting at edge %d" % (len(self.sending), n))
+        elif self.hold is not None:
+            high = self.backlog_high.get(n - 1, 0)
+            self.hold[1] = n + max(BACKLOG_THROTTLE_EDGES, 4 * high)
+            self.hold = None
+            if self.pending_refusals:
+                self.receivers_until = max(self.receivers_until, n + REFUSAL_EDGES)
+        keep = n - BACKLOG_EDGES if self.hold is None else self.hold[0] - BACKLOG_EDGES
+        self.closes = [(edge, burst) for edge, burst in self.closes if edge > keep]
+
+        # Send the oldest slices at the least rate, spending the burst credit
+        words = SEND_WORDS[self.ready]
+        while self.sending and self.sending[0][0] <= n and words:
+            taken = min(words, self.sending[0][1])
+            self.sending[0][1] -= taken
+            words -= taken
+            if self.sending[0][1] == 0:
+                self.sending.pop(0)
+                self.send_credit = max(self.send_credit - 1, 0)
+        high = len(self.sending) - self.send_credit
+
+        # Slices closed since the hold began are certainly unsent
+        low = 0
+        if self.hold is not None:
+            possible = [burst for edge, burst in self.closes if edge > keep]
+            held = [burst for edge, burst in self.closes if edge >= self.hold[0]]
+            low = len(held) - min(BURST_CREDIT, sum(possible))
+        self.backlog_low[n] = low
+        self.backlog_high[n] = high
+        self.backlog = self.backlog_throttle(n)
+
+    # A hold's backlog drains for some time after the uplink opens again
+    def settling(self, n):
+        return any(start <= n and (end is None or end >= n) for start, end in self.holds)
+
+    # Backlog condition acting on the hits of edge n: all, none or unknown
+    def backlog_throttle(self, n):
+        limit = self.config["backlog_limit"]
+        decided = n - BACKLOG_LOOP_EDGES
+        if self.hold is not None and self.hold[0] <= decided \
+                and self.backlog_low.get(decided, 0) > limit:
+            return "all"
+        if self.hold is None and self.settling(n):
+            return "unknown"
+        if any(self.backlog_high.get(k, 0) > limit
+               for k in range(n - BACKLOG_THROTTLE_EDGES, n + 1)):
+            return "unknown"
+        return "none"
+
+    # Pool region of a spill hit: free for the slice, refused, or unknown
+    def pool_status(self, slice_number, n):
+        region = (slice_number + self.offset) % 16
+        previous = self.last_close.get(region)
+        if previous is None:
+            return "free"
+        edge = previous.close_edge
+        if self.hold is not None and edge >= self.hold[0]:
+            behind = sum(1 for close_edge, _ in self.closes if self.hold[0] <= close_edge <= edge)
+            if previous.spilled or behind >= BUILD_AHEAD:
+                return "refused"
+            return "unknown"
+        if edge < n - BACKLOG_EDGES and not any(
+                start <= edge + BACKLOG_EDGES and (end is None or end >= n)
+                for start, end in self.holds):
+            return "free"
+        return "unknown"
+
+    # A hit past its region's 64 goes to the pool as a spill word
+    def spill_hit(self, slice_number, word, split):
+        n = self.edge
+        status = self.pool_status(slice_number, n)
+        if status == "free":
+            return True
+        if split:
+            self.spill_split.add(slice_number)
+        cutoff = n - BACKLOG_EDGES
+        starts = [start for start, end in self.holds if end is None or end >= n]
+        if starts:
+            cutoff = min(starts) - BACKLOG_EDGES
+        for record in self.epochs[-1]:
+            if record.close_edge >= cutoff:
+                self.receive_refusals(record, 1)
+
+        # A certain refusal goes to an older slice that is still to be built
+        if status == "refused":
+            self.accepted[slice_number].remove(word)
+            return False
+        self.pending_refusals += 1
+        self.receivers_until = max(self.receivers_until, n + REFUSAL_EDGES)
+        self.spill_risk[slice_number] = self.spill_risk.get(slice_number, 0) + 1
+        return True
 
     def link_enabled(self, link):
         return (self.config["link_enable"] >> link) & 1
@@ -333,7 +522,9 @@ class Model:
             return 0
         if status != "normal" or self.wild or not self.running:
             return None
-        if self.edge <= self.throttle_risk_until or self.edge <= self.busy_until:
+        if self.backlog == "all":
+            return (1 << (8 * LINKS)) - 1
+        if self.backlog != "none" or self.edge <= self.busy_until:
             return None
         return self.forced_mask() | self.throttle_bits
 
@@ -353,7 +544,7 @@ class Model:
     def end_edge(self):
         if not self.predict or not self.running:
             return
-        if self.edge <= self.throttle_risk_until or self.wild:
+        if self.backlog != "none" or self.wild:
             raise GeneratorError("exact throttle prediction under load at edge %d" % self.edge)
         threshold = 64 + self.config["pool_share"] - self.config["headroom"]
         release = self.config["release"]
@@ -383,34 +574,59 @@ class Model:
             return "late"
         region = (slice_number + self.offset) % 16
         state, tag, closed_at = self.regions[partition][region]
-        if state == "closed" and self.edge - closed_at >= REUSE_MARGIN:
+        held = state == "closed" and self.hold is not None and closed_at >= self.hold[0]
+        if state == "closed" and not held and self.region_read(closed_at):
             state = "free"
         if state == "closed" or (state == "open" and tag != slice_number):
-            if not self.wild:
+            if not self.wild and not held:
                 raise GeneratorError("hit of slice %d meets region %d busy at edge %d"
                                      % (slice_number, region, self.edge))
             self.late += 1
             return "late"
         self.regions[partition][region] = ("open", slice_number, 0)
         self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
-        if optional or self.edge <= self.throttle_risk_until:
+        # An optional hit may be lost uncounted; under an unknown backlog a
+        # hit is sent or counted as throttled
+        if optional:
+            self.unbalanced.add(slice_number)
+        if optional or self.backlog == "unknown":
             self.uncertain.add(slice_number)
-        if self.backlog_held:
+        masked = self.forced_bit(link, group) or (self.throttle_bits >> (8 * link + group)) & 1
+        if self.backlog_held and self.backlog != "all" and not masked:
             self.check_group_idle(link, group)
         self.group_history.setdefault(self.edge, set()).add((link, group))
-        if self.forced_bit(link, group) or (self.throttle_bits >> (8 * link + group)) & 1:
+
+        # The backlog condition masks every link and group of every partition
+        if masked or self.backlog == "all":
             self.throttled[slice_number] = self.throttled.get(slice_number, 0) + 1
             return "throttled"
         self.accepted.setdefault(slice_number, []).append(word)
         key = (partition, slice_number)
         self.fill[key] = self.fill.get(key, 0) + 1
         self.passed[partition] += 1
+        if self.fill[key] > REGION_HITS:
+            # The 64th and 65th hits of one edge reach the banks in either order
+            split = self.fill[key] == REGION_HITS + 1 and self.last_accept.get(key) == self.edge
+            if not self.spill_hit(slice_number, word, split):
+                return "refused"
+        self.last_accept[key] = self.edge
         return "accepted"
 
-    # While the uplink is held, the backlog throttles every partition for an
-    # unknown time, and the mask port then shows the busy groups. A hit that
-    # finds its column group idle still passes, so the slices stay exact, but
-    # the port is not predicted until the groups have aged out.
+    # A closed region is read once its slice has left, which a hold of the
+    # uplink delays
+    def region_read(self, closed_at):
+        if any(start <= closed_at + REUSE_MARGIN and (end is None or end >= self.edge)
+               for start, end in self.holds):
+            if self.wild:
+                return False
+            raise GeneratorError("hit at edge %d meets a region closed at edge %d that a hold "
+                                 "may keep unread" % (self.edge, closed_at))
+        return self.edge - closed_at >= REUSE_MARGIN
+
+    # A region's fill under a held uplink can throttle the busy groups of its
+    # partition, and the mask port then shows them. A hit that finds its
+    # column group idle still passes, so the slices stay exact, but the port is
+    # not predicted until the groups have aged out.
     def check_group_idle(self, link, group):
         for edge in range(self.edge - LOOP_EDGES - BUSY_EDGES, self.edge):
             if (link, group) in self.group_history.get(edge, ()):
@@ -486,6 +702,7 @@ class Stimulus:
         delay = self.core_delay if rising else 0
         if delay and cfg is not None:
             raise GeneratorError("configuration word on a delayed core reset release")
+        self.model.ready = self.ready
         status = self.model.begin(self.core_level, self.link_level, delay)
         if callable(hits):
             hits = hits(status)
@@ -697,6 +914,9 @@ def expect_words(model):
         body += [0x01000000 | (1 if cut[index] else 0), len(epoch)]
         records += 1
         for record in epoch:
+            # A slice that may carry refused spill hits drops at most those more
+            if record.allowance and not record.wild and record.max_dropped == NO_LIMIT:
+                record.max_dropped = record.late + record.allowance
             flags = ((1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
                      | ((1 if record.report else 0) << 2))
             count = len(record.hits) if record.exact else 0
@@ -1624,8 +1844,10 @@ def test_mark_reset():
 
 # Slice s of the given region spills nothing, so its pool region stays free.
 # The uplink is held low from before the empty slices ahead of s close until
-# after slice s + 16 of the same region has spilled in one partition, so s is
-# still to be sent when s + 16 takes the pool region.
+# after slice s + 16 of the same region has spilled in one partition. Unless
+# the merger built s before the hold took effect, the spill words of s + 16
+# find the region free with s still to be built and are refused, and their
+# hits are counted as dropped in the next slice built.
 def pool_reuse_round(s, region, spill_partition, extra, ready_low, ready_high):
     s.until_boundary()
     while (s.model.current + 1 + s.model.offset) % 16 != region:
@@ -1746,12 +1968,12 @@ def expect_hits(s, counts):
         records[-1].report = True
 
 
-# A later slice takes a free pool region ahead of an older slice's spill word
-# Partition 1 leaves slice 9 in pool region 9. Partition 0's word of slice 25
-# waits for that region, its word of slice 24 waits behind it, and its close
-# marks queue behind both. Partition 2's word of slice 40 then finds pool
-# region 8 free, because slice 8 spilled nothing and slice 24's word has not
-# been granted. The uplink is held from the reset to crossing 180.
+# Slices that would spill behind unbuilt slices of their pool regions
+# Partition 1 leaves slice 9 in pool region 9 before the backlog passes
+# BACKLOG_LIMIT. By the time partition 0 offers slices 24 and 25 and
+# partition 2 slice 40, the backlog condition masks every group of every
+# partition, so each of them arrives empty with all of its hits counted as
+# throttled. The uplink is held from the reset to crossing 180.
 def test_pool_overtake():
     s = Stimulus("pool_overtake", 201)
     s.ready = READY_LOW
@@ -1767,26 +1989,25 @@ def test_pool_overtake():
     open_uplink(s, "uplink open at crossing 180")
     s.phase("drain")
     s.drain()
-    expect_hits(s, {9: 80, 24: 66, 25: 66, 40: 66})
+    expect_hits(s, {9: 80, 24: 0, 25: 0, 40: 0})
     return s
 
 
-# Close marks of one slice granted in different partition orders
-# Partition 1 leaves slice s in its pool region. The waiting partition's word
-# of slice s + 16 waits for that region, and its close marks of s + 16 and
-# later queue behind it while the other three deliver the marks of s + 16,
-# s + 17 and s + 18. The uplink opens 50 crossings after s + 16 began. The
-# first round begins at the reset with slice 4 and partition 3 waiting, the
-# second 119 slices later with slice 59 (pool region 11) and partition 0
-# waiting.
-def mark_order_round(s, base, waiting):
+# Close marks of a held uplink, one round
+# Partition 1 leaves slice s in its pool region, and the other partition's
+# hits of slice s + 16 meet the backlog condition and are counted as
+# throttled. The uplink opens 50 crossings after s + 16 began. The first round
+# begins at the reset with slice 4 and partition 3, the second 119 slices
+# later with slice 59 (pool region 11) and partition 0. The second hold starts
+# 58 crossings before slice 59, so that slice is throttled whole as well.
+def mark_order_round(s, base, waiting, expected):
     first = 4 * base
     jobs = [[1, base, first, 80], [waiting, base + 16, first + 64, 66]]
     held_jobs(s, jobs, first + 114, {
         first: "partition 1 spills slice %d" % (base % 64),
         first + 64: "partition %d waits, slice %d" % (waiting, (base + 16) % 64)})
     open_uplink(s, "uplink open at crossing %d" % ((first + 114) % 256))
-    expect_hits(s, {base % 64: 80, (base + 16) % 64: 66})
+    expect_hits(s, expected)
 
 
 def test_mark_order():
@@ -1795,13 +2016,272 @@ def test_mark_order():
     s.start()
     s.phase("W 8, uplink held")
     s.write(0x01, 8)
-    mark_order_round(s, 4, 3)
+    mark_order_round(s, 4, 3, {4: 80, 20: 0})
 
     # The backlog of some 24 slices clears in about 72 slice times
     s.idle(4 * 80)
-    mark_order_round(s, 123, 0)
+    mark_order_round(s, 123, 0, {59: 0, 11: 0})
     s.phase("drain")
     s.drain()
+    return s
+
+
+# Closes of one slice number in close order
+def records_of(s, slice_number):
+    return [r for e in s.model.epochs for r in e if r.slice_number == slice_number]
+
+
+def hold_record(record, hits, throttled=0, dropped=0, exact=True):
+    if record.exact != exact or len(record.hits) != hits or record.throttled != throttled \
+            or record.dropped != dropped:
+        raise GeneratorError("slice %d (close %d) has %d hits, %d throttled, %d dropped"
+                             % (record.slice_number, record.sequence, len(record.hits),
+                                record.throttled, record.dropped))
+    record.report = True
+
+
+# Every link of a partition sends a hit of one slice at every edge it is open
+# Each link takes the next column group at every edge, so no group is busy.
+def partition_hits(s, partition, slice_number):
+    def hits(status):
+        if not s.model.window_open(slice_number):
+            return []
+        return [(k, s.word(s.crossing_of(slice_number), (s.model.edge + k) % GROUPS))
+                for k in range(4 * partition, 4 * partition + 4)]
+    return hits
+
+
+# Step until the uplink's backlog has drained after a hold
+def wait_settled(s):
+    while s.model.settling(s.model.edge + 1):
+        s.step()
+
+
+# Counter reset whose new run starts with slice s in the region of the old
+# slice s, sixteen closes later. Partition 0 fills the old slice and spills 16
+# hits, and partition 1 then sends the new slice at every edge. The uplink is
+# held for the given number of edges, from the given number of edges before
+# the old slice closes.
+def run_alias_round(s, old, hold_before_close, hold):
+    opening = s.model.edge + (4 * old - s.model.crossing) % 256
+    hold_start = opening + 4 * (s.model.config["window"] + 1) - hold_before_close
+
+    # Set ready for the coming edge
+    def step(hits=None, cfg=None):
+        s.ready = READY_LOW if hold_start <= s.model.edge + 1 < hold_start + hold else READY_HIGH
+        s.step(hits=hits, cfg=cfg)
+
+    while not (s.model.current == (old + 15) % 64 and s.model.crossing % 4 == 0):
+        step(hits=partition_hits(s, 0, old))
+    step(cfg=(CONFIG_TAG << 8) | 0x20)
+    step(cfg=old << 2)
+    step()
+    step(hits=partition_hits(s, 1, old))
+    if s.model.current != old or s.model.crossing != old << 2:
+        raise GeneratorError("counter reset missed slice %d" % old)
+    old_record = records_of(s, old)[-1]
+    if (old + s.model.offset) % 16 != old_record.sequence % 16:
+        raise GeneratorError("new slice %d is not in the old slice's region" % old)
+    while s.model.window_open(old) or s.ready == READY_LOW:
+        step(hits=partition_hits(s, 1, old))
+    s.ready = READY_HIGH
+    return old_record, records_of(s, old)[-1]
+
+
+# Slices with one number and region in two runs, read while the uplink lags
+# First, the held uplink of 300 core cycles starts before slice 6 opens, so
+# the backlog passes BACKLOG_LIMIT before the counter reset and masks every
+# hit of the new slice 6: the old slice keeps partition 0's 80 hits, and the
+# new one counts partition 1's 80 as throttled. Then the hold starts one edge
+# before the old slice closes, the burst credit keeps the backlog at the limit,
+# and partition 1's new slice takes 64 hits in its bank region. Its 16 spill
+# hits find the pool region held by the unread old slice and are refused.
+def test_run_alias():
+    s = Stimulus("run_alias", 221)
+    s.start()
+    s.phase("thresholds off but the backlog")
+    s.write(0x02, 0)
+    s.write(0x04, 255)
+    s.write(0x05, 15)
+    s.settle()
+    s.phase("hold before slice 6 opens")
+    if s.model.crossing >= 19:
+        raise GeneratorError("setup passed crossing 19")
+    old, new = run_alias_round(s, 6, 4 * 5 + 3, 100)
+    hold_record(old, 80)
+    hold_record(new, 0, throttled=80)
+
+    s.phase("drain after the first hold")
+    s.drain(0)
+    wait_settled(s)
+    s.phase("hold before the old slice closes")
+    s.until_boundary()
+    old, new = run_alias_round(s, (s.model.current + 2) % 64, 1, 75)
+    hold_record(old, 80, exact=False)
+    if old.min_hits != 80 or old.max_dropped != NO_LIMIT or not old.allowance:
+        raise GeneratorError("old slice %d is not held to 80 hits" % old.slice_number)
+    hold_record(new, 64)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+# A hit of slice s and one of s + 64, and late counts of s + 65, all taken
+# while the uplink is held from before s closes until s + 65 has closed. The
+# merger then lags 66 closes, and the backlog condition masks every hit of
+# s + 64. Partition 2's late hits, 12 to 41 slices old, are judged after
+# s + 64 closes and so are counted in s + 65, none in s + 1.
+def test_slice_alias():
+    s = Stimulus("slice_alias", 231)
+    s.start()
+    s.phase("light traffic")
+    s.traffic_run(4, spread_counts(s.random, 6, 10), spread=2)
+    s.drain(0)
+    s.phase("hit of slice s, uplink held")
+    s.until_boundary()
+    first = (s.model.current + 1) % 64
+    s.step(hits=lambda status: [(0, s.word(s.crossing_of(first), 2))])
+    window = s.model.config["window"]
+    while not (s.model.current == (first + window) % 64 and s.model.crossing % 4 == 2):
+        s.step()
+    s.ready = READY_LOW
+    s.step()
+    s.step()
+    base = records_of(s, first)[-1].sequence
+    s.phase("hit of s + 64, late hits")
+    while s.model.current != first:
+        s.step()
+    s.step(hits=lambda status: [(4, s.word(s.crossing_of(first), 5))])
+
+    # Late hits on the three edges after s + 64 closes
+    while s.model.sequence < base + 65:
+        s.step()
+    late = 0
+    for _ in range(3):
+        ages = [s.random.randint(12, 41) for _ in range(4)]
+        s.step(hits=lambda status: [(8 + j, s.word(s.crossing_of(s.model.current - ages[j]), j))
+                                    for j in range(4)])
+        late += 4
+    s.phase("uplink open after s + 65")
+    while s.model.sequence < base + 66:
+        s.step()
+    open_uplink(s, "uplink open")
+    s.drain()
+    records = records_of(s, first)
+    hold_record(records[-2], 1)
+    hold_record(records[-1], 0, throttled=1)
+    records = records_of(s, (first + 1) % 64)
+    hold_record(records[-2], 0)
+    hold_record(records[-1], 0, dropped=late)
+    return s
+
+
+# FORCED_MASK written with its data word on crossing phase k of edge m, and
+# hits of link 2i and its neighbour at every edge from b - 3 to b + 4, where
+# b is the first slice boundary at m + 2 or later
+def forced_round(s, register, value, phase):
+    link = 2 * (register - 0x10)
+    while (s.model.crossing + 2) % 4 != phase:
+        s.step()
+    data_edge = s.model.edge + 2
+    boundary = data_edge + 2 + (4 - (phase + 2) % 4) % 4
+    first = min(data_edge - 1, boundary - 3)
+    for edge in range(first, boundary + 5):
+        cfg = None
+        if edge == data_edge - 1:
+            cfg = (CONFIG_TAG << 8) | register
+        elif edge == data_edge:
+            cfg = value
+        hits = []
+        if boundary - 3 <= edge:
+            hits = lambda status: [(k, s.word(s.model.crossing, (s.model.edge + k) % GROUPS))
+                                   for k in (link, link + 1)]
+        s.step(hits=hits, cfg=cfg)
+    if s.model.forced[register - 0x10] != value:
+        raise GeneratorError("FORCED_MASK_%d not applied" % (register - 0x10))
+    s.idle(4)
+
+
+def test_forced_edge():
+    s = Stimulus("forced_edge", 241)
+    s.start()
+    s.traffic_run(2, spread_counts(s.random, 4, 8), spread=2)
+    s.drain(0)
+    for register, phase in ((0x11, 2), (0x16, 3), (0x13, 0)):
+        s.phase("FORCED_MASK_%d set, data on %d" % (register - 0x10, phase))
+        forced_round(s, register, 0x00FF, phase)
+        s.phase("FORCED_MASK_%d clear, data on %d" % (register - 0x10, phase))
+        forced_round(s, register, 0x0000, phase)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+# W 8 and every link at every edge, 20 edges per slice for ten slices
+# Link k's column group at the n-th edge is (n + k) mod 8, so no group is
+# busy when it is hit again. The slices spill and the merger falls behind, and
+# whatever the block cannot send must be counted as throttled or dropped.
+def test_group_rounds():
+    s = Stimulus("group_rounds", 251)
+    s.start()
+    s.phase("W 8")
+    s.write(0x01, 8)
+    s.settle()
+    s.until_boundary()
+    s.model.wild = True
+    s.model.balance = False
+    count = 0
+    for index in range(10):
+        s.phase("round %d" % index)
+        target = []
+
+        # The slice current at the round's first edge
+        def hits(status):
+            if not target:
+                target.append(s.model.current)
+            return [(k, s.word(s.crossing_of(target[0]), (count + k) % GROUPS))
+                    for k in range(LINKS)]
+
+        for _ in range(20):
+            s.step(hits=hits)
+            count += 1
+    s.phase("drain")
+    s.drain()
+    s.model.wild = False
+    for record in s.model.epochs[-1]:
+        if not record.exact:
+            record.max_hits = min(record.max_hits, record.ontime)
+    return s
+
+
+# Default registers, 1.5 hits per core cycle of the current slice, and a
+# COUNTER_RESET every 300 link edges. The burst of five closes that each one
+# issues must not throttle any hit.
+def test_reset_load():
+    s = Stimulus("reset_load", 261)
+    s.start()
+    s.traffic = True
+
+    def load(status):
+        return [(k, s.word(s.model.crossing, s.random.randrange(GROUPS)))
+                for k in range(LINKS) if s.random.random() < 4.5 / 16]
+
+    s.phase("1.5 hits per core cycle")
+    s.idle(4)
+    for index in range(4):
+        for _ in range(298):
+            s.step(hits=load)
+        s.phase("counter reset %d" % index)
+        s.step(hits=load, cfg=(CONFIG_TAG << 8) | 0x20)
+        s.step(hits=load, cfg=s.random.randrange(256))
+    for _ in range(40):
+        s.step(hits=load)
+    s.traffic = False
+    s.phase("drain")
+    s.drain()
+    for record in s.model.epochs[-1]:
+        if not record.exact or record.throttled:
+            raise GeneratorError("slice %d is not exact and unthrottled" % record.slice_number)
     return s
 
 
@@ -1825,6 +2305,11 @@ TESTS = {
     "pool_reuse": test_pool_reuse,
     "pool_overtake": test_pool_overtake,
     "mark_order": test_mark_order,
+    "run_alias": test_run_alias,
+    "slice_alias": test_slice_alias,
+    "forced_edge": test_forced_edge,
+    "group_rounds": test_group_rounds,
+    "reset_load": test_reset_load,
 }
 
 
