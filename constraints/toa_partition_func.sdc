@@ -58,7 +58,7 @@ set link [at_mean_arrival clk_link]
 # 5.2 ns for up to 3.5 mm of wire to the predictor or the merger. An input keeps
 # 2.0 ns from the pin to its flop, and the top's launching flop and wire get 5.7 ns.
 set core_inputs [get_ports {cfg_* throttle_mask[*] spill_credit slice_req_* slice_credit rst_core_n scan_in[*]}]
-set core_outputs [get_ports {fill_* group_hit[*] spill_valid spill_mark spill_pair spill_data[*] spill_slice[*] spill_region[*] slice_rsp_* slice_data* scan_out[*]}]
+set core_outputs [get_ports {fill_* group_hit[*] spill_valid spill_mark spill_pair spill_data[*] spill_slice[*] spill_epoch[*] spill_region[*] slice_rsp_* slice_data* scan_out[*]}]
 
 # Core ports from and to the top's registers
 # scan_in and scan_out carry no function in this mode; they are timed as core

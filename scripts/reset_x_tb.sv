@@ -71,6 +71,7 @@ module reset_x_tb;
   wire spill_pair;
   wire [63:0] spill_data;
   wire [5:0] spill_slice;
+  wire [4:0] spill_epoch;
   wire [3:0] spill_region;
   wire slice_rsp_valid;
   wire [6:0] slice_rsp_hits;
@@ -97,10 +98,12 @@ module reset_x_tb;
     .hit_data            ({128{1'bx}}),
     .hit_valid           (4'd0),
     .cfg_current_slice   ({6{1'bx}}),
+    .cfg_current_epoch   ({5{1'bx}}),
     .cfg_open_base       ({6{1'bx}}),
     .cfg_region_offset   ({4{1'bx}}),
     .cfg_close_valid     (close_valid),
     .cfg_close_slice     ({6{1'bx}}),
+    .cfg_close_epoch     ({5{1'bx}}),
     .cfg_close_region    ({4{1'bx}}),
     .cfg_link_enable     ({4{1'bx}}),
     .throttle_mask       ({32{1'bx}}),
@@ -113,10 +116,12 @@ module reset_x_tb;
     .spill_pair          (spill_pair),
     .spill_data          (spill_data),
     .spill_slice         (spill_slice),
+    .spill_epoch         (spill_epoch),
     .spill_region        (spill_region),
     .spill_credit        (1'b0),
     .slice_req_valid     (request_valid),
     .slice_req_slice     ({6{1'bx}}),
+    .slice_req_epoch     ({5{1'bx}}),
     .slice_req_region    ({4{1'bx}}),
     .slice_rsp_valid     (slice_rsp_valid),
     .slice_rsp_hits      (slice_rsp_hits),
@@ -149,13 +154,16 @@ module reset_x_tb;
     check_input("scan_in", $countbits(dut.scan_in, 1'bx), $bits(dut.scan_in));
     check_input("hit_data", $countbits(dut.hit_data, 1'bx), $bits(dut.hit_data));
     check_input("cfg_current_slice", $countbits(dut.cfg_current_slice, 1'bx), $bits(dut.cfg_current_slice));
+    check_input("cfg_current_epoch", $countbits(dut.cfg_current_epoch, 1'bx), $bits(dut.cfg_current_epoch));
     check_input("cfg_open_base", $countbits(dut.cfg_open_base, 1'bx), $bits(dut.cfg_open_base));
     check_input("cfg_region_offset", $countbits(dut.cfg_region_offset, 1'bx), $bits(dut.cfg_region_offset));
     check_input("cfg_close_slice", $countbits(dut.cfg_close_slice, 1'bx), $bits(dut.cfg_close_slice));
+    check_input("cfg_close_epoch", $countbits(dut.cfg_close_epoch, 1'bx), $bits(dut.cfg_close_epoch));
     check_input("cfg_close_region", $countbits(dut.cfg_close_region, 1'bx), $bits(dut.cfg_close_region));
     check_input("cfg_link_enable", $countbits(dut.cfg_link_enable, 1'bx), $bits(dut.cfg_link_enable));
     check_input("throttle_mask", $countbits(dut.throttle_mask, 1'bx), $bits(dut.throttle_mask));
     check_input("slice_req_slice", $countbits(dut.slice_req_slice, 1'bx), $bits(dut.slice_req_slice));
+    check_input("slice_req_epoch", $countbits(dut.slice_req_epoch, 1'bx), $bits(dut.slice_req_epoch));
     check_input("slice_req_region", $countbits(dut.slice_req_region, 1'bx), $bits(dut.slice_req_region));
   endtask
 
