@@ -174,6 +174,21 @@ module slice_reader
     end
   end
 
+  // Note whether any region is closed
+  // The flag gates the lookup so that an answer is a known miss while no
+  // region is closed, even for an unknown region index after reset. It is a
+  // cycle late, which no answer sees, because a mark leaves the spill
+  // requester cycles after its close.
+  logic any_closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_closed <= 1'b0;
+    end else begin
+      any_closed <= region_closed != '0;
+    end
+  end
+
   // Look up the next request, one per cycle
   // An answer waits while the stream queue could not take its slice.
   logic [5:0] lookup_slice;
@@ -193,7 +208,8 @@ module slice_reader
   assign job_room = ({1'b0, job_count} + {2'b00, job_push}) < 3'(JOB_DEPTH);
   assign answer = next_valid && (marks_ready != '0) && job_room;
 
-  assign lookup_owned = region_closed[lookup_region]
+  assign lookup_owned = any_closed
+    && region_closed[lookup_region]
     && (region_tag[6 * lookup_region +: 6] == lookup_slice)
     && (region_epoch[5 * lookup_region +: 5] == lookup_epoch);
   assign late_match = answer && !late_empty
