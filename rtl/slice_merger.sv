@@ -82,8 +82,11 @@ module slice_merger
   logic [8:0]  close_sequence;
   logic [8:0]  request_sequence;
   logic [8:0]  build_sequence;
+  logic [8:0]  close_sequence_next;
+  logic [8:0]  build_sequence_next;
   logic [8:0]  outstanding;
   logic [8:0]  waiting;
+  logic [8:0]  waiting_next;
 
   // Close segments
   logic [5:0]  segment_slice [SEGMENTS];
@@ -268,6 +271,9 @@ module slice_merger
   // Count closes, requests and builds
   assign outstanding = request_sequence - build_sequence;
   assign waiting = close_sequence - build_sequence;
+  assign close_sequence_next = close_sequence + 9'(close_valid);
+  assign build_sequence_next = build_sequence + 9'(build_trigger);
+  assign waiting_next = close_sequence_next - build_sequence_next;
   assign request_issue = (segment_used != 3'd0) && (segment_count[segment_head] != 8'd0)
     && ((outstanding < 9'(REQUEST_DEPTH)) || build_trigger);
 
@@ -277,9 +283,9 @@ module slice_merger
       request_sequence <= 9'd0;
       build_sequence <= 9'd0;
     end else begin
-      close_sequence <= close_sequence + 9'(close_valid);
+      close_sequence <= close_sequence_next;
       request_sequence <= request_sequence + 9'(request_issue);
-      build_sequence <= build_sequence + 9'(build_trigger);
+      build_sequence <= build_sequence_next;
     end
   end
 
@@ -396,14 +402,16 @@ module slice_merger
   // Name the oldest close still to build in each pool region
   // Region r has such a close when it lies fewer than waiting regions past
   // the next slice to build, and that close is in the next epoch when r lies
-  // below the next slice's region.
+  // below the next slice's region. The claims take the counters' next
+  // values, so that the registered claims already count this cycle's build
+  // and close.
   for (genvar d = 0; d < REGIONS; d++) begin : g_distance
-    assign claim_free[d] = (waiting <= 9'(d));
+    assign claim_free[d] = (waiting_next <= 9'(d));
   end
 
   // Turn distances from the next slice's region into regions
-  assign claim_rotated = {claim_free, claim_free} << build_sequence[3:0];
-  assign following_epoch = build_sequence[8:4] + 5'd1;
+  assign claim_rotated = {claim_free, claim_free} << build_sequence_next[3:0];
+  assign following_epoch = build_sequence_next[8:4] + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -412,7 +420,7 @@ module slice_merger
     end else begin
       claim_open <= claim_rotated[31:16];
       for (int r = 0; r < REGIONS; r++) begin
-        claim_epoch[5 * r +: 5] <= (4'(r) < build_sequence[3:0]) ? following_epoch : build_sequence[8:4];
+        claim_epoch[5 * r +: 5] <= (4'(r) < build_sequence_next[3:0]) ? following_epoch : build_sequence_next[8:4];
       end
     end
   end
