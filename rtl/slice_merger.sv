@@ -411,18 +411,22 @@ module slice_merger
 
   // Turn distances from the next slice's region into regions
   assign claim_rotated = {claim_free, claim_free} << build_sequence_next[3:0];
-  assign following_epoch = build_sequence_next[8:4] + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claim_open <= '1;
-      claim_epoch <= '0;
     end else begin
       claim_open <= claim_rotated[31:16];
-      for (int r = 0; r < REGIONS; r++) begin
-        claim_epoch[5 * r +: 5] <= (4'(r) < build_sequence_next[3:0]) ? following_epoch : build_sequence_next[8:4];
-      end
     end
+  end
+
+  // Decode the claim epochs from the build count
+  // The build count register already holds the next count, so the epochs
+  // need no register of their own.
+  assign following_epoch = build_sequence[8:4] + 5'd1;
+
+  for (genvar r = 0; r < REGIONS; r++) begin : g_claim_epoch
+    assign claim_epoch[5 * r +: 5] = (4'(r) < build_sequence[3:0]) ? following_epoch : build_sequence[8:4];
   end
 
   always_ff @(posedge clk) begin
