@@ -82,11 +82,9 @@ module slice_merger
   logic [8:0]  close_sequence;
   logic [8:0]  request_sequence;
   logic [8:0]  build_sequence;
-  logic [8:0]  close_sequence_next;
-  logic [8:0]  build_sequence_next;
   logic [8:0]  outstanding;
   logic [8:0]  waiting;
-  logic [8:0]  waiting_next;
+  logic [8:0]  waiting_closed;
 
   // Close segments
   logic [5:0]  segment_slice [SEGMENTS];
@@ -125,6 +123,9 @@ module slice_merger
 
   // Pool region claims
   logic [15:0] claim_free;
+  logic [15:0] claim_free_built;
+  logic [31:0] claim_rotated_built;
+  logic [3:0]  build_sequence_after;
   logic [31:0] claim_rotated;
   logic [4:0]  following_epoch;
 
@@ -271,9 +272,7 @@ module slice_merger
   // Count closes, requests and builds
   assign outstanding = request_sequence - build_sequence;
   assign waiting = close_sequence - build_sequence;
-  assign close_sequence_next = close_sequence + 9'(close_valid);
-  assign build_sequence_next = build_sequence + 9'(build_trigger);
-  assign waiting_next = close_sequence_next - build_sequence_next;
+  assign waiting_closed = waiting + 9'(close_valid);
   assign request_issue = (segment_used != 3'd0) && (segment_count[segment_head] != 8'd0)
     && ((outstanding < 9'(REQUEST_DEPTH)) || build_trigger);
 
@@ -283,9 +282,9 @@ module slice_merger
       request_sequence <= 9'd0;
       build_sequence <= 9'd0;
     end else begin
-      close_sequence <= close_sequence_next;
+      close_sequence <= close_sequence + 9'(close_valid);
       request_sequence <= request_sequence + 9'(request_issue);
-      build_sequence <= build_sequence_next;
+      build_sequence <= build_sequence + 9'(build_trigger);
     end
   end
 
@@ -402,27 +401,30 @@ module slice_merger
   // Name the oldest close still to build in each pool region
   // Region r has such a close when it lies fewer than waiting regions past
   // the next slice to build, and that close is in the next epoch when r lies
-  // below the next slice's region. The claims take the counters' next
-  // values, so that the registered claims already count this cycle's build
-  // and close.
+  // below the next slice's region. The registered claims count this cycle's
+  // close and build. Both outcomes of the build are formed ahead, so that
+  // build_trigger only selects at the register.
   for (genvar d = 0; d < REGIONS; d++) begin : g_distance
-    assign claim_free[d] = (waiting_next <= 9'(d));
+    assign claim_free[d] = (waiting_closed <= 9'(d));
+    assign claim_free_built[d] = (waiting_closed <= 9'(d + 1));
   end
 
   // Turn distances from the next slice's region into regions
-  assign claim_rotated = {claim_free, claim_free} << build_sequence_next[3:0];
+  assign build_sequence_after = build_sequence[3:0] + 4'd1;
+  assign claim_rotated = {claim_free, claim_free} << build_sequence[3:0];
+  assign claim_rotated_built = {claim_free_built, claim_free_built} << build_sequence_after;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claim_open <= '1;
     end else begin
-      claim_open <= claim_rotated[31:16];
+      claim_open <= build_trigger ? claim_rotated_built[31:16] : claim_rotated[31:16];
     end
   end
 
   // Decode the claim epochs from the build count
-  // The build count register already holds the next count, so the epochs
-  // need no register of their own.
+  // The build count register already holds the count after this cycle's
+  // build, so the epochs need no register of their own.
   assign following_epoch = build_sequence[8:4] + 5'd1;
 
   for (genvar r = 0; r < REGIONS; r++) begin : g_claim_epoch
