@@ -103,7 +103,6 @@ module overflow_pool
         region_busy[r] <= 1'b0;
         region_tag[6 * r +: 6] <= 6'd0;
         region_epoch[5 * r +: 5] <= 5'd0;
-        region_full[r] <= 1'b0;
         region_count[7 * r +: 7] <= 7'd0;
         region_hits[8 * r +: 8] <= 8'd0;
         region_dropped[8 * r +: 8] <= 8'd0;
@@ -117,7 +116,6 @@ module overflow_pool
 
         if (granted && grant_kind == KIND_WRITE) begin
           region_count[7 * r +: 7] <= region_count[7 * r +: 7] + 7'd1;
-          region_full[r] <= (region_count[7 * r +: 7] == 7'd63);
           region_hits[8 * r +: 8] <= region_hits[8 * r +: 8] + grant_amount;
         end
 
@@ -130,6 +128,9 @@ module overflow_pool
         end
       end
     end
+
+    // Take the full flag from the count, which no write takes past 64
+    assign region_full[r] = region_count[7 * r + 6];
   end
 
   // Count each partition's close marks until the merger takes their slice
