@@ -89,6 +89,8 @@ module slice_merger
   // Close segments
   logic [5:0]  segment_slice [SEGMENTS];
   logic [7:0]  segment_count [SEGMENTS];
+  (* keep *) logic [7:0] segment_closed [SEGMENTS];
+  (* keep *) logic [7:0] segment_issued [SEGMENTS];
   logic        segment_run [SEGMENTS];
   logic [1:0]  segment_head;
   logic [2:0]  segment_used;
@@ -231,6 +233,15 @@ module slice_merger
   logic [7:0]  backlog_held;
 
   // Track closes as runs of consecutive slices
+  // Both next counts of a segment are formed ahead and kept through logic
+  // optimization, so that request_issue, which follows build_trigger, only
+  // selects between them at the register.
+  for (genvar i = 0; i < SEGMENTS; i++) begin : g_segment_count
+    assign segment_closed[i] = segment_count[i]
+      + ((close_valid && !close_run_first && segment_tail == 2'(i)) ? 8'd1 : 8'd0);
+    assign segment_issued[i] = segment_closed[i] - 8'd1;
+  end
+
   assign segment_tail = segment_head + segment_used[1:0] - 2'd1;
   assign segment_new = (segment_used == 3'd0) ? segment_head : segment_tail + 2'd1;
   assign segment_pop = (segment_used > 3'd1) && (segment_count[segment_head] == 8'd0);
@@ -251,9 +262,7 @@ module slice_merger
           segment_count[i] <= 8'd1;
           segment_run[i] <= 1'b1;
         end else begin
-          segment_count[i] <= segment_count[i]
-            + ((close_valid && !close_run_first && segment_tail == 2'(i)) ? 8'd1 : 8'd0)
-            - ((request_issue && segment_head == 2'(i)) ? 8'd1 : 8'd0);
+          segment_count[i] <= (request_issue && segment_head == 2'(i)) ? segment_issued[i] : segment_closed[i];
           if (request_issue && segment_head == 2'(i)) begin
             segment_slice[i] <= segment_slice[i] + 6'd1;
             segment_run[i] <= 1'b0;
