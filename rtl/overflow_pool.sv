@@ -11,7 +11,6 @@ module overflow_pool
   input  logic [1:0]   grant_kind,
   input  logic [1:0]   grant_partition,
   input  logic [3:0]   grant_region,
-  input  logic [5:0]   grant_slice,
   input  logic [4:0]   grant_epoch,
   input  logic         grant_pair,
   input  logic         grant_bank,
@@ -29,7 +28,6 @@ module overflow_pool
 
   // Region state
   output logic [15:0]  region_busy,
-  output logic [95:0]  region_tag,
   output logic [79:0]  region_epoch,
   output logic [15:0]  region_full,
   output logic [111:0] region_count,
@@ -101,7 +99,6 @@ module overflow_pool
     always_ff @(posedge clk) begin
       if (!rst_n || freed) begin
         region_busy[r] <= 1'b0;
-        region_tag[6 * r +: 6] <= 6'd0;
         region_epoch[5 * r +: 5] <= 5'd0;
         region_count[7 * r +: 7] <= 7'd0;
         region_hits[8 * r +: 8] <= 8'd0;
@@ -110,7 +107,6 @@ module overflow_pool
       end else begin
         if (granted) begin
           region_busy[r] <= 1'b1;
-          region_tag[6 * r +: 6] <= grant_slice;
           region_epoch[5 * r +: 5] <= grant_epoch;
         end
 
@@ -244,8 +240,7 @@ module overflow_pool
         else $error("pool read and spill write on one bank");
       assert (!(free_valid && free_region == grant_region))
         else $error("pool region %0d freed and granted together", grant_region);
-      assert (!region_busy[grant_region]
-        || (region_tag[6 * grant_region +: 6] == grant_slice && region_epoch[5 * grant_region +: 5] == grant_epoch))
+      assert (!region_busy[grant_region] || region_epoch[5 * grant_region +: 5] == grant_epoch)
         else $error("pool region %0d holds another slice", grant_region);
     end
   end

@@ -33,7 +33,6 @@ module slice_merger
 
   // Pool regions
   input  logic [15:0]  region_busy,
-  input  logic [95:0]  region_tag,
   input  logic [79:0]  region_epoch,
   input  logic [111:0] region_count,
   input  logic [127:0] region_hits,
@@ -401,9 +400,7 @@ module slice_merger
     && ({1'b0, job_count} + {2'b00, build_valid} < 3'(JOB_DEPTH));
   assign marks_taken = build_trigger;
   assign refused_taken = build_trigger;
-  assign pool_owned = region_busy[next_region]
-    && (region_tag[6 * next_region +: 6] == next_slice)
-    && (region_epoch[5 * next_region +: 5] == next_epoch);
+  assign pool_owned = region_busy[next_region] && region_epoch[5 * next_region +: 5] == next_epoch;
   assign report_valid = build_trigger && pool_owned;
   assign report_region = next_region;
 

@@ -19,7 +19,6 @@ module spill_arbiter
 
   // Pool region state and the merger's read
   input  logic [15:0]  region_busy,
-  input  logic [95:0]  region_tag,
   input  logic [79:0]  region_epoch,
   input  logic [15:0]  region_full,
   input  logic [111:0] region_count,
@@ -33,7 +32,6 @@ module spill_arbiter
   output logic [1:0]   grant_kind,
   output logic [1:0]   grant_partition,
   output logic [3:0]   grant_region,
-  output logic [5:0]   grant_slice,
   output logic [4:0]   grant_epoch,
   output logic         grant_pair,
   output logic         grant_bank,
@@ -83,7 +81,6 @@ module spill_arbiter
   logic         stage_mark;
   logic         stage_refused;
   logic         stage_pair;
-  logic [5:0]   stage_slice;
   logic [4:0]   stage_epoch;
   logic [3:0]   stage_region;
   logic [63:0]  stage_data;
@@ -149,11 +146,11 @@ module spill_arbiter
       region = head_region[p];
 
       head_held[p] = region_busy[region]
-        ? (region_tag[6 * region +: 6] == head_slice[p]) && (region_epoch[5 * region +: 5] == head_epoch[p])
+        ? region_epoch[5 * region +: 5] == head_epoch[p]
         : claim_open[region] || (claim_epoch[5 * region +: 5] == head_epoch[p]);
       head_refused[p] = !head_mark[p] && !head_held[p];
       head_hazard[p] = !head_mark[p] && stage_valid && !stage_mark && !stage_refused && (stage_region == region)
-        && ((stage_slice != head_slice[p]) || (stage_epoch != head_epoch[p]));
+        && stage_epoch != head_epoch[p];
       eligible[p] = head_valid[p] && !head_hazard[p];
     end
   end
@@ -204,7 +201,6 @@ module spill_arbiter
       stage_mark <= head_mark[pick];
       stage_refused <= head_refused[pick];
       stage_pair <= head_pair[pick];
-      stage_slice <= head_slice[pick];
       stage_epoch <= head_epoch[pick];
       stage_region <= head_region[pick];
       stage_data <= head_pair[pick]
@@ -218,7 +214,6 @@ module spill_arbiter
   assign grant_kind = stage_mark ? KIND_MARK : (stage_refused ? KIND_REFUSE : (stage_write ? KIND_WRITE : KIND_DROP));
   assign grant_partition = stage_partition;
   assign grant_region = stage_region;
-  assign grant_slice = stage_slice;
   assign grant_epoch = stage_epoch;
   assign grant_pair = stage_pair;
   assign grant_bank = stage_count[0];

@@ -89,7 +89,6 @@ module toa_top
   logic [1:0]   grant_kind;
   logic [1:0]   grant_partition;
   logic [3:0]   grant_region;
-  logic [5:0]   grant_slice;
   logic [4:0]   grant_epoch;
   logic         grant_pair;
   logic         grant_bank;
@@ -98,7 +97,6 @@ module toa_top
 
   // Pool
   logic [15:0]  region_busy;
-  logic [95:0]  region_tag;
   logic [79:0]  region_epoch;
   logic [15:0]  region_full;
   logic [111:0] region_count;
@@ -284,7 +282,6 @@ module toa_top
     .spill_region    (spill_region),
     .spill_credit    (spill_credit),
     .region_busy     (region_busy),
-    .region_tag      (region_tag),
     .region_epoch    (region_epoch),
     .region_full     (region_full),
     .region_count    (region_count),
@@ -296,7 +293,6 @@ module toa_top
     .grant_kind      (grant_kind),
     .grant_partition (grant_partition),
     .grant_region    (grant_region),
-    .grant_slice     (grant_slice),
     .grant_epoch     (grant_epoch),
     .grant_pair      (grant_pair),
     .grant_bank      (grant_bank),
@@ -311,7 +307,6 @@ module toa_top
     .grant_kind        (grant_kind),
     .grant_partition   (grant_partition),
     .grant_region      (grant_region),
-    .grant_slice       (grant_slice),
     .grant_epoch       (grant_epoch),
     .grant_pair        (grant_pair),
     .grant_bank        (grant_bank),
@@ -325,7 +320,6 @@ module toa_top
     .free_valid        (free_valid),
     .free_region       (free_region),
     .region_busy       (region_busy),
-    .region_tag        (region_tag),
     .region_epoch      (region_epoch),
     .region_full       (region_full),
     .region_count      (region_count),
@@ -392,7 +386,6 @@ module toa_top
     .slice_data          (slice_data),
     .slice_credit        (slice_credit),
     .region_busy         (region_busy),
-    .region_tag          (region_tag),
     .region_epoch        (region_epoch),
     .marks_waiting       (marks_waiting),
     .marks_spare         (marks_spare),
