@@ -69,7 +69,8 @@ module slice_merger
   localparam int SEGMENTS = 4;
   localparam int POOL_BUFFER_DEPTH = 6;
   localparam int INFO_WIDTH = 32 + 5 + 7;
-  localparam int INFO_DEPTH = 3;
+  localparam int INFO_DEPTH = 7;
+  localparam int INFO_COUNT_WIDTH = $clog2(INFO_DEPTH + 1);
   localparam int JOB_WIDTH = 4 + 7;
   localparam int JOB_DEPTH = 3;
   localparam int ANSWER_WIDTH = 7 + 8 + 8;
@@ -154,11 +155,11 @@ module slice_merger
   logic [INFO_WIDTH-1:0] info_push_data;
   logic [INFO_WIDTH-1:0] info_head;
   logic [INFO_WIDTH-1:0] info_second;
-  logic [INFO_WIDTH-1:0] info_third;
   logic [INFO_WIDTH-1:0] info_head_next;
   logic        info_valid;
-  logic [1:0]  info_count;
-  logic [1:0]  info_count_kept;
+  logic [INFO_COUNT_WIDTH-1:0] info_count;
+  logic [INFO_COUNT_WIDTH-1:0] info_count_kept;
+  logic        info_later_empty;
   logic        info_pop;
   logic [JOB_WIDTH-1:0] job_head;
   logic        job_valid;
@@ -397,7 +398,7 @@ module slice_merger
   assign next_region = build_sequence[3:0];
   assign next_epoch = build_sequence[8:4];
   assign build_trigger = (&answer_valid) && pool_complete
-    && ({1'b0, info_count} + {2'b00, build_valid} < 3'(INFO_DEPTH))
+    && ({1'b0, info_count} + (INFO_COUNT_WIDTH + 1)'(build_valid) < (INFO_COUNT_WIDTH + 1)'(INFO_DEPTH))
     && ({1'b0, job_count} + {2'b00, build_valid} < 3'(JOB_DEPTH));
   assign marks_taken = build_trigger;
   assign refused_taken = build_trigger;
@@ -499,37 +500,47 @@ module slice_merger
   // Queue the built headers
   // The head is a register, not a read multiplexer, and the stream state
   // below loads the head's next value at the edge that ends a slice.
+  // INFO_DEPTH is 7 so that requests run ten slices ahead of the stream,
+  // four outstanding, one in the build register and five queued. A
+  // partition's first word reaches its FIFO ten cycles after the request,
+  // so a slice with hits after a run of one-word empty slices finds it there.
   assign info_push_data = {header, build_mask, build_pool_words};
-  assign info_count_kept = info_count - {1'b0, info_pop};
+  assign info_count_kept = info_count - INFO_COUNT_WIDTH'(info_pop);
 
   always_comb begin
     info_head_next = info_head;
-    if (info_pop && info_count >= 2'd2) begin
+    if (info_pop && !info_later_empty) begin
       info_head_next = info_second;
-    end else if (build_valid && info_count_kept == 2'd0) begin
+    end else if (build_valid && info_count_kept == '0) begin
       info_head_next = info_push_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      info_count <= 2'd0;
+      info_count <= '0;
       info_head <= '0;
-      info_second <= '0;
-      info_third <= '0;
     end else begin
-      info_count <= info_count_kept + {1'b0, build_valid};
+      info_count <= info_count_kept + INFO_COUNT_WIDTH'(build_valid);
       info_head <= info_head_next;
-      if (build_valid && info_count_kept == 2'd1) begin
-        info_second <= info_push_data;
-      end else if (info_pop && info_count == 2'd3) begin
-        info_second <= info_third;
-      end
-      if (build_valid && info_count_kept == 2'd2) begin
-        info_third <= info_push_data;
-      end
     end
   end
+
+  register_fifo #(
+    .WIDTH (INFO_WIDTH),
+    .DEPTH (INFO_DEPTH - 1)
+  ) u_info (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (build_valid && info_count_kept != '0),
+    .push_data  (info_push_data),
+    .pop        (info_pop && !info_later_empty),
+    .head_data  (info_second),
+    .empty      (info_later_empty),
+    .full       (),
+    .count      ()
+  );
 
   register_fifo #(
     .WIDTH (JOB_WIDTH),
@@ -547,7 +558,7 @@ module slice_merger
     .count      (job_count)
   );
 
-  assign info_valid = (info_count != 2'd0);
+  assign info_valid = (info_count != '0);
   assign job_valid = !job_empty;
 
   // Queue the partition words, one credit per entry
