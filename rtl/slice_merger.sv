@@ -245,7 +245,12 @@ module slice_merger
 
   assign segment_tail = segment_head + segment_used[1:0] - 2'd1;
   assign segment_new = (segment_used == 3'd0) ? segment_head : segment_tail + 2'd1;
-  assign segment_pop = (segment_used > 3'd1) && (segment_count[segment_head] == 8'd0);
+
+  // Step to the next run with the last request of a run
+  // A run boundary would otherwise cost a request cycle, and requests have
+  // no spare cycle while empty slices leave one per cycle.
+  assign segment_pop = (segment_used > 3'd1) && ((segment_count[segment_head] == 8'd0)
+    || (request_issue && segment_count[segment_head] == 8'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
