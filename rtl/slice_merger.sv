@@ -403,7 +403,7 @@ module slice_merger
   assign next_region = build_sequence[3:0];
   assign next_epoch = build_sequence[8:4];
   assign build_trigger = (&answer_valid) && pool_complete
-    && ({1'b0, info_count} + (INFO_COUNT_WIDTH + 1)'(build_valid) < (INFO_COUNT_WIDTH + 1)'(INFO_DEPTH))
+    && ({1'b0, info_count} + {2'b00, build_valid} < 3'(INFO_DEPTH))
     && ({1'b0, job_count} + {2'b00, build_valid} < 3'(JOB_DEPTH));
   assign marks_taken = build_trigger;
   assign refused_taken = build_trigger;
