@@ -36,21 +36,20 @@ module spill_requester
   input  logic        spill_credit
 );
 
-  localparam int WIDTH = 82;
+  localparam int WIDTH = 77;
   localparam int COUNT_WIDTH = $clog2(SPILL_DEPTH + 1);
 
   // Pending half word
   logic        half_valid;
   logic [31:0] half_hit;
   logic [3:0]  half_region;
-  logic [4:0]  half_epoch;
   logic [5:0]  half_slice;
   logic [5:0]  hit_slice;
 
   assign half_slice = half_hit[7:2];
   assign hit_slice = hit[7:2];
 
-  // Queue entry: word, slice, epoch, region, pair, word valid, mark
+  // Queue entry: word, slice, region, pair, word valid, mark
   logic                   push;
   logic [WIDTH-1:0]       push_data;
   logic                   pop;
@@ -86,13 +85,13 @@ module spill_requester
 
   always_comb begin
     push = 1'b0;
-    push_data = {half_hit, 32'd0, half_slice, half_epoch, half_region, 1'b0, 1'b1, 1'b0};
+    push_data = {half_hit, 32'd0, half_slice, half_region, 1'b0, 1'b1, 1'b0};
     half_clear = 1'b0;
     half_load = 1'b0;
     drop_valid = 1'b0;
     if (mark_valid) begin
       push = 1'b1;
-      push_data = {half_hit, 32'd0, mark_slice, half_epoch, mark_region, 1'b0, half_same, 1'b1};
+      push_data = {half_hit, 32'd0, mark_slice, mark_region, 1'b0, half_same, 1'b1};
       half_clear = half_same;
     end else if (hit_valid) begin
       if (!half_valid) begin
@@ -101,7 +100,7 @@ module spill_requester
         drop_valid = 1'b1;
       end else if (half_same) begin
         push = 1'b1;
-        push_data = {half_hit, hit, half_slice, half_epoch, half_region, 1'b1, 1'b1, 1'b0};
+        push_data = {half_hit, hit, half_slice, half_region, 1'b1, 1'b1, 1'b0};
         half_clear = 1'b1;
       end else begin
         push = 1'b1;
@@ -121,7 +120,6 @@ module spill_requester
     if (half_load) begin
       half_hit <= hit;
       half_region <= hit_region;
-      half_epoch <= region_epoch[5*hit_region +: 5];
     end
   end
 
@@ -176,6 +174,9 @@ module spill_requester
   end
 
   // Register the port
+  // A word takes its epoch from the region table as it leaves. A word spills
+  // only from a full region, which is not freed before the merger streams
+  // the slice, and the merger waits for the close mark behind the word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_valid <= 1'b0;
@@ -190,9 +191,9 @@ module spill_requester
       spill_mark <= send && !send_word;
       if (send) begin
         spill_pair <= send_word && head[2];
-        spill_data <= head[81:18];
-        spill_slice <= head[17:12];
-        spill_epoch <= head[11:7];
+        spill_data <= head[76:13];
+        spill_slice <= head[12:7];
+        spill_epoch <= region_epoch[5*head[6:3] +: 5];
         spill_region <= head[6:3];
       end
     end
