@@ -28,7 +28,6 @@ module hit_decoder (
   // Late count store in the slice reader
   input  logic         late_full,
   output logic         late_push,
-  output logic [5:0]   late_slice,
   output logic [4:0]   late_epoch,
   output logic [3:0]   late_region,
   output logic [7:0]   late_count,
@@ -221,7 +220,6 @@ module hit_decoder (
   assign late_amount = 3'(late_flag[0]) + 3'(late_flag[1]) + 3'(late_flag[2]) + 3'(late_flag[3]);
   assign late_sum = {1'b0, late_counter} + 9'(late_amount);
   assign late_push = mark_valid && (late_counter != '0) && !late_full;
-  assign late_slice = mark_slice;
   assign late_epoch = mark_epoch;
   assign late_region = mark_region;
   assign late_count = late_counter;

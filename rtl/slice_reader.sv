@@ -29,7 +29,6 @@ module slice_reader
 
   // Late counts attached to closes
   input  logic         late_push,
-  input  logic [5:0]   late_slice,
   input  logic [4:0]   late_epoch,
   input  logic [3:0]   late_region,
   input  logic [7:0]   late_count,
@@ -62,7 +61,7 @@ module slice_reader
 );
 
   localparam int REQUEST_WIDTH = 6 + 5 + 4;
-  localparam int LATE_WIDTH = 6 + 5 + 4 + 8;
+  localparam int LATE_WIDTH = 5 + 4 + 8;
   localparam int JOB_DEPTH = 3;
   localparam int JOB_WIDTH = 4 + 7;
 
@@ -134,7 +133,7 @@ module slice_reader
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (late_push),
-    .push_data ({late_slice, late_epoch, late_region, late_count}),
+    .push_data ({late_epoch, late_region, late_count}),
     .pop       (late_match),
     .head_data (late_head),
     .empty     (late_empty),
@@ -213,7 +212,7 @@ module slice_reader
     && (region_tag[6 * lookup_region +: 6] == lookup_slice)
     && (region_epoch[5 * lookup_region +: 5] == lookup_epoch);
   assign late_match = answer && !late_empty
-    && (late_head[LATE_WIDTH-1 -: 15] == {lookup_slice, lookup_epoch, lookup_region});
+    && (late_head[LATE_WIDTH-1 -: 9] == {lookup_epoch, lookup_region});
   assign lookup_late = late_match ? late_head[7:0] : 8'd0;
   assign dropped_sum = {1'b0, dropped_count[8 * lookup_region +: 8]} + {1'b0, lookup_late};
   assign lookup_dropped = dropped_sum[8] ? 8'hFF : dropped_sum[7:0];

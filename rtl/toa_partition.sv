@@ -125,7 +125,6 @@ module toa_partition
   logic [7:0]   free_region;
   logic         late_full;
   logic         late_push;
-  logic [5:0]   late_slice;
   logic [4:0]   late_epoch;
   logic [3:0]   late_region;
   logic [7:0]   late_count;
@@ -160,7 +159,6 @@ module toa_partition
     .free_region       (free_region),
     .late_full         (late_full),
     .late_push         (late_push),
-    .late_slice        (late_slice),
     .late_epoch        (late_epoch),
     .late_region       (late_region),
     .late_count        (late_count),
@@ -357,7 +355,6 @@ module toa_partition
     .spill_drop          (spill_drop),
     .spill_drop_region   (spill_drop_region),
     .late_push           (late_push),
-    .late_slice          (late_slice),
     .late_epoch          (late_epoch),
     .late_region         (late_region),
     .late_count          (late_count),
