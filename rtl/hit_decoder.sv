@@ -43,7 +43,6 @@ module hit_decoder (
 
   // Region table
   output logic [15:0]  region_closed,
-  output logic [95:0]  region_tag,
   output logic [79:0]  region_epoch
 );
 
@@ -117,8 +116,23 @@ module hit_decoder (
 
   // Region table
   logic [1:0] state [16];
-  logic [5:0] tag [16];
   logic [4:0] epoch [16];
+
+  // Name the epoch of each region's slice in the window
+  // The open slices lie at most eight regions behind the current slice, so a
+  // region above the current slice's region holds a slice of the previous
+  // epoch. Each slice in the window has its own region, so an open region
+  // with the window's epoch holds the hit's slice.
+  logic [4:0]  previous_epoch;
+  logic [4:0]  window_epoch [16];
+  logic [15:0] region_takes;
+
+  assign previous_epoch = window_current_epoch - 5'd1;
+
+  for (genvar r = 0; r < 16; r++) begin : g_window_epoch
+    assign window_epoch[r] = (4'(r) > window_current_region) ? previous_epoch : window_current_epoch;
+    assign region_takes[r] = (state[r] == FREE) || ((state[r] == OPEN) && (epoch[r] == window_epoch[r]));
+  end
 
   // Judge the hits against the region table
   // The link registers still hold the hits in this cycle. A close in the same
@@ -129,41 +143,28 @@ module hit_decoder (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [3:0] region;
-      logic [5:0] slice;
       logic       closing;
       region = window_region[4*j +: 4];
-      slice = link_data[32*j+2 +: 6];
       closing = close_valid && (close_region == region);
-      accept[j] = window_valid[j] && window_in[j] && !closing
-                  && ((state[region] == FREE) || ((state[region] == OPEN) && (tag[region] == slice)));
+      accept[j] = window_valid[j] && window_in[j] && !closing && region_takes[region];
       late[j] = window_valid[j] && !accept[j];
     end
   end
 
   // Open, close and free regions
-  // The open slices lie at most eight regions behind the current slice, so a
-  // region above the current slice's region opens for a slice of the
-  // previous epoch.
-  logic [4:0] previous_epoch;
-
-  assign previous_epoch = window_current_epoch - 5'd1;
-
   always_ff @(posedge clk) begin
     for (int r = 0; r < 16; r++) begin
-      logic       opening;
-      logic [5:0] opening_slice;
-      logic       freeing;
-      logic       closing;
+      logic opening;
+      logic freeing;
+      logic closing;
       opening = 1'b0;
-      opening_slice = tag[r];
-      for (int j = 3; j >= 0; j--) begin
+      for (int j = 0; j < 4; j++) begin
         if (accept[j] && (window_region[4*j +: 4] == 4'(r))) begin
           opening = 1'b1;
-          opening_slice = link_data[32*j+2 +: 6];
         end
       end
       freeing = (free_valid[0] && (free_region[3:0] == 4'(r))) || (free_valid[1] && (free_region[7:4] == 4'(r)));
-      closing = close_valid && (close_region == 4'(r)) && (tag[r] == close_slice) && (epoch[r] == close_epoch);
+      closing = close_valid && (close_region == 4'(r)) && (epoch[r] == close_epoch);
       if (!rst_n) begin
         state[r] <= FREE;
       end else if (freeing && (state[r] == CLOSED)) begin
@@ -174,15 +175,13 @@ module hit_decoder (
         state[r] <= OPEN;
       end
       if (opening && (state[r] == FREE)) begin
-        tag[r] <= opening_slice;
-        epoch[r] <= (4'(r) > window_current_region) ? previous_epoch : window_current_epoch;
+        epoch[r] <= window_epoch[r];
       end
     end
   end
 
   for (genvar r = 0; r < 16; r++) begin : g_table
     assign region_closed[r] = (state[r] == CLOSED);
-    assign region_tag[6*r +: 6] = tag[r];
     assign region_epoch[5*r +: 5] = epoch[r];
   end
 

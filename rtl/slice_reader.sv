@@ -16,7 +16,6 @@ module slice_reader
 
   // Region state and counts
   input  logic [15:0]  region_closed,
-  input  logic [95:0]  region_tag,
   input  logic [79:0]  region_epoch,
   input  logic [111:0] slot_count,
   input  logic [127:0] throttled_count,
@@ -209,7 +208,6 @@ module slice_reader
 
   assign lookup_owned = any_closed
     && region_closed[lookup_region]
-    && (region_tag[6 * lookup_region +: 6] == lookup_slice)
     && (region_epoch[5 * lookup_region +: 5] == lookup_epoch);
   assign late_match = answer && !late_empty
     && (late_head[LATE_WIDTH-1 -: 9] == {lookup_epoch, lookup_region});

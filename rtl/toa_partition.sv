@@ -136,7 +136,6 @@ module toa_partition
   logic [5:0]   mark_slice;
   logic [3:0]   mark_region;
   logic [15:0]  region_closed;
-  logic [95:0]  region_tag;
   logic [79:0]  region_epoch;
 
   hit_decoder u_hit_decoder (
@@ -170,7 +169,6 @@ module toa_partition
     .mark_slice        (mark_slice),
     .mark_region       (mark_region),
     .region_closed     (region_closed),
-    .region_tag        (region_tag),
     .region_epoch      (region_epoch)
   );
 
@@ -346,7 +344,6 @@ module toa_partition
     .slice_req_region    (slice_req_region),
     .slice_credit        (slice_credit),
     .region_closed       (region_closed),
-    .region_tag          (region_tag),
     .region_epoch        (region_epoch),
     .slot_count          (slot_count),
     .throttled_count     (throttled_count),
