@@ -9,7 +9,6 @@ module slice_reader
 
   // Requests from the merger
   input  logic         slice_req_valid,
-  input  logic [5:0]   slice_req_slice,
   input  logic [4:0]   slice_req_epoch,
   input  logic [3:0]   slice_req_region,
   input  logic         slice_credit,
@@ -59,14 +58,13 @@ module slice_reader
   output logic [7:0]   free_region
 );
 
-  localparam int REQUEST_WIDTH = 6 + 5 + 4;
+  localparam int REQUEST_WIDTH = 5 + 4;
   localparam int LATE_WIDTH = 5 + 4 + 8;
   localparam int JOB_DEPTH = 3;
   localparam int JOB_WIDTH = 4 + 7;
 
   // Input registers
   logic       request_valid;
-  logic [5:0] request_slice;
   logic [4:0] request_epoch;
   logic [3:0] request_region;
   logic       credit_return;
@@ -74,13 +72,11 @@ module slice_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      request_slice <= '0;
       request_epoch <= '0;
       request_region <= '0;
       credit_return <= 1'b0;
     end else begin
       request_valid <= slice_req_valid;
-      request_slice <= slice_req_slice;
       request_epoch <= slice_req_epoch;
       request_region <= slice_req_region;
       credit_return <= slice_credit;
@@ -108,7 +104,7 @@ module slice_reader
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (queue_push),
-    .push_data ({request_slice, request_epoch, request_region}),
+    .push_data ({request_epoch, request_region}),
     .pop       (answer && !queue_empty),
     .head_data (queue_head),
     .empty     (queue_empty),
@@ -117,7 +113,7 @@ module slice_reader
   );
 
   assign next_valid = request_valid || !queue_empty;
-  assign next_request = queue_empty ? {request_slice, request_epoch, request_region} : queue_head;
+  assign next_request = queue_empty ? {request_epoch, request_region} : queue_head;
 
   // Keep late counts of closed slices that are not yet answered
   logic [LATE_WIDTH-1:0] late_head;
@@ -189,7 +185,6 @@ module slice_reader
 
   // Look up the next request, one per cycle
   // An answer waits while the stream queue could not take its slice.
-  logic [5:0] lookup_slice;
   logic [4:0] lookup_epoch;
   logic [3:0] lookup_region;
   logic       lookup_owned;
@@ -202,7 +197,7 @@ module slice_reader
   logic [1:0] job_count;
   logic       job_room;
 
-  assign {lookup_slice, lookup_epoch, lookup_region} = next_request;
+  assign {lookup_epoch, lookup_region} = next_request;
   assign job_room = ({1'b0, job_count} + {2'b00, job_push}) < 3'(JOB_DEPTH);
   assign answer = next_valid && (marks_ready != '0) && job_room;
 

@@ -339,7 +339,6 @@ module toa_partition
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
     .slice_req_valid     (slice_req_valid),
-    .slice_req_slice     (slice_req_slice),
     .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_credit        (slice_credit),
