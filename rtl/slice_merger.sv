@@ -16,7 +16,6 @@ module slice_merger
 
   // Requests to the partitions
   output logic         slice_req_valid,
-  output logic [5:0]   slice_req_slice,
   output logic [4:0]   slice_req_epoch,
   output logic [3:0]   slice_req_region,
 
@@ -308,13 +307,11 @@ module slice_merger
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_req_valid <= 1'b0;
-      slice_req_slice <= 6'd0;
       slice_req_epoch <= 5'd0;
       slice_req_region <= 4'd0;
     end else begin
       slice_req_valid <= request_issue;
       if (request_issue) begin
-        slice_req_slice <= segment_slice[segment_head];
         slice_req_epoch <= request_sequence[8:4];
         slice_req_region <= request_sequence[3:0];
       end

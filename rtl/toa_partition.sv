@@ -51,7 +51,6 @@ module toa_partition
 
   // Slice read-out to the merger
   input  logic         slice_req_valid,
-  input  logic [5:0]   slice_req_slice,
   input  logic [4:0]   slice_req_epoch,
   input  logic [3:0]   slice_req_region,
   output logic         slice_rsp_valid,

@@ -131,7 +131,6 @@ module toa_top
 
   // Slice read-out
   logic         slice_req_valid;
-  logic [5:0]   slice_req_slice;
   logic [4:0]   slice_req_epoch;
   logic [3:0]   slice_req_region;
   logic [3:0]   slice_rsp_valid;
@@ -373,7 +372,6 @@ module toa_top
     .close_region        (cfg_close_region),
     .close_run_first     (cfg_close_run_first),
     .slice_req_valid     (slice_req_valid),
-    .slice_req_slice     (slice_req_slice),
     .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid),
@@ -463,7 +461,6 @@ module toa_top
     .spill_region        (spill_region[3:0]),
     .spill_credit        (spill_credit[0]),
     .slice_req_valid     (slice_req_valid),
-    .slice_req_slice     (slice_req_slice),
     .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid[0]),
@@ -511,7 +508,6 @@ module toa_top
     .spill_region        (spill_region[7:4]),
     .spill_credit        (spill_credit[1]),
     .slice_req_valid     (slice_req_valid),
-    .slice_req_slice     (slice_req_slice),
     .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid[1]),
@@ -559,7 +555,6 @@ module toa_top
     .spill_region        (spill_region[11:8]),
     .spill_credit        (spill_credit[2]),
     .slice_req_valid     (slice_req_valid),
-    .slice_req_slice     (slice_req_slice),
     .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid[2]),
@@ -607,7 +602,6 @@ module toa_top
     .spill_region        (spill_region[15:12]),
     .spill_credit        (spill_credit[3]),
     .slice_req_valid     (slice_req_valid),
-    .slice_req_slice     (slice_req_slice),
     .slice_req_epoch     (slice_req_epoch),
     .slice_req_region    (slice_req_region),
     .slice_rsp_valid     (slice_rsp_valid[3]),

@@ -22,7 +22,7 @@ case $level in
     netlists=(build/toa_partition/1_synth.v)
     defines=()
     outputs=7
-    data_inputs=14
+    data_inputs=13
     ;;
   toa_top)
     netlists=(build/toa_top/1_synth.v build/toa_partition/1_synth.v)

@@ -120,7 +120,6 @@ module reset_x_tb;
     .spill_region        (spill_region),
     .spill_credit        (1'b0),
     .slice_req_valid     (request_valid),
-    .slice_req_slice     ({6{1'bx}}),
     .slice_req_epoch     ({5{1'bx}}),
     .slice_req_region    ({4{1'bx}}),
     .slice_rsp_valid     (slice_rsp_valid),
@@ -162,7 +161,6 @@ module reset_x_tb;
     check_input("cfg_close_region", $countbits(dut.cfg_close_region, 1'bx), $bits(dut.cfg_close_region));
     check_input("cfg_link_enable", $countbits(dut.cfg_link_enable, 1'bx), $bits(dut.cfg_link_enable));
     check_input("throttle_mask", $countbits(dut.throttle_mask, 1'bx), $bits(dut.throttle_mask));
-    check_input("slice_req_slice", $countbits(dut.slice_req_slice, 1'bx), $bits(dut.slice_req_slice));
     check_input("slice_req_epoch", $countbits(dut.slice_req_epoch, 1'bx), $bits(dut.slice_req_epoch));
     check_input("slice_req_region", $countbits(dut.slice_req_region, 1'bx), $bits(dut.slice_req_region));
   endtask
