@@ -78,7 +78,8 @@ Configuration and throttle masks
 
 ``throttle_mask`` is registered at every link edge. It carries the
 predictor's throttle bits or-ed with the forced masks, and it is 0 while
-either domain is in reset.
+either domain is in reset. The value registered at link edge L is the mask
+that acts on the hits sampled at edge L - 1.
 
 Uplink
 ------
@@ -248,8 +249,15 @@ two per word with the first item in bits 63:32.
 The header's fields are given in *Dandelion-TOA specification*, section
 Slice header. A slice of n hits takes ceil((n + 1) / 2) words. Slices are
 sent in closing order, and every slice that closes is sent exactly once,
-empty slices included. While ``uplink_ready`` stays 1 and a slice's data is
-available, its words follow one per cycle with no idle cycle between slices.
+empty slices included.
+
+A slice's data is available LATENCY_CORE_CYCLES core cycles after its close.
+The close of a slice that closes alone at boundary edge n is core edge 3n,
+and each further slice that closes at the same edge closes one core cycle
+after the one before it. With nothing queued, the slice's marker word is on
+the port that many cycles after its close. While ``uplink_ready`` stays 1
+and a slice's data is available, its words follow one per cycle with no idle
+cycle between slices, empty slices included.
 
 Every hit offered on an enabled link while both domains are out of reset is
 either sent in exactly one slice, or counted once in a header as throttled or
@@ -310,13 +318,17 @@ Registers
      - ``BACKLOG_LIMIT``
      - 3:0
      - 5
-     - closed, unsent slices above which every partition is throttled
+     - closed, unsent slices above which every partition is throttled, not
+       counting a burst of closes that the block issues itself until as many
+       slices have been sent (*Dandelion-TOA specification*, section
+       occupancy_predictor)
      - first slice boundary at edge m + 2 or later
    * - 0x06
      - ``SPILL_LIMIT``
      - 3:0
      - 6
-     - spill FIFO fill in words above which that partition is throttled
+     - spill FIFO entries, words and close marks, above which that partition
+       is throttled
      - first slice boundary at edge m + 2 or later
    * - 0x08
      - ``LINK_ENABLE``
@@ -343,9 +355,14 @@ new value applies from the boundary edge on. A disabled link's hits are
 ignored entirely, not sent and not counted, from the hits sampled at that
 boundary edge on. Forced-mask bits act like throttle bits. The hits are
 dropped and counted as throttled, and the bits appear on ``throttle_mask``.
-They reach the partitions' masks through the predictor's output register, so
-the hits sampled at the boundary edge and at the edge after it can still
-pass.
+A forced mask acts exactly from the boundary edge, both when it is set and
+when it is cleared. The hits sampled before that edge are judged with the old
+value, and those sampled at it and later with the new one.
+
+``HEADROOM``, ``RELEASE``, ``POOL_SHARE``, ``BACKLOG_LIMIT`` and
+``SPILL_LIMIT`` feed the predictor, which decides in every core cycle. Its
+decisions that act on the hits of the boundary edge and of the CYCLE_FACT_11
+link edges after it may use the old or the new value.
 
 Counter reset
 -------------
@@ -404,7 +421,8 @@ Partition banks and regions
    * - Two hits of one new slice in one cycle
      - The region opens once and both hits are taken.
      - ``counter_reset`` (new slice 0 hits at once)
-   * - A close for a region that is free or holds another slice
+   * - A close for a region that is free or holds another slice, by number
+       or by epoch
      - The region table is unchanged. The close mark still passes, and the
        slice is answered with 0 hits and sent empty.
      - every test (empty slices)
@@ -461,17 +479,23 @@ Overflow pool
    * - Merger read of a pool region and a spill word for the same region
      - Never happens for one slice. The merger reads a region only after the
        marks of all four partitions have arrived, and a partition sends its
-       mark after its last word. A word of a later slice waits while the
-       region is held, and the other partitions' words go ahead. An assertion
-       checks that no pool region changes after its count was reported.
+       mark after its last word. A word of another slice that finds the
+       region held is refused, as given below. An assertion checks that no
+       pool region changes after its count was reported.
      - ``backlog``, ``close_race``, ``largest``
    * - Pool region freed, and a spill word for it, in one cycle
-     - The arbiter judges the word against the state before the free and
-       holds it. The first word of the next slice is granted two cycles after
-       the free at the earliest. An assertion checks that no region is freed
-       and granted together.
-     - ``backlog``, ``close_race``, ``largest`` (words wait for a held
-       region)
+     - The arbiter judges the word against the state before the free, in
+       which the region holds another slice, so the word is refused. An
+       assertion checks that no region is freed and granted together.
+     - RTL only
+   * - A spill word for a pool region that holds another slice, by number
+       or by epoch
+     - The word is refused. It is dropped, and its hits (2 for a pair and 1
+       for a single hit) are added to the dropped count of the next slice
+       that the merger builds, which need not be the word's own slice. A
+       word never waits for a pool region, so the close marks behind it in
+       its partition never wait for one either.
+     - CASE_NAMES_C2
    * - A spill word for a full pool region (64 words)
      - Dropped and counted in its slice's dropped count, 2 for a pair and 1
        for a single hit.
@@ -482,18 +506,19 @@ Overflow pool
      - ``pool``, ``largest``
    * - A spill word for a free pool region while the merger still has an
        older slice of that region to build
-     - The word waits until the merger has built every older slice of the
-       region, and the other partitions' words go ahead. It is granted two
-       cycles after the last of those builds at the earliest. A word of the
-       oldest of them is taken, so the region goes to that slice even when a
-       later slice spilled first. An older slice that spilled nothing leaves
-       the region free, because a close mark takes no pool region. It has no
-       pool part, its header counts only the hits of the partitions, and
-       sending it frees nothing. The later slice then takes the region with
-       its first spill word and arrives with all of its hits, bank and pool.
-       An assertion checks at every build that the region is free or holds
-       the slice being built.
+     - A free pool region goes only to the oldest slice of that region that
+       the merger has still to build, told by its epoch, or to any slice
+       when none is waiting. A word of a later slice is refused, as for a
+       held region. An older slice that spilled nothing leaves the region
+       free, because a close mark takes no pool region. It has no pool part,
+       its header counts only the hits of the partitions, and sending it
+       frees nothing. An assertion checks at every build that the region is
+       free or holds the slice being built.
      - ``pool_reuse`` (an older slice without spill words), ``close_race``
+   * - A refused spill word and the merger's build of a slice in one cycle
+     - The refused hits are added to the dropped count of the slice built
+       after that one.
+     - RTL only
 
 Configuration and slice control
 -------------------------------
@@ -509,9 +534,10 @@ Configuration and slice control
      - The value is staged and applies from the boundary given under
        Registers. Hits sampled before that edge are judged with the old value.
        ``WINDOW`` enters the open age at that boundary, ``LINK_ENABLE``
-       reaches the partitions aligned with the window ports, and forced masks
-       pass the predictor's output register, so the hits of the boundary edge
-       and the edge after it can still pass.
+       reaches the partitions aligned with the window ports, and the forced
+       masks are loaded one link cycle after the other registers, so that
+       they act on the hits of the boundary edge. The thresholds follow the
+       rule given under Registers.
      - ``config``, ``late_window``
    * - Two writes to one register before its boundary
      - The later value applies. The earlier one never takes effect.
@@ -521,15 +547,18 @@ Configuration and slice control
        reset.
      - RTL only
    * - Closes and hits at one edge
-     - The closes due at an edge are processed before the hits sampled at
-       that edge are judged.
+     - The hits sampled at an edge are judged after the first closes due at
+       that edge and before the rest of a burst, as given in *Dandelion-TOA
+       specification*, section Closing.
      - ``late_window``
    * - Several slices closing at one boundary
      - When W is lowered or a counter reset arrives, the closes are issued one
        per core cycle, oldest first, and the slices are sent in that order. A
        late hit judged during the burst counts toward the next close issued
-       after it. Raising W never reopens a closed slice, because the open age
-       grows by one slice per boundary.
+       after it. The closes of the burst after the first do not count toward
+       ``BACKLOG_LIMIT`` until as many slices have been sent. Raising W never
+       reopens a closed slice, because the open age grows by one slice per
+       boundary.
      - ``late_window`` (W 8 to 2, a burst of closes), which offers no late
        hit in a burst crossing
    * - A counter reset while slices of the old run are closing
@@ -575,9 +604,10 @@ Credits and queues between the levels
        at the top.
      - ``pool``, ``close_race`` (spill), ``workload`` (read-out)
    * - A slice request while the partition still streams the previous one
-     - Queued. The merger has at most two slices requested and not yet sent,
-       and the partition queues two requests, so the queue never overflows
-       (assertion).
+     - Queued. The merger keeps at most K_REQUESTS requests outstanding, and
+       the partition queues as many, so the queue never overflows
+       (assertion). The partition answers one request per cycle at most and
+       streams the words of consecutive slices back to back.
      - ``workload``
    * - Spill words of one partition while its queue at the top is full
      - Cannot arrive, because the partition holds exactly as many credits as
@@ -598,27 +628,19 @@ Uplink and link resets
      - The word stays on the port until it is taken. The framer's two-entry
        skid buffer takes the words already under way.
      - ``ready_random``, ``backlog``
-   * - ``uplink_ready`` held at 0 for long
-     - Slices keep closing, one every twelve core cycles, and the predictor
-       throttles every partition once the backlog passes ``BACKLOG_LIMIT``.
-       Close marks go on into the pool's count of each partition's marks,
-       since a slice that spilled nothing takes no pool region. A mark waits
-       in its partition only behind a spill word of that partition whose pool
-       region holds an older slice, or is free while the merger still has an
-       older slice of it to build. No word waits for a younger slice, so the
-       wait ends when the uplink moves again, unless the partition's spill
-       path stayed blocked long enough to send a later word ahead of an older
-       close mark of the same pool region (*Dandelion-TOA specification*,
-       section spill_arbiter). While ``uplink_ready`` stays 0 the partition's
-       later close marks queue in its spill path and in its sort writer,
-       which holds ``MARK_DEPTH`` (16) marks. A close beyond that overruns
-       the queue, and the RTL has no defined outcome (assertion in
-       ``sort_writer``). The merger's backlog counter holds 255 slices; a
-       close beyond that has no defined outcome either (assertion in
-       ``slice_merger``). Ready held low for 300 core cycles, and for about
-       560 with spill words waiting for their pool regions, is covered.
+   * - ``uplink_ready`` held at 0
+     - ``uplink_ready`` may stay 0 while fewer than 240 closed slices wait to
+       be sent. Slices keep closing, one every twelve core cycles, and the
+       predictor throttles every partition once the backlog passes
+       ``BACKLOG_LIMIT``. Close marks go on into the pool's count of each
+       partition's marks, since a close mark takes no pool region and a spill
+       word never waits for one. A spill word whose pool region holds another
+       slice, or is claimed by an older close, is refused and counted as
+       given under Overflow pool. Every slice that waits is told apart from
+       every other by its number, region and epoch, and is sent once the
+       uplink moves again.
      - ``backlog`` (300 cycles), ``pool_overtake`` (about 560 cycles),
-       ``mark_order``; longer stalls RTL only
+       ``mark_order``, CASE_NAMES_C8
    * - Bursts that fill whole slices with the thresholds off (``HEADROOM``
        0, ``POOL_SHARE`` 255, ``BACKLOG_LIMIT`` 15, ``SPILL_LIMIT`` 15)
      - The uplink sends two hits per core cycle, so a full slice of 256 hits
@@ -663,7 +685,8 @@ what you see at the ports.
      - ``rst_link_n`` alone
    * - ``hit_data``, ``hit_valid``
      - Ignored and not counted. The hits sampled at the first link edge after
-       the fourth rising ``clk_core`` edge after the pin rises are the first
+       the fourth rising ``clk_core`` edge after the pin rises (a link edge at
+       the same instant as that core edge does not count) are the first
        accepted, at crossing 0 of a new run.
      - Ignored and not counted. The hits sampled at every link edge after the
        fourth are accepted.
@@ -797,6 +820,12 @@ Slice control and configuration
      - ``clk_core``
      - input 6.333 ns
      - cur of the edge whose hits are being judged
+   * - ``cfg_current_epoch``
+     - 5
+     - in
+     - ``clk_core``
+     - input 6.333 ns
+     - epoch of that slice, aligned with ``cfg_current_slice``
    * - ``cfg_open_base``
      - 6
      - in
@@ -827,6 +856,12 @@ Slice control and configuration
      - ``clk_core``
      - input 6.333 ns
      - its region
+   * - ``cfg_close_epoch``
+     - 5
+     - in
+     - ``clk_core``
+     - input 6.333 ns
+     - its epoch
    * - ``cfg_link_enable``
      - 4
      - in
@@ -840,10 +875,11 @@ Slice control and configuration
      - input 6.333 ns
      - bit 8j+g drops column group g of local link j
 
-The top aligns the window ports and ``cfg_link_enable`` so that the hits
-sampled at edge n are judged with edge n's values, taking the partition's own
-latency into account. A close command pushes the slice's close mark into
-every staging FIFO. ``throttle_mask`` is registered at the input and acts on
+The top aligns the window ports, ``cfg_current_epoch`` and
+``cfg_link_enable`` so that the hits sampled at edge n are judged with edge
+n's values, taking the partition's own latency into account. A close command
+pushes the slice's close mark into every staging FIFO. The epoch of a slice
+is defined in *Dandelion-TOA specification*, section Epochs. ``throttle_mask`` is registered at the input and acts on
 the next hit.
 
 Occupancy report
@@ -875,7 +911,7 @@ Occupancy report
      - out
      - ``clk_core``
      - output 5.833 ns
-     - spill FIFO fill in words
+     - spill FIFO entries, words and close marks
    * - ``group_hit``
      - 32
      - out
@@ -934,6 +970,12 @@ Spill
      - ``clk_core``
      - output 5.833 ns
      - its region
+   * - ``spill_epoch``
+     - 5
+     - out
+     - ``clk_core``
+     - output 5.833 ns
+     - epoch of the word's slice, any value on a mark
    * - ``spill_credit``
      - 1
      - in
@@ -977,6 +1019,12 @@ Slice read-out
      - ``clk_core``
      - input 6.333 ns
      - its region
+   * - ``slice_req_epoch``
+     - 5
+     - in
+     - ``clk_core``
+     - input 6.333 ns
+     - its epoch
    * - ``slice_rsp_valid``
      - 1
      - out
@@ -1033,9 +1081,11 @@ Slice read-out
      - input 6.333 ns
      - returns one credit
 
-Requests come in closing order, and the partition queues a request for s + 1
-while it still streams s. It answers each request once, after the slice's
-close mark has passed every staging FIFO, the sort writer and the spill
-requester, and then streams ceil(hits / 2) words, none for 0 hits. It holds
-``SLICE_FIFO_DEPTH`` (8) credits after reset and spends one per word. A
-region that never opened for the requested slice answers 0 hits.
+Requests come in closing order, and the partition queues up to K_REQUESTS
+of them. It answers each request once, after the slice's close mark has
+passed every staging FIFO, the sort writer and the spill requester, and
+answers one request per cycle at most. It streams ceil(hits / 2) words for
+each answer, none for 0 hits, and the words of consecutive slices follow
+back to back. It holds ``SLICE_FIFO_DEPTH`` (SLICE_FIFO_DEPTH_VALUE) credits
+after reset and spends one per word. A region that never opened for the
+requested slice, with its number and epoch, answers 0 hits.
