@@ -69,8 +69,9 @@ comes from the package ``toa_pkg``.
      - 4
      - spill credits of a partition after reset
    * - ``SLICE_FIFO_DEPTH``
-     - 8
-     - read-out credits of a partition after reset
+     - SLICE_FIFO_DEPTH_VALUE
+     - read-out credits of a partition after reset, the length of the
+       read-out credit loop
    * - ``MARK_DEPTH``
      - 16
      - close marks a partition's sort writer can hold
@@ -154,9 +155,11 @@ slice s + W + 1. Slices close in order, oldest first, and every slice number of 
 run closes exactly once, including slices that received no hit, which are
 sent as empty slices.
 
-Closes due at edge n are processed before the hits sampled at edge n are
-judged. When several slices close at one boundary, the closes are issued one
-per core cycle, oldest first.
+When several slices close at one boundary, the closes are issued one per
+core cycle, oldest first. The hits sampled at edge n are judged after the
+first CYCLE_FACT_6 closes due at edge n have been processed and before the
+later ones. A slice that closes alone is therefore closed before the hits of
+its boundary edge are judged.
 
 Accepting a hit
 ---------------
@@ -207,6 +210,31 @@ A core reset also starts a run. The crossing counter is 0 at the first link
 edge after the core domain leaves reset, and the first slice sent after a
 core reset carries the run flag.
 
+Epochs
+------
+
+Closes are issued in one sequence across runs, and consecutive closes take
+consecutive regions modulo 16, because a counter reset gives the new run's
+first slice the region after the old run's last one. A slice's epoch counts,
+modulo 32, how many times that sequence has stepped from region 15 to
+region 0. Its epoch and region together, {epoch, region}, are its 9-bit close
+sequence number modulo 512, which tells apart any two slices fewer than 512
+closes apart. The number of closed slices that may wait to be sent is
+limited well below that (*Dandelion-TOA interface*, section Where requests
+meet), so every slice that the block holds is told apart from every other.
+
+The first slice after a core reset, at crossing 0 in region 0, has epoch 0.
+The current slice's epoch steps by one whenever its region steps from 15 to
+0, at a boundary and at a counter reset alike. An open slice s has the epoch
+of cur when region(s) is at most region(cur), and one less when region(s) is
+above region(cur), since the window spans at most nine slices.
+
+Every unit that identifies a slice compares its epoch as well as its number
+and region: the region table's close match, the slice reader's ownership test
+and its late-count store, the pool region tags, the pool claims and the spill
+arbiter's grant stage. The accept rule compares the slice number alone,
+because the slices in the window map to distinct regions.
+
 The close mark
 ==============
 
@@ -249,19 +277,22 @@ hit_decoder
 -----------
 
 The decoder judges each hit with the window state of its edge
-(``cfg_current_slice``, ``cfg_open_base``, ``cfg_region_offset``). The top
+(``cfg_current_slice``, ``cfg_current_epoch``, ``cfg_open_base``,
+``cfg_region_offset``). The top
 aligns these ports so that the hits sampled at edge n are judged with edge n's
 window. The decoder extracts the column group (bits 31:29) and the slice
 (bits 7:2), computes the age and the region, and applies the accept rule to
 up to four hits per cycle. Two hits of one new slice in one cycle open its
 region once and are both taken.
 
-It holds the region table (state and 6-bit tag of each of the 16 regions) and
-the late counter. On ``cfg_close_valid`` it closes the region given by
-``cfg_close_region`` if that region is open for ``cfg_close_slice``, pushes
-the close mark of the slice with the late count, and clears the late
-counter. The slice reader frees a region
-in the table after its last word is read.
+It holds the region table (state, 6-bit tag and 5-bit epoch of each of the
+16 regions) and the late counter. A region that a hit opens takes the hit's
+slice as tag and the epoch of that open slice. On ``cfg_close_valid`` it
+closes the region given by ``cfg_close_region`` if that region is open for
+``cfg_close_slice`` with ``cfg_close_epoch``, pushes the close mark of the
+slice with the late count, and clears the late counter. The slice reader
+frees regions in the table, up to two in one cycle, and the decoder applies
+both.
 
 throttle_mask
 -------------
@@ -304,9 +335,11 @@ spill_requester
 ---------------
 
 The requester pairs spilled hits of one slice into 64-bit words, upper half
-first, and queues them in a FIFO of ``SPILL_DEPTH`` words. A word can carry a
-single hit (``spill_pair`` = 0), whose lower half the top replaces by a
-filler. A hit that finds the FIFO full is dropped and counted in its slice's
+first, and queues them with the close marks in a FIFO of ``SPILL_DEPTH``
+entries. A word can carry a single hit (``spill_pair`` = 0), whose lower half
+the top replaces by a filler. A word carries on ``spill_epoch`` the epoch of
+the region table entry that holds its region, taken when the hit enters the
+FIFO. A hit that finds the FIFO full is dropped and counted in its slice's
 dropped count.
 
 Words and marks leave on ``spill_*``, one per cycle at most, under credit
@@ -319,28 +352,38 @@ spill word of the slice has been sent.
 The FIFO is not sized for a whole pool read. A pool read takes each pool bank
 only every other cycle, so a spill waits one cycle at most for a read, and the
 FIFO needs to absorb only the arbiter's round robin and the throttle loop. The
-predictor throttles the partition when the fill passes ``SPILL_LIMIT``.
+predictor throttles the partition when the FIFO holds more than
+``SPILL_LIMIT`` entries, words and close marks together.
 
 slice_reader
 ------------
 
-The reader serves ``slice_req_*`` (slice and region) in closing order and
-queues a second request while it streams the first. It answers once on
-``slice_rsp_*`` when the slice's close mark has passed every staging FIFO,
-the sort writer and the spill requester. The answer gives the hits in the
-banks (0 to 64), the throttled count, and the dropped count (the late count
-attached to this close plus the spill-full drops of the slice). A region that
-never opened for that slice, because it is free or holds another slice,
-answers 0 hits.
+The reader queues up to K_REQUESTS requests of ``slice_req_*`` (slice,
+region and epoch) and answers them in closing order, one per cycle at most,
+with a pipelined lookup. It answers a request once on ``slice_rsp_*`` when
+the slice's close mark has passed every staging FIFO, the sort writer and the
+spill requester. It counts the marks that have passed and are not yet
+answered in 9 bits, so every close that can wait is counted. The answer gives
+the hits in the banks (0 to 64), the throttled count, and the dropped count
+(the late count attached to this close plus the spill-full drops of the
+slice). A region is owned by the slice when it is closed with the slice's
+tag and epoch. A region that never opened for that slice, because it is free or holds another
+slice by number or epoch, answers 0 hits.
 
-It then reads word k of the region from both banks in the same cycle, slot 2k
-in the upper half and slot 2k+1 in the lower half, and streams ceil(hits / 2)
-words on ``slice_data_*``. The last word has ``slice_data_last`` = 1, and
-``slice_data_pair`` = 0 when it carries one hit. A slice of 0 hits sends no
-word. The stream is under credit flow, with ``SLICE_FIFO_DEPTH`` credits after
-reset and one regained in each cycle with ``slice_credit`` = 1. The read data
-is captured in registers placed at the banks' output pins. The region is
-freed after its last word is read.
+The late counts wait in a store of ``LATE_DEPTH`` entries, each matched to
+its close by slice, region and epoch, until their slice is answered.
+
+The reader keeps a short queue of answered slices and streams their words
+back to back. It reads word k of a region from both banks in the same cycle,
+slot 2k in the upper half and slot 2k+1 in the lower half, and streams
+ceil(hits / 2) words on ``slice_data_*``. The last word of a slice has
+``slice_data_last`` = 1, and ``slice_data_pair`` = 0 when it carries one hit.
+A slice of 0 hits sends no word. The stream is under credit flow, with
+``SLICE_FIFO_DEPTH`` credits after reset and one regained in each cycle with
+``slice_credit`` = 1. The read data is captured in registers placed at the
+banks' output pins. A region is freed after its last word is read, or at its
+answer when the slice owns it with 0 hits, so two regions can be freed in one
+cycle.
 
 occupancy_report
 ----------------
@@ -359,7 +402,7 @@ cycle 1 of the throttle loop.
    * - ``fill_recent``
      - hits that passed the mask in the last three core cycles (0 to 4)
    * - ``fill_spill``
-     - spill FIFO fill in words
+     - spill FIFO entries, words and close marks
    * - ``group_hit[8j+g]``
      - a hit of local link j and column group g was in the window this cycle,
        before the mask
@@ -375,26 +418,32 @@ config_decoder
 The decoder registers ``cfg_data`` and ``cfg_valid`` on ``clk_link`` and
 decodes the packets in the core domain. It keeps a pending copy of each
 register written, applies it at the slice boundary given in *Dandelion-TOA
-interface*, section Registers, and passes a counter reset to slice_control. A
-packet interrupted by either reset is discarded.
+interface*, section Registers, and passes a counter reset to slice_control.
+The forced masks are loaded one link cycle (three core cycles) after the
+window step that applies the other registers. Through the predictor's output
+register and the partition's mask input register they then act on the hits
+of the boundary edge. A packet interrupted by either reset is discarded.
 
 slice_control
 -------------
 
 This unit keeps the crossing counter, stepped on the core domain's modulo-3
-phase, the current slice, the open age, the window in force and the region
-offset. It drives ``cfg_current_slice``, ``cfg_open_base`` and
-``cfg_region_offset`` to the partitions, aligned with their decoders. It
-queues the closes due at each boundary and issues them one per core cycle,
-oldest first, on ``cfg_close_valid``, ``cfg_close_slice`` and
-``cfg_close_region`` to all four partitions and to the merger. It also holds
-the run flag for the next slice to be sent.
+phase, the current slice and its epoch, the open age, the window in force and
+the region offset. It drives ``cfg_current_slice``, ``cfg_current_epoch``,
+``cfg_open_base`` and ``cfg_region_offset`` to the partitions, aligned with
+their decoders. It queues the closes due at each boundary and issues them one
+per core cycle, oldest first, on ``cfg_close_valid``, ``cfg_close_slice``,
+``cfg_close_region`` and ``cfg_close_epoch`` to all four partitions and to
+the merger. A close that is not the first issued for its link edge is a
+burst close (``cfg_close_burst``), which covers the closes of a counter reset
+after the first and the extra closes when W is lowered. It also holds the
+run flag for the next slice to be sent.
 
 occupancy_predictor
 -------------------
 
-Every core cycle, for each partition p and each open region r of p, the
-predictor computes
+Every core cycle, for each partition p and each region r of an open slice of
+p (a free region with fill 0), the predictor computes
 
    predicted = fill_region(p, r) + 2 * fill_recent(p)
 
@@ -410,17 +459,29 @@ With W = 8 and one partition at four hits per crossing, a slice open for 36
 crossings would be predicted at 144 hits against the threshold of 84, while
 it receives only 16.
 
-Partition p is throttled while any of its open regions has a prediction above
-the threshold, while its ``fill_spill`` is above ``SPILL_LIMIT``, or while the
-merger's backlog of closed, unsent slices is above ``BACKLOG_LIMIT``, which
-throttles all four partitions. Once throttled, p is released only when every
-open region's prediction is below ``RELEASE`` and the spill and backlog
-conditions are clear. A region leaves the test when its slice closes.
+Partition p is throttled while any of those regions has a prediction above
+the threshold, while its ``fill_spill`` is above ``SPILL_LIMIT`` (the spill
+condition), or while the backlog is above ``BACKLOG_LIMIT`` (the backlog
+condition), which throttles all four partitions. Once throttled, p is
+released only when the prediction of every region tested is below
+``RELEASE`` and the spill and backlog conditions are clear. A region leaves
+the test with the decision that acts on the hits of CYCLE_FACT_4.
 
-While p is throttled, its throttle bits are its busiest column groups, the
-(link, group) pairs of p whose ``group_hit`` was set in the last twelve core
-cycles (four crossings). The bits sent to p are the busy groups when p is
-throttled, or-ed with the forced masks of its links.
+The backlog is the merger's count of closed, unsent slices less the burst
+credit, and never below 0. The burst credit counts the burst closes that
+slice_control has issued (see slice_control) and not yet matched by a sent
+slice. It rises by one for each burst close and falls by one for each slice
+sent while it is above 0, and a burst close and a sent slice in one cycle
+leave it unchanged. It has 4 bits and saturates at 15. A burst of closes that
+the block issues itself, at a counter reset or when W is lowered, is
+therefore left out of the backlog until as many slices have been sent.
+
+While p's spill condition or the backlog condition holds, its throttle bits
+are all 32 bits of p, every link and column group. Otherwise, while p is
+throttled, its throttle bits are its busiest column groups,
+the (link, group) pairs of p whose ``group_hit`` was set in the last twelve
+core cycles (four crossings). The forced masks of p's links are or-ed into
+the bits sent to p in every case.
 
 The predictor's input registers are cycle 2 of the throttle loop, its
 extrapolation register cycle 3, and its decision and ``throttle_*`` output
@@ -429,17 +490,25 @@ register cycle 4.
 spill_arbiter
 -------------
 
-The arbiter takes the four partitions' spill words round robin and writes one
-word, two hits, per cycle into the pool. It returns a credit for every word or
-mark taken. A pool region is taken by the first word of a slice and holds
-that slice until the merger frees it. A word for a pool
-region that holds another slice waits, and the other partitions go ahead. A
-word for a pool region that already holds 64 words is dropped and counted in
-its slice's dropped count, 2 for a pair and 1 for a single hit. The arbiter
-keeps the tag and the word count of each pool region. The tag is the slice
-number alone, so two slices with the same number and region (s and s + 64 in
-a run, or after some counter resets slices 16, 32 or 48 apart) are kept
-apart only while the merger lags the closes by less than that distance.
+The arbiter takes the four partitions' spill words and marks round robin and
+writes one word, two hits, per cycle into the pool. It returns a credit for
+every word or mark taken. It keeps the tag (slice number and epoch) and the
+word count of each pool region. A pool region is taken by the first word of
+a slice and holds that slice until the merger frees it. A word of slice y
+with epoch e for pool region r is judged as follows:
+
+- When r holds y with epoch e, the word is written. When r already holds 64
+  words, the word is dropped instead and counted in its slice's dropped
+  count, 2 for a pair and 1 for a single hit.
+- When r is free and ``claim_open`` is set for r, or ``claim_epoch`` of r
+  equals e, the word takes the region for its slice and is written.
+- Otherwise the word is refused. It is dropped, and its hits, 2 for a pair
+  and 1 for a single hit, are added to the pool's refused-hit count.
+
+A word therefore never waits for a pool region. The one hold is at the
+grant stage. When the word in that stage takes a region, a word for the same
+region at the head of another queue is held for one cycle and then judged
+against the new tag, number and epoch.
 
 A close mark takes no pool region and is taken in its round-robin turn,
 whatever its pool region holds. The pool counts, for each partition, the marks
@@ -447,28 +516,21 @@ that the merger has not yet taken. A partition sends its marks in close order, e
 after its last spill word of the slice, and the merger takes slices in the
 same order, so when all four counts are above zero the pool part of the
 merger's next slice s is complete. The merger then takes one mark of each
-partition.
+partition. Since no word waits, a partition's close marks never wait behind
+one.
 
 A slice that spilled nothing has no pool part and leaves its pool region
-free. A later slice of the same region takes the region only after the
-merger has built every earlier slice of that region, so a spill word never
-finds its region held by a younger slice. The merger gives the arbiter, for
-each pool region, ``claim_open`` when no close of the region is waiting to be
-built, and otherwise ``claim_slice``, the slice of the oldest such close. A
-word for a free pool region is taken when ``claim_open`` is set or its slice
-equals ``claim_slice``, and it waits otherwise. A word of the slice that
-holds its region does not depend on them.
-
-A spill word, and the marks behind it in its partition's queue, therefore
-wait only for an older slice of the same region to be built and read. That
-slice closed at least seven slices before the word's slice opened, so each
-partition normally sends its mark ahead of the word, and the wait ends once
-the uplink moves. Note that the sort writer passes a close mark on only while
-the spill FIFO holds at most ``SPILL_DEPTH`` - 2 words, but passes spill hits
-to a fuller FIFO. A partition whose spill path stays blocked or overloaded
-from the older slice's close until the younger slice spills can therefore
-send the younger word first, and then neither the word nor the mark behind it
-is ever taken.
+free. A free region goes only to the oldest slice of that region that the
+merger has still to build, or to any slice when none is waiting, so a word
+never finds its region held by a younger slice. The merger gives the arbiter,
+for each pool region, ``claim_open`` when no close of the region is waiting
+to be built, and otherwise ``claim_epoch``, the epoch of the oldest such
+close. The epoch and the region name that close exactly (see Epochs). A word
+of the slice that holds its region does not depend on them. A word of a
+slice whose region holds an older slice, or is claimed by one, is refused.
+This happens only while the merger lags the closes, as under a long
+``uplink_ready`` stall or behind slices that take longer to send than their
+slice time.
 
 overflow_pool
 -------------
@@ -488,38 +550,54 @@ between the banks, so a read uses one bank per cycle. A read has priority over a
 in the same cycle, and the spill is written one cycle later. The pool region
 is freed after the merger has read it.
 
+The pool keeps the mark count of each partition in 9 bits, and tells the
+merger for each partition whether the count is at least one and at least
+two, so that the merger can build slices in consecutive cycles. It also keeps
+the refused-hit count, 8 bits and saturating. The merger adds that count to
+the dropped count of the next slice that it builds and clears it with the
+build. Hits refused in the cycle of a build go to the following build.
+
 slice_merger
 ------------
 
-The merger takes each close, requests the slice from all four partitions at
-once, and waits for their four answers and for the pool part. It then writes
-the header and drains partitions 0 to 3 and the pool region in that order
-into the framer. It may request slice s+1 while s streams. Each partition
-streams into a FIFO of ``SLICE_FIFO_DEPTH`` words in the merger, which
-returns one credit per word taken. The pool part of slice s is the content of
-its pool region if that region holds s when the header is built, and empty
-otherwise. The merger frees the region after reading it; a slice without a
-pool part frees nothing, since its region may already hold a later slice. The
-merger counts the backlog of closed, unsent slices.
+The merger numbers the closes and the builds by their 9-bit close sequence
+numbers (see Epochs), C for the next close and B for the next slice to
+build. It requests slices ahead of its builds, from all four partitions at
+once, one request per cycle in close order, with up to K_REQUESTS requests
+outstanding. It keeps each partition's answers in order in an answer FIFO of
+K_REQUESTS entries. It builds a header once the head answers of all four
+partitions are in and the pool holds a mark of every partition, at most one
+header per cycle, and then drains partitions 0 to 3 and the pool region in
+that order into the framer. Each partition streams into a FIFO of
+``SLICE_FIFO_DEPTH`` words in the merger, which returns one credit per word
+taken. ``SLICE_FIFO_DEPTH`` equals the number of register stages in the
+read-out credit loop, from the merger's credit register through the
+partition to the merger's FIFO, so a partition streams one word per cycle.
 
-For each pool region the merger keeps whether a close of it is waiting to be
-built, and the slice of the oldest such close (see spill_arbiter). Closes
-take consecutive pool regions in closing order, across a counter reset too,
-so the next close of a region comes sixteen closes after the one before.
-When the merger builds a slice, it finds the sixteenth close after it in its
-queue of closes. If there is one, that close becomes the region's oldest,
-and otherwise no close of the region is waiting. The search is registered in
-the cycle before the build, and a close issued in that cycle is taken as the
-one sought when it has the same region. A close and a build of the same
-region in one cycle leave the new close waiting. A core reset clears this
-state, and a counter reset leaves it, because the old run's closes still have
-to be built. At every build, assertions check that the slice is its region's
-oldest waiting close and that the region is free or holds the slice.
+The pool part of slice s is the content of its pool region if that region
+holds s, by number and epoch, when the header is built, and empty otherwise.
+The merger frees the region after reading it. A slice without a pool part
+frees nothing, since its region may already hold a later slice. The header's
+dropped count includes the pool's refused-hit count (see overflow_pool). The
+merger counts the backlog of closed, unsent slices in 8 bits, and it reports
+every slice whose last word has been taken (``slice_sent``) to the
+predictor.
+
+Closes take consecutive regions in close order, across a counter reset too,
+so region r has a close waiting to be built exactly when
+((r - B[3:0]) mod 16) < C - B, with the difference taken in 9 bits. The
+oldest such close has sequence number B + ((r - B[3:0]) mod 16), and its bits
+8:4 are its epoch. From these the merger registers ``claim_open`` and
+``claim_epoch`` for each pool region (see spill_arbiter). A core reset clears
+both counters, and a counter reset leaves them, because the old run's closes
+still have to be built. At every build, an assertion checks that the slice's
+pool region is free or holds the slice.
 
 The merger joins the last item of one source and the first item of the next
 source in one output word, and builds the header without an input cycle, so
 a slice costs exactly ceil((n + 1) / 2) output cycles for n hits (see
-Throughput budget).
+Throughput budget). Because requests, answers and headers run ahead of the
+stream, consecutive slices follow without an idle cycle.
 
 uplink_framer
 -------------
@@ -596,7 +674,8 @@ Slice header
    * - 8:1
      - dropped-hit count
      - late-counter reports attached to the slice's close, spill-full drops
-       and pool-full drops of the slice, all partitions, saturating at 255
+       and pool-full drops of the slice, all partitions, and the hits of spill
+       words refused since the previous build, saturating at 255
    * - 0
      - run flag
      - 1 on the first slice sent of a run
@@ -654,19 +733,24 @@ uplink runs at 96% of its capacity. The largest average load that fits is
 the header alone would cost 1 + n / 2 + 0.25 = 12.05 words and overrun the
 slice time.
 
-The budget holds only if the merger adds no cycle of its own. Each partition
-streams whole words of two hits, so a source with an odd count ends on a half
-word. A slice with 5, 5, 5 and 7 hits in the four partitions has 22 hits and
+The budget holds only if the merger adds no cycle of its own, between slices
+or inside them. Each partition streams whole words of two hits, so a source
+with an odd count ends on a half word. A slice with 5, 5, 5 and 7 hits in the four partitions has 22 hits and
 a header, 23 items, which fill exactly twelve words. Read word by word, the
 partitions give 3 + 3 + 3 + 4 = 13 input cycles against twelve. The merger
 therefore joins the last item of one source with the first item of the next
 source in one output word, and the header costs no input cycle. For the same
 reason the merger requests a slice from all four partitions at once, since a
 request round trip of four or five cycles per source would cost 20 cycles per
-slice.
+slice. It also requests and builds slices ahead of the stream, and a
+partition streams one word per cycle inside a slice (see slice_merger).
 
-The workload run (``+test=workload``) reports ``offered_hits_per_cycle``,
-which must be at least 1.8, and ``lost_hits``, which must be 0.
+The block is loss-free for hits arriving at random on every link, at most
+one per link and crossing, averaging 1.8 hits per core cycle, with
+timestamps inside the window. The workload run (``+test=workload``) offers
+such traffic with ``uplink_ready`` at 1 and reports
+``offered_hits_per_cycle``, which must be at least 1.8, and ``lost_hits``,
+which must be 0.
 
 Memories
 ========
@@ -748,8 +832,10 @@ one ahead for the rest of the run.
        counts.
      - The domain leaves reset at the fourth rising ``clk_core`` edge after
        the pin rises, and the top holds its crossing counter and its
-       configuration decoder until then. The first link edge after that is
-       edge 0 of a new run, and its hits and configuration word are accepted.
+       configuration decoder until then. The first link edge after that
+       core edge is edge 0 of a new run (a link edge at the same instant as
+       that core edge does not count), and its hits and configuration word
+       are accepted.
    * - ``rst_link_n``
      - The link input registers, the phase toggles, the configuration input
        register and the throttle output register.
@@ -866,7 +952,7 @@ of sign-off.
 
 Nothing crosses a macro except on Metal5, which runs horizontally, and the
 global router keeps the whole of Metal5 there. The partition has 132 pins on
-the south edge and 441 on the north edge.
+the south edge and 461 on the north edge.
 
 Top
 ---
