@@ -211,8 +211,8 @@ Runs named ``+test=...`` are runs of the top-level testbench.
 Close marks without pool regions
 --------------------------------
 
-One change was made to the architecture after RTL freeze: a close mark no
-longer takes a pool region. The spill arbiter passes a mark in its turn, the
+The first change made to the architecture after RTL freeze is that a close
+mark takes no pool region. The spill arbiter passes a mark in its turn, the
 overflow pool counts each partition's marks, and the slice merger builds a
 slice once every count is above zero. A slice's pool part is its pool region
 only if that region holds the slice when the header is built. The change was
@@ -249,14 +249,12 @@ a case rests on them, the row says so.
        closes (3 to 4 us with ``uplink_ready`` at 0 and W = 4) they overrun
        the sort writer's ``MARK_DEPTH`` queue.
      - minor
-     - None in the RTL. This is the limit that *Dandelion-TOA interface*
-       gives for ``uplink_ready`` held at 0 for long: a close beyond the
-       sort writer's 16 queued marks has no defined outcome. A word that
-       finds its region held by another slice could instead be dropped and
-       counted, which takes the wait out of the spill path; that changes
-       what a stalled uplink loses and was not made.
-     - ``+test=backlog`` (300 cycles of ``uplink_ready`` at 0); longer
-       stalls are not covered
+     - A spill word never waits for a pool region. A word whose region holds
+       another slice, or is claimed by an older close, is refused, and its
+       hits are added to the dropped count of the next slice built
+       (*Dandelion-TOA specification*, section spill_arbiter), so the close
+       marks behind it go on to the pool.
+     - CASE_NAMES_C2
    * - C3
      - A younger slice took a free pool region ahead of an older slice's
        spill word that waited behind another word. With W = 8 and
@@ -271,7 +269,7 @@ a case rests on them, the row says so.
        the merger still has to build, or to any slice when none is waiting,
        so a word never finds its region held by a younger slice. The merger
        gives the arbiter, for each pool region, whether a close is waiting
-       and the slice of the oldest one; a word of the slice that holds its
+       and the epoch of the oldest one. A word of the slice that holds its
        region is taken as before.
      - ``+test=pool_overtake``
    * - C11
@@ -284,10 +282,9 @@ a case rests on them, the row says so.
        than seven slice periods, as under a long ``uplink_ready`` stall, and
        it existed before the change for an older slice that had spilled.
      - minor
-     - None in the RTL. *Dandelion-TOA specification* (spill_arbiter) and
-       *Dandelion-TOA interface* (``uplink_ready`` held at 0 for long) state
-       it. Dropping and counting such a word, as for C2, would remove it.
-     - Not covered by a test
+     - As for C2, a word that cannot take its region is refused and counted
+       instead of waiting, so no close mark is held behind it.
+     - CASE_NAMES_C11
    * - C4
      - A pool region is freed and reused while the mark counts are not zero,
        or a slice that spilled nothing is built after a younger slice took
@@ -330,9 +327,13 @@ a case rests on them, the row says so.
        words join the older slice's pool part. This existed before the
        change and needs a lag of 16 slices or more.
      - minor
-     - *Dandelion-TOA specification* states the limit in the spill arbiter's
-       section.
-     - Not covered by a test
+     - Every slice carries a 5-bit epoch beside its number and region, and
+       the pool tags, the pool claims, the region table, the slice reader and
+       its late-count store compare it (*Dandelion-TOA specification*,
+       section Epochs). Epoch and region tell apart slices fewer than 512
+       closes apart, well beyond the number of closed slices that
+       *Dandelion-TOA interface* lets wait.
+     - CASE_NAMES_C8
    * - C9
      - Mark counts near 0 and 255, and a mark granted in the cycle in which
        the merger takes one. No failure: a mark and a take in one cycle leave
@@ -352,3 +353,90 @@ a case rests on them, the row says so.
        close order, that a region is taken by a slice's first word, and what
        a word waits for.
      - Not applicable
+
+Slice epochs, read-out ahead and refused pool words
+---------------------------------------------------
+
+The second change to the architecture gives every slice an epoch, lets the
+read-out request and build slices ahead of the uplink, refuses a spill word
+that cannot take its pool region, throttles a whole partition under its
+spill or backlog condition with a credit for the block's own bursts of
+closes, and loads the forced masks one link cycle after the other registers.
+It was checked by reading, against *Dandelion-TOA specification* and
+*Dandelion-TOA interface*, before its RTL was complete, in the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Forced masks loaded from the staged register three core cycles after
+       the window step of boundary edge b. The data word of edge b - 1 is
+       decoded at core edge 3b, between the window step (3b - 2) and the
+       load (3b + 1). A ``FORCED_MASK`` word sampled at edge b - 1, due at
+       boundary b + 4, then acts on the hits of edges b to b + 3, which are
+       dropped and counted as throttled, and a clear written at that edge
+       lets them pass.
+     - serious
+     - Load the forced masks with the value that the window step applied,
+       held for the three core cycles, so a word decoded after the step waits
+       for the next boundary.
+     - CASE_NAMES_E1
+   * - E2
+     - The burst credit saturates at 15 while one stall can take it to 16.
+       Defaults with W 8. ``uplink_ready`` is 0 from three slices before
+       boundary b on, so three closes wait. W is written 0 for b, which
+       closes 9 slices (8 burst closes), and 8 for b + 4, so the open age
+       grows back to 8 by b + 32 with no close. A ``COUNTER_RESET`` whose data
+       word is sampled at edge b + 33 closes 9 more (8 burst closes). Five non-burst slices wait,
+       which is ``BACKLOG_LIMIT``, but the backlog is 21 and the credit 15,
+       so the backlog condition holds and every hit of the new run is
+       throttled while the stall lasts.
+     - minor
+     - Make the burst credit as wide as the backlog counter, 8 bits, so it
+       never saturates while fewer slices wait than the interface allows.
+     - CASE_NAMES_E2
+   * - E3
+     - A refused word loses hits with ``uplink_ready`` at 1 when a slice
+       takes longer to send than the time until the next slice of its region
+       spills. W 8, ``BACKLOG_LIMIT`` 15, other registers at their defaults.
+       In slice s, partitions 1 to 3 receive 64 hits each from its first
+       crossing and partition 0 receives 76, so 6 words take pool region r.
+       Slice s is 135 words long, and its pool part is read last, about 155
+       core cycles after its close. Partition 2 sends 66 hits of s + 16 from
+       its first crossing, and its spill word reaches the arbiter about 137
+       core cycles after the close of s, while region r still holds s. The
+       word is refused and its 2 hits are counted as dropped in the next
+       slice built. No throttle acts, since the prediction stays at 84 or
+       below and the backlog at 12.
+     - minor
+     - None in the RTL. The refusal is the intended outcome and is counted,
+       and it needs a slice far above the average load. *Dandelion-TOA
+       specification*, section spill_arbiter, says when a word is refused.
+     - CASE_NAMES_E3
+   * - E4
+     - Epochs at the limit of waiting slices, across counter resets and
+       crossing-counter wraps, and with W lowered. No failure: every close
+       takes the next region, so the close sequence of slice_control, the
+       merger's counters and the open-slice rule of the decoder give one
+       epoch to each slice, and the slices that any unit holds are fewer than
+       512 closes apart.
+     - none
+     - None needed.
+     - CASE_NAMES_C8
+   * - E5
+     - Two regions freed by the slice reader in one cycle, a build in every
+       cycle, and a refusal in the cycle of a build. No failure: a region
+       owned with 0 hits and a region whose last word is read are never the
+       same region, the pool reports each mark count at one and at two, which
+       lets the merger build in consecutive cycles without taking a mark that
+       has not arrived as long as it registers those flags once, and hits
+       refused in a build cycle go to the following build.
+     - none
+     - None needed.
+     - No directed case
