@@ -74,11 +74,13 @@ way three times, with ``rst_core_n`` asserted after the second slice:
 The first and the third slice must arrive with every hit offered.
 
 Since the pool region claim of design review case C3, slice s + 16 in the
-case below no longer takes the region while slice s waits: its first spill
-word waits until s is built (slice 38 for slice 22 in round one), and both
-slices still arrive with every hit. The paragraphs below describe the case
-as written against the RTL before the claim; the probe and the two
-mutants at the end were run on that RTL and were not run again.
+case below no longer takes the region while slice s waits. Since design
+review case C2, a spill word of s + 16 that reaches the arbiter before s is
+built (slice 38 for slice 22 in round one) is refused and its hits are
+counted as dropped, and its later words take the region. The paragraphs
+below describe the case as written against the RTL before the claim. The
+probe and the two mutants at the end were run on that RTL and were not run
+again.
 
 The case ``pool_reuse`` shows the reuse of a pool region that a waiting slice
 has left free (*Dandelion-TOA specification*, sections spill_arbiter and
