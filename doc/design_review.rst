@@ -393,10 +393,10 @@ It was checked by reading, against *Dandelion-TOA specification* and
        boundary b on, so three closes wait. W is written 0 for b, which
        closes 9 slices (8 burst closes), and 8 for b + 4, so the open age
        grows back to 8 by b + 32 with no close. A ``COUNTER_RESET`` whose data
-       word is sampled at edge b + 33 closes 9 more (8 burst closes). Five non-burst slices wait,
-       which is ``BACKLOG_LIMIT``, but the backlog is 21 and the credit 15,
-       so the backlog condition holds and every hit of the new run is
-       throttled while the stall lasts.
+       word is sampled at edge b + 33 closes 9 more (8 burst closes). Five
+       non-burst slices wait, which is ``BACKLOG_LIMIT``, but the backlog is
+       21 and the credit 15, so the backlog condition holds and every hit of
+       the new run is throttled while the stall lasts.
      - minor
      - Make the burst credit as wide as the backlog counter, 8 bits, so it
        never saturates while fewer slices wait than the interface allows.

@@ -251,11 +251,11 @@ Slice header. A slice of n hits takes ceil((n + 1) / 2) words. Slices are
 sent in closing order, and every slice that closes is sent exactly once,
 empty slices included.
 
-A slice's data is available LATENCY_CORE_CYCLES core cycles after its close.
-The close of a slice that closes alone at boundary edge n is core edge 3n,
-and each further slice that closes at the same edge closes one core cycle
-after the one before it. With nothing queued, the slice's marker word is on
-the port that many cycles after its close. While ``uplink_ready`` stays 1
+A slice's data is available LATENCY_CORE_CYCLES core cycles after its close,
+counted from core edge 3n for a slice that closes alone at boundary edge n,
+and from one core cycle later for each slice that closes before it at the
+same edge. With nothing queued, its marker word is on the port at that
+edge. While ``uplink_ready`` stays 1
 and a slice's data is available, its words follow one per cycle with no idle
 cycle between slices, empty slices included.
 
@@ -555,10 +555,8 @@ Configuration and slice control
      - When W is lowered or a counter reset arrives, the closes are issued one
        per core cycle, oldest first, and the slices are sent in that order. A
        late hit judged during the burst counts toward the next close issued
-       after it. The closes of the burst after the first do not count toward
-       ``BACKLOG_LIMIT`` until as many slices have been sent. Raising W never
-       reopens a closed slice, because the open age grows by one slice per
-       boundary.
+       after it. Raising W never reopens a closed slice, because the open
+       age grows by one slice per boundary.
      - ``late_window`` (W 8 to 2, a burst of closes), which offers no late
        hit in a burst crossing
    * - A counter reset while slices of the old run are closing
@@ -879,8 +877,8 @@ The top aligns the window ports, ``cfg_current_epoch`` and
 ``cfg_link_enable`` so that the hits sampled at edge n are judged with edge
 n's values, taking the partition's own latency into account. A close command
 pushes the slice's close mark into every staging FIFO. The epoch of a slice
-is defined in *Dandelion-TOA specification*, section Epochs. ``throttle_mask`` is registered at the input and acts on
-the next hit.
+is defined in *Dandelion-TOA specification*, section Epochs.
+``throttle_mask`` is registered at the input and acts on the next hit.
 
 Occupancy report
 ----------------

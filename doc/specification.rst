@@ -367,8 +367,8 @@ answered in 9 bits, so every close that can wait is counted. The answer gives
 the hits in the banks (0 to 64), the throttled count, and the dropped count
 (the late count attached to this close plus the spill-full drops of the
 slice). A region is owned by the slice when it is closed with the slice's
-tag and epoch. A region that never opened for that slice, because it is free or holds another
-slice by number or epoch, answers 0 hits.
+tag and epoch. A region that never opened for that slice, because it is free
+or holds another slice by number or epoch, answers 0 hits.
 
 The late counts wait in a store of ``LATE_DEPTH`` entries, each matched to
 its close by slice, region and epoch, until their slice is answered.
@@ -478,9 +478,9 @@ therefore left out of the backlog until as many slices have been sent.
 
 While p's spill condition or the backlog condition holds, its throttle bits
 are all 32 bits of p, every link and column group. Otherwise, while p is
-throttled, its throttle bits are its busiest column groups,
-the (link, group) pairs of p whose ``group_hit`` was set in the last twelve
-core cycles (four crossings). The forced masks of p's links are or-ed into
+throttled, its throttle bits are its busiest column groups, the (link, group)
+pairs of p whose ``group_hit`` was set in the last twelve core cycles (four
+crossings). The forced masks of p's links are or-ed into
 the bits sent to p in every case.
 
 The predictor's input registers are cycle 2 of the throttle loop, its
@@ -555,7 +555,7 @@ merger for each partition whether the count is at least one and at least
 two, so that the merger can build slices in consecutive cycles. It also keeps
 the refused-hit count, 8 bits and saturating. The merger adds that count to
 the dropped count of the next slice that it builds and clears it with the
-build. Hits refused in the cycle of a build go to the following build.
+build.
 
 slice_merger
 ------------
@@ -735,9 +735,10 @@ slice time.
 
 The budget holds only if the merger adds no cycle of its own, between slices
 or inside them. Each partition streams whole words of two hits, so a source
-with an odd count ends on a half word. A slice with 5, 5, 5 and 7 hits in the four partitions has 22 hits and
-a header, 23 items, which fill exactly twelve words. Read word by word, the
-partitions give 3 + 3 + 3 + 4 = 13 input cycles against twelve. The merger
+with an odd count ends on a half word. A slice with 5, 5, 5 and 7 hits in the
+four partitions has 22 hits and a header, 23 items, which fill exactly
+twelve words. Read word by word, the partitions give 3 + 3 + 3 + 4 = 13
+input cycles against twelve. The merger
 therefore joins the last item of one source with the first item of the next
 source in one output word, and the header costs no input cycle. For the same
 reason the merger requests a slice from all four partitions at once, since a
