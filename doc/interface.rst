@@ -251,11 +251,11 @@ Slice header. A slice of n hits takes ceil((n + 1) / 2) words. Slices are
 sent in closing order, and every slice that closes is sent exactly once,
 empty slices included.
 
-A slice's data is available LATENCY_CORE_CYCLES core cycles after its close,
+A slice's data is available 20 core cycles after its close,
 counted from core edge 3n for a slice that closes alone at boundary edge n,
 and from one core cycle later for each slice that closes before it at the
 same edge. With nothing queued, its marker word is on the port at that
-edge. While ``uplink_ready`` stays 1
+edge at the latest. While ``uplink_ready`` stays 1
 and a slice's data is available, its words follow one per cycle with no idle
 cycle between slices, empty slices included.
 
@@ -361,7 +361,7 @@ value, and those sampled at it and later with the new one.
 
 ``HEADROOM``, ``RELEASE``, ``POOL_SHARE``, ``BACKLOG_LIMIT`` and
 ``SPILL_LIMIT`` feed the predictor, which decides in every core cycle. Its
-decisions that act on the hits of the boundary edge and of the CYCLE_FACT_11
+decisions that act on the hits of the boundary edge and of the two
 link edges after it may use the old or the new value.
 
 Counter reset
@@ -1084,6 +1084,6 @@ of them. It answers each request once, after the slice's close mark has
 passed every staging FIFO, the sort writer and the spill requester, and
 answers one request per cycle at most. It streams ceil(hits / 2) words for
 each answer, none for 0 hits, and the words of consecutive slices follow
-back to back. It holds ``SLICE_FIFO_DEPTH`` (SLICE_FIFO_DEPTH_VALUE) credits
+back to back. It holds ``SLICE_FIFO_DEPTH`` (9) credits
 after reset and spends one per word. A region that never opened for the
 requested slice, with its number and epoch, answers 0 hits.

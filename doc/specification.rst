@@ -69,7 +69,7 @@ comes from the package ``toa_pkg``.
      - 4
      - spill credits of a partition after reset
    * - ``SLICE_FIFO_DEPTH``
-     - SLICE_FIFO_DEPTH_VALUE
+     - 9
      - read-out credits of a partition after reset, the length of the
        read-out credit loop
    * - ``MARK_DEPTH``
@@ -157,7 +157,7 @@ sent as empty slices.
 
 When several slices close at one boundary, the closes are issued one per
 core cycle, oldest first. The hits sampled at edge n are judged after the
-first CYCLE_FACT_6 closes due at edge n have been processed and before the
+first three closes due at edge n have been processed and before the
 later ones. A slice that closes alone is therefore closed before the hits of
 its boundary edge are judged.
 
@@ -465,7 +465,7 @@ condition), or while the backlog is above ``BACKLOG_LIMIT`` (the backlog
 condition), which throttles all four partitions. Once throttled, p is
 released only when the prediction of every region tested is below
 ``RELEASE`` and the spill and backlog conditions are clear. A region leaves
-the test with the decision that acts on the hits of CYCLE_FACT_4.
+the test with the decision that acts on the hits of its close's boundary edge.
 
 The backlog is the merger's count of closed, unsent slices less the burst
 credit, and never below 0. The burst credit counts the burst closes that
