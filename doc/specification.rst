@@ -467,12 +467,16 @@ released only when the prediction of every region tested is below
 ``RELEASE`` and the spill and backlog conditions are clear. A region leaves
 the test with the decision that acts on the hits of its close's boundary edge.
 
-The backlog is the merger's count of closed, unsent slices less the burst
-credit, and never below 0. The burst credit counts the burst closes that
-slice_control has issued (see slice_control) and not yet matched by a sent
-slice. It rises by one for each burst close and falls by one for each slice
-sent while it is above 0, and a burst close and a sent slice in one cycle
-leave it unchanged. It has 4 bits and saturates at 15. A burst of closes that
+The backlog is the merger's count of closed slices whose last word it has
+not yet passed to the framer, less the burst credit, and never below 0. The
+merger's word register and the framer (its output register and a two-entry
+skid buffer) hold up to four words between the merger and the port, so with
+``uplink_ready`` at 0 the words of up to four slices can leave the backlog.
+The burst credit counts the burst closes that slice_control has issued (see
+slice_control) and not yet matched by a slice passed on. It rises by one for
+each burst close and falls by one for each slice passed on while it is above
+0, and a burst close and a slice passed on in one cycle leave it unchanged.
+It has 8 bits and saturates at 255. A burst of closes that
 the block issues itself, at a counter reset or when W is lowered, is
 therefore left out of the backlog until as many slices have been sent.
 
