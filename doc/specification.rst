@@ -233,7 +233,9 @@ Every unit that identifies a slice compares its epoch as well as its number
 and region: the region table's close match, the slice reader's ownership test
 and its late-count store, the pool region tags, the pool claims and the spill
 arbiter's grant stage. The accept rule compares the slice number alone,
-because the slices in the window map to distinct regions.
+because the slices in the window map to distinct regions. The pool keeps no
+slice number, since a pool region's index is the slice's region and its tag
+is the epoch.
 
 The close mark
 ==============
@@ -496,12 +498,12 @@ spill_arbiter
 
 The arbiter takes the four partitions' spill words and marks round robin and
 writes one word, two hits, per cycle into the pool. It returns a credit for
-every word or mark taken. It keeps the tag (slice number and epoch) and the
-word count of each pool region. A pool region is taken by the first word of
+every word or mark taken. It keeps the tag (the epoch of the slice that
+holds it) and the word count of each pool region. A pool region is taken by the first word of
 a slice and holds that slice until the merger frees it. A word of slice y
 with epoch e for pool region r is judged as follows:
 
-- When r holds y with epoch e, the word is written. When r already holds 64
+- When r holds the slice with epoch e, which is y, the word is written. When r already holds 64
   words, the word is dropped instead and counted in its slice's dropped
   count, 2 for a pair and 1 for a single hit.
 - When r is free and ``claim_open`` is set for r, or ``claim_epoch`` of r
@@ -512,7 +514,7 @@ with epoch e for pool region r is judged as follows:
 A word therefore never waits for a pool region. The one hold is at the
 grant stage. When the word in that stage takes a region, a word for the same
 region at the head of another queue is held for one cycle and then judged
-against the new tag, number and epoch.
+against the new tag.
 
 A close mark takes no pool region and is taken in its round-robin turn,
 whatever its pool region holds. The pool counts, for each partition, the marks
