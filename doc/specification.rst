@@ -72,6 +72,10 @@ comes from the package ``toa_pkg``.
      - 9
      - read-out credits of a partition after reset, the length of the
        read-out credit loop
+   * - ``REQUEST_DEPTH``
+     - 4
+     - read-out requests outstanding, the register stages between a request
+       and its answer
    * - ``MARK_DEPTH``
      - 16
      - close marks a partition's sort writer can hold
@@ -164,11 +168,11 @@ its boundary edge are judged.
 Accepting a hit
 ---------------
 
-Each region of a partition is free, open with the tag of the slice that it
-holds, or closed and waiting to be read. A hit in the window is taken when
-its region is free, which opens the region with the hit's slice as tag, or
-when its region is open with that tag. A hit in the window whose region holds
-another slice is dropped.
+Each region of a partition is free, open, or closed and waiting to be read,
+and an open or closed region keeps the epoch of its slice (see Epochs). A hit
+in the window is taken when its region is free, which opens the region with
+the epoch of the hit's slice, or when its region is open with that epoch. A
+hit in the window whose region holds another slice is dropped.
 
 Hits out of the window and hits dropped for their region go to the
 partition's late counter. The late counter is added to the dropped count of
@@ -227,15 +231,16 @@ The first slice after a core reset, at crossing 0 in region 0, has epoch 0.
 The current slice's epoch steps by one whenever its region steps from 15 to
 0, at a boundary and at a counter reset alike. An open slice s has the epoch
 of cur when region(s) is at most region(cur), and one less when region(s) is
-above region(cur), since the window spans at most nine slices.
+above region(cur), since the window spans at most nine slices. A hit in the
+window therefore has the epoch of cur, or one less when its region is above
+the region of cur. The slices in the window map to distinct regions, so a
+region and an epoch name one slice.
 
-Every unit that identifies a slice compares its epoch as well as its number
-and region: the region table's close match, the slice reader's ownership test
-and its late-count store, the pool region tags, the pool claims and the spill
-arbiter's grant stage. The accept rule compares the slice number alone,
-because the slices in the window map to distinct regions. The pool keeps no
-slice number, since a pool region's index is the slice's region and its tag
-is the epoch.
+Every unit that identifies a slice compares its epoch and region, and none
+keeps a slice number for it: the region table's accept rule and close match,
+the slice reader's ownership test and its late-count store, the pool region
+tags, the pool claims and the spill arbiter's grant stage. The slice number
+serves the window test, the header and the filler.
 
 The close mark
 ==============
@@ -244,10 +249,10 @@ A hit judged in the window just before its slice closes can still sit in a
 staging FIFO or in the spill path when the close is issued. The close is
 therefore carried down the pipeline as a mark.
 
-For each close command the partition pushes a mark for that slice, together
-with the late count captured at the close, into every staging FIFO behind the
-entries already there. The sort writer passes the slice's mark to the spill
-requester once it has taken the mark from all four FIFOs. The spill requester
+For each close command the partition pushes a mark for that slice into every
+staging FIFO behind the entries already there, and hands the late count
+captured at the close to the slice reader. The sort writer passes the slice's
+mark to the spill requester once the mark has passed all four FIFOs. The spill requester
 sends ``spill_mark`` for the slice after the slice's last spill word. No
 count of a slice is reported, and no word of its region or of its pool region
 is read, until its marks have arrived. Every hit accepted before the close is
@@ -287,12 +292,13 @@ window. The decoder extracts the column group (bits 31:29) and the slice
 up to four hits per cycle. Two hits of one new slice in one cycle open its
 region once and are both taken.
 
-It holds the region table (state, 6-bit tag and 5-bit epoch of each of the
-16 regions) and the late counter. A region that a hit opens takes the hit's
-slice as tag and the epoch of that open slice. On ``cfg_close_valid`` it
-closes the region given by ``cfg_close_region`` if that region is open for
-``cfg_close_slice`` with ``cfg_close_epoch``, pushes the close mark of the
-slice with the late count, and clears the late counter. The slice reader
+It holds the region table (state and 5-bit epoch of each of the 16 regions)
+and the late counter. A region that a hit opens takes the epoch of the hit's
+slice. On ``cfg_close_valid`` it closes the region given by
+``cfg_close_region`` if that region is open with ``cfg_close_epoch``, and
+pushes the close mark of ``cfg_close_slice``. A late count that is not 0 goes
+with the close's epoch and region to the slice reader's late-count store, and
+the late counter restarts. The slice reader
 frees regions in the table, up to two in one cycle, and the decoder applies
 both.
 
@@ -312,10 +318,14 @@ stage_fifo
 ----------
 
 One FIFO per link holds ``STAGE_DEPTH`` entries in flip-flops, each written
-through a ``clock_gate``. An entry holds either a decoded hit with its region
-or a close mark with its slice and late count, in arrival order. The sort
-writer drains up to two entries per cycle against at most four hits per three
-cycles, so a FIFO fills only during a burst of closes. A staging FIFO must
+through a ``clock_gate``. An entry holds a decoded hit with its region and
+the count of close marks pushed just before it. A close mark takes no entry.
+It passes when the next hit pushed behind it is popped, or, when no hit
+follows, once every entry ahead of it has been popped.
+The sort writer keeps the slice and region of each close mark in a queue of
+``MARK_DEPTH`` entries. It drains up to two entries per cycle against at most
+four hits per three cycles, but takes one spill hit per cycle, so a FIFO fills
+only while hits of a full region queue for the spill path. A staging FIFO must
 never overflow, and an assertion checks it.
 
 sort_writer
@@ -340,8 +350,10 @@ The requester pairs spilled hits of one slice into 64-bit words, upper half
 first, and queues them with the close marks in a FIFO of ``SPILL_DEPTH``
 entries. A word can carry a single hit (``spill_pair`` = 0), whose lower half
 the top replaces by a filler. A word carries on ``spill_epoch`` the epoch of
-the region table entry that holds its region, taken when the hit enters the
-FIFO. A hit that finds the FIFO full is dropped and counted in its slice's
+its region, read from the region table as the word leaves the partition. The
+region still holds the word's slice then, because a region is freed only
+after its slice has been read, and the read waits for the slice's close mark
+behind the word. A mark carries any value there. A hit that finds the FIFO full is dropped and counted in its slice's
 dropped count.
 
 Words and marks leave on ``spill_*``, one per cycle at most, under credit
@@ -360,8 +372,8 @@ predictor throttles the partition when the FIFO holds more than
 slice_reader
 ------------
 
-The reader queues up to K_REQUESTS requests of ``slice_req_*`` (slice,
-region and epoch) and answers them in closing order, one per cycle at most,
+The reader queues up to ``REQUEST_DEPTH`` requests of ``slice_req_*``
+(epoch and region) and answers them in closing order, one per cycle at most,
 with a pipelined lookup. It answers a request once on ``slice_rsp_*`` when
 the slice's close mark has passed every staging FIFO, the sort writer and the
 spill requester. It counts the marks that have passed and are not yet
@@ -369,11 +381,11 @@ answered in 9 bits, so every close that can wait is counted. The answer gives
 the hits in the banks (0 to 64), the throttled count, and the dropped count
 (the late count attached to this close plus the spill-full drops of the
 slice). A region is owned by the slice when it is closed with the slice's
-tag and epoch. A region that never opened for that slice, because it is free
-or holds another slice by number or epoch, answers 0 hits.
+epoch. A region that never opened for that slice, because it is free or holds
+another epoch, answers 0 hits.
 
 The late counts wait in a store of ``LATE_DEPTH`` entries, each matched to
-its close by slice, region and epoch, until their slice is answered.
+its close by epoch and region, until their slice is answered.
 
 The reader keeps a short queue of answered slices and streams their words
 back to back. It reads word k of a region from both banks in the same cycle,
@@ -421,10 +433,12 @@ The decoder registers ``cfg_data`` and ``cfg_valid`` on ``clk_link`` and
 decodes the packets in the core domain. It keeps a pending copy of each
 register written, applies it at the slice boundary given in *Dandelion-TOA
 interface*, section Registers, and passes a counter reset to slice_control.
-The forced masks are loaded one link cycle (three core cycles) after the
-window step that applies the other registers. Through the predictor's output
-register and the partition's mask input register they then act on the hits
-of the boundary edge. A packet interrupted by either reset is discarded.
+The forced-mask writes and their load both run one link cycle (three core
+cycles) behind the other registers. A ``FORCED_MASK`` data word decoded after
+the window step of a boundary therefore goes to the next boundary, as it
+would for any other register. Through the predictor's output register and
+the partition's mask input register the forced masks then act exactly from
+the boundary edge. A packet interrupted by either reset is discarded.
 
 slice_control
 -------------
@@ -499,11 +513,11 @@ spill_arbiter
 The arbiter takes the four partitions' spill words and marks round robin and
 writes one word, two hits, per cycle into the pool. It returns a credit for
 every word or mark taken. It keeps the tag (the epoch of the slice that
-holds it) and the word count of each pool region. A pool region is taken by the first word of
+holds it) and the word count of each pool region, and no slice number. A pool region is taken by the first word of
 a slice and holds that slice until the merger frees it. A word of slice y
 with epoch e for pool region r is judged as follows:
 
-- When r holds the slice with epoch e, which is y, the word is written. When r already holds 64
+- When r holds epoch e, it holds slice y, and the word is written. When r already holds 64
   words, the word is dropped instead and counted in its slice's dropped
   count, 2 for a pair and 1 for a single hit.
 - When r is free and ``claim_open`` is set for r, or ``claim_epoch`` of r
@@ -569,32 +583,44 @@ slice_merger
 The merger numbers the closes and the builds by their 9-bit close sequence
 numbers (see Epochs), C for the next close and B for the next slice to
 build. It requests slices ahead of its builds, from all four partitions at
-once, one request per cycle in close order, with up to K_REQUESTS requests
-outstanding. It keeps each partition's answers in order in an answer FIFO of
-K_REQUESTS entries. It builds a header once the head answers of all four
-partitions are in and the pool holds a mark of every partition, at most one
-header per cycle, and then drains partitions 0 to 3 and the pool region in
-that order into the framer. Each partition streams into a FIFO of
+once, one request per cycle in close order. A request names the slice by
+the epoch and region of its sequence number. Up to ``REQUEST_DEPTH``
+requests are outstanding, which covers the four register stages between a
+request and its answer. The merger keeps each partition's answers in order
+in an answer FIFO of ``REQUEST_DEPTH`` entries, and an answer that finds its
+FIFO empty goes straight to the build. It builds a header once the head
+answers of all four partitions are in and the pool holds a mark of every
+partition, at most one header per cycle. The built headers wait in a queue
+of seven (a head register and six entries), and the pool jobs in a queue of
+three. Requests therefore run up to ten slices ahead of the stream, which
+covers the ten cycles from a request to the slice's first word in the
+merger's partition FIFO. The merger drains partitions 0 to 3 and the pool
+region in that order into the framer. Each partition streams into a FIFO of
 ``SLICE_FIFO_DEPTH`` words in the merger, which returns one credit per word
 taken. ``SLICE_FIFO_DEPTH`` equals the number of register stages in the
 read-out credit loop, from the merger's credit register through the
 partition to the merger's FIFO, so a partition streams one word per cycle.
 
 The pool part of slice s is the content of its pool region if that region
-holds s, by number and epoch, when the header is built, and empty otherwise.
+holds the epoch of s when the header is built, and empty otherwise.
 The merger frees the region after reading it. A slice without a pool part
 frees nothing, since its region may already hold a later slice. The header's
 dropped count includes the pool's refused-hit count (see overflow_pool). The
-merger counts the backlog of closed, unsent slices in 8 bits, and it reports
-every slice whose last word has been taken (``slice_sent``) to the
-predictor.
+merger counts the backlog (see occupancy_predictor) in 8 bits, and it reports
+every slice whose last word it has passed to the framer (``slice_sent``) to
+the predictor. The close-to-marker latency given in *Dandelion-TOA
+interface*, section Uplink words, is set by the pool's close marks, which
+are the last part of a slice to arrive.
 
 Closes take consecutive regions in close order, across a counter reset too,
 so region r has a close waiting to be built exactly when
 ((r - B[3:0]) mod 16) < C - B, with the difference taken in 9 bits. The
 oldest such close has sequence number B + ((r - B[3:0]) mod 16), and its bits
-8:4 are its epoch. From these the merger registers ``claim_open`` and
-``claim_epoch`` for each pool region (see spill_arbiter). A core reset clears
+8:4 are its epoch. From these the merger gives the arbiter ``claim_open``
+and ``claim_epoch`` for each pool region (see spill_arbiter).
+``claim_open`` is registered from the next values of C and B, so a claim
+registered in a cycle already counts that cycle's close and build.
+``claim_epoch`` is decoded from the register of B. A core reset clears
 both counters, and a counter reset leaves them, because the old run's closes
 still have to be built. At every build, an assertion checks that the slice's
 pool region is free or holds the slice.
@@ -755,9 +781,14 @@ partition streams one word per cycle inside a slice (see slice_merger).
 The block is loss-free for hits arriving at random on every link, at most
 one per link and crossing, averaging 1.8 hits per core cycle, with
 timestamps inside the window. The workload run (``+test=workload``) offers
-such traffic with ``uplink_ready`` at 1 and reports
-``offered_hits_per_cycle``, which must be at least 1.8, and ``lost_hits``,
-which must be 0.
+such traffic for 4,000 crossings with ``uplink_ready`` at 1. Each link
+presents a hit at each link edge with probability 0.3375, which gives 1.8
+hits per core cycle, in a random column group. Of the timestamps, 70% lie in
+the current slice, and 20%, 7% and 3% one, two and three slices back. The
+run reports ``offered_hits_per_cycle``, which must be at least 1.8,
+``lost_hits``, which must be 0, and ``close_to_marker_cycles``, the longest
+latency from a close to its marker word measured after an idle uplink
+cycle.
 
 Memories
 ========
@@ -959,7 +990,7 @@ of sign-off.
 
 Nothing crosses a macro except on Metal5, which runs horizontally, and the
 global router keeps the whole of Metal5 there. The partition has 132 pins on
-the south edge and 461 on the north edge.
+the south edge and 455 on the north edge.
 
 Top
 ---
