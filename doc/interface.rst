@@ -318,9 +318,10 @@ Registers
      - ``BACKLOG_LIMIT``
      - 3:0
      - 5
-     - closed, unsent slices above which every partition is throttled, not
-       counting a burst of closes that the block issues itself until as many
-       slices have been sent (*Dandelion-TOA specification*, section
+     - closed slices whose last word the merger has not yet passed to the
+       framer, above which every partition is throttled, not counting a
+       burst of closes that the block issues itself until as many slices
+       have been sent (*Dandelion-TOA specification*, section
        occupancy_predictor)
      - first slice boundary at edge m + 2 or later
    * - 0x06
@@ -421,8 +422,8 @@ Partition banks and regions
    * - Two hits of one new slice in one cycle
      - The region opens once and both hits are taken.
      - ``counter_reset`` (new slice 0 hits at once)
-   * - A close for a region that is free or holds another slice, by number
-       or by epoch
+   * - A close for a region that is free or holds another slice (another
+       epoch)
      - The region table is unchanged. The close mark still passes, and the
        slice is answered with 0 hits and sent empty.
      - every test (empty slices)
@@ -434,6 +435,11 @@ Partition banks and regions
        cleared earlier, when the close mark passed the mask.
      - RTL only (regions are reused in ``counter_reset`` and ``late_window``,
        never in the cycle of the free)
+   * - Two regions freed in one cycle
+     - Both are freed. The slice reader frees a region after the last word of
+       its slice is read, and at its answer a region that the slice owns with
+       0 hits. The two are never the same region (assertion).
+     - ``free_pairs``
    * - Region freed and written in one cycle
      - Never happens. A hit of the next slice is accepted only after the free,
        and reaches the sort writer two cycles later.
@@ -488,14 +494,15 @@ Overflow pool
        which the region holds another slice, so the word is refused. An
        assertion checks that no region is freed and granted together.
      - RTL only
-   * - A spill word for a pool region that holds another slice, by number
-       or by epoch
+   * - A spill word for a pool region that holds another slice (another
+       epoch)
      - The word is refused. It is dropped, and its hits (2 for a pair and 1
        for a single hit) are added to the dropped count of the next slice
        that the merger builds, which need not be the word's own slice. A
        word never waits for a pool region, so the close marks behind it in
        its partition never wait for one either.
-     - CASE_NAMES_C2
+     - ``run_alias`` (a region held by the slice of the same number and
+       region in the old run), ``group_rounds``
    * - A spill word for a full pool region (64 words)
      - Dropped and counted in its slice's dropped count, 2 for a pair and 1
        for a single hit.
@@ -535,10 +542,10 @@ Configuration and slice control
        Registers. Hits sampled before that edge are judged with the old value.
        ``WINDOW`` enters the open age at that boundary, ``LINK_ENABLE``
        reaches the partitions aligned with the window ports, and the forced
-       masks are loaded one link cycle after the other registers, so that
-       they act on the hits of the boundary edge. The thresholds follow the
-       rule given under Registers.
-     - ``config``, ``late_window``
+       masks are written and loaded one link cycle behind the other
+       registers, so that they act exactly from the boundary edge. The
+       thresholds follow the rule given under Registers.
+     - ``config``, ``late_window``, ``forced_edge``
    * - Two writes to one register before its boundary
      - The later value applies. The earlier one never takes effect.
      - RTL only
@@ -569,7 +576,8 @@ Configuration and slice control
        the new run, which carries the run flag. A region is freed only after
        it has been read. A register write that takes effect at the same edge
        applies to the new run from its first edge.
-     - ``counter_reset`` (W 8, counter reset at slice 12)
+     - ``counter_reset`` (W 8, counter reset at slice 12), ``reset_load``
+       (counter resets under load)
    * - ``COUNTER_RESET`` packets in quick succession
      - The merger keeps the closes of at most four runs that it has not
        finished requesting. A close that starts a fifth run overruns that
@@ -602,11 +610,11 @@ Credits and queues between the levels
        at the top.
      - ``pool``, ``close_race`` (spill), ``workload`` (read-out)
    * - A slice request while the partition still streams the previous one
-     - Queued. The merger keeps at most K_REQUESTS requests outstanding, and
-       the partition queues as many, so the queue never overflows
-       (assertion). The partition answers one request per cycle at most and
-       streams the words of consecutive slices back to back.
-     - ``workload``
+     - Queued. The merger keeps at most ``REQUEST_DEPTH`` (4) requests
+       outstanding, and the partition queues as many, so the queue never
+       overflows (assertion). The partition answers one request per cycle at
+       most and streams the words of consecutive slices back to back.
+     - ``workload``, ``readout_stream``, ``readout_queue``
    * - Spill words of one partition while its queue at the top is full
      - Cannot arrive, because the partition holds exactly as many credits as
        the queue has entries. A full queue is popped and pushed in one cycle.
@@ -629,16 +637,17 @@ Uplink and link resets
    * - ``uplink_ready`` held at 0
      - ``uplink_ready`` may stay 0 while fewer than 240 closed slices wait to
        be sent. Slices keep closing, one every twelve core cycles, and the
-       predictor throttles every partition once the backlog passes
-       ``BACKLOG_LIMIT``. Close marks go on into the pool's count of each
-       partition's marks, since a close mark takes no pool region and a spill
-       word never waits for one. A spill word whose pool region holds another
+       predictor throttles every link and column group of every partition
+       once the backlog passes ``BACKLOG_LIMIT`` (see Registers). Close marks
+       go on into the pool's count of each partition's marks, since a close
+       mark takes no pool region and a spill word never waits for one. A spill word whose pool region holds another
        slice, or is claimed by an older close, is refused and counted as
        given under Overflow pool. Every slice that waits is told apart from
-       every other by its number, region and epoch, and is sent once the
-       uplink moves again.
+       every other by its region and epoch, and is sent once the uplink
+       moves again.
      - ``backlog`` (300 cycles), ``pool_overtake`` (about 560 cycles),
-       ``mark_order``, CASE_NAMES_C8
+       ``mark_order``, ``slice_alias`` (66 slices waiting), ``backlog_drain``
+       (1,752 cycles, 145 slices waiting)
    * - Bursts that fill whole slices with the thresholds off (``HEADROOM``
        0, ``POOL_SHARE`` 255, ``BACKLOG_LIMIT`` 15, ``SPILL_LIMIT`` 15)
      - The uplink sends two hits per core cycle, so a full slice of 256 hits
@@ -1005,24 +1014,18 @@ Slice read-out
      - ``clk_core``
      - input 6.333 ns
      - the merger requests a closed slice
-   * - ``slice_req_slice``
-     - 6
-     - in
-     - ``clk_core``
-     - input 6.333 ns
-     - its number
-   * - ``slice_req_region``
-     - 4
-     - in
-     - ``clk_core``
-     - input 6.333 ns
-     - its region
    * - ``slice_req_epoch``
      - 5
      - in
      - ``clk_core``
      - input 6.333 ns
      - its epoch
+   * - ``slice_req_region``
+     - 4
+     - in
+     - ``clk_core``
+     - input 6.333 ns
+     - its region
    * - ``slice_rsp_valid``
      - 1
      - out
@@ -1079,11 +1082,12 @@ Slice read-out
      - input 6.333 ns
      - returns one credit
 
-Requests come in closing order, and the partition queues up to K_REQUESTS
-of them. It answers each request once, after the slice's close mark has
+Requests come in closing order, and the partition queues up to
+``REQUEST_DEPTH`` (4) of them. A request names its slice by epoch and region
+alone. It answers each request once, after the slice's close mark has
 passed every staging FIFO, the sort writer and the spill requester, and
 answers one request per cycle at most. It streams ceil(hits / 2) words for
 each answer, none for 0 hits, and the words of consecutive slices follow
 back to back. It holds ``SLICE_FIFO_DEPTH`` (9) credits
 after reset and spends one per word. A region that never opened for the
-requested slice, with its number and epoch, answers 0 hits.
+requested slice, with its epoch, answers 0 hits.
