@@ -640,11 +640,11 @@ Uplink and link resets
        predictor throttles every link and column group of every partition
        once the backlog passes ``BACKLOG_LIMIT`` (see Registers). Close marks
        go on into the pool's count of each partition's marks, since a close
-       mark takes no pool region and a spill word never waits for one. A spill word whose pool region holds another
-       slice, or is claimed by an older close, is refused and counted as
-       given under Overflow pool. Every slice that waits is told apart from
-       every other by its region and epoch, and is sent once the uplink
-       moves again.
+       mark takes no pool region and a spill word never waits for one. A spill
+       word whose pool region holds another slice, or is claimed by an older
+       close, is refused and counted as given under Overflow pool. Every slice
+       that waits is told apart from every other by its region and epoch, and
+       is sent once the uplink moves again.
      - ``backlog`` (300 cycles), ``pool_overtake`` (about 560 cycles),
        ``mark_order``, ``slice_alias`` (66 slices waiting), ``backlog_drain``
        (1,752 cycles, 145 slices waiting)

@@ -155,8 +155,8 @@ Closing
 
 A slice closes at the boundary where it leaves the open set. With A = W this
 is the boundary at crossing 4(s + W + 1) modulo 256, the first crossing of
-slice s + W + 1. Slices close in order, oldest first, and every slice number of a
-run closes exactly once, including slices that received no hit, which are
+slice s + W + 1. Slices close in order, oldest first, and every slice number of
+a run closes exactly once, including slices that received no hit, which are
 sent as empty slices.
 
 When several slices close at one boundary, the closes are issued one per
@@ -252,11 +252,11 @@ therefore carried down the pipeline as a mark.
 For each close command the partition pushes a mark for that slice into every
 staging FIFO behind the entries already there, and hands the late count
 captured at the close to the slice reader. The sort writer passes the slice's
-mark to the spill requester once the mark has passed all four FIFOs. The spill requester
-sends ``spill_mark`` for the slice after the slice's last spill word. No
-count of a slice is reported, and no word of its region or of its pool region
-is read, until its marks have arrived. Every hit accepted before the close is
-therefore written and counted.
+mark to the spill requester once the mark has passed all four FIFOs. The spill
+requester sends ``spill_mark`` for the slice after the slice's last spill word.
+No count of a slice is reported, and no word of its region or of its pool
+region is read, until its marks have arrived. Every hit accepted before the
+close is therefore written and counted.
 
 Partition units
 ===============
@@ -353,8 +353,8 @@ the top replaces by a filler. A word carries on ``spill_epoch`` the epoch of
 its region, read from the region table as the word leaves the partition. The
 region still holds the word's slice then, because a region is freed only
 after its slice has been read, and the read waits for the slice's close mark
-behind the word. A mark carries any value there. A hit that finds the FIFO full is dropped and counted in its slice's
-dropped count.
+behind the word. A mark carries any value there. A hit that finds the FIFO full
+is dropped and counted in its slice's dropped count.
 
 Words and marks leave on ``spill_*``, one per cycle at most, under credit
 flow. The partition holds ``SPILL_QUEUE_DEPTH`` credits after reset, spends
@@ -513,27 +513,28 @@ spill_arbiter
 The arbiter takes the four partitions' spill words and marks round robin and
 writes one word, two hits, per cycle into the pool. It returns a credit for
 every word or mark taken. It keeps the tag (the epoch of the slice that
-holds it) and the word count of each pool region, and no slice number. A pool region is taken by the first word of
-a slice and holds that slice until the merger frees it. A word of slice y
-with epoch e for pool region r is judged as follows:
+holds it) and the word count of each pool region, and no slice number. A pool
+region is taken by the first word of a slice and holds that slice until the
+merger frees it. A word of slice y with epoch e for pool region r is judged as
+follows:
 
-- When r holds epoch e, it holds slice y, and the word is written. When r already holds 64
-  words, the word is dropped instead and counted in its slice's dropped
-  count, 2 for a pair and 1 for a single hit.
+- When r holds epoch e, it holds slice y, and the word is written. When r
+  already holds 64 words, the word is dropped instead and counted in its
+  slice's dropped count, 2 for a pair and 1 for a single hit.
 - When r is free and ``claim_open`` is set for r, or ``claim_epoch`` of r
   equals e, the word takes the region for its slice and is written.
 - Otherwise the word is refused. It is dropped, and its hits, 2 for a pair
   and 1 for a single hit, are added to the pool's refused-hit count.
 
 A word therefore never waits for a pool region. The one hold is at the
-grant stage. When the word in that stage takes a region, a word for the same
-region at the head of another queue is held for one cycle and then judged
-against the new tag.
+grant stage. While the word in that stage is written to a region or dropped
+there, a word of another epoch for the same region at the head of another
+queue is held for one cycle and then judged against the region's new tag.
 
 A close mark takes no pool region and is taken in its round-robin turn,
 whatever its pool region holds. The pool counts, for each partition, the marks
-that the merger has not yet taken. A partition sends its marks in close order, each
-after its last spill word of the slice, and the merger takes slices in the
+that the merger has not yet taken. A partition sends its marks in close order,
+each after its last spill word of the slice, and the merger takes slices in the
 same order, so when all four counts are above zero the pool part of the
 merger's next slice s is complete. The merger then takes one mark of each
 partition. Since no word waits, a partition's close marks never wait behind
@@ -566,9 +567,9 @@ always has bits 7:2 equal to s, so a filler is never taken for a hit of its
 slice. The merger drops fillers.
 
 The merger reads a region one word per cycle in word order, alternating
-between the banks, so a read uses one bank per cycle. A read has priority over a spill write to the same bank
-in the same cycle, and the spill is written one cycle later. The pool region
-is freed after the merger has read it.
+between the banks, so a read uses one bank per cycle. A read has priority over
+a spill write to the same bank in the same cycle, and the spill is written one
+cycle later. The pool region is freed after the merger has read it.
 
 The pool keeps the mark count of each partition in 9 bits, and tells the
 merger for each partition whether the count is at least one and at least
@@ -841,8 +842,8 @@ of a domain comes from its output. Every clear therefore happens at a clock
 edge of its own domain, and the bits of one link never clear at different
 edges. The top has one ``reset_sync`` per domain, which feeds the top's logic
 and the partitions' ``rst_*`` ports, and each partition has its own pair.
-Because assertion is synchronous, the clocks must run while a reset is held. While
-``test_mode`` is 1, ``reset_sync`` passes its reset pin straight to its
+Because assertion is synchronous, the clocks must run while a reset is held.
+While ``test_mode`` is 1, ``reset_sync`` passes its reset pin straight to its
 output, so that shift data in the synchronizer never reaches a reset network.
 
 The top's logic of a domain leaves reset at the second rising edge of its
