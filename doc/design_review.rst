@@ -205,8 +205,8 @@ Runs named ``+test=...`` are runs of the top-level testbench.
      - serious
      - The merger joins the last item of one source with the first item of
        the next in one output word, and the header costs no input cycle.
-     - ``+test=workload`` (150 slices of 5, 5, 5 and 7 hits among random
-       slices, nothing lost)
+     - ``+test=workload`` (1,000 slices of random traffic at 1.8 hits per
+       core cycle, nothing lost)
 
 Close marks without pool regions
 --------------------------------
@@ -254,7 +254,7 @@ a case rests on them, the row says so.
        hits are added to the dropped count of the next slice built
        (*Dandelion-TOA specification*, section spill_arbiter), so the close
        marks behind it go on to the pool.
-     - CASE_NAMES_C2
+     - ``+test=group_rounds``, ``+test=run_alias``
    * - C3
      - A younger slice took a free pool region ahead of an older slice's
        spill word that waited behind another word. With W = 8 and
@@ -271,7 +271,7 @@ a case rests on them, the row says so.
        gives the arbiter, for each pool region, whether a close is waiting
        and the epoch of the oldest one. A word of the slice that holds its
        region is taken as before.
-     - ``+test=pool_overtake``
+     - ``+test=pool_reuse``, ``+test=pool_overtake``
    * - C11
      - Found while fixing C3. The sort writer holds a close mark back while
        the spill FIFO holds more than ``SPILL_DEPTH`` - 2 words, but passes
@@ -284,7 +284,7 @@ a case rests on them, the row says so.
      - minor
      - As for C2, a word that cannot take its region is refused and counted
        instead of waiting, so no close mark is held behind it.
-     - CASE_NAMES_C11
+     - ``+test=group_rounds``
    * - C4
      - A pool region is freed and reused while the mark counts are not zero,
        or a slice that spilled nothing is built after a younger slice took
@@ -327,13 +327,13 @@ a case rests on them, the row says so.
        words join the older slice's pool part. This existed before the
        change and needs a lag of 16 slices or more.
      - minor
-     - Every slice carries a 5-bit epoch beside its number and region, and
-       the pool tags, the pool claims, the region table, the slice reader and
-       its late-count store compare it (*Dandelion-TOA specification*,
-       section Epochs). Epoch and region tell apart slices fewer than 512
-       closes apart, well beyond the number of closed slices that
-       *Dandelion-TOA interface* lets wait.
-     - CASE_NAMES_C8
+     - Every slice carries a 5-bit epoch beside its number and region. The
+       region table, the slice reader and its late-count store, the pool
+       tags and the pool claims name a slice by its epoch and region alone
+       (*Dandelion-TOA specification*, section Epochs). Epoch and region tell
+       apart slices fewer than 512 closes apart, well beyond the number of
+       closed slices that *Dandelion-TOA interface* lets wait.
+     - ``+test=slice_alias``, ``+test=run_alias``
    * - C9
      - Mark counts near 0 and 255, and a mark granted in the cycle in which
        the merger takes one. No failure: a mark and a take in one cycle leave
@@ -361,7 +361,8 @@ The second change to the architecture gives every slice an epoch, lets the
 read-out request and build slices ahead of the uplink, refuses a spill word
 that cannot take its pool region, throttles a whole partition under its
 spill or backlog condition with a credit for the block's own bursts of
-closes, and loads the forced masks one link cycle after the other registers.
+closes, and writes and loads the forced masks one link cycle behind the other
+registers.
 It was checked by reading, against *Dandelion-TOA specification* and
 *Dandelion-TOA interface*, before its RTL was complete, in the cases below.
 
@@ -376,19 +377,19 @@ It was checked by reading, against *Dandelion-TOA specification* and
      - Covered by
    * - E1
      - Forced masks loaded from the staged register three core cycles after
-       the window step of boundary edge b. The data word of edge b - 1 is
-       decoded at core edge 3b, between the window step (3b - 2) and the
-       load (3b + 1). A ``FORCED_MASK`` word sampled at edge b - 1, due at
-       boundary b + 4, then acts on the hits of edges b to b + 3, which are
-       dropped and counted as throttled, and a clear written at that edge
-       lets them pass.
-     - serious
-     - Load the forced masks with the value that the window step applied,
-       held for the three core cycles, so a word decoded after the step waits
-       for the next boundary.
-     - CASE_NAMES_E1
+       the window step of boundary edge b. A ``FORCED_MASK`` data word
+       sampled at edge b - 1 is due at boundary b + 4 and is decoded at core
+       edge 3b, between the window step (3b - 2) and the load (3b + 1). No
+       failure: the write to the staged register is delayed by the same three
+       core cycles, so the load at 3b + 1 takes the value due at b, and the
+       word is loaded at b + 4. The hits of edges b to b + 3 are judged with
+       the value due at b.
+     - none
+     - None needed.
+     - ``+test=forced_edge``
    * - E2
-     - The burst credit saturates at 15 while one stall can take it to 16.
+     - A burst credit of 4 bits saturates at 15 while one stall can take it
+       to 16.
        Defaults with W 8. ``uplink_ready`` is 0 from three slices before
        boundary b on, so three closes wait. W is written 0 for b, which
        closes 9 slices (8 burst closes), and 8 for b + 4, so the open age
@@ -398,9 +399,9 @@ It was checked by reading, against *Dandelion-TOA specification* and
        21 and the credit 15, so the backlog condition holds and every hit of
        the new run is throttled while the stall lasts.
      - minor
-     - Make the burst credit as wide as the backlog counter, 8 bits, so it
-       never saturates while fewer slices wait than the interface allows.
-     - CASE_NAMES_E2
+     - Credit of 8 bits, as wide as the backlog counter, so it does not
+       saturate while fewer slices wait than the interface allows.
+     - Not covered by a directed case
    * - E3
      - A refused word loses hits with ``uplink_ready`` at 1 when a slice
        takes longer to send than the time until the next slice of its region
@@ -418,7 +419,7 @@ It was checked by reading, against *Dandelion-TOA specification* and
      - None in the RTL. The refusal is the intended outcome and is counted,
        and it needs a slice far above the average load. *Dandelion-TOA
        specification*, section spill_arbiter, says when a word is refused.
-     - CASE_NAMES_E3
+     - ``+test=pool_reuse`` (refused spill words counted as dropped)
    * - E4
      - Epochs at the limit of waiting slices, across counter resets and
        crossing-counter wraps, and with W lowered. No failure: every close
@@ -428,7 +429,7 @@ It was checked by reading, against *Dandelion-TOA specification* and
        512 closes apart.
      - none
      - None needed.
-     - CASE_NAMES_C8
+     - ``+test=slice_alias``, ``+test=run_alias``
    * - E5
      - Two regions freed by the slice reader in one cycle, a build in every
        cycle, and a refusal in the cycle of a build. No failure: a region
@@ -439,4 +440,4 @@ It was checked by reading, against *Dandelion-TOA specification* and
        refused in a build cycle go to the following build.
      - none
      - None needed.
-     - No directed case
+     - ``+test=free_pairs`` (two regions freed in one cycle)
