@@ -6,13 +6,32 @@ level and runs the testbench on each one. A mutant that no run fails is a
 survivor. You answer a survivor with a directed case that fails on it, or
 with a reason why no test at the block's ports can see it.
 
-The directed cases ``slot_pairs``, ``core_release``, ``stage_marks``,
-``mark_reset`` and ``pool_reuse`` are written by the reference model like
-every other case (for example ``python3 model/toa_model.py --write
-core_release``). They run as an extra bench of both sign-off configurations,
-because the bench already holds its limit of twelve runs. An extra bench
-counts for the mutation check but not at a release. The case ``slot_pairs``
-has three parts:
+The directed cases are written by the reference model like every other case
+(for example ``python3 model/toa_model.py --write core_release``). They run
+in two extra benches of the sign-off configurations, because the bench
+already holds its limit of twelve runs. An extra bench counts for the
+mutation check but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra bench
+     - Cases
+     - Levels
+   * - first
+     - ``slot_pairs``, ``core_release``, ``stage_marks``, ``mark_reset``,
+       ``pool_reuse``, ``readout_queue``, ``readout_stream``,
+       ``backlog_drain``
+     - partition and top
+   * - first
+     - ``pool_overtake``, ``mark_order``
+     - top
+   * - second
+     - ``run_alias``, ``slice_alias``, ``forced_edge``, ``group_rounds``,
+       ``reset_load``, ``free_pairs``, ``throttle_edge``
+     - partition and top
+
+The case ``slot_pairs`` has three parts:
 
 * The spill limit is set to 1 under light traffic that never spills. No
   partition may throttle, so ``throttle_mask`` must stay 0.
@@ -50,11 +69,11 @@ at crossing 20, where they are late.
 The case ``stage_marks`` sets W to 8 with the thresholds off, and partition
 0 fills one region to 64 slots at the full link rate and spills past it.
 Because the sort writer takes one spill hit per core cycle, hits queue up in
-the staging FIFOs. For the last 1, 5 and 7 link edges of the slice (one round each), link 3
-alone sends hits of the slice, so its FIFO still holds hits of the slice when
-the close mark has passed the other three. Each spilled slice must arrive
-with every hit offered, and the bench checks its count against the on-time
-hits.
+the staging FIFOs. For the last 1, 5 and 7 link edges of the slice (one round
+each), link 3 alone sends hits of the slice, so its FIFO still holds hits of
+the slice when the close mark has passed the other three. Each spilled slice
+must arrive with every hit offered, and the bench checks its count against the
+on-time hits.
 
 The case ``mark_reset`` fills and spills a region of partition 0 in the same
 way three times, with ``rst_core_n`` asserted after the second slice:
@@ -101,8 +120,8 @@ partition is throttled and every slice is checked exactly. The window of
 slices earlier the backlog reaches 16, the throttle drops hits of s + 16, and
 the case fails on the bench's throttle check. A change of the merger's
 timing can therefore make the case fail without a design fault, or move the
-reuse out of the case, which only a probe like the one below shows. Slice s must
-arrive with its nine hits alone, and s + 16 with all of its hits, bank and
+reuse out of the case, which only a probe like the one below shows. Slice s
+must arrive with its nine hits alone, and s + 16 with all of its hits, bank and
 pool.
 
 A copy of the RTL that reports every pool region taken while the merger has
@@ -125,14 +144,12 @@ Pool regions taken out of close order
 -------------------------------------
 
 The case ``pool_overtake`` holds ``uplink_ready`` at 0 from the core reset
-to crossing 180, with W at 8 and every other register at its default. The
-backlog then passes ``BACKLOG_LIMIT`` and throttles every partition, so each
-link takes the next column group at every link edge. A group gets one hit
-in eight link edges and is never busy when the next one arrives, and every
-hit is sent. While the uplink is held, the model refuses a hit that repeats
-its link's group within six link edges, and it does not predict
-``throttle_mask`` until the busy groups have aged out. Crossings count from
-the core reset.
+to crossing 180, with W at 8 and every other register at its default. Each
+link takes the next column group at every link edge, so a group gets one hit
+in eight link edges and the busy-group throttle never drops a hit. While the
+uplink is held, the model refuses a hit that repeats its link's group within
+six link edges, and it does not predict ``throttle_mask`` until the busy
+groups have aged out. Crossings count from the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -148,27 +165,31 @@ the core reset.
      - 64 of slice 24, which fill its bank region 8
    * - 112 to 128
      - 0
-     - 66 of slice 25, whose spill word waits for pool region 9
+     - 66 of slice 25, whose spill words would be for pool region 9
    * - 129
      - 0
-     - 2 of slice 24, a spill word for pool region 8 behind that of slice 25
+     - 2 of slice 24, a spill word for pool region 8
    * - 160 to 176
      - 2
-     - 66 of slice 40, whose spill word finds pool region 8 free
+     - 66 of slice 40, whose spill word would be for pool region 8
 
-Partition 0's close marks of slice 24 and later queue behind its two words.
-Slice 8 spilled nothing, so slice 40 takes pool region 8 ahead of slice 24.
-Every slice must leave once, in order and exactly as the model has it
-(slice 9 with 80 hits, slices 24, 25 and 40 with 66 each). Slice 36, the
-last one closed when the uplink opens, must leave within 667 link edges
-(2,000 core cycles), and the bench fails the run at that edge, so a stopped
-merger does not wait for the drain time-out of 6,000 core cycles.
+Slice 9 spills before the backlog passes ``BACKLOG_LIMIT``. From then on the
+backlog condition throttles every link and column group of every partition, so
+slices 24, 25 and 40 arrive empty with all of their hits counted as throttled,
+and no spill word of theirs reaches the pool. Every slice must leave once, in
+order and exactly as the model has it (slice 9 with 80 hits, slices 24, 25 and
+40 with none). Slice 36, the last one closed when the uplink opens, must leave
+within 667 link edges (2,000 core cycles), and the bench fails the run at that
+edge, so a stopped merger does not wait for the drain time-out of 6,000 core
+cycles.
 
-The case fails on the RTL of ``fda80d9``. The merger sends slices 0 to 23
-and waits for partition 0's mark of slice 24, which is queued behind slice
-24's word. That word waits for pool region 8, which slice 40 holds until it
-is sent, after slice 24. Partition 0's later marks pile up behind the word
-until the sort writer's mark-queue assertion stops the run::
+The case was written for the RTL of ``fda80d9``, on which a spill word waited
+for its pool region and the backlog condition throttled only the busy column
+groups, so the three slices sent their hits. It failed there. The merger sent
+slices 0 to 23 and waited for partition 0's mark of slice 24, which was queued
+behind slice 24's word. That word waited for pool region 8, which slice 40 held
+until it was sent, after slice 24. Partition 0's later marks piled up behind
+the word until the sort writer's mark-queue assertion stopped the run::
 
    [4700000 ps] pool_overtake: uplink open, slice 36 and every slice before it due by link edge 854
    [5392000 ps] pool_overtake: slice 9 sent, hits 80 throttled 0 dropped 0
@@ -176,18 +197,15 @@ until the sort writer's mark-queue assertion stops the run::
    [6205000] %Error: sort_writer.sv:310: Assertion failed in toa_tb.dut.u_partition_0.u_sort_writer: 'assert' failed.
 
 Built without the RTL's assertions (Verilator ``--no-assert``), the same run
-reaches the bench's deadline::
+reached the bench's deadline::
 
    ERROR send_deadline at 21377000 ps (link edge 854): slice 36 not sent 667 link edges after the uplink opened, 13 model slices still due, last slice sent 23
 
-The case ``mark_order`` brings the close marks of one slice to the pool in
-different partition orders, under the same held uplink and column groups. In
-each round partition 1 sends 80 hits of slice s from its first crossing and
-leaves 8 words in pool region s. From 64 crossings later the waiting
-partition sends 66 hits of slice s + 16, whose spill word waits for that
-region, and its close marks of s + 16 and later queue behind the word while
-the other three partitions deliver theirs of s + 16, s + 17 and s + 18. The
-uplink opens 50 crossings after slice s + 16 began.
+The case ``mark_order`` runs under the same held uplink and column groups.
+In each round partition 1 sends 80 hits of slice s from its first crossing,
+which would leave 8 words in pool region s. From 64 crossings later a second
+partition, the waiting partition below, sends 66 hits of slice s + 16 for
+the same region. The uplink opens 50 crossings after slice s + 16 began.
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +223,20 @@ uplink opens 50 crossings after slice s + 16 began.
      - 0
      - 41 crossings before slice 59 begins to 114 after
 
-Every slice must leave exactly as the model has it (slices s with 80 hits
-and s + 16 with 66), and the slices closed when the uplink opens within 667
-link edges. The case passes on the RTL of ``fda80d9``, and the due slices
-left 79 and 129 link edges after the uplink opened. A copy of the RTL that prints every grant of
-the spill arbiter showed the order reached. In the first round the marks of
+The hits of slice s + 16, and in the second round those of slice 59 as
+well, meet the backlog condition, which throttles every link and column
+group. Every slice must leave exactly as the
+model has it (slice 4 with 80 hits, slices 20, 59 and 11 empty with their
+hits counted as throttled), and the slices closed when the uplink opens
+within 667 link edges.
+
+The case was written for the RTL of ``fda80d9``, on which the spill word of
+s + 16 waited for its region and the waiting partition's close marks of
+s + 16 and later queued behind it, while the other three partitions
+delivered theirs of s + 16, s + 17 and s + 18. The case passed there, and
+the due slices left 79 and 129 link edges after the uplink opened. A copy of
+that RTL that printed every grant of the spill arbiter showed the order
+reached. In the first round the marks of
 slices 20 to 22 of partitions 2, 0 and 1 were granted from 3.171 to
 3.388 us and partition 3's from 3.821 us, and in the second round those of
 slices 11 to 13 of partitions 2, 3 and 1 from 15.072 to 15.289 us and
@@ -348,7 +375,9 @@ off:
 Each mutant was applied by hand to a copy of the RTL, to the pool region
 that the sign-off netlist names. The case ``pool`` fails on each one and
 passes on the RTL with its assertions on. Before the two phases were added,
-it passed on all four.
+it passed on all four. The failures below were taken on an RTL in which a
+spill word waited for its pool region, and they were not run again on the
+RTL that refuses such a word.
 
 .. list-table::
    :header-rows: 1
