@@ -398,10 +398,9 @@ What the neighbours provide
 - The front-end command encoder takes ``throttle_mask`` on ``clk_link``.
 - The uplink framer takes a word at each ``clk_core`` edge where
   ``uplink_valid`` and ``uplink_ready`` are both 1. It may hold
-  ``uplink_ready`` low at any time, including during a reset. A stall that
-  lasts while every pool region fills with slices waiting to be sent leads to
-  an undefined state (same section), so the framer must not hold ready low
-  for long.
+  ``uplink_ready`` low at any time, including during a reset.
+  ``uplink_ready`` may stay 0 while fewer than 240 closed slices wait to be
+  sent.
 
 Resets
 ======
