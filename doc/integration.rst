@@ -72,7 +72,9 @@ cells.
 The partition's pins are inside the block and matter only to a reviewer of
 the hierarchy. Its ``hit_`` pins are on Metal4 along its south edge, and
 every other pin is on Metal4 on its north edge between x 3.26 and 479.62 um,
-over the column that carries the traffic past the banks.
+over the column that carries the traffic past the banks. These positions, and
+the partition's pin list in *Dandelion-TOA integration tables, R37*, describe
+the partition of release 1.6, which still had the ``slice_req_slice`` input.
 
 Routing layers
 --------------
