@@ -72,7 +72,9 @@ cells.
 The partition's pins are inside the block and matter only to a reviewer of
 the hierarchy. Its ``hit_`` pins are on Metal4 along its south edge, and
 every other pin is on Metal4 on its north edge between x 3.26 and 479.62 um,
-over the column that carries the traffic past the banks.
+over the column that carries the traffic past the banks. These positions, and
+the partition's pin list in *Dandelion-TOA integration tables, R37*, describe
+the partition of release 1.6, which still had the ``slice_req_slice`` input.
 
 Routing layers
 --------------
@@ -398,10 +400,9 @@ What the neighbours provide
 - The front-end command encoder takes ``throttle_mask`` on ``clk_link``.
 - The uplink framer takes a word at each ``clk_core`` edge where
   ``uplink_valid`` and ``uplink_ready`` are both 1. It may hold
-  ``uplink_ready`` low at any time, including during a reset. A stall that
-  lasts while every pool region fills with slices waiting to be sent leads to
-  an undefined state (same section), so the framer must not hold ready low
-  for long.
+  ``uplink_ready`` low at any time, including during a reset.
+  ``uplink_ready`` may stay 0 while fewer than 240 closed slices wait to be
+  sent.
 
 Resets
 ======
