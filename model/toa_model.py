@@ -82,6 +82,9 @@ class SliceRecord:
         self.max_dropped = NO_LIMIT
         self.min_throttled = 0
         self.report = False
+        self.close_edge = None
+        self.close_order = 0
+        self.uplink_busy = False
 
     def header(self):
         return ((self.slice_number & 0x3F) << 26
@@ -461,6 +464,8 @@ class Stimulus:
         self.spread = 4
         self.group_of = None
         self.offered_total = 0
+        self.uplink_busy = False
+        self.mask_unchecked = False
 
     def phase(self, name):
         if len(name) > 32:
@@ -486,7 +491,13 @@ class Stimulus:
         delay = self.core_delay if rising else 0
         if delay and cfg is not None:
             raise GeneratorError("configuration word on a delayed core reset release")
+        epochs = len(self.model.epochs)
+        before = len(self.model.epochs[-1])
         status = self.model.begin(self.core_level, self.link_level, delay)
+        if len(self.model.epochs) == epochs:
+            self.stamp_closes(self.model.epochs[-1][before:])
+        if self.mask_unchecked:
+            self.model.mask_by_edge[-1] = None
         if callable(hits):
             hits = hits(status)
         hits = list(hits or [])
@@ -532,6 +543,13 @@ class Stimulus:
         self.expect_waiting = False
         self.core_delay = 0
         return status
+
+    # Note each close's edge and its place in a burst of closes
+    def stamp_closes(self, records):
+        for order, record in enumerate(records):
+            record.close_edge = self.model.edge
+            record.close_order = order
+            record.uplink_busy = self.uplink_busy
 
     def idle(self, edges, fill=True):
         for _ in range(edges):
@@ -715,6 +733,11 @@ def expect_words(model):
     for closed, start, limit in model.deadlines:
         body += [0x05000000, closed, start, limit]
         records += 1
+    sent = [record for epoch in model.epochs for record in epoch]
+    for index, record in enumerate(sent):
+        if record.uplink_busy:
+            body += [0x06000000 | record.close_order, index, record.close_edge]
+            records += 1
     body.append(0x04000000)
     return [EXPECT_MAGIC, records + 1] + body
 
@@ -746,27 +769,130 @@ def spread_counts(random_source, total_low, total_high):
     return counts
 
 
+# Every link offers a hit at every edge with probability 0.3375, 5.4 hits a
+# crossing or 1.8 per core cycle. Exactly 27/5 hits per crossing are placed on
+# (link, edge) slots drawn at random, so the offered load is never below 1.8.
+# A hit's slice is the current one or one, two or three back (70, 20, 7 and
+# 3 percent), inside the open window.
+WORKLOAD_CROSSINGS = 4000
+WORKLOAD_AGES = (0, 1, 2, 3)
+WORKLOAD_AGE_WEIGHTS = (70, 20, 7, 3)
+
+
+def workload_hits(s, links):
+    out = []
+    for link in links:
+        age = s.random.choices(WORKLOAD_AGES, WORKLOAD_AGE_WEIGHTS)[0]
+        slice_number = (s.model.current - min(age, s.model.age)) % 64
+        out.append((link, s.word(s.crossing_of(slice_number), s.random.randrange(GROUPS))))
+    return out
+
+
 def test_workload():
     s = Stimulus("workload", 11)
     s.start()
-    s.phase("warm-up at 1 hit per cycle")
-    s.traffic_run(6, spread_counts(s.random, 11, 13))
+    s.phase("1.8 hits per core cycle")
+    s.uplink_busy = True
     s.traffic = True
-    pattern = lambda index: [7 if p == index % 4 else 5 for p in range(4)]
+    hits = (27 * WORKLOAD_CROSSINGS + 4) // 5
+    slots = set(s.random.sample(range(LINKS * WORKLOAD_CROSSINGS), hits))
+    for edge in range(WORKLOAD_CROSSINGS):
+        links = [k for k in range(LINKS) if LINKS * edge + k in slots]
+        s.step(hits=lambda status: workload_hits(s, links))
+    s.phase("drain")
+    s.drain()
+    return s
 
-    # Mix the 21 to 23 hit slices with stretches of the 5,5,5,7 pattern
-    def mixed(index):
-        total = s.random.choice((21, 21, 21, 21, 21, 22, 22, 22, 23, 23))
-        share = [5, 5, 5, 5]
-        for i in s.random.sample(range(4), total - 20):
-            share[i] += 1
-        return share
 
-    for stretch in range(3):
-        s.phase("5,5,5,7 hits per slice, part %d" % stretch)
-        s.traffic_run(50, pattern)
-        s.phase("21 to 23 hits per slice, part %d" % stretch)
-        s.traffic_run(50, mixed)
+# Hold the uplink from core cycle 30 to core cycle 270 of 160 link edges
+def stalled_span(s, hits):
+    for edge in range(160):
+        s.ready = READY_LOW if 10 <= edge < 90 else READY_HIGH
+        s.step(hits=hits)
+    s.ready = READY_HIGH
+
+
+# Slices queued behind an uplink stall leave back to back
+# Each link sends a hit of the current slice with probability 14/64 at every
+# edge, about 14 hits a slice. Some 17 closed slices wait when the uplink
+# opens. BACKLOG_LIMIT 15 keeps most of them full, and hits after the backlog
+# passes it may be throttled, so those slices are held to their balance. The
+# second round has no hits, and its empty slices must leave one per cycle.
+def test_readout_queue():
+    s = Stimulus("readout_queue", 221)
+    s.start()
+    s.phase("backlog limit 15")
+    s.write(0x05, 15)
+    s.settle()
+    s.idle(24)
+    s.uplink_busy = True
+
+    s.phase("14/64 per link, stall of 240")
+    s.model.wild = True
+    stalled_span(s, lambda status: [
+        (k, s.word(s.crossing_of(s.model.current), s.random.randrange(GROUPS)))
+        for k in range(LINKS) if s.random.randrange(64) < 14])
+    s.drain()
+    s.model.wild = False
+
+    # The backlog throttle shows on the mask until the queue has drained
+    s.phase("no hits, stall of 240")
+    s.mask_unchecked = True
+    stalled_span(s, None)
+    s.mask_unchecked = False
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+# One partition's four links fill a slice with 17 to 32 hits, 9 to 16 words
+# Each count is used once, in turn by partitions 0 to 3. A target slice takes
+# its hits in its first five to eight edges, and the next target starts at
+# the boundary after them, so the uplink keeps up.
+def test_readout_stream():
+    s = Stimulus("readout_stream", 231)
+    s.start()
+    s.uplink_busy = True
+    s.phase("17 to 32 hits in one partition")
+    counts = list(range(17, 33))
+    s.random.shuffle(counts)
+    targets = {}
+    for index, count in enumerate(counts):
+        links = range(4 * (index % PARTITIONS), 4 * (index % PARTITIONS) + 4)
+        s.until_boundary()
+        target = (s.model.current + 1) % 64
+        targets[target] = count
+        left = count
+        while left > 0:
+            sending = links[:min(4, left)]
+            s.step(hits=[(k, s.word(s.crossing_of(target), (k + left) % GROUPS)) for k in sending])
+            left -= len(sending)
+    s.phase("drain")
+    s.drain()
+    expect_hits(s, targets)
+    return s
+
+
+# A backlog of 145 closed slices drains, and later hits are accepted
+# The uplink is held for 584 link edges (1,752 core cycles) with no hits. The
+# backlog throttle shows on the mask until the queue has drained, so the
+# traffic after the stall starts 200 edges after the uplink opens.
+def test_backlog_drain():
+    s = Stimulus("backlog_drain", 241)
+    s.start()
+    s.phase("traffic before the stall")
+    s.traffic_run(4, spread_counts(s.random, 6, 10))
+    s.drain(0)
+    s.uplink_busy = True
+    s.mask_unchecked = True
+    s.phase("uplink held for 1,752 cycles")
+    s.ready = READY_LOW
+    s.idle(584)
+    open_uplink(s, "uplink open, 145 slices wait")
+    s.idle(200)
+    s.mask_unchecked = False
+    s.phase("traffic after the drain")
+    s.traffic_run(8, spread_counts(s.random, 8, 12))
     s.phase("drain")
     s.drain()
     return s
@@ -1825,6 +1951,9 @@ TESTS = {
     "pool_reuse": test_pool_reuse,
     "pool_overtake": test_pool_overtake,
     "mark_order": test_mark_order,
+    "readout_queue": test_readout_queue,
+    "readout_stream": test_readout_stream,
+    "backlog_drain": test_backlog_drain,
 }
 
 

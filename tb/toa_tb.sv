@@ -11,6 +11,11 @@ module toa_tb;
   localparam int DRAIN_CYCLES = 6000;
   localparam int MAX_REPORTS = 30;
 
+  // Core cycles from a close until its marker word is on the port, when the
+  // uplink has nothing else to send. A close counts from the core edge of its
+  // boundary link edge plus its place in a burst of closes.
+  localparam int CLOSE_TO_MARKER = 19;
+
   // Hit states in the scoreboard
   localparam byte MANDATORY = 1;
   localparam byte OPTIONAL = 2;
@@ -85,6 +90,7 @@ module toa_tb;
   int deadline_slices [$];
   int deadline_from [$];
   int deadline_to [$];
+  int close_cycle [int];
 
   // Run state
   real period_ns;
@@ -143,6 +149,17 @@ module toa_tb;
   bit stall_before = 1'b0;
   logic [63:0] data_before;
   logic marker_before;
+
+  // Uplink idle cycles and marker latency
+  int gap_checks = 0;
+  int last_word_cycle = -1;
+  int ready_low_cycle = -1;
+  int latency_count = 0;
+  int latency_min = 0;
+  int latency_max = 0;
+  int queued_latency_max = 0;
+  real traffic_from_ns = 0.0;
+  real traffic_to_ns = 0.0;
 
   // Report a failed check by name
   task automatic fail(input string check, input string message);
@@ -254,14 +271,19 @@ module toa_tb;
         deadline_from.push_back(expect_mem[position + 2]);
         deadline_to.push_back(expect_mem[position + 3]);
         position += 4;
+      end else if (kind == 6) begin
+        // Link edge n rises with core edge 3n + 2 of this clock generator
+        close_cycle[expect_mem[position + 1]] = 3 * expect_mem[position + 2] + 2
+                                                + expect_mem[position][7:0];
+        position += 3;
       end else begin
         break;
       end
     end
     epoch_end = epoch_first.size() > 0 ? epoch_first[0] + epoch_size[0] : 0;
-    $display("bench: %0d link edges, %0d phases, %0d expected slices in %0d epochs, %0d mask segments, %0d send deadlines",
+    $display("bench: %0d link edges, %0d phases, %0d expected slices in %0d epochs, %0d mask segments, %0d send deadlines, %0d slices sent without idle cycles",
              edge_count, phase_count, exp_header.size(), epoch_first.size(), mask_from.size(),
-             deadline_slices.size());
+             deadline_slices.size(), close_cycle.size());
   endtask
 
   // Drive one link-edge record, 1 ns after the previous link edge
@@ -337,6 +359,9 @@ module toa_tb;
 
     // Workload interval
     if (control[7]) begin
+      if (traffic_edges == 0)
+        traffic_from_ns = $realtime;
+      traffic_to_ns = $realtime;
       traffic_edges++;
       traffic_hits += $countones(valid & offered);
     end
@@ -460,14 +485,57 @@ module toa_tb;
     data_before = uplink_data;
     marker_before = uplink_marker;
 
+    check_idle();
+
     // Words count from the end of the first reset, so random start values are not judged
     if (core_rises > 0 && uplink_valid === 1'b1 && uplink_ready === 1'b1)
       take_word(uplink_data, uplink_marker);
   end
 
+  // A slice closed CLOSE_TO_MARKER cycles ago or more leaves with no idle cycle
+  task automatic check_idle();
+    logic [31:0] header;
+    int age;
+    if (uplink_ready !== 1'b1)
+      ready_low_cycle = core_edge;
+    if (core_reset_low || exp_pointer >= epoch_end || !close_cycle.exists(exp_pointer))
+      return;
+    age = core_edge - close_cycle[exp_pointer];
+    if (uplink_ready !== 1'b1 || age < CLOSE_TO_MARKER)
+      return;
+    gap_checks++;
+    header = exp_header[exp_pointer];
+    if (uplink_valid !== 1'b1)
+      fail("uplink_idle", $sformatf("no word in core cycle %0d, while slice %0d (model slice %0d) closed %0d cycles before %s",
+                                    core_edge, header[31:26], exp_pointer, age,
+                                    in_slice ? "is being sent" : "waits for its marker"));
+  endtask
+
+  // Close to marker latency of a slice whose marker follows an idle cycle,
+  // with the uplink ready since the close
+  task automatic note_latency();
+    int latency;
+    if (exp_pointer >= epoch_end || !close_cycle.exists(exp_pointer))
+      return;
+    latency = core_edge - close_cycle[exp_pointer];
+    if (last_word_cycle >= core_edge - 1 || ready_low_cycle >= close_cycle[exp_pointer]) begin
+      if (latency > queued_latency_max)
+        queued_latency_max = latency;
+      return;
+    end
+    if (latency_count == 0 || latency < latency_min)
+      latency_min = latency;
+    if (latency_count == 0 || latency > latency_max)
+      latency_max = latency;
+    latency_count++;
+  endtask
+
   // Split a word into the header and hits of the current slice
   task automatic take_word(input logic [63:0] data, input logic marker);
     words_taken++;
+    if (!in_slice && marker === 1'b1)
+      note_latency();
+    last_word_cycle = core_edge;
     if (!in_slice) begin
       if (marker !== 1'b1) begin
         fail("uplink_format", $sformatf("word %016h without marker between slices", data));
@@ -681,17 +749,30 @@ module toa_tb;
     else
       $display("bench: conservation: offered %0d (+%0d optional) = sent %0d + throttled %0d + dropped %0d",
                epoch_mandatory, epoch_optional, epoch_sent, epoch_throttled, epoch_dropped);
+    if (close_cycle.size() > 0) begin
+      if (gap_checks == 0)
+        fail("uplink_idle", "no cycle judged for idle words");
+      $display("bench: %0d core cycles judged for idle words, marker %0d core cycles or more after a close",
+               gap_checks, CLOSE_TO_MARKER);
+      if (latency_count > 0) begin
+        $display("bench: close to marker after an idle cycle: %0d to %0d core cycles over %0d slices; behind other words, at most %0d",
+                 latency_min, latency_max, latency_count, queued_latency_max);
+        $display("FIGURE close_to_marker_cycles %0d", latency_max);
+      end
+    end
     if (traffic_edges > 0) begin
+      $display("FIGURE traffic_from_ns %0.1f", traffic_from_ns);
+      $display("FIGURE traffic_to_ns %0.1f", traffic_to_ns);
       $display("FIGURE offered_hits_per_cycle %0.4f", real'(traffic_hits) / real'(3 * traffic_edges));
       $display("FIGURE lost_hits %0d", offered_mandatory - total_sent);
       if (offered_mandatory != total_sent)
         fail("lost_hits", $sformatf("%0d hits lost", offered_mandatory - total_sent));
     end
-    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d errors=%0d",
+    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d gap_checks=%0d errors=%0d",
              test_name, edge_count, words_taken, slices_exact, slices_loose, slices_extra,
              slices_partial, largest_slice, offered_mandatory, offered_optional, offered_ignored,
              total_sent, total_throttled, total_dropped, mask_checks, hold_checks, idle_checks,
-             deadline_checks, errors);
+             deadline_checks, gap_checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
