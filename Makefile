@@ -27,7 +27,7 @@ TOP_SETUP := flow/toa_top/setup.tcl constraints/toa_top_func.sdc constraints/toa
 .PHONY: all synth synth-partition synth-top \
 	floorplan-partition place-partition cts-partition grt-partition detail-route-partition route-partition gds-partition abstract-partition abstract-partition-final \
 	floorplan-top place-top cts-top grt-top detail-route-top route-top gds-top abstract-top-final views \
-	check-floorplan check-floorplan-top test-check-overflow test-check-floorplan ci-flow ci signoff clean
+	check-floorplan check-floorplan-top test-check-overflow test-check-floorplan ci-flow bench-cases ci signoff clean
 
 all: views
 
@@ -199,6 +199,10 @@ test-check-overflow:
 
 # Continuous integration: both syntheses and the partition through placement
 ci-flow: synth-top place-partition check-floorplan test-check-floorplan test-check-overflow
+
+# Every case in tests/cases through the testbench
+bench-cases:
+	scripts/bench_cases.sh
 
 # The test command: function checks, flow, floorplan rules and early sign-off
 ci:

@@ -27,6 +27,9 @@ step() {
 step function-partition signoff run signoff/toa_partition.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_toa_partition
 step function-top signoff run signoff/toa_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_toa_top
 
+# Every directed case through the testbench
+step bench-cases make bench-cases
+
 # Synthesis of both levels and the partition through global placement
 step flow-partition make ci-flow
 step early-partition signoff run signoff/toa_partition.toml --early build/toa_partition/3_place.odb

@@ -496,6 +496,7 @@ module toa_tb;
   task automatic check_idle();
     logic [31:0] header;
     int age;
+    string state;
     if (uplink_ready !== 1'b1)
       ready_low_cycle = core_edge;
     if (core_reset_low || exp_pointer >= epoch_end || !close_cycle.exists(exp_pointer))
@@ -505,10 +506,13 @@ module toa_tb;
       return;
     gap_checks++;
     header = exp_header[exp_pointer];
+    if (in_slice)
+      state = "is being sent";
+    else
+      state = "waits for its marker";
     if (uplink_valid !== 1'b1)
-      fail("uplink_idle", $sformatf("no word in core cycle %0d, while slice %0d (model slice %0d) closed %0d cycles before %s",
-                                    core_edge, header[31:26], exp_pointer, age,
-                                    in_slice ? "is being sent" : "waits for its marker"));
+      fail("uplink_idle", $sformatf("no word in core cycle %0d: slice %0d (model slice %0d), closed %0d cycles ago, %s",
+                                    core_edge, header[31:26], exp_pointer, age, state));
   endtask
 
   // Close to marker latency of a slice whose marker follows an idle cycle,
