@@ -11,10 +11,12 @@ module toa_tb;
   localparam int DRAIN_CYCLES = 6000;
   localparam int MAX_REPORTS = 30;
 
-  // Core cycles from a close until its marker word is on the port, when the
+  // Core cycles from a close until its marker word is on the port when the
   // uplink has nothing else to send. A close counts from the core edge of its
-  // boundary link edge plus its place in a burst of closes.
-  localparam int CLOSE_TO_MARKER = 19;
+  // boundary link edge plus its place in a burst of closes. The marker comes
+  // after 19 cycles, and one more when the close mark waits behind hits in a
+  // staging FIFO.
+  localparam int CLOSE_TO_MARKER = 20;
 
   // Hit states in the scoreboard
   localparam byte MANDATORY = 1;
