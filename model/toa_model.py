@@ -815,9 +815,11 @@ def stalled_span(s, hits):
 # Slices queued behind an uplink stall leave back to back
 # Each link sends a hit of the current slice with probability 14/64 at every
 # edge, about 14 hits a slice. Some 17 closed slices wait when the uplink
-# opens. BACKLOG_LIMIT 15 keeps most of them full, and hits after the backlog
-# passes it may be throttled, so those slices are held to their balance. The
-# second round has no hits, and its empty slices must leave one per cycle.
+# opens. BACKLOG_LIMIT 15 keeps the first of them full. Once more than eleven
+# wait, a new slice finds its region held and its hits are dropped into the
+# late count of another slice, so the round is held to the conservation of
+# all hits and not slice by slice. The second round has no hits, and its
+# empty slices must leave one per cycle.
 def test_readout_queue():
     s = Stimulus("readout_queue", 221)
     s.start()
@@ -829,11 +831,13 @@ def test_readout_queue():
 
     s.phase("14/64 per link, stall of 240")
     s.model.wild = True
+    s.model.balance = False
     stalled_span(s, lambda status: [
         (k, s.word(s.crossing_of(s.model.current), s.random.randrange(GROUPS)))
         for k in range(LINKS) if s.random.randrange(64) < 14])
     s.drain()
     s.model.wild = False
+    s.model.balance = True
 
     # The backlog throttle shows on the mask until the queue has drained
     s.phase("no hits, stall of 240")
