@@ -879,8 +879,9 @@ def test_readout_stream():
 
 # A backlog of 145 closed slices drains, and later hits are accepted
 # The uplink is held for 584 link edges (1,752 core cycles) with no hits. The
-# backlog throttle shows on the mask until the queue has drained, so the
-# traffic after the stall starts 200 edges after the uplink opens.
+# backlog throttle shows on the mask until the queue has drained. The traffic
+# after the stall starts 600 edges after the uplink opens, time enough for
+# the queue to drain even at one slice per crossing.
 def test_backlog_drain():
     s = Stimulus("backlog_drain", 241)
     s.start()
@@ -893,7 +894,7 @@ def test_backlog_drain():
     s.ready = READY_LOW
     s.idle(584)
     open_uplink(s, "uplink open, 145 slices wait")
-    s.idle(200)
+    s.idle(600)
     s.mask_unchecked = False
     s.phase("traffic after the drain")
     s.traffic_run(8, spread_counts(s.random, 8, 12))
