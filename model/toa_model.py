@@ -770,10 +770,10 @@ def spread_counts(random_source, total_low, total_high):
 
 
 # Every link offers a hit at every edge with probability 0.3375, 5.4 hits a
-# crossing or 1.8 per core cycle. Exactly 27/5 hits per crossing are placed on
-# (link, edge) slots drawn at random, so the offered load is never below 1.8.
-# A hit's slice is the current one or one, two or three back (70, 20, 7 and
-# 3 percent), inside the open window.
+# crossing or 1.8 per core cycle. The run places 5.4 hits per crossing in all,
+# rounded up, on (link, edge) slots drawn at random, so the offered load is
+# never below 1.8. A hit's slice is the current one or one, two or three back
+# (70, 20, 7 and 3 percent), inside the open window.
 WORKLOAD_CROSSINGS = 4000
 WORKLOAD_AGES = (0, 1, 2, 3)
 WORKLOAD_AGE_WEIGHTS = (70, 20, 7, 3)
