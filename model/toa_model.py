@@ -28,8 +28,13 @@ BACKLOG_THROTTLE_EDGES = 48
 
 # Every close of a link edge after the first is a burst close. The predictor
 # leaves up to this many of them out of the backlog until as many slices have
-# been sent.
-BURST_CREDIT = 15
+# been passed on.
+BURST_CREDIT = 255
+
+# The merger's word register and the framer's output register and two-entry
+# skid buffer hold this many words while the uplink is held, so the slices
+# whose words fit in them can leave the backlog during a hold.
+HELD_WORDS = 4
 
 # A close reaches the partitions' masks through the backlog count this many
 # link edges later
@@ -124,12 +129,29 @@ class SliceRecord:
     def epoch(self):
         return (self.sequence >> 4) & 0x1F
 
+    # Fewest words the slice can take on the uplink
+    def least_words(self):
+        hits = len(self.hits) if self.exact else self.min_hits
+        return (hits + 2) // 2
+
     def header(self):
         return ((self.slice_number & 0x3F) << 26
                 | (min(len(self.hits), 511) << 17)
                 | (min(self.throttled, 255) << 9)
                 | (min(self.dropped, 255) << 1)
                 | (1 if self.run_flag else 0))
+
+
+# Slices of a hold, in close order, that can be passed on in the held words
+def passed_in_hold(records):
+    words = 0
+    count = 0
+    for record in records:
+        words += record.least_words()
+        if words > HELD_WORDS:
+            break
+        count += 1
+    return count
 
 
 class Model:
@@ -372,6 +394,7 @@ class Model:
         record.wild = self.wild
         if risk or split:
             record.min_hits = len(hits) - risk
+        if not exact and not self.wild:
             record.max_hits = len(hits)
         region = (slice_number + self.offset) % 16
         if region != self.sequence % 16:
@@ -388,7 +411,7 @@ class Model:
         self.run_flag_pending = False
         self.late = 0
         self.closes_this_edge += 1
-        self.closes.append((n, burst))
+        self.closes.append(record)
         self.sending.append([n + SEND_LATENCY_EDGES, (max(len(hits), ontime) + 2) // 2])
         if burst:
             self.send_credit = min(self.send_credit + 1, BURST_CREDIT)
@@ -424,7 +447,7 @@ class Model:
             if self.pending_refusals:
                 self.receivers_until = max(self.receivers_until, n + REFUSAL_EDGES)
         keep = n - BACKLOG_EDGES if self.hold is None else self.hold[0] - BACKLOG_EDGES
-        self.closes = [(edge, burst) for edge, burst in self.closes if edge > keep]
+        self.closes = [record for record in self.closes if record.close_edge > keep]
 
         # Send the oldest slices at the least rate, spending the burst credit
         words = SEND_WORDS[self.ready]
@@ -437,12 +460,13 @@ class Model:
                 self.send_credit = max(self.send_credit - 1, 0)
         high = len(self.sending) - self.send_credit
 
-        # Slices closed since the hold began are certainly unsent
+        # Slices closed since the hold began are certainly unsent, but for
+        # those whose words fit in the words held past the merger
         low = 0
         if self.hold is not None:
-            possible = [burst for edge, burst in self.closes if edge > keep]
-            held = [burst for edge, burst in self.closes if edge >= self.hold[0]]
-            low = len(held) - min(BURST_CREDIT, sum(possible))
+            possible = sum(1 for record in self.closes if record.burst)
+            held = [record for record in self.closes if record.close_edge >= self.hold[0]]
+            low = len(held) - passed_in_hold(held) - min(BURST_CREDIT, possible)
         self.backlog_low[n] = low
         self.backlog_high[n] = high
         self.backlog = self.backlog_throttle(n)
@@ -473,7 +497,7 @@ class Model:
             return "free"
         edge = previous.close_edge
         if self.hold is not None and edge >= self.hold[0]:
-            behind = sum(1 for close_edge, _ in self.closes if self.hold[0] <= close_edge <= edge)
+            behind = sum(1 for record in self.closes if self.hold[0] <= record.close_edge <= edge)
             if previous.spilled or behind >= BUILD_AHEAD:
                 return "refused"
             return "unknown"
@@ -613,6 +637,7 @@ class Model:
             # The 64th and 65th hits of one edge reach the banks in either order
             split = self.fill[key] == REGION_HITS + 1 and self.last_accept.get(key) == self.edge
             if not self.spill_hit(slice_number, word, split):
+                self.unbalanced.add(slice_number)
                 return "refused"
         self.last_accept[key] = self.edge
         return "accepted"
@@ -2211,14 +2236,21 @@ def run_alias_round(s, old, hold_before_close, hold):
     return old_record, records_of(s, old)[-1]
 
 
+# The old slice of a run alias holds its own 80 hits and may carry refusals
+def old_slice_held(record):
+    hold_record(record, 80, exact=False)
+    if record.min_hits != 80 or record.max_hits != 80 or not record.allowance:
+        raise GeneratorError("old slice %d is not held to 80 hits" % record.slice_number)
+
+
 # Slices with one number and region in two runs, read while the uplink lags
-# First, the held uplink of 300 core cycles starts before slice 6 opens, so
-# the backlog passes BACKLOG_LIMIT before the counter reset and masks every
-# hit of the new slice 6: the old slice keeps partition 0's 80 hits, and the
-# new one counts partition 1's 80 as throttled. Then the hold starts one edge
-# before the old slice closes, the burst credit keeps the backlog at the limit,
-# and partition 1's new slice takes 64 hits in its bank region. Its 16 spill
-# hits find the pool region held by the unread old slice and are refused.
+# First, the held uplink of 300 core cycles starts before slice 6 opens. The
+# old slice keeps partition 0's 80 hits. The backlog passes BACKLOG_LIMIT only
+# late in the new slice 6, so partition 1's hits are sent or throttled, at
+# most 64 of them sent, since those past the bank region find the pool region
+# held by the unread old slice and are refused. Then the hold starts one edge
+# before the old slice closes, the burst credit keeps the backlog at the
+# limit, and the new slice takes 64 hits in its bank region and refuses 16.
 def test_run_alias():
     s = Stimulus("run_alias", 221)
     s.start()
@@ -2231,8 +2263,10 @@ def test_run_alias():
     if s.model.crossing >= 19:
         raise GeneratorError("setup passed crossing 19")
     old, new = run_alias_round(s, 6, 4 * 5 + 3, 100)
-    hold_record(old, 80)
-    hold_record(new, 0, throttled=80)
+    old_slice_held(old)
+    if new.exact or new.max_hits > REGION_HITS:
+        raise GeneratorError("new slice 6 may hold %d hits" % new.max_hits)
+    new.report = True
 
     s.phase("drain after the first hold")
     s.drain(0)
@@ -2240,9 +2274,7 @@ def test_run_alias():
     s.phase("hold before the old slice closes")
     s.until_boundary()
     old, new = run_alias_round(s, (s.model.current + 2) % 64, 1, 75)
-    hold_record(old, 80, exact=False)
-    if old.min_hits != 80 or old.max_dropped != NO_LIMIT or not old.allowance:
-        raise GeneratorError("old slice %d is not held to 80 hits" % old.slice_number)
+    old_slice_held(old)
     hold_record(new, 64)
     s.phase("drain")
     s.drain()
