@@ -81,6 +81,10 @@ SEND_WORDS = {READY_HIGH: 3, READY_RANDOM: 1, READY_LOW: 0, READY_RECEIVER: 1}
 
 NO_LIMIT = 0xFFFF
 
+# The throttled and dropped header fields saturate here and then read as at
+# least this many
+COUNT_FULL = 255
+
 # Throttle loop: a hit sampled at link edge n is counted, predicted and turned
 # into throttle bits in six core cycles, so the bits first act on the hits of
 # edge n + 2. A column group stays busy for the hits of the four edges after
@@ -137,8 +141,8 @@ class SliceRecord:
     def header(self):
         return ((self.slice_number & 0x3F) << 26
                 | (min(len(self.hits), 511) << 17)
-                | (min(self.throttled, 255) << 9)
-                | (min(self.dropped, 255) << 1)
+                | (min(self.throttled, COUNT_FULL) << 9)
+                | (min(self.dropped, COUNT_FULL) << 1)
                 | (1 if self.run_flag else 0))
 
 
@@ -958,7 +962,7 @@ def expect_words(model):
             body.append((0x02 << 24) | (flags << 16) | count)
             body.append(record.header())
             body.append((record.min_hits << 16) | record.max_hits)
-            body.append((record.max_dropped << 16) | record.min_throttled)
+            body.append((record.max_dropped << 16) | min(record.min_throttled, COUNT_FULL))
             body.append((min(record.ontime, 0xFFFF) << 16) | min(record.late, 0xFFFF))
             if record.exact:
                 body += record.hits

@@ -11,6 +11,10 @@ module toa_tb;
   localparam int DRAIN_CYCLES = 6000;
   localparam int MAX_REPORTS = 30;
 
+  // Throttled and dropped header fields stop at this value, which then reads
+  // as at least that many
+  localparam int COUNT_FULL = 255;
+
   // Core cycles from a close until its marker word is on the port when the
   // uplink has nothing else to send. A close counts from the core edge of its
   // boundary link edge plus its place in a burst of closes. The marker comes
@@ -132,6 +136,7 @@ module toa_tb;
   longint epoch_sent = 0;
   longint epoch_throttled = 0;
   longint epoch_dropped = 0;
+  int epoch_saturated = 0;
   longint total_sent = 0;
   longint total_throttled = 0;
   longint total_dropped = 0;
@@ -142,6 +147,7 @@ module toa_tb;
   int slices_loose = 0;
   int slices_extra = 0;
   int slices_partial = 0;
+  int saturated_counts = 0;
   int largest_slice = 0;
   int mask_checks = 0;
   int deadline_checks = 0;
@@ -440,6 +446,7 @@ module toa_tb;
     epoch_sent = 0;
     epoch_throttled = 0;
     epoch_dropped = 0;
+    epoch_saturated = 0;
   endtask
 
   // Uplink receiver
@@ -616,8 +623,12 @@ module toa_tb;
     total_dropped += dropped;
     if (hits > largest_slice)
       largest_slice = hits;
-    if (throttled == 255 || dropped == 255)
-      fail("saturation", $sformatf("slice %0d count saturated, conservation cannot be checked", number));
+    if (throttled == COUNT_FULL || dropped == COUNT_FULL) begin
+      epoch_saturated++;
+      saturated_counts++;
+      $display("[%0t ps] %s: slice %0d count saturated, throttled %0d dropped %0d taken as lower bounds",
+               $time, test_name, number, throttled, dropped);
+    end
 
     if (exp_pointer < epoch_end) begin
       int unsigned expected;
@@ -677,6 +688,7 @@ module toa_tb;
     int unsigned limits;
     int unsigned drop_throttle;
     int unsigned balance;
+    bit saturated;
     limits = exp_limits[exp_pointer];
     drop_throttle = exp_drop_throttle[exp_pointer];
     balance = exp_balance[exp_pointer];
@@ -685,7 +697,9 @@ module toa_tb;
       $display("[%0t ps] %s: slice %0d under load: hits %0d throttled %0d dropped %0d (on time %0d, late %0d)",
              $time, test_name, slice_header[31:26], hits, throttled, dropped, balance[31:16],
              balance[15:0]);
-    if (exp_flags[exp_pointer][1] && hits + throttled + dropped != balance[31:16] + balance[15:0])
+    saturated = throttled == COUNT_FULL || dropped == COUNT_FULL;
+    if (exp_flags[exp_pointer][1] && (saturated ? hits + throttled + dropped > balance[31:16] + balance[15:0]
+                                                : hits + throttled + dropped != balance[31:16] + balance[15:0]))
       fail("slice_balance", $sformatf("slice %0d: %0d sent + %0d throttled + %0d dropped, %0d on time + %0d late offered",
                                       slice_header[31:26], hits, throttled, dropped,
                                       balance[31:16], balance[15:0]));
@@ -695,7 +709,7 @@ module toa_tb;
     if (drop_throttle[31:16] != 16'hFFFF && dropped > drop_throttle[31:16])
       fail("slice_limits", $sformatf("slice %0d dropped %0d hits, at most %0d allowed",
                                      slice_header[31:26], dropped, drop_throttle[31:16]));
-    if (throttled < drop_throttle[15:0])
+    if (throttled < drop_throttle[15:0] && throttled != COUNT_FULL)
       fail("slice_limits", $sformatf("slice %0d throttled %0d hits, at least %0d expected",
                                      slice_header[31:26], throttled, drop_throttle[15:0]));
   endtask
@@ -748,10 +762,15 @@ module toa_tb;
       fail("uplink_format", $sformatf("slice %0d unfinished at the end", slice_header[31:26]));
     if (exp_pointer < epoch_end)
       fail("slice_order", $sformatf("%0d model slices never sent", epoch_end - exp_pointer));
-    if (counted < epoch_mandatory || counted > epoch_mandatory + epoch_optional)
-      fail("conservation", $sformatf("offered %0d (+%0d optional), sent %0d + throttled %0d + dropped %0d = %0d",
+    // Saturated counts are lower bounds, so only a shortfall may remain
+    if ((counted < epoch_mandatory && epoch_saturated == 0) || counted > epoch_mandatory + epoch_optional)
+      fail("conservation", $sformatf("offered %0d (+%0d optional), sent %0d + throttled %0d + dropped %0d = %0d, %0d saturated counts",
                                      epoch_mandatory, epoch_optional, epoch_sent, epoch_throttled,
-                                     epoch_dropped, counted));
+                                     epoch_dropped, counted, epoch_saturated));
+    else if (epoch_saturated > 0)
+      $display("bench: conservation: offered %0d (+%0d optional) >= sent %0d + throttled %0d + dropped %0d, %0d counts saturated",
+               epoch_mandatory, epoch_optional, epoch_sent, epoch_throttled, epoch_dropped,
+               epoch_saturated);
     else
       $display("bench: conservation: offered %0d (+%0d optional) = sent %0d + throttled %0d + dropped %0d",
                epoch_mandatory, epoch_optional, epoch_sent, epoch_throttled, epoch_dropped);
@@ -774,9 +793,9 @@ module toa_tb;
       if (offered_mandatory != total_sent)
         fail("lost_hits", $sformatf("%0d hits lost", offered_mandatory - total_sent));
     end
-    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d gap_checks=%0d errors=%0d",
+    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d saturated=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d gap_checks=%0d errors=%0d",
              test_name, edge_count, words_taken, slices_exact, slices_loose, slices_extra,
-             slices_partial, largest_slice, offered_mandatory, offered_optional, offered_ignored,
+             slices_partial, largest_slice, saturated_counts, offered_mandatory, offered_optional, offered_ignored,
              total_sent, total_throttled, total_dropped, mask_checks, hold_checks, idle_checks,
              deadline_checks, gap_checks, errors);
     if (errors == 0)
