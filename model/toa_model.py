@@ -2444,6 +2444,74 @@ def test_reset_load():
     return s
 
 
+# A region opened only by masked hits frees in the cycle of another slice's
+# last read. FORCED_MASK_0 masks group 0 of link 0, so a hit there opens its
+# slice's region in partition 0 and is counted as throttled, and the region
+# answers 0 hits. In each round links 1 to 3 give slice A 1 to 40 hits and
+# link 0 gives the next slice B one masked hit, so that some round frees B's
+# region while A's last word is read. The second stretch does the same for
+# the last two slices of a counter reset's burst of closes. The last round is
+# followed by one hit in each of the next 20 slices, so B's region is taken
+# again 16 slices later with no other such free in between.
+def free_pair_round(s, count, reset=None):
+    s.until_boundary()
+    start = s.model.edge
+    first = (s.model.current + 1) % 64
+    second = (first + 1) % 64
+    left = count
+    edge = 0
+    while left > 0 or edge < 5 or (reset is not None and edge < 7):
+        hits = []
+        for link in (1, 2, 3)[:left]:
+            hits.append((link, s.word(s.crossing_of(first), s.random.randrange(GROUPS))))
+        left -= len(hits)
+        if edge == 4:
+            hits.append((0, s.word(s.crossing_of(second), 0)))
+        cfg = None
+        if reset is not None and edge == 5:
+            cfg = (CONFIG_TAG << 8) | 0x20
+        elif reset is not None and edge == 6:
+            cfg = reset
+        s.step(hits=hits, cfg=cfg)
+        edge += 1
+    return start, first, second
+
+
+def test_free_pairs():
+    s = Stimulus("free_pairs", 271)
+    s.start()
+    s.phase("link 0 group 0 masked")
+    s.write(0x10, 0x0001)
+    s.settle()
+    pairs = []
+    s.phase("A with 1 to 40 hits, B masked")
+    for count in range(1, 41):
+        pairs.append(free_pair_round(s, count) + (count,))
+    s.drain(0)
+    s.phase("the same at a counter reset")
+    for count in range(1, 9):
+        pairs.append(free_pair_round(s, count, reset=s.random.randrange(256)) + (count,))
+        s.idle(40)
+    s.phase("B's region taken again")
+    start, first, second = free_pair_round(s, 2)
+    pairs.append((start, first, second, 2))
+    for _ in range(20):
+        s.until_boundary()
+        s.step(hits=lambda status: [(1, s.word(s.crossing_of(s.model.current),
+                                               s.random.randrange(GROUPS)))])
+    s.phase("drain")
+    s.drain()
+
+    # The first close of each number after its round began
+    for start, first, second, count in pairs:
+        closes = [r for r in s.model.epochs[-1] if r.close_edge > start]
+        hold_record(next(r for r in closes if r.slice_number == first), count)
+        hold_record(next(r for r in closes if r.slice_number == second), 0, throttled=1)
+    reuse = [r for r in s.model.epochs[-1] if r.close_edge > start]
+    hold_record(next(r for r in reuse if r.slice_number == (second + 16) % 64), 1)
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -2472,6 +2540,7 @@ TESTS = {
     "forced_edge": test_forced_edge,
     "group_rounds": test_group_rounds,
     "reset_load": test_reset_load,
+    "free_pairs": test_free_pairs,
 }
 
 
