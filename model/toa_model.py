@@ -2512,6 +2512,90 @@ def test_free_pairs():
     return s
 
 
+# A region's prediction one above its threshold, reached with one recent hit
+# With W 8 and the default threshold of 84, a partition's four links fill one
+# slice with 4, then 2, then 1 hit per edge, so that no prediction passes 84
+# until the fill is 83 and the one hit of that edge adds 2. That edge must
+# throttle the partition, and the fill keeps it throttled until its slice
+# closes. Each partition takes one round. In a second round the next slice
+# holds 62 hits when the throttling slice closes, and one more hit of that
+# edge keeps its prediction at 65, so the partition is released one edge
+# later, when the prediction falls to 63.
+THRESHOLD_STEPS = [4] * 19 + [2, 2, 1, 1, 1]
+
+
+# Hits of one slice on the first links of a partition, one column group
+# further at every edge
+def rotating_hits(s, partition, slice_number, count):
+    links = range(4 * partition, 4 * partition + count)
+    return [(k, s.word(s.crossing_of(slice_number), (s.model.edge + 1 + k) % GROUPS))
+            for k in links]
+
+
+def release_round(s, partition):
+    s.model.predict = True
+    s.until_boundary()
+    start = s.model.edge
+    first = (s.model.current + 1) % 64
+    second = (first + 1) % 64
+    window = s.model.config["window"]
+
+    # Edges before the first slice closes: 0 at its close edge
+    def left():
+        return 4 * ((first + window + 1 - s.model.current) % 64) - 1 - s.model.crossing % 4
+
+    for _ in range(19):
+        s.step(hits=rotating_hits(s, partition, first, 4))
+    for _ in range(15):
+        s.step(hits=rotating_hits(s, partition, second, 4))
+    while left() > 3:
+        s.step()
+    s.step(hits=rotating_hits(s, partition, first, 4))
+    s.step(hits=rotating_hits(s, partition, second, 2))
+    if not s.model.throttled_state[partition]:
+        raise GeneratorError("partition %d not throttled over the threshold" % partition)
+    s.step(hits=rotating_hits(s, partition, second, 1))
+    if s.model.window_open(first) or not s.model.throttled_state[partition]:
+        raise GeneratorError("partition %d released before the prediction of 65" % partition)
+    s.step()
+    if s.model.throttled_state[partition]:
+        raise GeneratorError("partition %d not released at 63" % partition)
+    s.drain()
+    s.model.predict = False
+    closes = [r for r in s.model.epochs[-1] if r.close_edge > start]
+    hold_record(next(r for r in closes if r.slice_number == first), 80)
+    hold_record(next(r for r in closes if r.slice_number == second), 63)
+
+
+def test_throttle_edge():
+    s = Stimulus("throttle_edge", 281)
+    s.start()
+    s.phase("W 8, backlog limit 15")
+    s.write(0x01, 8)
+    s.write(0x05, 15)
+    s.settle()
+    for partition in range(PARTITIONS):
+        s.phase("partition %d to 83 hits" % partition)
+        s.model.predict = True
+        s.until_boundary()
+        start = s.model.edge
+        target = (s.model.current + 1) % 64
+        for count in THRESHOLD_STEPS:
+            s.step(hits=rotating_hits(s, partition, target, count))
+        if not s.model.throttled_state[partition]:
+            raise GeneratorError("partition %d not throttled at 83 hits" % partition)
+        s.drain()
+        s.model.predict = False
+        closes = [r for r in s.model.epochs[-1] if r.close_edge > start]
+        hold_record(next(r for r in closes if r.slice_number == target), sum(THRESHOLD_STEPS))
+    for partition in range(PARTITIONS):
+        s.phase("partition %d released at 63" % partition)
+        release_round(s, partition)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -2541,6 +2625,7 @@ TESTS = {
     "group_rounds": test_group_rounds,
     "reset_load": test_reset_load,
     "free_pairs": test_free_pairs,
+    "throttle_edge": test_throttle_edge,
 }
 
 
