@@ -2450,9 +2450,10 @@ def test_reset_load():
 # answers 0 hits. In each round links 1 to 3 give slice A 1 to 40 hits and
 # link 0 gives the next slice B one masked hit, so that some round frees B's
 # region while A's last word is read. The second stretch does the same for
-# the last two slices of a counter reset's burst of closes. The last round is
-# followed by one hit in each of the next 20 slices, so B's region is taken
-# again 16 slices later with no other such free in between.
+# the last two slices of a counter reset's burst of closes. In the last
+# stretch slice A of each round is 16 slices after the previous round's B,
+# with one hit in each slice between them, so every region in turn is taken
+# again with no other such free in between.
 def free_pair_round(s, count, reset=None):
     s.until_boundary()
     start = s.model.edge
@@ -2492,13 +2493,13 @@ def test_free_pairs():
     for count in range(1, 9):
         pairs.append(free_pair_round(s, count, reset=s.random.randrange(256)) + (count,))
         s.idle(40)
-    s.phase("B's region taken again")
-    start, first, second = free_pair_round(s, 2)
-    pairs.append((start, first, second, 2))
-    for _ in range(20):
-        s.until_boundary()
-        s.step(hits=lambda status: [(1, s.word(s.crossing_of(s.model.current),
-                                               s.random.randrange(GROUPS)))])
+    s.phase("each region taken again")
+    for index in range(REGIONS + 1):
+        pairs.append(free_pair_round(s, 2) + (2,))
+        for _ in range(15 if index < REGIONS else 0):
+            s.until_boundary()
+            s.step(hits=lambda status: [(1, s.word(s.crossing_of(s.model.current),
+                                                   s.random.randrange(GROUPS)))])
     s.phase("drain")
     s.drain()
 
@@ -2507,8 +2508,6 @@ def test_free_pairs():
         closes = [r for r in s.model.epochs[-1] if r.close_edge > start]
         hold_record(next(r for r in closes if r.slice_number == first), count)
         hold_record(next(r for r in closes if r.slice_number == second), 0, throttled=1)
-    reuse = [r for r in s.model.epochs[-1] if r.close_edge > start]
-    hold_record(next(r for r in reuse if r.slice_number == (second + 16) % 64), 1)
     return s
 
 
