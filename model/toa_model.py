@@ -28,8 +28,13 @@ BACKLOG_THROTTLE_EDGES = 48
 
 # Every close of a link edge after the first is a burst close. The predictor
 # leaves up to this many of them out of the backlog until as many slices have
-# been sent.
-BURST_CREDIT = 15
+# been passed on.
+BURST_CREDIT = 255
+
+# The merger's word register and the framer's output register and two-entry
+# skid buffer hold this many words while the uplink is held, so the slices
+# whose words fit in them can leave the backlog during a hold.
+HELD_WORDS = 4
 
 # A close reaches the partitions' masks through the backlog count this many
 # link edges later
@@ -76,6 +81,10 @@ SEND_WORDS = {READY_HIGH: 3, READY_RANDOM: 1, READY_LOW: 0, READY_RECEIVER: 1}
 
 NO_LIMIT = 0xFFFF
 
+# The throttled and dropped header fields saturate here and then read as at
+# least this many
+COUNT_FULL = 255
+
 # Throttle loop: a hit sampled at link edge n is counted, predicted and turned
 # into throttle bits in six core cycles, so the bits first act on the hits of
 # edge n + 2. A column group stays busy for the hits of the four edges after
@@ -112,6 +121,8 @@ class SliceRecord:
         self.min_throttled = 0
         self.report = False
         self.close_edge = 0
+        self.close_order = 0
+        self.uplink_busy = False
         self.sequence = 0
         self.burst = False
         self.spilled = False
@@ -122,12 +133,29 @@ class SliceRecord:
     def epoch(self):
         return (self.sequence >> 4) & 0x1F
 
+    # Fewest words the slice can take on the uplink
+    def least_words(self):
+        hits = len(self.hits) if self.exact else self.min_hits
+        return (hits + 2) // 2
+
     def header(self):
         return ((self.slice_number & 0x3F) << 26
                 | (min(len(self.hits), 511) << 17)
-                | (min(self.throttled, 255) << 9)
-                | (min(self.dropped, 255) << 1)
+                | (min(self.throttled, COUNT_FULL) << 9)
+                | (min(self.dropped, COUNT_FULL) << 1)
                 | (1 if self.run_flag else 0))
+
+
+# Slices of a hold, in close order, that can be passed on in the held words
+def passed_in_hold(records):
+    words = 0
+    count = 0
+    for record in records:
+        words += record.least_words()
+        if words > HELD_WORDS:
+            break
+        count += 1
+    return count
 
 
 class Model:
@@ -155,6 +183,7 @@ class Model:
         self.deadlines = []
         self.mask_by_edge = []
         self.ready = READY_HIGH
+        self.uplink_busy = False
         self.clear_core()
 
     # Clear every core-domain state
@@ -361,12 +390,15 @@ class Model:
         record = SliceRecord(slice_number, self.run_flag_pending, hits, throttled,
                              self.late, self.late, ontime, exact, balance)
         record.close_edge = n
+        record.close_order = self.closes_this_edge
+        record.uplink_busy = self.uplink_busy
         record.sequence = self.sequence
         record.burst = burst
         record.spilled = spilled
         record.wild = self.wild
         if risk or split:
             record.min_hits = len(hits) - risk
+        if not exact and not self.wild:
             record.max_hits = len(hits)
         region = (slice_number + self.offset) % 16
         if region != self.sequence % 16:
@@ -383,7 +415,7 @@ class Model:
         self.run_flag_pending = False
         self.late = 0
         self.closes_this_edge += 1
-        self.closes.append((n, burst))
+        self.closes.append(record)
         self.sending.append([n + SEND_LATENCY_EDGES, (max(len(hits), ontime) + 2) // 2])
         if burst:
             self.send_credit = min(self.send_credit + 1, BURST_CREDIT)
@@ -419,7 +451,7 @@ class Model:
             if self.pending_refusals:
                 self.receivers_until = max(self.receivers_until, n + REFUSAL_EDGES)
         keep = n - BACKLOG_EDGES if self.hold is None else self.hold[0] - BACKLOG_EDGES
-        self.closes = [(edge, burst) for edge, burst in self.closes if edge > keep]
+        self.closes = [record for record in self.closes if record.close_edge > keep]
 
         # Send the oldest slices at the least rate, spending the burst credit
         words = SEND_WORDS[self.ready]
@@ -432,12 +464,13 @@ class Model:
                 self.send_credit = max(self.send_credit - 1, 0)
         high = len(self.sending) - self.send_credit
 
-        # Slices closed since the hold began are certainly unsent
+        # Slices closed since the hold began are certainly unsent, but for
+        # those whose words fit in the words held past the merger
         low = 0
         if self.hold is not None:
-            possible = [burst for edge, burst in self.closes if edge > keep]
-            held = [burst for edge, burst in self.closes if edge >= self.hold[0]]
-            low = len(held) - min(BURST_CREDIT, sum(possible))
+            possible = sum(1 for record in self.closes if record.burst)
+            held = [record for record in self.closes if record.close_edge >= self.hold[0]]
+            low = len(held) - passed_in_hold(held) - min(BURST_CREDIT, possible)
         self.backlog_low[n] = low
         self.backlog_high[n] = high
         self.backlog = self.backlog_throttle(n)
@@ -468,7 +501,7 @@ class Model:
             return "free"
         edge = previous.close_edge
         if self.hold is not None and edge >= self.hold[0]:
-            behind = sum(1 for close_edge, _ in self.closes if self.hold[0] <= close_edge <= edge)
+            behind = sum(1 for record in self.closes if self.hold[0] <= record.close_edge <= edge)
             if previous.spilled or behind >= BUILD_AHEAD:
                 return "refused"
             return "unknown"
@@ -608,6 +641,7 @@ class Model:
             # The 64th and 65th hits of one edge reach the banks in either order
             split = self.fill[key] == REGION_HITS + 1 and self.last_accept.get(key) == self.edge
             if not self.spill_hit(slice_number, word, split):
+                self.unbalanced.add(slice_number)
                 return "refused"
         self.last_accept[key] = self.edge
         return "accepted"
@@ -677,6 +711,8 @@ class Stimulus:
         self.spread = 4
         self.group_of = None
         self.offered_total = 0
+        self.uplink_busy = False
+        self.mask_unchecked = False
 
     def phase(self, name):
         if len(name) > 32:
@@ -703,7 +739,10 @@ class Stimulus:
         if delay and cfg is not None:
             raise GeneratorError("configuration word on a delayed core reset release")
         self.model.ready = self.ready
+        self.model.uplink_busy = self.uplink_busy
         status = self.model.begin(self.core_level, self.link_level, delay)
+        if self.mask_unchecked:
+            self.model.mask_by_edge[-1] = None
         if callable(hits):
             hits = hits(status)
         hits = list(hits or [])
@@ -923,7 +962,7 @@ def expect_words(model):
             body.append((0x02 << 24) | (flags << 16) | count)
             body.append(record.header())
             body.append((record.min_hits << 16) | record.max_hits)
-            body.append((record.max_dropped << 16) | record.min_throttled)
+            body.append((record.max_dropped << 16) | min(record.min_throttled, COUNT_FULL))
             body.append((min(record.ontime, 0xFFFF) << 16) | min(record.late, 0xFFFF))
             if record.exact:
                 body += record.hits
@@ -935,6 +974,11 @@ def expect_words(model):
     for closed, start, limit in model.deadlines:
         body += [0x05000000, closed, start, limit]
         records += 1
+    sent = [record for epoch in model.epochs for record in epoch]
+    for index, record in enumerate(sent):
+        if record.uplink_busy:
+            body += [0x06000000 | record.close_order, index, record.close_edge]
+            records += 1
     body.append(0x04000000)
     return [EXPECT_MAGIC, records + 1] + body
 
@@ -966,27 +1010,135 @@ def spread_counts(random_source, total_low, total_high):
     return counts
 
 
+# Every link offers a hit at every edge with probability 0.3375, 5.4 hits a
+# crossing or 1.8 per core cycle. The run places 5.4 hits per crossing in all,
+# rounded up, on (link, edge) slots drawn at random, so the offered load is
+# never below 1.8. A hit's slice is the current one or one, two or three back
+# (70, 20, 7 and 3 percent), inside the open window.
+WORKLOAD_CROSSINGS = 4000
+WORKLOAD_AGES = (0, 1, 2, 3)
+WORKLOAD_AGE_WEIGHTS = (70, 20, 7, 3)
+
+
+def workload_hits(s, links):
+    out = []
+    for link in links:
+        age = s.random.choices(WORKLOAD_AGES, WORKLOAD_AGE_WEIGHTS)[0]
+        slice_number = (s.model.current - min(age, s.model.age)) % 64
+        out.append((link, s.word(s.crossing_of(slice_number), s.random.randrange(GROUPS))))
+    return out
+
+
 def test_workload():
     s = Stimulus("workload", 11)
     s.start()
-    s.phase("warm-up at 1 hit per cycle")
-    s.traffic_run(6, spread_counts(s.random, 11, 13))
+    s.phase("1.8 hits per core cycle")
+    s.uplink_busy = True
     s.traffic = True
-    pattern = lambda index: [7 if p == index % 4 else 5 for p in range(4)]
+    hits = (27 * WORKLOAD_CROSSINGS + 4) // 5
+    slots = set(s.random.sample(range(LINKS * WORKLOAD_CROSSINGS), hits))
+    for edge in range(WORKLOAD_CROSSINGS):
+        links = [k for k in range(LINKS) if LINKS * edge + k in slots]
+        s.step(hits=lambda status: workload_hits(s, links))
+    s.phase("drain")
+    s.drain()
+    return s
 
-    # Mix the 21 to 23 hit slices with stretches of the 5,5,5,7 pattern
-    def mixed(index):
-        total = s.random.choice((21, 21, 21, 21, 21, 22, 22, 22, 23, 23))
-        share = [5, 5, 5, 5]
-        for i in s.random.sample(range(4), total - 20):
-            share[i] += 1
-        return share
 
-    for stretch in range(3):
-        s.phase("5,5,5,7 hits per slice, part %d" % stretch)
-        s.traffic_run(50, pattern)
-        s.phase("21 to 23 hits per slice, part %d" % stretch)
-        s.traffic_run(50, mixed)
+# Hold the uplink from core cycle 30 to core cycle 270 of 160 link edges
+def stalled_span(s, hits):
+    for edge in range(160):
+        s.ready = READY_LOW if 10 <= edge < 90 else READY_HIGH
+        s.step(hits=hits)
+    s.ready = READY_HIGH
+
+
+# Slices queued behind an uplink stall leave back to back
+# Each link sends a hit of the current slice with probability 14/64 at every
+# edge, about 14 hits a slice. Some 17 closed slices wait when the uplink
+# opens. BACKLOG_LIMIT 15 keeps the first of them full. Once more than eleven
+# wait, a new slice finds its region held and its hits are dropped into the
+# late count of another slice, so the round is held to the conservation of
+# all hits and not slice by slice. The second round has no hits, and its
+# empty slices must leave one per cycle.
+def test_readout_queue():
+    s = Stimulus("readout_queue", 221)
+    s.start()
+    s.phase("backlog limit 15")
+    s.write(0x05, 15)
+    s.settle()
+    s.idle(24)
+    s.uplink_busy = True
+
+    s.phase("14/64 per link, stall of 240")
+    s.model.wild = True
+    s.model.balance = False
+    stalled_span(s, lambda status: [
+        (k, s.word(s.crossing_of(s.model.current), s.random.randrange(GROUPS)))
+        for k in range(LINKS) if s.random.randrange(64) < 14])
+    s.drain()
+    s.model.wild = False
+    s.model.balance = True
+
+    # The backlog throttle shows on the mask until the queue has drained
+    s.phase("no hits, stall of 240")
+    s.mask_unchecked = True
+    stalled_span(s, None)
+    s.mask_unchecked = False
+    s.phase("drain")
+    s.drain()
+    return s
+
+
+# One partition's four links fill a slice with 17 to 32 hits, 9 to 16 words
+# Each count is used once, in turn by partitions 0 to 3. A target slice takes
+# its hits in its first five to eight edges, and the next target starts at
+# the boundary after them, so the uplink keeps up.
+def test_readout_stream():
+    s = Stimulus("readout_stream", 231)
+    s.start()
+    s.uplink_busy = True
+    s.phase("17 to 32 hits in one partition")
+    counts = list(range(17, 33))
+    s.random.shuffle(counts)
+    targets = {}
+    for index, count in enumerate(counts):
+        links = range(4 * (index % PARTITIONS), 4 * (index % PARTITIONS) + 4)
+        s.until_boundary()
+        target = (s.model.current + 1) % 64
+        targets[target] = count
+        left = count
+        while left > 0:
+            sending = links[:min(4, left)]
+            s.step(hits=[(k, s.word(s.crossing_of(target), (k + left) % GROUPS)) for k in sending])
+            left -= len(sending)
+    s.phase("drain")
+    s.drain()
+    expect_hits(s, targets)
+    return s
+
+
+# A backlog of 145 closed slices drains, and later hits are accepted
+# The uplink is held for 584 link edges (1,752 core cycles) with no hits. The
+# backlog throttle shows on the mask until the queue has drained. The traffic
+# after the stall starts 600 edges after the uplink opens, time enough for
+# the queue to drain even at one slice per crossing.
+def test_backlog_drain():
+    s = Stimulus("backlog_drain", 241)
+    s.start()
+    s.phase("traffic before the stall")
+    s.traffic_run(4, spread_counts(s.random, 6, 10))
+    s.drain(0)
+    s.uplink_busy = True
+    s.mask_unchecked = True
+    s.phase("uplink held for 1,752 cycles")
+    s.ready = READY_LOW
+    s.idle(584)
+    open_uplink(s, "uplink open, 145 slices wait")
+    s.idle(600)
+    s.mask_unchecked = False
+    s.phase("traffic after the drain")
+    s.traffic_run(8, spread_counts(s.random, 8, 12))
     s.phase("drain")
     s.drain()
     return s
@@ -2088,14 +2240,21 @@ def run_alias_round(s, old, hold_before_close, hold):
     return old_record, records_of(s, old)[-1]
 
 
+# The old slice of a run alias holds its own 80 hits and may carry refusals
+def old_slice_held(record):
+    hold_record(record, 80, exact=False)
+    if record.min_hits != 80 or record.max_hits != 80 or not record.allowance:
+        raise GeneratorError("old slice %d is not held to 80 hits" % record.slice_number)
+
+
 # Slices with one number and region in two runs, read while the uplink lags
-# First, the held uplink of 300 core cycles starts before slice 6 opens, so
-# the backlog passes BACKLOG_LIMIT before the counter reset and masks every
-# hit of the new slice 6: the old slice keeps partition 0's 80 hits, and the
-# new one counts partition 1's 80 as throttled. Then the hold starts one edge
-# before the old slice closes, the burst credit keeps the backlog at the limit,
-# and partition 1's new slice takes 64 hits in its bank region. Its 16 spill
-# hits find the pool region held by the unread old slice and are refused.
+# First, the held uplink of 300 core cycles starts before slice 6 opens. The
+# old slice keeps partition 0's 80 hits. The backlog passes BACKLOG_LIMIT only
+# late in the new slice 6, so partition 1's hits are sent or throttled, at
+# most 64 of them sent, since those past the bank region find the pool region
+# held by the unread old slice and are refused. Then the hold starts one edge
+# before the old slice closes, the burst credit keeps the backlog at the
+# limit, and the new slice takes 64 hits in its bank region and refuses 16.
 def test_run_alias():
     s = Stimulus("run_alias", 221)
     s.start()
@@ -2108,8 +2267,10 @@ def test_run_alias():
     if s.model.crossing >= 19:
         raise GeneratorError("setup passed crossing 19")
     old, new = run_alias_round(s, 6, 4 * 5 + 3, 100)
-    hold_record(old, 80)
-    hold_record(new, 0, throttled=80)
+    old_slice_held(old)
+    if new.exact or new.max_hits > REGION_HITS:
+        raise GeneratorError("new slice 6 may hold %d hits" % new.max_hits)
+    new.report = True
 
     s.phase("drain after the first hold")
     s.drain(0)
@@ -2117,9 +2278,7 @@ def test_run_alias():
     s.phase("hold before the old slice closes")
     s.until_boundary()
     old, new = run_alias_round(s, (s.model.current + 2) % 64, 1, 75)
-    hold_record(old, 80, exact=False)
-    if old.min_hits != 80 or old.max_dropped != NO_LIMIT or not old.allowance:
-        raise GeneratorError("old slice %d is not held to 80 hits" % old.slice_number)
+    old_slice_held(old)
     hold_record(new, 64)
     s.phase("drain")
     s.drain()
@@ -2285,6 +2444,157 @@ def test_reset_load():
     return s
 
 
+# A region opened only by masked hits frees in the cycle of another slice's
+# last read. FORCED_MASK_0 masks group 0 of link 0, so a hit there opens its
+# slice's region in partition 0 and is counted as throttled, and the region
+# answers 0 hits. In each round links 1 to 3 give slice A 1 to 40 hits and
+# link 0 gives the next slice B one masked hit, so that some round frees B's
+# region while A's last word is read. The second stretch does the same for
+# the last two slices of a counter reset's burst of closes. In the last
+# stretch slice A of each round is 16 slices after the previous round's B,
+# with one hit in each slice between them, so every region in turn is taken
+# again with no other such free in between.
+def free_pair_round(s, count, reset=None):
+    s.until_boundary()
+    start = s.model.edge
+    first = (s.model.current + 1) % 64
+    second = (first + 1) % 64
+    left = count
+    edge = 0
+    while left > 0 or edge < 5 or (reset is not None and edge < 7):
+        hits = []
+        for link in (1, 2, 3)[:left]:
+            hits.append((link, s.word(s.crossing_of(first), s.random.randrange(GROUPS))))
+        left -= len(hits)
+        if edge == 4:
+            hits.append((0, s.word(s.crossing_of(second), 0)))
+        cfg = None
+        if reset is not None and edge == 5:
+            cfg = (CONFIG_TAG << 8) | 0x20
+        elif reset is not None and edge == 6:
+            cfg = reset
+        s.step(hits=hits, cfg=cfg)
+        edge += 1
+    return start, first, second
+
+
+def test_free_pairs():
+    s = Stimulus("free_pairs", 271)
+    s.start()
+    s.phase("link 0 group 0 masked")
+    s.write(0x10, 0x0001)
+    s.settle()
+    pairs = []
+    s.phase("A with 1 to 40 hits, B masked")
+    for count in range(1, 41):
+        pairs.append(free_pair_round(s, count) + (count,))
+    s.drain(0)
+    s.phase("the same at a counter reset")
+    for count in range(1, 9):
+        pairs.append(free_pair_round(s, count, reset=s.random.randrange(256)) + (count,))
+        s.idle(40)
+    s.phase("each region taken again")
+    for index in range(REGIONS + 1):
+        pairs.append(free_pair_round(s, 2) + (2,))
+        for _ in range(15 if index < REGIONS else 0):
+            s.until_boundary()
+            s.step(hits=lambda status: [(1, s.word(s.crossing_of(s.model.current),
+                                                   s.random.randrange(GROUPS)))])
+    s.phase("drain")
+    s.drain()
+
+    # The first close of each number after its round began
+    for start, first, second, count in pairs:
+        closes = [r for r in s.model.epochs[-1] if r.close_edge > start]
+        hold_record(next(r for r in closes if r.slice_number == first), count)
+        hold_record(next(r for r in closes if r.slice_number == second), 0, throttled=1)
+    return s
+
+
+# A region's prediction one above its threshold, reached with one recent hit
+# With W 8 and the default threshold of 84, a partition's four links fill one
+# slice with 4, then 2, then 1 hit per edge, so that no prediction passes 84
+# until the fill is 83 and the one hit of that edge adds 2. That edge must
+# throttle the partition, and the fill keeps it throttled until its slice
+# closes. Each partition takes one round. In a second round the next slice
+# holds 62 hits when the throttling slice closes, and one more hit of that
+# edge keeps its prediction at 65, so the partition is released one edge
+# later, when the prediction falls to 63.
+THRESHOLD_STEPS = [4] * 19 + [2, 2, 1, 1, 1]
+
+
+# Hits of one slice on the first links of a partition, one column group
+# further at every edge
+def rotating_hits(s, partition, slice_number, count):
+    links = range(4 * partition, 4 * partition + count)
+    return [(k, s.word(s.crossing_of(slice_number), (s.model.edge + 1 + k) % GROUPS))
+            for k in links]
+
+
+def release_round(s, partition):
+    s.model.predict = True
+    s.until_boundary()
+    start = s.model.edge
+    first = (s.model.current + 1) % 64
+    second = (first + 1) % 64
+    window = s.model.config["window"]
+
+    # Edges before the first slice closes: 0 at its close edge
+    def left():
+        return 4 * ((first + window + 1 - s.model.current) % 64) - 1 - s.model.crossing % 4
+
+    for _ in range(19):
+        s.step(hits=rotating_hits(s, partition, first, 4))
+    for _ in range(15):
+        s.step(hits=rotating_hits(s, partition, second, 4))
+    while left() > 3:
+        s.step()
+    s.step(hits=rotating_hits(s, partition, first, 4))
+    s.step(hits=rotating_hits(s, partition, second, 2))
+    if not s.model.throttled_state[partition]:
+        raise GeneratorError("partition %d not throttled over the threshold" % partition)
+    s.step(hits=rotating_hits(s, partition, second, 1))
+    if s.model.window_open(first) or not s.model.throttled_state[partition]:
+        raise GeneratorError("partition %d released before the prediction of 65" % partition)
+    s.step()
+    if s.model.throttled_state[partition]:
+        raise GeneratorError("partition %d not released at 63" % partition)
+    s.drain()
+    s.model.predict = False
+    closes = [r for r in s.model.epochs[-1] if r.close_edge > start]
+    hold_record(next(r for r in closes if r.slice_number == first), 80)
+    hold_record(next(r for r in closes if r.slice_number == second), 63)
+
+
+def test_throttle_edge():
+    s = Stimulus("throttle_edge", 281)
+    s.start()
+    s.phase("W 8, backlog limit 15")
+    s.write(0x01, 8)
+    s.write(0x05, 15)
+    s.settle()
+    for partition in range(PARTITIONS):
+        s.phase("partition %d to 83 hits" % partition)
+        s.model.predict = True
+        s.until_boundary()
+        start = s.model.edge
+        target = (s.model.current + 1) % 64
+        for count in THRESHOLD_STEPS:
+            s.step(hits=rotating_hits(s, partition, target, count))
+        if not s.model.throttled_state[partition]:
+            raise GeneratorError("partition %d not throttled at 83 hits" % partition)
+        s.drain()
+        s.model.predict = False
+        closes = [r for r in s.model.epochs[-1] if r.close_edge > start]
+        hold_record(next(r for r in closes if r.slice_number == target), sum(THRESHOLD_STEPS))
+    for partition in range(PARTITIONS):
+        s.phase("partition %d released at 63" % partition)
+        release_round(s, partition)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -2305,11 +2615,16 @@ TESTS = {
     "pool_reuse": test_pool_reuse,
     "pool_overtake": test_pool_overtake,
     "mark_order": test_mark_order,
+    "readout_queue": test_readout_queue,
+    "readout_stream": test_readout_stream,
+    "backlog_drain": test_backlog_drain,
     "run_alias": test_run_alias,
     "slice_alias": test_slice_alias,
     "forced_edge": test_forced_edge,
     "group_rounds": test_group_rounds,
     "reset_load": test_reset_load,
+    "free_pairs": test_free_pairs,
+    "throttle_edge": test_throttle_edge,
 }
 
 

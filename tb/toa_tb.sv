@@ -11,6 +11,17 @@ module toa_tb;
   localparam int DRAIN_CYCLES = 6000;
   localparam int MAX_REPORTS = 30;
 
+  // Throttled and dropped header fields stop at this value, which then reads
+  // as at least that many
+  localparam int COUNT_FULL = 255;
+
+  // Core cycles from a close until its marker word is on the port when the
+  // uplink has nothing else to send. A close counts from the core edge of its
+  // boundary link edge plus its place in a burst of closes. The marker comes
+  // after 19 cycles, and one more when the close mark waits behind hits in a
+  // staging FIFO.
+  localparam int CLOSE_TO_MARKER = 20;
+
   // Hit states in the scoreboard
   localparam byte MANDATORY = 1;
   localparam byte OPTIONAL = 2;
@@ -85,6 +96,7 @@ module toa_tb;
   int deadline_slices [$];
   int deadline_from [$];
   int deadline_to [$];
+  int close_cycle [int];
 
   // Run state
   real period_ns;
@@ -124,6 +136,7 @@ module toa_tb;
   longint epoch_sent = 0;
   longint epoch_throttled = 0;
   longint epoch_dropped = 0;
+  int epoch_saturated = 0;
   longint total_sent = 0;
   longint total_throttled = 0;
   longint total_dropped = 0;
@@ -134,6 +147,7 @@ module toa_tb;
   int slices_loose = 0;
   int slices_extra = 0;
   int slices_partial = 0;
+  int saturated_counts = 0;
   int largest_slice = 0;
   int mask_checks = 0;
   int deadline_checks = 0;
@@ -143,6 +157,17 @@ module toa_tb;
   bit stall_before = 1'b0;
   logic [63:0] data_before;
   logic marker_before;
+
+  // Uplink idle cycles and marker latency
+  int gap_checks = 0;
+  int last_word_cycle = -1;
+  int ready_low_cycle = -1;
+  int latency_count = 0;
+  int latency_min = 0;
+  int latency_max = 0;
+  int queued_latency_max = 0;
+  real traffic_from_ns = 0.0;
+  real traffic_to_ns = 0.0;
 
   // Report a failed check by name
   task automatic fail(input string check, input string message);
@@ -254,14 +279,19 @@ module toa_tb;
         deadline_from.push_back(expect_mem[position + 2]);
         deadline_to.push_back(expect_mem[position + 3]);
         position += 4;
+      end else if (kind == 6) begin
+        // Link edge n rises with core edge 3n + 2 of this clock generator
+        close_cycle[expect_mem[position + 1]] = 3 * expect_mem[position + 2] + 2
+                                                + expect_mem[position][7:0];
+        position += 3;
       end else begin
         break;
       end
     end
     epoch_end = epoch_first.size() > 0 ? epoch_first[0] + epoch_size[0] : 0;
-    $display("bench: %0d link edges, %0d phases, %0d expected slices in %0d epochs, %0d mask segments, %0d send deadlines",
+    $display("bench: %0d link edges, %0d phases, %0d expected slices in %0d epochs, %0d mask segments, %0d send deadlines, %0d slices sent without idle cycles",
              edge_count, phase_count, exp_header.size(), epoch_first.size(), mask_from.size(),
-             deadline_slices.size());
+             deadline_slices.size(), close_cycle.size());
   endtask
 
   // Drive one link-edge record, 1 ns after the previous link edge
@@ -337,6 +367,9 @@ module toa_tb;
 
     // Workload interval
     if (control[7]) begin
+      if (traffic_edges == 0)
+        traffic_from_ns = $realtime;
+      traffic_to_ns = $realtime;
       traffic_edges++;
       traffic_hits += $countones(valid & offered);
     end
@@ -413,6 +446,7 @@ module toa_tb;
     epoch_sent = 0;
     epoch_throttled = 0;
     epoch_dropped = 0;
+    epoch_saturated = 0;
   endtask
 
   // Uplink receiver
@@ -460,14 +494,61 @@ module toa_tb;
     data_before = uplink_data;
     marker_before = uplink_marker;
 
+    check_idle();
+
     // Words count from the end of the first reset, so random start values are not judged
     if (core_rises > 0 && uplink_valid === 1'b1 && uplink_ready === 1'b1)
       take_word(uplink_data, uplink_marker);
   end
 
+  // A slice closed CLOSE_TO_MARKER cycles ago or more leaves with no idle cycle
+  task automatic check_idle();
+    logic [31:0] header;
+    int age;
+    string state;
+    if (uplink_ready !== 1'b1)
+      ready_low_cycle = core_edge;
+    if (core_reset_low || exp_pointer >= epoch_end || !close_cycle.exists(exp_pointer))
+      return;
+    age = core_edge - close_cycle[exp_pointer];
+    if (uplink_ready !== 1'b1 || age < CLOSE_TO_MARKER)
+      return;
+    gap_checks++;
+    header = exp_header[exp_pointer];
+    if (in_slice)
+      state = "is being sent";
+    else
+      state = "waits for its marker";
+    if (uplink_valid !== 1'b1)
+      fail("uplink_idle", $sformatf("no word in core cycle %0d: slice %0d (model slice %0d), closed %0d cycles ago, %s",
+                                    core_edge, header[31:26], exp_pointer, age, state));
+  endtask
+
+  // Close to marker latency of a slice whose marker follows an idle cycle,
+  // with the uplink ready since the close
+  task automatic note_latency();
+    int latency;
+    if (exp_pointer >= epoch_end || !close_cycle.exists(exp_pointer))
+      return;
+    latency = core_edge - close_cycle[exp_pointer];
+    if (last_word_cycle >= core_edge - 1 || ready_low_cycle >= close_cycle[exp_pointer]) begin
+      if (latency > queued_latency_max)
+        queued_latency_max = latency;
+      return;
+    end
+    if (latency_count == 0 || latency < latency_min)
+      latency_min = latency;
+    if (latency_count == 0 || latency > latency_max)
+      latency_max = latency;
+    latency_count++;
+  endtask
+
   // Split a word into the header and hits of the current slice
   task automatic take_word(input logic [63:0] data, input logic marker);
     words_taken++;
+    if (!in_slice && marker === 1'b1)
+      note_latency();
+    last_word_cycle = core_edge;
     if (!in_slice) begin
       if (marker !== 1'b1) begin
         fail("uplink_format", $sformatf("word %016h without marker between slices", data));
@@ -542,8 +623,12 @@ module toa_tb;
     total_dropped += dropped;
     if (hits > largest_slice)
       largest_slice = hits;
-    if (throttled == 255 || dropped == 255)
-      fail("saturation", $sformatf("slice %0d count saturated, conservation cannot be checked", number));
+    if (throttled == COUNT_FULL || dropped == COUNT_FULL) begin
+      epoch_saturated++;
+      saturated_counts++;
+      $display("[%0t ps] %s: slice %0d count saturated, throttled %0d dropped %0d taken as lower bounds",
+               $time, test_name, number, throttled, dropped);
+    end
 
     if (exp_pointer < epoch_end) begin
       int unsigned expected;
@@ -603,6 +688,7 @@ module toa_tb;
     int unsigned limits;
     int unsigned drop_throttle;
     int unsigned balance;
+    bit saturated;
     limits = exp_limits[exp_pointer];
     drop_throttle = exp_drop_throttle[exp_pointer];
     balance = exp_balance[exp_pointer];
@@ -611,7 +697,9 @@ module toa_tb;
       $display("[%0t ps] %s: slice %0d under load: hits %0d throttled %0d dropped %0d (on time %0d, late %0d)",
              $time, test_name, slice_header[31:26], hits, throttled, dropped, balance[31:16],
              balance[15:0]);
-    if (exp_flags[exp_pointer][1] && hits + throttled + dropped != balance[31:16] + balance[15:0])
+    saturated = throttled == COUNT_FULL || dropped == COUNT_FULL;
+    if (exp_flags[exp_pointer][1] && (saturated ? hits + throttled + dropped > balance[31:16] + balance[15:0]
+                                                : hits + throttled + dropped != balance[31:16] + balance[15:0]))
       fail("slice_balance", $sformatf("slice %0d: %0d sent + %0d throttled + %0d dropped, %0d on time + %0d late offered",
                                       slice_header[31:26], hits, throttled, dropped,
                                       balance[31:16], balance[15:0]));
@@ -621,7 +709,7 @@ module toa_tb;
     if (drop_throttle[31:16] != 16'hFFFF && dropped > drop_throttle[31:16])
       fail("slice_limits", $sformatf("slice %0d dropped %0d hits, at most %0d allowed",
                                      slice_header[31:26], dropped, drop_throttle[31:16]));
-    if (throttled < drop_throttle[15:0])
+    if (throttled < drop_throttle[15:0] && throttled != COUNT_FULL)
       fail("slice_limits", $sformatf("slice %0d throttled %0d hits, at least %0d expected",
                                      slice_header[31:26], throttled, drop_throttle[15:0]));
   endtask
@@ -674,24 +762,42 @@ module toa_tb;
       fail("uplink_format", $sformatf("slice %0d unfinished at the end", slice_header[31:26]));
     if (exp_pointer < epoch_end)
       fail("slice_order", $sformatf("%0d model slices never sent", epoch_end - exp_pointer));
-    if (counted < epoch_mandatory || counted > epoch_mandatory + epoch_optional)
-      fail("conservation", $sformatf("offered %0d (+%0d optional), sent %0d + throttled %0d + dropped %0d = %0d",
+    // Saturated counts are lower bounds, so only a shortfall may remain
+    if ((counted < epoch_mandatory && epoch_saturated == 0) || counted > epoch_mandatory + epoch_optional)
+      fail("conservation", $sformatf("offered %0d (+%0d optional), sent %0d + throttled %0d + dropped %0d = %0d, %0d saturated counts",
                                      epoch_mandatory, epoch_optional, epoch_sent, epoch_throttled,
-                                     epoch_dropped, counted));
+                                     epoch_dropped, counted, epoch_saturated));
+    else if (epoch_saturated > 0)
+      $display("bench: conservation: offered %0d (+%0d optional) >= sent %0d + throttled %0d + dropped %0d, %0d counts saturated",
+               epoch_mandatory, epoch_optional, epoch_sent, epoch_throttled, epoch_dropped,
+               epoch_saturated);
     else
       $display("bench: conservation: offered %0d (+%0d optional) = sent %0d + throttled %0d + dropped %0d",
                epoch_mandatory, epoch_optional, epoch_sent, epoch_throttled, epoch_dropped);
+    if (close_cycle.size() > 0) begin
+      if (gap_checks == 0)
+        fail("uplink_idle", "no cycle judged for idle words");
+      $display("bench: %0d core cycles judged for idle words, marker %0d core cycles or more after a close",
+               gap_checks, CLOSE_TO_MARKER);
+      if (latency_count > 0) begin
+        $display("bench: close to marker after an idle cycle: %0d to %0d core cycles over %0d slices; behind other words, at most %0d",
+                 latency_min, latency_max, latency_count, queued_latency_max);
+        $display("FIGURE close_to_marker_cycles %0d", latency_max);
+      end
+    end
     if (traffic_edges > 0) begin
+      $display("FIGURE traffic_from_ns %0.1f", traffic_from_ns);
+      $display("FIGURE traffic_to_ns %0.1f", traffic_to_ns);
       $display("FIGURE offered_hits_per_cycle %0.4f", real'(traffic_hits) / real'(3 * traffic_edges));
       $display("FIGURE lost_hits %0d", offered_mandatory - total_sent);
       if (offered_mandatory != total_sent)
         fail("lost_hits", $sformatf("%0d hits lost", offered_mandatory - total_sent));
     end
-    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d errors=%0d",
+    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d saturated=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d gap_checks=%0d errors=%0d",
              test_name, edge_count, words_taken, slices_exact, slices_loose, slices_extra,
-             slices_partial, largest_slice, offered_mandatory, offered_optional, offered_ignored,
+             slices_partial, largest_slice, saturated_counts, offered_mandatory, offered_optional, offered_ignored,
              total_sent, total_throttled, total_dropped, mask_checks, hold_checks, idle_checks,
-             deadline_checks, errors);
+             deadline_checks, gap_checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
