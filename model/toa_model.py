@@ -2595,6 +2595,64 @@ def test_throttle_edge():
     return s
 
 
+# A pool region left free by an unbuilt slice, and a spill word of the slice
+# sixteen closes later
+# Under a held uplink two bursts of closes (W 8 to 0 and back) make slice s of
+# pool region 7 the 19th close of the hold, so the merger cannot have built
+# it, and their burst credit keeps the backlog under BACKLOG_LIMIT. Slice s
+# spills nothing, so region 7 stays free. A third burst at the first crossing
+# of s + 16 leaves it open for 36 edges with no close, and partition 0 sends
+# it 72 hits from that crossing on. Every spill word of s + 16 must be
+# refused, so it arrives with its 64 bank hits.
+def window_burst(s):
+    s.write(0x01, 0)
+    s.settle()
+    s.write(0x01, 8)
+    s.settle()
+
+
+def test_pool_claim():
+    s = Stimulus("pool_claim", 261)
+    s.start()
+    s.phase("W 8, throttle thresholds off")
+    thresholds_off(s)
+    s.phase("uplink held, two bursts")
+    s.ready = READY_LOW
+    s.model.backlog_held = True
+    hold = s.model.edge + 1
+    s.until_boundary()
+    window_burst(s)
+    while s.model.age < 8:
+        s.step()
+    window_burst(s)
+    held = [r for r in s.model.epochs[-1] if r.close_edge >= hold]
+    if len(held) != 19 or held[18].sequence % 16 != 7 or not held[18].burst:
+        raise GeneratorError("close 19 of the hold is not a burst close of region 7")
+    target = (held[18].slice_number + 16) % 64
+
+    # Lower W once more at the boundary where s + 16 becomes current
+    s.phase("burst at the start of s + 16")
+    while not (s.model.current == (target - 1) % 64 and s.model.crossing % 4 == 0):
+        s.step()
+    window_burst(s)
+    s.phase("slice %d spills into region 7" % target)
+    left = 72
+    while left:
+        hits = []
+        if s.model.window_open(target):
+            hits = [(k, s.word(s.crossing_of(target), (s.model.edge + k) % GROUPS))
+                    for k in range(4)]
+            left -= 4
+        s.step(hits=hits)
+    while s.model.window_open(target):
+        s.step()
+    s.model.backlog_held = False
+    open_uplink(s, "uplink open")
+    s.phase("drain")
+    s.drain()
+    hold_record(records_of(s, target)[-1], 64)
+    return s
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -2625,6 +2683,7 @@ TESTS = {
     "reset_load": test_reset_load,
     "free_pairs": test_free_pairs,
     "throttle_edge": test_throttle_edge,
+    "pool_claim": test_pool_claim,
 }
 
 
