@@ -30,6 +30,9 @@ mutation check but not at a release.
      - ``run_alias``, ``slice_alias``, ``forced_edge``, ``group_rounds``,
        ``reset_load``, ``free_pairs``, ``throttle_edge``
      - partition and top
+   * - second
+     - ``pool_claim``
+     - top
 
 The case ``slot_pairs`` has three parts:
 
@@ -475,30 +478,83 @@ With the scan enable low the gate is then always open. No staging FIFO is
 involved.
 
 The sign-off run of the mutation check catches all three in
-``+test=close_race``, on the same draw as before. The top's figures are
-given below, and the four survivors are judged in the next section.
+``+test=close_race``.
+
+Sign-off run R39
+----------------
+
+R39 is a run of the mutation check from a clean checkout, with six jobs, on
+the default draw. Its figures are given below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Draw
+   * - Level
+     - Draw
      - Own bench
-     - Required at a release
-     - With the extra bench
-   * - All modules
+     - With the extra benches
+     - Required
+   * - Partition
+     - All modules
+     - 26 of 30 (86.7%)
      - 28 of 30 (93.3%)
      - 26
-     - 28 of 30
-   * - Control
-     - 16 of 20 (80%)
+   * - Partition
+     - Control
+     - 18 of 20 (90%)
+     - 20 of 20 (100%)
      - 14
-     - 18 of 20
+   * - Top
+     - All modules
+     - 26 of 30 (86.7%)
+     - 26 of 30 (86.7%)
+     - 26
+   * - Top
+     - Control
+     - 15 of 20 (75%)
+     - 17 of 20 (85%)
+     - 14
 
-The survivors are ``reset_sync.sv:20`` and ``occupancy_predictor.sv:89`` of
-the draw over all modules, and ``sort_writer.sv:209`` and
-``config_decoder.sv:104`` of the control draw. The two control mutants that
-only the extra bench catches are ``slice_control.sv:85`` (``core_release``)
-and ``sort_writer.sv:213`` (``slot_pairs``).
+The survivors of the partition are ``region_counters.sv:24`` and
+``throttle_mask.sv:109``. Those of the top's draw over all modules are
+``slice_reader.sv:211``, ``slice_merger.sv:428``, ``reset_sync.sv:20`` and
+``occupancy_predictor.sv:96``, and those of its control draw are
+``sort_writer.sv:209``, ``config_decoder.sv:110`` and
+``slice_control.sv:197``. The case ``pool_claim`` below catches
+``slice_merger.sv:428``. The next section judges the survivors that no port
+test can see, and ``slice_reader.sv:211`` is open.
+
+Pool region claims under a held uplink
+--------------------------------------
+
+``slice_merger.sv:428`` holds bit 7 of ``claim_open`` at 1, so pool region 7
+is open to a word of any slice whenever it is free. Only ``pool_reuse``
+sends a word to a free pool region while an older close of that region
+waits to be built, and only for regions 6 and 11. Under a plain hold the
+backlog condition throttles every partition long before the merger lags
+sixteen closes.
+
+The case ``pool_claim`` holds ``uplink_ready`` at 0 with W at 8 and the
+thresholds off, and lowers W to 0 and raises it to 8 again twice. Each time,
+nine slices close at one boundary, eight of them burst closes, and the burst
+credit keeps them out of the backlog. Slice 23, the last close of the second
+burst, is the 19th close of the hold and takes pool region 7. It has no hit,
+so the region stays free, and the merger cannot have built it, because while
+the uplink is held it builds at most 16 slices ahead. A third burst at the
+first crossing of slice 39 leaves that slice open for 36 link edges with no
+close, and partition 0 sends it 72 hits, four per link edge. The backlog
+stays under ``BACKLOG_LIMIT``, so every hit passes the mask. All four spill
+words of slice 39 find region 7 claimed by slice 23 and are refused. Slice 39
+must arrive with its 64 bank hits, and the refused 8 hits are counted as
+dropped in another slice.
+
+The mutant's sign-off binary (``+signoff_mutant=8``) fails the case::
+
+   ERROR slice_exact at 5592000 ps (link edge 223): slice 39 header 9c900000 (hits 72 throttled 0 dropped 0), model 9c800000 (hits 64 throttled 0 dropped 0)
+
+The same binary without a mutant passes it, and so does the bench of
+``scripts/bench_cases.sh`` with the RTL's assertions on. The case runs in the
+top's second extra bench.
 
 Mutants that no port test can judge
 -----------------------------------
@@ -508,20 +564,20 @@ input on the test-mode bypass only. With ``test_mode`` high every flip-flop is
 clocked by ``clk_scan`` and the port behaviour is not specified. The
 testbench holds ``test_mode`` at 0, as functional operation requires.
 
-``occupancy_predictor.sv:89`` removes the reset of ``over_always``. That
+``occupancy_predictor.sv:96`` removes the reset of ``over_always``. That
 register is loaded from the configured threshold in every cycle, reset or
 not. It can differ from the reset value only in the first cycle of a core
 reset. In that cycle every register that reads it is held in reset, and
 ``open_regions`` stays 0 until the new run starts.
 
-``config_decoder.sv:104`` lets the data word of a W packet be written in the
+``config_decoder.sv:110`` lets the data word of a W packet be written in the
 one core cycle in which ``link_reset_active`` rises. That word is sampled at
 the second link edge after ``rst_link_n`` falls. *Dandelion-TOA interface*,
 section Resets, leaves the words at the first two edges free to be accepted
 or ignored, so both outcomes conform. A test that judged this word would
 test a choice that the specification leaves open.
 
-``throttle_mask.sv:108`` holds bit 0 of ``passed_before`` at 0. Hits pass
+``throttle_mask.sv:109`` holds bit 0 of ``passed_before`` at 0. Hits pass
 the mask once per link period, in a fixed core phase, and the mutant lowers
 ``fill_recent`` by one in the third core cycle after a single hit passes.
 The predictor can then release one core cycle earlier, when the fill is one
@@ -558,3 +614,33 @@ Mixes of one to three spilling links and the rest banked, over the whole
 window at W = 8 in partition 1, gave no dropped hit on the RTL or on the
 mutant. The pairing of spill hits into pool words and the order of hits
 within a slice are free, so a test cannot judge the changed order.
+
+``slice_control.sv:197`` resets every entry of ``drain_first`` to 1. An entry
+of the drain queue is read only while ``drain_count`` counts it, and it
+enters the count only in the cycle in which a counter reset writes it.
+Entry 0 takes entry 1 when its drain ends, which matters only when two
+drains are queued, and then the second counter reset has written entry 1. So
+no reset value is ever read, and the mutant is the same as the RTL in every
+cycle after a core reset. A copy of the RTL that keeps a written flag beside
+each entry and reports every read of entry 0 ran every case. It showed 84
+reads, in ``counter_reset``, ``free_pairs``, ``reset_load`` and
+``run_alias``, all of a written entry. The sign-off binary with the mutant
+passes those four cases and ``core_release`` and ``core_reset``.
+
+Open survivor
+-------------
+
+``slice_reader.sv:211`` in ``u_partition_0`` changes the value 255 of the
+saturated dropped count to 247. The count saturates only when the late count
+attached to a close and the spill-full drops of that slice add to 256 or
+more in one partition. Between two closes a partition receives at most
+4 x 36 = 144 hits at W = 8, so this needs a late count that carries past
+full late-count stores (*Dandelion-TOA interface*, section Where requests
+meet) and, in the same partition, spill-full drops of the slice that gets it.
+A sort writer passes at most one spill hit, half a word, per core cycle,
+and the arbiter takes one word per cycle, so spill-full drops need three or
+four partitions spilling at once. Under the held uplink that fills the
+store, their spill words are refused, and the refused hits can saturate the
+dropped count of the next slice built. The bench
+then takes every count of that run as a lower bound and cannot see the 8
+missing hits. No case reaches this yet.
