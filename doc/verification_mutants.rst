@@ -553,8 +553,32 @@ The mutant's sign-off binary (``+signoff_mutant=8``) fails the case::
    ERROR slice_exact at 5592000 ps (link edge 223): slice 39 header 9c900000 (hits 72 throttled 0 dropped 0), model 9c800000 (hits 64 throttled 0 dropped 0)
 
 The same binary without a mutant passes it, and so does the bench of
-``scripts/bench_cases.sh`` with the RTL's assertions on. The case runs in the
-top's second extra bench.
+``scripts/bench_cases.sh`` with the RTL's assertions on, with the other 29
+cases. The case runs in the top's second extra bench. A rerun of the top's
+coverage and mutation checks with it, on the draw of R39, caught the mutant
+in ``+test=pool_claim``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - R39
+     - With ``pool_claim``
+   * - All modules, with the extra benches
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+   * - Control, with the extra benches
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - Lines, all runs
+     - 99.4%
+     - 99.4%
+   * - Branches, all runs
+     - 97.5%
+     - 97.5%
+
+The design's own bench still catches 26 of 30 and 15 of 20, and reaches
+99.0% of lines and 96.2% of branches. The partition's benches are unchanged.
 
 Mutants that no port test can judge
 -----------------------------------
