@@ -458,3 +458,25 @@ is the global router's total after ten congestion iterations.
      - 
      - 
      - ``r37_release.rst``
+   * - R39
+     - ad1aaea
+     - both
+     - function checks of the change of the RTL (bench cases before and after, ``make ci`` in a clean clone): synthesis and placement only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r39_port_faults.rst``
+   * - R40
+     - ad1aaea
+     - partition
+     - trial: ``make route-partition`` and the clock report on the head's RTL
+     - partition +0.057 (flow, round 2, kept)
+     - 0.000
+     - partition -0.065 (func, fast)
+     - 0
+     - 
+     - 
+     - ``r40_partition_trial.rst``

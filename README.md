@@ -16,6 +16,41 @@ logic and the overflow pool: ten SRAMs in all. The specification is
 
 ## Status
 
+The head carries a change of the RTL after release 1.6, with its tests and
+documents, that is not yet laid out. It has passed the function checks,
+synthesis of both levels and placement of the partition and of the top
+(R39, `runs/r39_port_faults.rst`), but no clock tree, routing or sign-off
+has run on it, so the head is not signed off. The layout figures in the
+table below are release 1.6's, on release 1.6's RTL. The change:
+
+- the read-out adds no cycle of its own: the merger keeps up to four
+  requests outstanding and seven built headers, so its requests run up to
+  ten slices ahead of the uplink, the slice reader answers one
+  request per cycle and streams consecutive slices back to back, and each
+  partition has nine read-out credits, one per stage of the credit loop.
+  Queued slices, empty ones included, leave one per cycle, and the workload
+  at 1.8 hits per core cycle of random traffic loses no hit;
+- every slice carries a 5-bit epoch beside its region, so the region
+  table, the late-count store, the slice reader, the pool tags and the pool
+  claims tell apart every slice that the merger has not yet built, up to
+  the one limit the interface gives (`uplink_ready` may stay 0 while fewer
+  than 240 closed slices wait); the partition gains `cfg_current_epoch`,
+  `cfg_close_epoch`, `slice_req_epoch` and `spill_epoch` and loses
+  `slice_req_slice`;
+- the backlog drains from any number of waiting slices within that limit
+  (the reader's mark count no longer wraps at 128);
+- the forced masks act from their boundary edge, when set and when cleared;
+- a spill word whose pool region holds another slice, or is free while an
+  older close of it waits to be built, is refused and its hits counted,
+  so close marks never wait behind a spill word; a partition throttled for
+  its spill or the backlog condition has every bit of its mask set; the
+  burst of closes that the block itself issues at a counter reset or when
+  the window is lowered is left out of the backlog until as many slices
+  have been sent (design review C2, C8 and C11 are fixed in the RTL);
+- the clock report counts the ECO's hold delay cells (`eco_hold_*`) with
+  the hold buffers, and holds the database to the lists of cells that every
+  hold step writes.
+
 Release 1.6 (R37, tag `v1.6`) is `make signoff` in a clean checkout at
 4ab97f0 with `build/` empty (`runs/r37_release.rst`). Both levels
 passed `signoff run --release`: `SIGNOFF PASS toa_partition: 29 passed;
@@ -68,8 +103,8 @@ Release 1.6 changes against release 1.5:
   the top's routing stages run on 12 threads.
 
 A change to the partition's clock stage and the ECO's clock-fanout split
-was tried after R37 and is kept on the branch `next-clock`, out of the
-main line (`runs/r37_release.rst`, R38): each clock's trunk driven by a tap
+was tried after R37 on a branch that is not in this repository and is not
+in the main line (`runs/r37_release.rst`, R38): each clock's trunk driven by a tap
 cell at its pin, a north-strip tap for the link clock, far-sink legs
 repeated, and a fanout twin beside the buffer that it splits. On R33's
 placement it gives a port tree leaf reach of 138.2 um at the clock-tree
@@ -79,7 +114,8 @@ others missed hold at the scan input's path to the first link register's
 scan pin (listed below); after routing its report passes the port tree
 leaf reach (138.2 um) and fails `clk_core` skew (0.669 ns against 0.6).
 
-Release 1.6's figures follow.
+The table gives release 1.6's figures (R37, on release 1.6's RTL), except
+the rows named R39, which are the head's function checks and syntheses.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
@@ -89,20 +125,20 @@ Release 1.6's figures follow.
 | DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R37 (4ab97f0) |
 | Static IR drop at most 1.5% per level, 3% summed | partition 0.085% (VDD) and 0.101% (VSS); top 1.331% (VDD) and 1.187% (VSS); summed 1.416% and 1.288% | R37 (4ab97f0) |
 | Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass (24 of 24) | R37 (4ab97f0) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8119 | R37 (4ab97f0) |
-| Hits lost by the workload, 0 | 0 | R37 (4ab97f0) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings (R37's workload of even slices: 1.8119) | R39 (ad1aaea) |
+| Hits lost by the workload, 0 | 0 (release 1.6's RTL on the same traffic: 952) | R39 (ad1aaea) |
 | Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R37 (4ab97f0) |
-| Partition cells, about 15,000 (ceiling 30,000) | 15,260 synthesised at `STAGE_DEPTH` 8 | R37 (4ab97f0) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 27,907, over the estimate | R37 (4ab97f0) |
+| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 (R37: 15,260) | R39 (ad1aaea) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 29,044, over the estimate (R37: 27,907) | R39 (ad1aaea) |
 | Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain in the partition and 359 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R37 (4ab97f0) |
 | No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R37 (4ab97f0) |
-| Mutants caught, 85% of all and 70% of control | partition 86.7% and 95.0%; top 93.3% and 75.0% (own bench, release runs) | R37 (4ab97f0) |
-| Coverage, 90% of lines and branches | partition 98.4% and 95.9%; top 98.8% and 96.9% | R37 (4ab97f0) |
+| Mutants caught, 85% of all and 70% of control | partition 93.3% and 100% (86.7% and 90.0% by its own bench); top 90.0% and 85.0% (86.7% and 75.0% by its own bench) | R39 (ad1aaea; the top's mutants rerun at 3842114 with `pool_claim`) |
+| Coverage, 90% of lines and branches | partition 98.4% and 97.0% (98.4% and 95.8% by its own bench); top 99.4% and 97.5% (99.0% and 96.2% by its own bench) | R39 (ad1aaea; the top's mutants rerun at 3842114 with `pool_claim`) |
 | Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.760 ns, clk_link 2.731 ns; flat clk_core 5.151 ns and clk_link 5.141 ns over the block, every copy 5.080 to 5.113 ns (clk_core); the top's own registers 5.243 ns (clk_core) and 5.206 ns (clk_link) | R37 (4ab97f0) |
 | Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.482 ns (clk_core), 0.312 ns (clk_link), 0.483 ns over both; flat 0.482 ns in each copy; across the block 0.659 ns (clk_core), 0.724 ns (clk_link), and over both clocks 0.957 ns flat and 0.836 ns in the top's report (miss: three `clk_link` registers outside the port strip, behind the repeated 1.8 mm leg from their tap, at 5.79 ns) | R37 (4ab97f0) |
 | `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.898 to 0.899 ns (partition's report); flat 0.943 ns in copy 0, copies within 0.033 ns; pool banks 0.866 and 0.869 ns (flat), 0.958 and 0.961 ns (top's report) | R37 (4ab97f0) |
 | No offset on port registers (within 150 ps) | partition 0.096 ns; top 0.059 ns (R30: 0.331 ns) | R37 (4ab97f0) |
-| Hold buffers at most 8% of cell area at each level | partition 1.65% (476 cells), top 2.34% (1,372 cells) | R37 (4ab97f0) |
+| Hold buffers at most 8% of cell area at each level | partition 1.65% (476 cells), top 2.34% (1,372 cells), both without the ECO's delay cells (`eco_hold_*`), which R37's clock report left out; the head's report counts them | R37 (4ab97f0) |
 | Partition's timing models against flat timing, within 20 ps | 0 of 2,276 boundary pins over 20 ps at slow and fast, setup and hold; worst difference 12 ps | R37 (4ab97f0) |
 
 R37's partition and top flows ran in one `make signoff` from an empty
@@ -117,6 +153,18 @@ run's activity, R37.
 
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
+- The head's RTL is not laid out: its flow beyond placement, `make
+  signoff` from empty, the own checks on its layout and the release record
+  are the next step. Every layout figure above is release 1.6's. R40, a
+  trial of the partition's flow on the head (`runs/r40_partition_trial.rst`),
+  ended at setup +0.057 ns and hold -0.065 ns (fast corner, func), a hold
+  miss at a link register's scan input with too little setup for a delay
+  cell, and its clock report failed `clk_core` skew (0.751 ns), the bank
+  offset (1.029 ns against at most 1.0) and both leaf reaches; its hold
+  cells, the ECO's delay cells counted, are 2.34% of the cell area.
+- The integration tables (`doc/integration_tables.rst`) are release 1.6's,
+  made from R37's build: they list `slice_req_slice` and not the four epoch
+  ports, until `make integration-tables` runs on the head's layout.
 - Skew over both clocks: 0.836 ns in the top's clock report and 0.957 ns
   across the block in flat timing, against 0.8 (R37). The link clock's
   three registers outside the top's port strip (`u_reset_link`'s two
@@ -138,26 +186,32 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   equal R32's up to the clock tree and part at the shift-mode hold stage,
   where the legalizer's mirroring turned one more cell at the same inputs
   and thread count. The cause inside the tool was not found.
-- Design review findings left in the RTL with their outcome stated
-  (*Dandelion-TOA design review*): C2 and C11, a spill word that waits for
-  its pool region holds back its partition's later close marks, which a
-  long `uplink_ready` stall overruns; C8, pool tags tell slices apart by
-  number only. The reset pins' three-cycle minimum (C6) is stated, not
-  enforced. `close_race` passes with no spare room in partition 0's spill
-  FIFO (7 of 8 words at its peak after the fix, 1 before).
+- Design review findings left with their outcome stated (*Dandelion-TOA
+  design review*): the reset pins' three-cycle minimum (C6) is stated, not
+  enforced; a spill word refused with `uplink_ready` at 1 behind a long
+  slice of the same pool region (E3) is counted, not sent; the burst credit
+  saturating in one stall (E2) has no directed case. `close_race` passes
+  with no spare room in partition 0's spill FIFO (7 of 8 words at its peak
+  after the fix, 1 before).
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
-  the merger's four close-run slots; the merger's backlog counter beyond
-  255 slices; a full late-count store moves a late count to a later
-  slice's close; two reads at a pool region boundary can hold a spill write
+  the merger's four close-run slots; `uplink_ready` held at 0 until 240
+  closed slices wait has no defined outcome; a full late-count store moves
+  a late count to a later slice's close; two reads at a pool region boundary can hold a spill write
   two cycles; a full staging FIFO drops and counts a hit.
-- Surviving mutants: each has a test or a written reason in
-  `doc/verification_mutants.rst`. Two reasons (`region_counters.sv:24`,
-  `sort_writer.sv:209`) rest on simulation, not on proof; the case that kills
+- Surviving mutants (R39): `slice_reader.sv:211` (the 255 limit of the
+  dropped count) has neither a test nor a reason yet, because a case must
+  pass 255 drops in one slice of one partition without saturating another
+  count; every other survivor has a written reason in
+  `doc/verification_mutants.rst`. Three reasons (`region_counters.sv:24`,
+  `sort_writer.sv:209`, `throttle_mask.sv:109`) rest on simulation, not on
+  proof; the case that kills
   `sort_writer.sv:92` depends on the reset falling within about two link
   edges of the time simulated; `pool_reuse` reaches the reuse with the
   backlog at 15, the largest that throttles nothing, with no margin.
-- The top's own logic is 27,907 cells against an estimate of 15,000 (R37's synthesis).
+- The top's own logic is 29,044 cells against an estimate of 15,000 and
+  956 below its ceiling of 30,000 (R39's synthesis), and synthesis moves the
+  count by about 300 cells when only the order of statements changes.
 - The clock schedule (*Dandelion-TOA clock schedule*) still gives release
   1.5's figures, each named R30; it was not brought up to R37. The
   integration tables were made again from R37's build.
@@ -182,7 +236,7 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
 ### RTL freeze
 
 The RTL under `rtl/` was frozen at the first full pass (commit 0c35dd6).
-Three changes have been made since:
+Four changes have been made since:
 
 - the spill requester registers its mark-ready flag from the next queue
   count (R16), because every one of the partition's 93 failing endpoints in
@@ -201,7 +255,12 @@ Three changes have been made since:
   review's case C3 stopped the merger for good when a younger slice took
   the region ahead of an older slice's queued spill word; the merger's
   header queue and backlog counter were then retimed (f933f6c) with the
-  same behaviour at every port.
+  same behaviour at every port;
+- the change of the read-out, the slice epochs, the refused pool words and
+  the throttle rules given under Status (R39, both levels), because six
+  cases that the documents allow lost or misplaced data or left the block
+  in an undefined state (`runs/r39_port_faults.rst`). It is not yet laid
+  out.
 
 The die outlines of the freeze are fixed in the floorplans and limited at
 sign-off:
@@ -318,7 +377,8 @@ The project needs these installed tools:
 
 The test command is `make ci`. CI calls it through `.ci/run`. It runs, at
 both levels, `signoff run ... --only lock,design,bench,coverage,mutants`,
-then synthesis of both levels, the partition through placement, its abstract,
+then `make bench-cases` (every directed case under `tests/cases` through
+the testbench, one build), then synthesis of both levels, the partition through placement, its abstract,
 the top through placement, the floorplan and scan rules on both placed levels
 and on a known bad floorplan, and `signoff run ... --early` on both placed
 databases. It ends with a line `ci: N passed, N failed`.
