@@ -132,8 +132,8 @@ the rows named R39, which are the head's function checks and syntheses.
 | Top's own cells, about 15,000 (ceiling 30,000) | 29,044, over the estimate (R37: 27,907) | R39 (ad1aaea) |
 | Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain in the partition and 359 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R37 (4ab97f0) |
 | No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R37 (4ab97f0) |
-| Mutants caught, 85% of all and 70% of control | partition 93.3% and 100% (86.7% and 90.0% by its own bench); top 90.0% and 85.0% (86.7% and 75.0% by its own bench) | R39 (ad1aaea; the top's mutants rerun at 3842114 with `pool_claim`) |
-| Coverage, 90% of lines and branches | partition 98.4% and 97.0% (98.4% and 95.8% by its own bench); top 99.4% and 97.5% (99.0% and 96.2% by its own bench) | R39 (ad1aaea; the top's mutants rerun at 3842114 with `pool_claim`) |
+| Mutants caught, 85% of all and 70% of control | partition 93.3% and 100% (86.7% and 90.0% by its own bench); top 90.0% and 85.0% (86.7% and 75.0% by its own bench) | R39 (eaa20a0, `make ci` in a clean clone) |
+| Coverage, 90% of lines and branches | partition 98.4% and 97.0% (98.4% and 95.8% by its own bench); top 99.4% and 97.5% (99.0% and 96.2% by its own bench) | R39 (eaa20a0, `make ci` in a clean clone) |
 | Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.760 ns, clk_link 2.731 ns; flat clk_core 5.151 ns and clk_link 5.141 ns over the block, every copy 5.080 to 5.113 ns (clk_core); the top's own registers 5.243 ns (clk_core) and 5.206 ns (clk_link) | R37 (4ab97f0) |
 | Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.482 ns (clk_core), 0.312 ns (clk_link), 0.483 ns over both; flat 0.482 ns in each copy; across the block 0.659 ns (clk_core), 0.724 ns (clk_link), and over both clocks 0.957 ns flat and 0.836 ns in the top's report (miss: three `clk_link` registers outside the port strip, behind the repeated 1.8 mm leg from their tap, at 5.79 ns) | R37 (4ab97f0) |
 | `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.898 to 0.899 ns (partition's report); flat 0.943 ns in copy 0, copies within 0.033 ns; pool banks 0.866 and 0.869 ns (flat), 0.958 and 0.961 ns (top's report) | R37 (4ab97f0) |
