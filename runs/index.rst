@@ -480,3 +480,14 @@ is the global router's total after ten congestion iterations.
      - 
      - 
      - ``r40_partition_trial.rst``
+   * - R41
+     - ad1aaea
+     - top
+     - trial: ``make route-top`` on R40's partition and the top's clock report
+     - top +0.102 (flow, round 3, kept)
+     - 0.000
+     - top +0.044 (fast)
+     - 0
+     - 
+     - 
+     - ``r41_top_trial.rst``

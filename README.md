@@ -19,8 +19,9 @@ logic and the overflow pool: ten SRAMs in all. The specification is
 The head carries a change of the RTL after release 1.6, with its tests and
 documents, that is not yet laid out. It has passed the function checks,
 synthesis of both levels and placement of the partition and of the top
-(R39, `runs/r39_port_faults.rst`), but no clock tree, routing or sign-off
-has run on it, so the head is not signed off. The layout figures in the
+(R39, `runs/r39_port_faults.rst`). Its layout ran only as trials by hand
+(R40 and R41), and no sign-off has run on it, so the head is not signed
+off. The layout figures in the
 table below are release 1.6's, on release 1.6's RTL. The change:
 
 - the read-out adds no cycle of its own: the merger keeps up to four
@@ -161,7 +162,11 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   miss at a link register's scan input with too little setup for a delay
   cell, and its clock report failed `clk_core` skew (0.751 ns), the bank
   offset (1.029 ns against at most 1.0) and both leaf reaches; its hold
-  cells, the ECO's delay cells counted, are 2.34% of the cell area.
+  cells, the ECO's delay cells counted, are 2.34% of the cell area. R41,
+  the top's flow on R40's partition (`runs/r41_top_trial.rst`), ended at
+  setup +0.102 ns and hold +0.044 ns; its clock report failed `clk_core`
+  skew (1.148 ns against 0.8) and gave hold cells of 4.37% (release 1.6:
+  2.34% without the ECO's delay cells).
 - The integration tables (`doc/integration_tables.rst`) are release 1.6's,
   made from R37's build: they list `slice_req_slice` and not the four epoch
   ports, until `make integration-tables` runs on the head's layout.
