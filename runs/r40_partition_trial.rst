@@ -82,3 +82,7 @@ The ECO's swing between setup and hold and the bank offset above 1.0 ns
 come from the clock stage's root chain and its trunk driver, as at release
 1.6 (``r37_release.rst``). The release run of the head needs them mended first,
 with the scan-input hold window, before ``make signoff`` starts from empty.
+
+The routed partition is ``runs/images/toa_partition_final_r40.png``, and the
+flow's and the clock report's lines quoted here are in
+``runs/r40_report_excerpts.txt``.

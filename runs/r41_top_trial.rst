@@ -57,3 +57,7 @@ What follows: the spread of the top's own ``clk_core`` registers (1.148 ns)
 and the doubled hold buffering need their causes found in the clock stage
 before the release run; flat timing, the own checks and sign-off did not
 run on R41.
+
+The routed top (the partitions as their abstracts) is
+``runs/images/toa_top_final_r41.png``, and the flow's and the clock report's
+lines quoted here are in ``runs/r41_report_excerpts.txt``.

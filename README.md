@@ -166,7 +166,9 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   the top's flow on R40's partition (`runs/r41_top_trial.rst`), ended at
   setup +0.102 ns and hold +0.044 ns; its clock report failed `clk_core`
   skew (1.148 ns against 0.8) and gave hold cells of 4.37% (release 1.6:
-  2.34% without the ECO's delay cells).
+  2.34% without the ECO's delay cells). Their routed layouts are
+  `runs/images/toa_partition_final_r40.png` and
+  `runs/images/toa_top_final_r41.png`.
 - The integration tables (`doc/integration_tables.rst`) are release 1.6's,
   made from R37's build: they list `slice_req_slice` and not the four epoch
   ports, until `make integration-tables` runs on the head's layout.
