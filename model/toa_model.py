@@ -199,6 +199,8 @@ class Model:
         self.age = 0
         self.offset = 0
         self.late = 0
+        self.late_parts = [0] * PARTITIONS
+        self.late_held = set()
         self.run_flag_pending = False
         self.regions = [[("free", 0, 0)] * REGIONS for _ in range(PARTITIONS)]
         self.accepted = {}
@@ -387,8 +389,12 @@ class Model:
         self.spill_split.discard(slice_number)
         exact = not self.wild and not uncertain and not risk and not split
         balance = self.balance and not unbalanced and not risk
+
+        # A partition whose late-count store is full keeps its count for a
+        # later close
+        late = sum(count for p, count in enumerate(self.late_parts) if p not in self.late_held)
         record = SliceRecord(slice_number, self.run_flag_pending, hits, throttled,
-                             self.late, self.late, ontime, exact, balance)
+                             late, late, ontime, exact, balance)
         record.close_edge = n
         record.close_order = self.closes_this_edge
         record.uplink_busy = self.uplink_busy
@@ -413,7 +419,9 @@ class Model:
             self.pending_refusals = 0
 
         self.run_flag_pending = False
-        self.late = 0
+        self.late_parts = [count if p in self.late_held else 0
+                           for p, count in enumerate(self.late_parts)]
+        self.late = sum(self.late_parts)
         self.closes_this_edge += 1
         self.closes.append(record)
         self.sending.append([n + SEND_LATENCY_EDGES, (max(len(hits), ontime) + 2) // 2])
@@ -604,6 +612,7 @@ class Model:
             if optional:
                 raise GeneratorError("optional hit out of window at edge %d" % self.edge)
             self.late += 1
+            self.late_parts[partition] += 1
             return "late"
         region = (slice_number + self.offset) % 16
         state, tag, closed_at = self.regions[partition][region]
@@ -615,6 +624,7 @@ class Model:
                 raise GeneratorError("hit of slice %d meets region %d busy at edge %d"
                                      % (slice_number, region, self.edge))
             self.late += 1
+            self.late_parts[partition] += 1
             return "late"
         self.regions[partition][region] = ("open", slice_number, 0)
         self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
@@ -956,8 +966,10 @@ def expect_words(model):
             # A slice that may carry refused spill hits drops at most those more
             if record.allowance and not record.wild and record.max_dropped == NO_LIMIT:
                 record.max_dropped = record.late + record.allowance
+            # A late count of 255 or more that the model is sure of fills the field
+            full = not record.wild and record.dropped >= COUNT_FULL
             flags = ((1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
-                     | ((1 if record.report else 0) << 2))
+                     | ((1 if record.report else 0) << 2) | ((1 if full else 0) << 3))
             count = len(record.hits) if record.exact else 0
             body.append((0x02 << 24) | (flags << 16) | count)
             body.append(record.header())
@@ -2653,6 +2665,7 @@ def test_pool_claim():
     hold_record(records_of(s, target)[-1], 64)
     return s
 
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -2761,6 +2774,20 @@ def self_check():
     s.write(0x01, 6)
     expect("write at m misses the boundary m + 1",
            s.model.pending and s.model.pending[0][0] == s.model.edge + 5)
+    # A partition with a full late-count store keeps its count for a later close
+    s = Stimulus("check", 6)
+    s.start()
+    s.idle(4 * 6)
+    s.model.late_held.add(0)
+    s.step(hits=[(1, s.word(s.model.crossing - 40, 0)), (5, s.word(s.model.crossing - 40, 0))])
+    before = len(s.model.epochs[-1])
+    s.until_boundary()
+    s.step()
+    s.model.late_held.discard(0)
+    s.until_boundary()
+    s.step()
+    expect("late count carried past a full store",
+           [r.dropped for r in s.model.epochs[-1][before:before + 2]] == [1, 1])
     print("model self-check: %d failures" % failures)
     return failures == 0
 
