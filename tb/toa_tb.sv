@@ -148,6 +148,7 @@ module toa_tb;
   int slices_extra = 0;
   int slices_partial = 0;
   int saturated_counts = 0;
+  int full_checks = 0;
   int largest_slice = 0;
   int mask_checks = 0;
   int deadline_checks = 0;
@@ -642,6 +643,16 @@ module toa_tb;
         if (flags[2])
           $display("[%0t ps] %s: slice %0d sent, hits %0d throttled %0d dropped %0d", $time,
                    test_name, number, hits, throttled, dropped);
+
+        // A dropped count that the model puts at 255 or more reads exactly 255,
+        // the value at which the header field saturates (Dandelion-TOA
+        // specification, section Slice header)
+        if (flags[3]) begin
+          full_checks++;
+          if (dropped != COUNT_FULL)
+            fail("slice_saturation", $sformatf("slice %0d dropped %0d, the model counts %0d late hits",
+                                               number, dropped, exp_balance[exp_pointer][15:0]));
+        end
         if (flags[0])
           check_exact(expected);
         else
@@ -793,9 +804,9 @@ module toa_tb;
       if (offered_mandatory != total_sent)
         fail("lost_hits", $sformatf("%0d hits lost", offered_mandatory - total_sent));
     end
-    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d saturated=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d gap_checks=%0d errors=%0d",
+    $display("SUMMARY test=%s edges=%0d words=%0d slices_exact=%0d slices_under_load=%0d slices_after=%0d slices_partial=%0d largest_slice=%0d saturated=%0d full_checks=%0d offered=%0d optional=%0d ignored=%0d sent=%0d throttled=%0d dropped=%0d mask_checks=%0d hold_checks=%0d idle_checks=%0d deadline_checks=%0d gap_checks=%0d errors=%0d",
              test_name, edge_count, words_taken, slices_exact, slices_loose, slices_extra,
-             slices_partial, largest_slice, saturated_counts, offered_mandatory, offered_optional, offered_ignored,
+             slices_partial, largest_slice, saturated_counts, full_checks, offered_mandatory, offered_optional, offered_ignored,
              total_sent, total_throttled, total_dropped, mask_checks, hold_checks, idle_checks,
              deadline_checks, gap_checks, errors);
     if (errors == 0)
