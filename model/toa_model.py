@@ -46,6 +46,11 @@ WAITING_LIMIT = 240
 # While the uplink is held the merger may still build this many slices ahead
 BUILD_AHEAD = 16
 
+# A partition answers only the slices that the merger has requested, at most
+# REQUEST_DEPTH (4) beyond those it has built, so while the uplink is held
+# the closes from this one of the hold on are not answered
+ANSWER_AHEAD = BUILD_AHEAD + 4
+
 # Refused spill hits go to the dropped count of the next slice built; without
 # a backlog that slice closes within this many edges of the refusal
 REFUSAL_EDGES = 16
@@ -2616,11 +2621,12 @@ def test_throttle_edge():
 # of s + 16 leaves it open for 36 edges with no close, and partition 0 sends
 # it 72 hits from that crossing on. Every spill word of s + 16 must be
 # refused, so it arrives with its 64 bank hits.
-def window_burst(s):
-    s.write(0x01, 0)
-    s.settle()
-    s.write(0x01, 8)
-    s.settle()
+def window_burst(s, hits=None):
+    for window in (0, 8):
+        s.step(hits=hits, cfg=(CONFIG_TAG << 8) | 0x01)
+        s.step(hits=hits, cfg=window)
+        while s.model.pending:
+            s.step(hits=hits)
 
 
 def test_pool_claim():
@@ -2666,6 +2672,110 @@ def test_pool_claim():
     return s
 
 
+# Four late hits of a partition at every edge but a burst crossing
+def late_hits(s, partition):
+    def hits(status):
+        if s.model.edge <= s.model.no_late_until:
+            return []
+        old = (s.model.current - 24) % 64
+        return [(k, s.word(s.crossing_of(old), (s.model.edge + k) % GROUPS))
+                for k in range(4 * partition, 4 * partition + 4)]
+    return hits
+
+
+# A late count carried past a full late-count store into a slice that also
+# has spill-full drops
+# Under a held uplink two bursts of closes (W 8 to 0 and back) take the hold
+# to its 19th close, and from then on partition 0 sends four late hits at
+# every edge outside a burst crossing. Closes 20 to 27 of the hold store its
+# late counts, and the merger cannot have requested them, so the store of
+# LATE_DEPTH is full and the count carries on. Two more bursts bring it to
+# 272, which the partition's late counter holds at 255. A fifth burst at the
+# first crossing of slice s leaves s open for 36 edges with no close, and the
+# uplink opens as W returns to 8, so the stored slices are answered and the
+# close of s finds room. The burst credit keeps the backlog under
+# BACKLOG_LIMIT. Partition 0 then sends s 128 hits while partitions 1 to 3
+# fill and spill s + 1, so the arbiter takes every fourth word of partition
+# 0, its spill FIFO overflows, and s also carries spill-full drops. Its
+# dropped count must read exactly 255.
+def test_late_carry():
+    s = Stimulus("late_carry", 291)
+    s.start()
+    s.phase("W 8, throttle thresholds off")
+    thresholds_off(s)
+    s.phase("uplink held, two bursts")
+    s.ready = READY_LOW
+    s.model.backlog_held = True
+    hold = s.model.edge + 1
+    s.until_boundary()
+    window_burst(s)
+    while s.model.age < 8:
+        s.step()
+    window_burst(s)
+
+    # Fill partition 0's late-count store with closes that are not answered
+    s.phase("late counts stored")
+    late = late_hits(s, 0)
+
+    def held():
+        return [r for r in s.model.epochs[-1] if r.close_edge >= hold]
+
+    while len(held()) < ANSWER_AHEAD + 7:
+        s.step(hits=late)
+    stored = held()[ANSWER_AHEAD - 1:]
+    if any(r.dropped for r in held()[:ANSWER_AHEAD - 1]) or not all(r.dropped for r in stored):
+        raise GeneratorError("late counts not stored by closes %d to %d of the hold"
+                             % (ANSWER_AHEAD, ANSWER_AHEAD + 7))
+    s.model.late_held.add(0)
+
+    s.phase("late count carried")
+    window_burst(s, late)
+    while s.model.age < 8:
+        s.step(hits=late)
+    window_burst(s, late)
+    while s.model.age < 8:
+        s.step(hits=late)
+
+    # Lower W at the boundary where s becomes current, then raise it again
+    s.phase("burst at the start of s")
+    s.step(hits=late, cfg=(CONFIG_TAG << 8) | 0x01)
+    s.step(hits=late, cfg=0)
+    while s.model.pending:
+        s.step(hits=late)
+    target = s.model.current
+    s.step(cfg=(CONFIG_TAG << 8) | 0x01)
+    s.step(cfg=8)
+    s.step()
+
+    # The stored slices are answered before s closes, and no close comes between
+    s.model.backlog_held = False
+    s.model.late_held.discard(0)
+    s.phase("uplink open, slice %d spills" % target)
+    s.ready = READY_HIGH
+
+    def spill(status):
+        out = []
+        if s.model.window_open(target):
+            out += [(k, s.word(s.crossing_of(target), (s.model.edge + k) % GROUPS))
+                    for k in range(4)]
+        if s.model.window_open((target + 1) % 64):
+            out += [(k, s.word(s.crossing_of(target + 1), (s.model.edge + k) % GROUPS))
+                    for k in range(4, LINKS)]
+        return out
+
+    s.step(hits=spill)
+    s.send_deadline()
+    while s.model.window_open((target + 1) % 64):
+        s.step(hits=spill)
+    s.phase("drain")
+    s.drain()
+    record = records_of(s, target)[-1]
+    if record.dropped < COUNT_FULL or len(record.hits) != 128:
+        raise GeneratorError("slice %d has %d hits and %d late" % (target, len(record.hits),
+                                                                    record.dropped))
+    record.report = True
+    return s
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -2697,6 +2807,7 @@ TESTS = {
     "free_pairs": test_free_pairs,
     "throttle_edge": test_throttle_edge,
     "pool_claim": test_pool_claim,
+    "late_carry": test_late_carry,
 }
 
 
