@@ -459,8 +459,10 @@ Partition banks and regions
      - The late count is not attached to this close. It carries on and is
        added to the next close that finds room, so those hits appear in the
        dropped count of a later slice than the one given in *Dandelion-TOA
-       specification*, section Accepting a hit. The total is unchanged.
-     - ``backlog``
+       specification*, section Accepting a hit. The total is unchanged
+       until it passes 255, where the count saturates.
+     - ``backlog``, ``late_carry`` (a count of 272 carried past eight
+       stored closes)
 
 Overflow pool
 -------------

@@ -28,7 +28,7 @@ mutation check but not at a release.
      - top
    * - second
      - ``run_alias``, ``slice_alias``, ``forced_edge``, ``group_rounds``,
-       ``reset_load``, ``free_pairs``, ``throttle_edge``
+       ``reset_load``, ``free_pairs``, ``throttle_edge``, ``late_carry``
      - partition and top
    * - second
      - ``pool_claim``
@@ -522,7 +522,8 @@ The survivors of the partition are ``region_counters.sv:24`` and
 ``sort_writer.sv:209``, ``config_decoder.sv:110`` and
 ``slice_control.sv:197``. The case ``pool_claim`` below catches
 ``slice_merger.sv:428``. The next section judges the survivors that no port
-test can see, and ``slice_reader.sv:211`` is open.
+test can see, and the case ``late_carry`` in the last section catches
+``slice_reader.sv:211``.
 
 Pool region claims under a held uplink
 --------------------------------------
@@ -651,20 +652,79 @@ reads, in ``counter_reset``, ``free_pairs``, ``reset_load`` and
 ``run_alias``, all of a written entry. The sign-off binary with the mutant
 passes those four cases and ``core_release`` and ``core_reset``.
 
-Open survivor
--------------
+Saturated dropped count
+-----------------------
 
 ``slice_reader.sv:211`` in ``u_partition_0`` changes the value 255 of the
-saturated dropped count to 247. The count saturates only when the late count
-attached to a close and the spill-full drops of that slice add to 256 or
-more in one partition. Between two closes a partition receives at most
-4 x 36 = 144 hits at W = 8, so this needs a late count that carries past
-full late-count stores (*Dandelion-TOA interface*, section Where requests
-meet) and, in the same partition, spill-full drops of the slice that gets it.
-A sort writer passes at most one spill hit, half a word, per core cycle,
-and the arbiter takes one word per cycle, so spill-full drops need three or
-four partitions spilling at once. Under the held uplink that fills the
-store, their spill words are refused, and the refused hits can saturate the
-dropped count of the next slice built. The bench
-then takes every count of that run as a lower bound and cannot see the 8
-missing hits. No case reaches this yet.
+saturated dropped count to 247. A partition's answer saturates only when the
+late count attached to a close and the spill-full drops of that slice add up
+to 256 or more. A partition receives at most 4 x 36 = 144 hits between two
+closes, and its late counter stops at 255, so the slice needs a late count
+that has carried on past a full late-count store (*Dandelion-TOA
+interface*, section Where requests meet) and at least one spill-full drop in
+the same partition. Its header must then carry a dropped count of 255
+(*Dandelion-TOA specification*, section Slice header). The bench takes a
+count of 255 as a lower bound of the hits counted, and no case reached such
+a slice.
+
+The case ``late_carry`` holds ``uplink_ready`` at 0 with W at 8 and the
+thresholds off, and lowers W to 0 and raises it to 8 again five times, as
+``pool_claim`` does. The burst credit keeps the backlog at or under
+``BACKLOG_LIMIT``, so no hit is throttled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Closes of the hold
+     - Partition 0
+     - Its late-count store
+   * - 1 to 19, a close and two bursts
+     - no hit
+     - empty
+   * - 20 to 27, slices 24 to 31
+     - four late hits at every link edge, 124 for close 20 and 16 for each
+       later one
+     - one entry per close. The merger can have requested only the first
+       19 closes, so the store is full after close 27.
+   * - 28 to 54, three bursts
+     - four late hits at every link edge outside a burst crossing, 272 in all
+     - full, so the count carries on and its counter stops at 255
+   * - 55, slice 59
+     - 128 hits of slice 59, which the last burst leaves open for 36 link
+       edges with no close
+     - the uplink opens as W returns to 8, the eight stored slices are
+       answered, and the close of slice 59 takes the 255
+
+While partition 0 sends slice 59, partitions 1 to 3 fill and spill slice 60,
+so the arbiter takes about one word in four from partition 0 and its spill
+FIFO drops 11 hits of slice 59. Partition 0 therefore answers a sum of 266,
+which it must give as 255. The other partitions own no region of slice 59
+and have no late count, its pool part of 53 hits stays below a full pool
+region, and no spill word is refused, so the mutant's 247 reaches the header
+unchanged. The model marks a slice whose late count it is sure of at 255 or
+more, and the bench fails such a slice on any other dropped count
+(``slice_saturation``). Slice 59 must also hold between 64 and 128 hits.
+
+The mutant was applied by hand to a copy of the RTL outside the repository,
+and the case was run in Verilator on that copy and on the RTL. It passes on
+the RTL with the RTL's assertions on (slice 59 with 117 hits and 255
+dropped), and so does every other case. On the mutant every other case
+passes, and ``late_carry`` fails::
+
+   ERROR slice_saturation at 8242000 ps (link edge 329): slice 59 dropped 247, the model counts 272 late hits
+   ERROR conservation at 10080000 ps (link edge 402): offered 1068 (+0 optional), sent 437 + throttled 0 + dropped 595 = 1032, 0 saturated counts
+
+A copy of the RTL that reports the slice reader's answers and late pushes,
+the arbiter's grants and the merger's builds showed the eight stored counts
+answered from 6.255 to 6.313 us and partition 0's answer of slice 59 at
+7.230 us with 11 spill-full drops and a late count of 255. The case has two
+margins that a change of the merger's timing can use up. The last stored
+slice is answered 0.69 us before slice 59 closes (7.005 us), and the merger
+builds the last waiting slice
+133 ns (16 core cycles) before the first spill word of slices 59 and 60 is
+granted. A word refused after that build adds its hits to the dropped count
+of slice 59, and eight of them would hide the mutant.
+
+The case runs in the second extra bench of both levels. The sign-off
+mutation check was not run again with it, so the figures of R39 and of the
+rerun with ``pool_claim`` above stand.

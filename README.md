@@ -207,15 +207,18 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   a late count to a later slice's close; two reads at a pool region boundary can hold a spill write
   two cycles; a full staging FIFO drops and counts a hit.
 - Surviving mutants (R39): `slice_reader.sv:211` (the 255 limit of the
-  dropped count) has neither a test nor a reason yet, because a case must
-  pass 255 drops in one slice of one partition without saturating another
-  count; every other survivor has a written reason in
+  dropped count) fails the directed case `late_carry` when applied by hand,
+  but the sign-off mutation check has not been run again with that case;
+  every other survivor has a written reason in
   `doc/verification_mutants.rst`. Three reasons (`region_counters.sv:24`,
   `sort_writer.sv:209`, `throttle_mask.sv:109`) rest on simulation, not on
   proof; the case that kills
   `sort_writer.sv:92` depends on the reset falling within about two link
   edges of the time simulated; `pool_reuse` reaches the reuse with the
-  backlog at 15, the largest that throttles nothing, with no margin.
+  backlog at 15, the largest that throttles nothing, with no margin;
+  `late_carry` sees the mutant only if the merger has built every waiting
+  slice before the first spill word is granted, which it does with 16 core
+  cycles to spare.
 - The top's own logic is 29,044 cells against an estimate of 15,000 and
   956 below its ceiling of 30,000 (R39's synthesis), and synthesis moves the
   count by about 300 cells when only the order of statements changes.
