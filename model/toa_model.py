@@ -2747,7 +2747,7 @@ def test_late_carry():
     s.step(cfg=8)
     s.step()
 
-    # The stored slices are answered before s closes, and no close comes between
+    # Open the uplink so that the stored slices are answered before s closes
     s.model.backlog_held = False
     s.model.late_held.discard(0)
     s.phase("uplink open, slice %d spills" % target)
