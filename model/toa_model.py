@@ -46,6 +46,11 @@ WAITING_LIMIT = 240
 # While the uplink is held the merger may still build this many slices ahead
 BUILD_AHEAD = 16
 
+# A partition answers only the slices that the merger has requested, at most
+# REQUEST_DEPTH (4) beyond those it has built, so while the uplink is held
+# the closes from this one of the hold on are not answered
+ANSWER_AHEAD = BUILD_AHEAD + 4
+
 # Refused spill hits go to the dropped count of the next slice built; without
 # a backlog that slice closes within this many edges of the refusal
 REFUSAL_EDGES = 16
@@ -199,6 +204,8 @@ class Model:
         self.age = 0
         self.offset = 0
         self.late = 0
+        self.late_parts = [0] * PARTITIONS
+        self.late_held = set()
         self.run_flag_pending = False
         self.regions = [[("free", 0, 0)] * REGIONS for _ in range(PARTITIONS)]
         self.accepted = {}
@@ -387,8 +394,12 @@ class Model:
         self.spill_split.discard(slice_number)
         exact = not self.wild and not uncertain and not risk and not split
         balance = self.balance and not unbalanced and not risk
+
+        # A partition whose late-count store is full keeps its count for a
+        # later close
+        late = sum(count for p, count in enumerate(self.late_parts) if p not in self.late_held)
         record = SliceRecord(slice_number, self.run_flag_pending, hits, throttled,
-                             self.late, self.late, ontime, exact, balance)
+                             late, late, ontime, exact, balance)
         record.close_edge = n
         record.close_order = self.closes_this_edge
         record.uplink_busy = self.uplink_busy
@@ -413,7 +424,9 @@ class Model:
             self.pending_refusals = 0
 
         self.run_flag_pending = False
-        self.late = 0
+        self.late_parts = [count if p in self.late_held else 0
+                           for p, count in enumerate(self.late_parts)]
+        self.late = sum(self.late_parts)
         self.closes_this_edge += 1
         self.closes.append(record)
         self.sending.append([n + SEND_LATENCY_EDGES, (max(len(hits), ontime) + 2) // 2])
@@ -604,6 +617,7 @@ class Model:
             if optional:
                 raise GeneratorError("optional hit out of window at edge %d" % self.edge)
             self.late += 1
+            self.late_parts[partition] += 1
             return "late"
         region = (slice_number + self.offset) % 16
         state, tag, closed_at = self.regions[partition][region]
@@ -615,6 +629,7 @@ class Model:
                 raise GeneratorError("hit of slice %d meets region %d busy at edge %d"
                                      % (slice_number, region, self.edge))
             self.late += 1
+            self.late_parts[partition] += 1
             return "late"
         self.regions[partition][region] = ("open", slice_number, 0)
         self.ontime[slice_number] = self.ontime.get(slice_number, 0) + 1
@@ -956,8 +971,10 @@ def expect_words(model):
             # A slice that may carry refused spill hits drops at most those more
             if record.allowance and not record.wild and record.max_dropped == NO_LIMIT:
                 record.max_dropped = record.late + record.allowance
+            # A late count of 255 or more that the model is sure of fills the field
+            full = not record.wild and record.dropped >= COUNT_FULL
             flags = ((1 if record.exact else 0) | ((1 if record.balance else 0) << 1)
-                     | ((1 if record.report else 0) << 2))
+                     | ((1 if record.report else 0) << 2) | ((1 if full else 0) << 3))
             count = len(record.hits) if record.exact else 0
             body.append((0x02 << 24) | (flags << 16) | count)
             body.append(record.header())
@@ -2604,11 +2621,12 @@ def test_throttle_edge():
 # of s + 16 leaves it open for 36 edges with no close, and partition 0 sends
 # it 72 hits from that crossing on. Every spill word of s + 16 must be
 # refused, so it arrives with its 64 bank hits.
-def window_burst(s):
-    s.write(0x01, 0)
-    s.settle()
-    s.write(0x01, 8)
-    s.settle()
+def window_burst(s, hits=None):
+    for window in (0, 8):
+        s.step(hits=hits, cfg=(CONFIG_TAG << 8) | 0x01)
+        s.step(hits=hits, cfg=window)
+        while s.model.pending:
+            s.step(hits=hits)
 
 
 def test_pool_claim():
@@ -2653,6 +2671,111 @@ def test_pool_claim():
     hold_record(records_of(s, target)[-1], 64)
     return s
 
+
+# Four late hits of a partition at every edge but a burst crossing
+def late_hits(s, partition):
+    def hits(status):
+        if s.model.edge <= s.model.no_late_until:
+            return []
+        old = (s.model.current - 24) % 64
+        return [(k, s.word(s.crossing_of(old), (s.model.edge + k) % GROUPS))
+                for k in range(4 * partition, 4 * partition + 4)]
+    return hits
+
+
+# A late count carried past a full late-count store into a slice that also
+# has spill-full drops
+# Under a held uplink two bursts of closes (W 8 to 0 and back) take the hold
+# to its 19th close, and from then on partition 0 sends four late hits at
+# every edge outside a burst crossing. Closes 20 to 27 of the hold store its
+# late counts, and the merger cannot have requested them, so the store of
+# LATE_DEPTH is full and the count carries on. Two more bursts bring it to
+# 272, which the partition's late counter holds at 255. A fifth burst at the
+# first crossing of slice s leaves s open for 36 edges with no close, and the
+# uplink opens as W returns to 8, so the stored slices are answered and the
+# close of s finds room. The burst credit keeps the backlog under
+# BACKLOG_LIMIT. Partition 0 then sends s 128 hits while partitions 1 to 3
+# fill and spill s + 1, so the arbiter takes every fourth word of partition
+# 0, its spill FIFO overflows, and s also carries spill-full drops. Its
+# dropped count must read exactly 255.
+def test_late_carry():
+    s = Stimulus("late_carry", 291)
+    s.start()
+    s.phase("W 8, throttle thresholds off")
+    thresholds_off(s)
+    s.phase("uplink held, two bursts")
+    s.ready = READY_LOW
+    s.model.backlog_held = True
+    hold = s.model.edge + 1
+    s.until_boundary()
+    window_burst(s)
+    while s.model.age < 8:
+        s.step()
+    window_burst(s)
+
+    # Fill partition 0's late-count store with closes that are not answered
+    s.phase("late counts stored")
+    late = late_hits(s, 0)
+
+    def held():
+        return [r for r in s.model.epochs[-1] if r.close_edge >= hold]
+
+    while len(held()) < ANSWER_AHEAD + 7:
+        s.step(hits=late)
+    stored = held()[ANSWER_AHEAD - 1:]
+    if any(r.dropped for r in held()[:ANSWER_AHEAD - 1]) or not all(r.dropped for r in stored):
+        raise GeneratorError("late counts not stored by closes %d to %d of the hold"
+                             % (ANSWER_AHEAD, ANSWER_AHEAD + 7))
+    s.model.late_held.add(0)
+
+    s.phase("late count carried")
+    window_burst(s, late)
+    while s.model.age < 8:
+        s.step(hits=late)
+    window_burst(s, late)
+    while s.model.age < 8:
+        s.step(hits=late)
+
+    # Lower W at the boundary where s becomes current, then raise it again
+    s.phase("burst at the start of s")
+    s.step(hits=late, cfg=(CONFIG_TAG << 8) | 0x01)
+    s.step(hits=late, cfg=0)
+    while s.model.pending:
+        s.step(hits=late)
+    target = s.model.current
+    s.step(cfg=(CONFIG_TAG << 8) | 0x01)
+    s.step(cfg=8)
+    s.step()
+
+    # Open the uplink so that the stored slices are answered before s closes
+    s.model.backlog_held = False
+    s.model.late_held.discard(0)
+    s.phase("uplink open, slice %d spills" % target)
+    s.ready = READY_HIGH
+
+    def spill(status):
+        out = []
+        if s.model.window_open(target):
+            out += [(k, s.word(s.crossing_of(target), (s.model.edge + k) % GROUPS))
+                    for k in range(4)]
+        if s.model.window_open((target + 1) % 64):
+            out += [(k, s.word(s.crossing_of(target + 1), (s.model.edge + k) % GROUPS))
+                    for k in range(4, LINKS)]
+        return out
+
+    s.step(hits=spill)
+    s.send_deadline()
+    while s.model.window_open((target + 1) % 64):
+        s.step(hits=spill)
+    s.phase("drain")
+    s.drain()
+    record = records_of(s, target)[-1]
+    if record.dropped < COUNT_FULL or len(record.hits) != 128:
+        raise GeneratorError("slice %d has %d hits and %d late" % (target, len(record.hits),
+                                                                    record.dropped))
+    record.report = True
+    return s
+
 TESTS = {
     "workload": test_workload,
     "core_reset": test_core_reset,
@@ -2684,6 +2807,7 @@ TESTS = {
     "free_pairs": test_free_pairs,
     "throttle_edge": test_throttle_edge,
     "pool_claim": test_pool_claim,
+    "late_carry": test_late_carry,
 }
 
 
@@ -2761,6 +2885,20 @@ def self_check():
     s.write(0x01, 6)
     expect("write at m misses the boundary m + 1",
            s.model.pending and s.model.pending[0][0] == s.model.edge + 5)
+    # A partition with a full late-count store keeps its count for a later close
+    s = Stimulus("check", 6)
+    s.start()
+    s.idle(4 * 6)
+    s.model.late_held.add(0)
+    s.step(hits=[(1, s.word(s.model.crossing - 40, 0)), (5, s.word(s.model.crossing - 40, 0))])
+    before = len(s.model.epochs[-1])
+    s.until_boundary()
+    s.step()
+    s.model.late_held.discard(0)
+    s.until_boundary()
+    s.step()
+    expect("late count carried past a full store",
+           [r.dropped for r in s.model.epochs[-1][before:before + 2]] == [1, 1])
     print("model self-check: %d failures" % failures)
     return failures == 0
 
