@@ -160,6 +160,42 @@ proc stitch_scan_chains {chain_ports max_length report} {
       lappend chains [list $root [settle_chain_end [chain_order $part [expr {10 * $dbu}]]]]
     }
   }
+
+  # Head each chain of another clock with a clk_core flop
+  # The scan inputs are timed on clk_core in func mode. Into a clk_link flop
+  # the partition's budget left a window under 0.1 ns between setup and hold
+  # (R40 and R42: g_link[2].u_link_input.valid_reg/SCD, hold -0.065 and
+  # -0.007 ns). The first flop of the nearest clk_core chain moves over.
+  set core_chains [lsearch -all -index 0 $chains clk_core]
+  foreach index [lsearch -all -not -index 0 $chains clk_core] {
+    if {[llength $core_chains] == 0} {
+      break
+    }
+    lassign [lindex $chains $index] root flops
+    lassign [[lindex $flops 0] getLocation] x y
+    set nearest -1
+    set nearest_distance 0
+    foreach core_index $core_chains {
+      set core_flops [lindex $chains $core_index 1]
+      if {[llength $core_flops] < 2} {
+        continue
+      }
+      lassign [[lindex $core_flops 0] getLocation] core_x core_y
+      set distance [expr {abs($x - $core_x) + abs($y - $core_y)}]
+      if {$nearest < 0 || $distance < $nearest_distance} {
+        set nearest $core_index
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest < 0} {
+      continue
+    }
+    set core_flops [lindex $chains $nearest 1]
+    lset chains $index [list $root [concat [list [lindex $core_flops 0]] $flops]]
+    lset chains $nearest [list clk_core [lrange $core_flops 1 end]]
+    puts "scan: chain of $root starts on [[lindex $core_flops 0] getName] of clk_core"
+  }
+
   if {[llength $chains] > $chain_count} {
     error "scan: [llength $chains] chains for $chain_count ports"
   }

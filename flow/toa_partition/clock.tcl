@@ -49,6 +49,45 @@ proc leads_to_cell {pin name} {
   return 0
 }
 
+# Register clock pins below a clock cell, through buffers and clock gates
+proc registers_below {name} {
+  if {![info exists ::register_pin_map]} {
+    set ::register_pin_map [dict create]
+    foreach pin [all_registers -clock_pins] {
+      dict set ::register_pin_map [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+    }
+  }
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach output [[$block findInst $name] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp_* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {$master ne $::bank_master && [dict exists $::register_pin_map [$inst getName]]} {
+        lappend found [dict get $::register_pin_map [$inst getName]]
+      }
+    }
+  }
+  return $found
+}
+
 # Put a chain buffer in front of some loads of a net, beside the clock port
 proc add_chain_buffer {net loads name} {
   global chain_x chain_y
@@ -95,13 +134,14 @@ foreach name $bank_clock_pins {
   [$block findITerm $name] disconnect
 }
 
-# Give the core clock's sinks in the north strip a tap of their own
+# Give each clock's sinks in the north strip a tap of their own
 # In one tree, the strip's port registers hung on a branch that ran from the
 # clock pins to the core's centre and back up past the banks, and came
-# 0.24 ns after the registers' mean. Both taps stand by the clock pin; the
-# strip's tree is delayed to the other's mean below. The taps stay outside
-# the tree builder's buffer list, which would otherwise take their nets as
-# built already.
+# 0.24 ns after the registers' mean. The link clock's only strip sinks, the
+# reset synchronizer, hung on a southern leaf through a 1,080 um leg. The taps
+# stand by the clock pins, and each strip's tree is delayed to the other's
+# mean below. The taps stay outside the tree builder's buffer list, which
+# would otherwise take their nets as built already.
 set dbu [$block getDbUnitsPerMicron]
 set strip_y 0
 foreach inst [$block getInsts] {
@@ -109,26 +149,33 @@ foreach inst [$block getInsts] {
     set strip_y [expr {max($strip_y, [[$inst getBBox] yMax])}]
   }
 }
-set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set tap_location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu) - 16.0}]]
-set strip_loads {}
-set main_loads {}
-foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  if {$y > $strip_y} {
-    lappend strip_loads $pin
-  } else {
-    lappend main_loads $pin
-  }
-}
 estimate_parasitics -placement
-insert_buffer -net clk_core -load_pins $strip_loads -buffer_cell $clock_tap_cell -buffer_name clk_core_strip_tap \
-  -net_name clk_core_strip -location $tap_location
-insert_buffer -net clk_core -load_pins $main_loads -buffer_cell $clock_tap_cell -buffer_name clk_core_main_tap \
-  -net_name clk_core_main -location $tap_location
-set strip_tap [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $strip_loads 0]] -filter "direction == output"]]]
-set main_tap [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $main_loads 0]] -filter "direction == output"]]]
-puts "clock: clk_core taps $main_tap for [llength $main_loads] sinks and $strip_tap for [llength $strip_loads] in the north strip"
+set tree_nets {}
+foreach clock {clk_core clk_link} {
+  set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set tap_location($clock) [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu) - 16.0}]]
+  set strip_loads {}
+  set main_loads {}
+  foreach pin [get_pins -of_objects [get_nets $clock] -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    if {$y > $strip_y} {
+      lappend strip_loads $pin
+    } else {
+      lappend main_loads $pin
+    }
+  }
+  insert_buffer -net $clock -load_pins $strip_loads -buffer_cell $clock_tap_cell -buffer_name ${clock}_strip_tap \
+    -net_name ${clock}_strip -location $tap_location($clock)
+  insert_buffer -net $clock -load_pins $main_loads -buffer_cell $clock_tap_cell -buffer_name ${clock}_main_tap \
+    -net_name ${clock}_main -location $tap_location($clock)
+  set strip_tap($clock) [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $strip_loads 0]] -filter "direction == output"]]]
+  set main_tap($clock) [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $main_loads 0]] -filter "direction == output"]]]
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $main_tap($clock)/X]]] \
+    [get_full_name [get_nets -of_objects [get_pins $strip_tap($clock)/X]]]
+  puts "clock: $clock taps $main_tap($clock) for [llength $main_loads] sinks and $strip_tap($clock) for [llength $strip_loads] in the north strip"
+}
+set main_tap_core $main_tap(clk_core)
+set strip_tap_core $strip_tap(clk_core)
 
 # Build the register trees through the clock gates
 # The kit's fanout limit of 8 binds clock nets, so leaf clusters hold 8 sinks.
@@ -136,8 +183,6 @@ puts "clock: clk_core taps $main_tap for [llength $main_loads] sinks and $strip_
 # sg13g2_buf_1 and buf_2 on every branch of over 100 um, which took the tree
 # from 1.9 to 3.7 ns and its skew from 0.3 to 1.5 ns. Listed nets alone are
 # built, so the taps stay at the root.
-set tree_nets [list [get_full_name [get_nets -of_objects [get_pins $main_tap/X]]] \
-  [get_full_name [get_nets -of_objects [get_pins $strip_tap/X]]] clk_link]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -152,7 +197,46 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -roo
 # leaf among the southern link registers, 1,000 um away, and a core leaf in
 # the channel between the banks clocked a register 440 um away below them
 # (240 ps of clock slew at typ).
-split_far_sinks $clock_leaf_reach $cts_cluster_diameter $cts_root_buffer
+split_far_sinks $clock_split_reach $cts_cluster_diameter $cts_root_buffer
+
+# Hang the split buffers of clock gates one level higher
+# A split buffer takes its leaf's place on the leaf's input net, and from a
+# loaded net its far leg made one gate's 77 registers 0.25 ns later than the
+# other gates'. One level higher, the leg replaces the stage that it skips.
+set raised 0
+foreach inst [$block getInsts] {
+  if {![string match clock_split_* [$inst getName]]} {
+    continue
+  }
+  set gates 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$gates == 0 || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $upper
+  incr raised
+}
+puts "clock: $raised split buffers of clock gates hung one level higher"
+
+# Bring the taps back beside the clock pins
+# The tree builder moves a net's driver to its sinks' centre. That left the
+# root chain's last sg13g2_buf_2 driving a 680 um trunk (0.2 pF, 0.48 ns of
+# delay), and the ECO's sizing of the bank branch on the same net then moved
+# every register by 0.2 ns. Beside the pins, the taps drive the trunks.
+foreach clock {clk_core clk_link} {
+  foreach tap [list $main_tap($clock) $strip_tap($clock)] {
+    set inst [$block findInst $tap]
+    $inst setLocation [expr {int([lindex $tap_location($clock) 0] * $dbu)}] [expr {int([lindex $tap_location($clock) 1] * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Hang the banks on a tap of their own at the root, placed between their
 # clock pins in the channel
@@ -188,42 +272,106 @@ set core_latency [mean_latency clk_core $core_pins]
 set link_latency [mean_latency clk_link $link_pins]
 puts "clock: trees alone, clk_core registers [format %.3f $core_latency], banks [format %.3f $bank_latency], clk_link registers [format %.3f $link_latency] ns"
 
-# Delay the strip's tree to the other tree's mean
-set strip_pins {}
-set main_pins {}
-foreach pin $core_pins {
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  if {$y > $strip_y} {
-    lappend strip_pins $pin
-  } else {
-    lappend main_pins $pin
+# Delay the early branches of the core clock's main tree
+# The tree builder gives the clock gates a tree of their own beside the
+# registers' tree, and each gate's registers a subtree below it. In R40 the
+# gated registers came 0.25 ns after the others on average, and the 9
+# registers of a small gate 0.4 ns before the 77 of a large one. Chain
+# buffers beside a branch's head delay it toward the latest branch first,
+# then each gate toward the tree's mean.
+proc delay_early_heads {heads target tolerance label} {
+  global chain_x chain_y
+  set added 0
+  foreach head $heads {
+    set pins [registers_below $head]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set latency [mean_latency clk_core $pins]
+    if {$latency >= $target - $tolerance} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $head]
+    set input [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
+    lassign [$inst getLocation] x y
+    set chain_x [expr {$x / 1000.0}]
+    set chain_y [expr {$y / 1000.0}]
+    set count [expr {max(1, int(($target - $latency) / 0.1 + 0.5))}]
+    for {set i 0} {$i < $count} {incr i} {
+      add_chain_buffer [get_full_name [driving_net $head/$input]] [get_pins $head/$input] clk_core_${label}_delay_$::branch_index
+      incr ::branch_index
+      incr added
+    }
   }
+  return $added
 }
-set chain_x [lindex $tap_location 0]
-set chain_y [expr {[lindex $tap_location 1] - 4.0}]
-set strip_latency [mean_latency clk_core $strip_pins]
-set main_latency [mean_latency clk_core $main_pins]
-set count 0
-set step 0.0
-set rounds 0
-while {$strip_latency < $main_latency - $step / 2.0} {
-  if {[incr rounds] > 12} {
-    error "clock: the north strip's tree stops at [format %.3f $strip_latency] ns, short of [format %.3f $main_latency]"
+set branch_index 0
+set main_net [get_full_name [get_nets -of_objects [get_pins $main_tap_core/X]]]
+set heads [lmap pin [get_pins -of_objects [get_nets $main_net] -filter "direction == input"] {get_full_name [get_cells -of_objects $pin]}]
+for {set round 0} {$round < 2} {incr round} {
+  set latest 0.0
+  foreach head $heads {
+    set pins [registers_below $head]
+    if {[llength $pins] > 0} {
+      set latest [expr {max($latest, [mean_latency clk_core $pins])}]
+    }
   }
-  set batch [expr {$step > 0.0 ? max(1, int(($main_latency - $strip_latency) / $step / 2.0)) : 1}]
-  for {set i 0} {$i < $batch} {incr i} {
-    add_chain_buffer [get_full_name [driving_net $strip_tap/A]] [get_pins $strip_tap/A] clk_core_strip_delay_$count
-    incr count
+  set added [delay_early_heads $heads $latest 0.05 branch]
+  puts "clock: $added chain buffers in front of the main tree's early branches, latest branch [format %.3f $latest] ns"
+  if {$added == 0} {
+    break
   }
   settle_chain
-  set next [mean_latency clk_core $strip_pins]
-  set step [expr {max(($next - $strip_latency) / $batch, 0.05)}]
-  set strip_latency $next
-  set main_latency [mean_latency clk_core $main_pins]
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend gates [$inst getName]
+  }
+}
+for {set round 0} {$round < 2} {incr round} {
+  set main_mean [mean_latency clk_core [registers_below $main_tap_core]]
+  set added [delay_early_heads $gates $main_mean 0.08 gate]
+  puts "clock: $added chain buffers in front of early clock gates, main tree at [format %.3f $main_mean] ns"
+  if {$added == 0} {
+    break
+  }
+  settle_chain
 }
 set core_latency [mean_latency clk_core $core_pins]
+set link_latency [mean_latency clk_link $link_pins]
+
+# Delay each strip's tree to its main tree's mean
+foreach clock {clk_core clk_link} {
+  set strip_pins [registers_below $strip_tap($clock)]
+  set main_pins [registers_below $main_tap($clock)]
+  set chain_x [lindex $tap_location($clock) 0]
+  set chain_y [expr {[lindex $tap_location($clock) 1] - 4.0}]
+  set strip_latency [mean_latency $clock $strip_pins]
+  set main_latency [mean_latency $clock $main_pins]
+  set count 0
+  set step 0.0
+  set rounds 0
+  while {$strip_latency < $main_latency - $step / 2.0} {
+    if {[incr rounds] > 12} {
+      error "clock: the north strip's $clock tree stops at [format %.3f $strip_latency] ns, short of [format %.3f $main_latency]"
+    }
+    set batch [expr {$step > 0.0 ? max(1, int(($main_latency - $strip_latency) / $step / 2.0)) : 1}]
+    for {set i 0} {$i < $batch} {incr i} {
+      add_chain_buffer [get_full_name [driving_net $strip_tap($clock)/A]] [get_pins $strip_tap($clock)/A] ${clock}_strip_delay_$count
+      incr count
+    }
+    settle_chain
+    set next [mean_latency $clock $strip_pins]
+    set step [expr {max(($next - $strip_latency) / $batch, 0.05)}]
+    set strip_latency $next
+    set main_latency [mean_latency $clock $main_pins]
+  }
+  puts "clock: $clock north strip registers [format %.3f $strip_latency], others [format %.3f $main_latency] ns after $count strip chain buffers"
+}
+set core_latency [mean_latency clk_core $core_pins]
+set link_latency [mean_latency clk_link $link_pins]
 set bank_latency [mean_latency clk_core $bank_pins]
-puts "clock: north strip registers [format %.3f $strip_latency], others [format %.3f $main_latency] ns after $count strip chain buffers"
 
 # Grow the shared chain at the core clock's root toward the insertion delay
 # The banks are clocked bank_offset early, which covers their input hold at the
@@ -276,7 +424,7 @@ while {$core_latency - $bank_latency < $bank_offset - $step / 2.0} {
   if {$register_count >= 12} {
     error "clock: the registers' chain stops at [format %.3f $core_latency] ns, banks at [format %.3f $bank_latency]"
   }
-  set chain_end [get_full_name [driving_net $main_tap/A]]
+  set chain_end [get_full_name [driving_net $main_tap_core/A]]
   set register_loads {}
   foreach pin [get_pins -of_objects [get_nets $chain_end] -filter "direction == input"] {
     if {![leads_to_cell $pin $bank_root]} {

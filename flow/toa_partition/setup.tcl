@@ -68,5 +68,8 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 # Farthest a sink may stand from its tree buffer
 set clock_leaf_reach 150.0
+# Split at less, because legalization and the ECO move sinks after the tree:
+# R40's routed partition had a gated leaf at 156 um
+set clock_split_reach 135.0
 set cts_buffer_distance 200
 set hold_margin 0.05

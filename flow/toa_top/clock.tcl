@@ -152,11 +152,15 @@ proc settle_tree {} {
 
 # Grow a chain in front of a load until the pins reach a latency
 # Each round adds as many buffers as the last buffer's delay says still fit.
+# A chain stops within half a buffer of its target, at the plan's step until
+# one is measured. A first buffer for a shortfall of a few picoseconds moves
+# the registers by a whole buffer, 0.13 ns at the register tap, and unloads
+# the joint chain, which brings the banks 0.29 ns earlier.
 proc grow_chain {clock load name pins target} {
   set latency [mean_latency $clock $pins]
   set step 0.0
   set rounds 0
-  while {$latency < $target - $step / 2.0} {
+  while {$latency < $target - max($step, $::gate_delay_step) / 2.0} {
     if {[incr rounds] > 12} {
       error "clock: $name stops at [format %.3f $latency] ns, short of [format %.3f $target] ns"
     }
@@ -314,6 +318,12 @@ settle_tree
 # gate's first buffers are counted at twice the plan's step, and later ones
 # at the step measured on that gate: the uplink registers' gate, whose
 # compact strip has a short tree, took 0.54 ns too much at the plan's step.
+# A measured step is never taken below the plan's step, because the loop
+# adds buffers and never takes one out. In R41 two buffers before the gate
+# of g_slice_fifo[3] entry 8, at the far end of a hang net that other gates'
+# buffers changed in the same round, moved it 0.057 ns. Its step read
+# 0.028 ns, and the 12 buffers of the next round left its registers 0.96 ns
+# after the free ones.
 foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
   set clock_pin [get_full_name [get_pins -of_objects $gate -filter "name == CLK"]]
   set gate_sinks($clock_pin) [branch_sinks [get_pins -of_objects $gate -filter "name == GCLK"]]
@@ -367,10 +377,24 @@ foreach clock {clk_core clk_link} {
     estimate_parasitics -placement
   }
   set hang_index 0
+  set hang_legs 0
   set hung [lsort -real -index 1 $hung]
+  lassign [pin_location $tap/X] tap_x tap_y
   for {set first 0} {$first < [llength $hung]} {incr first $cts_cluster_size} {
     set pins [lmap entry [lrange $hung $first [expr {$first + $cts_cluster_size - 1}]] {lindex $entry 0}]
-    add_buffer [$tap_net getName] $pins $clock_tap_cell clock_${clock}_gate_hang_[incr hang_index] [pin_location $tap/X]
+    set hang [add_buffer [$tap_net getName] $pins $clock_tap_cell clock_${clock}_gate_hang_[incr hang_index] [pin_location $tap/X]]
+
+    # Repeat the wire from the hang buffer to each far gate
+    # Unrepeated, these wires ran up to 1.6 mm, and their placement estimate
+    # moved as other gates' buffers went in. Routed in R41, the gates 1.3 to
+    # 1.7 mm out came 0.1 to 0.35 ns earlier against the free registers than
+    # at the clock-tree stage.
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      if {abs($x - $tap_x) + abs($y - $tap_y) > $clock_leaf_reach} {
+        add_repeaters [driving_net $hang/X] $pin [list $tap_x $tap_y] [list $x $y] clock_${clock}_gate_hang_leg_[incr hang_legs]
+      }
+    }
   }
   if {[llength $hung] > 0} {
     puts "clock: $clock [llength $hung] late gates on $hang_index buffers beside [get_full_name [get_cells $tap]]"
@@ -424,7 +448,7 @@ for {set round 0} {$round < 5} {incr round} {
   settle_tree
   dict for {clock_pin entry} $before {
     lassign $entry clock mean count
-    set gate_step($clock_pin) [expr {max(0.02, ([mean_latency $clock $gate_sinks($clock_pin)] - $mean) / $count)}]
+    set gate_step($clock_pin) [expr {max($gate_delay_step, ([mean_latency $clock $gate_sinks($clock_pin)] - $mean) / $count)}]
   }
 }
 
