@@ -728,3 +728,79 @@ of slice 59, and eight of them would hide the mutant.
 The case runs in the second extra bench of both levels. The sign-off
 mutation check was not run again with it, so the figures of R39 and of the
 rerun with ``pool_claim`` above stand.
+
+Survivors of a release run
+--------------------------
+
+A run with ``--release`` judges the mutation check by the design's own bench
+of twelve runs alone and leaves the extra benches out, so its survivors
+include mutants that a directed case catches. At ``057ed85`` the release run
+and a run of the mutation check alone (``--only mutants``) drew the same 50
+mutants of the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - ``--release``, own bench
+     - ``--only mutants``, with the extra benches
+     - Required
+   * - All modules
+     - 26 of 30 (86.7%)
+     - 28 of 30 (93.3%)
+     - 26
+   * - Control
+     - 18 of 20 (90%)
+     - 20 of 20 (100%)
+     - 14
+
+``region_counters.sv:24`` and ``throttle_mask.sv:109`` survive both runs and
+are judged in the section Mutants that no port test can judge. The other four
+survivors of the release run are caught in the extra benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Failure
+   * - ``occupancy_report.sv:17``, ``fill_spill[1]`` stuck at 1
+     - ``slot_pairs``
+     - As in the table of killed mutants. ``throttle_mask`` reads all ones
+       from link edge 12, where the model has 0.
+   * - ``sort_writer.sv:194``, bit 6 of link 3's slot count inverted in
+       ``head_last``, which is then never true for link 3
+     - ``slot_pairs``
+     - As in the table of killed mutants. With the RTL's assertions on, the
+       sort writer's assertion stops the run in ``u_partition_3`` at
+       4.163 us. Without them, hits are sent twice from link edge 233.
+   * - ``sort_writer.sv:92``, reset of the mark count of FIFO 2 lost
+     - ``mark_reset``
+     - As in the table of killed mutants.
+   * - ``hit_decoder.sv:166``, the match of region 14 on the second free
+       port inverted
+     - ``free_pairs``
+     - Region 14 is not freed by its own free and is freed by the free of
+       any other region on that port, as described below.
+
+The slice reader's second free port frees a region that a slice owns with 0
+hits, which happens only when every hit of that slice in the partition was
+throttled. On the mutant, region 14 stays closed after such a free until the
+port frees another region. In the first two stretches of ``free_pairs``
+another such free follows within a few slices, so region 14 is free again
+before its next slice arrives. In the last stretch each region is taken again
+16 slices after its free, with no such free between. The two hits of slice 22
+then find region 14 closed and are counted as late, so slice 22 arrives empty
+and slice 18, the next close, carries them as dropped::
+
+   ERROR slice_exact at 39878000 ps (link edge 1594): slice 18 header 48020004 (hits 1 throttled 0 dropped 2), model 48020000 (hits 1 throttled 0 dropped 0)
+   ERROR slice_exact at 40278000 ps (link edge 1610): slice 22 header 58000000 (hits 0 throttled 0 dropped 0), model 58040000 (hits 2 throttled 0 dropped 0)
+
+The mutants of ``occupancy_report.sv:17``, ``sort_writer.sv:194`` and
+``hit_decoder.sv:166`` were applied by hand to a copy of the RTL outside the
+repository, and the bench was built as ``make bench-cases`` builds it. Each
+mutant fails the case named and passes the other 30 cases. The sign-off
+run's own binaries (``+signoff_mutant=11``, ``19`` and ``104``) fail the same
+cases with the same first errors, and the same binary with no mutant passes
+them. No new case was needed for these mutants. A release run still lists
+them as survivors, and its figures above meet the bars.
