@@ -784,11 +784,11 @@ survivors of the release run are caught in the extra benches:
        any other region on that port, as described below.
 
 The slice reader's second free port frees a region that a slice owns with 0
-hits, which happens only when every hit of that slice in the partition was
+hits, which happens when every hit of that slice in the partition was
 throttled. On the mutant, region 14 stays closed after such a free until the
 port frees another region. In the first two stretches of ``free_pairs``
-another such free follows within a few slices, so region 14 is free again
-before its next slice arrives. In the last stretch each region is taken again
+another such free follows before region 14 takes a slice again, so the
+mutant passes them. In the last stretch each region is taken again
 16 slices after its free, with no such free between. The two hits of slice 22
 then find region 14 closed and are counted as late, so slice 22 arrives empty
 and slice 18, the next close, carries them as dropped::
