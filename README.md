@@ -219,6 +219,13 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   `late_carry` sees the mutant only if the merger has built every waiting
   slice before the first spill word is granted, which it does with 16 core
   cycles to spare.
+  A release run counts the design's own bench alone, and at 057ed85 it
+  caught 26 of 30 and 18 of 20 control mutants of the partition. The
+  mutation check alone on the same draw, with the extra benches, caught
+  28 of 30 and 20 of 20, because `slot_pairs` (`occupancy_report.sv:17`,
+  `sort_writer.sv:194`), `free_pairs` (`hit_decoder.sv:166`) and
+  `mark_reset` (`sort_writer.sv:92`) catch the four between
+  (*Surviving mutants*, section Survivors of a release run).
 - The top's own logic is 29,044 cells against an estimate of 15,000 and
   956 below its ceiling of 30,000 (R39's synthesis), and synthesis moves the
   count by about 300 cells when only the order of statements changes.
