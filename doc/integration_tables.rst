@@ -1,15 +1,15 @@
 =====================================
-Dandelion-TOA integration tables, R37
+Dandelion-TOA integration tables, R44
 =====================================
 
 Generated file: the output of ``make integration-tables``
-(``scripts/integration_tables.tcl``) on R37's build, copied below this
-header with each level's title naming R37. It measures the final databases of both levels, checks them
-against their LEF views and the scan shift log, and marks each figure with
-the run column "build", which here means R37. Make it again from a build
-rather than edit it.
+(``scripts/integration_tables.tcl``) on R44's build, copied below this
+header with each level's title naming R44. It measures the final databases
+of both levels, checks them against their LEF views and the scan shift log,
+and marks each figure with the run column "build", which here means R44.
+Make it again from a build rather than edit it.
 
-toa_partition, R37 build
+toa_partition, R44 build
 ========================
 
 Outline 968.64 x 1,334.34 um.
@@ -33,10 +33,10 @@ Pins
      - x 9.45 to 958.71
      - build
    * - North
-     - ``cfg_close_region``, ``cfg_close_slice``, ``cfg_close_valid``, ``cfg_current_slice``, ``cfg_link_enable``, ``cfg_open_base``, ``cfg_region_offset``, ``clk_core``, ``clk_link``, ``rst_core_n``, ``rst_link_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``slice_credit``, ``slice_data_last``, ``slice_data_pair``, ``slice_data_valid``, ``slice_req_region``, ``slice_req_slice``, ``slice_req_valid``, ``slice_rsp_valid``, ``spill_credit``, ``spill_mark``, ``spill_pair``, ``spill_valid``, ``test_mode``, ``throttle_mask``, ``fill_recent``, ``fill_region``, ``fill_spill``, ``group_hit``, ``slice_data``, ``slice_rsp_dropped``, ``slice_rsp_hits``, ``slice_rsp_throttled``, ``spill_data``, ``spill_region``, ``spill_slice``
-     - 441
+     - ``cfg_close_epoch``, ``cfg_close_region``, ``cfg_close_slice``, ``cfg_close_valid``, ``cfg_current_epoch``, ``cfg_current_slice``, ``cfg_link_enable``, ``cfg_open_base``, ``cfg_region_offset``, ``clk_core``, ``clk_link``, ``rst_core_n``, ``rst_link_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``slice_credit``, ``slice_data_last``, ``slice_data_pair``, ``slice_data_valid``, ``slice_req_epoch``, ``slice_req_region``, ``slice_req_valid``, ``slice_rsp_valid``, ``spill_credit``, ``spill_mark``, ``spill_pair``, ``spill_valid``, ``test_mode``, ``throttle_mask``, ``fill_recent``, ``fill_region``, ``fill_spill``, ``group_hit``, ``slice_data``, ``slice_rsp_dropped``, ``slice_rsp_hits``, ``slice_rsp_throttled``, ``spill_data``, ``spill_epoch``, ``spill_region``, ``spill_slice``
+     - 455
      - Metal4
-     - x 3.26 to 479.62
+     - x 2.30 to 479.62
      - build
 
 - Pins on Metal4 are 0.20 x 0.72 um.
@@ -69,7 +69,7 @@ Power
 Scan
 ----
 
-12 chains, the longest of 357 flip-flops, so 357 shift cycles load every chain.
+12 chains, the longest of 359 flip-flops, so 359 shift cycles load every chain.
 
 .. list-table::
    :header-rows: 1
@@ -80,19 +80,24 @@ Scan
      - Total
      - Run
    * - 0
-     - ``clk_link``
-     - 135
-     - 135
+     - ``clk_link`` after one ``clk_core`` flop
+     - 136
+     - 136
      - build
-   * - 1 to 10
+   * - 1
      - ``clk_core``
-     - 357
-     - 3,570
+     - 358
+     - 358
+     - build
+   * - 2 to 10
+     - ``clk_core``
+     - 359
+     - 3,231
      - build
    * - 11
      - ``clk_core``
-     - 348
-     - 348
+     - 354
+     - 354
      - build
 
 .. list-table::
@@ -105,80 +110,80 @@ Scan
      - Last (drives ``scan_out``)
      - Run
    * - 0
-     - ``clk_link``
-     - 135
-     - ``g_link[0].u_link_input.data[10]_reg``
-     - ``g_link[0].u_link_input.data[4]_reg``
+     - ``clk_link`` after one ``clk_core`` flop
+     - 136
+     - ``u_hit_decoder.hit_data[16]_reg``
+     - ``u_reset_link.stage_second_reg``
      - build
    * - 1
      - ``clk_core``
-     - 357
+     - 358
+     - ``u_hit_decoder.hit_data[10]_reg``
      - ``u_hit_decoder.hit_data[12]_reg``
-     - ``u_hit_decoder.tag[60]_reg``
      - build
    * - 2
      - ``clk_core``
-     - 357
-     - ``u_hit_decoder.tag[1]_reg``
-     - ``u_hit_decoder.tag[2]_reg``
+     - 359
+     - ``u_hit_decoder.hit_data[20]_reg``
+     - ``u_hit_decoder.hit_data[19]_reg``
      - build
    * - 3
      - ``clk_core``
-     - 357
-     - ``u_hit_decoder.tag[84]_reg``
-     - ``u_hit_decoder.tag[86]_reg``
+     - 359
+     - ``u_hit_decoder.epoch[11]_reg``
+     - ``u_hit_decoder.epoch[14]_reg``
      - build
    * - 4
      - ``clk_core``
-     - 357
-     - ``u_hit_decoder.tag[79]_reg``
-     - ``u_hit_decoder.tag[81]_reg``
+     - 359
+     - ``u_hit_decoder.epoch[31]_reg``
+     - ``u_hit_decoder.epoch[25]_reg``
      - build
    * - 5
      - ``clk_core``
-     - 357
-     - ``u_hit_decoder.late_flag[2]_reg``
-     - ``u_hit_decoder.close_valid_reg``
+     - 359
+     - ``u_hit_decoder.epoch[47]_reg``
+     - ``u_hit_decoder.window_current_epoch[4]_reg``
      - build
    * - 6
      - ``clk_core``
-     - 357
-     - ``u_slice_reader.u_late.g_entry[5].stored[7]_reg``
-     - ``u_hit_decoder.mark_slice[1]_reg``
+     - 359
+     - ``u_slice_reader.u_late.g_entry[0].stored[12]_reg``
+     - ``u_slice_reader.u_late.g_entry[6].stored[12]_reg``
      - build
    * - 7
      - ``clk_core``
-     - 357
-     - ``u_sort_writer.u_marks.g_entry[9].stored[4]_reg``
-     - ``u_sort_writer.u_marks.g_entry[11].stored[4]_reg``
+     - 359
+     - ``u_hit_decoder.close_epoch[3]_reg``
+     - ``u_sort_writer.u_marks.g_entry[4].stored[1]_reg``
      - build
    * - 8
      - ``clk_core``
-     - 357
-     - ``u_sort_writer.u_marks.g_entry[4].stored[9]_reg``
-     - ``u_spill_requester.u_queue.g_entry[2].stored[52]_reg``
+     - 359
+     - ``u_sort_writer.u_marks.g_entry[9].stored[6]_reg``
+     - ``u_sort_writer.u_marks.g_entry[10].stored[9]_reg``
      - build
    * - 9
      - ``clk_core``
-     - 357
-     - ``u_spill_requester.u_queue.g_entry[1].stored[52]_reg``
-     - ``u_spill_requester.u_queue.g_entry[5].stored[53]_reg``
+     - 359
+     - ``u_sort_writer.u_marks.g_entry[12].stored[6]_reg``
+     - ``u_sort_writer.u_marks.g_entry[13].stored[9]_reg``
      - build
    * - 10
      - ``clk_core``
-     - 357
-     - ``u_spill_requester.u_queue.g_entry[1].stored[62]_reg``
-     - ``u_spill_requester.u_queue.g_entry[0].stored[62]_reg``
+     - 359
+     - ``u_spill_requester.u_queue.g_entry[0].stored[23]_reg``
+     - ``u_hit_decoder.current_epoch[1]_reg``
      - build
    * - 11
      - ``clk_core``
-     - 348
-     - ``u_spill_requester.u_queue.g_entry[1].stored[30]_reg``
-     - ``u_hit_decoder.open_base[2]_reg``
+     - 354
+     - ``u_hit_decoder.current_epoch[0]_reg``
+     - ``u_throttle_mask.mask[26]_reg``
      - build
 
 
-toa_top, R37 build
+toa_top, R44 build
 ==================
 
 Outline 4,037.76 x 1,916.46 um.
@@ -217,7 +222,7 @@ Pins
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
      - 146
      - Metal3
-     - y 1,400.60 to 1,724.20
+     - y 1,400.60 to 1,735.96
      - build
 
 - Pins on Metal4 are 0.30 x 1.00 um.
@@ -255,7 +260,7 @@ Power
 Scan
 ----
 
-72 chains, the longest of 359 flip-flops, so 359 shift cycles load every chain.
+72 chains, the longest of 398 flip-flops, so 398 shift cycles load every chain.
 
 .. list-table::
    :header-rows: 1
@@ -266,34 +271,44 @@ Scan
      - Total
      - Run
    * - 12p
-     - ``clk_link``
-     - 135
-     - 540
+     - ``clk_link`` after one ``clk_core`` flop
+     - 136
+     - 544
      - build
-   * - 12p + 1 to 12p + 10
+   * - 12p + 1
      - ``clk_core``
-     - 357
-     - 14,280
+     - 358
+     - 1,432
+     - build
+   * - 12p + 2 to 12p + 10
+     - ``clk_core``
+     - 359
+     - 12,924
      - build
    * - 12p + 11
      - ``clk_core``
-     - 348
-     - 1,392
+     - 354
+     - 1,416
      - build
-   * - 48 to 69
+   * - 48
      - ``clk_core``
-     - 359
-     - 7,898
+     - 397
+     - 397
+     - build
+   * - 49 to 69
+     - ``clk_core``
+     - 398
+     - 8,358
      - build
    * - 70
      - ``clk_core``
-     - 355
-     - 355
+     - 385
+     - 385
      - build
    * - 71
-     - ``clk_link``
-     - 148
-     - 148
+     - ``clk_link`` after one ``clk_core`` flop
+     - 149
+     - 149
      - build
 
 .. list-table::
@@ -307,146 +322,146 @@ Scan
      - Run
    * - 48
      - ``clk_core``
-     - 359
-     - ``u_config_decoder.word_core[12]_reg``
-     - ``u_occupancy_predictor.busy_count[414]_reg``
+     - 397
+     - ``u_slice_merger.data_in[53]_reg``
+     - ``u_slice_merger.data_in[56]_reg``
      - build
    * - 49
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.data_in[60]_reg``
-     - ``u_slice_merger.data_in[36]_reg``
+     - 398
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[3].stored[41]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[61]_reg``
      - build
    * - 50
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[36]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[43]_reg``
+     - 398
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[60]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[57]_reg``
      - build
    * - 51
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[40]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[58]_reg``
+     - 398
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[6].stored[48]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.write_pointer[0]_reg``
      - build
    * - 52
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[53]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[45]_reg``
+     - 398
+     - ``u_slice_merger.backlog_held[7]_reg``
+     - ``u_occupancy_predictor.burst_credit[6]_reg``
      - build
    * - 53
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[63]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[0].stored[65]_reg``
+     - 398
+     - ``u_config_decoder.backlog_limit[2]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[3].stored[35]_reg``
      - build
    * - 54
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[4].stored[58]_reg``
-     - ``u_overflow_pool.mark_count[13]_reg``
+     - 398
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[2].stored[62]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[0].stored[60]_reg``
      - build
    * - 55
      - ``clk_core``
-     - 359
-     - ``u_overflow_pool.mark_count[14]_reg``
-     - ``u_overflow_pool.even_capture[2]_reg``
+     - 398
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[56]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[45]_reg``
      - build
    * - 56
      - ``clk_core``
-     - 359
-     - ``u_overflow_pool.even_capture[4]_reg``
-     - ``u_overflow_pool.even_capture[13]_reg``
+     - 398
+     - ``u_overflow_pool.even_capture[0]_reg``
+     - ``u_overflow_pool.even_capture[6]_reg``
      - build
    * - 57
      - ``clk_core``
-     - 359
-     - ``u_overflow_pool.even_capture[19]_reg``
-     - ``u_overflow_pool.even_capture[25]_reg``
+     - 398
+     - ``u_overflow_pool.even_capture[17]_reg``
+     - ``u_overflow_pool.even_capture[24]_reg``
      - build
    * - 58
      - ``clk_core``
-     - 359
+     - 398
      - ``u_overflow_pool.even_capture[37]_reg``
-     - ``u_overflow_pool.even_capture[40]_reg``
+     - ``u_overflow_pool.even_capture[53]_reg``
      - build
    * - 59
      - ``clk_core``
-     - 359
-     - ``u_overflow_pool.even_capture[61]_reg``
+     - 398
      - ``u_uplink_framer.uplink_data[63]_reg``
+     - ``u_uplink_framer.uplink_data[14]_reg``
      - build
    * - 60
      - ``clk_core``
-     - 359
-     - ``u_uplink_framer.uplink_data[46]_reg``
-     - ``u_overflow_pool.odd_capture[0]_reg``
+     - 398
+     - ``u_overflow_pool.odd_capture[5]_reg``
+     - ``u_overflow_pool.odd_capture[10]_reg``
      - build
    * - 61
      - ``clk_core``
-     - 359
-     - ``u_overflow_pool.odd_capture[7]_reg``
+     - 398
      - ``u_overflow_pool.odd_capture[19]_reg``
+     - ``u_overflow_pool.odd_capture[21]_reg``
      - build
    * - 62
      - ``clk_core``
-     - 359
-     - ``u_overflow_pool.even_capture[59]_reg``
-     - ``u_overflow_pool.even_capture[62]_reg``
+     - 398
+     - ``u_overflow_pool.odd_capture[32]_reg``
+     - ``u_overflow_pool.odd_capture[39]_reg``
      - build
    * - 63
      - ``clk_core``
-     - 359
-     - ``u_overflow_pool.odd_capture[43]_reg``
-     - ``u_overflow_pool.odd_capture[48]_reg``
+     - 398
+     - ``u_overflow_pool.odd_capture[42]_reg``
+     - ``u_overflow_pool.odd_capture[58]_reg``
      - build
    * - 64
      - ``clk_core``
-     - 359
-     - ``u_overflow_pool.even_capture[60]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[1].stored[61]_reg``
+     - 398
+     - ``u_uplink_framer.skid[30]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[53]_reg``
      - build
    * - 65
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[62]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[60]_reg``
+     - 398
+     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[32]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[31]_reg``
      - build
    * - 66
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[44]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[2].stored[12]_reg``
+     - 398
+     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[29]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[4]_reg``
      - build
    * - 67
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.g_slice_fifo[2].u_fifo.g_entry[1].stored[43]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[61]_reg``
+     - 398
+     - ``u_slice_merger.u_pool_buffer.g_entry[1].stored[34]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[58]_reg``
      - build
    * - 68
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[51]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[14]_reg``
+     - 398
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[58]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[45]_reg``
      - build
    * - 69
      - ``clk_core``
-     - 359
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[4].stored[53]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[60]_reg``
+     - 398
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[45]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[6].stored[56]_reg``
      - build
    * - 70
      - ``clk_core``
-     - 355
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[42]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[12]_reg``
+     - 385
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[47]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[6].stored[31]_reg``
      - build
    * - 71
-     - ``clk_link``
-     - 148
-     - ``u_config_decoder.valid_link_reg``
+     - ``clk_link`` after one ``clk_core`` flop
+     - 149
+     - ``u_slice_merger.data_in[52]_reg``
      - ``u_config_decoder.word_link[15]_reg``
      - build
 

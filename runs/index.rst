@@ -491,3 +491,36 @@ is the global router's total after ten congestion iterations.
      - 
      - 
      - ``r41_top_trial.rst``
+   * - R42
+     - a6c292e
+     - partition
+     - trial: the new clock stage, ``make route-partition`` and the clock report
+     - partition +0.001 (flow, round 3, kept)
+     - 0.000
+     - partition -0.007 (func, fast)
+     - 0
+     - 
+     - 
+     - ``r42_partition_clock_trial.rst``
+   * - R43
+     - ef73a14
+     - partition
+     - trial: the chain head and late-leaf sizing, ``make route-partition`` and the clock report
+     - partition +0.041 (flow, round 2, kept)
+     - 0.000
+     - partition +0.052 (func, fast)
+     - 0
+     - 
+     - 469,808
+     - ``r43_partition_chain_head.rst``
+   * - R44
+     - 057ed85
+     - both
+     - release: ``make signoff`` on R43's partition stages; the top's sign-off again at 7a8c6dc
+     - partition +0.041, top +0.088, flat +0.041 (sign-off)
+     - 0.000
+     - partition +0.052, top +0.050, flat +0.010 (fast)
+     - 0
+     - 0
+     - partition 469,808; top 1,065,550
+     - ``r44_release.rst``

@@ -204,16 +204,26 @@ proc trace_level {block ports} {
       dict set chains $port [list block $entry]
       continue
     }
-    set clock [clock_port [[lindex $flops 0] findITerm CLK]]
-    foreach inst $flops {
+    # A chain of another tree starts on one clk_core flop, so that the scan
+    # input's func-mode budget on clk_core meets a clk_core register
+    set clock [clock_port [[lindex $flops end] findITerm CLK]]
+    foreach inst [lrange $flops 1 end] {
       if {[clock_port [$inst findITerm CLK]] ne $clock} {
         error "chain $port mixes clock trees at [$inst getName]"
       }
     }
     if {$clock eq ""} {
-      error "chain $port: no clock port found for [[lindex $flops 0] getName]"
+      error "chain $port: no clock port found for [[lindex $flops end] getName]"
     }
-    dict set chains $port [list flops $flops $clock]
+    set head [clock_port [[lindex $flops 0] findITerm CLK]]
+    set cell "``$clock``"
+    if {$head ne $clock} {
+      if {$head ne "clk_core"} {
+        error "chain $port mixes clock trees at [[lindex $flops 0] getName]"
+      }
+      append cell " after one ``clk_core`` flop"
+    }
+    dict set chains $port [list flops $flops $cell]
     incr on_chain [llength $flops]
   }
 
@@ -533,7 +543,7 @@ if {[catch {
     lassign $chain kind flops clock
     set first [string map {\\ {}} [[lindex $flops 0] getName]]
     set last [string map {\\ {}} [[lindex $flops end] getName]]
-    lappend rows [list $port "``$clock``" [llength $flops] "``$first``" "``$last``" $run]
+    lappend rows [list $port $clock [llength $flops] "``$first``" "``$last``" $run]
     set longest [expr {max($longest, [llength $flops])}]
   }
   set group_rows {}
@@ -592,7 +602,7 @@ if {[catch {
         append name " to 12p + $last"
       }
       set count [expr {($last - $first + 1) * [llength $instances]}]
-      lappend group_rows [list $name "``$clock``" $length [thousands [expr {$count * $length}]] $run]
+      lappend group_rows [list $name $clock $length [thousands [expr {$count * $length}]] $run]
       set longest [expr {max($longest, $length)}]
     }
     set chain_count [expr {$entered + [dict size $chains]}]
@@ -603,7 +613,7 @@ if {[catch {
   foreach group [chain_groups $chains] {
     lassign $group first last clock length
     set name [expr {$last == $first ? $first : "$first to $last"}]
-    lappend group_rows [list $name "``$clock``" $length [thousands [expr {($last - $first + 1) * $length}]] $run]
+    lappend group_rows [list $name $clock $length [thousands [expr {($last - $first + 1) * $length}]] $run]
   }
   puts $channel "Scan\n----\n"
   puts $channel "$chain_count chains, the longest of $longest flip-flops, so $longest shift cycles load every chain.\n"

@@ -12,17 +12,23 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R37): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r37.png)
+![Routed top level (R44): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r44.png)
 
 ## Status
 
-The head carries a change of the RTL after release 1.6, with its tests and
-documents, that is not yet laid out. It has passed the function checks,
-synthesis of both levels and placement of the partition and of the top
-(R39, `runs/r39_port_faults.rst`). Its layout ran only as trials by hand
-(R40 and R41), and no sign-off has run on it, so the head is not signed
-off. The layout figures in the
-table below are release 1.6's, on release 1.6's RTL. The change:
+Release 1.7 (R44, tag `v1.7`) is the head's change of the RTL after
+release 1.6, laid out and signed off. R44 is `make signoff` at 057ed85 in
+a clean worktree, with `build/` holding the stages of an earlier run of the
+same committed content (`runs/r44_release.rst`); the top's release run ran
+again at 7a8c6dc, which recorded its timed endpoints. The picture above is
+R44's top; its partition is `runs/images/toa_partition_final_r44.png`. Both levels passed
+`signoff run --release`: `SIGNOFF PASS toa_partition: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults` and `SIGNOFF PASS
+toa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults`. The
+lock is not applicable in a checkout without the locked limits beside it;
+`signoff run --only lock` in the working checkout passed at both levels.
+
+The change of the RTL (R39, `runs/r39_port_faults.rst`):
 
 - the read-out adds no cycle of its own: the merger keeps up to four
   requests outstanding and seven built headers, so its requests run up to
@@ -52,143 +58,102 @@ table below are release 1.6's, on release 1.6's RTL. The change:
   the hold buffers, and holds the database to the lists of cells that every
   hold step writes.
 
-Release 1.6 (R37, tag `v1.6`) is `make signoff` in a clean checkout at
-4ab97f0 with `build/` empty (`runs/r37_release.rst`). Both levels
-passed `signoff run --release`: `SIGNOFF PASS toa_partition: 29 passed;
-not applicable: lock, frozen, rebuilt, levels, faults` and `SIGNOFF PASS
-toa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults`. The
-lock is not applicable in a clean checkout, which has no locked limits
-beside it; `signoff run --only lock` at 4ab97f0 in the working checkout
-passed at both levels.
-The table below gives its figures. The picture above is R37's top; its
-partition is `runs/images/toa_partition_final_r37.png`.
+The flow changed with it (R42 and R43, `runs/r42_partition_clock_trial.rst`,
+`runs/r43_partition_chain_head.rst`):
+
+- the partition's taps stand beside both clock pins, with a north-strip tap
+  for each clock, so the taps, not the root chain's small buffer, drive the
+  trunks; the ECO no longer moves the core clock's chain after its first
+  round;
+- chain buffers delay the partition's early branches and clock gates to its
+  tree's mean, far sinks are split at 135 um, and the ECO sizes up the tree
+  buffers of registers more than 0.2 ns late. `clk_core` skew is 0.470 ns
+  (release 1.6: 0.482, R40: 0.751 ns);
+- the top's gate-delay loop never counts a measured step below the plan's,
+  and the legs to its far gates are repeated: the top's `clk_core` skew is
+  0.477 ns (R41: 1.148 ns);
+- a scan chain on another clock starts on a `clk_core` flop, which removes
+  the scan input's hold window into the first link register;
+- the partition's sign-off lists the sort writer's arrays `slots` and
+  `pending` under `[[retimed]]`, because synthesis names their flops by
+  flat bit index and the `rtl` check found no partner for them.
 
 The project's own checks (`make own-checks`, beside the top's sign-off):
-scan shift and four-state reset pass at both levels, and the partition's
-timing models agree with flat timing (`make compare-views`). Three fail,
-each on one figure: the partition's clock report on its port tree leaf
-reach (1,131.4 um against 150 um), the top's clock report on skew over
-both trees (0.836 ns against 0.8; its port registers are within 0.059 ns
-of the mean, against 0.15), and flat timing on skew over both clocks
-across the block (0.957 ns against 0.8). The stand-alone hand-off SDC agrees with sign-off's
-timing within 0.04 ps at both levels (`make handoff-sdc`, limit 5 ps).
-Every own check's bad inputs failed, as they must (scan shift, four-state
-reset, the clock report, flat timing, compare-views, the hand-off check). So `make
-own-checks` fails on those three, and R37's `make signoff` ends with 6
-steps passed and its own-checks step failed.
+scan shift and four-state reset pass at both levels, and the stand-alone
+hand-off SDC agrees with sign-off's timing within 0.05 ps at both levels
+(limit 5 ps). Four fail on figures: the partition's clock report (port
+registers 0.183 ns against 0.15, port tree leaf reach 303.6 um against
+150 um), the top's clock report (skew over both trees 0.900 ns against
+0.8), flat timing (skew over both clocks across the block 0.951 ns against
+0.8) and the partition's models against flat timing (one pin at 25 ps
+against 20). Each is a row of `signoff/pending`. So `make own-checks`
+fails, and R44's `make signoff` ends with its own-checks step failed, and
+with its first top release run failed on the recorded timed endpoints.
 
-Release 1.6 changes against release 1.5:
-
-- the top's port registers stand fixed in strips behind their pins, the
-  clock tree gives the west strip a `clk_link` tap of its own, late clock
-  gates hang on buffers of at most eight beside their tap, far clock sinks
-  are split off at 135 um, and the ECO times the port registers in its
-  third round alone (`runs/r31_port_strips.rst`, `runs/r33_pool_gap.rst`).
-  The ECO's port step now has almost nothing left: 0 delay buffers in, 0
-  out and 3 clock buffers sized (R30: 109, 63 and 76), and every port
-  register is within 0.059 ns of the mean (R30: 0.331 ns);
-- a soft placement blockage keeps the placer's logic out of the gap between
-  the pool banks, and the global route stage fails on any overflow left
-  after its repairs (R37: none at either level);
-- the ECO's hold mending keeps a setup reserve of 0.35 ns, and the
-  partition splits clock fanout again after its port-register steps and
-  runs four ECO rounds;
-- the design review of the close-mark change (*Dandelion-TOA design
-  review*, C1 to C11) found a deadlock, C3, fixed in the spill arbiter and
-  the slice merger, with the directed cases `pool_overtake` and
-  `mark_order`; the merger's header queue and backlog counter were then
-  retimed;
-- `make views` writes a stand-alone SDC for each level, mode and corner,
-  and `make handoff-sdc` checks it against sign-off's timing;
-- `make signoff` runs the partition's sign-off beside the top's flow, and
-  the top's routing stages run on 12 threads.
-
-A change to the partition's clock stage and the ECO's clock-fanout split
-was tried after R37 on a branch that is not in this repository and is not
-in the main line (`runs/r37_release.rst`, R38): each clock's trunk driven by a tap
-cell at its pin, a north-strip tap for the link clock, far-sink legs
-repeated, and a fanout twin beside the buffer that it splits. On R33's
-placement it gives a port tree leaf reach of 138.2 um at the clock-tree
-stage (R33: 1,133 um). Through its four ECO rounds, run by hand, no round
-was clean: the best ended at setup -0.004 ns and hold +0.004 ns, and the
-others missed hold at the scan input's path to the first link register's
-scan pin (listed below); after routing its report passes the port tree
-leaf reach (138.2 um) and fails `clk_core` skew (0.669 ns against 0.6).
-
-The table gives release 1.6's figures (R37, on release 1.6's RTL), except
-the rows named R39, which are the head's function checks and syntheses.
+The table gives release 1.7's figures (R44), except the rows named R39 or
+CI, which are the head's function checks in a clean clone.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.106 ns; top +0.245 ns; flat +0.224 ns | R37 (4ab97f0) |
-| Hold at every corner, both modes | partition +0.013 ns (fast, func); top +0.039 ns (fast); flat +0.056 ns (slow) and +0.042 ns (fast) in func and in shift | R37 (4ab97f0) |
-| Slew, capacitance and fanout limits | partition passes; top passes (clock slew at most 51.7 ps at typ) | R37 (4ab97f0) |
-| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R37 (4ab97f0) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.085% (VDD) and 0.101% (VSS); top 1.331% (VDD) and 1.187% (VSS); summed 1.416% and 1.288% | R37 (4ab97f0) |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs); top: pass (24 of 24) | R37 (4ab97f0) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings (R37's workload of even slices: 1.8119) | R39 (ad1aaea) |
-| Hits lost by the workload, 0 | 0 (release 1.6's RTL on the same traffic: 952) | R39 (ad1aaea) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R37 (4ab97f0) |
-| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 (R37: 15,260) | R39 (ad1aaea) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 29,044, over the estimate (R37: 27,907) | R39 (ad1aaea) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 357 flops a chain in the partition and 359 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R37 (4ab97f0) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R37 (4ab97f0) |
-| Mutants caught, 85% of all and 70% of control | partition 93.3% and 100% (86.7% and 90.0% by its own bench); top 90.0% and 85.0% (86.7% and 75.0% by its own bench) | R39 (eaa20a0, `make ci` in a clean clone) |
-| Coverage, 90% of lines and branches | partition 98.4% and 97.0% (98.4% and 95.8% by its own bench); top 99.4% and 97.5% (99.0% and 96.2% by its own bench) | R39 (eaa20a0, `make ci` in a clean clone) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.760 ns, clk_link 2.731 ns; flat clk_core 5.151 ns and clk_link 5.141 ns over the block, every copy 5.080 to 5.113 ns (clk_core); the top's own registers 5.243 ns (clk_core) and 5.206 ns (clk_link) | R37 (4ab97f0) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.482 ns (clk_core), 0.312 ns (clk_link), 0.483 ns over both; flat 0.482 ns in each copy; across the block 0.659 ns (clk_core), 0.724 ns (clk_link), and over both clocks 0.957 ns flat and 0.836 ns in the top's report (miss: three `clk_link` registers outside the port strip, behind the repeated 1.8 mm leg from their tap, at 5.79 ns) | R37 (4ab97f0) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.898 to 0.899 ns (partition's report); flat 0.943 ns in copy 0, copies within 0.033 ns; pool banks 0.866 and 0.869 ns (flat), 0.958 and 0.961 ns (top's report) | R37 (4ab97f0) |
-| No offset on port registers (within 150 ps) | partition 0.096 ns; top 0.059 ns (R30: 0.331 ns) | R37 (4ab97f0) |
-| Hold buffers at most 8% of cell area at each level | partition 1.65% (476 cells), top 2.34% (1,372 cells), both without the ECO's delay cells (`eco_hold_*`), which R37's clock report left out; the head's report counts them | R37 (4ab97f0) |
-| Partition's timing models against flat timing, within 20 ps | 0 of 2,276 boundary pins over 20 ps at slow and fast, setup and hold; worst difference 12 ps | R37 (4ab97f0) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.041 ns; top +0.088 ns; flat +0.041 ns | R44 (057ed85) |
+| Hold at every corner, both modes | partition +0.052 ns (fast, func and shift); top +0.050 ns (fast); flat +0.078 ns (slow) and +0.010 ns (fast) in func, +0.078 and +0.050 ns in shift | R44 (057ed85) |
+| Slew, capacitance and fanout limits | partition passes; top passes (clock slew at most 52.3 ps at typ) | R44 (057ed85) |
+| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R44 (057ed85) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.190% (VSS) and 0.137% (VDD); top 1.257% (VSS) and 1.362% (VDD); summed 1.447% and 1.499% | R44 (057ed85) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs; the sort writer's `slots` and `pending` compared by random runs); top: pass (24 of 24) | R44 (057ed85) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings | R44 (057ed85) |
+| Hits lost by the workload, 0 | 0 (release 1.6's RTL on the same traffic: 952, R39) | R44 (057ed85) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R44 (057ed85) |
+| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 (release 1.6: 15,260) | R44 (057ed85) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 29,044, over the estimate (release 1.6: 27,907) | R44 (057ed85) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 359 flops a chain in the partition and 398 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R44 (057ed85) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R44 (057ed85) |
+| Mutants caught, 85% of all and 70% of control | by the design's own bench, as a release counts: partition 86.7% and 90.0%, top 86.7% and 75.0% (R44); with the extra benches: partition 93.3% and 100%, top 93.3% and 85.0% (CI at 96b656b) | R44 (057ed85), CI (96b656b) |
+| Coverage, 90% of lines and branches | own bench: partition 98.4% and 95.8%, top 99.0% and 96.2% (R44); with the extra benches: partition 98.9% and 98.2%, top 99.6% and 98.0% (CI at 96b656b) | R44 (057ed85), CI (96b656b) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.702 ns, clk_link 2.774 ns; flat clk_core 5.097 ns and clk_link 5.136 ns over the block, every copy 5.058 to 5.102 ns (clk_core); the top's own registers 5.128 ns (clk_core) and 5.110 ns (clk_link) | R44 (057ed85) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.470 ns (clk_core), 0.030 ns (clk_link), 0.470 ns over both; flat 0.470 ns in each copy; across the block 0.529 ns (clk_core), 0.707 ns (clk_link), and over both clocks 0.951 ns flat and 0.900 ns in the top's report (miss: three `clk_link` registers outside the port strip, behind the repeated 1.8 mm leg from their tap, at 5.74 to 5.78 ns) | R44 (057ed85) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.896 ns (partition's report); flat 0.888 to 0.933 ns, copies within 0.044 ns; pool banks 0.866 and 0.848 ns (flat), 0.897 and 0.879 ns (top's report) | R44 (057ed85) |
+| No offset on port registers (within 150 ps) | partition 0.183 ns (miss: one register behind a long leaf leg); top 0.047 ns | R44 (057ed85) |
+| Hold buffers at most 8% of cell area at each level | partition 1.22% (354 cells, 27 of them the ECO's delay cells); top 3.22% (2,075 cells, 20 delay cells) | R44 (057ed85) |
+| Partition's timing models against flat timing, within 20 ps | one of 2,332 boundary pins over 20 ps (miss): `u_partition_2/slice_data[0]`, 23 to 25 ps in three of the four comparisons (setup and hold, slow and fast); every other pin within 19 ps | R44 (057ed85) |
 
-R37's partition and top flows ran in one `make signoff` from an empty
-build folder at 4ab97f0 (the partition's steps 7,067 s, with trials by hand
-beside them; the top's flow and views 8,960 s, with the partition's
-sign-off beside it). The insertion delay, skew, offset, port-register and
-hold-buffer figures are from the own clock reports and flat timing on
-R37's layout, and the models-against-flat figures from its `make
-compare-views`. The power figures (132.53 mW at the top, the partition
-21.09 mW) come from the sign-off command's power check on the workload
-run's activity, R37.
+R44's partition stages were made by R43 from the same committed content
+(`runs/r43_partition_chain_head.rst`), and R44 ran the top from its clock
+tree to its views and both sign-offs (the top's flow and views 3,341 s
+beside the partition's sign-off). The insertion delay, skew, offset,
+port-register and hold-buffer figures are from the own clock reports and
+flat timing on R44's layout, and the models-against-flat figures from its
+`make compare-views`. The power figures (137.3 mW at the top, the partition
+21.48 mW) come from the sign-off command's power check on the workload
+run's activity, R44.
 
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
-- The head's RTL is not laid out: its flow beyond placement, `make
-  signoff` from empty, the own checks on its layout and the release record
-  are the next step. Every layout figure above is release 1.6's. R40, a
-  trial of the partition's flow on the head (`runs/r40_partition_trial.rst`),
-  ended at setup +0.057 ns and hold -0.065 ns (fast corner, func), a hold
-  miss at a link register's scan input with too little setup for a delay
-  cell, and its clock report failed `clk_core` skew (0.751 ns), the bank
-  offset (1.029 ns against at most 1.0) and both leaf reaches; its hold
-  cells, the ECO's delay cells counted, are 2.34% of the cell area. R41,
-  the top's flow on R40's partition (`runs/r41_top_trial.rst`), ended at
-  setup +0.102 ns and hold +0.044 ns; its clock report failed `clk_core`
-  skew (1.148 ns against 0.8) and gave hold cells of 4.37% (release 1.6:
-  2.34% without the ECO's delay cells). Their routed layouts are
-  `runs/images/toa_partition_final_r40.png` and
-  `runs/images/toa_top_final_r41.png`.
-- The integration tables (`doc/integration_tables.rst`) are release 1.6's,
-  made from R37's build: they list `slice_req_slice` and not the four epoch
-  ports, until `make integration-tables` runs on the head's layout.
-- Skew over both clocks: 0.836 ns in the top's clock report and 0.957 ns
-  across the block in flat timing, against 0.8 (R37). The link clock's
+- Skew over both clocks: 0.900 ns in the top's clock report and 0.951 ns
+  across the block in flat timing, against 0.8 (R44). The link clock's
   three registers outside the top's port strip (`u_reset_link`'s two
-  stages, `u_link_phase.link_toggle_reg`) stand 0.58 ns after the link
-  clock's mean, behind the repeaters of the 1.8 mm leg from their tap. Every
-  other figure of both reports passes.
-- The partition's clock report fails its port tree leaf reach on R37,
-  1,131.4 um against 150 um: the link reset synchronizer's registers at the
-  north edge hang on the southern link tree's level-four nets, on which
-  link input registers hang too. The change tried at R38 (kept out of the
-  main line) gives 138.2 um at the clock-tree stage and after routing.
-- The partition's ECO rounds swing between setup and hold misses (R33, R35,
-  R37): the root chain's last `sg13g2_buf_2` drives the 0.32 pF trunk, so
-  the bank root's sizing moves every core register by 0.235 ns. R37's
-  fourth round happened to end with both positive. The trunk drivers tried
-  at R38 moved them once by 0.111 ns with no chain buffer changed, and
-  left every chain as it was in the fourth round.
+  stages, `u_link_phase.link_toggle_reg`) stand 0.6 ns after the next
+  `clk_link` register, behind the repeaters of the 1.8 mm leg from their
+  tap, as in release 1.6. Every other figure of both reports passes.
+- The partition's clock report misses two figures (R44). The port register
+  `u_occupancy_report.fill_region[10]_reg` is 0.183 ns after the mean
+  (0.15): its leaf buffer stands at the far end of a 0.294 pF net, and the
+  ECO's port step can only size buffers. The port tree leaf reach is
+  303.6 um (150): the tree builder hung four link 3 input registers on a
+  far cluster, and no near net of the link tree had room (release 1.6:
+  1,131.4 um, for the link reset synchronizer, which now has a tap of its
+  own).
+- The partition's timing models against flat timing: one boundary pin,
+  `u_partition_2/slice_data[0]`, differs by 23 to 25 ps (limit 20) in
+  three of the four comparisons, so `make compare-views` fails; its cause
+  was not read (R44).
+- The partition's `rtl` check pairs the sort writer's arrays `slots` and
+  `pending` by random runs (`[[retimed]]`): 178 of 12,838 compare points
+  rest on 20,000 random cycles, in which 16 of the registers behind them
+  (the stage FIFOs' upper count bits) never changed. Synthesis that keeps
+  the arrays' names would let the check prove them.
+- Flat hold at the fast corner is +0.010 ns (func, R44), the thinnest
+  margin of any timing figure.
 - The partition's layout is not repeatable from empty: R33's databases
   equal R32's up to the clock tree and part at the shift-mode hold stage,
   where the legalizer's mirroring turned one more cell at the same inputs
@@ -206,49 +171,46 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   closed slices wait has no defined outcome; a full late-count store moves
   a late count to a later slice's close; two reads at a pool region boundary can hold a spill write
   two cycles; a full staging FIFO drops and counts a hit.
-- Surviving mutants (R39): `slice_reader.sv:211` (the 255 limit of the
-  dropped count) fails the directed case `late_carry` when applied by hand,
-  but the sign-off mutation check has not been run again with that case;
-  every other survivor has a written reason in
-  `doc/verification_mutants.rst`. Three reasons (`region_counters.sv:24`,
-  `sort_writer.sv:209`, `throttle_mask.sv:109`) rest on simulation, not on
-  proof; the case that kills
+- Surviving mutants. A release run counts the design's own bench alone:
+  R44 caught 26 of 30 and 18 of 20 control mutants of the partition, and
+  26 of 30 and 15 of 20 of the top. With the extra benches (CI at 96b656b,
+  the same draw) the survivors are `region_counters.sv:24` and
+  `throttle_mask.sv:109` in the partition, and `reset_sync.sv:20`,
+  `occupancy_predictor.sv:96`, `sort_writer.sv:209`,
+  `config_decoder.sv:110` and `slice_control.sv:197` in the top, each with
+  a written reason in `doc/verification_mutants.rst`; the others of the
+  release draw are caught by `slot_pairs`, `free_pairs`, `mark_reset`,
+  `late_carry`, `pool_claim` and the other extra cases (*Surviving
+  mutants*, section Survivors of a release run). Three reasons
+  (`region_counters.sv:24`, `sort_writer.sv:209`, `throttle_mask.sv:109`)
+  rest on simulation, not on proof; the case that kills
   `sort_writer.sv:92` depends on the reset falling within about two link
   edges of the time simulated; `pool_reuse` reaches the reuse with the
   backlog at 15, the largest that throttles nothing, with no margin;
-  `late_carry` sees the mutant only if the merger has built every waiting
-  slice before the first spill word is granted, which it does with 16 core
-  cycles to spare.
-  A release run counts the design's own bench alone, and at 057ed85 it
-  caught 26 of 30 and 18 of 20 control mutants of the partition. The
-  mutation check alone on the same draw, with the extra benches, caught
-  28 of 30 and 20 of 20, because `slot_pairs` (`occupancy_report.sv:17`,
-  `sort_writer.sv:194`), `free_pairs` (`hit_decoder.sv:166`) and
-  `mark_reset` (`sort_writer.sv:92`) catch the four between
-  (*Surviving mutants*, section Survivors of a release run).
+  `late_carry` sees `slice_reader.sv:211` only if the merger has built
+  every waiting slice before the first spill word is granted, which it
+  does with 16 core cycles to spare.
 - The top's own logic is 29,044 cells against an estimate of 15,000 and
-  956 below its ceiling of 30,000 (R39's synthesis), and synthesis moves the
-  count by about 300 cells when only the order of statements changes.
+  956 below its ceiling of 30,000, and synthesis moves the count by about
+  300 cells when only the order of statements changes.
 - The clock schedule (*Dandelion-TOA clock schedule*) still gives release
-  1.5's figures, each named R30; it was not brought up to R37. The
-  integration tables were made again from R37's build.
+  1.5's figures, each named R30; it was not brought up to R37 or R44.
 - The hand-off check compares the slow and fast stand-alone SDCs; the
-  typical ones are written and not compared. R37's `make views` wrote
+  typical ones are written and not compared. R44's `make views` wrote
   them in the whole flow, and `make handoff-sdc` checked them in its own
-  checks.
+  checks (worst difference 0.05 ps at both levels, limit 5 ps).
 - `scripts/annotation.tcl` (the hand-off writer's and check's annotation
   test) repeats the annotation test of `scripts/flat_timing.tcl` with other
   messages; flat timing's own check was left as it is until its bad inputs
   can be run again with the shared procedure.
 - At the top, tree leaf nets of registers other than port registers reach
   more than 150 um from their buffer above the far-sink buffers of the tree
-  builder's leaves: 52, up to 397 um, after R37's routing (R34: the same);
-  the clock report counts them and does not judge them.
-- The scan input's path to the first link register's scan pin
-  (`scan_in[0]` to `g_link[0].u_link_input.data[10]_reg/SCD`) leaves a
-  window of under 0.1 ns between its setup and hold slack in func mode at
-  the partition (R37's last round: setup +0.057, hold +0.028 ns in the
-  ECO's estimate; R33 missed hold on it by 0.062 ns).
+  builder's leaves: 30, up to 439.7 um, after R44's routing (R37: 52, up
+  to 397 um); the clock report counts them and does not judge them.
+- R38's change of the partition's clock stage was kept out of the main
+  line on a branch that is no longer in this repository; R42 and R43 made
+  its parts that the main line now has (taps at the pins, the link clock's
+  strip tap) anew.
 
 ### RTL freeze
 
@@ -276,8 +238,8 @@ Four changes have been made since:
 - the change of the read-out, the slice epochs, the refused pool words and
   the throttle rules given under Status (R39, both levels), because six
   cases that the documents allow lost or misplaced data or left the block
-  in an undefined state (`runs/r39_port_faults.rst`). It is not yet laid
-  out.
+  in an undefined state (`runs/r39_port_faults.rst`). It is laid out and
+  signed off in R44 (release 1.7).
 
 The die outlines of the freeze are fixed in the floorplans and limited at
 sign-off:
@@ -291,6 +253,26 @@ sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+Release 1.7 is the commit that carries R44's record, tagged `v1.7`: the
+state of R44's `make signoff`, whose flow and sign-off ran at 057ed85 in a
+clean worktree (the partition's stages as R43 made them from the same
+content), with the top's release run again at 7a8c6dc after its timed
+endpoints were recorded. The commits after 057ed85 change documents, run
+records, pictures, the integration tables, their check's rule on chain
+clocks (`scripts/integration_tables.tcl`), the recorded figures
+(`runs/signoff.csv`, R44's) and the rows of `signoff/pending`, and no input
+of a flow stage
+(nothing under `flow/`, `constraints/` or `rtl/`, nor the Makefile), so
+every stage's content key at the tagged commit is R44's. Both levels are
+signed off: `signoff run --release` gave `SIGNOFF PASS toa_partition: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults` and, after
+the top's timed endpoints were recorded again, `SIGNOFF PASS toa_top: 30
+passed; not applicable: lock, frozen, rebuilt, faults`. Open at this
+release: the partition's clock report (port registers, port tree leaf
+reach), the top's clock report and flat timing (skew over both clocks),
+and the partition's models against flat timing on one pin, each a row of
+`signoff/pending`; the RTL behaviours and test notes listed above.
 
 Release 1.6 is the commit that carries R37's record, tagged `v1.6`: the
 state of R37's `make signoff`, whose flow and sign-off ran at 4ab97f0 in a
