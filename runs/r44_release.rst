@@ -114,8 +114,9 @@ faults``. Its figures:
 - coverage 99.0% of lines and 96.2% of branches, mutants 86.7% of all and
   75.0% of control, by the design's own bench.
 
-``make signoff`` itself ended with ``signoff-top`` failed (its first
-release run) and the own checks failed (below).
+``make signoff`` itself ended with ``signoff: 5 passed, 2 failed``:
+``signoff-top`` (its first release run, on the recorded figure) and
+``own-checks`` (below, 3,243 s beside the top's sign-off).
 
 Own checks
 ----------
@@ -146,9 +147,9 @@ Own checks
    * - hand-off SDC
      - pass: worst difference 0.05 ps at both levels (5 ps)
    * - bad inputs
-     - scan shift, four-state reset and the clock report's three cases
-       failed as they must; see the log for flat timing, compare-views and
-       the hand-off check
+     - every one failed, as it must: scan shift, four-state reset, the
+       clock report's three cases, flat timing, compare-views and the
+       hand-off check
 
 The three late ``clk_link`` registers of the top (``u_reset_link``'s two
 stages at 5.780 and 5.784 ns, ``u_link_phase.link_toggle_reg`` at

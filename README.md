@@ -20,15 +20,18 @@ Release 1.7 (R44, tag `v1.7`) is the head's change of the RTL after
 release 1.6, laid out and signed off. R44 is `make signoff` at 057ed85 in
 a clean worktree, with `build/` holding the stages of an earlier run of the
 same committed content (`runs/r44_release.rst`); the top's release run ran
-again at 7a8c6dc, which recorded its timed endpoints. The picture above is
-R44's top; its partition is `runs/images/toa_partition_final_r44.png`. Both levels passed
-`signoff run --release`: `SIGNOFF PASS toa_partition: 29 passed; not
-applicable: lock, frozen, rebuilt, levels, faults` and `SIGNOFF PASS
-toa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults`. The
-lock is not applicable in a checkout without the locked limits beside it;
-`signoff run --only lock` in the working checkout passed at both levels.
+again at 7a8c6dc, which recorded its timed endpoints. The picture above
+is R44's top; its partition is `runs/images/toa_partition_final_r44.png`.
+Both levels passed `signoff run --release`: `SIGNOFF PASS toa_partition:
+29 passed; not applicable: lock, frozen, rebuilt, levels, faults` and
+`SIGNOFF PASS toa_top: 30 passed; not applicable: lock, frozen, rebuilt,
+faults`. The lock is not applicable in a checkout without the locked
+limits beside it; `signoff run --only lock` in the working checkout passed
+at both levels.
 
-The change of the RTL (R39, `runs/r39_port_faults.rst`):
+The change was laid out by a new run of both levels, not by an ECO on
+release 1.6's layout, so no ECO or metal patch of that layout stands in
+the tree. The change of the RTL (R39, `runs/r39_port_faults.rst`):
 
 - the read-out adds no cycle of its own: the merger keeps up to four
   requests outstanding and seven built headers, so its requests run up to
@@ -87,8 +90,9 @@ registers 0.183 ns against 0.15, port tree leaf reach 303.6 um against
 0.8), flat timing (skew over both clocks across the block 0.951 ns against
 0.8) and the partition's models against flat timing (one pin at 25 ps
 against 20). Each is a row of `signoff/pending`. So `make own-checks`
-fails, and R44's `make signoff` ends with its own-checks step failed, and
-with its first top release run failed on the recorded timed endpoints.
+fails, and R44's `make signoff` ends with 5 steps passed and 2 failed: its
+own-checks step, and its first top release run, on the recorded timed
+endpoints.
 
 The table gives release 1.7's figures (R44), except the rows named R39 or
 CI, which are the head's function checks in a clean clone.
