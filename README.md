@@ -137,8 +137,12 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   across the block in flat timing, against 0.8 (R44). The link clock's
   three registers outside the top's port strip (`u_reset_link`'s two
   stages, `u_link_phase.link_toggle_reg`) stand 0.6 ns after the next
-  `clk_link` register, behind the repeaters of the 1.8 mm leg from their
-  tap, as in release 1.6. Every other figure of both reports passes.
+  `clk_link` register, behind the 14 repeaters of the 1.8 mm leg from their
+  tap, as in release 1.6. At the clock tree, on the placement estimate,
+  their tap was balanced with the others (`clk_link` 5.093 to 5.148 ns);
+  the lateness comes with routing, and the top's ECO trims each clock's
+  chains to the mean of all its registers, not a tap's chain to its own.
+  Every other figure of both reports passes.
 - The partition's clock report misses two figures (R44). The port register
   `u_occupancy_report.fill_region[10]_reg` is 0.183 ns after the mean
   (0.15): its leaf buffer stands at the far end of a 0.294 pF net, and the
