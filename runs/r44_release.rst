@@ -5,13 +5,13 @@ R44: release run of the head's change
 R44 is ``make signoff`` at 057ed85 in a clean worktree of the repository,
 started at 12:33 with ``RUN=R44``. Its ``build/`` was not empty: it held
 R43's partition stages, made in another build folder from the same
-committed content, and the top's synthesis, floorplan and placement from a
+committed content, and the top's stages up to its global route from a
 first start of R44 at 74be76c, which was stopped in the top's detailed
 route when the partition's sign-off failed its ``rtl`` check (below).
 Between the two starts only ``signoff/toa_partition.toml`` changed, which
 no flow stage reads, so every stage that make found up to date has the
-content key of 057ed85. The top ran from its clock tree to its views in
-this run.
+content key of 057ed85. The second start ran the top from its detailed
+route to its views, and both levels' sign-off.
 
 The first start
 ---------------
@@ -67,8 +67,9 @@ applicable: lock, frozen, rebuilt, levels, faults``.
 Top
 ---
 
-The top's flow from its clock tree to its views took 3,341 s beside the
-partition's sign-off. Its ECO kept round 3 of three.
+The top's flow from its detailed route to its views took 3,341 s beside
+the partition's sign-off (its clock tree and global route ran in the first
+start). Its ECO kept round 3 of three.
 
 .. list-table::
    :header-rows: 1

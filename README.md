@@ -122,9 +122,9 @@ CI, which are the head's function checks in a clean clone.
 | Partition's timing models against flat timing, within 20 ps | one of 2,332 boundary pins over 20 ps (miss): `u_partition_2/slice_data[0]`, 23 to 25 ps in three of the four comparisons (setup and hold, slow and fast); every other pin within 19 ps | R44 (057ed85) |
 
 R44's partition stages were made by R43 from the same committed content
-(`runs/r43_partition_chain_head.rst`), and R44 ran the top from its clock
-tree to its views and both sign-offs (the top's flow and views 3,341 s
-beside the partition's sign-off). The insertion delay, skew, offset,
+(`runs/r43_partition_chain_head.rst`), and R44 ran the top's flow, its
+views and both sign-offs (the top from its detailed route to its views in
+3,341 s beside the partition's sign-off). The insertion delay, skew, offset,
 port-register and hold-buffer figures are from the own clock reports and
 flat timing on R44's layout, and the models-against-flat figures from its
 `make compare-views`. The power figures (137.3 mW at the top, the partition
