@@ -399,7 +399,8 @@ repair and antenna repair), detailed route, and a scripted ECO on the
 extracted routes, then GDS. Each ECO round mends shift-mode hold and then,
 in `func`, trims the clock chains (the top's by whole buffers in its first
 round and by sizing their buffers in later ones), sizes up the clock
-buffers above late port registers, delays early port registers (at the top
+buffers above late port registers (at the partition also above any
+register more than 0.2 ns late), delays early port registers (at the top
 only those below clock nets that the round left as routed), splits clock
 buffers over the fanout limit, sizes weak drivers and drivers over their slew or
 capacitance limit, buffers macro outputs loaded past 85% of their limit,
@@ -411,7 +412,10 @@ At the top, the floorplan fixes the configuration, throttle and uplink
 registers in strips behind their pins, and the clock tree gives the west
 strip a `clk_link` tap of its own, repeats a tap's wire to a far register,
 hangs a late clock gate on its clock's tap and counts each tap's and gate's
-delay buffers from their measured delay.
+delay buffers from their measured delay. At the partition, each clock has a
+tap for the north strip and one for the rest beside its pin, and chain
+buffers delay the early branches and clock gates to the tree's mean. A scan
+chain of `clk_link` flops starts on one `clk_core` flop.
 The database kept is the best of the routed one and the rounds'. Every stage
 from the floorplan on times the cells with the Liberty views that `signoff`
 reads (the kit flow platform's; synthesis maps with the kit's `libs.ref`
