@@ -484,17 +484,20 @@ released only when the prediction of every region tested is below
 the test with the decision that acts on the hits of its close's boundary edge.
 
 The backlog is the merger's count of closed slices whose last word it has
-not yet passed to the framer, less the burst credit, and never below 0. The
+not yet passed to the framer, less the burst credit. The
 merger's word register and the framer (its output register and a two-entry
 skid buffer) hold up to four words between the merger and the port, so with
 ``uplink_ready`` at 0 the words of up to four slices can leave the backlog.
-The burst credit counts the burst closes that slice_control has issued (see
-slice_control) and not yet matched by a slice passed on. It rises by one for
-each burst close and falls by one for each slice passed on while it is above
-0, and a burst close and a slice passed on in one cycle leave it unchanged.
-It has 8 bits and saturates at 255. A burst of closes that
-the block issues itself, at a counter reset or when W is lowered, is
-therefore left out of the backlog until as many slices have been sent.
+The burst credit is the part of that count that the block's own bursts of
+closes added. It rises by one for each burst close that slice_control
+issues (see slice_control) and never exceeds the count: in each core cycle
+it is first lowered to the count, where it stands above it, and then raised
+by that cycle's burst close. Slices queued ahead of a burst, and the slices
+that close behind it while its slices are sent, therefore spend none of it,
+and it falls only as the count falls below it, once the uplink has caught up
+with the burst. A burst of closes that the block issues itself, at a counter
+reset or when W is lowered, is therefore left out of the backlog, and the
+backlog condition acts on the normal traffic alone.
 
 While p's spill condition or the backlog condition holds, its throttle bits
 are all 32 bits of p, every link and column group. Otherwise, while p is
@@ -607,11 +610,10 @@ holds the epoch of s when the header is built, and empty otherwise.
 The merger frees the region after reading it. A slice without a pool part
 frees nothing, since its region may already hold a later slice. The header's
 dropped count includes the pool's refused-hit count (see overflow_pool). The
-merger counts the backlog (see occupancy_predictor) in 8 bits, and it reports
-every slice whose last word it has passed to the framer (``slice_sent``) to
-the predictor. The close-to-marker latency given in *Dandelion-TOA
-interface*, section Uplink words, is set by the pool's close marks, which
-are the last part of a slice to arrive.
+merger counts the backlog (see occupancy_predictor) in 8 bits. The
+close-to-marker latency given in *Dandelion-TOA interface*, section Uplink
+words, is set by the pool's close marks, which are the last part of a slice
+to arrive.
 
 Closes take consecutive regions in close order, across a counter reset too,
 so region r has a close waiting to be built exactly when

@@ -17,7 +17,6 @@ module occupancy_predictor
   input  logic         close_valid,
   input  logic         close_burst,
   input  logic [7:0]   backlog,
-  input  logic         slice_sent,
 
   // Configuration
   input  logic [6:0]   headroom,
@@ -51,7 +50,7 @@ module occupancy_predictor
   logic [63:0]  under_region;
   logic [3:0]   spill_over;
   logic [7:0]   burst_credit;
-  logic [7:0]   credit_left;
+  logic [7:0]   credit_held;
   logic [8:0]   backlog_allowed;
   logic         backlog_over;
   logic [3:0]   busy_count [128];
@@ -107,18 +106,17 @@ module occupancy_predictor
   end
 
   // Credit the burst closes issued by the block itself
-  // A burst close and a sent slice in one cycle leave the credit unchanged.
+  // The credit is held down to the merger's count before a burst close adds
+  // to it, so that only the count falling below it spends it. Slices queued
+  // ahead of a burst and the closes that wait behind it while it drains are
+  // then judged as the backlog that they are.
+  assign credit_held = (burst_credit > backlog) ? backlog : burst_credit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_credit <= 8'd0;
-    end else if (close_valid && close_burst && !slice_sent) begin
-      if (burst_credit != 8'd255) begin
-        burst_credit <= burst_credit + 8'd1;
-      end
-    end else if (slice_sent && !(close_valid && close_burst)) begin
-      if (burst_credit != 8'd0) begin
-        burst_credit <= burst_credit - 8'd1;
-      end
+    end else begin
+      burst_credit <= credit_held + {7'd0, close_valid && close_burst};
     end
   end
 
@@ -130,12 +128,8 @@ module occupancy_predictor
   end
 
   // Raise the backlog limit by the credit rather than subtract it from the
-  // backlog, so that the merger's counter reaches only the compare. The
-  // merger's backlog drops in the cycle of slice_sent, so the credit that
-  // the pulse spends is taken off in that cycle too, or the throttle would
-  // lapse for one cycle at every sent slice.
-  assign credit_left = burst_credit - {7'd0, slice_sent && burst_credit != 8'd0};
-  assign backlog_allowed = {5'd0, backlog_limit} + {1'b0, credit_left};
+  // backlog, so that the merger's counter reaches only the compare
+  assign backlog_allowed = {5'd0, backlog_limit} + {1'b0, credit_held};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -60,8 +60,7 @@ module slice_merger
   input  logic         word_accept,
 
   // Closed slices not yet sent
-  output logic [7:0]   backlog,
-  output logic         slice_sent
+  output logic [7:0]   backlog
 );
 
   localparam int SEGMENTS = 4;
@@ -225,6 +224,7 @@ module slice_merger
   logic        starting;
   logic        stepping;
   logic        slice_done;
+  logic        slice_sent;
   logic [4:0]  source_pop;
   logic        pool_pop;
 

@@ -74,7 +74,6 @@ module toa_top
   logic [127:0] group_hit;
   logic [127:0] throttle_bits;
   logic [7:0]   backlog;
-  logic         slice_sent;
 
   // Spill path
   logic [3:0]   spill_valid;
@@ -249,7 +248,6 @@ module toa_top
     .backlog       (backlog),
     .close_valid   (cfg_close_valid),
     .close_burst   (cfg_close_burst),
-    .slice_sent    (slice_sent),
     .headroom      (headroom),
     .release_level (release_level),
     .pool_share    (pool_share),
@@ -408,8 +406,7 @@ module toa_top
     .word_data           (word_data),
     .word_marker         (word_marker),
     .word_accept         (word_accept),
-    .backlog             (backlog),
-    .slice_sent          (slice_sent)
+    .backlog             (backlog)
   );
 
   uplink_framer u_uplink_framer (
