@@ -319,10 +319,10 @@ Registers
      - 3:0
      - 5
      - closed slices whose last word the merger has not yet passed to the
-       framer, above which every partition is throttled, not counting a
-       burst of closes that the block issues itself until as many slices
-       have been sent (*Dandelion-TOA specification*, section
-       occupancy_predictor)
+       framer, above which every partition is throttled, not counting the
+       slices that a burst of closes issued by the block itself added until
+       the uplink has caught up with them (*Dandelion-TOA specification*,
+       section occupancy_predictor)
      - first slice boundary at edge m + 2 or later
    * - 0x06
      - ``SPILL_LIMIT``
