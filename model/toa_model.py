@@ -26,11 +26,6 @@ REUSE_MARGIN = 12
 BACKLOG_EDGES = 8
 BACKLOG_THROTTLE_EDGES = 48
 
-# Every close of a link edge after the first is a burst close. The predictor
-# leaves up to this many of them out of the backlog until as many slices have
-# been passed on.
-BURST_CREDIT = 255
-
 # The merger's word register and the framer's output register and two-entry
 # skid buffer hold this many words while the uplink is held, so the slices
 # whose words fit in them can leave the backlog during a hold.
@@ -152,15 +147,23 @@ class SliceRecord:
 
 
 # Slices of a hold, in close order, that can be passed on in the held words
-def passed_in_hold(records):
+def passed_in_hold(records, held_words=HELD_WORDS):
     words = 0
     count = 0
     for record in records:
         words += record.least_words()
-        if words > HELD_WORDS:
+        if words > held_words:
             break
         count += 1
     return count
+
+
+# Most slices passed on during a hold. Slices queued before it may take some
+# of the held words, one word each at the least, and the hold's own slices
+# the rest.
+def sent_in_hold(records, queued):
+    return max(ahead + passed_in_hold(records, HELD_WORDS - ahead)
+               for ahead in range(min(queued, HELD_WORDS) + 1))
 
 
 class Model:
@@ -218,9 +221,11 @@ class Model:
         self.sending = []
         self.send_credit = 0
         self.closes_this_edge = 0
+        self.bursts_this_edge = 0
         self.sequence = 0
         self.last_close = {}
         self.hold = None
+        self.hold_queued = 0
         self.holds = []
         self.backlog_low = {}
         self.backlog_high = {}
@@ -294,6 +299,7 @@ class Model:
         self.core_level = core_level
         self.link_level = link_level
         self.closes_this_edge = 0
+        self.bursts_this_edge = 0
 
         if core_level == 1 and self.core_rise is not None and n == self.run_start:
             self.clear_core()
@@ -431,7 +437,7 @@ class Model:
         self.closes.append(record)
         self.sending.append([n + SEND_LATENCY_EDGES, (max(len(hits), ontime) + 2) // 2])
         if burst:
-            self.send_credit = min(self.send_credit + 1, BURST_CREDIT)
+            self.bursts_this_edge += 1
         self.epochs[-1].append(record)
         for p in range(PARTITIONS):
             state, tag, _ = self.regions[p][region]
@@ -454,6 +460,7 @@ class Model:
         if self.ready == READY_LOW and self.core_level == 1:
             if self.hold is None:
                 self.hold = [n, None]
+                self.hold_queued = len(self.sending) - self.closes_this_edge
                 self.holds.append(self.hold)
             if len(self.sending) >= WAITING_LIMIT:
                 raise GeneratorError("%d slices waiting at edge %d" % (len(self.sending), n))
@@ -466,7 +473,7 @@ class Model:
         keep = n - BACKLOG_EDGES if self.hold is None else self.hold[0] - BACKLOG_EDGES
         self.closes = [record for record in self.closes if record.close_edge > keep]
 
-        # Send the oldest slices at the least rate, spending the burst credit
+        # Send the oldest slices at the least rate
         words = SEND_WORDS[self.ready]
         while self.sending and self.sending[0][0] <= n and words:
             taken = min(words, self.sending[0][1])
@@ -474,16 +481,25 @@ class Model:
             words -= taken
             if self.sending[0][1] == 0:
                 self.sending.pop(0)
-                self.send_credit = max(self.send_credit - 1, 0)
+
+        # Hold the burst credit down to the unsent count, then add this
+        # edge's burst closes, which are every close of the edge after the
+        # first. The count is taken as if every send of the edge came before
+        # its closes, so the credit is no higher than the predictor's and the
+        # upper bound stays an upper bound.
+        before = len(self.sending) - self.closes_this_edge
+        self.send_credit = min(self.send_credit, before) + self.bursts_this_edge
+        self.send_credit = min(self.send_credit, len(self.sending))
         high = len(self.sending) - self.send_credit
 
-        # Slices closed since the hold began are certainly unsent, but for
-        # those whose words fit in the words held past the merger
+        # The credit covers burst closes alone, so the backlog is at least
+        # the ordinary closes since the hold began less the slices passed on
+        # in the held words
         low = 0
         if self.hold is not None:
-            possible = sum(1 for record in self.closes if record.burst)
             held = [record for record in self.closes if record.close_edge >= self.hold[0]]
-            low = len(held) - passed_in_hold(held) - min(BURST_CREDIT, possible)
+            ordinary = sum(1 for record in held if not record.burst)
+            low = ordinary - sent_in_hold(held, self.hold_queued)
         self.backlog_low[n] = low
         self.backlog_high[n] = high
         self.backlog = self.backlog_throttle(n)
