@@ -2477,6 +2477,74 @@ def test_reset_load():
     return s
 
 
+# W lowered under load, from 4 to 0, from 8 to 4 and from 8 to 0. Every link
+# sends a hit of the current slice in a random column group with probability
+# rate / 16 at every edge. W is lowered 200 edges into the traffic, which
+# then goes on for 400 edges, and the uplink drains before the next round.
+# The burst of closes that each lowering issues must not throttle any hit.
+def lowered_window_rounds(s, rate):
+    def load(status):
+        return [(k, s.word(s.crossing_of(s.model.current), s.random.randrange(GROUPS)))
+                for k in range(LINKS) if s.random.random() < rate / LINKS]
+
+    s.idle(4)
+    for high, low in ((4, 0), (8, 4), (8, 0)):
+        s.phase("W %d lowered to %d" % (high, low))
+        if s.model.config["window"] != high:
+            s.write(0x01, high)
+            s.settle()
+        s.traffic = True
+        for _ in range(200):
+            s.step(hits=load)
+        s.step(hits=load, cfg=(CONFIG_TAG << 8) | 0x01)
+        s.step(hits=load, cfg=low)
+        written = s.model.edge
+        for _ in range(400):
+            s.step(hits=load)
+        s.traffic = False
+
+        # Check that the lowering closed its slices at one boundary
+        closes = {}
+        for record in s.model.epochs[-1]:
+            if record.close_edge > written:
+                closes[record.close_edge] = closes.get(record.close_edge, 0) + 1
+        if max(closes.values()) != 1 + high - low:
+            raise GeneratorError("W %d to %d closed %d slices at one edge"
+                                 % (high, low, max(closes.values())))
+
+        # Send no hits until every slice that holds one has left. Empty
+        # slices close at every boundary, so the queue is never empty.
+        while s.model.accepted or any(words > 1 for _, words in s.model.sending):
+            s.step()
+    s.phase("drain")
+    s.drain()
+
+    # Require every hit sent in an exact slice
+    records = [record for epoch in s.model.epochs for record in epoch]
+    for record in records:
+        if not record.exact or record.throttled or record.dropped:
+            raise GeneratorError("slice %d is not exact and unthrottled" % record.slice_number)
+    sent = sum(len(record.hits) for record in records)
+    if sent != s.offered_total:
+        raise GeneratorError("%d hits offered, %d sent" % (s.offered_total, sent))
+
+
+# The lowerings at 1.5 hits per core cycle
+def test_window_load():
+    s = Stimulus("window_load", 301)
+    s.start()
+    lowered_window_rounds(s, 4.5)
+    return s
+
+
+# The lowerings at 1.8 hits per core cycle, the throughput budget
+def test_window_budget():
+    s = Stimulus("window_budget", 311)
+    s.start()
+    lowered_window_rounds(s, 5.4)
+    return s
+
+
 # A region opened only by masked hits frees in the cycle of another slice's
 # last read. FORCED_MASK_0 masks group 0 of link 0, so a hit there opens its
 # slice's region in partition 0 and is counted as throttled, and the region
@@ -2824,6 +2892,8 @@ TESTS = {
     "throttle_edge": test_throttle_edge,
     "pool_claim": test_pool_claim,
     "late_carry": test_late_carry,
+    "window_load": test_window_load,
+    "window_budget": test_window_budget,
 }
 
 
