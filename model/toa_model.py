@@ -2482,6 +2482,7 @@ def test_reset_load():
 # rate / 16 at every edge. W is lowered 200 edges into the traffic, which
 # then goes on for 400 edges, and the uplink drains before the next round.
 # The burst of closes that each lowering issues must not throttle any hit.
+# Last, the uplink is held for 80 edges with no hits.
 def lowered_window_rounds(s, rate):
     def load(status):
         return [(k, s.word(s.crossing_of(s.model.current), s.random.randrange(GROUPS)))
@@ -2516,6 +2517,18 @@ def lowered_window_rounds(s, rate):
         # slices close at every boundary, so the queue is never empty.
         while s.model.accepted or any(words > 1 for _, words in s.model.sending):
             s.step()
+
+    # Hold the uplink with no hits. The ordinary closes of the hold must
+    # pass BACKLOG_LIMIT and throttle every partition, so the credit must
+    # have fallen with the count once the bursts' slices have gone.
+    s.phase("uplink held, no hits")
+    start = s.model.edge + 1
+    s.ready = READY_LOW
+    s.idle(80)
+    s.ready = READY_HIGH
+    throttled = [mask for mask in s.model.mask_by_edge[start:] if mask == (1 << (8 * LINKS)) - 1]
+    if len(throttled) < 20:
+        raise GeneratorError("the hold throttles every group at only %d edges" % len(throttled))
     s.phase("drain")
     s.drain()
 
