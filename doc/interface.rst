@@ -567,7 +567,9 @@ Configuration and slice control
        after it. Raising W never reopens a closed slice, because the open
        age grows by one slice per boundary.
      - ``late_window`` (W 8 to 2, a burst of closes), which offers no late
-       hit in a burst crossing
+       hit in a burst crossing, and ``window_load`` and ``window_budget`` (W 4
+       to 0, 8 to 4 and 8 to 0 at 1.5 and 1.8 hits per core cycle, no hit
+       throttled)
    * - A counter reset while slices of the old run are closing
      - The closes of the old run not yet issued, including a burst under way
        and the close due at that boundary, are queued and issued one per core

@@ -28,7 +28,8 @@ mutation check but not at a release.
      - top
    * - second
      - ``run_alias``, ``slice_alias``, ``forced_edge``, ``group_rounds``,
-       ``reset_load``, ``free_pairs``, ``throttle_edge``, ``late_carry``
+       ``reset_load``, ``free_pairs``, ``throttle_edge``, ``late_carry``,
+       ``window_load``, ``window_budget``
      - partition and top
    * - second
      - ``pool_claim``
