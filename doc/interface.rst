@@ -251,13 +251,14 @@ Slice header. A slice of n hits takes ceil((n + 1) / 2) words. Slices are
 sent in closing order, and every slice that closes is sent exactly once,
 empty slices included.
 
-A slice's data is available 20 core cycles after its close,
-counted from core edge 3n for a slice that closes alone at boundary edge n,
-and from one core cycle later for each slice that closes before it at the
-same edge. With nothing queued, its marker word is on the port at that
-edge at the latest. While ``uplink_ready`` stays 1
-and a slice's data is available, its words follow one per cycle with no idle
-cycle between slices, empty slices included.
+A slice's data is available 23 core cycles after its close is issued (see
+*Dandelion-TOA specification*, section Closing), or four core cycles after the
+data of the slice closed before it is available, whichever is later, and two
+core cycles later for each spill word that the spill arbiter takes between the
+close and the slice's last close mark. With nothing queued, its marker word is
+on the port at that edge at the latest. From that edge on, while
+``uplink_ready`` stays 1, the port carries a word in every cycle until the
+slice's last word has been taken, empty slices included.
 
 Every hit offered on an enabled link while both domains are out of reset is
 either sent in exactly one slice, or counted once in a header as throttled or
@@ -556,8 +557,8 @@ Configuration and slice control
        reset.
      - RTL only
    * - Closes and hits at one edge
-     - The hits sampled at an edge are judged after the first closes due at
-       that edge and before the rest of a burst, as given in *Dandelion-TOA
+     - Closes are issued one per core cycle, and the hits sampled at an edge
+       are judged between two of them, at the point given in *Dandelion-TOA
        specification*, section Closing.
      - ``late_window``
    * - Several slices closing at one boundary

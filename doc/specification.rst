@@ -159,11 +159,13 @@ slice s + W + 1. Slices close in order, oldest first, and every slice number of
 a run closes exactly once, including slices that received no hit, which are
 sent as empty slices.
 
-When several slices close at one boundary, the closes are issued one per
-core cycle, oldest first. The hits sampled at edge n are judged after the
-first three closes due at edge n have been processed and before the
-later ones. A slice that closes alone is therefore closed before the hits of
-its boundary edge are judged.
+Core edge 3n is the ``clk_core`` edge at the instant of link edge n, and a
+close is issued at the core edge where the partitions take it. Closes are
+issued one per core cycle, oldest first, those due at edge n from core edge 3n
+on, or after the closes still queued from an earlier edge. The hits sampled at
+edge n are judged after the closes issued up to core edge 3n + 2 and before
+the later ones. A slice that closes alone, with no earlier close still queued,
+is therefore closed before the hits of its boundary edge are judged.
 
 Accepting a hit
 ---------------
