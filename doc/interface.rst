@@ -258,7 +258,11 @@ core cycles later for each spill word that the spill arbiter takes between the
 close and the slice's last close mark. With nothing queued, its marker word is
 on the port at that edge at the latest. From that edge on, while
 ``uplink_ready`` stays 1, the port carries a word in every cycle until the
-slice's last word has been taken, empty slices included.
+slice's last word has been taken, empty slices included. The one exception
+is a slice with hits in the overflow pool: each of its pool words that
+carries a single hit, other than its last, can leave one idle cycle, up to
+ceil(s / 2) cycles for s such words (*Dandelion-TOA specification*, section
+slice_merger).
 
 Every hit offered on an enabled link while both domains are out of reset is
 either sent in exactly one slice, or counted once in a header as throttled or

@@ -630,9 +630,17 @@ pool region is free or holds the slice.
 
 The merger joins the last item of one source and the first item of the next
 source in one output word, and builds the header without an input cycle, so
-a slice costs exactly ceil((n + 1) / 2) output cycles for n hits (see
-Throughput budget). Because requests, answers and headers run ahead of the
-stream, consecutive slices follow without an idle cycle.
+a slice without pool hits costs exactly ceil((n + 1) / 2) output cycles for
+n hits (see Throughput budget). Because requests, answers and headers run
+ahead of the stream, consecutive slices follow without an idle cycle.
+
+A pool word can carry a single hit, where a partition's spill count for the
+slice is odd or its next spilled hit belongs to another slice. The merger
+joins a single hit with the next item only at the end of a source, so a
+single hit that is not the pool part's last word and that falls into the
+upper half of an output word leaves one output cycle empty. A slice with s
+such pool words therefore costs up to ceil((n + 1) / 2) + ceil(s / 2)
+output cycles, at most 32 more than the formula.
 
 uplink_framer
 -------------
@@ -769,7 +777,9 @@ the header alone would cost 1 + n / 2 + 0.25 = 12.05 words and overrun the
 slice time.
 
 The budget holds only if the merger adds no cycle of its own, between slices
-or inside them. Each partition streams whole words of two hits, so a source
+or inside them. The traffic of the budget never fills a 64-hit region, so
+its slices have no pool part, where single-hit pool words can cost a cycle
+(see slice_merger). Each partition streams whole words of two hits, so a source
 with an odd count ends on a half word. A slice with 5, 5, 5 and 7 hits in the
 four partitions has 22 hits and a header, 23 items, which fill exactly
 twelve words. Read word by word, the partitions give 3 + 3 + 3 + 4 = 13
