@@ -126,6 +126,173 @@ if {!$port_round} {
   set partition_target [expr {$clock_insertion - $late_scale * ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
   puts "timing: eco clock partition pin target [format %.3f $partition_target] ns: $clock_insertion less the partition's midway insertion delay times $late_scale"
 
+  # Clock pins among MEMBERS (pins by name) below a driver pin, through
+  # buffers, inverters, delay cells and clock gates
+  proc eco_sinks_below {iterm members} {
+    set sinks {}
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|clkbuf|clkinv)} $master]} {
+        set output [$inst getFirstOutput]
+      } elseif {[regexp {lgcp} $master]} {
+        set output [$inst findITerm GCLK]
+      } else {
+        set name [$inst getName]/[[$load getMTerm] getName]
+        if {[dict exists $members $name]} {
+          lappend sinks [dict get $members $name]
+        }
+        continue
+      }
+      if {$output ne "NULL"} {
+        set sinks [concat $sinks [eco_sinks_below $output $members]]
+      }
+    }
+    return $sinks
+  }
+
+  # Take out chain buffers above, and repeaters below, each register tap of
+  # CLOCK whose registers come late against the mean of REGISTERS by more
+  # than TOLERANCE, and return the count taken out
+  # The clock stage balanced the taps on the placement estimate, and routed
+  # some came far later: in R44 the two reset synchronizer stages, below 15
+  # chain buffers of their own tap, and link_toggle, at the end of a 1.8 mm
+  # leg of 14 repeaters, sat 0.6 ns after the port strip's registers. The
+  # chain trim moves every register of a clock alike and cannot mend that.
+  # The first buffer of a tap's chain stays, because its delay is mostly the
+  # slow edge on the fork's wire, which the next buffer would take over. A leg
+  # keeps its last repeater, which drives the leaf net, and loses no two
+  # neighbours in one round. A repeater taken out saves a little less than
+  # its own delay, since the one before it then drives two spans.
+  proc eco_trim_late_taps {clock registers tolerance} {
+    set block [ord::get_db_block]
+    set members [dict create]
+    foreach pin $registers {
+      dict set members [get_full_name $pin] $pin
+    }
+    set mean [eco_mean_latency $clock $registers]
+    set removed 0
+    foreach tap [$block getInsts] {
+      set tap_name [$tap getName]
+      if {![regexp "^clock_${clock}_register_tap_\[a-z_\]+\\d*\$" $tap_name]} {
+        continue
+      }
+      set sinks [eco_sinks_below [$tap findITerm X] $members]
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set late [expr {[eco_mean_latency $clock $sinks] - $mean}]
+      if {$late <= $tolerance} {
+        continue
+      }
+
+      # Chain buffers of the tap's own, from the tap upward
+      set candidates {}
+      set chain 0
+      set driver [[[$tap findITerm A] getNet] getFirstOutput]
+      while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match clock_${clock}_tap_delay* [$inst getName]]} {
+          break
+        }
+        set loads 0
+        foreach iterm [[$driver getNet] getITerms] {
+          incr loads [$iterm isInputSignal]
+        }
+        if {$loads != 1} {
+          break
+        }
+        set input_net [[$inst findITerm A] getNet]
+        set input_loads 0
+        foreach iterm [$input_net getITerms] {
+          incr input_loads [$iterm isInputSignal]
+        }
+        incr chain
+        if {$input_loads == 1} {
+          lappend candidates [list $inst chain 0]
+        }
+        set driver [$input_net getFirstOutput]
+      }
+
+      # Repeaters of each leg from the tap, its last one left out
+      set legs 0
+      foreach load [[[$tap findITerm X] getNet] getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![string match clock_${clock}_tap_leg_* [$inst getName]]} {
+          continue
+        }
+        set leg {}
+        while {1} {
+          lappend leg $inst
+          set next ""
+          set loads 0
+          foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+              incr loads
+              set next [$iterm getInst]
+            }
+          }
+          if {$loads != 1 || ![string match clock_${clock}_tap_leg_* [$next getName]]} {
+            break
+          }
+          set inst $next
+        }
+        incr legs
+        for {set position 0} {$position < [llength $leg] - 1} {incr position} {
+          lappend candidates [list [lindex $leg $position] leg$legs $position]
+        }
+      }
+
+      # Out: the buffer whose delay brings the tap's registers nearest the
+      # mean, while that brings them nearer
+      set delays [dict create]
+      foreach entry $candidates {
+        set name [[lindex $entry 0] getName]
+        dict set delays $name [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      }
+      set estimate $late
+      set taken {}
+      set out {}
+      while {$estimate > $tolerance} {
+        set best -1
+        set best_error [expr {abs($estimate)}]
+        foreach entry $candidates index [lsearch -all $candidates *] {
+          lassign $entry inst group position
+          if {$group ne "chain" && ([lsearch -exact $taken $group/[expr {$position - 1}]] >= 0
+              || [lsearch -exact $taken $group/[expr {$position + 1}]] >= 0)} {
+            continue
+          }
+          set error [expr {abs($estimate - [dict get $delays [$inst getName]])}]
+          if {$error < $best_error} {
+            set best $index
+            set best_error $error
+          }
+        }
+        if {$best < 0} {
+          break
+        }
+        lassign [lindex $candidates $best] inst group position
+        set candidates [lreplace $candidates $best $best]
+        lappend taken $group/$position
+        lappend out [$inst getName]
+        set estimate [expr {$estimate - [dict get $delays [$inst getName]]}]
+      }
+      foreach name $out {
+        lappend ::eco_trimmed_nets [eco_remove_buffer [$block findInst $name]]
+        incr removed
+      }
+      puts "timing: eco clock tap $tap_name: [llength $sinks] registers of $clock [format %.3f $late] ns after their mean [format %.3f $mean] ns, chain of $chain, $legs legs: [llength $out] buffers out ([join $out {, }]), estimate [format %+.3f $estimate] ns"
+    }
+    return $removed
+  }
+
   # Trim each clock's chains by whole buffers, each chain to within TOLERANCE
   # of its target or its own tolerance, whichever is wider, and return the
   # count of buffers in or out
@@ -133,10 +300,6 @@ if {!$port_round} {
     global partition_pins registers banks partition_target clock_insertion bank_offset clock_chain_cell pool_master partitions
     set changes 0
     foreach clock {clk_core clk_link} {
-      set partition_pins($clock) [get_pins [lmap partition $partitions {string cat $partition/$clock}]]
-      incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_shared $partition_pins($clock) \
-        $partition_target [expr {max(0.05, $tolerance)}] $clock_chain_cell])}]
-
       set registers($clock) {}
       set banks($clock) {}
       foreach pin [all_registers -clock $clock -clock_pins] {
@@ -147,6 +310,12 @@ if {!$port_round} {
           lappend registers($clock) $pin
         }
       }
+      incr changes [eco_trim_late_taps $clock $registers($clock) [expr {max(0.075, $tolerance)}]]
+
+      set partition_pins($clock) [get_pins [lmap partition $partitions {string cat $partition/$clock}]]
+      incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_shared $partition_pins($clock) \
+        $partition_target [expr {max(0.05, $tolerance)}] $clock_chain_cell])}]
+
       incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_register $registers($clock) \
         $clock_insertion [expr {max(0.075, $tolerance)}] $clock_chain_cell \
         [expr {[llength $banks($clock)] > 0 ? "clock_${clock}_register_tap_all" : "clock_${clock}_late_0"}]])}]
