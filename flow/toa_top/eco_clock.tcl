@@ -193,7 +193,7 @@ if {!$port_round} {
         continue
       }
 
-      # Chain buffers of the tap's own, from the tap upward
+      # Collect the tap's own chain buffers, from the tap upward
       set candidates {}
       set chain 0
       set driver [[[$tap findITerm A] getNet] getFirstOutput]
@@ -221,7 +221,7 @@ if {!$port_round} {
         set driver [$input_net getFirstOutput]
       }
 
-      # Repeaters of each leg from the tap, its last one left out
+      # Collect the repeaters of each leg from the tap, all but the last
       set legs 0
       foreach load [[[$tap findITerm X] getNet] getITerms] {
         set inst [$load getInst]
@@ -250,8 +250,8 @@ if {!$port_round} {
         }
       }
 
-      # Out: the buffer whose delay brings the tap's registers nearest the
-      # mean, while that brings them nearer
+      # Take out the buffer whose delay brings the tap's registers nearest
+      # the mean, while that brings them nearer
       set delays [dict create]
       foreach entry $candidates {
         set name [[lindex $entry 0] getName]
