@@ -110,6 +110,93 @@ eco_split_clock_fanout 8
 # Bring the late port registers earlier by their clock buffers
 eco_advance_late_port_registers {clk_core clk_link} 0.1
 
+# Move the port registers still late onto a nearer leaf of their own tree
+# Sizing cannot mend a leaf buffer at the far end of a long wire from its
+# parent: R44's fill_region[10] hung on a leaf buffer 170 um from its
+# sg13g2_buf_16 parent, and the wire alone made it 0.183 ns late. A register
+# moves to the nearest leaf net that comes from the same root through buffers
+# alone, lies within the cluster diameter, has room under the fanout limit,
+# and whose registers are clocked within the tolerance of the mean.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set mean [eco_register_mean {clk_core clk_link}]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match clock_port_delay_* [$driver getName]]} {
+    continue
+  }
+  set loads 0
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] < 2} {
+    continue
+  }
+  set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  dict set leaves [$net getName] [list $net [tree_root $net] {*}[$driver getLocation] $loads $offset]
+}
+set moved 0
+dict for {name cell_object} [eco_port_registers] {
+  set clock_pin [eco_port_clock_pin $cell_object]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+  if {$late <= 0.1} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set net [$iterm getNet]
+  set root [tree_root $net]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance $cts_cluster_diameter
+  dict for {leaf entry} $leaves {
+    lassign $entry leaf_net leaf_root leaf_x leaf_y loads offset
+    set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
+    if {$leaf_net ne $net && $leaf_root eq $root && $loads < 8 && abs($offset) <= 0.1 && $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "timing: eco clock late port register $name [format %.3f $late] ns late: no leaf within reach"
+    continue
+  }
+  lassign [dict get $leaves $best] leaf_net leaf_root leaf_x leaf_y loads offset
+  lappend eco_trimmed_nets [$net getName] $best
+  $iterm disconnect
+  $iterm connect $leaf_net
+  dict set leaves $best [list $leaf_net $leaf_root $leaf_x $leaf_y [expr {$loads + 1}] $offset]
+  puts "timing: eco clock late port register $name [format %.3f $late] ns late: from [$net getName] to $best, [format %.1f $best_distance] um, leaf at [format %+.3f $offset] ns"
+  incr moved
+}
+puts "timing: eco clock late port registers: $moved moved to a nearer leaf"
+
 # Delay the port registers that are still early
 eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
 
@@ -117,3 +204,4 @@ eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
 # loads back on the clock net above it, and R33's partition ended with a
 # gated clock's root buffer driving 9 pins
 eco_split_clock_fanout 8
+
