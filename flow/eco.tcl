@@ -736,7 +736,7 @@ puts $channel [join $eco_hold_names \n]
 close $channel
 puts "timing: $eco_tag added [llength $eco_hold_names] hold cells"
 
-# Move only new and resized cells
+# Move only new, resized and moved cells
 # A resized clock buffer keeps the FIRM status that the tree stage gave it,
 # under which the legalizer leaves it where it overlaps its neighbours: R25's
 # first partition round stopped so (DPL-0033) after sizing the bank chain.
@@ -750,7 +750,7 @@ foreach inst [$block getInsts] {
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
@@ -758,14 +758,14 @@ foreach inst [$block getInsts] {
 }
 # Where the new cells find no room among the locked ones (at the top, 54 of
 # 194 hold buffers beside the partitions' pins), free first the unchanged
-# cells near each new or resized cell, then every cell
+# cells near each new, resized or moved cell, then every cell
 proc eco_free_near {block before kept radius} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {int($radius * $dbu)}]
   set boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       lassign [$inst getLocation] x y
       lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
     }

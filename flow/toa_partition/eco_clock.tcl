@@ -1,4 +1,4 @@
-# Clock trim of the routed partition, on extracted wires
+# Clock and output port steps of the routed partition, on extracted wires
 # The chains at the clock pins were grown on the placement estimate. Each
 # clock's chain is trimmed until its registers' mean lies within half the
 # tolerance of the insertion delay (75 ps). The banks hang below the core
@@ -205,3 +205,58 @@ eco_delay_early_port_registers {clk_core clk_link} 0.1 $clock_chain_cell
 # gated clock's root buffer driving 9 pins
 eco_split_clock_fanout 8
 
+# Move the buffers of long output port nets to their pins
+# The timing model times a port net's wire into a lumped load, so the top's
+# load behind the wire's resistance reads early: R44's slice_data[0], whose
+# buffer stood 88 um from its pin behind 259 ohm, read 23 to 25 ps earlier in
+# the models than flat, and the error grew with that resistance on every
+# slice_data pin. A buffer whose port net has more than 150 ohm moves to its
+# pin, and the legalizer puts it on the nearest free site.
+set port_net_limit 150.0
+set channel [open $::env(ECO_SPEF)]
+set spef_names [dict create]
+set port_resistance [dict create]
+set net ""
+set section ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+    dict set spef_names *$index $name
+  } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+    set net [expr {[dict exists $spef_names $index] ? [dict get $spef_names $index] : $index}]
+    set section ""
+  } elseif {[regexp {^\*(CONN|CAP|RES)} $line -> section]} {
+  } elseif {$line eq "*END"} {
+    set net ""
+  } elseif {$section eq "RES" && $net ne "" && [llength $line] == 4} {
+    dict set port_resistance $net [expr {([dict exists $port_resistance $net] ? [dict get $port_resistance $net] : 0.0) + [lindex $line 3]}]
+  }
+}
+close $channel
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![dict exists $port_resistance [$bterm getName]]} {
+    continue
+  }
+  set resistance [dict get $port_resistance [$bterm getName]]
+  set inst [[lindex $iterms 0] getInst]
+  if {$resistance <= $port_net_limit || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "timing: eco output port [$bterm getName]: [format %.0f $resistance] ohm, [$inst getName] moved\
+    [format %.1f [expr {double(abs($old_x - $x) + abs($old_y - $y)) / $dbu}]] um to its pin"
+  incr moved
+}
+puts "timing: eco output ports: $moved buffers moved to their pins"
