@@ -457,7 +457,11 @@ for {set round 0} {$round < 5} {incr round} {
 # as its own measured step says still fit. The port strip's tree reaches the
 # west edge 2 mm from the root, about 1 ns after the others, and a chain
 # buffer in front of a loaded tap took up to twice the plan's step: counted
-# at that step, the others ended up 0.9 ns past it.
+# at that step, the others ended up 0.9 ns past it. The step is never taken
+# below the plan's, and one measured on a single buffer never below twice
+# the plan's, because the loop only adds buffers: a tap's first buffer once
+# moved its tree by 0.004 ns and the next 17 by 1.83 ns, and the link
+# clock's registers then stood 1.5 ns after the insertion delay.
 foreach clock {clk_core clk_link} {
   foreach tap $register_taps($clock) {
     set tap_step($tap) $gate_delay_step
@@ -494,7 +498,8 @@ for {set round 0} {$round < 6} {incr round} {
   settle_tree
   dict for {tap entry} $before {
     lassign $entry clock mean count
-    set tap_step($tap) [expr {max(0.02, ([mean_latency $clock [branch_sinks [get_pins $tap/X]]] - $mean) / $count)}]
+    set floor [expr {$count == 1 ? 2.0 * $gate_delay_step : $gate_delay_step}]
+    set tap_step($tap) [expr {max($floor, ([mean_latency $clock [branch_sinks [get_pins $tap/X]]] - $mean) / $count)}]
     set tap_measured($tap) 1
   }
 }

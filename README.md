@@ -272,12 +272,13 @@ clocks (`scripts/integration_tables.tcl`), the recorded figures
 (`runs/signoff.csv`, R44's) and the rows of `signoff/pending`, and no input
 of a flow stage
 (nothing under `flow/`, `constraints/` or `rtl/`, nor the Makefile), so
-every stage's content key at the tagged commit is R44's. Both levels are
-signed off: `signoff run --release` gave `SIGNOFF PASS toa_partition: 29
-passed; not applicable: lock, frozen, rebuilt, levels, faults` and, after
-the top's timed endpoints were recorded again, `SIGNOFF PASS toa_top: 30
-passed; not applicable: lock, frozen, rebuilt, faults`. Open at this
-release: the partition's clock report (port registers, port tree leaf
+every stage's content key at the tagged commit is R44's. It is not signed
+off, because the project's own checks failed on four figures and R44's
+`make signoff` ended with two steps failed. `signoff run --release` gave
+`SIGNOFF PASS toa_partition: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults` and, after the top's timed endpoints were recorded
+again, `SIGNOFF PASS toa_top: 30 passed; not applicable: lock, frozen,
+rebuilt, faults`. Open at this release: the partition's clock report (port registers, port tree leaf
 reach), the top's clock report and flat timing (skew over both clocks),
 and the partition's models against flat timing on one pin, each a row of
 `signoff/pending`; the RTL behaviours and test notes listed above.
@@ -288,8 +289,10 @@ clean checkout with `build/` empty. The commits after 4ab97f0 change
 documents, run records, pictures, the recorded figures (`runs/signoff.csv`,
 R37's) and the rows of `signoff/pending`, and no input of a flow stage
 (nothing under `flow/`, `constraints/` or `rtl/`, nor the Makefile), so
-every stage's content key at the tagged commit is R37's. Both levels are
-signed off: `signoff run --release` gave `SIGNOFF PASS toa_partition: 29
+every stage's content key at the tagged commit is R37's. It is not signed
+off, because the project's own checks failed on three figures (R37's
+`make signoff` ended with its own-checks step failed). `signoff run
+--release` gave `SIGNOFF PASS toa_partition: 29
 passed; not applicable: lock, frozen, rebuilt, levels, faults` and
 `SIGNOFF PASS toa_top: 30 passed; not applicable: lock, frozen, rebuilt,
 faults`. Open at this release: the partition's clock report (port tree leaf
@@ -302,8 +305,9 @@ state of R30's `make signoff`, whose flow and sign-off ran at 3e6ae2e. The
 commits after 3e6ae2e change documents, run records, the recorded figures
 (`runs/signoff.csv`, R30's) and the rows of `signoff/pending`, and no input
 of a flow stage (nothing under `flow/`, `constraints/` or `rtl/`, nor the
-Makefile), so every stage's content key at the tagged commit is R30's. Both
-levels are signed off: `signoff run --release` gave `SIGNOFF PASS
+Makefile), so every stage's content key at the tagged commit is R30's. It
+is not signed off, because the top's clock report, one of the project's own
+checks, failed. `signoff run --release` gave `SIGNOFF PASS
 toa_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults`
 and `SIGNOFF PASS toa_top: 31 passed; not applicable: frozen, rebuilt,
 faults`. Open at this release: the top's port registers in its clock report
@@ -316,8 +320,9 @@ flow and sign-off ran at 3b879ed. The commits after 3b879ed change the top's
 ECO script for R27 to R29 and then restore it (its content at the tag is
 3b879ed's), and otherwise change documents, run records and the recorded
 figures (`runs/signoff.csv`, R26's), so every stage's content key at the
-tagged commit is R26's. Both levels are signed off: `signoff run --release`
-gave `SIGNOFF PASS toa_partition: 30 passed; not applicable: frozen,
+tagged commit is R26's. It is not signed off, because the top's clock
+report and flat timing, two of the project's own checks, failed.
+`signoff run --release` gave `SIGNOFF PASS toa_partition: 30 passed; not applicable: frozen,
 rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 31 passed; not
 applicable: frozen, rebuilt, faults`. Open at this release: the top's port
 registers in its clock report and copy 1's banks in flat timing (the row of
@@ -329,8 +334,9 @@ state of R25's `make signoff`, whose flow ran at 896a15d. The commits after
 896a15d change the sign-off script's steps (bf79f64), the documents, the
 run records and the recorded figures (`runs/signoff.csv`), and no input of
 a flow stage (nothing under `flow/`, `constraints/` or `rtl/`, nor the
-Makefile), so every stage's content key at the tagged commit is R25's. Both levels are signed
-off: `signoff run --release` gave `SIGNOFF PASS toa_partition: 29 passed;
+Makefile), so every stage's content key at the tagged commit is R25's. It
+is not signed off, because the top's clock report and flat timing, two of
+the project's own checks, failed. `signoff run --release` gave `SIGNOFF PASS toa_partition: 29 passed;
 not applicable: lock, frozen, rebuilt, levels, faults` (its lock was then
 compared in a run of its own and passed) and `SIGNOFF PASS toa_top: 31
 passed; not applicable: frozen, rebuilt, faults`. Open at this release: the
@@ -398,11 +404,15 @@ route (with the scan-enable and test-mode buffer trees, shift-mode hold
 repair and antenna repair), detailed route, and a scripted ECO on the
 extracted routes, then GDS. Each ECO round mends shift-mode hold and then,
 in `func`, trims the clock chains (the top's by whole buffers in its first
-round and by sizing their buffers in later ones), sizes up the clock
-buffers above late port registers (at the partition also above any
-register more than 0.2 ns late), delays early port registers (at the top
-only those below clock nets that the round left as routed), splits clock
-buffers over the fanout limit, sizes weak drivers and drivers over their slew or
+round and by sizing their buffers in later ones, after taking chain buffers
+or leg repeaters out above any register tap whose registers come late
+against their clock's mean), sizes up the clock buffers above late port
+registers (at the partition also above any register more than 0.2 ns
+late, and a port register still late moves to a nearer leaf of its own
+tree), delays early port registers (at the top only those below clock nets
+that the round left as routed), splits clock buffers over the fanout limit,
+moves the buffer of a partition output whose port net has more than
+150 ohm to its pin, sizes weak drivers and drivers over their slew or
 capacitance limit, buffers macro outputs loaded past 85% of their limit,
 repairs setup by sizing and hold, and routes
 again only the nets whose pins changed or moved; four rounds at the
