@@ -1,15 +1,15 @@
 =====================================
-Dandelion-TOA integration tables, R44
+Dandelion-TOA integration tables, R47
 =====================================
 
 Generated file: the output of ``make integration-tables``
-(``scripts/integration_tables.tcl``) on R44's build, copied below this
-header with each level's title naming R44. It measures the final databases
+(``scripts/integration_tables.tcl``) on R47's build, copied below this
+header with each level's title naming R47. It measures the final databases
 of both levels, checks them against their LEF views and the scan shift log,
-and marks each figure with the run column "build", which here means R44.
+and marks each figure with the run column "build", which here means R47.
 Make it again from a build rather than edit it.
 
-toa_partition, R44 build
+toa_partition, R47 build
 ========================
 
 Outline 968.64 x 1,334.34 um.
@@ -183,7 +183,7 @@ Scan
      - build
 
 
-toa_top, R44 build
+toa_top, R47 build
 ==================
 
 Outline 4,037.76 x 1,916.46 um.
@@ -323,68 +323,68 @@ Scan
    * - 48
      - ``clk_core``
      - 397
-     - ``u_slice_merger.data_in[53]_reg``
-     - ``u_slice_merger.data_in[56]_reg``
+     - ``u_slice_merger.data_in[35]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[35]_reg``
      - build
    * - 49
      - ``clk_core``
      - 398
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[3].stored[41]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[61]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[61]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[39]_reg``
      - build
    * - 50
      - ``clk_core``
      - 398
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[60]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[57]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[40]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[3].stored[40]_reg``
      - build
    * - 51
      - ``clk_core``
      - 398
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[6].stored[48]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.write_pointer[0]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[7].stored[47]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[2].stored[65]_reg``
      - build
    * - 52
      - ``clk_core``
      - 398
-     - ``u_slice_merger.backlog_held[7]_reg``
-     - ``u_occupancy_predictor.burst_credit[6]_reg``
+     - ``u_slice_control.release_first_reg``
+     - ``u_occupancy_predictor.burst_credit[7]_reg``
      - build
    * - 53
      - ``clk_core``
      - 398
-     - ``u_config_decoder.backlog_limit[2]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[3].stored[35]_reg``
+     - ``u_slice_merger.backlog_held[7]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[35]_reg``
      - build
    * - 54
      - ``clk_core``
      - 398
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[2].stored[62]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[0].stored[60]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[36]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[55]_reg``
      - build
    * - 55
      - ``clk_core``
      - 398
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[56]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[45]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[60]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[51]_reg``
      - build
    * - 56
      - ``clk_core``
      - 398
      - ``u_overflow_pool.even_capture[0]_reg``
-     - ``u_overflow_pool.even_capture[6]_reg``
+     - ``u_overflow_pool.even_capture[11]_reg``
      - build
    * - 57
      - ``clk_core``
      - 398
-     - ``u_overflow_pool.even_capture[17]_reg``
-     - ``u_overflow_pool.even_capture[24]_reg``
+     - ``u_overflow_pool.even_capture[13]_reg``
+     - ``u_overflow_pool.even_capture[21]_reg``
      - build
    * - 58
      - ``clk_core``
      - 398
-     - ``u_overflow_pool.even_capture[37]_reg``
-     - ``u_overflow_pool.even_capture[53]_reg``
+     - ``u_overflow_pool.even_capture[34]_reg``
+     - ``u_overflow_pool.even_capture[45]_reg``
      - build
    * - 59
      - ``clk_core``
@@ -395,73 +395,73 @@ Scan
    * - 60
      - ``clk_core``
      - 398
-     - ``u_overflow_pool.odd_capture[5]_reg``
-     - ``u_overflow_pool.odd_capture[10]_reg``
+     - ``u_overflow_pool.odd_capture[4]_reg``
+     - ``u_overflow_pool.odd_capture[11]_reg``
      - build
    * - 61
      - ``clk_core``
      - 398
-     - ``u_overflow_pool.odd_capture[19]_reg``
-     - ``u_overflow_pool.odd_capture[21]_reg``
+     - ``u_overflow_pool.odd_capture[15]_reg``
+     - ``u_overflow_pool.odd_capture[25]_reg``
      - build
    * - 62
      - ``clk_core``
      - 398
-     - ``u_overflow_pool.odd_capture[32]_reg``
+     - ``u_overflow_pool.odd_capture[27]_reg``
      - ``u_overflow_pool.odd_capture[39]_reg``
      - build
    * - 63
      - ``clk_core``
      - 398
-     - ``u_overflow_pool.odd_capture[42]_reg``
-     - ``u_overflow_pool.odd_capture[58]_reg``
+     - ``u_overflow_pool.odd_capture[45]_reg``
+     - ``u_overflow_pool.odd_capture[56]_reg``
      - build
    * - 64
      - ``clk_core``
      - 398
-     - ``u_uplink_framer.skid[30]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[53]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[4].stored[56]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[54]_reg``
      - build
    * - 65
      - ``clk_core``
      - 398
-     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[32]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[31]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[2].stored[50]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[52]_reg``
      - build
    * - 66
      - ``clk_core``
      - 398
-     - ``u_slice_merger.u_pool_buffer.g_entry[0].stored[29]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[4]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[1].stored[38]_reg``
+     - ``u_slice_merger.u_pool_buffer.g_entry[2].stored[44]_reg``
      - build
    * - 67
      - ``clk_core``
      - 398
-     - ``u_slice_merger.u_pool_buffer.g_entry[1].stored[34]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[58]_reg``
+     - ``u_slice_merger.g_slice_fifo[2].u_fifo.g_entry[5].stored[51]_reg``
+     - ``u_slice_merger.g_slice_fifo[2].u_fifo.g_entry[6].stored[40]_reg``
      - build
    * - 68
      - ``clk_core``
      - 398
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[58]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[45]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[2].stored[36]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[3].stored[45]_reg``
      - build
    * - 69
      - ``clk_core``
      - 398
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[1].stored[45]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[6].stored[56]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[45]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[60]_reg``
      - build
    * - 70
      - ``clk_core``
      - 385
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[5].stored[47]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[6].stored[31]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[6].stored[44]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[4]_reg``
      - build
    * - 71
      - ``clk_link`` after one ``clk_core`` flop
      - 149
-     - ``u_slice_merger.data_in[52]_reg``
+     - ``u_slice_merger.data_in[36]_reg``
      - ``u_config_decoder.word_link[15]_reg``
      - build
 
