@@ -566,17 +566,19 @@ The following figures rest on a model and are estimates:
 - The top's own timing, clock tree, power and IR drop read the partition's
   abstract and its timing model, not its netlist. The models carry the
   constraints' derates in their input checks, tabled over the input slew,
-  and a driven clock pin in their output arcs. On R44 the top timed with the
-  models and timed flat agree within 19 ps on every boundary pin but one,
-  ``u_partition_2/slice_data[0]``, where they differ by up to 25 ps
-  (``make compare-views``). Flat timing reads both netlists, with each
-  partition's port nets joined to the top's nets at the pins.
-- Power (21.47 mW a partition and 136.3 mW the block, R47) is taken at the typical corner
-  (1.20 V, 25 C) only, from the workload run without cell delays, so
-  glitches are left out.
+  and a driven clock pin in their output arcs. On R47 the top timed with the
+  models and timed flat agree within 15 ps on all 2,332 boundary pins, in
+  setup and hold at both corners, and differ most at
+  ``u_partition_2/slice_data[21]`` (``make compare-views``). Flat timing
+  reads both netlists, with each partition's port nets joined to the top's
+  nets at the pins.
+- Power (21.47 mW a partition and 136.3 mW the block, R47) is taken at the
+  typical corner (1.20 V, 25 C) only, from the workload run without cell
+  delays, so glitches are left out.
 - Static IR drop (R47: the top 1.381% on VDD and 1.205% on VSS, a partition
-  0.136% on VDD and 0.191% on VSS) feeds the top at the ring on its east and west edges and
-  the partition where the top's TopMetal2 crosses its TopMetal1.
+  0.136% on VDD and 0.191% on VSS) feeds the top at the ring on its east and
+  west edges and the partition where the top's TopMetal2 crosses its
+  TopMetal1.
 - Flat timing at the fast corner reads the SRAM macros' Liberty at -55 C
   beside the cells' at -40 C, the nearest corner that the kit ships.
 
