@@ -524,3 +524,36 @@ is the global router's total after ten congestion iterations.
      - 0
      - partition 469,808; top 1,065,550
      - ``r44_release.rst``
+   * - R45
+     - 2fce1c6
+     - top
+     - trial: the late taps' trim in the top's ECO, ``make route-top`` on R44's stages, clock report and flat timing
+     - top +0.090 (flow)
+     - 0.000
+     - top +0.050 (func, fast)
+     - 0
+     - 
+     - 
+     - ``r45_top_late_taps.rst``
+   * - R46
+     - 400a7a3
+     - partition
+     - trial: the late port register's move and the output buffers at their pins, ``make route-partition`` on R44's stages, clock report and models against flat timing
+     - partition +0.017 (sign-off)
+     - 0.000
+     - partition +0.051 (func, fast)
+     - 0
+     - 
+     - 469,797
+     - ``r46_partition_port_eco.rst``
+   * - R47
+     - 23842de
+     - both
+     - release: ``make signoff`` on R46's partition stages
+     - partition +0.017, top +0.262, flat +0.017 (sign-off)
+     - 0.000
+     - partition +0.051, top +0.035, flat +0.025 (fast, shift)
+     - 0
+     - 0
+     - partition 469,797; top 1,060,480
+     - ``r47_release.rst``
