@@ -519,7 +519,7 @@ the default draw. Its figures are given below.
 The survivors of the partition are ``region_counters.sv:24`` and
 ``throttle_mask.sv:109``. Those of the top's draw over all modules are
 ``slice_reader.sv:211``, ``slice_merger.sv:428``, ``reset_sync.sv:20`` and
-``occupancy_predictor.sv:96``, and those of its control draw are
+``occupancy_predictor.sv:95``, and those of its control draw are
 ``sort_writer.sv:209``, ``config_decoder.sv:110`` and
 ``slice_control.sv:197``. The case ``pool_claim`` below catches
 ``slice_merger.sv:428``. The next section judges the survivors that no port
@@ -590,7 +590,7 @@ input on the test-mode bypass only. With ``test_mode`` high every flip-flop is
 clocked by ``clk_scan`` and the port behaviour is not specified. The
 testbench holds ``test_mode`` at 0, as functional operation requires.
 
-``occupancy_predictor.sv:96`` removes the reset of ``over_always``. That
+``occupancy_predictor.sv:95`` removes the reset of ``over_always``. That
 register is loaded from the configured threshold in every cycle, reset or
 not. It can differ from the reset value only in the first cycle of a core
 reset. In that cycle every register that reads it is held in reset, and

@@ -12,156 +12,156 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R44): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r44.png)
+![Routed top level (R47): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r47.png)
 
 ## Status
 
-Release 1.7 (R44, tag `v1.7`) is the head's change of the RTL after
-release 1.6, laid out and signed off. R44 is `make signoff` at 057ed85 in
-a clean worktree, with `build/` holding the stages of an earlier run of the
-same committed content (`runs/r44_release.rst`); the top's release run ran
-again at 7a8c6dc, which recorded its timed endpoints. The picture above
-is R44's top; its partition is `runs/images/toa_partition_final_r44.png`.
-Both levels passed `signoff run --release`: `SIGNOFF PASS toa_partition:
-29 passed; not applicable: lock, frozen, rebuilt, levels, faults` and
-`SIGNOFF PASS toa_top: 30 passed; not applicable: lock, frozen, rebuilt,
-faults`. The lock is not applicable in a checkout without the locked
-limits beside it; `signoff run --only lock` in the working checkout passed
-at both levels.
+Release 1.8 (R47, tag `v1.8`) is the head's change of the RTL after
+release 1.7, laid out by a new run of the top and of the partition's ECO
+stage. It is not signed off: each level gives SIGNOFF PASS, but two of the
+project's own checks fail on one figure each (below), so R47's
+`make signoff` ended with its own-checks step failed. R47 is
+`make signoff` at 23842de in a clean worktree, with `build/` holding the
+partition's stages as R46 made them from the same committed content, the
+top's synthesis, floorplan and placement from a run at 38e3c51 of the same
+content, and its clock tree from `make cts-top` at 23842de just before
+(`runs/r47_release.rst`). The picture above is R47's top; its partition is
+`runs/images/toa_partition_final_r47.png`. `signoff run --release` gave
+`SIGNOFF PASS toa_partition: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 30 passed; not
+applicable: lock, frozen, rebuilt, faults`. The lock is not applicable in a
+checkout without the locked limits beside it; `signoff run --only lock` in
+the working checkout passed at both levels.
 
-The change was laid out by a new run of both levels, not by an ECO on
-release 1.6's layout, so no ECO or metal patch of that layout stands in
-the tree. The change of the RTL (R39, `runs/r39_port_faults.rst`):
+The change of the RTL (top only):
 
-- the read-out adds no cycle of its own: the merger keeps up to four
-  requests outstanding and seven built headers, so its requests run up to
-  ten slices ahead of the uplink, the slice reader answers one
-  request per cycle and streams consecutive slices back to back, and each
-  partition has nine read-out credits, one per stage of the credit loop.
-  Queued slices, empty ones included, leave one per cycle, and the workload
-  at 1.8 hits per core cycle of random traffic loses no hit;
-- every slice carries a 5-bit epoch beside its region, so the region
-  table, the late-count store, the slice reader, the pool tags and the pool
-  claims tell apart every slice that the merger has not yet built, up to
-  the one limit the interface gives (`uplink_ready` may stay 0 while fewer
-  than 240 closed slices wait); the partition gains `cfg_current_epoch`,
-  `cfg_close_epoch`, `slice_req_epoch` and `spill_epoch` and loses
-  `slice_req_slice`;
-- the backlog drains from any number of waiting slices within that limit
-  (the reader's mark count no longer wraps at 128);
-- the forced masks act from their boundary edge, when set and when cleared;
-- a spill word whose pool region holds another slice, or is free while an
-  older close of it waits to be built, is refused and its hits counted,
-  so close marks never wait behind a spill word; a partition throttled for
-  its spill or the backlog condition has every bit of its mask set; the
-  burst of closes that the block itself issues at a counter reset or when
-  the window is lowered is left out of the backlog until as many slices
-  have been sent (design review C2, C8 and C11 are fixed in the RTL);
-- the clock report counts the ECO's hold delay cells (`eco_hold_*`) with
-  the hold buffers, and holds the database to the lists of cells that every
-  hold step writes.
+- the occupancy predictor's burst credit is held down to the merger's count
+  of unsent slices before each burst close adds to it, so it falls only as
+  that count falls below it. Slices queued ahead of a burst and the closes
+  that wait behind it while it drains no longer spend it, and a lowered W
+  under load throttles no hit (*Dandelion-TOA specification*, section
+  occupancy_predictor). On release 1.7's RTL, the new cases `window_load`
+  (1.5 hits per core cycle, W lowered from 4 to 0, 8 to 4 and 8 to 0) and
+  `window_budget` (the same at 1.8) throttled 294 and 606 hits; on the
+  head's RTL they throttle none. The predictor no longer reads
+  `slice_sent`, which stays inside the merger.
 
-The flow changed with it (R42 and R43, `runs/r42_partition_clock_trial.rst`,
-`runs/r43_partition_chain_head.rst`):
+The documents changed with it: the interface gives a bound for when a
+slice's data is available (close marks behind hits, four core cycles a
+slice in a burst, spill words ahead of the marks), the idle cycles that
+single-hit pool words can leave inside a slice, and `BACKLOG_LIMIT` as it
+now acts; the specification gives the core edges up to which closes are
+processed before the hits of an edge are judged.
 
-- the partition's taps stand beside both clock pins, with a north-strip tap
-  for each clock, so the taps, not the root chain's small buffer, drive the
-  trunks; the ECO no longer moves the core clock's chain after its first
-  round;
-- chain buffers delay the partition's early branches and clock gates to its
-  tree's mean, far sinks are split at 135 um, and the ECO sizes up the tree
-  buffers of registers more than 0.2 ns late. `clk_core` skew is 0.470 ns
-  (release 1.6: 0.482, R40: 0.751 ns);
-- the top's gate-delay loop never counts a measured step below the plan's,
-  and the legs to its far gates are repeated: the top's `clk_core` skew is
-  0.477 ns (R41: 1.148 ns);
-- a scan chain on another clock starts on a `clk_core` flop, which removes
-  the scan input's hold window into the first link register;
-- the partition's sign-off lists the sort writer's arrays `slots` and
-  `pending` under `[[retimed]]`, because synthesis names their flops by
-  flat bit index and the `rtl` check found no partner for them.
+The flow changed with it (R45 and R46, `runs/r45_top_late_taps.rst`,
+`runs/r46_partition_port_eco.rst`):
+
+- the top's ECO takes chain buffers or leg repeaters out above any register
+  tap whose registers come late against their clock's mean; the skew over
+  both trees is 0.476 ns in the top's clock report and 0.546 ns in flat
+  timing (release 1.7: 0.900 and 0.951 ns);
+- the top's clock tree never counts a tap tree's delay step below the
+  plan's, or below twice it when measured on one buffer: on the new
+  placement the first buffer of a `clk_link` tap moved its tree by 0.004 ns
+  and the next 17 by 1.83 ns, which left the link registers at 6.652 ns
+  (5.095 ns with the floor);
+- the partition's ECO moves a port register that is still late after
+  sizing to a nearer leaf of its own tree (port registers 0.095 ns, release
+  1.7: 0.183 ns), and moves the buffer of an output whose port net has more
+  than 150 ohm to its pin, so the models agree with flat timing within
+  15 ps on every boundary pin (release 1.7: 25 ps).
 
 The project's own checks (`make own-checks`, beside the top's sign-off):
-scan shift and four-state reset pass at both levels, and the stand-alone
-hand-off SDC agrees with sign-off's timing within 0.05 ps at both levels
-(limit 5 ps). Four fail on figures: the partition's clock report (port
-registers 0.183 ns against 0.15, port tree leaf reach 303.6 um against
-150 um), the top's clock report (skew over both trees 0.900 ns against
-0.8), flat timing (skew over both clocks across the block 0.951 ns against
-0.8) and the partition's models against flat timing (one pin at 25 ps
-against 20). Each is a row of `signoff/pending`. So `make own-checks`
-fails, and R44's `make signoff` ends with 5 steps passed and 2 failed: its
-own-checks step, and its first top release run, on the recorded timed
-endpoints.
+scan shift, four-state reset and flat timing pass, the models agree with
+flat timing (worst 15 ps over 2,332 boundary pins, limit 20), and the
+stand-alone hand-off SDC agrees with sign-off's timing within 0.05 ps
+(partition) and 0.04 ps (top), limit 5 ps. Two fail on one figure each,
+each a row of `signoff/pending`: the partition's clock report (port tree
+leaf reach 303.6 um against 150 um, as in release 1.7) and the top's clock
+report (leaf reach 473.5 um against 150 um, new in this layout).
 
-The table gives release 1.7's figures (R44), except the rows named R39 or
-CI, which are the head's function checks in a clean clone.
+The table gives release 1.8's figures (R47 at 23842de), except the rows
+named CI, which are the head's function checks in a clean clone.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.041 ns; top +0.088 ns; flat +0.041 ns | R44 (057ed85) |
-| Hold at every corner, both modes | partition +0.052 ns (fast, func and shift); top +0.050 ns (fast); flat +0.078 ns (slow) and +0.010 ns (fast) in func, +0.078 and +0.050 ns in shift | R44 (057ed85) |
-| Slew, capacitance and fanout limits | partition passes; top passes (clock slew at most 52.3 ps at typ) | R44 (057ed85) |
-| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R44 (057ed85) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.190% (VSS) and 0.137% (VDD); top 1.257% (VSS) and 1.362% (VDD); summed 1.447% and 1.499% | R44 (057ed85) |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs; the sort writer's `slots` and `pending` compared by random runs); top: pass (24 of 24) | R44 (057ed85) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings | R44 (057ed85) |
-| Hits lost by the workload, 0 | 0 (release 1.6's RTL on the same traffic: 952, R39) | R44 (057ed85) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R44 (057ed85) |
-| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 (release 1.6: 15,260) | R44 (057ed85) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 29,044, over the estimate (release 1.6: 27,907) | R44 (057ed85) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 359 flops a chain in the partition and 398 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R44 (057ed85) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R44 (057ed85) |
-| Mutants caught, 85% of all and 70% of control | by the design's own bench, as a release counts: partition 86.7% and 90.0%, top 86.7% and 75.0% (R44); with the extra benches: partition 93.3% and 100%, top 93.3% and 85.0% (CI at 96b656b) | R44 (057ed85), CI (96b656b) |
-| Coverage, 90% of lines and branches | own bench: partition 98.4% and 95.8%, top 99.0% and 96.2% (R44); with the extra benches: partition 98.9% and 98.2%, top 99.6% and 98.0% (CI at 96b656b) | R44 (057ed85), CI (96b656b) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.702 ns, clk_link 2.774 ns; flat clk_core 5.097 ns and clk_link 5.136 ns over the block, every copy 5.058 to 5.102 ns (clk_core); the top's own registers 5.128 ns (clk_core) and 5.110 ns (clk_link) | R44 (057ed85) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.470 ns (clk_core), 0.030 ns (clk_link), 0.470 ns over both; flat 0.470 ns in each copy; across the block 0.529 ns (clk_core), 0.707 ns (clk_link), and over both clocks 0.951 ns flat and 0.900 ns in the top's report (miss: three `clk_link` registers outside the port strip, behind the repeated 1.8 mm leg from their tap, at 5.74 to 5.78 ns) | R44 (057ed85) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.896 ns (partition's report); flat 0.888 to 0.933 ns, copies within 0.044 ns; pool banks 0.866 and 0.848 ns (flat), 0.897 and 0.879 ns (top's report) | R44 (057ed85) |
-| No offset on port registers (within 150 ps) | partition 0.183 ns (miss: one register behind a long leaf leg); top 0.047 ns | R44 (057ed85) |
-| Hold buffers at most 8% of cell area at each level | partition 1.22% (354 cells, 27 of them the ECO's delay cells); top 3.22% (2,075 cells, 20 delay cells) | R44 (057ed85) |
-| Partition's timing models against flat timing, within 20 ps | one of 2,332 boundary pins over 20 ps (miss): `u_partition_2/slice_data[0]`, 23 to 25 ps in three of the four comparisons (setup and hold, slow and fast); every other pin within 19 ps | R44 (057ed85) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.017 ns; top +0.262 ns; flat +0.017 ns | R47 (23842de) |
+| Hold at every corner, both modes | partition +0.051 ns (fast, func and shift); top +0.040 ns (fast, func) and +0.035 ns (fast, shift); flat +0.090 ns (slow) and +0.027 ns (fast) in func, +0.090 and +0.025 ns in shift | R47 (23842de) |
+| Slew, capacitance and fanout limits | partition passes; top passes (clock slew at most 82.1 ps at typ, on the register of the long leaf net below) | R47 (23842de) |
+| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R47 (23842de) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.191% (VSS) and 0.136% (VDD); top 1.205% (VSS) and 1.381% (VDD); summed 1.396% and 1.517% | R47 (23842de) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs; the sort writer's `slots` and `pending` compared by random runs); top: pass (24 of 24) | R47 (23842de) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings | R47 (23842de) |
+| Hits lost by the workload, 0 | 0 | R47 (23842de) |
+| No hit throttled after a burst of closes that the block issues itself | 0 of 8,153 (`window_load`) and 0 of 9,837 (`window_budget`) throttled; release 1.7's RTL: 294 and 606 | CI (4732ca7) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R47 (23842de) |
+| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 | R47 (23842de) |
+| Top's own cells, about 15,000 (ceiling 30,000) | 28,942, over the estimate (release 1.7: 29,044) | R47 (23842de) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 359 flops a chain in the partition and 398 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R47 (23842de) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R47 (23842de) |
+| Mutants caught, 85% of all and 70% of control | by the design's own bench, as a release counts: partition 86.7% and 90.0%, top 86.7% and 75.0% (R47); with the extra benches: partition 93.3% and 100%, top 93.3% and 85.0% (CI at 4732ca7) | R47 (23842de), CI (4732ca7) |
+| Coverage, 90% of lines and branches | own bench: partition 98.4% and 95.8%, top 99.0% and 96.4% | R47 (23842de) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.699 ns, clk_link 2.778 ns; flat clk_core 5.062 ns and clk_link 5.049 ns over the block, every copy 5.018 to 5.067 ns (clk_core); the top's own registers 5.106 ns (clk_core) and 5.051 ns (clk_link) | R47 (23842de) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.496 ns (clk_core), 0.030 ns (clk_link), 0.496 ns over both; flat 0.496 ns in each copy; across the block 0.546 ns (clk_core), 0.262 ns (clk_link), and over both clocks 0.546 ns flat and 0.476 ns in the top's report | R47 (23842de) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.911 ns (partition's report); flat 0.903 to 0.953 ns, copies within 0.050 ns; pool banks 0.852 and 0.838 ns (flat), 0.895 and 0.881 ns (top's report) | R47 (23842de) |
+| No offset on port registers (within 150 ps) | partition 0.095 ns; top 0.081 ns | R47 (23842de) |
+| Clock leaf nets within 150 um (the clock plan's leaf reach) | partition: leaf nets 140.0 um, port registers' tree leaf nets 303.6 um (miss); top: leaf nets 473.5 um (miss), port registers' tree leaf nets 70.4 um | R47 (23842de) |
+| Hold buffers at most 8% of cell area at each level | partition 1.23% (355 cells, 27 of them the ECO's delay cells); top 2.78% (1,805 cells, 176 delay cells) | R47 (23842de) |
+| Partition's timing models against flat timing, within 20 ps | every one of 2,332 boundary pins within 15 ps (worst `u_partition_0/rst_link_n`, slow setup, and `u_partition_2/slice_data[21]`, slow hold); `u_partition_2/slice_data[0]` not among the five worst of any of the four sessions | R47 (23842de) |
 
-R44's partition stages were made by R43 from the same committed content
-(`runs/r43_partition_chain_head.rst`), and R44 ran the top's flow, its
-views and both sign-offs (the top from its detailed route to its views in
-3,341 s beside the partition's sign-off). The insertion delay, skew, offset,
-port-register and hold-buffer figures are from the own clock reports and
-flat timing on R44's layout, and the models-against-flat figures from its
-`make compare-views`. The power figures (137.3 mW at the top, the partition
-21.48 mW) come from the sign-off command's power check on the workload
-run's activity, R44.
+R47's partition stages were made by R46 from the same committed content
+(`runs/r46_partition_port_eco.rst`), and R47 ran the top's flow from its
+global route to its views (4,313 s, its clock tree at the same commit just
+before), its views and both sign-offs. The insertion delay, skew, offset,
+leaf reach, port-register and hold-buffer figures are from the own clock
+reports and flat timing on R47's layout, and the models-against-flat
+figures from its `make compare-views`. The power figures (136.3 mW at the
+top, the partition 21.47 mW) come from the sign-off command's power check
+on the workload run's activity, R47.
 
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
-- Skew over both clocks: 0.900 ns in the top's clock report and 0.951 ns
-  across the block in flat timing, against 0.8 (R44). The link clock's
-  three registers outside the top's port strip (`u_reset_link`'s two
-  stages, `u_link_phase.link_toggle_reg`) stand 0.6 ns after the next
-  `clk_link` register, behind the 14 repeaters of the 1.8 mm leg from their
-  tap, as in release 1.6. At the clock tree, on the placement estimate,
-  their tap was balanced with the others (`clk_link` 5.093 to 5.148 ns);
-  the lateness comes with routing, and the top's ECO trims each clock's
-  chains to the mean of all its registers, not a tap's chain to its own.
-  Every other figure of both reports passes.
-- The partition's clock report misses two figures (R44). The port register
-  `u_occupancy_report.fill_region[10]_reg` is 0.183 ns after the mean
-  (0.15): its leaf buffer stands at the far end of a 0.294 pF net, and the
-  ECO's port step can only size buffers. The port tree leaf reach is
-  303.6 um (150): the tree builder hung four link 3 input registers on a
-  far cluster, and no near net of the link tree had room (release 1.6:
-  1,131.4 um, for the link reset synchronizer, which now has a tap of its
-  own).
-- The partition's timing models against flat timing: one boundary pin,
-  `u_partition_2/slice_data[0]`, differs by 23 to 25 ps (limit 20) in
-  three of the four comparisons, so `make compare-views` fails; its cause
-  was not read (R44).
+- The top's clock leaf reach: the leaf net
+  `clknet_7_94__leaf_clock_clk_core_register_tap_all_out25605_regs` clocks
+  `u_slice_merger.data_in[229]_reg` beside its buffer and also drives the
+  far-sink buffer `clock_split_57` 473.5 um away (R47, limit 150 um). The
+  clock stage splits sinks more than 135 um from their tree buffer onto a
+  buffer beside them, driven from the same net; where that net also clocks
+  a register, the split lengthens a judged leaf net (R44's longest was
+  143.8 um, on another placement). The wire was already 473.5 um at R47's
+  clock-tree stage. Not yet changed: the split's wire could be repeated as
+  the taps' far legs are.
+- The partition's port tree leaf reach is 303.6 um (150): the tree builder
+  hung four link 3 input registers on a far cluster, and no leaf of the
+  link tree stands near them, so the ECO's move of a late port register to
+  a nearer leaf cannot serve them (R46, R47; release 1.6: 1,131.4 um).
+- The partition's setup slack is +0.017 ns (R47, R46's stages), 24 ps
+  less than release 1.7's on the same path, after the ECO's moves; flat
+  hold at the fast corner is +0.027 ns (func), and the top's shift-mode
+  hold +0.035 ns. These are the thinnest margins.
+- A slice with single-hit pool words can leave the uplink idle for up to
+  ceil(s / 2) cycles inside its pool part (s such words, at most 32),
+  against the budget's rule that the merger adds no cycle of its own. It
+  was found in `slot_pairs` (one idle cycle in each of four slices of 260
+  hits), is stated in the interface and the specification, and was not
+  changed; no case checks the idle cycles of such a slice, and none
+  reaches the bound of 32.
+- The cases `window_load` and `window_budget` rest on the model's bound
+  of the backlog, which assumes the merger's send schedule (seven edges of
+  latency, then one word per core cycle); the RTL is checked against the
+  model's decisions, not against a proof. No case lowers W at 1.2 hits per
+  core cycle.
+- The data-availability bound of the interface (23 core cycles after a
+  close, four after the slice before, two for each spill word) was derived
+  from the RTL's register stages and checked on 54 simulated runs and the
+  directed cases; its staging term (four cycles for hits queued behind a
+  close mark) was not proved for every pattern of bank conflicts, and the
+  cases with a core reset were not checked against it.
 - The partition's `rtl` check pairs the sort writer's arrays `slots` and
   `pending` by random runs (`[[retimed]]`): 178 of 12,838 compare points
   rest on 20,000 random cycles, in which 16 of the registers behind them
   (the stage FIFOs' upper count bits) never changed. Synthesis that keeps
   the arrays' names would let the check prove them.
-- Flat hold at the fast corner is +0.010 ns (func, R44), the thinnest
-  margin of any timing figure.
 - The partition's layout is not repeatable from empty: R33's databases
   equal R32's up to the clock tree and part at the shift-mode hold stage,
   where the legalizer's mirroring turned one more cell at the same inputs
@@ -169,10 +169,11 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
 - Design review findings left with their outcome stated (*Dandelion-TOA
   design review*): the reset pins' three-cycle minimum (C6) is stated, not
   enforced; a spill word refused with `uplink_ready` at 1 behind a long
-  slice of the same pool region (E3) is counted, not sent; the burst credit
-  saturating in one stall (E2) has no directed case. `close_race` passes
-  with no spare room in partition 0's spill FIFO (7 of 8 words at its peak
-  after the fix, 1 before).
+  slice of the same pool region (E3) is counted, not sent. The burst credit
+  of E2 can no longer saturate, since it never exceeds the merger's count;
+  no directed case repeats E2's stall. `close_race` passes with no spare
+  room in partition 0's spill FIFO (7 of 8 words at its peak after the
+  fix, 1 before).
 - RTL behaviour found in the interface review and not changed (each in the
   interface document): `COUNTER_RESET` packets in quick succession overrun
   the merger's four close-run slots; `uplink_ready` held at 0 until 240
@@ -180,11 +181,11 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   a late count to a later slice's close; two reads at a pool region boundary can hold a spill write
   two cycles; a full staging FIFO drops and counts a hit.
 - Surviving mutants. A release run counts the design's own bench alone:
-  R44 caught 26 of 30 and 18 of 20 control mutants of the partition, and
-  26 of 30 and 15 of 20 of the top. With the extra benches (CI at 96b656b,
+  R47 caught 26 of 30 and 18 of 20 control mutants of the partition, and
+  26 of 30 and 15 of 20 of the top. With the extra benches (CI at 4732ca7,
   the same draw) the survivors are `region_counters.sv:24` and
   `throttle_mask.sv:109` in the partition, and `reset_sync.sv:20`,
-  `occupancy_predictor.sv:96`, `sort_writer.sv:209`,
+  `occupancy_predictor.sv:95`, `sort_writer.sv:209`,
   `config_decoder.sv:110` and `slice_control.sv:197` in the top, each with
   a written reason in `doc/verification_mutants.rst`; the others of the
   release draw are caught by `slot_pairs`, `free_pairs`, `mark_reset`,
@@ -197,24 +198,28 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   backlog at 15, the largest that throttles nothing, with no margin;
   `late_carry` sees `slice_reader.sv:211` only if the merger has built
   every waiting slice before the first spill word is granted, which it
-  does with 16 core cycles to spare.
-- The top's own logic is 29,044 cells against an estimate of 15,000 and
-  956 below its ceiling of 30,000, and synthesis moves the count by about
+  does with 16 core cycles to spare. A mutant that compares the backlog
+  against the stored credit instead of the credit held down to the count
+  is equivalent to the design and survives every case.
+- The top's own logic is 28,942 cells against an estimate of 15,000 and
+  1,058 below its ceiling of 30,000, and synthesis moves the count by about
   300 cells when only the order of statements changes.
 - The clock schedule (*Dandelion-TOA clock schedule*) still gives release
-  1.5's figures, each named R30; it was not brought up to R37 or R44.
+  1.5's figures, each named R30; it was not brought up to R37, R44 or R47.
 - The hand-off check compares the slow and fast stand-alone SDCs; the
-  typical ones are written and not compared. R44's `make views` wrote
+  typical ones are written and not compared. R47's `make views` wrote
   them in the whole flow, and `make handoff-sdc` checked them in its own
-  checks (worst difference 0.05 ps at both levels, limit 5 ps).
+  checks (worst difference 0.05 ps at the partition and 0.04 ps at the top,
+  limit 5 ps).
 - `scripts/annotation.tcl` (the hand-off writer's and check's annotation
   test) repeats the annotation test of `scripts/flat_timing.tcl` with other
   messages; flat timing's own check was left as it is until its bad inputs
   can be run again with the shared procedure.
-- At the top, tree leaf nets of registers other than port registers reach
-  more than 150 um from their buffer above the far-sink buffers of the tree
-  builder's leaves: 30, up to 439.7 um, after R44's routing (R37: 52, up
-  to 397 um); the clock report counts them and does not judge them.
+- At the top, tree leaf nets of registers reach more than 150 um from their
+  buffer above the far-sink buffers of the tree builder's leaves: 35, up to
+  473.5 um, after R47's routing (R44: 30, up to 439.7 um); the clock report
+  judges them only for port registers and where the net also clocks a
+  register (above).
 - R38's change of the partition's clock stage was kept out of the main
   line on a branch that is no longer in this repository; R42 and R43 made
   its parts that the main line now has (taps at the pins, the link clock's
@@ -223,7 +228,7 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
 ### RTL freeze
 
 The RTL under `rtl/` was frozen at the first full pass (commit 0c35dd6).
-Four changes have been made since:
+Five changes have been made since:
 
 - the spill requester registers its mark-ready flag from the next queue
   count (R16), because every one of the partition's 93 failing endpoints in
@@ -244,10 +249,12 @@ Four changes have been made since:
   header queue and backlog counter were then retimed (f933f6c) with the
   same behaviour at every port;
 - the change of the read-out, the slice epochs, the refused pool words and
-  the throttle rules given under Status (R39, both levels), because six
-  cases that the documents allow lost or misplaced data or left the block
-  in an undefined state (`runs/r39_port_faults.rst`). It is laid out and
-  signed off in R44 (release 1.7).
+  the throttle rules (R39, both levels), because six cases that the
+  documents allow lost or misplaced data or left the block in an undefined
+  state (`runs/r39_port_faults.rst`). It was laid out in R44 (release 1.7);
+- the occupancy predictor's burst credit is held down to the merger's count
+  (top only), because a lowered W under load throttled hits (cases
+  `window_load` and `window_budget`). It is laid out in R47 (release 1.8).
 
 The die outlines of the freeze are fixed in the floorplans and limited at
 sign-off:
@@ -261,6 +268,22 @@ sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+Release 1.8 is the commit that carries R47's record, tagged `v1.8`: the
+state of R47's `make signoff`, whose flow and sign-off ran at 23842de in a
+clean worktree (the partition's stages as R46 made them from the same
+content). The commits after 23842de change documents, run records,
+pictures, the integration tables, the recorded figures (`runs/signoff.csv`,
+R47's) and the rows of `signoff/pending`, and no input of a flow stage
+(nothing under `flow/`, `constraints/` or `rtl/`, nor the Makefile), so
+every stage's content key at the tagged commit is R47's. It is not signed
+off, because two of the project's own checks failed on one figure each
+(the clock reports' leaf reach at both levels) and R47's `make signoff`
+ended with its own-checks step failed. `signoff run --release` gave
+`SIGNOFF PASS toa_partition: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 30 passed; not
+applicable: lock, frozen, rebuilt, faults`. Open at this release: the rows
+of `signoff/pending` and the items listed above.
 
 Release 1.7 is the commit that carries R44's record, tagged `v1.7`: the
 state of R44's `make signoff`, whose flow and sign-off ran at 057ed85 in a
