@@ -93,7 +93,7 @@ named CI, which are the head's function checks in a clean clone.
 | Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs; the sort writer's `slots` and `pending` compared by random runs); top: pass (24 of 24) | R47 (23842de) |
 | Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings | R47 (23842de) |
 | Hits lost by the workload, 0 | 0 | R47 (23842de) |
-| No hit throttled after a burst of closes that the block issues itself | 0 of 8,153 (`window_load`) and 0 of 9,837 (`window_budget`) throttled; release 1.7's RTL: 294 and 606 | CI (4732ca7) |
+| No hit throttled after a burst of closes that the block issues itself | 0 of 8,153 (`window_load`) and 0 of 9,837 (`window_budget`) throttled; release 1.7's RTL: 294 and 606 throttled (bench run of 1da122b's cases on it) | CI (4732ca7) |
 | Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R47 (23842de) |
 | Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 | R47 (23842de) |
 | Top's own cells, about 15,000 (ceiling 30,000) | 28,942, over the estimate (release 1.7: 29,044) | R47 (23842de) |
@@ -111,8 +111,8 @@ named CI, which are the head's function checks in a clean clone.
 
 R47's partition stages were made by R46 from the same committed content
 (`runs/r46_partition_port_eco.rst`), and R47 ran the top's flow from its
-global route to its views (4,313 s, its clock tree at the same commit just
-before), its views and both sign-offs. The insertion delay, skew, offset,
+global route to its views in 4,313 s (its clock tree at the same commit
+just before), then both sign-offs and the own checks. The insertion delay, skew, offset,
 leaf reach, port-register and hold-buffer figures are from the own clock
 reports and flat timing on R47's layout, and the models-against-flat
 figures from its `make compare-views`. The power figures (136.3 mW at the
