@@ -53,6 +53,13 @@ REFUSAL_EDGES = 16
 # Hits of a region beyond this go to the pool
 REGION_HITS = 64
 
+# Every spill word that the arbiter takes between a close and the slice's
+# last close mark delays the slice's data by two core cycles (Dandelion-TOA
+# interface, section Uplink words). The idle check of a slice therefore
+# starts two core cycles later for each spill hit accepted within this many
+# link edges of its close, counting each hit as a word of its own.
+SPILL_WAIT_EDGES = 8
+
 # A closed slice's marker word leaves about 20 core cycles after its close,
 # and its words follow at one per core cycle. The backlog's upper bound counts
 # a slice as unsent from its close until these many link edges later and
@@ -192,6 +199,7 @@ class Model:
         self.mask_by_edge = []
         self.ready = READY_HIGH
         self.uplink_busy = False
+        self.spill_hits = {}
         self.clear_core()
 
     # Clear every core-domain state
@@ -674,6 +682,7 @@ class Model:
             if not self.spill_hit(slice_number, word, split):
                 self.unbalanced.add(slice_number)
                 return "refused"
+            self.spill_hits[self.edge] = self.spill_hits.get(self.edge, 0) + 1
         self.last_accept[key] = self.edge
         return "accepted"
 
@@ -1010,7 +1019,12 @@ def expect_words(model):
     sent = [record for epoch in model.epochs for record in epoch]
     for index, record in enumerate(sent):
         if record.uplink_busy:
-            body += [0x06000000 | record.close_order, index, record.close_edge]
+            near = range(record.close_edge - SPILL_WAIT_EDGES, record.close_edge + SPILL_WAIT_EDGES + 1)
+            wait = 2 * sum(model.spill_hits.get(n, 0) for n in near)
+            if wait > 0xFF:
+                raise GeneratorError("slice %d waits %d core cycles behind spill words"
+                                     % (record.slice_number, wait))
+            body += [0x06000000 | (wait << 8) | record.close_order, index, record.close_edge]
             records += 1
     body.append(0x04000000)
     return [EXPECT_MAGIC, records + 1] + body
@@ -2094,6 +2108,100 @@ def test_pool_reuse():
     return s
 
 
+# Power-up with both resets low for eleven link edges and the core reset
+# released four link cycles after the link reset, so crossing 0 is edge 16
+def start_long_reset(s):
+    s.phase("reset and start")
+    s.core_level = 0
+    s.link_level = 0
+    s.idle(11)
+    s.link_level = 1
+    s.idle(4)
+    s.core_level = 1
+    s.idle(1)
+
+
+# Fill the regions of slices s and s + 1 in every partition, then spill
+# hits of both slices alternately until s closes
+# From the second crossing of s, every link sends a hit of s for 16 edges
+# and a hit of s + 1 for the next 16, 64 per partition and region. In the
+# last three edges before the close, the links of one parity in each
+# partition send s and the others s + 1, swapping at every edge. All 48 of
+# these hits spill. A partition's spilled hits change slice at every hit
+# except where two edges meet, so four of the five spill words of each slice
+# and partition carry a single hit.
+def pool_singles_round(s, target_parity):
+    model = s.model
+    if model.crossing % 4 != 0:
+        raise GeneratorError("pool singles round starts off a boundary at edge %d" % model.edge)
+    target = model.current
+    following = (target + 1) % 64
+
+    def every_link(slice_number):
+        return [(k, s.word(s.crossing_of(slice_number), s.random.randrange(GROUPS)))
+                for k in range(LINKS)]
+
+    def alternating(edge):
+        out = []
+        for k in range(LINKS):
+            slice_number = target if (k + edge) % 2 == target_parity else following
+            out.append((k, s.word(s.crossing_of(slice_number), s.random.randrange(GROUPS))))
+        return out
+
+    # Fill both regions
+    print("  %s: slice %d from edge %d, slice %d from edge %d, alternating from edge %d"
+          % (s.name, target, model.edge + 1, following, model.edge + 17, model.edge + 33))
+    for _ in range(16):
+        s.step(hits=every_link(target))
+    for _ in range(16):
+        s.step(hits=every_link(following))
+
+    # Spill both slices alternately
+    for edge in range(3):
+        s.step(hits=alternating(edge))
+    if (model.current - target) % 64 != 8 or model.crossing % 4 != 3:
+        raise GeneratorError("slice %d does not close at the next edge %d" % (target, model.edge + 1))
+
+    # Close the target and check both slices
+    s.step()
+    print("  %s: slice %d closes at edge %d" % (s.name, target, model.edge))
+    s.drain()
+    while model.accepted or any(words > 1 for _, words in model.sending) \
+            or model.backlog != "none":
+        s.step()
+    for slice_number in (target, following):
+        record = [r for r in model.epochs[-1] if r.slice_number == slice_number][-1]
+        if not record.exact or len(record.hits) != 4 * 64 + 24:
+            raise GeneratorError("slice %d has %d hits, exact %s"
+                                 % (slice_number, len(record.hits), record.exact))
+
+
+# Pool words with a single hit inside a slice's pool part, which must leave
+# without an idle cycle on the uplink (ready held at 1)
+def test_pool_singles():
+    s = Stimulus("pool_singles", 321)
+    start_long_reset(s)
+    s.phase("W 8")
+    s.uplink_busy = True
+    s.write(0x01, 8)
+    s.settle()
+    while s.model.edge < 28:
+        s.step()
+    if s.model.crossing != 12:
+        raise GeneratorError("crossing %d at edge 28" % s.model.crossing)
+    s.phase("links 0 and 2 spill first")
+    pool_singles_round(s, 0)
+
+    # Let the two large slices leave, then repeat on a later slice pair
+    s.until_boundary()
+    s.step()
+    s.phase("links 1 and 3 spill first")
+    pool_singles_round(s, 1)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 # Link edges since the run began, which the crossings of the cases below count
 def run_edge(s):
     return s.model.edge - s.model.run_start
@@ -2907,6 +3015,7 @@ TESTS = {
     "late_carry": test_late_carry,
     "window_load": test_window_load,
     "window_budget": test_window_budget,
+    "pool_singles": test_pool_singles,
 }
 
 

@@ -97,6 +97,7 @@ module toa_tb;
   int deadline_from [$];
   int deadline_to [$];
   int close_cycle [int];
+  int spill_wait [int];
 
   // Run state
   real period_ns;
@@ -284,6 +285,7 @@ module toa_tb;
         // Link edge n rises with core edge 3n + 2 of this clock generator
         close_cycle[expect_mem[position + 1]] = 3 * expect_mem[position + 2] + 2
                                                 + expect_mem[position][7:0];
+        spill_wait[expect_mem[position + 1]] = expect_mem[position][15:8];
         position += 3;
       end else begin
         break;
@@ -503,6 +505,8 @@ module toa_tb;
   end
 
   // A slice closed CLOSE_TO_MARKER cycles ago or more leaves with no idle cycle
+  // Spill words that pass ahead of a slice's last close mark delay its data,
+  // so the model gives such a slice extra cycles before it is judged.
   task automatic check_idle();
     logic [31:0] header;
     int age;
@@ -512,7 +516,7 @@ module toa_tb;
     if (core_reset_low || exp_pointer >= epoch_end || !close_cycle.exists(exp_pointer))
       return;
     age = core_edge - close_cycle[exp_pointer];
-    if (uplink_ready !== 1'b1 || age < CLOSE_TO_MARKER)
+    if (uplink_ready !== 1'b1 || age < CLOSE_TO_MARKER + spill_wait[exp_pointer])
       return;
     gap_checks++;
     header = exp_header[exp_pointer];
