@@ -258,11 +258,8 @@ core cycles later for each spill word that the spill arbiter takes between the
 close and the slice's last close mark. With nothing queued, its marker word is
 on the port at that edge at the latest. From that edge on, while
 ``uplink_ready`` stays 1, the port carries a word in every cycle until the
-slice's last word has been taken, empty slices included. The one exception
-is a slice with hits in the overflow pool: each of its pool words that
-carries a single hit, other than its last, can leave one idle cycle, up to
-ceil(s / 2) cycles for s such words (*Dandelion-TOA specification*, section
-slice_merger).
+slice's last word has been taken, empty slices and slices with hits in the
+overflow pool included.
 
 Every hit offered on an enabled link while both domains are out of reset is
 either sent in exactly one slice, or counted once in a header as throttled or
@@ -484,10 +481,11 @@ Overflow pool
        no other word is taken and no credit is returned in that cycle, and the
        word is written in the next cycle that does not read its bank.
      - ``pool`` (twice)
-   * - Two merger reads of one bank in consecutive cycles
-     - Reads within a pool region alternate banks. A region with an odd word
-       count ends on the even bank, and the next region starts there, so a
-       spill word for that bank can wait two cycles.
+   * - Merger reads in consecutive cycles
+     - A read takes both banks, or the even bank alone for a region's odd last
+       word. The merger reads in consecutive cycles for up to seven cycles
+       after a slice with a pool part is built, and while the stream takes two
+       single-hit pool words per cycle, so a spill word waits that long.
      - RTL only
    * - Merger read of a pool region and a spill word for the same region
      - Never happens for one slice. The merger reads a region only after the

@@ -365,11 +365,16 @@ one per word or mark, and regains one in each cycle with ``spill_credit`` =
 ``spill_mark`` after the slice's close mark has left the sort writer and every
 spill word of the slice has been sent.
 
-The FIFO is not sized for a whole pool read. A pool read takes each pool bank
-only every other cycle, so a spill waits one cycle at most for a read, and the
-FIFO needs to absorb only the arbiter's round robin and the throttle loop. The
-predictor throttles the partition when the FIFO holds more than
-``SPILL_LIMIT`` entries, words and close marks together.
+The FIFO is not sized for a whole pool read. While the stream takes pool
+words that carry two hits, the merger reads the banks every other cycle, so a
+spill waits one cycle at most for a read, and the FIFO needs to absorb only
+the arbiter's round robin and the throttle loop. The merger reads in
+consecutive cycles for up to seven cycles after a slice with a pool part is
+built, and for as long as the stream takes two single-hit pool words per
+cycle, up to 32 cycles for a region of 64 such words (see slice_merger). A
+spill then waits until the reads pause, and the FIFO absorbs that wait only as
+far as its depth allows. The predictor throttles the partition when the FIFO
+holds more than ``SPILL_LIMIT`` entries, words and close marks together.
 
 slice_reader
 ------------
@@ -571,10 +576,12 @@ complement of the slice number and whose other bits are 0. A hit of slice s
 always has bits 7:2 equal to s, so a filler is never taken for a hit of its
 slice. The merger drops fillers.
 
-The merger reads a region one word per cycle in word order, alternating
-between the banks, so a read uses one bank per cycle. A read has priority over
-a spill write to the same bank in the same cycle, and the spill is written one
-cycle later. The pool region is freed after the merger has read it.
+The merger reads a region in word order, words 2k and 2k + 1 from both banks
+at address r * 32 + k in one cycle, or word 2k alone when it is the region's
+last. A read has priority over a spill write to the same bank in the same
+cycle, and the spill waits in the grant stage for a cycle without a read of
+its bank. The pool region is freed after the merger has read it and sent its slice (see
+slice_merger).
 
 The pool keeps the mark count of each partition in 9 bits, and tells the
 merger for each partition whether the count is at least one and at least
@@ -632,17 +639,26 @@ pool region is free or holds the slice.
 
 The merger joins the last item of one source and the first item of the next
 source in one output word, and builds the header without an input cycle, so
-a slice without pool hits costs exactly ceil((n + 1) / 2) output cycles for
-n hits (see Throughput budget). Because requests, answers and headers run
-ahead of the stream, consecutive slices follow without an idle cycle.
+a slice costs exactly ceil((n + 1) / 2) output cycles for n hits (see
+Throughput budget). Because requests, answers and headers run ahead of the
+stream, consecutive slices follow without an idle cycle.
 
-A pool word can carry a single hit, where a partition's spill count for the
-slice is odd or its next spilled hit belongs to another slice. The merger
-joins a single hit with the next item only at the end of a source, so a
-single hit that is not the pool part's last word and that falls into the
-upper half of an output word leaves one output cycle empty. A slice with s
-such pool words therefore costs up to ceil((n + 1) / 2) + ceil(s / 2)
-output cycles, at most 32 more than the formula.
+A pool word can carry a single hit anywhere in the pool part, where a
+partition's spill count for the slice is odd or its next spilled hit belongs
+to another slice. A single pool word that is not the pool part's last is
+joined with the pool word behind it, so the merger can take two pool words
+in one cycle. The pool reader therefore reads both banks at one address,
+words 2k and 2k + 1 of the region, whenever the pool buffer has room for
+two more words. The buffer holds ``POOL_BUFFER_DEPTH`` = 14 words, which
+covers the six cycles from a taken word to the word that replaces it at two
+words per cycle. It takes up to two words per cycle and gives the stream its
+head and the word behind it.
+
+The reader runs up to 14 words ahead of the stream, so it often reads a whole
+pool region before the slice is sent. The region is therefore freed only
+once its last word is read and the slice's last word has left the step
+logic, so that a region stays held while the uplink lags, as it would if the
+stream read it.
 
 uplink_framer
 -------------
@@ -779,9 +795,7 @@ the header alone would cost 1 + n / 2 + 0.25 = 12.05 words and overrun the
 slice time.
 
 The budget holds only if the merger adds no cycle of its own, between slices
-or inside them. The traffic of the budget never fills a 64-hit region, so
-its slices have no pool part, where single-hit pool words can cost a cycle
-(see slice_merger). Each partition streams whole words of two hits, so a source
+or inside them, pool parts included. Each partition streams whole words of two hits, so a source
 with an odd count ends on a half word. A slice with 5, 5, 5 and 7 hits in the
 four partitions has 22 hits and a header, 23 items, which fill exactly
 twelve words. Read word by word, the partitions give 3 + 3 + 3 + 4 = 13

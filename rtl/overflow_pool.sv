@@ -19,7 +19,7 @@ module overflow_pool
 
   // Merger read and region control
   input  logic         read_valid,
-  input  logic         read_bank,
+  input  logic         read_pair,
   input  logic [8:0]   read_address,
   input  logic         report_valid,
   input  logic [3:0]   report_region,
@@ -55,9 +55,9 @@ module overflow_pool
   output logic [63:0]  odd_write_data,
   input  logic [63:0]  odd_read_data,
 
-  // Read words to the merger
-  output logic         word_valid,
-  output logic [63:0]  word_data
+  // Read words to the merger, the even bank's word first
+  output logic [1:0]   word_valid,
+  output logic [127:0] word_data
 );
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
@@ -73,11 +73,11 @@ module overflow_pool
   logic        read_even_issued;
   logic        read_odd_issued;
   logic [1:0]  read_valid_delay;
-  logic [1:0]  read_bank_delay;
+  logic [1:0]  read_pair_delay;
   logic [63:0] even_capture;
   logic [63:0] odd_capture;
   logic        capture_valid;
-  logic        capture_bank;
+  logic        capture_pair;
 
   assign grant_write = grant_valid && grant_kind == KIND_WRITE;
   assign grant_held = grant_valid && (grant_kind == KIND_WRITE || grant_kind == KIND_DROP);
@@ -179,8 +179,10 @@ module overflow_pool
   end
 
   // Load the bank input registers, a read before a spill on the same bank
-  assign read_even_issued = read_valid && !read_bank;
-  assign read_odd_issued = read_valid && read_bank;
+  // A read takes word 2k from the even bank and, for a pair, word 2k + 1 from
+  // the odd bank at the same address.
+  assign read_even_issued = read_valid;
+  assign read_odd_issued = read_valid && read_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -217,26 +219,26 @@ module overflow_pool
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_delay <= '0;
-      read_bank_delay <= '0;
+      read_pair_delay <= '0;
       capture_valid <= 1'b0;
-      capture_bank <= 1'b0;
+      capture_pair <= 1'b0;
     end else begin
       read_valid_delay <= {read_valid_delay[0], read_valid};
-      read_bank_delay <= {read_bank_delay[0], read_bank};
+      read_pair_delay <= {read_pair_delay[0], read_pair};
       capture_valid <= read_valid_delay[1];
-      capture_bank <= read_bank_delay[1];
+      capture_pair <= read_pair_delay[1];
     end
   end
 
-  assign word_valid = capture_valid;
-  assign word_data = capture_bank ? odd_capture : even_capture;
+  assign word_valid = {capture_valid && capture_pair, capture_valid};
+  assign word_data = {odd_capture, even_capture};
 
   // Check the read and write rules of the pool
   always_ff @(posedge clk) begin
     if (rst_n && grant_held) begin
       assert (!region_reported[grant_region])
         else $error("pool region %0d changed after its count was reported", grant_region);
-      assert (!(read_valid && grant_write && read_bank == grant_bank))
+      assert (!(read_valid && grant_write && (read_pair || !grant_bank)))
         else $error("pool read and spill write on one bank");
       assert (!(free_valid && free_region == grant_region))
         else $error("pool region %0d freed and granted together", grant_region);

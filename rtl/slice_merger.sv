@@ -48,10 +48,10 @@ module slice_merger
   output logic         free_valid,
   output logic [3:0]   free_region,
   output logic         read_valid,
-  output logic         read_bank,
+  output logic         read_pair,
   output logic [8:0]   read_address,
-  input  logic         pool_word_valid,
-  input  logic [63:0]  pool_word,
+  input  logic [1:0]   pool_word_valid,
+  input  logic [127:0] pool_word,
 
   // Words to the framer
   output logic         word_valid,
@@ -64,7 +64,9 @@ module slice_merger
 );
 
   localparam int SEGMENTS = 4;
-  localparam int POOL_BUFFER_DEPTH = 6;
+  localparam int POOL_BUFFER_DEPTH = 14;
+  localparam int POOL_COUNT_WIDTH = $clog2(POOL_BUFFER_DEPTH + 1);
+  localparam int POOL_POINTER_WIDTH = $clog2(POOL_BUFFER_DEPTH);
   localparam int INFO_WIDTH = 32 + 5 + 7;
   localparam int INFO_DEPTH = 7;
   localparam int INFO_COUNT_WIDTH = $clog2(INFO_DEPTH + 1);
@@ -175,16 +177,37 @@ module slice_merger
 
   // Pool reader
   logic [6:0]  read_index;
-  logic [2:0]  read_outstanding;
-  logic [2:0]  pool_buffer_count;
+  logic [6:0]  read_left;
+  logic        read_two;
+  logic [POOL_COUNT_WIDTH-1:0] read_outstanding;
+  logic [1:0]  read_arrived;
   logic        read_issue;
   logic        job_done;
   logic [3:0]  job_region;
   logic [6:0]  job_words;
-  logic        pool_pair;
-  logic [64:0] pool_head;
-  logic        pool_head_valid;
-  logic        pool_buffer_empty;
+  logic [8:0]  read_sequence;
+  logic [8:0]  stream_sequence;
+  logic [8:0]  stream_lead;
+  logic        head_sent;
+  logic        slice_pool;
+  logic        sent_pool;
+  logic        free_read;
+  logic        free_sent;
+
+  // Pool buffer
+  logic [64:0] pool_arrived [2];
+  logic [64:0] pool_entry [POOL_BUFFER_DEPTH];
+  logic [POOL_COUNT_WIDTH-1:0] pool_count;
+  logic [POOL_COUNT_WIDTH-1:0] pool_kept;
+  logic [POOL_POINTER_WIDTH-1:0] pool_read;
+  logic [POOL_POINTER_WIDTH-1:0] pool_read_second;
+  logic [POOL_POINTER_WIDTH-1:0] pool_write;
+  logic [POOL_POINTER_WIDTH-1:0] pool_write_second;
+  logic [1:0]  pool_pops;
+  logic        second_valid;
+  logic        second_pair;
+  logic        second_last;
+  logic [63:0] second_data;
 
   // Stream
   logic        active;
@@ -218,6 +241,7 @@ module slice_merger
   logic [63:0] emit_data;
   logic        pop_current;
   logic        pop_next;
+  logic        pop_second;
   logic        leftover_valid_next;
   logic [31:0] leftover_next;
   logic [4:0]  remaining_next;
@@ -226,7 +250,6 @@ module slice_merger
   logic        slice_done;
   logic        slice_sent;
   logic [4:0]  source_pop;
-  logic        pool_pop;
 
   // Backlog
   logic [7:0]  backlog_held;
@@ -607,57 +630,135 @@ module slice_merger
     end
   end
 
-  // Read the pool region of each built slice, one word per cycle
+  // Read the pool region of each built slice, two words per cycle
+  // Both banks are read at one address, so the stream can take two
+  // single-hit words per cycle. A read waits for room for two words.
   assign {job_region, job_words} = job_head;
+  assign read_left = job_words - read_index;
+  assign read_two = (read_left > 7'd1);
   assign read_issue = job_valid && (job_words != 7'd0)
-    && ({1'b0, read_outstanding} + {1'b0, pool_buffer_count} < 4'(POOL_BUFFER_DEPTH));
-  assign job_done = job_valid && ((job_words == 7'd0) || (read_issue && read_index + 7'd1 == job_words));
+    && ({1'b0, read_outstanding} + {1'b0, pool_count} + (POOL_COUNT_WIDTH + 1)'(2)
+        <= (POOL_COUNT_WIDTH + 1)'(POOL_BUFFER_DEPTH));
+  assign job_done = job_valid && ((job_words == 7'd0) || (read_issue && read_left <= 7'd2));
   assign job_pop = job_done;
-  // Free only a region that the slice holds, which then has at least one word
-  assign free_valid = job_done && (job_words != 7'd0);
-  assign free_region = job_region;
+
+  // Free a pool region once it is read and its slice has left the merger
+  // The buffer reads a region well ahead of the stream, and the region stays
+  // held until the slice is sent, so that a later slice's spill still finds
+  // it taken while the uplink lags. Only a region that the slice holds is
+  // freed, and it then has at least one word.
+  assign stream_lead = stream_sequence - read_sequence;
+  assign head_sent = (stream_lead != 9'd0 && !stream_lead[8]) || (stream_lead == 9'd0 && slice_done);
+  assign sent_pool = active ? slice_pool : remaining[POOL_SOURCE];
+  assign free_read = job_done && (job_words != 7'd0) && head_sent;
+  assign free_sent = slice_done && sent_pool && stream_lead[8];
+  assign free_valid = free_read || free_sent;
+  assign free_region = free_sent ? stream_sequence[3:0] : job_region;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_sequence <= 9'd0;
+      stream_sequence <= 9'd0;
+      slice_pool <= 1'b0;
+    end else begin
+      read_sequence <= read_sequence + 9'(job_pop);
+      stream_sequence <= stream_sequence + 9'(slice_done);
+      if (starting) begin
+        slice_pool <= remaining[POOL_SOURCE];
+      end
+    end
+  end
+
+  assign read_arrived = {1'b0, pool_word_valid[1]} + {1'b0, pool_word_valid[0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_index <= 7'd0;
-      read_outstanding <= 3'd0;
+      read_outstanding <= '0;
       read_valid <= 1'b0;
-      read_bank <= 1'b0;
+      read_pair <= 1'b0;
       read_address <= 9'd0;
     end else begin
       if (job_done) begin
         read_index <= 7'd0;
       end else if (read_issue) begin
-        read_index <= read_index + 7'd1;
+        read_index <= read_index + 7'd2;
       end
-      read_outstanding <= read_outstanding + (read_issue ? 3'd1 : 3'd0) - (pool_word_valid ? 3'd1 : 3'd0);
+      read_outstanding <= read_outstanding
+        + (read_issue ? (read_two ? POOL_COUNT_WIDTH'(2) : POOL_COUNT_WIDTH'(1)) : '0)
+        - POOL_COUNT_WIDTH'(read_arrived);
       read_valid <= read_issue;
-      read_bank <= read_index[0];
+      read_pair <= read_issue && read_two;
       read_address <= {job_region, read_index[5:1]};
     end
   end
 
   // Mark a lower half that holds the filler of the upper half's slice
-  assign pool_pair = !(pool_word[31:8] == 24'd0 && pool_word[1:0] == 2'b00
-    && pool_word[7:2] == ~pool_word[39:34]);
+  for (genvar w = 0; w < 2; w++) begin : g_pool_arrived
+    logic [63:0] word;
 
-  register_fifo #(
-    .WIDTH (65),
-    .DEPTH (POOL_BUFFER_DEPTH)
-  ) u_pool_buffer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (pool_word_valid),
-    .push_data  ({pool_pair, pool_word}),
-    .pop        (pool_pop),
-    .head_data  (pool_head),
-    .empty      (pool_buffer_empty),
-    .full       (),
-    .count      (pool_buffer_count)
+    assign word = pool_word[64 * w +: 64];
+    assign pool_arrived[w] = {
+      !(word[31:8] == 24'd0 && word[1:0] == 2'b00 && word[7:2] == ~word[39:34]),
+      word
+    };
+  end
+
+  // Queue the pool words, two in and two out per cycle
+  // Each entry has its own clock gate, as in register_fifo, and the head and
+  // the word behind it are read through their own pointers.
+  assign pool_kept = pool_count - POOL_COUNT_WIDTH'(pool_pops);
+
+  for (genvar e = 0; e < POOL_BUFFER_DEPTH; e++) begin : g_pool_entry
+    logic        take_first;
+    logic        take_second;
+    logic        entry_clock;
+    logic [64:0] stored;
+
+    assign take_first = pool_word_valid[0] && (pool_write == POOL_POINTER_WIDTH'(e));
+    assign take_second = pool_word_valid[1] && (pool_write_second == POOL_POINTER_WIDTH'(e));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_first || take_second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= take_first ? pool_arrived[0] : pool_arrived[1];
+    end
+
+    assign pool_entry[e] = stored;
+  end
+
+  // Advance the pointers by the words taken and read
+  function automatic logic [POOL_POINTER_WIDTH-1:0] pool_step(
+    input logic [POOL_POINTER_WIDTH-1:0] pointer,
+    input logic [1:0]                    words
   );
+    logic [POOL_POINTER_WIDTH:0] sum;
+    sum = {1'b0, pointer} + (POOL_POINTER_WIDTH + 1)'(words);
+    return (sum >= (POOL_POINTER_WIDTH + 1)'(POOL_BUFFER_DEPTH))
+      ? POOL_POINTER_WIDTH'(sum - (POOL_POINTER_WIDTH + 1)'(POOL_BUFFER_DEPTH))
+      : POOL_POINTER_WIDTH'(sum);
+  endfunction
 
-  assign pool_head_valid = !pool_buffer_empty;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_count <= '0;
+      pool_read <= '0;
+      pool_read_second <= POOL_POINTER_WIDTH'(1);
+      pool_write <= '0;
+      pool_write_second <= POOL_POINTER_WIDTH'(1);
+    end else begin
+      pool_count <= pool_kept + POOL_COUNT_WIDTH'(read_arrived);
+      pool_read <= pool_step(pool_read, pool_pops);
+      pool_read_second <= pool_step(pool_read_second, pool_pops);
+      pool_write <= pool_step(pool_write, read_arrived);
+      pool_write_second <= pool_step(pool_write_second, read_arrived);
+    end
+  end
 
   // Select the sources of this step
   assign info_header = info_head[INFO_WIDTH-1 -: 32];
@@ -677,10 +778,10 @@ module slice_merger
       source_last[p] = slice_head[p][64];
       source_data[p] = slice_head[p][63:0];
     end
-    source_valid[POOL_SOURCE] = pool_head_valid;
-    source_pair[POOL_SOURCE] = pool_head[64];
+    source_valid[POOL_SOURCE] = (pool_count != '0);
+    source_pair[POOL_SOURCE] = pool_entry[pool_read][64];
     source_last[POOL_SOURCE] = (pool_left == 7'd1);
-    source_data[POOL_SOURCE] = pool_head[63:0];
+    source_data[POOL_SOURCE] = pool_entry[pool_read][63:0];
 
     a_data = '0;
     b_data = '0;
@@ -697,9 +798,15 @@ module slice_merger
   assign b_pair = |(next & source_pair);
   assign b_last = |(next & source_last);
 
+  assign second_valid = (pool_count > POOL_COUNT_WIDTH'(1));
+  assign second_pair = pool_entry[pool_read_second][64];
+  assign second_last = (pool_left == 7'd2);
+  assign second_data = pool_entry[pool_read_second][63:0];
+
   // Join the items of this step into one word
   // The header waits as the leftover item, so it takes no input cycle, and the last
-  // single of one source is joined with the first item of the next.
+  // single of one source is joined with the first item of the next. A single
+  // pool word inside the pool part is joined with the pool word behind it.
   assign can_step = !word_valid || word_accept;
   assign step_allowed = can_step && (active || info_valid);
 
@@ -708,6 +815,7 @@ module slice_merger
     emit_data = 64'd0;
     pop_current = 1'b0;
     pop_next = 1'b0;
+    pop_second = 1'b0;
     leftover_valid_next = leftover_valid;
     leftover_next = leftover_now;
 
@@ -736,6 +844,12 @@ module slice_merger
         emit_data = {a_data[63:32], b_data[63:32]};
         leftover_valid_next = b_pair;
         leftover_next = b_data[31:0];
+      end else if (current[POOL_SOURCE] && second_valid) begin
+        emit = 1'b1;
+        pop_second = 1'b1;
+        emit_data = {a_data[63:32], second_data[63:32]};
+        leftover_valid_next = second_pair;
+        leftover_next = second_data[31:0];
       end else begin
         leftover_valid_next = 1'b1;
         leftover_next = a_data[63:32];
@@ -744,7 +858,8 @@ module slice_merger
 
     remaining_next = remaining
       & ~((pop_current && a_last) ? current : 5'd0)
-      & ~((pop_next && b_last) ? next : 5'd0);
+      & ~((pop_next && b_last) ? next : 5'd0)
+      & ~((pop_second && second_last) ? current : 5'd0);
   end
 
   assign starting = step_allowed && !active && emit;
@@ -754,7 +869,7 @@ module slice_merger
   assign source_pop = step_allowed
     ? (((pop_current && (active || emit)) ? current : 5'd0) | (pop_next ? next : 5'd0))
     : 5'd0;
-  assign pool_pop = source_pop[POOL_SOURCE];
+  assign pool_pops = {1'b0, source_pop[POOL_SOURCE]} + {1'b0, step_allowed && pop_second};
 
   // Advance the stream state
   // Between slices, remaining, leftover_valid and pool_left hold the queue
@@ -770,7 +885,7 @@ module slice_merger
       active <= 1'b1;
       remaining <= remaining_next;
       leftover_valid <= leftover_valid_next;
-      pool_left <= pool_left - (pool_pop ? 7'd1 : 7'd0);
+      pool_left <= pool_left - 7'(pool_pops);
     end else if (stepping || !active) begin
       active <= 1'b0;
       remaining <= next_mask;
@@ -833,6 +948,10 @@ module slice_merger
         else $error("close outside a run");
       assert (!(close_valid && !slice_done && backlog == 8'hFF))
         else $error("backlog counter overflow");
+      assert ({1'b0, pool_kept} + {1'b0, POOL_COUNT_WIDTH'(read_arrived)} <= (POOL_COUNT_WIDTH + 1)'(POOL_BUFFER_DEPTH))
+        else $error("pool word beyond the pool buffer");
+      assert (POOL_COUNT_WIDTH'(pool_pops) <= pool_count)
+        else $error("pool word taken from an empty pool buffer");
     end
   end
 

@@ -25,7 +25,7 @@ module spill_arbiter
   input  logic [15:0]  claim_open,
   input  logic [79:0]  claim_epoch,
   input  logic         read_valid,
-  input  logic         read_bank,
+  input  logic         read_pair,
 
   // Granted action
   output logic         grant_valid,
@@ -171,9 +171,10 @@ module spill_arbiter
   assign pick = {select[3] || select[2], select[3] || select[1]};
 
   // Hold the grant stage while a merger read takes its bank
+  // A read always takes the even bank, and the odd bank too for a pair of words.
   assign stage_count = region_count[7 * stage_region +: 6];
   assign stage_write = !stage_mark && !stage_refused && !region_full[stage_region];
-  assign stage_wait = stage_valid && stage_write && read_valid && read_bank == stage_count[0];
+  assign stage_wait = stage_valid && stage_write && read_valid && (read_pair || !stage_count[0]);
   assign accept = !stage_wait;
 
   always_ff @(posedge clk) begin

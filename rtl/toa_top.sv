@@ -113,10 +113,10 @@ module toa_top
   logic         free_valid;
   logic [3:0]   free_region;
   logic         read_valid;
-  logic         read_bank;
+  logic         read_pair;
   logic [8:0]   read_address;
-  logic         pool_word_valid;
-  logic [63:0]  pool_word;
+  logic [1:0]   pool_word_valid;
+  logic [127:0] pool_word;
   logic         even_enable;
   logic         even_write_enable;
   logic [8:0]   even_address;
@@ -285,7 +285,7 @@ module toa_top
     .claim_open      (claim_open),
     .claim_epoch     (claim_epoch),
     .read_valid      (read_valid),
-    .read_bank       (read_bank),
+    .read_pair       (read_pair),
     .grant_valid     (grant_valid),
     .grant_kind      (grant_kind),
     .grant_partition (grant_partition),
@@ -310,7 +310,7 @@ module toa_top
     .grant_address     (grant_address),
     .grant_data        (grant_data),
     .read_valid        (read_valid),
-    .read_bank         (read_bank),
+    .read_pair         (read_pair),
     .read_address      (read_address),
     .report_valid      (report_valid),
     .report_region     (report_region),
@@ -398,7 +398,7 @@ module toa_top
     .free_valid          (free_valid),
     .free_region         (free_region),
     .read_valid          (read_valid),
-    .read_bank           (read_bank),
+    .read_pair           (read_pair),
     .read_address        (read_address),
     .pool_word_valid     (pool_word_valid),
     .pool_word           (pool_word),
