@@ -2202,6 +2202,138 @@ def test_pool_singles():
     return s
 
 
+# Alternate the spilled hits of a target slice with those of a partner slice
+# in each partition, so every spill word carries a single hit
+# Offsets gives each partition's partner as target + offset, or None for a
+# partition that the round leaves idle. A partition fills both regions at four
+# hits per edge, the older slice first. Its spill window is the four edges
+# before the earlier of the two closes, in which links 0 and 2 send the target
+# and links 1 and 3 the partner, up to window_hits hits in all. With W = 8 a
+# slice is open for 36 edges and a partition needs 32 of them to fill two
+# regions, so one partition gives a slice eight single-hit words at most and a
+# slice's pool part holds 32 at most. Offsets -3, -2, -1 and +1 put the four
+# windows one after the other. Extra adds hits of the target on link 0, whose
+# partition must be idle, from the target's first crossing.
+def singles_window_round(s, offsets, window_hits=None, extra=0):
+    model = s.model
+    if model.crossing % 4 != 3:
+        raise GeneratorError("singles round starts off a boundary at edge %d" % model.edge)
+    lead = max(-min(offset for offset in offsets if offset is not None), 0)
+    target = (model.current + 1 + lead) % 64
+    start = model.edge + 1
+
+    # Hits of each partition per edge, counted from the target's first crossing
+    plans = []
+    for offset in offsets:
+        if offset is None:
+            plans.append(None)
+            continue
+        partner = (target + offset) % 64
+        older = min(offset, 0)
+        first, second = (partner, target) if offset < 0 else (target, partner)
+        plans.append((4 * older, first, second, partner))
+
+    window = window_hits or [16] * PARTITIONS
+    if extra and plans[0] is not None:
+        raise GeneratorError("extra target hits on a busy partition 0")
+
+    def hits(relative):
+        out = []
+        for partition, plan in enumerate(plans):
+            if plan is None:
+                continue
+            begin, first, second, partner = plan
+            links = range(4 * partition, 4 * partition + 4)
+            if begin <= relative < begin + 16:
+                chosen = [first] * 4
+            elif begin + 16 <= relative < begin + 32:
+                chosen = [second] * 4
+            elif begin + 32 <= relative < begin + 36:
+                used = 4 * (relative - begin - 32)
+                count = min(max(window[partition] - used, 0), 4)
+                chosen = [target, partner, target, partner][:count]
+            else:
+                continue
+            out += [(link, s.word(s.crossing_of(slice_number), s.random.randrange(GROUPS)))
+                    for link, slice_number in zip(links, chosen)]
+        if 0 <= relative < extra:
+            out.append((0, s.word(s.crossing_of(target), s.random.randrange(GROUPS))))
+        return out
+
+    windows = ["p%d %d-%d" % (p, plan[0] + 32, plan[0] + 35)
+               for p, plan in enumerate(plans) if plan is not None]
+    print("  %s: target slice %d, edge %d is its first crossing, spill windows %s"
+          % (s.name, target, start + 4 * lead, ", ".join(windows)))
+
+    # Run until the target closes
+    relative = -4 * lead
+    while relative < 36:
+        s.step(hits=hits(relative))
+        relative += 1
+        if relative < 36 and (model.current - target) % 64 == 9:
+            raise GeneratorError("slice %d closed early at edge %d" % (target, model.edge))
+    s.step()
+    if (model.current - target) % 64 != 9 or model.crossing % 4 != 0:
+        raise GeneratorError("slice %d does not close at edge %d" % (target, model.edge))
+    print("  %s: slice %d closes at edge %d" % (s.name, target, model.edge))
+
+    # Let every slice of the round leave
+    s.drain()
+    while model.accepted or any(words > 1 for _, words in model.sending) \
+            or model.backlog != "none":
+        s.step()
+    counts = {target: 0}
+    for partition, plan in enumerate(plans):
+        if plan is not None:
+            counts[target] += 64 + (window[partition] + 1) // 2
+            counts[plan[3]] = counts.get(plan[3], 0) + 64 + window[partition] // 2
+    counts[target] += extra
+    for slice_number, count in counts.items():
+        record = [r for r in model.epochs[-1] if r.slice_number == slice_number][-1]
+        if not record.exact or len(record.hits) != count:
+            raise GeneratorError("slice %d has %d hits, exact %s, not %d"
+                                 % (slice_number, len(record.hits), record.exact, count))
+    return target
+
+
+# Long runs of single-hit pool words, which the merger must take two at a
+# time (uplink ready held at 1)
+def test_pool_singles_long():
+    s = Stimulus("pool_singles_long", 337)
+    start_long_reset(s)
+    # Raise both limits, so that no partition is throttled
+    # A spill window fills a spill FIFO past SPILL_LIMIT, and the round's
+    # large slices hold the uplink for many slice times, which the backlog
+    # count follows.
+    s.phase("W 8, spill and backlog limits 15")
+    s.uplink_busy = True
+    s.write(0x01, 8)
+    s.write(0x06, 15)
+    s.write(0x05, 15)
+    s.settle()
+    s.until_boundary()
+
+    # Give the target 28 single-hit words from four partners in turn
+    # With 16 hits in every window, the arbiter falls behind near the target's
+    # close and the spill FIFOs of partitions 0 and 2 drop hits. These counts
+    # keep every spill FIFO at 7 entries or fewer.
+    s.phase("four partitions in turn")
+    singles_window_round(s, [-1, -2, +1, -3], window_hits=[14, 14, 12, 16])
+
+    # Fill two slices in one partition, 64 partition hits and 8 single words each
+    s.until_boundary()
+    s.phase("partition 1 alone")
+    singles_window_round(s, [None, +1, None, None])
+
+    # Repeat in partition 3 with one more target hit in partition 0
+    s.until_boundary()
+    s.phase("partition 3 and one hit")
+    singles_window_round(s, [None, None, None, +1], extra=1)
+    s.phase("drain")
+    s.drain()
+    return s
+
+
 # Link edges since the run began, which the crossings of the cases below count
 def run_edge(s):
     return s.model.edge - s.model.run_start
@@ -3016,6 +3148,7 @@ TESTS = {
     "window_load": test_window_load,
     "window_budget": test_window_budget,
     "pool_singles": test_pool_singles,
+    "pool_singles_long": test_pool_singles_long,
 }
 
 
