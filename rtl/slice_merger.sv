@@ -191,6 +191,7 @@ module slice_merger
   logic        head_sent;
   logic        slice_pool;
   logic        sent_pool;
+  logic        sent_pool_held;
   logic        free_read;
   logic        free_sent;
 
@@ -645,13 +646,15 @@ module slice_merger
   // Free a pool region once it is read and its slice has left the merger
   // The buffer reads a region well ahead of the stream, and the region stays
   // held until the slice is sent, so that a later slice's spill still finds
-  // it taken while the uplink lags. Only a region that the slice holds is
-  // freed, and it then has at least one word.
+  // it taken while the uplink lags. A sent slice counts from the registered
+  // slice_sent, which keeps the step logic out of the pool's region state.
+  // Only a region that the slice holds is freed, and it then has at least
+  // one word.
   assign stream_lead = stream_sequence - read_sequence;
-  assign head_sent = (stream_lead != 9'd0 && !stream_lead[8]) || (stream_lead == 9'd0 && slice_done);
+  assign head_sent = (stream_lead != 9'd0 && !stream_lead[8]) || (stream_lead == 9'd0 && slice_sent);
   assign sent_pool = active ? slice_pool : remaining[POOL_SOURCE];
   assign free_read = job_done && (job_words != 7'd0) && head_sent;
-  assign free_sent = slice_done && sent_pool && stream_lead[8];
+  assign free_sent = slice_sent && sent_pool_held && stream_lead[8];
   assign free_valid = free_read || free_sent;
   assign free_region = free_sent ? stream_sequence[3:0] : job_region;
 
@@ -660,11 +663,15 @@ module slice_merger
       read_sequence <= 9'd0;
       stream_sequence <= 9'd0;
       slice_pool <= 1'b0;
+      sent_pool_held <= 1'b0;
     end else begin
       read_sequence <= read_sequence + 9'(job_pop);
-      stream_sequence <= stream_sequence + 9'(slice_done);
+      stream_sequence <= stream_sequence + 9'(slice_sent);
       if (starting) begin
         slice_pool <= remaining[POOL_SOURCE];
+      end
+      if (slice_done) begin
+        sent_pool_held <= sent_pool;
       end
     end
   end
