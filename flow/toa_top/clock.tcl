@@ -23,6 +23,13 @@ proc pin_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Centre of a database pin in microns
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # Put one buffer on a net in front of some of its loads, and return it
 # The tool may append a number to the names given, so the buffer is found
 # as the new driver of the loads.
@@ -288,7 +295,89 @@ settle_tree
 # Sinks are split off at a tenth inside the leaf reach: the split counts
 # cell corners, and a leaf net judged by its pins reached 151.6 um (R33's
 # clock-tree stage)
-split_far_sinks [expr {0.9 * $clock_leaf_reach}] $cts_cluster_diameter $cts_root_buffer
+set split_reach [expr {0.9 * $clock_leaf_reach}]
+split_far_sinks $split_reach $cts_cluster_diameter $cts_root_buffer
+settle_tree
+
+# Repeat the wire to each split buffer that hangs far out on a leaf net
+# A split buffer stands at its sinks' centre on its tree buffer's input net,
+# however far that net's driver is. Where the net also clocks registers it
+# is a leaf net itself: in R47 clkbuf_7_94 clocked a register beside it and
+# clock_split_57 473.5 um away. Such a wire is repeated as the tap legs are.
+# Repeated from its own net, clock_split_57's register came 0.3 ns late and
+# set the skew. The leg therefore starts on the tree net above whose
+# arrival, with the leg's buffers, comes closest to the split buffer's own.
+# Its first buffer is a small one beside that net's driver, because a leg
+# wire on a tree net delays the whole branch below it: from clkbuf_3_5_1,
+# the latest registers came 0.027 ns later and hold repair took 141 more
+# buffers. Split buffers on nets that clock no register are left alone.
+# A leg buffer takes about 0.14 ns at the slow corner.
+set split_stage_delay 0.14
+set split_head_cell sg13g2_buf_4
+set split_moves {}
+foreach split [get_cells clock_split_*] {
+  set split_pin [get_pins -of_objects $split -filter "name == A"]
+  set net [get_nets -of_objects $split_pin]
+  set clocks_register 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[regexp {^sg13g2_s?df} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set clocks_register 1
+      break
+    }
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  lassign [iterm_location [sta::sta_to_db_pin $split_pin]] x y
+  lassign [iterm_location [sta::sta_to_db_pin $driver]] driver_x driver_y
+  if {!$clocks_register || abs($x - $driver_x) + abs($y - $driver_y) <= $split_reach} {
+    continue
+  }
+
+  # Climb the tree to the net whose leg keeps the split buffer's arrival
+  set target [get_property $split_pin arrival_max_rise]
+  set sink $split_pin
+  set best_gap ""
+  while {1} {
+    lassign [iterm_location [sta::sta_to_db_pin $driver]] driver_x driver_y
+    set stages [expr {max(0, int(ceil((abs($x - $driver_x) + abs($y - $driver_y)) / $split_reach)) - 1) + 1}]
+    set arrival [expr {[get_property $sink arrival_max_rise] + $stages * $split_stage_delay}]
+    if {$best_gap eq "" || abs($arrival - $target) < $best_gap} {
+      set best_gap [expr {abs($arrival - $target)}]
+      set best_arrival $arrival
+      set best_net $net
+      set best_from [list $driver_x $driver_y]
+    }
+    set driver_cell [get_cells -of_objects $driver]
+    set sink [get_pins -of_objects $driver_cell -filter "name == A"]
+    if {![string match clkbuf_* [get_full_name $driver_cell]] || [llength $sink] != 1} {
+      break
+    }
+    set net [get_nets -of_objects $sink]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+  }
+
+  # Hang the split buffer there
+  set split_iterm [sta::sta_to_db_pin $split_pin]
+  $split_iterm disconnect
+  $split_iterm connect [sta::sta_to_db_net $best_net]
+  lappend split_moves [list [get_full_name $split_pin] $best_from [list $x $y]]
+  puts "clock: [get_full_name $split] on [get_full_name $best_net], [format %.3f $best_arrival] ns estimated against [format %.3f $target] ns"
+}
+
+# Repeat each moved split buffer's leg from beside its new driver
+# The timer's wire estimate must be renewed after the database edits above,
+# or the buffer insertion stops on an inconsistent parasitics state.
+if {[llength $split_moves] > 0} {
+  estimate_parasitics -placement
+}
+set split_legs 0
+foreach move $split_moves {
+  lassign $move split_input from to
+  set clock [get_name [lindex [get_property [get_pins $split_input] clocks] 0]]
+  set name clock_${clock}_split_leg_[incr split_legs]
+  add_buffer [driving_net $split_input] $split_input $split_head_cell ${name}_0 $from
+  add_repeaters [driving_net $split_input] $split_input $from $to $name $split_reach
+}
+puts "clock: $split_legs split buffers on leaf nets repeated"
 settle_tree
 
 # Repeat the wire from a register tap to each register that it drives from afar
