@@ -251,12 +251,16 @@ Slice header. A slice of n hits takes ceil((n + 1) / 2) words. Slices are
 sent in closing order, and every slice that closes is sent exactly once,
 empty slices included.
 
-A slice's data is available 23 core cycles after its close is issued (see
-*Dandelion-TOA specification*, section Closing), or four core cycles after the
-data of the slice closed before it is available, whichever is later, and two
-core cycles later for each spill word that the spill arbiter takes between the
-close and the slice's last close mark. With nothing queued, its marker word is
-on the port at that edge at the latest. From that edge on, while
+A slice's data is available 4 x ``STAGE_DEPTH`` + 24 core cycles after its
+close is issued (56 at ``STAGE_DEPTH`` 8, 120 at 24; see *Dandelion-TOA
+specification*, section Closing), or four core cycles after the data of the
+slice closed before it is available, whichever is later, and two core cycles
+later for each spill word that the spill arbiter takes between the close and
+the slice's last close mark. With nothing queued, its marker word is on the
+port at that edge at the latest. Of the first term, 19 cycles are register
+stages and up to 4 x ``STAGE_DEPTH`` + 5 are the close mark's wait in the
+staging FIFOs behind queued hits (see *Dandelion-TOA
+specification*, section stage_fifo). From that edge on, while
 ``uplink_ready`` stays 1, the port carries a word in every cycle until the
 slice's last word has been taken, empty slices and slices with hits in the
 overflow pool included.

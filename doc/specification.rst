@@ -326,9 +326,24 @@ It passes when the next hit pushed behind it is popped, or, when no hit
 follows, once every entry ahead of it has been popped.
 The sort writer keeps the slice and region of each close mark in a queue of
 ``MARK_DEPTH`` entries. It drains up to two entries per cycle against at most
-four hits per three cycles, but takes one spill hit per cycle, so a FIFO fills
-only while hits of a full region queue for the spill path. A staging FIFO must
-never overflow, and an assertion checks it.
+four hits per three cycles, one when the two heads it picks belong to
+different regions whose next slots lie in the same bank, and one spill hit per
+cycle. A staging FIFO must never overflow, and an assertion checks it.
+
+The round robin bounds how long a close mark waits. Between two pops of one
+FIFO the writer pops each other FIFO at most once, and it pops at least one
+entry per cycle while the heads hold hits of regions that are not full (the
+spill words' own delay is counted apart, see *Dandelion-TOA interface*,
+section Uplink words), so a FIFO that holds entries is popped at least once in
+every four cycles. A mark that reaches a FIFO holding hits rides on the next
+hit pushed, which stands behind at most ``STAGE_DEPTH`` entries. The mark
+reaches the FIFOs two cycles after its close is issued, the next hits are
+pushed at most two cycles later, and a FIFO that is full then takes the mark
+with a later hit, which still stands behind at most ``STAGE_DEPTH`` of the
+entries that were there. The mark has therefore passed every FIFO at most
+4 x ``STAGE_DEPTH`` + 5 cycles after it reached them. Bank conflicts can
+make this wait longer than the four cycles that two pops per cycle would
+take.
 
 sort_writer
 -----------
