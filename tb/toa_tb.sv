@@ -15,11 +15,12 @@ module toa_tb;
   // as at least that many
   localparam int COUNT_FULL = 255;
 
-  // Core cycles from a close until its marker word is on the port when the
-  // uplink has nothing else to send. A close counts from the core edge of its
-  // boundary link edge plus its place in a burst of closes. The marker comes
-  // after 19 cycles, and one more when the close mark waits behind hits in a
-  // staging FIFO.
+  // Core cycles from a close after which a slice's idle cycles are judged.
+  // A close counts from the core edge of its boundary link edge plus its
+  // place in a burst of closes. The marker comes after 19 cycles with no hit
+  // queued, one more when the close mark waits behind a hit in a staging
+  // FIFO, and the cases keep the staging FIFOs that short. The interface's
+  // bound allows a longer wait behind queued hits.
   localparam int CLOSE_TO_MARKER = 20;
 
   // Hit states in the scoreboard
