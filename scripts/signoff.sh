@@ -33,7 +33,7 @@ step flow-partition make -j "${FLOW_JOBS:-2}" gds-partition abstract-partition-f
 # The checks that give the record's figures (runs/signoff.csv), in a run of
 # their own, since a release run compares its figures with the record and
 # cannot write it
-record_checks=design,size,structure,placement,parasitics,corners,slack,routing,power,exceptions,bench
+record_checks=design,size,structure,placement,parasitics,corners,slack,constrained,routing,power,exceptions,bench
 
 # The sign-off command on the partition (the record's figures, then every
 # check at the release bars, with nothing open) beside the top's flow from
