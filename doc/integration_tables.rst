@@ -1,15 +1,15 @@
 =====================================
-Dandelion-TOA integration tables, R47
+Dandelion-TOA integration tables, R48
 =====================================
 
 Generated file: the output of ``make integration-tables``
-(``scripts/integration_tables.tcl``) on R47's build, copied below this
-header with each level's title naming R47. It measures the final databases
+(``scripts/integration_tables.tcl``) on R48's build, copied below this
+header with each level's title naming R48. It measures the final databases
 of both levels, checks them against their LEF views and the scan shift log,
-and marks each figure with the run column "build", which here means R47.
+and marks each figure with the run column "build", which here means R48.
 Make it again from a build rather than edit it.
 
-toa_partition, R47 build
+toa_partition, R48 build
 ========================
 
 Outline 968.64 x 1,334.34 um.
@@ -182,8 +182,7 @@ Scan
      - ``u_throttle_mask.mask[26]_reg``
      - build
 
-
-toa_top, R47 build
+toa_top, R48 build
 ==================
 
 Outline 4,037.76 x 1,916.46 um.
@@ -222,7 +221,7 @@ Pins
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
      - 146
      - Metal3
-     - y 1,400.60 to 1,735.96
+     - y 1,400.60 to 1,725.88
      - build
 
 - Pins on Metal4 are 0.30 x 1.00 um.
@@ -260,7 +259,7 @@ Power
 Scan
 ----
 
-72 chains, the longest of 398 flip-flops, so 398 shift cycles load every chain.
+72 chains, the longest of 422 flip-flops, so 422 shift cycles load every chain.
 
 .. list-table::
    :header-rows: 1
@@ -292,18 +291,18 @@ Scan
      - build
    * - 48
      - ``clk_core``
-     - 397
-     - 397
+     - 421
+     - 421
      - build
    * - 49 to 69
      - ``clk_core``
-     - 398
-     - 8,358
+     - 422
+     - 8,862
      - build
    * - 70
      - ``clk_core``
-     - 385
-     - 385
+     - 408
+     - 408
      - build
    * - 71
      - ``clk_link`` after one ``clk_core`` flop
@@ -322,146 +321,146 @@ Scan
      - Run
    * - 48
      - ``clk_core``
-     - 397
-     - ``u_slice_merger.data_in[35]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[35]_reg``
+     - 421
+     - ``u_slice_control.output_stage[34]_reg``
+     - ``u_slice_merger.data_in[58]_reg``
      - build
    * - 49
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[61]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[39]_reg``
+     - 422
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[7].stored[58]_reg``
+     - ``u_link_phase.toggle_previous_reg``
      - build
    * - 50
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[5].stored[40]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[3].stored[40]_reg``
+     - 422
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[0].stored[45]_reg``
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[7].stored[31]_reg``
      - build
    * - 51
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[7].stored[47]_reg``
-     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[2].stored[65]_reg``
+     - 422
+     - ``u_slice_merger.g_slice_fifo[0].u_fifo.g_entry[1].stored[31]_reg``
+     - ``u_slice_control.release_second_reg``
      - build
    * - 52
      - ``clk_core``
-     - 398
-     - ``u_slice_control.release_first_reg``
+     - 422
      - ``u_occupancy_predictor.burst_credit[7]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[0].stored[45]_reg``
      - build
    * - 53
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.backlog_held[7]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[35]_reg``
+     - 422
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[14]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[28]_reg``
      - build
    * - 54
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[1].stored[36]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[55]_reg``
+     - 422
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[18]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[29]_reg``
      - build
    * - 55
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[60]_reg``
-     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[51]_reg``
+     - 422
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[5].stored[13]_reg``
+     - ``u_slice_merger.g_slice_fifo[1].u_fifo.g_entry[6].stored[4]_reg``
      - build
    * - 56
      - ``clk_core``
-     - 398
-     - ``u_overflow_pool.even_capture[0]_reg``
+     - 422
+     - ``u_slice_merger.data_in[90]_reg``
      - ``u_overflow_pool.even_capture[11]_reg``
      - build
    * - 57
      - ``clk_core``
-     - 398
-     - ``u_overflow_pool.even_capture[13]_reg``
-     - ``u_overflow_pool.even_capture[21]_reg``
+     - 422
+     - ``u_overflow_pool.region_count[44]_reg``
+     - ``u_overflow_pool.even_capture[27]_reg``
      - build
    * - 58
      - ``clk_core``
-     - 398
-     - ``u_overflow_pool.even_capture[34]_reg``
-     - ``u_overflow_pool.even_capture[45]_reg``
+     - 422
+     - ``u_overflow_pool.even_capture[32]_reg``
+     - ``u_overflow_pool.even_capture[56]_reg``
      - build
    * - 59
      - ``clk_core``
-     - 398
-     - ``u_uplink_framer.uplink_data[63]_reg``
-     - ``u_uplink_framer.uplink_data[14]_reg``
+     - 422
+     - ``u_overflow_pool.even_capture[57]_reg``
+     - ``u_uplink_framer.uplink_data[31]_reg``
      - build
    * - 60
      - ``clk_core``
-     - 398
-     - ``u_overflow_pool.odd_capture[4]_reg``
-     - ``u_overflow_pool.odd_capture[11]_reg``
+     - 422
+     - ``u_uplink_framer.uplink_data[14]_reg``
+     - ``u_overflow_pool.odd_capture[6]_reg``
      - build
    * - 61
      - ``clk_core``
-     - 398
-     - ``u_overflow_pool.odd_capture[15]_reg``
-     - ``u_overflow_pool.odd_capture[25]_reg``
+     - 422
+     - ``u_overflow_pool.odd_capture[10]_reg``
+     - ``u_overflow_pool.odd_capture[26]_reg``
      - build
    * - 62
      - ``clk_core``
-     - 398
-     - ``u_overflow_pool.odd_capture[27]_reg``
-     - ``u_overflow_pool.odd_capture[39]_reg``
+     - 422
+     - ``u_overflow_pool.odd_capture[17]_reg``
+     - ``u_overflow_pool.odd_capture[36]_reg``
      - build
    * - 63
      - ``clk_core``
-     - 398
-     - ``u_overflow_pool.odd_capture[45]_reg``
-     - ``u_overflow_pool.odd_capture[56]_reg``
+     - 422
+     - ``u_overflow_pool.odd_capture[43]_reg``
+     - ``u_uplink_framer.skid[65]_reg``
      - build
    * - 64
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.u_pool_buffer.g_entry[4].stored[56]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[54]_reg``
+     - 422
+     - ``u_overflow_pool.odd_capture[32]_reg``
+     - ``u_uplink_framer.skid[14]_reg``
      - build
    * - 65
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.u_pool_buffer.g_entry[2].stored[50]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[3].stored[52]_reg``
+     - 422
+     - ``u_uplink_framer.skid[78]_reg``
+     - ``u_slice_merger.g_pool_entry[6].stored[22]_reg``
      - build
    * - 66
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.u_pool_buffer.g_entry[1].stored[38]_reg``
-     - ``u_slice_merger.u_pool_buffer.g_entry[2].stored[44]_reg``
+     - 422
+     - ``u_slice_merger.g_pool_entry[6].stored[31]_reg``
+     - ``u_slice_merger.g_pool_entry[11].stored[34]_reg``
      - build
    * - 67
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.g_slice_fifo[2].u_fifo.g_entry[5].stored[51]_reg``
-     - ``u_slice_merger.g_slice_fifo[2].u_fifo.g_entry[6].stored[40]_reg``
+     - 422
+     - ``u_slice_merger.g_pool_entry[8].stored[32]_reg``
+     - ``u_slice_merger.g_pool_entry[8].stored[45]_reg``
      - build
    * - 68
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[2].stored[36]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[3].stored[45]_reg``
+     - 422
+     - ``u_slice_merger.g_pool_entry[11].stored[45]_reg``
+     - ``u_slice_merger.g_pool_entry[5].stored[56]_reg``
      - build
    * - 69
      - ``clk_core``
-     - 398
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[45]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[60]_reg``
+     - 422
+     - ``u_slice_merger.g_pool_entry[3].stored[56]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[3].stored[11]_reg``
      - build
    * - 70
      - ``clk_core``
-     - 385
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[6].stored[44]_reg``
-     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[4]_reg``
+     - 408
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[2].stored[61]_reg``
+     - ``u_slice_merger.g_slice_fifo[3].u_fifo.g_entry[0].stored[45]_reg``
      - build
    * - 71
      - ``clk_link`` after one ``clk_core`` flop
      - 149
-     - ``u_slice_merger.data_in[36]_reg``
+     - ``u_slice_merger.data_in[32]_reg``
      - ``u_config_decoder.word_link[15]_reg``
      - build
 

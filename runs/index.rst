@@ -557,3 +557,14 @@ is the global router's total after ten congestion iterations.
      - 0
      - partition 469,797; top 1,060,480
      - ``r47_release.rst``
+   * - R48
+     - d99fdbd
+     - both
+     - release: ``make signoff`` on R46's partition stages, the top from its synthesis
+     - partition +0.017, top +0.193, flat +0.017 (sign-off)
+     - 0.000
+     - partition +0.051, top +0.050, flat +0.049 (fast, func)
+     - 0
+     - 0
+     - partition 469,797; top 1,174,110
+     - ``r48_release.rst``

@@ -12,151 +12,152 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R47): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r47.png)
+![Routed top level (R48): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r48.png)
 
 ## Status
 
-Release 1.8 (R47, tag `v1.8`) is the head's change of the RTL after
-release 1.7, laid out by a new run of the top and of the partition's ECO
-stage. It is not signed off: each level gives SIGNOFF PASS, but two of the
-project's own checks fail on one figure each (below), so R47's
-`make signoff` ended with its own-checks step failed. R47 is
-`make signoff` at 23842de in a clean worktree, with `build/` holding the
-partition's stages as R46 made them from the same committed content, the
-top's synthesis, floorplan and placement from a run at 38e3c51 of the same
-content, and its clock tree from `make cts-top` at 23842de just before
-(`runs/r47_release.rst`). The picture above is R47's top; its partition is
-`runs/images/toa_partition_final_r47.png`. `signoff run --release` gave
-`SIGNOFF PASS toa_partition: 29 passed; not applicable: lock, frozen,
-rebuilt, levels, faults` and `SIGNOFF PASS toa_top: 30 passed; not
-applicable: lock, frozen, rebuilt, faults`. The lock is not applicable in a
-checkout without the locked limits beside it; `signoff run --only lock` in
-the working checkout passed at both levels.
+Release 1.9 (R48, tag `v1.9`) is the head's change of the RTL after
+release 1.8, laid out by a new run of the top from its synthesis. It is not
+signed off: each level gives SIGNOFF PASS, but two of the project's own
+checks fail on one figure each (below), so R48's `make signoff` ended with
+its own-checks step failed. R48 is `make signoff` at d99fdbd in a clean
+worktree, with `build/` holding R47's build (every partition stage up to
+date, so the partition's layout is R46's). Its top release step failed the
+record check alone (timed endpoints 42,236 against the recorded 40,016,
+since the record step did not renew the check `constrained`); after
+`signoff run signoff/toa_top.toml --only constrained --record`, the top's
+`signoff run --release` passed (`runs/r48_release.rst`). The picture above
+is R48's top; its partition is `runs/images/toa_partition_final_r47.png`.
+`signoff run --release` gave `SIGNOFF PASS toa_partition: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults` and `SIGNOFF PASS
+toa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults`. The
+lock is not applicable in a checkout without the locked limits beside it;
+`signoff run --only lock` in the working checkout passed at both levels.
 
-The change of the RTL (top only):
+The change of the RTL (top only): a single-hit pool word inside a slice's
+pool part no longer leaves the uplink idle. The merger joins it with the
+pool word behind it, reads words 2k and 2k + 1 of a pool region from both
+banks in one cycle, and holds 14 pool words with two writes and two reads
+per cycle; a pool region is freed once it is read and its slice has left
+the merger (*Dandelion-TOA specification*, sections slice_merger and
+overflow_pool). A slice of n hits takes exactly ceil((n + 1) / 2) output
+cycles again, pool hits included. The cases `pool_singles` and
+`pool_singles_long` fail on release 1.8's RTL (28 and 31 idle cycles inside
+pool parts) and pass on the head's.
 
-- the occupancy predictor's burst credit is held down to the merger's count
-  of unsent slices before each burst close adds to it, so it falls only as
-  that count falls below it. Slices queued ahead of a burst and the closes
-  that wait behind it while it drains no longer spend it, and a lowered W
-  under load throttles no hit (*Dandelion-TOA specification*, section
-  occupancy_predictor). On release 1.7's RTL, the new cases `window_load`
-  (1.5 hits per core cycle, W lowered from 4 to 0, 8 to 4 and 8 to 0) and
-  `window_budget` (the same at 1.8) throttled 294 and 606 hits; on the
-  head's RTL they throttle none. The predictor no longer reads
-  `slice_sent`, which stays inside the merger.
+The documents changed with it: the interface's data-availability bound is
+4 x `STAGE_DEPTH` + 24 core cycles after a close (56 at `STAGE_DEPTH` 8),
+since bank conflicts in the sort writer can hold a close mark behind
+queued hits longer than the four cycles that the old bound of 23 gave it
+(*Dandelion-TOA specification*, section stage_fifo); the no-idle rule holds
+for slices with pool hits; the spill write's wait for pool reads is stated.
 
-The documents changed with it: the interface gives a bound for when a
-slice's data is available (close marks behind hits, four core cycles a
-slice in a burst, spill words ahead of the marks), the idle cycles that
-single-hit pool words can leave inside a slice, and `BACKLOG_LIMIT` as it
-now acts; the specification gives the core edges up to which closes are
-processed before the hits of an edge are judged.
-
-The flow changed with it (R45 and R46, `runs/r45_top_late_taps.rst`,
-`runs/r46_partition_port_eco.rst`):
-
-- the top's ECO takes chain buffers or leg repeaters out above any register
-  tap whose registers come late against their clock's mean; the skew over
-  both trees is 0.476 ns in the top's clock report and 0.546 ns in flat
-  timing (release 1.7: 0.900 and 0.951 ns);
-- the top's clock tree never counts a tap tree's delay step below the
-  plan's, or below twice it when measured on one buffer: on the new
-  placement the first buffer of a `clk_link` tap moved its tree by 0.004 ns
-  and the next 17 by 1.83 ns, which left the link registers at 6.652 ns
-  (5.095 ns with the floor);
-- the partition's ECO moves a port register that is still late after
-  sizing to a nearer leaf of its own tree (port registers 0.095 ns, release
-  1.7: 0.183 ns), and moves the buffer of an output whose port net has more
-  than 150 ohm to its pin, so the models agree with flat timing within
-  15 ps on every boundary pin (release 1.7: 25 ps).
+The flow changed with it: the top's clock stage repeats the leg to a split
+buffer that hangs far out on a leaf net that also clocks registers, from
+the tree net above whose arrival suits it (on R47's placement the leaf
+reach went from 473.5 to 139.0 um at the clock-tree stage; R48's placement
+needed no such leg), and the sign-off script's record step renews the check
+`constrained`.
 
 The project's own checks (`make own-checks`, beside the top's sign-off):
-scan shift, four-state reset and flat timing pass, the models agree with
-flat timing (worst 15 ps over 2,332 boundary pins, limit 20), and the
-stand-alone hand-off SDC agrees with sign-off's timing within 0.05 ps
-(partition) and 0.04 ps (top), limit 5 ps. Two fail on one figure each,
-each a row of `signoff/pending`: the partition's clock report (port tree
-leaf reach 303.6 um against 150 um, as in release 1.7) and the top's clock
-report (leaf reach 473.5 um against 150 um, new in this layout).
+scan shift, four-state reset and the top's clock report pass (leaf reach
+140.5 um), the models agree with flat timing (worst 15 ps over 2,332
+boundary pins, limit 20), and the stand-alone hand-off SDC agrees with
+sign-off's timing within 0.05 ps at both levels, limit 5 ps. Two fail on one figure each, each a row of
+`signoff/pending`: the partition's clock report (port tree leaf reach
+303.6 um against 150 um, as in releases 1.7 and 1.8) and flat timing (the
+pool banks' `bank_early` 0.800 and 0.799 ns against 0.8 to 1.0 ns, new in
+this layout; release 1.8: 0.852 and 0.838 ns).
 
-The table gives release 1.8's figures (R47 at 23842de), except the rows
+The table gives release 1.9's figures (R48 at d99fdbd), except the rows
 named CI, which are the head's function checks in a clean clone.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.017 ns; top +0.262 ns; flat +0.017 ns | R47 (23842de) |
-| Hold at every corner, both modes | partition +0.051 ns (fast, func and shift); top +0.040 ns (fast, func) and +0.035 ns (fast, shift); flat +0.090 ns (slow) and +0.027 ns (fast) in func, +0.090 and +0.025 ns in shift | R47 (23842de) |
-| Slew, capacitance and fanout limits | partition passes; top passes (clock slew at most 82.1 ps at typ, on the register of the long leaf net below) | R47 (23842de) |
-| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R47 (23842de) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.191% (VSS) and 0.136% (VDD); top 1.205% (VSS) and 1.381% (VDD); summed 1.396% and 1.517% | R47 (23842de) |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs; the sort writer's `slots` and `pending` compared by random runs); top: pass (24 of 24) | R47 (23842de) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings | R47 (23842de) |
-| Hits lost by the workload, 0 | 0 | R47 (23842de) |
-| No hit throttled after a burst of closes that the block issues itself | 0 of 8,153 (`window_load`) and 0 of 9,837 (`window_budget`) throttled; release 1.7's RTL: 294 and 606 throttled (bench run of 1da122b's cases on it) | CI (4732ca7) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R47 (23842de) |
-| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 | R47 (23842de) |
-| Top's own cells, about 15,000 (ceiling 30,000) | 28,942, over the estimate (release 1.7: 29,044) | R47 (23842de) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 359 flops a chain in the partition and 398 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R47 (23842de) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R47 (23842de) |
-| Mutants caught, 85% of all and 70% of control | by the design's own bench, as a release counts: partition 86.7% and 90.0%, top 86.7% and 75.0% (R47); with the extra benches: partition 93.3% and 100%, top 93.3% and 85.0% (CI at 4732ca7) | R47 (23842de), CI (4732ca7) |
-| Coverage, 90% of lines and branches | own bench: partition 98.4% and 95.8%, top 99.0% and 96.4% | R47 (23842de) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.699 ns, clk_link 2.778 ns; flat clk_core 5.062 ns and clk_link 5.049 ns over the block, every copy 5.018 to 5.067 ns (clk_core); the top's own registers 5.106 ns (clk_core) and 5.051 ns (clk_link) | R47 (23842de) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.496 ns (clk_core), 0.030 ns (clk_link), 0.496 ns over both; flat 0.496 ns in each copy; across the block 0.546 ns (clk_core), 0.262 ns (clk_link), and over both clocks 0.546 ns flat and 0.476 ns in the top's report | R47 (23842de) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.911 ns (partition's report); flat 0.903 to 0.953 ns, copies within 0.050 ns; pool banks 0.852 and 0.838 ns (flat), 0.895 and 0.881 ns (top's report) | R47 (23842de) |
-| No offset on port registers (within 150 ps) | partition 0.095 ns; top 0.081 ns | R47 (23842de) |
-| Clock leaf nets within 150 um (the clock plan's leaf reach) | partition: leaf nets 140.0 um, port registers' tree leaf nets 303.6 um (miss); top: leaf nets 473.5 um (miss), port registers' tree leaf nets 70.4 um | R47 (23842de) |
-| Hold buffers at most 8% of cell area at each level | partition 1.23% (355 cells, 27 of them the ECO's delay cells); top 2.78% (1,805 cells, 176 delay cells) | R47 (23842de) |
-| Partition's timing models against flat timing, within 20 ps | every one of 2,332 boundary pins within 15 ps (worst `u_partition_0/rst_link_n`, slow setup, and `u_partition_2/slice_data[21]`, slow hold); `u_partition_2/slice_data[0]` not among the five worst of any of the four sessions | R47 (23842de) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.017 ns; top +0.193 ns (sign-off; the flow's own report gives +0.021 ns on the same path, `uplink_ready` to the output register's clock gate); flat +0.017 ns | R48 (d99fdbd) |
+| Hold at every corner, both modes | partition +0.051 ns (fast, func and shift); top +0.050 ns (fast, func and shift); flat +0.090 ns (slow) and +0.049 ns (fast) in func, +0.090 and +0.050 ns in shift | R48 (d99fdbd) |
+| Slew, capacitance and fanout limits | partition passes; top passes | R48 (d99fdbd) |
+| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R48 (d99fdbd) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.191% (VSS) and 0.136% (VDD); top 1.289% (VSS) and 1.464% (VDD); summed 1.480% and 1.600% | R48 (d99fdbd) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs; the sort writer's `slots` and `pending` compared by random runs); top: pass (24 of 24) | R48 (d99fdbd) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings | R48 (d99fdbd) |
+| Hits lost by the workload, 0 | 0 | R48 (d99fdbd) |
+| Two hits per core cycle, no idle cycle of the merger's own | `pool_singles` and `pool_singles_long`: no idle cycle in slices with single-hit pool words (28 of 32 possible in one slice); release 1.8's RTL: 28 and 31 idle cycles | CI (7e07861) |
+| No hit throttled after a burst of closes that the block issues itself | 0 throttled in `window_load` and `window_budget` | CI (7e07861) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R48 (d99fdbd) |
+| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 | R48 (d99fdbd) |
+| Top's own cells, about 26,500 (30,000 planned in the limits) | 31,925, over the estimate and the plan; the sign-off size check allows 1.5 times the plan (release 1.8: 28,942) | R48 (d99fdbd) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 359 flops a chain in the partition and 422 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R48 (d99fdbd) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R48 (d99fdbd) |
+| Mutants caught, 85% of all and 70% of control | by the design's own bench, as a release counts: partition 86.7% and 90.0%, top 86.7% and 75.0% (R48); with the extra benches: partition 93.3% and 100%, top 93.3% and 85.0% (CI at 7e07861) | R48 (d99fdbd), CI (7e07861) |
+| Coverage, 90% of lines and branches | own bench: partition 98.4% and 95.8%, top 98.5% and 96.3% | R48 (d99fdbd) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.699 ns, clk_link 2.778 ns; flat clk_core 5.022 ns and clk_link 5.125 ns over the block, every copy 4.955 to 5.003 ns (clk_core); the top's own registers 5.085 ns (clk_core) and 5.135 ns (clk_link) | R48 (d99fdbd) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.496 ns (clk_core), 0.030 ns (clk_link), 0.496 ns over both; flat 0.496 ns in each copy; across the block 0.553 ns (clk_core), 0.206 ns (clk_link), and over both clocks 0.568 ns flat and 0.388 ns in the top's report | R48 (d99fdbd) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.911 ns (partition's report); flat 0.048 ns between copies; pool banks 0.800 and 0.799 ns (flat, miss), 0.864 and 0.863 ns (top's report) | R48 (d99fdbd) |
+| No offset on port registers (within 150 ps) | partition 0.095 ns; top 0.086 ns | R48 (d99fdbd) |
+| Clock leaf nets within 150 um (the clock plan's leaf reach) | partition: leaf nets 140.0 um, port registers' tree leaf nets 303.6 um (miss); top: leaf nets 140.5 um, port registers' tree leaf nets 74.8 um | R48 (d99fdbd) |
+| Hold buffers at most 8% of cell area at each level | partition 1.23% (355 cells, 27 of them the ECO's delay cells); top 3.66% (2,620 cells, 167 delay cells) | R48 (d99fdbd) |
+| Partition's timing models against flat timing, within 20 ps | every one of 2,332 boundary pins within 15 ps (worst `u_partition_1/rst_link_n`, slow setup) | R48 (d99fdbd) |
 
-R47's partition stages were made by R46 from the same committed content
-(`runs/r46_partition_port_eco.rst`), and R47 ran the top's flow from its
-global route to its views in 4,313 s (its clock tree at the same commit
-just before), then both sign-offs and the own checks. The insertion delay, skew, offset,
-leaf reach, port-register and hold-buffer figures are from the own clock
-reports and flat timing on R47's layout, and the models-against-flat
-figures from its `make compare-views`. The power figures (136.3 mW at the
-top, the partition 21.47 mW) come from the sign-off command's power check
-on the workload run's activity, R47.
+R48's partition stages were made by R46 from the same committed content
+(`runs/r46_partition_port_eco.rst`), and R48 ran the top's flow from its
+synthesis to its placement in 694 s and from its clock tree to its views in
+6,595 s, then both sign-offs and the own checks.
+The insertion delay, skew, offset, leaf reach, port-register and
+hold-buffer figures are from the own clock reports and flat timing on R48's
+layout, and the models-against-flat figures from its `make compare-views`.
+The power figures (142.2 mW at the top, the partition 21.47 mW) come from
+the sign-off command's power check on the workload run's activity, R48.
 
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
-- The top's clock leaf reach: the leaf net
-  `clknet_7_94__leaf_clock_clk_core_register_tap_all_out25605_regs` clocks
-  `u_slice_merger.data_in[229]_reg` beside its buffer and also drives the
-  far-sink buffer `clock_split_57` 473.5 um away (R47, limit 150 um). The
-  clock stage splits sinks more than 135 um from their tree buffer onto a
-  buffer beside them, driven from the same net; where that net also clocks
-  a register, the split lengthens a judged leaf net (R44's longest was
-  143.8 um, on another placement). The wire was already 473.5 um at R47's
-  clock-tree stage. Not yet changed: the split's wire could be repeated as
-  the taps' far legs are.
+- Flat timing's `bank_early` of the pool banks: 0.800 ns (`u_pool_even`)
+  and 0.799 ns (`u_pool_odd`) before the block's mean `clk_core` arrival,
+  against 0.8 to 1.0 ns (R48; release 1.8: 0.852 and 0.838 ns). The top's
+  clock stage sets the pool banks' offset against the top's own registers
+  (0.864 and 0.863 ns in its report), and in R48's layout the H-tree brings
+  `clk_core` to the partitions' pins 0.04 to 0.06 ns earlier than in R47
+  (2.290 to 2.337 ns), which lowers the block's mean to 5.022 ns. Not yet
+  changed: the bank offset could aim at the block's mean, with the
+  partitions' latency from their timing reports, rather than the top's.
 - The partition's port tree leaf reach is 303.6 um (150): the tree builder
   hung four link 3 input registers on a far cluster, and no leaf of the
   link tree stands near them, so the ECO's move of a late port register to
-  a nearer leaf cannot serve them (R46, R47; release 1.6: 1,131.4 um).
-- The partition's setup slack is +0.017 ns (R47, R46's stages), 24 ps
-  less than release 1.7's on the same path, after the ECO's moves; flat
-  hold at the fast corner is +0.027 ns (func), and the top's shift-mode
-  hold +0.035 ns. These are the thinnest margins.
-- A slice with single-hit pool words can leave the uplink idle for up to
-  ceil(s / 2) cycles inside its pool part (s such words, at most 32),
-  against the budget's rule that the merger adds no cycle of its own. It
-  was found in `slot_pairs` (one idle cycle in each of four slices of 260
-  hits), is stated in the interface and the specification, and was not
-  changed; no case checks the idle cycles of such a slice, and none
-  reaches the bound of 32.
+  a nearer leaf cannot serve them (R46, R47, R48; release 1.6:
+  1,131.4 um).
+- The partition's setup slack is +0.017 ns (R48, R46's stages), 24 ps
+  less than release 1.7's on the same path, after the ECO's moves; the
+  top's flow reports +0.021 ns on the input path from `uplink_ready` to the
+  output register's clock gate after its third ECO round (+0.207 ns after
+  the second; sign-off gives that path +0.193 ns); the top's IR drop on VDD
+  is 1.464% against 1.5%. These are the thinnest margins.
+- The merger reads both pool banks in consecutive cycles for up to seven
+  cycles after a slice with a pool part is built, and while it takes two
+  single-hit pool words per cycle (up to 32 cycles for one region), and a
+  spill write waits for those reads. The spill FIFO was sized for a wait of
+  one cycle; no case has a spill word waiting during such reads, so the
+  drops that a long wait could add under spill load were not measured.
+- `pool_singles_long` makes at most 28 single-hit pool words in one slice
+  (legal input allows 32; at 30 and 32 a spill FIFO runs full and drops a
+  hit that the model cannot place), and its partner slices' pool parts are
+  not judged for idle cycles, because the model starts a spilled slice's
+  idle check two core cycles per spill hit after its close.
 - The cases `window_load` and `window_budget` rest on the model's bound
   of the backlog, which assumes the merger's send schedule (seven edges of
   latency, then one word per core cycle); the RTL is checked against the
   model's decisions, not against a proof. No case lowers W at 1.2 hits per
   core cycle.
-- The data-availability bound of the interface (23 core cycles after a
-  close, four after the slice before, two for each spill word) was derived
-  from the RTL's register stages and checked on 54 simulated runs and the
-  directed cases; its staging term (four cycles for hits queued behind a
-  close mark) was not proved for every pattern of bank conflicts, and the
-  cases with a core reset were not checked against it.
+- The data-availability bound of the interface (4 x `STAGE_DEPTH` + 24
+  core cycles after a close, four after the slice before, two for each
+  spill word) rests on the sort writer's round robin and a staging FIFO's
+  depth, and is far from tight: searches of a cycle model of the staging
+  FIFOs and the writer's pick (scratch, replayed on the RTL's units) found
+  waits of a close mark of at most 5 cycles with two or three regions in
+  play and 16 with nine (W 8), against the bound's 37 at `STAGE_DEPTH` 8.
+  The largest backlog they found was three entries a FIFO; none bounds it by
+  proof. The cases with a core reset were not checked against the bound.
+  The model's bound of the backlog assumes the marker about 20 core cycles
+  after a close.
 - The partition's `rtl` check pairs the sort writer's arrays `slots` and
   `pending` by random runs (`[[retimed]]`): 178 of 12,838 compare points
   rest on 20,000 random cycles, in which 16 of the registers behind them
@@ -178,11 +179,11 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   interface document): `COUNTER_RESET` packets in quick succession overrun
   the merger's four close-run slots; `uplink_ready` held at 0 until 240
   closed slices wait has no defined outcome; a full late-count store moves
-  a late count to a later slice's close; two reads at a pool region boundary can hold a spill write
-  two cycles; a full staging FIFO drops and counts a hit.
+  a late count to a later slice's close; a full staging FIFO drops and
+  counts a hit.
 - Surviving mutants. A release run counts the design's own bench alone:
-  R47 caught 26 of 30 and 18 of 20 control mutants of the partition, and
-  26 of 30 and 15 of 20 of the top. With the extra benches (CI at 4732ca7,
+  R48 caught 26 of 30 and 18 of 20 control mutants of the partition, and
+  26 of 30 and 15 of 20 of the top. With the extra benches (CI at 7e07861,
   the same draw) the survivors are `region_counters.sv:24` and
   `throttle_mask.sv:109` in the partition, and `reset_sync.sv:20`,
   `occupancy_predictor.sv:95`, `sort_writer.sv:209`,
@@ -201,25 +202,27 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   does with 16 core cycles to spare. A mutant that compares the backlog
   against the stored credit instead of the credit held down to the count
   is equivalent to the design and survives every case.
-- The top's own logic is 28,942 cells against an estimate of 15,000 and
-  1,058 below its ceiling of 30,000, and synthesis moves the count by about
-  300 cells when only the order of statements changes.
+- The top's own logic is 31,925 cells (R48) against the corrected
+  estimate of 26,500 and the 30,000 that the limits plan, within the size
+  check's 1.5 times the plan; the merger's two-in, two-out pool buffer of
+  14 words added about 3,000 (release 1.8: 28,942). Synthesis moves the
+  count by about 300 cells when only the order of statements changes.
 - The clock schedule (*Dandelion-TOA clock schedule*) still gives release
-  1.5's figures, each named R30; it was not brought up to R37, R44 or R47.
+  1.5's figures, each named R30; it was not brought up to R37, R44, R47 or
+  R48.
 - The hand-off check compares the slow and fast stand-alone SDCs; the
-  typical ones are written and not compared. R47's `make views` wrote
+  typical ones are written and not compared. R48's `make views` wrote
   them in the whole flow, and `make handoff-sdc` checked them in its own
-  checks (worst difference 0.05 ps at the partition and 0.04 ps at the top,
-  limit 5 ps).
+  checks (worst difference 0.05 ps at both levels, limit 5 ps).
 - `scripts/annotation.tcl` (the hand-off writer's and check's annotation
   test) repeats the annotation test of `scripts/flat_timing.tcl` with other
   messages; flat timing's own check was left as it is until its bad inputs
   can be run again with the shared procedure.
 - At the top, tree leaf nets of registers reach more than 150 um from their
-  buffer above the far-sink buffers of the tree builder's leaves: 35, up to
-  473.5 um, after R47's routing (R44: 30, up to 439.7 um); the clock report
+  buffer above the far-sink buffers of the tree builder's leaves: 30, up to
+  524.2 um, after R48's routing (R47: 35, up to 473.5 um); the clock report
   judges them only for port registers and where the net also clocks a
-  register (above).
+  register, and the clock stage repeats a split buffer's leg only there.
 - R38's change of the partition's clock stage was kept out of the main
   line on a branch that is no longer in this repository; R42 and R43 made
   its parts that the main line now has (taps at the pins, the link clock's
@@ -254,7 +257,12 @@ Five changes have been made since:
   state (`runs/r39_port_faults.rst`). It was laid out in R44 (release 1.7);
 - the occupancy predictor's burst credit is held down to the merger's count
   (top only), because a lowered W under load throttled hits (cases
-  `window_load` and `window_budget`). It is laid out in R47 (release 1.8).
+  `window_load` and `window_budget`). It is laid out in R47 (release 1.8);
+- the merger's joining of a single-hit pool word with the pool word behind
+  it, the paired pool reads and the later free of a pool region (top only),
+  because single-hit pool words inside a pool part left the uplink idle
+  (cases `pool_singles` and `pool_singles_long`). It is laid out in R48
+  (release 1.9).
 
 The die outlines of the freeze are fixed in the floorplans and limited at
 sign-off:
@@ -268,6 +276,26 @@ sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+Release 1.9 is the commit that carries R48's record, tagged `v1.9`: the
+state of R48's `make signoff`, whose flow and sign-off ran at d99fdbd in a
+clean worktree (the partition's stages as R46 made them from the same
+content). The commits after d99fdbd change documents (the interface's
+data-availability bound and the specification's stage_fifo section), a
+comment of the testbench, the sign-off script's record step, run records,
+pictures, the integration tables, the recorded figures (`runs/signoff.csv`,
+R48's) and the rows of `signoff/pending`, and no input of a flow stage
+(nothing under `flow/`, `constraints/` or `rtl/`, nor the Makefile), so
+every stage's content key at the tagged commit is R48's. It is not signed
+off, because two of the project's own checks failed on one figure each
+(the partition's port tree leaf reach and flat timing's `bank_early` of the
+pool banks) and R48's `make signoff` ended with two steps failed (the top's
+sign-off on its record, then passed after the record was renewed, and the
+own checks). `signoff run --release` gave `SIGNOFF PASS toa_partition: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults` and `SIGNOFF
+PASS toa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults`.
+Open at this release: the rows of `signoff/pending` and the items listed
+above.
 
 Release 1.8 is the commit that carries R47's record, tagged `v1.8`: the
 state of R47's `make signoff`, whose flow and sign-off ran at 23842de in a
