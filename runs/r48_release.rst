@@ -156,3 +156,9 @@ partitions' registers set most of the mean. The top's tree leaf nets over
 150 um that clock no register directly number 30, up to 524.2 um (R47: 35,
 up to 473.5 um).
 
+
+``make own-checks`` ran 4,102 s beside the top's sign-off and failed on
+the partition's clock report and flat timing alone (every bad input of the
+checks failed as it must); ``make signoff`` ended with 5 steps passed and 2
+failed (signoff-top, on its record, and own-checks). Not run on R48: the
+strict copy of the kit's antenna deck on the top's GDS.

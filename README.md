@@ -19,8 +19,9 @@ logic and the overflow pool: ten SRAMs in all. The specification is
 Release 1.9 (R48, tag `v1.9`) is the head's change of the RTL after
 release 1.8, laid out by a new run of the top from its synthesis. It is not
 signed off: each level gives SIGNOFF PASS, but two of the project's own
-checks fail on one figure each (below), so R48's `make signoff` ended with
-its own-checks step failed. R48 is `make signoff` at d99fdbd in a clean
+checks fail on one figure each (below), and R48's `make signoff` ended with
+two steps failed, the top's sign-off (on its record, passed after the record
+was renewed) and the own checks. R48 is `make signoff` at d99fdbd in a clean
 worktree, with `build/` holding R47's build (every partition stage up to
 date, so the partition's layout is R46's). Its top release step failed the
 record check alone (timed endpoints 42,236 against the recorded 40,016,
@@ -63,8 +64,8 @@ The project's own checks (`make own-checks`, beside the top's sign-off):
 scan shift, four-state reset and the top's clock report pass (leaf reach
 140.5 um), the models agree with flat timing (worst 15 ps over 2,332
 boundary pins, limit 20), and the stand-alone hand-off SDC agrees with
-sign-off's timing within 0.05 ps at both levels, limit 5 ps. Two fail on one figure each, each a row of
-`signoff/pending`: the partition's clock report (port tree leaf reach
+sign-off's timing within 0.05 ps at both levels, limit 5 ps. Two fail on
+one figure each, each a row of `signoff/pending`: the partition's clock report (port tree leaf reach
 303.6 um against 150 um, as in releases 1.7 and 1.8) and flat timing (the
 pool banks' `bank_early` 0.800 and 0.799 ns against 0.8 to 1.0 ns, new in
 this layout; release 1.8: 0.852 and 0.838 ns).
