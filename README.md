@@ -115,12 +115,14 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
 - Flat timing's `bank_early` of the pool banks: 0.800 ns (`u_pool_even`)
   and 0.799 ns (`u_pool_odd`) before the block's mean `clk_core` arrival,
   against 0.8 to 1.0 ns (R48; release 1.8: 0.852 and 0.838 ns). The top's
-  clock stage sets the pool banks' offset against the top's own registers
-  (0.864 and 0.863 ns in its report), and in R48's layout the H-tree brings
-  `clk_core` to the partitions' pins 0.04 to 0.06 ns earlier than in R47
-  (2.290 to 2.337 ns), which lowers the block's mean to 5.022 ns. Not yet
-  changed: the bank offset could aim at the block's mean, with the
-  partitions' latency from their timing reports, rather than the top's.
+  clock stage and ECO set the pool banks' offset against the top's own
+  registers (0.864 and 0.863 ns in its report), and in R48's layout the
+  H-tree brings `clk_core` to the partitions' pins 0.04 to 0.06 ns earlier
+  than in R47 (2.290 to 2.337 ns), which lowers the block's mean to
+  5.022 ns. Aiming the banks at the block's mean inside the top's ECO would
+  not be enough by itself: its session puts the partitions' pins at
+  2.364 ns and their registers 2.739 ns later (5.103 ns), against the
+  4.955 to 5.003 ns that flat timing finds. Not yet changed.
 - The partition's port tree leaf reach is 303.6 um (150): the tree builder
   hung four link 3 input registers on a far cluster, and no leaf of the
   link tree stands near them, so the ECO's move of a late port register to
