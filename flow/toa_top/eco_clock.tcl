@@ -3,7 +3,8 @@
 # the shared chain takes the partitions' clock pins to the block's insertion
 # delay less the routed partition's own; the register chain takes the top's
 # registers to the insertion delay; the bank chain takes the pool banks to
-# bank_offset before them.
+# bank_offset before the midpoint of the top registers' mean and the block's
+# (eco_bank_target below).
 #
 # A chain buffer taken out or put in changes nets that have no extracted
 # wires in this round, and the figures read after it are estimates: R25's
@@ -89,43 +90,110 @@ proc eco_clock_path_changed {pin} {
   return 0
 }
 
-if {!$port_round} {
-  set latency_report build/toa_partition/reports/6_final_latency_slow.rpt
-  set channel [open $latency_report]
-  set text [read $channel]
-  close $channel
-  set inner {}
-  foreach clock {clk_core clk_link} {
-    if {![regexp -line "^insertion_mean_ns $clock (\\S+)\$" $text -> value]} {
-      error "eco_clock: no insertion_mean_ns of $clock in $latency_report"
-    }
-    lappend inner $value
+set latency_report build/toa_partition/reports/6_final_latency_slow.rpt
+set channel [open $latency_report]
+set text [read $channel]
+close $channel
+set inner {}
+foreach clock {clk_core clk_link} {
+  if {![regexp -line "^insertion_mean_ns $clock (\\S+)\$" $text -> value]} {
+    error "eco_clock: no insertion_mean_ns of $clock in $latency_report"
   }
-  # The report gives each register's latency midway between its early and
-  # late arrival, as the port budgets take it; the block's insertion delay,
-  # like every clock figure of the top and flat timing, is the late arrival.
-  # With the constraints' derates alike on cells and nets, the late latency is
-  # the midway one times late / ((early + late) / 2). R26 aimed the partition
-  # pins at 5.1 ns less the midway 2.559 ns: flat, the partitions' registers
-  # sat at 5.19 to 5.24 ns and the top's at 5.12, and copy 1's banks came
-  # 0.790 ns before the block's mean against the schedule's 0.8.
-  set channel [open $sdc_func]
-  set sdc_text [read $channel]
-  close $channel
-  foreach side {early late} {
-    foreach kind {cell net} {
-      if {![regexp -line "^set_timing_derate -$side -${kind}_delay (\\S+)\$" $sdc_text -> derate($side/$kind)]} {
-        error "eco_clock: no $side $kind derate in $sdc_func"
-      }
-    }
-    if {$derate($side/cell) != $derate($side/net)} {
-      error "eco_clock: $sdc_func derates cells and nets apart ($side), and the midway latency does not scale to the late one"
+  lappend inner $value
+  set partition_inner($clock) $value
+  if {![regexp -line "^registers $clock (\\d+)\$" $text -> count] || $count == 0} {
+    error "eco_clock: no register count of $clock in $latency_report"
+  }
+  set partition_registers($clock) $count
+}
+# The report gives each register's latency midway between its early and
+# late arrival, as the port budgets take it; the block's insertion delay,
+# like every clock figure of the top and flat timing, is the late arrival.
+# With the constraints' derates alike on cells and nets, the late latency is
+# the midway one times late / ((early + late) / 2). R26 aimed the partition
+# pins at 5.1 ns less the midway 2.559 ns: flat, the partitions' registers
+# sat at 5.19 to 5.24 ns and the top's at 5.12, and copy 1's banks came
+# 0.790 ns before the block's mean against the schedule's 0.8.
+set channel [open $sdc_func]
+set sdc_text [read $channel]
+close $channel
+foreach side {early late} {
+  foreach kind {cell net} {
+    if {![regexp -line "^set_timing_derate -$side -${kind}_delay (\\S+)\$" $sdc_text -> derate($side/$kind)]} {
+      error "eco_clock: no $side $kind derate in $sdc_func"
     }
   }
-  set late_scale [expr {2.0 * $derate(late/cell) / ($derate(early/cell) + $derate(late/cell))}]
-  set partition_target [expr {$clock_insertion - $late_scale * ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
-  puts "timing: eco clock partition pin target [format %.3f $partition_target] ns: $clock_insertion less the partition's midway insertion delay times $late_scale"
+  if {$derate($side/cell) != $derate($side/net)} {
+    error "eco_clock: $sdc_func derates cells and nets apart ($side), and the midway latency does not scale to the late one"
+  }
+}
+set late_scale [expr {2.0 * $derate(late/cell) / ($derate(early/cell) + $derate(late/cell))}]
+set partition_target [expr {$clock_insertion - $late_scale * ([lindex $inner 0] + [lindex $inner 1]) / 2.0}]
+puts "timing: eco clock partition pin target [format %.3f $partition_target] ns: $clock_insertion less the partition's midway insertion delay times $late_scale"
 
+# The pool banks' offset is judged against two means: the top's own
+# registers (the top's clock report) and every register of the block,
+# the partitions' too (flat timing). The partitions' clk_core registers
+# come earlier than the top's: in R48 the block's mean was 5.022 ns and
+# the top's 5.085, and the banks, aimed at the top's mean less
+# bank_offset, came 0.864 ns before the top's registers and 0.800 before
+# the block's. The bank chain therefore aims at the midpoint of the two
+# means less bank_offset, which leaves the same margin to both windows.
+# The block's mean is estimated here from the partitions' clock pins as
+# this session times them plus the routed partition's own mean insertion
+# delay of the clock (midway, times late_scale), one term for each of its
+# registers.
+proc eco_bank_target {clock top_mean} {
+  global partitions partition_inner partition_registers late_scale bank_offset
+  set sum [expr {$top_mean * $::top_register_count($clock)}]
+  set count $::top_register_count($clock)
+  foreach partition $partitions {
+    set pin_time [eco_mean_latency $clock [get_pins $partition/$clock]]
+    set sum [expr {$sum + $partition_registers($clock) * ($pin_time + $late_scale * $partition_inner($clock))}]
+    incr count $partition_registers($clock)
+  }
+  set block_mean [expr {$sum / $count}]
+  set ::bank_block_mean($clock) $block_mean
+  return [expr {($top_mean + $block_mean) / 2.0 - $bank_offset}]
+}
+
+# Each clock's register and pool bank clock pins of the top, the partitions'
+# pins left out, into ::registers(CLOCK) and ::banks(CLOCK)
+proc eco_top_clock_pins {clock} {
+  set ::registers($clock) {}
+  set ::banks($clock) {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq $::pool_master} {
+      lappend ::banks($clock) $pin
+    } elseif {$master ni [list toa_partition]} {
+      lappend ::registers($clock) $pin
+    }
+  }
+}
+
+# The chains' buffers whose names match PATTERN
+proc chain_cells {pattern} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# 1.0 where a chain buffer's output slew exceeds its cap in ::chain_slew_cap
+proc chain_slew_penalty {} {
+  dict for {name cap} $::chain_slew_cap {
+    if {[get_property [get_pins $name/X] slew_max] > $cap} {
+      return 1.0
+    }
+  }
+  return 0.0
+}
+
+if {!$port_round} {
   # Clock pins among MEMBERS (pins by name) below a driver pin, through
   # buffers, inverters, delay cells and clock gates
   proc eco_sinks_below {iterm members} {
@@ -300,16 +368,7 @@ if {!$port_round} {
     global partition_pins registers banks partition_target clock_insertion bank_offset clock_chain_cell pool_master partitions
     set changes 0
     foreach clock {clk_core clk_link} {
-      set registers($clock) {}
-      set banks($clock) {}
-      foreach pin [all_registers -clock $clock -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {$master eq $pool_master} {
-          lappend banks($clock) $pin
-        } elseif {$master ni [list toa_partition]} {
-          lappend registers($clock) $pin
-        }
-      }
+      eco_top_clock_pins $clock
       incr changes [eco_trim_late_taps $clock $registers($clock) [expr {max(0.075, $tolerance)}]]
 
       set partition_pins($clock) [get_pins [lmap partition $partitions {string cat $partition/$clock}]]
@@ -320,9 +379,12 @@ if {!$port_round} {
         $clock_insertion [expr {max(0.075, $tolerance)}] $clock_chain_cell \
         [expr {[llength $banks($clock)] > 0 ? "clock_${clock}_register_tap_all" : "clock_${clock}_late_0"}]])}]
       if {[llength $banks($clock)] > 0} {
+        set ::top_register_count($clock) [llength $registers($clock)]
         set register_mean [eco_mean_latency $clock $registers($clock)]
+        set bank_target [eco_bank_target $clock $register_mean]
+        puts "timing: eco clock $clock banks aimed at [format %.3f $bank_target] ns: midway between the top's registers ([format %.3f $register_mean]) and the block's estimated mean ([format %.3f $::bank_block_mean($clock)]), less $bank_offset"
         incr changes [expr {abs([eco_trim_chain $clock clock_${clock}_bank $banks($clock) \
-          [expr {$register_mean - $bank_offset}] [expr {max(0.075, $tolerance)}] $clock_chain_cell clock_${clock}_bank_tap])}]
+          $bank_target [expr {max(0.075, $tolerance)}] $clock_chain_cell clock_${clock}_bank_tap])}]
       }
     }
     return $changes
@@ -339,29 +401,12 @@ if {!$port_round} {
   # output slew over 0.2 ns at the slow corner, or over its own slew before
   # the search where that was more, is refused.
   if {$chain_changes == 0} {
-    proc chain_cells {pattern} {
-      set names {}
-      foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp $pattern [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-          lappend names [$inst getName]
-        }
-      }
-      return $names
-    }
     set chain_cells [chain_cells {^clock_clk_(core|link)_(shared|late|register|bank|tap_delay)_}]
     set chain_slew_cap [dict create]
     foreach name $chain_cells {
       dict set chain_slew_cap $name [expr {max(0.2, [get_property [get_pins $name/X] slew_max])}]
     }
     puts "timing: eco clock chains: [llength $chain_cells] buffers, output slew at most [format %.3f [tcl::mathfunc::max {*}[dict values $chain_slew_cap]]] ns"
-    proc chain_slew_penalty {} {
-      dict for {name cap} $::chain_slew_cap {
-        if {[get_property [get_pins $name/X] slew_max] > $cap} {
-          return 1.0
-        }
-      }
-      return 0.0
-    }
     foreach clock {clk_core clk_link} {
       set register_sample($clock) [lmap pin $registers($clock) index [lsearch -all $registers($clock) *] {
         expr {$index % 32 == 0 ? $pin : [continue]}
@@ -382,7 +427,7 @@ if {!$port_round} {
       }
       return [join $figures ", "]
     }
-    puts "timing: eco clock chains before sizing: [chain_figures] ns; targets: partition pins [format %.3f $partition_target], registers $clock_insertion, banks $bank_offset before them"
+    puts "timing: eco clock chains before sizing: [chain_figures] ns; targets: partition pins [format %.3f $partition_target], registers $clock_insertion, banks $bank_offset before the midpoint of the top's and the block's means"
     set chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     foreach clock {clk_core clk_link} {
       set sizing_clock $clock
@@ -399,7 +444,7 @@ if {!$port_round} {
       if {[llength $banks($clock)] > 0} {
         proc bank_error {} {
           set clock $::sizing_clock
-          return [expr {abs([eco_mean_latency $clock $::banks($clock)] - ([register_mean_estimate $clock] - $::bank_offset)) + [chain_slew_penalty]}]
+          return [expr {abs([eco_mean_latency $clock $::banks($clock)] - [eco_bank_target $clock [register_mean_estimate $clock]]) + [chain_slew_penalty]}]
         }
         eco_size_search "$clock banks" [chain_cells "^clock_${clock}_bank_"] $chain_sizes bank_error 8
       }
@@ -452,6 +497,33 @@ if {!$port_round} {
   puts "timing: eco clock partition pins after: [balance_figures]"
 } else {
   puts "timing: eco clock round $eco_round: chains, taps and trees as routed, port registers alone"
+
+  # The pool banks once more, on this round's extracted wires, by sizing the
+  # bank chain's buffers alone: sizes keep every wire as routed, and the
+  # chain clocks the banks and nothing else. The second round's session
+  # figures miss the extracted ones after its own sizes, its partition pin
+  # balance and its fanout twins: in R48 it left the banks at 4.198 ns and
+  # the partitions' clk_core pins at 2.351 to 2.370 ns, where the final
+  # database reads 4.218 and 2.286 to 2.333 ns (late arrival).
+  eco_top_clock_pins clk_core
+  if {[llength $banks(clk_core)] > 0} {
+    set top_register_count(clk_core) [llength $registers(clk_core)]
+    set top_register_mean [eco_mean_latency clk_core $registers(clk_core)]
+    set bank_aim [eco_bank_target clk_core $top_register_mean]
+    set bank_cells [chain_cells {^clock_clk_core_bank_}]
+    set chain_slew_cap [dict create]
+    foreach name $bank_cells {
+      dict set chain_slew_cap $name [expr {max(0.2, [get_property [get_pins $name/X] slew_max])}]
+    }
+    proc bank_aim_error {} {
+      return [expr {abs([eco_mean_latency clk_core $::banks(clk_core)] - $::bank_aim) + [chain_slew_penalty]}]
+    }
+    puts "timing: eco clock clk_core banks at [format %.3f [eco_mean_latency clk_core $banks(clk_core)]] ns, aimed at [format %.3f $bank_aim]: top registers [format %.3f $top_register_mean], block estimated [format %.3f $bank_block_mean(clk_core)], [llength $bank_cells] chain buffers"
+    if {[bank_aim_error] > 0.02} {
+      eco_size_search "clk_core banks" $bank_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} bank_aim_error 8
+      puts "timing: eco clock clk_core banks after sizing: [format %.3f [eco_mean_latency clk_core $banks(clk_core)]] ns"
+    }
+  }
 }
 
 set port_step_signatures [eco_net_signatures]
