@@ -14,9 +14,9 @@ the run records. Replace a row when a later run changes its figure. The pin,
 power and scan tables come from ``make integration-tables``, which measures
 them in a build's final databases, checks them against its LEF views and scan
 shift log, and writes them to ``build/integration``. The pin, supply and
-scan tables below were taken from it on R48. Its whole output on that
+scan tables below were taken from it on R49. Its whole output on that
 build, with the two ends of every scan chain, is *Dandelion-TOA integration
-tables, R48*.
+tables, R49*.
 
 Pins
 ====
@@ -38,26 +38,26 @@ west and east edges. Each is 0.3 x 1.0 um (Metal4) or 0.72 x 0.2 um (Metal3).
      - 528
      - Metal4
      - x 30.57 to 4,005.27, each over the partition pin that it feeds
-     - R48
+     - R49
    * - West
      - configuration (``cfg_data``, ``cfg_valid``) and throttle masks
        (``throttle_mask``)
      - 145
      - Metal3
      - y 1,399.71 to 1,899.81
-     - R48
+     - R49
    * - North
      - uplink (``uplink_*``), clocks and resets, between the two pool banks
      - 72
      - Metal4
      - x 1,963.53 to 2,073.75
-     - R48
+     - R49
    * - East
      - test (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``)
      - 146
      - Metal3
      - y 1,400.60 to 1,735.96
-     - R48
+     - R49
 
 The hit pins of link k lie over partition k / 4, counted from the west, so
 you should route each front-end's link to the quarter of the south edge that
@@ -73,7 +73,7 @@ The partition's pins are inside the block and matter only to a reviewer of
 the hierarchy. Its ``hit_`` pins are on Metal4 along its south edge, and
 every other pin is on Metal4 on its north edge between x 2.30 and 479.62 um,
 over the column that carries the traffic past the banks. The partition's pin
-list is in *Dandelion-TOA integration tables, R48*.
+list is in *Dandelion-TOA integration tables, R49*.
 
 Routing layers
 --------------
@@ -140,42 +140,41 @@ the partition.
      - Run
    * - ``clk_core`` mean at the block's registers
      - 5.1 ns
-     - 5.022 ns (4.736 to 5.289)
+     - 5.023 ns (4.736 to 5.292)
      - flat timing, both levels' extracted parasitics
-     - R48
+     - R49
    * - ``clk_link`` mean at the block's registers
      - 5.1 ns
-     - 5.125 ns (5.098 to 5.304)
+     - 5.125 ns (5.097 to 5.303)
      - flat timing
-     - R48
+     - R49
    * - ``clk_core`` at each partition's clock pin
      - 2.4 ns
      - 2.290 to 2.337 ns
      - top clock report
-     - R48
+     - R49
    * - ``clk_link`` at each partition's clock pin
      - 2.4 ns
      - 2.384 to 2.413 ns
      - top clock report
-     - R48
+     - R49
    * - Port registers from the mean
      - 0 ns (no offset)
-     - within 0.086 ns (the ``uplink_data`` registers early,
-       ``ready_sampled`` late)
+     - within 0.090 ns (the ``uplink_data`` registers early)
      - top clock report
-     - R48
+     - R49
 
-In R48 the block's registers see ``clk_core`` 0.08 ns before the plan and
+In R49 the block's registers see ``clk_core`` 0.08 ns before the plan and
 ``clk_link`` 0.03 ns after it. The partitions' registers sit at 4.955 to
 5.003 ns (``clk_core``) and 5.109 to 5.138 ns (``clk_link``), and the top's
 own, which hold the port registers of every port but the hit links, at
-5.085 ns (``clk_core``) and 5.135 ns (``clk_link``). If you balance to
+5.088 ns (``clk_core``) and 5.135 ns (``clk_link``). If you balance to
 5.1 ns, the block's outputs leave within 0.09 ns of the top's mean, which
-stands 0.02 ns before plan on ``clk_core`` and 0.04 ns after it on
+stands 0.01 ns before plan on ``clk_core`` and 0.04 ns after it on
 ``clk_link``. The latest ``clk_link`` registers stand 0.18 ns after that
 clock's mean at the block's registers. At the fast corner (1.32 V, -40 C)
-the block's registers see ``clk_core`` at 2.039 ns and ``clk_link`` at
-2.119 ns (flat timing, R48, fast session). The clock schedule, with release 1.5's figures behind
+the block's registers see ``clk_core`` at 2.040 ns and ``clk_link`` at
+2.119 ns (flat timing, R49, fast session). The clock schedule, with release 1.5's figures behind
 this table, is given in *Dandelion-TOA clock schedule*.
 
 Port budgets
@@ -437,7 +436,7 @@ Use this sequence after power-up:
 The registers and the counter reset are described in *Dandelion-TOA
 interface*, section Configuration. The four-state reset simulation of the
 synthesized netlists found every control output known after this sequence
-(7 at the partition, 130 at the top, R48).
+(7 at the partition, 130 at the top, R49).
 
 Power
 =====
@@ -458,12 +457,12 @@ the top's TopMetal2 straps, which run the full width of the block
      - 26, y 7.46 to 1,894.88 um
      - TopMetal2, horizontal
      - 2.2 um, 75.6 um
-     - R48
+     - R49
    * - VSS
      - 26, y 3.26 to 1,857.08 um
      - TopMetal2, horizontal
      - 2.2 um, 75.6 um
-     - R48
+     - R49
 
 Feed every strap at both ends from the chip's ring at the block's west and
 east edges. The lowest pair (y 3.26 and 7.46 um) runs along the strip under
@@ -473,7 +472,7 @@ straps (12 VDD and 13 VSS, vertical, 2.2 um wide at 75.6 um), and need no
 feed of their own. The pool banks' Metal4 supply pins are joined by Metal5
 straps at 15 um pitch. The specification's static IR-drop limit of 3% per
 rail is shared as 1.5% in the top and 1.5% in each partition, counted from
-those feed points, so the drop in the ring is outside it. R48's figures
+those feed points, so the drop in the ring is outside it. R49's figures
 are under Estimated figures below; release 1.5's (R30) are in
 *Dandelion-TOA clock schedule*, section Static IR drop.
 
@@ -503,7 +502,7 @@ To shift:
 
 The block has no capture mode. The scan shift simulation of the final
 netlists passed a pattern through all 72 chains at their stitched lengths
-(R48).
+(R49).
 
 .. list-table::
    :header-rows: 1
@@ -517,46 +516,46 @@ netlists passed a pattern through all 72 chains at their stitched lengths
      - ``clk_link`` after one ``clk_core`` flip-flop
      - 136
      - 544
-     - R48
+     - R49
    * - 12p + 1
      - ``clk_core``
      - 358
      - 1,432
-     - R48
+     - R49
    * - 12p + 2 to 12p + 10
      - ``clk_core``
      - 359
      - 12,924
-     - R48
+     - R49
    * - 12p + 11
      - ``clk_core``
      - 354
      - 1,416
-     - R48
+     - R49
    * - 48
      - ``clk_core``
      - 421
      - 421
-     - R48
+     - R49
    * - 49 to 69
      - ``clk_core``
      - 422
      - 8,862
-     - R48
+     - R49
    * - 70
      - ``clk_core``
      - 408
      - 408
-     - R48
+     - R49
    * - 71
      - ``clk_link`` after one ``clk_core`` flip-flop
      - 149
      - 149
-     - R48
+     - R49
 
 The order within each chain follows placement. The flip-flops at the two
 ends of every chain, the first being the one next to ``scan_in``, are listed
-in *Dandelion-TOA integration tables, R48*, section Scan of each level.
+in *Dandelion-TOA integration tables, R49*, section Scan of each level.
 
 Estimated figures
 =================
@@ -566,16 +565,16 @@ The following figures rest on a model and are estimates:
 - The top's own timing, clock tree, power and IR drop read the partition's
   abstract and its timing model, not its netlist. The models carry the
   constraints' derates in their input checks, tabled over the input slew,
-  and a driven clock pin in their output arcs. On R48 the top timed with the
+  and a driven clock pin in their output arcs. On R49 the top timed with the
   models and timed flat agree within 15 ps on all 2,332 boundary pins, in
   setup and hold at both corners, and differ most at
   ``u_partition_1/rst_link_n`` (``make compare-views``). Flat timing
   reads both netlists, with each partition's port nets joined to the top's
   nets at the pins.
-- Power (21.47 mW a partition and 142.2 mW the block, R48) is taken at the
+- Power (21.47 mW a partition and 142.2 mW the block, R49) is taken at the
   typical corner (1.20 V, 25 C) only, from the workload run without cell
   delays, so glitches are left out.
-- Static IR drop (R48: the top 1.464% on VDD and 1.289% on VSS, a partition
+- Static IR drop (R49: the top 1.461% on VDD and 1.287% on VSS, a partition
   0.136% on VDD and 0.191% on VSS) feeds the top at the ring on its east and
   west edges and the partition where the top's TopMetal2 crosses its
   TopMetal1.
@@ -613,12 +612,9 @@ Hand-off views
        at every macro in all four partition copies, and the hold-buffer area
        of each level against its 8% of standard-cell area
 
-The Makefile builds every view from a clean checkout. R48 is not signed off.
-Each level gave SIGNOFF PASS (``signoff run --release``), but two of the
-project's own checks miss one figure each. In the partition the clock
-tree's leaf nets to the port registers reach 303.6 um against 150 um
-(``port_leaf_reach``), and in flat timing the pool banks' clock comes
-0.800 and 0.799 ns before the block's mean ``clk_core`` arrival, against
-0.8 to 1.0 ns (``bank_early``; 0.864 and 0.863 ns against the top's own
-registers). The open items are listed in the README and in the run
-records.
+The Makefile builds every view from a clean checkout. R49 is not signed off.
+Each level gave SIGNOFF PASS (``signoff run --release``), but one of the
+project's own checks misses one figure: in the partition the clock tree's
+leaf nets to the port registers reach 303.6 um against 150 um
+(``port_leaf_reach``). The open items are listed in the README and in the
+run records.

@@ -1,15 +1,15 @@
 =====================================
-Dandelion-TOA integration tables, R48
+Dandelion-TOA integration tables, R49
 =====================================
 
 Generated file: the output of ``make integration-tables``
-(``scripts/integration_tables.tcl``) on R48's build, copied below this
-header with each level's title naming R48. It measures the final databases
+(``scripts/integration_tables.tcl``) on R49's build, copied below this
+header with each level's title naming R49. It measures the final databases
 of both levels, checks them against their LEF views and the scan shift log,
-and marks each figure with the run column "build", which here means R48.
+and marks each figure with the run column "build", which here means R49.
 Make it again from a build rather than edit it.
 
-toa_partition, R48 build
+toa_partition, R49 build
 ========================
 
 Outline 968.64 x 1,334.34 um.
@@ -182,7 +182,7 @@ Scan
      - ``u_throttle_mask.mask[26]_reg``
      - build
 
-toa_top, R48 build
+toa_top, R49 build
 ==================
 
 Outline 4,037.76 x 1,916.46 um.

@@ -568,3 +568,14 @@ is the global router's total after ten congestion iterations.
      - 0
      - partition 469,797; top 1,174,110
      - ``r48_release.rst``
+   * - R49
+     - 9963249
+     - both
+     - release: ``make signoff`` on R46's partition stages and R48's top stages up to the detailed route; the top's ECO with the pool banks' new aim
+     - partition +0.017, top +0.199, flat +0.017 (sign-off)
+     - 0.000
+     - partition +0.051, top +0.049, flat +0.049 (fast, func)
+     - 0
+     - 0
+     - partition 469,797; top 1,174,010
+     - ``r49_release.rst``

@@ -21,15 +21,15 @@ toa_top,bench_lost_hits,0
 toa_top,bench_offered_hits_per_cycle,1.8
 toa_top,bench_traffic_from_ns,163.5
 toa_top,bench_traffic_to_ns,100146
-toa_top,cell_area_um2,1.17411e+06
+toa_top,cell_area_um2,1.17401e+06
 toa_top,core_area_um2,7.70218e+06
 toa_top,die_area_um2,7.73821e+06
 toa_top,excepted_endpoints,0
 toa_top,exceptions,7
-toa_top,hold_slack_ns,0.050009
+toa_top,hold_slack_ns,0.049148
 toa_top,period_ns,8.333
-toa_top,power_mw,142.241
-toa_top,setup_slack_ns,0.193269
+toa_top,power_mw,142.204
+toa_top,setup_slack_ns,0.19874
 toa_top,synth_cells,31925
 toa_top,timed_endpoints,42236
-toa_top,wire_length_um,4.77779e+06
+toa_top,wire_length_um,4.77772e+06

@@ -12,30 +12,41 @@ hardened once and placed four times, and a top level (`toa_top`) with the shared
 logic and the overflow pool: ten SRAMs in all. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed top level (R48): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r48.png)
+![Routed top level (R49): the top's own cells in the north region, four partitions on the south edge, pool banks on the north edge](runs/images/toa_top_final_r49.png)
 
 ## Status
 
-Release 1.9 (R48, tag `v1.9`) is the head's change of the RTL after
-release 1.8, laid out by a new run of the top from its synthesis. It is not
-signed off: each level gives SIGNOFF PASS, but two of the project's own
-checks fail on one figure each (below), and R48's `make signoff` ended with
-two steps failed, the top's sign-off (on its record, passed after the record
-was renewed) and the own checks. R48 is `make signoff` at d99fdbd in a clean
-worktree, with `build/` holding R47's build (every partition stage up to
-date, so the partition's layout is R46's). Its top release step failed the
-record check alone (timed endpoints 42,236 against the recorded 40,016,
-since the record step did not renew the check `constrained`); after
-`signoff run signoff/toa_top.toml --only constrained --record`, the top's
-`signoff run --release` passed (`runs/r48_release.rst`). The picture above
-is R48's top; its partition is `runs/images/toa_partition_final_r47.png`.
+Release 1.10 (R49, tag `v1.10`) is release 1.9's RTL and layout with the
+pool banks' clock set again by the top's ECO stage (below). It is not
+signed off: each level gives SIGNOFF PASS, but one of the project's own
+checks fails on one figure (the partition's port tree leaf reach, below),
+and R49's `make signoff` ended with that step, the own checks, failed and
+the six others passed. R49 is `make signoff` at 9963249 in a clean
+worktree, with `build/` holding R48's build: every stage up to the top's
+detailed route was up to date, so the partition's layout is R46's and the
+top's placement, clock tree and routes before its ECO are R48's; the top's
+three ECO rounds, its final stage, GDS and views, the record step and both
+levels' sign-off ran again (`runs/r49_release.rst`). The picture above is
+R49's top; its partition is `runs/images/toa_partition_final_r47.png`.
 `signoff run --release` gave `SIGNOFF PASS toa_partition: 29 passed; not
 applicable: lock, frozen, rebuilt, levels, faults` and `SIGNOFF PASS
 toa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults`. The
 lock is not applicable in a checkout without the locked limits beside it;
 `signoff run --only lock` in the working checkout passed at both levels.
 
-The change of the RTL (top only): a single-hit pool word inside a slice's
+The change of the flow: the top's ECO aims the pool banks' clock 0.9 ns
+before the midpoint of two means, the top's own registers' and the whole
+block's (the partitions' registers too, estimated from the partitions'
+clock pins in the session and the routed partition's own insertion delay),
+since the top's clock report judges the banks against the first and flat
+timing against the second. Its third round, which times the port registers
+on the second round's extracted wires, sizes the bank chain's buffers once
+more toward that aim. R48 aimed at the top's registers alone: flat timing
+found the banks 0.800 and 0.799 ns before the block's mean (0.8 to 1.0 ns).
+R49: 0.858 and 0.857 ns in flat timing, 0.923 ns in the top's report
+(release 1.8: 0.852 and 0.838 ns flat).
+
+The change of the RTL in release 1.9 (top only): a single-hit pool word inside a slice's
 pool part no longer leaves the uplink idle. The merger joins it with the
 pool word behind it, reads words 2k and 2k + 1 of a pool region from both
 banks in one cycle, and holds 14 pool words with two writes and two reads
@@ -53,7 +64,7 @@ queued hits longer than the four cycles that the old bound of 23 gave it
 (*Dandelion-TOA specification*, section stage_fifo); the no-idle rule holds
 for slices with pool hits; the spill write's wait for pool reads is stated.
 
-The flow changed with it: the top's clock stage repeats the leg to a split
+The flow changed with it in release 1.9: the top's clock stage repeats the leg to a split
 buffer that hangs far out on a leaf net that also clocks registers, from
 the tree net above whose arrival suits it (on R47's placement the leaf
 reach went from 473.5 to 139.0 um at the clock-tree stage; R48's placement
@@ -61,79 +72,75 @@ needed no such leg), and the sign-off script's record step renews the check
 `constrained`.
 
 The project's own checks (`make own-checks`, beside the top's sign-off):
-scan shift, four-state reset and the top's clock report pass (leaf reach
-140.5 um), the models agree with flat timing (worst 15 ps over 2,332
-boundary pins, limit 20), and the stand-alone hand-off SDC agrees with
-sign-off's timing within 0.05 ps at both levels, limit 5 ps. Two fail on
-one figure each, each a row of `signoff/pending`: the partition's clock report (port tree leaf reach
-303.6 um against 150 um, as in releases 1.7 and 1.8) and flat timing (the
-pool banks' `bank_early` 0.800 and 0.799 ns against 0.8 to 1.0 ns, new in
-this layout; release 1.8: 0.852 and 0.838 ns).
+scan shift, four-state reset, the top's clock report (leaf reach 140.5 um)
+and flat timing pass, the models agree with flat timing (worst 15 ps over
+2,332 boundary pins, limit 20), and the stand-alone hand-off SDC agrees
+with sign-off's timing within 0.05 ps at both levels, limit 5 ps. One
+fails on one figure, a row of `signoff/pending`: the partition's clock
+report (port tree leaf reach 303.6 um against 150 um, as in releases 1.7
+to 1.9).
 
-The table gives release 1.9's figures (R48 at d99fdbd), except the rows
-named CI, which are the head's function checks in a clean clone.
+The table gives release 1.10's figures (R49 at 9963249), except the rows
+named CI, which are the head's function checks in a clean clone. The
+partition's figures are those of its stages as R46 made them, which R48
+and R49 found up to date.
 
 | Target (the specification's) | Measured | Run (commit) |
 |---|---|---|
-| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.017 ns; top +0.193 ns (sign-off; the flow's own report gives +0.021 ns on the same path, `uplink_ready` to the output register's clock gate); flat +0.017 ns | R48 (d99fdbd) |
-| Hold at every corner, both modes | partition +0.051 ns (fast, func and shift); top +0.050 ns (fast, func and shift); flat +0.090 ns (slow) and +0.049 ns (fast) in func, +0.090 and +0.050 ns in shift | R48 (d99fdbd) |
-| Slew, capacitance and fanout limits | partition passes; top passes | R48 (d99fdbd) |
-| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R48 (d99fdbd) |
-| Static IR drop at most 1.5% per level, 3% summed | partition 0.191% (VSS) and 0.136% (VDD); top 1.289% (VSS) and 1.464% (VDD); summed 1.480% and 1.600% | R48 (d99fdbd) |
-| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs; the sort writer's `slots` and `pending` compared by random runs); top: pass (24 of 24) | R48 (d99fdbd) |
-| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings | R48 (d99fdbd) |
-| Hits lost by the workload, 0 | 0 | R48 (d99fdbd) |
+| Core clock 8.333 ns, setup at slow with 5% OCV and 250 ps | partition +0.017 ns; top +0.199 ns (sign-off; the flow's own report gives +0.026 ns on the same path, `uplink_ready` to the output register's clock gate); flat +0.017 ns | R49 (9963249) |
+| Hold at every corner, both modes | partition +0.051 ns (fast, func and shift); top +0.049 ns (fast, func and shift); flat +0.090 ns (slow) and +0.049 ns (fast) in func, +0.090 and +0.049 ns in shift | R49 (9963249) |
+| Slew, capacitance and fanout limits | partition passes; top passes | R49 (9963249) |
+| DRC and LVS clean | partition: DRC 0, LVS 10 of 10; top: DRC 0 (the partition as a black box, passed in its own run), LVS 11 of 11 | R49 (9963249) |
+| Static IR drop at most 1.5% per level, 3% summed | partition 0.191% (VSS) and 0.136% (VDD); top 1.287% (VSS) and 1.461% (VDD); summed 1.478% and 1.597% | R49 (9963249) |
+| Gate-level simulation, equivalence, RTL against layout | partition: pass (24 of 24 gate-level runs; the sort writer's `slots` and `pending` compared by random runs); top: pass (24 of 24) | R49 (9963249) |
+| Offered load of the workload, at least 1.8 hits per core cycle | 1.8000, random on every link with timestamps up to three slices back, 4,000 crossings | R49 (9963249) |
+| Hits lost by the workload, 0 | 0 | R49 (9963249) |
 | Two hits per core cycle, no idle cycle of the merger's own | `pool_singles` and `pool_singles_long`: no idle cycle in slices with single-hit pool words (28 of 32 possible in one slice); release 1.8's RTL: 28 and 31 idle cycles | CI (7e07861) |
 | No hit throttled after a burst of closes that the block issues itself | 0 throttled in `window_load` and `window_budget` | CI (7e07861) |
-| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R48 (d99fdbd) |
-| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 | R48 (d99fdbd) |
-| Top's own cells, about 26,500 (30,000 planned in the limits) | 31,925, over the estimate and the plan; the sign-off size check allows 1.5 times the plan (release 1.8: 28,942) | R48 (d99fdbd) |
-| Scan chains of at most 500 flip-flops, every chain intact | at most 359 flops a chain in the partition and 422 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R48 (d99fdbd) |
-| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R48 (d99fdbd) |
-| Mutants caught, 85% of all and 70% of control | by the design's own bench, as a release counts: partition 86.7% and 90.0%, top 86.7% and 75.0% (R48); with the extra benches: partition 93.3% and 100%, top 93.3% and 85.0% (CI at 7e07861) | R48 (d99fdbd), CI (7e07861) |
-| Coverage, 90% of lines and branches | own bench: partition 98.4% and 95.8%, top 98.5% and 96.3% | R48 (d99fdbd) |
-| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.699 ns, clk_link 2.778 ns; flat clk_core 5.022 ns and clk_link 5.125 ns over the block, every copy 4.955 to 5.003 ns (clk_core); the top's own registers 5.085 ns (clk_core) and 5.135 ns (clk_link) | R48 (d99fdbd) |
-| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.496 ns (clk_core), 0.030 ns (clk_link), 0.496 ns over both; flat 0.496 ns in each copy; across the block 0.553 ns (clk_core), 0.206 ns (clk_link), and over both clocks 0.568 ns flat and 0.388 ns in the top's report | R48 (d99fdbd) |
-| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.911 ns (partition's report); flat 0.048 ns between copies; pool banks 0.800 and 0.799 ns (flat, miss), 0.864 and 0.863 ns (top's report) | R48 (d99fdbd) |
-| No offset on port registers (within 150 ps) | partition 0.095 ns; top 0.086 ns | R48 (d99fdbd) |
-| Clock leaf nets within 150 um (the clock plan's leaf reach) | partition: leaf nets 140.0 um, port registers' tree leaf nets 303.6 um (miss); top: leaf nets 140.5 um, port registers' tree leaf nets 74.8 um | R48 (d99fdbd) |
-| Hold buffers at most 8% of cell area at each level | partition 1.23% (355 cells, 27 of them the ECO's delay cells); top 3.66% (2,620 cells, 167 delay cells) | R48 (d99fdbd) |
-| Partition's timing models against flat timing, within 20 ps | every one of 2,332 boundary pins within 15 ps (worst `u_partition_1/rst_link_n`, slow setup) | R48 (d99fdbd) |
+| Die area at most the outline of the RTL freeze | partition 1,292,495 um2 (968.64 x 1,334.34 um); top 7,738,206 um2 (4,037.76 x 1,916.46 um) | R49 (9963249) |
+| Partition cells, about 15,000 (ceiling 30,000) | 14,443 synthesised at `STAGE_DEPTH` 8 | R49 (9963249) |
+| Top's own cells, about 26,500 (30,000 planned in the limits) | 31,925, over the estimate and the plan; the sign-off size check allows 1.5 times the plan (release 1.8: 28,942) | R49 (9963249) |
+| Scan chains of at most 500 flip-flops, every chain intact | at most 359 flops a chain in the partition and 422 in the top's own chains; shift simulation through all 12 (partition) and 72 (top) chains of the final netlists passes | R49 (9963249) |
+| No control output unknown after reset (four-state), data inputs unknown | partition 7 and top 130 control outputs known, with every data input unknown | R49 (9963249) |
+| Mutants caught, 85% of all and 70% of control | by the design's own bench, as a release counts: partition 86.7% and 90.0%, top 86.7% and 75.0% (R49); with the extra benches: partition 93.3% and 100%, top 93.3% and 85.0% (CI at 7e07861) | R49 (9963249), CI (7e07861) |
+| Coverage, 90% of lines and branches | own bench: partition 98.4% and 95.8%, top 98.5% and 96.3% | R49 (9963249) |
+| Insertion delay 2.7 ns (partition), 5.1 ns (block) | partition clk_core 2.699 ns, clk_link 2.778 ns; flat clk_core 5.023 ns and clk_link 5.125 ns over the block, every copy 4.955 to 5.003 ns (clk_core); the top's own registers 5.088 ns (clk_core) and 5.135 ns (clk_link) | R49 (9963249) |
+| Skew 0.6 ns (partition), 0.8 ns (block) | partition 0.496 ns (clk_core), 0.030 ns (clk_link), 0.496 ns over both; flat 0.496 ns in each copy; across the block 0.556 ns (clk_core), 0.206 ns (clk_link), and over both clocks 0.568 ns flat and 0.385 ns in the top's report | R49 (9963249) |
+| `bank_early` offset 0.8 to 1.0 ns, within 150 ps in every copy | partition banks 0.911 ns (partition's report); flat 0.048 ns between copies; pool banks 0.858 and 0.857 ns (flat), 0.923 and 0.923 ns (top's report) | R49 (9963249) |
+| No offset on port registers (within 150 ps) | partition 0.095 ns; top 0.090 ns | R49 (9963249) |
+| Clock leaf nets within 150 um (the clock plan's leaf reach) | partition: leaf nets 140.0 um, port registers' tree leaf nets 303.6 um (miss); top: leaf nets 140.5 um, port registers' tree leaf nets 74.8 um | R49 (9963249) |
+| Hold buffers at most 8% of cell area at each level | partition 1.23% (355 cells, 27 of them the ECO's delay cells); top 3.66% (2,618 cells, 167 delay cells) | R49 (9963249) |
+| Partition's timing models against flat timing, within 20 ps | every one of 2,332 boundary pins within 15 ps (worst `u_partition_1/rst_link_n`, slow setup) | R49 (9963249) |
 
-R48's partition stages were made by R46 from the same committed content
-(`runs/r46_partition_port_eco.rst`), and R48 ran the top's flow from its
-synthesis to its placement in 694 s and from its clock tree to its views in
-6,595 s, then both sign-offs and the own checks.
+R49's partition stages were made by R46 from the same committed content
+(`runs/r46_partition_port_eco.rst`), and its top stages up to the detailed
+route by R48 (`runs/r48_release.rst`); R49 ran the top's ECO rounds, final
+stage, GDS and views in 4,389 s, then both sign-offs and the own checks.
 The insertion delay, skew, offset, leaf reach, port-register and
-hold-buffer figures are from the own clock reports and flat timing on R48's
+hold-buffer figures are from the own clock reports and flat timing on R49's
 layout, and the models-against-flat figures from its `make compare-views`.
 The power figures (142.2 mW at the top, the partition 21.47 mW) come from
-the sign-off command's power check on the workload run's activity, R48.
+the sign-off command's power check on the workload run's activity, R49.
 
 Open (each miss is a row of `signoff/pending`, or a failing own check):
 
-- Flat timing's `bank_early` of the pool banks: 0.800 ns (`u_pool_even`)
-  and 0.799 ns (`u_pool_odd`) before the block's mean `clk_core` arrival,
-  against 0.8 to 1.0 ns (R48; release 1.8: 0.852 and 0.838 ns). The top's
-  clock stage and ECO set the pool banks' offset against the top's own
-  registers (0.864 and 0.863 ns in its report), and in R48's layout the
-  H-tree brings `clk_core` to the partitions' pins 0.04 to 0.06 ns earlier
-  than in R47 (2.290 to 2.337 ns), which lowers the block's mean to
-  5.022 ns. Aiming the banks at the block's mean inside the top's ECO would
-  not be enough by itself: its session puts the partitions' pins at
-  2.364 ns and their registers 2.739 ns later (5.103 ns), against the
-  4.955 to 5.003 ns that flat timing finds. Not yet changed.
 - The partition's port tree leaf reach is 303.6 um (150): the tree builder
   hung four link 3 input registers on a far cluster, and no leaf of the
   link tree stands near them, so the ECO's move of a late port register to
-  a nearer leaf cannot serve them (R46, R47, R48; release 1.6:
+  a nearer leaf cannot serve them (R46 to R49; release 1.6:
   1,131.4 um).
-- The partition's setup slack is +0.017 ns (R48, R46's stages), 24 ps
+- The partition's setup slack is +0.017 ns (R49, R46's stages), 24 ps
   less than release 1.7's on the same path, after the ECO's moves; the
-  top's flow reports +0.021 ns on the input path from `uplink_ready` to the
-  output register's clock gate after its third ECO round (+0.207 ns after
-  the second; sign-off gives that path +0.193 ns); the top's IR drop on VDD
-  is 1.464% against 1.5%. These are the thinnest margins.
+  top's flow reports +0.026 ns on the input path from `uplink_ready` to the
+  output register's clock gate after its third ECO round (+0.212 ns after
+  the second, +0.027 ns at the third round's input, after its shift-mode
+  hold pass; sign-off gives that path +0.199 ns); the top's IR drop on VDD
+  is 1.461% against 1.5%. These are the thinnest margins. The top's ECO
+  estimates the block's mean `clk_core` arrival for the pool banks' aim
+  from the routed partition's own insertion delay, which puts the
+  partitions' registers about 0.03 ns later than flat timing finds them
+  (R49: block estimated 5.042 ns in the third round, 5.023 ns flat); the
+  banks' margin to both ends of their window was 0.058 ns or more in R49.
 - The merger reads both pool banks in consecutive cycles for up to seven
   cycles after a slice with a pool part is built, and while it takes two
   single-hit pool words per cycle (up to 32 cycles for one region), and a
@@ -185,7 +192,7 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   a late count to a later slice's close; a full staging FIFO drops and
   counts a hit.
 - Surviving mutants. A release run counts the design's own bench alone:
-  R48 caught 26 of 30 and 18 of 20 control mutants of the partition, and
+  R49 caught 26 of 30 and 18 of 20 control mutants of the partition, and
   26 of 30 and 15 of 20 of the top. With the extra benches (CI at 7e07861,
   the same draw) the survivors are `region_counters.sv:24` and
   `throttle_mask.sv:109` in the partition, and `reset_sync.sv:20`,
@@ -205,16 +212,16 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   does with 16 core cycles to spare. A mutant that compares the backlog
   against the stored credit instead of the credit held down to the count
   is equivalent to the design and survives every case.
-- The top's own logic is 31,925 cells (R48) against the corrected
+- The top's own logic is 31,925 cells (R48, R49) against the corrected
   estimate of 26,500 and the 30,000 that the limits plan, within the size
   check's 1.5 times the plan; the merger's two-in, two-out pool buffer of
   14 words added about 3,000 (release 1.8: 28,942). Synthesis moves the
   count by about 300 cells when only the order of statements changes.
 - The clock schedule (*Dandelion-TOA clock schedule*) still gives release
-  1.5's figures, each named R30; it was not brought up to R37, R44, R47 or
-  R48.
+  1.5's figures, each named R30; it was not brought up to R37, R44, R47,
+  R48 or R49.
 - The hand-off check compares the slow and fast stand-alone SDCs; the
-  typical ones are written and not compared. R48's `make views` wrote
+  typical ones are written and not compared. R49's `make views` wrote
   them in the whole flow, and `make handoff-sdc` checked them in its own
   checks (worst difference 0.05 ps at both levels, limit 5 ps).
 - `scripts/annotation.tcl` (the hand-off writer's and check's annotation
@@ -223,7 +230,7 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
   can be run again with the shared procedure.
 - At the top, tree leaf nets of registers reach more than 150 um from their
   buffer above the far-sink buffers of the tree builder's leaves: 30, up to
-  524.2 um, after R48's routing (R47: 35, up to 473.5 um); the clock report
+  524.2 um, after R48's and R49's routing (R47: 35, up to 473.5 um); the clock report
   judges them only for port registers and where the net also clocks a
   register, and the clock stage repeats a split buffer's leg only there.
 - R38's change of the partition's clock stage was kept out of the main
@@ -234,7 +241,7 @@ Open (each miss is a row of `signoff/pending`, or a failing own check):
 ### RTL freeze
 
 The RTL under `rtl/` was frozen at the first full pass (commit 0c35dd6).
-Five changes have been made since:
+Six changes have been made since:
 
 - the spill requester registers its mark-ready flag from the next queue
   count (R16), because every one of the partition's 93 failing endpoints in
@@ -265,7 +272,8 @@ Five changes have been made since:
   it, the paired pool reads and the later free of a pool region (top only),
   because single-hit pool words inside a pool part left the uplink idle
   (cases `pool_singles` and `pool_singles_long`). It is laid out in R48
-  (release 1.9).
+  (release 1.9) and, with the top's ECO after it run again, in R49
+  (release 1.10).
 
 The die outlines of the freeze are fixed in the floorplans and limited at
 sign-off:
@@ -279,6 +287,23 @@ sign-off:
 The run records are under `runs/`, with the run table in `runs/index.rst`.
 
 ### Releases
+
+Release 1.10 is the commit that carries R49's record, tagged `v1.10`: the
+state of R49's `make signoff`, whose flow and sign-off ran at 9963249 in a
+clean worktree (the partition's stages as R46 made them, the top's up to
+its detailed route as R48 made them, from the same content). The commits
+after 9963249 change documents, run records, pictures, the integration
+tables' header, the recorded figures (`runs/signoff.csv`, R49's) and the
+rows of `signoff/pending`, and no input of a flow stage (nothing under
+`flow/`, `constraints/` or `rtl/`, nor the Makefile), so every stage's
+content key at the tagged commit is R49's. It is not signed off, because
+one of the project's own checks failed on one figure (the partition's port
+tree leaf reach) and R49's `make signoff` ended with its own-checks step
+failed. `signoff run --release` gave `SIGNOFF PASS toa_partition: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults` and
+`SIGNOFF PASS toa_top: 30 passed; not applicable: lock, frozen, rebuilt,
+faults`. Open at this release: the rows of `signoff/pending` and the items
+listed above.
 
 Release 1.9 is the commit that carries R48's record, tagged `v1.9`: the
 state of R48's `make signoff`, whose flow and sign-off ran at d99fdbd in a
